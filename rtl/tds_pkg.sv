@@ -1,0 +1,26 @@
+package tds_pkg;
+
+  // interpolator lanes per band: 4 at plan, 2 allowed
+  localparam int LANES = 4;
+
+  // line geometry
+  localparam int COLS = 512;
+  localparam int IN_WORDS = 64;
+  localparam int MEM_WORDS = 128;
+  localparam int WORD_SLOTS = MEM_WORDS * 4 / LANES;
+
+  // line store
+  localparam int STORE_LINES = 32;
+  localparam int MAX_SPAN = 30;
+
+  // flow control
+  localparam int IN_CREDITS = 8;
+  localparam int OUT_FIFO_WORDS = 16;
+
+  // fixed-point formats
+  localparam int D_BITS = 18;
+  localparam int D_FRAC = 12;
+  localparam int S_BITS = 16;
+  localparam int S_LIMIT = 21845;
+
+endpackage
