@@ -8,6 +8,8 @@ package tds_pkg;
   localparam int IN_WORDS = 64;
   localparam int MEM_WORDS = 128;
   localparam int WORD_SLOTS = MEM_WORDS * 4 / LANES;
+  localparam int WORD_PIXELS = 4;
+  localparam int WORD_CYCLES = WORD_PIXELS / LANES;
 
   // line store
   localparam int STORE_LINES = 32;
@@ -22,5 +24,9 @@ package tds_pkg;
   localparam int D_FRAC = 12;
   localparam int S_BITS = 16;
   localparam int S_LIMIT = 21845;
+
+  // cubic weights in 1/8192, phases 0 to 16 in sixteenths of a line
+  localparam int PHASES = 17;
+  localparam int WEIGHT_SHIFT = 13;
 
 endpackage

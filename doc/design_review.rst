@@ -1,0 +1,184 @@
+=========================
+Urbania-TDS design review
+=========================
+
+Before any design work the plan of Urbania-TDS was reviewed by reviewers who had
+no part in it and saw only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets, and reported only faults they could
+show. The plan was then fixed. D1 to D12 come from that review. D13 to D16 come
+from a second review of the fixed plan, and their fixes are part of the
+specification.
+
+Each finding names the bench run (``+test=RUN``) or the layout run that must
+show it fixed. Layout runs are still to come, and their results go into the run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With S = 0 and D = 100 + 4090/4096 the word's integer line is 100 and
+       every column needs phase 16, which a 4-bit phase wraps to 0, a whole line
+       wrong. With a slope, columns past an integer crossing inside a word need
+       phases 16 to 19, or -1 when S < 0.
+     - serious
+     - The shift is rounded to sixteenths before the integer is taken at the
+       word's lower-shift end. The lanes have 17 phases (0 to 16), and S is
+       saturated at 1/48 line per column so that no fifth line is needed.
+     - ``windows`` (fraction 4090/4096 at S = 0, the largest slope of both signs
+       at fractions near 0.8 and 0.97), phase-range assertion
+   * - D2
+     - The window limit was per band, but the bands run in lockstep. At S = 0.02
+       each band's window is 14 lines, yet one output line needs band 0 from D -
+       1 and band 3 up to D + 41, a 43-line span, and band 0 stalls its sensor
+       for about 1,300 cycles. A window filling all 32 places halves the rate.
+     - serious
+     - The span over all four windows, counted from each band's newest line, is
+       at most 30 lines. The stagger is limited to 8 lines and the slope to
+       1/128 line per column, and ``line_param`` sets SPAN when the span is
+       exceeded.
+     - ``workload`` (128 cycles a line at the largest stagger and slope),
+       ``windows`` (one step beyond sets SPAN)
+   * - D3
+     - Right after reset, with n = 0 and D = 0, the window needs line -1, which
+       is never written. The store fills, ready stays low in every band and no
+       word leaves. A delay write that moves D below the oldest stored line does
+       the same.
+     - serious
+     - Missing taps are clamped to the nearest stored line and set CLAMP, and
+       output starts only when every window and both brackets lie in data
+       written since reset.
+     - ``start``, ``registers`` (delay write in mid-traffic)
+   * - D4
+     - A row start just before ``rst_n`` rises is lost, while the band's first
+       word of that line waits on ready and is taken after reset as the first
+       line. Every later line of bands 0 and 2 is one line off its position
+       until the next reset. A missing or extra pulse does the same.
+     - serious
+     - A per-row queue of logged starts, taken in order, with lines dropped
+       after reset until a start logged since the reset. The queue was replaced
+       by pairing by line number (D13).
+     - ``reset_core`` (reset released between a row start and the first word),
+       ``pairing`` (extra and missing pulses)
+   * - D5
+     - The memories' datasheet forbids any access, and wants MEN and BIST_MEN
+       low, one cycle before and after BIST_EN changes. BIST_EN driven straight
+       from ``test_mbist_mode`` collides with port B reads and with log writes,
+       sensor words during BIST are lost, and afterwards the March patterns are
+       read as image lines and positions.
+     - serious
+     - The datapath is brought to rest first. Each collar raises BIST_EN from a
+       flop with an idle cycle on each side, and functional traffic needs a core
+       reset afterwards.
+     - ``mbist``, entered and left with traffic running, with an assertion on
+       MEN and BIST_MEN around every BIST_EN edge
+   * - D6
+     - The 150 north signals (67 position, 83 register port) would need 90% of
+       the 40 µm channel's 166 vertical tracks over 1.1 mm, and the stock pin
+       layer gives 83 places.
+     - serious
+     - The north pins sit at the west end of the north edge and run down a
+       100 µm west margin to the spine's west end, which now holds the position
+       logic, the logs and the register port.
+     - Top floorplan with the partition abstracts through pin placement and
+       global route with no overflow (layout run to come), CI floorplan check of
+       the pin sides
+   * - D7
+     - The ready loop across the spine is about five cycles, so a two-word
+       buffer sustains 0.4 word a cycle (160 cycles a line) or overflows. The
+       output loop is about 13 cycles, so a smaller FIFO caps the output rate.
+     - serious
+     - Credits across the spine, with 8 credits and an 8-word buffer in
+       ``band_write``, and a 16-word output FIFO that counts the words in
+       flight.
+     - ``workload`` (valid high whenever ready allows), ``stalls``, both at 128
+       cycles a line, with overflow assertions
+   * - D8
+     - Both rows bracketed the same position, so the stagger entered as a line
+       count. A 2% pitch error over a 16-line stagger puts row B 0.32 line off
+       at every seam.
+     - moderate
+     - A position offset per row in interferometer counts (OFFSET_A, OFFSET_B)
+     - ``position`` (model cases with a 2% pitch ramp, where bands 0 and 1
+       agree in the seam columns before blending)
+   * - D9
+     - The east word map was not stated. Word t carries band k's columns (32k +
+       4t) mod 512, and seam pixels appear in both slots, so a receiver that
+       reads slot k as column-aligned sees bands 1 to 3 shifted by 32, 64 and
+       96 columns.
+     - moderate
+     - The interface specification states the map with a worked example.
+     - ``seams``, and every run decodes the output only through the map
+   * - D10
+     - A 10 µs position reset alone spans about eight line starts, which all log
+       the same reading. The bracket then finds one interval over eight lines
+       and interpolates across it silently.
+     - moderate
+     - A stale bit per entry, extrapolation from the last good pitch, and the
+       STALE flag
+     - ``reset_pos`` (10 µs position reset in mid-traffic), ``position``
+       (``pos_valid`` gaps of 0.6 and 2 µs)
+   * - D11
+     - TopMetal2 runs east-west and the taps lie only on the north and south
+       edges, so all north-south current over a partition runs in TopMetal1.
+       With only the channel and margins the vertical run drops about 30 mV
+       against 9.6 mV allowed. The partitions' TopMetal1 pins, tied by the top's
+       TopMetal2, also carry top current that neither level's analysis counts.
+     - serious
+     - Each partition leaves at least 10% of its width per net free on
+       TopMetal1 for the top's straps, and a merged analysis of both grids gives
+       the final drop, current density and tap currents.
+     - Merged IR run at 1.25 times peak against the two levels' own figures
+       (layout run to come)
+   * - D12
+     - With the memories clocked 1.0 ns early, hold at a far memory's inputs is
+       about +0.04 ns at the slow corner. The top needs about 1.0 ns to the
+       partition pins, not the 2.3 ns planned, and the 5% late derate on 4.8 ns
+       leaves 0.06 ns.
+     - moderate
+     - The memories are clocked about 1.3 ns early from a common branch, and
+       the budget is 1.5 ns for the top and 3.0 ns in a partition (4.73 ns
+       derated).
+     - Partition timing after the clock tree at both corners, listing hold at
+       every memory input, and the flat insertion delay script (layout runs to
+       come)
+   * - D13
+     - After a core reset, the held first line of a band can be accepted after
+       the next line's row start is logged. Taken in order from the queue, it
+       pairs with that start, and so does every later line, each one line off.
+     - serious
+     - Row starts carry ``sen_row_line`` and sol words carry ``senK_line``. A
+       line is forwarded only if its row's entry of the same number is valid,
+       and is otherwise dropped with PAIR.
+     - ``pairing``, ``reset_core``
+   * - D14
+     - A missing reading left a log entry that repeats the previous one. The
+       interval before it has no length and the one after it spans two lines,
+       so output positions err by up to a line, and no flag is set when the
+       stale entry starts the interval.
+     - serious
+     - A stale entry carries the previous along value plus the last good pitch,
+       and every interval with a stale entry at either end sets STALE.
+     - ``reset_pos``
+   * - D15
+     - When the first output line's position lies before the first logged line
+       start, or its window below the first stored line, the bracket or the
+       window is never satisfied and output never starts.
+     - serious
+     - Lines are skipped until the first line that can start, and FIRST_LINE
+       reports its number.
+     - ``start``
+   * - D16
+     - With ``out_ready`` low for several lines the sensors keep writing, and a
+       line that the stalled output line still needs is overwritten 32 lines
+       later, so output resumes with wrong pixels.
+     - serious
+     - The first write of line L is held while (L - keep_line) mod 64 > 31,
+       where keep_line is the lowest tap line of the latest line started.
+     - ``hold``

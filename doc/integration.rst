@@ -1,0 +1,185 @@
+===============================
+Urbania-TDS integration notes
+===============================
+
+Urbania-TDS is one hardened block with four hardened partitions inside. On the
+chip it abuts the sensor interface on its west edge and the defect detector on
+its east edge, and it shares the core clock with both of them without
+synchronizers. The interferometer receiver and the register host connect at the
+west end of the north edge, and clock, reset and test enter on the south edge.
+What the ports carry is specified in *Urbania-TDS interface*.
+
+
+Timing budgets
+==============
+
+Every budget counts from the mean arrival of the clock edge at the block's
+registers. The block keeps its port registers near that mean, and the chip's
+clock tree must bring the edge to the neighbours' port registers at the same
+time. Any skew between the two counts against these budgets. The minimum input
+and output delays are 0 ns in every mode, so a neighbour's data must not change
+before that mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 25 25
+
+   * - Neighbour
+     - Ports
+     - Clock
+     - Its outputs reach our pins within
+     - It gets for our outputs
+   * - Sensor interface (west)
+     - ``sen*``
+     - ``clk``
+     - 4.0 ns
+     - 4.0 ns (``senK_ready``)
+   * - Defect detector (east)
+     - ``out_*``
+     - ``clk``
+     - 4.5 ns (``out_ready``)
+     - 4.5 ns
+   * - Interferometer receiver (north)
+     - ``pos_*``
+     - ``pos_clk``
+     - 10.0 ns
+     -
+   * - Register host (north)
+     - ``reg_*``
+     - ``clk``
+     - 5.5 ns
+     - 5.5 ns
+   * - Test controller (south)
+     - ``test_*``
+     - ``clk``, ``pos_clk``
+     - 5.0 ns
+     - 5.0 ns
+
+The budgets assume that every input is driven by an ``sg13g2_buf_4`` and every
+output drives 20 fF. The west ready output takes the same budget as the
+inputs, because the sensor interface registers it in the same way.
+
+The sensor interface must give every line its row start at least 4 cycles
+before the first word of that line is accepted, and must keep presenting a word
+until it is accepted. The defect detector may hold ``out_ready`` low for any
+time. It must decode the words through the word map, and treat the first
+``out_sol`` after a core reset or a BIST run as the start of a new line.
+
+
+Pin order
+=========
+
+West and east pins lie within the spine's height (die y from 1,162 to 1,362
+µm), alternating between Metal3 and Metal5 in the order below and spread
+evenly. Buses go from bit 0 upward.
+
+.. list-table:: West edge, north to south (306 pins)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Group
+     - Pins
+   * - 1
+     - ``sen_row_start[0]``, ``sen_row_line[0]`` to ``sen_row_line[5]``
+   * - 2
+     - ``sen_row_start[1]``, ``sen_row_line[6]`` to ``sen_row_line[11]``
+   * - 3 to 6
+     - For K = 0, 1, 2, 3 in turn: ``senK_valid``, ``senK_sol``,
+       ``senK_line[0]`` to ``senK_line[5]``, ``senK_data[0]`` to
+       ``senK_data[63]``, ``senK_ready``
+
+.. list-table:: East edge, north to south (131 pins)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Group
+     - Pins
+   * - 1
+     - ``out_valid``, ``out_sol``, ``out_ready``
+   * - 2
+     - ``out_data[0]`` to ``out_data[127]``
+
+The 150 north pins lie between die x 0 and 100 µm, alternating between Metal2
+and Metal4, west to east: ``pos_clk``, ``pos_rst_n``, ``pos_valid``,
+``pos_along[0]`` to ``[31]``, ``pos_yaw[0]`` to ``[31]``, ``reg_req``,
+``reg_write``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``,
+``reg_ack``, ``reg_rdata[0]`` to ``[31]``.
+
+The 45 south pins lie at the channel mouth, between die x 2,384 and 2,424 µm,
+alternating between Metal2 and Metal4, west to east: ``test_scan_in[0]`` to
+``[19]``, ``test_mode``, ``test_scan_enable``, ``clk``, ``rst_n``,
+``test_mbist_mode``, ``test_scan_out[0]`` to ``[19]``.
+
+
+Clocks and resets
+=================
+
+``clk`` is the core clock at 100 MHz, and 25 MHz in scan shift. The block's
+insertion delay from its ``clk`` pin to every flop and memory clock pin is at
+most 5.1 ns in every mode. The chip's tree must match it at the neighbours'
+port registers, since the sensor interface and the defect detector share this
+clock without synchronizers. The measured insertion delay is recorded with the
+flat timing runs.
+
+``pos_clk`` is the interferometer receiver's 40 MHz clock (25 MHz in scan
+shift) and has no phase relation to ``clk``. The block crosses it internally.
+
+``rst_n`` and ``pos_rst_n`` are active low and may be asserted at any time,
+independently of each other and of the clocks. The block releases them
+synchronously inside. After a core reset the register host must write the
+settings and CTRL.ENABLE again. With ``test_mode`` high the resets reach the
+flops directly.
+
+
+Supply
+======
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V. Supply enters only at
+TopMetal2 taps on the die edge, five per rail, three on the south edge and two
+on the north edge, with the ``VDD`` tap west of the ``VSS`` tap in each pair.
+The positions, widths and expected currents of the taps are given in the power
+plan of *Urbania-TDS specification*, and their final positions are those of
+the block's LEF. The chip connects its core-supply pads to these taps in
+TopMetal2 and must size those connections for the tap currents of the merged
+IR report. The block uses TopMetal1 and TopMetal2 for its grid, and its signals
+stay at or below TopMetal1.
+
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - View
+     - Levels
+     - Content
+   * - GDS
+     - block, partition
+     - Final layout
+   * - LEF abstract
+     - block, partition
+     - Pins, supply pins on TopMetal2 (block) and TopMetal1 (partition),
+       obstructions, the partition's free TopMetal1 columns
+   * - Liberty timing model
+     - block, partition
+     - Slow, typical and fast corners
+   * - Netlist
+     - block
+     - Verilog, with the partitions as instances
+   * - SPEF
+     - block, partition
+     - Extracted parasitics per corner
+   * - SDC
+     - block
+     - Constraints for ``func``, ``shift`` and ``bist``
+   * - Pin order
+     - block
+     - The tables above, for both neighbours
+   * - IR and current density
+     - block with partitions
+     - Merged static IR drop and current density at 1.25 times peak power,
+       with the current of every tap

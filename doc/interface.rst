@@ -1,0 +1,734 @@
+=====================
+Urbania-TDS interface
+=====================
+
+Urbania-TDS takes four sensor bands on its west edge, interferometer readings
+and the register port on its north edge, and sends stitched image lines east.
+This page gives what is seen at its ports and registers, and at the ports of
+the partition ``tds_band``. The algorithms behind the values are in
+*Urbania-TDS specification*. Every output is driven from a flop.
+
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 100 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low
+   * - ``senK_data`` (K = 0 to 3)
+     - in
+     - 64
+     - clk
+     - 8 pixels of band K, pixel j (column 8w + j of word w) in bits 8j+7:8j
+   * - ``senK_valid``
+     - in
+     - 1
+     - clk
+     - Word valid
+   * - ``senK_sol``
+     - in
+     - 1
+     - clk
+     - First word (w = 0) of a line
+   * - ``senK_line``
+     - in
+     - 6
+     - clk
+     - Line number mod 64, read with the sol word
+   * - ``senK_ready``
+     - out
+     - 1
+     - clk
+     - Word accepted where valid and ready are both high
+   * - ``sen_row_start``
+     - in
+     - 2
+     - clk
+     - Bit r pulses for one cycle when row r starts a line (row A = 0, row B
+       = 1)
+   * - ``sen_row_line``
+     - in
+     - 12
+     - clk
+     - Line number of row r's start in bits 6r+5:6r
+   * - ``out_data``
+     - out
+     - 128
+     - clk
+     - Stitched word, slot k in bits 32k+31:32k
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - Word valid
+   * - ``out_sol``
+     - out
+     - 1
+     - clk
+     - First word of an output line
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - Receiver accepts where valid and ready are both high
+   * - ``pos_clk``
+     - in
+     - 1
+     -
+     - Position clock, 40 MHz, asynchronous to ``clk``
+   * - ``pos_rst_n``
+     - in
+     - 1
+     -
+     - Position reset, active low
+   * - ``pos_along``
+     - in
+     - 32
+     - pos_clk
+     - Along-track position, unsigned counts
+   * - ``pos_yaw``
+     - in
+     - 32
+     - pos_clk
+     - Yaw, signed
+   * - ``pos_valid``
+     - in
+     - 1
+     - pos_clk
+     - A reading pair in this cycle
+   * - ``reg_req``
+     - in
+     - 1
+     - clk
+     - Request
+   * - ``reg_write``
+     - in
+     - 1
+     - clk
+     - Write (1) or read (0)
+   * - ``reg_addr``
+     - in
+     - 16
+     - clk
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - clk
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - clk
+     - One-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - clk
+     - Read data, valid with ``reg_ack``
+   * - ``test_mode``
+     - in
+     - 1
+     - clk
+     - Test mode (scan, reset synchronizer bypass, clock gates open)
+   * - ``test_scan_enable``
+     - in
+     - 1
+     - clk
+     - Scan shift
+   * - ``test_mbist_mode``
+     - in
+     - 1
+     - clk
+     - Memory BIST mode
+   * - ``test_scan_in``
+     - in
+     - 20
+     - clk, pos_clk
+     - Scan chain inputs, chain 19 on ``pos_clk``
+   * - ``test_scan_out``
+     - out
+     - 20
+     - clk, pos_clk
+     - Scan chain outputs
+
+Chains 4k to 4k+3 lie in ``u_bandk``, chains 16 to 18 in the top on ``clk`` and
+chain 19 in the top on ``pos_clk``. The chains are stitched by the flow, so in
+the RTL ``test_scan_out`` is driven 0. The timing budget of every port is in
+*Urbania-TDS integration notes*.
+
+
+Sensor input
+============
+
+A word of band K is accepted in every cycle where ``senK_valid`` and
+``senK_ready`` are both high. A word that is not accepted is not seen, so the
+sensor interface may change or withdraw it. ``senK_ready`` comes from a flop.
+At full rate a band stores one word every two cycles, so ready is high about
+half the time. It also falls when the band's write is held (see the write hold
+in *Urbania-TDS specification*), in ``bist`` mode and during a core reset.
+
+A line is 64 words. The word with ``senK_sol`` high is word 0 and carries the
+line number L in ``senK_line``. Line numbers count the lines of the band's
+sensor row, modulo 64.
+
+.. list-table:: Framing faults
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - A word without sol while no line is open (after 64 words, after a
+       dropped line, after reset)
+     - The word is dropped and FRAME is set
+   * - A sol word before 64 words of the open line have arrived
+     - The open line ends early and never completes in its partition. The new
+       line starts. FRAME is set.
+
+Row r announces the start of its line L with a one-cycle pulse on
+``sen_row_start[r]`` and L on ``sen_row_line[6r+5:6r]``. The row start must
+come at least 4 cycles before the first word of line L is accepted in any band
+of that row. Both rows may start in the same cycle. At a row start the block
+logs the latest interferometer reading as row r's entry L.
+
+A band line is paired with its row's logged start by line number. When the sol
+word of band K's line L is accepted, the line goes on to the partition only if
+entry L of row r(K) = K mod 2 is valid, that is, logged since the last core
+reset and not older than the last 32 row starts. Otherwise the line's words are
+dropped and PAIR is set.
+
+For example, a row A start at cycle 40 with ``sen_row_line[5:0]`` = 17 logs row
+A's entry 17. Lines of bands 0 and 2 whose sol word carries 17 and is accepted
+from cycle 44 on are paired with that entry. A band 1 line numbered 17 waits for
+row B's own entry 17.
+
+The sensor interface must give every line its row start. A line whose start is
+missing is dropped, and the row's position search then waits for that entry, so
+output stops until an entry with that number is logged again. A core reset is
+the clean recovery.
+
+
+Position input
+==============
+
+Every ``pos_clk`` cycle with ``pos_valid`` high delivers one reading pair. There
+is no flow control. The pair enters an 8-entry FIFO into the core domain, which
+the core side empties as fast as pairs arrive. A pair that finds the FIFO full is
+dropped and sets POS_OVERFLOW. A reading that enters the FIFO at least 16 core
+cycles before a row start is logged by it. Pairs are ignored while either side
+of the FIFO is in reset.
+
+
+East output
+===========
+
+A word is transferred in every cycle where ``out_valid`` and ``out_ready`` are
+both high. While ``out_valid`` is high and ``out_ready`` low, ``out_data`` and
+``out_sol`` hold. ``out_ready`` may be low for any time, and ``out_valid`` may
+be low between the words of a line. At 4 lanes a line can leave in 128
+consecutive cycles.
+
+An output line is 128 words, and ``out_sol`` marks word 0. Lines leave in order
+of their number m. A line ends early only when a core reset cuts it or when
+``bist`` mode stops the output. The receiver must then take the next
+``out_sol`` as the start of a new line.
+
+Word t of a line (0 to 127) holds four slots of 32 bits. Slot k, in bits
+32k+31:32k, belongs to band k and holds its columns (32k + 4t) mod 512 to
+(32k + 4t) mod 512 + 3, pixel p in bits 32k+8p+7:32k+8p. Band k's column c is
+ground column 480k + c, so the bands' columns are rotated by their start
+columns. In each seam both slots carry the same blended value.
+
+.. list-table:: Word map
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Words t
+     - Slot 0 (band 0)
+     - Slot 1 (band 1)
+     - Slot 2 (band 2)
+     - Slot 3 (band 3)
+   * - 0 to 103
+     - columns 4t
+     - columns 32 + 4t
+     - columns 64 + 4t
+     - columns 96 + 4t (508 at t = 103)
+   * - 104 to 111
+     - columns 4t
+     - columns 32 + 4t
+     - seam 2, columns 480 to 511
+     - seam 2, columns 0 to 31
+   * - 112 to 119
+     - columns 4t
+     - seam 1, columns 480 to 511
+     - seam 1, columns 0 to 31
+     - columns 4t - 416
+   * - 120 to 127
+     - seam 0, columns 480 to 511
+     - seam 0, columns 0 to 31
+     - columns 4t - 448
+     - columns 4t - 416
+
+Outside the seams the table gives the first of the four columns in a slot.
+Seam s covers words 120 - 8s to 127 - 8s, and seam column j is 4(t - 120 + 8s)
++ p. A line carries 2,048 pixel slots for 1,952 ground columns.
+
+.. list-table:: Worked example (band, columns and ground columns of each slot)
+   :header-rows: 1
+   :widths: 8 23 23 23 23
+
+   * - t
+     - Slot 0
+     - Slot 1
+     - Slot 2
+     - Slot 3
+   * - 0
+     - band 0, 0 to 3 (ground 0 to 3)
+     - band 1, 32 to 35 (512 to 515)
+     - band 2, 64 to 67 (1,024 to 1,027)
+     - band 3, 96 to 99 (1,536 to 1,539)
+   * - 104
+     - band 0, 416 to 419 (416 to 419)
+     - band 1, 448 to 451 (928 to 931)
+     - v, seam 2, j = 0 to 3 (1,440 to 1,443)
+     - the same v as slot 2
+   * - 120
+     - v, seam 0, j = 0 to 3 (480 to 483)
+     - the same v as slot 0
+     - band 2, 32 to 35 (992 to 995)
+     - band 3, 64 to 67 (1,504 to 1,507)
+   * - 127
+     - v, seam 0, j = 28 to 31 (508 to 511)
+     - the same v as slot 0
+     - band 2, 60 to 63 (1,020 to 1,023)
+     - band 3, 92 to 95 (1,532 to 1,535)
+
+In word 120, if band 0's column 480 holds a = 200 and band 1's column 0 holds
+b = 40, then bits 7:0 and bits 39:32 both carry v = 198.
+
+
+Register port
+=============
+
+A transfer starts when ``reg_req`` is high and ends with ``reg_ack``, which is
+high for one cycle. The requester holds ``reg_write``, ``reg_addr`` and
+``reg_wdata`` from the first cycle of ``reg_req`` until ``reg_ack``. Transfers
+are one at a time, and a new request may start in the cycle after ``reg_ack``.
+``reg_rdata`` is valid only with ``reg_ack``. The acknowledge latency is not
+fixed, because a log read can wait behind the datapath's own log accesses.
+Every request is acknowledged once the core logic is out of reset. An
+unmapped address reads 0 and ignores a write, and is acknowledged. A write to a
+read-only register is ignored. Bits not listed read 0.
+
+Every register resets to 0 with the core reset.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 14 22 10 54
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x0000
+     - CTRL
+     - rw
+     - [0] ENABLE, [1] BIST_START (a write of 1 starts BIST, reads 0)
+   * - 0x0001
+     - STATUS
+     - ro
+     - [0] RUNNING, [1] BIST_BUSY, [2] BIST_DONE, [3] BIST_FAIL, [4] BIST_READY
+   * - 0x0002
+     - FLAGS
+     - rw1c
+     - [0] SPAN, [1] CLAMP, [2] PAIR, [3] FRAME, [4] STALE, [5] SLOPE,
+       [6] PITCH, [7] POS_OVERFLOW, [8] BRACKET
+   * - 0x0003
+     - BIST_FAIL
+     - ro
+     - [15:0] line memory j of band k at bit 4k + j, [16] log A, [17] log B
+   * - 0x0004
+     - FIRST_LINE
+     - ro
+     - [31:0] m of the first output line since reset
+   * - 0x0005
+     - LINE_COUNT
+     - ro
+     - [31:0] m of the latest output line started
+   * - 0x0010
+     - ORIGIN
+     - rw
+     - [31:0] position of output line 0, counts
+   * - 0x0011
+     - OUT_PITCH
+     - rw
+     - [23:0] counts per output line
+   * - 0x0012
+     - OFFSET_A
+     - rw
+     - [31:0] row A offset, signed counts
+   * - 0x0013
+     - OFFSET_B
+     - rw
+     - [31:0] row B offset, signed counts
+   * - 0x0014
+     - YAW_SCALE
+     - rw
+     - [15:0] signed, 1/256 count of along-track offset per column per yaw
+       count, times 2^16
+   * - 0x0018 + k
+     - DELAY_k (k = 0 to 3)
+     - rw
+     - [15:0] signed delay of band k, 1/4096 line
+   * - 0x0020, 0x0021
+     - VALID_A_LO, VALID_A_HI
+     - ro
+     - Row A log valid bits, entry 32h + i in bit i (h = 0 for LO, 1 for HI)
+   * - 0x0022, 0x0023
+     - VALID_B_LO, VALID_B_HI
+     - ro
+     - Row B log valid bits
+   * - 0x0024, 0x0025
+     - STALE_A_LO, STALE_A_HI
+     - ro
+     - Row A log stale bits
+   * - 0x0026, 0x0027
+     - STALE_B_LO, STALE_B_HI
+     - ro
+     - Row B log stale bits
+   * - 0x0100 + 0x80r + 2L + h
+     - LOG
+     - ro
+     - Entry L of row r, h = 0 along, h = 1 yaw
+
+CTRL.ENABLE lets the computation of output line 0 begin. While ENABLE is 0 no
+line computation begins, and a line whose computation has begun may still
+start. A write of CTRL always writes ENABLE from bit 0, so a BIST start writes
+ENABLE as well. STATUS.RUNNING is set when an output line has started since
+reset, BIST_BUSY while BIST runs, BIST_DONE when all collars are done (until the
+next start), BIST_FAIL when any bit of BIST_FAIL is set, and BIST_READY in
+``bist`` mode once the datapath is at rest. FIRST_LINE and LINE_COUNT read 0
+until a line has started.
+
+A LOG entry is defined only while its valid bit is set. Otherwise the read
+returns whatever the memory holds, which is undefined after BIST and after
+power-up. In ``bist`` mode a LOG read is acknowledged with undefined data.
+
+The flags are sticky. The datapath sets them in any cycle, and a write of 1
+clears a bit.
+
+.. list-table:: Sticky flags
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Bit
+     - Flag
+     - Set when
+   * - 0
+     - SPAN
+     - At a line start, the span of the four windows exceeds 30 lines
+   * - 1
+     - CLAMP
+     - A tap of some band lay outside its stored lines and was clamped
+   * - 2
+     - PAIR
+     - A sol word was accepted for a line number whose row entry is not valid,
+       and the line was dropped
+   * - 3
+     - FRAME
+     - A word without sol arrived with no line open, or a sol word cut a line
+       short
+   * - 4
+     - STALE
+     - An output line was bracketed by an interval with a stale entry at either
+       end
+   * - 5
+     - SLOPE
+     - The yaw slope S was saturated to 1/48 line per column
+   * - 6
+     - PITCH
+     - A bracket interval measured 2^24 counts or more and was clamped
+   * - 7
+     - POS_OVERFLOW
+     - A reading pair was dropped because the position FIFO was full
+   * - 8
+     - BRACKET
+     - After the first output line, a line's position lay before its bracket's
+       lower entry and got fraction 0
+
+After a core reset, PAIR is normally set by the lines that the sensor interface
+presents before their row start has been logged again.
+
+
+Resets
+======
+
+A reset of one domain alone never stops the other domain. Each reset is
+asserted asynchronously and released through a two-stage synchronizer, and no
+port accepts a transfer while the logic behind it is in reset.
+
+.. list-table:: Effect of a reset at the ports
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - Core reset (``rst_n`` low)
+     - Position reset (``pos_rst_n`` low)
+   * - ``senK_*``
+     - ``senK_ready`` low, no word accepted
+     - No effect
+   * - ``sen_row_*``
+     - Ignored. Log valid and stale bits are cleared.
+     - Row starts are logged. With no readings arriving, the entries are stale.
+   * - ``out_*``
+     - ``out_valid`` low, the FIFO is emptied, a line in progress is cut
+     - No effect, lines may carry STALE
+   * - ``pos_*``
+     - Readings ignored, since the position side of the FIFO is held in reset
+       too
+     - Readings ignored, the FIFO is flushed from both sides
+   * - ``reg_*``
+     - No ``reg_ack``, a request waits
+     - No effect
+   * - Registers
+     - All return to 0, so ENABLE must be written again
+     - No effect
+
+After a core reset the partitions are empty and m counts from 0 again. Lines are
+dropped until their row start has been logged since the reset, and output
+begins only when every band's window and both rows' brackets lie in data
+written since the reset. A register request whose first cycle is the first
+cycle after ``rst_n`` rises waits until the core logic has left reset and is
+then served on the reset values. A sensor word presented in that cycle waits
+for ``senK_ready``.
+
+After a position reset the readings in the FIFO are lost. The core domain keeps
+running, row starts log stale entries until a fresh reading arrives, and the
+intervals that touch them set STALE. Readings are taken again once both sides of
+the FIFO have left reset, a few cycles of each clock after ``pos_rst_n`` rises.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A register write of a setting and the start of a line computation
+     - The computation of a line begins in the cycle after the previous line
+       starts (for line 0, once ENABLE is set) and reads the settings then. A
+       line whose computation begins after the cycle of ``reg_ack`` uses the new
+       value, and one whose computation began in that cycle or earlier uses the
+       old value.
+   * - A flag set by the datapath and a write of 1 to that bit, in one cycle
+     - The set wins and the bit stays 1
+   * - A LOG read of entry L and the row start that logs L
+     - The log write goes first. A read whose request is first seen in the cycle
+       of that row start or later returns the new entry. A read acknowledged
+       before the row start returns the old entry. Otherwise either is returned.
+   * - A read of VALID or STALE bits and a row start
+     - A request first seen 4 or more cycles after the row start sees its update.
+       An earlier one may or may not.
+   * - A register read of the log and the datapath's log accesses
+     - Row-start writes go first, then the line parameter reads, then register
+       reads, which only delays ``reg_ack``
+   * - A row start and the sol word of its line less than 4 cycles apart
+     - The order is free. The line is paired, or dropped with PAIR.
+   * - A reading and a row start less than 16 core cycles apart
+     - The order is free. The row start logs the new reading or the one before.
+   * - Two row starts of the same number before the line arrives
+     - The later one overwrites the entry. The line pairs with the entry as it
+       stands, and the position search uses the entry as it stands when it reads
+       it.
+   * - Row starts of both rows in one cycle
+     - Both are logged
+   * - CTRL.BIST_START and traffic
+     - Ignored unless STATUS.BIST_READY is set, and ignored while BIST_BUSY
+   * - Row starts in ``bist`` mode
+     - Ignored. Nothing is logged, and the valid bits and the fresh reading are
+       kept.
+   * - Sensor words in ``bist`` mode
+     - ``senK_ready`` stays low. Words already inside are written or dropped,
+       which is free, since BIST leaves the memories undefined.
+   * - Output in ``bist`` mode
+     - Words already started are delivered as ``out_ready`` allows, and no new
+       word starts, so a line can end early. BIST_READY waits for those words.
+   * - ``test_mbist_mode`` falling while BIST_BUSY
+     - BIST runs to its end and the datapath stays at rest until then
+   * - A core reset during BIST
+     - BIST stops at once and the memories are undefined
+
+
+Memory BIST at the ports
+========================
+
+A BIST run takes these steps, and the register port works throughout:
+
+#. raise ``test_mbist_mode``,
+#. wait for STATUS.BIST_READY,
+#. write CTRL.BIST_START,
+#. wait for STATUS.BIST_DONE and read BIST_FAIL,
+#. lower ``test_mbist_mode``,
+#. apply a core reset before functional traffic.
+
+The BIST_FAIL bits stay set until the next start.
+
+
+Partition ports (``tds_band``)
+==============================
+
+All partition ports are on ``clk``. Every input is registered at the
+partition's edge and every output comes from a flop, and the top registers the
+other side of each port in the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - The top's synchronized core reset, synchronized again inside
+   * - ``test_mode``, ``test_scan_enable``
+     - in
+     - 1
+     - Test controls
+   * - ``test_scan_in``, ``test_scan_out``
+     - in, out
+     - 4
+     - Scan chains, output driven 0 in the RTL
+   * - ``band_index``
+     - in
+     - 2
+     - Static band number k, start column 32k
+   * - ``in_valid``
+     - in
+     - 1
+     - One input word, already paired and framed
+   * - ``in_sol``
+     - in
+     - 1
+     - First word of a line
+   * - ``in_line``
+     - in
+     - 6
+     - Line number, with ``in_sol``
+   * - ``in_data``
+     - in
+     - 64
+     - 8 pixels
+   * - ``in_credit``
+     - out
+     - 1
+     - One pulse for each input buffer place freed
+   * - ``keep_line``
+     - in
+     - 6
+     - Oldest line the current output line needs
+   * - ``keep_valid``
+     - in
+     - 1
+     - Write hold active (from the first output line on)
+   * - ``newest_line``
+     - out
+     - 6
+     - Newest complete line
+   * - ``line_count``
+     - out
+     - 6
+     - Consecutive complete lines ending at ``newest_line``, saturating at 63,
+       0 when nothing is stored
+   * - ``line_go``
+     - in
+     - 1
+     - A new output line starts, ``line_d`` and ``line_s`` valid
+   * - ``line_d``
+     - in
+     - 18
+     - D, line number mod 64 in bits 17:12 and 12 fraction bits
+   * - ``line_s``
+     - in
+     - 16
+     - S, signed, 2^-20 line per column
+   * - ``word_go``
+     - in
+     - 1
+     - Produce the next memory word of the current output line
+   * - ``pix_valid``
+     - out
+     - 1
+     - One for each ``word_go``
+   * - ``pix_data``
+     - out
+     - 32
+     - 4 pixels, pixel j in bits 8j+7:8j
+   * - ``clamp_hit``
+     - out
+     - 1
+     - Pulse, a tap of this word was clamped
+   * - ``bist_mode``
+     - in
+     - 1
+     - ``test_mbist_mode`` as seen by the partition
+   * - ``bist_start``
+     - in
+     - 1
+     - Pulse, start March C- on the four memories
+   * - ``bist_done``
+     - out
+     - 1
+     - Level, until the next ``bist_start``
+   * - ``bist_fail``
+     - out
+     - 4
+     - Bit j for memory j, sticky until the next ``bist_start``
+
+The top sends an input word only against a credit. It holds IN_CREDITS = 8
+credits per partition after reset and gets one back with each ``in_credit``
+pulse, so the partition never refuses a word. Words of a line arrive in order,
+and a word with ``in_sol`` starts line ``in_line``. The partition abandons an
+unfinished line when a new one starts. When word 63 of line L has been written,
+``newest_line`` becomes L, and ``line_count`` grows by one (saturating) if L
+follows the previous newest line and ``line_count`` was not 0, and becomes 1
+otherwise.
+
+With ``keep_valid`` high, the first write of line L waits while (L -
+``keep_line``) mod 64 > 31. The buffer then fills and the credits stop.
+
+``line_go`` comes with the ``word_go`` of word 0 of each line, and the partition
+samples ``line_d`` and ``line_s`` in that cycle. At 4 lanes ``word_go`` may come
+every cycle, at 2 lanes at most every second cycle. Each ``word_go`` produces
+one ``pix_valid`` with its 32-bit word a fixed number of cycles later, the same
+for every word, and the words come back in order. Output word t takes memory
+word (8k + t) mod 128.
+
+The partition leaves reset two cycles after the top's core logic. The top sends
+it nothing before then, because a line needs a row start logged since the reset
+at least 4 cycles before its first word.

@@ -1,0 +1,943 @@
+=========================
+Urbania-TDS specification
+=========================
+
+Urbania-TDS is the TDI stage synchronizer and stitcher of a wafer-inspection
+image computer, built in IHP SG13G2 for a 100 MHz core clock. It takes four
+adjacent 512-column sensor bands from two staggered sensor rows and turns them
+into one image line of 1,952 ground columns, aligned along track. The chip holds
+two of these blocks.
+
+Each band has its own partition, ``tds_band`` (instances ``u_band0`` to
+``u_band3``, band k in ``u_bandk``). A partition keeps the last 32 lines of its
+band in four line memories and resamples them along track with a 4-tap cubic
+interpolator, so that every band's output line lands on the same ground
+position. The top level, ``urbania_tds``, logs where each sensor row was at
+every line start, works out which fractional line each band must read for every
+output line, blends the three 32-column seams and sends 128-bit words east. It
+also holds the memory BIST controller and a request/acknowledge register port.
+
+Everything runs on the core clock ``clk`` except the capture of the
+interferometer readings, which arrive on their own 40 MHz clock ``pos_clk``.
+The ports, registers and their timing rules are specified in *Urbania-TDS
+interface*, and the neighbours' view in *Urbania-TDS integration notes*.
+
+Bands 0 and 2 belong to sensor row A and bands 1 and 3 to row B, so band k is
+on row r(k) = k mod 2. Band k's column c sees ground column 480k + c, so band
+k's columns 480 to 511 and band k+1's columns 0 to 31 see the same ground.
+
+
+Units and pipeline
+==================
+
+A band line is 512 pixels of 8 bits. It arrives as 64 input words of 8 pixels
+and is stored as 128 memory words of 4 pixels. The interpolator lanes per band
+are set by ``LANES`` in ``tds_pkg``, 4 at plan and 2 allowed. A band line then
+takes 512/LANES cycles, which is 128 cycles at plan, and every output line is
+made of 128 word slots.
+
+.. list-table:: Partition units (``tds_band``)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Job
+   * - ``band_write``
+     - Input buffer, line and word counters, memory write control, credits to
+       the top, write hold
+   * - ``line_store``
+     - Four memory wrappers, read addressing, read-data capture flops beside
+       the memory pins
+   * - ``shift_gen``
+     - Rounded shift per column, integer line per word, phase per column, tap
+       clamping
+   * - ``cubic_lane``
+     - LANES copies, 17-phase 4-tap cubic convolution, rounding and clamping to
+       8 bits
+   * - ``band_out``
+     - Output register, status to the top
+   * - ``band_mbist``
+     - BIST collar for the four memories, owner of their BIST enables
+
+.. list-table:: Top units (``urbania_tds``)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Job
+   * - ``sensor_pipe``
+     - West input registers and skid buffers, line pairing and framing,
+       credited stages across the spine to each partition
+   * - ``pos_capture``, ``pos_fifo``
+     - Reading pairs in the ``pos_clk`` domain, asynchronous FIFO into ``clk``
+   * - ``pos_log``
+     - Logs the latest reading pair at every row start, valid and stale bits,
+       log read arbitration
+   * - ``bracket``
+     - Finds the two logged line starts around each output line's position
+   * - ``recip_r4``
+     - Radix-4 digit-recurrence reciprocal of the measured line pitch
+   * - ``line_param``
+     - Fraction, yaw slope, line position D and slope S for every band, window
+       check, output line start
+   * - ``seam_blend``
+     - Blends the three seams
+   * - ``stitch_out``
+     - Word starts against FIFO places, output FIFO at the east edge, framing
+   * - ``reg_port``
+     - Register file behind the request/acknowledge port
+   * - ``mbist_ctrl``
+     - March C- over all 18 memories, collar for the two logs
+
+A sensor word enters at the west edge, is paired with its row's logged line
+start, and crosses the spine to its partition, where ``band_write`` stores one
+input word as two memory words in two cycles. At 4 lanes the write side and the
+read side both move 4 pixels a cycle, so at full rate both memory ports are busy
+and the sensor ready is high half the time.
+
+For each output line ``stitch_out`` starts word 0 in all four partitions in the
+same cycle and then one word per slot. Each partition reads the four memories
+for the word, captures the data beside the memories, interpolates, and returns 4
+pixels. The spine blends the seams and writes the 128-bit word into the output
+FIFO. A line-memory read address must reach ``out_data`` in at most 10 cycles.
+The pipeline below needs nine.
+
+.. list-table:: Read latency (cycle in which each stage's register loads)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Read address registered at the memory
+   * - 1
+     - Read data captured beside the memory
+   * - 2 to 4
+     - Multiply, sum, round and clamp, partition output register
+   * - 5
+     - Spine register at the partition pins
+   * - 6 and 7
+     - Seam blend
+   * - 8
+     - Output FIFO and ``out_data`` register
+
+At 2 lanes a memory word takes two cycles in the lanes, ``word_go`` comes at
+most every second cycle, and a line takes 256 cycles. Everything else is the
+same.
+
+
+Line store and windows
+======================
+
+Line n of a band is written to memory n mod 4, at slot (n div 4) mod 8 and word
+w, so the address is {slot, w}. Each memory is an
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``. Port A writes and port B reads. Memory
+word w holds the pixels of columns 4w to 4w+3, pixel j in bits 8j+7 to 8j, and
+input word v is written as memory words 2v and 2v+1. The four lines around any
+shift lie in four different memories, so one read of every memory serves one
+output word.
+
+A band counts a line complete when its word 63 is written. It reports the
+newest complete line (``newest_line``) and the number of consecutive complete
+lines ending there (``line_count``, saturating at 63). The oldest line that can
+be read is newest - min(line_count - 1, 30), since the line being written takes
+the place of line newest - 31.
+
+For each output line and band, the lowest tap line lo_k and the highest tap
+line hi_k are taken from the integer lines of the band's first and last memory
+words (lo is one below the lower integer, hi two above the higher). The four
+partitions run in lockstep and the sensors deliver a line to every band at
+about the same time, so the limit applies to the four windows together. The
+span from the lowest to the highest tap line over all four bands, each counted
+back from that band's newest line, must be at most 30 lines. That leaves the
+line being written and one spare place, so the next line can be written while
+the current output line is read. A window that filled all 32 places would make
+each write wait for the output line and halve the rate.
+
+The specification allows a row stagger of up to 8 lines and a yaw slope of up to
+1/128 line per column. The first and last ground columns are 1,951 columns apart.
+
+.. list-table:: Largest span of the four windows
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Contribution
+     - Lines
+   * - Row stagger
+     - 8
+   * - Yaw slope over 1,951 columns at 1/128 line per column
+     - 15.24
+   * - Taps i-1 to i+2 (3) and the integer rounding (1)
+     - 4
+   * - Span
+     - 27.2 of 30
+
+The remaining 2.8 lines cover the skew between the bands' newest lines. At each
+line start ``line_param`` computes the span and sets the sticky flag SPAN when it
+exceeds 30, rather than wait. A tap outside the stored lines is clamped to the
+nearest stored line and sets CLAMP, so no wait is unbounded.
+
+An output line starts when all four bands are ready and both rows' brackets are
+found. Band k is ready when its highest tap is stored (hi_k - newest_k <= 0 as a
+signed 6-bit distance), or when waiting longer would push its lowest tap out of
+the store (newest_k - lo_k >= 30). A band with no complete line waits.
+
+Before the first output line has started, a line m is skipped, and m moves on,
+when its position lies before a row's first logged entry or its window reaches
+below a band's oldest stored line. Output therefore begins only once every
+band's window and both rows' brackets lie in data written since reset.
+FIRST_LINE reports m of the first line that starts.
+
+After the first output line has started, ``band_write`` holds the first write of
+line L while (L - keep_line) mod 64 > 31, where keep_line is lo_k of the latest
+line started. Line L overwrites line L - 32, so this keeps every line the
+current output line needs. While the write waits the input buffer fills, the
+credits stop and the sensor ready falls.
+
+
+Resampling
+==========
+
+The top sends every band a line position D (line number mod 64 with 12
+fraction bits, 18 bits) and a slope S (signed 16 bits, in 2^-20 line per
+column). ``shift_gen`` works in 2^-20 line:
+
+* x(c) = D * 256 + S * c (mod 2^26) for column c from 0 to 511,
+* r(c) = ((x(c) + 2^15) >> 16) mod 1024, the shift rounded to sixteenths,
+* for memory word w, the lower-shift column c_low is 4w when S >= 0 and 4w + 3
+  when S < 0, and i_w = floor(r(c_low) / 16) mod 64,
+* ph(c) = (r(c) - 16 * i_w) mod 1024 is the phase of column c in word w,
+* the taps are lines i_w - 1, i_w, i_w + 1 and i_w + 2 (mod 64).
+
+Within a word the shift moves away from c_low by at most three columns times
+``|S|``. The top saturates ``|S|`` at 21,845, the largest integer below
+2^20/48, so three columns move the shift by at most 65,535 units, less than one
+sixteenth (65,536). The rounded shift therefore differs from r(c_low) by 0 or 1,
+and since r(c_low) - 16 i_w is 0 to 15, every phase is 0 to 16. The lanes have
+17 phases. Phase 16 has the weights 0, 0, 1, 0, which is line i_w + 1 itself,
+so no fifth line is ever needed. A larger slope could need phase 17, whose taps
+reach line i_w + 3, a fifth line. The window rule above needs ``|S|`` <= 1/128
+for full rate. Slopes between 1/128 and 1/48 are still resampled correctly but
+can exceed the span.
+
+Rounding comes before the integer is taken. With S = 0 and D = 36 + 4090/4096,
+every column rounds to 592 sixteenths, so i_w = 37 and every phase is 0. A
+phase can only reach 16 where a column crosses an integer inside its word, as in
+this example with D = 36 + 3891/4096 and S = 21,845:
+
+.. list-table:: Example of shift generation (S = 21,845)
+   :header-rows: 1
+   :widths: 14 30 14 22 20
+
+   * - Word
+     - r(c) for its columns
+     - i_w
+     - Phases
+     - Taps
+   * - 0
+     - 591, 592, 592, 592
+     - 36
+     - 15, 16, 16, 16
+     - 35 to 38
+   * - 1
+     - 593, 593, 593, 594
+     - 37
+     - 1, 1, 1, 2
+     - 36 to 39
+
+Each ``cubic_lane`` is the cubic convolution kernel with a = -1/2 at phase
+k = ph (0 to 16), with weights in 1/8192 that sum to 8192:
+
+* w_m1 = -k^3 + 32k^2 - 256k
+* w_0 = 3k^3 - 80k^2 + 8192
+* w_p1 = -3k^3 + 64k^2 + 256k
+* w_p2 = k^3 - 16k^2
+
+The pixel is clamp_0_255((w_m1 p[i-1] + w_0 p[i] + w_p1 p[i+1] + w_p2 p[i+2] +
+4096) >>> 13). Phase 8 gives -512, 4608, 4608, -512.
+
+Output word t of a line (0 to 127) takes memory word (8k + t) mod 128 in band
+k, so band k starts its line at column 32k and wraps at 512. With these start
+columns, band k's columns 480 to 511 and band k+1's columns 0 to 31 leave their
+partitions in the same cycles, so the seam blender needs no buffer. The start
+column comes from the static input ``band_index``, because the four partitions
+are one hardened block.
+
+
+Position path
+=============
+
+The interferometer delivers a reading pair (along-track position in counts,
+yaw) on every ``pos_clk`` cycle with ``pos_valid`` high. ``pos_capture`` writes
+each pair into an 8-entry asynchronous FIFO with Gray pointers and two-flop
+synchronizers (``tds_sync``). The core side pops every entry as it arrives into
+a latest-reading register and marks the reading fresh for both rows. A full FIFO
+drops the reading and sets POS_OVERFLOW. A reading that enters the FIFO at
+least 16 core cycles before a row start is seen by it.
+
+At each row start of row r with line number L, ``pos_log`` writes an entry
+{yaw, along} at address L of row r's ``RM_IHPSG13_1P_64x64_c2_bm_bist``.
+
+* If a fresh reading arrived since the row's previous start, the entry is that
+  reading and is good. When the previous entry was good too, the row's last
+  good pitch becomes the difference of the two along values.
+* Otherwise the entry is stale. It repeats the previous yaw and carries the
+  previous along value plus the last good pitch, so a missing reading costs
+  little accuracy. With no previous entry since reset it takes the latest
+  reading register and the pitch stays 0.
+
+Each row keeps 64 valid bits and 64 stale bits in flops. Logging L sets
+valid[L] and clears valid[(L + 32) mod 64], so only the last 32 logged lines are
+valid. A core reset clears all of them.
+
+Output line m sits at position P_r(m) = ORIGIN + m * OUT_PITCH + OFFSET_r (mod
+2^32) for row r, kept incrementally. The per-row offset makes the row stagger
+follow the measured pitch instead of being a fixed line count. All position
+comparisons use the signed 32-bit difference. ``bracket`` keeps a pointer n_r
+per row, starting at the first entry logged since reset. While entry n_r + 1 is
+valid and P_r - p[n_r + 1] >= 0 it moves n_r on, and while entry n_r + 1 is not
+valid it waits. The pointer never moves back. The bracket is found when p[n] <=
+P_r < p[n + 1]. An interval with a stale entry at either end sets STALE. After
+the first output line has started, a position behind p[n] gets fraction 0 and
+sets BRACKET.
+
+
+Line parameters and the reciprocal
+==================================
+
+The registers are sampled when the computation of an output line begins. The
+parameters of line m + 1 are computed while line m is produced, so lines follow
+with no idle cycle when the data is there. For each row:
+
+* pitch = p[n + 1] - p[n]. A pitch of 2^24 or more is clamped to 2^24 - 1 and
+  sets PITCH.
+* e = floor(log2(pitch)) and dn = floor(pitch * 2^(15 - e)), so 2^15 <= dn < 2^16.
+* R = floor(2^32 / dn). R lies in (2^16, 2^17] and is held in 18 bits
+  (R = 2^17 exactly when dn = 2^15).
+* frac_r = min(4095, ((P_r - p[n]) * R) >> (e + 5)), the fraction in 1/4096
+  line, truncated.
+
+The yaw slope comes from row A alone. With Y the yaw of entry n_A and K =
+YAW_SCALE, T = saturate_signed_24((Y * K) >>> 16) is the along-track offset per
+column in 1/256 count. S = (T * R_A) >>> (e_A + 5) is saturated to -21,845 to
+21,845 and sets SLOPE when it saturates. The line position of band k is
+
+D_k = (n_r(k) * 4096 + frac_r(k) + DELAY_k + ((S * 480 * k) >>> 8)) mod 2^18,
+
+with DELAY_k sign-extended, so the slope runs on across the bands' ground
+columns.
+
+For example, with p[n] = 1,000,000, p[n + 1] = 1,005,000 and P_r - p[n] =
+1,250, the pitch is 5,000, e = 12, dn = 40,000 and R = 107,374. The fraction is
+(1,250 * 107,374) >> 17 = 1,023. The exact value is 1,024, and the model
+matches the truncated one.
+
+``recip_r4`` computes R by the radix-4 digit recurrence of "Low Latency
+Digit-Recurrence Reciprocal and Square-Root Reciprocal Algorithm and
+Architecture", section "Reciprocal: Radix-4 Implementation". The residual
+follows w[j+1] = 4w[j] - q(j+1) d in carry-save form, the digits are -2 to 2,
+and each digit is selected from 7 bits of the shifted residual and 3 bits of the
+divisor. The quotient is built by on-the-fly conversion, and a final correction
+on the residual's sign makes R exactly the truncated quotient, bit for bit with
+the model. Each digit (residual update and selection) takes one cycle. We use
+the digit recurrence alone and leave out the Newton-Raphson step that the paper
+overlaps with it. The two rows share one unit, each reciprocal takes about 15
+cycles, and a line leaves 128.
+
+
+Seams and output
+================
+
+Seam s (0 to 2) joins bands s and s + 1 in output words 120 - 8s to 127 - 8s,
+where slot s holds band s's columns 480 to 511 and slot s + 1 holds band s+1's
+columns 0 to 31. For seam column j (0 to 31), with a the band s pixel and b the
+band s+1 pixel, ``seam_blend`` computes
+
+v = a + (((b - a) * (2j + 1) + 32) >>> 6)
+
+in signed arithmetic, and both slots carry v. With a = 200 and b = 40, column 0
+gives 198 and column 31 gives 43. A line therefore has 2,048 pixel slots for
+1,952 ground columns. The word map is given in *Urbania-TDS interface*.
+
+``stitch_out`` sends ``word_go`` to all four partitions together (with
+``line_go`` on word 0), only while the words in the FIFO plus the words in
+flight are fewer than 16. A line costs exactly 128 word slots, and word 0 of the
+next line may follow word 127 in the very next slot.
+
+
+Flow control and buffer depths
+==============================
+
+Both directions across the spine are registered on each side of every partition
+edge, so ready cannot travel through them in one cycle. Both use credits.
+
+The input loop runs from ``sensor_pipe`` to the partition and back.
+
+.. list-table:: Input credit loop
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Stage
+   * - 0
+     - ``sensor_pipe`` sends a word and spends a credit
+   * - 1
+     - Spine register at the partition pins
+   * - 2
+     - Partition input register, the word enters the buffer
+   * - 3
+     - The word leaves the buffer, ``in_credit`` register
+   * - 4
+     - Spine register on the way back
+   * - 5
+     - Credit counter in ``sensor_pipe``
+
+A credit returns 5 cycles after it was spent. The top starts with IN_CREDITS =
+8 credits per band and ``band_write`` holds 8 words, so even a burst of one word
+a cycle never waits for a credit, with 3 to spare. The band drains one word every
+two cycles, and the buffer absorbs the difference. The west input register and a
+skid buffer absorb the registered ``senK_ready``.
+
+The output loop runs from the start of a word to the moment its FIFO place is
+free again. It adds three cycles before the read latency table (the
+``word_go`` register, the spine register and the partition input register) and
+one after it (the counter update when the word leaves the FIFO), about 13 cycles
+in all. With a 16-word FIFO of 128 bits (2,048 flops in the spine) and the count
+of words in flight, one word a cycle keeps flowing with 3 places to spare, and
+no word ever finds the FIFO full when ``out_ready`` falls.
+
+
+Memory BIST
+===========
+
+In ``bist`` mode (``test_mbist_mode`` high) the datapath is first brought to
+rest. The sensor ready goes low, no ``word_go`` is sent, row starts are
+ignored, and words already in flight drain. STATUS.BIST_READY then rises. A
+write of CTRL.BIST_START makes ``mbist_ctrl`` pulse ``bist_start`` to the four
+collars and run its own collar for the two logs.
+
+Each collar keeps its memories idle (MEN and BIST_MEN low) for one cycle, raises
+BIST_EN from a flop, waits one more idle cycle, and runs March C- with the
+elements {up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)}. The
+data "0" is 0x5555... and "1" is 0xAAAA.... A two-port memory is tested
+through port A and then through port B. The log memories use their single port.
+The collar compares locally, so only a narrow command bus and four fail bits
+cross a partition edge. At the end it idles one cycle, lowers BIST_EN, idles one
+more cycle and reports done. With one operation a cycle, a line memory takes 2
+x 10 x 1,024 = 20,480 cycles and a log 640, so BIST_DONE rises about 20,500
+cycles (0.2 ms) after the start.
+
+Fail bits are sticky until the next start. BIST leaves the memory contents
+undefined, so functional traffic resumes only after a core reset.
+
+
+Test
+====
+
+Scan uses ``sg13g2_sdfrbp_1`` flops inserted and stitched by location in the
+flow, with the scan ports declared in the RTL. Each partition has 4 chains and
+the top 4 of its own (3 on ``clk`` and 1 on ``pos_clk``), 20 in all. Chains 4k to
+4k + 3 lie in ``u_bandk``, chains 16 to 18 in the top on ``clk`` and chain 19 on
+``pos_clk``. No chain mixes clocks or ends on a synchronizer's first stage. The
+chain lengths come from the scan insertion run.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``tds_clock_gate``, used only on
+register banks that load rarely (settings, line parameters, BIST state). Their
+test enable is ``test_mode``. With ``test_mode`` high the reset synchronizers
+are bypassed and ``rst_n`` and ``pos_rst_n`` reach the flops directly.
+
+
+Clocks and resets
+=================
+
+.. list-table:: Clocks by mode
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Mode
+     - Controls
+     - ``clk`` period
+     - ``pos_clk`` period
+   * - ``func``
+     - none
+     - 10 ns
+     - 25 ns
+   * - ``bist``
+     - ``test_mbist_mode`` = 1
+     - 10 ns
+     - 25 ns
+   * - ``shift``
+     - ``test_mode`` = 1, ``test_scan_enable`` = 1
+     - 40 ns
+     - 40 ns
+
+The setup uncertainty is 300 ps and the hold uncertainty 50 ps on both clocks.
+The register port runs on ``clk``. The memories' BIST clock pins take ``clk``
+as well.
+
+Both resets are active low, asserted asynchronously and released through
+``tds_reset_sync`` (two stages) in their own domain. The partitions receive the
+top's synchronized core reset and synchronize it again. Each side of the
+position FIFO is reset by its own domain's reset or by the other domain's reset
+synchronized into it, so a reset of either domain flushes the FIFO from both
+sides and leaves the other domain running.
+
+Three kinds of signal cross between the domains: the FIFO's Gray pointers, the
+reset synchronizers, and the POS_OVERFLOW flag. The pointers and the flag go
+through ``tds_sync`` and the resets through ``tds_reset_sync``. Each crossing
+path is bounded to one core period (10 ns), so that the bits of a Gray pointer
+reach the receiver within one period of each other.
+
+
+Floorplan
+=========
+
+The sizes below come from the estimates and are redone from the first
+synthesis. Starting utilization is the synthesized cell area plus the macro
+area over the core area, as OpenROAD reports it before scan, clock tree and
+repair. A partition is a rectangle twice as wide as tall at 52%.
+
+.. list-table:: Partition and die sizes
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Basis
+     - Partition cells (µm²)
+     - Partition core at 52% (µm²)
+     - Partition (µm)
+     - Die (µm)
+   * - Plan (15,000 cells at about 20 µm², estimate)
+     - 300,000
+     - 2,609,000
+     - 2,284 x 1,142
+     - 4,728 x 2,524
+   * - **First synthesis (to be filled in from that run)**
+     - **from the run**
+     - **from the run**
+     - **from the run**
+     - **from the run**
+
+A partition holds four memories of 685.49 x 385.37 µm, 1,056,669 µm² in all.
+Cells and memories make 1,356,669 µm², which at 52% needs 2,609,000 µm². At an
+aspect ratio of 2 that is 2,284 x 1,142 µm.
+
+The die width is the 100 µm west margin, two partitions, the 40 µm channel and
+a 20 µm east margin (100 + 2,284 + 40 + 2,284 + 20 = 4,728 µm). The height is
+two 20 µm margins, two partitions and the 200 µm spine (20 + 1,142 + 200 +
+1,142 + 20 = 2,524 µm). The spine holds the top's 16,000 cells (about 320,000
+µm², estimate) and the two 784.48 x 64.36 µm logs over 4,608 x 200 µm, which is
+46% (estimate).
+
+.. list-table:: Partition placement (die coordinates of the lower-left corner)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Instance
+     - Orientation
+     - Position
+     - Place
+   * - ``u_band0``
+     - R0
+     - 100, 1,362
+     - north-west
+   * - ``u_band1``
+     - MX
+     - 100, 20
+     - south-west
+   * - ``u_band2``
+     - MY
+     - 2,424, 1,362
+     - north-east
+   * - ``u_band3``
+     - R180
+     - 2,424, 20
+     - south-east
+
+Inside ``u_band0`` the four memories form a 2 x 2 block at the west end, 20 µm
+from the partition edges and 20 µm apart in a row, with a 10 µm halo. The memory
+pins lie on one edge. The upper row (memories 0 and 1, west to east) is placed
+R0 and the lower row (memories 2 and 3) MX, so that both rows' pins face the
+channel between them, which is 1,142 - 2 x 20 - 2 x 385.37 = 331 µm tall. The
+capture flops and the lanes sit in that channel, so the 128 bits of read data
+stay off the memories and leave Metal5 over them to the grid. The east end,
+2,284 - (20 + 2 x 685.49 + 20 + 20) = 853 µm wide, holds the write side, the
+collar and the output. All partition pins lie on the spine-facing edge of the
+east end, so all sixteen partition interfaces meet at the die centre, where the
+seam blender, the output line control and the BIST controller sit.
+
+The spine's west end holds the input registers, the position logic, the
+register port and the two logs, next to their pins. The logs sit side by side
+in the spine's south half, flipped (MX) so that their pins face the spine's cell
+rows. The east end holds the output FIFO and the output registers.
+
+Partitions route signals on Metal1 to Metal5. The top routes signals up to
+TopMetal1. West and east pins use Metal3 and Metal5 within the spine's height.
+The 150 north pins (67 position, 83 register port) sit at the west end of the
+north edge, above the 100 µm west margin that carries them down to the spine.
+The 40 µm channel has about 166 vertical tracks (Metal2 and Metal4 at 0.48 µm)
+and cannot take them. ``clk``, ``rst_n`` and the test pins sit on the south edge
+at the channel mouth. The pin order is given in *Urbania-TDS integration notes*.
+
+
+Clock plan
+==========
+
+``clk`` enters at the south edge at the channel mouth and runs up the channel to
+a root at the spine centre. From there the top's tree reaches the four partition
+clock pins, which lie near the die centre, the spine registers, the logs at the
+west end and the output FIFO at the east end. ``pos_clk`` comes down the west
+margin and clocks only ``pos_capture`` and the FIFO's write side.
+
+The insertion delay from ``clk`` to every flop and memory clock pin must stay
+under 5.1 ns in every mode.
+
+.. list-table:: Clock insertion budget (slow corner)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Segment
+     - Delay
+   * - ``clk`` pin to the partition clock pins
+     - 1.5 ns
+   * - Partition clock pin to every flop
+     - 3.0 ns
+   * - Sum
+     - 4.5 ns
+   * - With the 5% late derate
+     - 4.73 ns
+   * - Margin to 5.1 ns
+     - 0.37 ns
+
+The top balances its own flops and the logs against the partition flops, whose
+internal delay it takes from the partition's timing model. The block's port
+registers therefore sit near the mean clock arrival, which is what the port
+budgets count from.
+
+The memories' read access at the slow corner is 7.4 to 7.7 ns, and their input
+hold times reach 1.03 ns. All 18 memories are therefore clocked about 1.3 ns
+ahead of their flops, from a branch that leaves the tree at a common buffer near
+the partition's clock pin (for the logs, where the spine's west branch starts).
+The common buffer keeps the pessimism between the two branches small. With the memories 1.0 ns
+early the hold slack at a far memory's inputs would be about +0.04 ns, so 1.3 ns
+gives about +0.34 ns (estimate). The read data still has about 2.8 ns of slack
+into the capture flops (estimate). Because every partition port is registered on
+both sides of its edge, each crossing gets a full cycle.
+
+
+Power plan
+==========
+
+The supply is 1.2 V. Peak power is about 0.2 W, half of it in the memories
+(estimate). The peak workload runs all four bands at the full lane rate with
+every pixel changing on every line, the largest yaw slope and all three seams
+blending. The grid is sized at 1.25 times that power. We split the memory power
+by memory count and the logic power by cell count.
+
+.. list-table:: Supply current at 1.25 times peak power (estimate)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Consumer
+     - Peak (mW)
+     - x 1.25 (mW)
+     - Current (mA)
+   * - 16 line memories
+     - 88.9
+     - 111.1
+     - 92.6
+   * - 2 logs
+     - 11.1
+     - 13.9
+     - 11.6
+   * - Partition logic (4 x 15,000 cells)
+     - 78.9
+     - 98.7
+     - 82.2
+   * - Top logic (16,000 cells)
+     - 21.1
+     - 26.3
+     - 21.9
+   * - Block
+     - 200
+     - 250
+     - 208.3
+
+One partition draws 43.7 mA at 1.25 times peak (23.1 mA in its memories) and
+one line memory 5.8 mA.
+
+Static IR drop must stay within 2% per rail at 1.25 times peak power. The drops
+of the top and the partitions add, so each level gets 1%. Static drop scales
+with current, so the limit at the workload's own power, where sign-off measures
+it, is 1% / 1.25 = 0.8% at each level.
+
+.. list-table:: IR drop allowance per rail
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Scope
+     - At 1.25 x peak
+     - At workload power
+   * - Block (both levels)
+     - 2% (24 mV)
+     - 1.6% (19.2 mV)
+   * - Top level
+     - 1% (12 mV)
+     - 0.8% (9.6 mV)
+   * - Partition
+     - 1% (12 mV)
+     - 0.8% (9.6 mV)
+
+The technology LEF of the kit gives the values below. For a routing layer the
+DC current density limit is in mA per µm of wire width, and we size every supply
+wire for 70% of it.
+
+.. list-table:: Layer data from the technology LEF
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+   * - Layer
+     - Direction
+     - Sheet resistance (Ω/sq)
+     - DCCURRENTDENSITY, 70% (mA/µm)
+   * - Metal1
+     - horizontal
+     - 0.135
+     - 1, 0.7
+   * - Metal5
+     - horizontal
+     - 0.103
+     - 2, 1.4
+   * - TopMetal1
+     - vertical
+     - 0.021
+     - 15, 10.5
+   * - TopMetal2
+     - horizontal
+     - 0.0145
+     - 16, 11.2
+
+The partition grid has the Metal1 rails of the cell rows, TopMetal1 straps,
+which are its supply pins, and Metal5 straps over the memories only. Metal5 is
+horizontal, like the rails, so over the cell rows it would add nothing. The
+rails reach TopMetal1 through via stacks at every crossing, and Metal5 over the
+cell rows stays free for signals. Over the memories the Metal5 straps cross the
+memories' vertical Metal4 supply pins, with ``VDDARRAY!`` joined to ``VDD``. At
+least two straps per net cross the memory's periphery band along its pin edge,
+where ``VDD!`` lies.
+
+Each partition leaves TopMetal1 free in 12 column pairs for the top's straps.
+The pairs are centred at 97 + 190j µm (j = 0 to 11) from the partition's west
+edge, symmetric about its centre, so the mirrored partitions line up. Each pair
+is 48 µm wide and takes a 20 µm VDD strap and a 20 µm VSS strap 4 µm apart. Per
+net that is 288 µm free (12.6% of the width) and 240 µm of strap (10.5%), above
+the 10% needed to carry the top's north-south current over the partitions.
+
+The top grid has these straps:
+
+* TopMetal1 straps in the partitions' columns, running the full die height,
+* TopMetal1 straps of the partition pattern over the spine,
+* a pair of 16 µm TopMetal1 straps in the channel and a pair of 20 µm straps in
+  the west margin,
+* TopMetal2 straps east-west over the whole core area, which tie the
+  partitions' TopMetal1 pins to the top grid.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+   :widths: 24 16 16 22 22
+
+   * - Strap
+     - Layer
+     - Width
+     - Pitch per net
+     - Where
+   * - Cell rails
+     - Metal1
+     - 0.44 µm
+     - 7.56 µm
+     - partition and spine rows
+   * - Memory straps
+     - Metal5
+     - 5 µm
+     - 20 µm
+     - over each memory
+   * - Partition straps
+     - TopMetal1
+     - 6 µm
+     - 76 µm
+     - partition and spine, outside the columns
+   * - Top columns
+     - TopMetal1
+     - 20 µm
+     - 190 µm
+     - full die height
+   * - Top straps
+     - TopMetal2
+     - 10 µm
+     - 60 µm
+     - whole core area
+
+Supply enters only at TopMetal2 taps on the die edge, five per rail, with VDD
+and VSS side by side. Each tap sits on the top column nearest its nominal
+position, so that a TopMetal1 strap of its own net runs straight under it and
+takes the current down through an array of about 80 TopVia2 cuts. The taps
+are as wide as the strap below them.
+
+.. list-table:: Supply taps (die x of the pair centre, estimate until the final
+   die size)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Edge
+     - Nominal
+     - Pair centre
+     - Tap width
+     - Current per tap (estimate)
+   * - South
+     - W/6
+     - 767 µm
+     - 20 µm
+     - 40 mA
+   * - South
+     - W/2
+     - 2,404 µm (channel)
+     - 16 µm
+     - 41 mA
+   * - South
+     - 5W/6
+     - 3,851 µm
+     - 20 µm
+     - 39 mA
+   * - North
+     - W/4
+     - 1,147 µm
+     - 20 µm
+     - 45 mA
+   * - North
+     - 3W/4
+     - 3,471 µm
+     - 20 µm
+     - 44 mA
+
+The widths follow from the worst current each wire carries at 1.25 times peak.
+The currents are estimates from a resistive sheet model of the top grid, with
+the consumers of the current table placed where the floorplan puts them.
+
+.. list-table:: Current density check (1.25 x peak, estimate)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Wire
+     - Worst current
+     - Width needed at 70%
+     - Width used
+   * - TopMetal2 tap
+     - 45 mA
+     - 4.0 µm
+     - 20 µm (16 µm in the channel)
+   * - TopMetal2 strap
+     - 13 mA
+     - 1.2 µm
+     - 10 µm
+   * - TopMetal1 column under a tap
+     - 45 mA
+     - 4.3 µm
+     - 20 µm
+   * - TopMetal1 partition strap
+     - 10 mA
+     - 1.0 µm
+     - 6 µm
+   * - Metal5 memory strap
+     - 5.8 mA (a whole memory)
+     - 4.1 µm
+     - 5 µm
+
+The Metal5 strap is sized so that one strap could carry a whole memory's
+current, although about 19 straps per net share it. Over the cell rows a via
+stack carries about 44 µA at four times the average current density, which is
+about 3 µA a cut with 14 cuts per via layer. Even read per µm² of cut area, the
+Via1 limit of 0.4 allows 14 µA for a 0.19 µm cut, 10 µA at 70%.
+
+The pitches follow from the drop.
+
+.. list-table:: Static IR drop at 1.25 x peak (estimate)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Drop
+     - Allowance
+   * - Top sheet model, taps to partition pins and spine rails
+     - 4.9 mV
+     - 12 mV
+   * - The same without the partitions' own TopMetal1
+     - 6.0 mV
+     - 12 mV
+   * - TopVia2 array under a tap (80 cuts of 2.2 Ω, 45 mA)
+     - 1.2 mV
+     - in the top's 12 mV
+   * - Partition, Metal1 rails and via stacks at four times the average
+       current density
+     - under 1 mV
+     - 12 mV
+
+About half the top's allowance stays in reserve, because the sheet model
+spreads the current evenly within each region and leaves out the via arrays
+away from the taps. The partition grid is far from its limit, and its TopMetal1
+pitch is set by the top's vertical current and the current per via stack rather
+than by its own drop.
+
+The top's TopMetal2 ties the partitions' TopMetal1 pins, which then carry part
+of the top's vertical current that neither level's own analysis sees. A merged
+analysis of the top and partition grids at 1.25 times peak therefore gives the
+final drop, the current density in every supply wire and via against 70% of the
+LEF limits, and the current of every tap. The figures come from that run.
+
+
+Verification
+============
+
+The specification and a bit-exact Python reference model
+(``model/tds_model.py``) come before the RTL. The model writes the stimulus and
+the expected output of every bench run into ``tests/cases/``. The top's
+self-checking testbench is written from this specification by someone other
+than the RTL's author, and tests the partitions where they stand.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - Peak workload at the largest stagger and slope, prints the line cycles
+       and lanes, gives the activity for power
+   * - ``stalls``
+     - Output stalls, with ``out_ready`` held low for six lines and low one
+       cycle in three, at full rate
+   * - ``reset_core``
+     - Core reset alone in mid-traffic, a register access in the first cycle
+       after it
+   * - ``reset_pos``
+     - 10 µs position reset alone in mid-traffic, stale entries and flags
+   * - ``registers``
+     - Register map, flag set and clear, writes against line starts, log reads
+       against logging
+   * - ``position``
+     - Brackets, pitches and reciprocals against the model, reading gaps
+   * - ``windows``
+     - Phase range cases, the span rule and one step beyond it
+   * - ``seams``
+     - Seam blending and the word map
+   * - ``pairing``
+     - Row starts with extra and missing pulses, pairing by line number
+   * - ``start``
+     - Output start when the first output line lies before the stored data
+   * - ``hold``
+     - Write hold under a long output stall
+   * - ``mbist``
+     - BIST of all 18 memories, entered and left with traffic running
+
+Own scripts cover the scan shift through every chain, a four-state start in
+Icarus, flat timing over both levels, the clock insertion delay, utilization,
+the merged IR and current-density analysis, and BIST on the final netlists of
+both levels together. Measured results are recorded with the runs.

@@ -1,0 +1,197 @@
+// Input buffer and line writer of a band. Words arrive against credits into an eight-place
+// buffer, and each word is written to its line's memory as two 32-bit halves in consecutive
+// cycles, after which its credit goes back. The first write of a line waits while it would
+// overwrite a line that the current output line still needs, and a finished line updates the
+// newest line and the count of consecutive complete lines.
+
+module band_write
+  import tds_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // input words and write hold
+  input  logic        in_valid,
+  input  logic        in_sol,
+  input  logic [5:0]  in_line,
+  input  logic [63:0] in_data,
+  input  logic [5:0]  keep_line,
+  input  logic        keep_valid,
+  input  logic        bist_mode,
+  input  logic        bist_hold,
+  output logic        in_credit,
+
+  // line status
+  output logic [5:0]  newest_line,
+  output logic [5:0]  line_count,
+
+  // port A pins
+  output logic [3:0]  write_enable,
+  output logic [9:0]  write_address,
+  output logic [31:0] write_data
+);
+
+  localparam int DEPTH = IN_CREDITS;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  // buffer
+  logic [DEPTH-1:0]        entry_sol;
+  logic [DEPTH-1:0][5:0]   entry_line;
+  logic [DEPTH-1:0][63:0]  entry_data;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   fill;
+
+  logic        head_valid;
+  logic        head_sol;
+  logic [5:0]  head_line;
+  logic [63:0] head_data;
+
+  assign head_valid = fill != '0;
+  assign head_sol = entry_sol[read_pointer];
+  assign head_line = entry_line[read_pointer];
+  assign head_data = entry_data[read_pointer];
+
+  // writer state
+  logic       line_open;
+  logic [5:0] line_number;
+  logic [5:0] word_index;
+  logic       second_half;
+
+  // writer decisions
+  logic       starting;
+  logic [5:0] keep_distance;
+  logic       overwrite_hazard;
+  logic       discard;
+  logic       write_now;
+  logic       pop;
+  logic       line_finished;
+  logic [4:0] target_line;
+  logic [5:0] target_word;
+
+  assign starting = head_sol && !second_half;
+
+  assign keep_distance = head_line - keep_line;
+  assign overwrite_hazard = keep_valid && keep_distance >= 6'd32;
+
+  // In BIST mode every buffered word is dropped, so the buffer drains and port A stays idle.
+  assign discard = head_valid && (bist_mode || (!head_sol && !line_open));
+  assign write_now = head_valid && !discard && !(starting && overwrite_hazard);
+  assign pop = discard || (write_now && second_half);
+  assign line_finished = write_now && second_half && word_index == 6'd63;
+
+  assign target_line = starting ? head_line[4:0] : line_number[4:0];
+  assign target_word = starting ? 6'd0 : word_index;
+
+  // buffer storage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_sol <= '0;
+      entry_line <= '0;
+      entry_data <= '0;
+    end else if (in_valid) begin
+      entry_sol[write_pointer] <= in_sol;
+      entry_line[write_pointer] <= in_line;
+      entry_data[write_pointer] <= in_data;
+    end
+  end
+
+  // buffer pointers and credits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fill <= '0;
+      in_credit <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+
+      if (in_valid && !pop) begin
+        fill <= fill + 1'b1;
+      end else if (pop && !in_valid) begin
+        fill <= fill - 1'b1;
+      end
+
+      in_credit <= pop;
+    end
+  end
+
+  // line writer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_open <= 1'b0;
+      line_number <= '0;
+      word_index <= '0;
+      second_half <= 1'b0;
+    end else if (bist_mode) begin
+      line_open <= 1'b0;
+      second_half <= 1'b0;
+    end else if (write_now) begin
+      second_half <= !second_half;
+
+      if (starting) begin
+        line_open <= 1'b1;
+        line_number <= head_line;
+        word_index <= '0;
+      end
+
+      if (second_half) begin
+        word_index <= word_index + 1'b1;
+      end
+
+      if (line_finished) begin
+        line_open <= 1'b0;
+      end
+    end
+  end
+
+  // newest line and run length
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_line <= '0;
+      line_count <= '0;
+    end else if (line_finished) begin
+      newest_line <= line_number;
+
+      if (line_number == newest_line + 6'd1 && line_count != '0) begin
+        if (line_count != 6'd63) begin
+          line_count <= line_count + 1'b1;
+        end
+      end else begin
+        line_count <= 6'd1;
+      end
+    end
+  end
+
+  // port A pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= '0;
+      write_address <= '0;
+      write_data <= '0;
+    end else begin
+      write_enable <= '0;
+
+      if (write_now && !bist_hold) begin
+        write_enable[target_line[1:0]] <= 1'b1;
+      end
+
+      write_address <= {target_line[4:2], target_word, second_half};
+      write_data <= second_half ? head_data[63:32] : head_data[31:0];
+    end
+  end
+
+  // credit discipline
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(in_valid && fill == (POINTER_BITS + 1)'(DEPTH)));
+    end
+  end
+
+endmodule

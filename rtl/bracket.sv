@@ -1,0 +1,157 @@
+// Finds the logged line n of one sensor row with p[n] <= position < p[n+1].
+// The pointer starts at the first entry logged since reset and only moves forward, one log read per
+// step. Entry n and the entry after it are kept in registers, so a walk for the next output line
+// usually needs a single read. Before the first output line has started, a position below p[n]
+// makes the line a skip instead of a walk.
+module bracket (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [31:0] position,
+  input  logic        line_started,
+
+  input  logic        log_any,
+  input  logic [5:0]  log_first,
+  input  logic [63:0] log_valid,
+  input  logic [63:0] log_stale,
+
+  output logic        rd_req,
+  output logic [5:0]  rd_addr,
+  input  logic        rd_ack,
+  input  logic [63:0] rd_data,
+
+  output logic        done,
+  output logic        skip,
+  output logic        behind,
+  output logic        stale,
+  output logic [5:0]  index,
+  output logic [31:0] along_low,
+  output logic [31:0] along_high,
+  output logic [31:0] yaw_low
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FIRST,
+    READ_LOW,
+    CHECK,
+    STEP,
+    READ_HIGH,
+    COMPARE
+  } state_t;
+
+  state_t      state;
+  logic        primed;
+  logic        high_loaded;
+  logic [31:0] yaw_high;
+
+  // position against both ends
+  logic [5:0]  next_index;
+  logic [31:0] low_difference;
+  logic [31:0] high_difference;
+
+  assign next_index = index + 6'd1;
+  assign low_difference = position - along_low;
+  assign high_difference = position - along_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      primed <= 1'b0;
+      high_loaded <= 1'b0;
+      rd_req <= 1'b0;
+      rd_addr <= '0;
+      done <= 1'b0;
+      skip <= 1'b0;
+      behind <= 1'b0;
+      stale <= 1'b0;
+      index <= '0;
+      along_low <= '0;
+      along_high <= '0;
+      yaw_low <= '0;
+      yaw_high <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            done <= 1'b0;
+            skip <= 1'b0;
+            behind <= 1'b0;
+            state <= primed ? CHECK : FIRST;
+          end
+        end
+
+        // wait for the first entry since reset
+        FIRST: begin
+          if (log_any) begin
+            index <= log_first;
+            rd_req <= 1'b1;
+            rd_addr <= log_first;
+            state <= READ_LOW;
+          end
+        end
+
+        READ_LOW: begin
+          if (rd_ack) begin
+            rd_req <= 1'b0;
+            along_low <= rd_data[31:0];
+            yaw_low <= rd_data[63:32];
+            primed <= 1'b1;
+            high_loaded <= 1'b0;
+            state <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          if (low_difference[31] && !line_started) begin
+            skip <= 1'b1;
+            done <= 1'b1;
+            state <= IDLE;
+          end else begin
+            state <= STEP;
+          end
+        end
+
+        // entry n+1 from the register or the log
+        STEP: begin
+          if (high_loaded) begin
+            state <= COMPARE;
+          end else if (log_valid[next_index]) begin
+            rd_req <= 1'b1;
+            rd_addr <= next_index;
+            state <= READ_HIGH;
+          end
+        end
+
+        READ_HIGH: begin
+          if (rd_ack) begin
+            rd_req <= 1'b0;
+            along_high <= rd_data[31:0];
+            yaw_high <= rd_data[63:32];
+            high_loaded <= 1'b1;
+            state <= COMPARE;
+          end
+        end
+
+        COMPARE: begin
+          if (!high_difference[31]) begin
+            index <= next_index;
+            along_low <= along_high;
+            yaw_low <= yaw_high;
+            high_loaded <= 1'b0;
+            state <= STEP;
+          end else begin
+            behind <= low_difference[31];
+            stale <= log_stale[index] | log_stale[next_index];
+            done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,254 @@
+// Position logs of sensor rows A and B.
+// The latest reading pair from the position FIFO is held in a register. A row
+// start writes it to that row's log memory at the line number, or, when no new
+// reading arrived since the row's previous start, writes an estimate from the
+// previous entry and the last good pitch and marks the entry stale. Row-start
+// writes take the memory first, then line_param reads, then register reads.
+module pos_log (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic             bist_mode,
+  input  logic             bist_active,
+
+  input  logic [1:0]       row_start,
+  input  logic [11:0]      row_line,
+
+  input  logic             fifo_valid,
+  input  logic [63:0]      fifo_data,
+  output logic             fifo_pop,
+
+  output logic [1:0][63:0] log_valid,
+  output logic [1:0][63:0] log_stale,
+  output logic [1:0][5:0]  log_first,
+  output logic [1:0]       log_any,
+
+  input  logic             param_rd_req,
+  input  logic             param_rd_row,
+  input  logic [5:0]       param_rd_addr,
+  output logic             param_rd_ack,
+  output logic [63:0]      param_rd_data,
+
+  input  logic             reg_rd_req,
+  input  logic             reg_rd_row,
+  input  logic [5:0]       reg_rd_addr,
+  output logic             reg_rd_ack,
+  output logic [63:0]      reg_rd_data,
+
+  input  logic             bist_en,
+  input  logic             bist_men,
+  input  logic             bist_wen,
+  input  logic             bist_ren,
+  input  logic [5:0]       bist_addr,
+  input  logic [63:0]      bist_din,
+  output logic [1:0][63:0] capture,
+
+  output logic             idle
+);
+
+  logic [1:0]       start_q;
+  logic [11:0]      line_q;
+  logic [63:0]      latest;
+  logic [1:0]       fresh;
+
+  logic [1:0]       param_want;
+  logic [1:0]       reg_want;
+  logic             param_issue;
+  logic             reg_issue;
+  logic             param_stage1;
+  logic             param_stage2;
+  logic             param_busy;
+  logic             reg_stage1;
+  logic             reg_stage2;
+  logic             reg_busy;
+
+  logic [1:0]       pin_men;
+  logic [1:0]       pin_wen;
+  logic [1:0]       pin_ren;
+  logic [1:0][5:0]  pin_addr;
+  logic [1:0][63:0] pin_din;
+  logic [1:0][63:0] dout;
+
+  // row start and latest reading
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      start_q <= '0;
+      line_q <= '0;
+    end else begin
+      start_q <= row_start & {2{~bist_mode}};
+      line_q <= row_line;
+    end
+
+  assign fifo_pop = fifo_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      latest <= '0;
+      fresh <= '0;
+    end else begin
+      if (fifo_valid) begin
+        latest <= fifo_data;
+        fresh <= 2'b11;
+      end else begin
+        fresh <= fresh & ~start_q;
+      end
+    end
+
+  // read requests
+  // A requester holds its request until the acknowledge, so its stage flags
+  // double as the busy flag.
+  assign param_busy = param_stage1 || param_stage2 || param_rd_ack;
+  assign reg_busy = reg_stage1 || reg_stage2 || reg_rd_ack;
+
+  for (genvar r = 0; r < 2; r++) begin : g_want
+    assign param_want[r] = param_rd_req && (param_rd_row == r) && !param_busy && !bist_mode;
+    assign reg_want[r] = reg_rd_req && (reg_rd_row == r) && !reg_busy && !bist_active;
+  end
+
+  assign param_issue = |(param_want & ~start_q);
+  assign reg_issue = |(reg_want & ~start_q & ~param_want);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      param_stage1 <= 1'b0;
+      param_stage2 <= 1'b0;
+      param_rd_ack <= 1'b0;
+      reg_stage1 <= 1'b0;
+      reg_stage2 <= 1'b0;
+      reg_rd_ack <= 1'b0;
+    end else begin
+      param_stage1 <= param_issue;
+      param_stage2 <= param_stage1;
+      param_rd_ack <= param_stage2;
+      reg_stage1 <= reg_issue;
+      reg_stage2 <= reg_stage1;
+      reg_rd_ack <= reg_stage2;
+    end
+
+  assign param_rd_data = capture[param_rd_row];
+  assign reg_rd_data = capture[reg_rd_row];
+
+  // one log per row
+  for (genvar r = 0; r < 2; r++) begin : g_row
+    logic [5:0]  line;
+    logic [31:0] prev_along;
+    logic [31:0] prev_yaw;
+    logic [31:0] last_pitch;
+    logic        prev_stale;
+    logic [31:0] entry_along;
+    logic [31:0] entry_yaw;
+    logic        row_clk;
+    logic        any_entry;
+    logic [5:0]  first;
+    logic [63:0] valid;
+    logic [63:0] stale;
+    logic [63:0] din;
+
+    assign line = line_q[6*r +: 6];
+
+    // entry to log
+    always_comb begin
+      if (fresh[r] || !any_entry) begin
+        entry_along = latest[31:0];
+        entry_yaw = latest[63:32];
+      end else begin
+        entry_along = prev_along + last_pitch;
+        entry_yaw = prev_yaw;
+      end
+    end
+
+    // The row's log state changes only at its row starts.
+    tds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start_q[r]),
+      .test_enable (test_mode),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n)
+      if (!rst_n) begin
+        prev_along <= '0;
+        prev_yaw <= '0;
+        last_pitch <= '0;
+        prev_stale <= 1'b0;
+        any_entry <= 1'b0;
+        first <= '0;
+        valid <= '0;
+        stale <= '0;
+        din <= '0;
+      end else begin
+        if (fresh[r] && any_entry && !prev_stale)
+          last_pitch <= latest[31:0] - prev_along;
+        prev_along <= entry_along;
+        prev_yaw <= entry_yaw;
+        prev_stale <= ~fresh[r];
+        any_entry <= 1'b1;
+        if (!any_entry)
+          first <= line;
+        valid[line] <= 1'b1;
+        valid[line ^ 6'd32] <= 1'b0;
+        stale[line] <= ~fresh[r];
+        din <= {entry_yaw, entry_along};
+      end
+
+    assign log_any[r] = any_entry;
+    assign log_first[r] = first;
+    assign log_valid[r] = valid;
+    assign log_stale[r] = stale;
+    assign pin_din[r] = din;
+
+    // memory pins
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        pin_men[r] <= 1'b0;
+        pin_wen[r] <= 1'b0;
+        pin_ren[r] <= 1'b0;
+        pin_addr[r] <= '0;
+      end else if (start_q[r]) begin
+        pin_men[r] <= 1'b1;
+        pin_wen[r] <= 1'b1;
+        pin_ren[r] <= 1'b0;
+        pin_addr[r] <= line;
+      end else if (param_want[r]) begin
+        pin_men[r] <= 1'b1;
+        pin_wen[r] <= 1'b0;
+        pin_ren[r] <= 1'b1;
+        pin_addr[r] <= param_rd_addr;
+      end else if (reg_want[r]) begin
+        pin_men[r] <= 1'b1;
+        pin_wen[r] <= 1'b0;
+        pin_ren[r] <= 1'b1;
+        pin_addr[r] <= reg_rd_addr;
+      end else begin
+        pin_men[r] <= 1'b0;
+        pin_wen[r] <= 1'b0;
+        pin_ren[r] <= 1'b0;
+      end
+
+    tds_log_ram u_log (
+      .clk       (clk),
+      .men       (pin_men[r]),
+      .wen       (pin_wen[r]),
+      .ren       (pin_ren[r]),
+      .addr      (pin_addr[r]),
+      .din       (pin_din[r]),
+      .dout      (dout[r]),
+      .bist_en   (bist_en),
+      .bist_men  (bist_men),
+      .bist_wen  (bist_wen),
+      .bist_ren  (bist_ren),
+      .bist_addr (bist_addr),
+      .bist_din  (bist_din)
+    );
+
+    // read data goes straight into flops beside the memory
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        capture[r] <= '0;
+      else
+        capture[r] <= dout[r];
+  end
+
+  assign idle = ~|{start_q, pin_men, param_stage1, param_stage2, reg_stage1, reg_stage2};
+
+endmodule

@@ -1,0 +1,177 @@
+// West input of the four sensor bands.
+// Each band has an input register, a pairing and framing check against the
+// row's log valid bits, a small skid buffer and a credit counter for the
+// partition's input buffer. Ready is a flop, so it is lowered while the skid
+// buffer could not take every word already on its way.
+module sensor_pipe
+  import tds_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             bist_mode,
+
+  input  logic [3:0][63:0] sen_data,
+  input  logic [3:0]       sen_valid,
+  input  logic [3:0]       sen_sol,
+  input  logic [3:0][5:0]  sen_line,
+  output logic [3:0]       sen_ready,
+
+  input  logic [63:0]      log_valid_a,
+  input  logic [63:0]      log_valid_b,
+
+  output logic [3:0]       band_valid,
+  output logic [3:0]       band_sol,
+  output logic [3:0][5:0]  band_line,
+  output logic [3:0][63:0] band_data,
+  input  logic [3:0]       band_credit,
+
+  output logic             flag_pair,
+  output logic             flag_frame,
+  output logic             idle
+);
+
+  localparam int SKID_DEPTH = 2;
+  localparam int CREDIT_BITS = $clog2(IN_CREDITS + 1);
+
+  logic [3:0] pair_miss;
+  logic [3:0] frame_error;
+  logic [3:0] band_idle;
+
+  for (genvar k = 0; k < 4; k++) begin : g_band
+    localparam bit ROW = k[0];
+
+    logic        accept;
+    logic        west_valid;
+    logic        west_sol;
+    logic [5:0]  west_line;
+    logic [63:0] west_data;
+
+    logic        line_open;
+    logic        line_forward;
+    logic [5:0]  word_count;
+    logic        paired;
+    logic        push;
+
+    logic [70:0] skid [SKID_DEPTH];
+    logic [1:0]  skid_count;
+    logic [1:0]  skid_count_next;
+    logic        skid_head;
+    logic        skid_tail;
+    logic        pop;
+    logic [CREDIT_BITS-1:0] credits;
+
+    // input register
+    assign accept = sen_valid[k] && sen_ready[k];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        west_valid <= 1'b0;
+        west_sol <= 1'b0;
+        west_line <= '0;
+        west_data <= '0;
+      end else begin
+        west_valid <= accept;
+        west_sol <= sen_sol[k];
+        west_line <= sen_line[k];
+        west_data <= sen_data[k];
+      end
+
+    // pairing and framing
+    assign paired = ROW ? log_valid_b[west_line] : log_valid_a[west_line];
+
+    always_comb begin
+      push = 1'b0;
+      pair_miss[k] = 1'b0;
+      frame_error[k] = 1'b0;
+      if (west_valid) begin
+        if (west_sol) begin
+          push = paired;
+          pair_miss[k] = !paired;
+          frame_error[k] = line_open;
+        end else if (line_open) begin
+          push = line_forward;
+        end else begin
+          frame_error[k] = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        line_open <= 1'b0;
+        line_forward <= 1'b0;
+        word_count <= '0;
+      end else if (west_valid) begin
+        if (west_sol) begin
+          line_open <= 1'b1;
+          line_forward <= paired;
+          word_count <= 6'd1;
+        end else if (line_open) begin
+          word_count <= word_count + 6'd1;
+          if (word_count == 6'd63)
+            line_open <= 1'b0;
+        end
+      end
+
+    // skid buffer
+    assign pop = (skid_count != 0) && (credits != 0);
+    assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        skid_count <= '0;
+        skid_head <= 1'b0;
+        skid_tail <= 1'b0;
+        for (int i = 0; i < SKID_DEPTH; i++)
+          skid[i] <= '0;
+      end else begin
+        skid_count <= skid_count_next;
+        if (push) begin
+          skid[skid_tail] <= {west_sol, west_line, west_data};
+          skid_tail <= ~skid_tail;
+        end
+        if (pop)
+          skid_head <= ~skid_head;
+      end
+
+    assign band_valid[k] = pop;
+    assign {band_sol[k], band_line[k], band_data[k]} = skid[skid_head];
+
+    // Ready counts the word in the input register and one more that may be
+    // accepted while the lowered ready is still on its way.
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        sen_ready[k] <= 1'b0;
+      else
+        sen_ready[k] <= !bist_mode && ({1'b0, skid_count_next} + {2'b0, accept} < 3'(SKID_DEPTH));
+
+    // credits for the partition input buffer
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        credits <= CREDIT_BITS'(IN_CREDITS);
+      else
+        credits <= credits - CREDIT_BITS'(pop) + CREDIT_BITS'(band_credit[k]);
+
+    // buffer and credit checks
+    always @(posedge clk)
+      if (rst_n) begin
+        assert (!(push && (skid_count == 2'(SKID_DEPTH)) && !pop));
+        assert (credits <= CREDIT_BITS'(IN_CREDITS));
+      end
+
+    assign band_idle[k] = !west_valid && (skid_count == 0) && (credits == CREDIT_BITS'(IN_CREDITS));
+  end
+
+  // flags
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      flag_pair <= 1'b0;
+      flag_frame <= 1'b0;
+    end else begin
+      flag_pair <= |pair_miss;
+      flag_frame <= |frame_error;
+    end
+
+  assign idle = &band_idle;
+
+endmodule
