@@ -206,7 +206,7 @@ def window_span(frac, slope):
     d = [tm.band_position(0, frac, 0, slope, k) for k in range(4)]
     lows, highs = [], []
     for k in range(4):
-        lo, hi = tm.window(d[k], slope, 0)
+        lo, hi = tm.window(d[k], slope)
         lows.append(tm.sdist6(lo))
         highs.append(tm.sdist6(hi))
     return max(highs) - min(lows)
@@ -283,10 +283,19 @@ def run_pairing():
     run.pitch = PITCH + 300
     run.period()
     run.pitch = PITCH
-    run.lines(8)
+    run.lines(3)
+
+    # Four empty periods let the output catch up with the input after the reset, so that the
+    # missing row A start meets the same output line under every latency.
+    run.lines(4, line=False)
+    run.lines(1)
+    missing = run.period(rows=(False, True))
+    run.lines(6)
     run.period(line=False, bands=(False, True, False, False))
     run.reads += [log_address(0, extra + 1), log_address(0, extra + 1, 1),
                   log_address(1, extra + 1), log_address(0, extra + 2)]
+    run.reads += [log_address(0, missing), log_address(0, missing, 1),
+                  log_address(0, missing + 1), log_address(1, missing)]
     return run
 
 
@@ -308,7 +317,8 @@ def run_registers():
                    (tm.REG_CTRL, 0x3)])
     run.mid = [(tm.REG_DELAY + 0, 0x8000), (tm.REG_DELAY + 0, 0x0000),
                (tm.REG_ORIGIN, (origin - 3 * PITCH) & tm.MASK32),
-               (tm.REG_FLAGS, tm.FLAG_BRACKET), (tm.REG_DELAY + 2, 0x1800)]
+               (tm.REG_FLAGS, tm.FLAG_BRACKET), (tm.REG_DELAY + 2, 0x1800),
+               (tm.REG_OUT_PITCH, 2 * PITCH + 50)]
     events = {MID_PERIODS[i]: tm.EVENT_MID_WRITE for i in range(len(run.mid))}
     events[LOG_READ_PERIOD] = tm.EVENT_LOG_READ
     for n in range(46):
@@ -321,7 +331,7 @@ def run_registers():
     return run
 
 
-MID_PERIODS = [11, 15, 21, 28, 32]
+MID_PERIODS = [11, 15, 21, 28, 32, 36]
 LOG_READ_PERIOD = 12
 
 

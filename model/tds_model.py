@@ -25,7 +25,9 @@ these cycles, counted from the first cycle of the period:
 * cycle 48: one line is queued for each band whose flag is set.  Band k's j-th
   line of the run (j counted from 0 over the whole run, across resets) has the
   line number j mod 64 and the pixels pix(seed, k, j, col).  A band that skips
-  a period therefore stays one period behind for the rest of the run.
+  a period therefore stays one period behind for the rest of the run.  A period
+  that sends a row's lines with that row's start flag clear is a missing row
+  start.
 * a driver per band presents queued words whenever ready allows.
 
 The row line fields hold the row's line index counted from the start of the
@@ -84,9 +86,8 @@ Timing assumptions
   skipped, or after CTRL.ENABLE for line 0), in 17 to 102 cycles once the
   log entries they need are there, so a line follows the previous one with
   no idle slot.  A skip takes 3 to 36 cycles.
-* The partition clamps a tap against its own newest line and line count in
-  the cycle the word is read.  Cases in which a line completing during an
-  output line could change a word are rejected by the latency sets.
+* The partition clamps taps against the newest line and line count it holds
+  when word 0 of the output line is read, and keeps them for the line.
 * ``out_ready`` only delays words; the output FIFO holds 16 words and a word
   is started only with a place reserved for it.
 
@@ -106,11 +107,12 @@ Choices where the block's rules leave a case open
   starts; a line skipped before the first output line raises none.  Every
   case is checked to give the same FLAGS when they are raised as soon as the
   parameters are ready instead.
-* P_r(m) uses an accumulator: A(0) = 0, A(m) = A(m-1) + OUT_PITCH with
-  OUT_PITCH as snapshotted for line m.  A later OUT_PITCH write does not move
-  the lines already passed.
+* P_r(m) is the formula itself, with ORIGIN and OUT_PITCH as snapshotted for
+  line m, so an OUT_PITCH write moves every later line by m times the change.
 * The fraction uses the whole difference P_r - p[n] and saturates at 4095,
-  also when PITCH has saturated the pitch.
+  also when PITCH has saturated the pitch.  The pitch is the unsigned 32-bit
+  difference, so a negative one saturates too.  A pitch of 0 (possible only
+  with BRACKET) is taken as 1 and raises PITCH.
 * A dropped line counts 64 words like a forwarded one; a sol inside it ends
   it early and sets FRAME.
 * A position reset does not clear the latest reading or the fresh bits; only
@@ -378,13 +380,14 @@ class RowFraction:
 
 def row_fraction(position, along_n, along_next):
     diff = sdiff32(position, along_n)
-    pitch = sdiff32(along_next, along_n)
+    pitch = (along_next - along_n) & MASK32
     pitch_flag = False
     if pitch >= 1 << 24:
         pitch = (1 << 24) - 1
         pitch_flag = True
-    if pitch <= 0:
-        raise ModelError(f"pitch {pitch} not positive")
+    elif pitch == 0:
+        pitch = 1
+        pitch_flag = True
     e, dn, recip = normalize_pitch(pitch)
     if diff < 0:
         return RowFraction(0, recip, e, pitch_flag, True)
@@ -431,11 +434,13 @@ def word_phases(d, s, w):
     return base, phases
 
 
-def window(d, s, newest):
+def window(d, s):
     """Lowest and highest tap line of a band's output line, mod 64."""
-    first = sdist6(word_base(d, s, 0) - newest)
-    last = sdist6(word_base(d, s, MEM_WORDS - 1) - newest)
-    return (newest + min(first, last) - 1) & 63, (newest + max(first, last) + 2) & 63
+    first = word_base(d, s, 0)
+    last = word_base(d, s, MEM_WORDS - 1)
+    if s < 0:
+        first, last = last, first
+    return (first - 1) & 63, (last + 2) & 63
 
 
 def clamp_tap(tap, newest, count):
@@ -597,6 +602,7 @@ class OutLine:
     words: list = field(default_factory=lambda: [None] * MEM_WORDS)
     read_times: list = field(default_factory=lambda: [None] * MEM_WORDS)
     synthesized: set = field(default_factory=set)
+    views: list | None = None
     clamps: int = 0
     depth: int = -64
     span: int = 0
@@ -630,9 +636,15 @@ class _Log:
         self.prev_along = [0, 0]
         self.prev_yaw = [0, 0]
         self.prev_stale = [False, False]
+        self.prev_line = [0, 0]
         self.last_pitch = [0, 0]
 
     def write(self, row, line, time):
+        # one missing start
+        if self.has_prev[row] and (line - self.prev_line[row]) & 63 == 2:
+            self._store(row, (line - 1) & 63, time,
+                        (self.prev_along[row] + self.last_pitch[row]) & MASK32,
+                        self.prev_yaw[row], True)
         if self.fresh[row]:
             along, yaw = self.latest
             stale = False
@@ -647,9 +659,16 @@ class _Log:
             else:
                 along, yaw = self.latest
                 self.last_pitch[row] = 0
+        self._store(row, line, time, along, yaw, stale)
+        if self.first[row] is None:
+            self.first[row] = line
+            self.first_time[row] = time
+
+    def _store(self, row, line, time, along, yaw, stale):
         self.prev_along[row] = along
         self.prev_yaw[row] = yaw
         self.prev_stale[row] = stale
+        self.prev_line[row] = line
         self.has_prev[row] = True
         self.ram_along[row][line] = along
         self.ram_yaw[row][line] = yaw
@@ -657,10 +676,7 @@ class _Log:
         self.stale[row][line] = stale
         self.stale_hist[row][line].append((time, stale))
         self.valid_since[row][line] = time
-        self.valid_since[row][(line + 32) % 64] = None
-        if self.first[row] is None:
-            self.first[row] = line
-            self.first_time[row] = time
+        self.valid_since[row][(line + 1) % 64] = None
 
     def valid(self, row, line, time, latency):
         since = self.valid_since[row][line]
@@ -768,8 +784,8 @@ class Simulation:
         self.running = False
         self.lp_state = "off"
         self.lp_m = 0
-        self.lp_acc = 0
         self.lp_n = [None, None]
+        self.keep_lines = None
         self.first_started = False
         self.lp_line = None
         self.active = None
@@ -824,11 +840,13 @@ class Simulation:
         return p
 
     def _read_word(self, line, t, time):
+        if line.views is None:
+            line.views = [band.status(time) for band in self.bands]
         slots = []
         clamped = False
         for k in range(4):
             band = self.bands[k]
-            newest, count = band.status(time)
+            newest, count = line.views[k]
             if count == 0:
                 raise ModelError("word read from an empty band")
             line.depth = max(line.depth, sdist6(newest - line.lo[k]))
@@ -891,13 +909,9 @@ class Simulation:
             self.lp_state = "wait_enable"
             return
         self.lp_snap = dict(self.regs)
-        if self.lp_m == 0:
-            self.lp_acc = 0
-        else:
-            self.lp_acc = (self.lp_acc + self.lp_snap[REG_OUT_PITCH]) & MASK32
-        origin = self.lp_snap[REG_ORIGIN]
-        self.lp_pos = [(origin + self.lp_acc + self.lp_snap[REG_OFFSET_A]) & MASK32,
-                       (origin + self.lp_acc + self.lp_snap[REG_OFFSET_B]) & MASK32]
+        base = self.lp_snap[REG_ORIGIN] + self.lp_m * self.lp_snap[REG_OUT_PITCH]
+        self.lp_pos = [(base + self.lp_snap[REG_OFFSET_A]) & MASK32,
+                       (base + self.lp_snap[REG_OFFSET_B]) & MASK32]
         self.lp_state = "bracket"
         self.lp_attempt = time + self.t.bracket_delay
 
@@ -953,31 +967,18 @@ class Simulation:
         for k in range(4):
             n, rf, _ = rows[k % 2]
             d.append(band_position(n, rf.frac, snap[REG_DELAY + k], slope, k))
-        ends = []
-        for k in range(4):
-            ends.append((word_base(d[k], slope, 0), word_base(d[k], slope, MEM_WORDS - 1)))
+        ends = [window(d[k], slope) for k in range(4)]
         self.lp_line = dict(m=self.lp_m, d=d, s=slope, ends=ends, flags=flags,
                             n=[rows[0][0], rows[1][0]],
                             frac=[rows[0][1].frac, rows[1][1].frac],
                             position=list(self.lp_pos))
         self._set_flag(flags, time, self.flag_sets_computed)
 
-    def _windows(self, views):
-        lo, hi = [], []
-        for k in range(4):
-            newest = views[k][0]
-            first, last = self.lp_line["ends"][k]
-            a = sdist6(first - newest)
-            b = sdist6(last - newest)
-            lo.append((newest + min(a, b) - 1) & 63)
-            hi.append((newest + max(a, b) + 2) & 63)
-        return lo, hi
-
     def _offer_check(self, time):
         views = [band.status(time - self.t.status_latency) for band in self.bands]
         if any(count == 0 for _, count in views):
             return "wait"
-        lo, hi = self._windows(views)
+        lo, hi = zip(*self.lp_line["ends"])
         if not self.first_started:
             for k in range(4):
                 newest, count = views[k]
@@ -986,14 +987,17 @@ class Simulation:
                     return "skip"
         for k in range(4):
             newest = views[k][0]
-            if not (sdist6(hi[k] - newest) <= 0 or sdist6(newest - lo[k]) >= MAX_SPAN):
-                return "wait"
+            if sdist6(hi[k] - newest) <= 0 or sdist6(newest - lo[k]) >= MAX_SPAN:
+                continue
+            if self.keep_lines is not None and sdist6(newest - self.keep_lines[k]) >= MAX_SPAN:
+                continue
+            return "wait"
         return "ready"
 
     def _start_line(self, time):
         info = self.lp_line
         views = [band.status(time - self.t.status_latency) for band in self.bands]
-        lo, hi = self._windows(views)
+        lo, hi = (list(v) for v in zip(*info["ends"]))
         low = max(sdist6(views[k][0] - lo[k]) for k in range(4))
         high = min(sdist6(views[k][0] - hi[k]) for k in range(4))
         flags = info["flags"]
@@ -1012,6 +1016,7 @@ class Simulation:
             self.first_started = True
         self.line_count = info["m"]
         self.running = True
+        self.keep_lines = lo
         for k, band in enumerate(self.bands):
             band.keep_times.append(time + self.t.keep_latency)
             band.keep_values.append((lo[k], True))
@@ -1138,7 +1143,7 @@ class Simulation:
         line_number = j & 63
         if v == 0:
             keep_line, keep_valid = band.keep(time)
-            if keep_valid and ((line_number - keep_line) & 63) > 31:
+            if keep_valid and ((line_number - keep_line) & 63) in (MAX_SPAN + 1, MAX_SPAN + 2):
                 band.hold_cycles += 1
                 return
         band.pipe.popleft()

@@ -48,6 +48,7 @@ module band_mbist (
 
   tds_clock_gate u_bist_gate (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (start_accepted || state != IDLE),
     .test_enable(test_mode),
     .gated_clk  (bist_clk)

@@ -72,7 +72,10 @@ module band_write
   assign starting = head_sol && !second_half;
 
   assign keep_distance = head_line - keep_line;
-  assign overwrite_hazard = keep_valid && keep_distance >= 6'd32;
+  // Line keep_line + 31 (or + 32 after a dropped line) would overwrite keep_line's slot.
+  // A wider distance means the needed line is gone already, and holding then could
+  // only stall the sensor for good.
+  assign overwrite_hazard = keep_valid && (keep_distance == 6'd31 || keep_distance == 6'd32);
 
   // In BIST mode every buffered word is dropped, so the buffer drains and port A stays idle.
   assign discard = head_valid && (bist_mode || (!head_sol && !line_open));
@@ -187,9 +190,21 @@ module band_write
     end
   end
 
+  // Flops start from any value in simulation, so the checks hold off until a clock edge has
+  // seen the reset. The flag feeds only assertions and leaves nothing in synthesis.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // credit discipline
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(in_valid && fill == (POINTER_BITS + 1)'(DEPTH)));
     end
   end

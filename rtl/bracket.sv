@@ -45,15 +45,17 @@ module bracket (
   logic        primed;
   logic        high_loaded;
   logic [31:0] yaw_high;
+  logic        stale_low;
+  logic        stale_high;
 
-  // position against both ends
+  // position against p[n] in CHECK, against p[n+1] otherwise
   logic [5:0]  next_index;
-  logic [31:0] low_difference;
-  logic [31:0] high_difference;
+  logic [31:0] bound;
+  logic        below;
 
   assign next_index = index + 6'd1;
-  assign low_difference = position - along_low;
-  assign high_difference = position - along_high;
+  assign bound = (state == CHECK) ? along_low : along_high;
+  assign below = $signed(position - bound) < 0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,20 +67,24 @@ module bracket (
       done <= 1'b0;
       skip <= 1'b0;
       behind <= 1'b0;
-      stale <= 1'b0;
       index <= '0;
       along_low <= '0;
       along_high <= '0;
       yaw_low <= '0;
       yaw_high <= '0;
+      stale_low <= 1'b0;
+      stale_high <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
             done <= 1'b0;
             skip <= 1'b0;
-            behind <= 1'b0;
-            state <= primed ? CHECK : FIRST;
+            if (primed) begin
+              state <= CHECK;
+            end else begin
+              state <= FIRST;
+            end
           end
         end
 
@@ -97,6 +103,7 @@ module bracket (
             rd_req <= 1'b0;
             along_low <= rd_data[31:0];
             yaw_low <= rd_data[63:32];
+            stale_low <= log_stale[rd_addr];
             primed <= 1'b1;
             high_loaded <= 1'b0;
             state <= CHECK;
@@ -104,11 +111,12 @@ module bracket (
         end
 
         CHECK: begin
-          if (low_difference[31] && !line_started) begin
+          if (below && !line_started) begin
             skip <= 1'b1;
             done <= 1'b1;
             state <= IDLE;
           end else begin
+            behind <= below;
             state <= STEP;
           end
         end
@@ -129,21 +137,22 @@ module bracket (
             rd_req <= 1'b0;
             along_high <= rd_data[31:0];
             yaw_high <= rd_data[63:32];
+            stale_high <= log_stale[rd_addr];
             high_loaded <= 1'b1;
             state <= COMPARE;
           end
         end
 
         COMPARE: begin
-          if (!high_difference[31]) begin
+          if (!below) begin
             index <= next_index;
             along_low <= along_high;
             yaw_low <= yaw_high;
+            stale_low <= stale_high;
+            behind <= 1'b0;
             high_loaded <= 1'b0;
             state <= STEP;
           end else begin
-            behind <= low_difference[31];
-            stale <= log_stale[index] | log_stale[next_index];
             done <= 1'b1;
             state <= IDLE;
           end
@@ -153,5 +162,7 @@ module bracket (
       endcase
     end
   end
+
+  assign stale = stale_low | stale_high;
 
 endmodule

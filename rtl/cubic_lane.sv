@@ -18,8 +18,9 @@ module cubic_lane
 
   // weight tables
   // The outer weights are never positive and the inner ones never negative, so the tables
-  // hold magnitudes and the outer products are subtracted.
-  typedef logic [31:0][13:0] weight_table_t;
+  // hold magnitudes and the outer products are subtracted. Each table is one flat vector of
+  // 32 entries of 14 bits, which every simulator indexes alike.
+  typedef logic [32*14-1:0] weight_table_t;
 
   function automatic weight_table_t weight_table(int tap);
     weight_table_t table_value;
@@ -35,7 +36,7 @@ module cubic_lane
         default: weight = 14'(-k * k * k + 16 * k * k);
       endcase
 
-      table_value[k] = weight;
+      table_value[14*k +: 14] = weight;
     end
 
     return table_value;
@@ -78,10 +79,10 @@ module cubic_lane
       center_pixel <= tap_data[1][8*column +: 8];
       after_pixel <= tap_data[2][8*column +: 8];
       far_pixel <= tap_data[3][8*column +: 8];
-      before_weight <= BEFORE_WEIGHT[phase][9:0];
-      center_weight <= CENTER_WEIGHT[phase];
-      after_weight <= AFTER_WEIGHT[phase];
-      far_weight <= FAR_WEIGHT[phase][9:0];
+      before_weight <= BEFORE_WEIGHT[14*phase +: 10];
+      center_weight <= CENTER_WEIGHT[14*phase +: 14];
+      after_weight <= AFTER_WEIGHT[14*phase +: 14];
+      far_weight <= FAR_WEIGHT[14*phase +: 10];
     end
   end
 

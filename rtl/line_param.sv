@@ -1,9 +1,9 @@
 // Parameters and start of every output line.
-// For line m we snapshot the settings, place both rows at P_r = ORIGIN + m*OUT_PITCH + OFFSET_r,
-// bracket P_r in each row's log, and divide by the measured pitch with the radix-4 reciprocal. One
-// sequential Booth multiplier then gives the yaw term, both fractions and the slope, from which the
-// line position D of every band and its tap window follow. The line is offered once every band holds
-// its window, and the next line is computed while this one is produced, in about 80 cycles.
+// For line m we snapshot the settings, bracket P_r = ORIGIN + m*OUT_PITCH + OFFSET_r in each row's
+// log and take the radix-4 reciprocal of the measured pitch. One sequential Booth multiplier then
+// gives the yaw term, both fractions and the slope, from which every band's line position D and tap
+// window follow, one band per cycle. The line is offered once every band holds its window, and the
+// next line is computed while this one is produced.
 module line_param
   import tds_pkg::*;
 (
@@ -68,19 +68,16 @@ module line_param
     POSITION,
     WALK_START,
     WALK,
-    PITCH,
-    COUNT,
-    SCALE,
-    RECIP_START,
+    PITCH_A,
+    PITCH_B,
+    CLAMP,
+    RECIP_A,
     RECIP_WAIT,
     FRAC_A,
     SLOPE,
     FRAC_B,
-    DRAIN,
-    PARAM_1,
-    PARAM_2,
-    PARAM_3,
-    PARAM_4,
+    PARAM,
+    PARAM_BAND,
     EVAL,
     READY,
     ADVANCE
@@ -101,16 +98,15 @@ module line_param
   logic        started;
   logic [31:0] pitch_product;
   logic [23:0] pitch_used;
-  logic [31:0] base_position;
   logic [31:0] position [ROWS];
 
   // settings snapshot
+  // ORIGIN is folded into both row offsets as it is taken.
   logic        snapshot;
   logic        settings_clk;
-  logic [31:0] origin_q;
+  logic [31:0] origin_a_q;
+  logic [31:0] origin_b_q;
   logic [23:0] out_pitch_q;
-  logic [31:0] offset_a_q;
-  logic [31:0] offset_b_q;
   logic [15:0] yaw_scale_q;
   logic [63:0] delay_q;
 
@@ -118,6 +114,7 @@ module line_param
 
   tds_clock_gate u_settings_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (snapshot),
     .test_enable (test_mode),
     .gated_clk   (settings_clk)
@@ -125,17 +122,15 @@ module line_param
 
   always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
-      origin_q <= '0;
+      origin_a_q <= '0;
+      origin_b_q <= '0;
       out_pitch_q <= '0;
-      offset_a_q <= '0;
-      offset_b_q <= '0;
       yaw_scale_q <= '0;
       delay_q <= '0;
     end else begin
-      origin_q <= origin;
+      origin_a_q <= origin + offset_a;
+      origin_b_q <= origin + offset_b;
       out_pitch_q <= out_pitch;
-      offset_a_q <= offset_a;
-      offset_b_q <= offset_b;
       yaw_scale_q <= yaw_scale;
       delay_q <= delay;
     end
@@ -231,15 +226,40 @@ module line_param
   assign log_rd_addr = grant[1] ? bracket_addr[1] : bracket_addr[0];
   assign bracket_ack = grant & {ROWS{log_rd_ack}};
 
-  // pitch and offset in the bracket
-  logic [23:0] pitch [ROWS];
-  logic        pitch_flag [ROWS];
-  logic [23:0] distance [ROWS];
-  logic        distance_far [ROWS];
-  logic [4:0]  zeros [ROWS];
-  logic [23:0] normalized [ROWS];
-  logic [4:0]  scale_shift [ROWS];
+  // pitch of each bracket
+  // A pitch outside 1 to 2^24-1 is clamped and flagged, both rows together in the cycle after
+  // the second subtraction.
+  logic [23:0]     pitch [ROWS];
+  logic [ROWS-1:0] pitch_over;
+  logic [ROWS-1:0] pitch_flag;
+  logic            pitch_row;
+  logic [31:0]     pitch_difference;
 
+  assign pitch_row = state == PITCH_B;
+  assign pitch_difference = bracket_high[pitch_row] - bracket_low[pitch_row];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pitch[0] <= '0;
+      pitch[1] <= '0;
+      pitch_over <= '0;
+      pitch_flag <= '0;
+    end else if ((state == PITCH_A) || (state == PITCH_B)) begin
+      pitch[pitch_row] <= pitch_difference[23:0];
+      pitch_over[pitch_row] <= pitch_difference[31:24] != 8'd0;
+    end else if (state == CLAMP) begin
+      for (int r = 0; r < ROWS; r++) begin
+        pitch_flag[r] <= pitch_over[r] || (pitch[r] == 24'd0);
+        if (pitch_over[r])
+          pitch[r] <= '1;
+        else if (pitch[r] == 24'd0)
+          pitch[r] <= 24'd1;
+      end
+    end
+  end
+
+  // reciprocal of the normalized pitch, row A then row B
+  // dn is the pitch shifted up to bit 23, top 16 bits; the product shift e + 5 is 28 - zeros.
   function automatic logic [4:0] leading_zeros(input logic [23:0] value);
     leading_zeros = 5'd23;
     for (int i = 0; i < 24; i++)
@@ -247,74 +267,33 @@ module line_param
         leading_zeros = 5'(23 - i);
   endfunction
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic [31:0] pitch_difference;
-    logic [31:0] offset_difference;
+  logic        recip_start;
+  logic        recip_row;
+  logic        recip_busy;
+  logic [17:0] reciprocal;
+  logic [4:0]  start_zeros;
+  logic [15:0] normalized;
+  logic [4:0]  zeros [ROWS];
 
-    assign pitch_difference = bracket_high[r] - bracket_low[r];
-    assign offset_difference = position[r] - bracket_low[r];
+  assign start_zeros = leading_zeros(pitch[recip_row]);
+  assign normalized = 16'((pitch[recip_row] << start_zeros) >> 8);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pitch[r] <= '0;
-        pitch_flag[r] <= 1'b0;
-        distance[r] <= '0;
-        distance_far[r] <= 1'b0;
-        zeros[r] <= '0;
-        normalized[r] <= '0;
-        scale_shift[r] <= '0;
-      end else begin
-        // a pitch outside 1 to 2^24-1 is clamped and flagged
-        if (state == PITCH) begin
-          if (pitch_difference[31:24] != 8'd0) begin
-            pitch[r] <= '1;
-            pitch_flag[r] <= 1'b1;
-          end else if (pitch_difference[23:0] == 24'd0) begin
-            pitch[r] <= 24'd1;
-            pitch_flag[r] <= 1'b1;
-          end else begin
-            pitch[r] <= pitch_difference[23:0];
-            pitch_flag[r] <= 1'b0;
-          end
-          distance[r] <= offset_difference[23:0];
-          distance_far[r] <= offset_difference[31:24] != 8'd0;
-        end
-
-        if (state == COUNT)
-          zeros[r] <= leading_zeros(pitch[r]);
-
-        // dn in the top 16 bits, shift e + 5 = 28 - zeros
-        if (state == SCALE) begin
-          normalized[r] <= pitch[r] << zeros[r];
-          scale_shift[r] <= 5'd28 - zeros[r];
-        end
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zeros[0] <= '0;
+      zeros[1] <= '0;
+    end else if (recip_start) begin
+      zeros[recip_row] <= start_zeros;
     end
   end
 
-  // reciprocals
-  logic [ROWS-1:0] recip_start;
-  logic [ROWS-1:0] recip_busy;
-  logic [17:0]     reciprocal [ROWS];
-
-  assign recip_start = (state == RECIP_START) ? 2'b11 : 2'b00;
-
-  recip_r4 u_recip_a (
+  recip_r4 u_recip (
     .clk     (clk),
     .rst_n   (rst_n),
-    .start   (recip_start[0]),
-    .divisor (normalized[0][23:8]),
-    .busy    (recip_busy[0]),
-    .result  (reciprocal[0])
-  );
-
-  recip_r4 u_recip_b (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .start   (recip_start[1]),
-    .divisor (normalized[1][23:8]),
-    .busy    (recip_busy[1]),
-    .result  (reciprocal[1])
+    .start   (recip_start),
+    .divisor (normalized),
+    .busy    (recip_busy),
+    .result  (reciprocal)
   );
 
   // shared multiplier
@@ -322,6 +301,8 @@ module line_param
   // holds the product shifted left by 26 - 2N.
   logic               mul_load;
   op_t                mul_load_op;
+  logic               load_row;
+  logic [31:0]        load_distance;
   logic signed [35:0] load_multiplicand;
   logic [25:0]        load_multiplier;
   logic [3:0]         load_digits;
@@ -333,12 +314,17 @@ module line_param
   logic [25:0]        mul_low;
   logic [3:0]         mul_count;
   logic               mul_done;
+  logic               mul_idle;
+  logic               distance_far;
   logic signed [23:0] yaw_term;
-  logic signed [15:0] slope;
+
+  assign mul_idle = (mul_count == 4'd0) && !mul_done;
+  assign load_row = mul_load_op == OP_FRAC_B;
+  assign load_distance = position[load_row] - bracket_low[load_row];
 
   always_comb begin
-    load_multiplicand = '0;
-    load_multiplier = '0;
+    load_multiplicand = {12'd0, load_distance[23:0]};
+    load_multiplier = {8'd0, reciprocal};
     load_digits = 4'd10;
     case (mul_load_op)
       OP_BASE: begin
@@ -351,30 +337,22 @@ module line_param
         load_multiplier = {{10{yaw_scale_q[15]}}, yaw_scale_q};
         load_digits = 4'd8;
       end
-      OP_FRAC_A: begin
-        load_multiplicand = {12'd0, distance[0]};
-        load_multiplier = {8'd0, reciprocal[0]};
-      end
       OP_SLOPE: begin
         load_multiplicand = {{12{yaw_term[23]}}, yaw_term};
-        load_multiplier = {8'd0, reciprocal[0]};
       end
-      default: begin
-        load_multiplicand = {12'd0, distance[1]};
-        load_multiplier = {8'd0, reciprocal[1]};
-      end
+      default: ;
     endcase
   end
 
+  // Booth digit decoded one step ahead, so a step is only the partial product select and the add
   logic               booth_one;
   logic               booth_two;
   logic               booth_negative;
+  logic [2:0]         next_digit_bits;
   logic signed [35:0] partial;
-  logic [36:0]        step_sum;
+  logic [35:0]        step_sum;
 
-  assign booth_one = multiplier[0] ^ multiplier[1];
-  assign booth_two = (multiplier[2:0] == 3'b011) || (multiplier[2:0] == 3'b100);
-  assign booth_negative = multiplier[2] && !(multiplier[1] && multiplier[0]);
+  assign next_digit_bits = mul_load ? {load_multiplier[1:0], 1'b0} : multiplier[4:2];
 
   always_comb begin
     partial = '0;
@@ -387,7 +365,7 @@ module line_param
   end
 
   // carry-in of the negated partial product rides in the extra low bit
-  assign step_sum = {mul_high, booth_negative} + {partial, booth_negative};
+  assign step_sum = 36'(({mul_high, booth_negative} + {partial, booth_negative}) >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -398,8 +376,15 @@ module line_param
       mul_low <= '0;
       mul_count <= '0;
       mul_done <= 1'b0;
+      distance_far <= 1'b0;
+      booth_one <= 1'b0;
+      booth_two <= 1'b0;
+      booth_negative <= 1'b0;
     end else begin
       mul_done <= (mul_count == 4'd1) && !mul_load;
+      booth_one <= next_digit_bits[0] ^ next_digit_bits[1];
+      booth_two <= (next_digit_bits == 3'b011) || (next_digit_bits == 3'b100);
+      booth_negative <= next_digit_bits[2] && !(next_digit_bits[1] && next_digit_bits[0]);
       if (mul_load) begin
         mul_op <= mul_load_op;
         multiplicand <= load_multiplicand;
@@ -407,65 +392,62 @@ module line_param
         mul_high <= '0;
         mul_low <= '0;
         mul_count <= load_digits;
+        distance_far <= load_distance[31:24] != 8'd0;
       end else if (mul_count != 4'd0) begin
-        mul_high <= $signed(step_sum[36:1]) >>> 2;
-        mul_low <= {step_sum[2:1], mul_low[25:2]};
+        mul_high <= $signed(step_sum) >>> 2;
+        mul_low <= {step_sum[1:0], mul_low[25:2]};
         multiplier <= multiplier >> 2;
         mul_count <= mul_count - 4'd1;
       end
     end
   end
 
-  // product scaling
+  // signed limits
+  // A size cast of a parameter is not read as signed by every tool, so the limits that
+  // meet signed values are written as signed constants.
+  localparam logic signed [42:0] SLOPE_HIGH = 43'sd21845;
+  localparam logic signed [42:0] SLOPE_LOW = -43'sd21845;
+  localparam logic signed [5:0] SPAN_LIMIT = 6'sd30;
+
+  // products
+  // The fraction and slope products are scaled and saturated in the cycle they complete, because
+  // the next operation reloads the multiplier at the same edge.
   logic signed [42:0] product_field;
   logic [4:0]         product_shift;
   logic signed [42:0] scaled;
-  op_t                scaled_op;
-  logic               scaled_valid;
+  logic               product_row;
   logic [11:0]        frac [ROWS];
+  logic signed [15:0] slope;
   logic               slope_flag;
 
+  assign product_row = mul_op == OP_FRAC_B;
   assign product_field = {mul_high[22:0], mul_low[25:6]};
-  assign product_shift = (mul_op == OP_FRAC_B) ? scale_shift[1] : scale_shift[0];
+  assign product_shift = 5'd28 - zeros[product_row];
+  assign scaled = product_field >>> product_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scaled <= '0;
-      scaled_op <= OP_BASE;
-      scaled_valid <= 1'b0;
       yaw_term <= '0;
-    end else begin
-      scaled_valid <= mul_done && (mul_op inside {OP_FRAC_A, OP_SLOPE, OP_FRAC_B});
-      if (mul_done) begin
-        scaled <= product_field >>> product_shift;
-        scaled_op <= mul_op;
-      end
-
-      // T = (Y*K) >>> 16 saturated to 24 bits
-      if (mul_done && (mul_op == OP_YAW)) begin
-        if (mul_high > 36'sd8388607)
-          yaw_term <= 24'sh7fffff;
-        else if (mul_high < -36'sd8388608)
-          yaw_term <= 24'sh800000;
-        else
-          yaw_term <= mul_high[23:0];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       frac[0] <= '0;
       frac[1] <= '0;
       slope <= '0;
       slope_flag <= 1'b0;
-    end else if (scaled_valid) begin
-      case (scaled_op)
+    end else if (mul_done) begin
+      case (mul_op)
+        // T = (Y*K) >>> 16 saturated to 24 bits
+        OP_YAW: begin
+          if (mul_high > 36'sd8388607)
+            yaw_term <= 24'sh7fffff;
+          else if (mul_high < -36'sd8388608)
+            yaw_term <= 24'sh800000;
+          else
+            yaw_term <= mul_high[23:0];
+        end
         OP_SLOPE: begin
-          if (scaled > 43'sd21845) begin
+          if (scaled > SLOPE_HIGH) begin
             slope <= 16'(S_LIMIT);
             slope_flag <= 1'b1;
-          end else if (scaled < -43'sd21845) begin
+          end else if (scaled < SLOPE_LOW) begin
             slope <= -16'(S_LIMIT);
             slope_flag <= 1'b1;
           end else begin
@@ -473,40 +455,34 @@ module line_param
             slope_flag <= 1'b0;
           end
         end
-        OP_FRAC_A: begin
-          if (bracket_behind[0])
-            frac[0] <= '0;
-          else if (distance_far[0] || (scaled[42:12] != '0))
-            frac[0] <= 12'(FRAC_MAX);
+        OP_FRAC_A, OP_FRAC_B: begin
+          if (bracket_behind[product_row])
+            frac[product_row] <= '0;
+          else if (distance_far || (scaled[42:12] != '0))
+            frac[product_row] <= 12'(FRAC_MAX);
           else
-            frac[0] <= scaled[11:0];
+            frac[product_row] <= scaled[11:0];
         end
-        default: begin
-          if (bracket_behind[1])
-            frac[1] <= '0;
-          else if (distance_far[1] || (scaled[42:12] != '0))
-            frac[1] <= 12'(FRAC_MAX);
-          else
-            frac[1] <= scaled[11:0];
-        end
+        default: ;
       endcase
     end
   end
 
   assign line_s = slope;
 
-  // line parameters
+  // band line positions
+  // Bands are done in order 0 to 3, shifting into a register bank that is clocked only here.
+  // S*480*k is accumulated one band at a time.
   logic signed [25:0] slope_wide;
   logic signed [25:0] slope_480;
-  logic signed [25:0] first_offset;
-  logic signed [25:0] last_offset;
-  logic [17:0]        line_sum [BANDS];
-  logic [17:0]        band_slope [BANDS];
-  logic [25:0]        first_round;
-  logic [25:0]        last_round;
+  logic signed [25:0] slope_sum;
+  logic [17:0]        first_round;
+  logic [17:0]        last_round;
+  logic [1:0]         param_band;
+  logic [17:0]        band_base;
+  logic [17:0]        band_delay;
+  logic [17:0]        band_slope;
   logic [17:0]        band_d [BANDS];
-  logic [5:0]         first_line_index [BANDS];
-  logic [5:0]         last_line_index [BANDS];
   logic               param_clk;
 
   assign slope_wide = 26'(slope);
@@ -514,245 +490,238 @@ module line_param
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slope_480 <= '0;
-      first_offset <= '0;
-      last_offset <= '0;
+      slope_sum <= '0;
       first_round <= '0;
       last_round <= '0;
+      param_band <= '0;
     end else begin
-      // S*480, and S*c at the lower-shift column of words 0 and 127
-      if (state == PARAM_1) begin
+      // x(c) + 2^15 at the lower-shift column of words 0 and 127, above bit 8
+      if (state == PARAM) begin
         slope_480 <= (slope_wide <<< 9) - (slope_wide <<< 5);
+        slope_sum <= '0;
+        param_band <= '0;
         if (slope[15]) begin
-          first_offset <= slope_wide + (slope_wide <<< 1);
-          last_offset <= (slope_wide <<< 9) - slope_wide;
+          first_round <= 18'((slope_wide + (slope_wide <<< 1) + 26'sh8000) >>> 8);
+          last_round <= 18'(((slope_wide <<< 9) - slope_wide + 26'sh8000) >>> 8);
         end else begin
-          first_offset <= '0;
-          last_offset <= (slope_wide <<< 9) - (slope_wide <<< 2);
+          first_round <= 18'h80;
+          last_round <= 18'(((slope_wide <<< 9) - (slope_wide <<< 2) + 26'sh8000) >>> 8);
         end
       end
 
-      if (state == PARAM_2) begin
-        first_round <= first_offset + 26'h8000;
-        last_round <= last_offset + 26'h8000;
+      if (state == PARAM_BAND) begin
+        slope_sum <= slope_sum + slope_480;
+        param_band <= param_band + 2'd1;
       end
     end
   end
 
-  // the line position registers load once a line
+  assign band_base = param_band[0] ? {bracket_index[1], frac[1]} : {bracket_index[0], frac[0]};
+  assign band_delay = 18'($signed(delay_q[16*param_band +: 16]));
+  assign band_slope = 18'(slope_sum >>> 8);
+
   tds_clock_gate u_param_gate (
     .clk         (clk),
-    .enable      (state == PARAM_3),
+    .rst_n       (rst_n),
+    .enable      (state == PARAM_BAND),
     .test_enable (test_mode),
     .gated_clk   (param_clk)
   );
 
-  for (genvar k = 0; k < BANDS; k++) begin : g_band
-    localparam int ROW = k % 2;
-
-    logic signed [25:0] slope_k;
-    logic [17:0]        row_base;
-    logic [25:0]        first_position;
-    logic [25:0]        last_position;
-
-    if (k == 0) begin : g_none
-      assign slope_k = '0;
-    end else if (k == 1) begin : g_one
-      assign slope_k = slope_480;
-    end else if (k == 2) begin : g_two
-      assign slope_k = slope_480 <<< 1;
-    end else begin : g_three
-      assign slope_k = slope_480 + (slope_480 <<< 1);
-    end
-
-    assign row_base = {bracket_index[ROW], frac[ROW]};
-    assign first_position = {band_d[k], 8'd0} + first_round;
-    assign last_position = {band_d[k], 8'd0} + last_round;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        line_sum[k] <= '0;
-        band_slope[k] <= '0;
-        first_line_index[k] <= '0;
-        last_line_index[k] <= '0;
-      end else begin
-        if (state == PARAM_1)
-          line_sum[k] <= row_base + {{2{delay_q[16*k+15]}}, delay_q[16*k +: 16]};
-        if (state == PARAM_2)
-          band_slope[k] <= 18'(slope_k >>> 8);
-        if (state == PARAM_4) begin
-          first_line_index[k] <= first_position[25:20];
-          last_line_index[k] <= last_position[25:20];
-        end
-      end
-    end
-
-    always_ff @(posedge param_clk or negedge rst_n) begin
-      if (!rst_n)
+  always_ff @(posedge param_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < BANDS; k++)
         band_d[k] <= '0;
-      else
-        band_d[k] <= line_sum[k] + band_slope[k];
+    end else begin
+      for (int k = 0; k < BANDS - 1; k++)
+        band_d[k] <= band_d[k + 1];
+      band_d[BANDS - 1] <= band_base + band_delay + band_slope;
     end
+  end
 
+  for (genvar k = 0; k < BANDS; k++) begin : g_line_d
     assign line_d[18*k +: 18] = band_d[k];
   end
 
   // start conditions
-  // Four stages over the band status: distances from the newest line, the window ends, the
-  // per-band tests, and the reductions over the bands. A decision uses one sample throughout.
-  logic [2:0]  eval_fill;
-  logic [5:0]  e1_newest [BANDS];
-  logic [5:0]  e1_count [BANDS];
-  logic [5:0]  e1_first_gap [BANDS];
-  logic [5:0]  e1_last_gap [BANDS];
-  logic [5:0]  e2_newest [BANDS];
-  logic [5:0]  e2_count [BANDS];
-  logic [5:0]  e2_oldest [BANDS];
-  logic [5:0]  e2_low [BANDS];
-  logic [5:0]  e2_high [BANDS];
-  logic [BANDS-1:0] e3_ready;
-  logic [BANDS-1:0] e3_below;
-  logic [BANDS-1:0] e3_empty;
-  logic [5:0]  e3_low_gap [BANDS];
-  logic [5:0]  e3_high_gap [BANDS];
-  logic [5:0]  e3_low [BANDS];
-  logic        e4_all_ready;
-  logic        e4_any_below;
-  logic        e4_any_empty;
-  logic signed [5:0] e4_low_gap_max;
-  logic signed [5:0] e4_high_gap_min;
-  logic [23:0] e4_low;
+  // One band per cycle in three stages: the first and last tap lines, the window ends and the
+  // oldest stored line, then the tests into per-band result registers. A decision waits until
+  // every band has been through since EVAL was entered, and the results hold from then on.
+  logic [1:0]  eval_band;
+  logic [3:0]  eval_fill;
+  logic [1:0]  s1_band;
+  logic [5:0]  s1_newest;
+  logic [5:0]  s1_count;
+  logic [5:0]  s1_first;
+  logic [5:0]  s1_last;
+  logic [1:0]  s2_band;
+  logic [5:0]  s2_newest;
+  logic [5:0]  s2_count;
+  logic [5:0]  s2_oldest;
+  logic [5:0]  s2_low;
+  logic [5:0]  keep_low [BANDS];
+  logic [5:0]  s2_high;
+  logic [BANDS-1:0] band_ready;
+  logic [BANDS-1:0] band_below;
+  logic [BANDS-1:0] band_empty;
+  logic [5:0]  low_gap [BANDS];
+  logic [5:0]  high_gap [BANDS];
+  logic        all_ready;
+  logic        any_below;
+  logic        any_empty;
+  logic        span_over;
+  logic signed [5:0] low_gap_max;
+  logic signed [5:0] high_gap_min;
   logic        eval_decide;
   logic        eval_skip;
   logic        eval_start;
-  logic signed [7:0] span;
   logic        span_pending;
 
+  logic [17:0] eval_d;
+  logic [5:0]  eval_newest;
+  logic [5:0]  first_index;
+  logic [5:0]  last_index;
+  logic [5:0]  count_less;
+  logic [5:0]  s2_high_gap;
+  logic [5:0]  s2_low_gap;
+  logic [5:0]  s2_oldest_gap;
+  logic [5:0]  s2_keep_gap;
+  logic        s2_held;
+
+  assign eval_d = band_d[eval_band];
+  assign eval_newest = newest_line[6*eval_band +: 6];
+  assign first_index = 6'((eval_d + first_round) >> 12);
+  assign last_index = 6'((eval_d + last_round) >> 12);
+  assign count_less = s1_count - 6'd1;
+  assign s2_high_gap = s2_high - s2_newest;
+  assign s2_low_gap = s2_newest - s2_low;
+  assign s2_oldest_gap = s2_low - s2_oldest;
+  assign s2_keep_gap = s2_newest - keep_line[6*s2_band +: 6];
+
+  // A band whose writes are held behind keep_line gets no newer line, so it counts as ready.
+  assign s2_held = started && ($signed(s2_keep_gap) >= SPAN_LIMIT);
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      eval_band <= '0;
       eval_fill <= '0;
-    else if (state != EVAL)
+      s1_band <= '0;
+      s1_newest <= '0;
+      s1_count <= '0;
+      s1_first <= '0;
+      s1_last <= '0;
+      s2_band <= '0;
+      s2_newest <= '0;
+      s2_count <= '0;
+      s2_oldest <= '0;
+      s2_low <= '0;
+      s2_high <= '0;
+      band_ready <= '0;
+      band_below <= '0;
+      band_empty <= '1;
+      for (int k = 0; k < BANDS; k++) begin
+        low_gap[k] <= '0;
+        high_gap[k] <= '0;
+        keep_low[k] <= '0;
+      end
+    end else if ((state != EVAL) || eval_start) begin
+      eval_band <= '0;
       eval_fill <= '0;
-    else if (eval_fill != 3'd4)
-      eval_fill <= eval_fill + 3'd1;
+    end else begin
+      eval_band <= eval_band + 2'd1;
+      if (eval_fill != 4'd7)
+        eval_fill <= eval_fill + 4'd1;
+
+      s1_band <= eval_band;
+      s1_newest <= eval_newest;
+      s1_count <= line_count[6*eval_band +: 6];
+      s1_first <= first_index;
+      s1_last <= last_index;
+
+      s2_band <= s1_band;
+      s2_newest <= s1_newest;
+      s2_count <= s1_count;
+      s2_oldest <= s1_newest - ((count_less > 6'(MAX_SPAN)) ? 6'(MAX_SPAN) : count_less);
+      s2_low <= (slope[15] ? s1_last : s1_first) - 6'd1;
+      s2_high <= (slope[15] ? s1_first : s1_last) + 6'd2;
+
+      band_empty[s2_band] <= s2_count == 6'd0;
+      band_ready[s2_band] <= (s2_count != 6'd0) && (($signed(s2_high_gap) <= 6'sd0) || ($signed(s2_low_gap) >= SPAN_LIMIT) || s2_held);
+      band_below[s2_band] <= $signed(s2_oldest_gap) < 6'sd0;
+      low_gap[s2_band] <= s2_low_gap;
+      high_gap[s2_band] <= s2_newest - s2_high;
+      keep_low[s2_band] <= s2_low;
+    end
   end
 
-  for (genvar k = 0; k < BANDS; k++) begin : g_window
-    logic       first_lower;
-    logic [5:0] count_less;
-    logic [5:0] high_gap;
-    logic [5:0] low_gap;
-    logic [5:0] oldest_gap;
+  // A variable slice of a packed port written in a clocked block is not built alike by
+  // every tool, so the window bottoms are kept in an array and packed here.
+  for (genvar k = 0; k < BANDS; k++) begin : g_keep
+    assign line_keep[6*k +: 6] = keep_low[k];
+  end
 
-    assign first_lower = $signed(e1_first_gap[k]) <= $signed(e1_last_gap[k]);
-    assign count_less = e1_count[k] - 6'd1;
-    assign high_gap = e2_high[k] - e2_newest[k];
-    assign low_gap = e2_newest[k] - e2_low[k];
-    assign oldest_gap = e2_low[k] - e2_oldest[k];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        e1_newest[k] <= '0;
-        e1_count[k] <= '0;
-        e1_first_gap[k] <= '0;
-        e1_last_gap[k] <= '0;
-        e2_newest[k] <= '0;
-        e2_count[k] <= '0;
-        e2_oldest[k] <= '0;
-        e2_low[k] <= '0;
-        e2_high[k] <= '0;
-        e3_ready[k] <= 1'b0;
-        e3_below[k] <= 1'b0;
-        e3_empty[k] <= 1'b1;
-        e3_low_gap[k] <= '0;
-        e3_high_gap[k] <= '0;
-        e3_low[k] <= '0;
-      end else if (state == EVAL) begin
-        e1_newest[k] <= newest_line[6*k +: 6];
-        e1_count[k] <= line_count[6*k +: 6];
-        e1_first_gap[k] <= first_line_index[k] - newest_line[6*k +: 6];
-        e1_last_gap[k] <= last_line_index[k] - newest_line[6*k +: 6];
-
-        e2_newest[k] <= e1_newest[k];
-        e2_count[k] <= e1_count[k];
-        e2_oldest[k] <= e1_newest[k] - ((count_less > 6'(MAX_SPAN)) ? 6'(MAX_SPAN) : count_less);
-        e2_low[k] <= (first_lower ? first_line_index[k] : last_line_index[k]) - 6'd1;
-        e2_high[k] <= (first_lower ? last_line_index[k] : first_line_index[k]) + 6'd2;
-
-        e3_empty[k] <= e2_count[k] == 6'd0;
-        e3_ready[k] <= (e2_count[k] != 6'd0) && (($signed(high_gap) <= 6'sd0) || ($signed(low_gap) >= 6'(MAX_SPAN)));
-        e3_below[k] <= $signed(oldest_gap) < 6'sd0;
-        e3_low_gap[k] <= low_gap;
-        e3_high_gap[k] <= e2_newest[k] - e2_high[k];
-        e3_low[k] <= e2_low[k];
-      end
+  // decision
+  always_comb begin
+    low_gap_max = $signed(low_gap[0]);
+    high_gap_min = $signed(high_gap[0]);
+    for (int k = 1; k < BANDS; k++) begin
+      if ($signed(low_gap[k]) > low_gap_max)
+        low_gap_max = $signed(low_gap[k]);
+      if ($signed(high_gap[k]) < high_gap_min)
+        high_gap_min = $signed(high_gap[k]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e4_all_ready <= 1'b0;
-      e4_any_below <= 1'b0;
-      e4_any_empty <= 1'b1;
-      e4_low_gap_max <= '0;
-      e4_high_gap_min <= '0;
-      e4_low <= '0;
-    end else if (state == EVAL) begin
-      e4_all_ready <= &e3_ready;
-      e4_any_below <= |e3_below;
-      e4_any_empty <= |e3_empty;
-      e4_low_gap_max <= span_max(e3_low_gap);
-      e4_high_gap_min <= span_min(e3_high_gap);
-      e4_low <= {e3_low[3], e3_low[2], e3_low[1], e3_low[0]};
+      all_ready <= 1'b0;
+      any_below <= 1'b0;
+      any_empty <= 1'b1;
+      span_over <= 1'b0;
+    end else begin
+      all_ready <= &band_ready;
+      any_below <= |band_below;
+      any_empty <= |band_empty;
+      span_over <= $signed(8'(low_gap_max) - 8'(high_gap_min)) > $signed(8'(MAX_SPAN));
     end
   end
 
-  function automatic logic signed [5:0] span_max(input logic [5:0] gaps [BANDS]);
-    span_max = $signed(gaps[0]);
-    for (int k = 1; k < BANDS; k++)
-      if ($signed(gaps[k]) > span_max)
-        span_max = $signed(gaps[k]);
-  endfunction
-
-  function automatic logic signed [5:0] span_min(input logic [5:0] gaps [BANDS]);
-    span_min = $signed(gaps[0]);
-    for (int k = 1; k < BANDS; k++)
-      if ($signed(gaps[k]) < span_min)
-        span_min = $signed(gaps[k]);
-  endfunction
-
-  assign span = 8'(e4_low_gap_max) - 8'(e4_high_gap_min);
-  assign eval_decide = (state == EVAL) && (eval_fill == 3'd4);
-  assign eval_skip = eval_decide && !started && !e4_any_empty && e4_any_below;
-  assign eval_start = eval_decide && !eval_skip && e4_all_ready && !bist_mode;
+  assign eval_decide = (state == EVAL) && (eval_fill == 4'd7);
+  assign eval_skip = eval_decide && !started && !any_empty && any_below;
+  assign eval_start = eval_decide && !eval_skip && all_ready && !bist_mode;
 
   // sequencer
-  logic mul_idle;
-
-  assign mul_idle = (mul_count == 4'd0) && !mul_done;
-
   always_comb begin
     mul_load = 1'b0;
     mul_load_op = OP_FRAC_A;
+    recip_start = 1'b0;
+    recip_row = 1'b0;
     case (state)
       BASE: begin
         mul_load = out_pitch_q != pitch_used;
         mul_load_op = OP_BASE;
       end
-      PITCH: begin
+      PITCH_B: begin
         mul_load = 1'b1;
         mul_load_op = OP_YAW;
       end
+      RECIP_A: begin
+        recip_start = 1'b1;
+      end
       RECIP_WAIT: begin
-        mul_load = (recip_busy == 2'b00) && mul_idle;
+        mul_load = !recip_busy && mul_idle;
         mul_load_op = OP_FRAC_A;
       end
       FRAC_A: begin
         mul_load = mul_done;
         mul_load_op = OP_SLOPE;
+        recip_start = mul_done;
+        recip_row = 1'b1;
       end
       SLOPE: begin
-        mul_load = mul_done;
+        mul_load = (mul_done || mul_idle) && !recip_busy;
         mul_load_op = OP_FRAC_B;
+        recip_row = 1'b1;
       end
       default: ;
     endcase
@@ -764,7 +733,6 @@ module line_param
       line_index <= '0;
       pitch_product <= '0;
       pitch_used <= '0;
-      base_position <= '0;
       position[0] <= '0;
       position[1] <= '0;
     end else begin
@@ -776,42 +744,44 @@ module line_param
 
         // m*OUT_PITCH is kept by addition and recomputed when the pitch setting changes
         BASE: begin
-          if (out_pitch_q == pitch_used) begin
-            base_position <= origin_q + pitch_product;
-            state <= POSITION;
-          end else begin
+          if (mul_load)
             state <= BASE_MULTIPLY;
-          end
+          else
+            state <= POSITION;
         end
 
         BASE_MULTIPLY: begin
           if (mul_done) begin
             pitch_product <= {mul_high[5:0], mul_low};
             pitch_used <= out_pitch_q;
-            state <= BASE;
+            state <= POSITION;
           end
         end
 
         POSITION: begin
-          position[0] <= base_position + offset_a_q;
-          position[1] <= base_position + offset_b_q;
+          position[0] <= origin_a_q + pitch_product;
+          position[1] <= origin_b_q + pitch_product;
           state <= WALK_START;
         end
 
         WALK_START: state <= WALK;
 
         WALK: begin
-          if (bracket_done == 2'b11)
-            state <= (bracket_skip != 2'b00) ? ADVANCE : PITCH;
+          if (bracket_done == 2'b11) begin
+            if (bracket_skip != 2'b00)
+              state <= ADVANCE;
+            else
+              state <= PITCH_A;
+          end
         end
 
-        PITCH: state <= COUNT;
+        PITCH_A: state <= PITCH_B;
 
-        COUNT: state <= SCALE;
+        PITCH_B: state <= CLAMP;
 
-        SCALE: state <= RECIP_START;
+        CLAMP: state <= RECIP_A;
 
-        RECIP_START: state <= RECIP_WAIT;
+        RECIP_A: state <= RECIP_WAIT;
 
         RECIP_WAIT: begin
           if (mul_load)
@@ -819,29 +789,26 @@ module line_param
         end
 
         FRAC_A: begin
-          if (mul_done)
+          if (mul_load)
             state <= SLOPE;
         end
 
         SLOPE: begin
-          if (mul_done)
+          if (mul_load)
             state <= FRAC_B;
         end
 
         FRAC_B: begin
           if (mul_done)
-            state <= DRAIN;
+            state <= PARAM;
         end
 
-        DRAIN: state <= PARAM_1;
+        PARAM: state <= PARAM_BAND;
 
-        PARAM_1: state <= PARAM_2;
-
-        PARAM_2: state <= PARAM_3;
-
-        PARAM_3: state <= PARAM_4;
-
-        PARAM_4: state <= EVAL;
+        PARAM_BAND: begin
+          if (param_band == 2'(BANDS - 1))
+            state <= EVAL;
+        end
 
         EVAL: begin
           if (eval_skip)
@@ -872,26 +839,22 @@ module line_param
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_ready <= 1'b0;
-      line_keep <= '0;
       span_pending <= 1'b0;
-    end else begin
-      if (eval_start) begin
-        line_ready <= 1'b1;
-        line_keep <= e4_low;
-        span_pending <= span > 8'(MAX_SPAN);
-      end else if (line_taken || bist_mode) begin
-        line_ready <= 1'b0;
-      end
+    end else if (eval_start) begin
+      line_ready <= 1'b1;
+      span_pending <= span_over;
+    end else if (line_taken || bist_mode) begin
+      line_ready <= 1'b0;
     end
   end
 
   // started line status and flags
+  // Once a line has started no later line is skipped, so the latest line started is m - 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
       keep_line <= '0;
       first_line <= '0;
-      line_count_m <= '0;
       flag_span <= 1'b0;
       flag_stale <= 1'b0;
       flag_slope <= 1'b0;
@@ -908,16 +871,20 @@ module line_param
         keep_line <= line_keep;
         if (!started)
           first_line <= line_index;
-        line_count_m <= line_index;
         flag_span <= span_pending;
         flag_stale <= |bracket_stale;
         flag_slope <= slope_flag;
-        flag_pitch <= pitch_flag[0] | pitch_flag[1];
+        flag_pitch <= |pitch_flag;
         flag_bracket <= |bracket_behind;
       end
     end
   end
 
+  always_comb begin
+    line_count_m = '0;
+    if (started)
+      line_count_m = (state == ADVANCE) ? line_index : line_index - 32'd1;
+  end
   assign keep_valid = started;
   assign running = started;
 

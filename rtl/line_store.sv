@@ -42,7 +42,8 @@ module line_store
 );
 
   // memory of each tap and read address of each memory
-  logic [3:0][3:0] tap_hit;
+  logic [4:0]      tap_line;
+  logic            tap_hit;
   logic [3:0]      memory_used;
   logic [3:0][2:0] memory_slot;
 
@@ -53,9 +54,10 @@ module line_store
 
       // Clamped taps can repeat a line, and a repeated line has one slot, so OR-ing is safe.
       for (int tap = 0; tap < 4; tap++) begin
-        tap_hit[memory][tap] = read_line[tap][1:0] == 2'(memory);
-        memory_used[memory] = memory_used[memory] | tap_hit[memory][tap];
-        memory_slot[memory] = memory_slot[memory] | (tap_hit[memory][tap] ? read_line[tap][4:2] : 3'd0);
+        tap_line = 5'(read_line[tap]);
+        tap_hit = tap_line[1:0] == 2'(memory);
+        memory_used[memory] = memory_used[memory] | tap_hit;
+        memory_slot[memory] = memory_slot[memory] | (tap_hit ? tap_line[4:2] : 3'd0);
       end
     end
   end
@@ -134,9 +136,7 @@ module line_store
       stage_valid[0] <= read_valid;
       stage_valid[2:1] <= stage_valid[1:0];
 
-      for (int tap = 0; tap < 4; tap++) begin
-        stage_memory[0][tap] <= read_line[tap][1:0];
-      end
+      stage_memory[0] <= {read_line[3][1:0], read_line[2][1:0], read_line[1][1:0], read_line[0][1:0]};
       stage_memory[2:1] <= stage_memory[1:0];
 
       stage_tag[0] <= read_tag;
@@ -172,8 +172,20 @@ module line_store
     end
   end
 
+  // Flops start from any value in simulation, so the checks hold off until a clock edge has
+  // seen the reset. The flag feeds only assertions and leaves nothing in synthesis.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && bist_enable != bist_enable_last) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on && bist_enable != bist_enable_last) begin
       assert (!access_now && !access_last);
     end
   end

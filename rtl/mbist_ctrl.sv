@@ -73,6 +73,7 @@ module mbist_ctrl (
   // The collar state loads only around a run.
   tds_clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (start || busy),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)

@@ -2,8 +2,10 @@
 // The latest reading pair from the position FIFO is held in a register. A row
 // start writes it to that row's log memory at the line number, or, when no new
 // reading arrived since the row's previous start, writes an estimate from the
-// previous entry and the last good pitch and marks the entry stale. Row-start
-// writes take the memory first, then line_param reads, then register reads.
+// previous entry and the last good pitch and marks the entry stale. A start two
+// lines after the row's previous one first writes the missing line as such an
+// estimate, one cycle ahead of its own entry. Row-start writes take the memory
+// first, then line_param reads, then register reads.
 module pos_log (
   input  logic             clk,
   input  logic             rst_n,
@@ -50,6 +52,8 @@ module pos_log (
   logic [11:0]      line_q;
   logic [63:0]      latest;
   logic [1:0]       fresh;
+  logic [1:0]       row_write;
+  logic [1:0]       row_fill;
 
   logic [1:0]       param_want;
   logic [1:0]       reg_want;
@@ -90,7 +94,7 @@ module pos_log (
         latest <= fifo_data;
         fresh <= 2'b11;
       end else begin
-        fresh <= fresh & ~start_q;
+        fresh <= fresh & ~(row_write & ~row_fill);
       end
     end
 
@@ -105,8 +109,8 @@ module pos_log (
     assign reg_want[r] = reg_rd_req && (reg_rd_row == r) && !reg_busy && !bist_active;
   end
 
-  assign param_issue = |(param_want & ~start_q);
-  assign reg_issue = |(reg_want & ~start_q & ~param_want);
+  assign param_issue = |(param_want & ~row_write);
+  assign reg_issue = |(reg_want & ~row_write & ~param_want);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -130,6 +134,10 @@ module pos_log (
 
   // one log per row
   for (genvar r = 0; r < 2; r++) begin : g_row
+    logic [5:0]  start_line;
+    logic [5:0]  last_line;
+    logic        pending;
+    logic        estimate;
     logic [5:0]  line;
     logic [31:0] prev_along;
     logic [31:0] prev_yaw;
@@ -144,11 +152,26 @@ module pos_log (
     logic [63:0] stale;
     logic [63:0] din;
 
-    assign line = line_q[6*r +: 6];
+    assign start_line = line_q[6*r +: 6];
+
+    // missing line before this start
+    // The start's own entry follows in the next cycle, at the line after the one just filled.
+    assign row_fill[r] = start_q[r] && any_entry && (start_line - last_line == 6'd2);
+    assign row_write[r] = start_q[r] || pending;
+    assign estimate = row_fill[r] || !fresh[r];
+
+    always_comb begin
+      if (pending)
+        line = last_line + 6'd1;
+      else if (row_fill[r])
+        line = start_line - 6'd1;
+      else
+        line = start_line;
+    end
 
     // entry to log
     always_comb begin
-      if (fresh[r] || !any_entry) begin
+      if ((fresh[r] && !row_fill[r]) || !any_entry) begin
         entry_along = latest[31:0];
         entry_yaw = latest[63:32];
       end else begin
@@ -160,7 +183,8 @@ module pos_log (
     // The row's log state changes only at its row starts.
     tds_clock_gate u_gate (
       .clk         (clk),
-      .enable      (start_q[r]),
+      .rst_n       (rst_n),
+      .enable      (row_write[r]),
       .test_enable (test_mode),
       .gated_clk   (row_clk)
     );
@@ -173,21 +197,25 @@ module pos_log (
         prev_stale <= 1'b0;
         any_entry <= 1'b0;
         first <= '0;
+        last_line <= '0;
+        pending <= 1'b0;
         valid <= '0;
         stale <= '0;
         din <= '0;
       end else begin
-        if (fresh[r] && any_entry && !prev_stale)
+        if (fresh[r] && !row_fill[r] && any_entry && !prev_stale)
           last_pitch <= latest[31:0] - prev_along;
         prev_along <= entry_along;
         prev_yaw <= entry_yaw;
-        prev_stale <= ~fresh[r];
+        prev_stale <= estimate;
         any_entry <= 1'b1;
         if (!any_entry)
           first <= line;
+        last_line <= line;
+        pending <= row_fill[r];
         valid[line] <= 1'b1;
-        valid[line ^ 6'd32] <= 1'b0;
-        stale[line] <= ~fresh[r];
+        valid[line + 6'd1] <= 1'b0;
+        stale[line] <= estimate;
         din <= {entry_yaw, entry_along};
       end
 
@@ -204,7 +232,7 @@ module pos_log (
         pin_wen[r] <= 1'b0;
         pin_ren[r] <= 1'b0;
         pin_addr[r] <= '0;
-      end else if (start_q[r]) begin
+      end else if (row_write[r]) begin
         pin_men[r] <= 1'b1;
         pin_wen[r] <= 1'b1;
         pin_ren[r] <= 1'b0;
@@ -249,6 +277,6 @@ module pos_log (
         capture[r] <= dout[r];
   end
 
-  assign idle = ~|{start_q, pin_men, param_stage1, param_stage2, reg_stage1, reg_stage2};
+  assign idle = ~|{row_write, pin_men, param_stage1, param_stage2, reg_stage1, reg_stage2};
 
 endmodule

@@ -1,9 +1,9 @@
-// Radix-4 digit-recurrence reciprocal R = floor(2^32 / divisor) for 2^15 <= divisor < 2^16.
-// We follow "Low Latency Digit-Recurrence Reciprocal and Square-Root Reciprocal Algorithm and
-// Architecture", section "Reciprocal: Radix-4 Implementation", without its Newton-Raphson step.
-// The residual starts at 1/4 and is kept in carry-save form, one digit in -2..2 is selected per
-// cycle from 7 bits of 4w and 3 bits of d, and the digits are converted on the fly into Q and Q-1.
-// After nine digits the sign of the remainder picks Q or Q-1, which gives the truncated quotient.
+// Radix-4 digit-recurrence reciprocal R = floor(2^32 / divisor) for 2^15 <= divisor < 2^16, after
+// "Low Latency Digit-Recurrence Reciprocal and Square-Root Reciprocal Algorithm and Architecture",
+// section "Reciprocal: Radix-4 Implementation", without its Newton-Raphson step.
+// The residual starts at 1/4 and is kept in carry-save form. Each cycle selects one digit in -2..2
+// from 7 bits of 4w and 3 bits of d, and the digits are converted on the fly into Q and Q-1.
+// After nine digits the sign of the remainder picks Q or Q-1, which is the truncated quotient.
 module recip_r4 (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,29 +17,28 @@ module recip_r4 (
   localparam int DIGITS = 9;
 
   // selection on the estimate y of 4w, in sixteenths, for d in [8+i, 9+i)/16
+  // The four limits are those of digits 2, 1, 0 and -1, packed from the top.
   function automatic logic [3:0] select_digit(input logic signed [6:0] y, input logic [2:0] interval);
-    logic signed [6:0] m_two;
-    logic signed [6:0] m_one;
-    logic signed [6:0] m_zero;
-    logic signed [6:0] m_minus;
+    logic [27:0] limits;
     case (interval)
-      3'd0: begin m_two = 7'sd12; m_one = 7'sd4; m_zero = -7'sd4; m_minus = -7'sd13; end
-      3'd1: begin m_two = 7'sd14; m_one = 7'sd4; m_zero = -7'sd6; m_minus = -7'sd15; end
-      3'd2: begin m_two = 7'sd15; m_one = 7'sd4; m_zero = -7'sd6; m_minus = -7'sd16; end
-      3'd3: begin m_two = 7'sd16; m_one = 7'sd4; m_zero = -7'sd6; m_minus = -7'sd18; end
-      3'd4: begin m_two = 7'sd18; m_one = 7'sd6; m_zero = -7'sd8; m_minus = -7'sd20; end
-      3'd5: begin m_two = 7'sd20; m_one = 7'sd6; m_zero = -7'sd8; m_minus = -7'sd20; end
-      3'd6: begin m_two = 7'sd20; m_one = 7'sd8; m_zero = -7'sd8; m_minus = -7'sd22; end
-      default: begin m_two = 7'sd24; m_one = 7'sd8; m_zero = -7'sd8; m_minus = -7'sd24; end
+      3'd0: limits = {7'sd12, 7'sd4, -7'sd4, -7'sd13};
+      3'd1: limits = {7'sd14, 7'sd4, -7'sd6, -7'sd15};
+      3'd2: limits = {7'sd15, 7'sd4, -7'sd6, -7'sd16};
+      3'd3: limits = {7'sd16, 7'sd4, -7'sd6, -7'sd18};
+      3'd4: limits = {7'sd18, 7'sd6, -7'sd8, -7'sd20};
+      3'd5: limits = {7'sd20, 7'sd6, -7'sd8, -7'sd20};
+      3'd6: limits = {7'sd20, 7'sd8, -7'sd8, -7'sd22};
+      default: limits = {7'sd24, 7'sd8, -7'sd8, -7'sd24};
     endcase
+
     // one-hot {+2, +1, -1, -2}, all zero for digit 0
-    if (y >= m_two)
+    if (y >= $signed(limits[27:21]))
       select_digit = 4'b1000;
-    else if (y >= m_one)
+    else if (y >= $signed(limits[20:14]))
       select_digit = 4'b0100;
-    else if (y >= m_zero)
+    else if (y >= $signed(limits[13:7]))
       select_digit = 4'b0000;
-    else if (y >= m_minus)
+    else if (y >= $signed(limits[6:0]))
       select_digit = 4'b0010;
     else
       select_digit = 4'b0001;

@@ -136,7 +136,7 @@ module reg_port (
     end else begin
       if (write && (addr_q == ADDR_CTRL))
         enable <= wdata_q[0];
-      bist_start <= write && (addr_q == ADDR_CTRL) && wdata_q[1] && bist_ready;
+      bist_start <= write && (addr_q == ADDR_CTRL) && wdata_q[1] && bist_ready && !bist_busy;
       flags <= (flags & ~flag_clear) | flag_set;
     end
 
@@ -165,6 +165,7 @@ module reg_port (
   for (genvar i = 0; i < SETTINGS; i++) begin : g_setting_gate
     tds_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (setting_load[i]),
       .test_enable (test_mode),
       .gated_clk   (setting_clk[i])

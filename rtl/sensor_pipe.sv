@@ -37,6 +37,16 @@ module sensor_pipe
   logic [3:0] frame_error;
   logic [3:0] band_idle;
 
+  // Flops start from any value in simulation, so the checks hold off until a clock edge has
+  // seen the reset. The flag feeds only assertions and leaves nothing in synthesis.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_on <= 1'b1;
+
   for (genvar k = 0; k < 4; k++) begin : g_band
     localparam bit ROW = k[0];
 
@@ -154,7 +164,7 @@ module sensor_pipe
 
     // buffer and credit checks
     always @(posedge clk)
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(push && (skid_count == 2'(SKID_DEPTH)) && !pop));
         assert (credits <= CREDIT_BITS'(IN_CREDITS));
       end

@@ -55,6 +55,7 @@ module shift_gen
 
   tds_clock_gate u_parameter_gate (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (line_go),
     .test_enable(test_mode),
     .gated_clk  (parameter_clk)
@@ -172,8 +173,20 @@ module shift_gen
     end
   end
 
+  // Flops start from any value in simulation, so the checks hold off until a clock edge has
+  // seen the reset. The flag feeds only assertions and leaves nothing in synthesis.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!line_go || word_go);
       assert (WORD_CYCLES == 1 || !(word_go && word_go_last));
     end
@@ -181,7 +194,7 @@ module shift_gen
 
   for (genvar column = 0; column < 4; column++) begin : g_phase_check
     always @(posedge clk) begin
-      if (rst_n && word_valid) begin
+      if (rst_n && checks_on && word_valid) begin
         assert (10'(rounded[column] - {word_line, 4'd0}) <= 10'd16);
       end
     end

@@ -52,15 +52,23 @@ module stitch_out
   assign line_taken = word_start && (word == 0);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       word <= '0;
-      paced <= 1'b1;
-    end else begin
-      if (word_start)
-        word <= word + 7'd1;
-      if (WORD_CYCLES > 1)
+    else if (word_start)
+      word <= word + 7'd1;
+
+  // At two lanes a word takes two cycles, so a start is followed by one idle slot.
+  // At four lanes there is nothing to pace; a flop that never changes would be
+  // read by synthesis as a constant of unknown value.
+  if (WORD_CYCLES > 1) begin : g_paced
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        paced <= 1'b1;
+      else
         paced <= !word_start;
-    end
+  end else begin : g_unpaced
+    assign paced = 1'b1;
+  end
 
   // FIFO
   assign pop = out_valid && out_ready;
@@ -77,6 +85,7 @@ module stitch_out
 
     tds_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (store_write && (write_slot == 4'(i))),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
@@ -135,9 +144,19 @@ module stitch_out
 
   assign idle = (started == held);
 
+  // Flops start from any value in simulation, so the checks hold off until a clock edge has
+  // seen the reset. The flag feeds only assertions and leaves nothing in synthesis.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_on <= 1'b1;
+
   // FIFO checks
   always @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(store_write && (store_count == 4'(STORE)) && !from_store));
       assert (started <= 5'(OUT_FIFO_WORDS));
     end

@@ -444,6 +444,7 @@ module urbania_tds (
   // line parameters load once per output line
   tds_clock_gate u_line_gate (
     .clk         (clk),
+    .rst_n       (core_rst_n),
     .enable      (line_taken),
     .test_enable (test_mode),
     .gated_clk   (line_clk)
@@ -489,9 +490,19 @@ module urbania_tds (
       spine_bist_fail <= band_bist_fail;
     end
 
+  // Flops start from any value in simulation, so the checks hold off until a clock edge has
+  // seen the reset. The flag feeds only assertions and leaves nothing in synthesis.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk)
+    if (!core_rst_n)
+      checks_on <= 1'b1;
+
   // The bands run in lockstep, so band 0's word valid stands for all four.
   always @(posedge clk)
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       assert (band_pix_valid == {4{band_pix_valid[0]}});
     end
 
