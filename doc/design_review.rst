@@ -9,9 +9,15 @@ show. The plan was then fixed. D1 to D12 come from that review. D13 to D16 come
 from a second review of the fixed plan, and their fixes are part of the
 specification.
 
-Each finding names the bench run (``+test=RUN``) or the layout run that must
-show it fixed. Layout runs are still to come, and their results go into the run
-records.
+Later work changed the architecture again: the sensor ports gained line numbers,
+lines are paired with their row start by number, the write hold and the start
+skip rule were added, and a single lost row start is filled with a stale
+estimate. D17 to D21 are design faults found after the first round, once these
+changes were in the RTL. Their fixes are part of the design.
+
+Each finding names the bench run (``+test=RUN``), the sign-off check or the
+layout run that must show it fixed. Layout runs are still to come, and their
+results go into the run records.
 
 .. list-table::
    :header-rows: 1
@@ -180,5 +186,58 @@ records.
        later, so output resumes with wrong pixels.
      - serious
      - The first write of line L is held while (L - keep_line) mod 64 > 31,
-       where keep_line is the lowest tap line of the latest line started.
+       where keep_line is the lowest tap line of the latest line started. D20
+       narrowed the hold to a distance of 31 or 32, and a held band counts as
+       ready.
      - ``hold``
+   * - D17
+     - At 4 lanes the output pacing register in ``stitch_out`` never changes
+       after reset, and synthesis read it as a constant of unknown value. The
+       synthesized design never started a word.
+     - serious
+     - The pacing register exists only at 2 lanes. At 4 lanes every slot may
+       start a word and no register is kept.
+     - Every bench run on the RTL as Yosys reads it, which the mutant check
+       runs with no mutant on
+   * - D18
+     - ``line_param`` wrote a variable slice of its packed output port
+       ``line_keep`` in a clocked block, and the synthesis front end built it
+       wrongly. The partitions then got wrong keep_line values and held their
+       writes at the wrong lines.
+     - serious
+     - The window bottoms are kept in an array of registers, which is packed
+       onto the port outside the clocked block.
+     - Bench runs on the RTL as Yosys reads it (the mutant check), ``hold`` in
+       particular
+   * - D19
+     - With one row start truly missing, entry L - 1 was never logged. The
+       position search waited at entry L - 2 for it, and output stopped for
+       good.
+     - serious
+     - When row r logs line L and its previous entry since reset is line L - 2,
+       entry L - 1 is first written as a stale estimate. The lost line's words
+       are dropped with PAIR, the band restarts its line count at L, windows
+       reaching below L are clamped, and the intervals around the estimate set
+       STALE. Two or more lost starts in a row are not filled, a stated
+       limitation.
+     - ``pairing`` (a row A start missing in mid-traffic)
+   * - D20
+     - A window misread by the 6-bit distances can leave keep_line 33 or more
+       lines behind the next line. The hold at a distance above 31 then waited
+       for a line start that could not come, because the line at keep_line was
+       gone already, and the sensor stalled for good.
+     - serious
+     - The first write of line L is held only while (L - keep_line) mod 64 is
+       31 or 32, which is when it would push keep_line out of the lines the
+       band can read. A held band counts as ready.
+     - ``windows`` (a distance of 33 at a line start), ``hold`` (a distance of
+       31)
+   * - D21
+     - A register behind a clock gate missed a reset that began before the
+       first clock. Its asynchronous reset saw no edge in a simulation started
+       from random values, and the closed gate gave it no clock edge either.
+     - moderate
+     - ``tds_clock_gate`` has an ``rst_n`` input and opens the gate while the
+       core is in reset (GATE = enable or not ``rst_n``).
+     - Gate-level simulation of every run from three random starts and from
+       all ones (the sign-off gatesim check)

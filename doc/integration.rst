@@ -59,19 +59,25 @@ The budgets assume that every input is driven by an ``sg13g2_buf_4`` and every
 output drives 20 fF. The west ready output takes the same budget as the
 inputs, because the sensor interface registers it in the same way.
 
-The sensor interface must give every line its row start at least 4 cycles
-before the first word of that line is accepted, and must keep presenting a word
-until it is accepted. The defect detector may hold ``out_ready`` low for any
-time. It must decode the words through the word map, and treat the first
-``out_sol`` after a core reset or a BIST run as the start of a new line.
+The sensor interface must give every line its row start at least 4 cycles before
+the first word of that line is accepted, and must keep presenting a word until
+it is accepted. The block recovers from a single lost row start at the cost of
+that line. Two or more lost in a row stop the output for about 64 lines, so a
+core reset is needed then. Each band has its own ready, and the sensor interface
+must keep feeding a band whose ready is high while another band's is low. At the
+largest yaw slope band 0 can stay held for many lines while the other bands go
+on. The defect detector may hold ``out_ready`` low for any time. It must decode
+the words through the word map, and treat the first ``out_sol`` after a core
+reset or a BIST run as the start of a new line.
 
 
 Pin order
 =========
 
-West and east pins lie within the spine's height (die y from 1,162 to 1,362
-µm), alternating between Metal3 and Metal5 in the order below and spread
-evenly. Buses go from bit 0 upward.
+West and east pins lie within the spine's height (die y from 1,162 to 1,362 µm
+at plan size), alternating between Metal3 and Metal5 in the order below and
+spread evenly. The final positions are those of the block's LEF. Buses go from
+bit 0 upward.
 
 .. list-table:: West edge, north to south (306 pins)
    :header-rows: 1
@@ -105,10 +111,10 @@ and Metal4, west to east: ``pos_clk``, ``pos_rst_n``, ``pos_valid``,
 ``reg_write``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``,
 ``reg_ack``, ``reg_rdata[0]`` to ``[31]``.
 
-The 45 south pins lie at the channel mouth, between die x 2,384 and 2,424 µm,
-alternating between Metal2 and Metal4, west to east: ``test_scan_in[0]`` to
-``[19]``, ``test_mode``, ``test_scan_enable``, ``clk``, ``rst_n``,
-``test_mbist_mode``, ``test_scan_out[0]`` to ``[19]``.
+The 45 south pins lie at the channel mouth, between die x 2,384 and 2,424 µm at
+plan size, alternating between Metal2 and Metal4, west to east:
+``test_scan_in[0]`` to ``[19]``, ``test_mode``, ``test_scan_enable``, ``clk``,
+``rst_n``, ``test_mbist_mode``, ``test_scan_out[0]`` to ``[19]``.
 
 
 Clocks and resets

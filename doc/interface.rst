@@ -210,18 +210,36 @@ logs the latest interferometer reading as row r's entry L.
 A band line is paired with its row's logged start by line number. When the sol
 word of band K's line L is accepted, the line goes on to the partition only if
 entry L of row r(K) = K mod 2 is valid, that is, logged since the last core
-reset and not older than the last 32 row starts. Otherwise the line's words are
-dropped and PAIR is set.
+reset and not older than the row's last 63 logged lines. Otherwise the line's
+words are dropped and PAIR is set.
 
 For example, a row A start at cycle 40 with ``sen_row_line[5:0]`` = 17 logs row
 A's entry 17. Lines of bands 0 and 2 whose sol word carries 17 and is accepted
 from cycle 44 on are paired with that entry. A band 1 line numbered 17 waits for
 row B's own entry 17.
 
-The sensor interface must give every line its row start. A line whose start is
-missing is dropped, and the row's position search then waits for that entry, so
-output stops until an entry with that number is logged again. A core reset is
-the clean recovery.
+The sensor interface must give every line its row start. The block recovers
+from a single lost start by itself. When row r logs line L and its previous
+entry since reset is line L - 2, the block first logs entry L - 1 as a stale
+estimate (the previous along value plus the last good pitch, and the previous
+yaw) and then entry L. The sol word of the lost line has normally been accepted
+before that, so the line's words are dropped and PAIR is set. The bands of the
+row restart their line count at line L, output lines whose windows reach below
+line L have those taps clamped and set CLAMP, and the intervals on both sides of
+the estimate set STALE. Output goes on. A band that lags its row by a line or
+more accepts the lost line's sol word after the estimate is logged, and then
+pairs the line with the estimate.
+
+Two or more consecutive lost starts are not filled, which is a limitation of the
+design. The position search waits for the first missing entry, so output stops
+until a start with that line number is logged again, about 64 lines later, and
+the lines that follow are placed from the wrong interval. A core reset is the
+clean recovery.
+
+For example, if row A logs lines 20 and 22 but not 21, entry 21 holds the along
+value of entry 20 plus the last good pitch and is stale. Band 0's line 21 was
+dropped with PAIR, band 0 restarts its count at line 22, and the output lines
+bracketed by entries 20 to 22 carry STALE.
 
 
 Position input
@@ -417,6 +435,11 @@ Every register resets to 0 with the core reset.
      - ro
      - Entry L of row r, h = 0 along, h = 1 yaw
 
+Output line m of row r lies at ORIGIN + m * OUT_PITCH + OFFSET_r (mod 2^32),
+with the values sampled for line m. A write of ORIGIN or OUT_PITCH therefore
+moves every later line and not only the next one. For example, raising
+OUT_PITCH by 50 counts while m = 1,000 moves the next line by 50,000 counts.
+
 CTRL.ENABLE lets the computation of output line 0 begin. While ENABLE is 0 no
 line computation begins, and a line whose computation has begun may still
 start. A write of CTRL always writes ENABLE from bit 0, so a BIST start writes
@@ -431,7 +454,9 @@ returns whatever the memory holds, which is undefined after BIST and after
 power-up. In ``bist`` mode a LOG read is acknowledged with undefined data.
 
 The flags are sticky. The datapath sets them in any cycle, and a write of 1
-clears a bit.
+clears a bit. SPAN, STALE, SLOPE, PITCH and BRACKET belong to an output line and
+are raised when that line starts, so a line skipped before the first output line
+raises none of them. CLAMP is raised as the clamped words are read.
 
 .. list-table:: Sticky flags
    :header-rows: 1
@@ -463,7 +488,8 @@ clears a bit.
      - The yaw slope S was saturated to 1/48 line per column
    * - 6
      - PITCH
-     - A bracket interval measured 2^24 counts or more and was clamped
+     - A bracket interval measured 2^24 counts or more (a negative one
+       included) and was clamped, or measured 0 and was taken as 1
    * - 7
      - POS_OVERFLOW
      - A reading pair was dropped because the position FIFO was full
@@ -494,8 +520,10 @@ port accepts a transfer while the logic behind it is in reset.
      - ``senK_ready`` low, no word accepted
      - No effect
    * - ``sen_row_*``
-     - Ignored. Log valid and stale bits are cleared.
-     - Row starts are logged. With no readings arriving, the entries are stale.
+     - Ignored. Log valid and stale bits, the latest reading and its fresh
+       marks are cleared.
+     - Row starts are logged. The latest reading and its fresh marks are kept,
+       and with no readings arriving the entries are stale.
    * - ``out_*``
      - ``out_valid`` low, the FIFO is emptied, a line in progress is cut
      - No effect, lines may carry STALE
@@ -519,9 +547,12 @@ then served on the reset values. A sensor word presented in that cycle waits
 for ``senK_ready``.
 
 After a position reset the readings in the FIFO are lost. The core domain keeps
-running, row starts log stale entries until a fresh reading arrives, and the
-intervals that touch them set STALE. Readings are taken again once both sides of
-the FIFO have left reset, a few cycles of each clock after ``pos_rst_n`` rises.
+running, and the latest reading that had already left the FIFO is kept. A row
+whose latest reading was not yet logged logs it as a good entry at its next row
+start. After that, row starts log stale entries until a fresh reading arrives,
+and the intervals that touch them set STALE. Readings are taken again once both
+sides of the FIFO have left reset, a few cycles of each clock after
+``pos_rst_n`` rises.
 
 
 Requests that meet
@@ -541,7 +572,8 @@ Requests that meet
        old value.
    * - A flag set by the datapath and a write of 1 to that bit, in one cycle
      - The set wins and the bit stays 1
-   * - A LOG read of entry L and the row start that logs L
+   * - A LOG read of entry L and the row start that logs L, which for a filled
+       entry is the start of line L + 1
      - The log write goes first. A read whose request is first seen in the cycle
        of that row start or later returns the new entry. A read acknowledged
        before the row start returns the old entry. Otherwise either is returned.
@@ -720,14 +752,19 @@ follows the previous newest line and ``line_count`` was not 0, and becomes 1
 otherwise.
 
 With ``keep_valid`` high, the first write of line L waits while (L -
-``keep_line``) mod 64 > 31. The buffer then fills and the credits stop.
+``keep_line``) mod 64 is 31 or 32. The buffer then fills and the credits stop.
+At any other distance the write goes ahead.
 
 ``line_go`` comes with the ``word_go`` of word 0 of each line, and the partition
-samples ``line_d`` and ``line_s`` in that cycle. At 4 lanes ``word_go`` may come
-every cycle, at 2 lanes at most every second cycle. Each ``word_go`` produces
-one ``pix_valid`` with its 32-bit word a fixed number of cycles later, the same
-for every word, and the words come back in order. Output word t takes memory
-word (8k + t) mod 128.
+samples ``line_d`` and ``line_s`` in that cycle. It also takes ``newest_line``
+and ``line_count`` as they stand in that cycle and clamps every tap of the line
+against them. A tap above ``newest_line`` is clamped to it, and a tap below
+newest_line - min(line_count - 1, 30) is clamped to that line. Either pulses
+``clamp_hit`` with the word. The distances are 6-bit values read from -32 to 31.
+At 4 lanes ``word_go`` may come every cycle, at 2 lanes at most every second
+cycle. Each ``word_go`` produces one ``pix_valid`` with its 32-bit word a fixed
+number of cycles later, the same for every word, and the words come back in
+order. Output word t takes memory word (8k + t) mod 128.
 
 The partition leaves reset two cycles after the top's core logic. The top sends
 it nothing before then, because a line needs a row start logged since the reset

@@ -71,8 +71,8 @@ made of 128 word slots.
    * - ``pos_capture``, ``pos_fifo``
      - Reading pairs in the ``pos_clk`` domain, asynchronous FIFO into ``clk``
    * - ``pos_log``
-     - Logs the latest reading pair at every row start, valid and stale bits,
-       log read arbitration
+     - Logs the latest reading pair at every row start, fills a single
+       missing start, valid and stale bits, log read arbitration
    * - ``bracket``
      - Finds the two logged line starts around each output line's position
    * - ``recip_r4``
@@ -139,15 +139,23 @@ output word.
 
 A band counts a line complete when its word 63 is written. It reports the
 newest complete line (``newest_line``) and the number of consecutive complete
-lines ending there (``line_count``, saturating at 63). The oldest line that can
-be read is newest - min(line_count - 1, 30), since the line being written takes
-the place of line newest - 31.
+lines ending there (``line_count``, saturating at 63). A line that does not
+follow the newest one, as after a dropped or cut line, restarts the count at 1.
+The oldest line that can be read is newest - min(line_count - 1, 30), since the
+line being written takes the place of line newest - 31.
 
-For each output line and band, the lowest tap line lo_k and the highest tap
-line hi_k are taken from the integer lines of the band's first and last memory
-words (lo is one below the lower integer, hi two above the higher). The four
-partitions run in lockstep and the sensors deliver a line to every band at
-about the same time, so the limit applies to the four windows together. The
+Line numbers are 6 bits wide, so every distance between two lines is taken
+modulo 64 and read as a signed value from -32 to 31. Line 2, for example, lies 5
+lines above line 61. All the window tests below use such distances.
+
+For each output line and band, ``line_param`` takes the integer lines i_first
+and i_last of the band's memory words 0 and 127 (word numbers, not output
+order). When S >= 0 the lowest tap line is lo_k = i_first - 1 and the highest
+is hi_k = i_last + 2. When S < 0 the two words swap roles. The sign of S makes
+the choice, because the two integers are only known modulo 64.
+
+The four partitions run in lockstep and the sensors deliver a line to every band
+at about the same time, so the limit applies to the four windows together. The
 span from the lowest to the highest tap line over all four bands, each counted
 back from that band's newest line, must be at most 30 lines. That leaves the
 line being written and one spare place, so the next line can be written while
@@ -175,24 +183,106 @@ The specification allows a row stagger of up to 8 lines and a yaw slope of up to
 The remaining 2.8 lines cover the skew between the bands' newest lines. At each
 line start ``line_param`` computes the span and sets the sticky flag SPAN when it
 exceeds 30, rather than wait. A tap outside the stored lines is clamped to the
-nearest stored line and sets CLAMP, so no wait is unbounded.
+nearest stored line and sets CLAMP, so no wait is unbounded. A band clamps
+against its ``newest_line`` and ``line_count`` as they stand when the output
+line starts (``line_go``) and keeps that window for the whole line, although
+newer lines complete meanwhile.
 
-An output line starts when all four bands are ready and both rows' brackets are
-found. Band k is ready when its highest tap is stored (hi_k - newest_k <= 0 as a
-signed 6-bit distance), or when waiting longer would push its lowest tap out of
-the store (newest_k - lo_k >= 30). A band with no complete line waits.
+
+Line start
+----------
+
+An output line starts when both rows' brackets are found and all four bands are
+ready. A band with no complete line waits. Otherwise band k is ready when any of
+these holds:
+
+* its highest tap is stored (hi_k - newest_k <= 0),
+* waiting longer would push its lowest tap out of the store
+  (newest_k - lo_k >= 30),
+* after the first output line, its writes are held behind keep_line
+  (newest_k - keep_line_k >= 30), since a held band gets no newer line however
+  long the others wait.
 
 Before the first output line has started, a line m is skipped, and m moves on,
-when its position lies before a row's first logged entry or its window reaches
-below a band's oldest stored line. Output therefore begins only once every
-band's window and both rows' brackets lie in data written since reset.
-FIRST_LINE reports m of the first line that starts.
+when its position lies before a row's first logged entry or when its window
+reaches below a band's oldest stored line (lo_k - oldest_k < 0). Output
+therefore begins only once every band's window and both rows' brackets lie in
+data written since reset. FIRST_LINE reports m of the first line that starts.
+
+
+Write hold
+----------
 
 After the first output line has started, ``band_write`` holds the first write of
-line L while (L - keep_line) mod 64 > 31, where keep_line is lo_k of the latest
-line started. Line L overwrites line L - 32, so this keeps every line the
-current output line needs. While the write waits the input buffer fills, the
-credits stop and the sensor ready falls.
+line L while (L - keep_line) mod 64 is 31 or 32, where keep_line is lo_k of the
+latest line started. Holding at 31 keeps the newest line at keep_line + 30, so
+keep_line is still the oldest line that can be read. A distance of 32 arises
+when line keep_line + 31 was dropped, and line L would then overwrite keep_line
+itself. While the write waits the input buffer fills, the credits stop and the
+sensor ready falls. At a larger distance the needed line is gone already, so the
+write goes ahead, because holding it could only stall the sensor for good.
+
+For example, with keep_line = 10 a band writes lines up to 40 and holds line 41
+until a later output line moves keep_line on. It counts as ready meanwhile,
+since 40 - 10 = 30.
+
+
+Limits of the 6-bit distances
+-----------------------------
+
+A window that reaches more than 31 lines from its band's newest line is
+misread. This is a limitation of the design, and the pixels of the lines
+concerned are not defined by this specification:
+
+* A tap 32 or more lines above the newest line reads as a line below it. It is
+  then clamped, or read from the stored line of that number without CLAMP. With
+  newest line 20, a tap at 20 + 40 reads as line 60, which lies 24 lines below.
+* A tap more than 32 lines below the newest line reads as a line above it and is
+  clamped to the newest line.
+* SPAN is computed from the same distances and can stay clear.
+
+The skip test before the first output line measures from the oldest line, so it
+misreads sooner. When a band holds 31 or more lines, a window whose lowest tap
+lies 2 or more lines above the newest line is 32 or more lines above the oldest
+one and reads as lying below the store. The line is then skipped, the next line's
+window leads by the same amount, and output never starts. This happens when the
+output grid starts level with or ahead of the sensors after the stores have
+filled, and a positive slope or delay lifts a band's window above its newest
+line. For example, with ORIGIN 40 lines ahead of the first reading, a row
+stagger of 8 lines and S = 1/128, every line is skipped. Output starts normally
+when the first lines' windows lie below or within the stores and are skipped up
+to them from below, as they are when ORIGIN is at or behind the first reading
+after reset, also when ENABLE is written late.
+
+
+Largest slope
+-------------
+
+At the largest slope (``|S|`` = 21,845, 1/48 line per column) band 3's line
+position lies S * 1,440 / 256 = 122,878 units of 1/4,096 line, which is 30.0
+lines, from band 0's, and each band's own window spans about 14 lines (511/48 +
+3). The four windows then cover about 44 lines, more than the store and the
+6-bit distances can serve. No bench run covers this case. What the design does
+follows from the rules above and depends on the sign of S.
+
+With S < 0, band 3's window lies about 30 lines below band 0's. Output keeps
+its full rate. Band 3's taps are clamped (CLAMP) and misread as described above,
+some of them read lines that are being overwritten, and SPAN can stay clear.
+
+With S > 0, band 3's window reaches about 44 lines above band 0's lowest tap.
+Band 3 waits for its highest tap while band 0's writes are held at
+keep_line + 31. A held band counts as ready, and a band that is not held keeps
+taking lines until its window is stored or its own writes are held, so the write
+hold cannot stall the output for good as long as the sensor interface keeps
+feeding the bands that are not held. Band 0 then runs behind its sensor by about
+14 lines plus the row stagger. It catches up only when the sensor pauses, because
+at full rate a band takes lines no faster than the sensor sends them.
+
+Before the first output line, a saturated slope of either sign gets every line
+skipped, because some band's window always reaches outside its store. With
+S > 0, m has then caught up with the newest logged line, and the skip test above
+can keep output from starting even after the slope has come back within its
+limit.
 
 
 Resampling
@@ -218,7 +308,8 @@ and since r(c_low) - 16 i_w is 0 to 15, every phase is 0 to 16. The lanes have
 so no fifth line is ever needed. A larger slope could need phase 17, whose taps
 reach line i_w + 3, a fifth line. The window rule above needs ``|S|`` <= 1/128
 for full rate. Slopes between 1/128 and 1/48 are still resampled correctly but
-can exceed the span.
+can exceed the span, and at 1/48 the windows no longer fit the store (see the
+largest slope above).
 
 Rounding comes before the integer is taken. With S = 0 and D = 36 + 4090/4096,
 every column rounds to 592 sixteenths, so i_w = 37 and every phase is 0. A
@@ -287,19 +378,33 @@ At each row start of row r with line number L, ``pos_log`` writes an entry
   reading register and the pitch stays 0.
 
 Each row keeps 64 valid bits and 64 stale bits in flops. Logging L sets
-valid[L] and clears valid[(L + 32) mod 64], so only the last 32 logged lines are
-valid. A core reset clears all of them.
+valid[L] and clears valid[(L + 1) mod 64], so the last 63 logged lines are
+valid. A core reset clears all of them, together with the latest reading and the
+fresh marks. A position reset clears neither, so a reading that arrived before
+it is still logged as good by the next row start.
+
+A single lost row start is filled in. When row r logs line L and its previous
+entry since reset is line L - 2, ``pos_log`` first writes entry L - 1 as a stale
+estimate (the previous along value plus the last good pitch, and the previous
+yaw). In the next cycle it writes entry L by the rules above, with the estimate
+as the previous entry, so the last good pitch is kept. The two writes set
+valid[L - 1] and valid[L] and clear valid[L + 1]. Two or more consecutive lost
+starts are not filled, which is a limitation of the design. What both cases do
+at the ports is given in *Urbania-TDS interface*.
 
 Output line m sits at position P_r(m) = ORIGIN + m * OUT_PITCH + OFFSET_r (mod
-2^32) for row r, kept incrementally. The per-row offset makes the row stagger
-follow the measured pitch instead of being a fixed line count. All position
-comparisons use the signed 32-bit difference. ``bracket`` keeps a pointer n_r
-per row, starting at the first entry logged since reset. While entry n_r + 1 is
-valid and P_r - p[n_r + 1] >= 0 it moves n_r on, and while entry n_r + 1 is not
-valid it waits. The pointer never moves back. The bracket is found when p[n] <=
-P_r < p[n + 1]. An interval with a stale entry at either end sets STALE. After
-the first output line has started, a position behind p[n] gets fraction 0 and
-sets BRACKET.
+2^32) for row r, from the settings sampled for line m. The product m * OUT_PITCH
+is kept by addition from line to line and is computed again with the multiplier
+when OUT_PITCH changes, so the result is always the formula itself. A write of
+ORIGIN or OUT_PITCH therefore moves every later line, not only the next one. The
+per-row offset makes the row stagger follow the measured pitch instead of being
+a fixed line count. All position comparisons use the signed 32-bit difference.
+``bracket`` keeps a pointer n_r per row, starting at the first entry logged
+since reset. While entry n_r + 1 is valid and P_r - p[n_r + 1] >= 0 it moves n_r
+on, and while entry n_r + 1 is not valid it waits. The pointer never moves back.
+The bracket is found when p[n] <= P_r < p[n + 1]. An interval with a stale entry
+at either end sets STALE. After the first output line has started, a position
+behind p[n] gets fraction 0 and sets BRACKET.
 
 
 Line parameters and the reciprocal
@@ -309,8 +414,10 @@ The registers are sampled when the computation of an output line begins. The
 parameters of line m + 1 are computed while line m is produced, so lines follow
 with no idle cycle when the data is there. For each row:
 
-* pitch = p[n + 1] - p[n]. A pitch of 2^24 or more is clamped to 2^24 - 1 and
-  sets PITCH.
+* pitch = p[n + 1] - p[n], as an unsigned 32-bit difference. A pitch of 2^24
+  or more, which includes a negative difference, is clamped to 2^24 - 1 and sets
+  PITCH. A pitch of 0, which can only occur together with BRACKET, is taken as 1
+  and sets PITCH as well.
 * e = floor(log2(pitch)) and dn = floor(pitch * 2^(15 - e)), so 2^15 <= dn < 2^16.
 * R = floor(2^32 / dn). R lies in (2^16, 2^17] and is held in 18 bits
   (R = 2^17 exactly when dn = 2^15).
@@ -442,9 +549,15 @@ the top 4 of its own (3 on ``clk`` and 1 on ``pos_clk``), 20 in all. Chains 4k t
 chain lengths come from the scan insertion run.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``tds_clock_gate``, used only on
-register banks that load rarely (settings, line parameters, BIST state). Their
-test enable is ``test_mode``. With ``test_mode`` high the reset synchronizers
-are bypassed and ``rst_n`` and ``pos_rst_n`` reach the flops directly.
+register banks that load rarely: the settings and register file, the line
+parameters, each row's log state, the entries of the output FIFO (which most
+words pass by) and the BIST state. Their test enable is ``test_mode``. A gate is
+also open while the core is in reset (GATE = enable or not ``rst_n``), so the
+registers behind it take their reset at a clock edge as well. A simulation that
+starts them from random values with the reset already low gives their
+asynchronous reset no edge to act on. With ``test_mode`` high the reset
+synchronizers are bypassed and ``rst_n`` and ``pos_rst_n`` reach the flops
+directly.
 
 
 Clocks and resets
@@ -492,14 +605,72 @@ reach the receiver within one period of each other.
 Floorplan
 =========
 
-The sizes below come from the estimates and are redone from the first
-synthesis. Starting utilization is the synthesized cell area plus the macro
-area over the core area, as OpenROAD reports it before scan, clock tree and
-repair. A partition is a rectangle twice as wide as tall at 52%.
+The sizes were first taken from the estimates and have been redone from the
+first synthesis, which Yosys ran with ``read_slang`` and mapped to the slow-corner
+library, before scan, clock tree and repair. The figures below are from that
+first synthesis, and later runs refine them. Starting utilization is the
+synthesized cell area plus the macro area over the core area, as OpenROAD
+reports it before scan, clock tree and repair. A partition is a rectangle twice
+as wide as tall at 52%.
+
+.. list-table:: Partition at first synthesis (``tds_band``, 4 lanes)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - ABC script
+     - Cells
+     - Area (µm²)
+   * - Plain ABC
+     - 14,959
+     - 232,116
+   * - The flow's speed script
+     - 18,695
+     - 267,361
+
+The partition lands between 15,000 and 18,700 cells depending on the ABC
+script, close to its 15,000-cell estimate. At 2 lanes it comes to about 10,500
+cells in Yosys's generic library, further from the estimate, so ``LANES`` stays
+4.
+
+.. list-table:: Top's own logic at first synthesis (``urbania_tds``)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - ``line_param``
+     - 8,663
+   * - ``stitch_out``
+     - 4,728
+   * - ``pos_log``
+     - 2,645
+   * - ``sensor_pipe``
+     - 2,282
+   * - ``seam_blend``
+     - 1,979
+   * - ``pos_fifo``
+     - 1,656
+   * - ``reg_port``
+     - 1,065
+   * - The rest of the top
+     - 4,435
+   * - Top's own logic
+     - 27,453
+
+The top's own logic is well above its 16,000-cell estimate, and three units
+account for most of the difference. ``stitch_out`` holds the 16-word output FIFO
+of 128 bits, about 2,000 flops with their clock gates and read multiplexer.
+``pos_log`` does the log bookkeeping: 64 valid and 64 stale bits per row, the
+previous entry and the last good pitch of each row, and the fill of a lost row
+start. ``line_param`` holds the line-parameter datapath, with the two bracket
+walks, the reciprocal, and one sequential Booth multiplier for the line
+position, both fractions and the slope, together with its scaling and
+saturation. All of it serves the function and none of it can be cut, so the
+planned size of the top's own logic becomes 27,500 cells.
 
 .. list-table:: Partition and die sizes
    :header-rows: 1
-   :widths: 22 18 20 20 20
+   :widths: 24 16 20 20 20
 
    * - Basis
      - Partition cells (µm²)
@@ -511,22 +682,37 @@ repair. A partition is a rectangle twice as wide as tall at 52%.
      - 2,609,000
      - 2,284 x 1,142
      - 4,728 x 2,524
-   * - **First synthesis (to be filled in from that run)**
-     - **from the run**
-     - **from the run**
-     - **from the run**
-     - **from the run**
+   * - First synthesis, plain ABC (14,959 cells)
+     - 232,116
+     - 2,478,000
+     - 2,226 x 1,113
+     - 4,613 x 2,466
+   * - First synthesis, the flow's speed script (18,695 cells)
+     - 267,361
+     - 2,546,000
+     - 2,257 x 1,128
+     - 4,673 x 2,497
 
 A partition holds four memories of 685.49 x 385.37 µm, 1,056,669 µm² in all.
-Cells and memories make 1,356,669 µm², which at 52% needs 2,609,000 µm². At an
-aspect ratio of 2 that is 2,284 x 1,142 µm.
+At plan, cells and memories make 1,356,669 µm², which at 52% needs
+2,609,000 µm². At an aspect ratio of 2 that is 2,284 x 1,142 µm. The first
+synthesis rows follow in the same way, and the flow derives the core from each
+synthesis.
 
 The die width is the 100 µm west margin, two partitions, the 40 µm channel and
-a 20 µm east margin (100 + 2,284 + 40 + 2,284 + 20 = 4,728 µm). The height is
-two 20 µm margins, two partitions and the 200 µm spine (20 + 1,142 + 200 +
-1,142 + 20 = 2,524 µm). The spine holds the top's 16,000 cells (about 320,000
-µm², estimate) and the two 784.48 x 64.36 µm logs over 4,608 x 200 µm, which is
-46% (estimate).
+a 20 µm east margin (100 + 2,284 + 40 + 2,284 + 20 = 4,728 µm at plan). The
+height is two 20 µm margins, two partitions and the 200 µm spine (20 + 1,142 +
+200 + 1,142 + 20 = 2,524 µm). The spine holds the top's own logic and the two
+784.48 x 64.36 µm logs. At the planned 16,000 cells (about 320,000 µm²) they
+filled 46% of its 4,608 x 200 µm. The first synthesis gives the top's cell count
+only. At the plan's 20 µm² a cell its 27,453 cells take about 549,000 µm², which
+with the logs fills about 71% of the 4,553 x 200 µm spine of the speed-script
+die (estimate).
+
+The placement below is given at plan size, and its positions scale with the
+partition. At the speed-script size of the first synthesis, the read channel
+between the memory rows is 318 µm tall and the east end of a partition 826 µm
+wide.
 
 .. list-table:: Partition placement (die coordinates of the lower-left corner)
    :header-rows: 1
@@ -663,7 +849,10 @@ by memory count and the logic power by cell count.
      - 208.3
 
 One partition draws 43.7 mA at 1.25 times peak (23.1 mA in its memories) and
-one line memory 5.8 mA.
+one line memory 5.8 mA. The table splits the logic power by the planned cell
+counts. With the first-synthesis counts (4 x 18,695 and 27,453 cells) the top's
+share of the logic power rises from 21% to 27%, and the tap currents below
+still rest on the planned split.
 
 Static IR drop must stay within 2% per rail at 1.25 times peak power. The drops
 of the top and the partitions add, so each level gets 1%. Static drop scales

@@ -982,8 +982,8 @@ class Simulation:
         if not self.first_started:
             for k in range(4):
                 newest, count = views[k]
-                oldest = (newest - min(count - 1, MAX_SPAN)) & 63
-                if sdist6(lo[k] - oldest) < 0:
+                # distance back from the newest line, right for a window ahead too
+                if sdist6(newest - lo[k]) > min(count - 1, MAX_SPAN):
                     return "skip"
         for k in range(4):
             newest = views[k][0]

@@ -72,9 +72,9 @@ module band_write
   assign starting = head_sol && !second_half;
 
   assign keep_distance = head_line - keep_line;
-  // Line keep_line + 31 (or + 32 after a dropped line) would overwrite keep_line's slot.
-  // A wider distance means the needed line is gone already, and holding then could
-  // only stall the sensor for good.
+  // Storing line keep_line + 31 would push keep_line out of the 31 lines that taps may use,
+  // and + 32 (after a dropped line) would overwrite its slot. A wider distance means the
+  // needed line is gone already, and holding then could only stall the sensor for good.
   assign overwrite_hazard = keep_valid && (keep_distance == 6'd31 || keep_distance == 6'd32);
 
   // In BIST mode every buffered word is dropped, so the buffer drains and port A stays idle.

@@ -557,7 +557,7 @@ module line_param
   logic [1:0]  s2_band;
   logic [5:0]  s2_newest;
   logic [5:0]  s2_count;
-  logic [5:0]  s2_oldest;
+  logic [5:0]  s2_back;
   logic [5:0]  s2_low;
   logic [5:0]  keep_low [BANDS];
   logic [5:0]  s2_high;
@@ -584,7 +584,6 @@ module line_param
   logic [5:0]  count_less;
   logic [5:0]  s2_high_gap;
   logic [5:0]  s2_low_gap;
-  logic [5:0]  s2_oldest_gap;
   logic [5:0]  s2_keep_gap;
   logic        s2_held;
 
@@ -595,7 +594,6 @@ module line_param
   assign count_less = s1_count - 6'd1;
   assign s2_high_gap = s2_high - s2_newest;
   assign s2_low_gap = s2_newest - s2_low;
-  assign s2_oldest_gap = s2_low - s2_oldest;
   assign s2_keep_gap = s2_newest - keep_line[6*s2_band +: 6];
 
   // A band whose writes are held behind keep_line gets no newer line, so it counts as ready.
@@ -613,7 +611,7 @@ module line_param
       s2_band <= '0;
       s2_newest <= '0;
       s2_count <= '0;
-      s2_oldest <= '0;
+      s2_back <= '0;
       s2_low <= '0;
       s2_high <= '0;
       band_ready <= '0;
@@ -641,13 +639,15 @@ module line_param
       s2_band <= s1_band;
       s2_newest <= s1_newest;
       s2_count <= s1_count;
-      s2_oldest <= s1_newest - ((count_less > 6'(MAX_SPAN)) ? 6'(MAX_SPAN) : count_less);
+      s2_back <= (count_less > 6'(MAX_SPAN)) ? 6'(MAX_SPAN) : count_less;
       s2_low <= (slope[15] ? s1_last : s1_first) - 6'd1;
       s2_high <= (slope[15] ? s1_first : s1_last) + 6'd2;
 
       band_empty[s2_band] <= s2_count == 6'd0;
       band_ready[s2_band] <= (s2_count != 6'd0) && (($signed(s2_high_gap) <= 6'sd0) || ($signed(s2_low_gap) >= SPAN_LIMIT) || s2_held);
-      band_below[s2_band] <= $signed(s2_oldest_gap) < 6'sd0;
+      // The bottom is judged by its distance back from the newest line, which the 6-bit
+      // numbers give right for a window ahead of the store too.
+      band_below[s2_band] <= $signed(s2_low_gap) > $signed(s2_back);
       low_gap[s2_band] <= s2_low_gap;
       high_gap[s2_band] <= s2_newest - s2_high;
       keep_low[s2_band] <= s2_low;
