@@ -215,33 +215,74 @@ module reg_port (
   end
 
   // read data
+  // The address is decoded into a one-hot select as it is registered, so the read path
+  // from a far register to reg_rdata is an AND-OR tree with no decoder in front.
+  localparam int READS = 23;
+
+  logic [15:0]            read_address [READS];
+  logic [READS-1:0]       read_select;
+  logic [READS-1:0][31:0] read_source;
+
+  assign read_address[0] = ADDR_CTRL;
+  assign read_address[1] = ADDR_STATUS;
+  assign read_address[2] = ADDR_FLAGS;
+  assign read_address[3] = ADDR_BIST_FAIL;
+  assign read_address[4] = ADDR_FIRST_LINE;
+  assign read_address[5] = ADDR_LINE_COUNT;
+  assign read_address[6] = ADDR_ORIGIN;
+  assign read_address[7] = ADDR_OUT_PITCH;
+  assign read_address[8] = ADDR_OFFSET_A;
+  assign read_address[9] = ADDR_OFFSET_B;
+  assign read_address[10] = ADDR_YAW_SCALE;
+  assign read_address[11] = ADDR_DELAY;
+  assign read_address[12] = ADDR_DELAY + 16'd1;
+  assign read_address[13] = ADDR_DELAY + 16'd2;
+  assign read_address[14] = ADDR_DELAY + 16'd3;
+  assign read_address[15] = ADDR_VALID_A_LO;
+  assign read_address[16] = ADDR_VALID_A_HI;
+  assign read_address[17] = ADDR_VALID_B_LO;
+  assign read_address[18] = ADDR_VALID_B_HI;
+  assign read_address[19] = ADDR_STALE_A_LO;
+  assign read_address[20] = ADDR_STALE_A_HI;
+  assign read_address[21] = ADDR_STALE_B_LO;
+  assign read_address[22] = ADDR_STALE_B_HI;
+
+  assign read_source[0] = {31'd0, enable};
+  assign read_source[1] = {27'd0, bist_ready, |bist_fail, bist_done, bist_busy, running};
+  assign read_source[2] = {23'd0, flags};
+  assign read_source[3] = {14'd0, bist_fail};
+  assign read_source[4] = first_line;
+  assign read_source[5] = line_count;
+  assign read_source[6] = origin;
+  assign read_source[7] = {8'd0, out_pitch};
+  assign read_source[8] = offset_a;
+  assign read_source[9] = offset_b;
+  assign read_source[10] = {16'd0, yaw_scale};
+  assign read_source[11] = {16'd0, delay[15:0]};
+  assign read_source[12] = {16'd0, delay[31:16]};
+  assign read_source[13] = {16'd0, delay[47:32]};
+  assign read_source[14] = {16'd0, delay[63:48]};
+  assign read_source[15] = log_valid_a[31:0];
+  assign read_source[16] = log_valid_a[63:32];
+  assign read_source[17] = log_valid_b[31:0];
+  assign read_source[18] = log_valid_b[63:32];
+  assign read_source[19] = log_stale_a[31:0];
+  assign read_source[20] = log_stale_a[63:32];
+  assign read_source[21] = log_stale_b[31:0];
+  assign read_source[22] = log_stale_b[63:32];
+
+  for (genvar i = 0; i < READS; i++) begin : g_read_select
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        read_select[i] <= 1'b0;
+      else
+        read_select[i] <= reg_addr == read_address[i];
+  end
+
   always_comb begin
-    case (addr_q)
-      ADDR_CTRL:       read_value = {31'd0, enable};
-      ADDR_STATUS:     read_value = {27'd0, bist_ready, |bist_fail, bist_done, bist_busy, running};
-      ADDR_FLAGS:      read_value = {23'd0, flags};
-      ADDR_BIST_FAIL:  read_value = {14'd0, bist_fail};
-      ADDR_FIRST_LINE: read_value = first_line;
-      ADDR_LINE_COUNT: read_value = line_count;
-      ADDR_ORIGIN:     read_value = origin;
-      ADDR_OUT_PITCH:  read_value = {8'd0, out_pitch};
-      ADDR_OFFSET_A:   read_value = offset_a;
-      ADDR_OFFSET_B:   read_value = offset_b;
-      ADDR_YAW_SCALE:  read_value = {16'd0, yaw_scale};
-      ADDR_DELAY:      read_value = {16'd0, delay[15:0]};
-      ADDR_DELAY + 1:  read_value = {16'd0, delay[31:16]};
-      ADDR_DELAY + 2:  read_value = {16'd0, delay[47:32]};
-      ADDR_DELAY + 3:  read_value = {16'd0, delay[63:48]};
-      ADDR_VALID_A_LO: read_value = log_valid_a[31:0];
-      ADDR_VALID_A_HI: read_value = log_valid_a[63:32];
-      ADDR_VALID_B_LO: read_value = log_valid_b[31:0];
-      ADDR_VALID_B_HI: read_value = log_valid_b[63:32];
-      ADDR_STALE_A_LO: read_value = log_stale_a[31:0];
-      ADDR_STALE_A_HI: read_value = log_stale_a[63:32];
-      ADDR_STALE_B_LO: read_value = log_stale_b[31:0];
-      ADDR_STALE_B_HI: read_value = log_stale_b[63:32];
-      default:         read_value = 32'd0;
-    endcase
+    read_value = '0;
+    for (int i = 0; i < READS; i++)
+      read_value = read_value | (read_source[i] & {32{read_select[i]}});
   end
 
 endmodule

@@ -74,10 +74,12 @@ module urbania_tds (
     .reset_out_n (pos_side_rst_n)
   );
 
+  // The read side takes the position reset from its pos_clk synchronizer, not from the
+  // pin, so the crossing starts at a flop and not at an input with 10 ns of budget.
   tds_reset_sync u_fifo_read_reset (
     .clk         (clk),
     .test_mode   (test_mode),
-    .reset_in_n  (pos_rst_n & core_rst_n),
+    .reset_in_n  (pos_side_rst_n & core_rst_n),
     .reset_out_n (fifo_read_rst_n)
   );
 
