@@ -59,10 +59,13 @@ class Run:
         self.pitch = pitch
         self.yaw = 0
         self.line = 0
+        self.row_lag = [0, 0]
         self.periods = []
         self.positions = {}
         self.regs = []
         self.mid = []
+        self.mid_reads = []
+        self.read_at = {}
         self.reads = list(COMMON_READS)
         self.invert_odd = False
 
@@ -71,8 +74,13 @@ class Run:
         rows = (line, line) if rows is None else rows
         bands = (line,) * 4 if bands is None else bands
         index = self.line
+        if len(self.periods) in self.read_at:
+            if event != tm.EVENT_NONE:
+                raise tm.ModelError(f"period {len(self.periods)} has an event already")
+            event = tm.EVENT_MID_READ
+            self.mid_reads.append(self.read_at[len(self.periods)])
         if row_line is None:
-            row_line = (index & 0xFF, index & 0xFF)
+            row_line = tuple((index - lag) & 0xFF for lag in self.row_lag)
         value = (self.along, self.yaw & tm.MASK32) if reading else None
         self.periods.append(tm.Period(reading=value, row_start=tuple(rows),
                                       row_line=tuple(row_line), lines=tuple(bands),
@@ -88,10 +96,16 @@ class Run:
         for _ in range(count):
             self.period(**kw)
 
+    def check(self, *addresses, **kw):
+        """Periods whose bench reads ``addresses`` mid-run, one per period."""
+        for addr in addresses:
+            self.read_at[len(self.periods)] = addr
+            self.period(**kw)
+
     def case(self):
         return tm.Case(name=self.name, seed=self.seed, periods=self.periods, regs=self.regs,
                        mid_regs=self.mid, final_reads=self.reads,
-                       invert_odd=self.invert_odd)
+                       mid_reads=self.mid_reads, invert_odd=self.invert_odd)
 
 
 def settings(origin, out_pitch=PITCH, offset_a=0, offset_b=0, yaw_scale=16384,
@@ -108,6 +122,7 @@ def settings(origin, out_pitch=PITCH, offset_a=0, offset_b=0, yaw_scale=16384,
 
 def run_workload():
     run = Run("workload", seed=0x5EED0001)
+    run.read_at = {24: tm.REG_FLAGS, 26: tm.REG_VALID, 40: tm.REG_STATUS}
     run.invert_odd = True
     run.yaw = yaw_for_slope(8192, PITCH)
     origin = run.along + fraction_offset(1515, PITCH)
@@ -118,6 +133,7 @@ def run_workload():
 
 def run_stalls():
     run = Run("stalls", seed=0x5EED0002, along=0x12345678)
+    run.read_at = {20: tm.REG_FLAGS, 30: tm.REG_STATUS}
     run.yaw = yaw_for_slope(4096, PITCH)
     origin = run.along + fraction_offset(2500, PITCH)
     run.regs = settings(origin, offset_b=4 * PITCH, delays=(0, 0x0400, 0, 0))
@@ -134,17 +150,20 @@ def run_stalls():
 
 def run_reset_core():
     run = Run("reset_core", seed=0x5EED0003, along=0x20000000)
+    run.read_at = {10: tm.REG_FLAGS, 11: tm.REG_VALID + 2, 25: tm.REG_FLAGS, 26: tm.REG_VALID + 2}
     run.yaw = yaw_for_slope(2048, PITCH)
     origin = run.along + fraction_offset(1000, PITCH)
     run.regs = settings(origin, offset_b=2 * PITCH)
     run.lines(18)
     run.period(event=tm.EVENT_CORE_RESET)
-    run.lines(27)
+    run.lines(26)
+    run.period(event=tm.EVENT_TEST_MODE)
     return run
 
 
 def run_reset_pos():
     run = Run("reset_pos", seed=0x5EED0004, along=0x30000000)
+    run.read_at = {12: tm.REG_FLAGS, 24: tm.REG_STALE, 26: tm.REG_STALE + 2, 36: tm.REG_FLAGS}
     run.yaw = yaw_for_slope(1024, PITCH)
     origin = run.along + fraction_offset(3000, PITCH)
     run.regs = settings(origin, offset_b=3 * PITCH)
@@ -167,18 +186,35 @@ def run_reset_pos():
 
 
 def run_start():
-    run = Run("start", seed=0x5EED0009, along=0x70000000)
-    run.yaw = yaw_for_slope(-2048, PITCH)
-    origin = run.along + fraction_offset(700, PITCH)
-    run.regs = settings(origin, offset_b=-2 * PITCH)
-    run.lines(15)
+    run = Run("start", seed=0x5EED0009, along=0)
+    run.yaw = yaw_for_slope(1024, PITCH)
+    origin = PITCH + fraction_offset(4014, PITCH)
+    run.regs = settings(origin, offset_b=-PITCH)
+
+    # Row B's first start of each epoch comes before any reading, so its first entry is a
+    # stale estimate from the cleared latest reading (along 0), and bands 0 and 2 skip that
+    # period. ORIGIN puts the first output line at 0.98 of row A's first interval, so both
+    # rows bracket it with their first entries and its window is all in the store.
+    row_b_only = dict(reading=False, rows=(False, True), bands=(False, True, False, True))
+    run.period(**row_b_only)
+    run.row_lag[0] += 1
+    run.lines(7)
+    run.check(tm.REG_FLAGS, tm.REG_STALE + 2, tm.REG_STATUS)
+    run.lines(4)
     run.period(event=tm.EVENT_CORE_RESET)
-    run.lines(26)
+    run.lines(1)
+    run.yaw = yaw_for_slope(1536, PITCH)
+    run.period(**row_b_only)
+    run.row_lag[0] += 1
+    run.lines(11)
+    run.check(tm.REG_FLAGS, tm.REG_STALE + 2)
+    run.lines(10)
     return run
 
 
 def run_mbist():
     run = Run("mbist", seed=0x5EED000C, along=0x0A000000)
+    run.read_at = {10: tm.REG_FLAGS, 12: tm.REG_STATUS, 30: tm.REG_FLAGS}
     run.yaw = yaw_for_slope(2048, PITCH)
     origin = run.along + fraction_offset(2000, PITCH)
     run.regs = settings(origin, offset_b=2 * PITCH)
@@ -190,6 +226,7 @@ def run_mbist():
 
 def run_hold():
     run = Run("hold", seed=0x5EED000B, along=0x60000000)
+    run.read_at = {20: tm.REG_FLAGS, 34: tm.REG_FLAGS, 45: tm.REG_STATUS}
     run.yaw = yaw_for_slope(8192, PITCH)
     origin = run.along + fraction_offset(600, PITCH)
     run.regs = settings(origin, offset_b=8 * PITCH)
@@ -223,13 +260,22 @@ def run_windows():
     span_slope = next(s for s in range(-8192, -S_SEARCH, -1) if window_span(2048, s) == 31)
     wide = yaw_for_slope(span_slope, PITCH)
     half = yaw_for_slope(-4096, PITCH)
+
+    # At S = -13440 band 3's window bottom lies 29 lines below its newest line, so its writes
+    # stop one line later and it counts as ready for the next line whatever its window. That
+    # line's slope of 3072 puts band 3's taps up to five lines above the held newest line, and
+    # they are clamped to it.
+    held = yaw_for_slope(-13440, PITCH)
+    lift = yaw_for_slope(3072, PITCH)
     plan = ([(0, 1229)] * 4 + [(0, 2048)] * 2 + [(0, 0)] * 2 + [(0, 1)] * 2
             + [(half, 3973)] * 7 + [(minus, 3973)] * 3 + [(wide, 2048)] * 4
-            + [(minus, 3277)] * 3 + [(0, 4090)] * 4 + [(0, 4095)] * 2
+            + [(minus, 3277)] * 2 + [(held, 2048)] + [(lift, 2048)] * 2 + [(minus, 3277)]
+            + [(0, 4090)] * 4 + [(0, 4095)] * 2
             + [(plus, 3973)] * 3 + [(plus, 3277)] * 3)
+    run.read_at = {14: tm.REG_FLAGS, 25: tm.REG_FLAGS, 40: tm.REG_FLAGS}
     offsets = [fraction_offset(frac, PITCH) for _, frac in plan]
     along = along0 + base - offsets[0]
-    for n in range(58):
+    for n in range(61):
         i = min(n, len(plan) - 1)
         if 0 < n < len(plan):
             rise = offsets[i] - offsets[i - 1]
@@ -254,15 +300,29 @@ def run_seams():
     jitter = [0, 310, -120, 250, -300, 40, 190, -260, 330, -50, 110, -330, 270]
     slopes = [7000, 7400, 6100, 7200, 7777, 5000, 6500, 7100]
     yaws = [yaw_for_slope(s, PITCH) for s in slopes]
-    for n in range(42):
+
+    # The largest slope puts the bands 10 lines apart, so the delays pull them together
+    # first and the yaw then rises to saturate S in steps that the store can follow. The
+    # four windows end up spanning 25 lines.
+    run.mid = [(tm.REG_DELAY + k, d & 0xFFFF)
+               for k, d in enumerate((0x7FFF, 0x2AAB, -0x2AAB, -0x8000))]
+    ramp = [yaw_for_slope(s, PITCH) for s in range(9000, 21845, 2000)]
+    ramp.append(2 * yaw_for_slope(S_SEARCH, PITCH))
+    events = {42 + k: tm.EVENT_MID_WRITE for k in range(4)}
+    run.read_at = {30: tm.REG_FLAGS, 96: tm.REG_FLAGS}
+    for n in range(100):
         run.along = (along0 + n * PITCH + jitter[n % len(jitter)]) & tm.MASK32
-        run.yaw = yaws[0] if n < 20 else yaws[n % len(yaws)] if n % 3 else yaws[0]
-        run.period()
+        if n >= 48:
+            run.yaw = ramp[min((n - 48) // 2, len(ramp) - 1)]
+        else:
+            run.yaw = yaws[0] if n < 20 else yaws[n % len(yaws)] if n % 3 else yaws[0]
+        run.period(event=events.get(n, tm.EVENT_NONE))
     return run
 
 
 def run_pairing():
     run = Run("pairing", seed=0x5EED000A, along=0x44440000)
+    run.read_at = {12: tm.REG_FLAGS, 24: tm.REG_FLAGS, 26: tm.REG_VALID, 40: tm.REG_FLAGS}
     origin = run.along + fraction_offset(1800, PITCH)
     run.regs = settings(origin, offset_b=-2 * PITCH, delays=(0, 0x0800, 0, 0x0800))
     run.lines(9)
@@ -274,7 +334,9 @@ def run_pairing():
     late = run.line
     run.period(rows=(False, True), event=tm.EVENT_EXTRA_START,
                row_line=((late - 1) & 0xFF, late & 0xFF))
-    run.lines(6)
+    run.lines(2)
+    run.period(event=tm.EVENT_SHORT_LINE)
+    run.lines(3)
     run.period(bands=(True, False, True, True))
     run.lines(4)
     run.period(event=tm.EVENT_CORE_RESET)
@@ -301,6 +363,7 @@ def run_pairing():
 
 def run_registers():
     run = Run("registers", seed=0x5EED0005, along=0x33330000)
+    run.read_at = {26: tm.REG_FLAGS, 30: tm.REG_FLAGS, 40: tm.REG_FIRST_LINE}
     run.yaw = yaw_for_slope(1024, PITCH)
     origin = run.along + fraction_offset(2048, PITCH)
     ignored = [(tm.REG_STATUS, tm.MASK32), (tm.REG_BIST_FAIL, tm.MASK32),
@@ -382,6 +445,7 @@ def position_plan(first_along, origin):
 
 def run_position():
     run = Run("position", seed=0x5EED0006, along=(1 << 32) - 11 * SCALE // 2)
+    run.read_at = {30: tm.REG_FLAGS, 50: tm.REG_STATUS}
     along0 = run.along
     origin = along0 + 2 * SCALE // 5
     along = position_plan(along0, origin)
@@ -477,6 +541,8 @@ def write_case(case, exp, outdir):
     write_hex(os.path.join(outdir, "expect_count.hex"), 8, exp.counts)
     write_hex(os.path.join(outdir, "final_regs.hex"), 12,
               [a << 32 | d for a, d in exp.registers] + end)
+    write_hex(os.path.join(outdir, "mid_reads.hex"), 12,
+              [a << 32 | d for a, d in exp.mid_reads] + end)
 
 
 def summary(name, case, exp):

@@ -51,15 +51,26 @@ code  action in the period
 0x05  ``out_ready`` high again from cycle 0.
 0x06  the next write of ``mid_regs.hex``, requested at cycle 64.
 0x07  ``test_mbist_mode`` = 1 at cycle 0.  The period stops at cycle 1 while
-      the bench waits for STATUS.BIST_READY, writes CTRL.BIST_START, waits for
-      STATUS.BIST_DONE, checks BIST_FAIL = 0 and STATUS.BIST_FAIL = 0 and
-      clears ``test_mbist_mode``.  The period then goes on from cycle 1 with
-      a core reset exactly as in 0x01.
+      the bench waits for STATUS.BIST_READY and runs BIST twice: it writes
+      CTRL.BIST_START, checks that STATUS shows BIST_BUSY and not BIST_DONE,
+      waits for STATUS.BIST_DONE and checks BIST_FAIL = 0 and STATUS.BIST_FAIL
+      = 0 after each run.  It then clears ``test_mbist_mode``, and the period
+      goes on from cycle 1 with a core reset exactly as in 0x01.
 0x08  an extra row A start at cycle 90 with line (row A line + 1) mod 64.
       With the row A flag clear this is a late row start.
 0x09  a read of LOG row A entry L, along half (address 0x0100 + 2L, L = row
       A line mod 64), requested at cycle 40 with that row start.  The period
       has a reading, and the read must return that reading's along value.
+0x0A  a read of the next address of ``mid_reads.hex``, requested at cycle
+      64.  The bench checks it against the value listed there, which the
+      model gives only when the register holds it from cycle 64 to cycle
+      112 under every latency set.
+0x0B  after the run and its final register reads, the bench raises
+      ``test_mode``, pulses ``rst_n`` and has every band send one line
+      (number 9, with ``sen_row_line`` at 9 for both rows), which each band
+      must take in full.  Nothing of it is compared with the model.
+0x0C  band 0's line of this period is sent with its first 7 words only, so
+      the sol of its next line ends it early.
 ====  ===================================================================
 
 Expected output
@@ -197,17 +208,23 @@ EVENT_MID_WRITE = 0x06
 EVENT_BIST = 0x07
 EVENT_EXTRA_START = 0x08
 EVENT_LOG_READ = 0x09
+EVENT_MID_READ = 0x0A
+EVENT_TEST_MODE = 0x0B
+EVENT_SHORT_LINE = 0x0C
 
 # bench timing inside a period
 CYCLE_ROW_START = 40
 CYCLE_QUEUE = 48
 CYCLE_MID_WRITE = 64
+CYCLE_MID_READ = 64
+MID_READ_WINDOW = 48
 CYCLE_EXTRA_START = 90
 RESET_ASSERT = 10
 RESET_RELEASE = 200
 POS_RESET_START = 60
 POS_RESET_CYCLES = 1000
 HOLD_CYCLES = 6 * PERIOD
+SHORT_LINE_WORDS = 7
 
 
 class ModelError(Exception):
@@ -530,6 +547,7 @@ class Case:
     regs: list
     mid_regs: list = field(default_factory=list)
     final_reads: list = field(default_factory=list)
+    mid_reads: list = field(default_factory=list)
     invert_odd: bool = False
     period_cycles: int = PERIOD
 
@@ -754,6 +772,9 @@ class Simulation:
         self.epochs = [Epoch()]
         self.reg_queue = []
         self.mid_index = 0
+        self.mid_read_index = 0
+        self.mid_read_pending = []
+        self.mid_read_values = []
         self.regs = {}
         self.hold_until = -1
         self.stalling = False
@@ -1207,7 +1228,8 @@ class Simulation:
             if period is not None and c == CYCLE_QUEUE:
                 for k, band in enumerate(self.bands):
                     if period.lines[k]:
-                        for v in range(IN_WORDS):
+                        short = k == 0 and period.event == EVENT_SHORT_LINE
+                        for v in range(SHORT_LINE_WORDS if short else IN_WORDS):
                             band.queue.append((band.sent, v))
                         band.sent += 1
                         band.queued.append(time)
@@ -1236,12 +1258,30 @@ class Simulation:
                 _, addr, data = self.reg_queue.pop(0)
                 self._apply_write(addr, data, time)
 
+            if period is not None and c == CYCLE_MID_READ and period.event == EVENT_MID_READ:
+                if self.mid_read_index >= len(case.mid_reads):
+                    raise ModelError("mid_reads exhausted")
+                if not active:
+                    raise ModelError("mid-run read while the core is in reset")
+                addr = case.mid_reads[self.mid_read_index]
+                self.mid_read_index += 1
+                self.mid_read_pending.append((time + MID_READ_WINDOW, addr,
+                                              self.read_register(addr)))
+            while self.mid_read_pending and self.mid_read_pending[0][0] <= time:
+                _, addr, value = self.mid_read_pending.pop(0)
+                if self.read_register(addr) != value:
+                    raise ModelError(f"register {addr:#06x} changes within the window of a "
+                                     f"mid-run read at cycle {time}")
+                self.mid_read_values.append((addr, value))
+
             if time >= end_of_periods and time - self.last_activity > 6 * P:
                 break
             if time > limit:
                 raise ModelError("run does not settle")
         if self.mid_index != len(case.mid_regs):
             raise ModelError("not every mid_regs write has an 0x06 event")
+        if self.mid_read_index != len(case.mid_reads) or self.mid_read_pending:
+            raise ModelError("not every mid_reads address has an 0x0A event")
         for band in self.bands:
             self.epochs[-1].hold_cycles += band.hold_cycles
         self.end_time = time
@@ -1267,6 +1307,9 @@ class Simulation:
             for later in self.case.periods[s + 1:s + 1 + count]:
                 if later.reading is not None:
                     raise ModelError("reading given during a position reset")
+        elif event == EVENT_SHORT_LINE:
+            if not period.lines[0]:
+                raise ModelError("a short line needs a line of band 0")
         elif event == EVENT_LOG_READ:
             if period.reading is None or not period.row_start[0]:
                 raise ModelError("log read collision needs a reading and a row A start")
@@ -1290,7 +1333,7 @@ class Simulation:
                                                   | FLAG_SPAN)}})
         return Result(self.case, self.t, self.epochs, regs, flags, computed,
                       self.foreign_reads, [list(b.queued) for b in self.bands],
-                      [len(b.queue) for b in self.bands])
+                      [len(b.queue) for b in self.bands], list(self.mid_read_values))
 
     def read_register(self, addr, flags=None):
         if flags is None:
@@ -1334,6 +1377,7 @@ class Result:
     foreign_reads: int
     queued: list
     left_queued: list
+    mid_reads: list
 
     def lines(self, epoch=-1):
         """Output words of an epoch's lines, 128 words of 128 bits each."""
@@ -1358,6 +1402,7 @@ class Expected:
     counts: list
     registers: list
     results: dict
+    mid_reads: list
 
     def words(self):
         for epoch in self.epochs:
@@ -1379,6 +1424,10 @@ def expected(case, profiles=None):
         other = results[name]
         if len(other.epochs) != len(ref.epochs):
             raise ModelError(f"{case.name}: epoch count differs under {name}")
+        if other.mid_reads != ref.mid_reads:
+            diff = [(hex(a), hex(x), hex(y)) for (a, x), (_, y) in zip(ref.mid_reads, other.mid_reads)
+                    if x != y]
+            raise ModelError(f"{case.name}: mid-run reads differ under {name}: {diff}")
         if other.registers != ref.registers:
             diff = {hex(a): (hex(ref.registers[a]), hex(other.registers[a]))
                     for a in ref.registers if ref.registers[a] != other.registers[a]}
@@ -1432,7 +1481,7 @@ def expected(case, profiles=None):
         epochs.append(merged)
     counts = [len(e) for e in epochs]
     registers = [(a, ref.registers[a]) for a in case.final_reads]
-    return Expected(case, epochs, counts, registers, results)
+    return Expected(case, epochs, counts, registers, results, list(ref.mid_reads))
 
 
 def cross_check(result):

@@ -6,6 +6,7 @@ module urbania_tds_tb;
   localparam int PERIOD_CYCLES = 128;
   localparam int LINE_WORDS = 128;
   localparam int SENSOR_WORDS = 64;
+  localparam int SHORT_LINE_WORDS = 7;
   localparam int MAX_PERIODS = 8192;
   localparam int MAX_EXPECT_WORDS = 1 << 17;
   localparam int MAX_REGS = 1024;
@@ -14,12 +15,23 @@ module urbania_tds_tb;
   localparam int ACK_TIMEOUT = 4000;
   localparam int BIST_TIMEOUT = 50000;
   localparam int BIST_REST_CYCLES = 4;
+  // March C- makes ten accesses to every word of a 1,024-word line memory, through port A and
+  // then through port B, so no run can finish sooner.
+  localparam int BIST_MIN_CYCLES = 2 * 10 * 1024;
+  localparam int TEST_LINE_CYCLES = 1000;
+  localparam logic [5:0] TEST_LINE = 6'd9;
   localparam int STEADY_SKIP_LINES = 4;
   localparam int STEADY_MIN_LINES = 20;
 
   localparam logic [15:0] ADDR_CTRL = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
   localparam logic [15:0] ADDR_BIST_FAIL = 16'h0003;
+  localparam logic [15:0] ADDR_ORIGIN = 16'h0010;
+  localparam logic [15:0] ADDR_OUT_PITCH = 16'h0011;
+  localparam logic [15:0] ADDR_OFFSET_A = 16'h0012;
+  localparam logic [15:0] ADDR_OFFSET_B = 16'h0013;
+  localparam logic [15:0] ADDR_YAW_SCALE = 16'h0014;
+  localparam logic [15:0] ADDR_DELAY = 16'h0018;
   localparam logic [15:0] ADDR_LOG = 16'h0100;
   localparam logic [15:0] ADDR_END = 16'hFFFF;
 
@@ -32,6 +44,9 @@ module urbania_tds_tb;
   localparam logic [7:0] EVENT_BIST = 8'h07;
   localparam logic [7:0] EVENT_EXTRA_ROW_START = 8'h08;
   localparam logic [7:0] EVENT_LOG_READ = 8'h09;
+  localparam logic [7:0] EVENT_MID_READ = 8'h0A;
+  localparam logic [7:0] EVENT_TEST_MODE = 8'h0B;
+  localparam logic [7:0] EVENT_SHORT_LINE = 8'h0C;
 
   // DUT ports
   logic clk = 1'b0;
@@ -121,6 +136,7 @@ module urbania_tds_tb;
   logic [95:0] periods [MAX_PERIODS];
   logic [47:0] regs_list [MAX_REGS];
   logic [47:0] mid_regs_list [MAX_REGS];
+  logic [47:0] mid_reads_list [MAX_REGS];
   logic [47:0] final_regs_list [MAX_REGS];
   logic [127:0] expect_words [MAX_EXPECT_WORDS];
   logic [31:0] expect_count [MAX_EPOCHS];
@@ -130,6 +146,8 @@ module urbania_tds_tb;
   int epoch_base [MAX_EPOCHS];
   int epoch_words [MAX_EPOCHS];
   int mid_regs_next = 0;
+  int mid_reads_next = 0;
+  bit test_mode_lines_due = 1'b0;
   logic [31:0] seed = '0;
   bit invert_odd_lines = 1'b0;
 
@@ -143,6 +161,7 @@ module urbania_tds_tb;
   // Sensor drivers
   int unsigned line_queue_index [4][$];
   logic [5:0] line_queue_number [4][$];
+  int line_queue_words [4][$];
   int unsigned lines_sent [4] = '{default: 0};
   int word_pointer [4] = '{default: 0};
 
@@ -165,6 +184,7 @@ module urbania_tds_tb;
   int reg_done_tag = 0;
   logic [31:0] reg_done_data [int];
   logic [31:0] ctrl_shadow = '0;
+  logic [31:0] filler_state = 32'h1;
 
   // DUT outputs as they stood in the cycle just ended
   logic [3:0] seen_sen_ready = '0;
@@ -273,6 +293,7 @@ module urbania_tds_tb;
     foreach (regs_list[i]) begin
       regs_list[i] = {ADDR_END, 32'h0};
       mid_regs_list[i] = {ADDR_END, 32'h0};
+      mid_reads_list[i] = {ADDR_END, 32'h0};
       final_regs_list[i] = {ADDR_END, 32'h0};
     end
     foreach (expect_count[i])
@@ -289,7 +310,10 @@ module urbania_tds_tb;
     $readmemh(case_file("seed.hex", 1), seed_word);
     if (file_exists(case_file("mid_regs.hex", 0)))
       $readmemh(case_file("mid_regs.hex", 0), mid_regs_list);
+    if (file_exists(case_file("mid_reads.hex", 0)))
+      $readmemh(case_file("mid_reads.hex", 0), mid_reads_list);
     seed = seed_word[0];
+    filler_state = seed ^ 32'h6A09E667;
 
     period_total = 0;
     while (period_total < MAX_PERIODS) begin
@@ -335,9 +359,52 @@ module urbania_tds_tb;
     return request.tag;
   endfunction
 
+  // A read carries a new random data word, held until reg_ack like every field, and every field
+  // changes each cycle while reg_req is low. The port must ignore both, since a real requester
+  // may leave anything there.
+  function automatic logic [31:0] filler();
+    filler_state ^= filler_state << 13;
+    filler_state ^= filler_state >> 17;
+    filler_state ^= filler_state << 5;
+    return filler_state;
+  endfunction
+
+  // Value a read-write register reads back after a write of data
+  function automatic bit readback(logic [15:0] addr, logic [31:0] data, output logic [31:0] value);
+    value = data;
+    case (addr)
+      ADDR_CTRL: value = {31'd0, data[0]};
+      ADDR_ORIGIN, ADDR_OFFSET_A, ADDR_OFFSET_B: ;
+      ADDR_OUT_PITCH: value = {8'd0, data[23:0]};
+      ADDR_YAW_SCALE, ADDR_DELAY, ADDR_DELAY + 16'd1, ADDR_DELAY + 16'd2, ADDR_DELAY + 16'd3:
+        value = {16'd0, data[15:0]};
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic void push_write_checked(logic [15:0] addr, logic [31:0] data, string what);
+    logic [31:0] value;
+    void'(reg_push(1'b1, addr, data, 1'b0, '0, what, 1'b0));
+    if (readback(addr, data, value))
+      void'(reg_push(1'b0, addr, '0, 1'b1, value, {what, ", read back"}, 1'b0));
+  endfunction
+
+  // The list's writes go first, so that they keep their timing, and the read-back of every
+  // register written follows.
   function automatic void push_reg_list(string what);
-    for (int i = 0; i < MAX_REGS && regs_list[i][47:32] != ADDR_END; i++)
-      void'(reg_push(1'b1, regs_list[i][47:32], regs_list[i][31:0], 1'b0, '0, what, 1'b0));
+    int last;
+    logic [31:0] value;
+    for (last = 0; last < MAX_REGS && regs_list[last][47:32] != ADDR_END; last++)
+      void'(reg_push(1'b1, regs_list[last][47:32], regs_list[last][31:0], 1'b0, '0, what, 1'b0));
+    for (int i = 0; i < last; i++) begin
+      bit overwritten = 1'b0;
+      for (int j = i + 1; j < last; j++)
+        if (regs_list[j][47:32] == regs_list[i][47:32])
+          overwritten = 1'b1;
+      if (!overwritten && readback(regs_list[i][47:32], regs_list[i][31:0], value))
+        void'(reg_push(1'b0, regs_list[i][47:32], '0, 1'b1, value, {what, ", read back"}, 1'b0));
+    end
   endfunction
 
   // Completes the transfer acknowledged in the cycle just ended, then starts the next one.
@@ -371,11 +438,15 @@ module urbania_tds_tb;
       reg_req <= 1'b1;
       reg_write <= reg_current.write;
       reg_addr <= reg_current.addr;
-      reg_wdata <= reg_current.data;
+      reg_wdata <= reg_current.write ? reg_current.data : filler();
     end
     else begin
+      logic [31:0] noise;
+      noise = filler();
       reg_req <= 1'b0;
-      reg_write <= 1'b0;
+      reg_write <= noise[0];
+      reg_addr <= noise[1] ? {10'd0, noise[7:2]} : noise[31:16];
+      reg_wdata <= filler();
     end
   endfunction
 
@@ -384,10 +455,11 @@ module urbania_tds_tb;
     for (int k = 0; k < 4; k++) begin
       if (sen_valid[k] && seen_sen_ready[k]) begin
         word_pointer[k]++;
-        if (word_pointer[k] == SENSOR_WORDS) begin
+        if (word_pointer[k] == line_queue_words[k][0]) begin
           word_pointer[k] = 0;
           void'(line_queue_index[k].pop_front());
           void'(line_queue_number[k].pop_front());
+          void'(line_queue_words[k].pop_front());
         end
       end
       if (line_queue_index[k].size() > 0) begin
@@ -554,31 +626,38 @@ module urbania_tds_tb;
         fail("STATUS.BIST_READY never set in bist mode");
     end while (!status[4]);
 
-    reg_write_now(ADDR_CTRL, ctrl_shadow | 32'h2);
-    reg_read(ADDR_CTRL, status);
-    if (status[1])
-      fail("CTRL.BIST_START reads back 1");
-    reg_read(ADDR_STATUS, status);
-    if (!status[1] && !status[2])
-      fail("STATUS shows neither BIST_BUSY nor BIST_DONE after BIST_START");
-
-    started = cycle;
-    while (!status[2]) begin
-      if (cycle - started > BIST_TIMEOUT)
-        fail("STATUS.BIST_DONE never set");
-      repeat (64)
-        tick();
+    // Two runs back to back, so that the second start must clear the first run's done.
+    for (int pass = 1; pass <= 2; pass++) begin
+      reg_write_now(ADDR_CTRL, ctrl_shadow | 32'h2);
+      started = cycle;
+      reg_read(ADDR_CTRL, status);
+      if (status !== {31'd0, ctrl_shadow[0]})
+        fail($sformatf("CTRL reads %h after BIST_START, expected %h", status, {31'd0, ctrl_shadow[0]}));
       reg_read(ADDR_STATUS, status);
-    end
-    $display("bench: BIST done after %0d cycles", cycle - started);
+      if (!status[1] || status[2] || !status[4])
+        fail($sformatf("STATUS %h after BIST start %0d: expected BIST_BUSY and BIST_READY without BIST_DONE",
+                       status, pass));
 
-    reg_read(ADDR_BIST_FAIL, fails);
-    if (fails != 0)
-      fail($sformatf("BIST_FAIL %h", fails));
-    if (status[3])
-      fail("STATUS.BIST_FAIL set");
-    if (status[1])
-      fail("STATUS.BIST_BUSY still set with BIST_DONE");
+      while (!status[2]) begin
+        if (cycle - started > BIST_TIMEOUT)
+          fail($sformatf("STATUS.BIST_DONE never set in BIST run %0d", pass));
+        repeat (64)
+          tick();
+        reg_read(ADDR_STATUS, status);
+      end
+      $display("bench: BIST run %0d done after %0d cycles", pass, cycle - started);
+      if (cycle - started < BIST_MIN_CYCLES)
+        fail($sformatf("BIST run %0d done after %0d cycles, but March C- needs %0d", pass, cycle - started,
+                       BIST_MIN_CYCLES));
+
+      reg_read(ADDR_BIST_FAIL, fails);
+      if (fails != 0)
+        fail($sformatf("BIST_FAIL %h after BIST run %0d", fails, pass));
+      if (status[3])
+        fail($sformatf("STATUS.BIST_FAIL set after BIST run %0d", pass));
+      if (status[1])
+        fail($sformatf("STATUS.BIST_BUSY still set with BIST_DONE in BIST run %0d", pass));
+    end
     test_mbist_mode <= 1'b0;
   endtask
 
@@ -642,6 +721,8 @@ module urbania_tds_tb;
             if (flags[3 + k]) begin
               line_queue_index[k].push_back(lines_sent[k]);
               line_queue_number[k].push_back(lines_sent[k][5:0]);
+              line_queue_words[k].push_back((event_code == EVENT_SHORT_LINE && k == 0) ? SHORT_LINE_WORDS
+                                                                                         : SENSOR_WORDS);
               lines_sent[k]++;
             end
           end
@@ -651,12 +732,21 @@ module urbania_tds_tb;
             pos_reset_request = 1'b1;
         end
         64: begin
+          if (event_code == EVENT_TEST_MODE)
+            test_mode_lines_due = 1'b1;
           if (event_code == EVENT_MID_WRITE) begin
             if (mid_regs_list[mid_regs_next][47:32] == ADDR_END)
               fail($sformatf("period %0d: mid_regs.hex has no write left", s));
-            void'(reg_push(1'b1, mid_regs_list[mid_regs_next][47:32], mid_regs_list[mid_regs_next][31:0],
-                           1'b0, '0, "mid-traffic write", 1'b0));
+            push_write_checked(mid_regs_list[mid_regs_next][47:32], mid_regs_list[mid_regs_next][31:0],
+                               "mid-traffic write");
             mid_regs_next++;
+          end
+          if (event_code == EVENT_MID_READ) begin
+            if (mid_reads_list[mid_reads_next][47:32] == ADDR_END)
+              fail($sformatf("period %0d: mid_reads.hex has no read left", s));
+            void'(reg_push(1'b0, mid_reads_list[mid_reads_next][47:32], '0, 1'b1,
+                           mid_reads_list[mid_reads_next][31:0], "mid-traffic read", 1'b0));
+            mid_reads_next++;
           end
         end
         90: begin
@@ -694,6 +784,41 @@ module urbania_tds_tb;
       pos_yaw <= reading_yaw;
     end
   end
+
+  // Scan capture: with test_mode high the reset synchronizers are bypassed, so every flop leaves
+  // reset with rst_n itself, and each band must take a whole line against the credits that its
+  // partition returns. Only the sensor handshake is judged, because the open clock gates leave
+  // the settings, the log state and the output path without a defined function.
+  task automatic test_mode_lines();
+    longint started;
+    test_mode <= 1'b1;
+    repeat (4)
+      tick();
+    rst_n <= 1'b0;
+    repeat (4)
+      tick();
+    rst_n <= 1'b1;
+    sen_row_line <= {TEST_LINE, TEST_LINE};
+    repeat (4)
+      tick();
+    for (int k = 0; k < 4; k++) begin
+      line_queue_index[k].push_back(lines_sent[k]);
+      line_queue_number[k].push_back(TEST_LINE);
+      line_queue_words[k].push_back(SENSOR_WORDS);
+      lines_sent[k]++;
+    end
+    started = cycle;
+    for (int k = 0; k < 4; k++)
+      while (line_queue_index[k].size() > 0) begin
+        if (cycle - started > TEST_LINE_CYCLES)
+          fail($sformatf("band %0d took %0d of %0d words of a line in test mode", k, word_pointer[k],
+                         SENSOR_WORDS));
+        tick();
+      end
+    $display("bench: every band took its line in test mode within %0d cycles", cycle - started);
+    test_mode <= 1'b0;
+    tick();
+  endtask
 
   // Final register values
   task automatic check_final_regs();
@@ -758,7 +883,11 @@ module urbania_tds_tb;
     if (epoch_received != epoch_words[epoch])
       fail($sformatf("last epoch incomplete: %0d of %0d lines, %0d words", epoch_received / LINE_WORDS,
                      epoch_words[epoch] / LINE_WORDS, epoch_received));
+    if (mid_regs_list[mid_regs_next][47:32] != ADDR_END || mid_reads_list[mid_reads_next][47:32] != ADDR_END)
+      fail("mid_regs.hex or mid_reads.hex has entries without their event");
     check_final_regs();
+    if (test_mode_lines_due)
+      test_mode_lines();
     if (test_name == "workload")
       report_throughput();
     $display("bench: %0d cycles, %0d output words and %0d register reads checked", cycle, words_checked,
