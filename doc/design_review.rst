@@ -241,3 +241,15 @@ results go into the run records.
        core is in reset (GATE = enable or not ``rst_n``).
      - Gate-level simulation of every run from three random starts and from
        all ones (the sign-off gatesim check)
+   * - D22
+     - Before the first output line, the skip test measured a window's bottom
+       from the oldest stored line. Once a band held 31 lines, a bottom two or
+       more lines above the newest line read as lying below the store, so with
+       ORIGIN 40 lines ahead of the first reading, an 8-line stagger and
+       S = 1/128 every line was skipped and output never started.
+     - serious
+     - The bottom is judged by its distance back from the newest line, which
+       must not exceed min(line_count - 1, 30). A window ahead of the store is
+       waited for.
+     - ``start``, and a scratch run of that case against the RTL; no committed
+       run starts ahead of the sensors yet

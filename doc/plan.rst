@@ -205,7 +205,9 @@ these holds:
 
 Before the first output line has started, a line m is skipped, and m moves on,
 when its position lies before a row's first logged entry or when its window
-reaches below a band's oldest stored line (lo_k - oldest_k < 0). Output
+reaches below a band's oldest stored line, that is, when newest_k - lo_k exceeds
+min(line_count_k - 1, 30). The test measures back from the newest line, so a
+window that lies ahead of the store is waited for and not skipped. Output
 therefore begins only once every band's window and both rows' brackets lie in
 data written since reset. FIRST_LINE reports m of the first line that starts.
 
@@ -241,19 +243,6 @@ concerned are not defined by this specification:
   clamped to the newest line.
 * SPAN is computed from the same distances and can stay clear.
 
-The skip test before the first output line measures from the oldest line, so it
-misreads sooner. When a band holds 31 or more lines, a window whose lowest tap
-lies 2 or more lines above the newest line is 32 or more lines above the oldest
-one and reads as lying below the store. The line is then skipped, the next line's
-window leads by the same amount, and output never starts. This happens when the
-output grid starts level with or ahead of the sensors after the stores have
-filled, and a positive slope or delay lifts a band's window above its newest
-line. For example, with ORIGIN 40 lines ahead of the first reading, a row
-stagger of 8 lines and S = 1/128, every line is skipped. Output starts normally
-when the first lines' windows lie below or within the stores and are skipped up
-to them from below, as they are when ORIGIN is at or behind the first reading
-after reset, also when ENABLE is written late.
-
 
 Largest slope
 -------------
@@ -262,8 +251,11 @@ At the largest slope (``|S|`` = 21,845, 1/48 line per column) band 3's line
 position lies S * 1,440 / 256 = 122,878 units of 1/4,096 line, which is 30.0
 lines, from band 0's, and each band's own window spans about 14 lines (511/48 +
 3). The four windows then cover about 44 lines, more than the store and the
-6-bit distances can serve. No bench run covers this case. What the design does
-follows from the rules above and depends on the sign of S.
+6-bit distances can serve, unless the band delays pull the windows together.
+With DELAY_0 = +8 lines and DELAY_3 = -8 lines the span comes back within 30
+lines and every pixel is defined; the seams run checks this at S = +21,845
+together with the SLOPE flag. Without such delays, what the design does follows
+from the rules above and depends on the sign of S.
 
 With S < 0, band 3's window lies about 30 lines below band 0's. Output keeps
 its full rate. Band 3's taps are clamped (CLAMP) and misread as described above,
@@ -279,10 +271,9 @@ feeding the bands that are not held. Band 0 then runs behind its sensor by about
 at full rate a band takes lines no faster than the sensor sends them.
 
 Before the first output line, a saturated slope of either sign gets every line
-skipped, because some band's window always reaches outside its store. With
-S > 0, m has then caught up with the newest logged line, and the skip test above
-can keep output from starting even after the slope has come back within its
-limit.
+skipped, because some band's window always reaches outside its store. Since the
+skip test measures back from the newest line, output can start once the slope
+has come back within its limit; no run covers that sequence.
 
 
 Resampling
