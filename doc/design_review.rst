@@ -251,5 +251,5 @@ results go into the run records.
      - The bottom is judged by its distance back from the newest line, which
        must not exceed min(line_count - 1, 30). A window ahead of the store is
        waited for.
-     - Open: the failing case was seen in a scratch run before the fix, and no
-       committed run starts the output grid ahead of the sensors yet
+     - ``start`` (its third epoch starts the grid ahead of full stores; with the
+       old test put back, the RTL gives no output there)

@@ -1111,7 +1111,8 @@ than the RTL's author, and tests the partitions where they stand.
    * - ``pairing``
      - Row starts with extra and missing pulses, pairing by line number
    * - ``start``
-     - Output start when the first output line lies before the stored data
+     - Output start when the first output line lies before the stored data,
+       and when the output grid starts ahead of full stores
    * - ``hold``
      - Write hold under a long output stall
    * - ``mbist``

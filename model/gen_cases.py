@@ -191,8 +191,8 @@ def run_start():
     origin = PITCH + fraction_offset(4014, PITCH)
     run.regs = settings(origin, offset_b=-PITCH)
 
-    # Row B's first start of each epoch comes before any reading, so its first entry is a
-    # stale estimate from the cleared latest reading (along 0), and bands 0 and 2 skip that
+    # Row B's first start of the first two epochs comes before any reading, so its first entry
+    # is a stale estimate from the cleared latest reading (along 0), and bands 0 and 2 skip that
     # period. ORIGIN puts the first output line at 0.98 of row A's first interval, so both
     # rows bracket it with their first entries and its window is all in the store.
     row_b_only = dict(reading=False, rows=(False, True), bands=(False, True, False, True))
@@ -209,6 +209,22 @@ def run_start():
     run.lines(11)
     run.check(tm.REG_FLAGS, tm.REG_STALE + 2)
     run.lines(10)
+    run.check(tm.REG_FIRST_LINE, tm.REG_LINE_COUNT, line=False)
+
+    # Grid ahead of a full store. ORIGIN lies 40 lines ahead of row A's first reading and row B
+    # starts 44 lines later, so lines 0 to 4 are skipped and line 5 waits until band 3 holds its
+    # window. Band 2's window bottom then lies 6 lines above its newest line, which the earlier
+    # skip test (measured from the oldest line) read as below the store. The model with that
+    # test skips every line of this epoch.
+    run.period(line=False, reading=False, event=tm.EVENT_CORE_RESET)
+    run.period(line=False, reading=False)
+    run.along = (origin - 40 * PITCH) & tm.MASK32
+    run.yaw = yaw_for_slope(8192, PITCH)
+    row_a_only = dict(rows=(True, False), bands=(True, False, True, False))
+    for _ in range(44):
+        run.period(**row_a_only)
+        run.row_lag[1] += 1
+    run.lines(26)
     return run
 
 
