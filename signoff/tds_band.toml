@@ -18,6 +18,20 @@ sdc = ["constraints/tds_band.shift.sdc"]
 name = "bist"
 sdc = ["constraints/tds_band.bist.sdc"]
 
+# Partition ports: every one is registered on both sides of the edge, so the top's
+# register and the spine wire may take 2.5 ns of each cycle.
+[[timing.port]]
+name = ["in_*", "keep_*", "line_*", "word_go", "band_index*", "bist_*", "test_*", "newest_line*", "pix_*", "clamp_hit"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 

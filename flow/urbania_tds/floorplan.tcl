@@ -1,0 +1,353 @@
+# Top level floorplan: four partitions around the spine, logs at its west end
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+set site_width 0.48
+set row_height 3.78
+proc snap_x {value} { expr {round($value / $::site_width) * $::site_width} }
+proc snap_y {value} { expr {round($value / $::row_height) * $::row_height} }
+
+# The partitions find their corner from the band index that the top ties to
+# their band_index pins: bands 0 and 1 west, even bands north, pins to the spine.
+proc tie_value {iterm} {
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    switch -glob [[[$driver getInst] getMaster] getName] {
+      sg13g2_tiehi { return 1 }
+      sg13g2_tielo { return 0 }
+    }
+  }
+  error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not tied"
+}
+set partitions {}
+set logs {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "tds_band"} {
+    set band [expr {[tie_value [$inst findITerm {band_index[0]}]] + 2 * [tie_value [$inst findITerm {band_index[1]}]]}]
+    dict set partitions $band $inst
+  } elseif {[$master isBlock]} {
+    dict set logs [$inst getName] $inst
+  }
+}
+if {[lsort [dict keys $partitions]] ne {0 1 2 3}} {
+  error "expected partitions for bands 0 to 3, found [dict keys $partitions]"
+}
+set logs [lmap name [lsort -dictionary [dict keys $logs]] { dict get $logs $name }]
+if {[llength $logs] != 2} {
+  error "expected two position logs, found [llength $logs]"
+}
+
+# die from the partition size
+set partition_master [[dict get $partitions 0] getMaster]
+set partition_width [um [$partition_master getWidth]]
+set partition_height [um [$partition_master getHeight]]
+set die_width [snap_x [expr {$west_margin + 2 * $partition_width + $channel_width + $east_margin}]]
+set die_height [snap_y [expr {$south_margin + 2 * $partition_height + $spine_height + $north_margin}]]
+puts [format "die %.2f x %.2f um around partitions of %.2f x %.2f um" \
+  $die_width $die_height $partition_width $partition_height]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+make_kit_tracks
+
+# partitions
+set west_x [snap_x $west_margin]
+set east_x [snap_x [expr {$west_margin + $partition_width + $channel_width}]]
+set south_y [snap_y $south_margin]
+set north_y [snap_y [expr {$south_margin + $partition_height + $spine_height}]]
+set spine_bottom [expr {$south_y + $partition_height}]
+set spine_top $north_y
+set channel_x [expr {$west_x + $partition_width}]
+dict for {band inst} $partitions {
+  set east [expr {$band >= 2}]
+  set south [expr {$band % 2}]
+  set orientation [lindex {R0 MX MY R180} [expr {2 * $east + $south}]]
+  set x [expr {$east ? $east_x : $west_x}]
+  set y [expr {$south ? $south_y : $north_y}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+# Position logs at the west end of the spine, row A's above row B's, both
+# with their pins towards the spine's centre line.
+set log_master [[lindex $logs 0] getMaster]
+set log_height [um [$log_master getHeight]]
+place_macro -macro_name [[lindex $logs 0] getName] -orientation R0 -exact \
+  -location [list $west_x [expr {$spine_top - $log_halo - $log_height}]]
+place_macro -macro_name [[lindex $logs 1] getName] -orientation MX -exact \
+  -location [list $west_x [expr {$spine_bottom + $log_halo}]]
+
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# The rows beside the east partitions' outer edges go: no strap reaches
+# them, and nothing placed there would serve the spine.
+set east_end [expr {$east_x + $partition_width}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [um [$box yMin]]
+  set y1 [um [$box yMax]]
+  set in_spine [expr {$y0 >= $spine_bottom && $y1 <= $spine_top}]
+  if {[um [$box xMin]] >= $east_end && !$in_spine && $y0 >= $south_y && $y1 <= $north_y + $partition_height} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# pins by interface
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+set_io_pin_constraint -pin_names [port_names {sen*}] -region left:$spine_bottom-$spine_top
+set_io_pin_constraint -pin_names [port_names {out_*}] -region right:$spine_bottom-$spine_top
+set_io_pin_constraint -pin_names [port_names {pos_* reg_*}] -region top:0-$north_pin_span
+set_io_pin_constraint -pin_names [port_names {test_* clk rst_n}] \
+  -region bottom:$channel_x-[expr {$channel_x + $channel_width}]
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# pdngen offsets give the centre of a pair's first strap. TopMetal1 pairs run
+# at a pitch that centres one in the channel, which puts another in the west
+# margin and short ones across the spine.
+set tm1_pair [expr {2 * $tm1_strap_width + $tm1_strap_spacing}]
+set channel_centre [expr {($channel_x + $east_x) / 2}]
+set tm1_offset [expr {fmod($channel_centre - ($tm1_strap_width + $tm1_strap_spacing) / 2, $tm1_strap_pitch)}]
+
+# TopMetal2: a narrow pair in each of the south and north margins, which the
+# taps join, and wide pairs centred in slots over the partitions and the spine,
+# so that none straddles a partition edge.
+set margin_offset [expr {$tap_depth + $margin_strap_spacing + $margin_strap_width / 2}]
+set margin_pitch [expr {$die_height - 2 * $margin_offset - $margin_strap_width - $margin_strap_spacing}]
+set wide_pair [expr {2 * $tm2_strap_width + $tm2_strap_spacing}]
+set wide_regions [list [list $south_y $spine_bottom] [list $spine_bottom $spine_top] \
+  [list $north_y [expr {$north_y + $partition_height}]]]
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -spacing $tm1_strap_spacing \
+  -pitch $tm1_strap_pitch -offset $tm1_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $margin_strap_width -spacing $margin_strap_spacing \
+  -pitch $margin_pitch -offset $margin_offset -number_of_straps 2
+foreach region $wide_regions {
+  lassign $region low high
+  set slots [expr {max(1, round(($high - $low) / $tm2_strap_pitch))}]
+  set slot [expr {($high - $low) / $slots}]
+  set first [expr {$low + ($slot - $wide_pair) / 2 + $tm2_strap_width / 2}]
+  add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -spacing $tm2_strap_spacing \
+    -pitch [expr {round($slot / 0.005) * 0.005}] -offset [expr {round($first / 0.005) * 0.005}] \
+    -number_of_straps $slots
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# TopMetal1 straps of the top run in the columns that the partitions leave
+# free, which are found from the partition's own TopMetal1 supply pins.
+proc supply_columns {master} {
+  set edges {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend edges [list [um [$box xMin]] [um [$box xMax]]]
+        }
+      }
+    }
+  }
+  return [lsort -real -index 0 $edges]
+}
+set taken [supply_columns $partition_master]
+set gaps {}
+foreach left [lrange $taken 0 end-1] right [lrange $taken 1 end] {
+  if {[lindex $right 0] - [lindex $left 1] >= $tm1_pair + 2 * $tm1_strap_spacing} {
+    lappend gaps [list [lindex $left 1] [lindex $right 0]]
+  }
+}
+if {[llength $gaps] < 2} {
+  error "the partition leaves no TopMetal1 columns for the top's straps"
+}
+set gap_pitch [expr {[lindex $gaps 1 0] - [lindex $gaps 0 0]}]
+set gap_offset [expr {[lindex $gaps 0 0] + ([lindex $gaps 0 1] - [lindex $gaps 0 0] - $tm1_pair) / 2}]
+set gap_offset [expr {round($gap_offset / 0.005) * 0.005}]
+puts [format "%d free TopMetal1 columns per partition at a pitch of %.2f um" [llength $gaps] $gap_pitch]
+
+define_pdn_grid -name partitions -macro -cells [$partition_master getName] -voltage_domains CORE -halo 0
+add_pdn_stripe -grid partitions -layer TopMetal1 -width $tm1_strap_width -spacing $tm1_strap_spacing \
+  -pitch $gap_pitch -offset $gap_offset -number_of_straps [llength $gaps]
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# The logs' supply pins run upright on Metal4 and meet Metal5 straps.
+set log_pitch [expr {$m5_strap_rows * $row_height}]
+define_pdn_grid -name logs -macro -cells [$log_master getName] -voltage_domains CORE -halo $log_halo
+add_pdn_stripe -grid logs -layer Metal5 -width $m5_strap_width -pitch $log_pitch \
+  -spacing [expr {$log_pitch / 2 - $m5_strap_width}] -offset 2.0
+add_pdn_connect -grid logs -layers {Metal4 Metal5}
+add_pdn_connect -grid logs -layers {Metal5 TopMetal1}
+pdngen -dont_add_pins
+
+# Supply taps: five TopMetal2 pins a rail on the die edge, VDD beside VSS,
+# three on the south edge and two on the north. The net whose margin strap
+# lies outermost reaches it in TopMetal2; the other net crosses under that
+# strap in TopMetal1.
+proc supply_boxes {net layer} {
+  set boxes {}
+  foreach swire [[$::block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc overlaps {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc add_vias {swire box} {
+  set via [[ord::get_db_tech] findVia TopVia2EWNS]
+  set pitch [expr {round(1.96 * $::dbu)}]
+  set half [expr {round(0.95 * $::dbu)}]
+  lassign $box x0 y0 x1 y1
+  for {set x [expr {$x0 + $half}]} {$x <= $x1 - $half} {incr x $pitch} {
+    for {set y [expr {$y0 + $half}]} {$y <= $y1 - $half} {incr y $pitch} {
+      odb::dbSBox_create $swire $via $x $y STRIPE
+    }
+  }
+}
+
+set tech [ord::get_db_tech]
+set tm1 [$tech findLayer TopMetal1]
+set tm2 [$tech findLayer TopMetal2]
+foreach net {VDD VSS} type {POWER GROUND} {
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+  }
+  $bterm setSigType $type
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  dict set tap_terms $net $bterm
+  dict set tap_wires $net [odb::dbSWire_create [$block findNet $net] ROUTED]
+}
+
+# Shapes of a VDD and VSS tap pair centred at x: the outer net reaches its
+# strap in TopMetal2, the inner one through a TopMetal1 stub under it.
+proc tap_shapes {centre} {
+  global gap width depth die_top edge outer_net outer_strap inner_strap
+  set shapes {}
+  foreach net {VDD VSS} x0 [list [expr {$centre - $gap / 2 - $width}] [expr {$centre + $gap / 2}]] {
+    set x1 [expr {$x0 + $width}]
+    set pin [expr {$edge eq "bottom" ? [list $x0 0 $x1 $depth] : [list $x0 [expr {$die_top - $depth}] $x1 $die_top]}]
+    set strap [expr {$net eq $outer_net ? $outer_strap : $inner_strap}]
+    lassign $strap - s0 - s1
+    set reach [expr {$edge eq "bottom" ? [list $x0 0 $x1 $s1] : [list $x0 $s0 $x1 $die_top]}]
+    if {$net eq $outer_net} {
+      lappend shapes $net [list $pin [list TopMetal2 $reach] {}]
+    } else {
+      lappend shapes $net [list $pin [list TopMetal2 $pin TopMetal1 $reach] [list $x0 $s0 $x1 $s1]]
+    }
+  }
+  return $shapes
+}
+
+proc tap_conflicts {shapes} {
+  foreach {net shape} $shapes {
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    foreach {layer box} [lindex $shape 1] {
+      if {[overlaps $box [supply_boxes $other $layer]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set die_top [expr {round($die_height * $dbu)}]
+set depth [expr {round($tap_depth * $dbu)}]
+set width [expr {round($tap_width * $dbu)}]
+set gap [expr {round($margin_strap_spacing * $dbu)}]
+foreach {edge fractions} {bottom {1 6 1 2 5 6} top {1 4 3 4}} {
+  # margin straps at this edge, outermost first
+  set margin {}
+  foreach net {VDD VSS} {
+    foreach box [supply_boxes $net TopMetal2] {
+      lassign $box x0 y0 x1 y1
+      if {($edge eq "bottom" && $y1 < round($south_y * $dbu)) ||
+          ($edge eq "top" && $y0 > round(($north_y + $partition_height) * $dbu))} {
+        lappend margin [list [expr {$edge eq "bottom" ? $y0 : $die_top - $y1}] $net $box]
+      }
+    }
+  }
+  set margin [lsort -integer -index 0 $margin]
+  if {[llength $margin] != 2 || [lindex $margin 0 1] eq [lindex $margin 1 1]} {
+    error "expected one strap of each net in the $edge margin"
+  }
+  lassign [lindex $margin 0] - outer_net outer_strap
+  lassign [lindex $margin 1] - inner_net inner_strap
+
+
+  foreach {numerator denominator} $fractions {
+    set nominal [expr {round($die_width * $dbu * $numerator / $denominator)}]
+    set found 0
+    for {set step 0} {$step <= round($tm1_strap_pitch * $dbu) && !$found} {incr step [expr {round($dbu)}]} {
+      foreach centre [list [expr {$nominal + $step}] [expr {$nominal - $step}]] {
+        set shapes [tap_shapes $centre]
+        if {![tap_conflicts $shapes]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      error "no room for the taps near [expr {$nominal / $dbu}] um on the $edge edge"
+    }
+    puts [format "taps on the %s edge at %.1f um, %.1f um from %d/%d of the width" \
+      $edge [expr {$centre / $dbu}] [expr {($centre - $nominal) / $dbu}] $numerator $denominator]
+    foreach {net shape} $shapes {
+      set swire [dict get $tap_wires $net]
+      lassign $shape pin boxes landing
+      foreach {layer box} $boxes {
+        odb::dbSBox_create $swire [$tech findLayer $layer] {*}$box STRIPE
+      }
+      if {[llength $landing]} {
+        add_vias $swire $pin
+        add_vias $swire $landing
+      }
+      set bpin [odb::dbBPin_create [dict get $tap_terms $net]]
+      odb::dbBox_create $bpin $tm2 {*}$pin
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+check_supply
+
+# A first placement of the cells, with the macros fixed, lets the pins
+# follow the logic they serve along their edges.
+global_placement -skip_io -density $place_density -max_phi_coef $pin_place_max_phi
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance $pin_min_distance

@@ -1,0 +1,52 @@
+# Top level settings, by stage
+
+set design urbania_tds
+set sdc_file constraints/urbania_tds.func.sdc
+set macro_masters {RM_IHPSG13_1P_64x64_c2_bm_bist tds_band}
+
+# synthesis
+set synth_blackboxes {tds_band}
+# The partition's memories are read only so that its RTL elaborates.
+set elaboration_cells {RM_IHPSG13_2P_1024x32_c2_bm_bist}
+set abc_period_ps 10000
+
+# floorplan: partitions 2x2 around the spine
+set west_margin 100.0
+set east_margin 20.0
+set south_margin 20.0
+set north_margin 20.0
+set spine_height 200.0
+set channel_width 40.0
+set log_halo 10.0
+set partition_halo 5.0
+
+# pins
+set north_pin_span 100.0
+set pin_min_distance 0.48
+
+# power grid
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_rows 8
+set tm1_strap_width 12.0
+set tm1_strap_spacing 4.0
+set tm1_strap_pitch 100.0
+set tm2_strap_width 10.0
+set tm2_strap_spacing 4.0
+set tm2_strap_pitch 100.0
+set margin_strap_width 4.0
+set margin_strap_spacing 2.0
+set tap_width 30.0
+set tap_depth 6.0
+
+# routing
+set signal_layers Metal2-TopMetal1
+set top_signal_layer TopMetal1
+
+# placement
+set place_density 0.80
+
+# The first placement from the core centre, which the pins follow, diverged
+# with the default density penalty growth of 1.05 (wirelength eighty times
+# its start, overflow stuck at 0.75) in the spine's long narrow strips.
+set pin_place_max_phi 1.02
