@@ -1,0 +1,71 @@
+Runs
+====
+
+Every layout run that decided something, newest last. Timing is setup at the
+slow corner (1.08 V, 125 C) with 5% derates, 0.3 ns of uncertainty and ideal
+clocks, on placed wires; hold is not judged before the clock tree. Overflow is
+the global-route estimate that the flow's report stage runs. Area is the placed
+standard-cell area without macros. No run has reached detailed routing, so no
+router DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (µm²)
+     - Record
+   * - band-place-1
+     - tds_band
+     - ``30057ad``
+     - place
+     - +1.268
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - Trial placement of both levels
+   * - band-place-2
+     - tds_band
+     - ``d401a8c``
+     - place
+     - +1.530
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 256,239
+     - Trial placement of both levels
+   * - top-place-1
+     - urbania_tds
+     - ``9ca61f3``
+     - place
+     - -2.353
+     - -248.5
+     - not judged
+     - not kept
+     - not run
+     - not kept
+     - Trial placement of both levels
+   * - top-place-2
+     - urbania_tds
+     - ``8e33334``
+     - place
+     - -2.732
+     - -178.7
+     - not judged
+     - 113
+     - not run
+     - 607,541
+     - Trial placement of both levels
+
+Function runs that decided something are recorded in the records
+"Synthesis mismatches found by the first mutant run" and "Mutants".
