@@ -7,6 +7,11 @@ SHELL := bash
 
 THREADS ?= 8
 export THREADS
+
+# kit and flow platform, where this machine keeps them
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 export TMPDIR := /tmp
 
 LEVELS := tds_band urbania_tds
