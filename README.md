@@ -1,0 +1,95 @@
+# Urbania-TDS
+
+Urbania-TDS is the TDI stage synchronizer and stitcher of a wafer-inspection
+image computer, in IHP SG13G2 at 100 MHz. It takes four adjacent 512-column
+sensor bands from two staggered sensor rows, resamples each band along track
+with a 4-tap cubic interpolator so that all four land on the same ground
+position, blends the three 32-column seams and sends 128-bit stitched words
+east. Each band has its own hardened partition, `tds_band`, with four two-port
+line memories holding the last 32 lines. The top level, `urbania_tds`, logs the
+interferometer position at every line start in two position logs, brackets
+each output line between logged lines, divides by the measured line pitch with
+a radix-4 digit-recurrence reciprocal, and holds the register port and the
+memory BIST controller.
+
+![Placed partition tds_band](runs/tds_band_place.png)
+
+The partition placed (run band-place-2, RTL commit `d401a8c`): four line
+memories at the west end with their pins facing the read channel, logic and
+pins to the east, all pins on the spine-facing edge.
+
+**Status: not signed off.** The RTL, bench, constraints and flow are at full
+size; both levels are placed. The top still misses setup after placement, and
+clock trees, routing, GDS, the power analysis and the full sign-off runs are
+still to come (see the open items below).
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | bench `workload`, `86b3b26` |
+| Bench, all twelve runs, both levels | pass | pass | `signoff --only lock,design,bench`, `86b3b26` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 15, partition 28 / 18 | `signoff --only mutants`, `86b3b26` |
+| Setup, slow corner, partition | 0 ns or better | +1.530 ns after placement, ideal clocks | band-place-2, `d401a8c` |
+| Setup, slow corner, top | 0 ns or better | -2.732 ns after placement, ideal clocks | top-place-2, `8e33334` |
+| Hold, slow and fast corners | 0 ns or better | not measured yet (no clock tree) | |
+| Clock insertion delay, every mode | at most 5.1 ns | not measured yet | |
+| Static IR drop per level at workload power | at most 0.8% (2% total at 1.25 x peak) | not measured yet | |
+| Supply current density | under 70% of the DC limit | not measured yet | |
+| Memory BIST, all 18 memories | passes on the final netlist | passes on the RTL (bench `mbist`, twice); final netlist not yet | `86b3b26` |
+| Partition utilization at start | 52% | 52.0% | band-place-2, `d401a8c` |
+
+The run table and the records of every run that decided something are in
+`runs/`.
+
+## Using the repository
+
+The test command, which CI runs on a clean checkout:
+
+    make ci
+
+It runs the bench and mutants of both levels, places the partition, synthesizes
+the top, runs the early sign-off of both levels and the floorplan check. It
+takes about 12 minutes on 15 cores.
+
+Other targets: `make tds_band` and `make urbania_tds` build a level through
+placement with its timing report and picture, `make tds_band-abstract` writes
+the partition's LEF and its timing views per corner, `make check-floorplan`
+checks both placed levels, `make early-LEVEL` runs the early sign-off on a
+placed level, and `python3 -B model/gen_cases.py` regenerates the bench
+vectors.
+
+## Tools the project needs
+
+- `signoff`, the installed sign-off command, configured in `signoff/` for each
+  level. Only its SIGNOFF PASS counts as signed off.
+- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Python 3.11.
+- The IHP SG13G2 kit (standard cells and SRAM macros) under `PDK_ROOT` and the
+  OpenROAD flow platform for it under `FLOW_HOME`, both used in place.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the top's self-checking testbench |
+| `model/` | the reference model and the generator of the bench vectors |
+| `tests/cases/` | generated bench vectors, one folder per run |
+| `constraints/` | SDC per level and mode |
+| `flow/` | the Tcl flow library and the per-level settings |
+| `scripts/` | the floorplan and scan target check |
+| `signoff/` | sign-off configurations and locked limits |
+| `designs/` | design descriptions for sign-off |
+| `doc/` | specification, interface, review table, integration notes |
+| `runs/` | run table, run records and layout pictures |
+
+## Open items
+
+- Top setup after placement: the register read path and two subtractions in
+  `line_param` are fixed in the RTL next; the spine grows from 200 to 260 µm
+  because the top's own logic is about twice its planned area.
+- Scan insertion and stitching, clock trees, routing, GDS, abstracts and timing
+  views from the routed partition, power, IR and current-density analysis,
+  coverage, gate-level simulation and the full sign-off runs are not done yet.
+- The partition's lanes are placed east of the memories rather than in the read
+  channel between them, which the plan asks for.
