@@ -68,9 +68,9 @@ module line_param
     POSITION,
     WALK_START,
     WALK,
-    PITCH_A,
-    PITCH_B,
+    DIFFERENCE,
     CLAMP,
+    NORMALIZE,
     RECIP_A,
     RECIP_WAIT,
     FRAC_A,
@@ -101,12 +101,13 @@ module line_param
   logic [31:0] position [ROWS];
 
   // settings snapshot
-  // ORIGIN is folded into both row offsets as it is taken.
+  // ORIGIN is folded into both row offsets as it is taken, and a new OUT_PITCH is noted then.
   logic        snapshot;
   logic        settings_clk;
   logic [31:0] origin_a_q;
   logic [31:0] origin_b_q;
   logic [23:0] out_pitch_q;
+  logic        pitch_changed;
   logic [15:0] yaw_scale_q;
   logic [63:0] delay_q;
 
@@ -125,12 +126,14 @@ module line_param
       origin_a_q <= '0;
       origin_b_q <= '0;
       out_pitch_q <= '0;
+      pitch_changed <= 1'b0;
       yaw_scale_q <= '0;
       delay_q <= '0;
     end else begin
       origin_a_q <= origin + offset_a;
       origin_b_q <= origin + offset_b;
       out_pitch_q <= out_pitch;
+      pitch_changed <= out_pitch != pitch_used;
       yaw_scale_q <= yaw_scale;
       delay_q <= delay;
     end
@@ -227,26 +230,40 @@ module line_param
   assign bracket_ack = grant & {ROWS{log_rd_ack}};
 
   // pitch of each bracket
-  // A pitch outside 1 to 2^24-1 is clamped and flagged, both rows together in the cycle after
-  // the second subtraction.
+  // Each row has its own subtractor, fed only from registers that hold still once the walk is
+  // done, so no state decode sits in front of the carry chain. A pitch outside 1 to 2^24-1 is
+  // clamped and flagged in the next cycle. It is then shifted up to bit 23 in place, so that dn
+  // is its top 16 bits and the product shift e + 5 is 28 - zeros.
+  function automatic logic [4:0] leading_zeros(input logic [23:0] value);
+    leading_zeros = 5'd23;
+    for (int i = 0; i < 24; i++)
+      if (value[i])
+        leading_zeros = 5'(23 - i);
+  endfunction
+
+  logic [31:0]     pitch_difference [ROWS];
   logic [23:0]     pitch [ROWS];
   logic [ROWS-1:0] pitch_over;
   logic [ROWS-1:0] pitch_flag;
-  logic            pitch_row;
-  logic [31:0]     pitch_difference;
+  logic [4:0]      zeros [ROWS];
 
-  assign pitch_row = state == PITCH_B;
-  assign pitch_difference = bracket_high[pitch_row] - bracket_low[pitch_row];
+  for (genvar r = 0; r < ROWS; r++) begin : g_pitch
+    assign pitch_difference[r] = bracket_high[r] - bracket_low[r];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pitch[0] <= '0;
-      pitch[1] <= '0;
+      for (int r = 0; r < ROWS; r++) begin
+        pitch[r] <= '0;
+        zeros[r] <= '0;
+      end
       pitch_over <= '0;
       pitch_flag <= '0;
-    end else if ((state == PITCH_A) || (state == PITCH_B)) begin
-      pitch[pitch_row] <= pitch_difference[23:0];
-      pitch_over[pitch_row] <= pitch_difference[31:24] != 8'd0;
+    end else if (state == DIFFERENCE) begin
+      for (int r = 0; r < ROWS; r++) begin
+        pitch[r] <= pitch_difference[r][23:0];
+        pitch_over[r] <= pitch_difference[r][31:24] != 8'd0;
+      end
     end else if (state == CLAMP) begin
       for (int r = 0; r < ROWS; r++) begin
         pitch_flag[r] <= pitch_over[r] || (pitch[r] == 24'd0);
@@ -255,43 +272,25 @@ module line_param
         else if (pitch[r] == 24'd0)
           pitch[r] <= 24'd1;
       end
+    end else if (state == NORMALIZE) begin
+      for (int r = 0; r < ROWS; r++) begin
+        pitch[r] <= pitch[r] << leading_zeros(pitch[r]);
+        zeros[r] <= leading_zeros(pitch[r]);
+      end
     end
   end
 
-  // reciprocal of the normalized pitch, row A then row B
-  // dn is the pitch shifted up to bit 23, top 16 bits; the product shift e + 5 is 28 - zeros.
-  function automatic logic [4:0] leading_zeros(input logic [23:0] value);
-    leading_zeros = 5'd23;
-    for (int i = 0; i < 24; i++)
-      if (value[i])
-        leading_zeros = 5'(23 - i);
-  endfunction
-
+  // reciprocal, row A then row B
   logic        recip_start;
   logic        recip_row;
   logic        recip_busy;
   logic [17:0] reciprocal;
-  logic [4:0]  start_zeros;
-  logic [15:0] normalized;
-  logic [4:0]  zeros [ROWS];
-
-  assign start_zeros = leading_zeros(pitch[recip_row]);
-  assign normalized = 16'((pitch[recip_row] << start_zeros) >> 8);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      zeros[0] <= '0;
-      zeros[1] <= '0;
-    end else if (recip_start) begin
-      zeros[recip_row] <= start_zeros;
-    end
-  end
 
   recip_r4 u_recip (
     .clk     (clk),
     .rst_n   (rst_n),
     .start   (recip_start),
-    .divisor (normalized),
+    .divisor (pitch[recip_row][23:8]),
     .busy    (recip_busy),
     .result  (reciprocal)
   );
@@ -302,7 +301,6 @@ module line_param
   logic               mul_load;
   op_t                mul_load_op;
   logic               load_row;
-  logic [31:0]        load_distance;
   logic signed [35:0] load_multiplicand;
   logic [25:0]        load_multiplier;
   logic [3:0]         load_digits;
@@ -315,15 +313,13 @@ module line_param
   logic [3:0]         mul_count;
   logic               mul_done;
   logic               mul_idle;
-  logic               distance_far;
   logic signed [23:0] yaw_term;
 
   assign mul_idle = (mul_count == 4'd0) && !mul_done;
   assign load_row = mul_load_op == OP_FRAC_B;
-  assign load_distance = position[load_row] - bracket_low[load_row];
 
   always_comb begin
-    load_multiplicand = {12'd0, load_distance[23:0]};
+    load_multiplicand = {12'd0, position[load_row][23:0]};
     load_multiplier = {8'd0, reciprocal};
     load_digits = 4'd10;
     case (mul_load_op)
@@ -376,7 +372,6 @@ module line_param
       mul_low <= '0;
       mul_count <= '0;
       mul_done <= 1'b0;
-      distance_far <= 1'b0;
       booth_one <= 1'b0;
       booth_two <= 1'b0;
       booth_negative <= 1'b0;
@@ -392,7 +387,6 @@ module line_param
         mul_high <= '0;
         mul_low <= '0;
         mul_count <= load_digits;
-        distance_far <= load_distance[31:24] != 8'd0;
       end else if (mul_count != 4'd0) begin
         mul_high <= $signed(step_sum) >>> 2;
         mul_low <= {step_sum[1:0], mul_low[25:2]};
@@ -458,7 +452,7 @@ module line_param
         OP_FRAC_A, OP_FRAC_B: begin
           if (bracket_behind[product_row])
             frac[product_row] <= '0;
-          else if (distance_far || (scaled[42:12] != '0))
+          else if ((position[product_row][31:24] != 8'd0) || (scaled[42:12] != '0))
             frac[product_row] <= 12'(FRAC_MAX);
           else
             frac[product_row] <= scaled[11:0];
@@ -698,10 +692,10 @@ module line_param
     recip_row = 1'b0;
     case (state)
       BASE: begin
-        mul_load = out_pitch_q != pitch_used;
+        mul_load = pitch_changed;
         mul_load_op = OP_BASE;
       end
-      PITCH_B: begin
+      DIFFERENCE: begin
         mul_load = 1'b1;
         mul_load_op = OP_YAW;
       end
@@ -771,15 +765,20 @@ module line_param
             if (bracket_skip != 2'b00)
               state <= ADVANCE;
             else
-              state <= PITCH_A;
+              state <= DIFFERENCE;
           end
         end
 
-        PITCH_A: state <= PITCH_B;
+        // Both walks are done, so each position is replaced by its distance above p[n].
+        DIFFERENCE: begin
+          position[0] <= position[0] - bracket_low[0];
+          position[1] <= position[1] - bracket_low[1];
+          state <= CLAMP;
+        end
 
-        PITCH_B: state <= CLAMP;
+        CLAMP: state <= NORMALIZE;
 
-        CLAMP: state <= RECIP_A;
+        NORMALIZE: state <= RECIP_A;
 
         RECIP_A: state <= RECIP_WAIT;
 
@@ -849,12 +848,12 @@ module line_param
   end
 
   // started line status and flags
-  // Once a line has started no later line is skipped, so the latest line started is m - 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
       keep_line <= '0;
       first_line <= '0;
+      line_count_m <= '0;
       flag_span <= 1'b0;
       flag_stale <= 1'b0;
       flag_slope <= 1'b0;
@@ -869,6 +868,7 @@ module line_param
       if (line_taken && line_ready) begin
         started <= 1'b1;
         keep_line <= line_keep;
+        line_count_m <= line_index;
         if (!started)
           first_line <= line_index;
         flag_span <= span_pending;
@@ -880,11 +880,6 @@ module line_param
     end
   end
 
-  always_comb begin
-    line_count_m = '0;
-    if (started)
-      line_count_m = (state == ADVANCE) ? line_index : line_index - 32'd1;
-  end
   assign keep_valid = started;
   assign running = started;
 
