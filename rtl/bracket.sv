@@ -49,13 +49,17 @@ module bracket (
   logic        stale_high;
 
   // position against p[n] in CHECK, against p[n+1] otherwise
+  // Both differences are formed in parallel and the state picks only the sign, so no
+  // state decode sits in front of the 32-bit subtraction.
   logic [5:0]  next_index;
-  logic [31:0] bound;
+  logic [31:0] low_difference;
+  logic [31:0] high_difference;
   logic        below;
 
   assign next_index = index + 6'd1;
-  assign bound = (state == CHECK) ? along_low : along_high;
-  assign below = $signed(position - bound) < 0;
+  assign low_difference = position - along_low;
+  assign high_difference = position - along_high;
+  assign below = (state == CHECK) ? low_difference[31] : high_difference[31];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

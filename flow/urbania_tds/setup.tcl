@@ -15,7 +15,7 @@ set west_margin 100.0
 set east_margin 20.0
 set south_margin 20.0
 set north_margin 20.0
-set spine_height 200.0
+set spine_height 260.0
 set channel_width 40.0
 set log_halo 10.0
 set partition_halo 5.0
