@@ -41,12 +41,15 @@ The second placement moved the worst path into ``line_param``::
    -2.732 u_line_param.line_index[0] -> u_reg_port.reg_rdata[30]
    -2.170 u_line_param.state[17]     -> u_line_param.distance_far
    -2.030 u_line_param.state[17]     -> u_line_param.pitch_over[0]
-   -0.685 u_pos_log.g_row[1].din[57] -> u_pos_log.g_row[1].u_log.u_memory
+   -0.685 u_pos_log.g_row[1].din[57] -> u_pos_log.g_row[1].u_log.u_memory (hold)
 
 LINE_COUNT was decoded from ``line_index`` with a 32-bit decrement and then
 crossed the spine, and the pitch and distance subtractions followed a state
-decode and a row mux in one cycle. These are RTL depth, not placement, and are
-fixed in the RTL next. The top's own cells take 607,541 µm² (34,043 cells with
+decode and a row mux in one cycle. These are RTL depth, not placement; they are
+fixed in commit ``885c52d``, and the bracket walk's bound select in commit
+``53707fc``. The last line is a hold check (the log's hold time is 0.95 ns),
+which the memories' early clock is meant to cover once the clock tree exists;
+the log's inputs already come straight from flops. The top's own cells take 607,541 µm² (34,043 cells with
 5,150 repair buffers) against 320,000 µm² planned, so the 200 µm spine is too
 full: global placement diverged at densities of 0.6 and 0.8, and the
 global-route estimate left 113 overflows in small hot spots (at most 3 per
