@@ -66,6 +66,17 @@ router DRC count exists yet.
      - not run
      - 607,541
      - Trial placement of both levels
+   * - top-place-3
+     - urbania_tds
+     - ``53707fc``
+     - place
+     - +0.668
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 599,030
+     - Trial placement of both levels
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

@@ -55,4 +55,39 @@ full: global placement diverged at densities of 0.6 and 0.8, and the
 global-route estimate left 113 overflows in small hot spots (at most 3 per
 tile). The spine is raised to 260 µm for the next run.
 
+The third placement (commit ``53707fc``, on a clean build of that commit)
+meets setup with the RTL fixes and the 260 µm spine, and its global-route
+estimate has no overflow::
+
+   setup_wns_ns 0.668
+   setup_tns_ns 0.000
+   worst_start u_line_param.position[34]
+   worst_end u_line_param.u_bracket_a.along_low[8]
+
+The die is 4,654.56 x 2,551.50 µm. The top's own cells take 599,030 µm²
+(33,483 cells with 4,323 repair buffers). The floorplan check passes on it: the
+partitions in R0, MX, MY and R180, a 260.8 µm spine, a 40.3 µm channel, a
+99.8 µm west margin, both logs at the spine's west end, every pin group on its
+edge and five taps per rail. The log memories' input hold check still reads
+-0.69 ns with ideal clocks, which the early memory clock is meant to cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+     - Overflow
+     - Cell area (µm²)
+   * - top-place-2
+     - -2.732
+     - -178.7
+     - 113
+     - 607,541
+   * - top-place-3
+     - +0.668
+     - 0
+     - 0
+     - 599,030
+
 Not judged yet: hold, clock trees, detailed routing and DRC.

@@ -12,16 +12,17 @@ each output line between logged lines, divides by the measured line pitch with
 a radix-4 digit-recurrence reciprocal, and holds the register port and the
 memory BIST controller.
 
-![Placed partition tds_band](runs/tds_band_place.png)
+![Placed top urbania_tds](runs/urbania_tds_place.png)
 
-The partition placed (run band-place-2, RTL commit `d401a8c`): four line
-memories at the west end with their pins facing the read channel, logic and
-pins to the east, all pins on the spine-facing edge.
+The top placed (run top-place-3, commit `53707fc`): the four partitions 2x2
+around the 260 µm spine, both position logs at the spine's west end, the
+supply grid's TopMetal1 columns over the partitions. The placed partition is in
+`runs/tds_band_place.png`.
 
 **Status: not signed off.** The RTL, bench, constraints and flow are at full
-size; both levels are placed. The top still misses setup after placement, and
-clock trees, routing, GDS, the power analysis and the full sign-off runs are
-still to come (see the open items below).
+size, and both levels are placed with setup met at the slow corner with ideal
+clocks. Scan, clock trees, routing, GDS, the power analysis and the full
+sign-off runs are still to come (see the open items below).
 
 ## Targets and results
 
@@ -31,13 +32,14 @@ still to come (see the open items below).
 | Bench, all twelve runs, both levels | pass | pass | `signoff --only lock,design,bench`, `86b3b26` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 15, partition 28 / 18 | `signoff --only mutants`, `86b3b26` |
 | Setup, slow corner, partition | 0 ns or better | +1.530 ns after placement, ideal clocks | band-place-2, `d401a8c` |
-| Setup, slow corner, top | 0 ns or better | -2.732 ns after placement, ideal clocks | top-place-2, `8e33334` |
+| Setup, slow corner, top | 0 ns or better | +0.668 ns after placement, ideal clocks | top-place-3, `53707fc` |
 | Hold, slow and fast corners | 0 ns or better | not measured yet (no clock tree) | |
 | Clock insertion delay, every mode | at most 5.1 ns | not measured yet | |
 | Static IR drop per level at workload power | at most 0.8% (2% total at 1.25 x peak) | not measured yet | |
 | Supply current density | under 70% of the DC limit | not measured yet | |
 | Memory BIST, all 18 memories | passes on the final netlist | passes on the RTL (bench `mbist`, twice); final netlist not yet | `86b3b26` |
 | Partition utilization at start | 52% | 52.0% | band-place-2, `d401a8c` |
+| Global-route overflow after placement | none | partition 0, top 0 | band-place-2, top-place-3 |
 
 The run table and the records of every run that decided something are in
 `runs/`.
@@ -85,9 +87,10 @@ vectors.
 
 ## Open items
 
-- Top setup after placement: the register read path and two subtractions in
-  `line_param` are fixed in the RTL next; the spine grows from 200 to 260 µm
-  because the top's own logic is about twice its planned area.
+- The top's own logic is about twice its planned area (599,030 µm² placed
+  against 320,000), so the spine grew from 200 to 260 µm.
+- The log memories' input hold reads -0.69 ns with ideal clocks; the early
+  memory clock of the clock-tree stage is meant to cover it.
 - Scan insertion and stitching, clock trees, routing, GDS, abstracts and timing
   views from the routed partition, power, IR and current-density analysis,
   coverage, gate-level simulation and the full sign-off runs are not done yet.
