@@ -700,6 +700,13 @@ only. At the plan's 20 µm² a cell its 27,453 cells take about 549,000 µm², w
 with the logs fills about 71% of the 4,553 x 200 µm spine of the speed-script
 die (estimate).
 
+Placement measured more. The top's own cells took 607,541 µm² after repair,
+and global placement in the 200 µm spine diverged at densities of 0.6 and 0.8.
+The spine is therefore 260 µm tall, which gives 20 + 1,126.44 + 260 + 1,126.44 +
+20 µm, rounded to the row grid a die of 4,654.56 x 2,551.50 µm. There the top's
+cells take 599,030 µm² and setup is met after placement (run top-place-3 in the
+run table).
+
 The placement below is given at plan size, and its positions scale with the
 partition. At the speed-script size of the first synthesis, the read channel
 between the memory rows is 318 µm tall and the east end of a partition 826 µm
