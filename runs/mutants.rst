@@ -55,3 +55,10 @@ second pass skipped, and one partition leaving reset two cycles early. In the
 partition: two valid registers never reset (cleared by clock edges during
 reset), the BIST hold never set (the datapath is at rest in BIST mode anyway)
 and a line-open flag set one write later.
+
+Coverage
+--------
+
+``signoff run signoff/urbania_tds.toml --only coverage`` on commit ``53707fc``
+passes: 98.8% of lines (1,425 of 1,442) and 98.3% of branches (563 of 573)
+over the twelve bench runs. Coverage joins CI at RTL freeze.

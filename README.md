@@ -31,6 +31,8 @@ sign-off runs are still to come (see the open items below).
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | bench `workload`, `86b3b26` |
 | Bench, all twelve runs, both levels | pass | pass | `signoff --only lock,design,bench`, `86b3b26` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 15, partition 28 / 18 | `signoff --only mutants`, `86b3b26` |
+| Line and branch coverage, all runs | 90% | 98.8% lines, 98.3% branches | `signoff --only coverage`, `53707fc` |
+| Control outputs known after reset, four-state | none unknown | none unknown in 612 cycles | `make four-state`, Icarus |
 | Setup, slow corner, partition | 0 ns or better | +1.530 ns after placement, ideal clocks | band-place-2, `d401a8c` |
 | Setup, slow corner, top | 0 ns or better | +0.668 ns after placement, ideal clocks | top-place-3, `53707fc` |
 | Hold, slow and fast corners | 0 ns or better | not measured yet (no clock tree) | |
