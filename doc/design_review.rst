@@ -2,10 +2,10 @@
 Urbania-TDS design review
 =========================
 
-Before any design work the plan of Urbania-TDS was reviewed by reviewers who had
-no part in it and saw only the requirements and the plan. They worked concrete
-cases through it and recomputed its budgets, and reported only faults they could
-show. The plan was then fixed. D1 to D12 come from that review. D13 to D16 come
+Before any design work the plan of Urbania-TDS was reviewed against the
+requirements alone. Concrete cases were worked through it, its budgets were
+recomputed, and only faults with a failing case were reported. The plan was
+then fixed. D1 to D12 come from that review. D13 to D16 come
 from a second review of the fixed plan, and their fixes are part of the
 specification.
 
@@ -16,8 +16,7 @@ estimate. D17 to D21 are design faults found after the first round, once these
 changes were in the RTL. Their fixes are part of the design.
 
 Each finding names the bench run (``+test=RUN``), the sign-off check or the
-layout run that must show it fixed. Layout runs are still to come, and their
-results go into the run records.
+layout run that must show it fixed. Layout results go into the run records.
 
 .. list-table::
    :header-rows: 1
