@@ -106,6 +106,69 @@ build/tds_band/tds_band.lef: build/tds_band/tds_band_slow.lib
 tds_band-abstract: $(partition_views_urbania_tds)
 .PHONY: tds_band-abstract
 
+# Partition back end after placement: scan, clock tree, routing, the stream
+# and the views of the routed database. Each stage keys on its inputs as above.
+scan_inputs = build/$(1)/place.odb $(session) flow/lib/scan.tcl flow/$(1)/setup.tcl
+cts_inputs = build/$(1)/scan.odb constraints/$(1).func.sdc $(session) flow/lib/cts.tcl \
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+route_inputs = build/$(1)/cts.odb constraints/$(1).func.sdc $(session) flow/lib/route.tcl flow/$(1)/setup.tcl
+gds_inputs = build/$(1)/final.def build/$(1)/final.odb
+views_inputs = build/$(1)/final.odb constraints/$(1).func.sdc $(session) flow/lib/views.tcl flow/$(1)/setup.tcl
+final_image_inputs = build/$(1)/final.odb $(session) flow/lib/final_image.tcl flow/$(1)/setup.tcl
+$(foreach stage,scan cts route gds views final_image,$(eval $(call key_rule,tds_band,$(stage))))
+
+build/tds_band/scan.odb: build/tds_band/scan.key
+	$(call run_stage,tds_band,$(call openroad,tds_band,scan),scan)
+
+build/tds_band/cts.odb: build/tds_band/cts.key
+	$(call run_stage,tds_band,$(call openroad,tds_band,cts),cts)
+
+build/tds_band/final.odb: build/tds_band/route.key
+	$(call run_stage,tds_band,$(call openroad,tds_band,route),route)
+
+build/tds_band/final.def: build/tds_band/final.odb
+	@test -s $@
+
+# The stream takes the kit's cell and memory layouts. KLayout finds the LEFs
+# relative to the DEF's folder, so its technology file is written there.
+kit_lefs := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+kit_gds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+
+build/tds_band/final.gds: build/tds_band/gds.key
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output build/tds_band/klayout.lyt --lef-files $(kit_lefs) --reference-dir build/tds_band \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	$(call run_stage,tds_band,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=tds_band -rd in_def=build/tds_band/final.def -rd in_files="$(kit_gds)" \
+	  -rd seal_file="" -rd out_file=build/tds_band/final.gds -rd tech_file=build/tds_band/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,gds)
+	@test -s $@
+
+build/tds_band/routed/tds_band_%.lib: build/tds_band/views.key
+	$(call run_stage,tds_band,CORNER=$* $(call openroad,tds_band,views),views_$*)
+
+build/tds_band/routed/tds_band.lef: build/tds_band/routed/tds_band_slow.lib
+	@test -s $@
+
+build/tds_band/final.png: build/tds_band/final_image.key
+	$(call run_stage,tds_band,QT_QPA_PLATFORM=offscreen BLOCK=tds_band openroad -no_init -no_splash -gui -exit flow/lib/final_image.tcl,final_image)
+
+routed_views := build/tds_band/routed/tds_band.lef build/tds_band/routed/tds_band_slow.lib \
+  build/tds_band/routed/tds_band_typ.lib build/tds_band/routed/tds_band_fast.lib
+tds_band-scan: build/tds_band/scan.odb
+tds_band-cts: build/tds_band/cts.odb
+tds_band-route: build/tds_band/final.odb
+tds_band-gds: build/tds_band/final.gds
+tds_band-views: $(routed_views)
+tds_band-final-image: build/tds_band/final.png
+
+# the partition's whole sign-off on its routed database
+tds_band-signoff: tds_band-gds tds_band-views
+	signoff run signoff/tds_band.toml -j $(THREADS) --out build/signoff/tds_band_full
+.PHONY: tds_band-scan tds_band-cts tds_band-route tds_band-gds tds_band-views tds_band-final-image tds_band-signoff
+
 # levels
 tds_band: tds_band-report tds_band-abstract tds_band-image
 urbania_tds: urbania_tds-report urbania_tds-image
@@ -155,6 +218,18 @@ check-floorplan-fails: build/tds_band/place.odb
 	test $$status -ne 0 && echo "$$log" | grep -q "^FAIL .*its pins face the channel"
 .PHONY: check-floorplan check-floorplan-fails
 
+# Four-state simulation of the top from reset, in which no output may be unknown
+four-state:
+	scripts/four_state.sh
+
+# The same check on a copy of the RTL whose skid buffer count in sensor_pipe has lost its
+# reset must find senK_ready unknown.
+four-state-fails:
+	@status=0; log=$$(scripts/four_state.sh --defect 2>&1) || status=$$?; \
+	echo "$$log" | grep -E "^[<>] | is unknown$$| unknown in |^FATAL|^FAIL|^PASS" || true; \
+	test $$status -ne 0 && echo "$$log" | grep -q "^sen0_ready unknown in "
+.PHONY: four-state four-state-fails
+
 # constraints and taps of a placed level, ahead of routing
 early-%: build/%/place.odb
 	signoff run signoff/$*.toml --early build/$*/place.odb
@@ -163,3 +238,16 @@ clean-%:
 	rm -rf build/$*
 .PHONY: clean-% FORCE
 FORCE:
+
+# Scan shift through every chain of the stitched partition netlist (Verilator)
+scan-shift:
+	scripts/scan_shift.sh
+
+# The same check on a copy of the netlist in which one flop of chain 1 scans its
+# own Q must find that chain looping and its output silent.
+scan-shift-fails:
+	@status=0; log=$$(scripts/scan_shift.sh --defect 2>&1) || status=$$?; \
+	echo "$$log" | grep -E "^(FAIL|PASS|chain 1 )" || true; \
+	test $$status -ne 0 && echo "$$log" | grep -q "^FAIL chain 1 reaches .* a second time" && \
+	echo "$$log" | grep -q "^FAIL chain 1 has no traced length, and no marker came out"
+.PHONY: scan-shift scan-shift-fails

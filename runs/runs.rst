@@ -77,6 +77,17 @@ router DRC count exists yet.
      - not run
      - 599,030
      - Trial placement of both levels
+   * - band-route-1
+     - tds_band
+     - ``53707fc``
+     - GDS and sign-off
+     - +3.60 (func, slow)
+     - 0
+     - +0.066 (shift, fast)
+     - 0
+     - 0 router markers; kit DRC unfinished
+     - not kept
+     - Partition first pass to GDS
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

@@ -44,3 +44,9 @@ hold = { test_scan_enable = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow; the RTL declares the ports and ties the outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.sync_stage1", "u_reset_sync.u_sync.sync_stage2"]
+reason = "rst_n asserts asynchronously and is released through the partition's own two-flop reset synchronizer"

@@ -21,8 +21,10 @@ supply grid's TopMetal1 columns over the partitions. The placed partition is in
 
 **Status: not signed off.** The RTL, bench, constraints and flow are at full
 size, and both levels are placed with setup met at the slow corner with ideal
-clocks. Scan, clock trees, routing, GDS, the power analysis and the full
-sign-off runs are still to come (see the open items below).
+clocks. The partition has had a first pass through scan, clock tree, routing
+and GDS with the whole sign-off run on it (`runs/tds_band_routed.png`); its
+misses stand in `signoff/pending`. The top's back end, the merged power
+analysis and the top's sign-off are still to come (see the open items below).
 
 ## Targets and results
 
@@ -33,10 +35,12 @@ sign-off runs are still to come (see the open items below).
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 15, partition 28 / 18 | `signoff --only mutants`, `86b3b26` |
 | Line and branch coverage, all runs | 90% | 98.8% lines, 98.3% branches | `signoff --only coverage`, `53707fc` |
 | Control outputs known after reset, four-state | none unknown | none unknown in 612 cycles | `make four-state`, Icarus |
+| Scan shift through every partition chain | every chain flushes | 4 chains of 467 to 468 flops flush | `make scan-shift`, partition scan database |
 | Setup, slow corner, partition | 0 ns or better | +1.530 ns after placement, ideal clocks | band-place-2, `d401a8c` |
 | Setup, slow corner, top | 0 ns or better | +0.668 ns after placement, ideal clocks | top-place-3, `53707fc` |
-| Hold, slow and fast corners | 0 ns or better | not measured yet (no clock tree) | |
-| Clock insertion delay, every mode | at most 5.1 ns | not measured yet | |
+| Hold, slow and fast corners, partition | 0 ns or better | +0.066 ns (shift, fast), routed and extracted | band-route-1, `53707fc` |
+| Hold, top | 0 ns or better | not measured yet (no clock tree) | |
+| Clock insertion delay, every mode | at most 5.1 ns | partition 2.78 ns of its 3.0 ns share (slow, routed); top not measured yet | band-route-1, `53707fc` |
 | Static IR drop per level at workload power | at most 0.8% (2% total at 1.25 x peak) | not measured yet | |
 | Supply current density | under 70% of the DC limit | not measured yet | |
 | Memory BIST, all 18 memories | passes on the final netlist | passes on the RTL (bench `mbist`, twice); final netlist not yet | `86b3b26` |
@@ -60,8 +64,12 @@ Other targets: `make tds_band` and `make urbania_tds` build a level through
 placement with its timing report and picture, `make tds_band-abstract` writes
 the partition's LEF and its timing views per corner, `make check-floorplan`
 checks both placed levels, `make early-LEVEL` runs the early sign-off on a
-placed level, and `python3 -B model/gen_cases.py` regenerates the bench
-vectors.
+placed level, `make four-state` and `make scan-shift` run the reset and scan
+checks (each has a `-fails` target that shows it failing on a deliberate
+defect), the `tds_band-scan`, `-cts`, `-route`, `-gds`, `-views` and
+`-signoff` targets take the partition past placement, and
+`python3 -B model/gen_cases.py` regenerates the bench vectors. Icarus Verilog
+is needed for the four-state check.
 
 ## Tools the project needs
 
@@ -93,8 +101,12 @@ vectors.
   against 320,000), so the spine grew from 200 to 260 µm.
 - The log memories' input hold reads -0.69 ns with ideal clocks; the early
   memory clock of the clock-tree stage is meant to cover it.
-- Scan insertion and stitching, clock trees, routing, GDS, abstracts and timing
-  views from the routed partition, power, IR and current-density analysis,
-  coverage, gate-level simulation and the full sign-off runs are not done yet.
+- Partition: a VDD/VSS overlap in its Metal5 grid (routing and LVS), one
+  memory read-data pin 2.75 fF over its capacitance limit, the memory clock
+  lead at 1.18 ns instead of about 1.3 ns, and its kit DRC still to finish;
+  `make tds_band-gds` reroutes once before it reproduces the GDS.
+- Top: scan, clock tree, routing, GDS and sign-off; flat timing over both
+  levels, the merged IR and current-density analysis with per-tap currents,
+  BIST on the final netlists and the hand-off views are not done yet.
 - The partition's lanes are placed east of the memories rather than in the read
   channel between them, which the plan asks for.
