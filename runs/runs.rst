@@ -81,11 +81,11 @@ router DRC count exists yet.
      - tds_band
      - ``53707fc``
      - GDS and sign-off
-     - +3.60 (func, slow)
+     - +1.376 (shift, slow)
      - 0
      - +0.066 (shift, fast)
      - 0
-     - 0 router markers; kit DRC unfinished
+     - 0 router markers, 0 kit DRC markers
      - not kept
      - Partition first pass to GDS
 

@@ -38,9 +38,9 @@ analysis and the top's sign-off are still to come (see the open items below).
 | Scan shift through every partition chain | every chain flushes | 4 chains of 467 to 468 flops flush | `make scan-shift`, partition scan database |
 | Setup, slow corner, partition | 0 ns or better | +1.530 ns after placement, ideal clocks | band-place-2, `d401a8c` |
 | Setup, slow corner, top | 0 ns or better | +0.668 ns after placement, ideal clocks | top-place-3, `53707fc` |
-| Hold, slow and fast corners, partition | 0 ns or better | +0.066 ns (shift, fast), routed and extracted | band-route-1, `53707fc` |
+| Hold, slow and fast corners, partition | 0 ns or better | +0.066 ns (every mode, fast), routed and extracted | band-route-1, `53707fc` |
 | Hold, top | 0 ns or better | not measured yet (no clock tree) | |
-| Clock insertion delay, every mode | at most 5.1 ns | partition 2.78 ns of its 3.0 ns share (slow, routed); top not measured yet | band-route-1, `53707fc` |
+| Clock insertion delay, every mode | at most 5.1 ns | partition 2.23 ns at its clock pin (slow, routed, sign-off's figure) of its 3.0 ns share; top not measured yet | band-route-1, `53707fc` |
 | Static IR drop per level at workload power | at most 0.8% (2% total at 1.25 x peak) | not measured yet | |
 | Supply current density | under 70% of the DC limit | not measured yet | |
 | Memory BIST, all 18 memories | passes on the final netlist | passes on the RTL (bench `mbist`, twice); final netlist not yet | `86b3b26` |
@@ -103,7 +103,8 @@ is needed for the four-state check.
   memory clock of the clock-tree stage is meant to cover it.
 - Partition: a VDD/VSS overlap in its Metal5 grid (routing and LVS), one
   memory read-data pin 2.75 fF over its capacitance limit, the memory clock
-  lead at 1.18 ns instead of about 1.3 ns, and its kit DRC still to finish;
+  lead at 1.18 ns instead of about 1.3 ns, and no recorded figures yet (the
+  sign-off verdict is FAIL on routing, LVS, electrical and record; DRC is clean);
   `make tds_band-gds` reroutes once before it reproduces the GDS.
 - Top: scan, clock tree, routing, GDS and sign-off; flat timing over both
   levels, the merged IR and current-density analysis with per-tap currents,
