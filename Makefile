@@ -24,18 +24,19 @@ rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 session := flow/lib/kit.tcl flow/lib/open.tcl
 synth_inputs = designs/$(1).json $(call rtl_files,$(1)) flow/lib/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
 floorplan_inputs = build/$(1)/synth.v constraints/$(1).func.sdc $(session) flow/lib/floorplan.tcl \
-  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(partition_views_$(1))
+  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/check_straps.tcl) $(partition_views_$(1))
 global_place_inputs = build/$(1)/floorplan.odb constraints/$(1).func.sdc $(session) flow/lib/global_place.tcl \
-  flow/$(1)/setup.tcl $(partition_views_$(1))
+  flow/lib/scan_swap.tcl   flow/$(1)/setup.tcl $(partition_views_$(1))
 place_inputs = build/$(1)/global_place.odb constraints/$(1).func.sdc $(session) flow/lib/place.tcl \
   flow/$(1)/setup.tcl $(partition_views_$(1))
 report_inputs = build/$(1)/place.odb constraints/$(1).func.sdc $(session) flow/lib/report.tcl \
   flow/$(1)/setup.tcl $(partition_views_$(1))
 image_inputs = build/$(1)/place.odb $(session) flow/lib/image.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
 
-# The top reads the placed partition through its abstract and timing views.
-partition_views_urbania_tds := build/tds_band/tds_band.lef build/tds_band/tds_band_slow.lib \
-  build/tds_band/tds_band_typ.lib build/tds_band/tds_band_fast.lib
+# The top reads the routed partition through its abstract and timing views.
+routed_views := build/tds_band/routed/tds_band.lef build/tds_band/routed/tds_band_slow.lib \
+  build/tds_band/routed/tds_band_typ.lib build/tds_band/routed/tds_band_fast.lib
+partition_views_urbania_tds := $(routed_views)
 
 product_synth := synth.v
 product_floorplan := floorplan.odb
@@ -87,90 +88,115 @@ $(foreach stage,$(STAGES),$(1)-$(stage): build/$(1)/$(product_$(stage))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition views for the top: the abstract from the placed database and
-# one timing model per corner, each written in a session of its own.
-abstract_inputs = build/tds_band/place.odb constraints/tds_band.func.sdc $(session) flow/lib/abstract.tcl \
-  flow/tds_band/setup.tcl
-
-build/tds_band/abstract.key: $(abstract_inputs) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(abstract_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-build/tds_band/tds_band_%.lib: build/tds_band/abstract.key
-	$(call run_stage,tds_band,CORNER=$* $(call openroad,tds_band,abstract),abstract_$*)
-
-build/tds_band/tds_band.lef: build/tds_band/tds_band_slow.lib
-	@test -s $@
-
-tds_band-abstract: $(partition_views_urbania_tds)
-.PHONY: tds_band-abstract
-
-# Partition back end after placement: scan, clock tree, routing, the stream
-# and the views of the routed database. Each stage keys on its inputs as above.
-scan_inputs = build/$(1)/place.odb $(session) flow/lib/scan.tcl flow/$(1)/setup.tcl
+# Back end after placement: scan, clock tree, routing, the stream, and the
+# partition's views of its routed database. Each stage keys on its inputs as above.
+scan_inputs = build/$(1)/place.odb $(session) flow/lib/scan.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
 cts_inputs = build/$(1)/scan.odb constraints/$(1).func.sdc $(session) flow/lib/cts.tcl \
-  flow/$(1)/setup.tcl flow/$(1)/clock.tcl
-route_inputs = build/$(1)/cts.odb constraints/$(1).func.sdc $(session) flow/lib/route.tcl flow/$(1)/setup.tcl
-gds_inputs = build/$(1)/final.def build/$(1)/final.odb
-views_inputs = build/$(1)/final.odb constraints/$(1).func.sdc $(session) flow/lib/views.tcl flow/$(1)/setup.tcl
-final_image_inputs = build/$(1)/final.odb $(session) flow/lib/final_image.tcl flow/$(1)/setup.tcl
-$(foreach stage,scan cts route gds views final_image,$(eval $(call key_rule,tds_band,$(stage))))
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(partition_views_$(1))
+route_inputs = build/$(1)/cts.odb constraints/$(1).func.sdc $(session) flow/lib/route.tcl flow/$(1)/setup.tcl \
+  $(partition_views_$(1))
+gds_inputs = build/$(1)/final.def build/$(1)/final.odb $(stream_views_$(1))
+views_inputs = build/$(1)/final.odb constraints/$(1).func.sdc $(session) flow/lib/views.tcl flow/$(1)/setup.tcl \
+  $(partition_views_$(1))
+final_image_inputs = build/$(1)/final.odb $(session) flow/lib/final_image.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
+$(foreach level,$(LEVELS),$(foreach stage,scan cts route gds final_image,$(eval $(call key_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call key_rule,$(level),views)))
 
-build/tds_band/scan.odb: build/tds_band/scan.key
-	$(call run_stage,tds_band,$(call openroad,tds_band,scan),scan)
+# The stream takes the kit's cell and memory layouts, and at the top the
+# partition's own stream. KLayout finds the LEFs relative to the DEF's
+# folder, so its technology file is written there.
+kit_lef_dir := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+kit_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+line_ram := RM_IHPSG13_2P_1024x32_c2_bm_bist
+log_ram := RM_IHPSG13_1P_64x64_c2_bm_bist
+stream_lefs_tds_band := $(kit_lef_dir)/sg13g2_tech.lef $(kit_lef_dir)/sg13g2_stdcell.lef $(kit_sram)/lef/$(line_ram).lef
+stream_gds_tds_band := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(kit_sram)/gds/$(line_ram).gds
+stream_lefs_urbania_tds := $(kit_lef_dir)/sg13g2_tech.lef $(kit_lef_dir)/sg13g2_stdcell.lef $(kit_sram)/lef/$(log_ram).lef \
+  $(abspath build/tds_band/routed/tds_band.lef)
+stream_gds_urbania_tds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(kit_sram)/gds/$(log_ram).gds \
+  $(abspath build/tds_band/final.gds)
+stream_views_urbania_tds := build/tds_band/final.gds build/tds_band/routed/tds_band.lef
 
-build/tds_band/cts.odb: build/tds_band/cts.key
-	$(call run_stage,tds_band,$(call openroad,tds_band,cts),cts)
+define back_end_rules
+build/$(1)/scan.odb: build/$(1)/scan.key
+	$$(call run_stage,$(1),$$(call openroad,$(1),scan),scan)
 
-build/tds_band/final.odb: build/tds_band/route.key
-	$(call run_stage,tds_band,$(call openroad,tds_band,route),route)
+build/$(1)/cts.odb: build/$(1)/cts.key
+	$$(call run_stage,$(1),$$(call openroad,$(1),cts),cts)
 
-build/tds_band/final.def: build/tds_band/final.odb
-	@test -s $@
+build/$(1)/final.odb: build/$(1)/route.key
+	$$(call run_stage,$(1),$$(call openroad,$(1),route),route)
 
-# The stream takes the kit's cell and memory layouts. KLayout finds the LEFs
-# relative to the DEF's folder, so its technology file is written there.
-kit_lefs := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
-kit_gds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+build/$(1)/final.def: build/$(1)/final.odb
+	@test -s $$@
 
-build/tds_band/final.gds: build/tds_band/gds.key
+build/$(1)/final.gds: build/$(1)/gds.key
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-	  --output build/tds_band/klayout.lyt --lef-files $(kit_lefs) --reference-dir build/tds_band \
+	  --output build/$(1)/klayout.lyt --lef-files $(stream_lefs_$(1)) --reference-dir build/$(1) \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-	$(call run_stage,tds_band,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=tds_band -rd in_def=build/tds_band/final.def -rd in_files="$(kit_gds)" \
-	  -rd seal_file="" -rd out_file=build/tds_band/final.gds -rd tech_file=build/tds_band/klayout.lyt \
+	$$(call run_stage,$(1),GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def -rd in_files="$(stream_gds_$(1))" \
+	  -rd seal_file="" -rd out_file=build/$(1)/final.gds -rd tech_file=build/$(1)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,gds)
-	@test -s $@
+	@test -s $$@
 
-build/tds_band/routed/tds_band_%.lib: build/tds_band/views.key
-	$(call run_stage,tds_band,CORNER=$* $(call openroad,tds_band,views),views_$*)
+build/$(1)/final.png: build/$(1)/final_image.key
+	$$(call run_stage,$(1),QT_QPA_PLATFORM=offscreen BLOCK=$(1) openroad -no_init -no_splash -gui -exit flow/lib/final_image.tcl,final_image)
 
-build/tds_band/routed/tds_band.lef: build/tds_band/routed/tds_band_slow.lib
-	@test -s $@
+$(1)-scan: build/$(1)/scan.odb
+$(1)-cts: build/$(1)/cts.odb
+$(1)-route: build/$(1)/final.odb
+$(1)-gds: build/$(1)/final.gds
+$(1)-final-image: build/$(1)/final.png
+.PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-gds $(1)-final-image
+endef
+$(foreach level,$(LEVELS),$(eval $(call back_end_rules,$(level))))
 
-build/tds_band/final.png: build/tds_band/final_image.key
-	$(call run_stage,tds_band,QT_QPA_PLATFORM=offscreen BLOCK=tds_band openroad -no_init -no_splash -gui -exit flow/lib/final_image.tcl,final_image)
+# Views of each routed level: an abstract, a timing model per corner (each
+# in a session of its own), the netlist and the extracted parasitics.
+define view_rules
+build/$(1)/routed/$(1)_%.lib: build/$(1)/views.key
+	$$(call run_stage,$(1),CORNER=$$* $$(call openroad,$(1),views),views_$$*)
 
-routed_views := build/tds_band/routed/tds_band.lef build/tds_band/routed/tds_band_slow.lib \
-  build/tds_band/routed/tds_band_typ.lib build/tds_band/routed/tds_band_fast.lib
-tds_band-scan: build/tds_band/scan.odb
-tds_band-cts: build/tds_band/cts.odb
-tds_band-route: build/tds_band/final.odb
-tds_band-gds: build/tds_band/final.gds
-tds_band-views: $(routed_views)
-tds_band-final-image: build/tds_band/final.png
+build/$(1)/routed/$(1).lef build/$(1)/routed/$(1).v build/$(1)/routed/$(1).spef build/$(1)/routed/$(1).sdc: \
+  build/$(1)/routed/$(1)_slow.lib
+	@test -s $$@
+
+$(1)-views: $(foreach view,$(1).lef $(1).v $(1).spef $(1).sdc $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib,build/$(1)/routed/$(view))
+.PHONY: $(1)-views
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # the partition's whole sign-off on its routed database
 tds_band-signoff: tds_band-gds tds_band-views
-	signoff run signoff/tds_band.toml -j $(THREADS) --out build/signoff/tds_band_full
-.PHONY: tds_band-scan tds_band-cts tds_band-route tds_band-gds tds_band-views tds_band-final-image tds_band-signoff
+	signoff run signoff/tds_band.toml -j $(THREADS) --record
+.PHONY: tds_band-signoff
+
+# Hand-off views of both levels: GDS, abstract, a Liberty model per corner,
+# netlist, extracted parasitics, and the constraints of every mode.
+handoff_views = $(foreach level,$(LEVELS),build/$(level)/final.gds \
+  $(foreach view,$(level).lef $(level).v $(level).spef $(level).sdc $(level)_slow.lib $(level)_typ.lib $(level)_fast.lib,build/$(level)/routed/$(view)))
+handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
+	@mkdir -p build/handoff
+	cp $(handoff_views) build/handoff/
+	cp $(foreach level,$(LEVELS),$(foreach mode,func shift bist,constraints/$(level).$(mode).sdc)) build/handoff/
+	@ls -l build/handoff
+.PHONY: handoff
+
+# The whole sign-off: both levels from their sources to GDS and views, the
+# sign-off command on each with its figures recorded, then the project's own
+# checks. Every check runs, and the target fails if any of them failed.
+OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist
+signoff: handoff
+	@status=0; \
+	signoff run signoff/tds_band.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/urbania_tds.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+.PHONY: signoff
 
 # levels
-tds_band: tds_band-report tds_band-abstract tds_band-image
+tds_band: tds_band-report tds_band-image
 urbania_tds: urbania_tds-report urbania_tds-image
 all: tds_band urbania_tds
 .PHONY: tds_band urbania_tds all
@@ -251,3 +277,6 @@ scan-shift-fails:
 	test $$status -ne 0 && echo "$$log" | grep -q "^FAIL chain 1 reaches .* a second time" && \
 	echo "$$log" | grep -q "^FAIL chain 1 has no traced length, and no marker came out"
 .PHONY: scan-shift scan-shift-fails
+
+# the project's own checks of the final layouts
+include $(wildcard scripts/*.mk)

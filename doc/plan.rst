@@ -537,6 +537,8 @@ flow, with the scan ports declared in the RTL. Each partition has 4 chains and
 the top 4 of its own (3 on ``clk`` and 1 on ``pos_clk``), 20 in all. Chains 4k to
 4k + 3 lie in ``u_bandk``, chains 16 to 18 in the top on ``clk`` and chain 19 on
 ``pos_clk``. No chain mixes clocks or ends on a synchronizer's first stage. The
+flops are swapped for their scan versions ahead of global placement, so that
+the placer sees their larger area, and stitched after legal placement. The
 chain lengths come from the scan insertion run.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``tds_clock_gate``, used only on

@@ -88,6 +88,17 @@ router DRC count exists yet.
      - 0 router markers, 0 kit DRC markers
      - not kept
      - Partition first pass to GDS
+   * - band-route-2
+     - tds_band
+     - ``53707fc``
+     - GDS and sign-off
+     - +1.482 (func, slow)
+     - 0
+     - +0.048 (func, fast)
+     - 0
+     - 0 router markers, 0 kit DRC markers
+     - 309,437
+     - Partition second pass to GDS
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

@@ -122,8 +122,9 @@ def check_scan(check, block, chains):
         name = inst.getMaster().getName()
         if re.match(r"sg13g2_(s?df|dl[lh])", name):
             flops[name] = flops.get(name, 0) + 1
-    check.expect(flops and set(flops) <= set(SCAN_READY_FLOPS),
-                 f"every flop has a scan twin ({flops})")
+    scan_ready = set(SCAN_READY_FLOPS) | set(SCAN_READY_FLOPS.values())
+    check.expect(flops and set(flops) <= scan_ready,
+                 f"every flop is a scan flop or has a scan twin ({flops})")
     for direction in ("in", "out"):
         ports = [b for b in block.getBTerms() if b.getName().startswith(f"test_scan_{direction}[")]
         check.expect(len(ports) == chains, f"{len(ports)} test_scan_{direction} ports for {chains} chains")

@@ -27,12 +27,50 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "tds_band"
-lef = "build/tds_band/tds_band.lef"
+lef = "build/tds_band/routed/tds_band.lef"
 gds = "build/tds_band/final.gds"
-lib = { slow = "build/tds_band/tds_band_slow.lib", typical = "build/tds_band/tds_band_typ.lib", fast = "build/tds_band/tds_band_fast.lib" }
+lib = { slow = "build/tds_band/routed/tds_band_slow.lib", typical = "build/tds_band/routed/tds_band_typ.lib", fast = "build/tds_band/routed/tds_band_fast.lib" }
 
 [[inserted]]
 hold = { test_scan_enable = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow; the RTL declares the ports and ties the outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.sync_stage1", "u_core_reset.u_sync.sync_stage2"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released through the core's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pos_rst_n"]
+to = ["u_pos_reset.u_sync.sync_stage1", "u_pos_reset.u_sync.sync_stage2"]
+modes = ["func", "bist"]
+reason = "pos_rst_n asserts asynchronously and is released through the position side's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_sync.sync_stage2", "u_pos_reset.u_sync.sync_stage2"]
+to = ["u_pos_reset.u_sync.sync_stage1", "u_pos_reset.u_sync.sync_stage2", "u_fifo_read_reset.u_sync.sync_stage1", "u_fifo_read_reset.u_sync.sync_stage2"]
+modes = ["func", "bist"]
+reason = "the core reset also resets the position side, and the position side's reset also resets the FIFO's read side; each is released through a two-flop synchronizer of the clock it enters"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pos_fifo.wr_gray", "u_pos_fifo.rd_gray", "u_pos_fifo.drop_toggle"]
+reason = "Gray-coded FIFO pointers, which change one bit at a time, and the overflow toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pos_fifo.memory"]
+to = ["u_pos_log.latest"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written, two or more read clocks after it was stored"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "pos_rst_n"]
+modes = ["shift"]
+reason = "in test mode both resets bypass their synchronizers and come from the tester, which holds them inactive while the chains shift"

@@ -4,6 +4,7 @@ source flow/lib/open.tcl
 read_views
 read_timing_views {slow fast}
 read_db $build/floorplan.odb
+source flow/lib/scan_swap.tcl
 prepare_design
 
 global_placement -timing_driven -routability_driven -density $place_density

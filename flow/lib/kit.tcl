@@ -8,20 +8,21 @@ proc kit_liberty {corner} {
   return $::kit_platform/lib/sg13g2_stdcell_$suffix.lib
 }
 
-# Hardened partitions come from this repository's own build.
+# Hardened partitions come from this repository's own build, as the views
+# of the routed database.
 proc macro_liberty {master corner} {
   if {[string match RM_IHPSG13_* $master]} {
     set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     return $::kit_sram/lib/${master}_$suffix.lib
   }
-  return build/$master/${master}_$corner.lib
+  return build/$master/routed/${master}_$corner.lib
 }
 
 proc macro_lef {master} {
   if {[string match RM_IHPSG13_* $master]} {
     return $::kit_sram/lef/$master.lef
   }
-  return build/$master/$master.lef
+  return build/$master/routed/$master.lef
 }
 
 set kit_tech_lef $kit_platform/lef/sg13g2_tech.lef

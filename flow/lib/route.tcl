@@ -17,6 +17,23 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -guide_file $build/route.guide -congestion_iterations 30 \
   -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
+# Routed wires run longer than the placement estimate, most of all into the
+# memories' output pins, whose limit is 64 fF: slew and load are repaired
+# again on the global routes, and the moved nets routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -guide_file $build/route.guide \
+  -congestion_report_file $build/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+write_report global_route.rpt {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 global_connect

@@ -1,4 +1,4 @@
-# Scan stage: scan flops swapped in place and chains stitched by location
+# Scan stage: chains stitched by location, by clock
 source flow/lib/open.tcl
 
 read_views
@@ -7,8 +7,6 @@ read_db $build/place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set scan_master [$db findMaster sg13g2_sdfrbp_1]
-set chains 4
 
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
@@ -39,32 +37,17 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Scan replace in odb, because scan_replace crashes on IHP once the power
-# grid is built. The scan flop has more pins than swapMaster accepts, so each
-# flop is made again under its own name and with its own nets.
+# scan flops, swapped in before global placement
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_dfrbp_1"} continue
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
-    }
+  if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+    lappend flops $inst
   }
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block $scan_master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  foreach {pin net} $nets {
-    [$inst findITerm $pin] connect $net
-  }
-  lappend flops $inst
 }
-puts "swapped [llength $flops] flops to sg13g2_sdfrbp_1"
+if {![llength $flops]} {
+  error "no scan flops in the placed database"
+}
+puts "[llength $flops] scan flops"
 
 # A synchronizer's first stage is followed in its chain by its own second
 # stage, so the metastable net reaches no other flop.
@@ -81,20 +64,100 @@ foreach inst $flops {
 }
 set seconds [lmap second [dict values $followers] { $second getName }]
 
-# vertical strips of equal flop count, west to east
-set pool {}
+# Each flop joins a chain of its own clock, found by tracing its clock pin
+# back through buffers and clock gates to a port.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock net"
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_*lgcp* { set iterm [$inst findITerm CLK] }
+      sg13g2_buf* - sg13g2_inv* { set iterm [$inst findITerm A] }
+      default { error "clock of [[$iterm getInst] getName] passes [$inst getName]" }
+    }
+  }
+  error "clock trace from [[$iterm getInst] getName] does not end"
+}
+
+set domains [dict create]
 foreach inst $flops {
   if {[$inst getName] in $seconds} continue
-  lappend pool [list {*}[centre $inst] $inst]
+  dict lappend domains [clock_port [$inst findITerm CLK]] [list {*}[centre $inst] $inst]
 }
-set pool [lsort -integer -index 0 $pool]
-set strip_size [expr {int(ceil([llength $pool] / double($chains)))}]
+dict for {clock pool} $domains {
+  puts "[llength $pool] chain heads and flops on $clock"
+}
+
+# Chains of one clock share its flops in vertical strips of equal count,
+# west to east.
+set chain_plan {}
+dict for {clock pool} $domains {
+  set ports [lmap {port port_clock} $scan_chains { expr {$port_clock eq $clock ? $port : [continue]} }]
+  if {![llength $ports]} {
+    error "no scan chain is planned for the flops on $clock"
+  }
+  set pool [lsort -integer -index 0 $pool]
+  set strip_size [expr {int(ceil([llength $pool] / double([llength $ports])))}]
+  foreach port $ports index [lsearch -all $ports *] {
+    lappend chain_plan $port [lrange $pool [expr {$index * $strip_size}] [expr {($index + 1) * $strip_size - 1}]]
+  }
+}
+
+# The RTL ties the scan outputs low. That tie net also holds constant
+# memory pins, so the port leaves it for a net and buffer of its own. The
+# tie net loses the port's name, or the netlist would join the two.
+proc drive_scan_out {chain previous location} {
+  global block db
+  set out_bterm [$block findBTerm "test_scan_out\[$chain\]"]
+  set out_net [port_net "test_scan_out\[$chain\]"]
+  set driver NULL
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set shared [expr {[llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]] > 1}]
+  if {$driver ne "NULL" && !$shared && [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+    set buffer [$driver getInst]
+    [$buffer findITerm A] connect $previous
+  } else {
+    if {$shared} {
+      $out_bterm disconnect
+      if {[string match test_scan_out* [$out_net getName]]} {
+        $out_net rename scan_out_tie
+      }
+      set out_net [odb::dbNet_create $block "scan_chain_out_$chain"]
+      $out_bterm connect $out_net
+    } elseif {$driver ne "NULL"} {
+      $driver disconnect
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "scan_out_buffer_$chain"]
+    lassign $location x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $out_net
+  }
+}
 
 set scan_enable [port_net test_scan_enable]
 set fd [open $build/reports/scan_chains.txt w]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set strip [lrange $pool [expr {$chain * $strip_size}] [expr {($chain + 1) * $strip_size - 1}]]
-
+foreach {chain strip} $chain_plan {
   # nearest neighbour from the scan input pin
   set scan_in [$block findBTerm "test_scan_in\[$chain\]"]
   lassign [$scan_in getFirstPinLocation] found x y
@@ -124,46 +187,48 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # stitch
   set previous [port_net "test_scan_in\[$chain\]"]
   foreach inst $order {
-    [$inst findITerm SCD] connect $previous
-    [$inst findITerm SCE] connect $scan_enable
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    if {[[$inst findITerm SCE] getNet] eq "NULL"} {
+      [$inst findITerm SCE] connect $scan_enable
+    }
     set previous [output_net $inst]
     puts $fd "$chain [$inst getName]"
   }
 
-  # The RTL ties the scan output low. That tie net also holds constant
-  # memory pins, so the port leaves it for a net and buffer of its own. The
-  # tie net loses the port's name, or the netlist would join the two.
-  set out_bterm [$block findBTerm "test_scan_out\[$chain\]"]
-  set out_net [port_net "test_scan_out\[$chain\]"]
-  set driver NULL
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  set shared [expr {[llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]] > 1}]
-  if {$driver ne "NULL" && !$shared && [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
-    set buffer [$driver getInst]
-    [$buffer findITerm A] connect $previous
-  } else {
-    if {$shared} {
-      $out_bterm disconnect
-      if {[string match test_scan_out* [$out_net getName]]} {
-        $out_net rename scan_out_tie
-      }
-      set out_net [odb::dbNet_create $block "scan_chain_out_$chain"]
-      $out_bterm connect $out_net
-    } elseif {$driver ne "NULL"} {
-      $driver disconnect
-    }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "scan_out_buffer_$chain"]
-    lassign [centre [lindex $order end]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $out_net
-  }
+  drive_scan_out $chain $previous [centre [lindex $order end]]
   puts "chain $chain: [llength $order] flops, last [[lindex $order end] getName]"
+}
+
+# A partition's chains reach the block's scan outputs that match the
+# scan inputs which the RTL gives them.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^test_scan_in\[(\d+)\]$} $pin - index]} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+      set drivers [lmap candidate [$net getITerms] { expr {[$candidate isOutputSignal] ? $candidate : [continue]} }]
+      if {[llength $drivers] != 1 || ![string match sg13g2_buf* [[[[lindex $drivers 0] getInst] getMaster] getName]]} break
+      set net [[[[lindex $drivers 0] getInst] findITerm A] getNet]
+    }
+    set ports [lmap bterm [expr {$net eq "NULL" ? {} : [$net getBTerms]}] { $bterm getName }]
+    if {[llength $ports] != 1 || ![regexp {^test_scan_in\[(\d+)\]$} [lindex $ports 0] - chain]} {
+      error "[$inst getName]/$pin is not fed by one scan input port"
+    }
+    set out_iterm [$inst findITerm "test_scan_out\[$index\]"]
+    if {[$out_iterm getNet] ne "NULL"} {
+      $out_iterm disconnect
+    }
+    set out_net [odb::dbNet_create $block "[$inst getName]_scan_out_$index"]
+    $out_iterm connect $out_net
+    set box [$out_iterm getBBox]
+    drive_scan_out $chain $out_net [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+    puts $fd "$chain [$inst getName]/test_scan_out\[$index\]"
+    puts "chain $chain: through [$inst getName] chain $index"
+  }
 }
 close $fd
 

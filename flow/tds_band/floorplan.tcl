@@ -93,23 +93,18 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -spacing $tm1
   -pitch $tm1_strap_pitch -offset $tm1_offset -number_of_straps $pairs
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Metal5 straps run mid-row, clear of the rails' via stacks. They form a grid
-# of their own, because pdngen would otherwise take them for the rails' next
-# layer and report every row as an unconnected channel.
-set m5_pitch [expr {$m5_strap_rows * $row_height}]
-define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width $m5_strap_width \
-  -spacing [expr {$m5_pitch / 2 - $m5_strap_width}] -pitch $m5_pitch \
-  -offset [expr {$row_height / 2 - $m5_strap_width / 2}]
-add_pdn_stripe -grid straps -layer TopMetal1 -width $tm1_strap_width -spacing $tm1_strap_spacing \
-  -pitch $tm1_strap_pitch -offset $tm1_offset -number_of_straps $pairs
-add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
-
-# The memories' supply pins run upright on Metal4 and meet the Metal5 straps.
+# Metal5 straps cross the memories' upright Metal4 supply pins and rise to
+# TopMetal1. They stay over the memories, since over the cell rows the rails
+# reach TopMetal1 directly and Metal5 is left to the read data.
 define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE -halo 0
+add_pdn_stripe -grid memories -layer Metal5 -width $m5_strap_width \
+  -spacing [expr {$m5_strap_pitch / 2 - $m5_strap_width}] -pitch $m5_strap_pitch \
+  -offset $m5_strap_offset
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 pdngen
 check_supply
+source flow/tds_band/check_straps.tcl
 
 # pins on the spine side of the east part
 set pin_west [expr {$memory_east + $memory_halo}]

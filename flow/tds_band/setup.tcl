@@ -27,14 +27,18 @@ set clock_pin_inset 40.0
 
 # power grid
 set rail_width 0.44
-set m5_strap_width 2.0
-set m5_strap_rows 8
+set m5_strap_width 5.0
+set m5_strap_pitch 20.0
+set m5_strap_offset 5.0
 set tm1_strap_width 6.0
 set tm1_strap_spacing 4.0
 set tm1_strap_pitch 100.0
 
 # TopMetal1 left to the top level: one column of this width per net and pitch.
 set tm1_free_width 12.0
+
+# scan: port index and clock of each chain
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
 
 # routing
 set signal_layers Metal2-Metal5

@@ -241,8 +241,52 @@ proc add_vias {swire box} {
   }
 }
 
+# The columns over the partitions end at the partitions' edges, so that the
+# margin straps, which the taps feed, reached them only through the channel
+# and west margin pairs (87 mV of drop at 1.25 times peak power). Each column
+# over a south or north partition continues across its margin to the strap of
+# its own net, unless a strap of the other net is in the way.
 set tech [ord::get_db_tech]
 set tm1 [$tech findLayer TopMetal1]
+set stubs 0
+set blocked 0
+foreach band [dict keys $partitions] {
+  set box [[dict get $partitions $band] getBBox]
+  set south [expr {$band % 2}]
+  foreach net {VDD VSS} {
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    set margin_straps {}
+    foreach strap [supply_boxes $net TopMetal2] {
+      lassign $strap - y0 - y1
+      if {($south && $y1 <= [$box yMin]) || (!$south && $y0 >= [$box yMax])} {
+        lappend margin_straps $strap
+      }
+    }
+    if {[llength $margin_straps] != 1} {
+      error "expected one $net margin strap beside [[dict get $partitions $band] getName]"
+    }
+    lassign [lindex $margin_straps 0] - m0 - m1
+    set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    foreach column [supply_boxes $net TopMetal1] {
+      lassign $column x0 y0 x1 y1
+      if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y1 - $y0 < 0.9 * [$box getDY]} continue
+      if {$y0 > [$box yMax] || $y1 < [$box yMin]} continue
+      set stub [expr {$south ? [list $x0 $m0 $x1 $y0] : [list $x0 $y1 $x1 $m1]}]
+      if {[overlaps $stub [supply_boxes $other TopMetal1]]} {
+        incr blocked
+        continue
+      }
+      odb::dbSBox_create $swire $tm1 {*}$stub STRIPE
+      add_vias $swire [list $x0 $m0 $x1 $m1]
+      incr stubs
+    }
+  }
+}
+puts "$stubs partition columns joined to the margin straps, $blocked blocked"
+if {$stubs == 0} {
+  error "no partition column reaches a margin strap"
+}
+
 set tm2 [$tech findLayer TopMetal2]
 foreach net {VDD VSS} type {POWER GROUND} {
   set bterm [$block findBTerm $net]

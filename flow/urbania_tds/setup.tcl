@@ -33,18 +33,28 @@ set tm1_strap_spacing 4.0
 set tm1_strap_pitch 100.0
 set tm2_strap_width 10.0
 set tm2_strap_spacing 4.0
-set tm2_strap_pitch 100.0
+set tm2_strap_pitch 60.0
 set margin_strap_width 4.0
 set margin_strap_spacing 2.0
 set tap_width 30.0
 set tap_depth 6.0
+
+# Scan: the top's own chains by port index and clock. Chains 0 to 15 pass
+# through the partitions, four each.
+set scan_chains {16 clk 17 clk 18 clk 19 pos_clk}
+
+# clock tree
+set clock_buffer_distance 300
 
 # routing
 set signal_layers Metal2-TopMetal1
 set top_signal_layer TopMetal1
 
 # placement
-set place_density 0.80
+# At 0.8 the scan flops and repair buffers overfilled the rows by the
+# register port's pins in the north-west corner, and at 0.7 the clock
+# buffers those between the logs, so that legalization failed.
+set place_density 0.62
 
 # The first placement from the core centre, which the pins follow, diverged
 # with the default density penalty growth of 1.05 (wirelength eighty times

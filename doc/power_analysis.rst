@@ -1,0 +1,219 @@
+=========================================
+Urbania-TDS merged supply grid analysis
+=========================================
+
+Supply enters Urbania-TDS only at ten TopMetal2 taps on the north and south die
+edges, and TopMetal2 runs east-west. Every milliampere that travels north or
+south over a partition therefore runs in TopMetal1, and part of it runs in the
+partitions' own TopMetal1 straps, which are their supply pins and which the
+top's TopMetal2 ties together. Neither level's own sign-off sees that current:
+the partition's analysis holds its pins at the ideal supply, and the top's
+analysis treats the partitions as abstracts. We therefore solve one resistive
+network that holds the top grid and the grid of every partition, placed at its
+instance's location and orientation, at 1.25 times the peak-workload power.
+It gives the static drop of each rail, the current density in every supply
+wire and via, and the current of every tap.
+
+
+Model
+=====
+
+The network is built from the supply wiring of the two databases, read with
+OpenROAD (``dbNet`` special wires, each ``dbSBox`` with its layer or via).
+Every shape of the partition database is mapped into die coordinates through
+the instance's orientation (``R0``, ``MX``, ``MY`` or ``R180``). The shapes of
+all levels then form one set, so a TopVia2 array of the top lands on the
+TopMetal1 strap of the partition below it exactly as it does on silicon.
+
+.. list-table:: Network elements
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Element
+     - Model
+   * - Strap or rail
+     - A chain of resistors along its length, with a node wherever a via
+       lands or another shape of the same net overlaps it. R = ρ□ · length /
+       width.
+   * - Short wide shape
+     - Tap pins, tap stubs and strap ends whose length is under four times
+       their width are meshed into a sheet of small cells, since current
+       crosses them in either direction.
+   * - Via
+     - One resistor per via array, the LEF resistance of one cut divided by
+       the number of cuts. The stacked vias from Metal1 to TopMetal1 meet on
+       their own landing pads, so each cut layer is a resistor of its own.
+   * - Cell
+     - Its current leaves the Metal1 rail of each net along its top or bottom
+       edge at the cell's centre.
+   * - Memory
+     - Its current is shared evenly among the vias that land on its Metal4
+       supply pins. The memory's internal grid is not modelled.
+   * - Tap
+     - Every node inside a tap's TopMetal2 pin shape is held at zero drop. The
+       pin is taken from the top's supply terminals (``VDD`` and ``VSS``).
+
+Between two via stacks a Metal1 rail carries the currents of all the cells
+along it. The rail is not meshed cell by cell. Instead, each cell's current is
+split between the two via nodes on either side in inverse proportion to its
+distance from them, which is exactly what the rail does, and after the solve
+the drop at every cell and the largest current in every rail stretch are
+rebuilt from the two node drops. A rail end beyond the last via carries all its
+cells' current to that via. This keeps the network near 80,000 nodes per rail.
+
+Resistances come from the technology LEF of the flow platform
+(``RESISTANCE RPERSQ`` of the routing layers and ``RESISTANCE`` per cut of the
+cut layers). The extraction rules and ``setRC.tcl`` serve signal wires and are
+not used.
+
+.. list-table:: Kit values used (technology LEF)
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Layer
+     - Resistance
+     - DCCURRENTDENSITY
+     - Limit at 70%
+   * - Metal1
+     - 0.135 Ω/□
+     - 1 mA/µm
+     - 0.7 mA/µm
+   * - Metal2 to Metal5
+     - 0.103 Ω/□
+     - 2 mA/µm
+     - 1.4 mA/µm
+   * - TopMetal1
+     - 0.021 Ω/□
+     - 15 mA/µm
+     - 10.5 mA/µm
+   * - TopMetal2
+     - 0.0145 Ω/□
+     - 16 mA/µm
+     - 11.2 mA/µm
+   * - Via1 to Via4
+     - 20 Ω a cut
+     - 0.4
+     - 0.28 mA a cut
+   * - TopVia1
+     - 4 Ω a cut
+     - 1.4
+     - 0.98 mA a cut
+   * - TopVia2
+     - 2.2 Ω a cut
+     - 10
+     - 7 mA a cut
+
+The LEF gives the cut-layer limits without a unit. We read them per cut. Read
+per µm² of cut area they would be tighter by the cut area (0.036 µm² for a
+0.19 µm cut), so the report also prints the via ratios under that reading,
+without checking them.
+
+The network is solved for the drop with a conjugate gradient on NumPy, with a
+diagonal preconditioner, to a relative residual of 10⁻¹⁰. The solve fails when
+the tap currents do not add up to the load within one part in a million, when
+any load reaches no tap, or when two taps are joined without resistance.
+
+
+Loads
+=====
+
+Every instance draws its total power from the sign-off power report
+(``power/instances.tsv`` of the level's sign-off run, column ``total_w``),
+divided by the 1.2 V supply and multiplied by 1.25. The same current enters
+``VDD`` and leaves through ``VSS``. The four partitions take their cells'
+currents from the partition's report, and the top's report supplies the top's
+own cells and the two logs. Rows of the top's report for the partition
+instances are skipped, because the partition's own cells carry that current. A
+report row whose instance is not in the database stops the analysis, since it
+means that the report and the database come from different runs.
+
+For development before the top's sign-off has run, ``--estimate-top-power``
+gives every top cell and log the partition's average power per placed area,
+logic and memories apart. This is an estimate and is never used by the make
+target.
+
+
+Limits
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Limit
+   * - Static drop of each rail, worst cell or node
+     - 2% of 1.2 V, 24 mV, for both levels together
+   * - Current density of every supply wire
+     - 70% of DCCURRENTDENSITY, per µm of width
+   * - Current of every via array
+     - 70% of DCCURRENTDENSITY, per cut
+
+The report also gives the worst drop of each partition's cells and of its
+TopMetal1 pins. Their difference is the partition's own share, which can be
+set against the 1% that the plan gives each level, and against the level's own
+sign-off figure where that run exists.
+
+The model leaves out the resistance of the pads and package, the memories'
+internal grids, the cells' own pin shapes and any temperature dependence of
+the resistances. A via array is one node at its centre, and a strap is one
+line along its centre. The current density near a tap or a via array is
+therefore an average over the shape, not a field solution.
+
+
+Running
+=======
+
+``make power-grid`` runs the analysis on the final databases and sign-off
+reports::
+
+  python3 scripts/power_grid.py --threads 3 --out build/power_grid
+
+with these defaults, each of which can be given on the command line or through
+``POWER_GRID_ARGS``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Option
+     - Default
+   * - ``--top-odb``
+     - ``build/urbania_tds/final.odb``
+   * - ``--partition-odb``
+     - ``build/tds_band/final.odb``
+   * - ``--top-power``
+     - ``build/signoff/urbania_tds/power/instances.tsv``
+   * - ``--partition-power``
+     - ``build/signoff/tds_band/power/instances.tsv``
+   * - ``--scale``, ``--supply``
+     - 1.25, 1.2 V
+
+Each database is copied into ``build/power_grid/work`` before it is read, and
+a database older than its stage's key file is refused, because the flow is
+then about to write it again. The tables go to ``build/power_grid/report.txt``
+with a drop map per rail (``VDD.png``, ``VSS.png``). The command returns 0 when
+every limit is met, 1 when a limit is missed and 2 when the analysis cannot
+run.
+
+``make power-grid-fails`` runs the same analysis on three spoiled inputs and
+passes only when each fails for its own reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - ``--defect``
+     - Change, in memory only
+     - Expected failure
+   * - ``tap-vias``
+     - One TopVia2 cut left under the south VDD tap nearest the die centre
+     - TopVia2 over its limit inside that tap
+   * - ``heavy-load``
+     - Ten times every current
+     - Drop over 24 mV on both rails
+   * - ``lift-band``
+     - No TopVia2 onto the TopMetal1 pins of ``u_band0``
+     - Load that reaches no tap (cannot run)
+
+Results are recorded with the runs.

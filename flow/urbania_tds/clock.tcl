@@ -1,0 +1,240 @@
+# Top clock tree: spine registers from the tree builder, and branches from its
+# root to the position logs, clocked early, and to the partition clock pins
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [$block findNet clk]
+
+# The logs are clocked about 1.3 ns ahead of the spine registers, like the
+# partitions' line memories, to cover their input hold at the slow corner.
+set memory_lead 1.3
+set memory_lead_low 1.1
+
+# Budgets at the slow corner with the late derate of 5%: 1.5 ns to the
+# partition clock pins, and 5.1 ns to every register over both levels.
+set partition_limit [expr {1.5 * 1.05}]
+set insertion_limit [expr {4.6 * 1.05}]
+set memory_clock_pins {A_CLK A_BIST_CLK}
+
+# log clock pins off the net while the register tree is built
+set memory_iterms {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} continue
+  foreach pin $memory_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $clock_net} {
+      error "[$inst getName]/$pin is not on clk"
+    }
+    $iterm disconnect
+    lappend memory_iterms $iterm
+  }
+}
+# Partition clock pins come off too. They sit by the channel, and a branch of
+# their own reaches them well inside the budget, where the tree builder
+# took them over its whole macro tree (2.26 ns).
+set partition_iterms {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tds_band"} continue
+  set iterm [$inst findITerm clk]
+  if {[$iterm getNet] ne $clock_net} {
+    error "[$inst getName]/clk is not on clk"
+  }
+  $iterm disconnect
+  lappend partition_iterms $iterm
+  lappend partition_pins [$inst getName]/clk
+}
+
+# The partition's registers lie behind its clock pin by the clock tree path
+# of its slow timing view.
+set fd [open [macro_liberty tds_band slow]]
+set liberty [read $fd]
+close $fd
+if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $liberty - partition_insertion]} {
+  error "no max_clock_tree_path in the partition's slow view"
+}
+puts [format "partition insertion delay %.3f ns" $partition_insertion]
+
+# The spine is 4.6 mm long, and buffers every 100 um put 3.8 ns into the
+# register tree: they go every 300 um.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none
+set_propagated_clock [all_clocks]
+
+proc pin_centre {iterms} {
+  set xs 0
+  set ys 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]
+}
+
+proc place_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# common buffer at the clock pin, where the log branch leaves the tree
+set clock_bterm [$block findBTerm clk]
+lassign [$clock_bterm getFirstPinLocation] found root_x root_y
+set root [place_cell sg13g2_buf_16 clock_root $root_x [expr {$root_y + 4 * $dbu}]]
+set root_net [odb::dbNet_create $block clock_root_out]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root findITerm A] connect $clock_net
+[$root findITerm X] connect $root_net
+
+# repeaters along the spine to the logs, then one leaf buffer per log
+lassign [pin_centre $memory_iterms] trunk_x trunk_y
+set repeat_um 400.0
+set length [expr {(abs($trunk_x - $root_x) + abs($trunk_y - $root_y)) / double($dbu)}]
+set repeaters [expr {max(1, int($length / $repeat_um))}]
+set net $root_net
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set fraction [expr {($index - 0.5) / ($repeaters - 0.5)}]
+  # up the channel first, then west along the spine
+  set path [expr {$fraction * $length * $dbu}]
+  set rise [expr {abs($trunk_y - $root_y)}]
+  if {$path <= $rise} {
+    set x $root_x
+    set y [expr {$root_y + ($trunk_y > $root_y ? $path : -$path)}]
+  } else {
+    set y $trunk_y
+    set x [expr {$root_x + ($trunk_x > $root_x ? 1 : -1) * ($path - $rise)}]
+  }
+  set inst [place_cell sg13g2_buf_16 memory_clock_repeater_$index $x $y]
+  [$inst findITerm A] connect $net
+  set net [odb::dbNet_create $block memory_clock_repeater_${index}_out]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+}
+set trunk_start [$block findInst memory_clock_repeater_1]
+set memory_pins [dict create]
+foreach iterm $memory_iterms {
+  dict lappend memory_pins [[$iterm getInst] getName] $iterm
+}
+set row 0
+dict for {name iterms} $memory_pins {
+  lassign [pin_centre $iterms] x y
+  set leaf [place_cell sg13g2_buf_8 memory_clock_leaf_$row $x $y]
+  [$leaf findITerm A] connect $net
+  set leaf_net [odb::dbNet_create $block memory_clock_leaf_${row}_out]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm X] connect $leaf_net
+  foreach iterm $iterms {
+    $iterm connect $leaf_net
+  }
+  incr row
+}
+
+# one repeater up the channel and a leaf buffer by the partition pins
+lassign [pin_centre $partition_iterms] band_x band_y
+set middle [place_cell sg13g2_buf_16 partition_clock_repeater $root_x [expr {($root_y + $band_y) / 2}]]
+[$middle findITerm A] connect $root_net
+set middle_net [odb::dbNet_create $block partition_clock_repeater_out]
+$middle_net setSigType CLOCK
+[$middle findITerm X] connect $middle_net
+set leaf [place_cell sg13g2_buf_16 partition_clock_leaf $band_x $band_y]
+[$leaf findITerm A] connect $middle_net
+set partition_net [odb::dbNet_create $block partition_clock_leaf_out]
+$partition_net setSigType CLOCK
+[$leaf findITerm X] connect $partition_net
+foreach iterm $partition_iterms {
+  $iterm connect $partition_net
+}
+
+# lead of the logs over the mean register arrival at the slow corner
+proc memory_lead_now {} {
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach iterm $::memory_iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set mean [mean_clock_arrival clk slow]
+  puts [format "log clock %.3f ns, mean register clock %.3f ns, lead %.3f ns" $latest $mean [expr {$mean - $latest}]]
+  return [expr {$mean - $latest}]
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc latest_flop {} {
+  latest_arrival [lmap pin [sta::all_registers -clock_pins] {
+    expr {[string match RM_IHPSG13_* [[[$pin instance] cell] name]] ? [continue] : $pin}
+  }]
+}
+
+proc latest_partition {} {
+  latest_arrival [get_pins $::partition_pins]
+}
+
+proc delay_ahead {iterms name} {
+  set feed [[lindex $iterms 0] getNet]
+  set delay [place_cell sg13g2_buf_8 $name $::root_x $::root_y]
+  set net [odb::dbNet_create $::block ${name}_out]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect $feed
+  [$delay findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Buffers ahead of either branch set the lead: ahead of the register tree
+# while its latest register and the partition pins stay inside their
+# budgets, else ahead of the log trunk.
+set register_roots [lmap iterm [$root_net getITerms] {
+  expr {[$iterm isInputSignal] && [$iterm getInst] ni [list $trunk_start $middle] ? $iterm : [continue]}
+}]
+proc partition_skew {} {
+  set skew [expr {[mean_clock_arrival clk slow] - [latest_partition] - $::partition_insertion}]
+  puts [format "partition clock pins %.3f ns, their registers %.3f ns ahead of the spine's mean" \
+    [latest_partition] $skew]
+  return $skew
+}
+
+set delays 0
+while {$delays < 16} {
+  set lead [memory_lead_now]
+  if {$lead > $memory_lead + 0.15} {
+    delay_ahead [list [$trunk_start findITerm A]] memory_clock_delay_[incr delays]
+  } elseif {[partition_skew] > 0.15 && [latest_partition] < $partition_limit - 0.15} {
+    delay_ahead [list [$middle findITerm A]] partition_clock_delay_[incr delays]
+  } elseif {$lead < $memory_lead - 0.05 && [latest_flop] < $insertion_limit - 0.25 &&
+            [latest_partition] < $partition_limit - 0.25} {
+    delay_ahead $register_roots register_clock_delay_[incr delays]
+  } else {
+    break
+  }
+}
+partition_skew
+set lead [memory_lead_now]
+puts [format "latest register clock %.3f ns, latest partition clock pin %.3f ns" [latest_flop] [latest_partition]]
+if {$lead < $memory_lead_low} {
+  error [format "log clock leads its registers by %.3f ns only" $lead]
+}
+if {[latest_partition] > $partition_limit} {
+  error [format "partition clock pins reached at %.3f ns, over the budget" [latest_partition]]
+}
+
+# The new buffers stand at their loads' centres, over placed cells, and the
+# rows between the logs leave little room near them.
+detailed_placement -max_displacement {1000 200}
