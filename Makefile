@@ -265,7 +265,7 @@ clean-%:
 .PHONY: clean-% FORCE
 FORCE:
 
-# Scan shift through every chain of the stitched partition netlist (Verilator)
+# Scan shift through every chain of the partition's final netlist (Verilator)
 scan-shift:
 	scripts/scan_shift.sh
 

@@ -1,9 +1,13 @@
-// Scan shift testbench for the tds_band netlist
+// Scan shift testbench for the tds_band netlist, or for urbania_tds with SCAN_TOP
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
 
+`ifdef SCAN_TOP
+  localparam int CHAINS = 20;
+`else
   localparam int CHAINS = 4;
+`endif
   localparam int MARKER = 3;
 
   logic clk = 1'b0;
@@ -13,6 +17,62 @@ module scan_shift_tb;
   logic [CHAINS-1:0] test_scan_in = '0;
   wire [CHAINS-1:0] test_scan_out;
 
+`ifdef SCAN_TOP
+  wire [3:0] sen_ready;
+  wire [127:0] out_data;
+  wire out_valid;
+  wire out_sol;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  // Both clocks shift at 25 MHz in phase, so chain 19 on pos_clk runs with the others.
+  urbania_tds dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .sen0_data(64'd0),
+    .sen1_data(64'd0),
+    .sen2_data(64'd0),
+    .sen3_data(64'd0),
+    .sen0_valid(1'b0),
+    .sen1_valid(1'b0),
+    .sen2_valid(1'b0),
+    .sen3_valid(1'b0),
+    .sen0_sol(1'b0),
+    .sen1_sol(1'b0),
+    .sen2_sol(1'b0),
+    .sen3_sol(1'b0),
+    .sen0_line(6'd0),
+    .sen1_line(6'd0),
+    .sen2_line(6'd0),
+    .sen3_line(6'd0),
+    .sen0_ready(sen_ready[0]),
+    .sen1_ready(sen_ready[1]),
+    .sen2_ready(sen_ready[2]),
+    .sen3_ready(sen_ready[3]),
+    .sen_row_start(2'd0),
+    .sen_row_line(12'd0),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_sol(out_sol),
+    .out_ready(1'b1),
+    .pos_clk(clk),
+    .pos_rst_n(rst_n),
+    .pos_along(32'd0),
+    .pos_yaw(32'd0),
+    .pos_valid(1'b0),
+    .reg_req(1'b0),
+    .reg_write(1'b0),
+    .reg_addr(16'd0),
+    .reg_wdata(32'd0),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .test_mode(test_mode),
+    .test_scan_enable(test_scan_enable),
+    .test_mbist_mode(1'b0),
+    .test_scan_in(test_scan_in),
+    .test_scan_out(test_scan_out)
+  );
+`else
   wire bist_done;
   wire clamp_hit;
   wire in_credit;
@@ -51,6 +111,7 @@ module scan_shift_tb;
     .newest_line(newest_line),
     .pix_data(pix_data)
   );
+`endif
 
   // scan flop model alone
   logic cell_clock = 1'b0;
@@ -100,12 +161,17 @@ module scan_shift_tb;
   // shift clock, 25 MHz
   always #20 clk = ~clk;
 
-  // Marker of three ones, then 0011 repeated with a phase of its own per chain,
-  // so that an output fed from another chain's input shows the wrong phase.
+  // Marker of three ones, then a pseudo-random sequence of its own per chain,
+  // so that an output fed from another chain's input shows the wrong bits.
   function automatic bit pattern(int chain, int bit_index);
+    logic [31:0] hash;
     if (bit_index < 0) return 1'b0;
     if (bit_index < MARKER) return 1'b1;
-    return ((bit_index - MARKER + chain) % 4) >= 2;
+    hash = 32'(bit_index) * 32'h9E3779B1 ^ 32'(chain) * 32'h85EBCA6B;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2C1B3C6D;
+    hash = hash ^ (hash >> 12);
+    return hash[0];
   endfunction
 
   int length [CHAINS];
@@ -194,17 +260,4 @@ module scan_shift_tb;
     $finish;
   end
 
-endmodule
-
-// Integrated clock gate with test enable, which read_liberty leaves out
-module sg13g2_slgcp_1 (GATE, SCE, CLK, GCLK);
-  input GATE, SCE, CLK;
-  output GCLK;
-  reg enable;
-
-  always_latch begin
-    if (!CLK) enable = GATE | SCE;
-  end
-
-  assign GCLK = CLK & enable;
 endmodule
