@@ -94,7 +94,7 @@ scan_inputs = build/$(1)/place.odb $(session) flow/lib/scan.tcl flow/$(1)/setup.
 cts_inputs = build/$(1)/scan.odb constraints/$(1).func.sdc $(session) flow/lib/cts.tcl \
   flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(partition_views_$(1))
 route_inputs = build/$(1)/cts.odb constraints/$(1).func.sdc $(session) flow/lib/route.tcl flow/$(1)/setup.tcl \
-  $(partition_views_$(1))
+  $(wildcard flow/$(1)/routing.tcl) $(partition_views_$(1))
 gds_inputs = build/$(1)/final.def build/$(1)/final.odb $(stream_views_$(1))
 views_inputs = build/$(1)/final.odb constraints/$(1).func.sdc $(session) flow/lib/views.tcl flow/$(1)/setup.tcl \
   $(partition_views_$(1))

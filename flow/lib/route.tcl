@@ -8,14 +8,22 @@ set ::clock_tree_built 1
 prepare_design
 
 # Lighter adjustments on the upper layers keep Metal2 uncrowded, which
-# roughly halves detailed routing on this kit.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# roughly halves detailed routing on this kit. A level may set its own.
+if {[file exists flow/$design/routing.tcl]} {
+  source flow/$design/routing.tcl
+}
+if {![info exists route_congestion]} {
+  set route_congestion {}
+}
+if {![info exists route_adjustments]} {
+  set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+}
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -guide_file $build/route.guide -congestion_iterations 30 \
-  -congestion_report_file $build/reports/route_congestion.rpt -verbose
+  -congestion_report_file $build/reports/route_congestion.rpt -verbose {*}$route_congestion
 
 # Routed wires run longer than the placement estimate, most of all into the
 # memories' output pins, whose limit is 64 fF: slew and load are repaired
@@ -25,7 +33,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -guide_file $build/route.guide \
-  -congestion_report_file $build/reports/route_congestion.rpt
+  -congestion_report_file $build/reports/route_congestion.rpt {*}$route_congestion
 estimate_parasitics -global_routing
 write_report global_route.rpt {
   report_worst_slack -max

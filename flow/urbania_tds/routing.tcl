@@ -1,0 +1,7 @@
+# Top routing settings
+# The partitions block Metal1 to Metal5, and the sensor buses pass the logs
+# at the spine's west end. There the partition's adjustments still left
+# overflow after 24 rounds; lighter ones leave about 400 edges over by one or
+# two tracks after ten rounds, which detailed routing must absorb.
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set route_congestion {-allow_congestion -congestion_iterations 10}
