@@ -206,15 +206,15 @@ all: tds_band urbania_tds
 ci-place: tds_band-place urbania_tds-synth
 .PHONY: ci-place
 
-# The README's test command. The function checks of both levels (bench and
-# mutants) run beside the flow; then the early sign-off of each level and the
-# floorplan check.
+# The README's test command. The function checks of both levels (bench,
+# coverage, which joined at RTL freeze, and mutants) run beside the flow; then
+# the early sign-off of each level and the floorplan check.
 ci:
 	@mkdir -p build/ci
 	signoff lock
-	signoff run signoff/tds_band.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tds_band \
+	signoff run signoff/tds_band.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tds_band \
 	  > build/ci/tds_band.function.log 2>&1 & band=$$!; \
-	signoff run signoff/urbania_tds.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_urbania_tds \
+	signoff run signoff/urbania_tds.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_urbania_tds \
 	  > build/ci/urbania_tds.function.log 2>&1 & top=$$!; \
 	status=0; \
 	$(MAKE) ci-place THREADS=4 || status=1; \

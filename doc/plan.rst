@@ -795,9 +795,18 @@ under 5.1 ns in every mode.
      - 0.37 ns
 
 The top balances its own flops and the logs against the partition flops, whose
-internal delay it takes from the partition's timing model. The block's port
-registers therefore sit near the mean clock arrival, which is what the port
-budgets count from.
+internal delay it takes from the partition's timing model (the clock tree path
+of its slow view, 1.59 ns). The block's port registers therefore sit near the
+mean clock arrival, which is what the port budgets count from.
+
+The tree builder makes the register tree of the spine alone, with a buffer
+every 300 µm. Left to it, the partition pins joined the macro tree with the
+clock gates and were reached at 2.26 ns, and with a buffer every 100 µm the
+spine's mean register arrival was 3.8 ns. The partition pins therefore get a
+branch of their own from the root buffer at the clock pin: one repeater up the
+channel and one leaf buffer beside the four pins. Delay buffers ahead of that
+branch bring the partitions' registers to within 0.15 ns of the spine's mean,
+as long as the pins stay 0.15 ns inside their 1.5 ns budget.
 
 The memories' read access at the slow corner is 7.4 to 7.7 ns, and their input
 hold times reach 1.03 ns. All 18 memories are therefore clocked about 1.3 ns

@@ -28,13 +28,18 @@ global_route -guide_file $build/route.guide -congestion_iterations 30 \
 # Routed wires run longer than the placement estimate, most of all into the
 # memories' output pins, whose limit is 64 fF: slew and load are repaired
 # again on the global routes, and the moved nets routed again.
+if {![info exists route_repair]} {
+  set route_repair 1
+}
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-global_route -end_incremental -guide_file $build/route.guide \
-  -congestion_report_file $build/reports/route_congestion.rpt {*}$route_congestion
-estimate_parasitics -global_routing
+if {$route_repair} {
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  global_route -end_incremental -guide_file $build/route.guide \
+    -congestion_report_file $build/reports/route_congestion.rpt {*}$route_congestion
+  estimate_parasitics -global_routing
+}
 write_report global_route.rpt {
   report_worst_slack -max
   report_worst_slack -min

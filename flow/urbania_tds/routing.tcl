@@ -5,3 +5,9 @@
 # two tracks after ten rounds, which detailed routing must absorb.
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set route_congestion {-allow_congestion -congestion_iterations 10}
+
+# Repair on the global routes reroutes every changed net at once by maze
+# routing, which on the congested spine had not finished its first batch
+# after 20 minutes. The top relies on the clock-tree stage's repair, with its
+# 20% margins.
+set route_repair 0
