@@ -154,7 +154,11 @@ stay at or below TopMetal1.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout of the repository.
+The Makefile builds every view from a clean checkout of the repository, and
+``make handoff`` collects them in ``build/handoff/``. The timing models are
+written one corner per session, from a copy of the constraints without the
+clocks' driving cells, so that no corner's model carries another corner's clock
+path.
 
 .. list-table::
    :header-rows: 1
@@ -174,18 +178,21 @@ The Makefile builds every view from a clean checkout of the repository.
      - block, partition
      - Slow, typical and fast corners
    * - Netlist
-     - block
-     - Verilog, with the partitions as instances
+     - block, partition
+     - Verilog of the routed database, the block with the partitions as
+       instances
    * - SPEF
      - block, partition
-     - Extracted parasitics per corner
+     - Parasitics extracted from the routed database with the kit's rules
    * - SDC
-     - block
-     - Constraints for ``func``, ``shift`` and ``bist``
+     - block, partition
+     - Constraints for ``func``, ``shift`` and ``bist``, and the functional
+       constraints as the timing tool resolved them
    * - Pin order
      - block
      - The tables above, for both neighbours
    * - IR and current density
      - block with partitions
      - Merged static IR drop and current density at 1.25 times peak power,
-       with the current of every tap
+       with the current of every tap (``make power-grid``, described in
+       *Urbania-TDS merged supply grid analysis*)

@@ -99,6 +99,17 @@ router DRC count exists yet.
      - 0 router markers, 0 kit DRC markers
      - 309,437
      - Partition second pass to GDS
+   * - top-cts-1
+     - urbania_tds
+     - ``53707fc``
+     - clock tree
+     - 0.000 (estimated parasitics)
+     - 0
+     - -0.05 (estimated parasitics)
+     - 407 edges (global route, ten rounds)
+     - not run
+     - not kept
+     - Top first pass to GDS
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

@@ -14,3 +14,6 @@ tds_band,setup_slack_ns,1.48247
 tds_band,synth_cells,18599
 tds_band,timed_endpoints,18722
 tds_band,wire_length_um,997002
+urbania_tds,bench_lanes,4
+urbania_tds,bench_line_cycles,128
+urbania_tds,synth_cells,36592

@@ -238,3 +238,14 @@ if {[latest_partition] > $partition_limit} {
 # The new buffers stand at their loads' centres, over placed cells, and the
 # rows between the logs leave little room near them.
 detailed_placement -max_displacement {1000 200}
+
+# The scan enable stays free in the flow, so that shift paths get hold
+# repair. Sign-off holds it constant in every mode, since the tester switches
+# it with cycles to spare. Against the functional 10 ns its tree over the
+# 4.6 mm spine read -5.6 ns of setup, so these flow-only exceptions give it
+# the shift period of 40 ns and keep its hold check at the launch edge. Its
+# paths into pos_clk registers fall under the crossing's maximum delay, which
+# outranks a multicycle, so their setup is left out of repair.
+set_multicycle_path -setup 4 -from [get_ports test_scan_enable]
+set_multicycle_path -hold 3 -from [get_ports test_scan_enable]
+set_false_path -setup -from [get_ports test_scan_enable] -to [get_clocks pos_clk]

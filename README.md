@@ -14,41 +14,45 @@ memory BIST controller.
 
 ![Placed top urbania_tds](runs/urbania_tds_place.png)
 
-The top placed (run top-place-3, commit `53707fc`): the four partitions 2x2
-around the 260 µm spine, both position logs at the spine's west end, the
-supply grid's TopMetal1 columns over the partitions. The placed partition is in
-`runs/tds_band_place.png`.
+The top placed against the routed partitions (run top-cts-1, commit
+`ecebb92`): the four partitions 2x2 around the 260 µm spine, both position logs
+at the spine's west end. The routed partition is in `runs/tds_band_routed.png`
+(run band-route-2, commit `3eb35cf`).
 
-**Status: not signed off.** The RTL, bench, constraints and flow are at full
-size, and both levels are placed with setup met at the slow corner with ideal
-clocks. The partition has had a first pass through scan, clock tree, routing
-and GDS with the whole sign-off run on it (`runs/tds_band_routed.png`); its
-misses stand in `signoff/pending`. The top's back end, the merged power
-analysis and the top's sign-off are still to come (see the open items below).
+**Status: the partition is signed off; the top is not.** The partition
+`tds_band` passes its whole sign-off run (SIGNOFF PASS, run band-route-2, RTL
+frozen at `53707fc`). The top has been placed, scan-stitched and given its
+clock tree, and its detailed routing had not converged when this was
+written, so it has no GDS and no whole sign-off run yet (see the open items).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | bench `workload`, `86b3b26` |
-| Bench, all twelve runs, both levels | pass | pass | `signoff --only lock,design,bench`, `86b3b26` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 15, partition 28 / 18 | `signoff --only mutants`, `86b3b26` |
-| Line and branch coverage, all runs | 90% | 98.8% lines, 98.3% branches | `signoff --only coverage`, `53707fc` |
-| Control outputs known after reset, four-state | none unknown | none unknown in 612 cycles | `make four-state`, Icarus |
-| Scan shift through every partition chain | every chain flushes | 4 chains of 467 to 468 flops flush | `make scan-shift`, partition scan database |
-| Setup, slow corner, partition | 0 ns or better | +1.530 ns after placement, ideal clocks | band-place-2, `d401a8c` |
-| Setup, slow corner, top | 0 ns or better | +0.668 ns after placement, ideal clocks | top-place-3, `53707fc` |
-| Hold, slow and fast corners, partition | 0 ns or better | +0.066 ns (every mode, fast), routed and extracted | band-route-1, `53707fc` |
-| Hold, top | 0 ns or better | not measured yet (no clock tree) | |
-| Clock insertion delay, every mode | at most 5.1 ns | partition 2.23 ns at its clock pin (slow, routed, sign-off's figure) of its 3.0 ns share; top not measured yet | band-route-1, `53707fc` |
-| Static IR drop per level at workload power | at most 0.8% (2% total at 1.25 x peak) | not measured yet | |
-| Supply current density | under 70% of the DC limit | not measured yet | |
-| Memory BIST, all 18 memories | passes on the final netlist | passes on the RTL (bench `mbist`, twice); final netlist not yet | `86b3b26` |
-| Partition utilization at start | 52% | 52.0% | band-place-2, `d401a8c` |
-| Global-route overflow after placement | none | partition 0, top 0 | band-place-2, top-place-3 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS, 28 checks | band-route-2, `3eb35cf` |
+| Top sign-off, every check | SIGNOFF PASS | not run: no routed top yet | |
+| Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | bench `workload`, `3eb35cf` |
+| Bench, every run, both levels | pass | pass | sign-off `bench`, `3eb35cf` (partition), `ecebb92` (top) |
+| Line and branch coverage | 90% | partition 100% / 99.3%, top 98.8% / 98.3% | sign-off `coverage`, same runs |
+| Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 90% / 80% | sign-off `mutants`, same runs |
+| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); top 0.000 ns after its clock tree (estimated parasitics) | band-route-2; top-cts-1, `ecebb92` |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; top -0.05 ns after its clock tree (estimated) | band-route-2; top-cts-1 |
+| Clock insertion over both levels, every mode | at most 5.1 ns | 3.961 ns latest, 3.422 ns mean (top after its clock tree with estimated parasitics, partition extracted) | `make clock-insertion`, `ecebb92` |
+| Top to the partition clock pins, slow | at most 1.5 ns | 1.342 ns (clock-tree stage estimate) | top-cts-1 |
+| Inside a partition, slow | at most 3.0 ns | 2.18 ns (sign-off's latency) | band-route-2 |
+| Memory clock lead | about 1.3 ns | partition 1.20 ns, logs 1.37 ns (clock-tree stage estimates) | band-route-2, top-cts-1 |
+| Static IR drop, partition at workload power | at most 0.8% | 0.047% (0.56 mV, pin-fed) | band-route-2 |
+| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 22.5 mV, VSS 20.8 mV (placed top, its power estimated) | `make power-grid`, `ecebb92` |
+| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.61 of the 70% limit (TopMetal1) | `make power-grid`, same run |
+| Peak-workload power | about 0.2 W for the block | partition 29.0 mW each; top not measured yet | band-route-2 |
+| Scan shift through every chain | every chain flushes | partition 4 chains (final netlist); top 20 chains (scan database) | `make scan-shift`, `make scan-shift-top`, `ecebb92` |
+| Memory BIST, all 18 memories, both netlists | passes | passes on the top's clock-tree netlist with the partition's final netlist | `make bist-netlist`, `ecebb92` |
+| Control outputs known after reset, four-state | none unknown | none unknown | `make four-state` |
+| Partition utilization at start | 52% | 52.0% | band-route-2 |
+| Router and kit DRC markers, partition | none | 0 and 0 | band-route-2 |
 
 The run table and the records of every run that decided something are in
-`runs/`.
+`runs/`, the sign-off figures of the whole runs in `runs/signoff.csv`.
 
 ## Using the repository
 
@@ -56,26 +60,32 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs the bench and mutants of both levels, places the partition, synthesizes
-the top, runs the early sign-off of both levels and the floorplan check. It
-takes about 12 minutes on 15 cores.
+It runs the bench, coverage and mutants of both levels, places the partition,
+synthesizes the top, runs the early sign-off of both levels and the floorplan
+check. It takes about 15 minutes on 15 cores.
 
-Other targets: `make tds_band` and `make urbania_tds` build a level through
-placement with its timing report and picture, `make tds_band-abstract` writes
-the partition's LEF and its timing views per corner, `make check-floorplan`
-checks both placed levels, `make early-LEVEL` runs the early sign-off on a
-placed level, `make four-state` and `make scan-shift` run the reset and scan
-checks (each has a `-fails` target that shows it failing on a deliberate
-defect), the `tds_band-scan`, `-cts`, `-route`, `-gds`, `-views` and
-`-signoff` targets take the partition past placement, and
-`python3 -B model/gen_cases.py` regenerates the bench vectors. Icarus Verilog
-is needed for the four-state check.
+The whole sign-off is `make signoff`: it builds both levels from their sources
+to GDS and views, runs the sign-off command on each with `--record`, then the
+project's own checks. `make handoff` collects the hand-off views (GDS, LEF,
+Liberty per corner, netlist, SPEF, SDC) in `build/handoff/`.
+
+Other targets: `make LEVEL-STAGE` builds a level up to a stage (`synth`,
+`floorplan`, `global_place`, `place`, `scan`, `cts`, `route`, `gds`, `views`,
+`final-image`), `make tds_band-signoff` runs the partition's whole sign-off,
+`make check-floorplan` checks both placed levels and `make early-LEVEL` runs the
+early sign-off on a placed level. The own checks are `four-state`,
+`scan-shift`, `scan-shift-top`, `flat-timing`, `clock-insertion`,
+`utilization`, `power-grid` and `bist-netlist`; each has a `-fails` target that
+shows it failing on a deliberate defect. `python3 -B model/gen_cases.py`
+regenerates the bench vectors. Stages rerun when the content of their inputs
+changes.
 
 ## Tools the project needs
 
 - `signoff`, the installed sign-off command, configured in `signoff/` for each
   level. Only its SIGNOFF PASS counts as signed off.
-- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Python 3.11.
+- Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout, Verilator 5, Icarus
+  Verilog (four-state check), Python 3.11 with NumPy.
 - The IHP SG13G2 kit (standard cells and SRAM macros) under `PDK_ROOT` and the
   OpenROAD flow platform for it under `FLOW_HOME`, both used in place.
 
@@ -89,25 +99,33 @@ is needed for the four-state check.
 | `tests/cases/` | generated bench vectors, one folder per run |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow library and the per-level settings |
-| `scripts/` | the floorplan and scan target check |
-| `signoff/` | sign-off configurations and locked limits |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface, review table, integration notes |
-| `runs/` | run table, run records and layout pictures |
+| `doc/` | specification, interface, review table, integration notes, power analysis |
+| `runs/` | run table, run records, sign-off figures and layout pictures |
 
 ## Open items
 
-- The top's own logic is about twice its planned area (599,030 µm² placed
-  against 320,000), so the spine grew from 200 to 260 µm.
-- The log memories' input hold reads -0.69 ns with ideal clocks; the early
-  memory clock of the clock-tree stage is meant to cover it.
-- Partition: a VDD/VSS overlap in its Metal5 grid (routing and LVS), one
-  memory read-data pin 2.75 fF over its capacitance limit, the memory clock
-  lead at 1.18 ns instead of about 1.3 ns, and no recorded figures yet (the
-  sign-off verdict is FAIL on routing, LVS, electrical and record; DRC is clean);
-  `make tds_band-gds` reroutes once before it reproduces the GDS.
-- Top: scan, clock tree, routing, GDS and sign-off; flat timing over both
-  levels, the merged IR and current-density analysis with per-tap currents,
-  BIST on the final netlists and the hand-off views are not done yet.
+- Top routing: with the routed partitions blocking Metal1 to Metal5 and the
+  sensor buses passing the logs at the spine's west end, global routing leaves
+  about 400 overflowing edges and detailed routing converges slowly (33,510
+  markers in its first round, 2,150 after its fifth). The cause is the
+  floorplan at the spine's west end, and the fix belongs there.
+- Top: GDS, views, whole sign-off, power and IR figures, flat timing over both
+  levels on the final netlists, and the final-netlist runs of the own checks
+  are still to come. The clock-insertion, BIST and merged IR figures above rest
+  on the top's clock-tree database, and the IR figure on an estimated top power.
+- The north-east VDD tap carries 3 mA against 22 to 67 mA at the other VDD
+  taps: some VDD columns over `u_band2` do not reach the north margin strap.
+- The top skips repair and antenna repair on its global routes, which stalled
+  on the congested spine, and repairs antennas once after detailed routing.
+  OpenROAD's abstract of the partition has no antenna values, so nets into the
+  partitions are not protected by diodes.
+- The partition's memory clock lead is 1.20 ns against about 1.3 ns in the
+  plan, capped by its register tree's insertion budget; hold at the memories is
+  met at every corner.
 - The partition's lanes are placed east of the memories rather than in the read
   channel between them, which the plan asks for.
+- The top's own logic is about twice its planned area, so the spine grew from
+  200 to 260 µm.
