@@ -77,4 +77,36 @@ antennas once after detailed routing. The test-mode inputs, held by case
 analysis, had been left unbuffered (7.4 ns of slew at the clock gates) and are
 repaired before routing.
 
-ROUTE_RESULTS
+Detailed routing then met the congestion that global routing left. Its
+markers by round were as follows (run top-route-1, eight threads), most of
+them Metal2 shorts and spacing by the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Markers
+     - 33,510
+     - 13,649
+     - 12,783
+     - 3,121
+     - 2,150
+     - 1,872
+
+The run had not converged when this record was written, so the top has no
+GDS, views or whole sign-off run yet. The lighter Metal2 adjustment that let
+global routing finish is what crowds Metal2 here. The cause is the floorplan
+at the spine's west end, where the sensor buses, the position log logic and
+the two logs meet in 112 µm of rows between the logs, and the next pass
+should open that area (sensor pins spread along more of the west edge, or the
+logs moved off the sensor side) rather than tune the router.
+
+Not checked yet on this pass: the top's electrical limits after the
+test-mode repair, its hold after routing, antennas, flat timing over both
+levels on final data, and the deck checks.

@@ -48,17 +48,25 @@ write_report global_route.rpt {
 }
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-global_connect
-if {[catch {check_placement -verbose} message]} {
-  error "placement is not legal after antenna repair: $message"
+if {![info exists antenna_iterations]} {
+  set antenna_iterations 5
+}
+if {![info exists antenna_rounds]} {
+  set antenna_rounds 3
+}
+if {$antenna_iterations > 0} {
+  repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin 30
+  global_connect
+  if {[catch {check_placement -verbose} message]} {
+    error "placement is not legal after antenna repair: $message"
+  }
 }
 
 detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
 
 # Routed wires still break the antenna ratio on a few nets: diodes go in
 # and the router mends those nets.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   global_connect
   detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
