@@ -56,9 +56,20 @@ row, and its final-netlist runs are still to come.
      - no control output unknown after reset
      - a skid buffer count without reset leaves ``sen0_ready`` unknown
    * - ``flat-timing``
-     - needs the top's final netlist and parasitics
-     - not run on final data yet
-     - the clock period cut to 3 ns fails
+     - top after the clock tree, placement-estimated parasitics; partition
+       with its extracted parasitics
+     - fails, as an estimate: setup -0.376 ns (36 endpoints) in func and
+       bist at slow, -6.924 ns (13,101) in shift, hold -0.131 ns (432) at fast
+     - the clock period cut to 3 ns fails (on development data)
+
+The flat run is the first to time the reset across the partition edge. In
+shift mode the resets bypass their synchronizers, and ``rst_n`` runs from its
+port through the top's buffers into every partition flop within the 10 ns
+bound that the reset exception gives it; at placement-estimated parasitics the
+top's part alone takes more than 2 ns of weak repair buffers. The hold misses
+at the fast corner lie on paths between the spine and the partitions, which
+the top's hold repair sees only through the partition's timing view. Both need
+the routed top to be judged, and they are open items for its next pass.
 
 The tap currents of the merged analysis on the placed top, at 1.25 times peak
 power, in mA:

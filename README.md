@@ -37,6 +37,7 @@ written, so it has no GDS and no whole sign-off run yet (see the open items).
 | Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 90% / 80% | sign-off `mutants`, same runs |
 | Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); top 0.000 ns after its clock tree (estimated parasitics) | band-route-2; top-cts-1, `ecebb92` |
 | Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; top -0.05 ns after its clock tree (estimated) | band-route-2; top-cts-1 |
+| Flat timing over both levels, every mode | 0 ns or better | fails as an estimate: setup -0.376 ns (func, slow), -6.924 ns (shift, reset bypass), hold -0.131 ns (fast) on the top's clock-tree database | `make flat-timing`, `ab60344` |
 | Clock insertion over both levels, every mode | at most 5.1 ns | 3.961 ns latest, 3.422 ns mean (top after its clock tree with estimated parasitics, partition extracted) | `make clock-insertion`, `ecebb92` |
 | Top to the partition clock pins, slow | at most 1.5 ns | 1.342 ns (clock-tree stage estimate) | top-cts-1 |
 | Inside a partition, slow | at most 3.0 ns | 2.18 ns (sign-off's latency) | band-route-2 |
@@ -116,6 +117,10 @@ changes.
   levels on the final netlists, and the final-netlist runs of the own checks
   are still to come. The clock-insertion, BIST and merged IR figures above rest
   on the top's clock-tree database, and the IR figure on an estimated top power.
+- Flat timing over both levels fails as an estimate on the top's clock-tree
+  database: the reset bypass from `rst_n` into the partitions in shift mode,
+  and hold on paths between the spine and the partitions at the fast corner
+  (`runs/own_checks.rst`). Both stand in `signoff/pending`.
 - The north-east VDD tap carries 3 mA against 22 to 67 mA at the other VDD
   taps: some VDD columns over `u_band2` do not reach the north margin strap.
 - The top skips repair and antenna repair on its global routes, which stalled
