@@ -139,8 +139,10 @@ layout run that must show it fixed. Layout results go into the run records.
      - Each partition leaves at least 10% of its width per net free on
        TopMetal1 for the top's straps, and a merged analysis of both grids gives
        the final drop, current density and tap currents.
-     - Merged IR run at 1.25 times peak against the two levels' own figures
-       (layout run to come)
+     - ``make power-grid``: on the first top grid 86.9 mV, because the
+       columns over the partitions did not reach the margin straps; after the
+       fix 22.5 mV on VDD and 20.8 mV on VSS against 24 mV, on the placed top
+       with its power estimated (final run to come)
    * - D12
      - With the memories clocked 1.0 ns early, hold at a far memory's inputs is
        about +0.04 ns at the slow corner. The top needs about 1.0 ns to the

@@ -110,6 +110,17 @@ router DRC count exists yet.
      - not run
      - not kept
      - Top first pass to GDS
+   * - top-route-1
+     - urbania_tds
+     - ``53707fc``
+     - detailed route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 456 edges (global route, ten rounds)
+     - 1,569 router markers after round 7
+     - not kept
+     - Top first pass to GDS
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

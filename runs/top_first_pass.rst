@@ -91,6 +91,8 @@ them Metal2 shorts and spacing by the logs:
      - 3
      - 4
      - 5
+     - 6
+     - 7
    * - Markers
      - 33,510
      - 13,649
@@ -98,9 +100,12 @@ them Metal2 shorts and spacing by the logs:
      - 3,121
      - 2,150
      - 1,872
+     - 1,605
+     - 1,569
 
-The run had not converged when this record was written, so the top has no
-GDS, views or whole sign-off run yet. The lighter Metal2 adjustment that let
+The run had stalled near 1,600 markers, about 4 minutes a round, and was
+stopped after round 7, so the top has no GDS, views or whole sign-off run
+yet. The lighter Metal2 adjustment that let
 global routing finish is what crowds Metal2 here. The cause is the floorplan
 at the spine's west end, where the sensor buses, the position log logic and
 the two logs meet in 112 µm of rows between the logs, and the next pass

@@ -22,8 +22,8 @@ at the spine's west end. The routed partition is in `runs/tds_band_routed.png`
 **Status: the partition is signed off; the top is not.** The partition
 `tds_band` passes its whole sign-off run (SIGNOFF PASS, run band-route-2, RTL
 frozen at `53707fc`). The top has been placed, scan-stitched and given its
-clock tree, and its detailed routing had not converged when this was
-written, so it has no GDS and no whole sign-off run yet (see the open items).
+clock tree, but its detailed routing did not converge, so it has no GDS and
+no whole sign-off run yet (see the open items).
 
 ## Targets and results
 
@@ -110,8 +110,8 @@ changes.
 
 - Top routing: with the routed partitions blocking Metal1 to Metal5 and the
   sensor buses passing the logs at the spine's west end, global routing leaves
-  about 400 overflowing edges and detailed routing converges slowly (33,510
-  markers in its first round, 2,150 after its fifth). The cause is the
+  about 400 overflowing edges and detailed routing stalled (33,510 markers in
+  its first round, 1,569 after round 7, when it was stopped). The cause is the
   floorplan at the spine's west end, and the fix belongs there.
 - Top: GDS, views, whole sign-off, power and IR figures, flat timing over both
   levels on the final netlists, and the final-netlist runs of the own checks
