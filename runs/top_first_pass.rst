@@ -112,6 +112,15 @@ the two logs meet in 112 µm of rows between the logs, and the next pass
 should open that area (sensor pins spread along more of the west edge, or the
 logs moved off the sensor side) rather than tune the router.
 
+One trial of that kind was run and rejected. With log B moved east of log A,
+so that only one log blocks the rows at any point of the spine, the global
+route of the placed top (the same lighter adjustments, ten rounds) overflowed
+on 112,716 edges against 127 for the placement above, with three times the
+routing demand, and the clock tree's latest register came out at 6.53 ns. The
+logs stay stacked at the west end. The placed top as built routes globally
+with 127 overflowing edges, and the clock tree and its repair raise that to
+about 450.
+
 Not checked yet on this pass: the top's electrical limits after the
 test-mode repair, its hold after routing, antennas, flat timing over both
 levels on final data, and the deck checks.
