@@ -75,13 +75,11 @@ set_output_delay {*}$position_outside -max 5.0 [get_ports {test_scan_out[19]}]
 set_output_delay {*}$position_outside -min 0.0 [get_ports {test_scan_out[19]}]
 
 # resets
-# Both resets assert asynchronously and are released by tds_reset_sync in
-# the domain they reach. Their input delay is zero, so that the bound of one
-# core cycle below counts from the pin, and they get no hold check.
-set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
-set_input_delay {*}$position_outside 0.0 [get_ports pos_rst_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n pos_rst_n}]
-set_false_path -hold -from [get_ports {rst_n pos_rst_n}]
+# In test mode both resets bypass their synchronizers and reach every flop
+# of the block directly. The tester holds them inactive while the chains
+# shift, since an asserted reset would clear the chains, so they are held
+# by case analysis here and timed in func and bist.
+set_case_analysis 1 [get_ports {rst_n pos_rst_n}]
 
 # position crossing
 # clk and pos_clk are asynchronous. Between them run only the Gray pointers

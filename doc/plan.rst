@@ -709,6 +709,13 @@ The spine is therefore 260 µm tall, which gives 20 + 1,126.44 + 260 + 1,126.44 
 cells take 599,030 µm² and setup is met after placement (run top-place-3 in the
 run table).
 
+Routing measured more again. The first top route threaded Metal5 through the
+partitions between their own wires and stalled on shorts there, so the
+partitions are now closed to the top's signals below TopMetal1. The spine then
+carries every horizontal route past the logs, and at 260 µm global routing
+lacked about 150 tracks in the rows between them. The spine is therefore 340 µm
+tall, which gives a die of 4,654.56 x 2,634.66 µm (run top-route-2).
+
 The placement below is given at plan size, and its positions scale with the
 partition. At the speed-script size of the first synthesis, the read channel
 between the memory rows is 318 µm tall and the east end of a partition 826 µm
@@ -752,12 +759,16 @@ east end, so all sixteen partition interfaces meet at the die centre, where the
 seam blender, the output line control and the BIST controller sit.
 
 The spine's west end holds the input registers, the position logic, the
-register port and the two logs, next to their pins. The logs sit side by side
-in the spine's south half, flipped (MX) so that their pins face the spine's cell
-rows. The east end holds the output FIFO and the output registers.
+register port and the two logs, next to their pins. The logs are stacked at the
+west end, log A under the spine's north edge (R0) and log B over its south edge
+(MX), so that both pin edges face the rows between them. With log B moved east
+of log A instead, global routing overflowed on a thousand times as many edges
+(run record *Top first pass to GDS*). The east end holds the output FIFO and the
+output registers.
 
 Partitions route signals on Metal1 to Metal5. The top routes signals up to
-TopMetal1. West and east pins use Metal3 and Metal5 within the spine's height.
+TopMetal1, and over a partition on TopMetal1 only. Routing obstructions close
+Metal1 to Metal5 there, except a 2 µm strip along each edge for the pins. West and east pins use Metal3 and Metal5 within the spine's height.
 The 150 north pins (67 position, 83 register port) sit at the west end of the
 north edge, above the 100 µm west margin that carries them down to the spine.
 The 40 µm channel has about 166 vertical tracks (Metal2 and Metal4 at 0.48 µm)

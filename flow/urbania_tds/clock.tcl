@@ -6,6 +6,45 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet clk]
 
+# Global placement leaves some registers of the north ports by their pins,
+# 1.1 mm up the west margin. The tree, balanced to them, then reached every
+# spine register later, and partition outputs missed hold into the spine by
+# 0.8 ns at the fast corner. Registers of clk in the margins beside the
+# partitions move to the nearest spine row before the tree is built. The
+# port buffers stay at the pins and drive the margin wires, and the pos_clk
+# registers stay by their pins, near their own clock's root.
+set die [$block getDieArea]
+set spine_low 0
+set spine_high [$die yMax]
+set channel_low 0
+set channel_high [$die xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tds_band"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] + [$box yMax] < [$die yMax]} {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+  } else {
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+  }
+  if {[$box xMin] + [$box xMax] < [$die xMax]} {
+    set channel_low [expr {max($channel_low, [$box xMax])}]
+  } else {
+    set channel_high [expr {min($channel_high, [$box xMin])}]
+  }
+}
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach register [all_registers -cells] {
+  set inst [sta::sta_to_db_inst $register]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getName] eq "pos_clk"} continue
+  lassign [$inst getLocation] x y
+  if {($y >= $spine_low && $y + $row_step <= $spine_high) || ($x >= $channel_low && $x < $channel_high)} continue
+  $inst setLocation $x [expr {$y < $spine_low ? $spine_low + $row_step : $spine_high - 2 * $row_step}]
+  incr moved
+}
+puts "$moved registers moved from the margins to the spine"
+
 # The logs are clocked about 1.3 ns ahead of the spine registers, like the
 # partitions' line memories, to cover their input hold at the slow corner.
 set memory_lead 1.3

@@ -246,8 +246,41 @@ proc add_vias {swire box} {
 # and west margin pairs (87 mV of drop at 1.25 times peak power). Each column
 # over a south or north partition continues across its margin to the strap of
 # its own net, unless a strap of the other net is in the way.
+# Over a mirrored partition the core grid's TopMetal1 pairs in the margin
+# fall on the columns of the other net. Those short pieces feed only the
+# margin's few rows, which their neighbours of the same net also reach, so
+# they give way to the columns, with the via stacks under them.
+proc clear_margin {net stub partition} {
+  lassign $stub x0 y0 x1 y1
+  set blocking {}
+  foreach swire [[$::block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        if {[$box yMin] < [$partition yMax] && [$box yMax] > [$partition yMin]} {
+          return 0
+        }
+        lappend blocking $box
+      }
+    }
+  }
+  foreach piece $blocking {
+    lassign [list [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]] a0 b0 a1 b1
+    foreach swire [[$::block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMin] >= $a0 && [$box xMax] <= $a1 && [$box yMin] >= $b0 && [$box yMax] <= $b1} {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+    incr ::cleared
+  }
+  return 1
+}
+
 set tech [ord::get_db_tech]
 set tm1 [$tech findLayer TopMetal1]
+set cleared 0
 set stubs 0
 set blocked 0
 foreach band [dict keys $partitions] {
@@ -272,7 +305,7 @@ foreach band [dict keys $partitions] {
       if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y1 - $y0 < 0.9 * [$box getDY]} continue
       if {$y0 > [$box yMax] || $y1 < [$box yMin]} continue
       set stub [expr {$south ? [list $x0 $m0 $x1 $y0] : [list $x0 $y1 $x1 $m1]}]
-      if {[overlaps $stub [supply_boxes $other TopMetal1]]} {
+      if {![clear_margin $other $stub $box]} {
         incr blocked
         continue
       }
@@ -282,7 +315,7 @@ foreach band [dict keys $partitions] {
     }
   }
 }
-puts "$stubs partition columns joined to the margin straps, $blocked blocked"
+puts "$stubs partition columns joined to the margin straps, $blocked blocked, $cleared margin pieces cleared"
 if {$stubs == 0} {
   error "no partition column reaches a margin strap"
 }
@@ -390,6 +423,20 @@ foreach {edge fractions} {bottom {1 6 1 2 5 6} top {1 4 3 4}} {
   }
 }
 check_supply
+
+# The top routes no signal through a partition below TopMetal1. Its abstract
+# shows the partition's own wires there, and routes threaded between them on
+# Metal5 left most of the shorts that stalled detailed routing. A strip along
+# each edge stays open for the pins.
+set partition_inset [expr {round(2.0 * $dbu)}]
+foreach inst [dict values $partitions] {
+  set box [$inst getBBox]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {[$box xMin] + $partition_inset}] [expr {[$box yMin] + $partition_inset}] \
+      [expr {[$box xMax] - $partition_inset}] [expr {[$box yMax] - $partition_inset}]
+  }
+}
 
 # A first placement of the cells, with the macros fixed, lets the pins
 # follow the logic they serve along their edges.

@@ -1,22 +1,19 @@
 # Top routing settings
-# The partitions block Metal1 to Metal5, and the sensor buses pass the logs
-# at the spine's west end. There the partition's adjustments still left
-# overflow after 24 rounds; lighter ones leave about 400 edges over by one or
-# two tracks after ten rounds, which detailed routing must absorb.
+# The partitions are closed to the top's signals below TopMetal1, so the
+# spine carries every horizontal route past the logs. The partition's
+# adjustments leave it short of tracks there, and these lighter ones leave a
+# few edges over by one track, which detailed routing absorbs.
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set route_congestion {-allow_congestion -congestion_iterations 10}
 
-# Repair on the global routes reroutes every changed net at once by maze
-# routing, which on the congested spine had not finished its first batch
+# Repair and antenna repair on the global routes reroute every changed net
+# at once by maze routing, which on the spine had not finished a first batch
 # after 20 minutes. The top relies on the clock-tree stage's repair, with its
-# 20% margins.
+# 20% margins, and on the diodes below, and repairs antennas on the detailed
+# routes.
 set route_repair 0
-
-# Antenna repair on the global routes reroutes its nets the same way, and its
-# first round had not finished after 20 minutes. The top repairs antennas
-# once, on the detailed routes.
 set antenna_iterations 0
-set antenna_rounds 1
+set antenna_rounds 2
 
 # The test-mode inputs are held by case analysis, so the clock-tree stage
 # left their nets unbuffered: test_mode reached the spine's clock gates at a
@@ -29,3 +26,43 @@ if {[catch {check_placement -verbose} message]} {
   error "placement is not legal after the test-mode repair: $message"
 }
 global_connect
+
+# Diodes at the partition edges
+# The partition's abstract has no antenna areas, so a long net into a
+# partition input, or from a partition output to a spine gate, can break
+# the antenna rule in the stream while check_antennas passes. Each such
+# input pin and each gate driven from a partition gets a diode beside it.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_targets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tds_band"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {[[$iterm getMTerm] getName] eq "clk"} continue
+    if {[$iterm isInputSignal]} {
+      lappend diode_targets $net [$iterm getBBox]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lappend diode_targets $net [[$sink getInst] getBBox]
+        }
+      }
+    }
+  }
+}
+set diodes 0
+foreach {net box} $diode_targets {
+  set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+puts "$diodes diodes at the partition edges"
+global_connect
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  error "placement is not legal after the partition diodes: $message"
+}

@@ -15,7 +15,10 @@ set west_margin 100.0
 set east_margin 20.0
 set south_margin 20.0
 set north_margin 20.0
-set spine_height 260.0
+# The spine carries every horizontal route past the logs, since the
+# partitions are closed to the top's signals below TopMetal1. At 260 um the
+# rows between the logs lacked about 150 tracks.
+set spine_height 340.0
 set channel_width 40.0
 set log_halo 10.0
 set partition_halo 5.0
