@@ -167,6 +167,21 @@ $(1)-views: $(foreach view,$(1).lef $(1).v $(1).spef $(1).sdc $(1)_slow.lib $(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
+# Timing ECO on a routed level: repair and a metal and placement patch,
+# routed again, when setup or hold misses its mark. It writes eco.odb and
+# eco.def, copies of the routed result when nothing needs fixing.
+eco_inputs = build/$(1)/final.odb build/$(1)/final.def constraints/$(1).func.sdc $(session) flow/lib/eco.tcl \
+  flow/$(1)/setup.tcl $(partition_views_$(1))
+$(foreach level,$(LEVELS),$(eval $(call key_rule,$(level),eco)))
+define eco_rules
+build/$(1)/eco.odb: build/$(1)/eco.key
+	$$(call run_stage,$(1),$$(call openroad,$(1),eco),eco)
+
+$(1)-eco: build/$(1)/eco.odb
+.PHONY: $(1)-eco
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
 # the partition's whole sign-off on its routed database
 tds_band-signoff: tds_band-gds tds_band-views
 	signoff run signoff/tds_band.toml -j $(THREADS) --record

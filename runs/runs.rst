@@ -4,9 +4,10 @@ Runs
 Every layout run that decided something, newest last. Timing is setup at the
 slow corner (1.08 V, 125 C) with 5% derates, 0.3 ns of uncertainty and ideal
 clocks, on placed wires; hold is not judged before the clock tree. Overflow is
-the global-route estimate that the flow's report stage runs. Area is the placed
-standard-cell area without macros. No run has reached detailed routing, so no
-router DRC count exists yet.
+the global-route estimate that the flow's report stage runs, or from the
+routing stage where that is named. Area is the placed standard-cell area
+without macros. DRC counts the router's markers after detailed routing and,
+where the stream was checked, the kit's DRC markers.
 
 .. list-table::
    :header-rows: 1

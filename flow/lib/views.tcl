@@ -24,14 +24,20 @@ set sdc_file $model_sdc
 set ::clock_tree_built 1
 prepare_design
 
+# The timer takes extracted parasitics only from SPEF. Read from the
+# database, the views had ideal wires: a clock tree path of 1.59 ns at the
+# slow corner against 2.32 ns with the wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+set spef $build/routed/${design}_$corner.spef
+write_spef $spef
+read_spef $spef
 
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
   $build/routed/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef $build/routed/$design.lef
   write_verilog $build/routed/$design.v
-  write_spef $build/routed/$design.spef
+  file copy -force $spef $build/routed/$design.spef
   write_sdc -no_timestamp $build/routed/$design.sdc
 }
