@@ -807,8 +807,14 @@ under 5.1 ns in every mode.
 
 The top balances its own flops and the logs against the partition flops, whose
 internal delay it takes from the partition's timing model (the clock tree path
-of its slow view, 1.59 ns). The block's port registers therefore sit near the
+of its slow view, 2.32 ns with the partition's extracted wires). The block's port registers therefore sit near the
 mean clock arrival, which is what the port budgets count from.
+
+Global placement leaves some registers of the north ports by their pins, 1.1
+mm up the west margin, and a tree balanced to them reached the whole spine
+later. Before the tree is built, the registers of ``clk`` in the margins beside
+the partitions therefore move to the nearest spine row, while the port buffers
+stay at the pins and the ``pos_clk`` registers stay near their own clock's pin.
 
 The tree builder makes the register tree of the spine alone, with a buffer
 every 300 µm. Left to it, the partition pins joined the macro tree with the

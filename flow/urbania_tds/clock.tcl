@@ -44,6 +44,7 @@ foreach register [all_registers -cells] {
   incr moved
 }
 puts "$moved registers moved from the margins to the spine"
+detailed_placement
 
 # The logs are clocked about 1.3 ns ahead of the spine registers, like the
 # partitions' line memories, to cover their input hold at the slow corner.
@@ -277,6 +278,14 @@ if {[latest_partition] > $partition_limit} {
 # The new buffers stand at their loads' centres, over placed cells, and the
 # rows between the logs leave little room near them.
 detailed_placement -max_displacement {1000 200}
+
+# every register still on a clock net
+foreach register [all_registers -cells] {
+  set clock_pin [[sta::sta_to_db_inst $register] findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
+    error "[get_full_name $register] lost its clock in the tree"
+  }
+}
 
 # The scan enable stays free in the flow, so that shift paths get hold
 # repair. Sign-off holds it constant in every mode, since the tester switches

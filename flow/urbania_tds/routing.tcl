@@ -3,7 +3,12 @@
 # spine carries every horizontal route past the logs. The partition's
 # adjustments leave it short of tracks there, and these lighter ones leave a
 # few edges over by one track, which detailed routing absorbs.
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.5}
+
+# TopMetal1's tracks are 2.28 um apart, but its width and spacing take
+# 3.28 um, so only every other track can carry a wire beside another. At an
+# adjustment of 0.1, about 330 of its shorts and spacing errors outlived
+# every round of detailed routing.
 set route_congestion {-allow_congestion -congestion_iterations 10}
 
 # Repair and antenna repair on the global routes reroute every changed net
