@@ -122,6 +122,17 @@ where the stream was checked, the kit's DRC markers.
      - 1,569 router markers after round 7
      - not kept
      - Top first pass to GDS
+   * - top-route-2
+     - urbania_tds
+     - ``53707fc``
+     - detailed route, stopped
+     - +0.13 after the clock tree (estimated parasitics)
+     - 0
+     - +0.04 after the clock tree (estimated)
+     - 1,225 edges (routing stage)
+     - 1,165 router markers after round 6
+     - not kept
+     - Top second pass
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

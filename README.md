@@ -22,8 +22,10 @@ at the spine's west end. The routed partition is in `runs/tds_band_routed.png`
 **Status: the partition is signed off; the top is not.** The partition
 `tds_band` passes its whole sign-off run (SIGNOFF PASS, run band-route-2, RTL
 frozen at `53707fc`). The top has been placed, scan-stitched and given its
-clock tree, but its detailed routing did not converge, so it has no GDS and
-no whole sign-off run yet (see the open items).
+clock tree on a reworked floorplan (340 µm spine, partitions closed to its
+signals below TopMetal1), but its detailed routing has not converged yet, so
+it has no GDS and no whole sign-off run (see the open items and
+`runs/top_second_pass.rst`).
 
 ## Targets and results
 
@@ -35,13 +37,13 @@ no whole sign-off run yet (see the open items).
 | Bench, every run, both levels | pass | pass | sign-off `bench`, `3eb35cf` (partition), `ecebb92` (top) |
 | Line and branch coverage | 90% | partition 100% / 99.3%, top 98.8% / 98.3% | sign-off `coverage`, same runs |
 | Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 90% / 80% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); top 0.000 ns after its clock tree (estimated parasitics) | band-route-2; top-cts-1, `ecebb92` |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; top -0.05 ns after its clock tree (estimated) | band-route-2; top-cts-1 |
-| Flat timing over both levels, every mode | 0 ns or better | fails as an estimate: setup -0.376 ns (func, slow), -6.924 ns (shift, reset bypass), hold -0.131 ns (fast) on the top's clock-tree database | `make flat-timing`, `ab60344` |
+| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); top +0.26 ns after its clock tree (func, estimated parasitics) | band-route-2; top-route-3, `cecfa02` |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; top +0.03 ns after its clock tree (func, estimated) | band-route-2; top-route-3 |
+| Flat timing over both levels, every mode | 0 ns or better | fails as an estimate: setup -0.376 ns (func, slow), -6.924 ns (shift, reset bypass, since held inactive in shift), hold -0.131 ns (fast) on the first pass's clock-tree database; not run on the second pass | `make flat-timing`, `ab60344` |
 | Clock insertion over both levels, every mode | at most 5.1 ns | 3.961 ns latest, 3.422 ns mean (top after its clock tree with estimated parasitics, partition extracted) | `make clock-insertion`, `ecebb92` |
-| Top to the partition clock pins, slow | at most 1.5 ns | 1.342 ns (clock-tree stage estimate) | top-cts-1 |
+| Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-route-3, `cecfa02` |
 | Inside a partition, slow | at most 3.0 ns | 2.18 ns (sign-off's latency) | band-route-2 |
-| Memory clock lead | about 1.3 ns | partition 1.20 ns, logs 1.37 ns (clock-tree stage estimates) | band-route-2, top-cts-1 |
+| Memory clock lead | about 1.3 ns | partition 1.20 ns, logs 1.31 ns (clock-tree stage estimates) | band-route-2, top-route-3 |
 | Static IR drop, partition at workload power | at most 0.8% | 0.047% (0.56 mV, pin-fed) | band-route-2 |
 | Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 22.5 mV, VSS 20.8 mV (placed top, its power estimated) | `make power-grid`, `ecebb92` |
 | Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.61 of the 70% limit (TopMetal1) | `make power-grid`, same run |
@@ -72,7 +74,7 @@ Liberty per corner, netlist, SPEF, SDC) in `build/handoff/`.
 
 Other targets: `make LEVEL-STAGE` builds a level up to a stage (`synth`,
 `floorplan`, `global_place`, `place`, `scan`, `cts`, `route`, `gds`, `views`,
-`final-image`), `make tds_band-signoff` runs the partition's whole sign-off,
+`final-image`, `eco`), `make tds_band-signoff` runs the partition's whole sign-off,
 `make check-floorplan` checks both placed levels and `make early-LEVEL` runs the
 early sign-off on a placed level. The own checks are `four-state`,
 `scan-shift`, `scan-shift-top`, `flat-timing`, `clock-insertion`,
@@ -108,29 +110,37 @@ changes.
 
 ## Open items
 
-- Top routing: with the routed partitions blocking Metal1 to Metal5 and the
-  sensor buses passing the logs at the spine's west end, global routing leaves
-  about 400 overflowing edges and detailed routing stalled (33,510 markers in
-  its first round, 1,569 after round 7, when it was stopped). The cause is the
-  floorplan at the spine's west end, and the fix belongs there.
+- Top routing: detailed routing has not converged. The first pass stalled on
+  Metal5 shorts over the partitions, which are now closed to the top's signals
+  below TopMetal1, with the spine raised to 340 µm. The second pass then kept
+  326 TopMetal1 shorts and spacing errors (round 6, 1,165 markers, stopped),
+  and TopMetal1 is now given half its tracks. Global routing still overflows at
+  the spine's north-west corner, where the sensor pins, the north pins' wires
+  down the west margin and the position FIFO meet (`runs/top_second_pass.rst`).
 - Top: GDS, views, whole sign-off, power and IR figures, flat timing over both
   levels on the final netlists, and the final-netlist runs of the own checks
   are still to come. The clock-insertion, BIST and merged IR figures above rest
-  on the top's clock-tree database, and the IR figure on an estimated top power.
-- Flat timing over both levels fails as an estimate on the top's clock-tree
-  database: the reset bypass from `rst_n` into the partitions in shift mode,
-  and hold on paths between the spine and the partitions at the fast corner
-  (`runs/own_checks.rst`). Both stand in `signoff/pending`.
-- The north-east VDD tap carries 3 mA against 22 to 67 mA at the other VDD
-  taps: some VDD columns over `u_band2` do not reach the north margin strap.
-- The top skips repair and antenna repair on its global routes, which stalled
-  on the congested spine, and repairs antennas once after detailed routing.
-  OpenROAD's abstract of the partition has no antenna values, so nets into the
-  partitions are not protected by diodes.
+  on the first pass's clock-tree database, and the IR figure on an estimated
+  top power.
+- The partition's timing views were timed with ideal wires until commit
+  `432da0f` (a clock tree path of 1.59 ns instead of 2.32 ns at the slow
+  corner). The first pass's top tree, on which the flat-timing and
+  clock-insertion estimates above were taken, was balanced against them. The
+  partition's own sign-off does not read them.
+- Flat timing over both levels failed as an estimate on the first pass's
+  clock-tree database: hold on paths between the spine and the partitions and
+  inside the output FIFO at the fast corner, and setup in func at the slow
+  corner. The shift-mode miss came from the reset bypass, and both resets are
+  now held inactive in shift by case analysis. It stands in `signoff/pending`.
+- The top skips repair and antenna repair on its global routes and repairs
+  antennas after detailed routing. Diodes stand beside every partition input
+  pin and every gate driven by a partition (725), since the partition's
+  abstract has no antenna values.
+- The timing ECO stage (`make LEVEL-eco`) has run on the partition only.
 - The partition's memory clock lead is 1.20 ns against about 1.3 ns in the
   plan, capped by its register tree's insertion budget; hold at the memories is
   met at every corner.
 - The partition's lanes are placed east of the memories rather than in the read
   channel between them, which the plan asks for.
-- The top's own logic is about twice its planned area, so the spine grew from
-  200 to 260 µm.
+- The top's own logic is about twice its planned area, and the spine carries
+  every horizontal route past the logs, so the spine grew from 200 to 340 µm.
