@@ -94,6 +94,32 @@ foreach row [$block getRows] {
   }
 }
 
+# The margins beside the partitions carry the north pins' wires down to the
+# spine. Logic placed there by its pins crowded the spine's north-west corner,
+# so their rows go too, except a pocket under the north pins for the port
+# buffers. The channel keeps its rows for the clock's trunk.
+set pocket_bottom [expr {$die_height - 40.0}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
+  set y0 [um [$box yMin]]
+  set y1 [um [$box yMax]]
+  if {$y0 >= $spine_bottom && $y1 <= $spine_top} continue
+  if {$x0 >= $channel_x && $x1 <= $east_x} continue
+  if {$y0 >= $pocket_bottom && $x0 < $west_x} {
+    if {$x1 > $west_x} {
+      set sites [expr {int(($west_x * $dbu - [$box xMin]) / [$row getSpacing])}]
+      lassign [$row getOrigin] origin_x origin_y
+      odb::dbRow_create $block [$row getName]_pocket [$row getSite] $origin_x $origin_y \
+        [$row getOrient] [$row getDirection] $sites [$row getSpacing]
+      odb::dbRow_destroy $row
+    }
+    continue
+  }
+  odb::dbRow_destroy $row
+}
+
 # pins by interface
 proc port_names {patterns} {
   set names {}

@@ -14,9 +14,10 @@ memory BIST controller.
 
 ![Placed top urbania_tds](runs/urbania_tds_place.png)
 
-The top placed against the routed partitions (run top-cts-1, commit
-`ecebb92`): the four partitions 2x2 around the 260 µm spine, both position logs
-at the spine's west end. The routed partition is in `runs/tds_band_routed.png`
+The top of the first pass, placed against the routed partitions (run
+top-cts-1, commit `ecebb92`): the four partitions 2x2 around the spine, both
+position logs at its west end. The spine was 260 µm tall there and is 340 µm
+now (run top-route-3, commit `cecfa02`). The routed partition is in `runs/tds_band_routed.png`
 (run band-route-2, commit `3eb35cf`).
 
 **Status: the partition is signed off; the top is not.** The partition
