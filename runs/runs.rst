@@ -133,6 +133,28 @@ where the stream was checked, the kit's DRC markers.
      - 1,165 router markers after round 6
      - not kept
      - Top second pass
+   * - top-route-3
+     - urbania_tds
+     - ``53707fc``
+     - detailed route, stopped
+     - +0.26 after the clock tree (estimated parasitics)
+     - 0
+     - +0.03 after the clock tree (estimated)
+     - 2,171 edges (routing stage)
+     - 13,760 router markers after round 2
+     - not kept
+     - Top second pass
+   * - top-route-4
+     - urbania_tds
+     - ``53707fc``
+     - detailed route
+     - -1.33 after the clock tree (estimated parasitics)
+     - -13.6
+     - -0.45 after the clock tree (estimated)
+     - 88 edges (routing stage)
+     - see the record
+     - not kept
+     - Top second pass
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

@@ -203,6 +203,52 @@ A variant with a 140 µm west margin, and signals kept off TopMetal1 altogether,
 overflowed on 12,528 edges in global routing (7,947 on Metal3) and was stopped
 there.
 
+Run top-route-3 (views timed with wires, TopMetal1 at an adjustment of 0.5)
+overflowed on 2,171 edges in global routing, again mostly at the north-west
+corner, and did worse in detailed routing (37,724, 16,295 and 13,760 markers
+in rounds 0 to 2, 971 of them on TopMetal1), so it was stopped. The TopMetal1
+markers do not come from its track count. The global routes put TopMetal1
+over the logs at the spine's west end (x < 900 µm, y = 1,000 to 1,600 µm),
+where a route that has to cross a log from north to south finds only
+TopMetal1, between the core straps and the logs' via stacks.
+
+North-west corner
+-----------------
+
+The corner's overflow follows the logic that global placement puts in the
+west margin beside the partitions, by the north pins. A wider margin drew more
+of it (325 registers moved back to the spine at 200 µm, against 24 at 100 µm)
+and routed worse. Without rows in the margins, except a pocket of rows under
+the north pins for their port buffers, the corner cleared.
+
+.. list-table:: Global route of the clock-tree database, TopMetal1 at 0.5
+   :header-rows: 1
+
+   * - West margin
+     - Margin rows
+     - Overflowing edges
+   * - 100 µm (top-route-3, routing stage)
+     - all
+     - 2,171
+   * - 200 µm
+     - all
+     - 6,825
+   * - 100 µm
+     - pocket under the north pins only
+     - 75
+
+That last trial ran at six threads, and the flow at eight (run top-route-4,
+commit ``4af6170``) gave the same clock tree and, with the test-mode repair
+and the diodes, 88 overflowing edges at the routing stage. Its clock tree came
+out worse than before: the latest register (``out_data`` of the output FIFO
+at the east end) at 4.384 ns, -1.33 ns of setup from ``out_ready`` into the
+output registers, and hold repair stopped at -0.49 ns after 246 buffers, with
+846 endpoints found. The worst hold paths run inside the output FIFO, from an
+entry register behind its clock gate (clocked at 1.58 ns at the fast corner)
+into an ``out_data`` register on the free tree (2.82 ns), through a scan hop.
+The tree builder balances the gated branches against the free ones only
+coarsely, and the clock tree on this floorplan is the next work.
+
 Partition views
 ---------------
 

@@ -115,9 +115,13 @@ changes.
   Metal5 shorts over the partitions, which are now closed to the top's signals
   below TopMetal1, with the spine raised to 340 µm. The second pass then kept
   326 TopMetal1 shorts and spacing errors (round 6, 1,165 markers, stopped),
-  and TopMetal1 is now given half its tracks. Global routing still overflows at
-  the spine's north-west corner, where the sensor pins, the north pins' wires
-  down the west margin and the position FIFO meet (`runs/top_second_pass.rst`).
+  and TopMetal1 is now given half its tracks. Global routing overflowed at the
+  spine's north-west corner, where logic placed by the north pins in the west
+  margin met the sensor pins and the position FIFO. With the margins' rows
+  removed (commit `4af6170`), a trial global route of the clock-tree database
+  overflowed on 75 edges instead of 2,171, but that trial's clock tree missed
+  setup by 1.33 ns and hold by 0.49 ns (estimated), so the clock tree on the
+  new floorplan comes next (`runs/top_second_pass.rst`).
 - Top: GDS, views, whole sign-off, power and IR figures, flat timing over both
   levels on the final netlists, and the final-netlist runs of the own checks
   are still to come. The clock-insertion, BIST and merged IR figures above rest
