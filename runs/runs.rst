@@ -147,12 +147,12 @@ where the stream was checked, the kit's DRC markers.
    * - top-route-4
      - urbania_tds
      - ``53707fc``
-     - detailed route
+     - detailed route, stopped
      - -1.33 after the clock tree (estimated parasitics)
      - -13.6
      - -0.45 after the clock tree (estimated)
      - 88 edges (routing stage)
-     - see the record
+     - 363 router markers after round 8, stopped
      - not kept
      - Top second pass
 

@@ -261,3 +261,44 @@ the fast corner, against 0.70 ns). The views are now timed on the written SPEF,
 and the top's databases of runs top-route-1 and top-route-2 rest on the old
 views. Their partition registers were clocked about 0.7 ns later than the
 tree assumed.
+
+Detailed routing on the floorplan without margin rows (run top-route-4)
+-----------------------------------------------------------------------
+
+Run top-route-4 routed the clock-tree database above, timing misses and all,
+to see whether the floorplan routes. TopMetal1 kept 9 markers in round 0 and
+none from round 1 on, and the rounds shortened from 12 to 4 minutes.
+
+.. list-table:: Router markers by round
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - top-route-2
+     - 33,507
+     - 13,485
+     - 11,973
+     - 2,856
+     - 1,884
+   * - top-route-3
+     - 37,724
+     - 16,295
+     - 13,760
+     - stopped
+     -
+   * - top-route-4
+     - 30,892
+     - 11,555
+     - 10,501
+     - 1,445
+     - 583
+
+Rounds 5 to 8 left 474, 421, 370 and 363 markers, in round 8 mostly Metal3
+and Metal2 shorts (197 and 98) and Metal2 spacing (43). The count was still
+falling, but by less each round, and the run was stopped after round 8, so
+the top has no GDS yet. Where the last markers lie was not written out, since
+the router writes its report only at the end.

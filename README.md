@@ -38,8 +38,8 @@ it has no GDS and no whole sign-off run (see the open items and
 | Bench, every run, both levels | pass | pass | sign-off `bench`, `3eb35cf` (partition), `ecebb92` (top) |
 | Line and branch coverage | 90% | partition 100% / 99.3%, top 98.8% / 98.3% | sign-off `coverage`, same runs |
 | Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 90% / 80% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); top +0.26 ns after its clock tree (func, estimated parasitics) | band-route-2; top-route-3, `cecfa02` |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; top +0.03 ns after its clock tree (func, estimated) | band-route-2; top-route-3 |
+| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); top after its clock tree (func, estimated parasitics) +0.26 ns on top-route-3, -1.33 ns on top-route-4 | band-route-2; top-route-3, `cecfa02`; top-route-4, `4af6170` |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; top after its clock tree (func, estimated) +0.03 ns on top-route-3, -0.45 ns on top-route-4 | band-route-2; top-route-3; top-route-4 |
 | Flat timing over both levels, every mode | 0 ns or better | fails as an estimate: setup -0.376 ns (func, slow), -6.924 ns (shift, reset bypass, since held inactive in shift), hold -0.131 ns (fast) on the first pass's clock-tree database; not run on the second pass | `make flat-timing`, `ab60344` |
 | Clock insertion over both levels, every mode | at most 5.1 ns | 3.961 ns latest, 3.422 ns mean (top after its clock tree with estimated parasitics, partition extracted) | `make clock-insertion`, `ecebb92` |
 | Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-route-3, `cecfa02` |
@@ -118,10 +118,11 @@ changes.
   and TopMetal1 is now given half its tracks. Global routing overflowed at the
   spine's north-west corner, where logic placed by the north pins in the west
   margin met the sensor pins and the position FIFO. With the margins' rows
-  removed (commit `4af6170`), a trial global route of the clock-tree database
-  overflowed on 75 edges instead of 2,171, but that trial's clock tree missed
-  setup by 1.33 ns and hold by 0.49 ns (estimated), so the clock tree on the
-  new floorplan comes next (`runs/top_second_pass.rst`).
+  removed (commit `4af6170`, run top-route-4), global routing overflowed on 88
+  edges instead of 2,171, and detailed routing came down to 363 markers after
+  round 8, still falling slowly, when it was stopped. That run's clock tree
+  missed setup by 1.33 ns and hold by 0.45 ns (estimated, output FIFO), so
+  the clock tree on the new floorplan comes next (`runs/top_second_pass.rst`).
 - Top: GDS, views, whole sign-off, power and IR figures, flat timing over both
   levels on the final netlists, and the final-netlist runs of the own checks
   are still to come. The clock-insertion, BIST and merged IR figures above rest
