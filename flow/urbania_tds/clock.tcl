@@ -98,11 +98,68 @@ if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\
 puts [format "partition insertion delay %.3f ns" $partition_insertion]
 
 # The spine is 4.6 mm long, and buffers every 100 um put 3.8 ns into the
-# register tree: they go every 300 um.
+# register tree: they go every 300 um. With sink clustering, the tree
+# builder's H-tree over the 4.5 mm by 0.3 mm spine hung 13 leaf buffers of
+# the east end 1.1 to 1.9 mm from their branch points, which clocked the
+# output registers 1.0 ns after the rest (4.36 ns) at the slow corner.
+# Without it, registers spread over 3.08 to 3.45 ns, and the few branch
+# nets left with more than eight loads are split below.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers $clock_buffer_distance -apply_ndr none
+  -sink_clustering_size 8 -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Liberty's fanout limit of 8 binds the clock nets too. A net over it gets
+# one buffer per eight of its loads, in order along the longer side of
+# their spread, so every load behind it is one buffer later. The tree
+# builder left whole levels over it (all four pos_clk nets above the leaves,
+# each log row's branch nets), so their branches stay balanced.
+proc split_clock_fanout {limit} {
+  set split 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $loads] <= $limit} continue
+    set points [lmap iterm $loads {
+      set box [$iterm getBBox]
+      list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set groups [expr {([llength $points] + $limit - 1) / $limit}]
+    if {$groups > $limit} {
+      error "[$net getName] has [llength $points] clock loads, too many to split once"
+    }
+    set size [expr {([llength $points] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x 0
+      set y 0
+      foreach point $members {
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
+      }
+      set name clock_split_${split}_$group
+      set buffer [place_cell sg13g2_buf_8 $name [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+      set out [odb::dbNet_create $::block ${name}_out]
+      $out setSigType CLOCK
+      foreach point $members {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+    }
+    puts "[$net getName]: [llength $points] clock loads split over $groups buffers"
+    incr split
+  }
+  return $split
+}
 
 proc pin_centre {iterms} {
   set xs 0
@@ -121,6 +178,8 @@ proc place_cell {master name x y} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+
+split_clock_fanout 8
 
 # common buffer at the clock pin, where the log branch leaves the tree
 set clock_bterm [$block findBTerm clk]
