@@ -18,7 +18,13 @@ set route_congestion {-allow_congestion -congestion_iterations 10}
 # routes.
 set route_repair 0
 set antenna_iterations 0
-set antenna_rounds 2
+
+# After detailed routing, antenna repair's incremental global route marks the
+# guides of the still overflowing spine as congested, and the detailed router
+# then refuses them (DRT-0352, seen after 218 antenna nets were repaired).
+# The top keeps the diodes below and no antenna round after detailed routing;
+# the antenna nets left are counted by sign-off.
+set antenna_rounds 0
 
 # The test-mode inputs are held by case analysis, so the clock-tree stage
 # left their nets unbuffered: test_mode reached the spine's clock gates at a
@@ -70,4 +76,16 @@ global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "placement is not legal after the partition diodes: $message"
+}
+
+# Detailed routing of the top ends with round 12 (rounds count from 0),
+# which keeps the stage to about 90 minutes at eight threads. On the
+# floorplan without margin rows, with the clock tree of commit 5861661, the
+# markers fell to 180 by round 11 and 173 by round 12 (90 of them in the
+# north-west pocket of port buffers); later rounds took 6 to 12 minutes each
+# and left 166, 163 and 138 after rounds 13 to 15. The markers left are
+# written to the router's report and counted by sign-off.
+rename detailed_route detailed_route_unlimited
+proc detailed_route {args} {
+  detailed_route_unlimited {*}$args -droute_end_iter 12
 }
