@@ -1,0 +1,132 @@
+Top third pass
+==============
+
+The second pass left the top on a routable floorplan (no rows in the margins
+beside the partitions, run top-route-4) with a clock tree that missed setup by
+1.33 ns and hold by 0.45 ns (estimated parasitics). This pass finds the cause
+in the tree, rebuilds it, and routes the top to GDS.
+
+Clock tree: the east end clocked 1.0 ns late
+--------------------------------------------
+
+On top-route-4's clock-tree database, the registers of clk arrived between
+3.01 and 4.36 ns at the slow corner. The 103 registers later than 3.6 ns were
+all output-word registers of the stitcher and the seam blender at the east
+end of the spine, on 13 leaf buffers. Tracing them back, each leaf buffer hung
+1.1 to 1.9 mm from its branch buffer: the tree builder's H-tree over the
+4.5 mm by 0.3 mm spine, with sink clustering (clusters of 8 within 60 µm),
+put the last-level branch points of the east end at x = 2.67 to 2.72 mm and
+wired the east-end clusters back to them. 95 buffer-to-buffer wires of the
+register tree were longer than 400 µm. The same output registers captured
+data launched by the early gated entry registers of the output FIFO, so hold
+repair put some 20 buffers into each of those paths, and the input out_ready
+then missed setup through the same gates.
+
+The trial below rebuilt only the tree on the scan database at four threads
+and read the clock arrivals at the slow corner with placement-estimated
+parasitics. Free registers are those on the register tree's own leaves, gated
+ones those behind the clock gates.
+
+.. list-table:: Register clock arrival at the slow corner, ns
+   :header-rows: 1
+
+   * - Tree builder options
+     - Free registers
+     - Gated registers
+     - Wires over 400 µm
+   * - clusters of 8, 60 µm (top-route-4)
+     - 3.01 to 4.36
+     - 3.12 to 3.38
+     - 95
+   * - clusters of 8, 100 µm
+     - 3.08 to 4.34
+     - 3.11 to 3.43
+     - 100
+   * - clusters of 8, 200 µm
+     - 3.12 to 3.82
+     - 3.15 to 3.47
+     - 97
+   * - clusters of 8, 60 µm, no obstruction awareness
+     - 2.92 to 4.59
+     - 3.02 to 3.33
+     - 109
+   * - clusters of 8, 60 µm, one clustering level
+     - 3.06 to 3.46
+     - 3.15 to 3.46
+     - 40
+   * - no sink clustering
+     - 3.08 to 3.32
+     - 3.05 to 3.37
+     - 6
+   * - no sink clustering, nets over 8 loads split
+     - 3.08 to 3.32
+     - 3.09 to 3.45
+     - 6
+
+The option to balance levels changed nothing. The six long wires left without
+clustering are the trunk from the clock pin at the south edge up the channel
+to the spine, common to every register. Without clustering, twelve branch
+nets had 16 or 32 loads, over Liberty's fanout limit of 8: the four pos_clk
+nets above the leaves, the branch nets of both log rows and the roots of the
+two line-parameter gates. Each is a whole level of its tree, so the clock-tree
+stage now splits every clock net over eight loads with one buffer per eight
+loads and keeps the branches balanced; the split costs the gated registers
+about 0.08 ns.
+
+With that tree (commit ``5861661``), the clock-tree stage's repair ended at a
+worst setup slack of -0.18 ns (TNS -0.82 ns; the register port's address
+input reg_addr[8], whose pin at the north-west corner lies 2.3 mm from its
+decoder on the spine) and a worst hold slack of
++0.03 ns, where it had been -1.33 and -0.45 ns. The registers of clk arrived
+by 3.43 ns, the partition clock pins at 0.834 ns, and the logs' clock led the
+mean register by 1.27 ns.
+
+Detailed routing
+----------------
+
+Run top-route-5 routed that clock-tree database with the route stage of
+commit ``5861661`` (no round limit) at eight threads. Global routing at the
+routing stage overflowed on 90 edges (88 on top-route-4); 66 of its
+congestion regions lay between the logs at x = 600 to 900 µm and 4 in the
+north-west corner.
+
+.. list-table:: Router markers after each round (rounds count from 0)
+   :header-rows: 1
+
+   * - Rounds
+     - top-route-4
+     - top-route-5
+   * - 0 to 3
+     - 30,892; 11,555; 10,501; 1,445
+     - 32,233; 11,110; 10,072; 1,343
+   * - 4 to 7
+     - 583; 474; 421; 370
+     - 627; 465; 336; 317
+   * - 8 to 11
+     - 363, then stopped
+     - 284; 262; 194; 180
+   * - 12 to 15
+     -
+     - 173; 166; 163; 138
+
+The count fell by 3 to 14 a round from round 10 on, and rounds 13 to 15
+took 6 to 12 minutes each; top-route-5 was stopped during round 16.
+
+Of the 173 markers after round 12 (the router's report of top-route-6,
+below), 90 lie in a 26 by 14 µm spot at x = 51 to 77 µm, y = 2,619 to
+2,634 µm: the pocket of rows under the north pins, where the buffers of the
+pos_* and reg_* ports stand. The north pins share the first 100 µm of the
+top edge, about 140 of them, and their shorts there are with each other and
+with the rails (VSS 25, VDD 8). The other 83 lie along the spine, 19 of them
+between the logs. By kind: Metal3 shorts 90, Metal2 shorts 47, Metal2
+spacing 23, Metal3 spacing 7, Metal4 5, one Via2 cut short.
+
+Run top-route-6 ran the same stage in a scratch copy, with detailed routing
+ending after round 12. Its markers matched top-route-5's round for round. The
+antenna check then found 218 nets over the ratio; antenna repair put in
+diodes, but its incremental global route marked the still overflowing
+spine's guides as congested, and the detailed router refused them
+(DRT-0352), which ended the stage without a database. The route stage of the
+top now ends detailed routing with round 12 and runs no antenna round after
+it (commit ``83496ef``); the markers and antenna nets left are for sign-off
+to count.
