@@ -109,7 +109,7 @@ north-west corner.
      -
      - 173; 166; 163; 138
 
-The count fell by 3 to 14 a round from round 10 on, and rounds 13 to 15
+After round 10 the count fell by 3 to 25 a round, and rounds 13 to 15
 took 6 to 12 minutes each; top-route-5 was stopped during round 16.
 
 Of the 173 markers after round 12 (the router's report of top-route-6,
