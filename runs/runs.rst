@@ -155,6 +155,50 @@ where the stream was checked, the kit's DRC markers.
      - 363 router markers after round 8, stopped
      - not kept
      - Top second pass
+   * - top-cts-5
+     - urbania_tds
+     - ``53707fc``
+     - clock tree (flow ``5861661``)
+     - -0.18 after the clock tree (estimated parasitics)
+     - -0.82
+     - +0.03 after the clock tree (estimated)
+     - not run
+     - not run
+     - not kept
+     - Top third pass
+   * - top-route-5
+     - urbania_tds
+     - ``53707fc``
+     - detailed route, stopped
+     - as top-cts-5
+     - as top-cts-5
+     - as top-cts-5
+     - 90 edges (routing stage)
+     - 138 router markers after round 15, stopped in round 16
+     - not kept
+     - Top third pass
+   * - top-route-6
+     - urbania_tds
+     - ``53707fc``
+     - detailed route to round 12, then stopped by DRT-0352 in antenna repair
+     - as top-cts-5
+     - as top-cts-5
+     - as top-cts-5
+     - 90 edges (routing stage)
+     - 173 router markers after round 12
+     - not kept
+     - Top third pass
+   * - top-route-7
+     - urbania_tds
+     - ``53707fc``
+     - detailed route to round 12, fill, GDS (flow ``83496ef``)
+     - -0.199 (func, one extraction of the routed database)
+     - -0.59
+     - -0.008 (fast, same extraction)
+     - 90 edges (routing stage)
+     - 173 router markers after round 12; 218 antenna nets; kit DRC not finished
+     - 830,244 (without fill)
+     - Top third pass
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

@@ -130,3 +130,33 @@ spine's guides as congested, and the detailed router refused them
 top now ends detailed routing with round 12 and runs no antenna round after
 it (commit ``83496ef``); the markers and antenna nets left are for sign-off
 to count.
+
+The routed top (run top-route-7)
+--------------------------------
+
+``make urbania_tds-route`` at eight threads (commit ``83496ef``; the route
+product was made from the first form of that commit's routing settings,
+which differed from it in comments only) ended detailed routing after round
+12 with the same 173 markers as top-route-6, wrote the database, the stream
+(``make urbania_tds-gds``) and the layout picture
+``runs/urbania_tds_routed.png``. The route stage took 80 minutes. The
+antenna report lists 218 nets over the ratio, since no antenna round ran
+after detailed routing. Standard cells without fill cover 830,244 µm².
+
+The route report's timing frees the test-mode inputs, which the route stage
+repairs as ordinary nets, and is no guide. One extraction of the routed
+database (OpenROAD's extract_parasitics with the platform's rules, read back
+as SPEF into OpenSTA with the functional constraints, slow and fast corners
+together; not a sign-off run) read:
+
+- setup at the slow corner -0.199 ns, seven endpoints short, TNS -0.59 ns:
+  three bits of the line-parameter origin register (u_line_param.origin_b_q
+  bits 28, 30 and 31), three of the register port's read select
+  (reg_addr to u_reg_port.read_select) and one register-setting clock gate's
+  enable;
+- hold at the fast corner -0.008 ns at u_line_param.band_d[55] (scan data
+  input) and -0.001 ns at a west sensor input register, all else met;
+- the clock at 0.79 ns to the first log clock pin and 3.25 ns to the latest
+  register.
+
+Whole sign-off of the top has not run; the layout checks that did are below.

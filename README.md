@@ -18,15 +18,15 @@ The top of the first pass, placed against the routed partitions (run
 top-cts-1, commit `ecebb92`): the four partitions 2x2 around the spine, both
 position logs at its west end. The spine was 260 µm tall there and is 340 µm
 now (run top-route-3, commit `cecfa02`). The routed partition is in `runs/tds_band_routed.png`
-(run band-route-2, commit `3eb35cf`).
+(run band-route-2, commit `3eb35cf`), the routed top in `runs/urbania_tds_routed.png`
+(run top-route-7, commit `83496ef`).
 
 **Status: the partition is signed off; the top is not.** The partition
 `tds_band` passes its whole sign-off run (SIGNOFF PASS, run band-route-2, RTL
-frozen at `53707fc`). The top has been placed, scan-stitched and given its
-clock tree on a reworked floorplan (340 µm spine, partitions closed to its
-signals below TopMetal1), but its detailed routing has not converged yet, so
-it has no GDS and no whole sign-off run (see the open items and
-`runs/top_second_pass.rst`).
+frozen at `53707fc`). The top is routed and streamed for the first time (run
+top-route-7, commit `83496ef`), with 173 router markers and 218 antenna nets
+left, and has no whole sign-off run yet (see the open items and the run
+record "Top third pass").
 
 ## Targets and results
 
@@ -35,16 +35,16 @@ it has no GDS and no whole sign-off run (see the open items and
 | Partition sign-off, every check | SIGNOFF PASS | PASS, 28 checks | band-route-2, `3eb35cf` |
 | Top sign-off, every check | SIGNOFF PASS | not run: no routed top yet | |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | bench `workload`, `3eb35cf` |
-| Bench, every run, both levels | pass | pass | sign-off `bench`, `3eb35cf` (partition), `ecebb92` (top) |
+| Bench, every run, both levels | pass | pass | sign-off `bench`, `3eb35cf` (partition), `5861661` (top) |
 | Line and branch coverage | 90% | partition 100% / 99.3%, top 98.8% / 98.3% | sign-off `coverage`, same runs |
 | Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 90% / 80% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); top after its clock tree (func, estimated parasitics) +0.26 ns on top-route-3, -1.33 ns on top-route-4 | band-route-2; top-route-3, `cecfa02`; top-route-4, `4af6170` |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; top after its clock tree (func, estimated) +0.03 ns on top-route-3, -0.45 ns on top-route-4 | band-route-2; top-route-3; top-route-4 |
+| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); top after its clock tree (func, estimated parasitics) -0.18 ns (was -1.33 ns on top-route-4) | band-route-2; top-cts-5, `5861661` |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; top after its clock tree (func, estimated) +0.03 ns (was -0.45 ns on top-route-4) | band-route-2; top-cts-5, `5861661` |
 | Flat timing over both levels, every mode | 0 ns or better | fails as an estimate: setup -0.376 ns (func, slow), -6.924 ns (shift, reset bypass, since held inactive in shift), hold -0.131 ns (fast) on the first pass's clock-tree database; not run on the second pass | `make flat-timing`, `ab60344` |
 | Clock insertion over both levels, every mode | at most 5.1 ns | 3.961 ns latest, 3.422 ns mean (top after its clock tree with estimated parasitics, partition extracted) | `make clock-insertion`, `ecebb92` |
-| Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-route-3, `cecfa02` |
+| Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-cts-5, `5861661` |
 | Inside a partition, slow | at most 3.0 ns | 2.18 ns (sign-off's latency) | band-route-2 |
-| Memory clock lead | about 1.3 ns | partition 1.20 ns, logs 1.31 ns (clock-tree stage estimates) | band-route-2, top-route-3 |
+| Memory clock lead | about 1.3 ns | partition 1.20 ns, logs 1.27 ns (clock-tree stage estimates) | band-route-2, top-cts-5 |
 | Static IR drop, partition at workload power | at most 0.8% | 0.047% (0.56 mV, pin-fed) | band-route-2 |
 | Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 22.5 mV, VSS 20.8 mV (placed top, its power estimated) | `make power-grid`, `ecebb92` |
 | Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.61 of the 70% limit (TopMetal1) | `make power-grid`, same run |
@@ -54,6 +54,8 @@ it has no GDS and no whole sign-off run (see the open items and
 | Control outputs known after reset, four-state | none unknown | none unknown | `make four-state` |
 | Partition utilization at start | 52% | 52.0% | band-route-2 |
 | Router and kit DRC markers, partition | none | 0 and 0 | band-route-2 |
+| Router markers, top | none | 173 after round 12 (90 in the north-west pocket of port buffers); kit DRC not run | top-route-7, `83496ef` |
+| Antenna nets, top | none | 218 over the ratio (no antenna round after detailed routing) | top-route-7, `83496ef` |
 
 The run table and the records of every run that decided something are in
 `runs/`, the sign-off figures of the whole runs in `runs/signoff.csv`.
@@ -111,23 +113,28 @@ changes.
 
 ## Open items
 
-- Top routing: detailed routing has not converged. The first pass stalled on
-  Metal5 shorts over the partitions, which are now closed to the top's signals
-  below TopMetal1, with the spine raised to 340 µm. The second pass then kept
-  326 TopMetal1 shorts and spacing errors (round 6, 1,165 markers, stopped),
-  and TopMetal1 is now given half its tracks. Global routing overflowed at the
-  spine's north-west corner, where logic placed by the north pins in the west
-  margin met the sensor pins and the position FIFO. With the margins' rows
-  removed (commit `4af6170`, run top-route-4), global routing overflowed on 88
-  edges instead of 2,171, and detailed routing came down to 363 markers after
-  round 8, still falling slowly, when it was stopped. That run's clock tree
-  missed setup by 1.33 ns and hold by 0.45 ns (estimated, output FIFO), so
-  the clock tree on the new floorplan comes next (`runs/top_second_pass.rst`).
-- Top: GDS, views, whole sign-off, power and IR figures, flat timing over both
+- Top routing: the top is routed with 173 router markers left after round 12
+  (run top-route-7, commit `83496ef`), where its route stage now ends
+  detailed routing. 90 of them lie in the north-west pocket of rows under the
+  north pins, where the buffers of about 140 pos_* and reg_* ports stand below
+  the first 100 µm of the top edge; the rest lie along the spine, 19 between
+  the logs. An unlimited run (top-route-5) had 138 after round 15 at 6 to 12
+  minutes a round. The north pins and their buffers need more room; a trial
+  with the pins over 300 µm and rows under them diverged in global placement
+  and was stopped unjudged. The earlier passes' causes and fixes are in the
+  run records "Top second pass" and "Top third pass".
+- Top antennas: antenna repair after detailed routing stopped the stage
+  (DRT-0352: its incremental global route marked the overflowing spine's
+  guides congested and the detailed router refused them), so the top runs no
+  antenna round after detailed routing and 218 nets stay over the ratio.
+  Diodes stand beside every partition input pin and every gate driven by a
+  partition (725), since the partition's abstract has no antenna values.
+- Top: views, whole sign-off, power and IR figures, flat timing over both
   levels on the final netlists, and the final-netlist runs of the own checks
   are still to come. The clock-insertion, BIST and merged IR figures above rest
   on the first pass's clock-tree database, and the IR figure on an estimated
-  top power.
+  top power. The top's route report times the test-mode inputs, which the
+  route stage frees for repair, and is no guide to its timing.
 - The partition's timing views were timed with ideal wires until commit
   `432da0f` (a clock tree path of 1.59 ns instead of 2.32 ns at the slow
   corner). The first pass's top tree, on which the flat-timing and
@@ -138,10 +145,7 @@ changes.
   inside the output FIFO at the fast corner, and setup in func at the slow
   corner. The shift-mode miss came from the reset bypass, and both resets are
   now held inactive in shift by case analysis. It stands in `signoff/pending`.
-- The top skips repair and antenna repair on its global routes and repairs
-  antennas after detailed routing. Diodes stand beside every partition input
-  pin and every gate driven by a partition (725), since the partition's
-  abstract has no antenna values.
+- The top skips repair and antenna repair on its global routes.
 - The timing ECO stage (`make LEVEL-eco`) has run on the partition only.
 - The partition's memory clock lead is 1.20 ns against about 1.3 ns in the
   plan, capped by its register tree's insertion budget; hold at the memories is
