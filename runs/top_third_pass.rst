@@ -152,11 +152,11 @@ together; not a sign-off run) read:
 - setup at the slow corner -0.199 ns, seven endpoints short, TNS -0.59 ns:
   three bits of the line-parameter origin register (u_line_param.origin_b_q
   bits 28, 30 and 31), three of the register port's read select
-  (reg_addr to u_reg_port.read_select) and one register-setting clock gate's
-  enable;
+  (u_reg_port.read_select bits 0, 3 and 17) and the enable of one
+  register-setting clock gate;
 - hold at the fast corner -0.008 ns at u_line_param.band_d[55] (scan data
   input) and -0.001 ns at a west sensor input register, all else met;
-- the clock at 0.79 ns to the first log clock pin and 3.25 ns to the latest
-  register.
+- report_clock_latency: 0.70 ns at the earliest log clock pin and 3.26 ns
+  at the latest register.
 
 Whole sign-off of the top has not run; the layout checks that did are below.
