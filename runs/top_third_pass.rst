@@ -160,3 +160,35 @@ together; not a sign-off run) read:
   at the latest register.
 
 Whole sign-off of the top has not run; the layout checks that did are below.
+
+Sign-off checks on the routed top
+---------------------------------
+
+Three partial runs of ``signoff run signoff/urbania_tds.toml --only ...`` read
+the routed top of top-route-7; none is a whole run, and none was recorded
+with ``--record``.
+
+- Layout (lock, placement, routing, antenna, grid, macros): placement, grid
+  and macros pass. Routing fails with the router's markers: 128 shorts
+  (Metal3 89, Metal2 43, Metal4 4 and a Via2 cut short), mostly the rails
+  against port nets in the north-west pocket and VDD against spine nets, and
+  31 spacing errors. Antenna fails on 218 nets, worst ratio 494.33 against
+  200.
+- Timing (corners, parasitics, slack, clocks, electrical, sdc, constrained,
+  exceptions): corners, parasitics, sdc, constrained and exceptions pass.
+  Slack fails on setup in func and bist at the slow corner, -0.854 ns, 49 of
+  14,804 endpoints, 14.24 ns in all, worst from u_reg_port.addr_q[10] into a
+  register-setting clock gate's enable; shift meets setup by 7.34 ns and hold
+  is met everywhere, by 0.0005 ns at the fast corner. Electrical fails on 45
+  pins over their capacitance limit at the slow corner (worst the port input
+  buffer input15176, 390.6 fF against 300) and on log B's A_WEN slew,
+  0.6036 ns against 0.5952. Clocks fails on two register clock pins at
+  153.02 ps against 150 ps at the typical corner. Sign-off reads a mean clock
+  arrival of 2.876 ns at the slow corner, a register skew of 0.458 ns and a
+  port skew of 0.126 ns.
+- Function (design, bench, coverage, mutants) at commit ``5861661``: pass,
+  coverage 98.8% of lines and 98.3% of branches, mutants 27 of 30 and 16 of
+  20 caught, as at the freeze.
+
+The decks (drc, lvs) were started on the stream and are reported below if
+they finished within the session.

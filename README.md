@@ -33,13 +33,13 @@ record "Top third pass").
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off, every check | SIGNOFF PASS | PASS, 28 checks | band-route-2, `3eb35cf` |
-| Top sign-off, every check | SIGNOFF PASS | not run: no routed top yet | |
+| Top sign-off, every check | SIGNOFF PASS | no whole run yet; partial runs on the routed top: placement, grid, macros, corners, parasitics, sdc, constrained, exceptions pass; routing, antenna, slack, electrical, clocks fail (see `signoff/pending`); design, bench, coverage, mutants pass | top-route-7, `83496ef`; function checks at `5861661` |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | bench `workload`, `3eb35cf` |
 | Bench, every run, both levels | pass | pass | sign-off `bench`, `3eb35cf` (partition), `5861661` (top) |
 | Line and branch coverage | 90% | partition 100% / 99.3%, top 98.8% / 98.3% | sign-off `coverage`, same runs |
 | Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 90% / 80% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); top after its clock tree (func, estimated parasitics) -0.18 ns (was -1.33 ns on top-route-4) | band-route-2; top-cts-5, `5861661` |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; top after its clock tree (func, estimated) +0.03 ns (was -0.45 ns on top-route-4) | band-route-2; top-cts-5, `5861661` |
+| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); routed top -0.854 ns in func and bist (49 endpoints), +7.34 ns in shift (sign-off's timing check) | band-route-2; top-route-7, `83496ef` |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; routed top +0.0005 ns (sign-off's timing check) | band-route-2; top-route-7, `83496ef` |
 | Flat timing over both levels, every mode | 0 ns or better | fails as an estimate: setup -0.376 ns (func, slow), -6.924 ns (shift, reset bypass, since held inactive in shift), hold -0.131 ns (fast) on the first pass's clock-tree database; not run on the second pass | `make flat-timing`, `ab60344` |
 | Clock insertion over both levels, every mode | at most 5.1 ns | 3.961 ns latest, 3.422 ns mean (top after its clock tree with estimated parasitics, partition extracted) | `make clock-insertion`, `ecebb92` |
 | Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-cts-5, `5861661` |
@@ -129,9 +129,15 @@ changes.
   antenna round after detailed routing and 218 nets stay over the ratio.
   Diodes stand beside every partition input pin and every gate driven by a
   partition (725), since the partition's abstract has no antenna values.
-- Top: views, whole sign-off, power and IR figures, flat timing over both
+- Top: the whole sign-off run, power and IR figures, flat timing over both
   levels on the final netlists, and the final-netlist runs of the own checks
-  are still to come. The clock-insertion, BIST and merged IR figures above rest
+  are still to come; its views (abstract, Liberty per corner, netlist, SPEF)
+  are built from the routed database. Sign-off's timing check on the routed
+  top misses setup by 0.854 ns (func and bist, slow, 49 endpoints), and its
+  electrical and clock checks find 45 over-loaded pins (port input buffers,
+  with no repair on the global routes), a log write-enable slew and two clock
+  pins at 153 ps against 150 ps; the timing ECO stage has not run on the top,
+  and its result is not yet what the stream and sign-off read. The clock-insertion, BIST and merged IR figures above rest
   on the first pass's clock-tree database, and the IR figure on an estimated
   top power. The top's route report times the test-mode inputs, which the
   route stage frees for repair, and is no guide to its timing.
