@@ -192,3 +192,24 @@ with ``--record``.
 
 The decks (drc, lvs) were started on the stream and are reported below if
 they finished within the session.
+
+Own checks on the routed top
+----------------------------
+
+``make flat-timing`` and ``make clock-insertion`` ran with ``OWN_TOP`` set
+to the partial timing run's folder (its netlist and extracted parasitics of
+the routed top) and the partition's signed-off run.
+
+- Flat timing fails: setup -1.003 ns in func and bist at the slow corner
+  (59 endpoints, TNS -19.021 ns), +7.321 ns in shift; hold -0.060 ns at the
+  fast corner (56 endpoints) and -0.041 ns at the slow corner (1 endpoint).
+  The hold misses are input ports (reg_addr, sen0_data) into their first
+  registers: over both levels the port budgets count from the mean arrival
+  of all registers (1.233 ns at the fast corner), where the top alone counts
+  from its own registers' mean (1.257 ns).
+- Clock insertion passes in every mode: 3.395 ns at the latest register
+  (u_line_param.delay_q), 1.638 ns at the earliest, 2.968 ns mean, over
+  13,880 registers and 68 memory clock pins, against 5.1 ns.
+
+BIST, scan shift and the merged IR analysis read the whole run's folder and
+were not run on the routed top.

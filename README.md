@@ -40,8 +40,8 @@ record "Top third pass").
 | Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 90% / 80% | sign-off `mutants`, same runs |
 | Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); routed top -0.854 ns in func and bist (49 endpoints), +7.34 ns in shift (sign-off's timing check) | band-route-2; top-route-7, `83496ef` |
 | Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; routed top +0.0005 ns (sign-off's timing check) | band-route-2; top-route-7, `83496ef` |
-| Flat timing over both levels, every mode | 0 ns or better | fails as an estimate: setup -0.376 ns (func, slow), -6.924 ns (shift, reset bypass, since held inactive in shift), hold -0.131 ns (fast) on the first pass's clock-tree database; not run on the second pass | `make flat-timing`, `ab60344` |
-| Clock insertion over both levels, every mode | at most 5.1 ns | 3.961 ns latest, 3.422 ns mean (top after its clock tree with estimated parasitics, partition extracted) | `make clock-insertion`, `ecebb92` |
+| Flat timing over both levels, every mode | 0 ns or better | routed top with the signed-off partition: setup -1.003 ns (func and bist, slow, 59 endpoints), +7.321 ns in shift; hold -0.060 ns (fast, 56 endpoints, input ports into their first registers), -0.041 ns (slow, 1 endpoint) | `make flat-timing` on sign-off's partial timing run of top-route-7, `83496ef` |
+| Clock insertion over both levels, every mode | at most 5.1 ns | 3.395 ns latest, 2.968 ns mean, 13,880 registers and 68 memory pins in each mode (routed and extracted, both levels) | `make clock-insertion` on the same run, `83496ef` |
 | Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-cts-5, `5861661` |
 | Inside a partition, slow | at most 3.0 ns | 2.18 ns (sign-off's latency) | band-route-2 |
 | Memory clock lead | about 1.3 ns | partition 1.20 ns, logs 1.27 ns (clock-tree stage estimates) | band-route-2, top-cts-5 |
@@ -129,28 +129,28 @@ changes.
   antenna round after detailed routing and 218 nets stay over the ratio.
   Diodes stand beside every partition input pin and every gate driven by a
   partition (725), since the partition's abstract has no antenna values.
-- Top: the whole sign-off run, power and IR figures, flat timing over both
-  levels on the final netlists, and the final-netlist runs of the own checks
-  are still to come; its views (abstract, Liberty per corner, netlist, SPEF)
-  are built from the routed database. Sign-off's timing check on the routed
-  top misses setup by 0.854 ns (func and bist, slow, 49 endpoints), and its
-  electrical and clock checks find 45 over-loaded pins (port input buffers,
-  with no repair on the global routes), a log write-enable slew and two clock
-  pins at 153 ps against 150 ps; the timing ECO stage has not run on the top,
-  and its result is not yet what the stream and sign-off read. The clock-insertion, BIST and merged IR figures above rest
-  on the first pass's clock-tree database, and the IR figure on an estimated
-  top power. The top's route report times the test-mode inputs, which the
-  route stage frees for repair, and is no guide to its timing.
+- Top: the whole sign-off run, power and IR figures, and the final-netlist
+  runs of the BIST, scan-shift and merged IR checks are still to come; flat
+  timing and clock insertion ran on sign-off's partial timing run of the
+  routed top (output passed with `OWN_TOP`); its views (abstract, Liberty per
+  corner, netlist, SPEF) are built from the routed database. Sign-off's timing
+  check on the routed top misses setup by 0.854 ns (func and bist, slow, 49
+  endpoints), and its electrical and clock checks find 45 over-loaded pins
+  (port input buffers, with no repair on the global routes), a log write-
+  enable slew and two clock pins at 153 ps against 150 ps; the timing ECO
+  stage has not run on the top, and its result is not yet what the stream and
+  sign-off read. The BIST and merged IR figures above rest on the first pass's
+  clock-tree database, and the IR figure on an estimated top power. The top's
+  route report times the test-mode inputs, which the route stage frees for
+  repair, and is no guide to its timing.
 - The partition's timing views were timed with ideal wires until commit
   `432da0f` (a clock tree path of 1.59 ns instead of 2.32 ns at the slow
-  corner). The first pass's top tree, on which the flat-timing and
-  clock-insertion estimates above were taken, was balanced against them. The
-  partition's own sign-off does not read them.
-- Flat timing over both levels failed as an estimate on the first pass's
-  clock-tree database: hold on paths between the spine and the partitions and
-  inside the output FIFO at the fast corner, and setup in func at the slow
-  corner. The shift-mode miss came from the reset bypass, and both resets are
-  now held inactive in shift by case analysis. It stands in `signoff/pending`.
+  corner); the top's tree has been balanced to the views with wires since.
+  The partition's own sign-off does not read them.
+- Flat timing over both levels on the routed top misses setup by 1.003 ns
+  (func and bist, slow) and hold by 0.060 ns (fast, input ports into their
+  first registers, whose port budgets count from the mean arrival over both
+  levels). It stands in `signoff/pending`.
 - The top skips repair and antenna repair on its global routes.
 - The timing ECO stage (`make LEVEL-eco`) has run on the partition only.
 - The partition's memory clock lead is 1.20 ns against about 1.3 ns in the
