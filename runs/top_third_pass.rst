@@ -211,5 +211,14 @@ the routed top) and the partition's signed-off run.
   (u_line_param.delay_q), 1.638 ns at the earliest, 2.968 ns mean, over
   13,880 registers and 68 memory clock pins, against 5.1 ns.
 
-BIST, scan shift and the merged IR analysis read the whole run's folder and
-were not run on the routed top.
+``make scan-shift-top`` and ``make bist-netlist`` ran with ``TOP_NETLIST``
+set to the same run's netlist of the routed top:
+
+- Scan shift passes: all 20 chains of the top and the partition's 4 chains in
+  each of the four copies shift a marker through (chain 19, on pos_clk, 595
+  flops), 106 s.
+- BIST passes on all 18 memories (16 line memories in the four partitions
+  and both logs), 189 s.
+
+The merged IR analysis reads the whole run's power figures and was not run
+on the routed top.

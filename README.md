@@ -49,8 +49,8 @@ record "Top third pass").
 | Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 22.5 mV, VSS 20.8 mV (placed top, its power estimated) | `make power-grid`, `ecebb92` |
 | Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.61 of the 70% limit (TopMetal1) | `make power-grid`, same run |
 | Peak-workload power | about 0.2 W for the block | partition 29.0 mW each; top not measured yet | band-route-2 |
-| Scan shift through every chain | every chain flushes | partition 4 chains (final netlist); top 20 chains (scan database) | `make scan-shift`, `make scan-shift-top`, `ecebb92` |
-| Memory BIST, all 18 memories, both netlists | passes | passes on the top's clock-tree netlist with the partition's final netlist | `make bist-netlist`, `ecebb92` |
+| Scan shift through every chain | every chain flushes | partition 4 chains (final netlist); top 20 chains (routed netlist) | `make scan-shift`, `ecebb92`; `make scan-shift-top` on the routed top, `83496ef` |
+| Memory BIST, all 18 memories, both netlists | passes | passes on the routed top's netlist with the partition's final netlist | `make bist-netlist` on the routed top, `83496ef` |
 | Control outputs known after reset, four-state | none unknown | none unknown | `make four-state` |
 | Partition utilization at start | 52% | 52.0% | band-route-2 |
 | Router and kit DRC markers, partition | none | 0 and 0 | band-route-2 |
@@ -129,18 +129,18 @@ changes.
   antenna round after detailed routing and 218 nets stay over the ratio.
   Diodes stand beside every partition input pin and every gate driven by a
   partition (725), since the partition's abstract has no antenna values.
-- Top: the whole sign-off run, power and IR figures, and the final-netlist
-  runs of the BIST, scan-shift and merged IR checks are still to come; flat
-  timing and clock insertion ran on sign-off's partial timing run of the
-  routed top (output passed with `OWN_TOP`); its views (abstract, Liberty per
-  corner, netlist, SPEF) are built from the routed database. Sign-off's timing
-  check on the routed top misses setup by 0.854 ns (func and bist, slow, 49
-  endpoints), and its electrical and clock checks find 45 over-loaded pins
-  (port input buffers, with no repair on the global routes), a log write-
-  enable slew and two clock pins at 153 ps against 150 ps; the timing ECO
-  stage has not run on the top, and its result is not yet what the stream and
-  sign-off read. The BIST and merged IR figures above rest on the first pass's
-  clock-tree database, and the IR figure on an estimated top power. The top's
+- Top: the whole sign-off run, power and IR figures, and the merged IR check
+  on the routed top are still to come; flat timing, clock insertion, scan
+  shift and BIST ran on the netlist and parasitics of sign-off's partial
+  timing run of the routed top (passed with `OWN_TOP` and `TOP_NETLIST`), and
+  its views (abstract, Liberty per corner, netlist, SPEF) are built from the
+  routed database. Sign-off's timing check on the routed top misses setup by
+  0.854 ns (func and bist, slow, 49 endpoints), and its electrical and clock
+  checks find 45 over-loaded pins (port input buffers, with no repair on the
+  global routes), a log write-enable slew and two clock pins at 153 ps against
+  150 ps; the timing ECO stage has not run on the top, and its result is not
+  yet what the stream and sign-off read. The merged IR figures above rest on
+  the first pass's clock-tree database and an estimated top power. The top's
   route report times the test-mode inputs, which the route stage frees for
   repair, and is no guide to its timing.
 - The partition's timing views were timed with ideal wires until commit
