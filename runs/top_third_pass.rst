@@ -220,5 +220,9 @@ set to the same run's netlist of the routed top:
 - BIST passes on all 18 memories (16 line memories in the four partitions
   and both logs), 189 s.
 
+``make utilization`` on both final databases passes: the routed top's
+standard cells (fill left out, 725 diodes in) cover 830,244 µm², 40.8% of
+the core less macros; cells and macros cover 90.2% of the core.
+
 The merged IR analysis reads the whole run's power figures and was not run
 on the routed top.
