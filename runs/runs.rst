@@ -196,7 +196,7 @@ where the stream was checked, the kit's DRC markers.
      - -0.59
      - -0.008 (fast, same extraction)
      - 90 edges (routing stage)
-     - 173 router markers after round 12; 218 antenna nets; kit DRC not finished
+     - 173 router markers after round 12; 218 antenna nets; 2 LVS shorts; kit DRC stopped unfinished
      - 830,244 (without fill)
      - Top third pass
 

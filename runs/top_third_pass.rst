@@ -190,8 +190,14 @@ with ``--record``.
   coverage 98.8% of lines and 98.3% of branches, mutants 27 of 30 and 16 of
   20 caught, as at the freeze.
 
-The decks (drc, lvs) were started on the stream and are reported below if
-they finished within the session.
+A fourth partial run, of the decks (drc, lvs) on the stream, ran 47 minutes:
+
+- LVS fails, 10 of 11 items passed, on two shorts, both from the router's
+  markers left: VDD with _04195_ and u_line_param.band_slope[3] on the spine,
+  and VSS with net15403 and reg_rdata[22] in the north-west pocket. The
+  partitions and logs are black boxes there (the partition passed its own).
+- The kit's DRC had not finished when the run was stopped, so it has no
+  verdict on the top.
 
 Own checks on the routed top
 ----------------------------

@@ -33,7 +33,7 @@ record "Top third pass").
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off, every check | SIGNOFF PASS | PASS, 28 checks | band-route-2, `3eb35cf` |
-| Top sign-off, every check | SIGNOFF PASS | no whole run yet; partial runs on the routed top: placement, grid, macros, corners, parasitics, sdc, constrained, exceptions pass; routing, antenna, slack, electrical, clocks fail (see `signoff/pending`); design, bench, coverage, mutants pass | top-route-7, `83496ef`; function checks at `5861661` |
+| Top sign-off, every check | SIGNOFF PASS | no whole run yet; partial runs on the routed top: placement, grid, macros, corners, parasitics, sdc, constrained, exceptions pass; routing, antenna, slack, electrical, clocks, lvs fail (see `signoff/pending`); drc stopped unfinished; design, bench, coverage, mutants pass | top-route-7, `83496ef`; function checks at `5861661` |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | bench `workload`, `3eb35cf` |
 | Bench, every run, both levels | pass | pass | sign-off `bench`, `3eb35cf` (partition), `5861661` (top) |
 | Line and branch coverage | 90% | partition 100% / 99.3%, top 98.8% / 98.3% | sign-off `coverage`, same runs |
