@@ -55,7 +55,7 @@ record "Top third pass").
 | Partition utilization at start | 52% | 52.0% | band-route-2 |
 | Top utilization, routed | no target for the top | 40.8% of the core less macros (830,244 µm² of standard cells, 725 diodes among them) | `make utilization`, top-route-7, `83496ef` |
 | Router and kit DRC markers, partition | none | 0 and 0 | band-route-2 |
-| Router markers, top | none | 173 after round 12 (90 in the north-west pocket of port buffers); kit DRC not run | top-route-7, `83496ef` |
+| Router markers, top | none | 173 after round 12 (90 in the north-west pocket of port buffers); kit DRC stopped unfinished | top-route-7, `83496ef` |
 | Antenna nets, top | none | 218 over the ratio (no antenna round after detailed routing) | top-route-7, `83496ef` |
 
 The run table and the records of every run that decided something are in
