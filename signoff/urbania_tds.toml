@@ -69,8 +69,8 @@ from = ["u_pos_fifo.memory"]
 to = ["u_pos_log.latest"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written, two or more read clocks after it was stored"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "pos_rst_n"]
-modes = ["shift"]
-reason = "in test mode both resets bypass their synchronizers and come from the tester, which holds them inactive while the chains shift"
+# In shift mode both resets bypass their synchronizers and come from the
+# tester, which holds them inactive while the chains shift. Sign-off searches
+# no crossings in shift mode, which only shifts the chains, so that case has
+# no entry here. The scan shift simulation of the final netlists shifts every
+# chain in test mode with both resets held inactive.

@@ -356,3 +356,6 @@ foreach register [all_registers -cells] {
 set_multicycle_path -setup 4 -from [get_ports test_scan_enable]
 set_multicycle_path -hold 3 -from [get_ports test_scan_enable]
 set_false_path -setup -from [get_ports test_scan_enable] -to [get_clocks pos_clk]
+
+# The repairs that follow the tree estimate wires as sign-off extracts them.
+use_signoff_wire_estimates

@@ -98,7 +98,10 @@ foreach row [$block getRows] {
 # spine. Logic placed there by its pins crowded the spine's north-west corner,
 # so their rows go too, except a pocket under the north pins for the port
 # buffers. The channel keeps its rows for the clock's trunk.
-set pocket_bottom [expr {$die_height - 40.0}]
+# The pocket was 40 um tall until the repairs estimated wires as sign-off
+# extracts them: its port buffers and their repeaters then filled 94% of its
+# rows, and legalization failed on 12 of them. It is 80 um tall now.
+set pocket_bottom [expr {$die_height - 80.0}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x0 [um [$box xMin]]
@@ -180,7 +183,15 @@ foreach region $wide_regions {
     -pitch [expr {round($slot / 0.005) * 0.005}] -offset [expr {round($first / 0.005) * 0.005}] \
     -number_of_straps $slots
 }
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A rail meets a TopMetal1 strap through a stack of vias on Metal2 to
+# Metal5. Across the strap's full 12 um each stack closed that width to
+# vertical wires on every row, which is 28 um of every 100 um in the spine
+# and the port buffers' pocket, where most of the router's markers were left
+# (run top-route-7). Four columns of cuts carry a rail's share of the current
+# (about 25 uA on average in the spine, about 0.5 mV at 20 ohms a cut) and
+# leave the rest of the strap's width to the router.
+set rail_via_columns 4
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # TopMetal1 straps of the top run in the columns that the partitions leave
@@ -221,7 +232,13 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # The logs' supply pins run upright on Metal4 and meet Metal5 straps.
 set log_pitch [expr {$m5_strap_rows * $row_height}]
-define_pdn_grid -name logs -macro -cells [$log_master getName] -voltage_domains CORE -halo $log_halo
+# The core grid keeps out of a halo around each log. At the logs' 10 um it
+# also kept the via stacks off the rails of the rows beside the logs, which
+# start 5 um from them, so those rails were fed only from the ends of the logs
+# (51 mV on VDD in the merged analysis of run top-route-7, 14.8 mV in
+# sign-off's). The grid's halo stops short of those rows' rails.
+set log_grid_halo [expr {$partition_halo - 1.0}]
+define_pdn_grid -name logs -macro -cells [$log_master getName] -voltage_domains CORE -halo $log_grid_halo
 add_pdn_stripe -grid logs -layer Metal5 -width $m5_strap_width -pitch $log_pitch \
   -spacing [expr {$log_pitch / 2 - $m5_strap_width}] -offset 2.0
 add_pdn_connect -grid logs -layers {Metal4 Metal5}
@@ -344,6 +361,126 @@ foreach band [dict keys $partitions] {
 puts "$stubs partition columns joined to the margin straps, $blocked blocked, $cleared margin pieces cleared"
 if {$stubs == 0} {
   error "no partition column reaches a margin strap"
+}
+
+# At the spine's side the columns end at the last TopMetal2 strap over their
+# partition, about 46 um short of the spine's first strap, so the spine drew
+# all its current through the channel and west margin pairs: sign-off read
+# 17.8 mV on VSS and 14.8 mV on VDD there (run top-route-7), worst at the
+# spine's east end, against 9.6 mV. Each column continues into the spine to
+# the nearest strap of its own net. Where a TopMetal1 strap of the other net
+# stands within spine_stub_clearance, the stub narrows to the widest part of
+# the column clear of it. Where that is under spine_stub_min_width, as over
+# the mirrored partitions, whose columns of one net fall on the spine's
+# straps of the other, a bridge below the other net's strap joins the column
+# to the nearest spine strap of its own net instead.
+set spine_stub_clearance [expr {round(2.0 * $dbu)}]
+set spine_stub_min_width [expr {round(6.0 * $dbu)}]
+proc clear_span {x0 x1 y0 y1 keep_out} {
+  set spans [list [list $x0 $x1]]
+  foreach box $keep_out {
+    lassign $box a0 b0 a1 b1
+    if {$b0 >= $y1 || $b1 <= $y0} continue
+    set next {}
+    foreach span $spans {
+      lassign $span c0 c1
+      if {$a1 <= $c0 || $a0 >= $c1} {
+        lappend next $span
+        continue
+      }
+      if {$a0 > $c0} { lappend next [list $c0 $a0] }
+      if {$a1 < $c1} { lappend next [list $a1 $c1] }
+    }
+    set spans $next
+  }
+  set best {}
+  foreach span $spans {
+    if {$best eq {} || [lindex $span 1] - [lindex $span 0] > [lindex $best 1] - [lindex $best 0]} {
+      set best $span
+    }
+  }
+  return $best
+}
+set spine_stubs 0
+set spine_bridges 0
+set spine_blocked 0
+set spine_bridge_overlap [expr {round(1.5 * $dbu)}]
+set spine_bridge_reach [expr {round(40.0 * $dbu)}]
+proc spine_bridge {net column south keep_out} {
+  lassign $column x0 y0 x1 y1
+  set best {}
+  foreach strap [supply_boxes $net TopMetal1] {
+    lassign $strap a0 b0 a1 b1
+    if {$a1 < $x0 - $::spine_bridge_reach || $a0 > $x1 + $::spine_bridge_reach} continue
+    if {$south} {
+      if {$b0 <= $y1 || $b0 > $y1 + $::spine_bridge_reach} continue
+      set bridge [list [expr {min($x0, $a0)}] $y1 [expr {max($x1, $a1)}] [expr {$b0 + $::spine_bridge_overlap}]]
+    } else {
+      if {$b1 >= $y0 || $b1 < $y0 - $::spine_bridge_reach} continue
+      set bridge [list [expr {min($x0, $a0)}] [expr {$b1 - $::spine_bridge_overlap}] [expr {max($x1, $a1)}] $y0]
+    }
+    if {[overlaps $bridge $keep_out]} continue
+    if {$best eq {} || [lindex $bridge 2] - [lindex $bridge 0] < [lindex $best 2] - [lindex $best 0]} {
+      set best $bridge
+    }
+  }
+  return $best
+}
+foreach band [dict keys $partitions] {
+  set box [[dict get $partitions $band] getBBox]
+  set south [expr {$band % 2}]
+  foreach net {VDD VSS} {
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    set nearest {}
+    foreach strap [supply_boxes $net TopMetal2] {
+      lassign $strap - y0 - y1
+      if {$south && $y0 >= [$box yMax] && ($nearest eq {} || $y0 < [lindex $nearest 1])} {
+        set nearest $strap
+      } elseif {!$south && $y1 <= [$box yMin] && ($nearest eq {} || $y1 > [lindex $nearest 3])} {
+        set nearest $strap
+      }
+    }
+    if {$nearest eq {}} {
+      error "no $net strap in the spine beside [[dict get $partitions $band] getName]"
+    }
+    lassign $nearest - s0 - s1
+    set keep_out {}
+    foreach shape [supply_boxes $other TopMetal1] {
+      lassign $shape a0 b0 a1 b1
+      lappend keep_out [list [expr {$a0 - $spine_stub_clearance}] [expr {$b0 - $spine_stub_clearance}] \
+        [expr {$a1 + $spine_stub_clearance}] [expr {$b1 + $spine_stub_clearance}]]
+    }
+    set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    set before [list $spine_stubs $spine_bridges $spine_blocked]
+    foreach column [supply_boxes $net TopMetal1] {
+      lassign $column x0 y0 x1 y1
+      if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y1 - $y0 < 0.9 * [$box getDY]} continue
+      if {$y0 > [$box yMax] || $y1 < [$box yMin]} continue
+      lassign [expr {$south ? [list $y1 $s1] : [list $s0 $y0]}] b0 b1
+      set span [clear_span $x0 $x1 $b0 $b1 $keep_out]
+      if {$span eq {} || [lindex $span 1] - [lindex $span 0] < $spine_stub_min_width} {
+        set bridge [spine_bridge $net $column $south $keep_out]
+        if {$bridge eq {}} {
+          incr spine_blocked
+        } else {
+          odb::dbSBox_create $swire $tm1 {*}$bridge STRIPE
+          incr spine_bridges
+        }
+        continue
+      }
+      lassign $span c0 c1
+      odb::dbSBox_create $swire $tm1 $c0 $b0 $c1 $b1 STRIPE
+      add_vias $swire [list $c0 $s0 $c1 $s1]
+      incr spine_stubs
+    }
+    puts [format "%s %s: %d columns joined to the spine's straps, %d bridged to its columns, %d blocked" \
+      [[dict get $partitions $band] getName] $net [expr {$spine_stubs - [lindex $before 0]}] \
+      [expr {$spine_bridges - [lindex $before 1]}] [expr {$spine_blocked - [lindex $before 2]}]]
+  }
+}
+puts "$spine_stubs partition columns joined to the spine's straps, $spine_bridges bridged, $spine_blocked blocked"
+if {$spine_blocked > 0} {
+  error "$spine_blocked partition columns reach no supply shape in the spine"
 }
 
 set tm2 [$tech findLayer TopMetal2]

@@ -19,22 +19,65 @@ set route_congestion {-allow_congestion -congestion_iterations 10}
 set route_repair 0
 set antenna_iterations 0
 
-# After detailed routing, antenna repair's incremental global route marks the
-# guides of the still overflowing spine as congested, and the detailed router
-# then refuses them (DRT-0352, seen after 218 antenna nets were repaired).
-# The top keeps the diodes below and no antenna round after detailed routing;
-# the antenna nets left are counted by sign-off.
-set antenna_rounds 0
+# After detailed routing, antenna repair's incremental global route marked
+# the guides of the still overflowing spine as congested, and the detailed
+# router then refused them (DRT-0352, seen after 218 antenna nets were
+# repaired with 303 diodes and 6 jumpers). Antenna repair here therefore
+# allows congestion, as the global route does, and the top runs one antenna
+# round after detailed routing.
+set antenna_rounds 1
+rename repair_antennas repair_antennas_strict
+proc repair_antennas {args} {
+  repair_antennas_strict {*}$args -allow_congestion
+}
 
 # The test-mode inputs are held by case analysis, so the clock-tree stage
 # left their nets unbuffered: test_mode reached the spine's clock gates at a
 # slew of 7.4 ns. They are freed and repaired once more before routing.
+use_signoff_wire_estimates
+
+# The clock-tree stage's setup repair, estimating wires as sign-off extracts
+# them, strung chains of up to 29 rebuffer cells on side paths (setup -0.98 ns
+# from u_reg_port.offset_b into u_line_param.origin_b_q after the tree). Every
+# rebuffer cell that drives or is driven by another goes, and setup is
+# repaired again below without buffering.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set neighbours [[[$inst findITerm A] getNet] getITerms]
+  lappend neighbours {*}[[[$inst findITerm X] getNet] getITerms]
+  foreach iterm $neighbours {
+    set other [$iterm getInst]
+    if {$other ne $inst && [string match rebuffer* [$other getName]]} {
+      lappend chained [$inst getName]
+      break
+    }
+  }
+}
+puts "[llength $chained] chained rebuffer cells removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+
 unset_case_analysis [get_ports {test_mode test_mbist_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "placement is not legal after the test-mode repair: $message"
+}
+
+# Setup and hold once more with the test-mode inputs held again. The
+# sign-off's extraction read 0.65 ns of setup worse than this stage's
+# estimate on the routed top, and flat timing over both levels read hold at
+# the input ports 0.06 ns short at the fast corner.
+read_constraints $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  error "placement is not legal after the timing repair: $message"
 }
 global_connect
 
@@ -85,7 +128,13 @@ if {[catch {check_placement -verbose} message]} {
 # north-west pocket of port buffers); later rounds took 6 to 12 minutes each
 # and left 166, 163 and 138 after rounds 13 to 15. The markers left are
 # written to the router's report and counted by sign-off.
+# The first detailed route is kept as route_detailed.odb, so that an antenna
+# round that fails leaves the routed database to look at.
 rename detailed_route detailed_route_unlimited
+set detailed_routes 0
 proc detailed_route {args} {
   detailed_route_unlimited {*}$args -droute_end_iter 12
+  if {[incr ::detailed_routes] == 1} {
+    write_db $::build/route_detailed.odb
+  }
 }

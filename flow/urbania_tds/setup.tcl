@@ -49,6 +49,21 @@ set scan_chains {16 clk 17 clk 18 clk 19 pos_clk}
 # clock tree
 set clock_buffer_distance 300
 
+# Wire estimates after the tree. Sign-off extracts the routed top's signal
+# wires at about 1.3 times the placement estimate's capacitance at the slow
+# corner (median 1.25 to 1.35 by net length, 90th percentile 1.6, on run
+# top-route-7), and times each via cut at 20 ohms where the kit's estimate
+# takes 2. Repair after the tree and before routing estimates with these, and
+# its 20% margins then cover the 90th percentile.
+set signal_wire_cap_scale 1.3
+set via_cut_ohms {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}
+proc use_signoff_wire_estimates {} {
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {$::signal_wire_cap_scale * 1.73072E-04}]
+  foreach {via ohms} $::via_cut_ohms {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
 # routing
 set signal_layers Metal2-TopMetal1
 set top_signal_layer TopMetal1
