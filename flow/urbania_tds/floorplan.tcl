@@ -272,14 +272,42 @@ proc overlaps {box boxes} {
   return 0
 }
 
+# TopVia2 arrays at 1.96 um, the cut's width and spacing. A cut that would
+# come closer than that to a TopVia2 cut already on the net is left out: two
+# arrays on different grids over one crossing broke the cut width and
+# spacing rules (TV2.a, TV2.b) at the taps of run top-route-7.
+proc topvia2_centres {net} {
+  set centres {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via ne "NULL" && [$via getName] eq "TopVia2EWNS"} {
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $centres
+}
+
 proc add_vias {swire box} {
   set via [[ord::get_db_tech] findVia TopVia2EWNS]
   set pitch [expr {round(1.96 * $::dbu)}]
   set half [expr {round(0.95 * $::dbu)}]
+  set taken [topvia2_centres [$swire getNet]]
   lassign $box x0 y0 x1 y1
   for {set x [expr {$x0 + $half}]} {$x <= $x1 - $half} {incr x $pitch} {
     for {set y [expr {$y0 + $half}]} {$y <= $y1 - $half} {incr y $pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
+      set clear 1
+      foreach centre $taken {
+        if {abs([lindex $centre 0] - $x) < $pitch && abs([lindex $centre 1] - $y) < $pitch} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      }
     }
   }
 }
@@ -516,11 +544,17 @@ proc tap_shapes {centre} {
   return $shapes
 }
 
+# A tap's shapes keep the layer's spacing from the other net: a tap that
+# only avoided overlap stood 0.24 um from a column's stub of the other net
+# (TM1.b at three taps of run top-route-7).
 proc tap_conflicts {shapes} {
   foreach {net shape} $shapes {
     set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
     foreach {layer box} [lindex $shape 1] {
-      if {[overlaps $box [supply_boxes $other $layer]]} {
+      set spacing [expr {round([[[ord::get_db_tech] findLayer $layer] getSpacing])}]
+      lassign $box x0 y0 x1 y1
+      set halo [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+      if {[overlaps $halo [supply_boxes $other $layer]]} {
         return 1
       }
     }
