@@ -4,9 +4,11 @@ Own checks on the latest databases
 The project's own checks cover what the sign-off command does not measure.
 Each has a ``-fails`` target that feeds it a deliberate defect and passes only
 when the check fails on it for the expected reason. The partition's inputs are
-its signed-off final netlist and database (run band-route-2). The top has not
-finished routing, so its checks ran on the databases it has, as stated in each
-row, and its final-netlist runs are still to come.
+its signed-off final netlist, database and parasitics (run band-route-2). The
+top's are those of its whole sign-off run on run top-route-8 (flow
+``6e92a47``): sign-off's netlist (``layout/final.v``), parasitics per corner and
+power, and the routed database. The defect runs were made when each check was
+written, on the data of that time.
 
 .. list-table::
    :header-rows: 1
@@ -22,81 +24,80 @@ row, and its final-netlist runs are still to come.
        the chain list
      - a chain that loops on one flop fails
    * - ``scan-shift-top``
-     - top scan database, partition final netlist in all four places
-     - 20 chains flush: 16 through the partitions, three of 2,131 to 2,140
-       flops on ``clk`` and one of 595 on ``pos_clk``
+     - top final netlist, partition final netlist in all four places
+     - PASS: 20 chains flush: 16 through the partitions, three of 2,140,
+       2,133 and 2,131 flops on ``clk`` and one of 595 on ``pos_clk``
      - a broken chain 17 fails
    * - ``bist-netlist``
-     - top netlist after the clock tree (``cts.odb``), partition final netlist
-     - all 18 memories pass, done after 20,540 cycles, BIST_FAIL 0
+     - top final netlist, partition final netlist
+     - PASS: all 18 memories pass, done after 20,540 cycles, BIST_FAIL 0
      - one stuck cell in a line memory of ``u_band2``, then in log B, is
        reported for exactly that memory
    * - ``clock-insertion``
-     - top after the clock tree, placement-estimated parasitics; partition
-       with its extracted parasitics
-     - latest 3.961 ns, mean 3.422 ns, over 13,880 registers and 68 memory
-       clock pins, in every mode (limit 5.1 ns); an estimate until the top is
-       routed
+     - both final netlists with sign-off's extracted parasitics
+     - PASS: latest 3.450 ns, mean 2.932 ns, earliest 1.586 ns over 13,880
+       registers and 68 memory clock pins, in every mode (limit 5.1 ns);
+       595 registers of ``pos_clk`` are outside this clock's count
      - a partition clock pin behind a chain of delay cells fails
    * - ``power-grid``
-     - placed top, partition final database and its sign-off power; the top's
-       own power estimated from the partition's power density (38.6 mW)
-     - 22.5 mV on VDD and 20.8 mV on VSS at 1.25 times peak (limit 24 mV),
-       every layer and via under 70% of its current limit (worst TopMetal1 at
-       0.61); an estimate until the top has its own power figure
+     - routed top and partition final databases, both levels' sign-off power
+       (top 45.25 mW of its own, partitions 29.02 mW each)
+     - PASS: 12.06 mV on VDD and 13.56 mV on VSS at 1.25 times the workload
+       power (limit 24 mV), every layer and via under 70% of its current
+       limit (worst TopMetal2 on VSS at 0.62 of it)
      - one cut left under a tap, ten times the load, and a partition lifted
        off the grid each fail for their own reason
    * - ``utilization``
-     - partition final database
-     - 21.4% standard cells over the core less memories, 54.6% cells and
-       memories over the core, 52.0% at the start
+     - both final databases
+     - PASS: partition 21.4% standard cells over the core less memories
+       (52.0% at the start); top 41.8% over the core less macros (852,015
+       µm² of standard cells, 1,012 diodes among them)
      - a truncated database stops the check
    * - ``four-state``
      - top RTL in Icarus
      - no control output unknown after reset
      - a skid buffer count without reset leaves ``sen0_ready`` unknown
    * - ``flat-timing``
-     - top after the clock tree, placement-estimated parasitics; partition
-       with its extracted parasitics
-     - fails, as an estimate: setup -0.376 ns (36 endpoints) in func and
-       bist at slow, -6.924 ns (13,101) in shift, hold -0.131 ns (432) at fast
+     - both final netlists with sign-off's extracted parasitics
+     - FAIL: setup -0.473 ns (102 endpoints, TNS -17.036 ns) in func and
+       bist at slow, +7.295 ns in shift; hold -0.022 ns (15 endpoints) at
+       fast, +0.039 ns at slow
      - the clock period cut to 3 ns fails (on development data)
 
-The flat run is the first to time the reset across the partition edge. In
-shift mode the resets bypass their synchronizers, and ``rst_n`` runs from its
-port through the top's buffers into every partition flop within the 10 ns
-bound that the reset exception gives it; at placement-estimated parasitics the
-top's part alone takes more than 2 ns of weak repair buffers. The hold misses
-at the fast corner lie on paths between the spine and the partitions, which
-the top's hold repair sees only through the partition's timing view. Both need
-the routed top to be judged, and they are open items for its next pass.
+Flat timing and sign-off's own timing of the top find the same worst setup
+path, from ``u_pos_log.line_q[8]`` into ``u_pos_log.g_row[1].valid[5]``,
+where a flop and a nand2_1 drive 177 to 223 fF at slews of 1.4 to 1.6 ns;
+the flat run reads it 0.25 ns worse. The hold misses at the fast corner are
+west sensor inputs (``sen2_line[4]`` and others) into their first registers,
+whose port budgets count from the mean clock arrival over both levels
+(1.217 ns at the fast corner) rather than the top's own (1.229 ns).
 
-The tap currents of the merged analysis on the placed top, at 1.25 times peak
-power, in mA:
+The tap currents of the merged analysis on the routed top, at 1.25 times the
+workload power, in mA:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - South 780
+     - South 778
      - South 2311
-     - South 3881
-     - North 1165
+     - South 3866
+     - North 1162
      - North 3475
    * - VDD
-     - 36.7
-     - 22.5
-     - 32.2
-     - 66.6
-     - 3.1
+     - 34.56
+     - 21.12
+     - 34.39
+     - 39.48
+     - 38.68
    * - VSS
-     - 33.0
-     - 32.6
-     - 27.6
-     - 35.1
-     - 32.9
+     - 37.29
+     - 40.67
+     - 36.22
+     - 27.17
+     - 26.88
 
-The north-east VDD tap carries almost nothing, and the north-west one twice
-its share, so the VDD columns over ``u_band2`` do not reach the north margin
-strap (22 column extensions were blocked by straps of the other net). The
-tap positions are the VDD pin centres in µm; the VSS pins sit 32 µm east.
+The tap positions are the VDD pin centres in µm; the VSS pins sit 32 µm
+east. On the routed top of the previous pass (run top-route-7) the same
+analysis read 51.17 mV on VDD and 39.36 mV on VSS (record "Top fourth
+pass").
