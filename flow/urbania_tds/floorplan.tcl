@@ -275,38 +275,70 @@ proc overlaps {box boxes} {
 # TopVia2 arrays at 1.96 um, the cut's width and spacing. A cut that would
 # come closer than that to a TopVia2 cut already on the net is left out: two
 # arrays on different grids over one crossing broke the cut width and
-# spacing rules (TV2.a, TV2.b) at the taps of run top-route-7.
-proc topvia2_centres {net} {
-  set centres {}
+# spacing rules at the taps of run top-route-7 (TV2.a, TV2.b 24 each), and
+# at the spine ends of the partition columns of run top-route-8, where the
+# spine's own straps cross the same strap through pdngen's arrays (TV2.a
+# 1,784, TV2.b 6,536). Cuts are read from single vias and from the arrays
+# that pdngen generates alike.
+proc topvia2_bin {x y} {
+  set size [expr {round(10.0 * $::dbu)}]
+  return "[expr {$x / $size}],[expr {$y / $size}]"
+}
+# Cut centres by 10 um bin, for each net, read once and kept up to date.
+proc topvia2_cuts {net} {
+  set name [$net getName]
+  if {[info exists ::topvia2_bins($name)]} {
+    return
+  }
+  set bins [dict create]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} continue
       set via [$box getTechVia]
-      if {$via ne "NULL" && [$via getName] eq "TopVia2EWNS"} {
-        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {$via eq "NULL"} continue
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] ne "TopVia2"} continue
+        set cx [expr {$x + ([$shape xMin] + [$shape xMax]) / 2}]
+        set cy [expr {$y + ([$shape yMin] + [$shape yMax]) / 2}]
+        dict lappend bins [topvia2_bin $cx $cy] [list $cx $cy]
       }
     }
   }
-  return $centres
+  set ::topvia2_bins($name) $bins
+}
+
+proc topvia2_clear {name x y pitch} {
+  for {set dx -1} {$dx <= 1} {incr dx} {
+    for {set dy -1} {$dy <= 1} {incr dy} {
+      set bin [topvia2_bin [expr {$x + $dx * round(10.0 * $::dbu)}] [expr {$y + $dy * round(10.0 * $::dbu)}]]
+      if {![dict exists $::topvia2_bins($name) $bin]} continue
+      foreach centre [dict get $::topvia2_bins($name) $bin] {
+        if {abs([lindex $centre 0] - $x) < $pitch && abs([lindex $centre 1] - $y) < $pitch} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
 }
 
 proc add_vias {swire box} {
   set via [[ord::get_db_tech] findVia TopVia2EWNS]
   set pitch [expr {round(1.96 * $::dbu)}]
   set half [expr {round(0.95 * $::dbu)}]
-  set taken [topvia2_centres [$swire getNet]]
+  set net [$swire getNet]
+  topvia2_cuts $net
+  set name [$net getName]
   lassign $box x0 y0 x1 y1
   for {set x [expr {$x0 + $half}]} {$x <= $x1 - $half} {incr x $pitch} {
     for {set y [expr {$y0 + $half}]} {$y <= $y1 - $half} {incr y $pitch} {
-      set clear 1
-      foreach centre $taken {
-        if {abs([lindex $centre 0] - $x) < $pitch && abs([lindex $centre 1] - $y) < $pitch} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
+      if {[topvia2_clear $name $x $y $pitch]} {
         odb::dbSBox_create $swire $via $x $y STRIPE
+        dict lappend ::topvia2_bins($name) [topvia2_bin $x $y] [list $x $y]
       }
     }
   }
