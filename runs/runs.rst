@@ -196,9 +196,20 @@ where the stream was checked, the kit's DRC markers.
      - -0.59
      - -0.008 (fast, same extraction)
      - 90 edges (routing stage)
-     - 173 router markers after round 12; 218 antenna nets; 2 LVS shorts; kit DRC stopped unfinished
+     - 173 router markers after round 12; 218 antenna nets; 2 LVS shorts; kit DRC in the whole sign-off run: M2.b 16, M3.b 3, M4.b 1, TM1.b 3, TV2.a 24, TV2.b 24
      - 830,244 (without fill)
-     - Top third pass
+     - Top third pass, Top fourth pass
+   * - top-route-8
+     - urbania_tds
+     - ``53707fc``
+     - floorplan to GDS with the grid, via stack, wire estimate and antenna fixes (flow ``6e92a47``); whole sign-off
+     - -0.227 (sign-off, func and bist)
+     - -0.918
+     - +0.026 (fast, sign-off)
+     - 2 (routing stage)
+     - 0 router markers after round 5 and after the antenna round; sign-off routing check 3 shorts; kit DRC TV2.a 904, TV2.b 6,536, TM1.b 3, M2.b 2 (whole sign-off run, 7,330 s)
+     - 852,015 (without fill, 1,012 diodes among them)
+     - Top fourth pass
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

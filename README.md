@@ -19,44 +19,43 @@ top-cts-1, commit `ecebb92`): the four partitions 2x2 around the spine, both
 position logs at its west end. The spine was 260 µm tall there and is 340 µm
 now (run top-route-3, commit `cecfa02`). The routed partition is in `runs/tds_band_routed.png`
 (run band-route-2, commit `3eb35cf`), the routed top in `runs/urbania_tds_routed.png`
-(run top-route-7, commit `83496ef`).
+(run top-route-8, flow commit `6e92a47`).
 
 **Status: the partition is signed off; the top is not.** The partition
 `tds_band` passes its whole sign-off run (SIGNOFF PASS, run band-route-2, RTL
-frozen at `53707fc`). The top is routed and streamed for the first time (run
-top-route-7, commit `83496ef`), with 173 router markers and 218 antenna nets
-left, and has no whole sign-off run yet (see the open items and the run
-record "Top third pass").
+frozen at `53707fc`). The top's whole sign-off run on run top-route-8 (flow
+`6e92a47`) reads SIGNOFF FAIL: 22 checks pass, six are open with pending rows (routing, antenna, lvs, slack, clocks, electrical) and two fail outright before their rows were written (ir, drc); every miss now stands in `signoff/pending`
+with their figures, and the run record "Top fourth pass" gives their causes.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off, every check | SIGNOFF PASS | PASS, 28 checks | band-route-2, `3eb35cf` |
-| Top sign-off, every check | SIGNOFF PASS | no whole run yet; partial runs on the routed top: placement, grid, macros, corners, parasitics, sdc, constrained, exceptions pass; routing, antenna, slack, electrical, clocks, lvs fail (see `signoff/pending`); drc stopped unfinished; design, bench, coverage, mutants pass | top-route-7, `83496ef`; function checks at `5861661` |
-| Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | bench `workload`, `3eb35cf` |
-| Bench, every run, both levels | pass | pass | sign-off `bench`, `3eb35cf` (partition), `5861661` (top) |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 22 pass (among them grid, crossings, gatesim, equiv, power, mutants, coverage, levels); open: routing, antenna, lvs, slack, clocks, electrical; failed: ir, drc (kit DRC 7,330 s); all in `signoff/pending` | top-route-8, flow `6e92a47` (sign-off from `1940163`) |
+| Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | bench `workload`, `3eb35cf` and top-route-8's run |
+| Bench, every run, both levels | pass | pass | sign-off `bench`, `3eb35cf` (partition), top-route-8's run (top) |
 | Line and branch coverage | 90% | partition 100% / 99.3%, top 98.8% / 98.3% | sign-off `coverage`, same runs |
 | Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 90% / 80% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns (routed, extracted); routed top -0.854 ns in func and bist (49 endpoints), +7.34 ns in shift (sign-off's timing check) | band-route-2; top-route-7, `83496ef` |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; routed top +0.0005 ns (sign-off's timing check) | band-route-2; top-route-7, `83496ef` |
-| Flat timing over both levels, every mode | 0 ns or better | routed top with the signed-off partition: setup -1.003 ns (func and bist, slow, 59 endpoints), +7.321 ns in shift; hold -0.060 ns (fast, 56 endpoints, input ports into their first registers), -0.041 ns (slow, 1 endpoint) | `make flat-timing` on sign-off's partial timing run of top-route-7, `83496ef` |
-| Clock insertion over both levels, every mode | at most 5.1 ns | 3.395 ns latest, 2.968 ns mean, 13,880 registers and 68 memory pins in each mode (routed and extracted, both levels) | `make clock-insertion` on the same run, `83496ef` |
+| Setup, every mode, slow corner | 0 ns or better | partition +1.482 ns; top -0.227 ns in func and bist (17 endpoints, TNS -0.918 ns), shift met | band-route-2; top-route-8 |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.048 ns; top +0.026 ns (fast; +0.148 ns slow) in every mode | band-route-2; top-route-8 |
+| Flat timing over both levels, every mode | 0 ns or better | setup -0.473 ns (func and bist, slow, 102 endpoints), +7.295 ns in shift; hold -0.022 ns (fast, 15 endpoints, west sensor inputs into their first registers), +0.039 ns at slow | `make flat-timing` on top-route-8's sign-off run |
+| Clock insertion over both levels, every mode | at most 5.1 ns | 3.450 ns latest, 2.932 ns mean, 13,880 registers and 68 memory pins in each mode (routed and extracted, both levels) | `make clock-insertion`, same run |
 | Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-cts-5, `5861661` |
 | Inside a partition, slow | at most 3.0 ns | 2.18 ns (sign-off's latency) | band-route-2 |
 | Memory clock lead | about 1.3 ns | partition 1.20 ns, logs 1.27 ns (clock-tree stage estimates) | band-route-2, top-cts-5 |
-| Static IR drop, partition at workload power | at most 0.8% | 0.047% (0.56 mV, pin-fed) | band-route-2 |
-| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 22.5 mV, VSS 20.8 mV (placed top, its power estimated) | `make power-grid`, `ecebb92` |
-| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.61 of the 70% limit (TopMetal1) | `make power-grid`, same run |
-| Peak-workload power | about 0.2 W for the block | partition 29.0 mW each; top not measured yet | band-route-2 |
-| Scan shift through every chain | every chain flushes | partition 4 chains (final netlist); top 20 chains (routed netlist) | `make scan-shift`, `ecebb92`; `make scan-shift-top` on the routed top, `83496ef` |
-| Memory BIST, all 18 memories, both netlists | passes | passes on the routed top's netlist with the partition's final netlist | `make bist-netlist` on the routed top, `83496ef` |
+| Static IR drop at workload power, each level | at most 0.8% | partition 0.047% (pin-fed); top VDD passes, VSS 0.867% (10.4 mV, north-west pocket) | band-route-2; top-route-8 |
+| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 12.06 mV, VSS 13.56 mV (routed top, both levels' sign-off power) | `make power-grid` on top-route-8 |
+| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.62 of the 70% limit (TopMetal2, VSS) | `make power-grid`, same run |
+| Peak-workload power | about 0.2 W for the block | 161.3 mW: partition 29.0 mW each, top 45.3 mW of its own | sign-off `power`, top-route-8 |
+| Scan shift through every chain | every chain flushes | partition 4 chains; top 20 chains (final netlists) | `make scan-shift`, `ecebb92`; `make scan-shift-top` on top-route-8 |
+| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists | `make bist-netlist` on top-route-8 |
 | Control outputs known after reset, four-state | none unknown | none unknown | `make four-state` |
 | Partition utilization at start | 52% | 52.0% | band-route-2 |
-| Top utilization, routed | no target for the top | 40.8% of the core less macros (830,244 µm² of standard cells, 725 diodes among them) | `make utilization`, top-route-7, `83496ef` |
+| Top utilization, routed | no target for the top | 41.8% of the core less macros (852,015 µm² of standard cells, 1,012 diodes among them) | `make utilization`, top-route-8 |
 | Router and kit DRC markers, partition | none | 0 and 0 | band-route-2 |
-| Router markers, top | none | 173 after round 12 (90 in the north-west pocket of port buffers); kit DRC stopped unfinished | top-route-7, `83496ef` |
-| Antenna nets, top | none | 218 over the ratio (no antenna round after detailed routing) | top-route-7, `83496ef` |
+| Router markers and kit DRC, top | none | router 0; sign-off routing check 3 shorts at the die's top edge; kit DRC: TV2.a 904 and TV2.b 6,536 (column stubs over pdngen's arrays), TM1.b 3 (taps), M2.b 2 (die top edge) | top-route-8 |
+| Antenna nets, top | none | 11 over the ratio after one antenna round (229 before it) | top-route-8 |
 
 The run table and the records of every run that decided something are in
 `runs/`, the sign-off figures of the whole runs in `runs/signoff.csv`.
@@ -114,46 +113,32 @@ changes.
 
 ## Open items
 
-- Top routing: the top is routed with 173 router markers left after round 12
-  (run top-route-7, commit `83496ef`), where its route stage now ends
-  detailed routing. 90 of them lie in the north-west pocket of rows under the
-  north pins, where the buffers of about 140 pos_* and reg_* ports stand below
-  the first 100 µm of the top edge; the rest lie along the spine, 19 between
-  the logs. An unlimited run (top-route-5) had 138 after round 15 at 6 to 12
-  minutes a round. The north pins and their buffers need more room; a trial
-  with the pins over 300 µm and rows under them diverged in global placement
-  and was stopped unjudged. The earlier passes' causes and fixes are in the
-  run records "Top second pass" and "Top third pass".
-- Top antennas: antenna repair after detailed routing stopped the stage
-  (DRT-0352: its incremental global route marked the overflowing spine's
-  guides congested and the detailed router refused them), so the top runs no
-  antenna round after detailed routing and 218 nets stay over the ratio.
-  Diodes stand beside every partition input pin and every gate driven by a
-  partition (725), since the partition's abstract has no antenna values.
-- Top: the whole sign-off run, power and IR figures, and the merged IR check
-  on the routed top are still to come; flat timing, clock insertion, scan
-  shift and BIST ran on the netlist and parasitics of sign-off's partial
-  timing run of the routed top (passed with `OWN_TOP` and `TOP_NETLIST`), and
-  its views (abstract, Liberty per corner, netlist, SPEF) are built from the
-  routed database. Sign-off's timing check on the routed top misses setup by
-  0.854 ns (func and bist, slow, 49 endpoints), and its electrical and clock
-  checks find 45 over-loaded pins (port input buffers, with no repair on the
-  global routes), a log write-enable slew and two clock pins at 153 ps against
-  150 ps; the timing ECO stage has not run on the top, and its result is not
-  yet what the stream and sign-off read. The merged IR figures above rest on
-  the first pass's clock-tree database and an estimated top power. The top's
-  route report times the test-mode inputs, which the route stage frees for
-  repair, and is no guide to its timing.
-- The partition's timing views were timed with ideal wires until commit
-  `432da0f` (a clock tree path of 1.59 ns instead of 2.32 ns at the slow
-  corner); the top's tree has been balanced to the views with wires since.
-  The partition's own sign-off does not read them.
-- Flat timing over both levels on the routed top misses setup by 1.003 ns
-  (func and bist, slow) and hold by 0.060 ns (fast, input ports into their
-  first registers, whose port budgets count from the mean arrival over both
-  levels). It stands in `signoff/pending`.
-- The top skips repair and antenna repair on its global routes.
-- The timing ECO stage (`make LEVEL-eco`) has run on the partition only.
+- The top is not signed off. Its whole sign-off run on top-route-8 leaves
+  these misses, each in `signoff/pending` with its figure: setup -0.227 ns
+  in func and bist (17 endpoints in the position logs, weak drivers on long
+  wires), one input buffer at 328 fF against 300, 8 pos_clk register clock
+  pins at up to 185 ps of slew against 150 (their leaf buffer stands in the
+  spine, 1.15 mm from them), 11 antenna nets, three shorts of VDD with north
+  pins at the die's top edge (routing check and LVS; the router reported
+  none, and their cause is not yet traced) and the top's own VSS drop of
+  0.867% against 0.8%, the last three in the north-west pocket of port
+  buffers. The kit's DRC finds TopVia2 arrays overlapping at the spine ends of the partition columns (TV2.a 904, TV2.b 6,536), the taps' TopMetal1 spacing (3) and two Metal2 spacings at the die's top edge; the first two are fixed in the floorplan stage (commits `c20016b` and `58d26ac`, checked on that stage by a geometry probe) but not yet built through routing.
+- The timing ECO stage (`make LEVEL-eco`) does not yet serve the top: it
+  frees the scan enable without the clock stage's flow-only multicycle, so
+  its setup repair read -4.6 ns on the scan enable pins and stopped on
+  RSZ-0074. Its result is also not what the stream and sign-off read.
+- Flat timing over both levels misses setup by 0.473 ns (the same path as
+  sign-off's, read 0.25 ns worse) and hold by 0.022 ns at the fast corner
+  (west sensor inputs into their first registers, whose port budgets count
+  from the mean arrival over both levels). It stands in `signoff/pending`.
+- The grid fixes of commits `c20016b` (tap spacing) and `58d26ac` (TopVia2
+  arrays kept clear of existing cuts) came after top-route-8's floorplan and
+  have been checked on the floorplan stage only; top-route-8's stream keeps
+  those DRC errors.
+- The route stage's report reads the global route's estimate rather than its
+  own extraction, so it is no guide to the routed timing. route.tcl is shared
+  with the partition and was left so that the signed-off partition is not
+  re-keyed.
 - The partition's memory clock lead is 1.20 ns against about 1.3 ns in the
   plan, capped by its register tree's insertion budget; hold at the memories is
   met at every corner.
