@@ -101,3 +101,7 @@ The tap positions are the VDD pin centres in µm; the VSS pins sit 32 µm
 east. On the routed top of the previous pass (run top-route-7) the same
 analysis read 51.17 mV on VDD and 39.36 mV on VSS (record "Top fourth
 pass").
+
+The VSS drop map of that merged analysis, as ``scripts/power_grid.py`` drew
+it (blue 0 mV, yellow at the 24 mV limit, red above it; none here), is
+``runs/urbania_tds_merged_ir_vss.png``.
