@@ -110,6 +110,16 @@ foreach row [$block getRows] {
   set y1 [um [$box yMax]]
   if {$y0 >= $spine_bottom && $y1 <= $spine_top} continue
   if {$x0 >= $channel_x && $x1 <= $east_x} continue
+  # The north pins reach 0.72 um into the die on Metal2 and Metal4. The rail
+  # along the die's top edge met the TopMetal1 straps of the west margin
+  # through via stacks whose Metal2 pads covered three of those pins (VDD
+  # shorts at y = 2634.6 um in sign-off's routing check and LVS of run
+  # top-route-8). The pocket's top row goes, so that no rail runs along that
+  # edge.
+  if {$y0 >= $pocket_bottom && $x0 < $west_x && $y1 > $die_height - 1.0} {
+    odb::dbRow_destroy $row
+    continue
+  }
   if {$y0 >= $pocket_bottom && $x0 < $west_x} {
     if {$x1 > $west_x} {
       set sites [expr {int(($west_x * $dbu - [$box xMin]) / [$row getSpacing])}]
