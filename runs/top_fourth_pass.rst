@@ -237,11 +237,14 @@ What this pass leaves
 
 * The pocket of port buffers still holds the top's last shorts and its
   worst drop: three shorts of VDD with north pins at the die's top edge
-  (x = 74.8 to 75.9 µm, over the pocket's top row; sign-off's routing check
-  and LVS), and 0.867% of VSS drop at its east end. The router reported no
-  marker there, the cells beneath have their supply pins on Metal1 only, and
-  no supply wire of the grid reaches the spot, so the cause of the shorts is
-  not yet traced. The drop is not the pocket's alone: sign-off's instance
+  (x = 74.8 to 75.9 µm; sign-off's routing check and LVS), and 0.867% of
+  VSS drop at its east end. The router reported no marker there. The stream
+  shows the cause: the pocket's top rail runs along the die's edge, and the
+  via stack that joins it to the west margin's VDD strap has Metal2 pads
+  (x = 74.645 to 76.075 µm) over the three pins. The pocket's top row is
+  gone in the floorplan stage of commit ``aecc0da``; a probe of signal pins
+  against supply shapes finds the three pins on top-route-8's floorplan and
+  none on the new one. The drop is not the pocket's alone: sign-off's instance
   voltages read 7.8 to 10.4 mV of VSS drop across the pocket, the same at
   every x, and up to 9.81 mV (0.82%) in the spine, so the feed from the taps
   to the spine and pocket is what remains to be lowered. VDD reads at most

@@ -119,8 +119,9 @@ changes.
   wires), one input buffer at 328 fF against 300, 8 pos_clk register clock
   pins at up to 185 ps of slew against 150 (their leaf buffer stands in the
   spine, 1.15 mm from them), 11 antenna nets, three shorts of VDD with north
-  pins at the die's top edge (routing check and LVS; the router reported
-  none, and their cause is not yet traced) and the top's own VSS drop of
+  pins at the die's top edge (routing check and LVS: the pads of the via
+  stack on the pocket's top rail cover three pins; the router reported none)
+  and the top's own VSS drop of
   0.867% against 0.8%, the last three in the north-west pocket of port
   buffers. The kit's DRC finds TopVia2 arrays overlapping at the spine ends of the partition columns (TV2.a 904, TV2.b 6,536), the taps' TopMetal1 spacing (3) and two Metal2 spacings at the die's top edge; the first two are fixed in the floorplan stage (commits `c20016b` and `58d26ac`, checked on that stage by a geometry probe) but not yet built through routing.
 - The timing ECO stage (`make LEVEL-eco`) does not yet serve the top: it
@@ -131,10 +132,12 @@ changes.
   sign-off's, read 0.25 ns worse) and hold by 0.022 ns at the fast corner
   (west sensor inputs into their first registers, whose port budgets count
   from the mean arrival over both levels). It stands in `signoff/pending`.
-- The grid fixes of commits `c20016b` (tap spacing) and `58d26ac` (TopVia2
-  arrays kept clear of existing cuts) came after top-route-8's floorplan and
-  have been checked on the floorplan stage only; top-route-8's stream keeps
-  those DRC errors.
+- The floorplan fixes of commits `c20016b` (tap spacing), `58d26ac` (TopVia2
+  arrays kept clear of existing cuts) and `aecc0da` (no rail along the die's
+  top edge in the pocket) came after top-route-8's floorplan and have been
+  checked on the floorplan stage only, by geometry probes that find the
+  faults on top-route-8's floorplan and none on the new one; top-route-8's
+  stream keeps those errors and shorts.
 - The route stage's report reads the global route's estimate rather than its
   own extraction, so it is no guide to the routed timing. route.tcl is shared
   with the partition and was left so that the signed-off partition is not
