@@ -121,9 +121,15 @@ changes.
   spine, 1.15 mm from them), 11 antenna nets, three shorts of VDD with north
   pins at the die's top edge (routing check and LVS: the pads of the via
   stack on the pocket's top rail cover three pins; the router reported none)
-  and the top's own VSS drop of
-  0.867% against 0.8%, the last three in the north-west pocket of port
-  buffers. The kit's DRC finds TopVia2 arrays overlapping at the spine ends of the partition columns (TV2.a 904, TV2.b 6,536), the taps' TopMetal1 spacing (3) and two Metal2 spacings at the die's top edge; the first two are fixed in the floorplan stage (commits `c20016b` and `58d26ac`, checked on that stage by a geometry probe) but not yet built through routing.
+  and the top's own VSS drop of 0.867% against 0.8%; the shorts and the
+  drop's worst point lie in the north-west pocket of port buffers. The kit's
+  DRC finds TopVia2 arrays overlapping at the spine ends of the partition
+  columns (TV2.a 904, TV2.b 6,536), the taps' TopMetal1 spacing (3) and two
+  Metal2 spacings at the same via pads as the shorts. The floorplan stage
+  now removes their causes (commits `c20016b`, `58d26ac` and `aecc0da`);
+  geometry probes on that stage find the tap spacing, the cut pairs and the
+  pin overlaps on top-route-8's floorplan and none on the new one. None of
+  it is built through routing yet.
 - The timing ECO stage (`make LEVEL-eco`) does not yet serve the top: it
   frees the scan enable without the clock stage's flow-only multicycle, so
   its setup repair read -4.6 ns on the scan enable pins and stopped on
