@@ -52,7 +52,7 @@ with their figures, and the run record "Top fourth pass" gives their causes.
 | Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists | `make bist-netlist` on top-route-8 |
 | Control outputs known after reset, four-state | none unknown | none unknown | `make four-state` |
 | Partition utilization at start | 52% | 52.0% | band-route-2 |
-| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,520 µm², top 12,263,200 µm² (outline from the floorplan stage) | band-route-2; top-route-8 |
+| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-route-2; top-route-8 |
 | Top utilization, routed | no target for the top | 41.8% of the core less macros (852,015 µm² of standard cells, 1,012 diodes among them) | `make utilization`, top-route-8 |
 | Router and kit DRC markers, partition | none | 0 and 0 | band-route-2 |
 | Router markers and kit DRC, top | none | router 0; sign-off routing check 3 shorts at the die's top edge; kit DRC: TV2.a 904 and TV2.b 6,536 (column stubs over pdngen's arrays), TM1.b 3 (taps), M2.b 2 (die top edge) | top-route-8 |
