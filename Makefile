@@ -90,15 +90,21 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Back end after placement: scan, clock tree, routing, the stream, and the
 # partition's views of its routed database. Each stage keys on its inputs as above.
-scan_inputs = build/$(1)/place.odb $(session) flow/lib/scan.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
+# The top balances its chains against the partition's, whose lengths its
+# scan stage reads from the partition's chain report.
+scan_inputs = build/$(1)/place.odb $(session) flow/lib/scan.tcl flow/$(1)/setup.tcl $(partition_views_$(1)) \
+  $(partition_chains_$(1))
+partition_chains_urbania_tds := build/tds_band/reports/scan_chains.txt
 cts_inputs = build/$(1)/scan.odb constraints/$(1).func.sdc $(session) flow/lib/cts.tcl \
   flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(partition_views_$(1))
 route_inputs = build/$(1)/cts.odb constraints/$(1).func.sdc $(session) flow/lib/route.tcl flow/$(1)/setup.tcl \
   $(wildcard flow/$(1)/routing.tcl) $(partition_views_$(1))
-gds_inputs = build/$(1)/final.def build/$(1)/final.odb $(stream_views_$(1))
-views_inputs = build/$(1)/final.odb constraints/$(1).func.sdc $(session) flow/lib/views.tcl flow/$(1)/setup.tcl \
-  $(partition_views_$(1))
-final_image_inputs = build/$(1)/final.odb $(session) flow/lib/final_image.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
+# The stream, the views and the picture are made from the ECO stage's result,
+# once its timing in every mode has been read.
+gds_inputs = build/$(1)/eco.def build/$(1)/eco.odb build/$(1)/reports/eco_modes.txt $(stream_views_$(1))
+views_inputs = build/$(1)/eco.odb build/$(1)/reports/eco_modes.txt constraints/$(1).func.sdc $(session) \
+  flow/lib/views.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
+final_image_inputs = build/$(1)/eco.odb $(session) flow/lib/final_image.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
 $(foreach level,$(LEVELS),$(foreach stage,scan cts route gds final_image,$(eval $(call key_rule,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call key_rule,$(level),views)))
 
@@ -121,6 +127,9 @@ define back_end_rules
 build/$(1)/scan.odb: build/$(1)/scan.key
 	$$(call run_stage,$(1),$$(call openroad,$(1),scan),scan)
 
+build/$(1)/reports/scan_chains.txt: build/$(1)/scan.odb
+	@test -s $$@
+
 build/$(1)/cts.odb: build/$(1)/cts.key
 	$$(call run_stage,$(1),$$(call openroad,$(1),cts),cts)
 
@@ -135,7 +144,7 @@ build/$(1)/final.gds: build/$(1)/gds.key
 	  --output build/$(1)/klayout.lyt --lef-files $(stream_lefs_$(1)) --reference-dir build/$(1) \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 	$$(call run_stage,$(1),GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def -rd in_files="$(stream_gds_$(1))" \
+	  klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/eco.def -rd in_files="$(stream_gds_$(1))" \
 	  -rd seal_file="" -rd out_file=build/$(1)/final.gds -rd tech_file=build/$(1)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,gds)
 	@test -s $$@
@@ -173,11 +182,25 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 eco_inputs = build/$(1)/final.odb build/$(1)/final.def constraints/$(1).func.sdc $(session) flow/lib/eco.tcl \
   flow/$(1)/setup.tcl $(partition_views_$(1))
 $(foreach level,$(LEVELS),$(eval $(call key_rule,$(level),eco)))
+eco_modes_inputs = build/$(1)/eco.odb $(foreach mode,func shift bist,constraints/$(1).$(mode).sdc) $(session) \
+  flow/lib/eco_modes.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
+$(foreach level,$(LEVELS),$(eval $(call key_rule,$(level),eco_modes)))
 define eco_rules
 build/$(1)/eco.odb: build/$(1)/eco.key
 	$$(call run_stage,$(1),$$(call openroad,$(1),eco),eco)
 
-$(1)-eco: build/$(1)/eco.odb
+build/$(1)/eco.def: build/$(1)/eco.odb
+	@test -s $$@
+
+# each mode with its own constraints, on the ECO's extraction
+build/$(1)/reports/eco_modes.txt: build/$(1)/eco_modes.key
+	@rm -f $$@
+	$$(foreach mode,func shift bist,$$(call run_stage,$(1),MODE=$$(mode) $$(call openroad,$(1),eco_modes),eco_$$(mode))
+	)
+	grep -h "^worst" $$(foreach mode,func shift bist,build/$(1)/reports/eco_$$(mode).rpt) > $$@.tmp
+	mv $$@.tmp $$@
+
+$(1)-eco: build/$(1)/reports/eco_modes.txt
 .PHONY: $(1)-eco
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))

@@ -179,9 +179,9 @@ with these defaults, each of which can be given on the command line or through
    * - Option
      - Default
    * - ``--top-odb``
-     - ``build/urbania_tds/final.odb``
+     - ``build/urbania_tds/eco.odb``
    * - ``--partition-odb``
-     - ``build/tds_band/final.odb``
+     - ``build/tds_band/eco.odb``
    * - ``--top-power``
      - ``build/signoff/urbania_tds/power/instances.tsv``
    * - ``--partition-power``

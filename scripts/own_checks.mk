@@ -46,9 +46,9 @@ utilization:
 # on it as unreadable. No target here has a flow product as prerequisite,
 # so that a check never starts a stage of the flow.
 utilization-fails:
-	@test -s build/tds_band/final.odb || { echo "FAIL no build/tds_band/final.odb to copy"; exit 1; }
+	@test -s build/tds_band/eco.odb || { echo "FAIL no build/tds_band/eco.odb to copy"; exit 1; }
 	@mkdir -p $(OWN_OUT)/utilization/defect
-	@head -c 1000000 build/tds_band/final.odb > $(OWN_OUT)/utilization/defect/final.odb
+	@head -c 1000000 build/tds_band/eco.odb > $(OWN_OUT)/utilization/defect/final.odb
 	@status=0; log=$$(openroad -no_init -no_splash -exit -python scripts/utilization.py tds_band \
 	  --database tds_band=$(OWN_OUT)/utilization/defect/final.odb \
 	  --output $(OWN_OUT)/utilization/defect/summary.txt 2>&1) || status=$$?; \

@@ -30,8 +30,8 @@ class CannotRun(Exception):
 def parse_arguments():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-odb", default="build/urbania_tds/final.odb")
-    parser.add_argument("--partition-odb", default="build/tds_band/final.odb")
+    parser.add_argument("--top-odb", default="build/urbania_tds/eco.odb")
+    parser.add_argument("--partition-odb", default="build/tds_band/eco.odb")
     parser.add_argument("--top-power", default="build/signoff/urbania_tds/power/instances.tsv")
     parser.add_argument("--partition-power", default="build/signoff/tds_band/power/instances.tsv")
     parser.add_argument("--estimate-top-power", action="store_true",
@@ -61,7 +61,7 @@ def fresh_copy(database, folder):
     """Copies a database into our own folder, refusing one that is older than its stage key."""
     if not os.path.isfile(database):
         raise CannotRun(f"no database {database}")
-    stage_keys = {"final.odb": "route.key", "place.odb": "place.key"}
+    stage_keys = {"eco.odb": "eco.key", "final.odb": "route.key", "place.odb": "place.key"}
     key = os.path.join(os.path.dirname(database), stage_keys.get(os.path.basename(database), ""))
     if os.path.isfile(key) and os.path.getmtime(key) > os.path.getmtime(database):
         raise CannotRun(f"{database} is older than {key}, so its stage is due to run again")

@@ -13,7 +13,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("levels", nargs="*", default=list(LEVELS))
     parser.add_argument("--database", action="append", default=[], metavar="LEVEL=PATH",
-                        help="final database of a level, build/LEVEL/final.odb by default")
+                        help="final database of a level, build/LEVEL/eco.odb (the ECO stage's result) by default")
     parser.add_argument("--floorplan", action="append", default=[], metavar="LEVEL=PATH",
                         help="floorplan database for the starting figure, build/LEVEL/floorplan.odb by default")
     parser.add_argument("--output", default="build/own_checks/utilization/summary.txt")
@@ -124,7 +124,7 @@ def starting(path):
 
 def main():
     arguments = parse_arguments()
-    databases = paths(arguments.database, "build/{level}/final.odb")
+    databases = paths(arguments.database, "build/{level}/eco.odb")
     floorplans = paths(arguments.floorplan, "build/{level}/floorplan.odb")
     if os.path.exists(arguments.output):
         os.remove(arguments.output)

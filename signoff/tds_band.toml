@@ -3,7 +3,7 @@ design = "designs/tds_band.json"
 
 [files]
 synth = "build/tds_band/synth.v"
-odb = "build/tds_band/final.odb"
+odb = "build/tds_band/eco.odb"
 gds = "build/tds_band/final.gds"
 
 [[mode]]

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/urbania_tds/synth.v"
-odb = "build/urbania_tds/final.odb"
+odb = "build/urbania_tds/eco.odb"
 gds = "build/urbania_tds/final.gds"
 
 [[mode]]

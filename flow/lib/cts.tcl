@@ -6,6 +6,7 @@ read_views
 read_timing_views {slow fast}
 read_db $build/scan.odb
 prepare_design
+set_transition_target
 
 # The scan enable is left free here, so that shift paths get hold repair
 # too. Sign-off holds it by case analysis in each mode.

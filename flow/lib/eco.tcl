@@ -62,11 +62,10 @@ read_timing_views {slow fast}
 read_db $build/final.odb
 set ::clock_tree_built 1
 prepare_design
-# As in the clock-tree stage's repair, the scan enable is left free so that
-# shift paths are timed and repaired too. Sign-off holds it in each mode.
-if {[llength [get_ports -quiet test_scan_enable]]} {
-  unset_case_analysis [get_ports test_scan_enable]
-}
+set_transition_target
+# The ECO repairs functional mode as sign-off reads it: the scan enable and
+# test mode are held by the level's functional constraints. Shift and BIST
+# are timed afterwards, each with its own constraints, by eco_modes.tcl.
 eco_step "loaded"
 
 # timing figures in ns
@@ -91,6 +90,25 @@ proc timing_figures {} {
   return [dict create setup [worst_slack max slow] hold [worst_slack min fast] \
     setup_fast [worst_slack max fast] hold_slow [worst_slack min slow] \
     setup_tns [total_negative_slack max slow] hold_tns [total_negative_slack min fast]]
+}
+# pins over their transition, capacitance or fanout limit (the plan's
+# transition target included), and the worst transition with its pin
+proc design_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+proc worst_transition {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -format end
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line - pin limit slew]} {
+      return [format "%.3f ns at %s (limit %.3f ns)" $slew $pin $limit]
+    }
+  }
+  return "not reported"
 }
 proc timing_details {} {
   sta::redirect_string_begin
@@ -122,8 +140,19 @@ proc eco_extract {spef} {
     $copy append $wire
     lappend saved $net $copy
   }
+  # Each via cut is given sign-off's resistance for the extraction only.
+  set tech [ord::get_db_tech]
+  set kit_ohms {}
+  foreach {via ohms} $::via_cut_ohms {
+    set layer [$tech findLayer $via]
+    lappend kit_ohms $layer [$layer getResistance]
+    $layer setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
   write_spef $spef
+  foreach {layer ohms} $kit_ohms {
+    $layer setResistance $ohms
+  }
   foreach {net copy} $saved {
     odb::dbWire_destroy [$net getWire]
     $copy attach $net
@@ -135,6 +164,8 @@ proc eco_extract {spef} {
 eco_extract $build/reports/eco_input.spef
 set before [timing_figures]
 set before_details [timing_details]
+set design_before [design_violations]
+set transition_before [worst_transition]
 eco_step "extracted"
 
 # the report
@@ -172,6 +203,10 @@ note "before the ECO (extracted):"
 foreach line [figure_lines $before] {
   note $line
 }
+note "  pins over a transition, capacitance or fanout limit: $design_before"
+note "  worst transition, slow: $transition_before"
+set antenna_input [check_antennas]
+note "  nets over the antenna ratio: $antenna_input"
 
 set needs_hold [expr {[dict get $before hold] < $hold_required}]
 set needs_setup [expr {[dict get $before setup] < $setup_required}]
@@ -183,7 +218,10 @@ if {[dict get $before setup_fast] < $setup_required} {
   set needs_setup 1
 }
 
-if {!$needs_hold && !$needs_setup} {
+set needs_design [expr {$design_before > 0}]
+set needs_antenna [expr {$antenna_input > 0}]
+
+if {!$needs_hold && !$needs_setup && !$needs_design && !$needs_antenna} {
   foreach {from to} {final.odb eco.odb final.def eco.def} {
     file copy -force $build/$from $build/$to
     file mtime $build/$to [clock seconds]
@@ -197,7 +235,7 @@ if {!$needs_hold && !$needs_setup} {
   puts $fd "No ECO round: the router did not run. eco.odb is a copy of final.odb."
   close $fd
   note ""
-  note "nothing to fix: setup >= $setup_required ns and hold >= $hold_required ns at both corners"
+  note "nothing to fix: setup >= $setup_required ns and hold >= $hold_required ns at both corners, no pin over a limit, no antenna violation"
   note "no ECO round ran; eco.odb and eco.def are copies of final.odb and final.def"
   note "cells inserted 0, resized 0, removed 0; router violations: router not run; antenna result unchanged"
   eco_step "copied"
@@ -216,11 +254,15 @@ if {$needs_hold} {
 if {$needs_setup} {
   lappend short_kinds setup
 }
-note "ECO round: [join $short_kinds { and }] below the pass mark"
+if {$needs_design} {
+  lappend short_kinds "pins over their limits"
+}
+if {$needs_antenna} {
+  lappend short_kinds "antenna violations"
+}
+note "ECO round: [join $short_kinds {, }]"
 
 set block [ord::get_db_block]
-# The ECO must not add antenna violations to those the routed input has.
-set antenna_input [check_antennas]
 
 remove_fillers
 
@@ -272,6 +314,13 @@ proc hold_short {margin scene {limit 100000}} {
     lappend short [list [get_property $path_end endpoint] [get_property $path_end slack]]
   }
   return $short
+}
+# Transition, capacitance and fanout first, on the extracted wires.
+if {$needs_design} {
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    error "ECO: repair_design failed: $message"
+  }
+  note "after repair_design (estimate): [design_violations] pins over a limit"
 }
 eco_repair -setup -setup_margin $setup_margin -repair_tns 100
 
@@ -543,10 +592,16 @@ set after [timing_figures]
 lappend report_details "timing after the ECO (extracted)" [timing_details]
 eco_step "extracted again"
 
+set design_after [design_violations]
 note ""
 note "after the ECO (extracted):"
 foreach line [figure_lines $after] {
   note $line
+}
+note "  pins over a transition, capacitance or fanout limit: $design_after"
+note "  worst transition, slow: [worst_transition]"
+if {$design_after > $design_before} {
+  lappend failures "$design_after pins are over a limit, against $design_before in the input"
 }
 foreach {key required corner kind} [list hold $hold_required fast hold hold_slow $hold_required slow hold \
     setup $setup_required slow setup setup_fast $setup_required fast setup] {

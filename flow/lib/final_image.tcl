@@ -2,7 +2,7 @@
 source flow/lib/open.tcl
 
 read_views
-read_db $build/final.odb
+read_db $build/eco.odb
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false

@@ -35,3 +35,7 @@ set flop_dont_use {sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dlh* sg13g2
 
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
+
+# Resistance of one via cut in ohms, as sign-off's extraction takes it; the
+# kit's technology file gives about a tenth of these.
+set via_cut_ohms {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}

@@ -37,6 +37,14 @@ proc prepare_design {} {
   check_constraints
 }
 
+# The repair stages hold every net's transition to the plan's data
+# transition target (doc/plan.rst, "Transition target"), well inside the
+# kit's table limit of 2.5 ns. Their slew margin of 20% then aims at 0.8 ns.
+set max_data_transition 1.0
+proc set_transition_target {} {
+  set_max_transition $::max_data_transition [current_design]
+}
+
 proc set_layer_rules {} {
   source $::kit_platform/setRC.tcl
   if {[llength [[ord::get_db_block] getTrackGrids]]} {

@@ -5,6 +5,7 @@ read_views
 read_timing_views {slow fast}
 read_db $build/global_place.odb
 prepare_design
+set_transition_target
 
 estimate_parasitics -placement
 repair_design

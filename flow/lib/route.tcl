@@ -6,6 +6,7 @@ read_timing_views {slow fast}
 read_db $build/cts.odb
 set ::clock_tree_built 1
 prepare_design
+set_transition_target
 
 # Lighter adjustments on the upper layers keep Metal2 uncrowded, which
 # roughly halves detailed routing on this kit. A level may set its own.

@@ -103,6 +103,116 @@ dict for {clock pool} $domains {
   puts "[llength $pool] chain heads and flops on $clock"
 }
 
+# A partition's chains run from a scan input port of the level into the
+# partition's scan input of the same index ({chain inst index} each).
+set through {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^test_scan_in\[(\d+)\]$} $pin - index]} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+      set drivers [lmap candidate [$net getITerms] { expr {[$candidate isOutputSignal] ? $candidate : [continue]} }]
+      if {[llength $drivers] != 1 || ![string match sg13g2_buf* [[[[lindex $drivers 0] getInst] getMaster] getName]]} break
+      set net [[[[lindex $drivers 0] getInst] findITerm A] getNet]
+    }
+    set ports [lmap bterm [expr {$net eq "NULL" ? {} : [$net getBTerms]}] { $bterm getName }]
+    if {[llength $ports] != 1 || ![regexp {^test_scan_in\[(\d+)\]$} [lindex $ports 0] - chain]} {
+      error "[$inst getName]/$pin is not fed by one scan input port"
+    }
+    lappend through [list $chain $inst $index]
+  }
+}
+
+# The level's own flops on a clock that also clocks partition chains are
+# spread so that every chain of that clock, the partitions' included, comes
+# near the mean length: each partition chain takes the level's flops nearest
+# its scan output, up to the mean less its own length (read from the
+# partition's scan stage report), and the rest form the level's own chains.
+set partition_tails [dict create]
+proc partition_chain_lengths {master} {
+  set file build/$master/reports/scan_chains.txt
+  if {![file exists $file]} {
+    error "no scan chain report $file of partition $master"
+  }
+  set lengths [dict create]
+  set fd [open $file]
+  foreach line [split [read $fd] \n] {
+    if {[llength $line] == 2} {
+      dict incr lengths [lindex $line 0]
+    }
+  }
+  close $fd
+  return $lengths
+}
+proc scan_out_location {inst index} {
+  set iterm [$inst findITerm "test_scan_out\[$index\]"]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin test_scan_out\[$index\]"
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+}
+proc balance_partition_chains {clock pool own_chains} {
+  set tails {}
+  foreach entry $::through {
+    lassign $entry chain inst index
+    set clock_iterm [$inst findITerm clk]
+    if {$clock_iterm eq "NULL" || [clock_port $clock_iterm] ne $clock} continue
+    set length [dict get [partition_chain_lengths [[$inst getMaster] getName]] $index]
+    lappend tails [list $chain $length {*}[scan_out_location $inst $index]]
+  }
+  if {![llength $tails]} {
+    return [list {} $pool]
+  }
+  set total [llength $pool]
+  foreach tail $tails {
+    incr total [lindex $tail 1]
+  }
+  set mean [expr {double($total) / ([llength $tails] + $own_chains)}]
+  set quota [dict create]
+  foreach tail $tails {
+    dict set quota [lindex $tail 0] [expr {max(0, int(round($mean - [lindex $tail 1])))}]
+  }
+  puts [format "%s: %d flops over %d chains, mean %.0f; partition chains take up to %s" \
+    $clock $total [expr {[llength $tails] + $own_chains}] $mean [dict values $quota]]
+  # nearest first, each flop to one chain
+  set pairs {}
+  set index 0
+  foreach entry $pool {
+    lassign $entry x y
+    foreach tail $tails {
+      lassign $tail chain - tx ty
+      lappend pairs [list [expr {abs($x - $tx) + abs($y - $ty)}] $index $chain]
+    }
+    incr index
+  }
+  set taken [dict create]
+  set plan [dict create]
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair - index chain
+    if {[dict exists $taken $index] || [dict get $quota $chain] <= 0} continue
+    dict set taken $index 1
+    dict incr quota $chain -1
+    dict lappend plan $chain [lindex $pool $index]
+  }
+  set rest {}
+  set index 0
+  foreach entry $pool {
+    if {![dict exists $taken $index]} {
+      lappend rest $entry
+    }
+    incr index
+  }
+  set result {}
+  foreach tail $tails {
+    lassign $tail chain - tx ty
+    lappend result $chain [list $tx $ty [expr {[dict exists $plan $chain] ? [dict get $plan $chain] : {}}]]
+  }
+  return [list $result $rest]
+}
+
 # Chains of one clock share its flops in vertical strips of equal count,
 # west to east.
 set chain_plan {}
@@ -110,6 +220,10 @@ dict for {clock pool} $domains {
   set ports [lmap {port port_clock} $scan_chains { expr {$port_clock eq $clock ? $port : [continue]} }]
   if {![llength $ports]} {
     error "no scan chain is planned for the flops on $clock"
+  }
+  lassign [balance_partition_chains $clock $pool [llength $ports]] tails pool
+  foreach {chain tail} $tails {
+    dict set partition_tails $chain $tail
   }
   set pool [lsort -integer -index 0 $pool]
   set strip_size [expr {int(ceil([llength $pool] / double([llength $ports])))}]
@@ -155,12 +269,9 @@ proc drive_scan_out {chain previous location} {
   }
 }
 
-set scan_enable [port_net test_scan_enable]
-set fd [open $build/reports/scan_chains.txt w]
-foreach {chain strip} $chain_plan {
-  # nearest neighbour from the scan input pin
-  set scan_in [$block findBTerm "test_scan_in\[$chain\]"]
-  lassign [$scan_in getFirstPinLocation] found x y
+# nearest neighbour order from a point, each synchronizer's second stage
+# right after its first
+proc nearest_order {strip x y} {
   set order {}
   while {[llength $strip]} {
     set best 0
@@ -177,58 +288,67 @@ foreach {chain strip} $chain_plan {
     lassign [lindex $strip $best] x y inst
     set strip [lreplace $strip $best $best]
     lappend order $inst
-    if {[dict exists $followers [$inst getName]]} {
-      set second [dict get $followers [$inst getName]]
+    if {[dict exists $::followers [$inst getName]]} {
+      set second [dict get $::followers [$inst getName]]
       lappend order $second
       lassign [centre $second] x y
     }
   }
+  return $order
+}
 
-  # stitch
-  set previous [port_net "test_scan_in\[$chain\]"]
+# stitches flops after a net, and returns the last one's output
+proc stitch {chain previous order fd} {
   foreach inst $order {
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
     $scan_data connect $previous
     if {[[$inst findITerm SCE] getNet] eq "NULL"} {
-      [$inst findITerm SCE] connect $scan_enable
+      [$inst findITerm SCE] connect $::scan_enable
     }
     set previous [output_net $inst]
     puts $fd "$chain [$inst getName]"
   }
+  return $previous
+}
 
+set scan_enable [port_net test_scan_enable]
+set fd [open $build/reports/scan_chains.txt w]
+foreach {chain strip} $chain_plan {
+  # nearest neighbour from the scan input pin
+  set scan_in [$block findBTerm "test_scan_in\[$chain\]"]
+  lassign [$scan_in getFirstPinLocation] found x y
+  set order [nearest_order $strip $x $y]
+  set previous [stitch $chain [port_net "test_scan_in\[$chain\]"] $order $fd]
   drive_scan_out $chain $previous [centre [lindex $order end]]
   puts "chain $chain: [llength $order] flops, last [[lindex $order end] getName]"
 }
 
 # A partition's chains reach the block's scan outputs that match the
-# scan inputs which the RTL gives them.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {![regexp {^test_scan_in\[(\d+)\]$} $pin - index]} continue
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 4 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
-      set drivers [lmap candidate [$net getITerms] { expr {[$candidate isOutputSignal] ? $candidate : [continue]} }]
-      if {[llength $drivers] != 1 || ![string match sg13g2_buf* [[[[lindex $drivers 0] getInst] getMaster] getName]]} break
-      set net [[[[lindex $drivers 0] getInst] findITerm A] getNet]
-    }
-    set ports [lmap bterm [expr {$net eq "NULL" ? {} : [$net getBTerms]}] { $bterm getName }]
-    if {[llength $ports] != 1 || ![regexp {^test_scan_in\[(\d+)\]$} [lindex $ports 0] - chain]} {
-      error "[$inst getName]/$pin is not fed by one scan input port"
-    }
-    set out_iterm [$inst findITerm "test_scan_out\[$index\]"]
-    if {[$out_iterm getNet] ne "NULL"} {
-      $out_iterm disconnect
-    }
-    set out_net [odb::dbNet_create $block "[$inst getName]_scan_out_$index"]
-    $out_iterm connect $out_net
-    set box [$out_iterm getBBox]
-    drive_scan_out $chain $out_net [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
-    puts $fd "$chain [$inst getName]/test_scan_out\[$index\]"
-    puts "chain $chain: through [$inst getName] chain $index"
+# scan inputs which the RTL gives them, through the level's flops that
+# balancing gave them.
+foreach entry $through {
+  lassign $entry chain inst index
+  set out_iterm [$inst findITerm "test_scan_out\[$index\]"]
+  if {[$out_iterm getNet] ne "NULL"} {
+    $out_iterm disconnect
   }
+  set out_net [odb::dbNet_create $block "[$inst getName]_scan_out_$index"]
+  $out_iterm connect $out_net
+  puts $fd "$chain [$inst getName]/test_scan_out\[$index\]"
+  set previous $out_net
+  set location [scan_out_location $inst $index]
+  set order {}
+  if {[dict exists $partition_tails $chain]} {
+    lassign [dict get $partition_tails $chain] x y tail
+    set order [nearest_order $tail $x $y]
+    set previous [stitch $chain $out_net $order $fd]
+  }
+  if {[llength $order]} {
+    set location [centre [lindex $order end]]
+  }
+  drive_scan_out $chain $previous $location
+  puts "chain $chain: through [$inst getName] chain $index, then [llength $order] flops"
 }
 close $fd
 

@@ -4,7 +4,7 @@ source flow/lib/open.tcl
 set corner $::env(CORNER)
 read_views
 read_timing_views [list $corner]
-read_db $build/final.odb
+read_db $build/eco.odb
 
 # The timing model would count the clock port's driving cell into every arc,
 # so the views are written from a copy of the constraints without it.

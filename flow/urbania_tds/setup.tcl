@@ -56,7 +56,6 @@ set clock_buffer_distance 300
 # takes 2. Repair after the tree and before routing estimates with these, and
 # its 20% margins then cover the 90th percentile.
 set signal_wire_cap_scale 1.3
-set via_cut_ohms {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}
 proc use_signoff_wire_estimates {} {
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {$::signal_wire_cap_scale * 1.73072E-04}]
   foreach {via ohms} $::via_cut_ohms {
