@@ -195,9 +195,10 @@ build/$(1)/eco.def: build/$(1)/eco.odb
 # each mode with its own constraints, on the ECO's extraction
 build/$(1)/reports/eco_modes.txt: build/$(1)/eco_modes.key
 	@rm -f $$@
-	$$(foreach mode,func shift bist,$$(call run_stage,$(1),MODE=$$(mode) $$(call openroad,$(1),eco_modes),eco_$$(mode))
-	)
-	grep -h "^worst" $$(foreach mode,func shift bist,build/$(1)/reports/eco_$$(mode).rpt) > $$@.tmp
+	$$(call run_stage,$(1),MODE=func $$(call openroad,$(1),eco_modes),eco_func)
+	$$(call run_stage,$(1),MODE=shift $$(call openroad,$(1),eco_modes),eco_shift)
+	$$(call run_stage,$(1),MODE=bist $$(call openroad,$(1),eco_modes),eco_bist)
+	grep -H "^worst" build/$(1)/reports/eco_func.rpt build/$(1)/reports/eco_shift.rpt build/$(1)/reports/eco_bist.rpt > $$@.tmp
 	mv $$@.tmp $$@
 
 $(1)-eco: build/$(1)/reports/eco_modes.txt
