@@ -836,6 +836,24 @@ into the capture flops (estimate). Because every partition port is registered on
 both sides of its edge, each crossing gets a full cycle.
 
 
+Transition target
+=================
+
+The kit's cell tables reach an input transition of 2.5 ns at the slow corner,
+and a repair that aims only at that limit leaves data nets at 1.6 to 2.3 ns on
+long wires. Such an edge slows every stage it reaches. A ``sg13g2_nand2_1``
+with 23 fF of load takes 0.18 ns from a 0.1 ns input edge, 0.47 ns from a
+1.0 ns edge and 0.73 ns from a 2.5 ns edge (slow corner), and a capture flop's
+setup time grows with it. The flow therefore holds every net to a transition
+of at most 1.0 ns, a tenth of the 10 ns cycle, in each repair step (placement,
+clock tree, global route and the ECO). A path can then carry one or two slow
+edges and still keep its setup margin. The repairs use a margin of 20% (10% in
+the ECO), so they aim at about 0.8 ns on their wire estimates. The memories'
+own pin limits (0.60 ns at the slow corner) still apply where they are
+tighter. The target is the flow's. Sign-off judges the Liberty and SDC limits,
+and each run record reports the worst data transition of its level.
+
+
 Power plan
 ==========
 
@@ -992,13 +1010,22 @@ The top grid has these straps:
      - whole core area
 
 Supply enters only at TopMetal2 taps on the die edge, five per rail, with VDD
-and VSS side by side. Each tap sits on the top column nearest its nominal
-position, so that a TopMetal1 strap of its own net runs straight under it and
-takes the current down through an array of about 80 TopVia2 cuts. The taps
-are as wide as the strap below them.
+and VSS side by side. A pair of TopMetal2 margin straps runs along the south
+and the north edge, 12 µm wide each, and every top column crosses both and
+joins the one of its own net. The net whose margin strap lies outermost
+reaches it from its tap in TopMetal2. The other net's tap drops to TopMetal1,
+crosses under that strap and rises to its own strap through an array of about
+120 TopVia2 cuts. The taps are 40 µm wide and 6 µm deep. The inner margin
+strap lies over the partitions' outer 14 µm, where the top owns TopMetal2.
 
-.. list-table:: Supply taps (die x of the pair centre, estimate until the final
-   die size)
+The margin straps carry each tap's current sideways to the columns, up to
+about 15 mA each way beside a tap. At the 4 µm of the first layout, sign-off
+read 0.5 mV per 10 µm beside each south tap, and 3.2 to 5.5 mV of VSS drop
+already within the south margin (run top-route-8). At 12 µm the same current
+drops a third of that.
+
+.. list-table:: Supply taps (die x of the pair centre, from the floorplan stage;
+   currents are the plan's estimates)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -1009,28 +1036,28 @@ are as wide as the strap below them.
      - Current per tap (estimate)
    * - South
      - W/6
-     - 767 µm
-     - 20 µm
+     - 749 µm
+     - 40 µm
      - 40 mA
    * - South
      - W/2
-     - 2,404 µm (channel)
-     - 16 µm
+     - 2,327 µm (channel)
+     - 40 µm
      - 41 mA
    * - South
      - 5W/6
-     - 3,851 µm
-     - 20 µm
+     - 3,908 µm
+     - 40 µm
      - 39 mA
    * - North
      - W/4
-     - 1,147 µm
-     - 20 µm
+     - 1,179 µm
+     - 40 µm
      - 45 mA
    * - North
      - 3W/4
-     - 3,471 µm
-     - 20 µm
+     - 3,490 µm
+     - 40 µm
      - 44 mA
 
 The widths follow from the worst current each wire carries at 1.25 times peak.
@@ -1048,11 +1075,15 @@ the consumers of the current table placed where the floorplan puts them.
    * - TopMetal2 tap
      - 45 mA
      - 4.0 µm
-     - 20 µm (16 µm in the channel)
+     - 40 µm
    * - TopMetal2 strap
      - 13 mA
      - 1.2 µm
      - 10 µm
+   * - TopMetal2 margin strap beside a tap
+     - 16 mA
+     - 1.4 µm
+     - 12 µm
    * - TopMetal1 column under a tap
      - 45 mA
      - 4.3 µm

@@ -30,6 +30,9 @@ proc eco_setting {name env default} {
 lassign [eco_setting eco_hold_margin ECO_HOLD_MARGIN 0.05] hold_margin hold_explicit
 lassign [eco_setting eco_setup_margin ECO_SETUP_MARGIN 0.05] setup_margin setup_explicit
 set hold_required [expr {$hold_explicit ? $hold_margin : 0.0}]
+if {[info exists ::eco_hold_required]} {
+  set hold_required $::eco_hold_required
+}
 set setup_required [expr {$setup_explicit ? $setup_margin : 0.0}]
 foreach {name default} {eco_hold_rounds 4 eco_antenna_rounds 3
     eco_hold_cell sg13g2_dlygate4sd1_1 eco_hold_mend_limit 20 eco_slow_fast_ratio 1.5} {

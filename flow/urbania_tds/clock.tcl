@@ -179,6 +179,55 @@ proc place_cell {master name x y} {
   return $inst
 }
 
+# The west margin has no rows between the spine and the port buffers' pocket,
+# so the tree builder's leaves for the pocket's pos_clk registers were
+# legalized into the spine, 1.15 mm from them, and 8 of their clock pins saw
+# up to 185 ps of slew (run top-route-8). Registers more than leaf_reach_um
+# from their leaf get a leaf of their own at their centre, fed by the old
+# leaf's parent, so that only a buffer input sees the long wire.
+set leaf_reach_um 300.0
+proc localize_leaves {clock} {
+  set reach [expr {$::leaf_reach_um * $::dbu}]
+  set added 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match "*leaf_$clock" [$net getName]]} continue
+    set driver NULL
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [pin_centre [list $driver]] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_centre [list $iterm]] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    lassign [pin_centre $far] x y
+    set name "[[$driver getInst] getName]_local"
+    set buffer [place_cell sg13g2_buf_8 $name $x $y]
+    set out [odb::dbNet_create $::block ${name}_out]
+    $out setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $out
+    puts [format "%s: %d registers %.0f um from its leaf get %s" [$net getName] [llength $far] \
+      [expr {(abs($x - $dx) + abs($y - $dy)) / double($::dbu)}] $name]
+    incr added
+  }
+  return $added
+}
+localize_leaves pos_clk
+
 split_clock_fanout 8
 
 # common buffer at the clock pin, where the log branch leaves the tree

@@ -173,6 +173,7 @@ set tm1_offset [expr {fmod($channel_centre - ($tm1_strap_width + $tm1_strap_spac
 # taps join, and wide pairs centred in slots over the partitions and the spine,
 # so that none straddles a partition edge.
 set margin_offset [expr {$tap_depth + $margin_strap_spacing + $margin_strap_width / 2}]
+set margin_zone [expr {$tap_depth + 2 * ($margin_strap_spacing + $margin_strap_width)}]
 set margin_pitch [expr {$die_height - 2 * $margin_offset - $margin_strap_width - $margin_strap_spacing}]
 set wide_pair [expr {2 * $tm2_strap_width + $tm2_strap_spacing}]
 set wide_regions [list [list $south_y $spine_bottom] [list $spine_bottom $spine_top] \
@@ -189,6 +190,10 @@ foreach region $wide_regions {
   set slots [expr {max(1, round(($high - $low) / $tm2_strap_pitch))}]
   set slot [expr {($high - $low) / $slots}]
   set first [expr {$low + ($slot - $wide_pair) / 2 + $tm2_strap_width / 2}]
+  if {$low + ($slot - $wide_pair) / 2 < $margin_zone + $margin_strap_spacing ||
+      $high - ($slot - $wide_pair) / 2 > $die_height - $margin_zone - $margin_strap_spacing} {
+    error "the TopMetal2 pairs from $low to $high um come within the spacing of the margin straps"
+  }
   add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -spacing $tm2_strap_spacing \
     -pitch [expr {round($slot / 0.005) * 0.005}] -offset [expr {round($first / 0.005) * 0.005}] \
     -number_of_straps $slots
@@ -404,7 +409,7 @@ foreach band [dict keys $partitions] {
     set margin_straps {}
     foreach strap [supply_boxes $net TopMetal2] {
       lassign $strap - y0 - y1
-      if {($south && $y1 <= [$box yMin]) || (!$south && $y0 >= [$box yMax])} {
+      if {($south && $y1 <= round($margin_zone * $dbu)) || (!$south && $y0 >= round(($die_height - $margin_zone) * $dbu))} {
         lappend margin_straps $strap
       }
     }
@@ -417,7 +422,8 @@ foreach band [dict keys $partitions] {
       lassign $column x0 y0 x1 y1
       if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y1 - $y0 < 0.9 * [$box getDY]} continue
       if {$y0 > [$box yMax] || $y1 < [$box yMin]} continue
-      set stub [expr {$south ? [list $x0 $m0 $x1 $y0] : [list $x0 $y1 $x1 $m1]}]
+      # the inner strap lies partly over the partition, across the column's end
+      set stub [expr {$south ? [list $x0 $m0 $x1 [expr {max($y0, $m1)}]] : [list $x0 [expr {min($y1, $m0)}] $x1 $m1]}]
       if {![clear_margin $other $stub $box]} {
         incr blocked
         continue
@@ -614,8 +620,8 @@ foreach {edge fractions} {bottom {1 6 1 2 5 6} top {1 4 3 4}} {
   foreach net {VDD VSS} {
     foreach box [supply_boxes $net TopMetal2] {
       lassign $box x0 y0 x1 y1
-      if {($edge eq "bottom" && $y1 < round($south_y * $dbu)) ||
-          ($edge eq "top" && $y0 > round(($north_y + $partition_height) * $dbu))} {
+      if {($edge eq "bottom" && $y1 <= round($margin_zone * $dbu)) ||
+          ($edge eq "top" && $y0 >= round(($die_height - $margin_zone) * $dbu))} {
         lappend margin [list [expr {$edge eq "bottom" ? $y0 : $die_top - $y1}] $net $box]
       }
     }

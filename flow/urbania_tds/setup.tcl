@@ -37,9 +37,14 @@ set tm1_strap_pitch 100.0
 set tm2_strap_width 10.0
 set tm2_strap_spacing 4.0
 set tm2_strap_pitch 60.0
-set margin_strap_width 4.0
+# The taps' current spreads along the margin straps to the columns. At 4 um
+# wide, sign-off read 0.5 mV per 10 um beside each south tap and 3.2 to
+# 5.5 mV of VSS drop within the south margin (run top-route-8). At 12 um the
+# inner strap lies over the partitions' outer 14 um, where the top owns
+# TopMetal2.
+set margin_strap_width 12.0
 set margin_strap_spacing 2.0
-set tap_width 30.0
+set tap_width 40.0
 set tap_depth 6.0
 
 # Scan: the top's own chains by port index and clock. Chains 0 to 15 pass
@@ -62,6 +67,12 @@ proc use_signoff_wire_estimates {} {
     set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
   }
 }
+
+# ECO: the hold repair aims 0.08 ns above the mark, since the sensor inputs'
+# budgets count from the top's mean register arrival, and the mean over both
+# levels read their hold 0.048 ns worse in flat timing (run top-route-8).
+set eco_hold_margin 0.08
+set eco_hold_required 0.0
 
 # routing
 set signal_layers Metal2-TopMetal1
