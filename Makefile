@@ -270,9 +270,20 @@ ci:
 .PHONY: ci
 
 # floorplan and scan targets of the placed levels
-check-floorplan: build/tds_band/place.odb build/urbania_tds/place.odb
+check-floorplan: build/tds_band/place.odb build/urbania_tds/place.odb build/urbania_tds/reports/scan_chains.txt
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py tds_band
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py urbania_tds
+
+# The top's chain item, given a copy of its scan report in which the flops
+# that balancing gave the partition chains all sit on chain 16, must fail.
+check-floorplan-chains-fails: build/urbania_tds/place.odb build/urbania_tds/reports/scan_chains.txt
+	@mkdir -p build/check_floorplan
+	awk '$$2 !~ /test_scan_out/ && $$1 < 16 { $$1 = 16 } { print }' build/urbania_tds/reports/scan_chains.txt \
+	  > build/check_floorplan/unbalanced_chains.txt
+	@status=0; log=$$(openroad -no_init -no_splash -exit -python scripts/check_floorplan.py urbania_tds \
+	  --chains build/check_floorplan/unbalanced_chains.txt 2>&1) || status=$$?; \
+	echo "$$log" | grep -E "chains within|failed$$" || true; \
+	test $$status -ne 0 && echo "$$log" | grep -q "^FAIL  clk chains within 10%"
 
 # The same check, with one memory of the placed partition turned the wrong
 # way round in memory only, must fail on that memory's orientation.
@@ -281,7 +292,7 @@ check-floorplan-fails: build/tds_band/place.odb
 	  tds_band --flip-memory 2>&1) || status=$$?; \
 	echo "$$log" | grep -E "^(FAIL|      turned)|failed$$" || true; \
 	test $$status -ne 0 && echo "$$log" | grep -q "^FAIL .*its pins face the channel"
-.PHONY: check-floorplan check-floorplan-fails
+.PHONY: check-floorplan check-floorplan-fails check-floorplan-chains-fails
 
 # Four-state simulation of the top from reset, in which no output may be unknown
 four-state:

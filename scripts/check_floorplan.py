@@ -2,8 +2,10 @@
 
 Run inside OpenROAD from the repository root:
     openroad -no_init -exit -python scripts/check_floorplan.py LEVEL [--stage STAGE] [--flip-memory]
+        [--chains REPORT]
 --stage names the database to hold (place by default, global_place in CI).
 --flip-memory turns one macro over before the checks, which must then fail.
+--chains reads the top's chain lengths from another scan report than the scan stage's.
 """
 
 import re
@@ -233,7 +235,7 @@ def check_partition(check, block, settings, limits, floorplan_block):
     check_layers(check, block, settings, limits)
 
 
-def check_top(check, block, settings, limits, floorplan_block):
+def check_top(check, block, settings, limits, floorplan_block, chain_report):
     start = utilization(floorplan_block)
     print(f"      starting utilization {100 * start:.1f}%, placed {100 * utilization(block):.1f}%")
     die_x0, die_y0, die_x1, die_y1 = box_um(block, block.getDieArea())
@@ -322,7 +324,39 @@ def check_top(check, block, settings, limits, floorplan_block):
                          f"{net} taps on the {side} edge at {[round(x) for x in sorted(taps[side])]}")
 
     check_scan(check, block, 20)
+    check_chain_balance(check, chain_report)
     check_layers(check, block, settings, limits)
+
+
+def chain_lengths(path):
+    """Flops per chain in a scan stage's report, a partition's flops counted where a chain passes it."""
+    partition = {}
+    with open("build/tds_band/reports/scan_chains.txt") as report:
+        for line in report:
+            chain, _ = line.split()
+            partition[int(chain)] = partition.get(int(chain), 0) + 1
+    lengths = {}
+    with open(path) as report:
+        for line in report:
+            chain, name = line.split()
+            through = re.search(r"/test_scan_out\[(\d+)\]$", name)
+            count = partition[int(through.group(1))] if through else 1
+            lengths[int(chain)] = lengths.get(int(chain), 0) + count
+    return lengths
+
+
+def check_chain_balance(check, path):
+    # chains 0 to 18 shift on clk, chain 19 on pos_clk
+    try:
+        lengths = chain_lengths(path)
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        check.expect(False, f"scan chain lengths readable from {path} ({error})")
+        return
+    core = [lengths.get(chain, 0) for chain in range(19)]
+    mean = sum(core) / len(core)
+    check.expect(max(core) <= 1.1 * mean and min(core) >= 0.9 * mean,
+                 f"clk chains within 10% of their mean of {mean:.0f} flops "
+                 f"({min(core)} to {max(core)}; from {path})")
 
 
 def main():
@@ -345,7 +379,9 @@ def main():
     if level == "tds_band":
         check_partition(check, block, settings, limits, floorplan_block)
     else:
-        check_top(check, block, settings, limits, floorplan_block)
+        chain_report = (sys.argv[sys.argv.index("--chains") + 1] if "--chains" in sys.argv
+                        else "build/urbania_tds/reports/scan_chains.txt")
+        check_top(check, block, settings, limits, floorplan_block, chain_report)
     print(f"{level}: {len(check.failures)} failed")
     sys.exit(1 if check.failures else 0)
 
