@@ -56,7 +56,8 @@ if {![info exists eco_route_congestion]} {
 foreach product {eco.odb eco.def eco_failed.odb eco_failed.def} {
   file delete -force $build/$product
 }
-foreach report {eco.rpt eco_drc.rpt eco_antenna.rpt eco_input.spef eco_result.spef} {
+foreach report {eco.rpt eco_drc.rpt eco_antenna.rpt eco_input.spef eco_result.spef
+    eco_input_slow.spef eco_input_fast.spef eco_result_slow.spef eco_result_fast.spef} {
   file delete -force $build/reports/$report
 }
 
@@ -133,6 +134,30 @@ proc timing_details {} {
 # so the timing would be that of ideal wires. STA reads it back from SPEF, and
 # the database keeps no RC values that could go stale.
 define_process_corner -ext_model_index 0 X
+
+# Sign-off times its slow corner with 1.12 times the extracted capacitance
+# and its fast corner with 0.88 times, through the SPEF's capacitance unit.
+# A level that sets eco_corner_cap_scale reads its extraction the same way.
+proc read_corner_parasitics {spef} {
+  if {![info exists ::eco_corner_cap_scale]} {
+    read_spef $spef
+    return
+  }
+  set fd [open $spef]
+  set text [read $fd]
+  close $fd
+  foreach {corner scale} $::eco_corner_cap_scale {
+    set copy "[file rootname $spef]_$corner.spef"
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "no capacitance unit of 1 PF in $spef"
+    }
+    set fd [open $copy w]
+    puts -nonewline $fd $scaled
+    close $fd
+    read_spef -corner $corner $copy
+  }
+}
+
 proc eco_extract {spef} {
   set block [ord::get_db_block]
   set saved {}
@@ -162,7 +187,7 @@ proc eco_extract {spef} {
     $net setWireOrdered 0
   }
   $block destroyParasitics [$block getNets]
-  read_spef $spef
+  read_corner_parasitics $spef
 }
 eco_extract $build/reports/eco_input.spef
 set before [timing_figures]

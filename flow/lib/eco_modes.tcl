@@ -24,7 +24,14 @@ if {![file exists $spef]} {
 if {[file mtime $spef] < [file mtime $build/eco.odb] - 7200} {
   error "$spef is older than eco.odb by more than the ECO stage's run"
 }
-read_spef $spef
+# as the ECO read it, per corner where the level scales its capacitance
+if {[info exists ::eco_corner_cap_scale]} {
+  foreach {corner scale} $::eco_corner_cap_scale {
+    read_spef -corner $corner "[file rootname $spef]_$corner.spef"
+  }
+} else {
+  read_spef $spef
+}
 
 proc worst {delay scene} {
   set worst ""

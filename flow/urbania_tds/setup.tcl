@@ -73,6 +73,8 @@ proc use_signoff_wire_estimates {} {
 # levels read their hold 0.048 ns worse in flat timing (run top-route-8).
 set eco_hold_margin 0.08
 set eco_hold_required 0.0
+# capacitance at the slow and fast corners as sign-off scales it
+set eco_corner_cap_scale {slow 1.12 fast 0.88}
 
 # routing
 set signal_layers Metal2-TopMetal1
