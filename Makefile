@@ -214,12 +214,16 @@ tds_band-signoff: tds_band-gds tds_band-views
 # Hand-off views of both levels: GDS, abstract, a Liberty model per corner,
 # netlist, extracted parasitics, and the constraints of every mode.
 handoff_views = $(foreach level,$(LEVELS),build/$(level)/final.gds \
-  $(foreach view,$(level).lef $(level).v $(level).spef $(level).sdc $(level)_slow.lib $(level)_typ.lib $(level)_fast.lib,build/$(level)/routed/$(view)))
+  $(foreach view,$(level).lef $(level).v $(level).sdc $(foreach corner,slow typ fast,$(level)_$(corner).lib $(level)_$(corner).spef),build/$(level)/routed/$(view)))
 handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
+	@rm -rf build/handoff
 	@mkdir -p build/handoff
 	cp $(handoff_views) build/handoff/
 	cp $(foreach level,$(LEVELS),$(foreach mode,func shift bist,constraints/$(level).$(mode).sdc)) build/handoff/
-	@ls -l build/handoff
+	$(foreach level,$(LEVELS),python3 scripts/pin_order.py build/$(level)/routed/$(level).lef build/handoff
+	)
+	scripts/handoff_manifest.sh build/handoff > build/handoff/MANIFEST.txt
+	@cat build/handoff/MANIFEST.txt
 .PHONY: handoff
 
 # The whole sign-off: both levels from their sources to GDS and views, the
