@@ -1,0 +1,43 @@
+# Worst data transition of a routed level at the slow corner, on sign-off's
+# netlist and parasitics, against the flow's 1.0 ns target.
+#   LEVEL=urbania_tds sta -no_init -exit scripts/worst_slew.tcl
+set level $::env(LEVEL)
+set run [expr {[info exists ::env(RUN)] ? $::env(RUN) : "build/signoff/$level"}]
+set netlist $run/layout/final.v
+set spef $run/parasitics/slow_1p08V_125C.spef
+foreach file [list $netlist $spef] {
+  if {![file exists $file]} {
+    puts "FAIL no $file"
+    exit 1
+  }
+}
+source flow/$level/setup.tcl
+source flow/lib/kit.tcl
+read_liberty [kit_liberty slow]
+foreach master $macro_masters {
+  read_liberty [macro_liberty $master slow]
+}
+read_verilog $netlist
+link_design $level
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+
+# every pin over the target, worst first
+set target 1.0
+set_max_transition $target [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -format end
+set text [sta::redirect_string_end]
+set over {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line - pin limit slew]} {
+    lappend over [list $pin $slew $limit]
+  }
+}
+set over [lsort -real -decreasing -index 1 $over]
+puts "$level: [llength $over] pins over the transition target of $target ns at the slow corner ($spef)"
+foreach item [lrange $over 0 4] {
+  lassign $item pin slew limit
+  puts [format "  %-60s %.3f ns (limit %.3f)" $pin $slew $limit]
+}
