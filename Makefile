@@ -212,14 +212,20 @@ tds_band-signoff: tds_band-gds tds_band-views
 .PHONY: tds_band-signoff
 
 # Hand-off views of both levels: GDS, abstract, a Liberty model per corner,
-# netlist, extracted parasitics, and the constraints of every mode.
+# netlist, extracted parasitics, stand-alone constraints of every mode and
+# corner, and the pin order of each edge.
 handoff_views = $(foreach level,$(LEVELS),build/$(level)/final.gds \
   $(foreach view,$(level).lef $(level).v $(level).sdc $(foreach corner,slow typ fast,$(level)_$(corner).lib $(level)_$(corner).spef),build/$(level)/routed/$(view)))
 handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 	@rm -rf build/handoff
 	@mkdir -p build/handoff
 	cp $(handoff_views) build/handoff/
-	cp $(foreach level,$(LEVELS),$(foreach mode,func shift bist,constraints/$(level).$(mode).sdc)) build/handoff/
+	for level in $(LEVELS); do for mode in func shift bist; do for corner in slow typ fast; do \
+	  log=build/handoff/$$level.$$mode.$$corner.sdc.log; \
+	  BLOCK=$$level MODE=$$mode CORNER=$$corner OUT=build/handoff openroad -no_init -exit scripts/handoff_sdc.tcl \
+	    > $$log 2>&1 || { cat $$log; exit 1; }; \
+	done; done; done
+	rm -f build/handoff/*.sdc.log
 	$(foreach level,$(LEVELS),python3 scripts/pin_order.py build/$(level)/routed/$(level).lef build/handoff
 	)
 	scripts/handoff_manifest.sh build/handoff > build/handoff/MANIFEST.txt

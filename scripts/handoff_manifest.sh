@@ -23,10 +23,10 @@ describe() {
     *_slow.spef|*_typ.spef|*_fast.spef) echo "extracted parasitics for that corner's session (the kit's nominal rules, so equal at every corner)" ;;
     *.spef) echo "extracted parasitics of the routed level" ;;
     *.v) echo "gate netlist of the routed level" ;;
-    *.func.sdc) echo "functional mode constraints" ;;
-    *.shift.sdc) echo "scan shift mode constraints" ;;
-    *.bist.sdc) echo "memory BIST mode constraints" ;;
-    *.sdc) echo "constraints the views were written from" ;;
+    *.func.*.sdc) echo "functional mode constraints, port delays as numbers" ;;
+    *.shift.*.sdc) echo "scan shift mode constraints, port delays as numbers" ;;
+    *.bist.*.sdc) echo "memory BIST mode constraints, port delays as numbers" ;;
+    *.sdc) echo "constraints the timing models were written from (write_sdc)" ;;
     *_pins_*.csv) echo "pin order along the edge, from the LEF (scripts/pin_order.py)" ;;
     *) echo "other" ;;
   esac
