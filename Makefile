@@ -226,8 +226,7 @@ handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 	    > $$log 2>&1 || { cat $$log; exit 1; }; \
 	done; done; done
 	rm -f build/handoff/*.sdc.log
-	$(foreach level,$(LEVELS),python3 scripts/pin_order.py build/$(level)/routed/$(level).lef build/handoff
-	)
+	for level in $(LEVELS); do python3 scripts/pin_order.py build/$$level/routed/$$level.lef build/handoff; done
 	scripts/handoff_manifest.sh build/handoff > build/handoff/MANIFEST.txt
 	@cat build/handoff/MANIFEST.txt
 .PHONY: handoff
