@@ -168,8 +168,9 @@ Top ports
      - clk, pos_clk
      - Scan chain outputs
 
-Chains 4k to 4k+3 lie in ``u_bandk``, chains 16 to 18 in the top on ``clk`` and
-chain 19 in the top on ``pos_clk``. The chains are stitched by the flow, so in
+Chains 4k to 4k+3 pass through ``u_bandk`` and then through about 263 of the
+top's own ``clk`` flops, chains 16 to 18 lie in the top on ``clk`` (about 731
+flops each) and chain 19 in the top on ``pos_clk`` (595 flops). The chains are stitched by the flow, so in
 the RTL ``test_scan_out`` is driven 0. The timing budget of every port is in
 *Urbania-TDS integration notes*.
 

@@ -534,12 +534,23 @@ Test
 
 Scan uses ``sg13g2_sdfrbp_1`` flops inserted and stitched by location in the
 flow, with the scan ports declared in the RTL. Each partition has 4 chains and
-the top 4 of its own (3 on ``clk`` and 1 on ``pos_clk``), 20 in all. Chains 4k to
-4k + 3 lie in ``u_bandk``, chains 16 to 18 in the top on ``clk`` and chain 19 on
-``pos_clk``. No chain mixes clocks or ends on a synchronizer's first stage. The
-flops are swapped for their scan versions ahead of global placement, so that
-the placer sees their larger area, and stitched after legal placement. The
-chain lengths come from the scan insertion run.
+the top 4 of its own (3 on ``clk`` and 1 on ``pos_clk``), 20 in all at the
+block's ports. Chains 4k to 4k + 3 pass through ``u_bandk``, chains 16 to 18 lie
+in the top on ``clk`` and chain 19 on ``pos_clk``. No chain mixes clocks or ends
+on a synchronizer's first stage. The flops are swapped for their scan versions
+ahead of global placement, so that the placer sees their larger area, and
+stitched after legal placement.
+
+Shift time is set by the longest chain. A partition chain holds 467 or 468
+flops, and the top has about 6,400 flops of its own on ``clk``, so three chains
+of the top alone would hold about 2,140 each, 4.6 times a partition chain. The
+top's ``clk`` flops are therefore spread over all 19 ``clk`` chains. Each chain
+through a partition continues from the partition's scan output through the
+top's flops nearest that pin, up to the mean length less the partition's own,
+and the rest form chains 16 to 18. The mean is (16 x 467 + 6,397) / 19, about
+730 flops. The top's scan stage balances the chains from the partition's chain
+report, and the floorplan check holds every ``clk`` chain within 10% of the
+mean. Chain 19 keeps the 595 ``pos_clk`` flops.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``tds_clock_gate``, used only on
 register banks that load rarely: the settings and register file, the line
