@@ -270,6 +270,7 @@ ci:
 	  signoff run signoff/tds_band.toml --early build/tds_band/place.odb -j 2 --out build/signoff/ci_tds_band_early || status=1; \
 	  signoff run signoff/urbania_tds.toml --early build/urbania_tds/synth.v -j 2 --out build/signoff/ci_urbania_tds_early || status=1; \
 	  openroad -no_init -no_splash -exit -python scripts/check_floorplan.py tds_band || status=1; \
+	  openroad -no_init -no_splash -exit -python scripts/check_grid_geometry.py tds_band || status=1; \
 	fi; \
 	wait $$band || status=1; \
 	cat build/ci/tds_band.function.log; \
@@ -302,6 +303,21 @@ check-floorplan-fails: build/tds_band/place.odb
 	echo "$$log" | grep -E "^(FAIL|      turned)|failed$$" || true; \
 	test $$status -ne 0 && echo "$$log" | grep -q "^FAIL .*its pins face the channel"
 .PHONY: check-floorplan check-floorplan-fails check-floorplan-chains-fails
+
+# Supply grid geometry of both floorplans: TopVia2 cut spacing, signal pins
+# against supply shapes, and the two nets' spacing on the top metals.
+check-grid: build/tds_band/floorplan.odb build/urbania_tds/floorplan.odb
+	openroad -no_init -no_splash -exit -python scripts/check_grid_geometry.py tds_band
+	openroad -no_init -no_splash -exit -python scripts/check_grid_geometry.py urbania_tds
+
+# The same check, with a TopVia2 cut added 1 um beside another in memory,
+# must find that pair.
+check-grid-fails: build/urbania_tds/floorplan.odb
+	@status=0; log=$$(openroad -no_init -no_splash -exit -python scripts/check_grid_geometry.py urbania_tds \
+	  --defect 2>&1) || status=$$?; \
+	echo "$$log" | grep -E "^(FAIL|ok|      added)|failed$$" || true; \
+	test $$status -ne 0 && echo "$$log" | grep -q "^FAIL .* 1 pairs overlapping"
+.PHONY: check-grid check-grid-fails
 
 # Four-state simulation of the top from reset, in which no output may be unknown
 four-state:
