@@ -3,21 +3,24 @@
 Run inside OpenROAD from the repository root:
     openroad -no_init -exit -python scripts/check_grid_geometry.py LEVEL [--stage STAGE | --db PATH] [--defect]
 --stage names the database (floorplan by default), --db gives a path instead.
---defect adds a TopVia2 cut 1.0 um beside an existing one in memory, which the
-check must then find.
+--defect adds a cut of the grid's top via 1.0 um beside an existing one in
+memory, which the check must then find.
 
-Items: TopVia2 cuts of the supply nets overlap or stand closer than the kit's
-spacing (TV2.a, TV2.b); a signal pin overlaps a supply shape on its layer (a
-short); supply shapes of the two nets on TopMetal1 and TopMetal2 stand closer
-than the layer's spacing (TM1.b, TM2.b).
+Items: the top via's cuts of the supply nets overlap or stand closer than the
+kit's spacing (TopVia2 at the top, TV2.a and TV2.b; TopVia1 in the partition);
+a signal pin overlaps a supply shape on its layer (a short); supply shapes of
+the two nets on the grid's two upper metals stand closer than the layer's
+spacing.
 """
 
 import sys
 
 import odb
 
-CUT = "TopVia2"
-CUT_SPACING_UM = 1.06
+# the top via of each level's grid, with the kit's cut spacing, and the
+# metals whose supply shapes of the two nets stand side by side
+GRID = {"urbania_tds": ("TopVia2", 1.06, ("TopMetal1", "TopMetal2")),
+        "tds_band": ("TopVia1", 0.42, ("Metal5", "TopMetal1"))}
 NETS = ("VDD", "VSS")
 BIN_UM = 10.0
 
@@ -125,10 +128,11 @@ def main():
     tech = database.getTech()
     dbu = block.getDbUnitsPerMicron()
     failures = 0
+    cut_layer, cut_spacing_um, top_layers = GRID[level]
 
     if "--defect" in sys.argv:
         for swire in block.findNet("VSS").getSWires():
-            boxes = [box for box in swire.getWires() if box.isVia() and via_cuts(box, CUT)]
+            boxes = [box for box in swire.getWires() if box.isVia() and via_cuts(box, cut_layer)]
             if boxes:
                 box = boxes[0]
                 x, y = box.getViaXY()
@@ -137,20 +141,20 @@ def main():
                     odb.dbSBox_create(swire, via, x + dbu, y, "STRIPE")
                 else:
                     odb.dbSBox_create(swire, box.getBlockVia(), x + dbu, y, "STRIPE")
-                print(f"      added a {CUT} via 1.0 um east of the one at ({x / dbu:.2f}, {y / dbu:.2f}) um")
+                print(f"      added a {cut_layer} via 1.0 um east of the one at ({x / dbu:.2f}, {y / dbu:.2f}) um")
                 break
 
     # TopVia2 cuts
     cuts = Bins(BIN_UM * dbu)
     count = 0
     close = []
-    spacing = CUT_SPACING_UM * dbu
+    spacing = cut_spacing_um * dbu
     for net_name in NETS:
         for swire in block.findNet(net_name).getSWires():
             for box in swire.getWires():
                 if not box.isVia():
                     continue
-                for cut in via_cuts(box, CUT):
+                for cut in via_cuts(box, cut_layer):
                     count += 1
                     for other, _ in cuts.near(cut):
                         distance = gap(cut, other)
@@ -159,8 +163,8 @@ def main():
                     cuts.add(cut, net_name)
     ok = count > 0 and not close
     failures += not ok
-    print(("ok    " if ok else "FAIL  ") + f"{count} {CUT} cuts of the supply nets, {len(close)} pairs overlapping "
-          f"or under {CUT_SPACING_UM} um apart")
+    print(("ok    " if ok else "FAIL  ") + f"{count} {cut_layer} cuts of the supply nets, {len(close)} pairs overlapping "
+          f"or under {cut_spacing_um} um apart")
     for cut, other, distance in close[:5]:
         print(f"        ({cut[0] / dbu:.2f}, {cut[1] / dbu:.2f}) and ({other[0] / dbu:.2f}, {other[1] / dbu:.2f}) um, "
               f"{distance:.2f} um")
@@ -191,7 +195,7 @@ def main():
         print(f"        {name} on {layer} at ({rect[0] / dbu:.2f}, {rect[1] / dbu:.2f}) um meets {net_name}")
 
     # spacing between the nets on the top layers
-    for layer_name in ("TopMetal1", "TopMetal2"):
+    for layer_name in top_layers:
         layer = tech.findLayer(layer_name)
         rule = layer.getSpacing()
         bins = Bins(BIN_UM * dbu)
