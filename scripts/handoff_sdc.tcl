@@ -43,7 +43,11 @@ dict for {name entry} $arrivals {
 }
 puts $fd "# Written by scripts/handoff_sdc.tcl."
 foreach line $lines {
-  if {[regexp {^source .*sdc\.tcl$} $line]} continue
+  # The helper propagated the clocks when it measured them.
+  if {[regexp {^source .*sdc\.tcl$} $line]} {
+    puts $fd "set_propagated_clock \[all_clocks\]"
+    continue
+  }
   if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]} $line - name clock]} {
     puts $fd "set $name {-clock $clock}"
     puts $fd [format "set %s_arrival %.3f" $name [lindex [dict get $arrivals $name] 1]]
