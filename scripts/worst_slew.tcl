@@ -30,13 +30,19 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators -format end
 set text [sta::redirect_string_end]
 set over {}
+set constant 0
 foreach line [split $text \n] {
   if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line - pin limit slew]} {
+    # nets that the mode holds constant (test_mode, for one) never switch in it
+    if {[sta::pin_sim_logic_value [get_pins $pin]] in {0 1}} {
+      incr constant
+      continue
+    }
     lappend over [list $pin $slew $limit]
   }
 }
 set over [lsort -real -decreasing -index 1 $over]
-puts "$level: [llength $over] pins over the transition target of $target ns at the slow corner ($spef)"
+puts "$level: [llength $over] switching pins over the transition target of $target ns at the slow corner, $constant more on nets held constant in func ($spef)"
 foreach item [lrange $over 0 4] {
   lassign $item pin slew limit
   puts [format "  %-60s %.3f ns (limit %.3f)" $pin $slew $limit]
