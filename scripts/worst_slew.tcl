@@ -47,3 +47,16 @@ foreach item [lrange $over 0 4] {
   lassign $item pin slew limit
   puts [format "  %-60s %.3f ns (limit %.3f)" $pin $slew $limit]
 }
+
+# the worst switching transition itself, whatever the target
+set_max_transition 0.001 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -format end
+set text [sta::redirect_string_end]
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line - pin limit slew]} {
+    if {[sta::pin_sim_logic_value [get_pins $pin]] in {0 1}} continue
+    puts [format "worst switching transition %.3f ns at %s" $slew $pin]
+    break
+  }
+}
