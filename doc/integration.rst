@@ -74,47 +74,23 @@ reset or a BIST run as the start of a new line.
 Pin order
 =========
 
-West and east pins lie within the spine's height (die y from 1,162 to 1,362 µm
-at plan size), alternating between Metal3 and Metal5 in the order below and
-spread evenly. The final positions are those of the block's LEF. Buses go from
-bit 0 upward.
+Each interface keeps to its own stretch of edge: the sensor interface's 306
+pins on the west edge and the defect detector's 131 pins on the east edge,
+both within the spine's height, the 150 interferometer and register pins at
+the west end of the north edge (die x 0 to 100 µm), and the 45 test, clock and
+reset pins at the channel mouth on the south edge. Within its stretch the
+floorplan stage places each pin next to the logic it serves, alternating
+between two layers (Metal3 and Metal5 on the west and east edges, Metal2 and
+Metal4 on the north and south edges), so the order of the bits is that of the
+placement and not by bus and bit.
 
-.. list-table:: West edge, north to south (306 pins)
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Group
-     - Pins
-   * - 1
-     - ``sen_row_start[0]``, ``sen_row_line[0]`` to ``sen_row_line[5]``
-   * - 2
-     - ``sen_row_start[1]``, ``sen_row_line[6]`` to ``sen_row_line[11]``
-   * - 3 to 6
-     - For K = 0, 1, 2, 3 in turn: ``senK_valid``, ``senK_sol``,
-       ``senK_line[0]`` to ``senK_line[5]``, ``senK_data[0]`` to
-       ``senK_data[63]``, ``senK_ready``
-
-.. list-table:: East edge, north to south (131 pins)
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Group
-     - Pins
-   * - 1
-     - ``out_valid``, ``out_sol``, ``out_ready``
-   * - 2
-     - ``out_data[0]`` to ``out_data[127]``
-
-The 150 north pins lie between die x 0 and 100 µm, alternating between Metal2
-and Metal4, west to east: ``pos_clk``, ``pos_rst_n``, ``pos_valid``,
-``pos_along[0]`` to ``[31]``, ``pos_yaw[0]`` to ``[31]``, ``reg_req``,
-``reg_write``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``,
-``reg_ack``, ``reg_rdata[0]`` to ``[31]``.
-
-The 45 south pins lie at the channel mouth, between die x 2,384 and 2,424 µm at
-plan size, alternating between Metal2 and Metal4, west to east:
-``test_scan_in[0]`` to ``[19]``, ``test_mode``, ``test_scan_enable``, ``clk``,
-``rst_n``, ``test_mbist_mode``, ``test_scan_out[0]`` to ``[19]``.
+``make handoff`` writes the order of each edge from the block's LEF, one file
+per edge (``urbania_tds_pins_west.csv`` and so on, and the same for the
+partition), with the pin, its bus and bit, its layer and its position along
+the edge. These files are the pin order for the neighbours. The order is not
+yet held to a fixed list, so it can change with any rebuild of the
+floorplan, and the neighbours must take it from the hand-off of the release
+they integrate.
 
 
 Clocks and resets

@@ -1,0 +1,74 @@
+Top fifth pass
+==============
+
+The fourth pass left the top (run top-route-8) with setup 0.227 ns short,
+one input buffer over its load, 8 ``pos_clk`` clock pins over the slew
+limit, 11 antenna nets, three shorts at the die's top edge, the top's own VSS
+drop at 0.867% and the kit's DRC on the TopVia2 arrays and the taps. This
+pass rebuilds both levels from one commit with every fix in one run of each
+(runs band-route-3 and top-route-10), with an ECO stage after routing that both
+levels now pass through.
+
+Changes
+-------
+
+Transition target
+  Data slews of 1.6 to 2.3 ns showed that repair had no target below the
+  kit's 2.5 ns table limit. Every repair step now holds each net to 1.0 ns
+  (derived in the plan's section "Transition target"). On top-route-8's
+  sign-off netlist and parasitics, 1,834 switching pins were over 1.0 ns, the
+  worst at 2.21 ns (``_51973_/A``); on the partition of band-route-2, 335 pins,
+  the worst at 1.84 ns.
+
+ECO stage
+  The stage after routing reads the routed database, extracts it with
+  sign-off's via resistances and, at the top, sign-off's capacitance scale
+  (1.12 at the slow corner, 0.88 at the fast one), and repairs transition,
+  capacitance, setup, hold and antennas in functional mode with the scan
+  enable held, as sign-off reads it. Each mode (func, shift, bist) is then
+  timed on its result with its own constraints, in a session of its own.
+  The stream, the views, the picture and sign-off read its result. Run on
+  top-route-8's routed database, its extraction read setup -0.227 ns (TNS
+  -0.918 ns) and hold +0.002 ns, against sign-off's -0.227 ns, -0.918 ns and
+  +0.026 ns, and 1,856 pins over a limit.
+
+Scan balance
+  The top's 6,397 own ``clk`` flops are spread over all 19 ``clk`` chains:
+  each chain through a partition continues through the 262 to 264 top flops
+  nearest the partition's scan output, and chains 16 to 18 take the rest.
+  The scan stage's log reads ``clk: 13873 flops over 19 chains, mean 730``.
+
+Margin straps and taps
+  Sign-off's current map of top-route-8 showed each south tap's current
+  running sideways along the 4 µm TopMetal2 margin strap, up to 15.7 mA in
+  one 10 µm step next to a tap (0.5 mV per 10 µm), and its instance voltages
+  read 3.2 to 5.5 mV of VSS drop already within the south margin. The margin
+  straps are 12 µm now, the inner one over the partitions' outer 14 µm, and
+  the taps 40 µm wide. The merged analysis (``scripts/power_grid.py``, 1.25
+  times peak, the top's power estimated from its placed area, the same
+  partition power for both) on the placed top read:
+
+  ============  ==============  ==============
+  Rail          top-route-8     this pass
+  ============  ==============  ==============
+  VDD           9.18 mV         6.42 mV
+  VSS           10.62 mV        6.44 mV
+  ============  ==============  ==============
+
+pos_clk leaves
+  The tree builder's leaves for the pocket's ``pos_clk`` registers were
+  legalized into the spine, since the west margin has no rows between. Four
+  leaf nets had registers 368 to 784 µm from their buffer. Each such group
+  now gets a leaf buffer of its own at its centre, fed by the old leaf's
+  parent.
+
+Hold of the sensor inputs
+  Flat timing read the west sensor inputs' hold 0.048 ns worse than the top
+  alone, since their budgets count from the top's mean register arrival. The
+  ECO's hold repair at the top aims 0.08 ns above a pass mark of 0.
+
+Grid geometry check
+  ``scripts/check_grid_geometry.py`` holds each level's floorplan to the
+  rules that its shapes broke before. On top-route-8's floorplan it finds
+  5,922 TopVia2 cut pairs under 1.06 µm, 3 signal pins on supply shapes and 6
+  TopMetal1 spacings between the nets; on this pass's floorplan, none.
