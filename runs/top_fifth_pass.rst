@@ -72,3 +72,55 @@ Grid geometry check
   rules that its shapes broke before. On top-route-8's floorplan it finds
   5,922 TopVia2 cut pairs under 1.06 µm, 3 signal pins on supply shapes and 6
   TopMetal1 spacings between the nets; on this pass's floorplan, none.
+
+Partition rebuild (run band-route-3)
+------------------------------------
+
+The transition target and the ECO stage are in files that the partition
+reads, so it was rebuilt from synthesis (flow ``a3d5c64``, eight threads)
+and signed off again with ``--record`` from that commit. Its route stage
+reached 0 router markers (6 after the first pass) with no global-route
+overflow. Its ECO found 7 pins over the 1.0 ns target on the extraction and
+no timing miss; one round put in 7 ``sg13g2_buf_1`` and resized 6 cells, and
+the router ended with 0 violations. From ``reports/eco.rpt``:
+
+::
+
+    before the ECO (extracted):
+      worst setup slack, slow       1.786 ns
+      worst hold slack, fast        0.038 ns
+      pins over a transition, capacitance or fanout limit: 7
+      worst transition, slow: 1.140 ns at place5227/A (limit 1.000 ns)
+    after the ECO (extracted):
+      worst setup slack, slow       1.205 ns
+      worst hold slack, fast        0.057 ns
+      pins over a transition, capacitance or fanout limit: 0
+
+The ECO stage's code was changed after this run (a level may scale its
+extraction per corner, which the partition does not). Run again with the
+changed code at eight threads, it wrote an ``eco.odb`` and ``eco.def`` byte
+for byte equal to this run's, and the mode timing gave the same figures, so
+the partition's products are those of the final commit.
+
+Whole sign-off (``signoff run signoff/tds_band.toml -j 6 --record``):
+SIGNOFF PASS, 29 checks passed (the die-area goal among them), not
+applicable: frozen, rebuilt, levels, faults, record.
+
+============================  ==============  ==============
+Figure                        band-route-2    band-route-3
+============================  ==============  ==============
+Setup, slow (func and bist)   +1.482 ns       +0.905 ns
+Hold, fast                    +0.048 ns       +0.057 ns
+Clock latency (slow)          2.18 ns         2.20 ns
+Clock slew (typical)          69.1 ps         78.1 ps
+Power at the workload         29.0 mW         29.06 mW
+IR drop, VSS                  0.047%          0.050%
+Cell area                     309,437 µm²     313,800 µm²
+Pins over 1.0 ns (slow)       335 (1.84 ns)   0 (worst 0.93 ns)
+Kit DRC, LVS                  clean           clean
+============================  ==============  ==============
+
+The worst transitions come from ``scripts/worst_slew.tcl`` on each run's
+sign-off netlist and slow-corner parasitics. Setup fell by 0.58 ns, on a path
+from ``band_index_reg[0]`` into ``u_shift.column_shift[103]``, which the
+repairs' smaller buffers on long wires slowed and which keeps 0.9 ns.
