@@ -121,6 +121,6 @@ Kit DRC, LVS                  clean           clean
 ============================  ==============  ==============
 
 The worst transitions come from ``scripts/worst_slew.tcl`` on each run's
-sign-off netlist and slow-corner parasitics. Setup fell by 0.58 ns, on a path
-from ``band_index_reg[0]`` into ``u_shift.column_shift[103]``, which the
-repairs' smaller buffers on long wires slowed and which keeps 0.9 ns.
+sign-off netlist and slow-corner parasitics. Setup fell by 0.58 ns. Its worst
+path now runs from ``band_index_reg[0]`` into ``u_shift.column_shift[103]``;
+we did not trace what changed on it, since it keeps 0.9 ns.
