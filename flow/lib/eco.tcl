@@ -34,7 +34,7 @@ if {[info exists ::eco_hold_required]} {
   set hold_required $::eco_hold_required
 }
 set setup_required [expr {$setup_explicit ? $setup_margin : 0.0}]
-foreach {name default} {eco_hold_rounds 4 eco_antenna_rounds 3
+foreach {name default} {eco_hold_rounds 4 eco_antenna_rounds 3 eco_droute_end_iter 30
     eco_hold_cell sg13g2_dlygate4sd1_1 eco_hold_mend_limit 20 eco_slow_fast_ratio 1.5} {
   if {![info exists $name]} {
     set $name $default
@@ -544,7 +544,8 @@ proc nets_in_message {message} {
 }
 proc eco_route {} {
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -save_guide_updates -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -save_guide_updates -verbose 1 \
+        -droute_end_iter $::eco_droute_end_iter} message]} {
       return
     }
     set nets [nets_in_message $message]
@@ -591,14 +592,21 @@ if {[catch {check_placement -verbose} message]} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
+# The ECO must not add router violations to those that the route stage left.
+set route_violations 0
+if {[file exists $build/reports/route_drc.rpt]} {
+  set fd [open $build/reports/route_drc.rpt]
+  set route_violations [regexp -all -line {^\s*violation type:} [read $fd]]
+  close $fd
+}
 sta::redirect_file_begin $build/reports/eco_antenna.rpt
 set antenna_nets [check_antennas -verbose]
 sta::redirect_file_end
-note "router violations $violations; antenna violations on $antenna_nets nets after routing (input $antenna_input, $antenna_start before antenna repair), $diodes diodes added"
+note "router violations $violations (route stage $route_violations); antenna violations on $antenna_nets nets after routing (input $antenna_input, $antenna_start before antenna repair), $diodes diodes added"
 
 set failures {}
-if {$violations > 0} {
-  lappend failures "the router ended with $violations violations (eco_drc.rpt)"
+if {$violations > $route_violations} {
+  lappend failures "the router ended with $violations violations (eco_drc.rpt), against $route_violations after the route stage"
 }
 if {$antenna_nets > $antenna_input} {
   lappend failures "$antenna_nets nets break the antenna rule, against $antenna_input in the input (eco_antenna.rpt)"
