@@ -124,3 +124,36 @@ The worst transitions come from ``scripts/worst_slew.tcl`` on each run's
 sign-off netlist and slow-corner parasitics. Setup fell by 0.58 ns. Its worst
 path now runs from ``band_index_reg[0]`` into ``u_shift.column_shift[103]``;
 we did not trace what changed on it, since it keeps 0.9 ns.
+
+Top rebuild (run top-route-10): route stage failed
+--------------------------------------------------
+
+The top was rebuilt from synthesis on the partition of band-route-3 (flow
+``94d947e``, eight threads). The scan stage balanced the chains (``chain 16:
+731 flops``, ``chain 17: 731``, ``chain 18: 731``, each partition chain 262 to
+264 more), and the clock stage gave the four far ``pos_clk`` groups their own
+leaves. The partition clock pins were reached at 0.834 ns, the latest
+register at 3.698 ns.
+
+The new transition target made the placement stage's repair insert 207
+buffers (219 slew violations) and the clock stage's 1,715 buffers in 396 nets
+(494 slew violations), against 4 and 1,296 in 39 nets on top-route-8. The
+route stage's hold repair, at its margin of 0.1 ns on the sign-off wire
+estimates, found 1,399 endpoints and inserted 1,568 buffers (1,083 and 1,120
+on top-route-8). Global routing then ended with 376 overflowing edges,
+against 2:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total          2002662        570346           28.48%             4 /  9 / 376
+
+They lie at the spine's west end between the logs (x 0 to 800 µm, y 1,400 to
+1,500 µm), 292 of them vertical. Detailed routing came down from 27,463
+markers to 422 after its twelve rounds (top-route-8: 17,709 to 0 by round 5),
+all in the same place, on Metal4 and Metal5: 317 shorts, 94 spacing and 11
+cut spacing, between the sensor data nets, their buffers and the logs' Metal5
+straps and pins. The antenna round then found 188 nets and failed to place 18
+of its diodes there (``DPL-0036``), which stopped the stage before it wrote
+``final.odb``. The run has no routed result, so it has no ECO, stream or
+sign-off.
