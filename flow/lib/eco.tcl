@@ -67,6 +67,10 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 prepare_design
 set_transition_target
+# a level's own target after placement
+if {[info exists late_data_transition]} {
+  set_max_transition $late_data_transition [current_design]
+}
 # The ECO repairs functional mode as sign-off reads it: the scan enable and
 # test mode are held by the level's functional constraints. Shift and BIST
 # are timed afterwards, each with its own constraints, by eco_modes.tcl.

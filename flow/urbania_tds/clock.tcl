@@ -406,5 +406,7 @@ set_multicycle_path -setup 4 -from [get_ports test_scan_enable]
 set_multicycle_path -hold 3 -from [get_ports test_scan_enable]
 set_false_path -setup -from [get_ports test_scan_enable] -to [get_clocks pos_clk]
 
-# The repairs that follow the tree estimate wires as sign-off extracts them.
+# The repairs that follow the tree estimate wires as sign-off extracts them,
+# and hold the top's own transition target.
 use_signoff_wire_estimates
+set_max_transition $late_data_transition [current_design]

@@ -1,4 +1,6 @@
 # Top routing settings
+set_max_transition $late_data_transition [current_design]
+
 # The partitions are closed to the top's signals below TopMetal1, so the
 # spine carries every horizontal route past the logs. The partition's
 # adjustments leave it short of tracks there, and these lighter ones leave a
@@ -69,12 +71,14 @@ if {[catch {check_placement -verbose} message]} {
 
 # Setup and hold once more with the test-mode inputs held again. The
 # sign-off's extraction read 0.65 ns of setup worse than this stage's
-# estimate on the routed top, and flat timing over both levels read hold at
-# the input ports 0.06 ns short at the fast corner.
+# estimate on the routed top. Hold gets its final repair in the ECO, on the
+# extraction, so a margin of 0.05 ns serves here: at 0.1 ns this step put in
+# about 1,570 buffers and raised the global route's overflow at the spine's
+# west end from 253 to 376 edges (run top-route-10).
 read_constraints $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "placement is not legal after the timing repair: $message"

@@ -68,6 +68,13 @@ proc use_signoff_wire_estimates {} {
   }
 }
 
+# Transition target after placement. Held to the plan's 1.0 ns through the
+# clock-tree and route repairs, the spine's long nets took about 1,300 more
+# buffers than with no target, which overflowed the rows between the logs
+# (376 edges, run top-route-10); the repairs after the tree and the ECO hold
+# the top to this value instead.
+set late_data_transition 1.5
+
 # ECO: the hold repair aims 0.08 ns above the mark, since the sensor inputs'
 # budgets count from the top's mean register arrival, and the mean over both
 # levels read their hold 0.048 ns worse in flat timing (run top-route-8).
