@@ -867,10 +867,10 @@ and each run record reports the worst data transition of its level.
 The top holds 1.0 ns through placement and the first repair of the clock-tree
 stage, and 1.5 ns (15% of the cycle) in the repairs after the tree and in the
 ECO. Its spine is 4.6 mm long, and at 1.0 ns throughout, the repairs after
-the tree estimated its wires as sign-off extracts them and put in about 800
-more buffers, most of them at the spine's west end between the logs, where
-the global route then overflowed by 376 edges. At 1.5 ns the same nand2_1
-takes 0.58 ns, 0.11 ns more than at 1.0 ns.
+the tree estimated its wires as sign-off extracts them and put in about 700
+more buffers than without a target, and the global route then overflowed by
+376 edges at the spine's west end between the logs. At 1.5 ns the same
+nand2_1 takes 0.57 ns, 0.10 ns more than at 1.0 ns.
 
 
 Power plan
