@@ -157,3 +157,38 @@ straps and pins. The antenna round then found 188 nets and failed to place 18
 of its diodes there (``DPL-0036``), which stopped the stage before it wrote
 ``final.odb``. The run has no routed result, so it has no ECO, stream or
 sign-off.
+
+Trials at global route
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial started from top-route-10's global placement in a scratch build
+(five or seven threads), ran the placement, scan and clock-tree stages and
+stopped after the route stage's first global route. The hold buffers are
+those of the route stage's own hold repair.
+
+==============================================  =========  ========  ===========
+Trial                                           Buffers    Hold      Overflow
+                                                after CTS  buffers   (edges)
+==============================================  =========  ========  ===========
+top-route-10: 1.0 ns throughout, balanced scan  1,715 +    1,568     376
+1.0 ns throughout, scan as in top-route-8       1,698 +    1,588     stopped
+                                                821                  (DPL-0036)
+no target, balanced scan                        1,289 +    1,575     12
+                                                165
+no target, scan as in top-route-8               1,291 +    1,594     6
+                                                158
+1.0 ns, then 1.5 ns after the tree              1,715 +    1,577     69
+                                                117
+1.0 ns, then 1.3 ns after the tree              1,715 +    1,569     89
+                                                135
+1.0 ns, then 1.5 ns; route hold margin 0.05 ns  as above   16        31
+==============================================  =========  ========  ===========
+
+The transition target is what filled the rows between the logs: the second
+trial, with the old scan order, could not even legalize the route stage's
+repairs there. The scan balance costs a few edges (12 against 6). The top
+now holds 1.0 ns through placement and the first repair of the clock-tree
+stage, whose code it shares with the partition, and 1.5 ns after the tree
+and in the ECO. The route stage's hold repair uses a margin of 0.05 ns, since
+the ECO makes the final hold repair on its extraction. That is run
+top-route-11, from commit ``928fedf``.
