@@ -171,6 +171,7 @@ Trial                                           Buffers    Hold      Overflow
                                                 after CTS  buffers   (edges)
 ==============================================  =========  ========  ===========
 top-route-10: 1.0 ns throughout, balanced scan  1,715 +    1,568     376
+                                                827
 1.0 ns throughout, scan as in top-route-8       1,698 +    1,588     stopped
                                                 821                  (DPL-0036)
 no target, balanced scan                        1,289 +    1,575     12
