@@ -131,7 +131,19 @@ Hand-off views
 ==============
 
 The Makefile builds every view from a clean checkout of the repository, and
-``make handoff`` collects them in ``build/handoff/``. The timing models are
+``make handoff`` collects them in ``build/handoff/`` with a manifest of each
+file's checksum and the commit it was collected at.
+
+The project's own constraints count each port budget from the mean clock
+arrival of the level's registers, which a helper of the sign-off command
+measures as the timing tool runs. The hand-off copies carry the result as a
+number instead. For each level, mode and corner, ``scripts/handoff_sdc.tcl``
+measures the mean arrival on the routed level (with its own extraction and
+propagated clocks) and moves every input budget later and every output budget
+earlier by it, so that each port delay counts from the clock's edge at the
+block's clock port. The header of each file gives the arrival it used. On the
+partition at the slow corner the copy and the source give the same worst
+setup and hold slack (1.21 and 0.23 ns). The timing models are
 written one corner per session, from a copy of the constraints without the
 clocks' driving cells, so that no corner's model carries another corner's clock
 path.
@@ -162,11 +174,12 @@ path.
      - Parasitics extracted from the routed database with the kit's rules
    * - SDC
      - block, partition
-     - Constraints for ``func``, ``shift`` and ``bist``, and the functional
-       constraints as the timing tool resolved them
+     - Constraints for ``func``, ``shift`` and ``bist`` at each corner, in
+       plain SDC, and the functional constraints as the timing tool resolved
+       them
    * - Pin order
-     - block
-     - The tables above, for both neighbours
+     - block, partition
+     - One file per die edge, from the LEF
    * - IR and current density
      - block with partitions
      - Merged static IR drop and current density at 1.25 times peak power,

@@ -75,12 +75,14 @@ check. It takes about 15 minutes on 15 cores.
 The whole sign-off is `make signoff`: it builds both levels from their sources
 to GDS and views, runs the sign-off command on each with `--record`, then the
 project's own checks. `make handoff` collects the hand-off views (GDS, LEF,
-Liberty per corner, netlist, SPEF, SDC) in `build/handoff/`.
+Liberty and SPEF per corner, netlist, stand-alone SDC per mode and corner, pin
+order per edge, and a manifest) in `build/handoff/`.
 
 Other targets: `make LEVEL-STAGE` builds a level up to a stage (`synth`,
 `floorplan`, `global_place`, `place`, `scan`, `cts`, `route`, `gds`, `views`,
 `final-image`, `eco`), `make tds_band-signoff` runs the partition's whole sign-off,
-`make check-floorplan` checks both placed levels and `make early-LEVEL` runs the
+`make check-floorplan` checks both placed levels, `make check-grid` the supply
+grid geometry of both floorplans, and `make early-LEVEL` runs the
 early sign-off on a placed level. The own checks are `four-state`,
 `scan-shift`, `scan-shift-top`, `flat-timing`, `clock-insertion`,
 `utilization`, `power-grid` and `bist-netlist`; each has a `-fails` target that
