@@ -193,3 +193,52 @@ stage, whose code it shares with the partition, and 1.5 ns after the tree
 and in the ECO. The route stage's hold repair uses a margin of 0.05 ns, since
 the ECO makes the final hold repair on its extraction. That is run
 top-route-11, from commit ``928fedf``.
+
+Top rebuild (run top-route-11)
+------------------------------
+
+Run top-route-11 rebuilt the top from synthesis with the flow of ``928fedf``
+at eight threads, on the partition of band-route-3. Stage times: synthesis
+42 s, floorplan 201 s, global placement 301 s, placement 67 s, scan 42 s,
+clock tree 267 s, route 2,942 s, ECO 1,346 s, mode timing 136 s, stream 15 s.
+
+* Scan: ``clk: 13873 flops over 19 chains, mean 730``; chains 16 to 18 hold
+  731 flops each, each partition chain 467 or 468 and then 262 to 264 of the
+  top's, chain 19 (``pos_clk``) 595.
+* Clock tree: four ``pos_clk`` groups got a leaf of their own (5, 4, 5 and 4
+  registers, 877, 890, 356 and 436 µm from their old leaf). Partition clock
+  pins at 0.834 ns, the latest register at 3.698 ns (slow, the stage's
+  estimate).
+* Global route (the route stage's congestion summary):
+
+  ::
+
+      Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+      Total          2002662        557433           27.83%             2 /  3 / 31
+
+* Detailed route: 24,182, 8,259, 7,059, 178, 1, 1 and 0 markers over its
+  rounds (23 minutes). The antenna round found 236 nets, put in 358 diodes
+  and routed again to 0 markers.
+* ECO, on its extraction with sign-off's via resistances and capacitance
+  scale (``reports/eco.rpt``):
+
+  ===============================  ==============  ==============
+  Figure                           before          after
+  ===============================  ==============  ==============
+  Setup, slow                      +0.068 ns       +0.086 ns
+  Hold, fast                       -0.037 ns       +0.070 ns
+  Hold, slow                       -0.023 ns       +0.237 ns
+  Hold TNS, fast                   -0.282 ns       0
+  Pins over a limit                8               1
+  Antenna nets                     9               0
+  Router markers                   0               0
+  ===============================  ==============  ==============
+
+  The round put in 290 ``sg13g2_buf_1`` for hold, resized 3 cells and added
+  17 diodes. Its worst setup path runs inside log B's write data
+  (``u_pos_log.g_row[1].din[0]`` to ``din[31]``, +0.086 ns at the slow
+  corner), its worst hold path from ``u_sensor_pipe.g_band[2].west_data[1]``
+  to ``u_line_param.band_d[21]`` (+0.070 ns at the fast corner). Each mode
+  on the result (``reports/eco_modes.txt``): func and bist setup +0.086 ns,
+  shift setup +7.435 ns, hold +0.070 ns (fast) and +0.237 ns (slow) in every
+  mode.
