@@ -12,20 +12,22 @@ each output line between logged lines, divides by the measured line pitch with
 a radix-4 digit-recurrence reciprocal, and holds the register port and the
 memory BIST controller.
 
-![Placed top urbania_tds](runs/urbania_tds_place.png)
+![Routed top urbania_tds](runs/urbania_tds_routed.png)
 
-The top of the first pass, placed against the routed partitions (run
-top-cts-1, commit `ecebb92`): the four partitions 2x2 around the spine, both
-position logs at its west end. The spine was 260 µm tall there and is 340 µm
-now (run top-route-3, commit `cecfa02`). The routed partition is in `runs/tds_band_routed.png`
-(run band-route-2, commit `3eb35cf`), the routed top in `runs/urbania_tds_routed.png`
-(run top-route-8, flow commit `6e92a47`).
+The routed top of run top-route-11 (flow commit `928fedf`): the four
+partitions 2x2 around the 340 µm spine, both position logs at its west end,
+the port buffers' pocket in the north-west corner. The routed partition is in
+`runs/tds_band_routed.png` (run band-route-3, commit `a3d5c64`).
 
-**Status: the partition is signed off; the top is not.** The partition
-`tds_band` passes its whole sign-off run (SIGNOFF PASS, run band-route-2, RTL
-frozen at `53707fc`). The top's whole sign-off run on run top-route-8 (flow
-`6e92a47`) reads SIGNOFF FAIL: 22 checks pass, six are open with pending rows (routing, antenna, lvs, slack, clocks, electrical) and two fail outright before their rows were written (ir, drc); every miss now stands in `signoff/pending`
-with their figures, and the run record "Top fourth pass" gives their causes.
+**Status: the partition is signed off; the top is not yet.** The partition
+`tds_band` was rebuilt with this pass's flow and passes its whole sign-off run
+(SIGNOFF PASS, 29 checks, run band-route-3, commit `a3d5c64`; RTL frozen at
+`53707fc`). The top was rebuilt as run top-route-11: 0 router markers, 0
+antenna nets after its ECO, and on the ECO's extraction (sign-off's via
+resistances and capacitance scale) setup +0.086 ns and hold +0.070 ns in every
+mode. Its whole sign-off run is under way; until it has finished, the top's
+rows below give the last whole sign-off, run top-route-8, whose misses the
+run record "Top fifth pass" traces and fixes.
 
 ## Targets and results
 
