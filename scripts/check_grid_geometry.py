@@ -10,7 +10,8 @@ Items: the top via's cuts of the supply nets overlap or stand closer than the
 kit's spacing (TopVia2 at the top, TV2.a and TV2.b; TopVia1 in the partition);
 a signal pin overlaps a supply shape on its layer (a short); supply shapes of
 the two nets on the grid's two upper metals stand closer than the layer's
-spacing.
+spacing; a supply shape of the top lies on a partition's supply shape of the
+other net on those metals (read from the partition's own database).
 """
 
 import sys
@@ -184,7 +185,7 @@ def main():
                 pins += 1
                 rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
                 layer = box.getTechLayer().getName()
-                for other, net_name in by_layer.get(layer, Bins(1)).near(rect):
+                for other, net_name in (by_layer[layer].near(rect) if layer in by_layer else []):
                     if gap(rect, other) < 0:
                         shorts.append((bterm.getName(), net_name, layer, rect))
                         break
@@ -216,6 +217,60 @@ def main():
         for rect, other, distance in near[:5]:
             print(f"        ({rect[0] / dbu:.2f}, {rect[1] / dbu:.2f}) and ({other[0] / dbu:.2f}, {other[1] / dbu:.2f}) um, "
                   f"{distance:.2f} um")
+
+    # the top's supply shapes against the partitions' own supply shapes of
+    # the other net on the same metal, read from each partition's database
+    # (its abstract gives them only as obstructions, without their nets)
+    partition_shapes = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock() or master.getName().startswith("RM_IHPSG13"):
+            continue
+        if master.getName() not in partition_shapes:
+            path = f"build/{master.getName()}/eco.odb"
+            try:
+                partition_db = odb.dbDatabase.create()
+                odb.read_db(partition_db, path)
+                partition_block = partition_db.getChip().getBlock()
+            except Exception as error:
+                partition_shapes[master.getName()] = None
+                print(f"FAIL  no database {path} of {master.getName()} to check the grid against ({error})")
+                failures += 1
+                continue
+            partition_shapes[master.getName()] = [
+                (net_name, layer, rect) for net_name, layer, rect, box in supply_shapes(partition_block)
+                if box is None and layer in top_layers]
+    inside = {}
+    placed = 0
+    for inst in block.getInsts():
+        entries = partition_shapes.get(inst.getMaster().getName())
+        if not entries:
+            continue
+        transform = inst.getTransform()
+        for net_name, layer, rect in entries:
+            corners = [odb.Point(rect[0], rect[1]), odb.Point(rect[2], rect[3])]
+            for corner in corners:
+                transform.apply(corner)
+            xs = [corner.x() for corner in corners]
+            ys = [corner.y() for corner in corners]
+            placed += 1
+            inside.setdefault(layer, Bins(BIN_UM * dbu)).add(
+                (min(xs), min(ys), max(xs), max(ys)), (net_name, inst.getName()))
+    hits = []
+    for net_name, layer_name, rect, box in shapes:
+        if layer_name not in inside:
+            continue
+        for other, (other_net, inst_name) in inside[layer_name].near(rect):
+            if other_net != net_name and gap(rect, other) < 0:
+                hits.append((net_name, layer_name, rect, other_net, inst_name))
+                break
+    if partition_shapes:
+        ok = placed > 0 and not hits
+        failures += not ok
+        print(("ok    " if ok else "FAIL  ") + f"{placed} supply shapes of the partitions on {', '.join(top_layers)}, "
+              f"{len(hits)} of the top's supply shapes on one of the other net")
+        for net_name, layer_name, rect, other_net, inst_name in hits[:5]:
+            print(f"        {net_name} on {layer_name} at ({rect[0] / dbu:.2f}, {rect[1] / dbu:.2f}) um over {other_net} of {inst_name}")
 
     print(f"{level} {stage}: {failures} failed")
     sys.exit(1 if failures else 0)
