@@ -19,47 +19,51 @@ partitions 2x2 around the 340 µm spine, both position logs at its west end,
 the port buffers' pocket in the north-west corner. The routed partition is in
 `runs/tds_band_routed.png` (run band-route-3, commit `a3d5c64`).
 
-**Status: the partition is signed off; the top is not yet.** The partition
+**Status: the partition is signed off; the top is not.** The partition
 `tds_band` was rebuilt with this pass's flow and passes its whole sign-off run
-(SIGNOFF PASS, 29 checks, run band-route-3, commit `a3d5c64`; RTL frozen at
-`53707fc`). The top was rebuilt as run top-route-11: 0 router markers, 0
-antenna nets after its ECO, and on the ECO's extraction (sign-off's via
-resistances and capacitance scale) setup +0.086 ns and hold +0.070 ns in every
-mode. Its whole sign-off run is under way; until it has finished, the top's
-rows below give the last whole sign-off, run top-route-8, whose misses the
-run record "Top fifth pass" traces and fixes.
+(SIGNOFF PASS, 29 checks, run band-route-3; built from commit `a3d5c64`, run
+again from `f59482e` with the same result; RTL frozen at `53707fc`). The top
+was rebuilt as run top-route-11 (flow `928fedf`). Its whole sign-off run from
+commit `486b574` was stopped at the session's end before the kit's DRC had
+finished, so it has no verdict. Of the checks it completed, 24 passed, among
+them slack (setup +0.086 ns, hold +0.070 ns), electrical, antenna, ir (VDD
+0.56%, VSS 0.67%), power, gatesim, crossings and grid. Three failed, each now
+in `signoff/pending` with its figure: clocks (100 clock pins at up to 331 ps of
+slew), routing (three shorts of the supply taps with the partitions' TopMetal1)
+and lvs (the short those make). The run record "Top fifth pass" gives their
+causes.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off, every check | SIGNOFF PASS | PASS, 29 checks (the die-area goal among them) | band-route-3, `a3d5c64` |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 22 pass (among them grid, crossings, gatesim, equiv, power, mutants, coverage, levels); open: routing, antenna, lvs, slack, clocks, electrical; failed: ir, drc (kit DRC 7,330 s); all in `signoff/pending` | top-route-8, flow `6e92a47` (sign-off from `1940163`) |
+| Top sign-off, every check | SIGNOFF PASS | not finished: 24 checks passed, clocks, routing and lvs failed (in `signoff/pending`); drc, levels, goals and faults not reached when the run was stopped | top-route-11, flow `928fedf` (sign-off from `486b574`) |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | bench `workload`, `3eb35cf` and top-route-8's run |
 | Bench, every run, both levels | pass | pass | sign-off `bench`, band-route-3's run (partition), top-route-8's run (top) |
 | Line and branch coverage | 90% | partition 100% / 99.3%, top 98.8% / 98.3% | sign-off `coverage`, same runs |
 | Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 90% / 80% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +0.905 ns; top -0.227 ns in func and bist (17 endpoints, TNS -0.918 ns), shift met | band-route-3; top-route-8 |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.057 ns; top +0.026 ns (fast; +0.148 ns slow) in every mode | band-route-3; top-route-8 |
-| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.93 ns, no pin over 1.0 ns; top 2.21 ns, 1,834 pins over 1.0 ns (before the target) | `scripts/worst_slew.tcl` on band-route-3 and top-route-8 |
-| Flat timing over both levels, every mode | 0 ns or better | setup -0.473 ns (func and bist, slow, 102 endpoints), +7.295 ns in shift; hold -0.022 ns (fast, 15 endpoints, west sensor inputs into their first registers), +0.039 ns at slow | `make flat-timing` on top-route-8's sign-off run |
-| Clock insertion over both levels, every mode | at most 5.1 ns | 3.450 ns latest, 2.932 ns mean, 13,880 registers and 68 memory pins in each mode (routed and extracted, both levels) | `make clock-insertion`, same run |
-| Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-cts-5, `5861661` |
+| Setup, every mode, slow corner | 0 ns or better | partition +0.905 ns; top +0.086 ns in func and bist, +7.435 ns in shift | band-route-3; top-route-11 |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.057 ns; top +0.070 ns (fast; +0.237 ns slow) in every mode | band-route-3; top-route-11 |
+| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.93 ns, no pin over 1.0 ns; top 1.48 ns, 409 pins over 1.0 ns (2.21 ns and 1,834 pins on top-route-8, before the target) | `scripts/worst_slew.tcl` on band-route-3 and top-route-11 |
+| Flat timing over both levels, every mode | 0 ns or better | setup -0.295 ns (func and bist, slow, 5 endpoints inside log B, which sign-off reads at +0.086 ns on the top alone), +7.415 ns in shift; hold +0.034 ns (fast) | `make flat-timing` on top-route-11's sign-off run |
+| Clock insertion over both levels, every mode | at most 5.1 ns | 3.278 ns latest, 2.885 ns mean, 1.582 ns earliest, 13,880 registers and 68 memory pins in each mode (routed and extracted, both levels) | `make clock-insertion`, same run |
+| Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-route-11 |
 | Inside a partition, slow | at most 3.0 ns | 2.20 ns (sign-off's latency) | band-route-3 |
 | Memory clock lead | about 1.3 ns | partition 1.20 ns, logs 1.27 ns (clock-tree stage estimates) | band-route-2, top-cts-5 |
-| Static IR drop at workload power, each level | at most 0.8% | partition 0.050% (pin-fed); top VDD passes, VSS 0.867% (10.4 mV, north-west pocket) | band-route-3; top-route-8 |
-| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 12.06 mV, VSS 13.56 mV (routed top, both levels' sign-off power) | `make power-grid` on top-route-8 |
-| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.62 of the 70% limit (TopMetal2, VSS) | `make power-grid`, same run |
-| Peak-workload power | about 0.2 W for the block | 161.3 mW: partition 29.0 mW each, top 45.3 mW of its own | sign-off `power`, top-route-8 |
-| Scan shift through every chain | every chain flushes | partition 4 chains (467 and 468 flops); top 20 chains (final netlists) | `make scan-shift` on band-route-3; `make scan-shift-top` on top-route-8 |
-| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists | `make bist-netlist` on top-route-8 |
+| Static IR drop at workload power, each level | at most 0.8% | partition 0.050% (pin-fed); top VDD 0.56% (6.67 mV), VSS 0.67% (8.01 mV) | band-route-3; top-route-11 |
+| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 9.09 mV, VSS 10.58 mV (routed top, both levels' sign-off power) | `make power-grid` on top-route-11 |
+| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.61 of the 70% limit (Metal1, VSS) | `make power-grid`, same run |
+| Peak-workload power | about 0.2 W for the block | 163.4 mW: partition 29.06 mW each, top 47.1 mW of its own | sign-off `power`, band-route-3 and top-route-11 |
+| Scan shift through every chain | every chain flushes | partition 4 chains (467 and 468 flops); top 20 chains: 19 on clk of 730 to 736 flops, 595 on pos_clk | `make scan-shift` on band-route-3; `make scan-shift-top` on top-route-11 |
+| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists | `make bist-netlist` on top-route-11 and band-route-3 |
 | Control outputs known after reset, four-state | none unknown | none unknown | `make four-state` |
 | Partition utilization at start | 52% | 52.0% | band-route-3 |
 | Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-route-3; top-route-8 |
-| Top utilization, routed | no target for the top | 41.8% of the core less macros (852,015 µm² of standard cells, 1,012 diodes among them) | `make utilization`, top-route-8 |
+| Top utilization, routed | no target for the top | 42.6% of the core less macros (867,909 µm² of standard cells, 1,100 diodes among them) | `make utilization`, top-route-11 |
 | Router and kit DRC markers, partition | none | 0 and 0 | band-route-3 |
-| Router markers and kit DRC, top | none | router 0; sign-off routing check 3 shorts at the die's top edge; kit DRC: TV2.a 904 and TV2.b 6,536 (column stubs over pdngen's arrays), TM1.b 3 (taps), M2.b 2 (die top edge) | top-route-8 |
-| Antenna nets, top | none | 11 over the ratio after one antenna round (229 before it) | top-route-8 |
+| Router markers and kit DRC, top | none | router 0; sign-off routing check 3 shorts of the inner supply taps with the partitions' TopMetal1; kit DRC not finished when the run was stopped | top-route-11 |
+| Antenna nets, top | none | 0 (sign-off antenna check passed; 9 after the route stage, 0 after the ECO's round) | top-route-11 |
 
 The run table and the records of every run that decided something are in
 `runs/`, the sign-off figures of the whole runs in `runs/signoff.csv`.
