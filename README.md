@@ -123,41 +123,30 @@ changes.
 
 ## Open items
 
-- The top is not signed off. Its whole sign-off run on top-route-8 leaves
-  these misses, each in `signoff/pending` with its figure: setup -0.227 ns
-  in func and bist (17 endpoints in the position logs, weak drivers on long
-  wires), one input buffer at 328 fF against 300, 8 pos_clk register clock
-  pins at up to 185 ps of slew against 150 (their leaf buffer stands in the
-  spine, 1.15 mm from them), 11 antenna nets, three shorts of VDD with north
-  pins at the die's top edge (routing check and LVS: the pads of the via
-  stack on the pocket's top rail cover three pins; the router reported none)
-  and the top's own VSS drop of 0.867% against 0.8%; the shorts and the
-  drop's worst point lie in the north-west pocket of port buffers. The kit's
-  DRC finds TopVia2 arrays overlapping at the spine ends of the partition
-  columns (TV2.a 904, TV2.b 6,536), the taps' TopMetal1 spacing (3) and two
-  Metal2 spacings at the same via pads as the shorts. The floorplan stage
-  now removes their causes (commits `c20016b`, `58d26ac` and `aecc0da`);
-  geometry probes on that stage find the tap spacing, the cut pairs and the
-  pin overlaps on top-route-8's floorplan and none on the new one. None of
-  it is built through routing yet.
-- The timing ECO stage (`make LEVEL-eco`) does not yet serve the top: it
-  frees the scan enable without the clock stage's flow-only multicycle, so
-  its setup repair read -4.6 ns on the scan enable pins and stopped on
-  RSZ-0074. Its result is also not what the stream and sign-off read.
-- Flat timing over both levels misses setup by 0.473 ns (the same path as
-  sign-off's, read 0.25 ns worse) and hold by 0.022 ns at the fast corner
-  (west sensor inputs into their first registers, whose port budgets count
-  from the mean arrival over both levels). It stands in `signoff/pending`.
-- The floorplan fixes of commits `c20016b` (tap spacing), `58d26ac` (TopVia2
-  arrays kept clear of existing cuts) and `aecc0da` (no rail along the die's
-  top edge in the pocket) came after top-route-8's floorplan and have been
-  checked on the floorplan stage only, by geometry probes that find the
-  faults on top-route-8's floorplan and none on the new one; top-route-8's
-  stream keeps those errors and shorts.
-- The route stage's report reads the global route's estimate rather than its
-  own extraction, so it is no guide to the routed timing. route.tcl is shared
-  with the partition and was left so that the signed-off partition is not
-  re-keyed.
+- The top is not signed off. Its whole sign-off run on top-route-11 was
+  stopped before the kit's DRC had finished, so the top has no verdict and no
+  DRC figure for this build. Three of its checks failed, each in
+  `signoff/pending`: 100 register clock pins at up to 331 ps of slew (the
+  clock stage's legalization moved clk leaf buffers up to 1.4 mm from their
+  registers in the spine, where the transition target's repair buffers had
+  filled the rows), and three shorts of the inner supply taps with the
+  partitions' TopMetal1 (routing and LVS), which the 12 µm margin straps
+  brought: the inner strap now lies over the partitions' edge, and the tap's
+  TopMetal1 reach lands on the partition's supply of the other net. The
+  grid geometry check finds these overlaps since commit `999e40e`; neither is
+  fixed in the flow yet.
+- Flat timing over both levels reads setup 0.295 ns short inside log B's
+  write data (5 endpoints), where sign-off and the ECO read +0.086 ns on the
+  top alone; the difference is not traced.
+- The top holds a transition target of 1.5 ns after its clock tree, against
+  the plan's 1.0 ns, since 1.0 ns throughout overflowed the spine's west end
+  (run top-route-10); its worst data transition is 1.48 ns.
+- The pin order follows placement within each interface's stretch of edge and
+  is written per edge by `make handoff`; it is not yet held to a fixed list
+  in the integration notes.
+- The route stage's own report reads the global route's estimate; the ECO
+  stage reports timing on its extraction, which on top-route-11 equalled
+  sign-off's setup and hold to the picosecond.
 - The partition's memory clock lead is 1.20 ns against about 1.3 ns in the
   plan, capped by its register tree's insertion budget; hold at the memories is
   met at every corner.
