@@ -210,6 +210,39 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers after round 5 and after the antenna round; sign-off routing check 3 shorts; kit DRC TV2.a 904, TV2.b 6,536, TM1.b 3, M2.b 2 (whole sign-off run, 7,330 s)
      - 852,015 (without fill, 1,012 diodes among them)
      - Top fourth pass
+   * - band-route-3
+     - tds_band
+     - ``53707fc``
+     - synthesis to GDS with the transition target and the ECO stage (flow ``a3d5c64``); whole sign-off, SIGNOFF PASS
+     - +0.905 (sign-off)
+     - 0
+     - +0.057 (fast, sign-off)
+     - 0 (routing stage)
+     - 0 router markers; kit DRC 0
+     - 313,800
+     - Top fifth pass
+   * - top-route-10
+     - urbania_tds
+     - ``53707fc``
+     - synthesis to routing, 1.0 ns transition target throughout (flow ``94d947e``); route stage failed in its antenna round (DPL-0036)
+     - not timed
+     - not timed
+     - not timed
+     - 376 (routing stage)
+     - 422 router markers after twelve rounds
+     - not kept
+     - Top fifth pass
+   * - top-route-11
+     - urbania_tds
+     - ``53707fc``
+     - synthesis to GDS with the ECO stage (flow ``928fedf``); whole sign-off from ``486b574`` stopped before DRC finished
+     - +0.086 (sign-off, func and bist)
+     - 0
+     - +0.070 (fast, sign-off)
+     - 31 (routing stage)
+     - 0 router markers; sign-off routing check 3 shorts at the taps; kit DRC not finished
+     - 867,909 (without fill, 1,100 diodes among them)
+     - Top fifth pass
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

@@ -145,8 +145,8 @@ changes.
   is written per edge by `make handoff`; it is not yet held to a fixed list
   in the integration notes.
 - The route stage's own report reads the global route's estimate; the ECO
-  stage reports timing on its extraction, which on top-route-11 equalled
-  sign-off's setup and hold to the picosecond.
+  stage reports timing on its extraction, which on top-route-11 came within
+  a picosecond of sign-off's setup and hold.
 - The partition's memory clock lead is 1.20 ns against about 1.3 ns in the
   plan, capped by its register tree's insertion budget; hold at the memories is
   met at every corner.
