@@ -242,3 +242,86 @@ clock tree 267 s, route 2,942 s, ECO 1,346 s, mode timing 136 s, stream 15 s.
   on the result (``reports/eco_modes.txt``): func and bist setup +0.086 ns,
   shift setup +7.435 ns, hold +0.070 ns (fast) and +0.237 ns (slow) in every
   mode.
+
+Sign-off of top-route-11
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run (``signoff run signoff/urbania_tds.toml -j 8 --record``, from
+commit ``486b574``, after the top's pending rows of top-route-8 were removed)
+was stopped at the session's end, about 50 minutes in, while the kit's DRC was
+still running. It wrote no verdict and no figures to ``runs/signoff.csv``.
+Its log shows, check by check:
+
+* passed (24): lock, design, size, bench, placement, antenna, grid,
+  structure, crossings, coverage, equiv, parasitics, electrical (28 items),
+  slack (57 items), corners, macros, constrained, exceptions, gatesim, sdc,
+  power, ir, rtl, mutants;
+* failed (3): clocks, routing, lvs;
+* not reached: drc, levels, goals, faults, record.
+
+From its reports: setup +0.0855 ns in func and bist at the slow corner
+(+7.435 ns in shift), hold +0.0697 ns at the fast corner in every mode, the
+same as the ECO's extraction to within a picosecond. The top's own drop at the
+workload's power is 0.56% on VDD (6.67 mV) and 0.67% on VSS (8.01 mV), against
+0.8% (top-route-8: VSS 0.867%). The top's own cells draw 47.1 mW (sign-off's
+instance power).
+
+The failures:
+
+::
+
+    FAIL  clocks       fail slew/func/typ_1p20V_25C: 331.33 ps (at most 150), spine_clamp[2]$_DFF_PN0_/CLK; 100 of 6999 pins over
+    FAIL  routing      fail shorts: 3 shorts: VSS to the obstruction of u_band2 on TopMetal1 at 3506.870 2601.610 um,
+                       VDD to the obstruction of u_band1 on TopMetal1 at 712.570 23.180 um, VDD to VSS on TopVia2 at 713.630 22.950 um
+    FAIL  lvs          fail shorts: 1 shorts: VDD [_36113_/VDD (2508.96, 1309.77)] with VSS [_36113_/VSS (2508.96, 1309.77)]
+
+* Clock slew: the clock stage legalizes its new buffers with a displacement
+  of up to 1,000 µm. In top-route-11 the leaf buffers of clk at the spine's
+  east part stand up to 1.4 mm from their registers
+  (``clkbuf_9_348__f_clk_regs`` at x = 4,207 µm drives seven registers at x =
+  2,819 to 3,115 µm). The transition target's repairs put about 600 more
+  buffers into the spine ahead of the tree than top-route-8 had, so the
+  legalizer found no room near the sinks. The fix belongs in the clock stage
+  (leaf buffers placed and legalized ahead of the other cells, or space kept
+  for them).
+* Tap shorts: with 12 µm margin straps the inner strap lies over the
+  partitions' outer 14 µm. The inner net's tap reaches it through TopMetal1
+  and a TopVia2 array, and those land on the partition's own TopMetal1 supply
+  of the other net. The floorplan's grid geometry check now reads each
+  partition's database and finds 67 such overlapping shapes on this
+  floorplan, none on the floorplan of ``aecc0da``. The fix belongs in the tap
+  geometry (the inner net reaching its strap in TopMetal2 through a gap in
+  the outer strap, or the inner strap kept in the margin where the taps
+  land).
+
+Own checks on top-route-11
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the stopped run's netlist, parasitics and power, with the partition of
+band-route-3:
+
+================  ====================================================  ======
+Check             Result                                                Verdict
+================  ====================================================  ======
+scan-shift-top    20 chains flush: 19 on clk of 730 to 736 flops,       PASS
+                  595 on pos_clk
+bist-netlist      all 18 memories pass                                  PASS
+clock-insertion   latest 3.278 ns, mean 2.885 ns, earliest 1.582 ns     PASS
+flat-timing       setup -0.295 ns (func and bist, slow, 5 endpoints),   FAIL
+                  hold +0.034 ns (fast)
+utilization       42.6% of the core less macros                         PASS
+power-grid        VDD 9.09 mV, VSS 10.58 mV at 1.25 times peak;         PASS
+                  worst current density 0.61 of the 70% limit
+================  ====================================================  ======
+
+Flat timing's worst path is the ECO's and sign-off's worst path inside log B
+(``u_pos_log.g_row[1].din[0]`` to ``din[31]``), read 0.38 ns worse over both
+levels; we have not traced the difference. The merged drop map of VSS (blue
+0 mV, yellow 24 mV; worst 10.58 mV at ``clkbuf_9_478__f_clk_regs``, (3,921.4,
+1,472.3) µm) is ``runs/urbania_tds_merged_ir_vss.png``. The tap currents at
+1.25 times peak are 28.5 to 42.2 mA on VDD (the north taps the highest) and
+32.9 to 35.2 mA on VSS.
+
+The worst data transition on the stopped run's netlist and slow-corner
+parasitics (``scripts/worst_slew.tcl``) is 1.48 ns (``place13103/A``), with
+409 pins over 1.0 ns and none over the top's 1.5 ns.
