@@ -1,6 +1,10 @@
 Own checks on the latest databases
 ==================================
 
+The figures below are those of top-route-8 and band-route-2. The own checks
+on the later runs top-route-11 and band-route-3 are in the record "Top fifth
+pass".
+
 The project's own checks cover what the sign-off command does not measure.
 Each has a ``-fails`` target that feeds it a deliberate defect and passes only
 when the check fails on it for the expected reason. The partition's inputs are

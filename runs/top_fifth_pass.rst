@@ -248,8 +248,7 @@ Sign-off of top-route-11
 
 The whole run (``signoff run signoff/urbania_tds.toml -j 8 --record``, from
 commit ``486b574``, after the top's pending rows of top-route-8 were removed)
-was stopped at the session's end, about 50 minutes in, while the kit's DRC was
-still running. It wrote no verdict and no figures to ``runs/signoff.csv``.
+was stopped at the session's end while the kit's DRC was still running. It wrote no verdict and no figures to ``runs/signoff.csv``.
 Its log shows, check by check:
 
 * passed (24): lock, design, size, bench, placement, antenna, grid,
