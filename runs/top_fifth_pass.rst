@@ -293,6 +293,13 @@ The failures:
   the outer strap, or the inner strap kept in the margin where the taps
   land).
 
+The kit's DRC decks that had finished when the run was stopped (all but the
+longest) found 6 markers, all at the inner supply taps: Slt.c.TM1 5, the
+TopMetal1 reach of each inner tap (40 by 34 µm, for example the polygon from
+(708.76, 0) to (748.76, 34) µm), which is wider than the 30 µm above which the
+kit wants slits, and TM1.b 1 beside the south tap at x = 3,867.8 µm. The taps
+were 30 µm wide before this pass and should go back to that width.
+
 Own checks on top-route-11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

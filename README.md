@@ -62,7 +62,7 @@ causes.
 | Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-route-3; top-route-8 |
 | Top utilization, routed | no target for the top | 42.6% of the core less macros (867,909 µm² of standard cells, 1,100 diodes among them) | `make utilization`, top-route-11 |
 | Router and kit DRC markers, partition | none | 0 and 0 | band-route-3 |
-| Router markers and kit DRC, top | none | router 0; sign-off routing check 3 shorts of the inner supply taps with the partitions' TopMetal1; kit DRC not finished when the run was stopped | top-route-11 |
+| Router markers and kit DRC, top | none | router 0; sign-off routing check 3 shorts of the inner supply taps with the partitions' TopMetal1; kit DRC not finished when the run was stopped, its finished decks Slt.c.TM1 5 and TM1.b 1 at the inner taps | top-route-11 |
 | Antenna nets, top | none | 0 (sign-off antenna check passed; 9 after the route stage, 0 after the ECO's round) | top-route-11 |
 
 The run table and the records of every run that decided something are in
@@ -133,8 +133,10 @@ changes.
   partitions' TopMetal1 (routing and LVS), which the 12 µm margin straps
   brought: the inner strap now lies over the partitions' edge, and the tap's
   TopMetal1 reach lands on the partition's supply of the other net. The
-  grid geometry check finds these overlaps since commit `999e40e`; neither is
-  fixed in the flow yet.
+  grid geometry check finds these overlaps since commit `999e40e`. The DRC
+  decks that finished before the run was stopped found 6 markers at the same
+  inner taps, whose 40 µm TopMetal1 reach is wider than the kit allows without
+  slits (Slt.c.TM1 5, TM1.b 1). None of these is fixed in the flow yet.
 - Flat timing over both levels reads setup 0.295 ns short inside log B's
   write data (5 endpoints), where sign-off and the ECO read +0.086 ns on the
   top alone; the difference is not traced.
