@@ -30,8 +30,8 @@ them slack (setup +0.086 ns, hold +0.070 ns), electrical, antenna, ir (VDD
 0.56%, VSS 0.67%), power, gatesim, crossings and grid. Three failed, each now
 in `signoff/pending` with its figure: clocks (100 clock pins at up to 331 ps of
 slew), routing (three shorts of the supply taps with the partitions' TopMetal1)
-and lvs (the short those make). The run record "Top fifth pass" gives their
-causes.
+and lvs (the short those make); the DRC decks that had finished found 6
+markers at the same taps. The run record "Top fifth pass" gives their causes.
 
 ## Targets and results
 
