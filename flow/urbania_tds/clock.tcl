@@ -179,18 +179,23 @@ proc place_cell {master name x y} {
   return $inst
 }
 
-# The west margin has no rows between the spine and the port buffers' pocket,
-# so the tree builder's leaves for the pocket's pos_clk registers were
-# legalized into the spine, 1.15 mm from them, and 8 of their clock pins saw
-# up to 185 ps of slew (run top-route-8). Registers more than leaf_reach_um
-# from their leaf get a leaf of their own at their centre, fed by the old
-# leaf's parent, so that only a buffer input sees the long wire.
-set leaf_reach_um 300.0
-proc localize_leaves {clock} {
+# Leaves far from their registers. The west margin has no rows between the
+# spine and the port buffers' pocket, so the tree builder's leaves for the
+# pocket's pos_clk registers were legalized into the spine, 1.15 mm from
+# them, and 8 of their clock pins saw up to 185 ps of slew (run
+# top-route-8). In the spine, leaves of clk stood on its edge rows up to
+# 1.3 mm east of their registers, and 100 clock pins saw up to 331 ps (run
+# top-route-11). A leaf whose registers are all more than leaf_reach_um away
+# moves to their centre; registers far from a leaf that also has near ones
+# get a leaf of their own at their centre, fed by the old leaf's parent.
+# Either way only a buffer input sees the long wire.
+set leaf_reach_um 200.0
+proc localize_leaves {} {
   set reach [expr {$::leaf_reach_um * $::dbu}]
   set added 0
+  set moved 0
   foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match "*leaf_$clock" [$net getName]]} continue
+    if {[$net getSigType] ne "CLOCK" || ![string match "*__leaf_*" [$net getName]]} continue
     set driver NULL
     set far {}
     foreach iterm [$net getITerms] {
@@ -208,8 +213,18 @@ proc localize_leaves {clock} {
       }
     }
     if {![llength $far]} continue
-    set parent [[[$driver getInst] findITerm A] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     lassign [pin_centre $far] x y
+    if {[llength $far] == [llength $loads]} {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
+      puts [format "%s: leaf moves %.0f um to its %d registers" [$net getName] \
+        [expr {(abs($x - $dx) + abs($y - $dy)) / double($::dbu)}] [llength $loads]]
+      incr moved
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
     set name "[[$driver getInst] getName]_local"
     set buffer [place_cell sg13g2_buf_8 $name $x $y]
     set out [odb::dbNet_create $::block ${name}_out]
@@ -224,9 +239,9 @@ proc localize_leaves {clock} {
       [expr {(abs($x - $dx) + abs($y - $dy)) / double($::dbu)}] $name]
     incr added
   }
-  return $added
+  puts "$moved leaves moved to their registers, $added leaves added"
 }
-localize_leaves pos_clk
+localize_leaves
 
 split_clock_fanout 8
 
@@ -386,6 +401,19 @@ if {[latest_partition] > $partition_limit} {
 # The new buffers stand at their loads' centres, over placed cells, and the
 # rows between the logs leave little room near them.
 detailed_placement -max_displacement {1000 200}
+
+# farthest leaf from its registers once legal
+set farthest 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match "*__leaf_*" [$net getName]]} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads] || ![llength $drivers]} continue
+  lassign [pin_centre $loads] x y
+  lassign [pin_centre $drivers] dx dy
+  set farthest [expr {max($farthest, (abs($x - $dx) + abs($y - $dy)) / double($dbu))}]
+}
+puts [format "farthest leaf %.0f um from its registers' centre" $farthest]
 
 # every register still on a clock net
 foreach register [all_registers -cells] {

@@ -592,9 +592,48 @@ proc tap_shapes {centre} {
   return $shapes
 }
 
+# The partitions' own supply pins on TopMetal1, placed, by net
+proc partition_supply_boxes {net} {
+  set boxes {}
+  foreach inst [dict values $::partitions] {
+    lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] x0 y0 x1 y1
+    set orient [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getName] ne $net} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+          set a0 [$box xMin]
+          set a1 [$box xMax]
+          set b0 [$box yMin]
+          set b1 [$box yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$x1 - $a1}] [expr {$x1 - $a0}]] u0 u1
+          } else {
+            lassign [list [expr {$x0 + $a0}] [expr {$x0 + $a1}]] u0 u1
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$y1 - $b1}] [expr {$y1 - $b0}]] v0 v1
+          } else {
+            lassign [list [expr {$y0 + $b0}] [expr {$y0 + $b1}]] v0 v1
+          }
+          lappend boxes [list $u0 $v0 $u1 $v1]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+set partition_tm1 [dict create VDD [partition_supply_boxes VDD] VSS [partition_supply_boxes VSS]]
+
 # A tap's shapes keep the layer's spacing from the other net: a tap that
 # only avoided overlap stood 0.24 um from a column's stub of the other net
-# (TM1.b at three taps of run top-route-7).
+# (TM1.b at three taps of run top-route-7). The inner strap lies over the
+# partitions' edge, so the inner tap's TopMetal1 also keeps clear of the
+# partitions' own TopMetal1 of the other net, which it shorted at 40 um
+# (run top-route-11), and either meets or keeps the spacing from that of its
+# own net.
 proc tap_conflicts {shapes} {
   foreach {net shape} $shapes {
     set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
@@ -604,6 +643,15 @@ proc tap_conflicts {shapes} {
       set halo [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
       if {[overlaps $halo [supply_boxes $other $layer]]} {
         return 1
+      }
+      if {$layer ne "TopMetal1"} continue
+      if {[overlaps $halo [dict get $::partition_tm1 $other]]} {
+        return 1
+      }
+      foreach own [dict get $::partition_tm1 $net] {
+        if {[overlaps $halo [list $own]] && ![overlaps $box [list $own]]} {
+          return 1
+        }
       }
     }
   }

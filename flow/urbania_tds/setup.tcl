@@ -44,7 +44,9 @@ set tm2_strap_pitch 60.0
 # TopMetal2.
 set margin_strap_width 12.0
 set margin_strap_spacing 2.0
-set tap_width 40.0
+# An inner tap's TopMetal1 runs 34 um from the die edge to its strap, so at
+# 40 um wide it needed slits (Slt.c.TM1 on run top-route-11).
+set tap_width 30.0
 set tap_depth 6.0
 
 # Scan: the top's own chains by port index and clock. Chains 0 to 15 pass
