@@ -4,6 +4,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 top=build/signoff/urbania_tds
 band=build/signoff/tds_band
 out=build/own_checks/flat_timing

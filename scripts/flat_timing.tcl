@@ -21,11 +21,15 @@ proc need {file} {
 }
 
 # views
-# The memories are characterized at -55 C for the fast corner.
+# Cells are timed from the flow platform's Liberty, which the flow, the
+# partition's views and sign-off read. The PDK's own copy is a later
+# revision with separate rise and fall pin capacitances, which read log B's
+# write data 0.38 ns slower (run top-route-11). The memories are
+# characterized at -55 C for the fast corner.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set memory_corner [dict get {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C
   fast_1p32V_m40C fast_1p32V_m55C} $corner]
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
 foreach memory {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   lappend libraries $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
 }
