@@ -302,7 +302,15 @@ check-floorplan-fails: build/tds_band/place.odb
 	  tds_band --flip-memory 2>&1) || status=$$?; \
 	echo "$$log" | grep -E "^(FAIL|      turned)|failed$$" || true; \
 	test $$status -ne 0 && echo "$$log" | grep -q "^FAIL .*its pins face the channel"
-.PHONY: check-floorplan check-floorplan-fails check-floorplan-chains-fails
+
+# The same check, with two pins of the partition's edge swapped in memory
+# only, must fail on that edge's pin order.
+check-floorplan-pins-fails: build/tds_band/place.odb
+	@status=0; log=$$(openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  tds_band --swap-pins 2>&1) || status=$$?; \
+	echo "$$log" | grep -E "^(FAIL|      swapped)|failed$$" || true; \
+	test $$status -ne 0 && echo "$$log" | grep -q "^FAIL .* edge pins in the order"
+.PHONY: check-floorplan check-floorplan-fails check-floorplan-chains-fails check-floorplan-pins-fails
 
 # Supply grid geometry of both floorplans: TopVia2 cut spacing, signal pins
 # against supply shapes, and the two nets' spacing on the top metals.

@@ -84,13 +84,48 @@ between two layers (Metal3 and Metal5 on the west and east edges, Metal2 and
 Metal4 on the north and south edges), so the order of the bits is that of the
 placement and not by bus and bit.
 
-``make handoff`` writes the order of each edge from the block's LEF, one file
-per edge (``urbania_tds_pins_west.csv`` and so on, and the same for the
-partition), with the pin, its bus and bit, its layer and its position along
-the edge. These files are the pin order for the neighbours. The order is not
-yet held to a fixed list, so it can change with any rebuild of the
-floorplan, and the neighbours must take it from the hand-off of the release
-they integrate.
+That order is held to a fixed list. The lists are kept in
+``doc/pin_order/``, one file per edge and level, and ``scripts/pin_order.py``
+writes them from each level's routed LEF with the pin, its bus and bit, its
+layer and its position along the edge (from the die's south-west corner). The
+floorplan check (``scripts/check_floorplan.py``) holds each level's own
+database to them. Every signal pin must sit on its listed edge, in the listed
+order and on the listed layer, and a missing or malformed list fails the
+check. Positions are printed by the check but not held, because they move with
+the die size and the spine. The neighbours take them from the LEF of the
+release they integrate, and ``make handoff`` writes the same files from that
+LEF into the hand-off. A rebuild that changes the order fails the check. An
+intended change needs the lists written again (``doc/pin_order/README`` gives
+the commands), agreed with the neighbours and committed with it.
+
+The west and east lists run from south to north and the north and south lists
+from west to east.
+
+.. csv-table:: West edge, sensor interface
+   :file: pin_order/urbania_tds_pins_west.csv
+   :header-rows: 1
+
+.. csv-table:: East edge, defect detector
+   :file: pin_order/urbania_tds_pins_east.csv
+   :header-rows: 1
+
+.. csv-table:: North edge, interferometer receiver and register host
+   :file: pin_order/urbania_tds_pins_north.csv
+   :header-rows: 1
+
+.. csv-table:: South edge, test controller, clock and reset
+   :file: pin_order/urbania_tds_pins_south.csv
+   :header-rows: 1
+
+Each partition has its 183 pins on the south edge of its own layout, on
+Metal4 east of the memories, and its west, east and north lists are empty. The
+list is in the partition's own coordinates. In the top, bands 2 and 3 are
+placed MY and R180, so their pins run from east to west, and bands 1 and 3 are
+placed MX and R180, so their pin edge faces north onto the spine.
+
+.. csv-table:: Partition, south edge
+   :file: pin_order/tds_band_pins_south.csv
+   :header-rows: 1
 
 
 Clocks and resets

@@ -2,12 +2,14 @@
 
 Run inside OpenROAD from the repository root:
     openroad -no_init -exit -python scripts/check_floorplan.py LEVEL [--stage STAGE] [--flip-memory]
-        [--chains REPORT]
+        [--swap-pins] [--chains REPORT]
 --stage names the database to hold (place by default, global_place in CI).
 --flip-memory turns one macro over before the checks, which must then fail.
+--swap-pins swaps two pins of one edge before the checks, which must then fail.
 --chains reads the top's chain lengths from another scan report than the scan stage's.
 """
 
+import csv
 import re
 import sys
 import tomllib
@@ -16,6 +18,8 @@ import odb
 
 SCAN_READY_FLOPS = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+EDGE_SIDES = {"west": "left", "east": "right", "north": "top", "south": "bottom"}
+PIN_ORDER_HEADER = ["order", "pin", "bus", "bit", "layer", "position_um"]
 
 
 def read_settings(level):
@@ -328,6 +332,98 @@ def check_top(check, block, settings, limits, floorplan_block, chain_report):
     check_layers(check, block, settings, limits)
 
 
+def read_pin_order(path):
+    """Pin, layer and position of each row of a list that scripts/pin_order.py wrote."""
+    with open(path, newline="") as listing:
+        rows = list(csv.reader(listing))
+    if not rows or rows[0] != PIN_ORDER_HEADER:
+        raise ValueError(f"header is not {','.join(PIN_ORDER_HEADER)}")
+    entries = []
+    for order, row in enumerate(rows[1:]):
+        if (len(row) != len(PIN_ORDER_HEADER) or row[0] != str(order) or not row[1]
+                or row[4] not in LAYER_ORDER):
+            raise ValueError(f"row {order + 2} is malformed: {row}")
+        position = float(row[5])
+        if entries and position < entries[-1][2]:
+            raise ValueError(f"row {order + 2} lies before the row above it")
+        entries.append((row[1], row[4], position))
+    return entries
+
+
+def edge_pins(block):
+    """Signal pins of each edge in order along it (west and east from south), and those on no edge."""
+    die = block.getDieArea()
+    pins = {edge: [] for edge in EDGE_SIDES}
+    off_edge = []
+    for bterm in signal_bterms(block):
+        side, box = pin_edge(block, bterm)
+        if side is None:
+            off_edge.append(bterm.getName())
+            continue
+        edge = next(edge for edge, name in EDGE_SIDES.items() if name == side)
+        if side in ("left", "right"):
+            along = microns(block, (box.yMin() + box.yMax()) / 2 - die.yMin())
+        else:
+            along = microns(block, (box.xMin() + box.xMax()) / 2 - die.xMin())
+        pins[edge].append((along, bterm.getName(), pin_layer(bterm), bterm))
+    for entries in pins.values():
+        entries.sort(key=lambda entry: entry[:2])
+    return pins, off_edge
+
+
+def check_pin_order(check, block, level):
+    # Positions are reported but not held, because they move with the die
+    # size and the spine and the neighbours take them from the LEF. The order
+    # and layers are what their wiring follows.
+    pins, off_edge = edge_pins(block)
+    check.expect(not off_edge, f"every signal pin on a die edge ({len(off_edge)} not: {off_edge[:4]})")
+    for edge, side in EDGE_SIDES.items():
+        path = f"doc/pin_order/{level}_pins_{edge}.csv"
+        what = f"{edge} ({side}) edge pins in the order and on the layers of {path}"
+        try:
+            listed = read_pin_order(path)
+        except (OSError, ValueError) as error:
+            check.expect(False, f"{what} (list unreadable: {error})")
+            continue
+        found = [(name, layer) for _, name, layer, _ in pins[edge]]
+        differ = [order for order in range(max(len(found), len(listed)))
+                  if order >= len(found) or order >= len(listed) or found[order] != listed[order][:2]]
+        positions = {name: along for along, name, _, _ in pins[edge]}
+        shifts = [abs(positions[name] - position) for name, _, position in listed if name in positions]
+        if not differ:
+            check.expect(True, f"{what} ({len(found)} pins, positions within "
+                         f"{max(shifts, default=0.0):.3f} um of the list)")
+            continue
+        first = differ[0]
+        seen = " on ".join(found[first]) if first < len(found) else "nothing"
+        wanted = " on ".join(listed[first][:2]) if first < len(listed) else "nothing"
+        check.expect(False, f"{what} ({len(found)} found, {len(listed)} listed, {len(differ)} differ, "
+                     f"first at {first}: {seen} where the list has {wanted})")
+
+
+def swap_pins(block):
+    """Swaps two pins of one layer in the middle of the fullest edge."""
+    pins, _ = edge_pins(block)
+    edge = max(pins, key=lambda name: len(pins[name]))
+    entries = pins[edge]
+    first = entries[len(entries) // 2]
+    second = next(entry for entry in entries[len(entries) // 2 + 1:]
+                  if entry[2] == first[2] and entry[0] != first[0])
+    shapes = []
+    for entry in (first, second):
+        bpin = list(entry[3].getBPins())[0]
+        box = list(bpin.getBoxes())[0]
+        shapes.append((bpin, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for (bpin, *_), (_, layer, x0, y0, x1, y1) in zip(shapes, reversed(shapes)):
+        bterm = bpin.getBTerm()
+        status = bpin.getPlacementStatus()
+        odb.dbBPin.destroy(bpin)
+        moved = odb.dbBPin.create(bterm)
+        odb.dbBox.create(moved, layer, x0, y0, x1, y1)
+        moved.setPlacementStatus(status)
+    print(f"      swapped {first[1]} and {second[1]} on the {edge} edge")
+
+
 def chain_lengths(path):
     """Flops per chain in a scan stage's report, a partition's flops counted where a chain passes it."""
     partition = {}
@@ -362,6 +458,7 @@ def check_chain_balance(check, path):
 def main():
     level = sys.argv[1]
     flip = "--flip-memory" in sys.argv[2:]
+    swap = "--swap-pins" in sys.argv[2:]
     settings = read_settings(level)
     with open(f"signoff/{level}.limits.toml", "rb") as limits_file:
         limits = tomllib.load(limits_file)
@@ -375,6 +472,8 @@ def main():
         victim.setOrient("MY" if victim.getOrient() in ("R0", "MX") else "R0")
         victim.setPlacementStatus(status)
         print(f"      turned {victim.getName()} over to {victim.getOrient()}")
+    if swap:
+        swap_pins(block)
     check = Check(level)
     if level == "tds_band":
         check_partition(check, block, settings, limits, floorplan_block)
@@ -382,6 +481,7 @@ def main():
         chain_report = (sys.argv[sys.argv.index("--chains") + 1] if "--chains" in sys.argv
                         else "build/urbania_tds/reports/scan_chains.txt")
         check_top(check, block, settings, limits, floorplan_block, chain_report)
+    check_pin_order(check, block, level)
     print(f"{level}: {len(check.failures)} failed")
     sys.exit(1 if check.failures else 0)
 
