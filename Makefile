@@ -233,13 +233,18 @@ handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 
 # The whole sign-off: both levels from their sources to GDS and views, the
 # sign-off command on each with its figures recorded, then the project's own
-# checks. Every check runs, and the target fails if any of them failed.
+# checks, each also on its bad input. A level with no row in signoff/pending
+# then runs the release bars. Every check runs, and the target fails if any
+# of them failed.
 OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist
 signoff: handoff
 	@status=0; \
-	signoff run signoff/tds_band.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/urbania_tds.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
+	$(MAKE) -k $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) || status=1; \
+	for level in $(LEVELS); do \
+	  if grep -q "^$$level:" signoff/pending; then echo "$$level has open rows in signoff/pending: no release run"; \
+	  else signoff run signoff/$$level.toml -j $(THREADS) --release || status=1; fi; \
+	done; \
 	exit $$status
 .PHONY: signoff
 
