@@ -143,9 +143,15 @@ shift) and has no phase relation to ``clk``. The block crosses it internally.
 
 ``rst_n`` and ``pos_rst_n`` are active low and may be asserted at any time,
 independently of each other and of the clocks. The block releases them
-synchronously inside. After a core reset the register host must write the
-settings and CTRL.ENABLE again. With ``test_mode`` high the resets reach the
-flops directly.
+synchronously inside, through two flops on the clock of each domain. At power-up
+both resets must stay low until ``clk`` and ``pos_clk`` run, and may then be
+released in either order. The core logic leaves reset two ``clk`` edges after
+``rst_n`` rises, and a register request made earlier waits for it. The
+register host then writes the settings and
+CTRL.ENABLE, and must do so again after every core reset, since every register
+returns to 0. A BIST run and a scan test both leave the memories and flops
+undefined, so each must be followed by a core reset before functional traffic.
+With ``test_mode`` high the resets reach the flops directly.
 
 
 Supply
@@ -160,6 +166,18 @@ the block's LEF. The chip connects its core-supply pads to these taps in
 TopMetal2 and must size those connections for the tap currents of the merged
 IR report. The block uses TopMetal1 and TopMetal2 for its grid, and its signals
 stay at or below TopMetal1.
+
+
+Keep-outs and routing over the block
+====================================
+
+The block's LEF obstructs every routing layer, Metal1 to TopMetal2, over the
+whole die apart from the pins. The chip routes no signal and no supply over
+the block. Signal pins are at the die edge on Metal3 and Metal5 (west and east
+edges) and on Metal2 and Metal4 (north and south edges), and the supply taps
+are TopMetal2 shapes 30 µm wide that reach 6 µm into the die from the north and
+south edges. The chip's core supply straps must meet the taps in TopMetal2
+from outside the die.
 
 
 Hand-off views

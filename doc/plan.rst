@@ -828,7 +828,13 @@ the partitions therefore move to the nearest spine row, while the port buffers
 stay at the pins and the ``pos_clk`` registers stay near their own clock's pin.
 
 The tree builder makes the register tree of the spine alone, with a buffer
-every 300 µm. Left to it, the partition pins joined the macro tree with the
+every 300 µm. Its leaves do not always stay with their registers: on the
+spine's edge rows some stood up to 1.3 mm east of them, and 100 register
+clock pins saw up to 331 ps of slew (run top-route-11). After the tree is
+built, a leaf whose registers all lie more than 200 µm away moves to their
+centre, and registers more than 200 µm from a leaf that also has near ones get
+a leaf of their own, fed by the old leaf's parent. The long wire then reaches
+only a buffer input. Left to it, the partition pins joined the macro tree with the
 clock gates and were reached at 2.26 ns, and with a buffer every 100 µm the
 spine's mean register arrival was 3.8 ns. The partition pins therefore get a
 branch of their own from the root buffer at the clock pin: one repeater up the
@@ -1034,8 +1040,16 @@ and the north edge, 12 µm wide each, and every top column crosses both and
 joins the one of its own net. The net whose margin strap lies outermost
 reaches it from its tap in TopMetal2. The other net's tap drops to TopMetal1,
 crosses under that strap and rises to its own strap through an array of about
-120 TopVia2 cuts. The taps are 40 µm wide and 6 µm deep. The inner margin
+120 TopVia2 cuts. The taps are 30 µm wide and 6 µm deep. The inner margin
 strap lies over the partitions' outer 14 µm, where the top owns TopMetal2.
+The inner tap's TopMetal1 therefore also runs over the partition's edge, where
+the partition has its own TopMetal1 supply pins. The floorplan stage moves each
+tap pair along the edge until that TopMetal1 keeps the layer's spacing from
+every partition pin of the other net (and either overlaps or keeps the spacing
+from those of its own net). At 40 µm wide and placed without that rule, the
+inner taps shorted to the partitions' pins (run top-route-11), and their 34 µm
+long TopMetal1 needed slits, which the kit requires on TopMetal1 wider than
+30 µm.
 
 The margin straps carry each tap's current sideways to the columns, up to
 about 15 mA each way beside a tap. At the 4 µm of the first layout, sign-off
@@ -1055,28 +1069,28 @@ drops a third of that.
      - Current per tap (estimate)
    * - South
      - W/6
-     - 749 µm
-     - 40 µm
+     - 795 µm
+     - 30 µm
      - 40 mA
    * - South
      - W/2
-     - 2,327 µm (channel)
-     - 40 µm
+     - 2,311 µm (channel)
+     - 30 µm
      - 41 mA
    * - South
      - 5W/6
-     - 3,908 µm
-     - 40 µm
+     - 3,898 µm
+     - 30 µm
      - 39 mA
    * - North
      - W/4
      - 1,179 µm
-     - 40 µm
+     - 30 µm
      - 45 mA
    * - North
      - 3W/4
-     - 3,490 µm
-     - 40 µm
+     - 3,472 µm
+     - 30 µm
      - 44 mA
 
 The widths follow from the worst current each wire carries at 1.25 times peak.
@@ -1094,7 +1108,7 @@ the consumers of the current table placed where the floorplan puts them.
    * - TopMetal2 tap
      - 45 mA
      - 4.0 µm
-     - 40 µm
+     - 30 µm
    * - TopMetal2 strap
      - 13 mA
      - 1.2 µm
