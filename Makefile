@@ -214,12 +214,12 @@ tds_band-signoff: tds_band-gds tds_band-views
 # Hand-off views of both levels: GDS, abstract, a Liberty model per corner,
 # netlist, extracted parasitics, stand-alone constraints of every mode and
 # corner, and the pin order of each edge.
-handoff_views = $(foreach level,$(LEVELS),build/$(level)/final.gds \
-  $(foreach view,$(level).lef $(level).v $(level).sdc $(foreach corner,slow typ fast,$(level)_$(corner).lib $(level)_$(corner).spef),build/$(level)/routed/$(view)))
+handoff_views = $(foreach level,$(LEVELS),$(foreach view,$(level).lef $(level).v $(level).sdc $(foreach corner,slow typ fast,$(level)_$(corner).lib $(level)_$(corner).spef),build/$(level)/routed/$(view)))
 handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 	@rm -rf build/handoff
 	@mkdir -p build/handoff
 	cp $(handoff_views) build/handoff/
+	for level in $(LEVELS); do cp build/$$level/final.gds build/handoff/$$level.gds; done
 	for level in $(LEVELS); do for mode in func shift bist; do for corner in slow typ fast; do \
 	  log=build/handoff/$$level.$$mode.$$corner.sdc.log; \
 	  BLOCK=$$level MODE=$$mode CORNER=$$corner OUT=build/handoff openroad -no_init -exit scripts/handoff_sdc.tcl \

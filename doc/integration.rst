@@ -135,8 +135,41 @@ Clocks and resets
 insertion delay from its ``clk`` pin to every flop and memory clock pin is at
 most 5.1 ns in every mode. The chip's tree must match it at the neighbours'
 port registers, since the sensor interface and the defect detector share this
-clock without synchronizers. The measured insertion delay is recorded with the
-flat timing runs.
+clock without synchronizers.
+
+.. list-table:: Insertion delay from the ``clk`` pin over both levels (run
+   top-route-12 with band-route-3, routed and extracted, commit ``ddb7a6c``)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode
+     - Latest
+     - Mean
+     - Earliest
+     - Clock pins
+   * - func
+     - 3.230 ns
+     - 2.833 ns
+     - 1.499 ns
+     - 13,880 flops, 68 memory
+   * - shift
+     - 3.230 ns
+     - 2.833 ns
+     - 1.499 ns
+     - 13,880 flops, 68 memory
+   * - bist
+     - 3.230 ns
+     - 2.833 ns
+     - 1.499 ns
+     - 13,880 flops, 68 memory
+
+These are late arrivals at the slow corner with the 5% late derate
+(``make clock-insertion``). The memories are clocked about 1.3 ns ahead of
+their flops and give the earliest figures. The port budgets count from the
+mean arrival over the flops alone, without derate, which the flat timing runs
+read as 2.701 ns at the slow corner and 1.200 ns at the fast corner in every
+mode. That is the time at which the neighbours' port registers must be
+clocked.
 
 ``pos_clk`` is the interferometer receiver's 40 MHz clock (25 MHz in scan
 shift) and has no phase relation to ``clk``. The block crosses it internally.
@@ -168,6 +201,47 @@ IR report. The block uses TopMetal1 and TopMetal2 for its grid, and its signals
 stay at or below TopMetal1.
 
 
+.. list-table:: Supply taps of run top-route-12 (die x of the tap's centre;
+   currents at 1.25 times peak from the merged analysis in *Urbania-TDS merged
+   supply grid analysis*)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Edge
+     - VDD tap
+     - VDD current
+     - VSS tap
+     - VSS current
+   * - South
+     - 779.8 µm
+     - 29.5 mA
+     - 811.8 µm
+     - 37.1 mA
+   * - South
+     - 2,295.3 µm
+     - 26.3 mA
+     - 2,327.3 µm
+     - 36.7 mA
+   * - South
+     - 3,882.8 µm
+     - 26.6 mA
+     - 3,914.8 µm
+     - 36.0 mA
+   * - North
+     - 1,163.6 µm
+     - 44.3 mA
+     - 1,195.6 µm
+     - 30.8 mA
+   * - North
+     - 3,456.9 µm
+     - 44.1 mA
+     - 3,488.9 µm
+     - 30.3 mA
+
+Each tap is 30 µm wide and 6 µm deep. The block draws 164 mW at its peak
+workload (``workload`` bench run), 137 mA from each rail at 1.2 V.
+
+
 Keep-outs and routing over the block
 ====================================
 
@@ -178,6 +252,43 @@ edges) and on Metal2 and Metal4 (north and south edges), and the supply taps
 are TopMetal2 shapes 30 µm wide that reach 6 µm into the die from the north and
 south edges. The chip's core supply straps must meet the taps in TopMetal2
 from outside the die.
+
+
+Scan and memory BIST
+====================
+
+Scan needs ``test_mode`` high for the whole test. With ``test_scan_enable``
+high, ``clk`` and ``pos_clk`` shift the 20 chains at up to 25 MHz from
+``test_scan_in`` to ``test_scan_out``. A capture is one functional clock
+cycle with ``test_scan_enable`` low. The memories are not on the chains, and
+the test must be followed by a core reset before functional traffic.
+
+.. list-table:: Scan chains (run top-route-12, ``make scan-shift-top``)
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 15
+     - ``clk``
+     - 730 to 736 each: a chain of one partition (467 or 468 flops, chains
+       4k to 4k+3 in ``u_bandk``) and then the top's flops
+   * - 16 to 18
+     - ``clk``
+     - 731 each, the top's flops
+   * - 19
+     - ``pos_clk``
+     - 595, the top's flops of the interferometer clock
+
+A full load therefore takes 736 shift cycles, 29.4 µs at 25 MHz.
+
+Memory BIST tests all 18 memories in one run, through the register port:
+raise ``test_mbist_mode``, wait for STATUS.BIST_READY, write CTRL.BIST_START,
+wait for STATUS.BIST_DONE and read BIST_FAIL, lower ``test_mbist_mode``, and
+apply a core reset. A run takes about 20,500 ``clk`` cycles (0.2 ms at
+100 MHz). *Urbania-TDS interface* gives the register fields and what each
+port does in ``bist`` mode.
 
 
 Hand-off views

@@ -217,3 +217,103 @@ passes only when each fails for its own reason:
      - Load that reaches no tap (cannot run)
 
 Results are recorded with the runs.
+
+
+Results
+=======
+
+These are the figures of run top-route-12 (commit ``ddb7a6c``) with the
+partition of band-route-3, from ``make power-grid`` on the databases and
+power reports of both levels' sign-off runs from that commit. The power comes
+from sign-off's ``power`` check, whose activity is the ``workload`` bench run:
+29.06 mW for each partition and 47.76 mW for the top's own cells and logs,
+164.0 mW in all, so 170.8 mA at 1.2 V and 1.25 times that power.
+
+.. list-table:: Static drop at 1.25 times peak
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Rail
+     - Worst drop
+     - Limit
+     - Where
+   * - VDD
+     - 9.79 mV
+     - 24 mV
+     - ``clkbuf_7_40_0_clk_regs`` at (515.3, 1,404.3) µm, west spine
+   * - VSS
+     - 10.43 mV
+     - 24 mV
+     - ``clkbuf_7_117_0_clk_regs`` at (4,005.4, 1,476.1) µm, east spine
+
+The partitions' cells see at most 7.2 mV, of which their own grid gives
+under 0.8 mV. The maps of the two rails are ``VDD.png`` and ``VSS.png`` in the
+report folder, on a scale from 0 mV (blue) to 24 mV (yellow), with anything
+above the limit in red.
+
+.. list-table:: Tap currents at 1.25 times peak (die x of the tap's centre)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Edge
+     - VDD tap
+     - VDD current
+     - VSS tap
+     - VSS current
+   * - South
+     - 779.8 µm
+     - 29.5 mA
+     - 811.8 µm
+     - 37.1 mA
+   * - South
+     - 2,295.3 µm
+     - 26.3 mA
+     - 2,327.3 µm
+     - 36.7 mA
+   * - South
+     - 3,882.8 µm
+     - 26.6 mA
+     - 3,914.8 µm
+     - 36.0 mA
+   * - North
+     - 1,163.6 µm
+     - 44.3 mA
+     - 1,195.6 µm
+     - 30.8 mA
+   * - North
+     - 3,456.9 µm
+     - 44.1 mA
+     - 3,488.9 µm
+     - 30.3 mA
+
+.. list-table:: Worst current density per layer, as a share of 70% of DCCURRENTDENSITY
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - VDD
+     - VSS
+   * - Metal1
+     - 0.40
+     - 0.46
+   * - Via1 to Via4
+     - 0.14
+     - 0.14
+   * - Metal5
+     - 0.03
+     - 0.03
+   * - TopVia1
+     - 0.04
+     - 0.04
+   * - TopMetal1
+     - 0.27
+     - 0.10
+   * - TopVia2
+     - 0.10
+     - 0.10
+   * - TopMetal2
+     - 0.19
+     - 0.18
+
+Every layer and via stays under its limit. The Metal1 rails next to a via
+stack of the spine carry the largest share.

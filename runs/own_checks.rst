@@ -2,8 +2,8 @@ Own checks on the latest databases
 ==================================
 
 The figures below are those of top-route-8 and band-route-2. The own checks
-on the later runs top-route-11 and band-route-3 are in the record "Top fifth
-pass".
+on the later runs are in the records "Top fifth pass" (top-route-11) and "Top
+sixth pass" (top-route-12 with band-route-3, the latest).
 
 The project's own checks cover what the sign-off command does not measure.
 Each has a ``-fails`` target that feeds it a deliberate defect and passes only
@@ -106,6 +106,6 @@ east. On the routed top of the previous pass (run top-route-7) the same
 analysis read 51.17 mV on VDD and 39.36 mV on VSS (record "Top fourth
 pass").
 
-The VSS drop map of that merged analysis, as ``scripts/power_grid.py`` drew
-it (blue 0 mV, yellow at the 24 mV limit, red above it; none here), is
-``runs/urbania_tds_merged_ir_vss.png``.
+``scripts/power_grid.py`` draws a drop map of each rail (blue 0 mV, yellow
+at the 24 mV limit, red above it). The maps in ``runs/`` are those of
+top-route-12 (record "Top sixth pass").

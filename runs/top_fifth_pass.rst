@@ -322,9 +322,11 @@ power-grid        VDD 9.09 mV, VSS 10.58 mV at 1.25 times peak;         PASS
 
 Flat timing's worst path is the ECO's and sign-off's worst path inside log B
 (``u_pos_log.g_row[1].din[0]`` to ``din[31]``), read 0.38 ns worse over both
-levels; we have not traced the difference. The merged drop map of VSS (blue
-0 mV, yellow 24 mV; worst 10.58 mV at ``clkbuf_9_478__f_clk_regs``, (3,921.4,
-1,472.3) µm) is ``runs/urbania_tds_merged_ir_vss.png``. The tap currents at
+levels. The record "Top sixth pass" traces it to the Liberty revision that
+the flat check read. The merged drop map of VSS (blue 0 mV, yellow 24 mV;
+worst 10.58 mV at ``clkbuf_9_478__f_clk_regs``, (3,921.4, 1,472.3) µm) was
+committed as ``runs/urbania_tds_merged_ir_vss.png`` at the time and has since
+been replaced by top-route-12's. The tap currents at
 1.25 times peak are 28.5 to 42.2 mA on VDD (the north taps the highest) and
 32.9 to 35.2 mA on VSS.
 
