@@ -419,6 +419,35 @@ if {$hold_now < $hold_margin} {
   note [format "delay cells ($eco_hold_cell) before %d endpoints left by hold repair: worst hold %.3f ns at fast" \
     $mended $hold_now]
 }
+# Hold repair puts small buffers at the head of whatever path it lengthens,
+# port wires of a millimetre included: on run top-route-12 two sg13g2_buf_1
+# drove 490 and 636 fF (transition 4.0 ns against the Liberty limit of
+# 2.5 ns), and the ECO's transition repair had already run. Transition and
+# capacitance are therefore repaired again after hold, and hold once more if
+# that repair took some of its delay away, up to eco_limit_rounds times.
+proc repair_limits {label} {
+  set count [design_violations]
+  if {$count == 0} {
+    return 0
+  }
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    error "ECO: repair_design $label failed: $message"
+  }
+  set left [design_violations]
+  note "repair_design $label (estimate): $count pins over a limit before, $left after"
+  return 1
+}
+if {![info exists eco_limit_rounds]} {
+  set eco_limit_rounds 2
+}
+for {set round 1} {$round <= $eco_limit_rounds} {incr round} {
+  if {![repair_limits "after hold repair, round $round"]} break
+  set hold_now [worst_slack min fast]
+  if {$hold_now >= $hold_margin} break
+  eco_repair -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set hold_now [worst_slack min fast]
+  note [format "hold repair after the limit repair, round %d: worst hold %.3f ns at fast" $round $hold_now]
+}
 eco_step "repaired"
 
 # A margin that repair cannot reach even by its estimate is not routed.

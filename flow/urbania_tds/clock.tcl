@@ -189,7 +189,35 @@ proc place_cell {master name x y} {
 # moves to their centre; registers far from a leaf that also has near ones
 # get a leaf of their own at their centre, fed by the old leaf's parent.
 # Either way only a buffer input sees the long wire.
+# The far registers are first grouped by distance: on run top-route-12 five
+# pos_clk registers, four in the north port pocket and one that placement put
+# in the spine 1.1 mm below them, got one new leaf at their common centre,
+# which lay in the west margin without rows; legalized into the pocket, it
+# left the spine register's clock pin at 193 ps against 150. Each group now
+# holds registers within leaf_reach_um of its first member, and gets a leaf
+# of its own at its centre.
 set leaf_reach_um 200.0
+proc far_groups {far reach} {
+  set groups {}
+  set left $far
+  while {[llength $left]} {
+    lassign [pin_centre [list [lindex $left 0]]] x0 y0
+    set group {}
+    set rest {}
+    foreach iterm $left {
+      lassign [pin_centre [list $iterm]] x y
+      if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend groups $group
+    set left $rest
+  }
+  # largest group first
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+}
 proc localize_leaves {} {
   set reach [expr {$::leaf_reach_um * $::dbu}]
   set added 0
@@ -214,30 +242,40 @@ proc localize_leaves {} {
     }
     if {![llength $far]} continue
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    lassign [pin_centre $far] x y
-    if {[llength $far] == [llength $loads]} {
-      set inst [$driver getInst]
-      set master [$inst getMaster]
-      $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
-      puts [format "%s: leaf moves %.0f um to its %d registers" [$net getName] \
-        [expr {(abs($x - $dx) + abs($y - $dy)) / double($::dbu)}] [llength $loads]]
-      incr moved
-      continue
-    }
+    set groups [far_groups $far $reach]
     set parent [[[$driver getInst] findITerm A] getNet]
-    set name "[[$driver getInst] getName]_local"
-    set buffer [place_cell sg13g2_buf_8 $name $x $y]
-    set out [odb::dbNet_create $::block ${name}_out]
-    $out setSigType CLOCK
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $out
+    set index 0
+    foreach group $groups {
+      lassign [pin_centre $group] x y
+      if {$index == 0 && [llength $far] == [llength $loads]} {
+        # no register is near the leaf: it moves to its largest group
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
+        puts [format "%s: leaf moves %.0f um to %d of its %d registers" [$net getName] \
+          [expr {(abs($x - $dx) + abs($y - $dy)) / double($::dbu)}] [llength $group] [llength $loads]]
+        incr moved
+        incr index
+        continue
+      }
+      set name "[[$driver getInst] getName]_local"
+      if {$index > 0} {
+        append name $index
+      }
+      set buffer [place_cell sg13g2_buf_8 $name $x $y]
+      set out [odb::dbNet_create $::block ${name}_out]
+      $out setSigType CLOCK
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $out
+      puts [format "%s: %d registers %.0f um from its leaf get %s" [$net getName] [llength $group] \
+        [expr {(abs($x - $dx) + abs($y - $dy)) / double($::dbu)}] $name]
+      incr added
+      incr index
     }
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $out
-    puts [format "%s: %d registers %.0f um from its leaf get %s" [$net getName] [llength $far] \
-      [expr {(abs($x - $dx) + abs($y - $dy)) / double($::dbu)}] $name]
-    incr added
   }
   puts "$moved leaves moved to their registers, $added leaves added"
 }

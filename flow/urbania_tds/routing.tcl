@@ -110,6 +110,39 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Long nets in the spine and the margins: on run top-route-12 a capture
+# register that placement put 1.1 mm from the port buffer driving it kept an
+# antenna ratio of 949 (limit 200) on its Metal2 wire through three antenna
+# rounds of the ECO. Every gate more than long_net_um from its driver (pin
+# centres, the shortest route) gets a diode beside it before routing.
+set long_net_um 400.0
+set long_reach [expr {round($long_net_um * [$block getDbUnitsPerMicron])}]
+set long_sinks 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+  set dbox [$driver getBBox]
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set inst [$sink getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
+    set sbox [$sink getBBox]
+    set distance [expr {abs([$sbox xCenter] - [$dbox xCenter]) + abs([$sbox yCenter] - [$dbox yCenter])}]
+    if {$distance > $long_reach} {
+      lappend diode_targets $net [$inst getBBox]
+      incr long_sinks
+    }
+  }
+}
+puts "$long_sinks gates more than $long_net_um um from their drivers get a diode"
+
 set diodes 0
 foreach {net box} $diode_targets {
   set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
