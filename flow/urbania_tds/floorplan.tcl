@@ -632,8 +632,8 @@ set partition_tm1 [dict create VDD [partition_supply_boxes VDD] VSS [partition_s
 # (TM1.b at three taps of run top-route-7). The inner strap lies over the
 # partitions' edge, so the inner tap's TopMetal1 also keeps clear of the
 # partitions' own TopMetal1 of the other net, which it shorted at 40 um
-# (run top-route-11), and either meets or keeps the spacing from that of its
-# own net.
+# (run top-route-11). From the shapes of its own net, the top's and the
+# partitions', it either overlaps them or keeps the spacing.
 proc tap_conflicts {shapes} {
   foreach {net shape} $shapes {
     set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
@@ -643,6 +643,14 @@ proc tap_conflicts {shapes} {
       set halo [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
       if {[overlaps $halo [supply_boxes $other $layer]]} {
         return 1
+      }
+      # Shapes of its own net are merged when they overlap, and otherwise
+      # need the spacing as well: the 5/6 south tap's TopMetal1 stood 1.6 um
+      # from a VDD column of the grid (TM1.b on runs top-route-11 and 12).
+      foreach own [supply_boxes $net $layer] {
+        if {[overlaps $halo [list $own]] && ![overlaps $box [list $own]]} {
+          return 1
+        }
       }
       if {$layer ne "TopMetal1"} continue
       if {[overlaps $halo [dict get $::partition_tm1 $other]]} {
