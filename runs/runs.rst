@@ -243,6 +243,17 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers; sign-off routing check 3 shorts at the taps; kit DRC not finished
      - 867,909 (without fill, 1,100 diodes among them)
      - Top fifth pass
+   * - top-route-12
+     - urbania_tds
+     - ``53707fc``
+     - floorplan to GDS with the ECO stage (flow ``9a66de8``); whole sign-off of both levels from ``ddb7a6c``
+     - +0.083 (sign-off, func and bist)
+     - 0
+     - +0.059 (fast, sign-off)
+     - 87 (routing stage)
+     - 0 router markers; no short in sign-off's routing check; kit DRC: deck back TM1.b 1 at the 5/6 south tap, decks extra0 and extra3 not read; LVS clean
+     - 874,887 (without fill, 1,125 diodes among them)
+     - Top sixth pass
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".
