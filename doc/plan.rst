@@ -831,10 +831,13 @@ The tree builder makes the register tree of the spine alone, with a buffer
 every 300 µm. Its leaves do not always stay with their registers: on the
 spine's edge rows some stood up to 1.3 mm east of them, and 100 register
 clock pins saw up to 331 ps of slew (run top-route-11). After the tree is
-built, a leaf whose registers all lie more than 200 µm away moves to their
-centre, and registers more than 200 µm from a leaf that also has near ones get
-a leaf of their own, fed by the old leaf's parent. The long wire then reaches
-only a buffer input. Left to it, the partition pins joined the macro tree with the
+built, the registers more than 200 µm from their leaf are grouped by
+distance, each group within 200 µm of its first register. A leaf with no near
+register moves to its largest group; every other group gets a leaf of its
+own at its centre, fed by the old leaf's parent. The long wire then reaches
+only a buffer input. One group for all far registers of a leaf put a new
+leaf at the centre of four pocket registers and one 1.1 mm away in the spine,
+which then saw 193 ps (run top-route-12). Left to it, the partition pins joined the macro tree with the
 clock gates and were reached at 2.26 ns, and with a buffer every 100 µm the
 spine's mean register arrival was 3.8 ns. The partition pins therefore get a
 branch of their own from the root buffer at the clock pin: one repeater up the
@@ -877,6 +880,26 @@ the tree estimated its wires as sign-off extracts them and put in about 700
 more buffers than without a target, and the global route then overflowed by
 376 edges at the spine's west end between the logs. At 1.5 ns the same
 nand2_1 takes 0.57 ns, 0.10 ns more than at 1.0 ns.
+
+The ECO repairs transition and capacitance again after its hold repair, and
+hold once more where that took delay away. Hold repair puts small buffers at
+the head of the paths it lengthens, port wires of a millimetre among them:
+on run top-route-12 two ``sg13g2_buf_1`` drove 490 and 636 fF at 4.0 ns,
+past the Liberty limits, because the ECO's transition repair had run before
+its hold repair.
+
+Antennas
+========
+
+The top routes nets of a millimetre and more through the spine and the
+margins, and a long run on one layer into a small gate breaks the antenna
+ratio: a capture register 1.1 mm from its port buffer kept a ratio of 949
+(limit 200) on Metal2 through the ECO's three antenna rounds (run
+top-route-12). Before routing, the top therefore puts a diode beside every
+gate more than 400 µm (pin to pin, the shortest route) from its driver, as
+it does beside the partitions' inputs and the gates that partitions drive,
+whose abstract has no antenna areas. The router's antenna rounds then repair
+the rest.
 
 
 Power plan
@@ -1045,11 +1068,13 @@ strap lies over the partitions' outer 14 µm, where the top owns TopMetal2.
 The inner tap's TopMetal1 therefore also runs over the partition's edge, where
 the partition has its own TopMetal1 supply pins. The floorplan stage moves each
 tap pair along the edge until that TopMetal1 keeps the layer's spacing from
-every partition pin of the other net (and either overlaps or keeps the spacing
-from those of its own net). At 40 µm wide and placed without that rule, the
+every partition pin of the other net, and from every supply shape of its own
+net, the top's and the partitions', either overlaps or keeps the spacing. At 40 µm wide and placed without that rule, the
 inner taps shorted to the partitions' pins (run top-route-11), and their 34 µm
 long TopMetal1 needed slits, which the kit requires on TopMetal1 wider than
-30 µm.
+30 µm. Keeping the spacing only from the other net left the 5W/6
+south tap 1.6 µm from a VDD column of the top's grid (TM1.b, runs
+top-route-11 and top-route-12).
 
 The margin straps carry each tap's current sideways to the columns, up to
 about 15 mA each way beside a tap. At the 4 µm of the first layout, sign-off
@@ -1079,7 +1104,7 @@ drops a third of that.
      - 41 mA
    * - South
      - 5W/6
-     - 3,898 µm
+     - 3,899 µm
      - 30 µm
      - 39 mA
    * - North

@@ -113,21 +113,38 @@ foreach inst [$block getInsts] {
 # Long nets in the spine and the margins: on run top-route-12 a capture
 # register that placement put 1.1 mm from the port buffer driving it kept an
 # antenna ratio of 949 (limit 200) on its Metal2 wire through three antenna
-# rounds of the ECO. Every gate more than long_net_um from its driver (pin
-# centres, the shortest route) gets a diode beside it before routing.
+# rounds of the ECO. The farthest gate of a net, where it lies more than
+# long_net_um from the driver (pin centres, the shortest route), gets a diode
+# beside it before routing. A diode counts as a load, so a net gets one only
+# while its loads stay within the cells' fanout limit of 8: with a diode
+# beside every far gate (2,247 of them, run top-route-13), 99 drivers went
+# over that limit, and the ECO's fanout repair then put sg13g2_buf_1 on the
+# reset tree that, once routed, missed setup by 1.09 ns. Nets at the limit
+# are left to the router's antenna rounds.
 set long_net_um 400.0
+set long_fanout_limit 8
 set long_reach [expr {round($long_net_um * [$block getDbUnitsPerMicron])}]
 set long_sinks 0
+set long_full 0
+set diode_nets [dict create]
+foreach {net box} $diode_targets {
+  dict incr diode_nets [$net getName]
+}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
   set driver NULL
+  set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
     }
   }
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
   set dbox [$driver getBBox]
+  set farthest ""
+  set farthest_distance $long_reach
   foreach sink [$net getITerms] {
     if {![$sink isInputSignal]} continue
     set inst [$sink getInst]
@@ -135,13 +152,21 @@ foreach net [$block getNets] {
     if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
     set sbox [$sink getBBox]
     set distance [expr {abs([$sbox xCenter] - [$dbox xCenter]) + abs([$sbox yCenter] - [$dbox yCenter])}]
-    if {$distance > $long_reach} {
-      lappend diode_targets $net [$inst getBBox]
-      incr long_sinks
+    if {$distance > $farthest_distance} {
+      set farthest $inst
+      set farthest_distance $distance
     }
   }
+  if {$farthest eq ""} continue
+  set planned [expr {[dict exists $diode_nets [$net getName]] ? [dict get $diode_nets [$net getName]] : 0}]
+  if {$loads + $planned + 1 > $long_fanout_limit} {
+    incr long_full
+    continue
+  }
+  lappend diode_targets $net [$farthest getBBox]
+  incr long_sinks
 }
-puts "$long_sinks gates more than $long_net_um um from their drivers get a diode"
+puts "$long_sinks nets with a gate more than $long_net_um um from their driver get a diode there; $long_full such nets are at the fanout limit and get none"
 
 set diodes 0
 foreach {net box} $diode_targets {
