@@ -254,6 +254,28 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers; no short in sign-off's routing check; kit DRC: deck back TM1.b 1 at the 5/6 south tap, decks extra0 and extra3 not read; LVS clean
      - 874,887 (without fill, 1,125 diodes among them)
      - Top sixth pass
+   * - band-route-4
+     - tds_band
+     - ``53707fc``
+     - synthesis to views, ECO repairing limits after hold (flow ``c0dd423``); whole sign-off from ``c0dd423``, SIGNOFF PASS (30 checks)
+     - +0.905 (sign-off)
+     - 0
+     - +0.057 (fast, sign-off)
+     - not read
+     - 0 router markers; kit DRC 0 (sign-off)
+     - 313,800 (sign-off's cell area)
+     - Top seventh pass
+   * - top-route-13
+     - urbania_tds
+     - ``53707fc``
+     - floorplan to ECO (flow ``4d9a97b``); ECO failed on setup, no GDS
+     - -1.088 (ECO's extraction, after the ECO)
+     - -78.576
+     - +0.053 (fast, ECO's extraction)
+     - 136 (routing stage)
+     - 13 router markers after the route stage, 0 after the ECO's routing; no kit DRC
+     - not read
+     - Top seventh pass
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".
