@@ -329,6 +329,24 @@ foreach {layer adjustment} $eco_route_adjustments {
 global_route -start_incremental {*}$eco_route_congestion
 eco_step "incremental global route started"
 
+# Repair must see the wires of the nets that it makes. Timed from SPEF alone,
+# a net that repair creates has no wire at all: on run top-route-13 fanout
+# repair put sg13g2_buf_1 cells on millimetre reset wires that its estimate
+# timed as bare pins (setup +0.138 ns estimated, -1.088 ns extracted), and on
+# the partition a buffer before a gate 900 um away showed 0 fF of wire.
+# Placement estimates are made for every net, so that the resizer estimates
+# each net it changes from then on, and the extraction is read back over
+# them for the nets as routed.
+estimate_parasitics -placement
+read_corner_parasitics $build/reports/eco_input.spef
+set reread [timing_figures]
+foreach key {setup hold setup_fast hold_slow} {
+  if {abs([dict get $reread $key] - [dict get $before $key]) > 0.001} {
+    error "ECO: the extraction read back over the placement estimates gives $key [dict get $reread $key] ns, not [dict get $before $key] ns"
+  }
+}
+eco_step "placement estimates under the extraction"
+
 # Repair: setup first, then hold, which keeps the setup margin.
 # Hold repair can stop with endpoints left short (RSZ-0064), so it is called
 # again while the worst slack or the number of short endpoints improves.
