@@ -148,6 +148,16 @@ Limits
      - 70% of DCCURRENTDENSITY, per µm of width
    * - Current of every via array
      - 70% of DCCURRENTDENSITY, per cut
+   * - Current of every tap
+     - At least half of its rail's mean tap current (``--tap-share``)
+
+The chip sizes its connection to each tap for that tap's share of the rail. A
+tap that carries much less than its share is poorly joined to the grid, and
+the other taps and their connections then carry its load: with one TopVia2
+cut left under a south tap the drop and the via limits still held on run
+top-route-12, and only the tap's current, 2.71 mA against 26.3 mA, showed the
+fault. The tap-share check is the project's own criterion, not a limit of the
+requirements.
 
 The report also gives the worst drop of each partition's cells and of its
 TopMetal1 pins. Their difference is the partition's own share, which can be
@@ -208,7 +218,7 @@ passes only when each fails for its own reason:
      - Expected failure
    * - ``tap-vias``
      - One TopVia2 cut left under the south VDD tap nearest the die centre
-     - TopVia2 over its limit inside that tap
+     - That tap under half of the rail's mean tap current
    * - ``heavy-load``
      - Ten times every current
      - Drop over 24 mV on both rails

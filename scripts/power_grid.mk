@@ -9,9 +9,11 @@ power-grid:
 	$(power_grid) --out build/power_grid
 
 # Three spoiled inputs, each of which must fail for its own reason: one TopVia2
-# cut left under a tap must exceed the via limit at that tap, ten times the load
-# must exceed the drop limit on both rails, and a partition lifted off the top's
-# TopMetal2 must leave load that reaches no tap.
+# cut left under a tap must leave that tap under its share of the rail's current
+# (the other taps take its load over, so no via or drop limit is reached: run
+# top-route-12), ten times the load must exceed the drop limit on both rails,
+# and a partition lifted off the top's TopMetal2 must leave load that reaches
+# no tap.
 power-grid-fails:
 	@mkdir -p $(power_grid_fails)
 	@status=0; $(power_grid) --defect tap-vias --out $(power_grid_fails)/tap-vias \
@@ -19,8 +21,7 @@ power-grid-fails:
 	grep -E "^(defect|FAIL)" $(power_grid_fails)/tap-vias.log || true; \
 	tap=$$(sed -n 's/^defect: .* tap at \([0-9.]*\) um$$/\1/p' $(power_grid_fails)/tap-vias.log); \
 	test $$status -eq 1 && test -n "$$tap" && \
-	sed -n 's/^FAIL VDD TopVia2 .* at (\([0-9.]*\), \([0-9.]*\)) um$$/\1 \2/p' $(power_grid_fails)/tap-vias.log | \
-	  awk -v tap=$$tap '$$1 > tap - 15 && $$1 < tap + 15 && $$2 < 6 { found = 1 } END { exit !found }'
+	grep -q "^FAIL VDD tap south x=$$tap carries" $(power_grid_fails)/tap-vias.log
 	@status=0; $(power_grid) --defect heavy-load --out $(power_grid_fails)/heavy-load \
 	  > $(power_grid_fails)/heavy-load.log 2>&1 || status=$$?; \
 	grep -E "^FAIL" $(power_grid_fails)/heavy-load.log || true; \

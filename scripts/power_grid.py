@@ -42,6 +42,8 @@ def parse_arguments():
     parser.add_argument("--scale", type=float, default=1.25, help="factor on the workload power")
     parser.add_argument("--drop-limit", type=float, default=0.02, help="fraction of the supply, per rail")
     parser.add_argument("--density-fraction", type=float, default=0.7, help="fraction of DCCURRENTDENSITY")
+    parser.add_argument("--tap-share", type=float, default=0.5,
+                        help="least current of a tap, as a fraction of its rail's mean tap current")
     parser.add_argument("--level-reports", default="build/signoff",
                         help="folder of the levels' own sign-off runs, for comparison only")
     parser.add_argument("--out", default="build/power_grid")
@@ -988,12 +990,23 @@ def main():
         say(f"  {result['net']:5} worst ratio " + ", ".join(parts))
     say()
 
-    say("Tap currents")
-    say(f"  {'rail':5} {'tap':18} {'current':>10}")
+    # The chip sizes its connection to each tap for that tap's share of the
+    # rail. A tap that carries much less than its share is poorly joined to
+    # the grid, so that the other taps, and their connections, carry its load.
+    say(f"Tap currents (each at least {arguments.tap_share:g} of its rail's mean tap current)")
+    say(f"  {'rail':5} {'tap':18} {'current':>10} {'of mean':>8}")
     for result in results:
-        for label, current in result["network"].tap_current:
-            say(f"  {result['net']:5} {label:18} {current * 1e3:7.2f} mA")
-        say(f"  {result['net']:5} {'all taps':18} {sum(c for l, c in result['network'].tap_current) * 1e3:7.2f} mA")
+        taps = result["network"].tap_current
+        mean = sum(c for l, c in taps) / len(taps)
+        for label, current in taps:
+            share = current / mean if mean > 0 else 0.0
+            state = "ok" if share >= arguments.tap_share else "FAIL"
+            say(f"  {result['net']:5} {label:18} {current * 1e3:7.2f} mA {share:8.2f}  {state}")
+            if share < arguments.tap_share:
+                failures.append(f"{result['net']} tap {label} carries {current * 1e3:.2f} mA, "
+                                f"{share:.2f} of the rail's mean tap current {mean * 1e3:.2f} mA "
+                                f"(at least {arguments.tap_share:g})")
+        say(f"  {result['net']:5} {'all taps':18} {sum(c for l, c in taps) * 1e3:7.2f} mA")
     say()
 
     for result in results:

@@ -336,7 +336,11 @@ eco_step "incremental global route started"
 # the partition a buffer before a gate 900 um away showed 0 fF of wire.
 # Placement estimates are made for every net, so that the resizer estimates
 # each net it changes from then on, and the extraction is read back over
-# them for the nets as routed.
+# them for the nets as routed. A level whose sign-off extracts more than the
+# kit's wire estimate gives its own figures (use_signoff_wire_estimates).
+if {[llength [info procs use_signoff_wire_estimates]]} {
+  use_signoff_wire_estimates
+}
 estimate_parasitics -placement
 read_corner_parasitics $build/reports/eco_input.spef
 set reread [timing_figures]
