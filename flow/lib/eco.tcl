@@ -637,6 +637,96 @@ for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas]} {incr roun
   set violations [drt::detailed_route_num_drvs]
   eco_step "antenna round $round routed ($violations violations)"
 }
+# Diodes count as loads against the cells' fanout limit of 8, which
+# sign-off's electrical check holds. On run top-route-14 the antenna round put
+# two diodes on a net of eight loads (fanout20765/X at 10). While a driver is
+# over its fanout limit after the antenna rounds, repair_design splits its
+# net, the new and resized cells are legalized, the nets they touch are
+# routed again, and the antenna rounds run again, up to eco_fanout_passes
+# times.
+if {![info exists eco_fanout_passes]} {
+  set eco_fanout_passes 2
+}
+proc fanout_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+for {set pass 1} {$pass <= $eco_fanout_passes} {incr pass} {
+  set over [fanout_violations]
+  if {$over == 0} break
+  set pass_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set pass_cells [$inst getName] [cell_state $inst]
+  }
+  set pass_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pass_nets [$net getName] [net_pins $net]
+  }
+  global_route -start_incremental {*}$eco_route_congestion
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    error "ECO: repair_design in fanout pass $pass failed: $message"
+  }
+  set over_left [fanout_violations]
+  set pass_locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $pass_cells $name]} continue
+    if {[lindex [dict get $pass_cells $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend pass_locked $inst
+  }
+  detailed_placement
+  foreach inst $pass_locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    write_db $build/eco_failed.odb
+    error "ECO: placement is not legal in fanout pass $pass: $message"
+  }
+  set pass_inserted 0
+  set pass_resized 0
+  set pass_touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $pass_cells $name]} {
+      incr pass_inserted
+    } elseif {[lindex [dict get $pass_cells $name] 0] ne [[$inst getMaster] getName]} {
+      incr pass_resized
+    } elseif {[dict get $pass_cells $name] eq [cell_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set pass_touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pass_nets $name] || [dict get $pass_nets $name] ne [net_pins $net]} {
+      dict set pass_touched $name 1
+    }
+  }
+  set pass_destroyed [destroy_wires [dict keys $pass_touched]]
+  global_route -end_incremental {*}$eco_route_congestion
+  eco_route
+  set violations [drt::detailed_route_num_drvs]
+  note "fanout pass $pass: $over drivers over the fanout limit after the antenna rounds; repair_design inserted $pass_inserted cells and resized $pass_resized ($over_left over by its estimate); [dict size $pass_touched] nets touched, $pass_destroyed rerouted ($violations router violations)"
+  for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    global_connect
+    eco_route
+    set violations [drt::detailed_route_num_drvs]
+    eco_step "fanout pass $pass, antenna round $round routed ($violations violations)"
+  }
+  eco_step "fanout pass $pass done"
+}
 set diodes [expr {[count_diodes] - $diodes_before}]
 if {[catch {check_placement -verbose} message]} {
   write_db $build/eco_failed.odb
