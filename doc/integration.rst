@@ -138,7 +138,8 @@ port registers, since the sensor interface and the defect detector share this
 clock without synchronizers.
 
 .. list-table:: Insertion delay from the ``clk`` pin over both levels (run
-   top-route-12 with band-route-3, routed and extracted, commit ``ddb7a6c``)
+   top-route-14 with band-route-5, routed and extracted, sign-off runs from
+   commit ``6d32280``)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -148,26 +149,26 @@ clock without synchronizers.
      - Earliest
      - Clock pins
    * - func
-     - 3.230 ns
-     - 2.833 ns
-     - 1.499 ns
+     - 3.260 ns
+     - 2.831 ns
+     - 1.591 ns
      - 13,880 flops, 68 memory
    * - shift
-     - 3.230 ns
-     - 2.833 ns
-     - 1.499 ns
+     - 3.260 ns
+     - 2.831 ns
+     - 1.591 ns
      - 13,880 flops, 68 memory
    * - bist
-     - 3.230 ns
-     - 2.833 ns
-     - 1.499 ns
+     - 3.260 ns
+     - 2.831 ns
+     - 1.591 ns
      - 13,880 flops, 68 memory
 
 These are late arrivals at the slow corner with the 5% late derate
 (``make clock-insertion``). The memories are clocked about 1.3 ns ahead of
 their flops and give the earliest figures. The port budgets count from the
 mean arrival over the flops alone, without derate, which the flat timing runs
-read as 2.701 ns at the slow corner and 1.200 ns at the fast corner in every
+read as 2.699 ns at the slow corner and 1.196 ns at the fast corner in every
 mode. That is the time at which the neighbours' port registers must be
 clocked.
 
@@ -201,7 +202,7 @@ IR report. The block uses TopMetal1 and TopMetal2 for its grid, and its signals
 stay at or below TopMetal1.
 
 
-.. list-table:: Supply taps of run top-route-12 (die x of the tap's centre;
+.. list-table:: Supply taps of run top-route-14 (die x of the tap's centre;
    currents at 1.25 times peak from the merged analysis in *Urbania-TDS merged
    supply grid analysis*)
    :header-rows: 1
@@ -214,32 +215,33 @@ stay at or below TopMetal1.
      - VSS current
    * - South
      - 779.8 µm
-     - 29.5 mA
+     - 29.6 mA
      - 811.8 µm
-     - 37.1 mA
+     - 37.2 mA
    * - South
      - 2,295.3 µm
-     - 26.3 mA
+     - 26.4 mA
      - 2,327.3 µm
-     - 36.7 mA
+     - 36.8 mA
    * - South
-     - 3,882.8 µm
-     - 26.6 mA
-     - 3,914.8 µm
-     - 36.0 mA
+     - 3,883.8 µm
+     - 26.8 mA
+     - 3,915.8 µm
+     - 36.3 mA
    * - North
      - 1,163.6 µm
-     - 44.3 mA
+     - 44.5 mA
      - 1,195.6 µm
-     - 30.8 mA
+     - 30.9 mA
    * - North
      - 3,456.9 µm
-     - 44.1 mA
+     - 44.3 mA
      - 3,488.9 µm
-     - 30.3 mA
+     - 30.4 mA
 
-Each tap is 30 µm wide and 6 µm deep. The block draws 164 mW at its peak
-workload (``workload`` bench run), 137 mA from each rail at 1.2 V.
+Each tap is 30 µm wide and 6 µm deep. The block draws 164.7 mW at its peak
+workload (``workload`` bench run, sign-off of run top-route-14), 137 mA from
+each rail at 1.2 V, and 171.6 mA at 1.25 times that power.
 
 
 Keep-outs and routing over the block
@@ -263,7 +265,7 @@ high, ``clk`` and ``pos_clk`` shift the 20 chains at up to 25 MHz from
 cycle with ``test_scan_enable`` low. The memories are not on the chains, and
 the test must be followed by a core reset before functional traffic.
 
-.. list-table:: Scan chains (run top-route-12, ``make scan-shift-top``)
+.. list-table:: Scan chains (run top-route-14, ``make scan-shift-top``)
    :header-rows: 1
    :widths: 20 15 65
 

@@ -888,6 +888,15 @@ on run top-route-12 two ``sg13g2_buf_1`` drove 490 and 636 fF at 4.0 ns,
 past the Liberty limits, because the ECO's transition repair had run before
 its hold repair.
 
+The ECO times the routed nets on their extraction and the nets that its
+repair makes on placement estimates, with the level's sign-off wire figures
+where it has them (the top's 1.3 times the kit's wire capacitance and 20 ohm
+via cuts). Timed from the extraction alone, a net that repair made had no
+wire: on run top-route-13 fanout repair put ``sg13g2_buf_1`` cells on
+millimetre reset wires, its estimate read setup +0.138 ns and the extraction
+afterwards -1.088 ns. With the estimates, the repair of run top-route-14
+estimated +0.077 ns and the extraction read +0.018 ns.
+
 Antennas
 ========
 
@@ -895,11 +904,15 @@ The top routes nets of a millimetre and more through the spine and the
 margins, and a long run on one layer into a small gate breaks the antenna
 ratio: a capture register 1.1 mm from its port buffer kept a ratio of 949
 (limit 200) on Metal2 through the ECO's three antenna rounds (run
-top-route-12). Before routing, the top therefore puts a diode beside every
-gate more than 400 µm (pin to pin, the shortest route) from its driver, as
-it does beside the partitions' inputs and the gates that partitions drive,
-whose abstract has no antenna areas. The router's antenna rounds then repair
-the rest.
+top-route-12). Before routing, the top therefore puts a diode beside the
+farthest gate of each net that lies more than 400 µm (pin to pin, the
+shortest route) from its driver, as it does beside the partitions' inputs
+and the gates that partitions drive, whose abstract has no antenna areas.
+The flow's timing counts a diode as a load against the cells' fanout limit
+of 8, so a net gets its diode only while its loads stay within that limit: a
+diode beside every far gate (run top-route-13) put 99 drivers over it. The
+router's antenna rounds then repair the rest. Sign-off counts an antenna
+diode as capacitance and not as fanout.
 
 
 Power plan

@@ -232,12 +232,13 @@ Results are recorded with the runs.
 Results
 =======
 
-These are the figures of run top-route-12 (commit ``ddb7a6c``) with the
-partition of band-route-3, from ``make power-grid`` on the databases and
-power reports of both levels' sign-off runs from that commit. The power comes
-from sign-off's ``power`` check, whose activity is the ``workload`` bench run:
-29.06 mW for each partition and 47.76 mW for the top's own cells and logs,
-164.0 mW in all, so 170.8 mA at 1.2 V and 1.25 times that power.
+These are the figures of run top-route-14 with the partition of band-route-5,
+from ``make power-grid`` on the databases and power reports of both levels'
+sign-off runs from commit ``6d32280``. The power comes from sign-off's
+``power`` check, whose activity is the ``workload`` bench run: 29.07 mW for
+each partition and 48.46 mW for the top's own cells and logs, 164.7 mW in
+all, so 171.6 mA at 1.2 V and 1.25 times that power. The report's excerpt is
+``runs/power_grid_top_route_14.txt``.
 
 .. list-table:: Static drop at 1.25 times peak
    :header-rows: 1
@@ -248,20 +249,22 @@ from sign-off's ``power`` check, whose activity is the ``workload`` bench run:
      - Limit
      - Where
    * - VDD
-     - 9.79 mV
+     - 9.73 mV
      - 24 mV
      - ``clkbuf_7_40_0_clk_regs`` at (515.3, 1,404.3) µm, west spine
    * - VSS
-     - 10.43 mV
+     - 10.31 mV
      - 24 mV
      - ``clkbuf_7_117_0_clk_regs`` at (4,005.4, 1,476.1) µm, east spine
 
 The partitions' cells see at most 7.2 mV, of which their own grid gives
 under 0.8 mV. The maps of the two rails are ``VDD.png`` and ``VSS.png`` in the
 report folder, on a scale from 0 mV (blue) to 24 mV (yellow), with anything
-above the limit in red.
+above the limit in red; reduced copies are ``runs/urbania_tds_merged_ir_vdd.png``
+and ``runs/urbania_tds_merged_ir_vss.png``.
 
-.. list-table:: Tap currents at 1.25 times peak (die x of the tap's centre)
+.. list-table:: Tap currents at 1.25 times peak (die x of the tap's centre;
+   share of the rail's mean tap current in brackets)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -272,29 +275,29 @@ above the limit in red.
      - VSS current
    * - South
      - 779.8 µm
-     - 29.5 mA
+     - 29.6 mA (0.86)
      - 811.8 µm
-     - 37.1 mA
+     - 37.2 mA (1.08)
    * - South
      - 2,295.3 µm
-     - 26.3 mA
+     - 26.4 mA (0.77)
      - 2,327.3 µm
-     - 36.7 mA
+     - 36.8 mA (1.07)
    * - South
-     - 3,882.8 µm
-     - 26.6 mA
-     - 3,914.8 µm
-     - 36.0 mA
+     - 3,883.8 µm
+     - 26.8 mA (0.78)
+     - 3,915.8 µm
+     - 36.3 mA (1.06)
    * - North
      - 1,163.6 µm
-     - 44.3 mA
+     - 44.5 mA (1.30)
      - 1,195.6 µm
-     - 30.8 mA
+     - 30.9 mA (0.90)
    * - North
      - 3,456.9 µm
-     - 44.1 mA
+     - 44.3 mA (1.29)
      - 3,488.9 µm
-     - 30.3 mA
+     - 30.4 mA (0.89)
 
 .. list-table:: Worst current density per layer, as a share of 70% of DCCURRENTDENSITY
    :header-rows: 1
@@ -327,3 +330,9 @@ above the limit in red.
 
 Every layer and via stays under its limit. The Metal1 rails next to a via
 stack of the spine carry the largest share.
+
+``make power-grid-fails`` on the same inputs failed on each of its three
+defects for its own reason: with one of the 45 TopVia2 cuts left under the
+south VDD tap at 2,295.3 µm, that tap carried 2.72 mA, 0.08 of the rail's
+mean; ten times the load gave 97.30 mV on VDD and 103.10 mV on VSS; and the
+lifted partition left load that reaches no tap.

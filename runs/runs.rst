@@ -276,6 +276,28 @@ where the stream was checked, the kit's DRC markers.
      - 13 router markers after the route stage, 0 after the ECO's routing; no kit DRC
      - not read
      - Top seventh pass
+   * - band-route-5
+     - tds_band
+     - ``53707fc``
+     - synthesis to views, the ECO timing its new nets on wire estimates (flow ``4f5c9ed``, ECO again with ``50cc247``, same database); whole sign-off from ``6d32280`` with ``--record``, SIGNOFF PASS (29 checks)
+     - +0.906 (sign-off)
+     - 0
+     - +0.057 (fast, sign-off)
+     - not read
+     - 0 router markers; kit DRC 0 (sign-off)
+     - 313,840 (sign-off's cell area)
+     - Top eighth pass
+   * - top-route-14
+     - urbania_tds
+     - ``53707fc``
+     - floorplan to views (flow ``50cc247``); whole sign-off from ``6d32280`` with ``--record``, TOP_VERDICT
+     - +0.018 (sign-off, func and bist)
+     - 0
+     - +0.035 (fast, sign-off)
+     - 127 (routing stage)
+     - 0 router markers after the route stage and the ECO; TOP_DRC
+     - 884,549 (without fill, 2,306 diodes among them)
+     - Top eighth pass
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".
