@@ -279,7 +279,7 @@ where the stream was checked, the kit's DRC markers.
    * - band-route-5
      - tds_band
      - ``53707fc``
-     - synthesis to views, the ECO timing its new nets on wire estimates (flow ``4f5c9ed``, ECO again with ``50cc247``, same database); whole sign-off from ``6d32280`` with ``--record``, SIGNOFF PASS (29 checks)
+     - synthesis to views, the ECO timing its new nets on wire estimates (flow ``4f5c9ed``, ECO again with ``50cc247``, same database); whole sign-off from ``6d32280`` and from ``37a7cf1`` with ``--record``, SIGNOFF PASS (29 checks)
      - +0.906 (sign-off)
      - 0
      - +0.057 (fast, sign-off)
@@ -290,12 +290,12 @@ where the stream was checked, the kit's DRC markers.
    * - top-route-14
      - urbania_tds
      - ``53707fc``
-     - floorplan to views (flow ``50cc247``); whole sign-off from ``6d32280`` with ``--record``, TOP_VERDICT
+     - floorplan to views (flow ``50cc247``); whole sign-off from ``37a7cf1`` with ``--record``, SIGNOFF PASS (30 checks)
      - +0.018 (sign-off, func and bist)
      - 0
      - +0.035 (fast, sign-off)
      - 127 (routing stage)
-     - 0 router markers after the route stage and the ECO; TOP_DRC
+     - 0 router markers after the route stage and the ECO; kit DRC 0 in every deck; LVS clean (sign-off)
      - 884,549 (without fill, 2,306 diodes among them)
      - Top eighth pass
 

@@ -6,8 +6,8 @@ were built from their sources. One fix went into the flow first: the ECO's
 repair now sees the wires of the nets that it makes (commits ``4f5c9ed`` and
 ``50cc247``). The partition was rebuilt (run band-route-5) and the top from
 its floorplan (run top-route-14); both levels then ran their whole sign-off
-with ``--record`` from commit ``6d32280``, and the own checks ran on those
-sign-off runs.
+with ``--record`` from commit ``37a7cf1``, and the own checks ran on the
+sign-off runs from ``6d32280`` (the same products).
 
 The ECO's estimate
 ------------------
@@ -40,8 +40,11 @@ wrote a database of the same checksum, so the views and GDS are unchanged.
 ``signoff run signoff/tds_band.toml -j 4 --record`` from ``6d32280``:
 SIGNOFF PASS, 29 checks passed (not applicable: frozen, rebuilt, levels,
 faults, record). Setup slack 0.906 ns, hold slack 0.057 ns, 29.07 mW,
-313,840 µm² of cells. An earlier run from ``4f5c9ed`` on the same products
-(``-j 3``, no ``--record``) also passed.
+313,840 µm² of cells; lines 100%, branches 99.3%, mutants 93% (all) and
+90% (control). The same run from ``37a7cf1`` (``-j 3``, ``--record``, its
+own output folder) gave SIGNOFF PASS with the same figures, and an earlier
+run from ``4f5c9ed`` on the same products (``-j 3``, no ``--record``) also
+passed.
 
 Top rebuild (run top-route-14)
 ------------------------------
@@ -100,11 +103,31 @@ minutes, before its result, once a sign-off run on this ECO's products (from
 The pass was taken out again (commit ``e537ee9``), so that the products
 signed off are those of the flow at the signing commit.
 
-Top sign-off (from ``6d32280``)
+Top sign-off (from ``37a7cf1``)
 -------------------------------
 
-``signoff run signoff/urbania_tds.toml -j 8 --record`` from ``6d32280``,
-with ``signoff/pending`` empty: SIGNOFF_VERDICT
+``signoff run signoff/urbania_tds.toml -j 12 --record`` from ``37a7cf1``,
+with ``signoff/pending`` empty: **SIGNOFF PASS**, 30 checks passed (not
+applicable: frozen, rebuilt, faults, record), in 49 minutes. Its figures:
+setup slack 0.018 ns, hold slack 0.035 ns, 164.73 mW for the block with its
+partitions, 884,549 µm² of cells, 4,094,720 µm of wire, 58,973 timed
+endpoints; lines 98.8%, branches 98.3%, mutants 90% (all) and 80%
+(control). The kit's DRC found 0 markers in every deck (back, front, wells,
+extra0 to extra5; extra0 took 41 minutes); its note says that density was
+not checked. LVS is clean, with the partition taken as a black box on the
+strength of its own sign-off run. Sign-off's static drop of the top's own
+grid at the workload's power is 0.60% on VDD (7.15 mV) and 0.63% on VSS
+(7.53 mV), against 0.8%.
+
+A first run from ``6d32280`` (``-j 8``) was started beside the partition's
+run from the same commit; its LVS check read the partition's output folder
+while that run had emptied it, and stopped on "nothing shows that this
+macro is clean". That run was stopped during its DRC, and the partition's
+whole run from ``37a7cf1`` went to a folder of its own after the top's LVS
+had passed. Earlier still, a run from ``50cc247`` on the same products
+(stopped after 25 checks) found nothing failing under the four pending rows
+of top-route-12 (electrical, antenna, clocks, drc), which were then removed
+(commit ``6d32280``).
 
 Worst slack of every mode on sign-off's extraction (ns):
 
