@@ -149,6 +149,35 @@ slow_1p08V_125C/setup.rpt``)::
      12.1935 v u_pos_log.g_row[1].din[31]$_DFF_PN0_/D (sg13g2_sdfrbp_1)
       0.0177   slack (MET)
 
+The worst hold path at the fast corner is a scan connection in the settings
+block, its ECO hold buffer in the path (``timing/func/fast_1p32V_m40C/
+hold.rpt``)::
+
+      1.0985 ^ u_line_param.u_bracket_a.yaw_low[0]$_DFFE_PN0P_/CLK (sg13g2_sdfrbp_1)
+      1.2657 v u_line_param.u_bracket_a.yaw_low[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbp_1)
+      1.3306 v hold20814/X (sg13g2_buf_1)
+      1.3310 v u_line_param.origin_a_q[23]$_DFF_PN0_/SCD (sg13g2_sdfrbp_1)
+      1.3611 ^ u_line_param.origin_a_q[23]$_DFF_PN0_/CLK (capture, through the settings clock gate)
+      1.2962   data required time
+      0.0347   slack (MET)
+
+Worst data transition at the slow corner on sign-off's netlist and
+extraction (``LEVEL=urbania_tds sta -no_init -exit scripts/worst_slew.tcl``):
+1.350 ns at ``place13103/A``, 505 switching pins over the plan's 1.0 ns and
+none over the top's 1.5 ns target after its clock tree. The partition's is
+0.470 ns (its ECO's extraction).
+
+Release bars on the products of record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``signoff/pending`` empty, ``signoff run --release`` ran from commit
+``be869c2`` on the same products, each level with its own output folder
+(top ``-j 11``, partition ``-j 4``, side by side; the top's LVS read the
+partition's run of record): SIGNOFF PASS for ``urbania_tds`` (31 checks, the
+record check among them) and for ``tds_band`` (30 checks). This is not
+release 1.0, which rebuilds both levels from a clean checkout (``make
+signoff``) and has not been run.
+
 Own checks on top-route-14
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -31,8 +31,9 @@ all 18 memories on both final netlists, four-state, flat timing, clock
 insertion, utilization and the merged supply grid), and each fails on its
 deliberate defect. Release 1.0 (`make signoff` from a clean checkout into an
 empty build folder, which rebuilds both levels and runs both sign-offs and
-the own checks) has not been run, so there is no release yet. The record
-"Top eighth pass" gives the details.
+the own checks) has not been run, so there is no release yet; the release
+bars (`signoff run --release`) pass on both levels' products of record, from
+commit `be869c2`. The record "Top eighth pass" gives the details.
 
 ## Targets and results
 
