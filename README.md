@@ -25,8 +25,9 @@ sign-off run of each level with `--record` gives SIGNOFF PASS: the partition
 `tds_band` (run band-route-5) with 29 checks, the top `urbania_tds` (run
 top-route-14) with 30, among them the kit's DRC with 0 markers in every
 deck, LVS clean, setup +0.018 ns and hold +0.035 ns, no antenna net and no
-pin over a Liberty limit. `signoff/pending` is empty. The project's own
-checks pass on those runs' databases (scan shift of all 20 chains, BIST of
+pin over a limit in its electrical check. `signoff/pending` is empty. The
+project's own checks pass on the same databases, read through the sign-off
+runs from `6d32280` (scan shift of all 20 chains, BIST of
 all 18 memories on both final netlists, four-state, flat timing, clock
 insertion, utilization and the merged supply grid), and each fails on its
 deliberate defect. Release 1.0 (`make signoff` from a clean checkout into an
