@@ -5,7 +5,13 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-THREADS ?= 8
+# Thread counts. A level's layout repeats exactly only at a fixed thread
+# count, so each level is pinned to the count of its runs of record: the
+# partition at 8 threads, the top at 12. THREADS sets the sign-off command's
+# jobs and the own checks.
+THREADS ?= 12
+THREADS_tds_band ?= 8
+THREADS_urbania_tds ?= 12
 export THREADS
 
 # kit and flow platform, where this machine keeps them
@@ -53,7 +59,7 @@ define run_stage
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtime.txt
 endef
 
-openroad = BLOCK=$(1) openroad -no_init -exit flow/lib/$(2).tcl
+openroad = BLOCK=$(1) THREADS=$(THREADS_$(1)) openroad -no_init -exit flow/lib/$(2).tcl
 
 define key_rule
 build/$(1)/$(2).key: $$(call $(2)_inputs,$(1)) FORCE
@@ -270,7 +276,7 @@ ci:
 	signoff run signoff/urbania_tds.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_urbania_tds \
 	  > build/ci/urbania_tds.function.log 2>&1 & top=$$!; \
 	status=0; \
-	$(MAKE) ci-place THREADS=4 || status=1; \
+	$(MAKE) ci-place THREADS=4 THREADS_tds_band=4 THREADS_urbania_tds=4 || status=1; \
 	if [ $$status = 0 ]; then \
 	  signoff run signoff/tds_band.toml --early build/tds_band/place.odb -j 2 --out build/signoff/ci_tds_band_early || status=1; \
 	  signoff run signoff/urbania_tds.toml --early build/urbania_tds/synth.v -j 2 --out build/signoff/ci_urbania_tds_early || status=1; \
