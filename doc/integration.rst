@@ -9,6 +9,10 @@ synchronizers. The interferometer receiver and the register host connect at the
 west end of the north edge, and clock, reset and test enter on the south edge.
 What the ports carry is specified in *Urbania-TDS interface*.
 
+The figures below name runs top-route-14 and band-route-5. Release 1.0 (commit
+``52d46c9``) rebuilt both levels from a clean checkout and repeated these runs
+product for product (record "Release 1.0"), so they are the release's figures.
+
 
 Timing budgets
 ==============

@@ -14,6 +14,10 @@ instance's location and orientation, at 1.25 times the peak-workload power.
 It gives the static drop of each rail, the current density in every supply
 wire and via, and the current of every tap.
 
+The figures below name runs top-route-14 and band-route-5. Release 1.0 (commit
+``52d46c9``) rebuilt both levels from a clean checkout and repeated these runs
+product for product (record "Release 1.0"), so they are the release's figures.
+
 
 Model
 =====

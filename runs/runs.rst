@@ -298,6 +298,28 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers after the route stage and the ECO; kit DRC 0 in every deck; LVS clean (sign-off)
      - 884,549 (without fill, 2,306 diodes among them)
      - Top eighth pass
+   * - band-release-1
+     - tds_band
+     - ``53707fc``
+     - release run: ``make signoff`` from a clean clone of ``52d46c9`` into an empty build folder, synthesis to views at 8 threads, products equal to band-route-5's; sign-off with ``--record`` SIGNOFF PASS (28 checks), with ``--release`` SIGNOFF PASS (29 checks)
+     - +0.906 (sign-off)
+     - 0
+     - +0.057 (fast, sign-off)
+     - not read
+     - 0 router markers; kit DRC 0 (sign-off)
+     - 313,840 (sign-off's cell area)
+     - Release 1.0
+   * - top-release-1
+     - urbania_tds
+     - ``53707fc``
+     - release run, as above: floorplan to views at 12 threads, products equal to top-route-14's from the route stage on; sign-off with ``--record`` SIGNOFF PASS (29 checks), with ``--release`` SIGNOFF PASS (30 checks)
+     - +0.018 (sign-off, func and bist)
+     - 0
+     - +0.035 (fast, sign-off)
+     - 127 (routing stage; its report equals top-route-14's)
+     - 0 router markers after the route stage and the ECO; kit DRC 0 in every deck; LVS clean (sign-off)
+     - 884,549 (without fill, 2,306 diodes among them)
+     - Release 1.0
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

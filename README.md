@@ -14,34 +14,35 @@ memory BIST controller.
 
 ![Routed top urbania_tds](runs/urbania_tds_routed.png)
 
-The routed top of run top-route-14 (flow commit `50cc247`): the four
+The routed top of run top-route-14 (flow commit `50cc247`; the release run
+from `52d46c9` rebuilt the same layout): the four
 partitions 2x2 around the 340 µm spine, both position logs at its west end,
 the port buffers' pocket in the north-west corner. The routed partition is in
 `runs/tds_band_routed.png` (run band-route-5, the same flow).
 
-**Status: both levels are signed off from one commit; release 1.0 has not
-been run.** From commit `37a7cf1` (RTL frozen at `53707fc`), the whole
-sign-off run of each level with `--record` gives SIGNOFF PASS: the partition
-`tds_band` (run band-route-5) with 29 checks, the top `urbania_tds` (run
-top-route-14) with 30, among them the kit's DRC with 0 markers in every
-deck, LVS clean, setup +0.018 ns and hold +0.035 ns, no antenna net and no
-pin over a limit in its electrical check. `signoff/pending` is empty. The
-project's own checks pass on the same databases, read through the sign-off
-runs from `6d32280` (scan shift of all 20 chains, BIST of
-all 18 memories on both final netlists, four-state, flat timing, clock
-insertion, utilization and the merged supply grid), and each fails on its
-deliberate defect. Release 1.0 (`make signoff` from a clean checkout into an
-empty build folder, which rebuilds both levels and runs both sign-offs and
-the own checks) has not been run, so there is no release yet; the release
-bars (`signoff run --release`) pass on both levels' products of record, from
-commit `be869c2`. The record "Top eighth pass" gives the details.
+**Status: release 1.0 is signed off, at commit `52d46c9`.** Its release
+run, `make signoff` on a clean clone into an empty build folder (record
+"Release 1.0"), rebuilt both levels from their sources and repeated the runs
+of record, band-route-5 and top-route-14, product for product. The whole
+sign-off of each level with `--record` gives SIGNOFF PASS: the partition
+`tds_band` with 28 checks, the top `urbania_tds` with 29, among them the
+kit's DRC with 0 markers in every deck, LVS clean, setup +0.018 ns and hold
++0.035 ns, no antenna net and no pin over a limit in its electrical check
+(the lock check could not compare from the clone; `signoff lock` at the same
+commit passes). The project's own checks pass on the release run's databases
+(scan shift of all 20 chains, BIST of all 18 memories on both final
+netlists, four-state, flat timing, clock insertion, utilization and the
+merged supply grid), and each fails on its deliberate defect. With
+`signoff/pending` empty, the release bars (`signoff run --release`) then
+pass on both levels: the partition with 29 checks, the top with 30. What stays open is listed under
+"Open items".
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off, every check | SIGNOFF PASS | PASS, 29 checks (the die-area goal among them) | band-route-5, sign-off from `6d32280` and from `37a7cf1` with `--record` |
-| Top sign-off, every check | SIGNOFF PASS | PASS, 30 checks: kit DRC 0 in every deck, LVS clean, no antenna net, no pin over a Liberty limit | top-route-14, sign-off from `37a7cf1` with `--record` |
+| Partition sign-off, every check | SIGNOFF PASS | PASS: 28 checks with `--record` (lock not applicable in the clone), 29 with `--release`; the die-area goal among them | release run from `52d46c9` (band-release-1, equal to band-route-5); before it, band-route-5 from `37a7cf1` |
+| Top sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record` (lock not applicable in the clone), 30 with `--release`: kit DRC 0 in every deck, LVS clean, no antenna net, no pin over a Liberty limit | release run from `52d46c9` (top-release-1, equal to top-route-14 from its route stage on); before it, top-route-14 from `37a7cf1` (30 checks) |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | sign-off `bench` (run `workload`), same runs |
 | Bench, every run, both levels | pass | pass | sign-off `bench`, same runs |
 | Line and branch coverage | 90% | partition 100% / 99.3%, top 98.8% / 98.3% | sign-off `coverage`, same runs |
@@ -84,7 +85,11 @@ check. It takes about 15 minutes on 15 cores.
 
 The whole sign-off is `make signoff`: it builds both levels from their sources
 to GDS and views, runs the sign-off command on each with `--record`, then the
-project's own checks. `make handoff` collects the hand-off views (GDS, LEF,
+project's own checks with their `-fails` targets, and, with nothing pending,
+the release bars (`signoff run --release`). A level's layout repeats exactly
+only at a fixed thread count, so the Makefile pins the partition to 8 threads
+and the top to 12 (`THREADS_tds_band`, `THREADS_urbania_tds`); `THREADS` (12)
+sets the sign-off command's jobs. The release run took 3 hours and 4 minutes on 15 cores. `make handoff` collects the hand-off views (GDS, LEF,
 Liberty and SPEF per corner, netlist, stand-alone SDC per mode and corner, pin
 order per edge, and a manifest) in `build/handoff/`.
 
@@ -127,11 +132,6 @@ changes.
 
 ## Open items
 
-- Release 1.0 has not been run. It rebuilds both levels from a clean
-  checkout at the default of eight threads (run top-route-14 was built at
-  twelve, so the release run is a run of its own), then runs both sign-offs
-  and the own checks; at about 1.5 hours of flow and 1.5 hours of sign-off
-  it did not fit in the time left after the sign-offs of record.
 - The flow's own timing counts an antenna diode as a load against the cells'
   fanout limit of 8, and the top's ECO leaves `fanout20765/X` driving eight
   gates and two diodes (its report: 1 pin over a limit). Sign-off counts a
