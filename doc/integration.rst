@@ -259,6 +259,18 @@ are TopMetal2 shapes 30 µm wide that reach 6 µm into the die from the north an
 south edges. The chip's core supply straps must meet the taps in TopMetal2
 from outside the die.
 
+The block carries no metal or Activ fill, only filler cells in its rows. The
+kit's density deck, run on the release 1.0 GDS of the top with its
+partitions, reads global densities of 31.75% for Activ and 18.4% to 24.5%
+for Metal1 to Metal5, against minimums of 35%, and 203 windows of
+800 x 800 µm under the 25% minimum coverage on Metal1 to Metal5 (the most,
+56, on Metal2); TopMetal1 and TopMetal2 meet their 25% minimum, and no
+maximum is exceeded (excerpt ``runs/density_release_1_0.txt``). The
+block's obstructions cover every layer, so the chip's fill must be placed
+inside the block's outline by the chip's fill step, on the stream, and that
+step's result must keep clear of the block's shapes by the kit's spacing
+rules.
+
 
 Scan and memory BIST
 ====================

@@ -136,7 +136,12 @@ changes.
   fanout limit of 8, and the top's ECO leaves `fanout20765/X` driving eight
   gates and two diodes (its report: 1 pin over a limit). Sign-off counts a
   diode as capacitance and not as fanout, and its electrical check passes.
-- Sign-off's kit DRC does not check density (its own note).
+- Sign-off's kit DRC does not check density (its own note). The kit's
+  density deck on the release 1.0 GDS finds the minimums unmet, as neither
+  level carries metal or Activ fill: the top with its partitions reads Activ
+  31.75% and Metal1 to Metal5 18.4% to 24.5% against 35%, and 203 windows
+  of 800 µm under 25% (`runs/density_release_1_0.txt`). The fill is left to
+  the chip (integration notes, "Keep-outs and routing over the block").
 - Mutants that survive at the top and in the partition are listed with
   their reasons in the record "Mutants"; none changes a port in any run that
   could be constructed, and none has a test that catches it.
