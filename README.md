@@ -155,6 +155,10 @@ changes.
   1.350 ns, with 505 switching pins over 1.0 ns (top-route-14).
 - The top's worst setup slack is thin: +0.018 ns on the position log's 32
   bit increment.
+- The top's clock-tree stage did not repeat exactly in the release run: its
+  last mirroring pass turned one cell more than in top-route-14. Every
+  product from the route stage on was equal all the same; the cause was not
+  looked into (record "Release 1.0").
 - The route stage's own report reads the global route's estimate; the ECO
   stage reports timing on its extraction, which on top-route-14 gave the
   same setup and hold as sign-off to the picosecond.
