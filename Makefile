@@ -197,7 +197,9 @@ build/$(1)/eco.odb: build/$(1)/eco.key
 
 build/$(1)/eco.def: build/$(1)/eco.odb
 	@test -s $$@
+endef
 
+define eco_modes_rules
 # each mode with its own constraints, on the ECO's extraction
 build/$(1)/reports/eco_modes.txt: build/$(1)/eco_modes.key
 	@rm -f $$@
@@ -210,7 +212,10 @@ build/$(1)/reports/eco_modes.txt: build/$(1)/eco_modes.key
 $(1)-eco: build/$(1)/reports/eco_modes.txt
 .PHONY: $(1)-eco
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+# The top's final database is the position-reset ECO on release 1.0's
+# routed top (eco/eco.mk), so only the partition runs the flow's own ECO.
+$(eval $(call eco_rules,tds_band))
+$(foreach level,$(LEVELS),$(eval $(call eco_modes_rules,$(level))))
 
 # the partition's whole sign-off on its routed database
 tds_band-signoff: tds_band-gds tds_band-views
@@ -271,6 +276,7 @@ ci-place: tds_band-place urbania_tds-synth
 ci:
 	@mkdir -p build/ci
 	signoff lock
+	$(MAKE) eco-src
 	signoff run signoff/tds_band.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tds_band \
 	  > build/ci/tds_band.function.log 2>&1 & band=$$!; \
 	signoff run signoff/urbania_tds.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_urbania_tds \
@@ -374,3 +380,4 @@ scan-shift-fails:
 
 # the project's own checks of the final layouts
 include $(wildcard scripts/*.mk)
+include eco/eco.mk

@@ -506,9 +506,11 @@ presents before their row start has been logged again.
 Resets
 ======
 
-A reset of one domain alone never stops the other domain. Each reset is
-asserted asynchronously and released through a two-stage synchronizer, and no
-port accepts a transfer while the logic behind it is in reset.
+A reset of one domain alone never stops the other domain, and no port accepts
+a transfer while the logic behind it is in reset. The core reset is asserted
+asynchronously and released through a two-stage synchronizer. The position
+reset is sampled on both clocks and must stay low for at least two
+``pos_clk`` periods (50 ns).
 
 .. list-table:: Effect of a reset at the ports
    :header-rows: 1
@@ -523,15 +525,17 @@ port accepts a transfer while the logic behind it is in reset.
    * - ``sen_row_*``
      - Ignored. Log valid and stale bits, the latest reading and its fresh
        marks are cleared.
-     - Row starts are logged. The latest reading and its fresh marks are kept,
-       and with no readings arriving the entries are stale.
+     - Row starts are logged. The latest reading is kept and its fresh marks
+       are cleared from the third ``clk`` edge after ``pos_rst_n`` falls, so
+       the entries are stale until a reading taken after the reset arrives.
    * - ``out_*``
      - ``out_valid`` low, the FIFO is emptied, a line in progress is cut
      - No effect, lines may carry STALE
    * - ``pos_*``
      - Readings ignored, since the position side of the FIFO is held in reset
        too
-     - Readings ignored, the FIFO is flushed from both sides
+     - Readings ignored from the third ``pos_clk`` edge after ``pos_rst_n``
+       falls; the readings already in the FIFO are drained and dropped
    * - ``reg_*``
      - No ``reg_ack``, a request waits
      - No effect
@@ -548,12 +552,12 @@ then served on the reset values. A sensor word presented in that cycle waits
 for ``senK_ready``.
 
 After a position reset the readings in the FIFO are lost. The core domain keeps
-running, and the latest reading that had already left the FIFO is kept. A row
-whose latest reading was not yet logged logs it as a good entry at its next row
-start. After that, row starts log stale entries until a fresh reading arrives,
-and the intervals that touch them set STALE. Readings are taken again once both
-sides of the FIFO have left reset, a few cycles of each clock after
-``pos_rst_n`` rises.
+running, and the latest reading that had already left the FIFO is kept but no
+longer fresh, so no reading from before or during the reset is logged as good.
+Row starts log stale entries until a reading taken after the reset arrives,
+and the intervals that touch them set STALE. Readings presented from the third
+``pos_clk`` edge after ``pos_rst_n`` rises are taken again. These edge counts
+hold in simulation, and a synchronizer may take one edge more in silicon.
 
 
 Requests that meet

@@ -371,8 +371,9 @@ At each row start of row r with line number L, ``pos_log`` writes an entry
 Each row keeps 64 valid bits and 64 stale bits in flops. Logging L sets
 valid[L] and clears valid[(L + 1) mod 64], so the last 63 logged lines are
 valid. A core reset clears all of them, together with the latest reading and the
-fresh marks. A position reset clears neither, so a reading that arrived before
-it is still logged as good by the next row start.
+fresh marks. A position reset keeps the latest reading and clears the fresh
+marks (see "Clocks and resets"), so after it row starts log stale entries
+until a new reading arrives.
 
 A single lost row start is filled in. When row r logs line L and its previous
 entry since reset is line L - 2, ``pos_log`` first writes entry L - 1 as a stale
@@ -592,16 +593,49 @@ The setup uncertainty is 300 ps and the hold uncertainty 50 ps on both clocks.
 The register port runs on ``clk``. The memories' BIST clock pins take ``clk``
 as well.
 
-Both resets are active low, asserted asynchronously and released through
-``tds_reset_sync`` (two stages) in their own domain. The partitions receive the
-top's synchronized core reset and synchronize it again. Each side of the
-position FIFO is reset by its own domain's reset or by the other domain's reset
-synchronized into it, so a reset of either domain flushes the FIFO from both
-sides and leaves the other domain running.
+The core reset ``rst_n`` is active low, asserted asynchronously and released
+through ``tds_reset_sync`` (two stages). The partitions receive the top's
+synchronized core reset and synchronize it again. The position side
+(``pos_capture`` and the FIFO's write side) is reset by the core reset
+synchronized into ``pos_clk``, and the FIFO's read side by the core reset
+again, so the FIFO's flops reset only together with the log that reads them.
 
-Three kinds of signal cross between the domains: the FIFO's Gray pointers, the
-reset synchronizers, and the POS_OVERFLOW flag. The pointers and the flag go
-through ``tds_sync`` and the resets through ``tds_reset_sync``. Each crossing
+The position reset ``pos_rst_n`` is not an asynchronous reset of any flop.
+It is sampled as data by two-flop synchronizers, one on each clock, and must
+stay low for at least two ``pos_clk`` periods (50 ns). In release 1.0 it
+reset the FIFO's write side asynchronously and its read side through a
+synchronizer whose assertion was asynchronous to ``clk``. The pointer and
+memory flops then cleared at different instants while the log, on the core
+reset, kept loading ``latest`` whenever the FIFO showed a word, so a zero or
+mixed reading could be logged as good. Now each domain reacts to the
+position reset on its own clock edges:
+
+* ``pos_clk``: ``u_pos_run_sync`` samples ``pos_rst_n`` into ``pos_run``.
+  While ``pos_run`` is low, ``pos_capture`` pushes no reading. Readings
+  presented from the third ``pos_clk`` edge after ``pos_rst_n`` falls up to
+  the second edge after it rises are ignored.
+* ``clk``: ``pos_take`` is high only when ``pos_rst_n`` sampled by
+  ``u_pos_rst_clk_sync`` is high, ``pos_run`` sampled by
+  ``u_pos_run_clk_sync`` is high, and was so for three more cycles
+  (``pos_run_late``). While ``pos_take`` is low the log clears both fresh
+  marks and loads nothing into ``latest``, and the FIFO keeps popping, so
+  every reading that was pushed before the position side stopped is drained
+  and dropped. ``pos_take`` falls by the third ``clk`` edge after
+  ``pos_rst_n`` falls, and rises three cycles after ``pos_run`` is seen high.
+  The edge counts here hold in simulation; in silicon a synchronizer may take
+  one edge more, which the three extra cycles cover.
+
+Between its fall and the first reading taken after ``pos_rst_n`` rises, the
+log holds no fresh reading, so every row start logs a stale entry and the
+lines whose intervals touch those entries carry STALE. The write pointer and
+the memory hold their values through a position reset, so only the
+single-bit Gray pointer steps cross to the read side, as in normal
+operation.
+
+Four kinds of signal cross between the domains: the FIFO's Gray pointers, the
+core reset, the POS_OVERFLOW flag and the sampled position reset. The pointers,
+the flag and the position reset go through ``tds_sync`` and the core reset
+through ``tds_reset_sync``. Each crossing
 path is bounded to one core period (10 ns), so that the bits of a Gray pointer
 reach the receiver within one period of each other.
 

@@ -7,6 +7,12 @@ synth = "build/urbania_tds/synth.v"
 odb = "build/urbania_tds/eco.odb"
 gds = "build/urbania_tds/final.gds"
 
+# Release 1.1 is an ECO on release 1.0's routed top: nothing placed there
+# moves, and the pins and outline stay.
+[frozen]
+start = "build/base/build/urbania_tds/eco.odb"
+keep = ["placement", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/urbania_tds.func.sdc"]
@@ -46,17 +52,22 @@ reason = "rst_n asserts asynchronously and is released through the core's two-fl
 
 [[crossing]]
 scheme = "reset"
-from = ["pos_rst_n"]
-to = ["u_pos_reset.u_sync.sync_stage1", "u_pos_reset.u_sync.sync_stage2"]
-modes = ["func", "bist"]
-reason = "pos_rst_n asserts asynchronously and is released through the position side's two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
 from = ["u_core_reset.u_sync.sync_stage2", "u_pos_reset.u_sync.sync_stage2"]
 to = ["u_pos_reset.u_sync.sync_stage1", "u_pos_reset.u_sync.sync_stage2", "u_fifo_read_reset.u_sync.sync_stage1", "u_fifo_read_reset.u_sync.sync_stage2"]
 modes = ["func", "bist"]
 reason = "the core reset also resets the position side, and the position side's reset also resets the FIFO's read side; each is released through a two-flop synchronizer of the clock it enters"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pos_rst_n"]
+to = ["u_pos_run_sync.sync_stage1", "u_pos_rst_clk_sync.sync_stage1"]
+reason = "the position reset is sampled as data by a two-flop synchronizer on each clock and resets no flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pos_run_sync.sync_stage2"]
+to = ["u_pos_run_clk_sync.sync_stage1"]
+reason = "the position side's run flag reaches the log through a two-flop synchronizer on clk"
 
 [[crossing]]
 scheme = "synchroniser"

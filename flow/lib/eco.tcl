@@ -52,6 +52,13 @@ if {![info exists eco_route_congestion]} {
   set eco_route_congestion {-allow_congestion}
 }
 
+# The routed input, and a functional change (eco_edits) if the level's ECO
+# script gives one. Such a change always makes a round.
+if {![info exists eco_input]} {
+  set eco_input $build/final.odb
+}
+set functional [llength [info procs ::eco_edits]]
+
 # A stale result must not pass for this run's.
 foreach product {eco.odb eco.def eco_failed.odb eco_failed.def} {
   file delete -force $build/$product
@@ -63,7 +70,7 @@ foreach report {eco.rpt eco_drc.rpt eco_antenna.rpt eco_input.spef eco_result.sp
 
 read_views
 read_timing_views {slow fast}
-read_db $build/final.odb
+read_db $eco_input
 set ::clock_tree_built 1
 prepare_design
 set_transition_target
@@ -217,7 +224,7 @@ proc figure_lines {figures} {
 }
 proc write_eco_report {} {
   set fd [open $::build/reports/eco.rpt w]
-  puts $fd "ECO of $::design from $::build/final.odb"
+  puts $fd "ECO of $::design from $::eco_input"
   puts $fd "hold margin $::hold_margin ns ([expr {$::hold_explicit ? "asked for, and the pass mark" : "default; the pass mark is 0"}])"
   puts $fd "setup margin $::setup_margin ns ([expr {$::setup_explicit ? "asked for, and the pass mark" : "default; the pass mark is 0"}])"
   puts $fd ""
@@ -253,7 +260,7 @@ if {[dict get $before setup_fast] < $setup_required} {
 set needs_design [expr {$design_before > 0}]
 set needs_antenna [expr {$antenna_input > 0}]
 
-if {!$needs_hold && !$needs_setup && !$needs_design && !$needs_antenna} {
+if {!$functional && !$needs_hold && !$needs_setup && !$needs_design && !$needs_antenna} {
   foreach {from to} {final.odb eco.odb final.def eco.def} {
     file copy -force $build/$from $build/$to
     file mtime $build/$to [clock seconds]
@@ -280,6 +287,9 @@ if {!$needs_hold && !$needs_setup && !$needs_design && !$needs_antenna} {
 # ECO round
 note ""
 set short_kinds {}
+if {$functional} {
+  lappend short_kinds "functional change"
+}
 if {$needs_hold} {
   lappend short_kinds hold
 }
@@ -351,11 +361,30 @@ foreach key {setup hold setup_fast hold_slow} {
 }
 eco_step "placement estimates under the extraction"
 
+# The functional change places its cells beside their loads; legalization
+# below moves only them. Its new nets are timed by placement estimates.
+if {$functional} {
+  eco_edits
+  estimate_parasitics -placement
+  read_corner_parasitics $build/reports/eco_input.spef
+  set edited [timing_figures]
+  set needs_design [expr {[design_violations] > 0}]
+  set needs_hold [expr {[dict get $edited hold] < $hold_required || [dict get $edited hold_slow] < $hold_required}]
+  note "after the functional change (estimate):"
+  foreach line [figure_lines $edited] {
+    note $line
+  }
+  eco_step "functional change made"
+}
+
 # Repair: setup first, then hold, which keeps the setup margin.
 # Hold repair can stop with endpoints left short (RSZ-0064), so it is called
 # again while the worst slack or the number of short endpoints improves.
+if {![info exists eco_repair_flags]} {
+  set eco_repair_flags {}
+}
 proc eco_repair {args} {
-  if {[catch {repair_timing {*}$args} message]} {
+  if {[catch {repair_timing {*}$args {*}$::eco_repair_flags} message]} {
     error "ECO: repair_timing $args failed: $message"
   }
 }
@@ -471,6 +500,9 @@ for {set round 1} {$round <= $eco_limit_rounds} {incr round} {
   note [format "hold repair after the limit repair, round %d: worst hold %.3f ns at fast" $round $hold_now]
 }
 eco_step "repaired"
+if {[llength [info procs ::eco_repaired]]} {
+  eco_repaired
+}
 
 # A margin that repair cannot reach even by its estimate is not routed.
 # The estimate (extracted wires, global routes on changed nets) may differ
