@@ -167,18 +167,29 @@ $(1)-final-image: build/$(1)/final.png
 endef
 $(foreach level,$(LEVELS),$(eval $(call back_end_rules,$(level))))
 
-# Views of each routed level: an abstract, a timing model per corner (each
-# in a session of its own), the netlist and the extracted parasitics.
+# Views of each routed level: an abstract, a timing model and extracted
+# parasitics per corner (each corner in a session of its own), the netlist.
 define view_rules
 build/$(1)/routed/$(1)_%.lib: build/$(1)/views.key
 	$$(call run_stage,$(1),CORNER=$$* $$(call openroad,$(1),views),views_$$*)
+
+build/$(1)/routed/$(1)_%.spef: build/$(1)/routed/$(1)_%.lib
+	@test -s $$@
 
 build/$(1)/routed/$(1).lef build/$(1)/routed/$(1).v build/$(1)/routed/$(1).spef build/$(1)/routed/$(1).sdc: \
   build/$(1)/routed/$(1)_slow.lib
 	@test -s $$@
 
-$(1)-views: $(foreach view,$(1).lef $(1).v $(1).spef $(1).sdc $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib,build/$(1)/routed/$(view))
-.PHONY: $(1)-views
+$(1)-views: $(foreach view,$(1).lef $(1).v $(1).spef $(1).sdc $(foreach corner,slow typ fast,$(1)_$(corner).lib \
+  $(1)_$(corner).spef),build/$(1)/routed/$(view))
+
+# Port arcs of each corner's model against the level's flat timing on
+# sign-off's own extraction, in the model's constraints and in every mode
+$(1)-view-arcs: $(1)-views
+	signoff run signoff/$(1).toml --only parasitics -j $(THREADS_$(1)) --out build/$(1)/view_arcs/signoff
+	scripts/view_arcs.sh --level $(1) --jobs $(THREADS_$(1)) --signoff build/$(1)/view_arcs/signoff \
+	  --out build/$(1)/view_arcs
+.PHONY: $(1)-views $(1)-view-arcs
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
@@ -247,7 +258,7 @@ handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 # checks, each also on its bad input. A level with no row in signoff/pending
 # then runs the release bars. Every check runs, and the target fails if any
 # of them failed.
-OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist
+OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist peak-window
 signoff: handoff
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \

@@ -1,6 +1,6 @@
 --- a/tb/urbania_tds_tb.sv
 +++ b/tb/urbania_tds_tb.sv
-@@ -217,6 +217,104 @@
+@@ -217,6 +217,112 @@
    bit pos_reset_request = 1'b0;
    realtime pos_release_time = 200.0 * 1ns;
  
@@ -25,6 +25,9 @@
 +  localparam logic [15:0] ADDR_STALE = 16'h0024;
 +  localparam logic [31:0] FLAG_STALE = 32'h10;
 +  localparam logic [31:0] FLAG_POS_OVERFLOW = 32'h80;
++  localparam int READINGS_STEADY = 0;
++  localparam int READINGS_EDGES_1_2 = 1;
++  localparam int READINGS_EDGE_3 = 2;
 +
 +  typedef struct {
 +    realtime fall;
@@ -59,10 +62,10 @@
 +  } entry_check_t;
 +
 +  typedef struct {
-+    int count_tag;
-+    int flags_tag;
-+    int recount_tag;
-+  } flag_check_t;
++    logic [31:0] flags;
++    longint first_line;
++    longint last_line;
++  } flag_read_t;
 +
 +  bit stream_active = 1'b0;
 +  realtime stream_start = 0.0;
@@ -73,7 +76,7 @@
 +  reading_t readings [$];
 +  entry_t log_entries [2][$];
 +  entry_check_t entry_checks [$];
-+  flag_check_t flag_checks [$];
++  flag_read_t flag_reads [$];
 +  int clk_edges_after_fall = 0;
 +  int pos_edges_after_rise = 0;
 +  bit restart_pending = 1'b0;
@@ -87,11 +90,16 @@
 +  logic [31:0] setting_origin = '0;
 +  logic [31:0] setting_out_pitch = '0;
 +  logic [31:0] setting_offset [2];
-+  int stream_period_cycle = 0;
++  bit polling = 1'b0;
++  bit poll_has_base = 1'b0;
++  logic [31:0] poll_base = '0;
++  int poll_tag = 0;
++  longint poll_started = 0;
++  bit flags_pending = 1'b0;
++  int flags_tag = 0;
++  logic [31:0] started_line = '0;
 +  bit flags_armed = 1'b0;
 +  longint armed_line = 0;
-+  bit stale_since_arm = 1'b0;
-+  bit stale_confirmed = 1'b0;
 +  int stale_entries = 0;
 +  int good_entries = 0;
 +  int free_entries = 0;
@@ -105,7 +113,7 @@
    // Clocks
    initial begin
      void'($value$plusargs("period_ns=%f", clk_period_ns));
-@@ -450,12 +548,25 @@
+@@ -450,12 +556,25 @@
      end
    endfunction
  
@@ -131,7 +139,7 @@
            word_pointer[k] = 0;
            void'(line_queue_index[k].pop_front());
            void'(line_queue_number[k].pop_front());
-@@ -539,6 +650,11 @@
+@@ -539,6 +658,11 @@
      if (!transfer)
        return;
  
@@ -143,7 +151,7 @@
      if (epoch >= epoch_total)
        fail($sformatf("output word after the last expected epoch (epoch %0d)", epoch));
      if (epoch_received >= epoch_words[epoch])
-@@ -552,8 +668,13 @@
+@@ -552,8 +676,13 @@
      if (seen_out_data !== expected)
        fail($sformatf("out_data epoch %0d line %0d word %0d: got %h expected %h", epoch,
                       epoch_received / LINE_WORDS, epoch_received % LINE_WORDS, seen_out_data, expected));
@@ -158,7 +166,7 @@
      epoch_received++;
      words_checked++;
    endfunction
-@@ -765,7 +886,9 @@
+@@ -765,7 +894,9 @@
    // Position side: readings, and the position reset with a reading in the first cycle after it
    always @(negedge pos_clk) begin
      pos_valid <= 1'b0;
@@ -169,7 +177,7 @@
        pos_reset_request = 1'b0;
        pos_rst_n <= 1'b0;
        pos_release_time = $realtime + 10.0 * 1us;
-@@ -820,6 +943,514 @@
+@@ -820,6 +951,546 @@
      tick();
    endtask
  
@@ -267,20 +275,6 @@
 +    return touched;
 +  endfunction
 +
-+  // Line m and every later one can touch only entries logged from now on.
-+  function automatic bit clear_of_stale(longint line);
-+    int n;
-+    for (int r = 0; r < 2; r++) begin
-+      n = bracket_index(r, line_position(r, 32'(line)));
-+      if (n < 0)
-+        return 1'b0;
-+      for (int i = n; i < log_entries[r].size(); i++)
-+        if (log_entries[r][i].stale)
-+          return 1'b0;
-+    end
-+    return 1'b1;
-+  endfunction
-+
 +  // Pulses run from their own process, so that their edges fall between the bench's clock edges.
 +  task automatic pulse_driver();
 +    foreach (pulse_plan[i]) begin
@@ -343,14 +337,15 @@
 +    edge_at = $realtime + 0.5 * pos_period();
 +    reading_count++;
 +    present = reading_count % 11 != 7;
-+    if (pulses.size() > 0 && pulses[pulses.size() - 1].pattern != 0
++    if (pulses.size() > 0 && pulses[pulses.size() - 1].pattern != READINGS_STEADY
 +        && edge_at < pulses[pulses.size() - 1].quiet_until) begin
 +      if (!pos_rst_n)
 +        edge_after_rise = pulses[pulses.size() - 1].rise < edge_at ? 1 : 0;
 +      else
 +        edge_after_rise = pos_edges_after_rise + 1;
 +      if (edge_after_rise > 0)
-+        present = pulses[pulses.size() - 1].pattern == 1 ? edge_after_rise <= 2 : edge_after_rise == 3;
++        present = pulses[pulses.size() - 1].pattern == READINGS_EDGES_1_2 ? edge_after_rise <= 2
++                                                                          : edge_after_rise == 3;
 +    end
 +    if (!present)
 +      return;
@@ -435,7 +430,6 @@
 +          fail($sformatf("%s is stale with along %h yaw %h, expected along %h yaw %h",
 +                         entry_name(r, check.line), entry.along, entry.yaw, previous.along + last_pitch[r],
 +                         previous.yaw));
-+        stale_since_arm = 1'b1;
 +      end
 +      else begin
 +        found = -1;
@@ -476,67 +470,88 @@
 +    $display("bench: row start at %0.1f ns logs entry %0d %s (%s)", check.at, check.line % 64, verdict, rule);
 +  endfunction
 +
-+  function automatic void judge_flags(flag_check_t check);
-+    logic [31:0] first_count;
-+    logic [31:0] flags;
-+    logic [31:0] second_count;
++  function automatic void judge_flags(flag_read_t read);
 +    bit touched;
-+    bit touched_later;
 +    bit unknown;
-+    bit unknown_later;
 +
-+    first_count = reg_done_data[check.count_tag];
-+    flags = reg_done_data[check.flags_tag];
-+    second_count = reg_done_data[check.recount_tag];
-+    if ((flags & FLAG_POS_OVERFLOW) != 0)
-+      fail($sformatf("FLAGS %h: POS_OVERFLOW with one reading per pos_clk cycle at most", flags));
++    touched = lines_touch_stale(read.first_line, read.last_line, unknown);
++    if (touched && (read.flags & FLAG_STALE) == 0)
++      fail($sformatf("FLAGS %h: STALE clear, but an output line from %0d to %0d touches a stale entry", read.flags,
++                     read.first_line, read.last_line));
++    if (!touched && !unknown && (read.flags & FLAG_STALE) != 0)
++      fail($sformatf("FLAGS %h: STALE set, but no output line from %0d to %0d touches a stale entry", read.flags,
++                     read.first_line, read.last_line));
++    if (touched)
++      stale_raised_checks++;
++    else if (!unknown)
++      stale_quiet_checks++;
++  endfunction
 +
-+    if (flags_armed) begin
-+      touched = lines_touch_stale(armed_line + 1, longint'(first_count), unknown);
-+      touched_later = lines_touch_stale(armed_line + 1, longint'(second_count), unknown_later);
-+      if (touched && (flags & FLAG_STALE) == 0)
-+        fail($sformatf("FLAGS %h: STALE clear, but an output line up to %0d touches a stale entry", flags,
-+                       first_count));
-+      if (!touched_later && !unknown_later && (flags & FLAG_STALE) != 0)
-+        fail($sformatf("FLAGS %h: STALE set, but no output line from %0d to %0d touches a stale entry", flags,
-+                       armed_line + 1, second_count));
-+      if (touched) begin
-+        stale_raised_checks++;
-+        stale_confirmed = 1'b1;
++  // FLAGS is read and STALE cleared right after each output line starts, so that every read
++  // covers the lines started since the one before. The next line cannot start for 128 cycles,
++  // and these transfers go ahead of the queued log reads to stay well inside that time.
++  function automatic void start_poll();
++    if (polling || flags_pending)
++      return;
++    polling = 1'b1;
++    poll_has_base = 1'b0;
++    poll_started = cycle;
++    poll_tag = reg_push(1'b0, ADDR_LINE_COUNT, '0, 1'b0, '0, "LINE_COUNT", 1'b1);
++  endfunction
++
++  function automatic void poll_step();
++    logic [31:0] value;
++
++    if (polling && reg_done_data.exists(poll_tag)) begin
++      value = reg_done_data[poll_tag];
++      if (!poll_has_base) begin
++        poll_base = value;
++        poll_has_base = 1'b1;
 +      end
-+      else if (!touched_later && !unknown_later)
-+        stale_quiet_checks++;
++      else if (value != poll_base) begin
++        void'(reg_push(1'b1, ADDR_FLAGS, FLAG_STALE, 1'b0, '0, "STALE clear", 1'b1));
++        flags_tag = reg_push(1'b0, ADDR_FLAGS, '0, 1'b0, '0, "FLAGS", 1'b1);
++        started_line = value;
++        polling = 1'b0;
++        flags_pending = 1'b1;
++      end
++      if (polling) begin
++        if (cycle - poll_started > STREAM_MAX_LINE_GAP)
++          polling = 1'b0;
++        else
++          poll_tag = reg_push(1'b0, ADDR_LINE_COUNT, '0, 1'b0, '0, "LINE_COUNT", 1'b1);
++      end
 +    end
 +
-+    // The clear must land before the next row start, so that no line can touch an entry it has not judged.
-+    if ((!flags_armed || !stale_since_arm || stale_confirmed) && stream_period_cycle < 30
-+        && entry_checks.size() == 0 && clear_of_stale(longint'(second_count) + 1)) begin
-+      void'(reg_push(1'b1, ADDR_FLAGS, FLAG_STALE, 1'b0, '0, "STALE clear", 1'b0));
++    if (flags_pending && reg_done_data.exists(flags_tag)) begin
++      flag_read_t read;
++      flags_pending = 1'b0;
++      read.flags = reg_done_data[flags_tag];
++      if ((read.flags & FLAG_POS_OVERFLOW) != 0)
++        fail($sformatf("FLAGS %h: POS_OVERFLOW with one reading per pos_clk cycle at most", read.flags));
++      read.first_line = armed_line + 1;
++      read.last_line = longint'(started_line);
++      if (flags_armed)
++        flag_reads.push_back(read);
 +      flags_armed = 1'b1;
-+      armed_line = longint'(second_count);
-+      stale_since_arm = 1'b0;
-+      stale_confirmed = 1'b0;
++      armed_line = longint'(started_line);
 +    end
 +  endfunction
 +
++  // Flag reads are judged once every entry logged so far has been read back, since the lines
++  // they cover may bracket an entry logged just before them.
 +  function automatic void stream_collect();
-+    while (entry_checks.size() > 0 && reg_done_tag >= entry_checks[0].stale_tag[1])
++    while (entry_checks.size() > 0 && reg_done_data.exists(entry_checks[0].stale_tag[1]))
 +      judge_entry(entry_checks.pop_front());
-+    while (flag_checks.size() > 0 && reg_done_tag >= flag_checks[0].recount_tag)
-+      judge_flags(flag_checks.pop_front());
++    poll_step();
++    while (flag_reads.size() > 0 && entry_checks.size() == 0)
++      judge_flags(flag_reads.pop_front());
 +  endfunction
 +
 +  task automatic stream_period(int s, int line);
 +    for (int pc = 0; pc < PERIOD_CYCLES; pc++) begin
-+      stream_period_cycle = pc;
 +      case (pc)
-+        0: begin
-+          flag_check_t check;
-+          check.count_tag = reg_push(1'b0, ADDR_LINE_COUNT, '0, 1'b0, '0, "LINE_COUNT", 1'b0);
-+          check.flags_tag = reg_push(1'b0, ADDR_FLAGS, '0, 1'b0, '0, "FLAGS", 1'b0);
-+          check.recount_tag = reg_push(1'b0, ADDR_LINE_COUNT, '0, 1'b0, '0, "LINE_COUNT", 1'b0);
-+          flag_checks.push_back(check);
-+        end
++        0: start_poll();
 +        40: begin
 +          sen_row_start <= 2'b11;
 +          sen_row_line <= {6'(line), 6'(line)};
@@ -616,34 +631,61 @@
 +    stream_start = $realtime;
 +    stream_first_row_start = stream_start + 40.5 * clk_period();
 +
-+    // pulses against the row start of their period
++    // shortest pulse, row start on the third clk edge after the fall
 +    at = stream_row_start(2);
-+    plan_pulse(at - 2.0 * clk_period() - 0.3 * 1ns, 50.0 * 1ns, 0, 0.0);
++    plan_pulse(at - 2.0 * clk_period() - 0.3 * 1ns, 50.0 * 1ns, READINGS_STEADY, 0.0);
++
++    // row start on the second clk edge after the fall
 +    at = stream_row_start(5);
-+    plan_pulse(at - 2.0 * clk_period() + 0.3 * 1ns, 56.2 * 1ns, 0, 0.0);
++    plan_pulse(at - 2.0 * clk_period() + 0.3 * 1ns, 56.2 * 1ns, READINGS_STEADY, 0.0);
++
++    // fall just after a pos_clk edge
 +    at = stream_row_start(8);
-+    plan_pulse(next_pos_edge(at - 3.0 * clk_period() - pos_period()) + 0.2 * 1ns, 75.0 * 1ns, 0, 0.0);
++    plan_pulse(next_pos_edge(at - 3.0 * clk_period() - pos_period()) + 0.2 * 1ns, 75.0 * 1ns, READINGS_STEADY, 0.0);
++
++    // two row starts inside one pulse
 +    at = stream_row_start(11);
-+    plan_pulse(at - 60.0 * clk_period() - 4.6 * 1ns, 250.0 * clk_period() + 11.9 * 1ns, 0, 0.0);
++    plan_pulse(at - 60.0 * clk_period() - 4.6 * 1ns, 250.0 * clk_period() + 11.9 * 1ns, READINGS_STEADY, 0.0);
++
++    // readings on the first two pos_clk edges after the rise only
 +    at = stream_row_start(16);
-+    plan_pulse(rise_before_edge(at - 20.0 * clk_period(), 1'b1) - 200.0 * 1ns, 200.0 * 1ns, 1, at + clk_period());
++    plan_pulse(rise_before_edge(at - 20.0 * clk_period(), 1'b1) - 200.0 * 1ns, 200.0 * 1ns, READINGS_EDGES_1_2,
++               at + clk_period());
++
++    // one reading, on the third pos_clk edge after the rise
 +    at = stream_row_start(19);
-+    plan_pulse(rise_before_edge(at - 40.0 * clk_period(), 1'b1) - 203.3 * 1ns, 203.3 * 1ns, 2, at + clk_period());
++    plan_pulse(rise_before_edge(at - 40.0 * clk_period(), 1'b1) - 203.3 * 1ns, 203.3 * 1ns, READINGS_EDGE_3,
++               at + clk_period());
++
++    // two pulses before one row start
 +    at = stream_row_start(22);
-+    plan_pulse(at - 100.0 * clk_period() - 1.1 * 1ns, 50.0 * 1ns, 0, 0.0);
-+    plan_pulse(next_pos_edge(at - 52.0 * clk_period()) - 0.2 * 1ns, 62.5 * 1ns, 0, 0.0);
++    plan_pulse(at - 100.0 * clk_period() - 1.1 * 1ns, 50.0 * 1ns, READINGS_STEADY, 0.0);
++    plan_pulse(next_pos_edge(at - 52.0 * clk_period()) - 0.2 * 1ns, 62.5 * 1ns, READINGS_STEADY, 0.0);
++
++    // fall just before a pos_clk edge
 +    at = stream_row_start(25);
-+    plan_pulse(next_pos_edge(at - 4.0 * clk_period()) - 0.2 * 1ns, 50.0 * 1ns, 0, 0.0);
++    plan_pulse(next_pos_edge(at - 4.0 * clk_period()) - 0.2 * 1ns, 50.0 * 1ns, READINGS_STEADY, 0.0);
++
++    // restart close to the row start
 +    at = stream_row_start(28);
-+    plan_pulse(at - 15.0 * clk_period() - 5.5 * 1ns, 100.7 * 1ns, 0, 0.0);
++    plan_pulse(at - 15.0 * clk_period() - 5.5 * 1ns, 100.7 * 1ns, READINGS_STEADY, 0.0);
++
++    // fall mid-cycle
 +    at = stream_row_start(31);
-+    plan_pulse(at - 3.0 * clk_period() - 5.0 * 1ns, 50.0 * 1ns, 0, 0.0);
++    plan_pulse(at - 3.0 * clk_period() - 5.0 * 1ns, 50.0 * 1ns, READINGS_STEADY, 0.0);
++
++    // fall just after the row start
 +    at = stream_row_start(34);
-+    plan_pulse(at + 2.5 * 1ns, 80.0 * 1ns, 0, 0.0);
++    plan_pulse(at + 2.5 * 1ns, 80.0 * 1ns, READINGS_STEADY, 0.0);
++
++    // the two restart cases again, at the other phase of the clocks
 +    at = stream_row_start(37);
-+    plan_pulse(rise_before_edge(at - 20.0 * clk_period(), 1'b0) - 137.2 * 1ns, 137.2 * 1ns, 1, at + clk_period());
++    plan_pulse(rise_before_edge(at - 20.0 * clk_period(), 1'b0) - 137.2 * 1ns, 137.2 * 1ns, READINGS_EDGES_1_2,
++               at + clk_period());
 +    at = stream_row_start(40);
-+    plan_pulse(rise_before_edge(at - 40.0 * clk_period(), 1'b0) - 50.0 * 1ns, 50.0 * 1ns, 2, at + clk_period());
++    plan_pulse(rise_before_edge(at - 40.0 * clk_period(), 1'b0) - 50.0 * 1ns, 50.0 * 1ns, READINGS_EDGE_3,
++               at + clk_period());
++
 +    foreach (pulse_plan[i])
 +      $display("bench: position reset %0d falls %s, rises %s, low for %0.1f ns", i, phase_text(pulse_plan[i].fall),
 +               phase_text(pulse_plan[i].rise), pulse_plan[i].rise - pulse_plan[i].fall);
@@ -654,8 +696,8 @@
 +    join_none
 +    for (int s = 0; s < STREAM_PERIODS; s++)
 +      stream_period(s, line + s);
-+    while (reg_busy || reg_queue.size() > 0 || entry_checks.size() > 0 || flag_checks.size() > 0
-+           || out_idle_cycles < DRAIN_CYCLES) begin
++    while (reg_busy || reg_queue.size() > 0 || entry_checks.size() > 0 || flag_reads.size() > 0 || polling
++           || flags_pending || out_idle_cycles < DRAIN_CYCLES) begin
 +      tick();
 +      stream_collect();
 +    end
@@ -670,8 +712,6 @@
 +                     STREAM_PERIODS));
 +    if (stream_widest_gap > STREAM_MAX_LINE_GAP)
 +      fail($sformatf("output line starts up to %0d cycles apart around the position resets", stream_widest_gap));
-+    if (stale_since_arm && !stale_confirmed)
-+      fail("the last stale entries never raised FLAGS.STALE");
 +    if (stale_entries == 0 || good_entries == 0 || stale_raised_checks == 0 || stale_quiet_checks == 0)
 +      fail($sformatf("position resets: %0d entries must be stale, %0d good, STALE seen raised %0d and clear %0d times",
 +                     stale_entries, good_entries, stale_raised_checks, stale_quiet_checks));
@@ -684,7 +724,7 @@
    // Final register values
    task automatic check_final_regs();
      logic [31:0] data;
-@@ -847,6 +1478,45 @@
+@@ -847,6 +1518,45 @@
      $display("FIGURE lanes %0d", LANES);
    endfunction
  
@@ -730,7 +770,7 @@
    // Watchdog
    longint watchdog_cycles = 0;
  
-@@ -888,8 +1558,12 @@
+@@ -888,8 +1598,12 @@
      check_final_regs();
      if (test_mode_lines_due)
        test_mode_lines();

@@ -8,7 +8,7 @@ are 26 of 30 and 14 of 20.
 .. list-table::
    :header-rows: 1
 
-   * - Commit
+   * - Sources
      - Level
      - All
      - Control
@@ -33,6 +33,26 @@ are 26 of 30 and 14 of 20.
      - 28 of 30
      - 18 of 20
      - pass
+   * - release 1.1, bench as released
+     - urbania_tds
+     - 27 of 30
+     - 15 of 20
+     - pass
+   * - release 1.1, bench as released
+     - tds_band
+     - 28 of 30
+     - 18 of 20
+     - pass
+   * - release 1.1 with ``eco/bench_mbist.patch``
+     - urbania_tds
+     - 29 of 30
+     - 17 of 20
+     - pass
+   * - release 1.1 with ``eco/bench_mbist.patch``
+     - tds_band
+     - 28 of 30
+     - 18 of 20
+     - pass
 
 The first draw left survivors that the bench could reach: a read of OFFSET_B
 that loaded the write data, BIST started twice, the SLOPE flag, a clamp above
@@ -43,18 +63,147 @@ the middle of runs, runs BIST twice and checks its length, and the seams run
 saturates the slope with the band delays pulling the windows together, so that
 every pixel stays defined and SLOPE is checked.
 
-Survivors left at the top, none of which changes a port in any run we could
-construct: a Gray-pointer synchronizer stage that is never reset (the running
-position clock reloads it from its reset first stage), log B's BIST write
-enable stuck high (the collar writes the expected pattern back during its
-reads), a bit of a signed compare that only reads the sign, the address order
-of one March element on a fault-free memory, a log read register never reset
-(its requester is reset too), a position register loaded every cycle, the SLOPE
-flag updated during the multiply (sampled only after it), the log collar's
-second pass skipped, and one partition leaving reset two cycles early. In the
-partition: two valid registers never reset (cleared by clock edges during
-reset), the BIST hold never set (the datapath is at rest in BIST mode anyway)
-and a line-open flag set one write later.
+Release 1.1
+-----------
+
+The release 1.1 sources are release 1.0's with ``eco/rtl.patch`` applied, as
+``make eco-src`` builds them. Their draw left eight survivors at the top and
+four in the partition. Four of the top's are now caught: three needed
+memories that can fail, and one a reading timed against a core reset. The
+bench patch ``eco/bench_mbist.patch`` adds these tests to the ``mbist`` run:
+
+* The memory models in ``tb/memory_faults.sv`` replace the kit's models of
+  both memories in every simulation of the bench, through the ``model`` lists
+  of their ``[[macro]]`` entries in both sign-off configurations. Each
+  instantiates the kit's own functional core unchanged, so with no fault
+  planted it behaves exactly as the kit's model. The bench plants faults through
+  ``memory_fault_pkg::faulty``, which numbers the memories as BIST_FAIL does.
+  A log then holds one bit cell at 0 (word 0x2B, bit 41). A read that writes
+  through returns the written bits, so only a plain read finds the cell. A
+  line memory gets a coupling fault: a write that takes bit 5 of word 0x2AA
+  from 1 to 0 clears bit 5 of word 0x155, which only a descending element
+  finds.
+* BIST runs three times. The first run has no fault. Before the second, log B
+  and line memory k of band k are made faulty, and BIST_FAIL must read
+  0x28421. Before the third, log A and line memory 3 - k of band k, and
+  BIST_FAIL must read 0x11248. STATUS.BIST_FAIL must follow.
+* After the BIST, two core resets with ``pos_rst_n`` high check when the
+  position side takes readings again. The position side leaves reset at the
+  second ``pos_clk`` edge after the core and ``pos_run`` rises at the fourth,
+  so a single reading sampled at the fourth edge must be dropped and one at
+  the fifth logged. A row A start logs line 21, and the entry and its stale
+  bit are read back. The sensor lines that wait for the end of bist mode are
+  held back during these resets.
+
+Each run is ``signoff run signoff/NAME.toml --only mutants -j 3`` in a copy of
+the working tree after ``make eco-src``. At the top, the run with the bench as
+released printed among its survivors
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 699 s
+           note: survivor 23 (all): ../build/eco/src/rtl/tds_log_ram.sv:18: u_pos_log.g_row[0].u_log.bist_wen stuck at 1 at pin A_BIST_WEN of u_pos_log.g_row[1].u_log.u_memory
+           note: survivor 27 (all): ../build/eco/src/rtl/band_mbist.sv:78: u_band3.u_mbist.element[0] stuck at 1 in 'element == 3'd4', in the logic of u_band3.u_mbist.descending (Yosys's $eq, pin A, bit 0 of 3)
+           note: survivor 100 (control): ../build/eco/src/rtl/tds_sync.sv:15: u_pos_run_sync.sync_stage1 is never reset
+           note: survivor 104 (control): ../build/eco/src/rtl/mbist_ctrl.sv:93: u_mbist_ctrl.second stuck at 1
+
+and with ``eco/bench_mbist.patch`` the four are caught in the mbist run:
+
+.. code-block:: text
+
+   all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 1 set aside)
+   control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Run by hand on the mutated netlist, the mbist run stops on mutants 23 and 104
+with ``BENCH FAIL BIST_FAIL 00008421 after BIST run 2, expected 00028421``, on
+27 with ``BIST_FAIL 00020421`` and on 100 with ``BENCH FAIL log entry 13570004
+after a reading at pos_clk edge 4 after a core reset, expected 00000000``. The
+partition's draw and survivors are the same with either bench, and the top's
+figures and survivors stay the same with ``eco/bench.patch`` applied first.
+The mbist run takes about a second longer, and the twelve runs took 3.6 s
+together against 2.6 s before. The partition's gate simulation (``--only
+gatesim``, on the netlists of release 1.0's partition, whose RTL the ECO
+leaves alone) passes every run with the new models, the mbist run included.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Level
+     - Mutant
+     - Test or reason
+   * - urbania_tds
+     - 23, ``tds_log_ram.sv:18``: log B's BIST_WEN stuck at 1
+     - Caught by the stuck cell in log B. Every read of the collar writes the
+       expected pattern through, so it never reads the cell.
+   * - urbania_tds
+     - 104, ``mbist_ctrl.sv:93``: ``second`` stuck at 1
+     - Caught by the stuck cells. The log collar makes one access per word
+       and element, so elements 1 to 4 only write and just the final r0 reads.
+       Bit 41 is 1 only in the 0xAAAA pattern, which nothing reads then.
+   * - urbania_tds
+     - 27, ``band_mbist.sv:78``: element 4 of band 3 runs ascending
+     - Caught by the coupling fault, which the descending r1,w0 element finds
+       and the ascending one passes.
+   * - urbania_tds
+     - 100, ``tds_sync.sv:15``: first stage of ``u_pos_run_sync`` never reset
+     - Caught by the reading at the fourth ``pos_clk`` edge. The stage holds
+       ``pos_rst_n`` through the core reset, so ``pos_run`` rises one edge
+       early.
+   * - urbania_tds
+     - 26, ``cubic_lane.sv:111``: bit 5 of ``scaled`` stuck at 1 in
+       ``scaled < 0``
+     - No port can differ. ``scaled`` is signed, so the compare with 0 reads
+       only bit 9. The proof did not finish within its minute.
+   * - urbania_tds
+     - 96, ``pos_log.sv:118``: ``param_stage1`` never reset
+     - No port can differ in functional mode. ``core_rst_n`` stays low for at
+       least two ``clk`` edges after any ``rst_n`` pulse, and at the first
+       one the flop loads 0 because ``param_rd_req`` of ``line_param`` is in
+       reset too. Only with ``test_mode`` high, where ``rst_n`` reaches the
+       flops directly, could a pulse between two edges leave it set. In scan
+       mode only the sensor handshake has a defined function, which this flop
+       does not reach, and no test was written for that case.
+   * - urbania_tds
+     - 103, ``line_param.sv:430``: SLOPE flag loaded in every cycle of the
+       slope multiply
+     - No port can differ. The flag is sampled only when a line is taken in
+       READY. The slope multiply always completes and is followed by the
+       FRAC_B load before that, and from its completion to that load the
+       product registers hold, so the last value loaded equals the one the
+       design loads at ``mul_done``.
+   * - urbania_tds
+     - 105, ``tds_reset_sync.sv:22``: band 2 leaves reset two cycles early
+     - No port can differ. In the two cycles that band 2 gains, its inputs
+       carry their reset values, except sensor data, which it stores only
+       with a valid flag that is still low, ``band_index``, whose register
+       needs no reset (mutant 12, proved), and ``bist_mode``, which acts only
+       on a start that cannot come yet. A trace of the top's ports in all
+       twelve runs showed no difference from the design in any cycle.
+   * - tds_band
+     - 8, ``band_out.sv:29``: ``stage_valid`` never reset
+     - No port can differ in functional mode. The partition's reset lasts at
+       least two edges, which shift in 0 from ``feed_valid``, a function of
+       flops that are reset. The ``test_mode`` case of mutant 96 applies.
+   * - tds_band
+     - 109, ``tds_band.sv:74``: ``line_go_reg`` never reset
+     - No port can differ in functional mode. It loads ``line_go``, which the
+       top holds at 0 in reset and for many cycles after, at every edge of
+       the partition's reset. The ``test_mode`` case of mutant 96 applies.
+   * - tds_band
+     - 20, ``band_mbist.sv:92``: BIST hold never set
+     - No port of the top can differ. The top starts a BIST only with
+       BIST_READY, so the datapath is at rest, and in bist mode it sends no
+       ``word_go`` and the writer drops every word, so no functional access
+       is left for the hold to block.
+   * - tds_band
+     - 110, ``band_write.sv:141``: line open set one write later
+     - No port can differ. ``line_open`` then differs only while the two
+       halves of a line's start word are written, and ``discard`` ignores it
+       for a start word.
 
 Coverage
 --------

@@ -6,6 +6,13 @@ synth = "build/tds_band/synth.v"
 odb = "build/tds_band/eco.odb"
 gds = "build/tds_band/final.gds"
 
+# Peak power is judged on the workload run's steady state, whose bounds the
+# bench prints: every band at full lane rate, all seams blending, output at
+# the full rate.
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tds_band.func.sdc"]
@@ -32,12 +39,16 @@ modes = ["func", "bist", "shift"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# The memories' models are the kit's cores with a fault that the bench can
+# switch on, so that the BIST runs see a failing memory too.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "build/eco/src/tb/memory_faults.sv"]
 
 # the bench runs the whole block, so the top's logs need their views too
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "build/eco/src/tb/memory_faults.sv"]
 
 [[inserted]]
 hold = { test_scan_enable = 0 }

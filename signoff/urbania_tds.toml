@@ -13,6 +13,13 @@ gds = "build/urbania_tds/final.gds"
 start = "build/base/build/urbania_tds/eco.odb"
 keep = ["placement", "pins", "pin_order", "outline"]
 
+# Peak power is judged on the workload run's steady state, whose bounds the
+# bench prints: every band at full lane rate, all seams blending, output at
+# the full rate.
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/urbania_tds.func.sdc"]
@@ -25,11 +32,15 @@ sdc = ["constraints/urbania_tds.shift.sdc"]
 name = "bist"
 sdc = ["constraints/urbania_tds.bist.sdc"]
 
+# The memories' models are the kit's cores with a fault that the bench can
+# switch on, so that the BIST runs see a failing memory too.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "build/eco/src/tb/memory_faults.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "build/eco/src/tb/memory_faults.sv"]
 
 [[macro]]
 name = "tds_band"
