@@ -258,7 +258,7 @@ handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 # checks, each also on its bad input. A level with no row in signoff/pending
 # then runs the release bars. Every check runs, and the target fails if any
 # of them failed.
-OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist peak-window
+OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist peak-window reset-domains
 signoff: handoff
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \

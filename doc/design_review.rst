@@ -15,6 +15,10 @@ skip rule were added, and a single lost row start is filled with a stale
 estimate. D17 to D21 are design faults found after the first round, once these
 changes were in the RTL. Their fixes are part of the design.
 
+R8 to R13 come from a review of release 1.0 (commit ``47336f9``). R8 is a
+design fault, fixed in release 1.1 by an ECO on release 1.0's routed top. R9
+to R13 are faults in what the hand-off claimed, delivered or tested.
+
 Each finding names the bench run (``+test=RUN``), the sign-off check or the
 layout run that must show it fixed. Layout results go into the run records.
 
@@ -254,3 +258,74 @@ layout run that must show it fixed. Layout results go into the run records.
        waited for.
      - ``start`` (its third epoch starts the grid ahead of full stores; with the
        old test put back, the RTL gives no output there)
+   * - R8
+     - ``pos_rst_n`` reset the FIFO's write side asynchronously and its read
+       side through a synchronizer that asserted asynchronously to ``clk``.
+       ``rd_valid`` and ``rd_data`` are combinational, and the log, on the
+       core reset, loaded ``latest`` and set ``fresh`` whenever the FIFO
+       showed a word. A position reset alone in mid-stream cleared pointer
+       and memory flops at different instants, so a zero or mixed reading
+       could be logged as good, or ``latest`` left metastable, and the
+       output lines misplaced with no flag.
+     - serious
+     - ``pos_rst_n`` is sampled by a two-flop synchronizer on each clock and
+       resets no flop. The position side pushes nothing while ``pos_run`` is
+       low; the log clears its fresh marks and loads nothing while
+       ``pos_take`` is low, and the FIFO drains. The FIFO and the capture are
+       reset with the core only (specification, "Clocks and resets").
+     - ``reset_pos`` (14 pulses alone in mid-stream at varied phases of both
+       clocks; it fails on release 1.0, which logs a reading from before the
+       reset as good), the own reset-domain check on the final netlist (fails
+       on release 1.0's, naming the FIFO's read side to ``u_pos_log.latest``)
+   * - R9
+     - Sign-off's power was the average of the whole workload run, which
+       feeds 56 input lines but sends 30 output lines, so the line memories,
+       lanes, seams and output were busy about half of it. 164.7 mW was 20%
+       or more under the peak workload.
+     - serious
+     - The bench prints the bounds of the workload's steady state
+       (``peak_from_ns``, ``peak_to_ns``) and each level's power check
+       counts activity only between them. ``power``, ``ir`` and the merged
+       grid analysis are run again.
+     - ``peak-window`` (every line memory reads every cycle, every lane and
+       the output run at the full rate in the window; fails when the window
+       runs past the steady state), sign-off ``power`` and ``ir``,
+       ``power-grid``
+   * - R10
+     - The views extracted nominal RC in every corner session, so the slow
+       and fast Liberty and SPEF carried the same wires, while sign-off times
+       max RC at slow and min RC at fast. The models came from the func
+       constraints only.
+     - moderate
+     - Each corner's SPEF and Liberty come from an extraction that matches
+       sign-off's for that corner. The models' port arcs are compared with
+       flat timing on sign-off's extraction.
+     - the views comparison in the record "Views of release 1.1", the top's
+       sign-off ``slack`` on the new views
+   * - R11
+     - Both abstracts were written without ANTENNAGATEAREA or
+       ANTENNADIFFAREA, so a router above cannot protect the nets it brings
+       to the pins, and the kit's stricter antenna deck had not been run on
+       either GDS.
+     - moderate
+     - The views stage adds antenna data to every pin of both abstracts. The
+       stricter deck runs on both levels' GDS, and nets over a ratio of 220
+       are listed with their repair.
+     - LEF read back by OpenROAD; ``runs/antenna_strict_tds_band.txt`` and
+       ``runs/antenna_strict_urbania_tds.txt``
+   * - R12
+     - Mutants survived that a memory fault would expose, among them the log
+       collar's March elements doing one operation per word (``second`` stuck
+       at 1) and log B's BIST write enable stuck high.
+     - moderate
+     - The bench's memory models can hold a fault that only the lost
+       operation finds, and the ``mbist`` run checks BIST_FAIL for each.
+       Every other survivor has its reason in the record "Mutants".
+     - ``mbist``, sign-off ``mutants``
+   * - R13
+     - The utilization check's failing case truncated the database, so it
+       showed only that a crash fails.
+     - minor
+     - ``utilization-fails`` gives the check a partition floorplan whose
+       starting utilization is off 52%, which the check itself must judge.
+     - ``utilization-fails``

@@ -180,16 +180,61 @@ clocked.
 shift) and has no phase relation to ``clk``. The block crosses it internally.
 
 ``rst_n`` and ``pos_rst_n`` are active low and may be asserted at any time,
-independently of each other and of the clocks. The block releases them
-synchronously inside, through two flops on the clock of each domain. At power-up
-both resets must stay low until ``clk`` and ``pos_clk`` run, and may then be
-released in either order. The core logic leaves reset two ``clk`` edges after
+independently of each other and of the clocks. ``rst_n`` is asserted
+asynchronously and released through two flops on each clock. Since release
+1.1 ``pos_rst_n`` resets no flop: it is sampled by two flops on each clock and
+must stay low for at least two ``pos_clk`` periods (50 ns) to be seen. At
+power-up both resets must stay low until ``clk`` and ``pos_clk`` run, and may
+then be released in either order. The core logic leaves reset two ``clk`` edges after
 ``rst_n`` rises, and a register request made earlier waits for it. The
 register host then writes the settings and
 CTRL.ENABLE, and must do so again after every core reset, since every register
 returns to 0. A BIST run and a scan test both leave the memories and flops
 undefined, so each must be followed by a core reset before functional traffic.
 With ``test_mode`` high the resets reach the flops directly.
+
+
+Reset-domain crossings
+----------------------
+
+Sign-off does not judge crossings between reset domains, so ``make
+reset-domains`` checks them on the top's final netlist, written from the ECO
+stage's database. The netlist is read flat with the cell functions of the
+kit's typical Liberty, and ``test_mode``, ``test_scan_enable`` and
+``test_mbist_mode`` are held at 0, which cuts the test-mode bypass of every
+reset synchronizer and the scan inputs of every flop.
+
+A flop's reset domain is the set of inputs that can assert its asynchronous
+reset or set. The reset pin is traced back through logic to the ports. Where a
+flop drives the reset net, as in a reset synchronizer, only that flop's own
+asynchronous reset counts, so the trace goes on from its reset pin. In release
+1.0, for example, ``u_pos_log.latest`` is in {``rst_n``}, while
+``u_pos_reset`` and the position FIFO's read side are in {``pos_rst_n``,
+``rst_n``}.
+
+A data path from a flop F to a flop G is a hazard when F's domain has a source
+r that G's domain lacks, because r can then change F while G is running. The
+path is accepted only when a qualifier blocks it. A qualifier is a flop on G's
+clock at the end of a chain of two or more flops on that clock, with nothing
+but buffers between the stages, whose first stage samples r itself or a flop
+whose domain contains r. Every qualifier is set to the value it holds while r
+is asserted, the constants are propagated, and the path is accepted only if
+G's data input no longer depends on F. A clock-gate enable counts as a data
+input of every flop behind the gate.
+
+A partition is a black box in the domain of its ``rst_n`` pin, with its inputs
+as capture points and its outputs as launch points of that domain. An SRAM
+macro has no reset. Its outputs change only at a clock edge, so they launch
+nothing, and it writes only while an enable is high, so its inputs are
+captured in the domain of the flops that drive ``A_MEN`` and ``A_BIST_MEN``.
+
+The report has one line per hazard group, naming the launching and capturing
+flop groups, the reset and one path, and ends with ``PASS reset domains: N
+flops in K domains, 0 hazards`` or ``FAIL``. The check exits with 1 on a
+hazard and with 2 on anything it cannot read, such as an unknown cell.
+``make reset-domains-fails`` runs it on release 1.0's final netlist, where the
+FIFO's read side reaches ``u_pos_log.latest`` unblocked, and on the small
+netlists in ``tests/reset_domains``.
 
 
 Supply
@@ -325,10 +370,35 @@ propagated clocks) and moves every input budget later and every output budget
 earlier by it, so that each port delay counts from the clock's edge at the
 block's clock port. The header of each file gives the arrival it used. On the
 partition at the slow corner the copy and the source give the same worst
-setup and hold slack (1.21 and 0.23 ns). The timing models are
-written one corner per session, from a copy of the constraints without the
-clocks' driving cells, so that no corner's model carries another corner's clock
-path.
+setup and hold slack (1.21 and 0.23 ns).
+
+Each level has one Liberty timing model per corner, and every model serves all
+three modes. It is written from the functional constraints with the test pins
+free (``test_mode`` and ``test_scan_enable``, and at the top also
+``test_mbist_mode``), so it holds the arcs of ``func``, ``shift`` and ``bist``
+together. A user's case analysis on these pins removes no arc inside the model.
+Where shift mode needs more than the other modes, the model is pessimistic in
+them. The partition's ``rst_n``, for example, carries shift's recovery arc
+(3.12 ns at the slow corner, where ``func`` needs -1.58 ns), because only in
+shift mode does the reset reach every flop directly. The clock ports' driving
+cells are left out of the model, since the user's clock tree takes their place.
+
+Each corner is written in a session of its own, on parasitics extracted as
+sign-off extracts them. These are the kit's nominal wires, with 1.12 times the
+capacitance at the slow corner and 0.88 times at the fast corner. The scale
+stands in the ``*C_UNIT`` line of each corner's SPEF (``LEVEL_CORNER.spef``).
+``LEVEL.spef`` is a copy of the slow one.
+
+The models leave out derates and clock uncertainty, which the user applies.
+Their setup and hold arcs are single values, taken with a ``sg13g2_buf_4``
+driving the pin and no other load on it. Each output has one clock-to-output
+arc, the latest arrival, which the user's hold checks take as well. A model
+pin's capacitance includes the level's own wire on it. The partition's
+``test_mode`` shows 274 fF at the slow corner, which a driver outside sees as
+one lumped load. ``make tds_band-view-arcs`` compares each model with flat
+timing of the partition on sign-off's extraction. *Partition views, release
+1.1* gives the result, which is within 11 ps at every input but ``test_mode``
+and within 1 ps at every output.
 
 .. list-table::
    :header-rows: 1
@@ -346,14 +416,15 @@ path.
        obstructions, the partition's free TopMetal1 columns
    * - Liberty timing model
      - block, partition
-     - Slow, typical and fast corners
+     - Slow, typical and fast corners, each for all three modes
    * - Netlist
      - block, partition
      - Verilog of the routed database, the block with the partitions as
        instances
    * - SPEF
      - block, partition
-     - Parasitics extracted from the routed database with the kit's rules
+     - Parasitics extracted from the routed database as sign-off extracts
+       them, one file per corner
    * - SDC
      - block, partition
      - Constraints for ``func``, ``shift`` and ``bist`` at each corner, in
