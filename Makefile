@@ -109,7 +109,7 @@ route_inputs = build/$(1)/cts.odb constraints/$(1).func.sdc $(session) flow/lib/
 # once its timing in every mode has been read.
 gds_inputs = build/$(1)/eco.def build/$(1)/eco.odb build/$(1)/reports/eco_modes.txt $(stream_views_$(1))
 views_inputs = build/$(1)/eco.odb build/$(1)/reports/eco_modes.txt constraints/$(1).func.sdc $(session) \
-  flow/lib/views.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
+  flow/lib/views.tcl flow/lib/antenna_lef.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
 final_image_inputs = build/$(1)/eco.odb $(session) flow/lib/final_image.tcl flow/$(1)/setup.tcl $(partition_views_$(1))
 $(foreach level,$(LEVELS),$(foreach stage,scan cts route gds final_image,$(eval $(call key_rule,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call key_rule,$(level),views)))

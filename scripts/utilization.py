@@ -8,6 +8,11 @@ import odb
 
 LEVELS = ("tds_band", "urbania_tds")
 
+# Starting utilization of a level with a target, in percent, and the
+# distance in points that the floorplan check also allows
+START_TARGETS = {"tds_band": 52.0}
+START_TOLERANCE = 1.5
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
@@ -117,9 +122,10 @@ def starting(path):
     try:
         found, _ = areas(load(path))
     except RuntimeError as error:
-        return f"not computed ({error})"
+        return None, f"not computed ({error})"
     used = sum(area for group, area in found.items() if group not in ("core", "fill", "decap"))
-    return f"{100 * used / found['core']:.1f}% from {path}"
+    figure = 100 * used / found["core"]
+    return figure, f"{figure:.1f}% from {path}"
 
 
 def main():
@@ -136,9 +142,19 @@ def main():
             continue
         try:
             found, counts = areas(load(databases[level]))
-            tables.append(table(level, databases[level], found, counts, starting(floorplans[level])))
+            start, start_text = starting(floorplans[level])
+            tables.append(table(level, databases[level], found, counts, start_text))
         except RuntimeError as error:
             failures.append(f"{level}: {error}")
+            continue
+        target = START_TARGETS.get(level)
+        if target is None:
+            continue
+        if start is None:
+            failures.append(f"{level}: starting utilization {start_text}")
+        elif abs(start - target) > START_TOLERANCE:
+            failures.append(f"{level}: starting utilization {start_text}, "
+                            f"target {target:.0f}% within {START_TOLERANCE} points")
     report = "\n\n".join(tables + [f"FAIL {failure}" for failure in failures])
     print(report)
     os.makedirs(os.path.dirname(arguments.output) or ".", exist_ok=True)

@@ -1,0 +1,317 @@
+Partition views, release 1.1
+============================
+
+The top times each partition by its Liberty views as they stand, so these
+views have to agree with flat timing of the partition at every corner. In
+release 1.0 they did so only at the typical corner. ``flow/lib/views.tcl``
+extracted every corner's session with the kit's nominal rules
+(``-ext_model_index 0``), so the slow and fast models and SPEF files carried the
+nominal wires. Sign-off extracts the same nominal wires but times its slow corner
+with 1.12 times the capacitance and its fast corner with 0.88 times. The 1.0
+models were also written from the functional constraints alone, with the test
+pins held at 0, so they had no arcs for shift mode.
+
+Release 1.1 scales each corner's extraction as sign-off does, through the
+SPEF's capacitance unit, and writes one model per corner with the test pins
+free (``test_mode``, ``test_scan_enable``, and at the top ``test_mbist_mode``).
+That model holds the arcs of all three modes. The top's sign-off configuration
+takes one Liberty file per corner for all modes, which rules out a model per
+mode. Each corner still runs in an openroad session of its own.
+
+Runs
+----
+
+The partition's layout is that of release 1.0. Its ECO database from a
+rebuild of commit ``52d46c9`` was copied with the stages' key files into a
+build folder of its own, so that only the views stage ran. From the project's
+root, with 3 threads:
+
+::
+
+    make tds_band-views THREADS_tds_band=3
+    make tds_band-view-arcs THREADS_tds_band=3
+
+The second target runs ``signoff run signoff/tds_band.toml --only parasitics``
+(PASS, 3 of 3 items) and then ``scripts/view_arcs.sh``. That script times the
+partition flat in openroad on sign-off's SPEF of each corner, once with the
+model's own constraints and once in each mode. It also times each model alone
+in OpenSTA, instantiated in a wrapper netlist. Both take the same SDC copy,
+with every input delay at 0 against ``clk``, no derates, no uncertainty and no
+driving cell on ``clk``. The ``sg13g2_buf_4`` drivers and the 20 fF port loads
+of the SDC stay. Setup and hold at an input are then the data arrival, less the
+capture clock's latency, plus the check's margin (reversed for hold), taken as
+the largest over the endpoints. Clock to output is the output's arrival from its
+launching edge. The clock tree path is the earliest and latest clock arrival at
+a register or memory. A difference counts as over the tolerance when it exceeds
+both 5 ps and 1% of the flat value.
+
+Extraction
+----------
+
+Each corner's SPEF now equals the one that sign-off extracts for that corner,
+line for line, apart from the ``*DATE`` line:
+
+::
+
+    tds_band_slow.spef  *C_UNIT 1.12 PF   against slow_1p08V_125C.spef: only line 3 (*DATE) differs
+    tds_band_typ.spef   *C_UNIT 1 PF      against typ_1p20V_25C.spef:   only line 3 (*DATE) differs
+    tds_band_fast.spef  *C_UNIT 0.88 PF   against fast_1p32V_m40C.spef: only line 3 (*DATE) differs
+
+The 1.0 script did not set sign-off's via cut resistance (``via_cut_ohms``) for
+the extraction. A trial that set it changed no line of any SPEF but the date,
+and no byte of any model.
+The new script therefore leaves the via layers as the kit's technology file has
+them. The abstract and the netlist are the same as those of 1.0 byte for byte.
+``tds_band.sdc`` now keeps the driving cell of ``clk``, which the 1.0 script
+had left out of it together with the model.
+
+Before and after
+----------------
+
+The 1.0 models were made by the 1.0 script from the same database. They were
+timed in the wrapper in the same way and compared with the flat arcs in
+``func``, for each corner (``OLD`` is the folder of the 1.0 views):
+
+::
+
+    python3 scripts/view_arcs.py wrapper OLD/tds_band_slow.lib before/slow/wrapper.v
+    BLOCK=tds_band CORNER=slow MODE=func MODEL=OLD/tds_band_slow.lib WRAPPER=before/slow/wrapper.v \
+      OUT=before/slow/wrapper.txt sta -no_init -exit scripts/view_arcs.tcl
+    python3 scripts/view_arcs.py compare --model before/slow/wrapper.txt --liberty OLD/tds_band_slow.lib \
+      --flat build/tds_band/view_arcs/slow/func.txt --corner slow --csv before/slow.csv
+
+The 1.1 models are compared with flat timing in their own constraints.
+Figures are model minus flat, in ps, over all data inputs and outputs.
+``test_mode`` is left out here and covered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Arc
+     - slow, 1.0
+     - slow, 1.1
+     - typical, 1.0
+     - typical, 1.1
+     - fast, 1.0
+     - fast, 1.1
+   * - Setup
+     - +22.5 to +53.0
+     - -11.1 to +2.1
+     - -5.9 to +1.8
+     - -5.9 to +1.8
+     - -28.2 to -16.2
+     - -2.5 to +1.9
+   * - Hold
+     - -52.9 to -22.5
+     - -2.1 to +11.1
+     - -1.8 to +6.0
+     - -1.8 to +6.0
+     - +16.2 to +28.1
+     - -1.8 to +2.5
+   * - Clock to output
+     - -138.8 to -62.2
+     - -0.8 to 0.0
+     - -0.7 to -0.1
+     - -0.7 to -0.1
+     - +29.2 to +58.9
+     - -0.7 to -0.2
+   * - Clock tree path, latest
+     - -93.6 to -83.9
+     - 0.0
+     - 0.0
+     - 0.0
+     - +43.3 to +45.7
+     - 0.0
+
+With the 1.0 views the top saw the partition's outputs up to 139 ps early at
+the slow corner and up to 59 ps late at the fast corner. Both errors were
+optimistic, for setup and for hold respectively. The latest clock tree path of
+the slow view, which the top's clock tree stage balances against, moves from
+2.361 to 2.454 ns (rise).
+
+Comparison per corner
+---------------------
+
+Model against flat timing in the model's own constraints. The last column is
+the model against the largest flat arc over ``func``, ``shift`` and ``bist``.
+Every arc that a mode has is in the model. Only the model has the arcs of
+``test_mode`` and ``test_scan_enable``, which every mode holds constant, and
+the setup arc of the falling ``rst_n``, which only shift mode times.
+
+Slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 28 10 30
+
+   * - Arc
+     - Count
+     - Model - flat (ps)
+     - Over
+     - Model - worst mode (ps)
+   * - Setup
+     - 252
+     - -11.1 to +301.0
+     - 2
+     - -11.1 to +2.1
+   * - Hold
+     - 250
+     - -296.5 to +11.1
+     - 3
+     - -2.1 to +11.1
+   * - Clock to output
+     - 112
+     - -0.8 to 0.0
+     - 0
+     - -0.8 to 0.0
+   * - Clock tree path
+     - 4
+     - 0.0
+     - 0
+     - 0.0
+
+Typical corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 28 10 30
+
+   * - Arc
+     - Count
+     - Model - flat (ps)
+     - Over
+     - Model - worst mode (ps)
+   * - Setup
+     - 252
+     - -5.9 to +173.2
+     - 2
+     - -5.9 to +1.8
+   * - Hold
+     - 250
+     - -171.1 to +6.0
+     - 3
+     - -1.8 to +6.0
+   * - Clock to output
+     - 112
+     - -0.7 to -0.1
+     - 0
+     - -0.7 to -0.1
+   * - Clock tree path
+     - 4
+     - 0.0 to +0.1
+     - 0
+     - 0.0 to +0.1
+
+Fast corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 28 10 30
+
+   * - Arc
+     - Count
+     - Model - flat (ps)
+     - Over
+     - Model - worst mode (ps)
+   * - Setup
+     - 252
+     - -2.5 to +101.7
+     - 2
+     - -2.5 to +1.9
+   * - Hold
+     - 250
+     - -99.3 to +2.5
+     - 2
+     - -1.8 to +2.5
+   * - Clock to output
+     - 112
+     - -0.7 to -0.2
+     - 0
+     - -0.7 to -0.2
+   * - Clock tree path
+     - 4
+     - 0.0
+     - 0
+     - 0.0
+
+Differences over the tolerance
+------------------------------
+
+``test_mode`` (setup and hold, rise and fall, at every corner). The pin
+drives 231 fF of the partition's own wire (nominal) to two clock gates, a
+multiplexer and five antenna diodes, and the model gives the pin 274 fF at the
+slow corner. A driver outside sees that as one lumped load, where flat timing
+sees the wire's resistance shield most of it. The driver's edge is then later
+by up to 301 ps (slow), 173 ps (typical) and 102 ps (fast). This makes setup
+pessimistic and hold optimistic by those amounts. Every mode holds
+``test_mode`` constant by case analysis, so no path from it is timed at the top.
+
+::
+
+    over: setup test_mode rise clk rise: model 3.3712 ns, flat 3.0702 ns (u_mbist.port_a_capture[86]$_DFF_PN0_/RESET_B)
+    over: hold test_mode rise clk rise: model 0.5376 ns, flat 0.8341 ns (u_shift.u_parameter_gate.u_cell/SCE)
+
+``test_scan_enable`` hold, rising edge, at the slow corner (+10.8 ps, 1.6%)
+and the typical corner (+5.8 ps, 1.1%). ``write_timing_model`` sets the port
+loads aside, so each setup and hold arc is a single number taken with the
+``sg13g2_buf_4`` driving the pin's own load alone. At ``test_scan_in[0]``, the
+largest case, flat timing with the SDC's 20 fF gives the input a 61 ps edge
+and a driver delay of 30.0 ps. The model's own arc has a 34 ps edge, which
+makes the first buffer 15.5 ps faster, and it counts 4.6 ps of driver delay
+into the pin's own load that the user's driver counts as well. The net
+difference is -11 ps for setup and +11 ps for hold. It is the same at every
+data input, where it stays below 1% of the arc, and ``test_scan_enable`` is
+the only pin whose shorter hold arc takes it over.
+
+::
+
+    over: hold test_scan_enable rise clk rise: model 0.6921 ns, flat 0.6813 ns (u_out.word_pixel[31]$_DFFE_PN0P_/SCE)
+
+Mode envelope
+-------------
+
+The merged model is pessimistic in a mode where shift needs more. At
+``rst_n`` its recovery arc is shift's, because with ``test_mode`` at 1 the
+reset reaches every flop directly:
+
+::
+
+    setup rst_n rise clk rise 3.1191 u_mbist.port_a_capture[86]$_DFF_PN0_/RESET_B          (shift, slow)
+    setup rst_n rise clk rise -1.5791 u_reset_sync.u_sync.sync_stage2$_DFF_PN0_/RESET_B     (func, slow)
+
+In ``func`` and ``bist`` the top therefore sees the partition's reset pin with
+a recovery requirement 4.7 ns larger than the partition needs at the slow
+corner. The data inputs and outputs differ between modes by less than the
+tolerance.
+
+Open
+----
+
+* The top's views were not made on its ECO result, which did not exist yet.
+  As a trial of the scripts, ``views.tcl`` and ``scripts/view_arcs.sh`` ran
+  at the top on the database after the first detailed route of the 1.0
+  rebuild (before antenna repair and ECO), in a scratch folder. Each corner's
+  SPEF again equalled sign-off's apart from the date, and clock to output
+  agreed within 2.3 ps. Four results need attention when the top's views are
+  made. The top's model gives ``clk`` a latest clock tree path of 0.494 ns
+  below its earliest of 1.416 ns, where flat timing gives 0.494 to 2.934 ns.
+  Its setup and hold arcs at the sensor inputs differ from flat timing by up
+  to 518 ps at the slow corner, for the same reason as ``test_mode`` above
+  (``sen2_data[3]`` shows 471 fF). The merged model's recovery arc at
+  ``rst_n`` is 8.74 ns, where ``func`` needs -1.06 ns. The comparison failed
+  at every corner because flat timing has a setup arc from ``pos_rst_n`` to
+  ``clk`` that the model lacks:
+
+  ::
+
+      missing in model: setup pos_rst_n rise clk rise 0.5305 ns
+      FAIL 1 flat arcs are not in the model and 0 model arcs are not flat
+
+* Each output of the model has one clock-to-output arc, the latest arrival,
+  which the user's hold checks use as well. On this partition it is within
+  1 ps of the earliest flat arrival at every output and corner.
+* The model lists the supply pins ``VDD`` and ``VSS`` as inputs of 0 pF with
+  no arcs.
+* The top's layout stages key on these views, so ``make`` rebuilds the top
+  from its floorplan once they change.
