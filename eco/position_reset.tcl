@@ -4,11 +4,15 @@
 # Release 1.0's logic is kept and edited in place: its position-reset input
 # logic reads a constant 1, the capture's push and the log's latest reading
 # and fresh marks are gated by the new synchronizers, and nothing of 1.0 is
-# moved or removed. Repair then sizes and buffers only the new cells and
-# nets, and the routed database is patched by eco.tcl's incremental route.
+# moved or removed. Repair then sizes and buffers, a 1.0 cell that it
+# resized goes back to its master, and the routed database is patched by
+# eco.tcl's incremental route.
 
 set eco_input build/base/build/urbania_tds/eco.odb
 set eco_repair_flags {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+# Hold is repaired to 0.03 ns, under release 1.0's worst of 0.035 ns, so
+# that repair lengthens only the paths that the ECO makes.
+set ::env(ECO_HOLD_MARGIN) 0.03
 
 # registers by their RTL name, e.g. u_pos_log.latest[3]
 proc eco_register_index {} {
@@ -132,8 +136,42 @@ proc eco_flop {name clock reset data near} {
   return $output
 }
 
+# The partition master in the database is release 1.0's abstract, which had
+# no antenna figures. Its pins take those of the partition's current
+# abstract, so that antenna repair and the top's own abstract count the
+# gates inside the partitions.
+proc eco_partition_antennas {} {
+  set tech [ord::get_db_tech]
+  set master [[ord::get_db] findMaster tds_band]
+  set lef build/tds_band/routed/tds_band.lef
+  set fd [open $lef]
+  set pin ""
+  set entries 0
+  foreach line [split [read $fd] "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*(ANTENNAGATEAREA|ANTENNADIFFAREA)\s+(\S+)\s+LAYER\s+(\S+)} $line -> keyword area layer]} {
+      set mterm [$master findMTerm $pin]
+      if {$mterm eq "NULL"} {
+        error "ECO: $lef names pin $pin, which the partition master lacks"
+      }
+      if {$keyword eq "ANTENNAGATEAREA"} {
+        [$mterm createDefaultAntennaModel] addGateAreaEntry $area [$tech findLayer $layer]
+      } else {
+        $mterm addDiffAreaEntry $area [$tech findLayer $layer]
+      }
+      incr entries
+    }
+  }
+  close $fd
+  if {!$entries} {
+    error "ECO: $lef states no antenna area"
+  }
+  puts "ECO: $entries antenna figures of $lef on the partition master"
+}
+
 proc eco_edits {} {
   set block [ord::get_db_block]
+  eco_partition_antennas
   set ::eco_registers [eco_register_index]
   set ::eco_clock_roots [dict create]
   set ::eco_new_cells {}
@@ -155,6 +193,7 @@ proc eco_edits {} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
       if {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
         lappend nets [eco_pin_net $inst X]
       } else {
@@ -165,24 +204,34 @@ proc eco_edits {} {
       lappend logic_nets $net $logic
     }
   }
-  if {[llength $logic_nets] != 2} {
-    error "ECO: pos_rst_n reaches logic on [expr {[llength $logic_nets] / 2}] nets, one expected"
+  # Each net that fed the old logic now feeds a first synchronizer stage,
+  # so that no buffer of the port is left without a load.
+  if {[llength $logic_nets] < 2 || [llength $logic_nets] > 4} {
+    error "ECO: pos_rst_n reaches logic on [expr {[llength $logic_nets] / 2}] nets, one or two expected"
   }
-  lassign $logic_nets sample_net loads
-  set tie [eco_cell sg13g2_tiehi eco_pos_reset_tie [[lindex $loads 0] getInst]]
-  set high [eco_net eco_pos_reset_high]
-  eco_connect $tie L_HI $high
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName]) now reads 1"
-    $iterm disconnect
-    $iterm connect $high
+  set sample_nets {}
+  set tie ""
+  foreach {net loads} $logic_nets {
+    lappend sample_nets $net
+    if {$tie eq ""} {
+      set tie [eco_cell sg13g2_tiehi eco_pos_reset_tie [[lindex $loads 0] getInst]]
+      set high [eco_net eco_pos_reset_high]
+      eco_connect $tie L_HI $high
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName]) now reads 1"
+      $iterm disconnect
+      $iterm connect $high
+    }
   }
+  set pos_sample [lindex $sample_nets 0]
+  set clk_sample [lindex $sample_nets end]
 
   # synchronizers and the log's restart delay
-  set pos_run_1 [eco_flop {u_pos_run_sync.sync_stage1$_DFF_PN0_} pos_clk $pos_reset_net $sample_net $push]
+  set pos_run_1 [eco_flop {u_pos_run_sync.sync_stage1$_DFF_PN0_} pos_clk $pos_reset_net $pos_sample $push]
   set pos_run [eco_flop {u_pos_run_sync.sync_stage2$_DFF_PN0_} pos_clk $pos_reset_net $pos_run_1 $push]
-  set reset_seen_1 [eco_flop {u_pos_rst_clk_sync.sync_stage1$_DFF_PN0_} clk $core_reset_net $sample_net $fresh0]
+  set reset_seen_1 [eco_flop {u_pos_rst_clk_sync.sync_stage1$_DFF_PN0_} clk $core_reset_net $clk_sample $fresh0]
   set reset_seen [eco_flop {u_pos_rst_clk_sync.sync_stage2$_DFF_PN0_} clk $core_reset_net $reset_seen_1 $fresh0]
   set run_seen_1 [eco_flop {u_pos_run_clk_sync.sync_stage1$_DFF_PN0_} clk $core_reset_net $pos_run $fresh0]
   set run_seen [eco_flop {u_pos_run_clk_sync.sync_stage2$_DFF_PN0_} clk $core_reset_net $run_seen_1 $fresh0]
@@ -229,18 +278,24 @@ proc eco_edits {} {
 
   puts "ECO: [llength $::eco_new_cells] cells added for the position reset"
 
-  # Repair may size and buffer only what the ECO adds.
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $::eco_new_cells $inst] < 0} {
-      $inst setDoNotTouch 1
-    }
-  }
 }
 
+# A 1.0 cell that repair resized would be moved by legalization, which the
+# ECO must not do, so each goes back to its master; what that costs shows in
+# the final timing.
 proc eco_repaired {} {
+  set restored 0
   foreach inst [[ord::get_db_block] getInsts] {
-    $inst setDoNotTouch 0
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name]} continue
+    set master [lindex [dict get $::cells_before $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      puts "ECO: $name back from [[$inst getMaster] getName] to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
   }
+  note "1.0 cells resized by repair and restored to their masters: $restored"
 }
 
 source flow/lib/eco.tcl
