@@ -373,15 +373,18 @@ partition at the slow corner the copy and the source give the same worst
 setup and hold slack (1.21 and 0.23 ns).
 
 Each level has one Liberty timing model per corner, and every model serves all
-three modes. It is written from the functional constraints with the test pins
-free (``test_mode`` and ``test_scan_enable``, and at the top also
-``test_mbist_mode``), so it holds the arcs of ``func``, ``shift`` and ``bist``
-together. A user's case analysis on these pins removes no arc inside the model.
-Where shift mode needs more than the other modes, the model is pessimistic in
-them. The partition's ``rst_n``, for example, carries shift's recovery arc
-(3.12 ns at the slow corner, where ``func`` needs -1.58 ns), because only in
-shift mode does the reset reach every flop directly. The clock ports' driving
-cells are left out of the model, since the user's clock tree takes their place.
+three modes. It is written from the functional constraints with
+``test_scan_enable`` free (at the top also ``test_mbist_mode``), so it holds
+the arcs of ``func`` and ``bist`` and the scan arcs of ``shift`` together. A
+user's case analysis on these pins removes no arc inside the model.
+``test_mode`` is held at 0 for the model and has no arc. The model therefore
+times ``rst_n`` through the reset synchronizer in every mode, as ``func``
+does (a recovery arc of -1.58 ns at the partition's slow corner). With
+``test_mode`` high the reset reaches every flop directly, and the partition
+would need 3.12 ns of recovery at the slow corner. No timing run checks these
+paths, so ``rst_n`` must stay high while the chains shift. The clock ports'
+driving cells are left out of the model, since the user's clock tree takes
+their place.
 
 Each corner is written in a session of its own, on parasitics extracted as
 sign-off extracts them. These are the kit's nominal wires, with 1.12 times the
@@ -397,8 +400,9 @@ pin's capacitance includes the level's own wire on it. The partition's
 ``test_mode`` shows 274 fF at the slow corner, which a driver outside sees as
 one lumped load. ``make tds_band-view-arcs`` compares each model with flat
 timing of the partition on sign-off's extraction. *Partition views, release
-1.1* gives the result, which is within 11 ps at every input but ``test_mode``
-and within 1 ps at every output.
+1.1* gives the result, which is within 11.1 ps at every input and within 1 ps
+at every output. Only the hold arc of ``test_scan_enable`` is off by more than
+both 5 ps and 1% (10.8 ps, 1.6% at the slow corner).
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +420,8 @@ and within 1 ps at every output.
        obstructions, the partition's free TopMetal1 columns
    * - Liberty timing model
      - block, partition
-     - Slow, typical and fast corners, each for all three modes
+     - Slow, typical and fast corners, each for all three modes with
+       ``test_mode`` at 0
    * - Netlist
      - block, partition
      - Verilog of the routed database, the block with the partitions as

@@ -1,6 +1,8 @@
 name,figure,value
 tds_band,bench_lanes,4
 tds_band,bench_line_cycles,128
+tds_band,bench_peak_from_ns,42545
+tds_band,bench_peak_to_ns,71985
 tds_band,cell_area_um2,313840
 tds_band,core_area_um2,2.50378e+06
 tds_band,die_area_um2,2.53152e+06
@@ -9,7 +11,7 @@ tds_band,exceptions,12
 tds_band,hold_slack_ns,0.056945
 tds_band,max_delays_ns,10
 tds_band,period_ns,10
-tds_band,power_mw,29.0675
+tds_band,power_mw,48.0878
 tds_band,setup_slack_ns,0.906168
 tds_band,synth_cells,18599
 tds_band,timed_endpoints,18722

@@ -12,44 +12,60 @@ models were also written from the functional constraints alone, with the test
 pins held at 0, so they had no arcs for shift mode.
 
 Release 1.1 scales each corner's extraction as sign-off does, through the
-SPEF's capacitance unit, and writes one model per corner with the test pins
-free (``test_mode``, ``test_scan_enable``, and at the top ``test_mbist_mode``).
-That model holds the arcs of all three modes. The top's sign-off configuration
-takes one Liberty file per corner for all modes, which rules out a model per
-mode. Each corner still runs in an openroad session of its own.
+SPEF's capacitance unit, and writes one model per corner from the functional
+constraints with ``test_scan_enable`` free (at the top also
+``test_mbist_mode``) and ``test_mode`` held at 0. That model holds the arcs of
+functional and BIST timing and the scan arcs of shift mode. The top's sign-off
+configuration takes one Liberty file per corner for all modes, which rules out
+a model per mode. Each corner still runs in an openroad session of its own.
+
+The first version of the 1.1 script left ``test_mode`` free as well. Its model
+then carried shift mode's reset paths, in which ``rst_n`` bypasses the reset
+synchronizers and reaches every flop directly. At the slow corner that gave
+``rst_n`` a recovery arc of 3.115 ns, which the top would have had to meet in
+its 10 ns functional cycle, where the partition itself needs -1.58 ns. The
+tester holds the resets inactive while the chains shift, so these paths are
+never exercised, and ``test_mode`` is now held at 0 for the model.
 
 Runs
 ----
 
-The partition's layout is that of release 1.0. Its ECO database from a
-rebuild of commit ``52d46c9`` was copied with the stages' key files into a
-build folder of its own, so that only the views stage ran. From the project's
-root, with 3 threads:
+Two comparisons were made, both on the partition's layout of release 1.0. Its
+ECO database is byte for byte that of the rebuild of commit ``52d46c9``.
 
-::
+* The first comparison ran the script of commit ``1299a23`` (test pins free).
+  The database was copied with the stages' key files into a build folder of
+  its own, so that only the views stage ran, with 3 threads
+  (``make tds_band-views`` and ``make tds_band-view-arcs``, both with
+  ``THREADS_tds_band=3``).
+* The second comparison ran the script that holds ``test_mode``. The views
+  stage wrote the views in the project's build folder at the partition's
+  pinned 8 threads. The database and views were then copied with the key
+  files into another build folder, where ``make tds_band-view-arcs
+  THREADS_tds_band=2`` reran nothing but the comparison.
 
-    make tds_band-views THREADS_tds_band=3
-    make tds_band-view-arcs THREADS_tds_band=3
-
-The second target runs ``signoff run signoff/tds_band.toml --only parasitics``
-(PASS, 3 of 3 items) and then ``scripts/view_arcs.sh``. That script times the
-partition flat in openroad on sign-off's SPEF of each corner, once with the
-model's own constraints and once in each mode. It also times each model alone
-in OpenSTA, instantiated in a wrapper netlist. Both take the same SDC copy,
-with every input delay at 0 against ``clk``, no derates, no uncertainty and no
-driving cell on ``clk``. The ``sg13g2_buf_4`` drivers and the 20 fF port loads
-of the SDC stay. Setup and hold at an input are then the data arrival, less the
-capture clock's latency, plus the check's margin (reversed for hold), taken as
-the largest over the endpoints. Clock to output is the output's arrival from its
-launching edge. The clock tree path is the earliest and latest clock arrival at
-a register or memory. A difference counts as over the tolerance when it exceeds
-both 5 ps and 1% of the flat value.
+Every figure below is from the second comparison unless it is said to be from
+the first. The target runs ``signoff run signoff/tds_band.toml --only
+parasitics`` (PASS, 3 of 3 items, 164 s in the second comparison) and then
+``scripts/view_arcs.sh``. That script times the partition flat in openroad on
+sign-off's SPEF of each corner, once with the model's own constraints and once
+in each mode. It also times each model alone in OpenSTA, instantiated in a
+wrapper netlist. Both take the same SDC copy, with every input delay at 0
+against ``clk``, no derates, no uncertainty and no driving cell on ``clk``. The
+``sg13g2_buf_4`` drivers and the 20 fF port loads of the SDC stay. Setup and
+hold at an input are then the data arrival, less the capture clock's latency,
+plus the check's margin (reversed for hold), taken as the largest over the
+endpoints. Clock to output is the output's arrival from its launching edge.
+The clock tree path is the earliest and latest clock arrival at a register or
+memory. A difference counts as over the tolerance when it exceeds both 5 ps and
+1% of the flat value. The second comparison ended with exit status 0, with no
+flat arc missing from the model and no model arc missing from flat timing.
 
 Extraction
 ----------
 
-Each corner's SPEF now equals the one that sign-off extracts for that corner,
-line for line, apart from the ``*DATE`` line:
+Each corner's SPEF equals the one that sign-off extracts for that corner, line
+for line, apart from the ``*DATE`` line. Both comparisons found this:
 
 ::
 
@@ -58,19 +74,21 @@ line for line, apart from the ``*DATE`` line:
     tds_band_fast.spef  *C_UNIT 0.88 PF   against fast_1p32V_m40C.spef: only line 3 (*DATE) differs
 
 The 1.0 script did not set sign-off's via cut resistance (``via_cut_ohms``) for
-the extraction. A trial that set it changed no line of any SPEF but the date,
-and no byte of any model.
-The new script therefore leaves the via layers as the kit's technology file has
-them. The abstract and the netlist are the same as those of 1.0 byte for byte.
-``tds_band.sdc`` now keeps the driving cell of ``clk``, which the 1.0 script
-had left out of it together with the model.
+the extraction. In the first comparison a trial that set it changed no line of
+any SPEF but the date, and no byte of any model. The script therefore leaves
+the via layers as the kit's technology file has them. The netlist is the same
+as that of 1.0 byte for byte. The abstract differs from 1.0's only by the
+antenna lines (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and ``ANTENNAMODEL``)
+that 1.1 adds to its pins. ``tds_band.sdc`` now keeps the driving cell of
+``clk``, which the 1.0 script had left out of it together with the model.
 
 Before and after
 ----------------
 
-The 1.0 models were made by the 1.0 script from the same database. They were
-timed in the wrapper in the same way and compared with the flat arcs in
-``func``, for each corner (``OLD`` is the folder of the 1.0 views):
+The 1.0 models were made by the 1.0 script from the same database. In the
+first comparison they were timed in the wrapper in the same way and compared
+with the flat arcs in ``func``, for each corner (``OLD`` is the folder of the
+1.0 views):
 
 ::
 
@@ -80,9 +98,9 @@ timed in the wrapper in the same way and compared with the flat arcs in
     python3 scripts/view_arcs.py compare --model before/slow/wrapper.txt --liberty OLD/tds_band_slow.lib \
       --flat build/tds_band/view_arcs/slow/func.txt --corner slow --csv before/slow.csv
 
-The 1.1 models are compared with flat timing in their own constraints.
-Figures are model minus flat, in ps, over all data inputs and outputs.
-``test_mode`` is left out here and covered below.
+The 1.1 models of the second comparison are compared with flat timing in their
+own constraints. Figures are model minus flat, in ps, over all data inputs and
+outputs.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +138,7 @@ Figures are model minus flat, in ps, over all data inputs and outputs.
      - -93.6 to -83.9
      - 0.0
      - 0.0
-     - 0.0
+     - 0.0 to +0.1
      - +43.3 to +45.7
      - 0.0
 
@@ -134,10 +152,10 @@ Comparison per corner
 ---------------------
 
 Model against flat timing in the model's own constraints. The last column is
-the model against the largest flat arc over ``func``, ``shift`` and ``bist``.
-Every arc that a mode has is in the model. Only the model has the arcs of
-``test_mode`` and ``test_scan_enable``, which every mode holds constant, and
-the setup arc of the falling ``rst_n``, which only shift mode times.
+the model against the largest flat arc over ``func``, ``shift`` and ``bist``,
+with ``rst_n`` left out (see *Shift mode's reset paths* below). Only the model
+and its own constraints have the arcs of ``test_scan_enable``, which every mode
+holds constant. ``test_mode`` has no arc in either.
 
 Slow corner:
 
@@ -151,14 +169,14 @@ Slow corner:
      - Over
      - Model - worst mode (ps)
    * - Setup
-     - 252
-     - -11.1 to +301.0
-     - 2
+     - 249
+     - -11.1 to +2.1
+     - 0
      - -11.1 to +2.1
    * - Hold
-     - 250
-     - -296.5 to +11.1
-     - 3
+     - 248
+     - -2.1 to +11.1
+     - 1
      - -2.1 to +11.1
    * - Clock to output
      - 112
@@ -183,14 +201,14 @@ Typical corner:
      - Over
      - Model - worst mode (ps)
    * - Setup
-     - 252
-     - -5.9 to +173.2
-     - 2
+     - 249
+     - -5.9 to +1.8
+     - 0
      - -5.9 to +1.8
    * - Hold
-     - 250
-     - -171.1 to +6.0
-     - 3
+     - 248
+     - -1.8 to +6.0
+     - 1
      - -1.8 to +6.0
    * - Clock to output
      - 112
@@ -215,14 +233,14 @@ Fast corner:
      - Over
      - Model - worst mode (ps)
    * - Setup
-     - 252
-     - -2.5 to +101.7
-     - 2
+     - 249
+     - -2.5 to +1.9
+     - 0
      - -2.5 to +1.9
    * - Hold
-     - 250
-     - -99.3 to +2.5
-     - 2
+     - 248
+     - -1.8 to +2.5
+     - 0
      - -1.8 to +2.5
    * - Clock to output
      - 112
@@ -235,73 +253,124 @@ Fast corner:
      - 0
      - 0.0
 
+Against the first comparison, each model has lost five arcs: setup and hold
+of ``test_mode`` on both edges, and the setup arc of the falling ``rst_n``.
+The rising ``rst_n`` arc is now the functional one. Every other arc of the
+model and of flat timing is unchanged to 0.1 ps, as are the ranges above. In
+the first comparison the setup and hold ranges also took in ``test_mode``, up
+to +301 ps for setup at the slow corner (below).
+
+.. list-table:: ``rst_n`` recovery arc, model (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Model
+     - slow
+     - typical
+     - fast
+   * - ``test_mode`` free (first comparison)
+     - 3.1150
+     - 1.7166
+     - 0.9384
+   * - ``test_mode`` at 0 (second comparison)
+     - -1.5832
+     - -1.0414
+     - -0.7387
+   * - Flat, ``func``
+     - -1.5791
+     - -1.0399
+     - -0.7387
+
 Differences over the tolerance
 ------------------------------
 
-``test_mode`` (setup and hold, rise and fall, at every corner). The pin
-drives 231 fF of the partition's own wire (nominal) to two clock gates, a
-multiplexer and five antenna diodes, and the model gives the pin 274 fF at the
-slow corner. A driver outside sees that as one lumped load, where flat timing
-sees the wire's resistance shield most of it. The driver's edge is then later
-by up to 301 ps (slow), 173 ps (typical) and 102 ps (fast). This makes setup
-pessimistic and hold optimistic by those amounts. Every mode holds
-``test_mode`` constant by case analysis, so no path from it is timed at the top.
-
-::
-
-    over: setup test_mode rise clk rise: model 3.3712 ns, flat 3.0702 ns (u_mbist.port_a_capture[86]$_DFF_PN0_/RESET_B)
-    over: hold test_mode rise clk rise: model 0.5376 ns, flat 0.8341 ns (u_shift.u_parameter_gate.u_cell/SCE)
-
 ``test_scan_enable`` hold, rising edge, at the slow corner (+10.8 ps, 1.6%)
-and the typical corner (+5.8 ps, 1.1%). ``write_timing_model`` sets the port
-loads aside, so each setup and hold arc is a single number taken with the
+and the typical corner (+5.8 ps, 1.1%) is the only arc over the tolerance. Both
+comparisons give the same figures. ``write_timing_model`` sets the port loads
+aside, so each setup and hold arc is a single number taken with the
 ``sg13g2_buf_4`` driving the pin's own load alone. At ``test_scan_in[0]``, the
-largest case, flat timing with the SDC's 20 fF gives the input a 61 ps edge
-and a driver delay of 30.0 ps. The model's own arc has a 34 ps edge, which
-makes the first buffer 15.5 ps faster, and it counts 4.6 ps of driver delay
-into the pin's own load that the user's driver counts as well. The net
-difference is -11 ps for setup and +11 ps for hold. It is the same at every
-data input, where it stays below 1% of the arc, and ``test_scan_enable`` is
-the only pin whose shorter hold arc takes it over.
+largest case, the first comparison traced the difference. Flat timing with the
+SDC's 20 fF gives the input a 61 ps edge and a driver delay of 30.0 ps. The
+model's own arc has a 34 ps edge, which makes the first buffer 15.5 ps faster,
+and it counts 4.6 ps of driver delay into the pin's own load that the user's
+driver counts as well. The net difference is -11.1 ps for setup and +11.1 ps
+for hold. It is the same at every data input, where it stays below 1% of the
+arc, and ``test_scan_enable`` is the only pin whose shorter hold arc takes it
+over.
 
 ::
 
     over: hold test_scan_enable rise clk rise: model 0.6921 ns, flat 0.6813 ns (u_out.word_pixel[31]$_DFFE_PN0P_/SCE)
+    over: hold test_scan_enable rise clk rise: model 0.5165 ns, flat 0.5107 ns (u_out.word_pixel[31]$_DFFE_PN0P_/SCE)
 
-Mode envelope
--------------
+In the first comparison ``test_mode`` was also over the tolerance, in setup
+and hold on both edges at every corner. The pin drives 231 fF of the
+partition's own wire (nominal) to two clock gates, a multiplexer and five
+antenna diodes. The model gives the pin 274 fF at the slow corner, which a
+driver outside sees as one lumped load, where flat timing sees the wire's
+resistance shield most of it. Its arcs were pessimistic for setup and
+optimistic for hold by up to 301 ps (slow), 173 ps (typical) and 102 ps (fast).
+The pin keeps that capacitance in the new models (273.6, 246.4 and 219.4 fF)
+but has no arc.
 
-The merged model is pessimistic in a mode where shift needs more. At
-``rst_n`` its recovery arc is shift's, because with ``test_mode`` at 1 the
-reset reaches every flop directly:
+Shift mode's reset paths
+------------------------
+
+With ``test_mode`` at 0 the model times ``rst_n`` as ``func`` and ``bist`` do,
+through the reset synchronizer. Shift mode has two arcs at ``rst_n`` that the
+model now lacks or states far lower (flat timing, ``shift``):
 
 ::
 
-    setup rst_n rise clk rise 3.1191 u_mbist.port_a_capture[86]$_DFF_PN0_/RESET_B          (shift, slow)
-    setup rst_n rise clk rise -1.5791 u_reset_sync.u_sync.sync_stage2$_DFF_PN0_/RESET_B     (func, slow)
+    setup rst_n rise clk rise 3.1191 u_mbist.port_a_capture[86]$_DFF_PN0_/RESET_B   (slow)
+    setup rst_n fall clk rise 2.1791 u_mbist.u_bist_gate.u_cell/GATE                (slow)
 
-In ``func`` and ``bist`` the top therefore sees the partition's reset pin with
-a recovery requirement 4.7 ns larger than the partition needs at the slow
-corner. The data inputs and outputs differ between modes by less than the
-tolerance.
+.. list-table:: ``rst_n`` arcs of ``shift`` missing from the model (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - slow
+     - typical
+     - fast
+   * - Recovery, rising ``rst_n``
+     - 3.1191
+     - 1.7181
+     - 0.9384
+   * - Setup, falling ``rst_n`` at the BIST clock gate
+     - 2.1791
+     - 1.1949
+     - 0.7101
+
+The comparison reports the first as the model's one arc over the tolerance
+against the worst mode, at -4702.3 ps (slow), -2759.5 ps (typical) and
+-1677.1 ps (fast). It does not report the second, since it fails only on arcs
+that are missing against the model's own constraints. The second was found by
+comparing the arc lists of the model and of ``shift``, which otherwise differ
+only by the arcs of ``test_scan_enable`` and the clock tree paths, which the
+model states as attributes. No timing run at the top checks the paths of
+``rst_n`` into the partition with ``test_mode`` high, so ``rst_n`` must stay
+high while the chains shift. Every other arc of the three modes agrees with
+the model within the ranges above.
 
 Open
 ----
 
 * The top's views were not made on its ECO result, which did not exist yet.
-  As a trial of the scripts, ``views.tcl`` and ``scripts/view_arcs.sh`` ran
-  at the top on the database after the first detailed route of the 1.0
-  rebuild (before antenna repair and ECO), in a scratch folder. Each corner's
-  SPEF again equalled sign-off's apart from the date, and clock to output
-  agreed within 2.3 ps. Four results need attention when the top's views are
-  made. The top's model gives ``clk`` a latest clock tree path of 0.494 ns
-  below its earliest of 1.416 ns, where flat timing gives 0.494 to 2.934 ns.
-  Its setup and hold arcs at the sensor inputs differ from flat timing by up
-  to 518 ps at the slow corner, for the same reason as ``test_mode`` above
-  (``sen2_data[3]`` shows 471 fF). The merged model's recovery arc at
-  ``rst_n`` is 8.74 ns, where ``func`` needs -1.06 ns. The comparison failed
-  at every corner because flat timing has a setup arc from ``pos_rst_n`` to
-  ``clk`` that the model lacks:
+  As a trial of the scripts in the first comparison, with the test pins free,
+  ``views.tcl`` and ``scripts/view_arcs.sh`` ran at the top on the database
+  after the first detailed route of the 1.0 rebuild (before antenna repair and
+  ECO), in a scratch folder. Each corner's SPEF again equalled sign-off's
+  apart from the date, and clock to output agreed within 2.3 ps. Four results
+  need attention when the top's views are made. The top's model gives ``clk``
+  a latest clock tree path of 0.494 ns below its earliest of 1.416 ns, where
+  flat timing gives 0.494 to 2.934 ns. Its setup and hold arcs at the sensor
+  inputs differ from flat timing by up to 518 ps at the slow corner, for the
+  same reason as ``test_mode`` above (``sen2_data[3]`` shows 471 fF). That
+  model's recovery arc at ``rst_n`` is 8.74 ns, where ``func`` needs
+  -1.06 ns. Holding ``test_mode`` should remove it, which has not been tried at
+  the top. The comparison failed at every corner because flat timing has a
+  setup arc from ``pos_rst_n`` to ``clk`` that the model lacks:
 
   ::
 
