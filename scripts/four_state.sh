@@ -17,13 +17,22 @@ if [ "${1:-}" = "--defect" ]; then
   name=defect
   rm -rf "$build/defect"
   mkdir -p "$build/defect"
-  cp -r rtl "$build/defect/"
-  sed -i "/^ *skid_count <= '0;$/d" "$build/defect/rtl/sensor_pipe.sv"
-  if cmp -s rtl/sensor_pipe.sv "$build/defect/rtl/sensor_pipe.sv"; then
+  pipe=""
+  for file in "${rtl[@]}"; do
+    mkdir -p "$build/defect/$(dirname "$file")"
+    cp "$file" "$build/defect/$file"
+    [[ $file == */sensor_pipe.sv ]] && pipe=$file
+  done
+  if [ -z "$pipe" ]; then
+    echo "FAIL no sensor_pipe.sv among the design's files" >&2
+    exit 2
+  fi
+  sed -i "/^ *skid_count <= '0;$/d" "$build/defect/$pipe"
+  if cmp -s "$pipe" "$build/defect/$pipe"; then
     echo "FAIL the defect could not be applied to sensor_pipe.sv" >&2
     exit 2
   fi
-  diff rtl/sensor_pipe.sv "$build/defect/rtl/sensor_pipe.sv" || true
+  diff "$pipe" "$build/defect/$pipe" || true
   rtl=("${rtl[@]/#/$build/defect/}")
 fi
 

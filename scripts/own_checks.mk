@@ -38,8 +38,10 @@ clock-insertion-fails:
 	test $$(echo "$$log" | grep -c "^FAIL [a-z]*: [0-9]* clock pins over .* at u_band2/") -eq 3
 
 # Standard-cell utilization of both levels from their final databases
+# The top's floorplan is release 1.0's, under the base build.
 utilization:
 	openroad -no_init -no_splash -exit -python scripts/utilization.py \
+	  --floorplan urbania_tds=build/base/build/urbania_tds/floorplan.odb \
 	  --output $(OWN_OUT)/utilization/summary.txt
 
 # The same check on a copy of the partition's floorplan with its core cut to
