@@ -1,0 +1,159 @@
+Release 1.1 position-reset ECO
+==============================
+
+Release 1.1 fixes the position-reset crossing (review table, R8) as an ECO on
+release 1.0's routed top, and closes the hand-off findings R9 to R13 as far
+as this record says. The partition's layout is not touched. This record
+covers the first build of it (runs base-1, band-eco-1 and top-eco-1) in the
+working checkout, on 2026-12-23 from 11:52 to 17:40 UTC. The release run
+(``make signoff`` on a clean checkout) has not been made yet, so release 1.1
+is not declared.
+
+The base (run base-1)
+---------------------
+
+``make base`` extracts commit ``52d46c9`` with ``git archive`` into
+``build/base/src`` and runs that commit's own Makefile there, so the base is
+built by release 1.0's files and flow into a build folder of its own
+(``build/base/build``), whatever the current flow does to views, reports or
+power windows. The run took longer than the release run (route 6,721 s and
+ECO 2,831 s at 12 threads, against 3,163 s and 1,142 s), because other runs
+shared the machine for its first hour.
+
+The products of top-route-14 were not at hand, so checksums could not be
+compared. Every figure that the records give for it recurs:
+
+* the clock-tree stage mirrored 18,637 cells, as in the release run;
+* the route stage's antenna round found 153 nets;
+* the ECO read setup +0.007 ns, hold -0.044 ns and 9 pins over a limit
+  before, put in 219 ``sg13g2_buf_1`` and 2 ``sg13g2_buf_4``, resized 2
+  cells, added 7 diodes in one antenna round, and read setup +0.018 ns,
+  hold +0.035 ns (fast) and +0.210 ns (slow) after (record "Top eighth
+  pass");
+* the modes read setup +7.422 ns in shift and +0.018 ns in func and bist.
+
+The first 16 hex digits of the base's checksums, for later rebuilds:
+
+======================================  ================
+File                                    sha256
+======================================  ================
+``urbania_tds/synth.v``                 a7d8dc0a1b08df41
+``urbania_tds/cts.odb``                 7c60ceb24f006b1d
+``urbania_tds/final.odb``               bffaba3c6744bee6
+``urbania_tds/eco.odb``                 7bda8ea3a863fab7
+``urbania_tds/eco.def``                 cd1691eaa948295f
+``tds_band/eco.odb``                    6fb5e1f83da8a169
+``tds_band/eco.def``                    319ae6aaabd52eff
+======================================  ================
+
+The partition of the working checkout (run band-eco-1) was rebuilt by the
+current flow from the same RTL. Its synthesis and ECO stages ran again, since
+their inputs changed (the bench's paths in the design file and the ECO
+stage's hooks), and its ``eco.odb``, ``eco.def`` and ``final.odb`` have the
+base's checksums.
+
+The ECO (run top-eco-1)
+-----------------------
+
+``eco/position_reset.tcl`` defines the edits and runs the flow's ECO stage
+(``flow/lib/eco.tcl``) on the base's ``eco.odb``. The edits follow the 1.1
+RTL (``eco/rtl.patch``):
+
+* The two gates that read ``pos_rst_n`` in ``u_pos_reset``'s input logic
+  (``_45057_/B_N``, ``_45058_/B``) take a new ``sg13g2_tiehi``. With
+  ``pos_rst_n`` at 1 that logic gives 1.1's function, the core reset alone.
+  Its antenna diodes stay on the port's net.
+* Nine ``sg13g2_dfrbp_1`` form ``u_pos_run_sync``, ``u_pos_rst_clk_sync``,
+  ``u_pos_run_clk_sync`` and ``pos_run_late``, each on the nearest clock
+  leaf of its clock that has room under the fanout limit of 8.
+* An ``sg13g2_and3_1`` makes ``pos_take``, an ``sg13g2_and2_1`` gates the
+  capture's push, two more gate the fresh marks, and 64 ``sg13g2_mux2_1``
+  hold ``latest`` while ``pos_take`` is low.
+* The partition master takes the antenna figures of the partition's 1.1
+  abstract.
+
+The new flops are not on a scan chain: they are synchronizers, which a chain
+must not end on, and stitching them would rewire the released chains. The
+scan shift of all 20 chains still passes.
+
+Repair then put in 24 ``sg13g2_buf_1`` and 1 ``sg13g2_buf_4`` and resized no
+1.0 cell. The stage took 1,057 s at 12 threads, 645 s of it in detailed
+routing, which ended with 0 markers, and no antenna round was needed.
+
+===============================  ==============  ==============
+Figure (the ECO's extraction)    before          after
+===============================  ==============  ==============
+Setup, slow                      +0.018 ns       +0.008 ns
+Hold, fast                       +0.035 ns       +0.035 ns
+Hold, slow                       +0.210 ns       +0.211 ns
+Setup, shift mode, slow          +7.422 ns       +7.161 ns
+Pins over a limit                1               0
+Router markers                   0               0
+Antenna nets                     0               0
+===============================  ==============  ==============
+
+The worst setup path is still the core reset's recovery at
+``spine_bist_fail[14]``. It lost 10 ps because the new clk-side flops take
+their reset from the same leaf of the core reset's tree as
+``u_pos_log.fresh[0]``, which adds seven loads to it.
+
+Sign-off's ``frozen`` check holds the result to the base: placement, pins,
+pin order and outline unchanged, with cells_added 103, cells_removed 0,
+cells_resized 0, cells_moved 0 and nets_rerouted 348.
+
+Views
+-----
+
+The first ECO run read setup -1.378 ns before any edit. The partition's new
+timing model, written with the test pins free, carried shift mode's 3.1 ns
+setup arc on ``rst_n``, where func needs -1.58 ns. The views now hold
+``test_mode`` at 0 and leave the scan enable and BIST mode free, which the
+record "Views of release 1.1" compares with flat timing. With them, the
+ECO's input read the base's own figures again.
+
+Sign-off of record
+------------------
+
+``signoff run signoff/tds_band.toml -j 6 --record`` (band-eco-1): SIGNOFF
+PASS, 29 checks (lock among them), setup +0.906 ns, hold +0.057 ns, power
+48.09 mW in the workload's peak window. It ran before the partition's views
+were last remade, which its checks do not read.
+
+``signoff run signoff/urbania_tds.toml -j 12 --record`` (top-eco-1):
+not finished when this record was
+written. Every check that had reported passed but ``ir``: lock, design,
+size, placement, antenna, grid, bench, structure, parasitics, electrical,
+corners, slack (57 items), crossings, macros, equiv (against the 1.1
+synthesis), coverage, gatesim, clocks, exceptions, constrained, frozen, sdc,
+power (249.93 mW for the block in the peak window, 57.58 mW of it the top's
+own), mutants, routing, rtl and lvs. The kit's DRC, levels, goals and
+record had not reported, so there is no verdict of record for the top yet,
+and ``runs/signoff.csv`` holds only the partition's new row.
+
+Own checks
+----------
+
+On the top-eco-1 and band-eco-1 databases and the sign-off outputs written
+so far, these passed: four-state, utilization (partition 21.7%, 52.0% at
+the start; top 43.5%), reset-domains (7,008 flops in one reset domain, no
+hazard), peak-window, flat timing and clock insertion of the top in three
+modes, scan shift of the partition's 4 and the top's 20 chains, BIST of all
+18 memories on both final netlists, and the merged supply grid at 1.25
+times the peak window's power (VDD 12.52 mV, VSS 13.55 mV against 24 mV;
+tap currents 0.76 of their rail's mean or more; ``runs/power_grid_release_1_1.txt``).
+Every ``-fails`` target then failed on its defect (exit 0 for the set).
+
+Open
+----
+
+* The top's own static drop on VSS, 0.847% (10.2 mV) against its 0.8%
+  share, at the peak window's power (``signoff/pending``). The grid must be
+  strengthened on TopMetal1 and TopMetal2 in the ECO; that has not been
+  tried.
+* The release run on a clean checkout, and ``signoff run --release``, have
+  not been made.
+* The stricter antenna deck: the partition has 5 nets over a ratio of 220
+  (``runs/antenna_strict_tds_band.txt``), whose repair needs a change of the
+  partition's layout, which this release does not make. The deck ran on the top's 1.1 GDS
+  in 30 minutes and wrote 140 markers, which have not yet been turned into
+  the list of nets over 220.

@@ -20,6 +20,17 @@ partitions 2x2 around the 340 µm spine, both position logs at its west end,
 the port buffers' pocket in the north-west corner. The routed partition is in
 `runs/tds_band_routed.png` (run band-route-5, the same flow).
 
+**Release 1.1 is in progress, not released.** It fixes the position-reset
+crossing as an ECO on release 1.0's routed top (record "Release 1.1
+position-reset ECO", runs base-1, band-eco-1, top-eco-1). The ECO added 103
+cells and moved or removed none (sign-off `frozen`), and the partition's
+sign-off with `--record` passes. The top's sign-off had passed every check
+that had reported except its own VSS drop at the new peak-window power,
+0.847% against 0.8% (`signoff/pending`), and had not finished. The release
+run has not been made. `make base` rebuilds release 1.0's routed top from
+its own commit into `build/base`; release 1.0 itself is built by checking
+out `52d46c9` and running `make signoff`.
+
 **Status: release 1.0 is signed off, at commit `52d46c9`.** Its release
 run, `make signoff` on a clean clone into an empty build folder (record
 "Release 1.0"), rebuilt both levels from their sources and repeated the runs
@@ -131,6 +142,13 @@ changes.
 | `runs/` | run table, run records, sign-off figures and layout pictures |
 
 ## Open items
+
+- Release 1.1: the top's own VSS drop (0.847%, grid to be strengthened on
+  TopMetal1 and TopMetal2), the top's sign-off of record, the release run,
+  and the stricter antenna deck's nets over 220 (5 in the partition, whose
+  layout this release keeps; the top's list not yet made). Peak power in
+  the workload's steady state is 249.9 mW for the block, against the plan's
+  estimate of about 0.2 W.
 
 - The flow's own timing counts an antenna diode as a load against the cells'
   fanout limit of 8, and the top's ECO leaves `fanout20765/X` driving eight
