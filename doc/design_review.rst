@@ -286,7 +286,10 @@ layout run that must show it fixed. Layout results go into the run records.
      - The bench prints the bounds of the workload's steady state
        (``peak_from_ns``, ``peak_to_ns``) and each level's power check
        counts activity only between them. ``power``, ``ir`` and the merged
-       grid analysis are run again.
+       grid analysis are run again. At that power the top's own VSS drop
+       read 0.847% against its 0.8% share, so the ECO also adds TopMetal1
+       and TopMetal2 beside the die's north and south edges, where most of
+       the loss lay (plan, "Power plan").
      - ``peak-window`` (every line memory reads every cycle, every lane and
        the output run at the full rate in the window; fails when the window
        runs past the steady state), sign-off ``power`` and ``ir``,

@@ -1129,6 +1129,30 @@ read 0.5 mV per 10 µm beside each south tap, and 3.2 to 5.5 mV of VSS drop
 already within the south margin (run top-route-8). At 12 µm the same current
 drops a third of that.
 
+Release 1.1 measures power in the workload's peak window, where the top's own
+VSS drop read 0.847% against its 0.8% share. Most of the top's drop is spent
+beside the die edges. About 70% of the grid's loss lay in the margin straps,
+the TopMetal1 beside them and the taps' TopVia2 arrays, so the ECO adds metal
+there, in TopMetal1 and TopMetal2 only (``eco/supply_grid.tcl``).
+
+* Within 300 µm of the north and south edges, each TopMetal2 strap grows into
+  the wide gap beside it, leaving 4 µm to the other net's strap, and a strap
+  next to one of its own net grows towards it. No strap becomes wider than
+  26 µm, below the 30 µm at which the kit requires slits.
+* The outermost margin strap of each edge grows to 2 µm from the die edge,
+  except beside the other net's taps.
+* Under that strap a TopMetal1 plate of the same net runs the length of the
+  edge, between the die edge and the partitions, joined to the strap by
+  TopVia2 all along. It breaks only where another net's TopMetal1 stands,
+  and keeps 2 µm from it.
+* The inner taps' TopMetal1 risers and TopMetal2 grow along the edge, away
+  from the other net's tap, as far as the other net's TopMetal1 allows.
+* New TopVia2 arrays join every added piece to the TopMetal1 of its own net
+  below, the top's columns and the partitions' supply pins.
+
+The top routes few signals on TopMetal1 (371 shapes), and every added shape
+keeps 2 µm from them, so no signal wire moves for the grid.
+
 .. list-table:: Supply taps (die x of the pair centre, from the floorplan stage;
    currents are the plan's estimates)
    :header-rows: 1

@@ -43,7 +43,7 @@ base: $(base_top)/eco.odb
 .PHONY: base
 
 # the ECO on the base's routed database
-position_eco_inputs := $(base_top)/eco.odb $(base_top)/eco.def eco/position_reset.tcl constraints/urbania_tds.func.sdc \
+position_eco_inputs := $(base_top)/eco.odb $(base_top)/eco.def eco/position_reset.tcl eco/supply_grid.tcl constraints/urbania_tds.func.sdc \
   $(session) flow/lib/eco.tcl flow/urbania_tds/setup.tcl $(routed_views)
 $(eval $(call key_rule,urbania_tds,position_eco))
 

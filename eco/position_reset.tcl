@@ -5,8 +5,9 @@
 # logic reads a constant 1, the capture's push and the log's latest reading
 # and fresh marks are gated by the new synchronizers, and nothing of 1.0 is
 # moved or removed. Repair then sizes and buffers, a 1.0 cell that it
-# resized goes back to its master, and the routed database is patched by
-# eco.tcl's incremental route.
+# resized goes back to its master, the supply grid is strengthened
+# (supply_grid.tcl), and the routed database is patched by eco.tcl's
+# incremental route.
 
 set eco_input build/base/build/urbania_tds/eco.odb
 set eco_repair_flags {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
@@ -296,6 +297,8 @@ proc eco_repaired {} {
     }
   }
   note "1.0 cells resized by repair and restored to their masters: $restored"
+  note "supply grid strengthened: [eco_supply_grid]"
 }
 
+source eco/supply_grid.tcl
 source flow/lib/eco.tcl
