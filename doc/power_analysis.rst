@@ -236,36 +236,49 @@ Results are recorded with the runs.
 Results
 =======
 
-These are the figures of run top-route-14 with the partition of band-route-5,
-from ``make power-grid`` on the databases and power reports of both levels'
-sign-off runs from commit ``6d32280``. The power comes from sign-off's
-``power`` check, whose activity is the ``workload`` bench run: 29.07 mW for
-each partition and 48.46 mW for the top's own cells and logs, 164.7 mW in
-all, so 171.6 mA at 1.2 V and 1.25 times that power. The report's excerpt is
-``runs/power_grid_top_route_14.txt``.
+These are the figures of release 1.1's top (run top-eco-2, the position-reset
+ECO with the strengthened grid of the plan's "Power plan") with the partition
+of band-eco-1, from ``make power-grid`` at commit ``ad6bc6c``. The power is
+that of the workload's peak window: 48.09 mW for each partition (its
+sign-off of record) and 57.58 mW for the top's own cells and logs (the top's
+sign-off ``power`` check on top-eco-1, whose cells top-eco-2 keeps), 249.93 mW
+in all, so 260.4 mA at 1.2 V and 1.25 times that power. The report's excerpt
+is ``runs/power_grid_release_1_1.txt``.
 
 .. list-table:: Static drop at 1.25 times peak
    :header-rows: 1
-   :widths: 12 16 16 56
+   :widths: 12 16 16 16 40
 
    * - Rail
      - Worst drop
+     - Before the grid change
      - Limit
      - Where
    * - VDD
-     - 9.73 mV
+     - 10.42 mV
+     - 12.52 mV
      - 24 mV
      - ``clkbuf_7_40_0_clk_regs`` at (515.3, 1,404.3) µm, west spine
    * - VSS
-     - 10.31 mV
+     - 11.69 mV
+     - 13.55 mV
      - 24 mV
      - ``clkbuf_7_117_0_clk_regs`` at (4,005.4, 1,476.1) µm, east spine
 
-The partitions' cells see at most 7.2 mV, of which their own grid gives
-under 0.8 mV. The maps of the two rails are ``VDD.png`` and ``VSS.png`` in the
-report folder, on a scale from 0 mV (blue) to 24 mV (yellow), with anything
-above the limit in red; reduced copies are ``runs/urbania_tds_merged_ir_vdd.png``
-and ``runs/urbania_tds_merged_ir_vss.png``.
+The partitions' cells see at most 8.6 mV. Sign-off's own ``ir`` check of the
+top, at the workload's power, reads 0.60% on VDD and 0.69% on VSS against the
+top's 0.8% share (it read 0.80% and 0.847% before the grid change). The maps
+of the two rails are ``VDD.png`` and ``VSS.png`` in the report folder, on a
+scale from 0 mV (blue) to 24 mV (yellow), with anything above the limit in
+red; reduced copies are ``runs/urbania_tds_merged_ir_vdd_release_1_1.png`` and
+``runs/urbania_tds_merged_ir_vss_release_1_1.png``.
+
+The worst cells lie in the spine's edge rows. Before the grid change, at the
+workload's own power, 2.5 mV of the 10.8 mV at ``clkbuf_7_117_0_clk_regs`` was
+the via stack from the TopMetal1 strap down to its rail and another 1 mV the
+46 µm of rail to the cell, since that rail serves one row of clock buffers
+and meets a stack only every 100 µm. The grid change leaves that part as it
+was.
 
 .. list-table:: Tap currents at 1.25 times peak (die x of the tap's centre;
    share of the rail's mean tap current in brackets)
@@ -279,29 +292,29 @@ and ``runs/urbania_tds_merged_ir_vss.png``.
      - VSS current
    * - South
      - 779.8 µm
-     - 29.6 mA (0.86)
+     - 38.2 mA (0.73)
      - 811.8 µm
-     - 37.2 mA (1.08)
+     - 58.3 mA (1.12)
    * - South
      - 2,295.3 µm
-     - 26.4 mA (0.77)
+     - 46.5 mA (0.89)
      - 2,327.3 µm
-     - 36.8 mA (1.07)
+     - 55.6 mA (1.07)
    * - South
      - 3,883.8 µm
-     - 26.8 mA (0.78)
+     - 33.3 mA (0.64)
      - 3,915.8 µm
-     - 36.3 mA (1.06)
+     - 58.3 mA (1.12)
    * - North
      - 1,163.6 µm
-     - 44.5 mA (1.30)
+     - 69.9 mA (1.34)
      - 1,195.6 µm
-     - 30.9 mA (0.90)
+     - 48.5 mA (0.93)
    * - North
      - 3,456.9 µm
-     - 44.3 mA (1.29)
+     - 72.5 mA (1.39)
      - 3,488.9 µm
-     - 30.4 mA (0.89)
+     - 39.7 mA (0.76)
 
 .. list-table:: Worst current density per layer, as a share of 70% of DCCURRENTDENSITY
    :header-rows: 1
@@ -311,32 +324,38 @@ and ``runs/urbania_tds_merged_ir_vss.png``.
      - VDD
      - VSS
    * - Metal1
-     - 0.40
-     - 0.46
+     - 0.41
+     - 0.47
    * - Via1 to Via4
      - 0.14
      - 0.14
    * - Metal5
      - 0.03
-     - 0.03
+     - 0.09
    * - TopVia1
      - 0.04
      - 0.04
    * - TopMetal1
-     - 0.27
-     - 0.10
+     - 0.37
+     - 0.29
    * - TopVia2
-     - 0.10
-     - 0.10
+     - 0.13
+     - 0.13
    * - TopMetal2
-     - 0.19
-     - 0.18
+     - 0.55
+     - 0.40
 
-Every layer and via stays under its limit. The Metal1 rails next to a via
-stack of the spine carry the largest share.
+Every layer and via stays under its limit. The outer taps now carry more of
+their rail, because the plates and wider margin straps spread their current
+along the edge, so TopMetal2 beside the north VDD taps is the densest supply
+metal.
 
-``make power-grid-fails`` on the same inputs failed on each of its three
-defects for its own reason: with one of the 45 TopVia2 cuts left under the
-south VDD tap at 2,295.3 µm, that tap carried 2.72 mA, 0.08 of the rail's
-mean; ten times the load gave 97.30 mV on VDD and 103.10 mV on VSS; and the
-lifted partition left load that reaches no tap.
+The figures of release 1.0 (run top-route-14, the whole workload run's
+average power) are in ``runs/power_grid_top_route_14.txt``.
+
+``make power-grid-fails`` failed on each of its three defects for its own
+reason on release 1.0's inputs (with one of the 45 TopVia2 cuts left under
+the south VDD tap at 2,295.3 µm, that tap carried 2.72 mA, 0.08 of the
+rail's mean; ten times the load gave 97.30 mV on VDD and 103.10 mV on VSS;
+the lifted partition left load that reaches no tap). Its figures on release
+1.1's inputs are in the record "Release 1.1 position-reset ECO".
