@@ -166,10 +166,14 @@ proc grid_vias {swire box} {
   set pitch [grid_dbu 1.96]
   set half [grid_dbu 0.95]
   set net [[$swire getNet] getName]
+  set snap [grid_dbu 0.01]
   lassign $box x0 y0 x1 y1
   set count 0
-  for {set x [expr {$x0 + $half}]} {$x <= $x1 - $half} {incr x $pitch} {
-    for {set y [expr {$y0 + $half}]} {$y <= $y1 - $half} {incr y $pitch} {
+  # cut centres on a 10 nm grid, so that every edge lies on the kit's 5 nm grid
+  set first_x [expr {(($x0 + $half + $snap - 1) / $snap) * $snap}]
+  set first_y [expr {(($y0 + $half + $snap - 1) / $snap) * $snap}]
+  for {set x $first_x} {$x <= $x1 - $half} {incr x $pitch} {
+    for {set y $first_y} {$y <= $y1 - $half} {incr y $pitch} {
       if {[grid_cut_clear $net $x $y $pitch]} {
         odb::dbSBox_create $swire $via $x $y STRIPE
         dict lappend ::grid_cuts($net) [grid_cut_bin $x $y] [list $x $y]
@@ -225,6 +229,7 @@ proc eco_supply_grid {} {
   set clearance [grid_dbu $::grid_region_clearance]
   set edge [grid_dbu $::grid_edge_clearance]
   set zone [grid_dbu $::grid_edge_zone]
+  set snap [grid_dbu 0.01]
   set regions [grid_regions]
   set straps [grid_straps]
   foreach net {VDD VSS} {
@@ -256,6 +261,7 @@ proc eco_supply_grid {} {
     if {$index == 0 || $index == $last} {
       set outward [expr {$index == 0 ? $y0 - $edge : [$die yMax] - $edge - $y1}]
       set step [expr {min($outward, $room)}]
+      set step [expr {($step / $snap) * $snap}]
       if {$step > $spacing} {
         set band [expr {$index == 0 ? [list [expr {$y0 - $step}] $y0] : [list $y1 [expr {$y1 + $step}]]}]
         lassign $band b0 b1
@@ -274,11 +280,13 @@ proc eco_supply_grid {} {
       if {$neighbour_net eq $net} {
         # towards a strap of the same net, up to the widest strap
         set step [expr {min($gap - $spacing, $room)}]
+        set step [expr {($step / $snap) * $snap}]
       } else {
         # towards the other net, in the zones beside the die edges only
         if {$region eq {} || !$near_edge} continue
         set limit [expr {$side eq "above" ? [lindex $region 1] - $clearance - $y1 : $y0 - [lindex $region 0] - $clearance}]
         set step [expr {min($growth, ($gap - $spacing) / 2, $limit, $room)}]
+        set step [expr {($step / $snap) * $snap}]
       }
       if {$gap <= 3 * $spacing || $step <= $spacing} continue
       set room [expr {$room - $step}]
@@ -404,6 +412,7 @@ proc grid_overlap {a b} {
 proc grid_taps {} {
   set block [ord::get_db_block]
   set reach [grid_dbu $::grid_tap_reach]
+  set widest [grid_dbu $::grid_strap_widest]
   set clearance [grid_dbu 2.0]
   set straps [grid_straps]
   set taps 0
@@ -463,21 +472,33 @@ proc grid_taps {} {
             set best $candidate
           }
         }
-        if {$best eq {} || [lindex $best 1] - [lindex $best 0] < [grid_dbu 4.0]} continue
+        if {$best eq {}} continue
+        # The new riser stands apart from the old one, since TopMetal1 wider
+        # than 30 um needs slits (Slt.c.TM1). The tap's TopMetal2 joins them.
         lassign $best e0 e1
-        set swire [grid_supply_box $net TopMetal1 [list $e0 $t0 $e1 $t1]]
-        set edge_box [list $e0 $q0 $e1 $q1]
-        set free [grid_clear_spans $e0 $e1 $q0 $q1 [grid_tm2_boxes $other] $clearance]
+        if {$east} {
+          set e0 [expr {$e0 + $clearance}]
+          set e1 [expr {min($e1, $e0 + $widest)}]
+          set edge_box [list $r1 $q0 $e1 $q1]
+        } else {
+          set e1 [expr {$e1 - $clearance}]
+          set e0 [expr {max($e0, $e1 - $widest)}]
+          set edge_box [list $e0 $q0 $r0 $q1]
+        }
+        if {$e1 - $e0 < [grid_dbu 4.0]} continue
+        set riser_box [list $e0 $t0 $e1 $t1]
+        set swire [grid_supply_box $net TopMetal1 $riser_box]
+        set free [grid_clear_spans [lindex $edge_box 0] [lindex $edge_box 2] $q0 $q1 [grid_tm2_boxes $other] $clearance]
         foreach piece $free {
           set shape [list [lindex $piece 0] $q0 [lindex $piece 1] $q1]
           odb::dbSBox_create $swire [[ord::get_db_tech] findLayer TopMetal2] {*}$shape STRIPE
-          set under [grid_overlap $shape [list $e0 $t0 $e1 $t1]]
+          set under [grid_overlap $shape $riser_box]
           if {$under ne {}} {
             incr cuts [grid_vias $swire $under]
           }
         }
         lassign $inner - - s0 - s1
-        set under [grid_overlap [list $e0 $s0 $e1 $s1] [list $e0 $t0 $e1 $t1]]
+        set under [grid_overlap [list $e0 $s0 $e1 $s1] $riser_box]
         if {$under ne {}} {
           incr cuts [grid_vias $swire $under]
         }

@@ -101,6 +101,58 @@ Sign-off's ``frozen`` check holds the result to the base: placement, pins,
 pin order and outline unchanged, with cells_added 103, cells_removed 0,
 cells_resized 0, cells_moved 0 and nets_rerouted 348.
 
+The supply grid (run top-eco-2)
+------------------------------
+
+The top's sign-off run on top-eco-1 read its own static drop at 0.847% on
+VSS (10.2 mV at ``clkbuf_7_117_0_clk_regs``) and 0.796% on VDD, against its
+0.8% share, at the peak window's power. The merged analysis located the
+loss. Of the power lost in the grid, about 70% lay within 120 µm of the
+north and south edges: in the 12 µm margin straps, which carry each tap's
+current sideways (TopMetal2, 33%), in the TopMetal1 beside them (14%), and
+in TopVia2 (21%), most of it the 45-cut arrays under the two north VSS taps,
+whose net reaches its inner strap through a TopMetal1 riser. At the worst
+cell the TopMetal grid sat at 7.3 mV and the rest was the via stack and the
+rail below it.
+
+``eco/supply_grid.tcl`` adds TopMetal1 and TopMetal2 inside the ECO, after
+repair and before the incremental route (plan, "Power plan"). Trials on
+top-eco-1's database with the merged analysis at the workload's power, worst
+cell drop:
+
+=====================================================  =========  =========  ==============
+Trial                                                  VDD        VSS        TopMetal2 added
+=====================================================  =========  =========  ==============
+top-eco-1 as routed                                    10.01 mV   10.84 mV   0
+straps grow 9 µm, whole die                            -          10.53 mV   29% of the die
+straps grow up to 16 µm, whole die                     -          10.38 mV   50% (past 70%)
+straps grow within 300 µm of the edges                 -          10.44 mV   11%
+  and the outer margin straps reach the die edge       9.36 mV    10.18 mV   12%
+  and TopMetal1 plates under them, inner tap risers    8.33 mV    9.35 mV    12%
+=====================================================  =========  =========  ==============
+
+The last trial is the one built. Only two of the five inner taps could
+widen their risers, by 10 and 16 µm. Beside the others the other net's
+TopMetal1 (a partition pin or a column of the top) stands within reach. The ECO stage (top-eco-2) then gave:
+
+.. code-block:: text
+
+   ECO: supply grid strengthened: 2 inner taps widened (59 TopVia2 cuts), 26 TopMetal2 strap
+        pieces (11.6% of the die, 62496 cuts), 11 TopMetal1 edge plates (1.2% of the die, 32608 cuts)
+   ECO: router violations 0 (route stage 0); antenna violations on 0 nets after routing
+   ECO:   worst setup slack, slow       0.008 ns
+   ECO:   worst hold slack, fast        0.035 ns
+
+The cells, their places and the timing are those of top-eco-1. The stage
+took 1,664 s at 12 threads beside the base's rebuild. The grid geometry
+check (``scripts/check_grid_geometry.py``) passed on it, and sign-off run on
+top-eco-2 with ``--only drc,ir,power,lvs,routing,frozen,grid,antenna``
+(``build/signoff/grid_check``) passed ``ir`` at 0.60% on VDD and 0.69% on
+VSS, and ``power``, ``frozen``, ``grid``, ``antenna``, ``routing`` and ``lvs``.
+The merged analysis at 1.25 times the peak window's power reads VDD
+10.42 mV and VSS 11.69 mV (were 12.52 and 13.55 mV;
+``runs/power_grid_release_1_1.txt``).
+
 Views
 -----
 
