@@ -236,12 +236,12 @@ Results are recorded with the runs.
 Results
 =======
 
-These are the figures of release 1.1's top (run top-eco-2, the position-reset
+These are the figures of release 1.1's top (run top-eco-3, the position-reset
 ECO with the strengthened grid of the plan's "Power plan") with the partition
-of band-eco-1, from ``make power-grid`` at commit ``ad6bc6c``. The power is
+of band-eco-1, from ``make power-grid`` at commit ``8da771f``. The power is
 that of the workload's peak window: 48.09 mW for each partition (its
 sign-off of record) and 57.58 mW for the top's own cells and logs (the top's
-sign-off ``power`` check on top-eco-1, whose cells top-eco-2 keeps), 249.93 mW
+sign-off ``power`` check on top-eco-1, whose cells top-eco-3 keeps), 249.93 mW
 in all, so 260.4 mA at 1.2 V and 1.25 times that power. The report's excerpt
 is ``runs/power_grid_release_1_1.txt``.
 
@@ -255,12 +255,12 @@ is ``runs/power_grid_release_1_1.txt``.
      - Limit
      - Where
    * - VDD
-     - 10.42 mV
+     - 10.47 mV
      - 12.52 mV
      - 24 mV
      - ``clkbuf_7_40_0_clk_regs`` at (515.3, 1,404.3) µm, west spine
    * - VSS
-     - 11.69 mV
+     - 11.73 mV
      - 13.55 mV
      - 24 mV
      - ``clkbuf_7_117_0_clk_regs`` at (4,005.4, 1,476.1) µm, east spine
@@ -292,29 +292,29 @@ was.
      - VSS current
    * - South
      - 779.8 µm
-     - 38.2 mA (0.73)
+     - 38.7 mA (0.74)
      - 811.8 µm
-     - 58.3 mA (1.12)
+     - 58.7 mA (1.13)
    * - South
      - 2,295.3 µm
-     - 46.5 mA (0.89)
+     - 44.6 mA (0.86)
      - 2,327.3 µm
-     - 55.6 mA (1.07)
+     - 55.9 mA (1.07)
    * - South
      - 3,883.8 µm
-     - 33.3 mA (0.64)
+     - 33.7 mA (0.65)
      - 3,915.8 µm
-     - 58.3 mA (1.12)
+     - 58.6 mA (1.13)
    * - North
      - 1,163.6 µm
-     - 69.9 mA (1.34)
+     - 70.4 mA (1.35)
      - 1,195.6 µm
-     - 48.5 mA (0.93)
+     - 47.0 mA (0.90)
    * - North
      - 3,456.9 µm
-     - 72.5 mA (1.39)
+     - 72.9 mA (1.40)
      - 3,488.9 µm
-     - 39.7 mA (0.76)
+     - 40.1 mA (0.77)
 
 .. list-table:: Worst current density per layer, as a share of 70% of DCCURRENTDENSITY
    :header-rows: 1
@@ -331,24 +331,25 @@ was.
      - 0.14
    * - Metal5
      - 0.03
-     - 0.09
+     - 0.07
    * - TopVia1
      - 0.04
      - 0.04
    * - TopMetal1
      - 0.37
-     - 0.29
+     - 0.19
    * - TopVia2
      - 0.13
-     - 0.13
+     - 0.15
    * - TopMetal2
-     - 0.55
-     - 0.40
+     - 0.59
+     - 0.43
 
-Every layer and via stays under its limit. The outer taps now carry more of
-their rail, because the plates and wider margin straps spread their current
-along the edge, so TopMetal2 beside the north VDD taps is the densest supply
-metal.
+Every layer and via stays under its limit. The densest supply metal is the
+6 µm deep TopMetal2 of the south VDD tap at 2,295.3 µm, where the tap's
+current turns into its riser. The outer taps carry more of their rail than
+before, since the plates and the wider margin straps spread their current
+along the edge.
 
 The figures of release 1.0 (run top-route-14, the whole workload run's
 average power) are in ``runs/power_grid_top_route_14.txt``.
