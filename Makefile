@@ -258,8 +258,10 @@ handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 # checks, each also on its bad input. A level with no row in signoff/pending
 # then runs the release bars. Every check runs, and the target fails if any
 # of them failed.
+# The top's final database comes from the ECO on the base, so nothing else
+# makes its synthesis of the current RTL, which sign-off's equivalence reads.
 OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist peak-window reset-domains
-signoff: handoff
+signoff: handoff $(foreach level,$(LEVELS),build/$(level)/synth.v)
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) -k $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) || status=1; \
