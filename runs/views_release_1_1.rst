@@ -384,3 +384,45 @@ Open
   no arcs.
 * The top's layout stages key on these views, so ``make`` rebuilds the top
   from its floorplan once they change.
+
+The top's views of release 1.1
+------------------------------
+
+``make urbania_tds-view-arcs THREADS_urbania_tds=4`` ran on the top's views
+of run top-eco-3 (commit ``8da771f``), whose ECO database and DEF have the
+same checksums as the release run's. Sign-off's ``--only parasitics`` passed
+(3 of 3 items). The comparison failed at every corner:
+
+::
+
+    corner slow
+    arc                    count   model - flat, range (ps)  over
+    setup                    883        -12.0 to   +480.6   493
+    hold                     882       -480.6 to    +12.0   474
+    clock_to_output          374         -2.2 to     +0.1     0
+    clock_tree_min             4         +0.0 to   +942.3     2
+    clock_tree_max             4      -2468.2 to     -0.0     2
+    missing in model: setup pos_rst_n rise clk rise -1.4962 ns
+    corner fast
+    setup                    883         -2.9 to   +159.0   444
+    hold                     882       -159.0 to     +2.9   431
+    clock_to_output          374         -2.1 to     -0.1     0
+    clock_tree_max             4      -1068.9 to     +0.0     2
+    missing in model: setup pos_rst_n rise clk rise -0.6789 ns
+
+Clock to output agrees within 2.2 ps. At every input the model's setup is
+larger and its hold smaller than flat timing by the same amount, up to
+481 ps at the slow corner and 159 ps at the fast corner, worst on the
+sensor data of bands 2 and 3 and on the position and register ports. The
+model's ``clk`` clock tree gives a latest path of 0.502 ns (the partition's
+``clk`` pin), below its earliest of 1.444 ns, where flat timing reaches
+2.970 ns at the top's own registers. The pattern fits a model that sees a
+capture clock some hundreds of picoseconds earlier than flat timing does,
+which makes its hold arcs optimistic for a user of the top's Liberty view.
+The cause has not been traced. The model also lacks the setup arc from the
+sampled ``pos_rst_n`` to ``clk``, which flat timing has through the new
+synchronizer's first stage.
+
+So the top's timing views of release 1.1 do not yet agree with flat timing,
+and R10 stays open for the top. The partition's views, which the top's own
+sign-off reads, agree within the tolerance (above).
