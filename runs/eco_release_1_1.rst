@@ -133,25 +133,38 @@ straps grow within 300 µm of the edges                 -          10.44 mV   11
 
 The last trial is the one built. Only two of the five inner taps could
 widen their risers, by 10 and 16 µm. Beside the others the other net's
-TopMetal1 (a partition pin or a column of the top) stands within reach. The ECO stage (top-eco-2) then gave:
+TopMetal1 (a partition pin or a column of the top) stands within reach.
+
+The first build of it (top-eco-2, commit ``ad6bc6c``) took 1,664 s at 12
+threads beside the base's rebuild, kept top-eco-1's cells, places and timing
+(setup +0.008 ns, hold +0.035 ns, router 0), and passed the grid geometry
+check. Sign-off run on it with ``--only drc,ir,power,lvs,routing,frozen,
+grid,antenna`` passed ``ir`` at 0.60% on VDD and 0.69% on VSS, and
+``power``, ``frozen``, ``grid``, ``antenna``, ``routing`` and ``lvs``. The
+kit's DRC then found two faults of the script:
+
+* 119,232 TopVia2 and 36 TopMetal2 markers off the 5 nm grid. Strap growth
+  took half of an odd gap, and the new cuts were centred 0.95 µm from edges
+  that were themselves off the grid.
+* Slt.c.TM1 twice: the two widened risers had become 40 and 46 µm of
+  TopMetal1, which needs slits above 30 µm.
+
+Commit ``8da771f`` grows straps in 10 nm steps, centres every new cut on a
+10 nm grid, and puts each widened riser 2 µm apart from the old one, joined
+to it by the tap's TopMetal2. That build (top-eco-3, 995 s) reports:
 
 .. code-block:: text
 
-   ECO: supply grid strengthened: 2 inner taps widened (59 TopVia2 cuts), 26 TopMetal2 strap
+   ECO: supply grid strengthened: 2 inner taps widened (51 TopVia2 cuts), 26 TopMetal2 strap
         pieces (11.6% of the die, 62496 cuts), 11 TopMetal1 edge plates (1.2% of the die, 32608 cuts)
    ECO: router violations 0 (route stage 0); antenna violations on 0 nets after routing
    ECO:   worst setup slack, slow       0.008 ns
    ECO:   worst hold slack, fast        0.035 ns
 
-The cells, their places and the timing are those of top-eco-1. The stage
-took 1,664 s at 12 threads beside the base's rebuild. The grid geometry
-check (``scripts/check_grid_geometry.py``) passed on it, and sign-off run on
-top-eco-2 with ``--only drc,ir,power,lvs,routing,frozen,grid,antenna``
-(``build/signoff/grid_check``) passed ``ir`` at 0.60% on VDD and 0.69% on
-VSS, and ``power``, ``frozen``, ``grid``, ``antenna``, ``routing`` and ``lvs``.
-The merged analysis at 1.25 times the peak window's power reads VDD
-10.42 mV and VSS 11.69 mV (were 12.52 and 13.55 mV;
-``runs/power_grid_release_1_1.txt``).
+No shape of the supply nets lies off the 5 nm grid in it (checked by script
+on the database), and the grid geometry check passes. The merged analysis at
+1.25 times the peak window's power reads VDD 10.47 mV and VSS 11.73 mV (were
+12.52 and 13.55 mV; ``runs/power_grid_release_1_1.txt``).
 
 Views
 -----
