@@ -404,6 +404,14 @@ timing of the partition on sign-off's extraction. *Partition views, release
 at every output. Only the hold arc of ``test_scan_enable`` is off by more than
 both 5 ps and 1% (10.8 ps, 1.6% at the slow corner).
 
+The top's models of release 1.1 do not agree with flat timing of the top yet
+(``make urbania_tds-view-arcs``, same record). Their clock to output is
+within 2.2 ps, but at every input their setup is larger and their hold
+smaller than flat timing, by up to 481 ps at the slow corner and 159 ps at
+the fast corner, and they lack the setup arc from ``pos_rst_n`` to ``clk``.
+Until that is traced, time the top's inputs from its netlist and SPEF, and
+not from its Liberty models, where hold matters.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 24 48
