@@ -184,41 +184,59 @@ PASS, 29 checks (lock among them), setup +0.906 ns, hold +0.057 ns, power
 48.09 mW in the workload's peak window. It ran before the partition's views
 were last remade, which its checks do not read.
 
-``signoff run signoff/urbania_tds.toml -j 12 --record`` (top-eco-1):
-not finished when this record was
-written. Every check that had reported passed but ``ir``: lock, design,
-size, placement, antenna, grid, bench, structure, parasitics, electrical,
-corners, slack (57 items), crossings, macros, equiv (against the 1.1
-synthesis), coverage, gatesim, clocks, exceptions, constrained, frozen, sdc,
-power (249.93 mW for the block in the peak window, 57.58 mW of it the top's
-own), mutants, routing, rtl and lvs. The kit's DRC, levels, goals and
-record had not reported, so there is no verdict of record for the top yet,
-and ``runs/signoff.csv`` holds only the partition's new row.
+``signoff run signoff/urbania_tds.toml -j 12 --record`` on top-eco-1 did not
+finish in its session. Every check that reported passed but ``ir``, and the
+kit's DRC, levels, goals and record had not reported.
+
+``signoff run signoff/urbania_tds.toml -j 10 --record`` on top-eco-3 in the
+working checkout (commit ``8da771f``'s products; the same ECO database and
+DEF as the release run's): 28 checks passed, among them ``ir`` (VDD 0.60%,
+VSS 0.69%), ``slack`` (57 items), ``equiv`` against the 1.1 synthesis,
+``frozen``, ``lvs``, ``routing`` and ``antenna``. The kit's DRC decks back,
+front, wells and extra1 to extra5 found no marker. The longest deck
+(extra0), levels, goals and record had not reported when work stopped, so
+there is still no verdict of record for the top and ``runs/signoff.csv``
+holds no new row for it.
 
 Own checks
 ----------
 
-On the top-eco-1 and band-eco-1 databases and the sign-off outputs written
-so far, these passed: four-state, utilization (partition 21.7%, 52.0% at
-the start; top 43.5%), reset-domains (7,008 flops in one reset domain, no
-hazard), peak-window, flat timing and clock insertion of the top in three
-modes, scan shift of the partition's 4 and the top's 20 chains, BIST of all
-18 memories on both final netlists, and the merged supply grid at 1.25
-times the peak window's power (VDD 12.52 mV, VSS 13.55 mV against 24 mV;
-tap currents 0.76 of their rail's mean or more; ``runs/power_grid_release_1_1.txt``).
-Every ``-fails`` target then failed on its defect (exit 0 for the set).
+On top-eco-3 and band-eco-1 and the top's sign-off outputs of top-eco-3,
+``make -k`` of every own check and every ``-fails`` target (1,499 s). Every
+own check passed: four-state, scan shift of the partition's 4 and the top's
+20 chains, flat timing and clock insertion of the top in three modes,
+utilization, the merged supply grid, BIST of all 18 memories on both final
+netlists, the peak window and the reset domains (7,008 flops in one domain,
+no hazard). Every ``-fails`` target failed on its defect but
+``power-grid-fails``. Its tap-vias defect removed the 44 cuts under the
+south VDD tap's pin, and the tap's new riser, 2 µm beside it, carried the
+current round them. The defect now removes every cut of the tap's depth
+within 64 µm of the pin (65 of 66), and ``make power-grid-fails`` run again
+alone failed each defect for its own reason (the tap at 3.09 mA, 0.06 of
+the mean).
+
+The release run
+---------------
+
+A clean clone of commit ``c6e3195`` beside the locked limits, with
+``build/`` a link to an empty folder, ran ``make base`` from 18:12 UTC
+(base-2; base route 7,343 s and ECO 2,069 s at 12 threads beside other
+runs) and built the partition. The clone was then moved to ``8da771f``,
+whose base rules are those of ``c6e3195``, and ``make signoff`` started at
+21:53. It was stopped at 22:19 in the hand-off step, because it would not
+have made the top's synthesis (fixed in ``258dbde``), and started again on
+``258dbde`` at 22:20, reusing what was built. Its partition sign-off with
+``--record`` gave SIGNOFF PASS with 29 checks (lock among them). Its top sign-off with ``--record`` had passed 28 checks
+when work stopped, with the kit's DRC still running. The own checks and the
+release bars had not started, and the run was stopped with the session.
 
 Open
 ----
 
-* The top's own static drop on VSS, 0.847% (10.2 mV) against its 0.8%
-  share, at the peak window's power (``signoff/pending``). The grid must be
-  strengthened on TopMetal1 and TopMetal2 in the ECO; that has not been
-  tried.
-* The release run on a clean checkout, and ``signoff run --release``, have
-  not been made.
+* The release run has not finished, so release 1.1 is not declared.
+* The top's timing views disagree with its flat timing at the inputs (record
+  "Views of release 1.1", ``signoff/pending``).
 * The stricter antenna deck: the partition has 5 nets over a ratio of 220
   (``runs/antenna_strict_tds_band.txt``), whose repair needs a change of the
-  partition's layout, which this release does not make. The deck ran on the top's 1.1 GDS
-  in 30 minutes and wrote 140 markers, which have not yet been turned into
-  the list of nets over 220.
+  partition's layout, which this release does not make. On the top's GDS
+  every marker lies inside a partition (``runs/antenna_strict_urbania_tds.txt``).

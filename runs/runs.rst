@@ -320,6 +320,61 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers after the route stage and the ECO; kit DRC 0 in every deck; LVS clean (sign-off)
      - 884,549 (without fill, 2,306 diodes among them)
      - Release 1.0
+   * - base-1, base-2
+     - both
+     - ``52d46c9``
+     - ``make base``: release 1.0 rebuilt from its own commit into ``build/base`` (base-2 in the release run's clean clone); the ECOs' databases and DEFs of both levels equal base-1's by checksum, and base-2's clock-tree database differs
+     - +0.018 (1.0 ECO)
+     - 0
+     - +0.035 (fast)
+     - as top-route-14
+     - 0 router markers
+     - as top-route-14
+     - Release 1.1 position-reset ECO
+   * - band-eco-1
+     - tds_band
+     - ``c6e3195``
+     - partition by the 1.1 flow, databases equal to the base's; sign-off with ``--record`` SIGNOFF PASS (29 checks), power 48.09 mW in the peak window
+     - +0.906 (sign-off)
+     - 0
+     - +0.057 (fast, sign-off)
+     - as band-route-5
+     - 0 router markers; kit DRC 0
+     - 313,840
+     - Release 1.1 position-reset ECO
+   * - top-eco-1
+     - urbania_tds
+     - ``c6e3195``
+     - position-reset ECO on the base: 103 cells added, none moved or removed, 348 nets rerouted; top's own VSS drop 0.847%
+     - +0.008 (ECO extraction)
+     - 0
+     - +0.035 (fast)
+     - n/a (incremental)
+     - 0 router markers; sign-off not finished
+     - 884,549 and the ECO's cells
+     - Release 1.1 position-reset ECO
+   * - top-eco-2
+     - urbania_tds
+     - ``ad6bc6c``
+     - top-eco-1 with the strengthened supply grid: ir 0.60% VDD, 0.69% VSS; kit DRC found 119,232 off-grid TopVia2, 36 off-grid TopMetal2 and 2 Slt.c.TM1
+     - +0.008
+     - 0
+     - +0.035
+     - n/a
+     - kit DRC failed (as listed)
+     - as top-eco-1
+     - Release 1.1 position-reset ECO
+   * - top-eco-3
+     - urbania_tds
+     - ``8da771f``
+     - the grid on the kit's grid and risers apart; ECO database and DEF equal to the release run's by checksum
+     - +0.008
+     - 0
+     - +0.035
+     - n/a
+     - 0 router markers; kit DRC see the record
+     - as top-eco-1
+     - Release 1.1 position-reset ECO
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

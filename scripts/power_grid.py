@@ -359,7 +359,10 @@ def build_network(net_index, net, wires, vias, pins, cells, macros, regions, tec
         centre = 0.5 * (pins["die"][0] + pins["die"][2])
         south = pin_box[pin_box[:, 1] == pins["die"][1]]
         target = south[numpy.argmin(numpy.abs(0.5 * (south[:, 0] + south[:, 2]) - centre))]
-        under = ((via_cut == "TopVia2") & (via_xy[:, 0] >= target[0]) & (via_xy[:, 0] <= target[2])
+        # The tap's TopMetal2 may run on along the edge beside the pin, with
+        # cuts of its own, so every cut of the tap's depth nearby goes.
+        reach = 64 * dbu
+        under = ((via_cut == "TopVia2") & (via_xy[:, 0] >= target[0] - reach) & (via_xy[:, 0] <= target[2] + reach)
                  & (via_xy[:, 1] >= target[1]) & (via_xy[:, 1] <= target[3]))
         keep = numpy.flatnonzero(under)
         if len(keep) < 2:

@@ -21,15 +21,20 @@ the port buffers' pocket in the north-west corner. The routed partition is in
 `runs/tds_band_routed.png` (run band-route-5, the same flow).
 
 **Release 1.1 is in progress, not released.** It fixes the position-reset
-crossing as an ECO on release 1.0's routed top (record "Release 1.1
-position-reset ECO", runs base-1, band-eco-1, top-eco-1). The ECO added 103
-cells and moved or removed none (sign-off `frozen`), and the partition's
-sign-off with `--record` passes. The top's sign-off had passed every check
-that had reported except its own VSS drop at the new peak-window power,
-0.847% against 0.8% (`signoff/pending`), and had not finished. The release
-run has not been made. `make base` rebuilds release 1.0's routed top from
-its own commit into `build/base`; release 1.0 itself is built by checking
-out `52d46c9` and running `make signoff`.
+crossing as an ECO on release 1.0's routed top and strengthens the top's
+supply grid within the same ECO (record "Release 1.1 position-reset ECO",
+runs base-1, band-eco-1, top-eco-1 to top-eco-3). The ECO adds 103 cells and
+moves or removes none (sign-off `frozen`), and TopMetal1 and TopMetal2 near
+the die's north and south edges, which took the top's own static drop at the
+peak window's power from 0.847% to 0.69% on VSS and to 0.60% on VDD. At
+commit `8da771f` the release run on a clean clone rebuilt the base, whose
+ECO databases equal base-1's, and made the ECO with the same checksums as
+top-eco-3; its partition sign-off with `--record` gives SIGNOFF PASS (29
+checks), and the top's sign-off with `--record` on the same ECO (run in the working checkout) had passed 28 checks, `ir`, `lvs`, `equiv`, `frozen` and `slack` among them, and every deck of the kit's DRC that had finished (back, front, wells, extra1 to extra5) found no marker; the longest deck, levels, goals and the verdict had not reported when work stopped. The release run had not finished when work stopped, so
+release 1.1 is not declared. The top's timing views disagree with its flat
+timing at the inputs (`signoff/pending`). `make base` rebuilds release 1.0's
+routed top from its own commit into `build/base`; release 1.0 itself is
+built by checking out `52d46c9` and running `make signoff`.
 
 **Status: release 1.0 is signed off, at commit `52d46c9`.** Its release
 run, `make signoff` on a clean clone into an empty build folder (record
@@ -66,8 +71,8 @@ pass on both levels: the partition with 29 checks, the top with 30. What stays o
 | Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-route-14 |
 | Inside a partition, slow | at most 3.0 ns | 2.20 ns (sign-off's latency) | band-route-3 |
 | Memory clock lead | about 1.3 ns | partition 1.20 ns, logs 1.27 ns (clock-tree stage estimates) | band-route-2, top-cts-5 |
-| Static IR drop at workload power, each level | at most 0.8% | partition 0.050% (pin-fed); top VDD 0.60% (7.15 mV), VSS 0.63% (7.53 mV) | band-route-3; top-route-14 (sign-off `ir`) |
-| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 9.73 mV, VSS 10.31 mV (routed top, both levels' sign-off power) | `make power-grid` on top-route-14 and band-route-5 |
+| Static IR drop at workload power, each level | at most 0.8% | partition 0.050% (pin-fed); top VDD 0.60% (7.15 mV), VSS 0.63% (7.53 mV); release 1.1 at the peak window's power: top VDD 0.60%, VSS 0.69% | band-route-3; top-route-14 (sign-off `ir`); top-eco-3 from `8da771f` (sign-off `ir` with `--record`) |
+| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 9.73 mV, VSS 10.31 mV (routed top, both levels' sign-off power); release 1.1 at the peak window's power (249.9 mW): VDD 10.47 mV, VSS 11.73 mV | `make power-grid` on top-route-14 and band-route-5; on top-eco-3 and band-eco-1 |
 | Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.46 of the 70% limit (Metal1, VSS) | `make power-grid`, same runs |
 | Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.77 of the mean or more (VDD 26.4 to 44.5 mA, VSS 30.4 to 37.2 mA) | `make power-grid`, same runs |
 | Peak-workload power | about 0.2 W for the block | 164.7 mW: partition 29.07 mW each, top 48.46 mW of its own | sign-off `power`, band-route-5 and top-route-14 |
@@ -143,12 +148,15 @@ changes.
 
 ## Open items
 
-- Release 1.1: the top's own VSS drop (0.847%, grid to be strengthened on
-  TopMetal1 and TopMetal2), the top's sign-off of record, the release run,
-  and the stricter antenna deck's nets over 220 (5 in the partition, whose
-  layout this release keeps; the top's list not yet made). Peak power in
-  the workload's steady state is 249.9 mW for the block, against the plan's
-  estimate of about 0.2 W.
+- Release 1.1: the release run (`make signoff` on a clean checkout) has not
+  finished; the top's Liberty views differ from its flat timing at the
+  inputs by up to 481 ps with optimistic hold, and lack the `pos_rst_n`
+  setup arc (record "Views of release 1.1"); the stricter antenna deck finds
+  5 nets over a ratio of 220 in the partition, whose layout this release
+  keeps, and none on the top's own logic
+  (`runs/antenna_strict_tds_band.txt`, `runs/antenna_strict_urbania_tds.txt`).
+  Peak power in the workload's steady state is 249.9 mW for the block,
+  against the plan's estimate of about 0.2 W.
 
 - The flow's own timing counts an antenna diode as a load against the cells'
   fanout limit of 8, and the top's ECO leaves `fanout20765/X` driving eight
