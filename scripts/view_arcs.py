@@ -204,8 +204,10 @@ def compare(args):
     for key in extra:
         print(f"missing flat: {' '.join(key)} {model[key][0]:.4f} ns")
     print(f"wrote {args.csv}")
-    if missing or extra:
-        fail(f"{len(missing)} flat arcs are not in the model and {len(extra)} model arcs are not flat")
+    over = sum(row["over"] for row in rows if row["kind"] != "clock_to_output_early")
+    if missing or extra or over:
+        fail(f"{len(missing)} flat arcs are not in the model, {len(extra)} model arcs are not flat"
+             f" and {over} arcs differ by more than the tolerance")
 
 
 def main():

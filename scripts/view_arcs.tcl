@@ -198,6 +198,9 @@ foreach port [get_ports -quiet *] {
 
 # Clock tree path: the earliest and latest clock arrival at a register or
 # memory clock pin, flat only, since the model states it as an attribute.
+# A hardened partition's pin counts with its own tree, which its timing view
+# states as its clock tree path ("liberty clock tree delay"), so each figure
+# is the latency less the source latency, not the network latency alone.
 if {$model eq ""} {
   foreach clock [all_clocks] {
     set sources [get_property $clock sources]
@@ -208,13 +211,30 @@ if {$model eq ""} {
     set text [sta::redirect_string_end]
     set edge ""
     foreach line [split $text \n] {
-      if {[regexp {^(rise|fall) -> (rise|fall)} $line - edge]} continue
-      if {$edge eq ""} continue
-      if {[regexp {^\s{8,}([-0-9.]+) network latency (\S+)} $line - value pin]} {
-        lappend rows [list clock_tree_max $port $edge [get_name $clock] rise $value $pin]
-      } elseif {[regexp {^\s+([-0-9.]+)\s+network latency (\S+)} $line - value pin]} {
-        lappend rows [list clock_tree_min $port $edge [get_name $clock] rise $value $pin]
+      if {[regexp {^(rise|fall) -> (rise|fall)} $line - edge]} {
+        set pins {}
+        continue
       }
+      if {$edge eq ""} continue
+      if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) source latency} $line - source_min source_max]} {
+      } elseif {[regexp {^\s{8,}[-0-9.]+ network latency (\S+)} $line - pin]} {
+        dict set pins max $pin
+      } elseif {[regexp {^\s+[-0-9.]+\s+network latency (\S+)} $line - pin]} {
+        dict set pins min $pin
+      } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line - latency_min latency_max]} {
+        if {![info exists source_min] || ![dict exists $pins min] || ![dict exists $pins max]} {
+          error "report_clock_latency of $clock could not be read: $text"
+        }
+        lappend rows [list clock_tree_min $port $edge [get_name $clock] rise \
+          [format %.4f [expr {$latency_min - $source_min}]] [dict get $pins min]]
+        lappend rows [list clock_tree_max $port $edge [get_name $clock] rise \
+          [format %.4f [expr {$latency_max - $source_max}]] [dict get $pins max]]
+        unset source_min
+        set edge ""
+      }
+    }
+    if {$edge ne ""} {
+      error "report_clock_latency of $clock ended before its latency: $text"
     }
   }
 }
