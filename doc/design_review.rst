@@ -302,9 +302,15 @@ layout run that must show it fixed. Layout results go into the run records.
      - moderate
      - Each corner's SPEF and Liberty come from an extraction that matches
        sign-off's for that corner. The models' port arcs are compared with
-       flat timing on sign-off's extraction.
-     - the views comparison in the record "Views of release 1.1", the top's
-       sign-off ``slack`` on the new views
+       flat timing on sign-off's extraction. The top's models are written
+       from the inputs' edges in place of their driving cells, which
+       ``write_timing_model`` otherwise counts into every arc that the
+       user's driver counts again, and their clock tree paths count the
+       partitions' own trees. Open: the top's inputs still differ by up to
+       183 ps (lumped pin load), and one arc of the partition by 10.8 ps.
+     - the views comparison in the record "Views of release 1.1"
+       (``make tds_band-view-arcs``, ``make urbania_tds-view-arcs``), the
+       top's sign-off ``slack`` on the new views
    * - R11
      - Both abstracts were written without ANTENNAGATEAREA or
        ANTENNADIFFAREA, so a router above cannot protect the nets it brings

@@ -393,24 +393,37 @@ stands in the ``*C_UNIT`` line of each corner's SPEF (``LEVEL_CORNER.spef``).
 ``LEVEL.spef`` is a copy of the slow one.
 
 The models leave out derates and clock uncertainty, which the user applies.
-Their setup and hold arcs are single values, taken with a ``sg13g2_buf_4``
-driving the pin and no other load on it. Each output has one clock-to-output
-arc, the latest arrival, which the user's hold checks take as well. A model
-pin's capacitance includes the level's own wire on it. The partition's
-``test_mode`` shows 274 fF at the slow corner, which a driver outside sees as
-one lumped load. ``make tds_band-view-arcs`` compares each model with flat
-timing of the partition on sign-off's extraction. *Partition views, release
-1.1* gives the result, which is within 11.1 ps at every input and within 1 ps
-at every output. Only the hold arc of ``test_scan_enable`` is off by more than
-both 5 ps and 1% (10.8 ps, 1.6% at the slow corner).
+Their setup and hold arcs are single values. Each output has one
+clock-to-output arc, the latest arrival, which the user's hold checks take as
+well. A model pin's capacitance includes the level's own wire on it, which a
+driver outside sees as one lumped load. The partition's ``test_mode`` shows
+274 fF at the slow corner.
 
-The top's models of release 1.1 do not agree with flat timing of the top yet
-(``make urbania_tds-view-arcs``, same record). Their clock to output is
-within 2.2 ps, but at every input their setup is larger and their hold
-smaller than flat timing, by up to 481 ps at the slow corner and 159 ps at
-the fast corner, and they lack the setup arc from ``pos_rst_n`` to ``clk``.
-Until that is traced, time the top's inputs from its netlist and SPEF, and
-not from its Liberty models, where hold matters.
+The partition's models are taken with a ``sg13g2_buf_4`` driving each input
+and no other load on it, so the arcs hold that driver's delay into the pin's
+own load, which the user's driver counts again (4.6 ps at most). ``make
+tds_band-view-arcs`` compares each model with flat timing of the partition on
+sign-off's extraction. *Partition views, release 1.1* gives the result, which
+is within 11.1 ps at every input and within 1 ps at every output. Only the
+hold arc of ``test_scan_enable`` is off by more than both 5 ps and 1% (10.8 ps,
+1.6% at the slow corner), and the comparison fails on it at the slow and
+typical corners.
+
+The top's inputs run from the die's edge to the logic, with up to 471 fF of
+wire. Its models are written, in a session of their own, with each data input
+driven by the edge that a ``sg13g2_buf_4`` gives it on that wire and no
+driving cell, so the user's driver is counted once. Their clock tree paths
+count the partitions' own trees. ``make urbania_tds-view-arcs`` (same record,
+"The causes, and the top's second comparison") finds clock to output within
+2.2 ps and the clock tree paths equal to flat timing. At 358 of the inputs'
+setup and hold arcs the models still differ by more than the tolerance: setup
+larger and hold smaller than flat timing, by up to 183 ps at the slow corner
+and 65 ps at the fast corner, since a lumped pin capacitance slows the
+user's driver more than the resistive wire does. The models also lack an arc
+from ``pos_rst_n`` into its synchronizer on ``clk``, whose only constraint is
+the 10 ns budget from the reset ports. Time the top's inputs from its netlist
+and SPEF where hold matters, or keep 183 ps (slow) and 65 ps (fast) of hold
+margin at its inputs when timing with the Liberty models.
 
 .. list-table::
    :header-rows: 1

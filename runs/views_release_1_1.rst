@@ -426,3 +426,96 @@ synchronizer's first stage.
 So the top's timing views of release 1.1 do not yet agree with flat timing,
 and R10 stays open for the top. The partition's views, which the top's own
 sign-off reads, agree within the tolerance (above).
+
+The causes, and the top's second comparison
+-------------------------------------------
+
+Three causes were found on the release run's ECO database (the same
+``eco.odb`` checksum as top-eco-3), and two of them are fixed in commit
+``77769a2``:
+
+* **The data inputs' driving cell counted twice.** ``write_timing_model``
+  leaves the SDC's driving cells in place while it times each input from an
+  arrival of 0, so every setup and hold arc already holds the
+  ``sg13g2_buf_4``'s delay into the pin's load. The model then states that
+  load as the pin's capacitance, and the user's own driver (the same cell in
+  the comparison) drives it again. On the partition, whose inputs are short,
+  that was 4.6 ps (above). At the top the inputs run from the die's edge to
+  the logic, with up to 471 fF of wire, and the second count reached 481 ps
+  at the slow corner. ``flow/lib/views.tcl`` now writes the top's model in a
+  session of its own (``flow/lib/timing_model.tcl``) from constraints in which
+  each data input carries, instead of a driving cell, the edge that the
+  driving cell gives it on the extracted wire (``views_CORNER_edges.sdc``,
+  1,772 ``set_input_transition`` values). The partition's models are written
+  as before: their port arcs agree with flat timing within 11.1 ps, and they
+  are inputs of the released top's ECO and sign-off. Run again with the new
+  script, they are byte for byte the same files.
+* **The clock tree paths left out the partitions' own trees.**
+  ``write_timing_model`` picks each clock's earliest and latest sink by its
+  latency, which counts a partition's own tree from the partition's timing
+  view, but it writes only the network latency up to that sink's pin. The
+  latest sink at the top is a partition's clock pin, so the model gave 0.502 ns
+  as the latest path, below the earliest (1.444 ns). ``timing_model.tcl`` now
+  restates each clock tree path as the latency less the source latency, both
+  read from ``report_clock_latency`` with the derates set aside (as
+  ``write_timing_model`` sets them aside). ``scripts/view_arcs.tcl`` reads the
+  flat figure the same way; before, it also took the network latency alone.
+  Written through the same script, the partition's model is byte for byte the
+  one that ``write_timing_model`` writes alone, since no sink of the partition
+  has a tree of its own.
+* **Lumped input load (not fixed).** Liberty holds an input's wire as one
+  capacitance. The user's driver drives that lumped load more slowly than it
+  drives the resistive wire in flat timing, where the wire's far end is
+  shielded. What remains of the difference is that, and it is largest where
+  the wire is longest.
+
+``scripts/view_arcs.py`` now also fails when any arc differs from flat timing
+by more than the tolerance (5 ps or 1%). Before, it failed only on a missing
+or an extra arc and listed the differences. On the partition that makes the
+one arc over the tolerance (``test_scan_enable`` hold) a failure at the slow
+and typical corners; its figures are unchanged.
+
+The second comparison ran the new scripts on the release run's ECO database
+and sign-off's extraction (``signoff run --only parasitics``, 3 of 3 items)
+in a scratch folder beside the release run. The release run's own models have
+the same checksums as the ones compared:
+
+::
+
+    corner slow
+    arc                    count   model - flat, range (ps)  over
+    setup                    883         -0.1 to   +183.3   358
+    hold                     882       -183.3 to     +0.0   358
+    clock_to_output          374         -2.2 to     +0.1     0
+    clock_tree_min             4         +0.0 to     +0.0     0
+    clock_tree_max             4         +0.0 to     +0.0     0
+    missing in model: setup pos_rst_n fall clk rise -1.5401 ns
+    missing in model: setup pos_rst_n rise clk rise -1.4962 ns
+    corner typ
+    setup                    883         +0.0 to   +115.4   358
+    hold                     882       -115.3 to     +0.0   358
+    corner fast
+    setup                    883         +0.0 to    +64.7   358
+    hold                     882        -64.7 to     +0.0   358
+    clock_to_output          374         -2.1 to     -0.1     0
+
+The largest input error fell from 481 to 183 ps at the slow corner and from
+159 to 65 ps at the fast corner, and the clock tree paths now equal flat
+timing. The setup arcs are still pessimistic and the hold arcs optimistic by
+up to those figures at 358 of the inputs' arcs, and the comparison fails at
+every corner.
+
+The two missing arcs are the path from ``pos_rst_n`` into the first stage of
+its synchronizer on ``clk`` (``u_pos_rst_clk_sync.sync_stage1``), which the
+ECO added. Its only constraint is the 10 ns path budget from the reset ports
+(``set_max_delay -ignore_clock_latency``), and flat timing reports it as a
+setup figure of -1.50 ns at the slow corner. The model has no arc for it. Why
+``write_timing_model`` leaves it out, when it writes the partition's ``rst_n``
+arc of the same kind, was not traced.
+
+So R10 stays open for the top's views, with these figures. Until the
+remaining difference is removed, time the top's inputs from its netlist and
+SPEF where hold matters; with the Liberty models, hold at the top's inputs
+needs 183 ps of margin at the slow corner and 65 ps at the fast corner. The
+partition's views, which the top's sign-off reads, differ from flat timing by
+more than the tolerance at one arc (above).
