@@ -419,9 +419,7 @@ count the partitions' own trees. ``make urbania_tds-view-arcs`` (same record,
 setup and hold arcs the models still differ by more than the tolerance: setup
 larger and hold smaller than flat timing, by up to 183 ps at the slow corner
 and 65 ps at the fast corner, since a lumped pin capacitance slows the
-user's driver more than the resistive wire does. The models also lack an arc
-from ``pos_rst_n`` into its synchronizer on ``clk``, whose only constraint is
-the 10 ns budget from the reset ports. Time the top's inputs from its netlist
+user's driver more than the resistive wire does. Time the top's inputs from its netlist
 and SPEF where hold matters, or keep 183 ps (slow) and 65 ps (fast) of hold
 margin at its inputs when timing with the Liberty models.
 

@@ -478,40 +478,42 @@ and typical corners; its figures are unchanged.
 The second comparison ran the new scripts on the release run's ECO database
 and sign-off's extraction (``signoff run --only parasitics``, 3 of 3 items)
 in a scratch folder beside the release run. The release run's own models have
-the same checksums as the ones compared:
+the same checksums as the ones compared. It first reported the setup arcs from
+``pos_rst_n`` to ``clk`` as missing from the model, as the first comparison
+had. The model has them: its debug output and its Liberty give -1.536 ns
+(rising) at the slow corner, where flat timing gives -1.496 ns. The
+comparison lost them. In the wrapper, ``pos_rst_n`` is one endpoint with a
+check on each of its two clocks, and ``scripts/view_arcs.tcl`` took one path
+for each endpoint, so only the ``pos_clk`` check was seen. Taken so in flat
+timing, the ``pos_clk`` synchronizer's endpoint kept the path launched by the
+``clk`` input delay, which the script drops as another clock's. The script
+now takes up to 8 paths at each endpoint and keeps the worst of each clock.
+With that (commit after ``77769a2``; the partition's figures unchanged):
 
 ::
 
     corner slow
     arc                    count   model - flat, range (ps)  over
-    setup                    883         -0.1 to   +183.3   358
+    setup                    887         -0.1 to   +183.3   358
     hold                     882       -183.3 to     +0.0   358
     clock_to_output          374         -2.2 to     +0.1     0
     clock_tree_min             4         +0.0 to     +0.0     0
     clock_tree_max             4         +0.0 to     +0.0     0
-    missing in model: setup pos_rst_n fall clk rise -1.5401 ns
-    missing in model: setup pos_rst_n rise clk rise -1.4962 ns
+    FAIL 0 flat arcs are not in the model, 0 model arcs are not flat and 716 arcs differ by more than the tolerance
     corner typ
-    setup                    883         +0.0 to   +115.4   358
+    setup                    887         +0.0 to   +115.4   358
     hold                     882       -115.3 to     +0.0   358
     corner fast
-    setup                    883         +0.0 to    +64.7   358
+    setup                    887         +0.0 to    +64.7   358
     hold                     882        -64.7 to     +0.0   358
     clock_to_output          374         -2.1 to     -0.1     0
 
-The largest input error fell from 481 to 183 ps at the slow corner and from
-159 to 65 ps at the fast corner, and the clock tree paths now equal flat
-timing. The setup arcs are still pessimistic and the hold arcs optimistic by
-up to those figures at 358 of the inputs' arcs, and the comparison fails at
-every corner.
-
-The two missing arcs are the path from ``pos_rst_n`` into the first stage of
-its synchronizer on ``clk`` (``u_pos_rst_clk_sync.sync_stage1``), which the
-ECO added. Its only constraint is the 10 ns path budget from the reset ports
-(``set_max_delay -ignore_clock_latency``), and flat timing reports it as a
-setup figure of -1.50 ns at the slow corner. The model has no arc for it. Why
-``write_timing_model`` leaves it out, when it writes the partition's ``rst_n``
-arc of the same kind, was not traced.
+Every flat arc is in the model and every model arc is flat. The largest input
+error fell from 481 to 183 ps at the slow corner and from 159 to 65 ps at the
+fast corner, and the clock tree paths now equal flat timing. The setup arcs
+are still pessimistic and the hold arcs optimistic by up to those figures at
+358 of the inputs' setup and 358 of their hold arcs, and the comparison fails
+at every corner.
 
 So R10 stays open for the top's views, with these figures. Until the
 remaining difference is removed, time the top's inputs from its netlist and

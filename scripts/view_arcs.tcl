@@ -122,6 +122,12 @@ proc seconds_to_ns {value} {
 # Setup and hold at each input: the largest of the data arrival, less the
 # capture clock's latency, plus the check's own margin (reversed for hold),
 # over the checks of the same clock.
+# Each input carries a delay of 0 for every clock, so an endpoint has a path
+# from each clock's arrival, and only the one that its own clock launches is
+# kept. In the model an input pin is also the endpoint of the checks of every
+# clock that it reaches (pos_rst_n: pos_clk and clk). So each endpoint gives
+# several paths, and the worst of each clock is taken below.
+set endpoint_paths 8
 set rows {}
 foreach port [get_ports -quiet *] {
   if {[get_property $port direction] ne "input" || [sta::is_clock_src [sta::get_port_pin $port]]} continue
@@ -130,7 +136,7 @@ foreach port [get_ports -quiet *] {
     foreach delay {max min} {
       set worst [dict create]
       foreach path_end [find_timing_paths -${rf}_from $port -path_delay $delay \
-          -group_path_count 1000000 -endpoint_path_count 1] {
+          -group_path_count 1000000 -endpoint_path_count $endpoint_paths] {
         if {[$path_end is_output_delay] || [$path_end is_unconstrained]} continue
         set edge [$path_end target_clk_edge]
         if {$edge eq "NULL"} continue
