@@ -488,7 +488,7 @@ for each endpoint, so only the ``pos_clk`` check was seen. Taken so in flat
 timing, the ``pos_clk`` synchronizer's endpoint kept the path launched by the
 ``clk`` input delay, which the script drops as another clock's. The script
 now takes up to 8 paths at each endpoint and keeps the worst of each clock.
-With that (commit after ``77769a2``; the partition's figures unchanged):
+With that (commit ``dc978ab``; the partition's figures unchanged):
 
 ::
 
