@@ -5,9 +5,8 @@ Release 1.1 fixes the position-reset crossing (review table, R8) as an ECO on
 release 1.0's routed top, and closes the hand-off findings R9 to R13 as far
 as this record says. The partition's layout is not touched. This record
 covers the first build of it (runs base-1, band-eco-1 and top-eco-1) in the
-working checkout, on 2026-12-23 from 11:52 to 17:40 UTC. The release run
-(``make signoff`` on a clean checkout) has not been made yet, so release 1.1
-is not declared.
+working checkout, on 2026-12-23 from 11:52 to 17:40 UTC. Its release run is
+in the record "Release 1.1".
 
 The base (run base-1)
 ---------------------
@@ -218,24 +217,26 @@ the mean).
 The release run
 ---------------
 
-A clean clone of commit ``c6e3195`` beside the locked limits, with
-``build/`` a link to an empty folder, ran ``make base`` from 18:12 UTC
-(base-2; base route 7,343 s and ECO 2,069 s at 12 threads beside other
-runs) and built the partition. The clone was then moved to ``8da771f``,
-whose base rules are those of ``c6e3195``, and ``make signoff`` started at
-21:53. It was stopped at 22:19 in the hand-off step, because it would not
-have made the top's synthesis (fixed in ``258dbde``), and started again on
-``258dbde`` at 22:20, reusing what was built. Its partition sign-off with
-``--record`` gave SIGNOFF PASS with 29 checks (lock among them). Its top sign-off with ``--record`` had passed 28 checks
-when work stopped, with the kit's DRC still running. The own checks and the
-release bars had not started, and the run was stopped with the session.
+A first release run on a clean clone of ``c6e3195`` (base-2) rebuilt the
+base and the partition, and ``make signoff`` on ``258dbde`` passed the
+partition's sign-off with ``--record`` (29 checks). It was stopped with its
+session before the top's DRC had finished.
+
+The release run of record followed on 2026-12-24 on a new clone, on a
+machine whose build folders were empty (record "Release 1.1"): the base
+(base-3, every checksum of base-1), the partition and the ECO (the checksums
+of top-eco-3) were rebuilt, and ``make signoff`` on ``77769a2`` gave SIGNOFF
+PASS with ``--record`` and with ``--release`` at both levels, every own
+check passing and every ``-fails`` target failing on its defect. Release 1.1
+is commit ``77769a2``.
 
 Open
 ----
 
-* The release run has not finished, so release 1.1 is not declared.
-* The top's timing views disagree with its flat timing at the inputs (record
-  "Views of release 1.1", ``signoff/pending``).
+* The top's timing views differ from its flat timing at 358 of its inputs'
+  setup and hold arcs, by up to 183 ps at the slow corner and 65 ps at the
+  fast corner (lumped pin load; record "Views of release 1.1",
+  ``signoff/pending``). The partition's differ at one arc by 10.8 ps.
 * The stricter antenna deck: the partition has 5 nets over a ratio of 220
   (``runs/antenna_strict_tds_band.txt``), whose repair needs a change of the
   partition's layout, which this release does not make. On the top's GDS

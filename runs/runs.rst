@@ -375,6 +375,39 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers; kit DRC see the record
      - as top-eco-1
      - Release 1.1 position-reset ECO
+   * - base-3
+     - both
+     - ``52d46c9``
+     - ``make base`` in the release run of 1.1 on an empty build folder; every checksum of base-1 recurs, the clock-tree database among them
+     - +0.018 (1.0 ECO)
+     - 0
+     - +0.035 (fast)
+     - as top-route-14
+     - 0 router markers
+     - as top-route-14
+     - Release 1.1
+   * - band-release-2
+     - tds_band
+     - ``77769a2``
+     - release run of 1.1: the partition by the current flow, databases equal to the base's, views byte for byte those of ``b22c650``; sign-off with ``--record`` SIGNOFF PASS (29 checks), with ``--release`` SIGNOFF PASS (30 checks)
+     - +0.906 (sign-off)
+     - 0
+     - +0.057 (fast, sign-off)
+     - as band-route-5
+     - 0 router markers; kit DRC 0
+     - 313,840
+     - Release 1.1
+   * - top-release-2
+     - urbania_tds
+     - ``77769a2``
+     - release run of 1.1: the position-reset ECO on base-3 (checksums of top-eco-3) and the top's views by the new script; sign-off with ``--record`` SIGNOFF PASS (31 checks), with ``--release`` SIGNOFF PASS (32 checks); power 249.93 mW in the peak window
+     - +0.008 (sign-off)
+     - 0
+     - +0.035 (fast, sign-off)
+     - n/a (incremental)
+     - 0 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
+     - 886,420 (sign-off's cell area)
+     - Release 1.1
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

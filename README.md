@@ -12,31 +12,37 @@ each output line between logged lines, divides by the measured line pitch with
 a radix-4 digit-recurrence reciprocal, and holds the register port and the
 memory BIST controller.
 
-![Routed top urbania_tds](runs/urbania_tds_routed.png)
+![Routed top urbania_tds, release 1.1](runs/urbania_tds_release_1_1_routed.png)
 
-The routed top of run top-route-14 (flow commit `50cc247`; the release run
-from `52d46c9` rebuilt the same layout): the four
-partitions 2x2 around the 340 µm spine, both position logs at its west end,
-the port buffers' pocket in the north-west corner. The routed partition is in
-`runs/tds_band_routed.png` (run band-route-5, the same flow).
+The routed top of release 1.1 (run top-release-2, commit `77769a2`): release
+1.0's layout (run top-route-14, `runs/urbania_tds_routed.png`) with the
+position-reset ECO and the grid's additions. The four partitions stand 2x2
+around the 340 µm spine, both position logs at its west end, the port
+buffers' pocket in the north-west corner. The routed partition is in
+`runs/tds_band_routed.png` (run band-route-5, the same layout in both
+releases).
 
-**Release 1.1 is in progress, not released.** It fixes the position-reset
-crossing as an ECO on release 1.0's routed top and strengthens the top's
-supply grid within the same ECO (record "Release 1.1 position-reset ECO",
-runs base-1, band-eco-1, top-eco-1 to top-eco-3). The ECO adds 103 cells and
-moves or removes none (sign-off `frozen`), and TopMetal1 and TopMetal2 near
-the die's north and south edges, which took the top's own static drop at the
-peak window's power from 0.847% to 0.69% on VSS and to 0.60% on VDD. At
-commit `8da771f` the release run on a clean clone rebuilt the base, whose
-ECO databases equal base-1's, and made the ECO with the same checksums as
-top-eco-3; its partition sign-off with `--record` gives SIGNOFF PASS (29
-checks), and the top's sign-off with `--record` on the same ECO (run in the working checkout) had passed 28 checks, `ir`, `lvs`, `equiv`, `frozen` and `slack` among them, and every deck of the kit's DRC that had finished (back, front, wells, extra1 to extra5) found no marker; the longest deck, levels, goals and the verdict had not reported when work stopped. The release run had not finished when work stopped, so
-release 1.1 is not declared. The top's timing views disagree with its flat
-timing at the inputs (`signoff/pending`). `make base` rebuilds release 1.0's
-routed top from its own commit into `build/base`; release 1.0 itself is
-built by checking out `52d46c9` and running `make signoff`.
+**Status: release 1.1 is signed off, at commit `77769a2`** (record
+"Release 1.1"). It fixes the position-reset crossing as an ECO on release
+1.0's routed top, strengthens the top's supply grid within the same ECO, and
+corrects the timing views; the partition's layout is release 1.0's. Its
+release run on a clean clone into an empty build folder rebuilt release 1.0
+from its own commit (run base-3, every checksum of the earlier rebuild), the
+partition and the ECO (the checksums of top-eco-3), and `make signoff` gave
+SIGNOFF PASS at both levels: with `--record` the partition with 29 checks and
+the top with 31 (`frozen` against the base, `equiv` against the 1.1
+synthesis, kit DRC 0 in every deck, LVS clean, `ir` VDD 0.60% and VSS 0.69%),
+and with `--release` 30 and 32. Every own check passes, the reset-domain
+check among them, and each fails on its deliberate defect. The ECO adds 103
+cells and moves or removes none, and adds TopMetal1 and TopMetal2 near the
+die's north and south edges. Open in 1.1: the top's Liberty views still
+differ from its flat timing at its inputs by up to 183 ps (lumped pin load),
+and the partition has 5 nets over the stricter antenna deck's ratio of 220
+("Open items"). `make base` rebuilds release 1.0's routed top from its own
+commit into `build/base`; release 1.0 itself is built by checking out
+`52d46c9` and running `make signoff`.
 
-**Status: release 1.0 is signed off, at commit `52d46c9`.** Its release
+Release 1.0 was signed off at commit `52d46c9`. Its release
 run, `make signoff` on a clean clone into an empty build folder (record
 "Release 1.0"), rebuilt both levels from their sources and repeated the runs
 of record, band-route-5 and top-route-14, product for product. The whole
@@ -57,34 +63,34 @@ pass on both levels: the partition with 29 checks, the top with 30. What stays o
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off, every check | SIGNOFF PASS | PASS: 28 checks with `--record` (lock not applicable in the clone), 29 with `--release`; the die-area goal among them | release run from `52d46c9` (band-release-1, equal to band-route-5); before it, band-route-5 from `37a7cf1` |
-| Top sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record` (lock not applicable in the clone), 30 with `--release`: kit DRC 0 in every deck, LVS clean, no antenna net, no pin over a Liberty limit | release run from `52d46c9` (top-release-1, equal to top-route-14 from its route stage on); before it, top-route-14 from `37a7cf1` (30 checks) |
+| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release`; the die-area goal among them | release run of 1.1 from `77769a2` (band-release-2, equal to band-route-5) |
+| Top sign-off, every check | SIGNOFF PASS | PASS: 31 checks with `--record`, 32 with `--release`: frozen against release 1.0's layout, kit DRC 0 in every deck, LVS clean, no antenna net, no pin over a Liberty limit | release run of 1.1 from `77769a2` (top-release-2, the ECO on base-3) |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | sign-off `bench` (run `workload`), same runs |
 | Bench, every run, both levels | pass | pass | sign-off `bench`, same runs |
-| Line and branch coverage | 90% | partition 100% / 99.3%, top 98.8% / 98.3% | sign-off `coverage`, same runs |
-| Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 90% / 80% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +0.906 ns; top +0.018 ns in func and bist, +7.422 ns in shift | band-route-5; top-route-14 (sign-off) |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.057 ns; top +0.035 ns (fast; +0.210 ns slow) in every mode | band-route-5; top-route-14 (sign-off) |
+| Line and branch coverage | 90% | partition 100% / 99.3%, top 99.0% / 98.4% | sign-off `coverage`, same runs |
+| Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 97% / 85% | sign-off `mutants`, same runs |
+| Setup, every mode, slow corner | 0 ns or better | partition +0.906 ns; top +0.008 ns in func and bist, +7.161 ns in shift | band-release-2; top-release-2 (sign-off and flat timing) |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.057 ns; top +0.035 ns (fast; +0.198 ns slow in flat timing) in every mode | band-release-2; top-release-2 (sign-off) |
 | Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.470 ns (the ECO's extraction); top 1.350 ns at `place13103/A`, 505 switching pins over 1.0 ns | band-route-5; `scripts/worst_slew.tcl` on top-route-14's sign-off run |
-| Flat timing over both levels, every mode | 0 ns or better | setup +0.018 ns (func and bist, slow), +7.422 ns (shift); hold +0.035 ns (fast) | `make flat-timing` on top-route-14 and band-route-5 |
-| Clock insertion over both levels, every mode | at most 5.1 ns | 3.260 ns latest, 2.831 ns mean, 1.591 ns earliest (routed and extracted, both levels) | `make clock-insertion`, same runs |
+| Flat timing over both levels, every mode | 0 ns or better | setup +0.008 ns (func and bist, slow), +7.161 ns (shift); hold +0.035 ns (fast) | `make flat-timing` in the release run of 1.1 |
+| Clock insertion over both levels, every mode | at most 5.1 ns | 3.260 ns latest, 2.831 ns mean, 1.591 ns earliest (routed and extracted, both levels) | `make clock-insertion` in the release run of 1.1 |
 | Top to the partition clock pins, slow | at most 1.5 ns | 0.834 ns (clock-tree stage estimate) | top-route-14 |
 | Inside a partition, slow | at most 3.0 ns | 2.20 ns (sign-off's latency) | band-route-3 |
 | Memory clock lead | about 1.3 ns | partition 1.20 ns, logs 1.27 ns (clock-tree stage estimates) | band-route-2, top-cts-5 |
-| Static IR drop at workload power, each level | at most 0.8% | partition 0.050% (pin-fed); top VDD 0.60% (7.15 mV), VSS 0.63% (7.53 mV); release 1.1 at the peak window's power: top VDD 0.60%, VSS 0.69% | band-route-3; top-route-14 (sign-off `ir`); top-eco-3 from `8da771f` (sign-off `ir` with `--record`) |
-| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 9.73 mV, VSS 10.31 mV (routed top, both levels' sign-off power); release 1.1 at the peak window's power (249.9 mW): VDD 10.47 mV, VSS 11.73 mV | `make power-grid` on top-route-14 and band-route-5; on top-eco-3 and band-eco-1 |
+| Static IR drop at workload power, each level | at most 0.8% | partition 0.050% (pin-fed); top VDD 0.60% (7.15 mV), VSS 0.63% (7.53 mV); release 1.1 at the peak window's power: top VDD 0.60%, VSS 0.69% | band-route-3; top-route-14 (sign-off `ir`); release 1.1: top-release-2 (sign-off `ir`) |
+| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 9.73 mV, VSS 10.31 mV (routed top, both levels' sign-off power); release 1.1 at the peak window's power (249.9 mW): VDD 10.47 mV, VSS 11.73 mV | `make power-grid` on top-route-14 and band-route-5; release 1.1: in its release run |
 | Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.46 of the 70% limit (Metal1, VSS) | `make power-grid`, same runs |
-| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.77 of the mean or more (VDD 26.4 to 44.5 mA, VSS 30.4 to 37.2 mA) | `make power-grid`, same runs |
-| Peak-workload power | about 0.2 W for the block | 164.7 mW: partition 29.07 mW each, top 48.46 mW of its own | sign-off `power`, band-route-5 and top-route-14 |
-| Scan shift through every chain | every chain flushes | partition 4 chains (467 and 468 flops); top 20 chains: 19 on clk of 730 to 736 flops, 595 on pos_clk | `make scan-shift`, `make scan-shift-top` on band-route-5 and top-route-14 |
-| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists | `make bist-netlist` on top-route-14 and band-route-5 |
+| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.77 of the mean or more (VDD 26.4 to 44.5 mA, VSS 30.4 to 37.2 mA) on release 1.0; release 1.1 in the power analysis | `make power-grid`, same runs |
+| Peak-workload power | about 0.2 W for the block | 249.93 mW in the workload's steady state (peak window): partition 48.09 mW each, top 57.58 mW of its own; 164.7 mW as release 1.0's whole-run average | sign-off `power`, band-release-2 and top-release-2; 1.0: band-route-5 and top-route-14 |
+| Scan shift through every chain | every chain flushes | partition 4 chains (467 and 468 flops); top 20 chains: 19 on clk of 730 to 736 flops, 595 on pos_clk | `make scan-shift`, `make scan-shift-top` in the release run of 1.1 |
+| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists | `make bist-netlist` in the release run of 1.1 |
 | Control outputs known after reset, four-state | none unknown | none unknown | `make four-state` at `6d32280` |
 | Partition utilization at start | 52% | 52.0% | band-route-5 |
 | Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-route-5; top-route-14 |
-| Top utilization, routed | no target for the top | 43.4% of the core less macros (884,549 µm² of standard cells, 2,306 diodes among them) | `make utilization`, top-route-14 |
+| Top utilization, routed | no target for the top | 43.5% of the core less macros (886,420 µm² of standard cells with the ECO's) | `make utilization` in the release run of 1.1 |
 | Router and kit DRC markers, partition | none | 0 and 0 | band-route-5 |
-| Router markers and kit DRC, top | none | router 0 after the route stage and the ECO; no short in sign-off's routing check; kit DRC 0 in every deck (back, front, wells, extra0 to extra5; density not checked by sign-off) | top-route-14 |
-| Antenna nets, top | none | 0 (sign-off `antenna`) | top-route-14 |
+| Router markers and kit DRC, top | none | router 0 after the route stage and the ECOs; no short in sign-off's routing check; kit DRC 0 in every deck (back, front, wells, extra0 to extra5; density not checked by sign-off) | top-release-2 |
+| Antenna nets, top | none | 0 (sign-off `antenna`); the stricter deck finds none on the top's own nets | top-release-2; `runs/antenna_strict_urbania_tds.txt` |
 
 The run table and the records of every run that decided something are in
 `runs/`, the sign-off figures of the whole runs in `runs/signoff.csv`.
@@ -105,7 +111,7 @@ project's own checks with their `-fails` targets, and, with nothing pending,
 the release bars (`signoff run --release`). A level's layout repeats exactly
 only at a fixed thread count, so the Makefile pins the partition to 8 threads
 and the top to 12 (`THREADS_tds_band`, `THREADS_urbania_tds`); `THREADS` (12)
-sets the sign-off command's jobs. The release run took 3 hours and 4 minutes on 15 cores. `make handoff` collects the hand-off views (GDS, LEF,
+sets the sign-off command's jobs. Release 1.0's release run took 3 hours and 4 minutes on 15 cores; release 1.1's rebuilt the base and the partition first and then ran `make signoff` in 1 hour and 35 minutes (record "Release 1.1"). `make handoff` collects the hand-off views (GDS, LEF,
 Liberty and SPEF per corner, netlist, stand-alone SDC per mode and corner, pin
 order per edge, and a manifest) in `build/handoff/`.
 
@@ -116,10 +122,11 @@ Other targets: `make LEVEL-STAGE` builds a level up to a stage (`synth`,
 grid geometry of both floorplans, and `make early-LEVEL` runs the
 early sign-off on a placed level. The own checks are `four-state`,
 `scan-shift`, `scan-shift-top`, `flat-timing`, `clock-insertion`,
-`utilization`, `power-grid` and `bist-netlist`; each has a `-fails` target that
+`utilization`, `power-grid`, `bist-netlist`, `peak-window` and `reset-domains`; each has a `-fails` target that
 shows it failing on a deliberate defect. `python3 -B model/gen_cases.py`
 regenerates the bench vectors. Stages rerun when the content of their inputs
-changes.
+changes. `make LEVEL-view-arcs` compares a level's timing views with its
+flat timing on sign-off's extraction.
 
 ## Tools the project needs
 
@@ -148,15 +155,20 @@ changes.
 
 ## Open items
 
-- Release 1.1: the release run (`make signoff` on a clean checkout) has not
-  finished; the top's Liberty views differ from its flat timing at the
-  inputs by up to 481 ps with optimistic hold, and lack the `pos_rst_n`
-  setup arc (record "Views of release 1.1"); the stricter antenna deck finds
-  5 nets over a ratio of 220 in the partition, whose layout this release
-  keeps, and none on the top's own logic
+- The top's Liberty views differ from its flat timing at 358 of its inputs'
+  setup and hold arcs, by up to 183 ps at the slow corner and 65 ps at the
+  fast corner, setup pessimistic and hold optimistic: a model holds an
+  input's long wire as one lumped pin capacitance. Time the top's inputs from
+  its netlist and SPEF where hold matters (integration notes, record "Views
+  of release 1.1"). The partition's views differ from flat timing at one arc,
+  `test_scan_enable` hold, by 10.8 ps (1.6%).
+- The stricter antenna deck finds 5 nets over a ratio of 220 in the
+  partition, whose layout release 1.1 keeps, and none on the top's own logic
   (`runs/antenna_strict_tds_band.txt`, `runs/antenna_strict_urbania_tds.txt`).
-  Peak power in the workload's steady state is 249.9 mW for the block,
+- Peak power in the workload's steady state is 249.9 mW for the block,
   against the plan's estimate of about 0.2 W.
+- The top's worst setup slack is thin: +0.008 ns after the position-reset
+  ECO.
 
 - The flow's own timing counts an antenna diode as a load against the cells'
   fanout limit of 8, and the top's ECO leaves `fanout20765/X` driving eight
@@ -179,8 +191,6 @@ changes.
   the plan's 1.0 ns, since 1.0 ns throughout overflowed the spine's west end
   (run top-route-10); its worst data transition on sign-off's extraction is
   1.350 ns, with 505 switching pins over 1.0 ns (top-route-14).
-- The top's worst setup slack is thin: +0.018 ns on the position log's 32
-  bit increment.
 - The top's clock-tree stage did not repeat exactly in the release run: its
   last mirroring pass turned one cell more than in top-route-14. Every
   product from the route stage on was equal all the same; the cause was not
