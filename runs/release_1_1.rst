@@ -116,7 +116,7 @@ Release bars
 * ``tds_band``: **SIGNOFF PASS**, 30 checks passed (not applicable: frozen,
   rebuilt, levels, faults); its record check compared its 19 figures with
   ``runs/signoff.csv``.
-* ``urbania_tds``: **SIGNOFF PASS**, 32 checks passed (not applicable:
+* ``urbania_tds``: **SIGNOFF PASS**, 32 checks passed (``ir``: VSS 0.688%, VDD 0.600%; not applicable:
   rebuilt, faults); its record check compared its 20 figures with
   ``runs/signoff.csv``. The kit's DRC took 756 s here, against 2,746 s in
   the run with ``--record`` on the same GDS. Mutants 29 of 30 caught
@@ -136,3 +136,5 @@ What stays open
 * The stricter antenna deck finds 5 nets over a ratio of 220 in the
   partition, whose layout this release keeps.
 * The open items of release 1.0 that the README lists.
+
+The verdict lines of the four sign-off runs are in ``runs/signoff_release_1_1.txt``.
