@@ -28,7 +28,8 @@ releases).
 corrects the timing views; the partition's layout is release 1.0's. Its
 release run on a clean clone into an empty build folder rebuilt release 1.0
 from its own commit (run base-3, every checksum of the earlier rebuild), the
-partition and the ECO (the checksums of top-eco-3), and `make signoff` gave
+partition and the ECO (the checksums of top-eco-3), these first by their own
+`make` targets, and `make signoff` then gave
 SIGNOFF PASS at both levels: with `--record` the partition with 29 checks and
 the top with 31 (`frozen` against the base, `equiv` against the 1.1
 synthesis, kit DRC 0 in every deck, LVS clean, `ir` VDD 0.60% and VSS 0.69%),
