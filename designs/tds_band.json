@@ -31,20 +31,20 @@
   "bench": {
     "top": "urbania_tds_tb",
     "files": [
-      "build/eco/src/rtl/sensor_pipe.sv",
-      "build/eco/src/rtl/pos_capture.sv",
-      "build/eco/src/rtl/pos_fifo.sv",
-      "build/eco/src/rtl/pos_log.sv",
-      "build/eco/src/rtl/bracket.sv",
-      "build/eco/src/rtl/recip_r4.sv",
-      "build/eco/src/rtl/line_param.sv",
-      "build/eco/src/rtl/seam_blend.sv",
-      "build/eco/src/rtl/stitch_out.sv",
-      "build/eco/src/rtl/reg_port.sv",
-      "build/eco/src/rtl/mbist_ctrl.sv",
-      "build/eco/src/rtl/tds_log_ram.sv",
-      "build/eco/src/rtl/urbania_tds.sv",
-      "build/eco/src/tb/urbania_tds_tb.sv"
+      "rtl/sensor_pipe.sv",
+      "rtl/pos_capture.sv",
+      "rtl/pos_fifo.sv",
+      "rtl/pos_log.sv",
+      "rtl/bracket.sv",
+      "rtl/recip_r4.sv",
+      "rtl/line_param.sv",
+      "rtl/seam_blend.sv",
+      "rtl/stitch_out.sv",
+      "rtl/reg_port.sv",
+      "rtl/mbist_ctrl.sv",
+      "rtl/tds_log_ram.sv",
+      "rtl/urbania_tds.sv",
+      "tb/urbania_tds_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,31 +1,31 @@
 {
   "top": "urbania_tds",
   "files": [
-    "build/eco/src/rtl/tds_pkg.sv",
-    "build/eco/src/rtl/tds_line_ram.sv",
-    "build/eco/src/rtl/tds_clock_gate.sv",
-    "build/eco/src/rtl/tds_sync.sv",
-    "build/eco/src/rtl/tds_reset_sync.sv",
-    "build/eco/src/rtl/band_write.sv",
-    "build/eco/src/rtl/line_store.sv",
-    "build/eco/src/rtl/shift_gen.sv",
-    "build/eco/src/rtl/cubic_lane.sv",
-    "build/eco/src/rtl/band_out.sv",
-    "build/eco/src/rtl/band_mbist.sv",
-    "build/eco/src/rtl/tds_band.sv",
-    "build/eco/src/rtl/sensor_pipe.sv",
-    "build/eco/src/rtl/pos_capture.sv",
-    "build/eco/src/rtl/pos_fifo.sv",
-    "build/eco/src/rtl/pos_log.sv",
-    "build/eco/src/rtl/bracket.sv",
-    "build/eco/src/rtl/recip_r4.sv",
-    "build/eco/src/rtl/line_param.sv",
-    "build/eco/src/rtl/seam_blend.sv",
-    "build/eco/src/rtl/stitch_out.sv",
-    "build/eco/src/rtl/reg_port.sv",
-    "build/eco/src/rtl/mbist_ctrl.sv",
-    "build/eco/src/rtl/tds_log_ram.sv",
-    "build/eco/src/rtl/urbania_tds.sv"
+    "rtl/tds_pkg.sv",
+    "rtl/tds_line_ram.sv",
+    "rtl/tds_clock_gate.sv",
+    "rtl/tds_sync.sv",
+    "rtl/tds_reset_sync.sv",
+    "rtl/band_write.sv",
+    "rtl/line_store.sv",
+    "rtl/shift_gen.sv",
+    "rtl/cubic_lane.sv",
+    "rtl/band_out.sv",
+    "rtl/band_mbist.sv",
+    "rtl/tds_band.sv",
+    "rtl/sensor_pipe.sv",
+    "rtl/pos_capture.sv",
+    "rtl/pos_fifo.sv",
+    "rtl/pos_log.sv",
+    "rtl/bracket.sv",
+    "rtl/recip_r4.sv",
+    "rtl/line_param.sv",
+    "rtl/seam_blend.sv",
+    "rtl/stitch_out.sv",
+    "rtl/reg_port.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/tds_log_ram.sv",
+    "rtl/urbania_tds.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,7 +55,7 @@
   "bench": {
     "top": "urbania_tds_tb",
     "files": [
-      "build/eco/src/tb/urbania_tds_tb.sv"
+      "tb/urbania_tds_tb.sv"
     ],
     "inc": [],
     "data": [

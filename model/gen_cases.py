@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Write the testbench vectors of every run into tests/cases/RUN/."""
+"""Write the testbench vectors of every run into tests/cases/RUN/, and for 2 lanes into tests/cases/lanes2/RUN/."""
 
 import argparse
 import os
 import sys
+from dataclasses import replace
 
 import tds_model as tm
 
@@ -191,8 +192,8 @@ def run_start():
     origin = PITCH + fraction_offset(4014, PITCH)
     run.regs = settings(origin, offset_b=-PITCH)
 
-    # Row B's first start of the first two epochs comes before any reading, so its first entry
-    # is a stale estimate from the cleared latest reading (along 0), and bands 0 and 2 skip that
+    # Row B's first start of the first two epochs comes before any reading since the reset, so
+    # it logs nothing and bands 1 and 3 find no entry for that line. Bands 0 and 2 skip that
     # period. ORIGIN puts the first output line at 0.98 of row A's first interval, so both
     # rows bracket it with their first entries and its window is all in the store.
     row_b_only = dict(reading=False, rows=(False, True), bands=(False, True, False, True))
@@ -580,29 +581,41 @@ def summary(name, case, exp):
         print("   " + p)
 
 
+def at_lanes(case, lanes):
+    """The case and latency sets at a lanes setting: a line period lasts one band line."""
+    if lanes == 4:
+        return case, tm.PROFILES
+    word_cycles = 4 // lanes
+    profiles = {name: replace(timing, word_interval=word_cycles) for name, timing in tm.PROFILES.items()}
+    return replace(case, period_cycles=tm.PERIOD * word_cycles), profiles
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--lanes", type=int, nargs="+", choices=(4, 2), default=[4, 2])
     args = parser.parse_args()
     tm.check_weights()
     print("cubic weights sum to 8192 at all 17 phases")
     print(f"reciprocal matches floor(2^32/dn) for {tm.check_reciprocal()} divisors")
     names = args.runs or list(RUNS)
-    for name in names:
-        run = RUNS[name]()
-        case = run.case()
-        exp = tm.expected(case)
-        compared = tm.cross_check(exp.results["nominal"])
-        summary(name, case, exp)
-        print(f"   {compared} unclamped lines match their recomputation from the input")
-        if name == "position":
-            offset, fixed = seam_agreement(run, exp)
-            print(f"   seam 0 ground mismatch: {offset:.4f} line with the row offset, "
-                  f"{fixed:.4f} line with a fixed 16-line stagger")
-            if offset > 1 / 32:
-                raise tm.ModelError("bands 0 and 1 disagree at seam 0")
-        write_case(case, exp, os.path.join(args.out, name))
+    for lanes in args.lanes:
+        for name in names:
+            run = RUNS[name]()
+            case, profiles = at_lanes(run.case(), lanes)
+            exp = tm.expected(case, profiles)
+            compared = tm.cross_check(exp.results["nominal"])
+            summary(f"{name} at {lanes} lanes", case, exp)
+            print(f"   {compared} unclamped lines match their recomputation from the input")
+            if name == "position":
+                offset, fixed = seam_agreement(run, exp)
+                print(f"   seam 0 ground mismatch: {offset:.4f} line with the row offset, "
+                      f"{fixed:.4f} line with a fixed 16-line stagger")
+                if offset > 1 / 32:
+                    raise tm.ModelError("bands 0 and 1 disagree at seam 0")
+            folder = name if lanes == 4 else os.path.join(f"lanes{lanes}", name)
+            write_case(case, exp, os.path.join(args.out, folder))
     return 0
 
 

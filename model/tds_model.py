@@ -98,7 +98,11 @@ Timing assumptions
   log entries they need are there, so a line follows the previous one with
   no idle slot.  A skip takes 3 to 36 cycles.
 * The partition clamps taps against the newest line and line count it holds
-  when word 0 of the output line is read, and keeps them for the line.
+  when word 0 of the output line is read, and keeps them for the line.  Its
+  write hold raises keep_line to the oldest line of that same view.
+* The sensor input sees a row's newest logged line one cycle after the row
+  start, and the position search sees it after the log write to bracket
+  latency.
 * ``out_ready`` only delays words; the output FIFO holds 16 words and a word
   is started only with a place reserved for it.
 
@@ -126,6 +130,22 @@ Choices where the block's rules leave a case open
   with BRACKET) is taken as 1 and raises PITCH.
 * A dropped line counts 64 words like a forwarded one; a sol inside it ends
   it early and sets FRAME.
+* A row start that comes before the first reading since the core reset logs
+  nothing, so the row's first entry is always a reading.
+* A word lags when its line (the number of the latest sol word) lies 48 to 63
+  lines below its row's newest logged line.  It is dropped at once, sets no
+  FRAME, and only a lagging sol word sets PAIR.  A forwarded line that starts
+  to lag is cut there without a flag, and the band restarts its line count
+  after it.  Before a row's first entry since reset no word lags.
+* The search count of a row grows by the line distance of every entry it
+  logs (both lines of a filled start) and falls by one with every step of
+  the pointer.  A count of 63 or more is acted on only while the search runs,
+  that is when the search for a line begins or waits for an entry.  A line
+  already offered therefore still starts after a stall, and the line found
+  after the restart keeps its m.  The line being sent goes on, and since no
+  band holds its writes any more it can read lines written over since.  Its
+  words are compared across the latency sets like any others, so a case in
+  which they depend on timing is rejected.
 * A position reset does not clear the latest reading or the fresh bits; only
   a core reset does.
 * Register bits outside a field read 0, and signed fields read back without
@@ -152,6 +172,9 @@ MAX_SPAN = 30
 IN_CREDITS = 8
 OUT_FIFO_WORDS = 16
 S_LIMIT = 21845
+LAG_DROP = 48
+SEARCH_LOST = 63
+SEARCH_RESTART = 47
 PERIOD = 128
 MASK32 = 0xFFFFFFFF
 
@@ -621,6 +644,8 @@ class OutLine:
     read_times: list = field(default_factory=lambda: [None] * MEM_WORDS)
     synthesized: set = field(default_factory=set)
     views: list | None = None
+    view_time: int = 0
+    lost_reads: int = 0
     clamps: int = 0
     depth: int = -64
     span: int = 0
@@ -633,6 +658,7 @@ class Epoch:
     skipped: int = 0
     hold_cycles: int = 0
     received: int = 0
+    lost: list = field(default_factory=list)
 
 
 class _Log:
@@ -648,8 +674,12 @@ class _Log:
         self.stale_hist = [[[] for _ in range(64)] for _ in range(2)]
         self.first = [None, None]
         self.first_time = [None, None]
+        self.first_count = [None, None]
         self.latest = (0, 0)
         self.fresh = [False, False]
+        self.taken = False
+        self.lines_logged = [0, 0]
+        self.newest_history = [[], []]
         self.has_prev = [False, False]
         self.prev_along = [0, 0]
         self.prev_yaw = [0, 0]
@@ -658,6 +688,11 @@ class _Log:
         self.last_pitch = [0, 0]
 
     def write(self, row, line, time):
+        # A row start before the first reading since reset logs nothing, since the latest
+        # reading register still holds its reset value.
+        if not self.taken:
+            return
+
         # one missing start
         if self.has_prev[row] and (line - self.prev_line[row]) & 63 == 2:
             self._store(row, (line - 1) & 63, time,
@@ -681,8 +716,12 @@ class _Log:
         if self.first[row] is None:
             self.first[row] = line
             self.first_time[row] = time
+            self.first_count[row] = self.lines_logged[row]
 
     def _store(self, row, line, time, along, yaw, stale):
+        if self.has_prev[row]:
+            self.lines_logged[row] += (line - self.prev_line[row]) & 63
+        self.newest_history[row].append((time, line, self.lines_logged[row]))
         self.prev_along[row] = along
         self.prev_yaw[row] = yaw
         self.prev_stale[row] = stale
@@ -699,6 +738,15 @@ class _Log:
     def valid(self, row, line, time, latency):
         since = self.valid_since[row][line]
         return since is not None and since + latency <= time
+
+    def newest(self, row, time, latency):
+        """Newest logged line of a row and the row's count of logged lines, or None."""
+        history = self.newest_history[row]
+        for i in range(len(history) - 1, -1, -1):
+            t, line, count = history[i]
+            if t + latency <= time:
+                return line, count
+        return None
 
     def entry(self, row, line, time, latency):
         value = None
@@ -735,13 +783,15 @@ class _Band:
         self.occupancy = 0
         self.busy_until = -10 ** 9
         self.current = None
+        self.cut = False
+        self.pair_line = 0
         self.written = 0
         self.newest = 0
         self.count = 0
         self.status_times = [time]
         self.status_values = [(0, 0)]
         self.keep_times = [time]
-        self.keep_values = [(0, False)]
+        self.keep_values = [(0, False, None)]
         self.mem = [[None] * MEM_WORDS for _ in range(STORE_LINES)]
         self.ready_from = 10 ** 18
 
@@ -806,8 +856,10 @@ class Simulation:
         self.lp_state = "off"
         self.lp_m = 0
         self.lp_n = [None, None]
+        self.lp_logged = [None, None]
         self.keep_lines = None
         self.first_started = False
+        self.ever_started = False
         self.lp_line = None
         self.active = None
         self.next_word = MEM_WORDS
@@ -860,9 +912,30 @@ class Simulation:
             self.pixels[key] = p
         return p
 
-    def _read_word(self, line, t, time):
+    def _views(self, line, time):
+        """Newest line and line count of every band as it was when the line started."""
         if line.views is None:
-            line.views = [band.status(time) for band in self.bands]
+            at = min(time, line.view_time)
+            line.views = [band.status(at) for band in self.bands]
+        return line.views
+
+    def _keep(self, band, time):
+        """Line that band holds its writes against, and whether it holds at all.
+
+        This is keep_line raised to the oldest line that the started output line can read
+        in the band, since a tap below that line is clamped to it.
+        """
+        keep_line, keep_valid, line = band.keep(time)
+        if line is None:
+            return keep_line, keep_valid
+        newest, count = self._views(line, time)[band.index]
+        oldest = (newest - min(count - 1, MAX_SPAN)) & 63
+        if count > 0 and sdist6(keep_line - oldest) < 0:
+            keep_line = oldest
+        return keep_line, keep_valid
+
+    def _read_word(self, line, t, time):
+        self._views(line, time)
         slots = []
         clamped = False
         for k in range(4):
@@ -883,7 +956,13 @@ class Simulation:
                 if index is None:
                     raise ModelError(f"band {k} reads unwritten line {tap} word {w}")
                 if index % 64 != tap:
-                    self.foreign_reads += 1
+                    # After a lost search the bands write freely, so the line that was
+                    # being sent can read lines that have been written over since.
+                    lost = self.epochs[-1].lost
+                    if lost and line.start < lost[-1]:
+                        line.lost_reads += 1
+                    else:
+                        self.foreign_reads += 1
                 stored.append(index)
             key = (k, d, s, w, tuple(stored))
             px = self.word_cache.get(key)
@@ -945,9 +1024,12 @@ class Simulation:
         for r in range(2):
             if self.lp_n[r] is None:
                 self.lp_n[r] = log.first[r]
+                self.lp_logged[r] = log.first_count[r]
+        if self._search_lost(time):
+            return "restart"
         if not self.first_started:
             for r in range(2):
-                along, _ = log.entry(r, log.first[r], time, lat)
+                along, _ = log.entry(r, self.lp_n[r], time, lat)
                 if sdiff32(self.lp_pos[r], along) < 0:
                     return "skip"
         for r in range(2):
@@ -958,9 +1040,38 @@ class Simulation:
                 along, _ = log.entry(r, nxt, time, lat)
                 if sdiff32(self.lp_pos[r], along) >= 0:
                     self.lp_n[r] = nxt
+                    self.lp_logged[r] += 1
                 else:
                     break
         return "found"
+
+    def _search_lost(self, time):
+        """Restart every row search whose lower entry lies 63 lines below its newest entry.
+
+        The output then goes back to its state before the first line: the skip tests apply,
+        no band holds its writes, and the line being searched is searched again.
+        """
+        lost = False
+        for r in range(2):
+            if self.lp_n[r] is None:
+                continue
+            newest = self.log.newest(r, time, self.t.log_latency)
+            if newest is None or newest[1] - self.lp_logged[r] < SEARCH_LOST:
+                continue
+            self.lp_n[r] = (newest[0] - SEARCH_RESTART) & 63
+            self.lp_logged[r] = newest[1] - SEARCH_RESTART
+            lost = True
+        if not lost:
+            return False
+        self._set_flag(FLAG_BRACKET, time)
+        self._set_flag(FLAG_BRACKET, time, self.flag_sets_computed)
+        self.epochs[-1].lost.append(time)
+        self.first_started = False
+        self.keep_lines = None
+        for band in self.bands:
+            band.keep_times.append(time + self.t.keep_latency)
+            band.keep_values.append((0, False, None))
+        return True
 
     def _parameters(self, time):
         lat = self.t.log_latency
@@ -1032,15 +1143,18 @@ class Simulation:
                        position=info["position"], start=time, flags=flags)
         line.span = low - high
         epoch.lines.append(line)
-        if not self.first_started:
+        if not self.ever_started:
             self.first_line = info["m"]
-            self.first_started = True
+            self.ever_started = True
+        self.first_started = True
         self.line_count = info["m"]
         self.running = True
         self.keep_lines = lo
+        line.view_time = time + self.t.read_latency
+        keep_at = time + max(self.t.keep_latency, self.t.read_latency)
         for k, band in enumerate(self.bands):
-            band.keep_times.append(time + self.t.keep_latency)
-            band.keep_values.append((lo[k], True))
+            band.keep_times.append(keep_at)
+            band.keep_values.append((lo[k], True, line))
         self.active = line
         self.next_word = 0
         self.lp_m += 1
@@ -1057,7 +1171,9 @@ class Simulation:
                 continue
             if state == "bracket" and time >= self.lp_attempt:
                 result = self._bracket(time)
-                if result == "skip":
+                if result == "restart":
+                    self._begin(time)
+                elif result == "skip":
                     self.lp_state = "skip"
                     self.lp_skip_at = time + self.t.skip_latency
                     self.epochs[-1].skipped += 1
@@ -1125,12 +1241,14 @@ class Simulation:
             return
         j, v = band.queue[0]
         line_number = j & 63
+        open_line = band.pair_state != PAIR_IDLE
+        lagging = self._lagging(band, line_number if v == 0 else band.pair_line, time)
         if v == 0:
-            ends_open = band.pair_state != PAIR_IDLE and band.pair_count < IN_WORDS
-            paired = self.log.valid(band.row, line_number, time, 1)
+            ends_open = open_line and band.pair_count < IN_WORDS
+            paired = not lagging and self.log.valid(band.row, line_number, time, 1)
             forward = paired
         else:
-            forward = band.pair_state == PAIR_FORWARD
+            forward = band.pair_state == PAIR_FORWARD and not lagging
         if forward:
             if band.occupancy >= self.t.in_capacity:
                 return
@@ -1139,15 +1257,20 @@ class Simulation:
         band.queue.popleft()
         self.last_activity = time
         if v == 0:
-            if ends_open:
+            if ends_open and not lagging:
                 self._set_flag(FLAG_FRAME, time)
             band.pair_state = PAIR_FORWARD if paired else PAIR_DROP
             band.pair_count = 1
+            band.pair_line = line_number
             if not paired:
                 self._set_flag(FLAG_PAIR, time)
         elif band.pair_state == PAIR_IDLE:
-            self._set_flag(FLAG_FRAME, time)
+            if not lagging:
+                self._set_flag(FLAG_FRAME, time)
         else:
+            # A forwarded line that falls too far behind its row is cut here.
+            if lagging:
+                band.pair_state = PAIR_DROP
             band.pair_count += 1
             if band.pair_count == IN_WORDS:
                 band.pair_state = PAIR_IDLE
@@ -1157,13 +1280,18 @@ class Simulation:
         else:
             band.last_drop = time
 
+    def _lagging(self, band, line_number, time):
+        """Whether a line lies 48 to 63 lines below its row's newest logged line."""
+        newest = self.log.newest(band.row, time, 1)
+        return newest is not None and (newest[0] - line_number) & 63 >= LAG_DROP
+
     def _write(self, band, time):
         if time < band.busy_until or not band.pipe or band.pipe[0][0] > time:
             return
         _, j, v = band.pipe[0]
         line_number = j & 63
         if v == 0:
-            keep_line, keep_valid = band.keep(time)
+            keep_line, keep_valid = self._keep(band, time)
             if keep_valid and ((line_number - keep_line) & 63) in (MAX_SPAN + 1, MAX_SPAN + 2):
                 band.hold_cycles += 1
                 return
@@ -1171,6 +1299,8 @@ class Simulation:
         band.occupancy -= 1
         self.last_activity = time
         if v == 0:
+            if band.current is not None:
+                band.cut = True
             band.current = j
             band.written = 0
         if band.current is None or v != band.written:
@@ -1182,10 +1312,11 @@ class Simulation:
         band.busy_until = time + 2
         if v == IN_WORDS - 1:
             number = band.current & 63
-            if band.count > 0 and number == (band.newest + 1) & 63:
+            if band.count > 0 and number == (band.newest + 1) & 63 and not band.cut:
                 band.count = min(63, band.count + 1)
             else:
                 band.count = 1
+            band.cut = False
             band.newest = number
             band.status_times.append(time + 2)
             band.status_values.append((band.newest, band.count))
@@ -1218,6 +1349,7 @@ class Simulation:
                     and active:
                 self.log.latest = (period.reading[0] & MASK32, period.reading[1] & MASK32)
                 self.log.fresh = [True, True]
+                self.log.taken = True
             if period is not None and c == CYCLE_ROW_START and active and not self.rest:
                 for r in range(2):
                     if period.row_start[r]:
@@ -1489,7 +1621,8 @@ def cross_check(result):
 
     The band's line with number L is taken as the latest line of that band
     queued before the output line started, and the line is built with
-    ``interpolate_band_line`` and ``stitch_line``.  Returns the number of
+    ``interpolate_band_line`` and ``stitch_line``.  Lines that read lines
+    written over after a lost search are left out.  Returns the number of
     lines compared.
     """
     case = result.case
@@ -1498,7 +1631,7 @@ def cross_check(result):
         if epoch.cut:
             continue
         for line in epoch.lines:
-            if line.clamps:
+            if line.clamps or line.lost_reads:
                 continue
             pixels = []
             for k in range(4):

@@ -1,7 +1,7 @@
 // Input buffer and line writer of a band. Words arrive against credits into an eight-place
 // buffer, and each word is written to its line's memory as two 32-bit halves in consecutive
 // cycles, after which its credit goes back. The first write of a line waits while it would
-// overwrite a line that the current output line still needs, and a finished line updates the
+// overwrite a line that the current output line still reads, and a finished line updates the
 // newest line and the count of consecutive complete lines.
 
 module band_write
@@ -17,6 +17,7 @@ module band_write
   input  logic [63:0] in_data,
   input  logic [5:0]  keep_line,
   input  logic        keep_valid,
+  input  logic [5:0]  window_oldest,
   input  logic        bist_mode,
   input  logic        bist_hold,
   output logic        in_credit,
@@ -57,9 +58,12 @@ module band_write
   logic [5:0] line_number;
   logic [5:0] word_index;
   logic       second_half;
+  logic       run_broken;
 
   // writer decisions
   logic       starting;
+  logic [5:0] keep_gap;
+  logic [5:0] hold_line;
   logic [5:0] keep_distance;
   logic       overwrite_hazard;
   logic       discard;
@@ -71,10 +75,12 @@ module band_write
 
   assign starting = head_sol && !second_half;
 
-  assign keep_distance = head_line - keep_line;
-  // Storing line keep_line + 31 would push keep_line out of the 31 lines that taps may use,
-  // and + 32 (after a dropped line) would overwrite its slot. A wider distance means the
-  // needed line is gone already, and holding then could only stall the sensor for good.
+  // The output line reads no line below its window's oldest, so a lowest tap below it counts
+  // as that line. Storing hold_line + 31 would push hold_line out of the 31 lines that taps
+  // may use, and + 32 (after a dropped line) would overwrite its slot.
+  assign keep_gap = keep_line - window_oldest;
+  assign hold_line = keep_gap[5] ? window_oldest : keep_line;
+  assign keep_distance = head_line - hold_line;
   assign overwrite_hazard = keep_valid && (keep_distance == 6'd31 || keep_distance == 6'd32);
 
   // In BIST mode every buffered word is dropped, so the buffer drains and port A stays idle.
@@ -132,16 +138,19 @@ module band_write
       line_number <= '0;
       word_index <= '0;
       second_half <= 1'b0;
+      run_broken <= 1'b0;
     end else if (bist_mode) begin
       line_open <= 1'b0;
       second_half <= 1'b0;
     end else if (write_now) begin
       second_half <= !second_half;
 
+      // a start into an open line cuts that line, and the run restarts after it
       if (starting) begin
         line_open <= 1'b1;
         line_number <= head_line;
         word_index <= '0;
+        run_broken <= line_open;
       end
 
       if (second_half) begin
@@ -162,7 +171,7 @@ module band_write
     end else if (line_finished) begin
       newest_line <= line_number;
 
-      if (line_number == newest_line + 6'd1 && line_count != '0) begin
+      if (line_number == newest_line + 6'd1 && line_count != '0 && !run_broken) begin
         if (line_count != 6'd63) begin
           line_count <= line_count + 1'b1;
         end

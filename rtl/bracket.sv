@@ -2,7 +2,9 @@
 // The pointer starts at the first entry logged since reset and only moves forward, one log read per
 // step. Entry n and the entry after it are kept in registers, so a walk for the next output line
 // usually needs a single read. Before the first output line has started, a position below p[n]
-// makes the line a skip instead of a walk.
+// makes the line a skip instead of a walk. We count how far entry n lies below the newest logged
+// line, and once the log has run 63 lines ahead the search starts again lower in the log, since
+// the entries after n are being written over.
 module bracket (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +15,7 @@ module bracket (
 
   input  logic        log_any,
   input  logic [5:0]  log_first,
+  input  logic [5:0]  log_last,
   input  logic [63:0] log_valid,
   input  logic [63:0] log_stale,
 
@@ -23,6 +26,7 @@ module bracket (
 
   output logic        done,
   output logic        skip,
+  output logic        lost,
   output logic        behind,
   output logic        stale,
   output logic [5:0]  index,
@@ -38,8 +42,12 @@ module bracket (
     CHECK,
     STEP,
     READ_HIGH,
-    COMPARE
+    COMPARE,
+    RESTART
   } state_t;
+
+  localparam logic [6:0] LOST_GAP = 7'd63;
+  localparam logic [5:0] RESTART_BACK = 6'd47;
 
   state_t      state;
   logic        primed;
@@ -47,6 +55,12 @@ module bracket (
   logic [31:0] yaw_high;
   logic        stale_low;
   logic        stale_high;
+  logic [5:0]  seen_last;
+  logic [5:0]  advance;
+  logic [6:0]  gap;
+  logic [8:0]  gap_sum;
+  logic        step;
+  logic        far;
 
   // position against p[n] in CHECK, against p[n+1] otherwise
   // Both differences are formed in parallel and the state picks only the sign, so no
@@ -61,6 +75,25 @@ module bracket (
   assign high_difference = position - along_high;
   assign below = (state == CHECK) ? low_difference[31] : high_difference[31];
 
+  // distance of entry n below the newest logged line, saturating
+  assign advance = log_last - seen_last;
+  assign step = (state == COMPARE) && !below;
+  assign gap_sum = {2'b0, gap} + {3'b0, advance} - {8'd0, step};
+  assign far = primed && (gap >= LOST_GAP);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_last <= '0;
+      gap <= '0;
+    end else begin
+      seen_last <= log_last;
+      if ((state == FIRST) || (state == RESTART))
+        gap <= {1'b0, log_last - ((state == FIRST) ? log_first : index)};
+      else
+        gap <= gap_sum[8] ? 7'd0 : gap_sum[7] ? 7'd127 : gap_sum[6:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -70,6 +103,7 @@ module bracket (
       rd_addr <= '0;
       done <= 1'b0;
       skip <= 1'b0;
+      lost <= 1'b0;
       behind <= 1'b0;
       index <= '0;
       along_low <= '0;
@@ -84,11 +118,27 @@ module bracket (
           if (start) begin
             done <= 1'b0;
             skip <= 1'b0;
-            if (primed) begin
+            lost <= 1'b0;
+            if (far) begin
+              index <= log_last - RESTART_BACK;
+              lost <= 1'b1;
+              state <= RESTART;
+            end else if (primed) begin
               state <= CHECK;
             end else begin
               state <= FIRST;
             end
+          end
+        end
+
+        // the lowest valid entry from RESTART_BACK below the newest
+        RESTART: begin
+          if (log_valid[index]) begin
+            rd_req <= 1'b1;
+            rd_addr <= index;
+            state <= READ_LOW;
+          end else begin
+            index <= next_index;
           end
         end
 
@@ -115,7 +165,7 @@ module bracket (
         end
 
         CHECK: begin
-          if (below && !line_started) begin
+          if (below && (!line_started || lost)) begin
             skip <= 1'b1;
             done <= 1'b1;
             state <= IDLE;
@@ -129,6 +179,10 @@ module bracket (
         STEP: begin
           if (high_loaded) begin
             state <= COMPARE;
+          end else if (far) begin
+            index <= log_last - RESTART_BACK;
+            lost <= 1'b1;
+            state <= RESTART;
           end else if (log_valid[next_index]) begin
             rd_req <= 1'b1;
             rd_addr <= next_index;

@@ -28,6 +28,8 @@ module line_param
   input  logic [5:0]  log_first_b,
   input  logic        log_any_a,
   input  logic        log_any_b,
+  input  logic [5:0]  log_last_a,
+  input  logic [5:0]  log_last_b,
 
   output logic        log_rd_req,
   output logic        log_rd_row,
@@ -40,6 +42,7 @@ module line_param
 
   output logic        line_ready,
   input  logic        line_taken,
+  input  logic        line_open,
   output logic [71:0] line_d,
   output logic [15:0] line_s,
   output logic [23:0] line_keep,
@@ -96,6 +99,11 @@ module line_param
   // line counters
   logic [31:0] line_index;
   logic        started;
+  logic        ever_started;
+  logic        walk_lost;
+  logic        hold_tail;
+  logic [3:0]  tail_count;
+  logic        search_started;
   logic [31:0] pitch_product;
   logic [23:0] pitch_used;
   logic [31:0] position [ROWS];
@@ -145,6 +153,7 @@ module line_param
   logic [ROWS-1:0] bracket_ack;
   logic [ROWS-1:0] bracket_done;
   logic [ROWS-1:0] bracket_skip;
+  logic [ROWS-1:0] bracket_lost;
   logic [ROWS-1:0] bracket_behind;
   logic [ROWS-1:0] bracket_stale;
   logic [5:0]      bracket_addr [ROWS];
@@ -154,15 +163,17 @@ module line_param
   logic [31:0]     bracket_yaw [ROWS];
 
   assign walk_start = (state == WALK_START) ? 2'b11 : 2'b00;
+  assign search_started = started && (bracket_lost == 2'b00);
 
   bracket u_bracket_a (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (walk_start[0]),
     .position     (position[0]),
-    .line_started (started),
+    .line_started (search_started),
     .log_any      (log_any_a),
     .log_first    (log_first_a),
+    .log_last     (log_last_a),
     .log_valid    (log_valid_a),
     .log_stale    (log_stale_a),
     .rd_req       (bracket_req[0]),
@@ -171,6 +182,7 @@ module line_param
     .rd_data      (log_rd_data),
     .done         (bracket_done[0]),
     .skip         (bracket_skip[0]),
+    .lost         (bracket_lost[0]),
     .behind       (bracket_behind[0]),
     .stale        (bracket_stale[0]),
     .index        (bracket_index[0]),
@@ -184,9 +196,10 @@ module line_param
     .rst_n        (rst_n),
     .start        (walk_start[1]),
     .position     (position[1]),
-    .line_started (started),
+    .line_started (search_started),
     .log_any      (log_any_b),
     .log_first    (log_first_b),
+    .log_last     (log_last_b),
     .log_valid    (log_valid_b),
     .log_stale    (log_stale_b),
     .rd_req       (bracket_req[1]),
@@ -195,6 +208,7 @@ module line_param
     .rd_data      (log_rd_data),
     .done         (bracket_done[1]),
     .skip         (bracket_skip[1]),
+    .lost         (bracket_lost[1]),
     .behind       (bracket_behind[1]),
     .stale        (bracket_stale[1]),
     .index        (bracket_index[1]),
@@ -851,6 +865,7 @@ module line_param
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
+      ever_started <= 1'b0;
       keep_line <= '0;
       first_line <= '0;
       line_count_m <= '0;
@@ -865,11 +880,18 @@ module line_param
       flag_slope <= 1'b0;
       flag_pitch <= 1'b0;
       flag_bracket <= 1'b0;
+      // A search that lost its place in the log returns the output to the state before
+      // its first line, so that lines are skipped again and no write is held.
+      if (walk_lost) begin
+        started <= 1'b0;
+        flag_bracket <= 1'b1;
+      end
       if (line_taken && line_ready) begin
         started <= 1'b1;
+        ever_started <= 1'b1;
         keep_line <= line_keep;
         line_count_m <= line_index;
-        if (!started)
+        if (!ever_started)
           first_line <= line_index;
         flag_span <= span_pending;
         flag_stale <= |bracket_stale;
@@ -880,7 +902,28 @@ module line_param
     end
   end
 
-  assign keep_valid = started;
-  assign running = started;
+  assign walk_lost = (state == WALK) && (bracket_done == 2'b11) && (bracket_lost != 2'b00);
+
+  // The line in flight when a search loses its place still reads its lines,
+  // so the bands keep holding until it has ended and its last reads are done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_tail <= 1'b0;
+      tail_count <= '0;
+    end else if (walk_lost) begin
+      hold_tail <= 1'b1;
+      tail_count <= 4'd15;
+    end else if (hold_tail) begin
+      if (line_open)
+        tail_count <= 4'd15;
+      else if (tail_count == 4'd0)
+        hold_tail <= 1'b0;
+      else
+        tail_count <= tail_count - 4'd1;
+    end
+  end
+
+  assign keep_valid = started || hold_tail;
+  assign running = ever_started;
 
 endmodule

@@ -2,6 +2,7 @@
 module pos_capture (
   input  logic        pos_clk,
   input  logic        pos_rst_n,
+  input  logic        run,
   input  logic        pos_valid,
   input  logic [31:0] pos_along,
   input  logic [31:0] pos_yaw,
@@ -14,7 +15,7 @@ module pos_capture (
       push <= 1'b0;
       push_data <= '0;
     end else begin
-      push <= pos_valid;
+      push <= pos_valid & run;
       push_data <= {pos_yaw, pos_along};
     end
 

@@ -16,6 +16,7 @@ module pos_log (
   input  logic [1:0]       row_start,
   input  logic [11:0]      row_line,
 
+  input  logic             fifo_take,
   input  logic             fifo_valid,
   input  logic [63:0]      fifo_data,
   output logic             fifo_pop,
@@ -23,6 +24,7 @@ module pos_log (
   output logic [1:0][63:0] log_valid,
   output logic [1:0][63:0] log_stale,
   output logic [1:0][5:0]  log_first,
+  output logic [1:0][5:0]  log_last,
   output logic [1:0]       log_any,
 
   input  logic             param_rd_req,
@@ -51,6 +53,7 @@ module pos_log (
   logic [1:0]       start_q;
   logic [11:0]      line_q;
   logic [63:0]      latest;
+  logic             latest_loaded;
   logic [1:0]       fresh;
   logic [1:0]       row_write;
   logic [1:0]       row_fill;
@@ -74,12 +77,14 @@ module pos_log (
   logic [1:0][63:0] dout;
 
   // row start and latest reading
+  // Until a reading has been taken since reset the latest register holds no
+  // position, so row starts log nothing and their lines find no entry.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       start_q <= '0;
       line_q <= '0;
     end else begin
-      start_q <= row_start & {2{~bist_mode}};
+      start_q <= row_start & {2{~bist_mode && latest_loaded}};
       line_q <= row_line;
     end
 
@@ -88,10 +93,14 @@ module pos_log (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       latest <= '0;
+      latest_loaded <= 1'b0;
       fresh <= '0;
     end else begin
-      if (fifo_valid) begin
+      if (!fifo_take) begin
+        fresh <= '0;
+      end else if (fifo_valid) begin
         latest <= fifo_data;
+        latest_loaded <= 1'b1;
         fresh <= 2'b11;
       end else begin
         fresh <= fresh & ~(row_write & ~row_fill);
@@ -221,6 +230,7 @@ module pos_log (
 
     assign log_any[r] = any_entry;
     assign log_first[r] = first;
+    assign log_last[r] = last_line;
     assign log_valid[r] = valid;
     assign log_stale[r] = stale;
     assign pin_din[r] = din;

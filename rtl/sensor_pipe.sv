@@ -2,7 +2,10 @@
 // Each band has an input register, a pairing and framing check against the
 // row's log valid bits, a small skid buffer and a credit counter for the
 // partition's input buffer. Ready is a flop, so it is lowered while the skid
-// buffer could not take every word already on its way.
+// buffer could not take every word already on its way. A line that has fallen
+// LAG_LIMIT lines behind its row's log is taken and dropped whatever the
+// credits, so that no band lags its row by 64 lines, where its 6-bit number
+// would pair it with a newer entry.
 module sensor_pipe
   import tds_pkg::*;
 (
@@ -18,6 +21,8 @@ module sensor_pipe
 
   input  logic [63:0]      log_valid_a,
   input  logic [63:0]      log_valid_b,
+  input  logic [1:0][5:0]  log_last,
+  input  logic [1:0]       log_any,
 
   output logic [3:0]       band_valid,
   output logic [3:0]       band_sol,
@@ -31,6 +36,7 @@ module sensor_pipe
 );
 
   localparam int SKID_DEPTH = 2;
+  localparam logic [5:0] LAG_LIMIT = 6'd48;
   localparam int CREDIT_BITS = $clog2(IN_CREDITS + 1);
 
   logic [3:0] pair_miss;
@@ -55,6 +61,12 @@ module sensor_pipe
     logic        west_sol;
     logic [5:0]  west_line;
     logic [63:0] west_data;
+    logic        west_late;
+    logic [5:0]  open_line;
+    logic [5:0]  present_line;
+    logic [5:0]  present_lag;
+    logic        present_late;
+    logic        ready_room;
 
     logic        line_open;
     logic        line_forward;
@@ -73,17 +85,27 @@ module sensor_pipe
     // input register
     assign accept = sen_valid[k] && sen_ready[k];
 
+    // lag of the presented word's line behind the row's newest logged line
+    assign present_line = sen_sol[k] ? sen_line[k] : open_line;
+    assign present_lag = log_last[ROW] - present_line;
+    assign present_late = log_any[ROW] && (present_lag >= LAG_LIMIT);
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         west_valid <= 1'b0;
         west_sol <= 1'b0;
         west_line <= '0;
         west_data <= '0;
+        west_late <= 1'b0;
+        open_line <= '0;
       end else begin
         west_valid <= accept;
         west_sol <= sen_sol[k];
         west_line <= sen_line[k];
         west_data <= sen_data[k];
+        west_late <= present_late || !ready_room;
+        if (accept && sen_sol[k])
+          open_line <= sen_line[k];
       end
 
     // pairing and framing
@@ -95,13 +117,13 @@ module sensor_pipe
       frame_error[k] = 1'b0;
       if (west_valid) begin
         if (west_sol) begin
-          push = paired;
-          pair_miss[k] = !paired;
-          frame_error[k] = line_open;
+          push = paired && !west_late;
+          pair_miss[k] = !paired || west_late;
+          frame_error[k] = line_open && !west_late;
         end else if (line_open) begin
-          push = line_forward;
+          push = line_forward && !west_late;
         end else begin
-          frame_error[k] = 1'b1;
+          frame_error[k] = !west_late;
         end
       end
     end
@@ -114,10 +136,12 @@ module sensor_pipe
       end else if (west_valid) begin
         if (west_sol) begin
           line_open <= 1'b1;
-          line_forward <= paired;
+          line_forward <= paired && !west_late;
           word_count <= 6'd1;
         end else if (line_open) begin
           word_count <= word_count + 6'd1;
+          if (west_late)
+            line_forward <= 1'b0;
           if (word_count == 6'd63)
             line_open <= 1'b0;
         end
@@ -148,12 +172,18 @@ module sensor_pipe
     assign {band_sol[k], band_line[k], band_data[k]} = skid[skid_head];
 
     // Ready counts the word in the input register and one more that may be
-    // accepted while the lowered ready is still on its way.
+    // accepted while the lowered ready is still on its way. A late word waiting
+    // at the port is taken in any case, since it will be dropped.
+    // A word taken without room in the skid buffer is dropped as late.
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)
+      if (!rst_n) begin
         sen_ready[k] <= 1'b0;
-      else
-        sen_ready[k] <= !bist_mode && ({1'b0, skid_count_next} + {2'b0, accept} < 3'(SKID_DEPTH));
+        ready_room <= 1'b0;
+      end else begin
+        ready_room <= {1'b0, skid_count_next} + {2'b0, accept} < 3'(SKID_DEPTH);
+        sen_ready[k] <= !bist_mode && (({1'b0, skid_count_next} + {2'b0, accept} < 3'(SKID_DEPTH)) ||
+                                       (sen_valid[k] && !accept && present_late));
+      end
 
     // credits for the partition input buffer
     always_ff @(posedge clk or negedge rst_n)

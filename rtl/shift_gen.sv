@@ -27,7 +27,8 @@ module shift_gen
   output logic [6:0]      tap_word,
   output logic [3:0][5:0] tap_line,
   output logic [3:0][4:0] tap_phase,
-  output logic            tap_clamped
+  output logic            tap_clamped,
+  output logic [5:0]      window_oldest
 );
 
   // line parameters
@@ -127,6 +128,7 @@ module shift_gen
   end
 
   assign word_line = slope[15] ? rounded[3][9:4] : rounded[0][9:4];
+  assign window_oldest = oldest_snapshot;
 
   // taps clamped into the window
   logic [3:0][5:0] candidate;

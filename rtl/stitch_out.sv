@@ -25,7 +25,8 @@ module stitch_out
   output logic         out_sol,
   input  logic         out_ready,
 
-  output logic         idle
+  output logic         idle,
+  output logic         line_open
 );
 
   localparam int STORE = OUT_FIFO_WORDS - 1;
@@ -34,7 +35,6 @@ module stitch_out
   logic         paced;
   logic         credit_ok;
   logic [4:0]   started;
-  logic [4:0]   held;
 
   logic [128:0] store [STORE];
   logic [3:0]   store_count;
@@ -131,18 +131,16 @@ module stitch_out
         {out_sol, out_data} <= {blend_sol, blend_data};
     end
 
-  // Started counts words from their issue until the receiver takes them, and
-  // held counts those already in the FIFO. The difference is still in flight.
+  // Started counts words from their issue until the receiver takes them, so
+  // the output is idle only once every started word has left out_data.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       started <= '0;
-      held <= '0;
-    end else begin
+    else
       started <= started + 5'(word_start) - 5'(pop);
-      held <= held + 5'(blend_valid) - 5'(pop);
-    end
 
-  assign idle = (started == held);
+  assign idle = (started == 0);
+  assign line_open = (word != 0);
 
   // Flops start from any value in simulation, so the checks hold off until a clock edge has
   // seen the reset. The flag feeds only assertions and leaves nothing in synthesis.

@@ -105,6 +105,7 @@ module tds_band
 
   // write side
   logic        bist_hold;
+  logic [5:0]  window_oldest;
   logic [3:0]  write_enable;
   logic [9:0]  write_address;
   logic [31:0] write_data;
@@ -118,6 +119,7 @@ module tds_band
     .in_data      (in_data_reg),
     .keep_line    (keep_line_reg),
     .keep_valid   (keep_valid_reg),
+    .window_oldest(window_oldest),
     .bist_mode    (bist_mode_reg),
     .bist_hold    (bist_hold),
     .in_credit    (in_credit),
@@ -150,7 +152,8 @@ module tds_band
     .tap_word   (tap_word),
     .tap_line   (tap_line),
     .tap_phase  (tap_phase),
-    .tap_clamped(tap_clamped)
+    .tap_clamped(tap_clamped),
+    .window_oldest(window_oldest)
   );
 
   // line memories

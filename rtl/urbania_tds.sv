@@ -66,11 +66,13 @@ module urbania_tds (
     .reset_out_n (core_rst_n)
   );
 
-  // A reset of either domain flushes the position FIFO from both sides.
+  // The position side's flops and the FIFO are reset with the core only.
+  // pos_rst_n is sampled as data in both clock domains, so that no flop that
+  // the core reads ever resets asynchronously to clk.
   tds_reset_sync u_pos_reset (
     .clk         (pos_clk),
     .test_mode   (test_mode),
-    .reset_in_n  (pos_rst_n & core_rst_n),
+    .reset_in_n  (core_rst_n),
     .reset_out_n (pos_side_rst_n)
   );
 
@@ -83,17 +85,65 @@ module urbania_tds (
     .reset_out_n (fifo_read_rst_n)
   );
 
+  // position reset, sampled
+  logic       pos_run;
+  logic       pos_rst_at_clk_n;
+  logic       pos_run_at_clk;
+  logic [2:0] pos_run_late;
+  logic       pos_take;
+
+  tds_sync u_pos_run_sync (
+    .clk      (pos_clk),
+    .rst_n    (pos_side_rst_n),
+    .data_in  (pos_rst_n),
+    .data_out (pos_run)
+  );
+
+  tds_sync u_pos_rst_clk_sync (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .data_in  (pos_rst_n),
+    .data_out (pos_rst_at_clk_n)
+  );
+
+  tds_sync u_pos_run_clk_sync (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .data_in  (pos_run),
+    .data_out (pos_run_at_clk)
+  );
+
+  // The log takes readings again only three cycles after the position side
+  // restarts, so that every reading pushed before it stopped has drained,
+  // even where each synchronizer takes an edge more.
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      pos_run_late <= '0;
+    else
+      pos_run_late <= {pos_run_late[1:0], pos_run_at_clk};
+
+  assign pos_take = pos_rst_at_clk_n & pos_run_at_clk & pos_run_late[2];
+
   // Scan chains are stitched by the flow.
   assign test_scan_out = '0;
 
-  // test mode register
+  // test mode register and datapath rest
+  // The datapath rests from the core reset until the pin's first sample, and
+  // then until a started BIST has ended even if the pin falls meanwhile.
   logic bist_mode;
+  logic rest;
+  logic bist_ready;
+  logic bist_start;
+  logic bist_busy;
 
   always_ff @(posedge clk or negedge core_rst_n)
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       bist_mode <= 1'b0;
-    else
+      rest <= 1'b1;
+    end else begin
       bist_mode <= test_mbist_mode;
+      rest <= test_mbist_mode || bist_ready || bist_start || bist_busy;
+    end
 
   // sensor input
   logic [3:0]       sen_ready;
@@ -107,13 +157,14 @@ module urbania_tds (
   logic [1:0][63:0] log_valid;
   logic [1:0][63:0] log_stale;
   logic [1:0][5:0]  log_first;
+  logic [1:0][5:0]  log_last;
   logic [1:0]       log_any;
   logic [3:0]       spine_credit;
 
   sensor_pipe u_sensor_pipe (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .bist_mode   (bist_mode),
+    .bist_mode   (rest),
     .sen_data    ({sen3_data, sen2_data, sen1_data, sen0_data}),
     .sen_valid   ({sen3_valid, sen2_valid, sen1_valid, sen0_valid}),
     .sen_sol     ({sen3_sol, sen2_sol, sen1_sol, sen0_sol}),
@@ -121,6 +172,8 @@ module urbania_tds (
     .sen_ready   (sen_ready),
     .log_valid_a (log_valid[0]),
     .log_valid_b (log_valid[1]),
+    .log_last    (log_last),
+    .log_any     (log_any),
     .band_valid  (band_in_valid),
     .band_sol    (band_in_sol),
     .band_line   (band_in_line),
@@ -144,6 +197,7 @@ module urbania_tds (
   pos_capture u_pos_capture (
     .pos_clk   (pos_clk),
     .pos_rst_n (pos_side_rst_n),
+    .run       (pos_run),
     .pos_valid (pos_valid),
     .pos_along (pos_along),
     .pos_yaw   (pos_yaw),
@@ -188,16 +242,18 @@ module urbania_tds (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
-    .bist_mode     (bist_mode),
+    .bist_mode     (rest),
     .bist_active   (log_bist_active),
     .row_start     (sen_row_start),
     .row_line      (sen_row_line),
+    .fifo_take     (pos_take),
     .fifo_valid    (fifo_valid),
     .fifo_data     (fifo_data),
     .fifo_pop      (fifo_pop),
     .log_valid     (log_valid),
     .log_stale     (log_stale),
     .log_first     (log_first),
+    .log_last      (log_last),
     .log_any       (log_any),
     .param_rd_req  (param_rd_req),
     .param_rd_row  (param_rd_row),
@@ -227,12 +283,9 @@ module urbania_tds (
   logic [31:0] offset_b;
   logic [15:0] yaw_scale;
   logic [63:0] delay;
-  logic        bist_start;
   logic        running;
   logic [31:0] first_line;
   logic [31:0] line_count_m;
-  logic        bist_ready;
-  logic        bist_busy;
   logic        bist_done;
   logic [17:0] bist_fail;
   logic [8:0]  flag_set;
@@ -292,12 +345,13 @@ module urbania_tds (
   logic [15:0]      line_s;
   logic             keep_valid;
   logic [3:0][5:0]  keep_line;
+  logic             output_line_open;
 
   line_param u_line_param (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
-    .bist_mode    (bist_mode),
+    .bist_mode    (rest),
     .enable       (enable),
     .origin       (origin),
     .out_pitch    (out_pitch),
@@ -313,11 +367,14 @@ module urbania_tds (
     .log_first_b  (log_first[1]),
     .log_any_a    (log_any[0]),
     .log_any_b    (log_any[1]),
+    .log_last_a   (log_last[0]),
+    .log_last_b   (log_last[1]),
     .log_rd_ack   (param_rd_ack),
     .log_rd_data  (param_rd_data),
     .newest_line  (spine_newest),
     .line_count   (spine_count),
     .line_taken   (line_taken),
+    .line_open    (output_line_open),
     .log_rd_req   (param_rd_req),
     .log_rd_row   (param_rd_row),
     .log_rd_addr  (param_rd_addr),
@@ -350,7 +407,7 @@ module urbania_tds (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
-    .bist_mode   (bist_mode),
+    .bist_mode   (rest),
     .line_ready  (line_ready),
     .line_taken  (line_taken),
     .word_start  (word_start),
@@ -361,7 +418,8 @@ module urbania_tds (
     .out_valid   (out_valid),
     .out_sol     (out_sol),
     .out_ready   (out_ready),
-    .idle        (output_idle)
+    .idle        (output_idle),
+    .line_open   (output_line_open)
   );
 
   seam_blend u_seam_blend (
@@ -439,7 +497,7 @@ module urbania_tds (
       spine_keep_valid <= keep_valid;
       spine_word_go <= word_start;
       spine_line_go <= line_taken;
-      spine_bist_mode <= bist_mode;
+      spine_bist_mode <= rest;
       spine_bist_start <= band_bist_start;
     end
 

@@ -21,18 +21,17 @@ if [ "${1:-}" = "--defect" ]; then
 fi
 mkdir -p "$build"
 
-make -s eco-src || fail "the sources of release 1.1 could not be made"
 mapfile -t sources < <(python3 -c 'import json; d = json.load(open("designs/urbania_tds.json")); print("\n".join(d["files"] + d["bench"]["files"]))')
 scripts/netlist_cells.sh "$build" || fail "cell models could not be built"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 verilator --binary --timing -j 3 --top-module peak_window_tb -DFUNCTIONAL --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" -o peak_window \
-  build/eco/src/tb/memory_faults.sv scripts/peak_window_tb.sv "${sources[@]}" "$build/cells.v" \
+  tb/memory_faults.sv scripts/peak_window_tb.sv "${sources[@]}" "$build/cells.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   > "$build/verilator.log" 2>&1 || { tail -20 "$build/verilator.log"; fail "Verilator build failed"; }
 
-echo "Peak window of the workload run, from scripts/peak_window.sh on the release 1.1 sources (eco/*.patch applied)"
+echo "Peak window of the workload run, from scripts/peak_window.sh"
 echo "$(verilator --version | cut -d' ' -f1-2), commit $(git describe --always --dirty 2>/dev/null || echo unknown)"
 echo
 

@@ -7,12 +7,6 @@ synth = "build/urbania_tds/synth.v"
 odb = "build/urbania_tds/eco.odb"
 gds = "build/urbania_tds/final.gds"
 
-# Release 1.1 is an ECO on release 1.0's routed top: nothing placed there
-# moves, and the pins and outline stay.
-[frozen]
-start = "build/base/build/urbania_tds/eco.odb"
-keep = ["placement", "pins", "pin_order", "outline"]
-
 # Peak power is judged on the workload run's steady state, whose bounds the
 # bench prints: every band at full lane rate, all seams blending, output at
 # the full rate.
@@ -36,11 +30,11 @@ sdc = ["constraints/urbania_tds.bist.sdc"]
 # switch on, so that the BIST runs see a failing memory too.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "build/eco/src/tb/memory_faults.sv"]
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/memory_faults.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "build/eco/src/tb/memory_faults.sv"]
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/memory_faults.sv"]
 
 [[macro]]
 name = "tds_band"

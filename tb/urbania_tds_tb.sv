@@ -3,7 +3,8 @@ module urbania_tds_tb;
 
   import tds_pkg::*;
 
-  localparam int PERIOD_CYCLES = 128;
+  // A line period lasts one band line, 128 cycles at 4 lanes and 256 at 2.
+  localparam int PERIOD_CYCLES = COLS / LANES;
   localparam int LINE_WORDS = 128;
   localparam int SENSOR_WORDS = 64;
   localparam int SHORT_LINE_WORDS = 7;
@@ -217,6 +218,163 @@ module urbania_tds_tb;
   bit pos_reset_request = 1'b0;
   realtime pos_release_time = 200.0 * 1ns;
 
+  // Peak window of the workload
+  localparam int STORE_LINES = 32;
+  localparam int PEAK_MIN_LINES = 16;
+  int band_lines_done [4] = '{default: 0};
+  realtime band_last_line_at [4];
+  realtime store_full_at = -1.0;
+  longint line_start_cycles [$];
+  realtime line_start_times [$];
+  realtime line_end_times [$];
+  longint peak_from_ns = -1;
+  longint peak_to_ns = -1;
+
+  // Position resets in mid-stream
+  localparam int STREAM_PERIODS = 48;
+  localparam int STREAM_HISTORY = 4;
+  localparam int STREAM_MAX_LINE_GAP = 2 * PERIOD_CYCLES;
+  localparam logic [15:0] ADDR_FLAGS = 16'h0002;
+  localparam logic [15:0] ADDR_LINE_COUNT = 16'h0005;
+  localparam logic [15:0] ADDR_STALE = 16'h0024;
+  localparam logic [31:0] FLAG_STALE = 32'h10;
+  localparam logic [31:0] FLAG_POS_OVERFLOW = 32'h80;
+  localparam int READINGS_STEADY = 0;
+  localparam int READINGS_EDGES_1_2 = 1;
+  localparam int READINGS_EDGE_3 = 2;
+
+  typedef struct {
+    realtime fall;
+    realtime rise;
+    realtime third_clk;
+    realtime third_pos;
+    int pattern;
+    realtime quiet_until;
+  } pulse_t;
+
+  typedef struct {
+    realtime at;
+    logic [31:0] along;
+    logic [31:0] yaw;
+    bit takeable;
+  } reading_t;
+
+  typedef struct {
+    int line;
+    logic [31:0] along;
+    logic [31:0] yaw;
+    bit stale;
+  } entry_t;
+
+  typedef struct {
+    int line;
+    realtime at;
+    realtime previous_at;
+    int along_tag [2];
+    int yaw_tag [2];
+    int stale_tag [2];
+  } entry_check_t;
+
+  typedef struct {
+    logic [31:0] flags;
+    longint first_line;
+    longint last_line;
+  } flag_read_t;
+
+  bit stream_active = 1'b0;
+  realtime stream_start = 0.0;
+  realtime stream_first_row_start = 0.0;
+  pulse_t pulse_plan [$];
+  pulse_t pulses [$];
+  realtime last_pos_edge = 0.0;
+  reading_t readings [$];
+  entry_t log_entries [2][$];
+  entry_check_t entry_checks [$];
+  flag_read_t flag_reads [$];
+  int clk_edges_after_fall = 0;
+  int pos_edges_after_rise = 0;
+  bit restart_pending = 1'b0;
+  realtime row_start_at = 0.0;
+  realtime previous_row_start_at = 0.0;
+  int reading_count = 0;
+  logic [31:0] stream_along = '0;
+  logic [31:0] stream_yaw = '0;
+  logic [31:0] stream_pitch = '0;
+  logic [31:0] last_pitch [2];
+  logic [31:0] setting_origin = '0;
+  logic [31:0] setting_out_pitch = '0;
+  logic [31:0] setting_offset [2];
+  bit polling = 1'b0;
+  bit poll_has_base = 1'b0;
+  logic [31:0] poll_base = '0;
+  int poll_tag = 0;
+  longint poll_started = 0;
+  bit flags_pending = 1'b0;
+  int flags_tag = 0;
+  logic [31:0] started_line = '0;
+  bit flags_armed = 1'b0;
+  longint armed_line = 0;
+  int stale_entries = 0;
+  int good_entries = 0;
+  int free_entries = 0;
+  int stale_raised_checks = 0;
+  int stale_quiet_checks = 0;
+  int stream_lines = 0;
+  int stream_words = 0;
+  longint stream_last_sol = -1;
+  longint stream_widest_gap = 0;
+
+  // Phases after the vectors
+  localparam logic [15:0] ADDR_VALID = 16'h0020;
+  localparam logic [31:0] FLAG_CLAMP = 32'h2;
+  localparam logic [31:0] FLAG_PAIR = 32'h4;
+  localparam logic [31:0] FLAG_BRACKET = 32'h100;
+  localparam int READ_CYCLES = 2;
+
+  typedef struct {
+    longint sol;
+    int m_tag;
+    logic [127:0] words [LINE_WORDS];
+  } phase_out_t;
+
+  bit phase_active = 1'b0;
+  bit phase_failed = 1'b0;
+  string phase_name = "";
+  int sensor_gap = 0;
+  int sensor_wait [4] = '{default: 0};
+  longint band_line_end [4][int unsigned];
+  longint band_last_accept [4] = '{default: -1};
+  bit smooth_scene = 1'b0;
+
+  bit traffic_on = 1'b0;
+  int traffic_period = PERIOD_CYCLES;
+  int traffic_pc = 0;
+  int traffic_lead = 40;
+  bit traffic_readings = 1'b1;
+  int unsigned traffic_line = 0;
+  int unsigned traffic_first = 0;
+  logic [31:0] traffic_along = '0;
+  logic [31:0] traffic_pitch = '0;
+
+  int phase_word_index = 0;
+  int phase_starts = 0;
+  int phase_lines = 0;
+  longint phase_first_sol = -1;
+  longint phase_last_sol = -1;
+  longint phase_widest_gap = 0;
+  longint phase_last_valid = -1;
+  longint phase_first_valid = -1;
+  longint phase_first_ready = -1;
+  bit phase_cut_allowed = 1'b0;
+  bit phase_track_m = 1'b0;
+  phase_out_t phase_current;
+  phase_out_t phase_finished [$];
+  bit watch_bist_ready = 1'b0;
+  bit words_forbidden = 1'b0;
+  string forbidden_rule = "";
+  int reset_width = 0;
+  longint reset_rise = -1;
+
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -237,16 +395,43 @@ module urbania_tds_tb;
 
   bit failed = 1'b0;
 
+  // In the phases after the vectors a miss ends only its own phase, so that every phase reports. A
+  // miss in the log checks after a core reset in the mbist run lets the run go on for the same reason.
+  bit soft_checks = 1'b0;
+
   function automatic void fail(string reason);
+    if (soft_checks) begin
+      $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
+      failed = 1'b1;
+      return;
+    end
+    if (phase_active) begin
+      if (!phase_failed)
+        $display("BENCH FAIL %s: %s (cycle %0d)", phase_name, reason, cycle);
+      phase_failed = 1'b1;
+      failed = 1'b1;
+      return;
+    end
     if (!failed)
       $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
     failed = 1'b1;
     $finish;
   endfunction
 
+  // Smooth scene, two waves along and across track whose periods share no small multiple, so a line
+  // placed whole lines off differs from it somewhere by far more than the interpolation error
+  localparam real PI = 3.14159265358979;
+
+  function automatic real scene(real line, real ground_column);
+    return 128.0 + 60.0 * $sin(2.0 * PI * (line / 23.7 + ground_column / 301.0))
+           + 50.0 * $sin(2.0 * PI * (line / 61.3 - ground_column / 777.0));
+  endfunction
+
   // Pixel source
   function automatic logic [7:0] pixel(int unsigned band, int unsigned line, int unsigned column);
     logic [31:0] h;
+    if (smooth_scene)
+      return 8'($rtoi(scene(real'(line), real'(480 * band + column)) + 0.5));
     h = seed * 32'h9E3779B1 + band * 32'h85EBCA6B + line * 32'hC2B2AE35 + column * 32'h27D4EB2F;
     h = h ^ (h >> 15);
     h = h * 32'h2C1B3C6D;
@@ -285,7 +470,7 @@ module urbania_tds_tb;
     int words;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=RUN given");
-    case_dir = {"tests/cases/", test_name};
+    case_dir = LANES == 4 ? {"tests/cases/", test_name} : $sformatf("tests/cases/lanes%0d/%s", LANES, test_name);
     invert_odd_lines = (test_name == "workload");
 
     foreach (periods[i])
@@ -450,19 +635,35 @@ module urbania_tds_tb;
     end
   endfunction
 
+  function automatic void band_line_done(int band);
+    bit full;
+    band_lines_done[band]++;
+    band_last_line_at[band] = $realtime;
+    full = 1'b1;
+    for (int k = 0; k < 4; k++)
+      if (band_lines_done[k] < STORE_LINES)
+        full = 1'b0;
+    if (store_full_at < 0.0 && full)
+      store_full_at = $realtime;
+  endfunction
+
   // Sensor drivers
   function automatic void sensor_step();
     for (int k = 0; k < 4; k++) begin
-      if (sen_valid[k] && seen_sen_ready[k]) begin
+      if (sen_valid[k] && seen_sen_ready[k] && line_queue_index[k].size() > 0) begin
         word_pointer[k]++;
+        sensor_wait[k] = sensor_gap;
+        band_last_accept[k] = cycle;
         if (word_pointer[k] == line_queue_words[k][0]) begin
+          band_line_done(k);
+          band_line_end[k][line_queue_index[k][0]] = cycle;
           word_pointer[k] = 0;
           void'(line_queue_index[k].pop_front());
           void'(line_queue_number[k].pop_front());
           void'(line_queue_words[k].pop_front());
         end
       end
-      if (line_queue_index[k].size() > 0) begin
+      if (line_queue_index[k].size() > 0 && sensor_wait[k] == 0) begin
         sen_valid[k] <= 1'b1;
         sen_sol[k] <= (word_pointer[k] == 0);
         sen_line[k] <= line_queue_number[k][0];
@@ -471,6 +672,8 @@ module urbania_tds_tb;
       else begin
         sen_valid[k] <= 1'b0;
         sen_sol[k] <= 1'b0;
+        if (sensor_wait[k] > 0)
+          sensor_wait[k]--;
       end
     end
   endfunction
@@ -493,6 +696,9 @@ module urbania_tds_tb;
     // The design's reset needs a few edges to pass its synchronizers, and nothing is judged before.
     if (cycle < 8)
       return;
+
+    if (phase_active)
+      phase_watch();
 
     // Ready, valid and acknowledge in reset
     if (in_reset) begin
@@ -539,6 +745,16 @@ module urbania_tds_tb;
     if (!transfer)
       return;
 
+    if (phase_active) begin
+      phase_word();
+      return;
+    end
+
+    if (stream_active) begin
+      stream_word();
+      return;
+    end
+
     if (epoch >= epoch_total)
       fail($sformatf("output word after the last expected epoch (epoch %0d)", epoch));
     if (epoch_received >= epoch_words[epoch])
@@ -552,36 +768,56 @@ module urbania_tds_tb;
     if (seen_out_data !== expected)
       fail($sformatf("out_data epoch %0d line %0d word %0d: got %h expected %h", epoch,
                      epoch_received / LINE_WORDS, epoch_received % LINE_WORDS, seen_out_data, expected));
-    if (seen_out_sol)
+    if (seen_out_sol) begin
       sol_cycles.push_back(cycle);
+      line_start_cycles.push_back(cycle);
+      line_start_times.push_back($realtime);
+    end
+    if (epoch_received % LINE_WORDS == LINE_WORDS - 1)
+      line_end_times.push_back($realtime);
     epoch_received++;
     words_checked++;
   endfunction
 
-  // One clock cycle: drive what this edge starts, then wait and check the cycle's outputs.
-  task automatic tick();
-    if (cycle == reset_release_cycle) begin
-      rst_n <= 1'b1;
-      if (reg_busy)
-        $display("bench: note, a register transfer is still pending when rst_n rises");
-      push_reg_list("register setup after reset");
-    end
-    reg_step();
-    sensor_step();
-    out_ready <= !(cycle < out_hold_until) && !(out_toggle && (cycle - out_toggle_start) % 3 == 0);
+  // One clock cycle: drive what this edge starts, then wait and check the cycle's outputs. The work
+  // runs in a process of its own, and tick() only hands it the cycle, so that the many callers of
+  // tick() do not each get a copy of it in the compiled bench.
+  event cycle_go;
+  event cycle_done;
 
-    // Inputs change at the falling edge and outputs are sampled a quarter period before the rising edge,
-    // because a bench process woken by the rising edge can run before the design's flops in this simulator.
-    #(clk_period_ns * 0.25 * 1ns);
-    seen_sen_ready = sen_ready;
-    seen_out_data = out_data;
-    seen_out_valid = out_valid;
-    seen_out_sol = out_sol;
-    seen_reg_ack = reg_ack;
-    seen_reg_rdata = reg_rdata;
-    @(negedge clk);
-    cycle++;
-    check_ports();
+  initial
+    forever begin
+      @(cycle_go);
+      if (cycle == reset_release_cycle) begin
+        rst_n <= 1'b1;
+        if (reg_busy)
+          $display("bench: note, a register transfer is still pending when rst_n rises");
+        push_reg_list("register setup after reset");
+      end
+      if (traffic_on)
+        traffic_step();
+      reg_step();
+      sensor_step();
+      out_ready <= !(cycle < out_hold_until) && !(out_toggle && (cycle - out_toggle_start) % 3 == 0);
+
+      // Inputs change at the falling edge and outputs are sampled a quarter period before the rising edge,
+      // because a bench process woken by the rising edge can run before the design's flops in this simulator.
+      #(clk_period_ns * 0.25 * 1ns);
+      seen_sen_ready = sen_ready;
+      seen_out_data = out_data;
+      seen_out_valid = out_valid;
+      seen_out_sol = out_sol;
+      seen_reg_ack = reg_ack;
+      seen_reg_rdata = reg_rdata;
+      @(negedge clk);
+      cycle++;
+      check_ports();
+      -> cycle_done;
+    end
+
+  task automatic tick();
+    -> cycle_go;
+    @(cycle_done);
   endtask
 
   function automatic void start_epoch();
@@ -617,6 +853,7 @@ module urbania_tds_tb;
   task automatic run_bist();
     logic [31:0] status;
     logic [31:0] fails;
+    logic [31:0] fails_expected;
     longint started;
 
     started = cycle;
@@ -626,8 +863,18 @@ module urbania_tds_tb;
         fail("STATUS.BIST_READY never set in bist mode");
     end while (!status[4]);
 
-    // Two runs back to back, so that the second start must clear the first run's done.
-    for (int pass = 1; pass <= 2; pass++) begin
+    // Three runs back to back, so that each start must clear the previous run's done and fail bits.
+    // Faults are planted in the memory models before the second and third runs: a stuck cell in one
+    // log, which a read that writes through would miss, and in each band a coupling fault that
+    // only the descending elements find. Every run must then march all memories again.
+    for (int pass = 1; pass <= 3; pass++) begin
+      case (pass)
+        2: memory_fault_pkg::faulty = {2'b10, 16'h8421};
+        3: memory_fault_pkg::faulty = {2'b01, 16'h1248};
+        default: memory_fault_pkg::faulty = '0;
+      endcase
+      fails_expected = {14'd0, memory_fault_pkg::faulty};
+
       reg_write_now(ADDR_CTRL, ctrl_shadow | 32'h2);
       started = cycle;
       reg_read(ADDR_CTRL, status);
@@ -651,14 +898,115 @@ module urbania_tds_tb;
                        BIST_MIN_CYCLES));
 
       reg_read(ADDR_BIST_FAIL, fails);
-      if (fails != 0)
-        fail($sformatf("BIST_FAIL %h after BIST run %0d", fails, pass));
-      if (status[3])
-        fail($sformatf("STATUS.BIST_FAIL set after BIST run %0d", pass));
+      if (fails !== fails_expected)
+        fail($sformatf("BIST_FAIL %h after BIST run %0d, expected %h", fails, pass, fails_expected));
+      if (status[3] !== (fails_expected != 0))
+        fail($sformatf("STATUS.BIST_FAIL is %b after BIST run %0d", status[3], pass));
       if (status[1])
         fail($sformatf("STATUS.BIST_BUSY still set with BIST_DONE in BIST run %0d", pass));
     end
+
+    // The memories leave the BIST fault-free, because line traffic follows.
+    memory_fault_pkg::faulty = '0;
+
+    reading_after_reset(4, 1'b0);
+    reading_after_reset(5, 1'b1);
     test_mbist_mode <= 1'b0;
+  endtask
+
+  // A core reset with pos_rst_n high, then one reading sampled at the given pos_clk edge after the
+  // core has left reset. The position side leaves reset at the second edge and pos_run rises at the
+  // fourth, so the reading of the fourth edge must be dropped and that of the fifth logged. With no
+  // reading taken since the reset, the row start logs nothing and the entry stays invalid. The core
+  // reset that follows the BIST clears the entry again.
+  task automatic reading_after_reset(int edge_number, bit taken);
+    localparam logic [5:0] RESTART_LINE = 6'd21;
+    localparam logic [15:0] ADDR_STALE_A_LO = 16'h0024;
+    logic [31:0] along;
+    logic [31:0] saved_along;
+    logic [31:0] saved_yaw;
+    logic [11:0] saved_row_line;
+    logic [31:0] data;
+
+    int unsigned held_index [4][$];
+    logic [5:0] held_number [4][$];
+    int held_words [4][$];
+
+    // Lines that wait for the end of bist mode are held back, so that they reach the design after
+    // the BIST's own core reset, as they would without this test.
+    for (int k = 0; k < 4; k++) begin
+      held_index[k] = line_queue_index[k];
+      held_number[k] = line_queue_number[k];
+      held_words[k] = line_queue_words[k];
+      line_queue_index[k].delete();
+      line_queue_number[k].delete();
+      line_queue_words[k].delete();
+    end
+    while (reg_busy || reg_queue.size() > 0)
+      tick();
+    test_mbist_mode <= 1'b0;
+
+    saved_along = reading_along;
+    saved_yaw = reading_yaw;
+    saved_row_line = sen_row_line;
+    along = 32'h1357_0000 + 32'(edge_number);
+
+    // core reset
+    rst_n <= 1'b0;
+    repeat (8)
+      tick();
+    rst_n <= 1'b1;
+
+    // A request made after edge N is presented at the next fall of pos_clk and sampled at edge N + 1.
+    fork
+      begin
+        repeat (2)
+          @(posedge clk);
+        repeat (edge_number - 1)
+          @(posedge pos_clk);
+        reading_along = along;
+        reading_yaw = ~along;
+        readings_requested++;
+      end
+    join_none
+
+    // row A start
+    repeat (40)
+      tick();
+    sen_row_start <= 2'b01;
+    sen_row_line <= {6'd0, RESTART_LINE};
+    tick();
+    sen_row_start <= '0;
+    repeat (4)
+      tick();
+
+    // entry, valid and stale bits
+    soft_checks = 1'b1;
+    reg_read(ADDR_VALID, data);
+    if (data[RESTART_LINE] !== taken)
+      fail($sformatf("valid bit %b after a reading at pos_clk edge %0d after a core reset", data[RESTART_LINE],
+                     edge_number));
+    if (taken) begin
+      reg_read(ADDR_LOG + 16'({RESTART_LINE, 1'b0}), data);
+      if (data !== along)
+        fail($sformatf("log entry %h after a reading at pos_clk edge %0d after a core reset, expected %h", data,
+                       edge_number, along));
+      reg_read(ADDR_STALE_A_LO, data);
+      if (data[RESTART_LINE] !== 1'b0)
+        fail($sformatf("stale bit set after a reading at pos_clk edge %0d after a core reset", edge_number));
+    end
+    soft_checks = 1'b0;
+
+    // back to bist mode, with the waiting lines
+    reading_along = saved_along;
+    reading_yaw = saved_yaw;
+    sen_row_line <= saved_row_line;
+    test_mbist_mode <= 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      line_queue_index[k] = held_index[k];
+      line_queue_number[k] = held_number[k];
+      line_queue_words[k] = held_words[k];
+    end
   endtask
 
   // One line period
@@ -684,7 +1032,7 @@ module urbania_tds_tb;
             readings_requested++;
           end
           if (event_code == EVENT_OUT_HOLD)
-            out_hold_until = cycle + 6 * LINE_WORDS;
+            out_hold_until = cycle + 6 * PERIOD_CYCLES;
           if (event_code == EVENT_OUT_TOGGLE_ON) begin
             out_toggle = 1'b1;
             out_toggle_start = cycle;
@@ -765,7 +1113,9 @@ module urbania_tds_tb;
   // Position side: readings, and the position reset with a reading in the first cycle after it
   always @(negedge pos_clk) begin
     pos_valid <= 1'b0;
-    if (pos_reset_request) begin
+    if (stream_active)
+      stream_reading();
+    else if (pos_reset_request) begin
       pos_reset_request = 1'b0;
       pos_rst_n <= 1'b0;
       pos_release_time = $realtime + 10.0 * 1us;
@@ -820,6 +1170,1437 @@ module urbania_tds_tb;
     tick();
   endtask
 
+  // Position resets in mid-stream
+  function automatic realtime clk_period();
+    return clk_period_ns * 1ns;
+  endfunction
+
+  function automatic realtime pos_period();
+    return pos_period_ns * 1ns;
+  endfunction
+
+  // A reading presented this long before a row start has entered the FIFO 16 core cycles ahead of it.
+  function automatic realtime reading_lead();
+    return 16.0 * clk_period() + pos_period();
+  endfunction
+
+  function automatic realtime next_pos_edge(realtime after);
+    realtime edge_time;
+    edge_time = last_pos_edge;
+    while (edge_time <= after)
+      edge_time += pos_period();
+    return edge_time;
+  endfunction
+
+  // Just before a pos_clk edge, chosen so that the clk edge after the second pos_clk edge that follows
+  // comes early or late. The restart is then seen at both phases of the two clocks.
+  function automatic realtime rise_before_edge(realtime after, bit early);
+    realtime edge_time;
+    realtime offset;
+    edge_time = next_pos_edge(after);
+    offset = edge_time + pos_period() - stream_first_row_start;
+    offset -= $floor(offset / clk_period()) * clk_period();
+    if ((offset > 0.5 * clk_period()) != early)
+      edge_time += pos_period();
+    return edge_time - 1.3 * 1ns;
+  endfunction
+
+  function automatic realtime stream_row_start(int period);
+    return stream_first_row_start + real'(period * PERIOD_CYCLES) * clk_period();
+  endfunction
+
+  function automatic void plan_pulse(realtime fall, realtime width, int pattern, realtime quiet_until);
+    pulse_t pulse;
+    pulse.fall = fall;
+    pulse.rise = fall + width;
+    pulse.third_clk = 0.0;
+    pulse.third_pos = 0.0;
+    pulse.pattern = pattern;
+    pulse.quiet_until = quiet_until;
+    pulse_plan.push_back(pulse);
+  endfunction
+
+  function automatic logic [15:0] log_address(int row, int line, int half);
+    return ADDR_LOG + 16'(128 * row + 2 * (line % 64) + half);
+  endfunction
+
+  function automatic logic [15:0] stale_address(int row, int line);
+    return ADDR_STALE + 16'(2 * row + (line % 64) / 32);
+  endfunction
+
+  function automatic logic [31:0] line_position(int row, logic [31:0] line);
+    return setting_origin + line * setting_out_pitch + setting_offset[row];
+  endfunction
+
+  function automatic bit not_before(logic [31:0] a, logic [31:0] b);
+    logic [31:0] difference;
+    difference = a - b;
+    return !difference[31];
+  endfunction
+
+  // Index of the lower entry of the interval that brackets a position, -1 below the first entry
+  function automatic int bracket_index(int row, logic [31:0] position);
+    int n;
+    n = -1;
+    foreach (log_entries[row][i])
+      if (not_before(position, log_entries[row][i].along))
+        n = i;
+    return n;
+  endfunction
+
+  function automatic bit lines_touch_stale(longint first, longint last, output bit unknown);
+    bit touched;
+    int n;
+    touched = 1'b0;
+    unknown = 1'b0;
+    for (longint m = first; m <= last; m++)
+      for (int r = 0; r < 2; r++) begin
+        n = bracket_index(r, line_position(r, 32'(m)));
+        if (n < 0 || n + 1 >= log_entries[r].size())
+          unknown = 1'b1;
+        else if (log_entries[r][n].stale || log_entries[r][n + 1].stale)
+          touched = 1'b1;
+      end
+    return touched;
+  endfunction
+
+  // Pulses run from their own process, so that their edges fall between the bench's clock edges.
+  task automatic pulse_driver();
+    foreach (pulse_plan[i]) begin
+      pulse_t pulse;
+      pulse = pulse_plan[i];
+      #(pulse.fall - $realtime);
+      pulse.fall = $realtime;
+      pulses.push_back(pulse);
+      clk_edges_after_fall = 0;
+      restart_pending = 1'b1;
+      pos_rst_n = 1'b0;
+      #(pulse.rise - $realtime);
+      pos_rst_n = 1'b1;
+      pulses[pulses.size() - 1].rise = $realtime;
+      pos_edges_after_rise = 0;
+    end
+  endtask
+
+  always @(posedge clk)
+    if (stream_active) begin
+      if (pulses.size() > 0 && pulses[pulses.size() - 1].third_clk == 0.0) begin
+        clk_edges_after_fall++;
+        if (clk_edges_after_fall == 3)
+          pulses[pulses.size() - 1].third_clk = $realtime;
+      end
+      if (sen_row_start != 2'b00) begin
+        previous_row_start_at = row_start_at;
+        row_start_at = $realtime;
+      end
+    end
+
+  always @(posedge pos_clk) begin
+    last_pos_edge = $realtime;
+    if (stream_active) begin
+      if (pos_rst_n) begin
+        pos_edges_after_rise++;
+        if (restart_pending && pos_edges_after_rise == 3) begin
+          pulses[pulses.size() - 1].third_pos = $realtime;
+          restart_pending = 1'b0;
+        end
+      end
+      if (pos_valid) begin
+        reading_t reading;
+        reading.at = $realtime;
+        reading.along = pos_along;
+        reading.yaw = pos_yaw;
+        reading.takeable = !restart_pending;
+        readings.push_back(reading);
+      end
+    end
+  end
+
+  // The stage moves on steadily, so every reading is unique and tells when it was presented.
+  function automatic void stream_reading();
+    realtime edge_at;
+    int edge_after_rise;
+    bit present;
+    logic [31:0] along_step;
+
+    edge_at = $realtime + 0.5 * pos_period();
+    reading_count++;
+    present = reading_count % 11 != 7;
+    if (pulses.size() > 0 && pulses[pulses.size() - 1].pattern != READINGS_STEADY
+        && edge_at < pulses[pulses.size() - 1].quiet_until) begin
+      if (!pos_rst_n)
+        edge_after_rise = pulses[pulses.size() - 1].rise < edge_at ? 1 : 0;
+      else
+        edge_after_rise = pos_edges_after_rise + 1;
+      if (edge_after_rise > 0)
+        present = pulses[pulses.size() - 1].pattern == READINGS_EDGES_1_2 ? edge_after_rise <= 2
+                                                                          : edge_after_rise == 3;
+    end
+    if (!present)
+      return;
+
+    along_step = 32'(longint'($floor((edge_at - stream_first_row_start) / clk_period() * real'(stream_pitch)
+                                     / real'(PERIOD_CYCLES))));
+    pos_valid <= 1'b1;
+    pos_along <= stream_along + along_step;
+    pos_yaw <= stream_yaw + 32'(reading_count % 7) - 32'd3;
+  endfunction
+
+  function automatic void stream_word();
+    if (stream_words % LINE_WORDS == 0) begin
+      if (!seen_out_sol)
+        fail($sformatf("out_sol low on word 0 of output line %0d after the position resets", stream_lines));
+      if (stream_last_sol >= 0 && cycle - stream_last_sol > stream_widest_gap)
+        stream_widest_gap = cycle - stream_last_sol;
+      stream_last_sol = cycle;
+      stream_lines++;
+    end
+    else if (seen_out_sol)
+      fail($sformatf("out_sol on word %0d of an output line after the position resets", stream_words % LINE_WORDS));
+    stream_words++;
+  endfunction
+
+  function automatic string entry_name(int row, int line);
+    return $sformatf("row %s entry %0d", row == 0 ? "A" : "B", line % 64);
+  endfunction
+
+  // Judges one row start's entries against the pulses and readings seen at the ports.
+  function automatic void judge_entry(entry_check_t check);
+    realtime lead;
+    realtime taken_from;
+    int last_pulse;
+    bit certain;
+    bit possible;
+    realtime newest_due;
+    string verdict;
+    string rule;
+
+    lead = reading_lead();
+    last_pulse = -1;
+    foreach (pulses[i])
+      if (pulses[i].third_clk != 0.0 && pulses[i].third_clk <= check.at)
+        last_pulse = i;
+    taken_from = -1.0e12;
+    if (last_pulse >= 0)
+      taken_from = pulses[last_pulse].third_pos != 0.0 ? pulses[last_pulse].third_pos : 1.0e12;
+
+    certain = 1'b0;
+    possible = 1'b0;
+    newest_due = -1.0e12;
+    foreach (readings[i])
+      if (readings[i].takeable && readings[i].at >= taken_from && readings[i].at < check.at) begin
+        if (readings[i].at >= check.previous_at - lead)
+          possible = 1'b1;
+        if (readings[i].at + lead <= check.at) begin
+          newest_due = readings[i].at;
+          if (readings[i].at >= check.previous_at)
+            certain = 1'b1;
+        end
+      end
+
+    for (int r = 0; r < 2; r++) begin
+      entry_t entry;
+      entry_t previous;
+      logic [31:0] stale_bits;
+      int found;
+
+      entry.line = check.line;
+      entry.along = reg_done_data[check.along_tag[r]];
+      entry.yaw = reg_done_data[check.yaw_tag[r]];
+      stale_bits = reg_done_data[check.stale_tag[r]];
+      entry.stale = stale_bits[check.line % 32];
+      previous = log_entries[r][log_entries[r].size() - 1];
+
+      if (entry.stale) begin
+        if (certain)
+          fail($sformatf("%s is stale, but a reading was taken at least %0.1f ns before its row start",
+                         entry_name(r, check.line), lead));
+        if (entry.along !== previous.along + last_pitch[r] || entry.yaw !== previous.yaw)
+          fail($sformatf("%s is stale with along %h yaw %h, expected along %h yaw %h",
+                         entry_name(r, check.line), entry.along, entry.yaw, previous.along + last_pitch[r],
+                         previous.yaw));
+      end
+      else begin
+        found = -1;
+        foreach (readings[i])
+          if (readings[i].along == entry.along && readings[i].yaw == entry.yaw)
+            found = i;
+        if (found < 0)
+          fail($sformatf("%s is good with along %h yaw %h, which no single reading carried",
+                         entry_name(r, check.line), entry.along, entry.yaw));
+        if (!readings[found].takeable || readings[found].at < taken_from)
+          fail($sformatf("%s logs as good the reading presented at %0.1f ns, before or during a position reset",
+                         entry_name(r, check.line), readings[found].at));
+        if (!possible)
+          fail($sformatf("%s logs as good the reading presented at %0.1f ns, but no reading is due since its last row start",
+                         entry_name(r, check.line), readings[found].at));
+        if (readings[found].at < newest_due || readings[found].at >= check.at)
+          fail($sformatf("%s logs the reading presented at %0.1f ns, but the newest one due is from %0.1f ns",
+                         entry_name(r, check.line), readings[found].at, newest_due));
+        if (!previous.stale)
+          last_pitch[r] = entry.along - previous.along;
+      end
+      log_entries[r].push_back(entry);
+    end
+
+    if (certain) begin
+      good_entries++;
+      rule = "must be good";
+    end
+    else if (!possible) begin
+      stale_entries++;
+      rule = "must be stale";
+    end
+    else begin
+      free_entries++;
+      rule = "either";
+    end
+    verdict = log_entries[0][log_entries[0].size() - 1].stale ? "stale" : "good";
+    $display("bench: row start at %0.1f ns logs entry %0d %s (%s)", check.at, check.line % 64, verdict, rule);
+  endfunction
+
+  function automatic void judge_flags(flag_read_t read);
+    bit touched;
+    bit unknown;
+
+    touched = lines_touch_stale(read.first_line, read.last_line, unknown);
+    if (touched && (read.flags & FLAG_STALE) == 0)
+      fail($sformatf("FLAGS %h: STALE clear, but an output line from %0d to %0d touches a stale entry", read.flags,
+                     read.first_line, read.last_line));
+    if (!touched && !unknown && (read.flags & FLAG_STALE) != 0)
+      fail($sformatf("FLAGS %h: STALE set, but no output line from %0d to %0d touches a stale entry", read.flags,
+                     read.first_line, read.last_line));
+    if (touched)
+      stale_raised_checks++;
+    else if (!unknown)
+      stale_quiet_checks++;
+  endfunction
+
+  // FLAGS is read and STALE cleared right after each output line starts, so that every read
+  // covers the lines started since the one before. The next line cannot start for a line period,
+  // and these transfers go ahead of the queued log reads to stay well inside that time.
+  function automatic void start_poll();
+    if (polling || flags_pending)
+      return;
+    polling = 1'b1;
+    poll_has_base = 1'b0;
+    poll_started = cycle;
+    poll_tag = reg_push(1'b0, ADDR_LINE_COUNT, '0, 1'b0, '0, "LINE_COUNT", 1'b1);
+  endfunction
+
+  function automatic void poll_step();
+    logic [31:0] value;
+
+    if (polling && reg_done_data.exists(poll_tag)) begin
+      value = reg_done_data[poll_tag];
+      if (!poll_has_base) begin
+        poll_base = value;
+        poll_has_base = 1'b1;
+      end
+      else if (value != poll_base) begin
+        void'(reg_push(1'b1, ADDR_FLAGS, FLAG_STALE, 1'b0, '0, "STALE clear", 1'b1));
+        flags_tag = reg_push(1'b0, ADDR_FLAGS, '0, 1'b0, '0, "FLAGS", 1'b1);
+        started_line = value;
+        polling = 1'b0;
+        flags_pending = 1'b1;
+      end
+      if (polling) begin
+        if (cycle - poll_started > STREAM_MAX_LINE_GAP)
+          polling = 1'b0;
+        else
+          poll_tag = reg_push(1'b0, ADDR_LINE_COUNT, '0, 1'b0, '0, "LINE_COUNT", 1'b1);
+      end
+    end
+
+    if (flags_pending && reg_done_data.exists(flags_tag)) begin
+      flag_read_t read;
+      flags_pending = 1'b0;
+      read.flags = reg_done_data[flags_tag];
+      if ((read.flags & FLAG_POS_OVERFLOW) != 0)
+        fail($sformatf("FLAGS %h: POS_OVERFLOW with one reading per pos_clk cycle at most", read.flags));
+      read.first_line = armed_line + 1;
+      read.last_line = longint'(started_line);
+      if (flags_armed)
+        flag_reads.push_back(read);
+      flags_armed = 1'b1;
+      armed_line = longint'(started_line);
+    end
+  endfunction
+
+  // Flag reads are judged once every entry logged so far has been read back, since the lines
+  // they cover may bracket an entry logged just before them.
+  function automatic void stream_collect();
+    while (entry_checks.size() > 0 && reg_done_data.exists(entry_checks[0].stale_tag[1]))
+      judge_entry(entry_checks.pop_front());
+    poll_step();
+    while (flag_reads.size() > 0 && entry_checks.size() == 0)
+      judge_flags(flag_reads.pop_front());
+  endfunction
+
+  task automatic stream_period(int s, int line);
+    for (int pc = 0; pc < PERIOD_CYCLES; pc++) begin
+      case (pc)
+        0: start_poll();
+        40: begin
+          sen_row_start <= 2'b11;
+          sen_row_line <= {6'(line), 6'(line)};
+        end
+        41: sen_row_start <= '0;
+        48: begin
+          entry_check_t check;
+          if (row_start_at != stream_row_start(s))
+            fail($sformatf("row start at %0.1f ns, planned for %0.1f ns", row_start_at, stream_row_start(s)));
+          check.line = line;
+          check.at = row_start_at;
+          check.previous_at = s == 0 ? -1.0e12 : previous_row_start_at;
+          for (int r = 0; r < 2; r++) begin
+            check.along_tag[r] = reg_push(1'b0, log_address(r, line, 0), '0, 1'b0, '0, "LOG along", 1'b0);
+            check.yaw_tag[r] = reg_push(1'b0, log_address(r, line, 1), '0, 1'b0, '0, "LOG yaw", 1'b0);
+            check.stale_tag[r] = reg_push(1'b0, stale_address(r, line), '0, 1'b0, '0, "STALE bits", 1'b0);
+          end
+          entry_checks.push_back(check);
+          for (int k = 0; k < 4; k++) begin
+            line_queue_index[k].push_back(lines_sent[k]);
+            line_queue_number[k].push_back(lines_sent[k][5:0]);
+            line_queue_words[k].push_back(SENSOR_WORDS);
+            lines_sent[k]++;
+          end
+        end
+        default: ;
+      endcase
+      tick();
+      stream_collect();
+    end
+  endtask
+
+  function automatic string phase_text(realtime at);
+    realtime clk_phase;
+    realtime pos_phase;
+    clk_phase = at - stream_first_row_start;
+    clk_phase -= $floor(clk_phase / clk_period()) * clk_period();
+    pos_phase = at - last_pos_edge;
+    pos_phase -= $floor(pos_phase / pos_period()) * pos_period();
+    return $sformatf("%0.1f ns after clk, %0.1f ns after pos_clk", clk_phase, pos_phase);
+  endfunction
+
+  // Lines flow on, with a reading on most pos_clk cycles, while pos_rst_n alone is pulsed.
+  task automatic position_reset_stream();
+    int line;
+    realtime at;
+    logic [31:0] data;
+
+    line = int'(lines_sent[0]);
+    for (int k = 1; k < 4; k++)
+      if (lines_sent[k] != lines_sent[0])
+        fail("the bands end the vectors on different lines");
+    reg_read(ADDR_ORIGIN, setting_origin);
+    reg_read(ADDR_OUT_PITCH, setting_out_pitch);
+    reg_read(ADDR_OFFSET_A, setting_offset[0]);
+    reg_read(ADDR_OFFSET_B, setting_offset[1]);
+
+    // the last entries of the vectors
+    for (int back = STREAM_HISTORY; back >= 1; back--)
+      for (int r = 0; r < 2; r++) begin
+        entry_t entry;
+        entry.line = line - back;
+        reg_read(log_address(r, line - back, 0), entry.along);
+        reg_read(log_address(r, line - back, 1), entry.yaw);
+        reg_read(stale_address(r, line - back), data);
+        entry.stale = data[(line - back) % 32];
+        if (entry.stale && back <= 2)
+          fail($sformatf("%s is stale, so the stream has no good pitch to start from", entry_name(r, line - back)));
+        log_entries[r].push_back(entry);
+      end
+    stream_pitch = log_entries[0][STREAM_HISTORY - 1].along - log_entries[0][STREAM_HISTORY - 2].along;
+    for (int r = 0; r < 2; r++)
+      last_pitch[r] = log_entries[r][STREAM_HISTORY - 1].along - log_entries[r][STREAM_HISTORY - 2].along;
+    stream_along = log_entries[0][STREAM_HISTORY - 1].along + stream_pitch;
+    stream_yaw = log_entries[0][STREAM_HISTORY - 1].yaw;
+
+    stream_start = $realtime;
+    stream_first_row_start = stream_start + 40.5 * clk_period();
+
+    // shortest pulse, row start on the third clk edge after the fall
+    at = stream_row_start(2);
+    plan_pulse(at - 2.0 * clk_period() - 0.3 * 1ns, 50.0 * 1ns, READINGS_STEADY, 0.0);
+
+    // row start on the second clk edge after the fall
+    at = stream_row_start(5);
+    plan_pulse(at - 2.0 * clk_period() + 0.3 * 1ns, 56.2 * 1ns, READINGS_STEADY, 0.0);
+
+    // fall just after a pos_clk edge
+    at = stream_row_start(8);
+    plan_pulse(next_pos_edge(at - 3.0 * clk_period() - pos_period()) + 0.2 * 1ns, 75.0 * 1ns, READINGS_STEADY, 0.0);
+
+    // two row starts inside one pulse
+    at = stream_row_start(11);
+    plan_pulse(at - 60.0 * clk_period() - 4.6 * 1ns, 250.0 * clk_period() + 11.9 * 1ns, READINGS_STEADY, 0.0);
+
+    // readings on the first two pos_clk edges after the rise only
+    at = stream_row_start(16);
+    plan_pulse(rise_before_edge(at - 20.0 * clk_period(), 1'b1) - 200.0 * 1ns, 200.0 * 1ns, READINGS_EDGES_1_2,
+               at + clk_period());
+
+    // one reading, on the third pos_clk edge after the rise
+    at = stream_row_start(19);
+    plan_pulse(rise_before_edge(at - 40.0 * clk_period(), 1'b1) - 203.3 * 1ns, 203.3 * 1ns, READINGS_EDGE_3,
+               at + clk_period());
+
+    // two pulses before one row start
+    at = stream_row_start(22);
+    plan_pulse(at - 100.0 * clk_period() - 1.1 * 1ns, 50.0 * 1ns, READINGS_STEADY, 0.0);
+    plan_pulse(next_pos_edge(at - 52.0 * clk_period()) - 0.2 * 1ns, 62.5 * 1ns, READINGS_STEADY, 0.0);
+
+    // fall just before a pos_clk edge
+    at = stream_row_start(25);
+    plan_pulse(next_pos_edge(at - 4.0 * clk_period()) - 0.2 * 1ns, 50.0 * 1ns, READINGS_STEADY, 0.0);
+
+    // restart close to the row start
+    at = stream_row_start(28);
+    plan_pulse(at - 15.0 * clk_period() - 5.5 * 1ns, 100.7 * 1ns, READINGS_STEADY, 0.0);
+
+    // fall mid-cycle
+    at = stream_row_start(31);
+    plan_pulse(at - 3.0 * clk_period() - 5.0 * 1ns, 50.0 * 1ns, READINGS_STEADY, 0.0);
+
+    // fall just after the row start
+    at = stream_row_start(34);
+    plan_pulse(at + 2.5 * 1ns, 80.0 * 1ns, READINGS_STEADY, 0.0);
+
+    // the two restart cases again, at the other phase of the clocks
+    at = stream_row_start(37);
+    plan_pulse(rise_before_edge(at - 20.0 * clk_period(), 1'b0) - 137.2 * 1ns, 137.2 * 1ns, READINGS_EDGES_1_2,
+               at + clk_period());
+    at = stream_row_start(40);
+    plan_pulse(rise_before_edge(at - 40.0 * clk_period(), 1'b0) - 50.0 * 1ns, 50.0 * 1ns, READINGS_EDGE_3,
+               at + clk_period());
+
+    foreach (pulse_plan[i])
+      $display("bench: position reset %0d falls %s, rises %s, low for %0.1f ns", i, phase_text(pulse_plan[i].fall),
+               phase_text(pulse_plan[i].rise), pulse_plan[i].rise - pulse_plan[i].fall);
+
+    stream_active = 1'b1;
+    fork
+      pulse_driver();
+    join_none
+    for (int s = 0; s < STREAM_PERIODS; s++)
+      stream_period(s, line + s);
+    while (reg_busy || reg_queue.size() > 0 || entry_checks.size() > 0 || flag_reads.size() > 0 || polling
+           || flags_pending || out_idle_cycles < DRAIN_CYCLES) begin
+      tick();
+      stream_collect();
+    end
+
+    if (pulses.size() != pulse_plan.size())
+      fail($sformatf("%0d of %0d position resets applied", pulses.size(), pulse_plan.size()));
+    if (stream_words % LINE_WORDS != 0)
+      fail($sformatf("the last output line after the position resets ends after %0d words",
+                     stream_words % LINE_WORDS));
+    if (stream_lines < STREAM_PERIODS - 2)
+      fail($sformatf("%0d output lines for %0d input lines around the position resets", stream_lines,
+                     STREAM_PERIODS));
+    if (stream_widest_gap > STREAM_MAX_LINE_GAP)
+      fail($sformatf("output line starts up to %0d cycles apart around the position resets", stream_widest_gap));
+    if (stale_entries == 0 || good_entries == 0 || stale_raised_checks == 0 || stale_quiet_checks == 0)
+      fail($sformatf("position resets: %0d entries must be stale, %0d good, STALE seen raised %0d and clear %0d times",
+                     stale_entries, good_entries, stale_raised_checks, stale_quiet_checks));
+    $display("bench: %0d position resets, %0d entries that must be stale, %0d good, %0d either way", pulses.size(),
+             stale_entries, good_entries, free_entries);
+    $display("bench: STALE raised in %0d reads and clear in %0d, %0d output lines, line starts at most %0d cycles apart",
+             stale_raised_checks, stale_quiet_checks, stream_lines, stream_widest_gap);
+  endtask
+
+  // Traffic of the phases: a reading traffic_lead cycles before each row start, both rows at cycle 40
+  // of the line period and one line queued on every band at cycle 48, numbered like the rows.
+  function automatic int traffic_reading_cycle();
+    return ((40 - traffic_lead) % traffic_period + traffic_period) % traffic_period;
+  endfunction
+
+  function automatic logic [31:0] traffic_position(int unsigned line);
+    return traffic_along + 32'(line - traffic_first) * traffic_pitch;
+  endfunction
+
+  function automatic void traffic_step();
+    if (traffic_readings && traffic_pc == traffic_reading_cycle()) begin
+      reading_along = traffic_position(traffic_line + (traffic_lead > 40 ? 1 : 0));
+      reading_yaw = '0;
+      readings_requested++;
+    end
+    if (traffic_pc == 40) begin
+      sen_row_start <= 2'b11;
+      sen_row_line <= {2{6'(traffic_line)}};
+    end
+    if (traffic_pc == 41)
+      sen_row_start <= '0;
+    if (traffic_pc == 48)
+      for (int k = 0; k < 4; k++) begin
+        line_queue_index[k].push_back(lines_sent[k]);
+        line_queue_number[k].push_back(lines_sent[k][5:0]);
+        line_queue_words[k].push_back(SENSOR_WORDS);
+        lines_sent[k]++;
+      end
+    traffic_pc++;
+    if (traffic_pc == traffic_period) begin
+      traffic_pc = 0;
+      traffic_line++;
+    end
+  endfunction
+
+  task automatic wait_traffic_cycle(int unsigned line, int pc);
+    while (traffic_line != line || traffic_pc != pc)
+      tick();
+  endtask
+
+  // Port checks of the phases, on the values of the cycle that just ended
+  function automatic void phase_watch();
+    if (seen_out_valid)
+      phase_last_valid = cycle;
+    if (seen_out_valid && phase_first_valid < 0)
+      phase_first_valid = cycle;
+    if (seen_sen_ready != 4'b0 && phase_first_ready < 0)
+      phase_first_ready = cycle;
+    if (watch_bist_ready && seen_sen_ready != 4'b0)
+      fail($sformatf("Sensor words in bist mode: senK_ready %b %0d cycles after a core reset of %0d cycles with test_mbist_mode high",
+                     seen_sen_ready, cycle - reset_rise, reset_width));
+    if (words_forbidden && seen_out_valid)
+      fail($sformatf("%s: out_valid", forbidden_rule));
+  endfunction
+
+  function automatic void phase_word();
+    if (seen_out_sol) begin
+      if (phase_word_index != 0 && phase_word_index != LINE_WORDS && !phase_cut_allowed)
+        fail($sformatf("out_sol on word %0d of an output line", phase_word_index));
+      if (phase_last_sol >= 0 && cycle - phase_last_sol > phase_widest_gap)
+        phase_widest_gap = cycle - phase_last_sol;
+      if (phase_first_sol < 0)
+        phase_first_sol = cycle;
+      phase_last_sol = cycle;
+      phase_starts++;
+      phase_word_index = 0;
+      phase_current.sol = cycle;
+      phase_current.m_tag = phase_track_m ? reg_push(1'b0, ADDR_LINE_COUNT, '0, 1'b0, '0, "LINE_COUNT", 1'b1) : 0;
+    end
+    else if (phase_word_index == 0 || phase_word_index == LINE_WORDS) begin
+      fail("out_sol low on word 0 of an output line");
+      return;
+    end
+    phase_current.words[phase_word_index] = seen_out_data;
+    phase_word_index++;
+    if (phase_word_index == LINE_WORDS) begin
+      phase_lines++;
+      if (phase_track_m)
+        phase_finished.push_back(phase_current);
+    end
+  endfunction
+
+  // Output lines are judged once the LINE_COUNT read made at their out_sol is back.
+  always @(negedge clk)
+    if (phase_active)
+      phase_collect();
+
+  function automatic void phase_collect();
+    while (phase_finished.size() > 0 && reg_done_data.exists(phase_finished[0].m_tag)) begin
+      phase_out_t line;
+      line = phase_finished.pop_front();
+      if (phase_name == "write hold")
+        judge_hold_line(line, reg_done_data[line.m_tag]);
+      else if (phase_name == "east stall")
+        judge_stall_line(line, reg_done_data[line.m_tag]);
+    end
+  endfunction
+
+  // A phase begins with a core reset and empty sensor queues. Every band counts on from the same
+  // multiple of 64 as the rows, so the phase's first line is number 0.
+  task automatic phase_begin(string name);
+    int unsigned line;
+
+    // A phase that failed may leave bist mode on, and a reset in bist mode is a case of its own.
+    traffic_on = 1'b0;
+    test_mbist_mode <= 1'b0;
+    while (reg_busy || reg_queue.size() > 0)
+      tick();
+    repeat (BIST_REST_CYCLES)
+      tick();
+    phase_active = 1'b1;
+    phase_failed = 1'b0;
+    phase_name = name;
+    $display("bench: phase %s", name);
+    out_hold_until = -1;
+    out_toggle = 1'b0;
+    sensor_gap = 0;
+    smooth_scene = 1'b0;
+    line = 0;
+    for (int k = 0; k < 4; k++) begin
+      line_queue_index[k].delete();
+      line_queue_number[k].delete();
+      line_queue_words[k].delete();
+      word_pointer[k] = 0;
+      sensor_wait[k] = 0;
+      if (lines_sent[k] > line)
+        line = lines_sent[k];
+    end
+    line = (line + 63) / 64 * 64;
+    for (int k = 0; k < 4; k++)
+      lines_sent[k] = line;
+
+    rst_n <= 1'b0;
+    repeat (8)
+      tick();
+    rst_n <= 1'b1;
+    repeat (4)
+      tick();
+    ctrl_shadow = '0;
+    phase_word_index = LINE_WORDS;
+    phase_starts = 0;
+    phase_lines = 0;
+    phase_first_sol = -1;
+    phase_last_sol = -1;
+    phase_widest_gap = 0;
+    phase_cut_allowed = 1'b0;
+    phase_track_m = 1'b0;
+    phase_finished.delete();
+    watch_bist_ready = 1'b0;
+    words_forbidden = 1'b0;
+
+    traffic_period = PERIOD_CYCLES;
+    traffic_pc = 0;
+    traffic_lead = 40;
+    traffic_readings = 1'b1;
+    traffic_line = line;
+    traffic_first = line;
+    traffic_along = 32'h2200_0000;
+    traffic_pitch = 32'd4096;
+  endtask
+
+  // The last phase leaves the block reset, idle and out of bist mode.
+  task automatic phase_end();
+    traffic_on = 1'b0;
+    while (reg_busy || reg_queue.size() > 0)
+      tick();
+    for (int k = 0; k < 4; k++) begin
+      line_queue_index[k].delete();
+      line_queue_number[k].delete();
+      line_queue_words[k].delete();
+      word_pointer[k] = 0;
+    end
+    test_mbist_mode <= 1'b0;
+    out_hold_until = -1;
+    sensor_gap = 0;
+    rst_n <= 1'b0;
+    repeat (8)
+      tick();
+    rst_n <= 1'b1;
+    repeat (8)
+      tick();
+    phase_active = 1'b0;
+  endtask
+
+  task automatic phase_settings(logic [31:0] origin, logic [31:0] out_pitch);
+    reg_write_now(ADDR_ORIGIN, origin);
+    reg_write_now(ADDR_OUT_PITCH, out_pitch);
+    reg_write_now(ADDR_CTRL, 32'h1);
+  endtask
+
+  task automatic wait_until_lines(int lines, int periods, string what);
+    longint started;
+    started = cycle;
+    while (phase_starts < lines && !phase_failed) begin
+      if (cycle - started > longint'(periods) * traffic_period) begin
+        fail($sformatf("%s: %0d output lines in %0d line periods, expected %0d", what, phase_starts, periods, lines));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  function automatic logic [15:0] valid_address(int row, int unsigned line);
+    return ADDR_VALID + 16'(2 * row + (line % 64) / 32);
+  endfunction
+
+  // Bist mode is entered while started words wait at the east port, and BIST_START is written while
+  // BIST_READY is 0.
+  task automatic bist_ready_phase();
+    localparam int HOLD_AFTER_MODE = 400;
+    logic [31:0] status;
+    longint mode_rise;
+    longint started;
+
+    phase_begin("bist with words at the east port");
+    phase_cut_allowed = 1'b1;
+    traffic_on = 1'b1;
+    phase_settings(traffic_position(traffic_first + 2) + traffic_pitch / 2, traffic_pitch);
+    wait_until_lines(3, 16, "output before bist mode");
+    if (phase_failed)
+      return;
+
+    // out_ready falls in mid-line, so that the FIFO fills and words wait at the port
+    while (phase_word_index != 40)
+      tick();
+    out_hold_until = cycle + 1000000;
+    repeat (50)
+      tick();
+    if (!seen_out_valid) begin
+      fail("no word waits at the east port after 50 cycles of out_ready low");
+      return;
+    end
+    traffic_on = 1'b0;
+    test_mbist_mode <= 1'b1;
+    mode_rise = cycle;
+    repeat (25)
+      tick();
+
+    reg_read(ADDR_STATUS, status);
+    if (status[4]) begin
+      fail($sformatf("Output in bist mode: STATUS %h shows BIST_READY while started words wait at the east port",
+                     status));
+      return;
+    end
+    reg_write_now(ADDR_CTRL, ctrl_shadow | 32'h2);
+    reg_read(ADDR_STATUS, status);
+    if (status[1] || status[2]) begin
+      fail($sformatf("CTRL.BIST_START and traffic: a start written while BIST_READY was 0 was taken (STATUS %h)", status));
+      return;
+    end
+    if (!seen_out_valid) begin
+      fail("the words at the east port were gone before the BIST_START write was judged");
+      return;
+    end
+
+    // the waiting words leave, and only then may BIST_READY rise
+    while (cycle - mode_rise < HOLD_AFTER_MODE)
+      tick();
+    out_hold_until = cycle;
+    started = cycle;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if (cycle - started > BIST_TIMEOUT) begin
+        fail("STATUS.BIST_READY never set after the words at the east port left");
+        return;
+      end
+    end while (!status[4]);
+    if (phase_last_valid >= cycle - READ_CYCLES) begin
+      fail($sformatf("Output in bist mode: BIST_READY read as 1 while a word was at the east port %0d cycles before",
+                     cycle - phase_last_valid));
+      return;
+    end
+    $display("bench: BIST_READY read as 1 %0d cycles after the last word left", cycle - phase_last_valid);
+    words_forbidden = 1'b1;
+    forbidden_rule = "Output in bist mode: a word at the east port after BIST_READY was read as 1";
+    repeat (200)
+      tick();
+  endtask
+
+  // A BIST run during which the sensors present lines, the rows start lines and test_mbist_mode
+  // falls. The datapath must rest until BIST has ended.
+  task automatic bist_mode_fall_phase();
+    localparam int TRAFFIC_DELAY = 1000;
+    localparam int MODE_FALL_DELAY = 300;
+    localparam int TRAFFIC_PERIODS = 6;
+    logic [31:0] status;
+    logic [31:0] valid_before [4];
+    logic [31:0] valid_after [4];
+    longint started;
+    longint busy_seen;
+    longint mode_fall;
+    int unsigned last_line;
+
+    phase_begin("test_mbist_mode falling during BIST");
+    traffic_on = 1'b1;
+    phase_settings(traffic_position(traffic_first + 2) + traffic_pitch / 2, traffic_pitch);
+    wait_until_lines(3, 16, "output before bist mode");
+    if (phase_failed)
+      return;
+    traffic_on = 1'b0;
+    test_mbist_mode <= 1'b1;
+    started = cycle;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if (cycle - started > BIST_TIMEOUT) begin
+        fail("STATUS.BIST_READY never set in bist mode");
+        return;
+      end
+    end while (!status[4]);
+
+    for (int i = 0; i < 4; i++)
+      reg_read(ADDR_VALID + 16'(i), valid_before[i]);
+    reg_write_now(ADDR_CTRL, ctrl_shadow | 32'h2);
+    started = cycle;
+    reg_read(ADDR_STATUS, status);
+    if (!status[1]) begin
+      fail($sformatf("STATUS %h after BIST_START with BIST_READY set, expected BIST_BUSY", status));
+      return;
+    end
+    phase_first_ready = -1;
+    phase_first_valid = -1;
+    repeat (TRAFFIC_DELAY)
+      tick();
+    traffic_pc = 0;
+    traffic_on = 1'b1;
+    repeat (MODE_FALL_DELAY)
+      tick();
+    test_mbist_mode <= 1'b0;
+    mode_fall = cycle;
+    last_line = traffic_line + TRAFFIC_PERIODS;
+    while (traffic_line < last_line)
+      tick();
+    traffic_on = 1'b0;
+    if (cycle - started > BIST_MIN_CYCLES - 1000) begin
+      fail("the row starts did not end well inside the BIST run");
+      return;
+    end
+
+    // Every STATUS read that shows BIST_BUSY extends the time in which the datapath must rest.
+    busy_seen = started;
+    do begin
+      repeat (64)
+        tick();
+      if (phase_failed)
+        return;
+      reg_read(ADDR_STATUS, status);
+      if (status[1])
+        busy_seen = cycle - READ_CYCLES;
+      if (cycle - started > BIST_TIMEOUT) begin
+        fail("STATUS.BIST_DONE never set after test_mbist_mode fell during BIST");
+        return;
+      end
+    end while (!status[2]);
+    if (phase_first_ready >= 0 && phase_first_ready <= busy_seen) begin
+      fail($sformatf("test_mbist_mode falling while BIST_BUSY: senK_ready high %0d cycles after the pin fell, while BIST still ran",
+                     phase_first_ready - mode_fall));
+      return;
+    end
+    if (phase_first_valid >= 0 && phase_first_valid <= busy_seen) begin
+      fail($sformatf("test_mbist_mode falling while BIST_BUSY: out_valid %0d cycles after the pin fell, while BIST still ran",
+                     phase_first_valid - mode_fall));
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_read(ADDR_VALID + 16'(i), valid_after[i]);
+      if (valid_after[i] !== valid_before[i]) begin
+        fail($sformatf("Row starts in bist mode: VALID %0d reads %h after BIST, %h before, so a row start was logged while BIST ran",
+                       i, valid_after[i], valid_before[i]));
+        return;
+      end
+    end
+    reg_read(ADDR_BIST_FAIL, status);
+    if (status != 0)
+      fail($sformatf("BIST_FAIL %h after a BIST run with fault-free memories", status));
+    $display("bench: BIST done %0d cycles after its start, with the pin low from cycle %0d of it", cycle - started,
+             TRAFFIC_DELAY + MODE_FALL_DELAY);
+  endtask
+
+  // Core resets of 1 to 6 cycles with test_mbist_mode high and a word waiting on every band, with
+  // BIST idle and with BIST running.
+  task automatic bist_reset_phase();
+    logic [31:0] status;
+    longint started;
+
+    phase_begin("core reset in bist mode");
+    test_mbist_mode <= 1'b1;
+    repeat (BIST_REST_CYCLES + 4)
+      tick();
+    for (int k = 0; k < 4; k++) begin
+      line_queue_index[k].push_back(lines_sent[k]);
+      line_queue_number[k].push_back(lines_sent[k][5:0]);
+      line_queue_words[k].push_back(SENSOR_WORDS);
+      lines_sent[k]++;
+    end
+    watch_bist_ready = 1'b1;
+
+    for (int width = 1; width <= 6 && !phase_failed; width++)
+      for (int running = 0; running <= 1 && !phase_failed; running++) begin
+        if (running) begin
+          started = cycle;
+          do begin
+            reg_read(ADDR_STATUS, status);
+            if (cycle - started > BIST_TIMEOUT) begin
+              fail("STATUS.BIST_READY never set in bist mode after a core reset");
+              return;
+            end
+          end while (!status[4]);
+          reg_write_now(ADDR_CTRL, 32'h2);
+          reg_read(ADDR_STATUS, status);
+          if (!status[1]) begin
+            fail($sformatf("STATUS %h after BIST_START, expected BIST_BUSY", status));
+            return;
+          end
+          repeat (100)
+            tick();
+        end
+        reset_width = width;
+        rst_n <= 1'b0;
+        repeat (width)
+          tick();
+        rst_n <= 1'b1;
+        reset_rise = cycle;
+        repeat (40)
+          tick();
+        reg_read(ADDR_STATUS, status);
+        if (status[1] || status[2])
+          fail($sformatf("A core reset during BIST: STATUS %h after the reset", status));
+      end
+    if (phase_failed)
+      return;
+    watch_bist_ready = 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (word_pointer[k] != 0 || line_queue_index[k].size() != 1)
+        fail($sformatf("band %0d took a sensor word in bist mode", k));
+    $display("bench: no senK_ready around 12 core resets of 1 to 6 cycles in bist mode");
+  endtask
+
+  task automatic bist_phases();
+    bist_ready_phase();
+    bist_mode_fall_phase();
+    bist_reset_phase();
+    phase_end();
+  endtask
+
+  // Rows start a line every line period with one reading 60 cycles before each start, and the core
+  // reset falls 40 cycles before row A's start of the fifth line. That start comes before the first
+  // reading since the reset, and output must still begin within a few lines.
+  task automatic reset_resume_phase(logic [31:0] pitch);
+    localparam int RESUME_PERIODS = 10;
+    localparam int RUN_PERIODS = 30;
+    int unsigned reset_line;
+    logic [31:0] data;
+    logic [31:0] flags;
+
+    phase_begin($sformatf("core reset before the first reading, pitch %0d", pitch));
+    traffic_lead = 60;
+    traffic_along = 32'h9000_0000;
+    traffic_pitch = pitch;
+    traffic_on = 1'b1;
+    reset_line = traffic_first + 4;
+    wait_traffic_cycle(reset_line, 0);
+    rst_n <= 1'b0;
+    repeat (3)
+      tick();
+    rst_n <= 1'b1;
+    reset_rise = cycle;
+    repeat (5)
+      tick();
+    reg_write_now(ADDR_ORIGIN, traffic_position(reset_line + 2) + pitch / 2);
+    reg_write_now(ADDR_OUT_PITCH, pitch);
+    reg_write_now(ADDR_CTRL, 32'h1);
+
+    wait_until_lines(1, RESUME_PERIODS, "Resets: output after a core reset");
+    if (phase_failed)
+      return;
+    $display("bench: first output line %0d cycles after the core reset", phase_first_sol - reset_rise);
+    wait_until_lines(RUN_PERIODS - RESUME_PERIODS - 2, RUN_PERIODS, "Resets: output after a core reset");
+    if (phase_failed)
+      return;
+    if (phase_widest_gap > 2 * traffic_period) begin
+      fail($sformatf("output line starts up to %0d cycles apart after the core reset", phase_widest_gap));
+      return;
+    end
+
+    // The row start before the first reading logs nothing, so its lines find no entry.
+    for (int r = 0; r < 2; r++) begin
+      reg_read(valid_address(r, reset_line), data);
+      if (data[reset_line % 32])
+        fail($sformatf("First entries after a core reset: row %s entry %0d is valid, but its row start came before the first reading",
+                       r == 0 ? "A" : "B", reset_line % 64));
+      for (int unsigned line = reset_line + 1; line <= reset_line + 4; line++) begin
+        reg_read(valid_address(r, line), data);
+        if (!data[line % 32])
+          fail($sformatf("row %s entry %0d is not valid after the first reading", r == 0 ? "A" : "B", line % 64));
+      end
+    end
+    reg_read(ADDR_FLAGS, flags);
+    if ((flags & FLAG_PAIR) == 0)
+      fail($sformatf("FLAGS %h without PAIR, although the lines of the row start before the first reading have no entry",
+                     flags));
+  endtask
+
+  task automatic reset_phases();
+    reset_resume_phase(32'd3000);
+    reset_resume_phase(32'd20000);
+    phase_end();
+  endtask
+
+  // Output line reference for the write hold phase
+  int unsigned hold_first = 0;
+  int hold_delay_from = 0;
+  logic [15:0] hold_delay = '0;
+  int hold_judged = 0;
+
+  function automatic int signed_distance(int from, int to);
+    int d;
+    d = (to - from) % 64;
+    if (d < 0)
+      d += 64;
+    return d >= 32 ? d - 64 : d;
+  endfunction
+
+  function automatic int cubic_weight(int phase, int tap);
+    case (tap)
+      0: return -phase * phase * phase + 32 * phase * phase - 256 * phase;
+      1: return 3 * phase * phase * phase - 80 * phase * phase + 8192;
+      2: return -3 * phase * phase * phase + 64 * phase * phase + 256 * phase;
+      default: return phase * phase * phase - 16 * phase * phase;
+    endcase
+  endfunction
+
+  // One band pixel from the stored lines, with S = 0: every tap is clamped to the band's window of
+  // newest_line and line_count as they stood at line_go.
+  function automatic int band_pixel(int band, logic [17:0] d, int unsigned newest, int count, int column);
+    logic [25:0] x;
+    logic [9:0] r;
+    int i;
+    int phase;
+    int lowest;
+    longint sum;
+    x = {d, 8'd0};
+    r = 10'((x + 26'd32768) >> 16);
+    i = int'(r[9:4]);
+    phase = int'(r[3:0]);
+    lowest = count - 1 < 30 ? count - 1 : 30;
+    sum = 4096;
+    for (int tap = 0; tap < 4; tap++) begin
+      int distance;
+      distance = signed_distance(int'(newest % 64), i - 1 + tap);
+      if (distance > 0)
+        distance = 0;
+      if (distance < -lowest)
+        distance = -lowest;
+      sum += longint'(cubic_weight(phase, tap)) * pixel(band, newest + distance, column);
+    end
+    sum = sum >>> 13;
+    return sum < 0 ? 0 : sum > 255 ? 255 : int'(sum);
+  endfunction
+
+  function automatic int seam_value(int a, int b, int j);
+    return a + (((b - a) * (2 * j + 1) + 32) >>> 6);
+  endfunction
+
+  // Band lines that may have been complete at line_go, which lies between go_from and go_to
+  function automatic void newest_candidates(int band, longint go_from, longint go_to, output int unsigned low,
+                                            output int unsigned high);
+    int unsigned line;
+    low = hold_first;
+    high = hold_first;
+    if (band_line_end[band].first(line))
+      do
+        if (line >= hold_first) begin
+          if (band_line_end[band][line] + 40 < go_from && line > low)
+            low = line;
+          if (band_line_end[band][line] + 3 <= go_to && line > high)
+            high = line;
+        end
+      while (band_line_end[band].next(line));
+  endfunction
+
+  function automatic void judge_hold_line(phase_out_t line, logic [31:0] m);
+    logic [17:0] d [4];
+    int unsigned low;
+    int unsigned high;
+    int unsigned chosen [4];
+    int expected [4][512];
+    longint go_from;
+    longint go_to;
+
+    go_from = line.sol - 40 - 20 * WORD_CYCLES;
+    go_to = line.sol - 6;
+    for (int k = 0; k < 4; k++) begin
+      int best_misses;
+      int best_column;
+      int best_got;
+      int best_expected;
+      int unsigned best_newest;
+      bit matched;
+
+      d[k] = 18'((hold_first + 4 + m) * 4096 + 2048 + (int'(m) >= hold_delay_from ? int'($signed(hold_delay)) : 0));
+      newest_candidates(k, go_from, go_to, low, high);
+      matched = 1'b0;
+      best_misses = 513;
+      for (int unsigned newest = low; newest <= high && !matched; newest++) begin
+        int misses;
+        int first_miss;
+        int got_first;
+        misses = 0;
+        first_miss = -1;
+        for (int c = 0; c < 512; c++)
+          expected[k][c] = band_pixel(k, d[k], newest, newest - hold_first + 1, c);
+        for (int t = 0; t < LINE_WORDS; t++) begin
+          int seam;
+          int w;
+          seam = t >= 104 ? (127 - t) / 8 : -1;
+          if (seam == k || seam + 1 == k)
+            continue;
+          w = (8 * k + t) % 128;
+          for (int p = 0; p < 4; p++)
+            if (int'(line.words[t][32 * k + 8 * p +: 8]) != expected[k][4 * w + p]) begin
+              if (first_miss < 0) begin
+                first_miss = 4 * w + p;
+                got_first = int'(line.words[t][32 * k + 8 * p +: 8]);
+              end
+              misses++;
+            end
+        end
+        if (misses == 0) begin
+          matched = 1'b1;
+          chosen[k] = newest;
+        end
+        else if (misses < best_misses) begin
+          best_misses = misses;
+          best_column = first_miss;
+          best_got = got_first;
+          best_expected = expected[k][first_miss];
+          best_newest = newest;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("Write hold: output line m=%0d band %0d column %0d is %0d, the stored lines give %0d (newest line %0d, %0d of the band's pixels differ)",
+                       m, k, best_column, best_got, best_expected, best_newest % 64, best_misses));
+        return;
+      end
+      for (int c = 0; c < 512; c++)
+        expected[k][c] = band_pixel(k, d[k], chosen[k], chosen[k] - hold_first + 1, c);
+    end
+
+    // seams from the bands' own values
+    for (int t = 104; t < LINE_WORDS; t++) begin
+      int seam;
+      seam = (127 - t) / 8;
+      for (int p = 0; p < 4; p++) begin
+        int j;
+        int v;
+        j = 4 * (t - 120 + 8 * seam) + p;
+        v = seam_value(expected[seam][480 + j], expected[seam + 1][j], j);
+        for (int k = seam; k <= seam + 1; k++)
+          if (int'(line.words[t][32 * k + 8 * p +: 8]) != v) begin
+            fail($sformatf("Write hold: output line m=%0d seam %0d column %0d is %0d in slot %0d, expected %0d",
+                           m, seam, j, int'(line.words[t][32 * k + 8 * p +: 8]), k, v));
+            return;
+          end
+      end
+    end
+    hold_judged++;
+  endfunction
+
+  // Each sensor word follows two idle cycles (four at 2 lanes), so a band line takes longer to write
+  // than an output line to read. The output stalls in line m until every band holds line K + 31
+  // (K the lowest tap of line m), and the delays move three lines down meanwhile. Line m + 1 then
+  // releases K + 31, and line m + 2 starts while K + 31 is still written, with its lowest tap at
+  // K - 1, which is clamped to K. K must stay stored until line m + 2 has read it.
+  task automatic hold_phase();
+    localparam int AFTER_LINES = 6;
+    logic [31:0] data;
+    int stalled_m;
+    int unsigned keep;
+    longint started;
+    bit holding;
+
+    phase_begin("write hold");
+    sensor_gap = 2 * WORD_CYCLES;
+    traffic_period = SENSOR_WORDS * (sensor_gap + 1);
+    traffic_along = 32'h6000_0000;
+    traffic_pitch = 32'd4096;
+    hold_first = traffic_first;
+    hold_delay_from = 1 << 30;
+    hold_judged = 0;
+    traffic_on = 1'b1;
+    phase_track_m = 1'b1;
+    phase_settings(traffic_position(hold_first + 4) + 32'd2048, traffic_pitch);
+
+    wait_until_lines(3, 16, "output before the stall");
+    while (phase_word_index < 20 && !phase_failed)
+      tick();
+    if (phase_failed)
+      return;
+    out_hold_until = cycle + 1000000;
+    reg_read(ADDR_LINE_COUNT, data);
+    stalled_m = int'(data);
+    keep = hold_first + 3 + stalled_m;
+
+    // The next line's parameters are computed by now, so only the line after it takes the new delays.
+    repeat (300)
+      tick();
+    hold_delay = 16'hD000;
+    hold_delay_from = stalled_m + 2;
+    for (int k = 0; k < 4; k++)
+      reg_write_now(ADDR_DELAY + 16'(k), {16'd0, hold_delay});
+
+    started = cycle;
+    do begin
+      holding = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (band_line_end[k].exists(keep + 31)) begin
+          fail($sformatf("Write hold: band %0d wrote line %0d (keep_line + 31) while the output stalled in the line that reads keep_line",
+                         k, (keep + 31) % 64));
+          return;
+        end
+        if (!band_line_end[k].exists(keep + 30) || cycle - band_last_accept[k] < traffic_period)
+          holding = 1'b0;
+      end
+      if (cycle - started > 80 * traffic_period) begin
+        fail("Write hold: the bands did not come to hold line keep_line + 31 while the output stalled");
+        return;
+      end
+      tick();
+    end while (!holding);
+    $display("bench: every band holds line %0d after %0d cycles of out_ready low", (keep + 31) % 64,
+             cycle - started);
+    out_hold_until = cycle;
+
+    while (hold_judged < stalled_m + 2 + AFTER_LINES && !phase_failed) begin
+      if (cycle - started > 200 * traffic_period) begin
+        fail($sformatf("%0d output lines judged after the stall, expected %0d", hold_judged, stalled_m + 2 + AFTER_LINES));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+    reg_read(ADDR_FLAGS, data);
+    if ((data & FLAG_CLAMP) == 0)
+      fail($sformatf("FLAGS %h without CLAMP after line m=%0d clamped its lowest tap", data, stalled_m + 2));
+    $display("bench: %0d output lines of the write hold phase match the stored lines, the stall in line m=%0d",
+             hold_judged, stalled_m);
+  endtask
+
+  // Output line reference for the east stall phase
+  localparam real STALL_TOLERANCE = 4.0;
+  int unsigned stall_first = 0;
+  bit stall_drained = 1'b0;
+  int stall_judged = 0;
+  int stall_wrong = 0;
+  int stall_right_after = 0;
+
+  // A line lies at its right ground position when every pixel is the scene at ORIGIN + m * OUT_PITCH
+  // within the interpolation error.
+  function automatic void judge_stall_line(phase_out_t line, logic [31:0] m);
+    real ground_line;
+    real error;
+    real worst;
+    int worst_slot;
+    int worst_word;
+
+    ground_line = real'(stall_first) + 6.5 + real'(m);
+    worst = 0.0;
+    for (int t = 0; t < LINE_WORDS; t++)
+      for (int k = 0; k < 4; k++)
+        for (int p = 0; p < 4; p++) begin
+          int column;
+          column = (32 * k + 4 * t) % 512 + p;
+          error = real'(line.words[t][32 * k + 8 * p +: 8]) - scene(ground_line, real'(480 * k + column));
+          if (error < 0.0)
+            error = -error;
+          if (error > worst) begin
+            worst = error;
+            worst_slot = k;
+            worst_word = t;
+          end
+        end
+    stall_judged++;
+    if (worst > STALL_TOLERANCE)
+      stall_wrong++;
+    if (!stall_drained)
+      return;
+    if (worst > STALL_TOLERANCE)
+      fail($sformatf("East output: line m=%0d after the backlog of the stall drained differs from the scene at its ground position by %0.0f levels (word %0d slot %0d)",
+                     m, worst, worst_word, worst_slot));
+    else
+      stall_right_after++;
+  endfunction
+
+  // Lag of band k's presented line behind its row's newest start, in lines, or -1 with no line
+  function automatic int sensor_lag(int k);
+    int unsigned newest;
+    if (line_queue_index[k].size() == 0)
+      return -1;
+    newest = traffic_pc > 40 ? traffic_line : traffic_line - 1;
+    return int'(newest) - int'(line_queue_index[k][0]);
+  endfunction
+
+  // A smooth scene at one line per 160 cycles (320 at 2 lanes), so that the output can catch up.
+  // After 24 line periods out_ready stays low for 80 line periods, much longer than the log holds,
+  // while the rows start lines and the sensors present theirs. Lines that lag their row by 48 or
+  // more must be dropped at the sensor side, and once the backlog has drained every output line
+  // must lie at its right ground position again.
+  task automatic stall_phase();
+    localparam int STALL_PERIODS = 80;
+    localparam int DRAIN_PERIODS = 600;
+    localparam int LAG_LIMIT = 48 + 4;
+    localparam int RIGHT_LINES = 40;
+    logic [31:0] flags;
+    int unsigned stall_end;
+    int worst_lag;
+    int worst_band;
+    int drained_line;
+
+    phase_begin("east stall");
+    smooth_scene = 1'b1;
+    traffic_period = PERIOD_CYCLES * 5 / 4;
+    traffic_along = 32'h1100_0000;
+    traffic_pitch = 32'd4096;
+    stall_first = traffic_first;
+    stall_drained = 1'b0;
+    stall_judged = 0;
+    stall_wrong = 0;
+    stall_right_after = 0;
+    traffic_on = 1'b1;
+    phase_track_m = 1'b1;
+    phase_settings(traffic_position(stall_first + 6) + 32'd2048, traffic_pitch);
+    while (traffic_line < stall_first + 24 && !phase_failed)
+      tick();
+    if (stall_wrong != 0 || stall_judged < 10) begin
+      fail($sformatf("%0d of %0d output lines before the stall lie off their ground positions", stall_wrong,
+                     stall_judged));
+      return;
+    end
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+
+    out_hold_until = cycle + 1000000;
+    stall_end = stall_first + 24 + STALL_PERIODS;
+    worst_lag = 0;
+    drained_line = -1;
+    while (!phase_failed && stall_right_after < RIGHT_LINES) begin
+      if (traffic_line == stall_end && out_hold_until > cycle)
+        out_hold_until = cycle;
+      for (int k = 0; k < 4; k++) begin
+        int lag;
+        lag = sensor_lag(k);
+        if (lag > worst_lag) begin
+          worst_lag = lag;
+          worst_band = k;
+        end
+      end
+
+      // drained: every band back within two lines of its row
+      if (!stall_drained && traffic_line > stall_end) begin
+        stall_drained = 1'b1;
+        for (int k = 0; k < 4; k++)
+          if (sensor_lag(k) > 2)
+            stall_drained = 1'b0;
+        if (stall_drained)
+          drained_line = int'(traffic_line - stall_end);
+      end
+      if (traffic_line > stall_end + DRAIN_PERIODS) begin
+        fail($sformatf("%0d output lines at their ground positions in %0d line periods after the stall (backlog %s)",
+                       stall_right_after, DRAIN_PERIODS, stall_drained ? "drained" : "not drained"));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+
+    if (worst_lag >= LAG_LIMIT) begin
+      fail($sformatf("Lags longer than the log: band %0d presented a line %0d lines behind its row's newest start, which must be dropped at 48",
+                     worst_band, worst_lag));
+      return;
+    end
+    reg_read(ADDR_FLAGS, flags);
+    if ((flags & (FLAG_PAIR | FLAG_BRACKET)) == 0)
+      fail($sformatf("FLAGS %h after the stall, without PAIR or BRACKET for the lines that could not be placed", flags));
+    $display("bench: stall of %0d line periods, sensor lag up to %0d lines, backlog drained %0d line periods after it, FLAGS %h",
+             STALL_PERIODS, worst_lag, drained_line, flags);
+    $display("bench: %0d output lines judged, %0d off their ground positions before the backlog drained, %0d right after",
+             stall_judged, stall_wrong, stall_right_after);
+  endtask
+
   // Final register values
   task automatic check_final_regs();
     logic [31:0] data;
@@ -847,17 +2628,60 @@ module urbania_tds_tb;
     $display("FIGURE lanes %0d", LANES);
   endfunction
 
+  // The peak window holds whole output lines, back to back, from the first line after every band
+  // has filled its store to the last line that ends while every band still takes lines. Its bounds
+  // are the clock edges that launch the first word and take the last one, 1.5 and 0.5 periods
+  // before the falling edge at which the bench checks a word.
+  function automatic void report_peak_window();
+    int first;
+    int last;
+    realtime inputs_end;
+
+    inputs_end = band_last_line_at[0];
+    for (int k = 1; k < 4; k++)
+      if (band_last_line_at[k] < inputs_end)
+        inputs_end = band_last_line_at[k];
+    first = -1;
+    last = -1;
+    if (store_full_at >= 0.0)
+      foreach (line_start_times[i])
+        if (first < 0 && line_start_times[i] > store_full_at)
+          first = i;
+    if (first >= 0)
+      for (int i = first; i < line_end_times.size(); i++) begin
+        if (i > first && line_start_cycles[i] - line_start_cycles[i - 1] != PERIOD_CYCLES)
+          break;
+        if (line_end_times[i] - line_start_times[i] != real'((LINE_WORDS - 1) * WORD_CYCLES) * clk_period()
+            || line_end_times[i] > inputs_end)
+          break;
+        last = i;
+      end
+    if (first < 0 || last - first + 1 < PEAK_MIN_LINES)
+      fail($sformatf("the workload holds %0d full-rate output lines after the stores fill, fewer than %0d",
+                     last - first + 1, PEAK_MIN_LINES));
+    peak_from_ns = longint'($floor((line_start_times[first] - 1.5 * clk_period()) / 1ns));
+    peak_to_ns = longint'($ceil((line_end_times[last] - 0.5 * clk_period()) / 1ns));
+    $display("bench: peak window over output lines %0d to %0d, stores full at %0.1f ns, inputs end at %0.1f ns",
+             first, last, store_full_at, inputs_end);
+    $display("FIGURE peak_from_ns %0d", peak_from_ns);
+    $display("FIGURE peak_to_ns %0d", peak_to_ns);
+  endfunction
+
   // Watchdog
   longint watchdog_cycles = 0;
 
   always @(posedge clk) begin
-    if (watchdog_cycles > 0 && cycle > watchdog_cycles)
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      phase_active = 1'b0;
       fail("watchdog: the run took too long");
+    end
   end
 
   initial begin
     load_vectors();
-    watchdog_cycles = longint'(period_total) * PERIOD_CYCLES * 4 + 100000;
+    watchdog_cycles = longint'(period_total) * PERIOD_CYCLES * 4 + 100000 + 400 * PERIOD_CYCLES;
+    if (test_name == "stalls")
+      watchdog_cycles += 1000 * PERIOD_CYCLES * 2;
 
     // Power-on reset of both domains. Both resets fall after time 0, so that flops with an asynchronous
     // reset see an edge even when the simulator starts them from random values.
@@ -888,8 +2712,24 @@ module urbania_tds_tb;
     check_final_regs();
     if (test_mode_lines_due)
       test_mode_lines();
-    if (test_name == "workload")
+    if (test_name == "reset_pos")
+      position_reset_stream();
+    if (test_name == "mbist")
+      bist_phases();
+    if (test_name == "reset_core")
+      reset_phases();
+    if (test_name == "stalls") begin
+      stall_phase();
+      phase_end();
+    end
+    if (test_name == "hold") begin
+      hold_phase();
+      phase_end();
+    end
+    if (test_name == "workload") begin
       report_throughput();
+      report_peak_window();
+    end
     $display("bench: %0d cycles, %0d output words and %0d register reads checked", cycle, words_checked,
              regs_checked);
     if (!failed)
