@@ -13,11 +13,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks pos_clk]
 set_driving_cell -lib_cell sg13g2_buf_4 [get_ports pos_clk]
 
 # mode
-# Memory BIST at speed: the datapath rests, scan is off, and both resets
-# reach the flops through their synchronizers.
+# Memory BIST at speed: the datapath rests, scan is off, and rst_n reaches
+# the flops through its synchronizers. test_mbist_mode is left free, so that
+# its path into the mode and rest flops is timed against its budget.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports test_scan_enable]
-set_case_analysis 1 [get_ports test_mbist_mode]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -75,9 +75,11 @@ set_output_delay {*}$position_outside -max 5.0 [get_ports {test_scan_out[19]}]
 set_output_delay {*}$position_outside -min 0.0 [get_ports {test_scan_out[19]}]
 
 # resets
-# Both resets assert asynchronously and are released by tds_reset_sync in
-# the domain they reach. Their input delay is zero, so that the bound of one
-# core cycle below counts from the pin, and they get no hold check.
+# rst_n asserts asynchronously and is released by tds_reset_sync in each
+# domain. pos_rst_n resets no flop: two-flop synchronizers sample it on clk
+# and on pos_clk, so it must stay low for 50 ns. Both have an input delay of
+# zero, so that the bound of one core cycle below counts from the pin, and
+# they get no hold check.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$position_outside 0.0 [get_ports pos_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n pos_rst_n}]
@@ -85,10 +87,11 @@ set_false_path -hold -from [get_ports {rst_n pos_rst_n}]
 
 # position crossing
 # clk and pos_clk are asynchronous. Between them run only the Gray pointers
-# and the overflow toggle into their two-flop synchronizers, the FIFO entries,
-# which are read only after their pointer has passed both synchronizer
-# stages, and the reset synchronizers' inputs. Each path is bounded to one
-# core cycle and gets no hold check.
+# and the overflow toggle into their two-flop synchronizers, the position
+# side's run flag (pos_run) into its two-flop synchronizer on clk, the FIFO
+# entries, which are read only after their pointer has passed both
+# synchronizer stages, and the reset synchronizers' inputs. Each path is
+# bounded to one core cycle and gets no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pos_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pos_clk] -to [get_clocks clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pos_clk]

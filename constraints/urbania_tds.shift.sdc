@@ -75,18 +75,19 @@ set_output_delay {*}$position_outside -max 5.0 [get_ports {test_scan_out[19]}]
 set_output_delay {*}$position_outside -min 0.0 [get_ports {test_scan_out[19]}]
 
 # resets
-# In test mode both resets bypass their synchronizers and reach every flop
-# of the block directly. The tester holds them inactive while the chains
-# shift, since an asserted reset would clear the chains, so they are held
-# by case analysis here and timed in func and bist.
+# In test mode rst_n bypasses its synchronizers and reaches the flops
+# directly, and pos_rst_n stays a sampled input. The tester holds both
+# inactive while the chains shift, since an asserted rst_n would clear the
+# chains, so they are held by case analysis here and timed in func and bist.
 set_case_analysis 1 [get_ports {rst_n pos_rst_n}]
 
 # position crossing
 # clk and pos_clk are asynchronous. Between them run only the Gray pointers
-# and the overflow toggle into their two-flop synchronizers, the FIFO entries,
-# which are read only after their pointer has passed both synchronizer
-# stages, and the reset synchronizers' inputs. Each path is bounded to one
-# core cycle and gets no hold check.
+# and the overflow toggle into their two-flop synchronizers, the position
+# side's run flag (pos_run) into its two-flop synchronizer on clk, the FIFO
+# entries, which are read only after their pointer has passed both
+# synchronizer stages, and the reset synchronizers' inputs. Each path is
+# bounded to one core cycle and gets no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pos_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pos_clk] -to [get_clocks clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pos_clk]
