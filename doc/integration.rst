@@ -66,11 +66,15 @@ inputs, because the sensor interface registers it in the same way.
 The sensor interface must give every line its row start at least 4 cycles before
 the first word of that line is accepted, and must keep presenting a word until
 it is accepted. The block recovers from a single lost row start at the cost of
-that line. Two or more lost in a row stop the output for about 64 lines, so a
-core reset is needed then. Each band has its own ready, and the sensor interface
+that line. Two or more lost in a row stop the output until the row has logged
+63 more lines, after which output resumes with BRACKET set. Each band has its own ready, and the sensor interface
 must keep feeding a band whose ready is high while another band's is low. At the
 largest yaw slope band 0 can stay held for many lines while the other bands go
-on. The defect detector may hold ``out_ready`` low for any time. It must decode
+on. The defect detector may hold ``out_ready`` low for any time. When a stall lasts
+until sensor lines fall 48 lines behind their rows, the block drops those lines
+(PAIR) and skips the output lines that can no longer be placed (BRACKET), and
+the lines that follow lie at their right ground positions again. It
+must decode
 the words through the word map, and treat the first ``out_sol`` after a core
 reset or a BIST run as the start of a new line.
 
@@ -191,7 +195,8 @@ register host then writes the settings and
 CTRL.ENABLE, and must do so again after every core reset, since every register
 returns to 0. A BIST run and a scan test both leave the memories and flops
 undefined, so each must be followed by a core reset before functional traffic.
-With ``test_mode`` high the resets reach the flops directly.
+With ``test_mode`` high ``rst_n`` reaches the flops directly, and ``pos_rst_n``
+stays a sampled input.
 
 
 Reset-domain crossings

@@ -195,8 +195,8 @@ sensor row, modulo 64.
 
    * - Case
      - Outcome
-   * - A word without sol while no line is open (after 64 words, after a
-       dropped line, after reset)
+   * - A word without sol while no line is open (after 64 words, after
+       reset)
      - The word is dropped and FRAME is set
    * - A sol word before 64 words of the open line have arrived
      - The open line ends early and never completes in its partition. The new
@@ -212,7 +212,18 @@ A band line is paired with its row's logged start by line number. When the sol
 word of band K's line L is accepted, the line goes on to the partition only if
 entry L of row r(K) = K mod 2 is valid, that is, logged since the last core
 reset and not older than the row's last 63 logged lines. Otherwise the line's
-words are dropped and PAIR is set.
+words are dropped and PAIR is set, and they set no FRAME.
+
+A line that has fallen far behind its row is dropped as well. A word of band K
+whose line lies 48 or more lines below row r(K)'s newest logged line, counted
+modulo 64, is taken as soon as it is presented, whatever the partition's
+credits, and dropped. The line of a word without sol is that of the last sol
+word accepted. A dropped sol word sets PAIR, and none of these words sets FRAME.
+A line whose sol word had already gone on loses its remaining words and ends
+early in its partition, which restarts its line count after it. So no band
+lags its row by 64 lines or more, where its 6-bit number would pair it with a
+newer entry, however long the east port stalls. A line numbered 1 to 16 lines
+ahead of the row's newest entry is dropped the same way.
 
 For example, a row A start at cycle 40 with ``sen_row_line[5:0]`` = 17 logs row
 A's entry 17. Lines of bands 0 and 2 whose sol word carries 17 and is accepted
@@ -233,9 +244,8 @@ pairs the line with the estimate.
 
 Two or more consecutive lost starts are not filled, which is a limitation of the
 design. The position search waits for the first missing entry, so output stops
-until a start with that line number is logged again, about 64 lines later, and
-the lines that follow are placed from the wrong interval. A core reset is the
-clean recovery.
+until the row has logged 63 lines past the search's entry. The search then
+starts again lower in the log, as after a long stall (see East output).
 
 For example, if row A logs lines 20 and 22 but not 21, entry 21 holds the along
 value of entry 20 plus the last good pitch and is stale. Band 0's line 21 was
@@ -249,9 +259,10 @@ Position input
 Every ``pos_clk`` cycle with ``pos_valid`` high delivers one reading pair. There
 is no flow control. The pair enters an 8-entry FIFO into the core domain, which
 the core side empties as fast as pairs arrive. A pair that finds the FIFO full is
-dropped and sets POS_OVERFLOW. A reading that enters the FIFO at least 16 core
-cycles before a row start is logged by it. Pairs are ignored while either side
-of the FIFO is in reset.
+dropped and sets POS_OVERFLOW. A row start logs a reading when the ``pos_clk``
+edge that samples ``pos_valid`` high with it comes at least 16 core cycles
+before the ``clk`` edge that samples the row start. Pairs are ignored while
+either side of the FIFO is in reset.
 
 
 East output
@@ -262,6 +273,14 @@ both high. While ``out_valid`` is high and ``out_ready`` low, ``out_data`` and
 ``out_sol`` hold. ``out_ready`` may be low for any time, and ``out_valid`` may
 be low between the words of a line. At 4 lanes a line can leave in 128
 consecutive cycles.
+
+After a stall of any length the lines lie at their right ground positions
+again once the sensors' backlog has drained. While the stall lasts, sensor
+lines that fall 48 lines behind their row are dropped with PAIR (see Sensor
+input). When a row's position search has fallen 63 lines behind the row's
+newest entry, BRACKET is set and the search starts again at the entry 47 lines
+below the newest. The output then skips lines as before its first line until a
+line starts, and FIRST_LINE and RUNNING keep their values.
 
 An output line is 128 words, and ``out_sol`` marks word 0. Lines leave in order
 of their number m. A line ends early only when a core reset cuts it or when
@@ -349,9 +368,12 @@ A transfer starts when ``reg_req`` is high and ends with ``reg_ack``, which is
 high for one cycle. The requester holds ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` from the first cycle of ``reg_req`` until ``reg_ack``. Transfers
 are one at a time, and a new request may start in the cycle after ``reg_ack``.
-``reg_rdata`` is valid only with ``reg_ack``. The acknowledge latency is not
-fixed, because a log read can wait behind the datapath's own log accesses.
-Every request is acknowledged once the core logic is out of reset. An
+``reg_rdata`` is valid only with ``reg_ack``. Every register but LOG is
+acknowledged in the second cycle after ``reg_req`` is first high. A LOG read is
+acknowledged in the sixth cycle, one cycle later for each row-start write or
+line-parameter read of its row that it meets, and, while the logs' BIST runs
+(about 650 cycles after BIST_START), only after that test. Every request is
+acknowledged once the core logic is out of reset. An
 unmapped address reads 0 and ignores a write, and is acknowledged. A write to a
 read-only register is ignored. Bits not listed read 0.
 
@@ -447,17 +469,19 @@ start. A write of CTRL always writes ENABLE from bit 0, so a BIST start writes
 ENABLE as well. STATUS.RUNNING is set when an output line has started since
 reset, BIST_BUSY while BIST runs, BIST_DONE when all collars are done (until the
 next start), BIST_FAIL when any bit of BIST_FAIL is set, and BIST_READY in
-``bist`` mode once the datapath is at rest. FIRST_LINE and LINE_COUNT read 0
+``bist`` mode once the datapath is at rest and every started output word has
+been transferred. FIRST_LINE and LINE_COUNT read 0
 until a line has started.
 
-A LOG entry is defined only while its valid bit is set. Otherwise the read
+A stale bit, like a LOG entry, is defined only while its valid bit is set. Otherwise the read
 returns whatever the memory holds, which is undefined after BIST and after
 power-up. In ``bist`` mode a LOG read is acknowledged with undefined data.
 
 The flags are sticky. The datapath sets them in any cycle, and a write of 1
 clears a bit. SPAN, STALE, SLOPE, PITCH and BRACKET belong to an output line and
-are raised when that line starts, so a line skipped before the first output line
-raises none of them. CLAMP is raised as the clamped words are read.
+are raised when that line starts, so a skipped line raises none of them. BRACKET
+is also raised when a position search loses its place in the log. CLAMP is
+raised as the clamped words are read.
 
 .. list-table:: Sticky flags
    :header-rows: 1
@@ -475,7 +499,7 @@ raises none of them. CLAMP is raised as the clamped words are read.
    * - 2
      - PAIR
      - A sol word was accepted for a line number whose row entry is not valid,
-       and the line was dropped
+       or for a line 48 or more lines behind its row, and the line was dropped
    * - 3
      - FRAME
      - A word without sol arrived with no line open, or a sol word cut a line
@@ -497,7 +521,8 @@ raises none of them. CLAMP is raised as the clamped words are read.
    * - 8
      - BRACKET
      - After the first output line, a line's position lay before its bracket's
-       lower entry and got fraction 0
+       lower entry and got fraction 0, or a position search fell 63 lines
+       behind its row's newest entry and started again lower in the log
 
 After a core reset, PAIR is normally set by the lines that the sensor interface
 presents before their row start has been logged again.
@@ -524,7 +549,8 @@ reset is sampled on both clocks and must stay low for at least two
      - No effect
    * - ``sen_row_*``
      - Ignored. Log valid and stale bits, the latest reading and its fresh
-       marks are cleared.
+       marks are cleared. After the reset, row starts log nothing until a
+       reading has been taken.
      - Row starts are logged. The latest reading is kept and its fresh marks
        are cleared from the third ``clk`` edge after ``pos_rst_n`` falls, so
        the entries are stale until a reading taken after the reset arrives.
@@ -543,8 +569,9 @@ reset is sampled on both clocks and must stay low for at least two
      - All return to 0, so ENABLE must be written again
      - No effect
 
-After a core reset the partitions are empty and m counts from 0 again. Lines are
-dropped until their row start has been logged since the reset, and output
+After a core reset the partitions are empty and m counts from 0 again. Row
+starts log nothing until the first reading since the reset has been taken,
+lines are dropped with PAIR until their row start has been logged, and output
 begins only when every band's window and both rows' brackets lie in data
 written since the reset. A register request whose first cycle is the first
 cycle after ``rst_n`` rises waits until the core logic has left reset and is
@@ -595,11 +622,17 @@ Requests that meet
    * - Two row starts of the same number before the line arrives
      - The later one overwrites the entry. The line pairs with the entry as it
        stands, and the position search uses the entry as it stands when it reads
-       it.
+       it. The search reads each entry once, the first time it needs it, and
+       keeps that value until its pointer has moved past it.
    * - Row starts of both rows in one cycle
      - Both are logged
    * - CTRL.BIST_START and traffic
      - Ignored unless STATUS.BIST_READY is set, and ignored while BIST_BUSY
+   * - ``test_mbist_mode`` rising and traffic
+     - ``test_mbist_mode`` is sampled on ``clk``. Row starts sampled after the
+       edge that samples it high are ignored, and no word starts after that
+       edge, so at most 16 words leave after it. ``senK_ready`` is low from the
+       next edge.
    * - Row starts in ``bist`` mode
      - Ignored. Nothing is logged, and the valid bits and the fresh reading are
        kept.
@@ -613,6 +646,10 @@ Requests that meet
      - BIST runs to its end and the datapath stays at rest until then
    * - A core reset during BIST
      - BIST stops at once and the memories are undefined
+   * - A core reset while ``test_mbist_mode`` is high
+     - The datapath stays at rest throughout: ``senK_ready`` stays low, row
+       starts are ignored and no word starts, also in the first cycle after
+       the core logic leaves reset
 
 
 Memory BIST at the ports

@@ -207,22 +207,35 @@ Before the first output line has started, a line m is skipped, and m moves on,
 when its position lies before a row's first logged entry or when its window
 reaches below a band's oldest stored line, that is, when newest_k - lo_k exceeds
 min(line_count_k - 1, 30). The test measures back from the newest line, so a
-window that lies ahead of the store is waited for and not skipped. Output
-therefore begins only once every band's window and both rows' brackets lie in
-data written since reset. FIRST_LINE reports m of the first line that starts.
+window that lies ahead of the store is waited for and not skipped. The test is
+made again while the line waits, so a line can be skipped after it has waited.
+Output therefore begins only once every band's window and both rows' brackets
+lie in data written since reset. FIRST_LINE reports m of the first line that
+starts. The same state returns when a position search loses its place in the
+log (see "Lags longer than the log").
 
 
 Write hold
 ----------
 
-After the first output line has started, ``band_write`` holds the first write of
-line L while (L - keep_line) mod 64 is 31 or 32, where keep_line is lo_k of the
-latest line started. Holding at 31 keeps the newest line at keep_line + 30, so
-keep_line is still the oldest line that can be read. A distance of 32 arises
-when line keep_line + 31 was dropped, and line L would then overwrite keep_line
-itself. While the write waits the input buffer fills, the credits stop and the
-sensor ready falls. At a larger distance the needed line is gone already, so the
-write goes ahead, because holding it could only stall the sensor for good.
+While output lines start (after the first, and not while the output skips
+lines after losing its place), ``band_write`` holds the first write of line L
+while (L - hold_line) mod 64 is 31 or 32. hold_line is the lowest line that the
+latest started output line reads in that band: its lo_k (keep_line), raised to
+the band's oldest readable line newest - min(line_count - 1, 30) as the band
+saw them at ``line_go``, since a lower tap is clamped to that line. Holding at
+31 keeps the newest line at hold_line + 30, so hold_line can still be read. A
+distance of 32 arises when line hold_line + 31 was dropped, and line L would
+then overwrite hold_line itself. While the write waits the input buffer fills,
+the credits stop and the sensor ready falls.
+
+Raising keep_line matters when the output line's lowest tap lies below the
+band's window. With newest line 40 and 31 lines stored, a line whose lowest tap
+is 9 reads line 10 in its place. Line 41 may already be in writing, since it
+takes the place of line 9, but line 42 must then wait, although 42 - 9 = 33.
+A larger distance arises only after two or more lines of the band in a row
+were dropped, and the write then goes ahead, so the output line's pixels from
+the overwritten line are not defined (see the next section).
 
 For example, with keep_line = 10 a band writes lines up to 40 and holds line 41
 until a later output line moves keep_line on. It counts as ready meanwhile,
@@ -232,9 +245,10 @@ since 40 - 10 = 30.
 Limits of the 6-bit distances
 -----------------------------
 
-A window that reaches more than 31 lines from its band's newest line is
-misread. This is a limitation of the design, and the pixels of the lines
-concerned are not defined by this specification:
+A window that reaches more than 31 lines from its band's newest line, a lowest
+tap exactly 32 lines below the newest line included, is misread. This is a
+limitation of the design, and every pixel of that band in that output line is
+not defined by this specification:
 
 * A tap 32 or more lines above the newest line reads as a line below it. It is
   then clamped, or read from the stored line of that number without CLAMP. With
@@ -242,6 +256,44 @@ concerned are not defined by this specification:
 * A tap more than 32 lines below the newest line reads as a line above it and is
   clamped to the newest line.
 * SPAN is computed from the same distances and can stay clear.
+* After two or more lines of a band in a row were dropped, a write can take the
+  place of a line that the current output line reads (see "Write hold").
+
+
+Lags longer than the log
+------------------------
+
+Each row's log keeps 63 lines and the line numbers are 6 bits, so a band line
+or a position search that lags its row by 64 lines or more would be paired with
+a newer entry of the same number. This happens when the east port stalls for
+longer than the store and the log can cover: the bands hold their writes, the
+sensors wait with their lines, and the rows go on logging. Two rules keep every
+lag short of the log.
+
+``sensor_pipe`` measures each presented word's line against its row's newest
+logged line, modulo 64. A word whose line lies 48 or more lines below (or 1 to
+16 lines ahead) is taken at once, whatever the credits, and dropped. Its line is
+dropped with PAIR, or, if its sol word had already gone on, cut short, and a
+partition restarts its line count after a cut line. The sensors' backlog
+therefore drains at the word rate during the stall, and no band line lags by
+more than 48 lines.
+
+``bracket`` counts exactly how many lines its lower entry lies below its row's
+newest logged line, from the line numbers of every row write, including those
+logged while the output waits. At 63 lines the search has lost its place, since
+the entries above its pointer are being written over. It then starts again at
+the entry 47 lines below the newest (or the next valid one above it) and sets
+BRACKET, and ``line_param`` returns to the state before the first output line.
+Lines are skipped by the tests of "Line start" until one starts, and meanwhile
+no band holds its writes. FIRST_LINE and RUNNING keep their values.
+
+For example, after a stall of 80 lines at one line per 160 cycles, row A has
+logged up to line 100 while the output still wants line 24. The bands drop
+every sensor line 48 or more lines behind and then take lines from about 53 on,
+each starting a new count. The search for line 25's position finds its pointer
+at 24, 76 lines behind, and starts again at entry 53. Lines up to about 53 are
+skipped, and output resumes at the right ground positions with BRACKET and PAIR
+set.
 
 
 Largest slope
@@ -354,8 +406,8 @@ yaw) on every ``pos_clk`` cycle with ``pos_valid`` high. ``pos_capture`` writes
 each pair into an 8-entry asynchronous FIFO with Gray pointers and two-flop
 synchronizers (``tds_sync``). The core side pops every entry as it arrives into
 a latest-reading register and marks the reading fresh for both rows. A full FIFO
-drops the reading and sets POS_OVERFLOW. A reading that enters the FIFO at
-least 16 core cycles before a row start is seen by it.
+drops the reading and sets POS_OVERFLOW. When a row start sees a reading is
+given in *Urbania-TDS interface*, section "Position input".
 
 At each row start of row r with line number L, ``pos_log`` writes an entry
 {yaw, along} at address L of row r's ``RM_IHPSG13_1P_64x64_c2_bm_bist``.
@@ -367,6 +419,9 @@ At each row start of row r with line number L, ``pos_log`` writes an entry
   previous along value plus the last good pitch, so a missing reading costs
   little accuracy. With no previous entry since reset it takes the latest
   reading register and the pitch stays 0.
+* A row start that comes before the first reading has been taken since reset
+  logs nothing, since the latest reading register holds no position yet. Its
+  lines find no valid entry and are dropped with PAIR.
 
 Each row keeps 64 valid bits and 64 stale bits in flops. Logging L sets
 valid[L] and clears valid[(L + 1) mod 64], so the last 63 logged lines are
@@ -393,7 +448,8 @@ per-row offset makes the row stagger follow the measured pitch instead of being
 a fixed line count. All position comparisons use the signed 32-bit difference.
 ``bracket`` keeps a pointer n_r per row, starting at the first entry logged
 since reset. While entry n_r + 1 is valid and P_r - p[n_r + 1] >= 0 it moves n_r
-on, and while entry n_r + 1 is not valid it waits. The pointer never moves back.
+on, and while entry n_r + 1 is not valid it waits. The pointer moves back only
+when the search loses its place (see "Lags longer than the log").
 The bracket is found when p[n] <= P_r < p[n + 1]. An interval with a stale entry
 at either end sets STALE. After the first output line has started, a position
 behind p[n] gets fraction 0 and sets BRACKET.
@@ -511,7 +567,12 @@ Memory BIST
 
 In ``bist`` mode (``test_mbist_mode`` high) the datapath is first brought to
 rest. The sensor ready goes low, no ``word_go`` is sent, row starts are
-ignored, and words already in flight drain. STATUS.BIST_READY then rises. A
+ignored, words already in flight drain, and the words already started leave the
+east port. STATUS.BIST_READY then rises. One flop holds the datapath at rest. The
+core reset sets it, and it then follows ``test_mbist_mode``, BIST_READY, a
+pending start and BIST_BUSY, so the datapath also rests in the first cycle after
+a core reset and until a started BIST has ended, even if ``test_mbist_mode``
+falls meanwhile. A
 write of CTRL.BIST_START makes ``mbist_ctrl`` pulse ``bist_start`` to the four
 collars and run its own collar for the two logs.
 
@@ -560,9 +621,9 @@ words pass by) and the BIST state. Their test enable is ``test_mode``. A gate is
 also open while the core is in reset (GATE = enable or not ``rst_n``), so the
 registers behind it take their reset at a clock edge as well. A simulation that
 starts them from random values with the reset already low gives their
-asynchronous reset no edge to act on. With ``test_mode`` high the reset
-synchronizers are bypassed and ``rst_n`` and ``pos_rst_n`` reach the flops
-directly.
+asynchronous reset no edge to act on. With ``test_mode`` high the core reset's
+synchronizers are bypassed and ``rst_n`` reaches the flops directly, while
+``pos_rst_n`` stays a sampled input.
 
 
 Clocks and resets
@@ -581,7 +642,7 @@ Clocks and resets
      - 10 ns
      - 25 ns
    * - ``bist``
-     - ``test_mbist_mode`` = 1
+     - none, as ``func``; ``test_mbist_mode`` is timed as an input
      - 10 ns
      - 25 ns
    * - ``shift``
