@@ -104,7 +104,7 @@ partition_chains_urbania_tds := build/tds_band/reports/scan_chains.txt
 cts_inputs = build/$(1)/scan.odb constraints/$(1).func.sdc $(session) flow/lib/cts.tcl \
   flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(partition_views_$(1))
 route_inputs = build/$(1)/cts.odb constraints/$(1).func.sdc $(session) flow/lib/route.tcl flow/$(1)/setup.tcl \
-  $(wildcard flow/$(1)/routing.tcl) $(partition_views_$(1))
+  $(wildcard flow/$(1)/routing.tcl flow/$(1)/supply_grid.tcl) $(partition_views_$(1))
 # The stream, the views and the picture are made from the ECO stage's result,
 # once its timing in every mode has been read.
 gds_inputs = build/$(1)/eco.def build/$(1)/eco.odb build/$(1)/reports/eco_modes.txt $(stream_views_$(1))
@@ -223,9 +223,7 @@ build/$(1)/reports/eco_modes.txt: build/$(1)/eco_modes.key
 $(1)-eco: build/$(1)/reports/eco_modes.txt
 .PHONY: $(1)-eco
 endef
-# The top's final database is the position-reset ECO on release 1.0's
-# routed top (eco/eco.mk), so only the partition runs the flow's own ECO.
-$(eval $(call eco_rules,tds_band))
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call eco_modes_rules,$(level))))
 
 # the partition's whole sign-off on its routed database
@@ -258,10 +256,8 @@ handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 # checks, each also on its bad input. A level with no row in signoff/pending
 # then runs the release bars. Every check runs, and the target fails if any
 # of them failed.
-# The top's final database comes from the ECO on the base, so nothing else
-# makes its synthesis of the current RTL, which sign-off's equivalence reads.
 OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist peak-window reset-domains
-signoff: handoff $(foreach level,$(LEVELS),build/$(level)/synth.v)
+signoff: handoff
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) -k $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) || status=1; \
@@ -284,17 +280,18 @@ ci-place: tds_band-place urbania_tds-synth
 .PHONY: ci-place
 
 # The README's test command. The function checks of both levels (bench,
-# coverage, which joined at RTL freeze, and mutants) run beside the flow; then
-# the early sign-off of each level and the floorplan check.
+# coverage, which joined at RTL freeze, and mutants) run beside the bench at
+# both lanes settings and the flow; then the early sign-off of each level and
+# the floorplan check.
 ci:
 	@mkdir -p build/ci
 	signoff lock
-	$(MAKE) eco-src
 	signoff run signoff/tds_band.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tds_band \
 	  > build/ci/tds_band.function.log 2>&1 & band=$$!; \
 	signoff run signoff/urbania_tds.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_urbania_tds \
 	  > build/ci/urbania_tds.function.log 2>&1 & top=$$!; \
 	status=0; \
+	$(MAKE) bench-lanes || status=1; \
 	$(MAKE) ci-place THREADS=4 THREADS_tds_band=4 THREADS_urbania_tds=4 || status=1; \
 	if [ $$status = 0 ]; then \
 	  signoff run signoff/tds_band.toml --early build/tds_band/place.odb -j 2 --out build/signoff/ci_tds_band_early || status=1; \
@@ -393,4 +390,3 @@ scan-shift-fails:
 
 # the project's own checks of the final layouts
 include $(wildcard scripts/*.mk)
-include eco/eco.mk

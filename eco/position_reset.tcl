@@ -297,8 +297,8 @@ proc eco_repaired {} {
     }
   }
   note "1.0 cells resized by repair and restored to their masters: $restored"
-  note "supply grid strengthened: [eco_supply_grid]"
+  note "supply grid strengthened: [supply_grid_additions]"
 }
 
-source eco/supply_grid.tcl
+source flow/urbania_tds/supply_grid.tcl
 source flow/lib/eco.tcl

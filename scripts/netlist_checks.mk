@@ -6,8 +6,7 @@ TOP_NETLIST ?= build/signoff/urbania_tds/layout/final.v
 BAND_DATABASE ?=
 TOP_DATABASE ?=
 BAND_CHAINS ?= build/tds_band/reports/scan_chains.txt
-# The ECO adds no flop to a chain, so the top's chains are release 1.0's.
-TOP_CHAINS ?= build/base/build/urbania_tds/reports/scan_chains.txt
+TOP_CHAINS ?= build/urbania_tds/reports/scan_chains.txt
 export BAND_NETLIST TOP_NETLIST BAND_DATABASE TOP_DATABASE BAND_CHAINS TOP_CHAINS
 
 # Memory BIST of all 18 memories on the top netlist with the partition netlist

@@ -38,10 +38,8 @@ clock-insertion-fails:
 	test $$(echo "$$log" | grep -c "^FAIL [a-z]*: [0-9]* clock pins over .* at u_band2/") -eq 3
 
 # Standard-cell utilization of both levels from their final databases
-# The top's floorplan is release 1.0's, under the base build.
 utilization:
 	openroad -no_init -no_splash -exit -python scripts/utilization.py \
-	  --floorplan urbania_tds=build/base/build/urbania_tds/floorplan.odb \
 	  --output $(OWN_OUT)/utilization/summary.txt
 
 # The same check on a copy of the partition's floorplan with its core cut to
@@ -92,8 +90,9 @@ reset-domains:
 	  $(call reset_views,build) $(reset_ties) --report $(OWN_OUT)/reset_domains/report.txt
 
 # The small netlists of tests/reset_domains must give their expected exit
-# status (0 pass, 1 hazard, 2 unreadable), and release 1.0's final netlist
-# must fail on the FIFO's read side reaching u_pos_log.latest.
+# status (0 pass, 1 hazard, 2 unreadable), and a copy of the final netlist
+# whose FIFO read-side flops are reset by pos_rst_n must fail on them
+# reaching u_pos_log.latest.
 reset_cases := blocked=0 single_stage=1 wrong_level=1 unknown_cell=2
 
 reset-domains-fails:
@@ -105,9 +104,10 @@ reset-domains-fails:
 	  echo "$$name: exit $$status (expected $$expected), $$(tail -1 $(OWN_OUT)/reset_domains/defect/$$name.txt)"; \
 	  test $$status -eq $$expected || exit 1; \
 	done
-	$(call reset_netlist,build/base/build,$(OWN_OUT)/reset_domains/defect)
-	@status=0; log=$$(scripts/reset_domains.py --netlist $(OWN_OUT)/reset_domains/defect/urbania_tds.v \
-	  --top urbania_tds $(call reset_views,build/base/build) $(reset_ties) \
+	$(call reset_netlist,build,$(OWN_OUT)/reset_domains/defect)
+	scripts/reset_defect.py $(OWN_OUT)/reset_domains/defect/urbania_tds.v $(OWN_OUT)/reset_domains/defect/urbania_tds_defect.v
+	@status=0; log=$$(scripts/reset_domains.py --netlist $(OWN_OUT)/reset_domains/defect/urbania_tds_defect.v \
+	  --top urbania_tds $(call reset_views,build) $(reset_ties) \
 	  --report $(OWN_OUT)/reset_domains/defect/report.txt 2>&1) || status=$$?; \
 	echo "$$log" | grep -E "^(FAIL|PASS|ERROR|HAZARD)" || true; \
 	test $$status -eq 1 && \

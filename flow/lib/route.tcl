@@ -76,6 +76,11 @@ if {[catch {check_placement -verbose} message]} {
   error "placement is not legal after antenna repair: $message"
 }
 
+# a level's metal additions on the routed wires
+if {[llength [info procs route_additions]]} {
+  route_additions
+}
+
 # Plain fill only: the kit's decap cells break M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -437,8 +437,9 @@ if {[latest_partition] > $partition_limit} {
 }
 
 # The new buffers stand at their loads' centres, over placed cells, and the
-# rows between the logs leave little room near them.
-detailed_placement -max_displacement {1000 200}
+# rows between the logs leave little room near them (setup.tcl widens the
+# legalizer's reach).
+detailed_placement
 
 # farthest leaf from its registers once legal
 set farthest 0

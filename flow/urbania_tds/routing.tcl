@@ -200,3 +200,10 @@ proc detailed_route {args} {
     write_db $::build/route_detailed.odb
   }
 }
+
+# The supply grid grows on TopMetal1 and TopMetal2 once the signal wires are
+# down, since it must keep clear of the few TopMetal1 signal wires.
+source flow/urbania_tds/supply_grid.tcl
+proc route_additions {} {
+  puts "supply grid strengthened: [supply_grid_additions]"
+}

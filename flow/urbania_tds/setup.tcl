@@ -95,6 +95,21 @@ set top_signal_layer TopMetal1
 # buffers those between the logs, so that legalization failed.
 set place_density 0.62
 
+# Repair buffers long nets that cross a partition at their midpoints, which
+# can lie 240 um or more from the nearest free row, beyond the legalizer's
+# default reach of 500 sites and 100 rows, and the clock tree's buffers
+# crowd the port buffers' pocket. Every legalization of the top therefore
+# reaches up to 1.5 mm across and 1 mm along its rows' normal.
+if {[llength [info commands detailed_placement]] && ![llength [info commands detailed_placement_near]]} {
+  rename detailed_placement detailed_placement_near
+  proc detailed_placement {args} {
+    if {[lsearch -exact $args -max_displacement] < 0} {
+      lappend args -max_displacement {1500 1000}
+    }
+    detailed_placement_near {*}$args
+  }
+}
+
 # The first placement from the core centre, which the pins follow, diverged
 # with the default density penalty growth of 1.05 (wirelength eighty times
 # its start, overflow stuck at 0.75) in the spine's long narrow strips.

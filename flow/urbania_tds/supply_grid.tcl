@@ -1,4 +1,4 @@
-# Release 1.1: a stronger supply grid on the routed top
+# A stronger supply grid on the routed top
 
 # At the workload's peak window the top's own drop was 0.847% on VSS against
 # its 0.8% share. About 70% of the grid's loss lay beside the north and south
@@ -218,7 +218,7 @@ proc grid_free_spans {x0 x1 blocking clearance} {
   return $spans
 }
 
-proc eco_supply_grid {} {
+proc supply_grid_additions {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
