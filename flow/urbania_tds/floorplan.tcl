@@ -100,11 +100,8 @@ foreach row [$block getRows] {
 # buffers. The channel keeps its rows for the clock's trunk.
 # The pocket was 40 um tall until the repairs estimated wires as sign-off
 # extracts them: its port buffers and their repeaters then filled 94% of its
-# rows, and legalization failed on 12 of them. At 80 um the repeaters of the
-# position capture's long nets to the spine found no room in it either, since
-# their midpoints lie over the north-west partition (15 cells failed in the
-# clock-tree stage). It is 120 um tall now.
-set pocket_bottom [expr {$die_height - 120.0}]
+# rows, and legalization failed on 12 of them. It is 80 um tall now.
+set pocket_bottom [expr {$die_height - 80.0}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x0 [um [$box xMin]]
