@@ -117,8 +117,5 @@ set_io_pin_constraint -pin_names [lmap bterm [$block getBTerms] {
   $bterm getName
 }] -region $pin_edge:$pin_west-$pin_east
 
-# A first placement of the cells, with the memories fixed, lets the pins
-# follow the logic they serve.
-global_placement -skip_io -density $place_density -max_phi_coef $pin_place_max_phi
-place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2
+place_listed_pins
 

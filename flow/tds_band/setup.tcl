@@ -46,4 +46,3 @@ set top_signal_layer Metal5
 
 # placement
 set place_density 0.60
-set pin_place_max_phi 1.05

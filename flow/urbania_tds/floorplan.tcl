@@ -739,7 +739,4 @@ foreach inst [dict values $partitions] {
   }
 }
 
-# A first placement of the cells, with the macros fixed, lets the pins
-# follow the logic they serve along their edges.
-global_placement -skip_io -density $place_density -max_phi_coef $pin_place_max_phi
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance $pin_min_distance
+place_listed_pins

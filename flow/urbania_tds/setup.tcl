@@ -97,53 +97,11 @@ set place_density 0.62
 
 # Repair buffers long nets that cross a partition at their midpoints, which
 # can lie 240 um or more from the nearest free row, beyond the legalizer's
-# default reach of 500 sites and 100 rows, and the only rows within reach,
-# the north-west pocket's, are full. Every legalization of the top therefore
-# reaches up to 1,500 um along the rows and 400 um across them, and where it
-# still fails (DPL-0036), the cells that it left off the rows are moved to
-# the nearest long row, in the spine, and legalized again.
-proc cells_off_rows {} {
-  set block [ord::get_db_block]
-  set rows {}
-  set row_at [dict create]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend row_at [$box yMin] $row
-    if {[$box dx] >= 500 * [$block getDbUnitsPerMicron]} {
-      lappend rows $box
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [$inst getLocation] x y
-    set on_row 0
-    if {[dict exists $row_at $y]} {
-      foreach row [dict get $row_at $y] {
-        set origin [lindex [$row getOrigin] 0]
-        if {$x >= [[$row getBBox] xMin] && $x < [[$row getBBox] xMax] && ($x - $origin) % [$row getSpacing] == 0} {
-          set on_row 1
-          break
-        }
-      }
-    }
-    if {$on_row} continue
-    set width [[$inst getBBox] getDX]
-    set best {}
-    foreach row $rows {
-      set row_x [expr {min(max($x, [$row xMin]), [$row xMax] - $width)}]
-      set distance [expr {abs($row_x - $x) + abs([$row yMin] - $y)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $row_x [$row yMin]]
-      }
-    }
-    if {$best eq {}} continue
-    $inst setLocation [lindex $best 1] [lindex $best 2]
-    incr moved
-  }
-  return $moved
-}
-
+# default reach of 500 sites and 100 rows, and the clock tree's buffers fill
+# the north-west pocket, whose nearest other rows are the spine's, about
+# 1,150 um below. Every legalization of the top therefore reaches 1,500 um
+# along the rows and 400 um across them, and one that still fails
+# (DPL-0036) is run again with a reach of 1,300 um across, into the spine.
 if {[llength [info commands detailed_placement]] && ![llength [info commands detailed_placement_near]]} {
   rename detailed_placement detailed_placement_near
   proc detailed_placement {args} {
@@ -154,13 +112,8 @@ if {[llength [info commands detailed_placement]] && ![llength [info commands det
       if {![string match "*DPL-0036*" $message]} {
         error $message
       }
-      puts "legalization failed: [cells_off_rows] cells left off the rows moved to the nearest long row"
-      detailed_placement_near {*}$args
+      puts "legalization failed within its reach, run again with 2,000 by 1,300 um"
+      detailed_placement_near -max_displacement {2000 1300}
     }
   }
 }
-
-# The first placement from the core centre, which the pins follow, diverged
-# with the default density penalty growth of 1.05 (wirelength eighty times
-# its start, overflow stuck at 0.75) in the spine's long narrow strips.
-set pin_place_max_phi 1.02
