@@ -408,6 +408,72 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
      - 886,420 (sign-off's cell area)
      - Release 1.1
+   * - band-route-6
+     - tds_band
+     - ``f2fa82c``
+     - mended RTL, pins by place_pins; ECO 9 cells; sign-off with ``--record`` SIGNOFF PASS (29 checks) from the working checkout; its pins had moved (superseded)
+     - +1.113 (sign-off)
+     - 0
+     - +0.055 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0; LVS clean (sign-off)
+     - 313,750 (sign-off's cell area)
+     - Release 1.2
+   * - top-route-15
+     - urbania_tds
+     - ``f2fa82c``
+     - place: legalization failed on 2 wire buffers over the north-west partition (DPL-0036)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - top-route-16
+     - urbania_tds
+     - ``f2fa82c``
+     - reach 1,500 by 400 µm at place; clock-tree stage failed on 6 output buffers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - top-route-17
+     - urbania_tds
+     - ``f2fa82c``
+     - reach 1,500 by 1,000 µm; clock-tree stage failed on 15 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - top-route-18
+     - urbania_tds
+     - ``f2fa82c``
+     - pocket 120 µm; global placement diverged, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - top-route-19
+     - urbania_tds
+     - ``f2fa82c``
+     - retry at 2,000 by 1,300 µm legalized all cells; global route read, then stopped in detailed routing: its pins had moved
+     - -1.48 (global route)
+     - -33.10
+     - -0.38 (global route)
+     - see record
+     - not reached
+     - n/a
+     - Release 1.2
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

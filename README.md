@@ -22,7 +22,20 @@ buffers' pocket in the north-west corner. The routed partition is in
 `runs/tds_band_routed.png` (run band-route-5, the same layout in both
 releases).
 
-**Status: release 1.1 is signed off, at commit `77769a2`** (record
+**Status of main: release 1.2 is in progress and not signed off.** Main
+mends six functional faults of release 1.1 (BIST_READY with words waiting at
+the east port, no output after a core reset before the first reading, the
+datapath's rest while BIST runs and out of reset, the write hold against a
+clamped lowest tap, and lags longer than the log after a long east stall),
+times `test_mbist_mode` in func and bist, and lays both levels out anew from
+the mended RTL with their pins held to the committed pin order lists (record
+"Release 1.2"). Each fault has a test in the bench that fails on release
+1.1's RTL and passes on main's at 4 and 2 lanes (`make bench-lanes`), and
+sign-off's bench, coverage and mutants pass on both levels. The new layouts
+have not been through sign-off yet, so every layout figure below is release
+1.1's.
+
+**Release 1.1 is signed off, at commit `77769a2`** (record
 "Release 1.1"). It fixes the position-reset crossing as an ECO on release
 1.0's routed top, strengthens the top's supply grid within the same ECO, and
 corrects the timing views; the partition's layout is release 1.0's. Its
@@ -39,9 +52,10 @@ cells and moves or removes none, and adds TopMetal1 and TopMetal2 near the
 die's north and south edges. Open in 1.1: the top's Liberty views still
 differ from its flat timing at its inputs by up to 183 ps (lumped pin load),
 and the partition has 5 nets over the stricter antenna deck's ratio of 220
-("Open items"). `make base` rebuilds release 1.0's routed top from its own
-commit into `build/base`; release 1.0 itself is built by checking out
-`52d46c9` and running `make signoff`.
+("Open items"). Its ECO scripts, patches and make rules stay in `eco/`,
+outside the build and CI; they run at `77769a2`, whose `make base` rebuilt
+release 1.0's routed top as their start. Release 1.0 itself is built by
+checking out `52d46c9` and running `make signoff`.
 
 Release 1.0 was signed off at commit `52d46c9`. Its release
 run, `make signoff` on a clean clone into an empty build folder (record
@@ -102,7 +116,8 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs the bench, coverage and mutants of both levels, places the partition,
+It runs the bench, coverage and mutants of both levels, the bench at 4 and 2
+lanes (`make bench-lanes`), places the partition,
 synthesizes the top, runs the early sign-off of both levels and the floorplan
 check. It takes about 15 minutes on 15 cores.
 
@@ -145,7 +160,7 @@ flat timing on sign-off's extraction.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top's self-checking testbench |
 | `model/` | the reference model and the generator of the bench vectors |
-| `tests/cases/` | generated bench vectors, one folder per run |
+| `tests/cases/` | generated bench vectors, one folder per run, and the 2-lane vectors under `lanes2/` |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow library and the per-level settings |
 | `scripts/` | the project's own checks |
@@ -155,6 +170,15 @@ flat timing on sign-off's extraction.
 | `runs/` | run table, run records, sign-off figures and layout pictures |
 
 ## Open items
+
+- Release 1.2's layouts and sign-off have not been run to the end: the
+  partition passed every check of sign-off with `--record` on its first new
+  layout, before the pins were held to the lists, and the top's first layouts
+  stopped at legalization or were stopped in routing (record "Release
+  1.2"). No release run of 1.2 has been made.
+- The top's new bench survivors lie in the position search's read of its
+  lower entry, and coverage does not reach the search's restart past an
+  invalid entry or its loss in the middle of a walk (record "Release 1.2").
 
 - The top's Liberty views differ from its flat timing at 358 of its inputs'
   setup and hold arcs, by up to 183 ps at the slow corner and 65 ps at the
