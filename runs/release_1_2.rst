@@ -139,14 +139,24 @@ additions run at the end of the top's route stage.
   moved: place_pins, after a first placement, follows the logic, and with
   the mended RTL it moved 168 of the partition's 183 pins and 558 of the
   top's 587. CI's floorplan check failed on the partition's south edge.
-* Both levels now place their pins from the committed pin order lists, and
-  the partition and the top are being laid out again (band-route-7,
-  top-route-20).
+* band-route-7 (``eb71cd2``): the partition with its pins from the lists,
+  every pin within 0.000 µm of its listed place (floorplan check). Route
+  467 s at 8 threads; ECO report setup +1.554 ns (slow), hold +0.058 ns
+  (fast). Sign-off with ``--record`` from the working checkout: **SIGNOFF
+  PASS**, 29 checks, among them the kit's DRC, LVS, ``ir`` and ``power``
+  (setup 1.332 ns, hold 0.051 ns, 48.04 mW in the peak window, 313,680 µm²
+  of cells). Its figures are the partition's rows of ``runs/signoff.csv``.
+* top-route-20 (``eb71cd2``): the top with its pins from the lists (every
+  pin within 0.000 µm of its listed place). Placement legalized at its first
+  try; in the clock-tree stage the first legalization failed and its retry
+  at 2,000 by 1,300 µm passed. It was still running when this record was
+  written.
 
 What was not run
 ----------------
 
-The top's new layout has not reached the ECO stage, so neither level's
-release layout has been signed off, the own checks have not run on it, and
-no release run from a clean checkout has been made. The views comparison
-(``make LEVEL-view-arcs``) ran on band-route-6 only.
+The top's new layout had not reached its ECO stage, so the top has not been
+signed off, the own checks have not run on the new layouts, and no release
+run from a clean checkout has been made. The views comparison (``make
+LEVEL-view-arcs``) ran on band-route-6 only, where no arc of the partition's
+model differed from flat timing by more than the tolerance at any corner.

@@ -474,6 +474,17 @@ where the stream was checked, the kit's DRC markers.
      - not reached
      - n/a
      - Release 1.2
+   * - band-route-7
+     - tds_band
+     - ``f2fa82c``
+     - pins from the committed lists; sign-off with ``--record`` SIGNOFF PASS (29 checks) from the working checkout at ``eb71cd2``
+     - +1.332 (sign-off)
+     - 0
+     - +0.051 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0; LVS clean (sign-off)
+     - 313,680 (sign-off's cell area)
+     - Release 1.2
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

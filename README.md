@@ -171,11 +171,11 @@ flat timing on sign-off's extraction.
 
 ## Open items
 
-- Release 1.2's layouts and sign-off have not been run to the end: the
-  partition passed every check of sign-off with `--record` on its first new
-  layout, before the pins were held to the lists, and the top's first layouts
-  stopped at legalization or were stopped in routing (record "Release
-  1.2"). No release run of 1.2 has been made.
+- Release 1.2's top has not been through sign-off. The partition's new
+  layout with its pins held (band-route-7) gives SIGNOFF PASS with
+  `--record` (29 checks, setup +1.332 ns, hold +0.051 ns, 48.04 mW), and the
+  top's first layouts stopped at legalization or were stopped in routing
+  (record "Release 1.2"). No release run of 1.2 has been made.
 - The top's new bench survivors lie in the position search's read of its
   lower entry, and coverage does not reach the search's restart past an
   invalid entry or its loss in the middle of a walk (record "Release 1.2").
