@@ -148,14 +148,29 @@ additions run at the end of the top's route stage.
   of cells). Its figures are the partition's rows of ``runs/signoff.csv``.
 * top-route-20 (``eb71cd2``): the top with its pins from the lists (every
   pin within 0.000 µm of its listed place). Placement legalized at its first
-  try; in the clock-tree stage the first legalization failed and its retry
-  at 2,000 by 1,300 µm passed. It was still running when this record was
-  written.
+  try. The clock-tree stage failed:
+
+  - Its first electrical repair, with the 20% margins, inserted 1,879
+    buffers in 482 nets, and the legalization after it failed on 22 cells
+    (repeaters of the position capture's nets and one of its registers); the
+    retry at 2,000 by 1,300 µm placed them.
+  - After the tree, setup read -3.747 ns at ``u_line_param.origin_b_q[31]``
+    (the adder from ``u_reg_port.origin``), and repair left -2.185 ns on 215
+    endpoints.
+  - Hold read -1.224 ns on 1,095 endpoints, the worst at
+    ``u_stitch_out.out_data[39]``'s scan input. Hold repair inserted 8,189
+    buffers, left -0.744 ns and stopped at its buffer limit (RSZ-0060).
+
+  A hold miss of over a nanosecond between neighbouring flops of the east
+  output points at the clock tree's east end rather than at the data paths;
+  the tree's report was not written, since the stage stopped, and the cause
+  has not been traced. Release 1.0's top (top-route-14) left the same stage
+  with hold met on the same floorplan and pins.
 
 What was not run
 ----------------
 
-The top's new layout had not reached its ECO stage, so the top has not been
+The top's new layout did not pass its clock-tree stage, so the top has not been
 signed off, the own checks have not run on the new layouts, and no release
 run from a clean checkout has been made. The views comparison (``make
 LEVEL-view-arcs``) ran on band-route-6 only, where no arc of the partition's

@@ -485,6 +485,17 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers; kit DRC 0; LVS clean (sign-off)
      - 313,680 (sign-off's cell area)
      - Release 1.2
+   * - top-route-20
+     - urbania_tds
+     - ``f2fa82c``
+     - pins from the committed lists; clock-tree stage stopped by hold repair at its buffer limit (RSZ-0060): 1,095 hold endpoints, worst at ``u_stitch_out.out_data``
+     - -3.747 (after the tree, before repair)
+     - -169.7
+     - -1.224 (fast, before repair)
+     - n/a
+     - not reached
+     - n/a
+     - Release 1.2
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

@@ -173,9 +173,11 @@ flat timing on sign-off's extraction.
 
 - Release 1.2's top has not been through sign-off. The partition's new
   layout with its pins held (band-route-7) gives SIGNOFF PASS with
-  `--record` (29 checks, setup +1.332 ns, hold +0.051 ns, 48.04 mW), and the
-  top's first layouts stopped at legalization or were stopped in routing
-  (record "Release 1.2"). No release run of 1.2 has been made.
+  `--record` (29 checks, setup +1.332 ns, hold +0.051 ns, 48.04 mW). The
+  top's layouts stopped at legalization, in routing, and with its pins held
+  (top-route-20) in the clock-tree stage, where hold read -1.224 ns on 1,095
+  endpoints at the east output and hold repair ran out of buffers; the cause
+  is not traced (record "Release 1.2"). No release run of 1.2 has been made.
 - The top's new bench survivors lie in the position search's read of its
   lower entry, and coverage does not reach the search's restart past an
   invalid entry or its loss in the middle of a walk (record "Release 1.2").
