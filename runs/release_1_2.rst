@@ -161,11 +161,16 @@ additions run at the end of the top's route stage.
     ``u_stitch_out.out_data[39]``'s scan input. Hold repair inserted 8,189
     buffers, left -0.744 ns and stopped at its buffer limit (RSZ-0060).
 
-  A hold miss of over a nanosecond between neighbouring flops of the east
-  output points at the clock tree's east end rather than at the data paths;
-  the tree's report was not written, since the stage stopped, and the cause
-  has not been traced. Release 1.0's top (top-route-14) left the same stage
-  with hold met on the same floorplan and pins.
+  A probe that ran the stage up to the built tree and the legalization after
+  it (``report_clock_skew`` on placement estimates) found clock arrivals of
+  3.96 ns at ``spine_in_data[175]`` against 0.77 ns at ``u_band2/clk`` on
+  ``clk``, and 3.96 ns at a position capture register against 2.38 ns at a
+  FIFO entry on ``pos_clk``. Release 1.1's routed layout has its latest
+  clock pin at 3.260 ns (own clock-insertion check). The legalization after the tree runs
+  after the leaves were placed, and its retry moves cells up to 1.3 mm from
+  them, which would account for late arrivals; this has not been checked
+  cell by cell, and the cause stays open. Release 1.0's top (top-route-14)
+  left the same stage with hold met on the same floorplan and pins.
 
 What was not run
 ----------------
