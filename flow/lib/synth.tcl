@@ -44,9 +44,15 @@ set rtl_clock_gates [tee -q -s result.string select -count t:sg13g2_slgcp_1]
 regexp {(\d+) objects} $rtl_clock_gates -> rtl_clock_gates
 setattr -set keep 1 t:sg13g2_slgcp_1
 
-# generic synthesis
+# generic synthesis. A level may leave out its generic ABC pass
+# (synth_generic_abc 0), which maps the adders to ripple chains before the
+# cell mapping below can see their structure.
 synth -top $design -flatten -run :fine
-synth -top $design -flatten -run fine:
+if {[info exists synth_generic_abc] && !$synth_generic_abc} {
+  synth -top $design -flatten -noabc -run fine:
+} else {
+  synth -top $design -flatten -run fine:
+}
 chformal -remove
 delete t:\$print
 yosys rename -wire

@@ -12,7 +12,7 @@ set clock_net [$block findNet clk]
 # 0.8 ns at the fast corner. Registers of clk in the margins beside the
 # partitions move to the nearest spine row before the tree is built. The
 # port buffers stay at the pins and drive the margin wires, and the pos_clk
-# registers stay by their pins, near their own clock's root.
+# registers stay by their pins, on a branch of their own (below).
 set die [$block getDieArea]
 set spine_low 0
 set spine_high [$die yMax]
@@ -86,6 +86,32 @@ foreach inst [$block getInsts] {
   lappend partition_iterms $iterm
   lappend partition_pins [$inst getName]/clk
 }
+
+# The position capture's registers in the north-west pocket come off
+# pos_clk too. The tree builder reached them over its tree to the position
+# FIFO in the spine, 1.2 mm south, and clocked them up to 1.0 ns after the
+# clock's mean arrival, from which the position inputs' hold budget counts:
+# hold repair then put 556 endpoints' buffers into the full pocket and
+# legalization failed on 357 cells (run top-route-21). A branch of their own
+# from the pin's net, delayed to just ahead of the mean, clocks them
+# instead (run top-route-22).
+set west_edge [$die xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tds_band"} {
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+  }
+}
+set position_net [$block findNet pos_clk]
+set pocket_iterms {}
+foreach iterm [$position_net getITerms] {
+  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  if {$x < $west_edge && $y >= $spine_high} {
+    $iterm disconnect
+    lappend pocket_iterms $iterm
+  }
+}
+puts "[llength $pocket_iterms] pos_clk registers in the north-west pocket off the tree"
 
 # The partition's registers lie behind its clock pin by the clock tree path
 # of its slow timing view.
@@ -197,6 +223,79 @@ proc place_cell {master name x y} {
 # holds registers within leaf_reach_um of its first member, and gets a leaf
 # of its own at its centre.
 set leaf_reach_um 200.0
+# A leaf at its registers can still lie far from its branch. The H-tree
+# spans the spine from the west margin to the east port, and the tree builder
+# hung leaves of the east end's output registers on branches 1.1 to 2.0 mm
+# west of them, which clocked those registers at 4.5 ns against a mean of
+# 3.27 ns and made 1,095 hold misses (run top-route-20). A leaf more than
+# branch_reach_um from its branch is fed instead by the nearest branch of the
+# same level of its tree, whose arrival is the same, while that branch has
+# fewer than ten loads.
+set branch_reach_um 300.0
+proc leaf_branches {} {
+  set branches [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {__leaf_(.*)$} [$net getName] - tree]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set branch_net [[[$iterm getInst] findITerm A] getNet]
+      if {$branch_net eq "NULL"} continue
+      foreach source [$branch_net getITerms] {
+        if {[$source isOutputSignal]} {
+          dict set branches $tree $source 1
+        }
+      }
+    }
+  }
+  dict map {tree sources} $branches {dict keys $sources}
+}
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+proc rehang_leaf {inst tree} {
+  set input [$inst findITerm A]
+  set driver NULL
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![dict exists $::leaf_branch_drivers $tree]} {
+    return
+  }
+  lassign [pin_centre [list $input]] x y
+  lassign [pin_centre [list $driver]] dx dy
+  set now [expr {abs($x - $dx) + abs($y - $dy)}]
+  if {$now <= $::branch_reach_um * $::dbu} {
+    return
+  }
+  set best NULL
+  set best_distance [expr {$now - 100.0 * $::dbu}]
+  foreach source [dict get $::leaf_branch_drivers $tree] {
+    if {$source eq $driver || [input_loads [$source getNet]] >= 10} continue
+    lassign [pin_centre [list $source]] sx sy
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$distance < $best_distance} {
+      set best $source
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    puts [format "%s: branch %.0f um away, no nearer branch of its level" [$inst getName] [expr {$now / double($::dbu)}]]
+    return
+  }
+  $input disconnect
+  $input connect [$best getNet]
+  puts [format "%s: branch %.0f um away, fed by %s at %.0f um" [$inst getName] \
+    [expr {$now / double($::dbu)}] [[$best getInst] getName] [expr {$best_distance / double($::dbu)}]]
+  incr ::leaves_rehung
+}
 proc far_groups {far reach} {
   set groups {}
   set left $far
@@ -219,6 +318,8 @@ proc far_groups {far reach} {
   return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
 }
 proc localize_leaves {} {
+  set ::leaf_branch_drivers [leaf_branches]
+  set ::leaves_rehung 0
   set reach [expr {$::leaf_reach_um * $::dbu}]
   set added 0
   set moved 0
@@ -232,6 +333,7 @@ proc localize_leaves {} {
       }
     }
     if {$driver eq "NULL"} continue
+    regexp {__leaf_(.*)$} [$net getName] - tree
     lassign [pin_centre [list $driver]] dx dy
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -254,6 +356,7 @@ proc localize_leaves {} {
         $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
         puts [format "%s: leaf moves %.0f um to %d of its %d registers" [$net getName] \
           [expr {(abs($x - $dx) + abs($y - $dy)) / double($::dbu)}] [llength $group] [llength $loads]]
+        rehang_leaf $inst $tree
         incr moved
         incr index
         continue
@@ -271,13 +374,14 @@ proc localize_leaves {} {
       }
       [$buffer findITerm A] connect $parent
       [$buffer findITerm X] connect $out
+      rehang_leaf $buffer $tree
       puts [format "%s: %d registers %.0f um from its leaf get %s" [$net getName] [llength $group] \
         [expr {(abs($x - $dx) + abs($y - $dy)) / double($::dbu)}] $name]
       incr added
       incr index
     }
   }
-  puts "$moved leaves moved to their registers, $added leaves added"
+  puts "$moved leaves moved to their registers, $added leaves added, $::leaves_rehung hung on nearer branches"
 }
 localize_leaves
 
@@ -435,6 +539,71 @@ if {$lead < $memory_lead_low} {
 if {[latest_partition] > $partition_limit} {
   error [format "partition clock pins reached at %.3f ns, over the budget" [latest_partition]]
 }
+
+# The pocket's branch: leaves of at most eight registers each, fed by one
+# buffer on the pos_clk pin's own net, behind as many delay buffers as bring
+# the pocket's latest register to pocket_lead ns before the tree's mean
+# register arrival. The tree's root lies by the FIFO, 1.2 mm south: a branch
+# from there reached the pocket 0.4 ns after the mean.
+set pocket_lead 0.3
+set pocket_lead_low 0.05
+proc pocket_branch {} {
+  if {![llength $::pocket_iterms]} {
+    return
+  }
+  set points [lmap iterm $::pocket_iterms {
+    lassign [pin_centre [list $iterm]] x y
+    list $iterm $x $y
+  }]
+  set points [lsort -integer -index 1 $points]
+  set groups [expr {([llength $points] + 7) / 8}]
+  set size [expr {([llength $points] + $groups - 1) / $groups}]
+  lassign [pin_centre $::pocket_iterms] cx cy
+  set branch [place_cell sg13g2_buf_16 pocket_clock_branch $cx $cy]
+  set branch_net [odb::dbNet_create $::block pocket_clock_branch_out]
+  $branch_net setSigType CLOCK
+  [$branch findITerm X] connect $branch_net
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    lassign [pin_centre [lmap point $members {lindex $point 0}]] x y
+    set leaf [place_cell sg13g2_buf_8 pocket_clock_leaf_$group $x $y]
+    set leaf_net [odb::dbNet_create $::block pocket_clock_leaf_${group}_out]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $branch_net
+    [$leaf findITerm X] connect $leaf_net
+    foreach point $members {
+      [lindex $point 0] connect $leaf_net
+    }
+  }
+  [$branch findITerm A] connect $::position_net
+  set pocket_pins [lmap iterm $::pocket_iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set delays 0
+  while {1} {
+    estimate_parasitics -placement
+    set latest [latest_arrival $pocket_pins]
+    set mean [mean_clock_arrival pos_clk slow]
+    if {$latest >= $mean - $::pocket_lead || $delays >= 32} {
+      break
+    }
+    # one more delay buffer between the pin's net and the branch
+    set input [$branch findITerm A]
+    set feed [$input getNet]
+    set delay [place_cell sg13g2_buf_4 pocket_clock_delay_[incr delays] $cx $cy]
+    set net [odb::dbNet_create $::block pocket_clock_delay_${delays}_out]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+  }
+  puts [format "pocket branch behind %d delay buffers: pocket registers by %.3f ns, pos_clk mean %.3f ns" \
+    $delays $latest $mean]
+  if {$latest > $mean - $::pocket_lead_low || $latest < $mean - $::pocket_lead - 0.3} {
+    error [format "the pocket's pos_clk registers are clocked at %.3f ns, outside %.2f to %.2f ns before the mean" \
+      $latest [expr {$::pocket_lead + 0.3}] $::pocket_lead_low]
+  }
+}
+pocket_branch
 
 # The new buffers stand at their loads' centres, over placed cells, and the
 # rows between the logs leave little room near them (setup.tcl widens the

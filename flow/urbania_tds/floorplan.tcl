@@ -102,6 +102,13 @@ foreach row [$block getRows] {
 # extracts them: its port buffers and their repeaters then filled 94% of its
 # rows, and legalization failed on 12 of them. It is 80 um tall now.
 set pocket_bottom [expr {$die_height - 80.0}]
+# The west margin between the spine and the pocket keeps its rows too, under
+# a soft blockage: global placement puts no logic there, and the repairs'
+# buffers of the pocket's long nets can stand there. With no rows, those
+# buffers and the pocket's hold and port buffers overfilled the pocket, and
+# legalization failed on 60 to 357 cells after hold repair (runs
+# top-route-21 to top-route-23).
+set margin_rows_low $spine_top
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x0 [um [$box xMin]]
@@ -120,7 +127,8 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
     continue
   }
-  if {$y0 >= $pocket_bottom && $x0 < $west_x} {
+  if {($y0 >= $pocket_bottom || ($y0 >= $margin_rows_low && $y1 <= $north_y + $partition_height))
+      && $x0 < $west_x} {
     if {$x1 > $west_x} {
       set sites [expr {int(($west_x * $dbu - [$box xMin]) / [$row getSpacing])}]
       lassign [$row getOrigin] origin_x origin_y
@@ -132,6 +140,10 @@ foreach row [$block getRows] {
   }
   odb::dbRow_destroy $row
 }
+
+set margin_blockage [odb::dbBlockage_create $block 0 [expr {round($margin_rows_low * $dbu)}] \
+  [expr {round($west_x * $dbu)}] [expr {round($pocket_bottom * $dbu)}]]
+$margin_blockage setSoft
 
 # pins by interface
 proc port_names {patterns} {

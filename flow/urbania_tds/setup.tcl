@@ -9,6 +9,15 @@ set synth_blackboxes {tds_band}
 # The partition's memories are read only so that its RTL elaborates.
 set elaboration_cells {RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set abc_period_ps 10000
+# The generic synthesis's ABC pass left the spine's 32-bit adders and
+# subtractions as ripple chains: timed on the netlist alone (no wires, ideal
+# clock, slow corner), the bracket search's gap counter missed 10 ns by
+# 1.39 ns, and after placement the ORIGIN adders and the pitch difference
+# missed by 1.86 to 1.88 ns (run top-route-20). Without it the adders keep
+# their parallel-prefix structure and the worst register input of the
+# netlist alone has 2.79 ns to spare, for 6% more cells (39,445 for 37,222)
+# and 2.7% more area.
+set synth_generic_abc 0
 
 # floorplan: partitions 2x2 around the spine
 set west_margin 100.0
