@@ -767,6 +767,15 @@ position, both fractions and the slope, together with its scaling and
 saturation. All of it serves the function and none of it can be cut, so the
 planned size of the top's own logic becomes 27,500 cells.
 
+The top is synthesized without Yosys's generic ABC pass (``synth -noabc``),
+and mapped to cells by the flow's ABC script alone. With that pass its 32-bit
+adders came out as ripple chains of about 70 cells: timed on the netlist
+alone, the bracket search's gap counter missed 10 ns by 1.39 ns, and after
+placement the ORIGIN adders and the pitch difference by 1.88 ns. Without it
+the netlist alone has 2.79 ns to spare, for 6% more cells (39,445) and 2.7%
+more area. The partition keeps the pass, since its layout meets timing with
+1.3 ns to spare.
+
 .. list-table:: Partition and die sizes
    :header-rows: 1
    :widths: 24 16 20 20 20
@@ -878,7 +887,13 @@ Metal1 to Metal5 there, except a 2 µm strip along each edge for the pins. West 
 The 150 north pins (67 position, 83 register port) sit at the west end of the
 north edge, above the 100 µm west margin that carries them down to the spine.
 The 40 µm channel has about 166 vertical tracks (Metal2 and Metal4 at 0.48 µm)
-and cannot take them. ``clk``, ``rst_n`` and the test pins sit on the south edge
+and cannot take them. The west margin has rows in an 80 µm pocket under these
+pins, for their port buffers and the position capture's registers, and
+below it down to the spine under a soft blockage: global placement puts no
+logic there, but the repairs' buffers of the pocket's long nets may stand
+there. Without those rows the pocket overfilled with repair, hold and port
+buffers, and legalization failed on 60 to 357 cells (runs top-route-21 to
+top-route-23). ``clk``, ``rst_n`` and the test pins sit on the south edge
 at the channel mouth. The pin order is given in *Urbania-TDS integration notes*.
 
 
@@ -889,7 +904,13 @@ Clock plan
 a root at the spine centre. From there the top's tree reaches the four partition
 clock pins, which lie near the die centre, the spine registers, the logs at the
 west end and the output FIFO at the east end. ``pos_clk`` comes down the west
-margin and clocks only ``pos_capture`` and the FIFO's write side.
+margin and clocks only ``pos_capture`` and the FIFO's write side. Its tree
+reaches the FIFO in the spine; the position capture's registers in the
+pocket under its pin get a branch of their own from the pin's net, with
+delay buffers that bring them to 0.25 to 0.3 ns ahead of the clock's mean
+arrival, from which the position inputs' budgets count. Over the tree, they
+were reached up to 1.0 ns after the mean, and the inputs' hold then needed
+buffers that the pocket had no room for.
 
 The insertion delay from ``clk`` to every flop and memory clock pin must stay
 under 5.1 ns in every mode.
@@ -921,6 +942,14 @@ mm up the west margin, and a tree balanced to them reached the whole spine
 later. Before the tree is built, the registers of ``clk`` in the margins beside
 the partitions therefore move to the nearest spine row, while the port buffers
 stay at the pins and the ``pos_clk`` registers stay near their own clock's pin.
+
+The tree builder's H-tree spans the spine from the west margin to the east
+port, and it can hang a leaf on a branch far from the leaf's registers: the
+east end's output registers hung on branches 1.1 to 2.0 mm west of them and
+were clocked at 4.5 ns against a mean of 3.27 ns (run top-route-20). A leaf
+that lies more than 300 µm from its branch, once at its registers, is
+therefore fed by the nearest branch buffer of the same level of its tree,
+which has the same arrival, while that buffer drives fewer than ten loads.
 
 The tree builder makes the register tree of the spine alone, with a buffer
 every 300 µm. Its leaves do not always stay with their registers: on the

@@ -161,16 +161,68 @@ additions run at the end of the top's route stage.
     ``u_stitch_out.out_data[39]``'s scan input. Hold repair inserted 8,189
     buffers, left -0.744 ns and stopped at its buffer limit (RSZ-0060).
 
-  A probe that ran the stage up to the built tree and the legalization after
-  it (``report_clock_skew`` on placement estimates) found clock arrivals of
-  3.96 ns at ``spine_in_data[175]`` against 0.77 ns at ``u_band2/clk`` on
-  ``clk``, and 3.96 ns at a position capture register against 2.38 ns at a
-  FIFO entry on ``pos_clk``. Release 1.1's routed layout has its latest
-  clock pin at 3.260 ns (own clock-insertion check). The legalization after the tree runs
-  after the leaves were placed, and its retry moves cells up to 1.3 mm from
-  them, which would account for late arrivals; this has not been checked
-  cell by cell, and the cause stays open. Release 1.0's top (top-route-14)
-  left the same stage with hold met on the same floorplan and pins.
+  The cause (probes on the stage's databases, slow corner, placement
+  estimates): right after the tree, before any legalization, the latest
+  register clock read 4.592 ns. The tree builder's H-tree spans the spine
+  from the west margin (x = 19 µm) to the east port (x = 4,549 µm), and it
+  hung the leaves of the east end's output registers
+  (``u_stitch_out.out_data``, x 4,200 to 4,560 µm) on branches 1.1 to
+  2.0 mm west of them, at x 2,586 to 2,718 µm. Those registers were clocked
+  at 4.3 to 4.5 ns against a mean of 3.27 ns, and their scan inputs missed
+  hold from their chain neighbours. The retry of the legalization, suspected
+  before, is not the cause: the late arrivals are there before it runs.
+* top-cts-6 (working checkout, top-route-20's placement): far leaves hung on
+  the nearest branch of the same level (``flow/urbania_tds/clock.tcl``). The
+  latest register clock fell to 3.705 ns, and hold repair needed 5,258
+  buffers (from -0.618 ns at ``u_pos_capture.push_data[48]``). Setup stayed
+  at -2.462 ns after repair, at ``u_line_param.pitch_over[1]``.
+* Setup: the placement of top-route-20 already missed by 1.881 ns with ideal
+  clocks, on ``u_line_param.pitch_over`` (the 32-bit difference of the
+  bracket's entries) and on ``origin_a_q`` and ``origin_b_q`` (ORIGIN plus
+  a row offset). Their cells stand within 100 µm of each other: the adders
+  are ripple chains of about 70 cells. Timed alone (no wires, ideal clock),
+  the synthesized netlist missed by 1.392 ns on the bracket's new gap
+  counter (32-bit comparison, then the 9-bit gap sum). Yosys maps adders as
+  Brent-Kung trees; with its generic ABC pass (``abc -fast`` inside
+  ``synth``) ahead of the cell mapping, the mapped adders came out as ripple
+  chains. Without that pass (``synth
+  -noabc``), the netlist alone has +2.790 ns at its worst register input,
+  with 39,445 cells for 37,222 (logic 24,228 for 22,621) and 657,151 µm² of
+  synthesis area for 640,142. The top synthesizes so from here on; the
+  partition keeps its synthesis and its layout.
+
+The next runs ran the flow from a scratch copy of the working tree with the
+new synthesis, at 12 threads; each changed one thing that the one before
+showed:
+
+======================  =======================================================
+Run                     Clock-tree stage
+======================  =======================================================
+top-route-21            far leaves hung on nearer branches: latest register
+                        3.463 ns; setup +0.063 ns after repair; hold -0.389 ns
+                        on 556 endpoints (``u_pos_capture.push_data[17]``),
+                        1,647 buffers; legalization then failed on 357 cells,
+                        hold and port buffers in the north-west pocket;
+                        stopped in the retry
+top-route-22            the pocket's 50 ``pos_clk`` registers off the tree, on
+                        leaves behind 6 delay buffers from the pin's net,
+                        0.258 ns ahead of the clock's mean (they had been up
+                        to 1.0 ns after it); setup +0.052 ns; hold -0.271 ns
+                        on 505 endpoints, 1,158 buffers; legalization failed
+                        on 60 cells: 15 input and 30 output buffers, 14
+                        repeaters, 1 register
+top-route-23            instead, the pocket's ``pos_clk`` registers moved to
+                        the spine after global placement: setup -0.529 ns
+                        after repair; hold -0.487 ns on 502 endpoints, 1,259
+                        buffers; legalization failed on 81 cells, 33 of them
+                        hold buffers; not kept
+top-route-24            the branch of top-route-22, and rows in the west
+                        margin between the spine and the pocket under a soft
+                        blockage (9 cells there after global placement):
+                        legalized at the first try; setup +0.032 ns after
+                        repair, hold met with 1,246 buffers; latest register
+                        clock 3.623 ns (commit ``1f32fc4``)
+======================  =======================================================
 
 What was not run
 ----------------

@@ -496,6 +496,61 @@ where the stream was checked, the kit's DRC markers.
      - not reached
      - n/a
      - Release 1.2
+   * - top-cts-6
+     - urbania_tds
+     - ``f2fa82c``
+     - clock-tree stage on top-route-20's placement, far leaves hung on nearer branches: latest register clock 3.705 ns (4.592 before); hold repair 5,258 buffers
+     - -2.462 (after repair)
+     - n/a
+     - met after repair
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - top-route-21
+     - urbania_tds
+     - ``f2fa82c``
+     - synthesis without the generic ABC pass, far leaves hung on nearer branches: clock-tree stage legalization failed on 357 cells after hold repair (1,647 buffers); stopped
+     - +0.063 (after repair)
+     - n/a
+     - -0.389 before repair
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - top-route-22
+     - urbania_tds
+     - ``f2fa82c``
+     - pocket's ``pos_clk`` registers on a delayed branch of the pin's net: legalization failed on 60 cells after hold repair (1,158 buffers); stopped
+     - +0.052 (after repair)
+     - n/a
+     - -0.271 before repair
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - top-route-23
+     - urbania_tds
+     - ``f2fa82c``
+     - pocket's ``pos_clk`` registers moved to the spine instead: legalization failed on 81 cells after hold repair (1,259 buffers); stopped, not kept
+     - -0.529 (after repair)
+     - n/a
+     - -0.487 before repair
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - top-route-24
+     - urbania_tds
+     - ``f2fa82c``
+     - flow ``1f32fc4``: the branch of top-route-22 and the west margin's rows under a soft blockage: clock-tree stage legalized at the first try, hold met with 1,246 buffers
+     - +0.032 (after repair)
+     - 0
+     - +0.030 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

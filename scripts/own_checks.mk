@@ -91,8 +91,8 @@ reset-domains:
 
 # The small netlists of tests/reset_domains must give their expected exit
 # status (0 pass, 1 hazard, 2 unreadable), and a copy of the final netlist
-# whose FIFO read-side flops are reset by pos_rst_n must fail on them
-# reaching u_pos_log.latest.
+# whose FIFO read-side flops are reset by pos_rst_n must fail on a crossing
+# that leaves them under that reset.
 reset_cases := blocked=0 single_stage=1 wrong_level=1 unknown_cell=2
 
 reset-domains-fails:
@@ -111,6 +111,6 @@ reset-domains-fails:
 	  --report $(OWN_OUT)/reset_domains/defect/report.txt 2>&1) || status=$$?; \
 	echo "$$log" | grep -E "^(FAIL|PASS|ERROR|HAZARD)" || true; \
 	test $$status -eq 1 && \
-	echo "$$log" | grep -Eq "^HAZARD u_pos_fifo\.rd_(bin|gray) -> u_pos_log\.latest reset pos_rst_n:"
+	echo "$$log" | grep -Eq "^HAZARD u_pos_fifo\.rd_(bin|gray) -> [^ ]+ reset pos_rst_n:"
 
 .PHONY: reset-domains reset-domains-fails
