@@ -86,23 +86,21 @@ Each interface keeps to its own stretch of edge: the sensor interface's 306
 pins on the west edge and the defect detector's 131 pins on the east edge,
 both within the spine's height, the 150 interferometer and register pins at
 the west end of the north edge (die x 0 to 100 µm), and the 45 test, clock and
-reset pins at the channel mouth on the south edge. Within its stretch the
-floorplan stage places each pin next to the logic it serves, alternating
-between two layers (Metal3 and Metal5 on the west and east edges, Metal2 and
-Metal4 on the north and south edges), so the order of the bits is that of the
-placement and not by bus and bit.
+reset pins at the channel mouth on the south edge. The pins alternate between
+two layers (Metal3 and Metal5 on the west and east edges, Metal2 and Metal4 on
+the north and south edges). Their order follows release 1.0's placement, where
+each pin was put next to the logic it serves, and not bus and bit.
 
-That order is held to a fixed list. The lists are kept in
+That order and the positions are held to fixed lists. The lists are kept in
 ``doc/pin_order/``, one file per edge and level, and ``scripts/pin_order.py``
 writes them from each level's routed LEF with the pin, its bus and bit, its
 layer and its position along the edge (from the die's south-west corner). The
-floorplan check (``scripts/check_floorplan.py``) holds each level's own
-database to them. Every signal pin must sit on its listed edge, in the listed
-order and on the listed layer, and a missing or malformed list fails the
-check. Positions are printed by the check but not held, because they move with
-the die size and the spine. The neighbours take them from the LEF of the
-release they integrate, and ``make handoff`` writes the same files from that
-LEF into the hand-off. A rebuild that changes the order fails the check. An
+floorplan stage places every pin at its listed edge, position and layer, so a
+change of the logic moves no pin. The floorplan check
+(``scripts/check_floorplan.py``) holds each level's own database to the lists:
+every signal pin must sit on its listed edge, in the listed order and on the
+listed layer, and a missing or malformed list fails the check. ``make
+handoff`` writes the same files from the release's LEF into the hand-off. An
 intended change needs the lists written again (``doc/pin_order/README`` gives
 the commands), agreed with the neighbours and committed with it.
 
