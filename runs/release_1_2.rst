@@ -93,8 +93,25 @@ top coverage 98.67% of lines and 98.02% of branches, mutants 28 of 30
 of 30 and 18 of 20. The top's new survivors lie in ``bracket``'s reading of
 its lower entry (``rd_ack`` inverted, and the stale bit stuck at 0 there),
 and coverage does not reach the search's restart past an invalid entry, its
-loss in the middle of a walk, or the distance counter's saturation. These
-are open.
+loss in the middle of a walk, or the distance counter's saturation.
+
+A later phase of ``reset_core``, "first entries after a core reset", now
+catches both survivors. After a core reset only row A's first reading
+carries a yaw, and row B starts its first line twice before any new reading,
+so that row B's entry 0 is stale. Output line 0 lies between the first two
+entries of both rows: FLAGS must show STALE after it starts, and every pixel
+of lines 0 to 7 must match the imaged scene at its position and slope within
+4 levels. Row A's entry 1 is read over the register port last, so the log's
+read data holds another yaw when the search reads entry 0. On hand-mutated
+copies of the RTL the run fails on each survivor (FLAGS without STALE after
+line 0; line 0 off the scene by 76 levels), and passes on the RTL at 4 and 2
+lanes (``make bench-lanes``, 24 of 24). The twelve runs together take 2.8 s
+at 4 lanes. Sign-off's function checks then read top coverage 98.67% and
+98.02%, mutants 29 of 30 (96.7%) and control 17 of 20 (85%), with
+survivors in ``cubic_lane`` (``scaled < 0``), ``pos_log`` (a stage register
+without reset), ``line_param`` (``mul_done`` stuck at 1) and
+``tds_reset_sync`` (``test_mode`` stuck at 1). The three coverage gaps
+above stay open.
 
 Layout runs
 -----------

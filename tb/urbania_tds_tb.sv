@@ -235,6 +235,7 @@ module urbania_tds_tb;
   localparam int STREAM_HISTORY = 4;
   localparam int STREAM_MAX_LINE_GAP = 2 * PERIOD_CYCLES;
   localparam logic [15:0] ADDR_FLAGS = 16'h0002;
+  localparam logic [15:0] ADDR_FIRST_LINE = 16'h0004;
   localparam logic [15:0] ADDR_LINE_COUNT = 16'h0005;
   localparam logic [15:0] ADDR_STALE = 16'h0024;
   localparam logic [31:0] FLAG_STALE = 32'h10;
@@ -330,6 +331,7 @@ module urbania_tds_tb;
   localparam logic [31:0] FLAG_PAIR = 32'h4;
   localparam logic [31:0] FLAG_BRACKET = 32'h100;
   localparam int READ_CYCLES = 2;
+  localparam string FIRST_PHASE = "first entries after a core reset";
 
   typedef struct {
     longint sol;
@@ -355,6 +357,7 @@ module urbania_tds_tb;
   int unsigned traffic_first = 0;
   logic [31:0] traffic_along = '0;
   logic [31:0] traffic_pitch = '0;
+  logic [31:0] traffic_first_yaw = '0;
 
   int phase_word_index = 0;
   int phase_starts = 0;
@@ -1722,8 +1725,10 @@ module urbania_tds_tb;
 
   function automatic void traffic_step();
     if (traffic_readings && traffic_pc == traffic_reading_cycle()) begin
-      reading_along = traffic_position(traffic_line + (traffic_lead > 40 ? 1 : 0));
-      reading_yaw = '0;
+      int unsigned line;
+      line = traffic_line + (traffic_lead > 40 ? 1 : 0);
+      reading_along = traffic_position(line);
+      reading_yaw = line == traffic_first ? traffic_first_yaw : '0;
       readings_requested++;
     end
     if (traffic_pc == 40) begin
@@ -1806,6 +1811,8 @@ module urbania_tds_tb;
         judge_hold_line(line, reg_done_data[line.m_tag]);
       else if (phase_name == "east stall")
         judge_stall_line(line, reg_done_data[line.m_tag]);
+      else if (phase_name == FIRST_PHASE)
+        judge_first_line(line, reg_done_data[line.m_tag]);
     end
   endfunction
 
@@ -1870,6 +1877,7 @@ module urbania_tds_tb;
     traffic_first = line;
     traffic_along = 32'h2200_0000;
     traffic_pitch = 32'd4096;
+    traffic_first_yaw = '0;
   endtask
 
   // The last phase leaves the block reset, idle and out of bist mode.
@@ -2216,6 +2224,7 @@ module urbania_tds_tb;
   task automatic reset_phases();
     reset_resume_phase(32'd3000);
     reset_resume_phase(32'd20000);
+    first_entry_phase();
     phase_end();
   endtask
 
@@ -2599,6 +2608,188 @@ module urbania_tds_tb;
              STALL_PERIODS, worst_lag, drained_line, flags);
     $display("bench: %0d output lines judged, %0d off their ground positions before the backlog drained, %0d right after",
              stall_judged, stall_wrong, stall_right_after);
+  endtask
+
+  // Output line reference for the first entries phase
+  localparam logic [31:0] FIRST_YAW = 32'h0000_2345;
+  localparam logic [15:0] FIRST_YAW_SCALE = 16'h4000;
+  localparam logic [15:0] FIRST_DELAY = 16'h2000;
+  localparam int FIRST_LINES = 8;
+  int first_judged = 0;
+  bit first_line_judged = 1'b0;
+
+  // R and e of the line parameters for one pitch
+  function automatic void reciprocal(logic [31:0] pitch, output longint r, output int e);
+    longint dn;
+    e = 0;
+    while (e < 31 && (pitch >> (e + 1)) != 0)
+      e++;
+    dn = (longint'(pitch) << 15) >> e;
+    r = (longint'(1) << 32) / dn;
+  endfunction
+
+  function automatic longint yaw_slope(logic [31:0] yaw, logic [31:0] pitch);
+    longint r;
+    int e;
+    longint t;
+    longint s;
+    reciprocal(pitch, r, e);
+    t = (longint'($signed(yaw)) * longint'($signed(FIRST_YAW_SCALE))) >>> 16;
+    if (t > (longint'(1) << 23) - 1)
+      t = (longint'(1) << 23) - 1;
+    if (t < -(longint'(1) << 23))
+      t = -(longint'(1) << 23);
+    s = (t * r) >>> (e + 5);
+    if (s > 21845)
+      s = 21845;
+    if (s < -21845)
+      s = -21845;
+    return s;
+  endfunction
+
+  // Both rows log every line at traffic_position, and only row A's first entry has a yaw. Each
+  // pixel must be the scene at its band's line position plus the slope across its ground column.
+  function automatic void judge_first_line(phase_out_t line, logic [31:0] m);
+    logic [31:0] above;
+    int n;
+    longint r;
+    int e;
+    longint fraction;
+    longint slope;
+    real base;
+    real ground_line;
+    real error;
+    real worst;
+    int worst_slot;
+    int worst_word;
+
+    above = m * traffic_pitch + traffic_pitch / 2;
+    n = int'(above / traffic_pitch);
+    reciprocal(traffic_pitch, r, e);
+    fraction = (longint'(above - 32'(n) * traffic_pitch) * r) >> (e + 5);
+    if (fraction > 4095)
+      fraction = 4095;
+    slope = yaw_slope(n == 0 ? FIRST_YAW : '0, traffic_pitch);
+    base = real'(traffic_first) + real'(n) + (real'(fraction) + real'($signed(FIRST_DELAY))) / 4096.0;
+    worst = 0.0;
+    for (int t = 0; t < LINE_WORDS; t++)
+      for (int k = 0; k < 4; k++)
+        for (int p = 0; p < 4; p++) begin
+          int column;
+          column = (32 * k + 4 * t) % 512 + p;
+          ground_line = base + real'(slope) * real'(480 * k + column) / 1048576.0;
+          error = real'(line.words[t][32 * k + 8 * p +: 8]) - scene(ground_line, real'(480 * k + column));
+          if (error < 0.0)
+            error = -error;
+          if (error > worst) begin
+            worst = error;
+            worst_slot = k;
+            worst_word = t;
+          end
+        end
+    if (worst > STALL_TOLERANCE) begin
+      fail($sformatf("Line parameters: output line m=%0d, between entries %0d and %0d, differs from the scene at slope %0d by %0.0f levels (word %0d slot %0d)",
+                     m, n, n + 1, slope, worst, worst_word, worst_slot));
+      return;
+    end
+    if (m == 0)
+      first_line_judged = 1'b1;
+    first_judged++;
+  endfunction
+
+  // Row B logs the first line twice on one reading, so its first entry is stale, and row A's first
+  // entry carries the only yaw of the phase. Output line 0 lies between the first two entries of
+  // both rows, so that line alone must raise STALE and take the slope of that yaw. The search reads
+  // row A's first entry right after a register read of entry 1, whose yaw is 0.
+  task automatic first_entry_phase();
+    logic [31:0] data;
+    int unsigned first;
+    longint started;
+
+    phase_begin(FIRST_PHASE);
+    smooth_scene = 1'b1;
+    traffic_along = 32'h5500_0000;
+    traffic_first_yaw = FIRST_YAW;
+    first = traffic_first;
+    first_judged = 0;
+    first_line_judged = 1'b0;
+    phase_track_m = 1'b1;
+
+    // Settings go first, so that the position side has left reset before the first reading.
+    reg_write_now(ADDR_YAW_SCALE, {16'd0, FIRST_YAW_SCALE});
+    for (int k = 0; k < 4; k++)
+      reg_write_now(ADDR_DELAY + 16'(k), {16'd0, FIRST_DELAY});
+    reg_write_now(ADDR_ORIGIN, traffic_position(first) + traffic_pitch / 2);
+    reg_write_now(ADDR_OUT_PITCH, traffic_pitch);
+    traffic_on = 1'b1;
+
+    // second row B start of the first line, before its band lines arrive
+    wait_traffic_cycle(first, 44);
+    sen_row_start <= 2'b10;
+    sen_row_line <= {2{6'(first)}};
+    tick();
+    sen_row_start <= '0;
+
+    // first two entries of both rows, row A's entry 1 last
+    wait_traffic_cycle(first + 1, 60);
+    for (int r = 0; r < 2; r++) begin
+      reg_read(stale_address(r, first), data);
+      if ({data[(first + 1) % 32], data[first % 32]} !== {1'b0, r == 1})
+        fail($sformatf("Position path: %s reads %h, expected entry %0d %s and entry %0d good",
+                       r == 0 ? "STALE_A_LO" : "STALE_B_LO", data, first % 64,
+                       r == 0 ? "good" : "stale after a second row start without a new reading", (first + 1) % 64));
+    end
+    for (int r = 1; r >= 0; r--)
+      for (int unsigned line = first; line <= first + 1; line++) begin
+        reg_read(log_address(r, line, 0), data);
+        if (data !== traffic_position(first) + (line - first) * traffic_pitch)
+          fail($sformatf("Position path: %s along %h, expected %h", entry_name(r, line), data,
+                         traffic_position(first) + (line - first) * traffic_pitch));
+        reg_read(log_address(r, line, 1), data);
+        if (data !== (line == first ? FIRST_YAW : '0))
+          fail($sformatf("Position path: %s yaw %h, expected %h", entry_name(r, line), data,
+                         line == first ? FIRST_YAW : '0));
+      end
+    if (phase_failed)
+      return;
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+    reg_write_now(ADDR_CTRL, 32'h1);
+
+    wait_until_lines(1, 24, "Line start: output after the first entries");
+    if (phase_failed)
+      return;
+    reg_read(ADDR_FIRST_LINE, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("Line start: FIRST_LINE %0d, but line 0 lies above both rows' first entries and its windows in stored lines",
+                     data));
+      return;
+    end
+    reg_read(ADDR_FLAGS, data);
+    if ((data & FLAG_STALE) == 0)
+      fail($sformatf("Position path: FLAGS %h without STALE after output line m=0, whose row B interval starts at the stale first entry",
+                     data));
+    reg_write_now(ADDR_FLAGS, FLAG_STALE);
+    wait_until_lines(FIRST_LINES, FIRST_LINES + 4, "Line start: output after the first entries");
+    if (phase_failed)
+      return;
+    reg_read(ADDR_FLAGS, data);
+    if ((data & FLAG_STALE) != 0)
+      fail($sformatf("Position path: FLAGS %h with STALE after lines m=1 to %0d, whose intervals hold no stale entry", data,
+                     phase_starts - 1));
+    started = cycle;
+    while (first_judged < FIRST_LINES && !phase_failed) begin
+      if (cycle - started > 4 * traffic_period) begin
+        fail($sformatf("%0d of %0d output lines judged", first_judged, FIRST_LINES));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+    if (!first_line_judged)
+      fail("Line parameters: output line m=0 was not among the lines judged");
+    $display("bench: %0d output lines after the first entries match the scene, line m=0 with STALE and slope %0d",
+             first_judged, yaw_slope(FIRST_YAW, traffic_pitch));
   endtask
 
   // Final register values
