@@ -114,3 +114,16 @@ reset-domains-fails:
 	echo "$$log" | grep -Eq "^HAZARD u_pos_fifo\.rd_(bin|gray) -> [^ ]+ reset pos_rst_n:"
 
 .PHONY: reset-domains reset-domains-fails
+
+# The workload's peak window: every line memory reads, every lane and the
+# output run at the full rate between the bench's window bounds.
+peak-window:
+	scripts/peak_window.sh
+
+# Taken on past the steady state, the same window must fail.
+peak-window-fails:
+	@status=0; scripts/peak_window.sh --defect > build/peak_window/defect.txt 2>&1 || status=$$?; \
+	grep "^FAIL" build/peak_window/defect.txt | head -3; \
+	test $$status -eq 1 && grep -q "^FAIL u_band0 memory 0 reads in" build/peak_window/defect.txt
+
+.PHONY: peak-window peak-window-fails
