@@ -196,7 +196,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # Timing ECO on a routed level: repair and a metal and placement patch,
 # routed again, when setup or hold misses its mark. It writes eco.odb and
 # eco.def, copies of the routed result when nothing needs fixing.
-eco_inputs = build/$(1)/final.odb build/$(1)/final.def constraints/$(1).func.sdc $(session) flow/lib/eco.tcl $(wildcard flow/$(1)/eco.tcl) \
+eco_inputs = build/$(1)/final.odb build/$(1)/final.def constraints/$(1).func.sdc $(session) flow/lib/eco.tcl \
   flow/$(1)/setup.tcl $(partition_views_$(1))
 $(foreach level,$(LEVELS),$(eval $(call key_rule,$(level),eco)))
 eco_modes_inputs = build/$(1)/eco.odb $(foreach mode,func shift bist,constraints/$(1).$(mode).sdc) $(session) \

@@ -25,11 +25,6 @@ proc eco_setting {name env default} {
   }
   return [list $value $explicit]
 }
-# a level's own ECO settings
-if {[file exists flow/$design/eco.tcl]} {
-  source flow/$design/eco.tcl
-}
-
 # A margin that is set is also the pass mark, and a routed result short of
 # it starts a round. Otherwise only a real violation does.
 lassign [eco_setting eco_hold_margin ECO_HOLD_MARGIN 0.05] hold_margin hold_explicit
