@@ -9,9 +9,10 @@ synchronizers. The interferometer receiver and the register host connect at the
 west end of the north edge, and clock, reset and test enter on the south edge.
 What the ports carry is specified in *Urbania-TDS interface*.
 
-The figures below name runs top-route-14 and band-route-5. Release 1.0 (commit
-``52d46c9``) rebuilt both levels from a clean checkout and repeated these runs
-product for product (record "Release 1.0"), so they are the release's figures.
+The figures below are release 1.2's and come from its release run on a clean
+checkout (record "Release 1.2"): the top of run top-release-3 and the
+partition of run band-release-3, which repeated band-route-7 product for
+product.
 
 
 Timing budgets
@@ -60,7 +61,11 @@ before that mean arrival.
      - 5.0 ns
 
 The budgets assume that every input is driven by an ``sg13g2_buf_4`` and every
-output drives 20 fF. The west ready output takes the same budget as the
+output drives 20 fF. Release 1.2 misses the minimum input delay of 0 ns at the
+fast corner on two sensor inputs, by up to 0.008 ns in sign-off
+(``sen3_data[26]``), and on 17 endpoints by up to 0.025 ns in flat timing over
+both levels. Until it is mended, the sensor interface must hold its data at
+least 0.025 ns past the mean arrival. The west ready output takes the same budget as the
 inputs, because the sensor interface registers it in the same way.
 
 The sensor interface must give every line its row start at least 4 cycles before
@@ -144,8 +149,7 @@ port registers, since the sensor interface and the defect detector share this
 clock without synchronizers.
 
 .. list-table:: Insertion delay from the ``clk`` pin over both levels (run
-   top-route-14 with band-route-5, routed and extracted, sign-off runs from
-   commit ``6d32280``)
+   top-release-3 with band-release-3, routed and extracted)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -155,26 +159,26 @@ clock without synchronizers.
      - Earliest
      - Clock pins
    * - func
-     - 3.260 ns
-     - 2.831 ns
-     - 1.591 ns
-     - 13,880 flops, 68 memory
+     - 3.351 ns
+     - 2.884 ns
+     - 1.556 ns
+     - 13,963 flops, 68 memory
    * - shift
-     - 3.260 ns
-     - 2.831 ns
-     - 1.591 ns
-     - 13,880 flops, 68 memory
+     - 3.351 ns
+     - 2.884 ns
+     - 1.556 ns
+     - 13,963 flops, 68 memory
    * - bist
-     - 3.260 ns
-     - 2.831 ns
-     - 1.591 ns
-     - 13,880 flops, 68 memory
+     - 3.351 ns
+     - 2.884 ns
+     - 1.556 ns
+     - 13,963 flops, 68 memory
 
 These are late arrivals at the slow corner with the 5% late derate
 (``make clock-insertion``). The memories are clocked about 1.3 ns ahead of
 their flops and give the earliest figures. The port budgets count from the
 mean arrival over the flops alone, without derate, which the flat timing runs
-read as 2.699 ns at the slow corner and 1.196 ns at the fast corner in every
+read as 2.749 ns at the slow corner and 1.210 ns at the fast corner in every
 mode. That is the time at which the neighbours' port registers must be
 clocked.
 
@@ -254,7 +258,7 @@ IR report. The block uses TopMetal1 and TopMetal2 for its grid, and its signals
 stay at or below TopMetal1.
 
 
-.. list-table:: Supply taps of run top-route-14 (die x of the tap's centre;
+.. list-table:: Supply taps of run top-release-3 (die x of the tap's centre;
    currents at 1.25 times peak from the merged analysis in *Urbania-TDS merged
    supply grid analysis*)
    :header-rows: 1
@@ -267,33 +271,34 @@ stay at or below TopMetal1.
      - VSS current
    * - South
      - 779.8 µm
-     - 29.6 mA
+     - 39.0 mA
      - 811.8 µm
-     - 37.2 mA
+     - 59.1 mA
    * - South
      - 2,295.3 µm
-     - 26.4 mA
+     - 44.6 mA
      - 2,327.3 µm
-     - 36.8 mA
+     - 55.9 mA
    * - South
      - 3,883.8 µm
-     - 26.8 mA
+     - 33.7 mA
      - 3,915.8 µm
-     - 36.3 mA
+     - 58.4 mA
    * - North
      - 1,163.6 µm
-     - 44.5 mA
+     - 70.7 mA
      - 1,195.6 µm
-     - 30.9 mA
+     - 47.1 mA
    * - North
      - 3,456.9 µm
-     - 44.3 mA
+     - 72.8 mA
      - 3,488.9 µm
-     - 30.4 mA
+     - 40.0 mA
 
-Each tap is 30 µm wide and 6 µm deep. The block draws 164.7 mW at its peak
-workload (``workload`` bench run, sign-off of run top-route-14), 137 mA from
-each rail at 1.2 V, and 171.6 mA at 1.25 times that power.
+Each tap is 30 µm wide and 6 µm deep. The block draws 250.2 mW in the peak
+window of its workload (``workload`` bench run, sign-off of run
+top-release-3), 208.5 mA from each rail at 1.2 V, and 260.6 mA at 1.25 times
+that power.
 
 
 Keep-outs and routing over the block
@@ -329,7 +334,7 @@ high, ``clk`` and ``pos_clk`` shift the 20 chains at up to 25 MHz from
 cycle with ``test_scan_enable`` low. The memories are not on the chains, and
 the test must be followed by a core reset before functional traffic.
 
-.. list-table:: Scan chains (run top-route-14, ``make scan-shift-top``)
+.. list-table:: Scan chains (run top-release-3, ``make scan-shift-top``)
    :header-rows: 1
    :widths: 20 15 65
 
@@ -338,21 +343,21 @@ the test must be followed by a core reset before functional traffic.
      - Flops
    * - 0 to 15
      - ``clk``
-     - 730 to 736 each: a chain of one partition (467 or 468 flops, chains
+     - 734 to 736 each: a chain of one partition (465 to 469 flops, chains
        4k to 4k+3 in ``u_bandk``) and then the top's flops
    * - 16 to 18
      - ``clk``
-     - 731 each, the top's flops
+     - 736 to 742, the top's flops
    * - 19
      - ``pos_clk``
-     - 595, the top's flops of the interferometer clock
+     - 597, the top's flops of the interferometer clock
 
-A full load therefore takes 736 shift cycles, 29.4 µs at 25 MHz.
+A full load therefore takes 742 shift cycles, 29.7 µs at 25 MHz.
 
 Memory BIST tests all 18 memories in one run, through the register port:
 raise ``test_mbist_mode``, wait for STATUS.BIST_READY, write CTRL.BIST_START,
 wait for STATUS.BIST_DONE and read BIST_FAIL, lower ``test_mbist_mode``, and
-apply a core reset. A run takes about 20,500 ``clk`` cycles (0.2 ms at
+apply a core reset. A run takes about 20,540 ``clk`` cycles (0.2 ms at
 100 MHz). *Urbania-TDS interface* gives the register fields and what each
 port does in ``bist`` mode.
 
@@ -406,25 +411,25 @@ The partition's models are taken with a ``sg13g2_buf_4`` driving each input
 and no other load on it, so the arcs hold that driver's delay into the pin's
 own load, which the user's driver counts again (4.6 ps at most). ``make
 tds_band-view-arcs`` compares each model with flat timing of the partition on
-sign-off's extraction. *Partition views, release 1.1* gives the result, which
-is within 11.1 ps at every input and within 1 ps at every output. Only the
-hold arc of ``test_scan_enable`` is off by more than both 5 ps and 1% (10.8 ps,
-1.6% at the slow corner), and the comparison fails on it at the slow and
-typical corners.
+sign-off's extraction. On release 1.2's partition (run band-route-7) every
+input is within 11.1 ps and every output within 1 ps. Only the hold arcs of
+``test_scan_enable`` are off by more than both 5 ps and 1% (8.1 and 11.1 ps
+at the slow corner, 5.9 ps at the typical), and the comparison fails on them.
 
 The top's inputs run from the die's edge to the logic, with up to 471 fF of
 wire. Its models are written, in a session of their own, with each data input
 driven by the edge that a ``sg13g2_buf_4`` gives it on that wire and no
 driving cell, so the user's driver is counted once. Their clock tree paths
-count the partitions' own trees. ``make urbania_tds-view-arcs`` (same record,
-"The causes, and the top's second comparison") finds clock to output within
-2.2 ps and the clock tree paths equal to flat timing. At 358 of the inputs'
-setup and hold arcs the models still differ by more than the tolerance: setup
-larger and hold smaller than flat timing, by up to 183 ps at the slow corner
-and 65 ps at the fast corner, since a lumped pin capacitance slows the
-user's driver more than the resistive wire does. Time the top's inputs from its netlist
-and SPEF where hold matters, or keep 183 ps (slow) and 65 ps (fast) of hold
-margin at its inputs when timing with the Liberty models.
+count the partitions' own trees. On release 1.2's top (run top-release-3)
+``make urbania_tds-view-arcs`` finds clock to output within 1.4 ps and the
+clock tree paths equal to flat timing. At 263 of the inputs' setup and hold
+arcs at the slow corner, 282 at the typical and 284 at the fast, the models
+still differ by more than the tolerance: setup larger and hold smaller than
+flat timing, by up to 86.5 ps at the slow corner, 61.2 ps at the typical and
+41.7 ps at the fast, since a lumped pin capacitance slows the user's driver
+more than the resistive wire does. Time the top's inputs from its netlist and
+SPEF where hold matters, or keep 87 ps (slow) and 42 ps (fast) of hold margin
+at its inputs when timing with the Liberty models.
 
 .. list-table::
    :header-rows: 1

@@ -1222,8 +1222,9 @@ drops a third of that.
 Release 1.1 measures power in the workload's peak window, where the top's own
 VSS drop read 0.847% against its 0.8% share. Most of the top's drop is spent
 beside the die edges. About 70% of the grid's loss lay in the margin straps,
-the TopMetal1 beside them and the taps' TopVia2 arrays, so the ECO adds metal
-there, in TopMetal1 and TopMetal2 only (``eco/supply_grid.tcl``).
+the TopMetal1 beside them and the taps' TopVia2 arrays, so the top's route
+stage adds metal there after detailed routing, in TopMetal1 and TopMetal2 only
+(``flow/urbania_tds/supply_grid.tcl``).
 
 * Within 300 µm of the north and south edges, each TopMetal2 strap grows into
   the wide gap beside it, leaving 4 µm to the other net's strap, and a strap

@@ -14,9 +14,8 @@ instance's location and orientation, at 1.25 times the peak-workload power.
 It gives the static drop of each rail, the current density in every supply
 wire and via, and the current of every tap.
 
-The figures below name runs top-route-14 and band-route-5. Release 1.0 (commit
-``52d46c9``) rebuilt both levels from a clean checkout and repeated these runs
-product for product (record "Release 1.0"), so they are the release's figures.
+The figures below are release 1.2's, from its release run (record "Release
+1.2"), followed by those of releases 1.1 and 1.0.
 
 
 Model
@@ -235,6 +234,47 @@ Results are recorded with the runs.
 
 Results
 =======
+
+Release 1.2
+-----------
+
+These are the figures of release 1.2's release run: the top of run
+top-release-3 with the partition of band-release-3, from ``make power-grid``
+in that run. The power is that of the workload's peak window from both
+levels' sign-off runs of record: 48.04 mW for each partition and 58.03 mW for
+the top's own cells and logs, 250.19 mW in all, so 260.6 mA at 1.2 V and 1.25
+times that power. The report's excerpt is
+``runs/power_grid_release_1_2.txt``, and reduced drop maps are
+``runs/urbania_tds_merged_ir_vdd_release_1_2.png`` and
+``runs/urbania_tds_merged_ir_vss_release_1_2.png``.
+
+.. list-table:: Static drop and tap currents at 1.25 times peak, release 1.2
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Rail
+     - Worst drop
+     - Limit
+     - Where, and the tap currents (share of the rail's mean)
+   * - VDD
+     - 9.46 mV
+     - 24 mV
+     - ``partition_diode_1277`` at (890.2, 1,177.5) µm; taps 33.7 to
+       72.8 mA (0.65 to 1.40), the two north taps the largest
+   * - VSS
+     - 10.59 mV
+     - 24 mV
+     - ``clkbuf_7_49_0_clk_regs`` at (1,117.7, 1,154.8) µm; taps 40.0 to
+       59.1 mA (0.77 to 1.13)
+
+The partitions' cells see at most 8.8 mV. Sign-off's own ``ir`` check of the
+top, at the workload's power, reads 0.57% on VDD and 0.63% on VSS against
+the top's 0.8% share. The densest supply metal is TopMetal2 beside the south
+VDD tap at 0.586 of its 70% limit, and every layer and via stays under its
+limit.
+
+Release 1.1
+-----------
 
 These are the figures of release 1.1's top (run top-eco-3, the position-reset
 ECO with the strengthened grid of the plan's "Power plan") with the partition

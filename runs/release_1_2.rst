@@ -241,11 +241,92 @@ top-route-24            the branch of top-route-22, and rows in the west
                         clock 3.623 ns (commit ``1f32fc4``)
 ======================  =======================================================
 
-What was not run
-----------------
+Release run
+-----------
 
-The top's new layout did not pass its clock-tree stage, so the top has not been
-signed off, the own checks have not run on the new layouts, and no release
-run from a clean checkout has been made. The views comparison (``make
-LEVEL-view-arcs``) ran on band-route-6 only, where no arc of the partition's
-model differed from flat timing by more than the tolerance at any corner.
+The release run is ``make signoff`` in a clean clone of main with its build
+folder linked to an empty folder, at 12 threads for the top and 8 for the
+partition:
+
+* The partition was built first, with ``make tds_band-gds tds_band-views``
+  at ``9bb0c62``: its ECO database and slow Liberty view have band-route-7's
+  checksums (run band-release-3).
+* ``make signoff`` started at ``1f32fc4``, was stopped during the top's
+  global placement and started again at ``28446f1``, which adds the
+  reset-domain check's fix and records. The clone was pulled to ``eb45810``
+  (the bench's new phase, records) during the top's route stage. The flow's
+  files are the same in the three commits, and the sign-off ran at
+  ``eb45810``. The top's synthesis, placement and clock-tree database have
+  top-route-24's checksums (run top-release-3).
+* Top route stage 1,735 s, with no router violation; global route left 53
+  overflowing edges, which detailed routing cleared. ECO stage 798 s:
+
+  ======================  ============
+  ECO report (extracted)
+  ======================  ============
+  setup, slow             +0.291 ns
+  hold, fast              +0.065 ns
+  setup, fast             +2.597 ns
+  hold, slow              +0.157 ns
+  pins over a limit       0
+  worst transition, slow  0.580 ns
+  ======================  ============
+
+* Sign-off with ``--record``:
+
+  - Partition (band-release-3): **SIGNOFF PASS**, 29 checks, among them the
+    kit's DRC (798 s) and LVS; ``lock`` passed, since the clone stands
+    beside the locked limits. Its figures equal band-route-7's, so its rows
+    of ``runs/signoff.csv`` did not change.
+  - Top (top-release-3): **SIGNOFF FAIL** on ``slack`` alone, 29 other
+    checks passing, the kit's DRC among them (0 markers, 3,097 s), LVS,
+    ``ir`` (VDD 0.57%, VSS 0.63%), ``power`` (250.19 mW for the block) and
+    ``electrical``. Hold missed at the fast corner in every mode on two
+    sensor inputs, by 0.008 ns at worst (``sen3_data[26]`` to
+    ``u_sensor_pipe.g_band[3].west_data[26]``, 0.0097 ns in all). Setup
+    +0.291 ns at the slow corner.
+
+* The own checks (``make -k`` of each and its ``-fails`` target): four-state,
+  scan shift of both levels (4 and 20 chains), clock insertion (latest
+  3.351 ns, mean 2.884 ns), utilization, the merged supply grid (VDD
+  9.46 mV, VSS 10.59 mV at 1.25 times peak; every tap at 0.65 of its rail's
+  mean or more), BIST of all 18 memories on both final netlists and the
+  reset domains passed, and each failed on its defect. Flat timing failed:
+  hold -0.025 ns at the fast corner on 17 endpoints, the same sensor inputs.
+  ``peak-window`` had no rule: its rules had stayed in ``eco/eco.mk`` when
+  that file left the build.
+* ``make signoff`` then ran the release bars, since ``signoff/pending`` held
+  no row of a level's name: the partition gave SIGNOFF PASS with 30 checks,
+  the top SIGNOFF FAIL on the same hold.
+
+The ECO had aimed its hold repair at 0.08 ns and read +0.065 ns on its own
+extraction. Sign-off counts the sensor inputs' budgets from the register
+nearest the mean arrival at each corner (``u_line_param.line_index[30]`` at
+1.166 ns at the fast corner), and flat timing from the mean over both levels
+(1.210 ns); both read those inputs about 0.07 to 0.09 ns worse than the ECO.
+The top's ECO therefore aims at 0.16 ns now (``flow/urbania_tds/eco.tcl``,
+commit ``bb345b7``), and the ``peak-window`` rules are back in the build.
+
+* top-release-4 (commit ``bb345b7``, in the same clone): the top's ECO again
+  from top-release-3's routed database, aiming hold at 0.16 ns. The
+  partition's ECO ran again as well, since the ECO script had changed, and
+  gave the same database (checksum). The top's ECO found 202 endpoints under
+  0 ns and inserted 1,134 hold buffers to reach 0.160 ns on its estimate, and
+  its detailed route then stopped: ``[ERROR DRT-0352] Input route guides are
+  congested``. Commit ``ae2b6b6`` takes the aim back to 0.08 ns, so the flow
+  builds top-release-3's layout again.
+
+What is open
+------------
+
+* The top misses hold at the fast corner on two sensor inputs in sign-off,
+  by 0.008 ns, and on 17 endpoints in flat timing, by 0.025 ns, so release
+  1.2 is not signed off. The next step is an ECO that judges the port inputs
+  against sign-off's reference register, or a higher hold aim at those inputs
+  alone.
+* ``peak-window`` has not run on release 1.2's layout.
+* The partition's new layout has 7 nets over the stricter antenna deck's
+  ratio of 220 (``runs/antenna_strict_tds_band_release_1_2.txt``); the deck
+  has not run on the top's new layout.
+* The views of both levels still differ from flat timing at their inputs
+  (``signoff/pending``; the integration notes give the margins).

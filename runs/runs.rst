@@ -551,6 +551,39 @@ where the stream was checked, the kit's DRC markers.
      - n/a
      - n/a
      - Release 1.2
+   * - band-release-3
+     - tds_band
+     - ``f2fa82c``
+     - release run of 1.2 on a clean clone: products equal to band-route-7's; sign-off with ``--record`` SIGNOFF PASS (29 checks), with ``--release`` SIGNOFF PASS (30 checks)
+     - +1.332 (sign-off)
+     - 0
+     - +0.051 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0; LVS clean (sign-off)
+     - 313,677 (sign-off's cell area)
+     - Release 1.2
+   * - top-release-3
+     - urbania_tds
+     - ``f2fa82c``
+     - release run of 1.2 (flow ``1f32fc4``, sign-off at ``eb45810``): clock-tree stage equal to top-route-24's; route 1,735 s, ECO 798 s (hold aimed at 0.08 ns); sign-off with ``--record`` and ``--release`` SIGNOFF FAIL on ``slack`` alone: hold at two sensor inputs
+     - +0.291 (sign-off)
+     - 0
+     - -0.008 (fast, sign-off); -0.025 in flat timing
+     - 53 edges after global route, 0 after detailed routing
+     - 0 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
+     - 891,564 (sign-off's cell area)
+     - Release 1.2
+   * - top-release-4
+     - urbania_tds
+     - ``f2fa82c``
+     - ECO of top-release-3's routed database aiming hold at 0.16 ns (``bb345b7``): 1,134 hold buffers inserted, detailed route stopped (DRT-0352, congested guides); withdrawn in ``ae2b6b6``
+     - +0.324 (ECO estimate)
+     - n/a
+     - +0.160 (ECO estimate)
+     - n/a
+     - not reached
+     - n/a
+     - Release 1.2
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

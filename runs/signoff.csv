@@ -20,17 +20,17 @@ urbania_tds,bench_lanes,4
 urbania_tds,bench_line_cycles,128
 urbania_tds,bench_peak_from_ns,42545
 urbania_tds,bench_peak_to_ns,71985
-urbania_tds,cell_area_um2,886420
+urbania_tds,cell_area_um2,891564
 urbania_tds,core_area_um2,1.22632e+07
 urbania_tds,die_area_um2,1.22632e+07
 urbania_tds,excepted_endpoints,500
-urbania_tds,exceptions,26
-urbania_tds,hold_slack_ns,0.034725
+urbania_tds,exceptions,24
+urbania_tds,hold_slack_ns,-0.008155
 urbania_tds,line_cycles_times_lanes,512
 urbania_tds,max_delays_ns,10
 urbania_tds,period_ns,10
-urbania_tds,power_mw,249.932
-urbania_tds,setup_slack_ns,0.00784
-urbania_tds,synth_cells,36462
-urbania_tds,timed_endpoints,59014
-urbania_tds,wire_length_um,4.10044e+06
+urbania_tds,power_mw,250.19
+urbania_tds,setup_slack_ns,0.291071
+urbania_tds,synth_cells,39445
+urbania_tds,timed_endpoints,59619
+urbania_tds,wire_length_um,4.12057e+06
