@@ -316,6 +316,13 @@ commit ``bb345b7``), and the ``peak-window`` rules are back in the build.
   congested``. Commit ``ae2b6b6`` takes the aim back to 0.08 ns, so the flow
   builds top-release-3's layout again.
 
+* Probe (scratch copy of the tree, top-release-3's routed database, not
+  kept): the same ECO aiming hold at 0.12 ns inserted 297 hold buffers,
+  routed clean in 1,183 s and read setup +0.304 ns and hold +0.087 ns on its
+  own extraction, with one pin over a limit: a transition of 0.780 ns at
+  ``u_pos_log.g_row[1].u_log.u_memory/A_DIN[11]`` against its 0.600 ns. It
+  was not signed off.
+
 What is open
 ------------
 
@@ -323,8 +330,13 @@ What is open
   by 0.008 ns, and on 17 endpoints in flat timing, by 0.025 ns, so release
   1.2 is not signed off. The next step is an ECO that judges the port inputs
   against sign-off's reference register, or a higher hold aim at those inputs
-  alone.
-* ``peak-window`` has not run on release 1.2's layout.
+  alone; an aim of 0.12 ns for the whole top routed but broke a log input's
+  transition limit (probe above).
+* ``peak-window`` did not run in the release run. From the working checkout
+  at ``07c74f4`` (the same RTL and bench), it passed ("every line memory
+  reads in every cycle of the peak window, and every lane, seam and port is
+  busy"), and its ``-fails`` target failed on its defect (memory 0 of
+  ``u_band0`` reads in 3,191 of 3,200 cycles).
 * The partition's new layout has 7 nets over the stricter antenna deck's
   ratio of 220 (``runs/antenna_strict_tds_band_release_1_2.txt``); the deck
   has not run on the top's new layout.

@@ -42,8 +42,8 @@ gave these results:
   among them. Setup is +0.291 ns.
 - The own checks pass and fail on their defects, except flat timing, which
   reads the same hold miss (-0.025 ns on 17 endpoints), and `peak-window`,
-  whose rules the build had lost. They are back now but have not run on
-  release 1.2.
+  whose rules the build had lost. Back in the build, it passed on the same
+  RTL from the working checkout, and failed on its defect.
 - The top's ECO had aimed its hold repair at 0.08 ns and read +0.065 ns on
   its own extraction. Aimed at 0.16 ns, it inserted 1,134 buffers, and its
   detailed route stopped on congested guides (top-release-4). Main keeps
@@ -169,8 +169,9 @@ flat timing on sign-off's extraction.
   ECO at sign-off's reference for the port inputs, or raise the aim at those
   inputs alone.
 - `peak-window` did not run in the release run, since its rules had stayed
-  in `eco/eco.mk`. They are in the build again and have not run on release
-  1.2's layout.
+  in `eco/eco.mk`. Back in the build, it passed on main's RTL from the
+  working checkout (every line memory reads in every cycle of the peak
+  window), and its `-fails` target failed on its defect.
 - Coverage of the position search does not reach its restart past an
   invalid entry, its loss in the middle of a walk, or the saturation of its
   distance counter (record "Release 1.2").
