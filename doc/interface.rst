@@ -199,8 +199,9 @@ sensor row, modulo 64.
        reset)
      - The word is dropped and FRAME is set
    * - A sol word before 64 words of the open line have arrived
-     - The open line ends early and never completes in its partition. The new
-       line starts. FRAME is set.
+     - The open line ends early and never completes in its partition, and the
+       partition's line count restarts after it. The new line starts. FRAME is
+       set.
 
 Row r announces the start of its line L with a one-cycle pulse on
 ``sen_row_start[r]`` and L on ``sen_row_line[6r+5:6r]``. The row start must
@@ -224,6 +225,12 @@ early in its partition, which restarts its line count after it. So no band
 lags its row by 64 lines or more, where its 6-bit number would pair it with a
 newer entry, however long the east port stalls. A line numbered 1 to 16 lines
 ahead of the row's newest entry is dropped the same way.
+
+The ready raised for a late word is high in the next cycle whatever the sensor
+interface then presents. A word accepted in place of a withdrawn late word goes
+to its partition like any other. Until the band has room for it, ``senK_ready``
+stays low, and a late word presented meanwhile waits too. If the waiting word's
+own line falls 48 lines behind, it is dropped as a late word.
 
 For example, a row A start at cycle 40 with ``sen_row_line[5:0]`` = 17 logs row
 A's entry 17. Lines of bands 0 and 2 whose sol word carries 17 and is accepted
@@ -729,7 +736,8 @@ other side of each port in the spine.
    * - ``keep_valid``
      - in
      - 1
-     - Write hold active (from the first output line on)
+     - Write hold active: from the first output line on, except while the
+       output skips lines after a search has lost its place
    * - ``newest_line``
      - out
      - 6
@@ -791,11 +799,17 @@ and a word with ``in_sol`` starts line ``in_line``. The partition abandons an
 unfinished line when a new one starts. When word 63 of line L has been written,
 ``newest_line`` becomes L, and ``line_count`` grows by one (saturating) if L
 follows the previous newest line and ``line_count`` was not 0, and becomes 1
-otherwise.
+otherwise, or when its start cut an unfinished line.
 
 With ``keep_valid`` high, the first write of line L waits while (L -
-``keep_line``) mod 64 is 31 or 32. The buffer then fills and the credits stop.
-At any other distance the write goes ahead.
+hold_line) mod 64 is 31 or 32. hold_line is ``keep_line``, raised to the band's
+oldest readable line newest_line - min(line_count - 1, 30), with all three as
+the band saw them at ``line_go``. A ``keep_line`` above that newest line stays
+hold_line. Any write also waits, while the output line in flight has memory
+words left to read, if its line's memory place (line mod 32) holds one of the
+lines that the output line reads: hold_line up to newest_line at ``line_go``, or
+that newest line alone when ``keep_line`` lies above it. The buffer then fills
+and the credits stop. In any other case the write goes ahead.
 
 ``line_go`` comes with the ``word_go`` of word 0 of each line, and the partition
 samples ``line_d`` and ``line_s`` in that cycle. It also takes ``newest_line``

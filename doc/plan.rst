@@ -219,23 +219,39 @@ Write hold
 ----------
 
 While output lines start (after the first, and not while the output skips
-lines after losing its place), ``band_write`` holds the first write of line L
-while (L - hold_line) mod 64 is 31 or 32. hold_line is the lowest line that the
-latest started output line reads in that band: its lo_k (keep_line), raised to
-the band's oldest readable line newest - min(line_count - 1, 30) as the band
-saw them at ``line_go``, since a lower tap is clamped to that line. Holding at
-31 keeps the newest line at hold_line + 30, so hold_line can still be read. A
-distance of 32 arises when line hold_line + 31 was dropped, and line L would
-then overwrite hold_line itself. While the write waits the input buffer fills,
-the credits stop and the sensor ready falls.
+lines after losing its place), ``band_write`` holds its writes by two rules.
+
+The first write of line L waits while (L - hold_line) mod 64 is 31 or 32.
+hold_line is the lowest line that the latest started output line reads in that
+band: its lo_k (keep_line), raised to the band's oldest readable line newest -
+min(line_count - 1, 30), with all three as the band saw them at ``line_go``,
+since a lower tap is clamped to that line. Both lines are compared by their
+distance below that newest line, so a keep_line above the store (a window that
+lies ahead of the stored lines) stays hold_line. Holding at 31 keeps the newest
+line at hold_line + 30, so hold_line can still be read. A distance of 32 arises
+when line hold_line + 31 was dropped, and line L would then overwrite hold_line
+itself. While the write waits the input buffer fills, the credits stop and the
+sensor ready falls.
+
+Every write, not only a line's first, also waits while the output line in
+flight still reads the band and the write's memory place (line mod 32) holds
+one of the lines that it reads. Those are the lines from hold_line to the
+newest line at ``line_go``, or the newest line alone when keep_line lies above
+it. The reads end with the tap request of the line's 128th word, and a write
+also waits in a cycle in which a tap request reads its memory place. In steady
+traffic the first rule keeps every write out of those places. The second
+matters after dropped lines and after a stall longer than the log, when a line
+can arrive at any distance from hold_line, 64 lines above it included, where its
+6-bit number is hold_line's own. The write then goes on once the line in flight
+has been read.
 
 Raising keep_line matters when the output line's lowest tap lies below the
 band's window. With newest line 40 and 31 lines stored, a line whose lowest tap
 is 9 reads line 10 in its place. Line 41 may already be in writing, since it
 takes the place of line 9, but line 42 must then wait, although 42 - 9 = 33.
-A larger distance arises only after two or more lines of the band in a row
-were dropped, and the write then goes ahead, so the output line's pixels from
-the overwritten line are not defined (see the next section).
+When the window lies ahead of the store, with keep_line 46 and newest line 34,
+hold_line is 46, and the band writes lines up to 76 while the line in flight
+reads line 34.
 
 For example, with keep_line = 10 a band writes lines up to 40 and holds line 41
 until a later output line moves keep_line on. It counts as ready meanwhile,
@@ -256,8 +272,12 @@ not defined by this specification:
 * A tap more than 32 lines below the newest line reads as a line above it and is
   clamped to the newest line.
 * SPAN is computed from the same distances and can stay clear.
-* After two or more lines of a band in a row were dropped, a write can take the
-  place of a line that the current output line reads (see "Write hold").
+
+The write hold leaves one case undefined as well. A line whose writing began
+before an output line started keeps the words that it wrote before then. When
+the line before it was dropped, those words lie in the memory place of the
+band's oldest readable line, and an output line whose lowest tap reaches that
+line reads them there.
 
 
 Lags longer than the log
@@ -274,7 +294,10 @@ lag short of the log.
 logged line, modulo 64. A word whose line lies 48 or more lines below (or 1 to
 16 lines ahead) is taken at once, whatever the credits, and dropped. Its line is
 dropped with PAIR, or, if its sol word had already gone on, cut short, and a
-partition restarts its line count after a cut line. The sensors' backlog
+partition restarts its line count after a cut line. Only while a word taken in
+place of a withdrawn late word waits in the input register (see "Flow control
+and buffer depths") is a late word left waiting, and the waiting word is itself
+dropped in this way once its line falls 48 lines behind. The sensors' backlog
 therefore drains at the word rate during the stall, and no band line lags by
 more than 48 lines.
 
@@ -284,8 +307,9 @@ logged while the output waits. At 63 lines the search has lost its place, since
 the entries above its pointer are being written over. It then starts again at
 the entry 47 lines below the newest (or the next valid one above it) and sets
 BRACKET, and ``line_param`` returns to the state before the first output line.
-Lines are skipped by the tests of "Line start" until one starts, and meanwhile
-no band holds its writes. FIRST_LINE and RUNNING keep their values.
+Lines are skipped by the tests of "Line start" until one starts. The line in
+flight keeps its hold until its reads are done, and from then on no band holds
+its writes until a line starts. FIRST_LINE and RUNNING keep their values.
 
 For example, after a stall of 80 lines at one line per 160 cycles, row A has
 logged up to line 100 while the output still wants line 24. The bands drop
@@ -551,7 +575,10 @@ A credit returns 5 cycles after it was spent. The top starts with IN_CREDITS =
 8 credits per band and ``band_write`` holds 8 words, so even a burst of one word
 a cycle never waits for a credit, with 3 to spare. The band drains one word every
 two cycles, and the buffer absorbs the difference. The west input register and a
-skid buffer absorb the registered ``senK_ready``.
+skid buffer absorb the registered ``senK_ready``. A ready raised for a late word
+(see "Lags longer than the log") can take another word in the next cycle, when
+the sensor interface has withdrawn the late one. Such a word stays in the input
+register, with ``senK_ready`` low, until the skid buffer has room for it.
 
 The output loop runs from the start of a word to the moment its FIFO place is
 free again. It adds three cycles before the read latency table (the

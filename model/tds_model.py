@@ -142,10 +142,10 @@ Choices where the block's rules leave a case open
   the pointer.  A count of 63 or more is acted on only while the search runs,
   that is when the search for a line begins or waits for an entry.  A line
   already offered therefore still starts after a stall, and the line found
-  after the restart keeps its m.  The line being sent goes on, and since no
-  band holds its writes any more it can read lines written over since.  Its
-  words are compared across the latency sets like any others, so a case in
-  which they depend on timing is rejected.
+  after the restart keeps its m.  The line being sent goes on, and each
+  band holds every write into the memory place of a line that it reads
+  until its reads are done, although the distance rule of the write hold
+  no longer applies.
 * A position reset does not clear the latest reading or the fresh bits; only
   a core reset does.
 * Register bits outside a field read 0, and signed fields read back without
@@ -645,7 +645,6 @@ class OutLine:
     synthesized: set = field(default_factory=set)
     views: list | None = None
     view_time: int = 0
-    lost_reads: int = 0
     clamps: int = 0
     depth: int = -64
     span: int = 0
@@ -929,10 +928,35 @@ class Simulation:
         if line is None:
             return keep_line, keep_valid
         newest, count = self._views(line, time)[band.index]
-        oldest = (newest - min(count - 1, MAX_SPAN)) & 63
-        if count > 0 and sdist6(keep_line - oldest) < 0:
-            keep_line = oldest
+        span = min(count - 1, MAX_SPAN)
+        depth = (newest - keep_line) & 63
+        if count > 0 and depth < 32 and depth > span:
+            keep_line = (newest - span) & 63
         return keep_line, keep_valid
+
+    def _place_held(self, band, line_number, time):
+        """Whether a write of line_number waits for the output line in flight.
+
+        The line in flight reads the band's lines from the raised keep_line up to the
+        newest line of its view, or only that newest line when keep_line lies above it,
+        and every write into the memory place of one of them waits until its reads are done.
+        """
+        line = self.active
+        if line is None or time < line.view_time:
+            return False
+        if self.next_word < MEM_WORDS or any(r[1] is line for r in self.reads):
+            newest, count = self._views(line, time)[band.index]
+            if count == 0:
+                return False
+            lowest = line.lo[band.index]
+            span = min(count - 1, MAX_SPAN)
+            depth = (newest - lowest) & 63
+            if depth >= 32:
+                lowest = newest
+            elif depth > span:
+                lowest = (newest - span) & 63
+            return (line_number - lowest) % STORE_LINES <= (newest - lowest) & 63
+        return False
 
     def _read_word(self, line, t, time):
         self._views(line, time)
@@ -956,13 +980,7 @@ class Simulation:
                 if index is None:
                     raise ModelError(f"band {k} reads unwritten line {tap} word {w}")
                 if index % 64 != tap:
-                    # After a lost search the bands write freely, so the line that was
-                    # being sent can read lines that have been written over since.
-                    lost = self.epochs[-1].lost
-                    if lost and line.start < lost[-1]:
-                        line.lost_reads += 1
-                    else:
-                        self.foreign_reads += 1
+                    self.foreign_reads += 1
                 stored.append(index)
             key = (k, d, s, w, tuple(stored))
             px = self.word_cache.get(key)
@@ -1290,6 +1308,10 @@ class Simulation:
             return
         _, j, v = band.pipe[0]
         line_number = j & 63
+        target = line_number if v == 0 else (band.current if band.current is not None else j) & 63
+        if self._place_held(band, target, time):
+            band.hold_cycles += 1
+            return
         if v == 0:
             keep_line, keep_valid = self._keep(band, time)
             if keep_valid and ((line_number - keep_line) & 63) in (MAX_SPAN + 1, MAX_SPAN + 2):
@@ -1621,8 +1643,7 @@ def cross_check(result):
 
     The band's line with number L is taken as the latest line of that band
     queued before the output line started, and the line is built with
-    ``interpolate_band_line`` and ``stitch_line``.  Lines that read lines
-    written over after a lost search are left out.  Returns the number of
+    ``interpolate_band_line`` and ``stitch_line``.  Returns the number of
     lines compared.
     """
     case = result.case
@@ -1631,7 +1652,7 @@ def cross_check(result):
         if epoch.cut:
             continue
         for line in epoch.lines:
-            if line.clamps or line.lost_reads:
+            if line.clamps:
                 continue
             pixels = []
             for k in range(4):

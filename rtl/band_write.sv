@@ -1,8 +1,9 @@
 // Input buffer and line writer of a band. Words arrive against credits into an eight-place
 // buffer, and each word is written to its line's memory as two 32-bit halves in consecutive
-// cycles, after which its credit goes back. The first write of a line waits while it would
-// overwrite a line that the current output line still reads, and a finished line updates the
-// newest line and the count of consecutive complete lines.
+// cycles, after which its credit goes back. The first write of a line waits while the line
+// would push the latest output line's lowest line out of reach, every write waits while it
+// would take the memory place of a line that the output line in flight still reads, and a
+// finished line updates the newest line and the count of consecutive complete lines.
 
 module band_write
   import tds_pkg::*;
@@ -18,6 +19,10 @@ module band_write
   input  logic [5:0]  keep_line,
   input  logic        keep_valid,
   input  logic [5:0]  window_oldest,
+  input  logic [5:0]  window_newest,
+  input  logic        line_reading,
+  input  logic        tap_valid,
+  input  logic [3:0][5:0] tap_line,
   input  logic        bist_mode,
   input  logic        bist_hold,
   output logic        in_credit,
@@ -62,10 +67,17 @@ module band_write
 
   // writer decisions
   logic       starting;
-  logic [5:0] keep_gap;
+  logic [5:0] keep_depth;
+  logic [5:0] window_depth;
+  logic       keep_below;
+  logic       keep_above;
   logic [5:0] hold_line;
   logic [5:0] keep_distance;
   logic       overwrite_hazard;
+  logic [5:0] read_lowest;
+  logic [4:0] place_offset;
+  logic       place_hazard;
+  logic       tap_hazard;
   logic       discard;
   logic       write_now;
   logic       pop;
@@ -76,16 +88,38 @@ module band_write
   assign starting = head_sol && !second_half;
 
   // The output line reads no line below its window's oldest, so a lowest tap below it counts
-  // as that line. Storing hold_line + 31 would push hold_line out of the 31 lines that taps
-  // may use, and + 32 (after a dropped line) would overwrite its slot.
-  assign keep_gap = keep_line - window_oldest;
-  assign hold_line = keep_gap[5] ? window_oldest : keep_line;
+  // as that line. Both are measured down from the window's newest line, as it stood at
+  // line_go, because keep_line may lie above the store and the window's oldest line up to 30
+  // below it. Storing hold_line + 31 would push hold_line out of the 31 lines that taps may
+  // use, and + 32 (after a dropped line) would overwrite its place.
+  assign keep_depth = window_newest - keep_line;
+  assign window_depth = window_newest - window_oldest;
+  assign keep_below = !keep_depth[5] && keep_depth > window_depth;
+  assign keep_above = keep_depth[5];
+  assign hold_line = keep_below ? window_oldest : keep_line;
   assign keep_distance = head_line - hold_line;
   assign overwrite_hazard = keep_valid && (keep_distance == 6'd31 || keep_distance == 6'd32);
 
+  // The line in flight reads lines hold_line to the window's newest, or only the newest when
+  // its window lies above the store. Lines that came after dropped lines or after a long
+  // stall can share a memory place with one of them at any distance, so every write into
+  // such a place waits until the reads are done.
+  assign read_lowest = keep_above ? window_newest : hold_line;
+  assign place_offset = target_line - read_lowest[4:0];
+  assign place_hazard = keep_valid && line_reading && 6'(place_offset) <= window_newest - read_lowest;
+
+  // In the cycle after line_go the window above is already the new line's, while the last
+  // tap request of the line before is still on its way to the memories.
+  always_comb begin
+    tap_hazard = 1'b0;
+    for (int tap = 0; tap < 4; tap++) begin
+      tap_hazard = tap_hazard | (tap_valid && tap_line[tap][4:0] == target_line);
+    end
+  end
+
   // In BIST mode every buffered word is dropped, so the buffer drains and port A stays idle.
   assign discard = head_valid && (bist_mode || (!head_sol && !line_open));
-  assign write_now = head_valid && !discard && !(starting && overwrite_hazard);
+  assign write_now = head_valid && !discard && !(starting && overwrite_hazard) && !place_hazard && !tap_hazard;
   assign pop = discard || (write_now && second_half);
   assign line_finished = write_now && second_half && word_index == 6'd63;
 

@@ -5,7 +5,8 @@
 // buffer could not take every word already on its way. A line that has fallen
 // LAG_LIMIT lines behind its row's log is taken and dropped whatever the
 // credits, so that no band lags its row by 64 lines, where its 6-bit number
-// would pair it with a newer entry.
+// would pair it with a newer entry. A word taken in place of a late word that
+// was withdrawn waits in the input register until the skid buffer has room.
 module sensor_pipe
   import tds_pkg::*;
 (
@@ -66,13 +67,17 @@ module sensor_pipe
     logic [5:0]  present_line;
     logic [5:0]  present_lag;
     logic        present_late;
-    logic        ready_room;
+    logic [5:0]  held_lag;
+    logic        held_late;
 
     logic        line_open;
     logic        line_forward;
     logic [5:0]  word_count;
     logic        paired;
+    logic        forward;
     logic        push;
+    logic        stall;
+    logic        west_done;
 
     logic [70:0] skid [SKID_DEPTH];
     logic [1:0]  skid_count;
@@ -90,6 +95,10 @@ module sensor_pipe
     assign present_lag = log_last[ROW] - present_line;
     assign present_late = log_any[ROW] && (present_lag >= LAG_LIMIT);
 
+    // A stalled word is the newest taken, so its line is open_line.
+    assign held_lag = log_last[ROW] - open_line;
+    assign held_late = log_any[ROW] && (held_lag >= LAG_LIMIT);
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         west_valid <= 1'b0;
@@ -98,12 +107,14 @@ module sensor_pipe
         west_data <= '0;
         west_late <= 1'b0;
         open_line <= '0;
+      end else if (stall) begin
+        west_late <= held_late;
       end else begin
         west_valid <= accept;
         west_sol <= sen_sol[k];
         west_line <= sen_line[k];
         west_data <= sen_data[k];
-        west_late <= present_late || !ready_room;
+        west_late <= present_late;
         if (accept && sen_sol[k])
           open_line <= sen_line[k];
       end
@@ -111,18 +122,21 @@ module sensor_pipe
     // pairing and framing
     assign paired = ROW ? log_valid_b[west_line] : log_valid_a[west_line];
 
+    assign forward = west_valid && !west_late && (west_sol ? paired : line_open && line_forward);
+
+    // Only a word taken in place of a withdrawn late word can find the skid buffer full.
+    assign stall = forward && (skid_count == 2'(SKID_DEPTH)) && !pop;
+    assign west_done = west_valid && !stall;
+    assign push = forward && !stall;
+
     always_comb begin
-      push = 1'b0;
       pair_miss[k] = 1'b0;
       frame_error[k] = 1'b0;
-      if (west_valid) begin
+      if (west_done) begin
         if (west_sol) begin
-          push = paired && !west_late;
           pair_miss[k] = !paired || west_late;
           frame_error[k] = line_open && !west_late;
-        end else if (line_open) begin
-          push = line_forward && !west_late;
-        end else begin
+        end else if (!line_open) begin
           frame_error[k] = !west_late;
         end
       end
@@ -133,7 +147,7 @@ module sensor_pipe
         line_open <= 1'b0;
         line_forward <= 1'b0;
         word_count <= '0;
-      end else if (west_valid) begin
+      end else if (west_done) begin
         if (west_sol) begin
           line_open <= 1'b1;
           line_forward <= paired && !west_late;
@@ -173,17 +187,15 @@ module sensor_pipe
 
     // Ready counts the word in the input register and one more that may be
     // accepted while the lowered ready is still on its way. A late word waiting
-    // at the port is taken in any case, since it will be dropped.
-    // A word taken without room in the skid buffer is dropped as late.
+    // at the port is taken in any case, since it will be dropped. The sensor may
+    // withdraw it, and the word taken in its place then stalls in the input
+    // register until the skid buffer has room, or until its line is late too.
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
+      if (!rst_n)
         sen_ready[k] <= 1'b0;
-        ready_room <= 1'b0;
-      end else begin
-        ready_room <= {1'b0, skid_count_next} + {2'b0, accept} < 3'(SKID_DEPTH);
+      else
         sen_ready[k] <= !bist_mode && (({1'b0, skid_count_next} + {2'b0, accept} < 3'(SKID_DEPTH)) ||
-                                       (sen_valid[k] && !accept && present_late));
-      end
+                                       (sen_valid[k] && !accept && present_late && !stall));
 
     // credits for the partition input buffer
     always_ff @(posedge clk or negedge rst_n)

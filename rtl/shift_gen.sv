@@ -28,7 +28,9 @@ module shift_gen
   output logic [3:0][5:0] tap_line,
   output logic [3:0][4:0] tap_phase,
   output logic            tap_clamped,
-  output logic [5:0]      window_oldest
+  output logic [5:0]      window_oldest,
+  output logic [5:0]      window_newest,
+  output logic            line_reading
 );
 
   // line parameters
@@ -129,6 +131,7 @@ module shift_gen
 
   assign word_line = slope[15] ? rounded[3][9:4] : rounded[0][9:4];
   assign window_oldest = oldest_snapshot;
+  assign window_newest = newest_snapshot;
 
   // taps clamped into the window
   logic [3:0][5:0] candidate;
@@ -163,6 +166,27 @@ module shift_gen
       tap_clamped <= |(above | below);
     end
   end
+
+  // The line's reads last until the tap request of its last word has left.
+  logic [6:0] words_requested;
+  logic       words_to_come;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_requested <= '0;
+      words_to_come <= 1'b0;
+    end else if (word_go && line_go) begin
+      words_requested <= 7'd1;
+      words_to_come <= 1'b1;
+    end else if (word_go) begin
+      words_requested <= words_requested + 1'b1;
+      if (words_requested == 7'(MEM_WORDS - 1)) begin
+        words_to_come <= 1'b0;
+      end
+    end
+  end
+
+  assign line_reading = words_to_come || word_valid || tap_valid;
 
   // request pacing and phase range
   logic word_go_last;

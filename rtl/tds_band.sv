@@ -103,9 +103,18 @@ module tds_band
     end
   end
 
+  // tap requests
+  logic            tap_valid;
+  logic [6:0]      tap_word;
+  logic [3:0][5:0] tap_line;
+  logic [3:0][4:0] tap_phase;
+  logic            tap_clamped;
+
   // write side
   logic        bist_hold;
   logic [5:0]  window_oldest;
+  logic [5:0]  window_newest;
+  logic        line_reading;
   logic [3:0]  write_enable;
   logic [9:0]  write_address;
   logic [31:0] write_data;
@@ -120,6 +129,10 @@ module tds_band
     .keep_line    (keep_line_reg),
     .keep_valid   (keep_valid_reg),
     .window_oldest(window_oldest),
+    .window_newest(window_newest),
+    .line_reading (line_reading),
+    .tap_valid    (tap_valid),
+    .tap_line     (tap_line),
     .bist_mode    (bist_mode_reg),
     .bist_hold    (bist_hold),
     .in_credit    (in_credit),
@@ -131,12 +144,6 @@ module tds_band
   );
 
   // shifts and taps
-  logic            tap_valid;
-  logic [6:0]      tap_word;
-  logic [3:0][5:0] tap_line;
-  logic [3:0][4:0] tap_phase;
-  logic            tap_clamped;
-
   shift_gen u_shift (
     .clk        (clk),
     .rst_n      (reset_n),
@@ -153,7 +160,9 @@ module tds_band
     .tap_line   (tap_line),
     .tap_phase  (tap_phase),
     .tap_clamped(tap_clamped),
-    .window_oldest(window_oldest)
+    .window_oldest(window_oldest),
+    .window_newest(window_newest),
+    .line_reading(line_reading)
   );
 
   // line memories
