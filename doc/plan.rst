@@ -1406,7 +1406,9 @@ than the RTL's author, and tests the partitions where they stand.
        and lanes, gives the activity for power
    * - ``stalls``
      - Output stalls, with ``out_ready`` held low for six lines and low one
-       cycle in three, at full rate
+       cycle in three, at full rate. Stalls longer than the log, one with
+       sensors that pause and skip lines, with the line in flight checked
+       against the scene
    * - ``reset_core``
      - Core reset alone in mid-traffic, a register access in the first cycle
        after it
@@ -1427,7 +1429,9 @@ than the RTL's author, and tests the partitions where they stand.
      - Output start when the first output line lies before the stored data,
        and when the output grid starts ahead of full stores
    * - ``hold``
-     - Write hold under a long output stall
+     - Write hold under a long output stall, with the lowest tap clamped, with
+       a window that lies ahead of the store after an ORIGIN write, and with
+       late sensor words shown and withdrawn while ``senK_ready`` is low
    * - ``mbist``
      - BIST of all 18 memories, entered and left with traffic running
 

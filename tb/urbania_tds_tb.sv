@@ -166,6 +166,19 @@ module urbania_tds_tb;
   int unsigned lines_sent [4] = '{default: 0};
   int word_pointer [4] = '{default: 0};
 
+  // Lines below skip_below that the sensors discard instead of sending, and a pause in which they
+  // only finish the line they are sending
+  bit skip_on = 1'b0;
+  int unsigned skip_below = 0;
+  bit sensor_pause = 1'b0;
+
+  // Late words shown while senK_ready is low and withdrawn when it rises
+  bit decoys_on = 1'b0;
+  longint decoy_cycle [4] = '{default: -1};
+  int decoys_shown = 0;
+  int decoys_replaced = 0;
+  int decoys_replaced_sol = 0;
+
   // Register port agent
   typedef struct {
     bit write;
@@ -329,6 +342,7 @@ module urbania_tds_tb;
   localparam logic [15:0] ADDR_VALID = 16'h0020;
   localparam logic [31:0] FLAG_CLAMP = 32'h2;
   localparam logic [31:0] FLAG_PAIR = 32'h4;
+  localparam logic [31:0] FLAG_FRAME = 32'h8;
   localparam logic [31:0] FLAG_BRACKET = 32'h100;
   localparam int READ_CYCLES = 2;
   localparam string FIRST_PHASE = "first entries after a core reset";
@@ -339,9 +353,15 @@ module urbania_tds_tb;
     logic [127:0] words [LINE_WORDS];
   } phase_out_t;
 
+  localparam int JUDGE_NONE = 0;
+  localparam int JUDGE_STORED = 1;
+  localparam int JUDGE_SCENE = 2;
+  localparam int JUDGE_FIRST = 3;
+
   bit phase_active = 1'b0;
   bit phase_failed = 1'b0;
   string phase_name = "";
+  int phase_judge = JUDGE_NONE;
   int sensor_gap = 0;
   int sensor_wait [4] = '{default: 0};
   longint band_line_end [4][int unsigned];
@@ -650,10 +670,28 @@ module urbania_tds_tb;
       store_full_at = $realtime;
   endfunction
 
+  // Row line that a decoy sol word carries, 52 lines behind the row's newest start or 8 ahead of
+  // it, so that it stays late while the newest start is not yet logged.
+  function automatic logic [5:0] decoy_line();
+    int unsigned newest;
+    newest = traffic_pc > 40 ? traffic_line : traffic_line - 1;
+    return decoys_shown % 2 == 0 ? 6'(newest - 52) : 6'(newest + 8);
+  endfunction
+
   // Sensor drivers
   function automatic void sensor_step();
     for (int k = 0; k < 4; k++) begin
-      if (sen_valid[k] && seen_sen_ready[k] && line_queue_index[k].size() > 0) begin
+      while (skip_on && word_pointer[k] == 0 && line_queue_index[k].size() > 0 && line_queue_index[k][0] < skip_below) begin
+        void'(line_queue_index[k].pop_front());
+        void'(line_queue_number[k].pop_front());
+        void'(line_queue_words[k].pop_front());
+      end
+      if (sen_valid[k] && seen_sen_ready[k] && line_queue_index[k].size() > 0 && decoy_cycle[k] != cycle - 1) begin
+        if (decoy_cycle[k] == cycle - 2) begin
+          decoys_replaced++;
+          if (word_pointer[k] == 0)
+            decoys_replaced_sol++;
+        end
         word_pointer[k]++;
         sensor_wait[k] = sensor_gap;
         band_last_accept[k] = cycle;
@@ -666,7 +704,21 @@ module urbania_tds_tb;
           void'(line_queue_words[k].pop_front());
         end
       end
-      if (line_queue_index[k].size() > 0 && sensor_wait[k] == 0) begin
+      // A decoy goes out only while ready is low. The ready seen now is a flop's, and it holds
+      // until the edge that would take the word.
+      if (sensor_pause && word_pointer[k] == 0) begin
+        sen_valid[k] <= 1'b0;
+        sen_sol[k] <= 1'b0;
+      end
+      else if (line_queue_index[k].size() > 0 && sensor_wait[k] == 0 && decoys_on && !sen_ready[k]) begin
+        sen_valid[k] <= 1'b1;
+        sen_sol[k] <= 1'b1;
+        sen_line[k] <= decoy_line();
+        sen_data[k] <= ~sensor_word(k, line_queue_index[k][0], word_pointer[k]);
+        decoy_cycle[k] = cycle;
+        decoys_shown++;
+      end
+      else if (line_queue_index[k].size() > 0 && sensor_wait[k] == 0) begin
         sen_valid[k] <= 1'b1;
         sen_sol[k] <= (word_pointer[k] == 0);
         sen_line[k] <= line_queue_number[k][0];
@@ -1807,12 +1859,12 @@ module urbania_tds_tb;
     while (phase_finished.size() > 0 && reg_done_data.exists(phase_finished[0].m_tag)) begin
       phase_out_t line;
       line = phase_finished.pop_front();
-      if (phase_name == "write hold")
-        judge_hold_line(line, reg_done_data[line.m_tag]);
-      else if (phase_name == "east stall")
-        judge_stall_line(line, reg_done_data[line.m_tag]);
-      else if (phase_name == FIRST_PHASE)
-        judge_first_line(line, reg_done_data[line.m_tag]);
+      case (phase_judge)
+        JUDGE_STORED: judge_stored_line(line, reg_done_data[line.m_tag]);
+        JUDGE_SCENE: judge_stall_line(line, reg_done_data[line.m_tag]);
+        JUDGE_FIRST: judge_first_line(line, reg_done_data[line.m_tag]);
+        default: ;
+      endcase
     end
   endfunction
 
@@ -1831,6 +1883,10 @@ module urbania_tds_tb;
     phase_active = 1'b1;
     phase_failed = 1'b0;
     phase_name = name;
+    phase_judge = JUDGE_NONE;
+    decoys_on = 1'b0;
+    skip_on = 1'b0;
+    sensor_pause = 1'b0;
     $display("bench: phase %s", name);
     out_hold_until = -1;
     out_toggle = 1'b0;
@@ -1894,6 +1950,9 @@ module urbania_tds_tb;
     test_mbist_mode <= 1'b0;
     out_hold_until = -1;
     sensor_gap = 0;
+    decoys_on = 1'b0;
+    skip_on = 1'b0;
+    sensor_pause = 1'b0;
     rst_n <= 1'b0;
     repeat (8)
       tick();
@@ -2228,11 +2287,12 @@ module urbania_tds_tb;
     phase_end();
   endtask
 
-  // Output line reference for the write hold phase
-  int unsigned hold_first = 0;
-  int hold_delay_from = 0;
-  logic [15:0] hold_delay = '0;
-  int hold_judged = 0;
+  // Output line reference of the phases with random pixels
+  int unsigned stored_first = 0;
+  int stored_shift_from = 0;
+  int stored_shift = 0;
+  int stored_judged = 0;
+  string stored_rule = "";
 
   function automatic int signed_distance(int from, int to);
     int d;
@@ -2287,11 +2347,11 @@ module urbania_tds_tb;
   function automatic void newest_candidates(int band, longint go_from, longint go_to, output int unsigned low,
                                             output int unsigned high);
     int unsigned line;
-    low = hold_first;
-    high = hold_first;
+    low = stored_first;
+    high = stored_first;
     if (band_line_end[band].first(line))
       do
-        if (line >= hold_first) begin
+        if (line >= stored_first) begin
           if (band_line_end[band][line] + 40 < go_from && line > low)
             low = line;
           if (band_line_end[band][line] + 3 <= go_to && line > high)
@@ -2300,7 +2360,7 @@ module urbania_tds_tb;
       while (band_line_end[band].next(line));
   endfunction
 
-  function automatic void judge_hold_line(phase_out_t line, logic [31:0] m);
+  function automatic void judge_stored_line(phase_out_t line, logic [31:0] m);
     logic [17:0] d [4];
     int unsigned low;
     int unsigned high;
@@ -2319,7 +2379,7 @@ module urbania_tds_tb;
       int unsigned best_newest;
       bit matched;
 
-      d[k] = 18'((hold_first + 4 + m) * 4096 + 2048 + (int'(m) >= hold_delay_from ? int'($signed(hold_delay)) : 0));
+      d[k] = 18'((stored_first + 4 + m) * 4096 + 2048 + (int'(m) >= stored_shift_from ? stored_shift : 0));
       newest_candidates(k, go_from, go_to, low, high);
       matched = 1'b0;
       best_misses = 513;
@@ -2330,7 +2390,7 @@ module urbania_tds_tb;
         misses = 0;
         first_miss = -1;
         for (int c = 0; c < 512; c++)
-          expected[k][c] = band_pixel(k, d[k], newest, newest - hold_first + 1, c);
+          expected[k][c] = band_pixel(k, d[k], newest, newest - stored_first + 1, c);
         for (int t = 0; t < LINE_WORDS; t++) begin
           int seam;
           int w;
@@ -2360,12 +2420,12 @@ module urbania_tds_tb;
         end
       end
       if (!matched) begin
-        fail($sformatf("Write hold: output line m=%0d band %0d column %0d is %0d, the stored lines give %0d (newest line %0d, %0d of the band's pixels differ)",
-                       m, k, best_column, best_got, best_expected, best_newest % 64, best_misses));
+        fail($sformatf("%s: output line m=%0d band %0d column %0d is %0d, the stored lines give %0d (newest line %0d, %0d of the band's pixels differ)",
+                       stored_rule, m, k, best_column, best_got, best_expected, best_newest % 64, best_misses));
         return;
       end
       for (int c = 0; c < 512; c++)
-        expected[k][c] = band_pixel(k, d[k], chosen[k], chosen[k] - hold_first + 1, c);
+        expected[k][c] = band_pixel(k, d[k], chosen[k], chosen[k] - stored_first + 1, c);
     end
 
     // seams from the bands' own values
@@ -2379,40 +2439,35 @@ module urbania_tds_tb;
         v = seam_value(expected[seam][480 + j], expected[seam + 1][j], j);
         for (int k = seam; k <= seam + 1; k++)
           if (int'(line.words[t][32 * k + 8 * p +: 8]) != v) begin
-            fail($sformatf("Write hold: output line m=%0d seam %0d column %0d is %0d in slot %0d, expected %0d",
-                           m, seam, j, int'(line.words[t][32 * k + 8 * p +: 8]), k, v));
+            fail($sformatf("%s: output line m=%0d seam %0d column %0d is %0d in slot %0d, expected %0d",
+                           stored_rule, m, seam, j, int'(line.words[t][32 * k + 8 * p +: 8]), k, v));
             return;
           end
       end
     end
-    hold_judged++;
+    stored_judged++;
   endfunction
 
-  // Each sensor word follows two idle cycles (four at 2 lanes), so a band line takes longer to write
-  // than an output line to read. The output stalls in line m until every band holds line K + 31
-  // (K the lowest tap of line m), and the delays move three lines down meanwhile. Line m + 1 then
-  // releases K + 31, and line m + 2 starts while K + 31 is still written, with its lowest tap at
-  // K - 1, which is clamped to K. K must stay stored until line m + 2 has read it.
-  task automatic hold_phase();
-    localparam int AFTER_LINES = 6;
-    logic [31:0] data;
-    int stalled_m;
-    int unsigned keep;
-    longint started;
-    bit holding;
-
-    phase_begin("write hold");
+  // Traffic of the write hold phases, judged against the stored lines
+  task automatic hold_traffic(string name, string rule, logic [31:0] along);
+    phase_begin(name);
+    phase_judge = JUDGE_STORED;
+    stored_rule = rule;
     sensor_gap = 2 * WORD_CYCLES;
     traffic_period = SENSOR_WORDS * (sensor_gap + 1);
-    traffic_along = 32'h6000_0000;
+    traffic_along = along;
     traffic_pitch = 32'd4096;
-    hold_first = traffic_first;
-    hold_delay_from = 1 << 30;
-    hold_judged = 0;
+    stored_first = traffic_first;
+    stored_shift_from = 1 << 30;
+    stored_judged = 0;
     traffic_on = 1'b1;
     phase_track_m = 1'b1;
-    phase_settings(traffic_position(hold_first + 4) + 32'd2048, traffic_pitch);
+    phase_settings(traffic_position(stored_first + 4) + 32'd2048, traffic_pitch);
+  endtask
 
+  // The output stalls in the 20th word of line m, whose lowest tap is keep.
+  task automatic stall_in_line(output int stalled_m, output int unsigned keep);
+    logic [31:0] data;
     wait_until_lines(3, 16, "output before the stall");
     while (phase_word_index < 20 && !phase_failed)
       tick();
@@ -2421,17 +2476,12 @@ module urbania_tds_tb;
     out_hold_until = cycle + 1000000;
     reg_read(ADDR_LINE_COUNT, data);
     stalled_m = int'(data);
-    keep = hold_first + 3 + stalled_m;
+    keep = stored_first + 3 + stalled_m;
+  endtask
 
-    // The next line's parameters are computed by now, so only the line after it takes the new delays.
-    repeat (300)
-      tick();
-    hold_delay = 16'hD000;
-    hold_delay_from = stalled_m + 2;
-    for (int k = 0; k < 4; k++)
-      reg_write_now(ADDR_DELAY + 16'(k), {16'd0, hold_delay});
-
-    started = cycle;
+  // Waits until every band has stored keep + 30 and has taken no word for a line period.
+  task automatic wait_for_hold(int unsigned keep, longint started);
+    bit holding;
     do begin
       holding = 1'b1;
       for (int k = 0; k < 4; k++) begin
@@ -2451,11 +2501,42 @@ module urbania_tds_tb;
     end while (!holding);
     $display("bench: every band holds line %0d after %0d cycles of out_ready low", (keep + 31) % 64,
              cycle - started);
+  endtask
+
+  // Each sensor word follows two idle cycles (four at 2 lanes), so a band line takes longer to write
+  // than an output line to read. The output stalls in line m until every band holds line K + 31
+  // (K the lowest tap of line m), and the delays move three lines down meanwhile. Line m + 1 then
+  // releases K + 31, and line m + 2 starts while K + 31 is still written, with its lowest tap at
+  // K - 1, which is clamped to K. K must stay stored until line m + 2 has read it.
+  task automatic hold_phase();
+    localparam int AFTER_LINES = 6;
+    logic [31:0] data;
+    int stalled_m;
+    int unsigned keep;
+    longint started;
+
+    hold_traffic("write hold", "Write hold", 32'h6000_0000);
+    stall_in_line(stalled_m, keep);
+    if (phase_failed)
+      return;
+
+    // The next line's parameters are computed by now, so only the line after it takes the new delays.
+    repeat (300)
+      tick();
+    stored_shift = int'($signed(16'hD000));
+    stored_shift_from = stalled_m + 2;
+    for (int k = 0; k < 4; k++)
+      reg_write_now(ADDR_DELAY + 16'(k), {16'd0, 16'(stored_shift)});
+
+    started = cycle;
+    wait_for_hold(keep, started);
+    if (phase_failed)
+      return;
     out_hold_until = cycle;
 
-    while (hold_judged < stalled_m + 2 + AFTER_LINES && !phase_failed) begin
+    while (stored_judged < stalled_m + 2 + AFTER_LINES && !phase_failed) begin
       if (cycle - started > 200 * traffic_period) begin
-        fail($sformatf("%0d output lines judged after the stall, expected %0d", hold_judged, stalled_m + 2 + AFTER_LINES));
+        fail($sformatf("%0d output lines judged after the stall, expected %0d", stored_judged, stalled_m + 2 + AFTER_LINES));
         return;
       end
       tick();
@@ -2466,7 +2547,144 @@ module urbania_tds_tb;
     if ((data & FLAG_CLAMP) == 0)
       fail($sformatf("FLAGS %h without CLAMP after line m=%0d clamped its lowest tap", data, stalled_m + 2));
     $display("bench: %0d output lines of the write hold phase match the stored lines, the stall in line m=%0d",
-             hold_judged, stalled_m);
+             stored_judged, stalled_m);
+  endtask
+
+  // As in the write hold phase, the output stalls in line m until every band holds K + 31. ORIGIN
+  // then moves 41 lines on, so line m + 2's window lies 12 lines above the newest stored line K + 31,
+  // and 42 lines above line m + 1's lowest tap K + 1. Line m + 2 starts with every tap clamped to
+  // the newest line, and the bands must then take their lines up to the window. The lines of the
+  // phase leave no faster than the rows log the entries of line m + 2's bracket and the sensors
+  // send the lines from K + 32 on, one line period each, and the bound allows four periods more.
+  task automatic window_ahead_phase();
+    localparam int AHEAD_LINES = 41;
+    localparam int AFTER_LINES = 6;
+    localparam int SPARE_PERIODS = 4;
+    logic [31:0] data;
+    int stalled_m;
+    int unsigned keep;
+    int unsigned bracket_line;
+    int unsigned last_line;
+    int bound_periods;
+    longint started;
+    longint released;
+
+    hold_traffic("window ahead of the store", "Write hold", 32'h7000_0000);
+    stall_in_line(stalled_m, keep);
+    if (phase_failed)
+      return;
+    repeat (300)
+      tick();
+    stored_shift = AHEAD_LINES * 4096;
+    stored_shift_from = stalled_m + 2;
+    reg_write_now(ADDR_ORIGIN, traffic_position(stored_first + 4 + AHEAD_LINES) + 32'd2048);
+
+    started = cycle;
+    wait_for_hold(keep, started);
+    if (phase_failed)
+      return;
+    out_hold_until = cycle;
+    released = cycle;
+
+    // line m + 2 lies at entry K + 44, and the last line judged reads up to K + 46 + AFTER_LINES
+    bracket_line = keep + AHEAD_LINES + 3;
+    last_line = bracket_line + AFTER_LINES + 2;
+    bound_periods = int'(bracket_line + 1 - traffic_line) + int'(last_line - (keep + 32)) + 1 + SPARE_PERIODS;
+    while (stored_judged < stalled_m + 3 + AFTER_LINES && !phase_failed) begin
+      if (cycle - released > longint'(bound_periods) * traffic_period) begin
+        fail($sformatf("Write hold: %0d output lines %0d line periods after the stall, expected %0d, after line m=%0d whose window lay ahead of the store",
+                       phase_lines, bound_periods, stalled_m + 3 + AFTER_LINES, stalled_m + 2));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+    reg_read(ADDR_FLAGS, data);
+    $display("bench: %0d output lines of the window-ahead phase match the stored lines within %0d of %0d line periods, ORIGIN raised %0d lines in line m=%0d, FLAGS %h",
+             stored_judged, (cycle - released + traffic_period - 1) / traffic_period, bound_periods, AHEAD_LINES,
+             stalled_m, data);
+  endtask
+
+  // As in the write hold phase, the output stalls in line m, and it stays low for HELD_PERIODS
+  // line periods after every band has stored K + 30, so that senK_ready stays low meanwhile. In
+  // every cycle with senK_ready low the sensor shows a late sol word, 52 lines behind its row or 8
+  // ahead, and it withdraws that word for its real one when ready rises. No real word is late, so
+  // every line must reach its partition, and PAIR and FRAME must stay clear. Line m + 28 is the
+  // first to read line K + 31, and the lines judged reach K + 39. They leave no faster than one a
+  // line period, and the sensors send the lines from K + 31 on at one a traffic period.
+  task automatic withdraw_phase();
+    localparam int HELD_PERIODS = 4;
+    localparam int AFTER_LINES = 36;
+    localparam int SPARE_PERIODS = 4;
+    logic [31:0] data;
+    int stalled_m;
+    int unsigned keep;
+    int unsigned last_line;
+    longint bound_cycles;
+    longint started;
+    longint released;
+    bit stored;
+
+    hold_traffic("withdrawn sensor words", "Sensor input", 32'h3300_0000);
+    decoys_shown = 0;
+    decoys_replaced = 0;
+    decoys_replaced_sol = 0;
+    decoys_on = 1'b1;
+
+    // PAIR can come from the first lines after the core reset.
+    wait_until_lines(1, 16, "output before the stall");
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+    stall_in_line(stalled_m, keep);
+    if (phase_failed)
+      return;
+
+    started = cycle;
+    do begin
+      stored = 1'b1;
+      for (int k = 0; k < 4; k++)
+        if (!band_line_end[k].exists(keep + 30))
+          stored = 1'b0;
+      if (cycle - started > 80 * traffic_period) begin
+        fail("Write hold: the bands did not store line keep_line + 30 while the output stalled");
+        return;
+      end
+      tick();
+    end while (!stored);
+    repeat (HELD_PERIODS * traffic_period)
+      tick();
+    out_hold_until = cycle;
+    released = cycle;
+
+    last_line = keep + 3 + AFTER_LINES;
+    bound_cycles = longint'(AFTER_LINES) * PERIOD_CYCLES
+                   + longint'(last_line - (keep + 31) + 1 + SPARE_PERIODS) * traffic_period;
+    while (stored_judged < stalled_m + 1 + AFTER_LINES && !phase_failed) begin
+      if (cycle - released > bound_cycles) begin
+        fail($sformatf("Sensor input: %0d output lines %0d cycles after the stall, expected %0d, with late words withdrawn while senK_ready was low",
+                       phase_lines, bound_cycles, stalled_m + 1 + AFTER_LINES));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+    decoys_on = 1'b0;
+    reg_read(ADDR_FLAGS, data);
+    if ((data & (FLAG_PAIR | FLAG_FRAME)) != 0) begin
+      fail($sformatf("Sensor input: FLAGS %h with PAIR or FRAME, but no word taken was late and every line was whole",
+                     data));
+      return;
+    end
+    if (decoys_replaced == 0) begin
+      fail($sformatf("Sensor input: %0d late words shown while senK_ready was low, and ready never rose right after one",
+                     decoys_shown));
+      return;
+    end
+    $display("bench: %0d late words shown while senK_ready was low, %0d withdrawn for a word taken in the next cycle (%0d sol words)",
+             decoys_shown, decoys_replaced, decoys_replaced_sol);
+    $display("bench: %0d output lines of the withdrawn-words phase match the stored lines, the stall in line m=%0d held %0d line periods, FLAGS %h",
+             stored_judged, stalled_m, HELD_PERIODS, data);
   endtask
 
   // Output line reference for the east stall phase
@@ -2476,6 +2694,9 @@ module urbania_tds_tb;
   int stall_judged = 0;
   int stall_wrong = 0;
   int stall_right_after = 0;
+  int stall_periods = 0;
+  longint stall_flight_sol = -1;
+  bit stall_flight_judged = 1'b0;
 
   // A line lies at its right ground position when every pixel is the scene at ORIGIN + m * OUT_PITCH
   // within the interpolation error.
@@ -2505,7 +2726,20 @@ module urbania_tds_tb;
     stall_judged++;
     if (worst > STALL_TOLERANCE)
       stall_wrong++;
-    if (!stall_drained)
+
+    // the line in flight through the stall keeps its hold
+    if (line.sol == stall_flight_sol) begin
+      stall_flight_judged = 1'b1;
+      if (worst > STALL_TOLERANCE)
+        fail($sformatf("Lags longer than the log: line m=%0d, in flight through a stall of %0d line periods, differs from the scene at its ground position by %0.0f levels (word %0d slot %0d)",
+                       m, stall_periods, worst, worst_word, worst_slot));
+      else
+        $display("bench: line m=%0d, in flight through the stall, lies at its ground position within %0.1f levels", m,
+                 worst);
+      return;
+    end
+    // Lines whose windows reach into the lines that the sensors skipped are not judged.
+    if (!stall_drained || (skip_on && stall_first + 5 + m < skip_below))
       return;
     if (worst > STALL_TOLERANCE)
       fail($sformatf("East output: line m=%0d after the backlog of the stall drained differs from the scene at its ground position by %0.0f levels (word %0d slot %0d)",
@@ -2523,23 +2757,46 @@ module urbania_tds_tb;
     return int'(newest) - int'(line_queue_index[k][0]);
   endfunction
 
+  int stall_worst_lag = 0;
+  int stall_worst_band = 0;
+
+  function automatic void track_lag();
+    for (int k = 0; k < 4; k++)
+      if (sensor_lag(k) > stall_worst_lag) begin
+        stall_worst_lag = sensor_lag(k);
+        stall_worst_band = k;
+      end
+  endfunction
+
   // A smooth scene at one line per 160 cycles (320 at 2 lanes), so that the output can catch up.
-  // After 24 line periods out_ready stays low for 80 line periods, much longer than the log holds,
-  // while the rows start lines and the sensors present theirs. Lines that lag their row by 48 or
-  // more must be dropped at the sensor side, and once the backlog has drained every output line
-  // must lie at its right ground position again.
-  task automatic stall_phase();
-    localparam int STALL_PERIODS = 80;
+  // After 24 line periods out_ready falls in the 20th word of a line and stays low for longer than
+  // the log holds, while the rows start lines. Lines that lag their row by 48 or more must be
+  // dropped at the sensor side. The line in flight must read the lines of its own window when the
+  // output resumes, and once the backlog has drained every output line must lie at its right
+  // ground position again.
+  //
+  // With skip set, the sensors finish the line that they are sending when the stall begins, pause,
+  // and discard every line below the one 64 lines above the lowest tap K of the line in flight.
+  // They send again once their row has logged K + 64 + RESUME_LAG, so that line K + 64 is not late
+  // and the backlog after the stall is as deep as after a stall without the pause. The bands then
+  // get line K + 64, with the 6-bit number and the memory place of a line that the line in flight
+  // has still to read, at least RESUME_PERIODS line periods before the stall ends.
+  task automatic stall_phase(string name, int periods, bit skip);
+    localparam int RESUME_LAG = 46;
+    localparam int RESUME_PERIODS = 3;
     localparam int DRAIN_PERIODS = 600;
     localparam int LAG_LIMIT = 48 + 4;
     localparam int RIGHT_LINES = 40;
     logic [31:0] flags;
     int unsigned stall_end;
-    int worst_lag;
-    int worst_band;
     int drained_line;
+    longint stall_ends;
+    int unsigned flight_m;
+    int unsigned resume_line;
+    longint resumed;
 
-    phase_begin("east stall");
+    phase_begin(name);
+    phase_judge = JUDGE_SCENE;
     smooth_scene = 1'b1;
     traffic_period = PERIOD_CYCLES * 5 / 4;
     traffic_along = 32'h1100_0000;
@@ -2549,6 +2806,10 @@ module urbania_tds_tb;
     stall_judged = 0;
     stall_wrong = 0;
     stall_right_after = 0;
+    stall_periods = periods;
+    stall_flight_sol = -1;
+    stall_flight_judged = 1'b0;
+    stall_worst_lag = 0;
     traffic_on = 1'b1;
     phase_track_m = 1'b1;
     phase_settings(traffic_position(stall_first + 6) + 32'd2048, traffic_pitch);
@@ -2561,21 +2822,41 @@ module urbania_tds_tb;
     end
     reg_write_now(ADDR_FLAGS, 32'h1FF);
 
-    out_hold_until = cycle + 1000000;
-    stall_end = stall_first + 24 + STALL_PERIODS;
-    worst_lag = 0;
+    // stall in the 20th word of a line
+    while (phase_word_index != 20 && !phase_failed)
+      tick();
+    stall_flight_sol = phase_current.sol;
+    stall_ends = cycle + longint'(periods) * traffic_period;
+    out_hold_until = stall_ends;
+    while (!reg_done_data.exists(phase_current.m_tag) && !phase_failed)
+      tick();
+    flight_m = reg_done_data[phase_current.m_tag];
+    resumed = -1;
+    if (skip) begin
+      skip_below = stall_first + 5 + flight_m + 64;
+      resume_line = skip_below + RESUME_LAG;
+      skip_on = 1'b1;
+      sensor_pause = 1'b1;
+    end
+    while (cycle < stall_ends && !phase_failed) begin
+      if (sensor_pause && traffic_line == resume_line && traffic_pc > 48) begin
+        sensor_pause = 1'b0;
+        resumed = cycle;
+      end
+      track_lag();
+      tick();
+    end
+    if (skip && (resumed < 0 || stall_ends - resumed < RESUME_PERIODS * traffic_period)) begin
+      fail($sformatf("the sensors sent line %0d less than %0d line periods before the end of the stall of %0d line periods",
+                     skip_below % 64, RESUME_PERIODS, periods));
+      return;
+    end
+    sensor_pause = 1'b0;
+
+    stall_end = traffic_line;
     drained_line = -1;
     while (!phase_failed && stall_right_after < RIGHT_LINES) begin
-      if (traffic_line == stall_end && out_hold_until > cycle)
-        out_hold_until = cycle;
-      for (int k = 0; k < 4; k++) begin
-        int lag;
-        lag = sensor_lag(k);
-        if (lag > worst_lag) begin
-          worst_lag = lag;
-          worst_band = k;
-        end
-      end
+      track_lag();
 
       // drained: every band back within two lines of its row
       if (!stall_drained && traffic_line > stall_end) begin
@@ -2596,16 +2877,24 @@ module urbania_tds_tb;
     if (phase_failed)
       return;
 
-    if (worst_lag >= LAG_LIMIT) begin
+    if (!stall_flight_judged) begin
+      fail("Lags longer than the log: the line in flight through the stall was not among the lines judged");
+      return;
+    end
+    if (stall_worst_lag >= LAG_LIMIT) begin
       fail($sformatf("Lags longer than the log: band %0d presented a line %0d lines behind its row's newest start, which must be dropped at 48",
-                     worst_band, worst_lag));
+                     stall_worst_band, stall_worst_lag));
       return;
     end
     reg_read(ADDR_FLAGS, flags);
     if ((flags & (FLAG_PAIR | FLAG_BRACKET)) == 0)
       fail($sformatf("FLAGS %h after the stall, without PAIR or BRACKET for the lines that could not be placed", flags));
-    $display("bench: stall of %0d line periods, sensor lag up to %0d lines, backlog drained %0d line periods after it, FLAGS %h",
-             STALL_PERIODS, worst_lag, drained_line, flags);
+    if (skip)
+      $display("bench: stall of %0d line periods in line m=%0d, sensors paused, line %0d sent %0d cycles before the end, backlog drained %0d line periods after it, FLAGS %h",
+               periods, flight_m, skip_below % 64, stall_ends - resumed, drained_line, flags);
+    else
+      $display("bench: stall of %0d line periods in line m=%0d, sensor lag up to %0d lines, backlog drained %0d line periods after it, FLAGS %h",
+               periods, flight_m, stall_worst_lag, drained_line, flags);
     $display("bench: %0d output lines judged, %0d off their ground positions before the backlog drained, %0d right after",
              stall_judged, stall_wrong, stall_right_after);
   endtask
@@ -2707,6 +2996,7 @@ module urbania_tds_tb;
     longint started;
 
     phase_begin(FIRST_PHASE);
+    phase_judge = JUDGE_FIRST;
     smooth_scene = 1'b1;
     traffic_along = 32'h5500_0000;
     traffic_first_yaw = FIRST_YAW;
@@ -2910,11 +3200,14 @@ module urbania_tds_tb;
     if (test_name == "reset_core")
       reset_phases();
     if (test_name == "stalls") begin
-      stall_phase();
+      stall_phase("east stall", 80, 1'b0);
+      stall_phase("stall with skipped sensor lines", 112, 1'b1);
       phase_end();
     end
     if (test_name == "hold") begin
       hold_phase();
+      window_ahead_phase();
+      withdraw_phase();
       phase_end();
     end
     if (test_name == "workload") begin
