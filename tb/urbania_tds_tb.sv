@@ -167,10 +167,11 @@ module urbania_tds_tb;
   int word_pointer [4] = '{default: 0};
 
   // Lines below skip_below that the sensors discard instead of sending, and a pause in which they
-  // only finish the line they are sending
+  // only finish the line they are sending, for every band or for some
   bit skip_on = 1'b0;
   int unsigned skip_below = 0;
   bit sensor_pause = 1'b0;
+  bit [3:0] band_pause = '0;
 
   // Late words shown while senK_ready is low and withdrawn when it rises
   bit decoys_on = 1'b0;
@@ -706,7 +707,7 @@ module urbania_tds_tb;
       end
       // A decoy goes out only while ready is low. The ready seen now is a flop's, and it holds
       // until the edge that would take the word.
-      if (sensor_pause && word_pointer[k] == 0) begin
+      if ((sensor_pause || band_pause[k]) && word_pointer[k] == 0) begin
         sen_valid[k] <= 1'b0;
         sen_sol[k] <= 1'b0;
       end
@@ -1887,6 +1888,7 @@ module urbania_tds_tb;
     decoys_on = 1'b0;
     skip_on = 1'b0;
     sensor_pause = 1'b0;
+    band_pause = '0;
     $display("bench: phase %s", name);
     out_hold_until = -1;
     out_toggle = 1'b0;
@@ -1953,6 +1955,7 @@ module urbania_tds_tb;
     decoys_on = 1'b0;
     skip_on = 1'b0;
     sensor_pause = 1'b0;
+    band_pause = '0;
     rst_n <= 1'b0;
     repeat (8)
       tick();
@@ -2291,6 +2294,7 @@ module urbania_tds_tb;
   int unsigned stored_first = 0;
   int stored_shift_from = 0;
   int stored_shift = 0;
+  int unsigned stored_restart [4];
   int stored_judged = 0;
   string stored_rule = "";
 
@@ -2360,6 +2364,14 @@ module urbania_tds_tb;
       while (band_line_end[band].next(line));
   endfunction
 
+  // Consecutive lines ending at newest, counted from the phase's first line or from the line at
+  // which the band's count restarted
+  function automatic int run_count(int band, int unsigned newest);
+    if (newest >= stored_restart[band])
+      return newest - stored_restart[band] + 1;
+    return newest - stored_first + 1;
+  endfunction
+
   function automatic void judge_stored_line(phase_out_t line, logic [31:0] m);
     logic [17:0] d [4];
     int unsigned low;
@@ -2390,12 +2402,12 @@ module urbania_tds_tb;
         misses = 0;
         first_miss = -1;
         for (int c = 0; c < 512; c++)
-          expected[k][c] = band_pixel(k, d[k], newest, newest - stored_first + 1, c);
+          expected[k][c] = band_pixel(k, d[k], newest, run_count(k, newest), c);
         for (int t = 0; t < LINE_WORDS; t++) begin
           int seam;
           int w;
           seam = t >= 104 ? (127 - t) / 8 : -1;
-          if (seam == k || seam + 1 == k)
+          if (seam >= 0 && (seam == k || seam + 1 == k))
             continue;
           w = (8 * k + t) % 128;
           for (int p = 0; p < 4; p++)
@@ -2425,7 +2437,7 @@ module urbania_tds_tb;
         return;
       end
       for (int c = 0; c < 512; c++)
-        expected[k][c] = band_pixel(k, d[k], chosen[k], chosen[k] - stored_first + 1, c);
+        expected[k][c] = band_pixel(k, d[k], chosen[k], run_count(k, chosen[k]), c);
     end
 
     // seams from the bands' own values
@@ -2459,6 +2471,7 @@ module urbania_tds_tb;
     traffic_pitch = 32'd4096;
     stored_first = traffic_first;
     stored_shift_from = 1 << 30;
+    stored_restart = '{default: 1 << 30};
     stored_judged = 0;
     traffic_on = 1'b1;
     phase_track_m = 1'b1;
@@ -2685,6 +2698,97 @@ module urbania_tds_tb;
              decoys_shown, decoys_replaced, decoys_replaced_sol);
     $display("bench: %0d output lines of the withdrawn-words phase match the stored lines, the stall in line m=%0d held %0d line periods, FLAGS %h",
              stored_judged, stalled_m, HELD_PERIODS, data);
+  endtask
+
+  // Traffic as in the write hold phase. Band 0's sensor pauses after line N, the highest tap of
+  // line m (whose lowest tap is K = N - 3), so line m + 1 waits for band 0. Once line m has left,
+  // the sensor sends line K again, into a memory place that line m has read, and goes on from
+  // N + 1. Line m's reads are done, so the write must go ahead. Band 0's count restarts at N + 1,
+  // and lines m + 1 to m + 3 have their lower taps clamped to it. The lines then leave as fast as
+  // band 0's sensor sends lines, one a traffic period after line K and line N + 1.
+  task automatic resend_phase();
+    localparam int AFTER_LINES = 6;
+    localparam int SPARE_PERIODS = 4;
+    logic [31:0] data;
+    int unsigned newest;
+    int unsigned keep;
+    int flight_m;
+    int starts;
+    int judged;
+    longint bound_cycles;
+    longint started;
+    longint released;
+
+    hold_traffic("window line sent again", "Write hold", 32'h4400_0000);
+    wait_until_lines(3, 16, "output before the pause");
+    if (phase_failed)
+      return;
+
+    // band 0 pauses after the line that it is sending
+    while (word_pointer[0] == 0)
+      tick();
+    newest = line_queue_index[0][0];
+    keep = newest - 3;
+    flight_m = int'(newest - stored_first) - 6;
+    band_pause[0] = 1'b1;
+
+    // line m leaves, and line m + 1 must wait
+    started = cycle;
+    while (!phase_failed && !(phase_word_index == LINE_WORDS && reg_done_data.exists(phase_current.m_tag)
+                              && int'(reg_done_data[phase_current.m_tag]) >= flight_m)) begin
+      if (cycle - started > 4 * traffic_period) begin
+        fail($sformatf("output line m=%0d, whose highest tap is band 0's line %0d, did not leave", flight_m,
+                       newest % 64));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+    starts = phase_starts;
+    repeat (PERIOD_CYCLES)
+      tick();
+    if (int'(reg_done_data[phase_current.m_tag]) != flight_m || phase_starts != starts) begin
+      fail($sformatf("Line start: line m=%0d started while band 0's line %0d, its highest tap, was not sent",
+                     flight_m + 1, (newest + 1) % 64));
+      return;
+    end
+
+    // line K again, then N + 1 on
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+    judged = stored_judged;
+    stored_restart[0] = newest + 1;
+    line_queue_index[0].push_front(keep);
+    line_queue_number[0].push_front(6'(keep));
+    line_queue_words[0].push_front(SENSOR_WORDS);
+    band_pause[0] = 1'b0;
+    released = cycle;
+
+    bound_cycles = longint'(AFTER_LINES + 2 + SPARE_PERIODS) * traffic_period;
+    while (stored_judged < judged + AFTER_LINES && !phase_failed) begin
+      if (cycle - released > bound_cycles) begin
+        fail($sformatf("Write hold: %0d output lines in %0d line periods after band 0's sensor sent line %0d again, expected %0d, although line m=%0d had read it",
+                       stored_judged - judged, bound_cycles / traffic_period, keep % 64, AFTER_LINES, flight_m));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+    reg_read(ADDR_FLAGS, data);
+    if ((data & FLAG_CLAMP) == 0) begin
+      fail($sformatf("FLAGS %h without CLAMP after line m=%0d read band 0 below line %0d, where its count restarted",
+                     data, flight_m + 1, (newest + 1) % 64));
+      return;
+    end
+    if ((data & (FLAG_PAIR | FLAG_FRAME)) != 0) begin
+      fail($sformatf("Sensor input: FLAGS %h with PAIR or FRAME, but line %0d was whole and its entry valid when sent again",
+                     data, keep % 64));
+      return;
+    end
+    $display("bench: line %0d sent again to band 0 after line m=%0d had read it, %0d output lines matching the stored lines within %0d of %0d line periods, FLAGS %h",
+             keep % 64, flight_m, stored_judged - judged, (cycle - released + traffic_period - 1) / traffic_period,
+             bound_cycles / traffic_period, data);
   endtask
 
   // Output line reference for the east stall phase
@@ -3208,6 +3312,7 @@ module urbania_tds_tb;
       hold_phase();
       window_ahead_phase();
       withdraw_phase();
+      resend_phase();
       phase_end();
     end
     if (test_name == "workload") begin
