@@ -34,7 +34,7 @@ if {[info exists ::eco_hold_required]} {
   set hold_required $::eco_hold_required
 }
 set setup_required [expr {$setup_explicit ? $setup_margin : 0.0}]
-foreach {name default} {eco_hold_rounds 4 eco_antenna_rounds 3 eco_droute_end_iter 30
+foreach {name default} {eco_hold_rounds 4 eco_antenna_rounds 3 eco_cleanup_rounds 2 eco_droute_end_iter 30
     eco_hold_cell sg13g2_dlygate4sd1_1 eco_hold_mend_limit 20 eco_slow_fast_ratio 1.5} {
   if {![info exists $name]} {
     set $name $default
@@ -81,6 +81,14 @@ if {[info exists late_data_transition]} {
 # The ECO repairs functional mode as sign-off reads it: the scan enable and
 # test mode are held by the level's functional constraints. Shift and BIST
 # are timed afterwards, each with its own constraints, by eco_modes.tcl.
+# A level may time its inputs' hold with a lower minimum input delay
+# (eco_input_min_delay: clock, ports and delay in ns), against the same
+# reference register as its constraints.
+if {[info exists eco_input_min_delay]} {
+  foreach {clock ports delay} $eco_input_min_delay {
+    set_input_delay -min $delay {*}[at_mean_arrival $clock] -add_delay [get_ports $ports]
+  }
+}
 eco_step "loaded"
 
 # timing figures in ns
@@ -668,6 +676,37 @@ for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas]} {incr roun
   eco_route
   set violations [drt::detailed_route_num_drvs]
   eco_step "antenna round $round routed ($violations violations)"
+}
+
+# Nets that the router left with markers lose their wires and are routed
+# again around the finished wiring (run top-release-5: two Metal5 spacing
+# markers between two sensor nets after the ECO's route).
+proc marker_nets {report} {
+  set fd [open $report]
+  set text [read $fd]
+  close $fd
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend nets $name
+  }
+  return [lsort -unique $nets]
+}
+for {set round 1} {$round <= $eco_cleanup_rounds && $violations > 0} {incr round} {
+  set nets [marker_nets $build/reports/eco_drc.rpt]
+  if {![llength $nets]} {
+    break
+  }
+  destroy_wires $nets
+  eco_route
+  set violations [drt::detailed_route_num_drvs]
+  eco_step "cleanup round $round: [join $nets {, }] routed again ($violations violations)"
+}
+if {$round > 1 && [check_antennas]} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  global_connect
+  eco_route
+  set violations [drt::detailed_route_num_drvs]
+  eco_step "antenna repair after the cleanup routed ($violations violations)"
 }
 set diodes [expr {[count_diodes] - $diodes_before}]
 if {[catch {check_placement -verbose} message]} {

@@ -33,6 +33,11 @@ set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $sit
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 puts [format "core %.2f x %.2f um from %.0f um2 of cells and %.0f um2 of memories" \
   $core_width $core_height $cell_area $memory_area]
+if {[info exists core_outline]} {
+  lassign $core_outline core_width core_height
+  puts [format "core held at %.2f x %.2f um, %.1f%% utilization" $core_width $core_height \
+    [expr {100 * ($cell_area + $memory_area) / ($core_width * $core_height)}]]
+}
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

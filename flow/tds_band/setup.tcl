@@ -12,6 +12,10 @@ set abc_period_ps 10000
 # floorplan
 set core_utilization 0.52
 set core_aspect 0.5
+# The outline is the one sized at RTL freeze (52% of cells and memories). A
+# later RTL keeps it, since the top's floorplan and supply grid are built
+# around it.
+set core_outline {2237.76 1118.88}
 set core_margin_x 4.80
 set core_margin_y 3.78
 

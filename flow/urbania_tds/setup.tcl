@@ -91,6 +91,16 @@ set late_data_transition 1.5
 # levels read their hold 0.048 ns worse in flat timing (run top-route-8).
 set eco_hold_margin 0.08
 set eco_hold_required 0.0
+# The ECO times the inputs' hold with a minimum input delay of -0.1 ns in
+# place of the constraints' 0. With both corners loaded, the ECO's reference
+# register for the port budgets arrives 0.083 ns later at the fast corner
+# than the one that sign-off picks with that corner alone, so two sensor
+# inputs missed hold at sign-off by 0.008 ns (run top-release-3).
+set eco_input_min_delay {
+  clk {sen*_data[*] sen*_valid sen*_sol sen*_line[*] sen_row_start[*] sen_row_line[*] out_ready
+       reg_req reg_write reg_addr[*] reg_wdata[*] test_mbist_mode} -0.1
+  pos_clk {pos_along[*] pos_yaw[*] pos_valid} -0.1
+}
 # capacitance at the slow and fast corners as sign-off scales it
 set eco_corner_cap_scale {slow 1.12 fast 0.88}
 
