@@ -113,7 +113,7 @@ module band_write
   always_comb begin
     tap_hazard = 1'b0;
     for (int tap = 0; tap < 4; tap++) begin
-      tap_hazard = tap_hazard | (tap_valid && tap_line[tap][4:0] == target_line);
+      tap_hazard = tap_hazard | (tap_valid && 5'(tap_line[tap]) == target_line);
     end
   end
 
