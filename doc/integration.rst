@@ -9,10 +9,9 @@ synchronizers. The interferometer receiver and the register host connect at the
 west end of the north edge, and clock, reset and test enter on the south edge.
 What the ports carry is specified in *Urbania-TDS interface*.
 
-The figures below are release 1.2's and come from its release run on a clean
-checkout (record "Release 1.2"): the top of run top-release-3 and the
-partition of run band-release-3, which repeated band-route-7 product for
-product.
+The figures below are release 1.3's and come from its sign-off (record
+"Release 1.3"): the top of run top-route-25 and the partition of run
+band-route-9.
 
 
 Timing budgets
@@ -61,11 +60,7 @@ before that mean arrival.
      - 5.0 ns
 
 The budgets assume that every input is driven by an ``sg13g2_buf_4`` and every
-output drives 20 fF. Release 1.2 misses the minimum input delay of 0 ns at the
-fast corner on two sensor inputs, by up to 0.008 ns in sign-off
-(``sen3_data[26]``), and on 17 endpoints by up to 0.025 ns in flat timing over
-both levels. Until it is mended, the sensor interface must hold its data at
-least 0.025 ns past the mean arrival. The west ready output takes the same budget as the
+output drives 20 fF. The west ready output takes the same budget as the
 inputs, because the sensor interface registers it in the same way.
 
 The sensor interface must give every line its row start at least 4 cycles before
@@ -149,7 +144,7 @@ port registers, since the sensor interface and the defect detector share this
 clock without synchronizers.
 
 .. list-table:: Insertion delay from the ``clk`` pin over both levels (run
-   top-release-3 with band-release-3, routed and extracted)
+   top-route-25 with band-route-9, routed and extracted)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -159,26 +154,26 @@ clock without synchronizers.
      - Earliest
      - Clock pins
    * - func
-     - 3.351 ns
-     - 2.884 ns
-     - 1.556 ns
-     - 13,963 flops, 68 memory
+     - 3.233 ns
+     - 2.877 ns
+     - 1.624 ns
+     - 13,991 flops, 68 memory
    * - shift
-     - 3.351 ns
-     - 2.884 ns
-     - 1.556 ns
-     - 13,963 flops, 68 memory
+     - 3.233 ns
+     - 2.877 ns
+     - 1.624 ns
+     - 13,991 flops, 68 memory
    * - bist
-     - 3.351 ns
-     - 2.884 ns
-     - 1.556 ns
-     - 13,963 flops, 68 memory
+     - 3.233 ns
+     - 2.877 ns
+     - 1.624 ns
+     - 13,991 flops, 68 memory
 
 These are late arrivals at the slow corner with the 5% late derate
 (``make clock-insertion``). The memories are clocked about 1.3 ns ahead of
 their flops and give the earliest figures. The port budgets count from the
 mean arrival over the flops alone, without derate, which the flat timing runs
-read as 2.749 ns at the slow corner and 1.210 ns at the fast corner in every
+read as 2.743 ns at the slow corner and 1.216 ns at the fast corner in every
 mode. That is the time at which the neighbours' port registers must be
 clocked.
 
@@ -258,7 +253,7 @@ IR report. The block uses TopMetal1 and TopMetal2 for its grid, and its signals
 stay at or below TopMetal1.
 
 
-.. list-table:: Supply taps of run top-release-3 (die x of the tap's centre;
+.. list-table:: Supply taps of run top-route-25 (die x of the tap's centre;
    currents at 1.25 times peak from the merged analysis in *Urbania-TDS merged
    supply grid analysis*)
    :header-rows: 1
@@ -273,31 +268,31 @@ stay at or below TopMetal1.
      - 779.8 µm
      - 39.0 mA
      - 811.8 µm
-     - 59.1 mA
+     - 59.2 mA
    * - South
      - 2,295.3 µm
-     - 44.6 mA
+     - 45.1 mA
      - 2,327.3 µm
-     - 55.9 mA
+     - 56.6 mA
    * - South
      - 3,883.8 µm
-     - 33.7 mA
+     - 34.1 mA
      - 3,915.8 µm
-     - 58.4 mA
+     - 59.2 mA
    * - North
      - 1,163.6 µm
-     - 70.7 mA
+     - 70.9 mA
      - 1,195.6 µm
-     - 47.1 mA
+     - 47.4 mA
    * - North
      - 3,456.9 µm
-     - 72.8 mA
+     - 73.7 mA
      - 3,488.9 µm
-     - 40.0 mA
+     - 40.5 mA
 
-Each tap is 30 µm wide and 6 µm deep. The block draws 250.2 mW in the peak
+Each tap is 30 µm wide and 6 µm deep. The block draws 252.3 mW in the peak
 window of its workload (``workload`` bench run, sign-off of run
-top-release-3), 208.5 mA from each rail at 1.2 V, and 260.6 mA at 1.25 times
+top-route-25), 210.2 mA from each rail at 1.2 V, and 262.8 mA at 1.25 times
 that power.
 
 
@@ -334,7 +329,7 @@ high, ``clk`` and ``pos_clk`` shift the 20 chains at up to 25 MHz from
 cycle with ``test_scan_enable`` low. The memories are not on the chains, and
 the test must be followed by a core reset before functional traffic.
 
-.. list-table:: Scan chains (run top-release-3, ``make scan-shift-top``)
+.. list-table:: Scan chains (run top-route-25, ``make scan-shift-top``)
    :header-rows: 1
    :widths: 20 15 65
 
@@ -343,11 +338,11 @@ the test must be followed by a core reset before functional traffic.
      - Flops
    * - 0 to 15
      - ``clk``
-     - 734 to 736 each: a chain of one partition (465 to 469 flops, chains
+     - 736 to 739 each: a chain of one partition (467 to 471 flops, chains
        4k to 4k+3 in ``u_bandk``) and then the top's flops
    * - 16 to 18
      - ``clk``
-     - 736 to 742, the top's flops
+     - 734 to 742, the top's flops
    * - 19
      - ``pos_clk``
      - 597, the top's flops of the interferometer clock
@@ -405,31 +400,31 @@ Their setup and hold arcs are single values. Each output has one
 clock-to-output arc, the latest arrival, which the user's hold checks take as
 well. A model pin's capacitance includes the level's own wire on it, which a
 driver outside sees as one lumped load. The partition's ``test_mode`` shows
-274 fF at the slow corner.
+215 fF at the slow corner.
 
 The partition's models are taken with a ``sg13g2_buf_4`` driving each input
 and no other load on it, so the arcs hold that driver's delay into the pin's
 own load, which the user's driver counts again (4.6 ps at most). ``make
 tds_band-view-arcs`` compares each model with flat timing of the partition on
-sign-off's extraction. On release 1.2's partition (run band-route-7) every
-input is within 11.1 ps and every output within 1 ps. Only the hold arcs of
-``test_scan_enable`` are off by more than both 5 ps and 1% (8.1 and 11.1 ps
-at the slow corner, 5.9 ps at the typical), and the comparison fails on them.
+sign-off's extraction. On release 1.3's partition (run band-route-9) every
+input is within 10.8 ps and every output within 1 ps. Only the hold arcs of
+``test_scan_enable`` are off by more than both 5 ps and 1% (7.0 and 9.9 ps
+at the slow corner, 5.2 ps at the typical), and the comparison fails on them.
 
-The top's inputs run from the die's edge to the logic, with up to 471 fF of
+The top's inputs run from the die's edge to the logic, with up to 450 fF of
 wire. Its models are written, in a session of their own, with each data input
 driven by the edge that a ``sg13g2_buf_4`` gives it on that wire and no
 driving cell, so the user's driver is counted once. Their clock tree paths
-count the partitions' own trees. On release 1.2's top (run top-release-3)
+count the partitions' own trees. On release 1.3's top (run top-route-25)
 ``make urbania_tds-view-arcs`` finds clock to output within 1.4 ps and the
-clock tree paths equal to flat timing. At 263 of the inputs' setup and hold
-arcs at the slow corner, 282 at the typical and 284 at the fast, the models
-still differ by more than the tolerance: setup larger and hold smaller than
-flat timing, by up to 86.5 ps at the slow corner, 61.2 ps at the typical and
-41.7 ps at the fast, since a lumped pin capacitance slows the user's driver
-more than the resistive wire does. Time the top's inputs from its netlist and
-SPEF where hold matters, or keep 87 ps (slow) and 42 ps (fast) of hold margin
-at its inputs when timing with the Liberty models.
+clock tree paths equal to flat timing within 0.1 ps. At 657 of the inputs'
+setup and hold arcs at the slow corner, 660 at the typical and 664 at the
+fast, the models still differ by more than the tolerance: setup larger and
+hold smaller than flat timing, by up to 112.3 ps at the slow corner, 78.6 ps
+at the typical and 49.9 ps at the fast, since a lumped pin capacitance slows
+the user's driver more than the resistive wire does. Time the top's inputs
+from its netlist and SPEF where hold matters, or keep 113 ps (slow) and 50 ps
+(fast) of hold margin at its inputs when timing with the Liberty models.
 
 .. list-table::
    :header-rows: 1

@@ -14,8 +14,8 @@ instance's location and orientation, at 1.25 times the peak-workload power.
 It gives the static drop of each rail, the current density in every supply
 wire and via, and the current of every tap.
 
-The figures below are release 1.2's, from its release run (record "Release
-1.2"), followed by those of releases 1.1 and 1.0.
+The figures below are release 1.3's, from its sign-off (record "Release
+1.3"), followed by those of releases 1.2, 1.1 and 1.0.
 
 
 Model
@@ -234,6 +234,42 @@ Results are recorded with the runs.
 
 Results
 =======
+
+Release 1.3
+-----------
+
+These are the figures of release 1.3: the top of run top-route-25 with the
+partition of band-route-9, from ``make power-grid`` on their sign-off runs of
+record. The power is that of the workload's peak window: 48.09 mW for each
+partition and 59.91 mW for the top's own cells and logs, 252.25 mW in all, so
+262.8 mA at 1.2 V and 1.25 times that power. The report's excerpt is
+``runs/power_grid_release_1_3.txt``, and reduced drop maps are
+``runs/urbania_tds_merged_ir_vdd_release_1_3.png`` and
+``runs/urbania_tds_merged_ir_vss_release_1_3.png``.
+
+.. list-table:: Static drop and tap currents at 1.25 times peak, release 1.3
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Rail
+     - Worst drop
+     - Limit
+     - Where, and the tap currents (share of the rail's mean)
+   * - VDD
+     - 10.00 mV
+     - 24 mV
+     - ``u_reg_port.wdata_q[21]`` at (898.6, 1,461.0) µm; taps 34.1 to
+       73.7 mA (0.65 to 1.40), the two north taps the largest
+   * - VSS
+     - 11.06 mV
+     - 24 mV
+     - ``clkbuf_9_503__f_clk_regs`` at (3,900.7, 1,472.3) µm; taps 40.5 to
+       59.2 mA (0.77 to 1.13)
+
+The partitions' cells see at most 9.1 mV. Sign-off's own ``ir`` check of the
+top, at the workload's power, reads 0.54% on VDD and 0.69% on VSS against the
+top's 0.8% share. The densest supply metal is TopMetal2 beside the south VDD
+tap at 0.592 of its 70% limit, and every layer and via stays under its limit.
 
 Release 1.2
 -----------

@@ -205,6 +205,40 @@ Survivors
        halves of a line's start word are written, and ``discard`` ignores it
        for a start word.
 
+Release 1.3
+-----------
+
+The draws on release 1.3's RTL (``signoff run --only mutants``, with the
+bench of ``b88c84c``): top 29 of 30 and 17 of 20, partition 27 of 30 and 20
+of 20. Before the bench's "window line sent again" phase the partition read
+26 of 30 and 19 of 20, with three survivors in ``shift_gen``'s new count of
+the reads of the line in flight:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Level
+     - Mutant
+     - Outcome
+   * - tds_band
+     - 11, ``shift_gen.sv``: the last read never ends the count
+     - Killed: a window line sent again after its output line has left then
+       waits for a line start that needs it, and output stops
+   * - tds_band
+     - 101, ``shift_gen.sv``: the reads of the line in flight never end
+     - Killed by the same phase
+   * - tds_band
+     - 21, ``shift_gen.sv``: ``words_requested`` without reset
+     - Equivalent. The counter is loaded with 1 at every ``line_go``, in the
+       cycle that starts the flag it ends, and the compare can only clear a
+       flag that is already clear otherwise; a core reset clears the flag.
+       Applied by hand, it passes every run at 4 and 2 lanes.
+
+The top's survivors are those of release 1.2 (26, 97, 105, 108 in this
+draw's numbering), and the partition's 8 and 24 lie at the lines of release 1.1's 8 and
+20. None of the others has been analysed again.
+
 Coverage
 --------
 

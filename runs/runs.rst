@@ -584,6 +584,50 @@ where the stream was checked, the kit's DRC markers.
      - not reached
      - n/a
      - Release 1.2
+   * - top-eco-probe-2
+     - urbania_tds
+     - ``f2fa82c``
+     - ECO of top-release-3's routed database timing the inputs' hold with a minimum input delay of -0.1 ns (flow of ``64757b0``): 497 hold buffers, detailed route left 332 markers and then stopped on congested guides (DRT-0352)
+     - +0.324 (ECO estimate)
+     - n/a
+     - +0.080 (ECO estimate)
+     - n/a
+     - not reached
+     - n/a
+     - Release 1.3
+   * - band-route-8
+     - tds_band
+     - ``1557401``
+     - partition from the mended RTL, outline sized from its synthesis: die 2,542,231 µm², over the 2,540,000 µm² limit; the top's floorplan found 44 supply columns of bands 2 and 3 without a spine strap; not kept
+     - +1.782 (ECO report)
+     - 0
+     - +0.052 (ECO report)
+     - n/a
+     - 0 router markers
+     - n/a
+     - Release 1.3
+   * - band-route-9
+     - tds_band
+     - ``1557401``
+     - outline held at the one of RTL freeze (52.1% at start), flow ``64757b0``; sign-off from the working checkout with ``--record`` SIGNOFF PASS (29 checks) and ``--release`` SIGNOFF PASS (30 checks)
+     - +0.600 (sign-off)
+     - 0
+     - +0.056 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0; LVS clean (sign-off)
+     - 316,098 (sign-off's cell area)
+     - Release 1.3
+   * - top-route-25
+     - urbania_tds
+     - ``1557401``
+     - flow ``64757b0`` on band-route-9's views: route 1,830 s (7 router markers), ECO with the inputs' hold at a minimum input delay of -0.1 ns, 217 hold buffers, 2 router markers (Metal5 spacing, two sensor nets) that two reroutes kept; sign-off from the working checkout at ``2d44f89`` with ``--record`` SIGNOFF PASS (30 checks) and ``--release`` SIGNOFF PASS (31 checks)
+     - +0.284 (sign-off)
+     - 0
+     - +0.068 (fast, sign-off)
+     - n/a
+     - 2 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
+     - 901,700 (sign-off's cell area)
+     - Release 1.3
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

@@ -12,89 +12,76 @@ each output line between logged lines, divides by the measured line pitch with
 a radix-4 digit-recurrence reciprocal, and holds the register port and the
 memory BIST controller.
 
-![Routed top urbania_tds, release 1.2](runs/urbania_tds_release_1_2_routed.png)
+![Routed top urbania_tds, release 1.3](runs/urbania_tds_release_1_3_routed.png)
 
-The routed top of release 1.2 (run top-release-3, commit `eb45810`): the four
-partitions stand 2x2 around the 340 µm spine, both position logs at its west
-end, and the north pins' pocket in the north-west corner, with rows below it
-in the west margin for the repair buffers of its long nets. The routed
-partition is in `runs/tds_band_release_1_2_routed.png` (run band-route-7,
-rebuilt product for product as band-release-3).
+The routed top of release 1.3 (run top-route-25, flow of commit `64757b0`):
+the four partitions stand 2x2 around the 340 µm spine, both position logs at
+its west end, and the north pins' pocket in the north-west corner. The routed
+partition is in `runs/tds_band_release_1_3_routed.png` (run band-route-9).
 
-**Status of main: release 1.2 is not signed off.** The top misses hold by
-8 ps. Main mends six functional faults of release 1.1 (BIST_READY with words
-waiting at the east port, no output after a core reset before the first
-reading, the datapath's rest while BIST runs and out of reset, the write hold
-against a clamped lowest tap, and lags longer than the log after a long east
-stall). It also times `test_mbist_mode` in func and bist, and lays both levels
-out anew from the mended RTL with their pins held to the committed pin order
-lists (record "Release 1.2"). Each fault has a test in the bench that fails
-on release 1.1's RTL and passes on main's at 4 and 2 lanes (`make
-bench-lanes`).
+**Status of main: release 1.3 is signed off at both levels** (record
+"Release 1.3"), by `signoff run --record` and `--release` from the working
+checkout on the products that `make` built. The release run on a clean clone
+(`make signoff` into an empty build folder, about three hours) has not been
+made for it.
 
-The release run, `make signoff` on a clean clone into an empty build folder,
-gave these results:
-- The partition (band-release-3, product for product band-route-7): SIGNOFF
-  PASS with `--record` (29 checks) and with `--release` (30).
-- The top (top-release-3): SIGNOFF FAIL on one check, `slack`. Hold misses at
-  the fast corner on two sensor inputs by up to 0.008 ns (`sen3_data[26]`).
-  The other 29 checks pass, the kit's DRC (0 markers in every deck) and LVS
-  among them. Setup is +0.291 ns.
-- The own checks pass and fail on their defects, except flat timing, which
-  reads the same hold miss (-0.025 ns on 17 endpoints), and `peak-window`,
-  whose rules the build had lost. Back in the build, it passed on the same
-  RTL from the working checkout, and failed on its defect.
-- The top's ECO had aimed its hold repair at 0.08 ns and read +0.065 ns on
-  its own extraction. Aimed at 0.16 ns, it inserted 1,134 buffers, and its
-  detailed route stopped on congested guides (top-release-4). Main keeps
-  top-release-3's flow.
+Release 1.3 mends three faults in release 1.2's mends: a real sensor word
+taken in place of a withdrawn late word was dropped, a band held its writes
+for good after its window had moved above the store, and after a stall
+longer than the log a line 64 lines above the line in flight could overwrite
+one of its window lines. It also closes release 1.2's hold miss at the top's
+sensor inputs: the top's ECO now times its inputs' hold against the reference
+register that sign-off picks. Both levels are laid out anew from the mended
+RTL, the partition inside its outline of RTL freeze. Each fault has a test in
+the bench that fails on release 1.2's RTL and passes on main's at 4 and 2
+lanes (`make bench-lanes`).
 
-**Release 1.1 is signed off at commit `77769a2`** (record "Release 1.1"). It
-fixed the position-reset crossing as an ECO on release 1.0's routed top and
-strengthened the top's supply grid within the same ECO; its release run gave
-SIGNOFF PASS at both levels (`--record` 29 and 31 checks, `--release` 30 and
-32). Its ECO scripts, patches and make rules stay in `eco/`, outside the
-build and CI; they run at `77769a2`, whose `make base` rebuilt release 1.0's
-routed top as their start. Release 1.0 is signed off at commit `52d46c9`
-(record "Release 1.0"), and is built by checking out that commit and running
-`make signoff`.
+**Release 1.2** (commit `966470f`, record "Release 1.2") mended six faults of
+release 1.1 but was not signed off: its top missed hold at two sensor inputs
+by 8 ps. **Release 1.1 is signed off at commit `77769a2`** (record "Release
+1.1"). It fixed the position-reset crossing as an ECO on release 1.0's
+routed top and strengthened the top's supply grid within the same ECO. Its
+ECO scripts, patches and make rules stay in `eco/`, outside the build and
+CI; they run at `77769a2`, whose `make base` rebuilt release 1.0's routed top
+as their start. Release 1.0 is signed off at commit `52d46c9` (record
+"Release 1.0"), and is built by checking out that commit and running `make
+signoff`.
 
 ## Targets and results
 
-Release 1.2's figures, from its release run (record "Release 1.2"): the
-partition of run band-release-3, equal product for product to band-route-7,
-and the top of run top-release-3.
+Release 1.3's figures: the partition of run band-route-9 and the top of run
+top-route-25, signed off from the working checkout at commit `2d44f89`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release` | band-release-3 |
-| Top sign-off, every check | SIGNOFF PASS | FAIL on `slack` alone: hold -0.008 ns at the fast corner on two sensor inputs; 29 other checks pass with `--record` (kit DRC 0 in every deck, LVS clean, no antenna net, no pin over a Liberty limit), 30 with `--release` | top-release-3 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release` | band-route-9 |
+| Top sign-off, every check | SIGNOFF PASS | PASS: 30 checks with `--record` (kit DRC 0 in every deck, LVS clean, no antenna net, no pin over a Liberty limit), 31 with `--release` | top-route-25 |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | sign-off `bench` (run `workload`) |
 | Bench, every run, both levels | pass | pass; 24 of 24 runs at 4 and 2 lanes (`make bench-lanes`) | sign-off `bench`, same runs |
-| Line and branch coverage | 90% | partition 100% / 99.3%, top 98.7% / 98.0% | sign-off `coverage`, same runs |
-| Mutants caught, all / control | 85% / 70% | partition 93% / 90%, top 97% / 85% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +1.332 ns; top +0.291 ns in func and bist, +6.851 ns in shift | band-release-3; top-release-3 (sign-off) |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.051 ns; top **-0.008 ns** (fast) in every mode, two sensor inputs; +0.117 ns at the slow corner | band-release-3; top-release-3 (sign-off) |
-| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.870 ns, top 0.580 ns (ECO reports, on their extraction) | band-route-7; top-release-3 |
-| Flat timing over both levels, every mode | 0 ns or better | setup +0.291 ns (func and bist, slow), +6.851 ns (shift); hold **-0.025 ns** (fast, 17 endpoints), +0.066 ns (slow) | `make flat-timing`, top-release-3 |
-| Clock insertion over both levels, every mode | at most 5.1 ns | 3.351 ns latest, 2.884 ns mean, 1.556 ns earliest (routed and extracted, both levels) | `make clock-insertion`, top-release-3 |
-| Top to the partition clock pins, slow | at most 1.5 ns | 0.835 ns (clock-tree stage estimate) | top-route-24 |
-| Inside a partition, slow | at most 3.0 ns | 2.346 ns (the clock tree path of its slow view) | band-route-7 |
-| Memory clock lead | about 1.3 ns | partition 1.17 ns, logs 1.29 ns (clock-tree stage estimates) | band-route-7, top-route-24 |
-| Static IR drop at workload power, each level | at most 0.8% | partition 0.056%; top VDD 0.57% (6.81 mV), VSS 0.63% (7.62 mV) | sign-off `ir`, band-release-3 and top-release-3 |
-| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 9.46 mV, VSS 10.59 mV | `make power-grid`, top-release-3 |
-| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.586 of the 70% limit (TopMetal2, VDD) | `make power-grid`, same run |
-| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.65 of the mean or more (VDD 33.7 to 72.8 mA, VSS 40.0 to 59.1 mA) | `make power-grid`, same run |
-| Peak-workload power | about 0.2 W for the block | 250.19 mW in the workload's peak window: partition 48.04 mW each, top 58.03 mW of its own | sign-off `power`, band-release-3 and top-release-3 |
-| Scan shift through every chain | every chain flushes | partition 4 chains (465 to 469 flops); top 20 chains: 19 on clk of 734 to 742 flops, 597 on pos_clk | `make scan-shift`, `make scan-shift-top`, top-release-3 |
-| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists | `make bist-netlist`, top-release-3 |
-| Control outputs known after reset, four-state | none unknown | none unknown | `make four-state`, top-release-3 |
-| Partition utilization at start | 52% | 52.0% | band-route-7 |
-| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-release-3; top-release-3 |
-| Top utilization, routed | no target for the top | 43.8% of the core less macros | `make utilization`, top-release-3 |
-| Router and kit DRC markers, partition | none | 0 and 0 | band-release-3 |
-| Router markers and kit DRC, top | none | router 0; kit DRC 0 in every deck (density not checked by sign-off) | top-release-3 |
-| Antenna nets, top | none | 0 (sign-off `antenna`) | top-release-3 |
+| Line and branch coverage | 90% | partition 100% / 99.4%, top 98.7% / 98.0% | sign-off `coverage`, same runs |
+| Mutants caught, all / control | 85% / 70% | partition 90% / 100%, top 97% / 80% | sign-off `mutants`, same runs |
+| Setup, every mode, slow corner | 0 ns or better | partition +0.600 ns; top +0.284 ns in func and bist, +7.559 ns in shift | band-route-9; top-route-25 (sign-off) |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.056 ns; top +0.068 ns | band-route-9; top-route-25 (sign-off) |
+| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.900 ns; top 0.550 ns, at a log's address pin against its 0.600 ns pin limit (ECO reports, on their extraction) | band-route-9; top-route-25 |
+| Flat timing over both levels, every mode | 0 ns or better | setup +0.284 ns (func and bist, slow), +7.559 ns (shift); hold +0.064 ns (fast), +0.146 ns (slow) | `make flat-timing`, top-route-25 |
+| Clock insertion over both levels, every mode | at most 5.1 ns | 3.233 ns latest, 2.877 ns mean, 1.624 ns earliest (routed and extracted, both levels) | `make clock-insertion`, top-route-25 |
+| Top to the partition clock pins, slow | at most 1.5 ns | 0.835 ns (clock-tree stage estimate) | top-route-25 |
+| Inside a partition, slow | at most 3.0 ns | 2.288 ns (the clock tree path of its slow view) | band-route-9 |
+| Memory clock lead | about 1.3 ns | partition 1.19 ns, logs 1.27 ns (clock-tree stage estimates) | band-route-9, top-route-25 |
+| Static IR drop at workload power, each level | at most 0.8% | partition 0.062% (VDD) and 0.063% (VSS); top VDD 0.54% (6.46 mV), VSS 0.69% (8.22 mV) | sign-off `ir`, band-route-9 and top-route-25 |
+| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 10.00 mV, VSS 11.06 mV | `make power-grid`, top-route-25 |
+| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.592 of the 70% limit (TopMetal2, VDD) | `make power-grid`, same run |
+| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.65 of the mean or more (VDD 34.1 to 73.7 mA, VSS 40.5 to 59.2 mA) | `make power-grid`, same run |
+| Peak-workload power | about 0.2 W for the block | 252.25 mW in the workload's peak window: partition 48.09 mW each, top 59.91 mW of its own | sign-off `power`, band-route-9 and top-route-25 |
+| Scan shift through every chain | every chain flushes | partition 4 chains (467 to 471 flops); top 20 chains: 19 on clk of 734 to 742 flops, 597 on pos_clk | `make scan-shift`, `make scan-shift-top`, top-route-25 |
+| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists (20,540 cycles) | `make bist-netlist`, top-route-25 |
+| Control outputs known after reset, four-state | none unknown | none unknown | `make four-state` |
+| Partition utilization at start | 52% | 52.1% (the outline of RTL freeze) | band-route-9 |
+| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-route-9; top-route-25 |
+| Top utilization, routed | no target for the top | 44.3% of the core less macros | `make utilization`, top-route-25 |
+| Router and kit DRC markers, partition | none | 0 and 0 | band-route-9 |
+| Router markers and kit DRC, top | none | router 2 (Metal5 spacing between two sensor nets, which the kit's DRC does not flag); kit DRC 0 in every deck (density not checked by sign-off) | top-route-25 |
+| Antenna nets, top | none | 0 (sign-off `antenna`) | top-route-25 |
 
 The run table and the records of every run that decided something are in
 `runs/`, the sign-off figures of the whole runs in `runs/signoff.csv`.
@@ -160,48 +147,61 @@ flat timing on sign-off's extraction.
 
 ## Open items
 
-- The top misses hold at the fast corner on two sensor inputs by up to
-  0.008 ns in sign-off and on 17 endpoints by up to 0.025 ns in flat timing
-  (top-release-3), so release 1.2 is not signed off. Sign-off counts these
-  inputs' budgets from the register nearest the mean arrival and reads them
-  about 0.07 ns worse than the ECO's own timing. A hold aim of 0.16 ns for
-  the whole top congested the ECO's routing (top-release-4). Next: aim the
-  ECO at sign-off's reference for the port inputs, or raise the aim at those
-  inputs alone.
-- `peak-window` did not run in the release run, since its rules had stayed
-  in `eco/eco.mk`. Back in the build, it passed on main's RTL from the
-  working checkout (every line memory reads in every cycle of the peak
-  window), and its `-fails` target failed on its defect.
+- Release 1.3 has not had its release run on a clean clone (`make
+  signoff` into an empty build folder). Its sign-off ran from the working
+  checkout on the products that `make` built there (record "Release 1.3").
+- The top's route leaves two Metal5 spacing markers of the router between
+  `sen0_data[35]` and `sen2_data[52]` over log A. Routing those nets again in
+  the ECO, with their old guides or new ones, kept them; the kit's DRC finds
+  nothing there, in any deck.
+- With sensors that skip lines and resume at once after a stall longer than
+  the log, a scratch run of the bench at 2 lanes did not bring the output
+  back to its ground positions within 600 line periods: the search's restart
+  47 lines below the newest entry put the window more than 31 lines below the
+  bands' newest lines, which the 6-bit distances read as a window ahead of
+  the store. The committed phase resumes the sensors at a lag of 46 lines and
+  passes. Whether the restart point should change is open.
+- By reasoning only: a band whose highest tap is missing and whose next line
+  is hold_line + 32, after 28 dropped lines, is held by the write hold and
+  counts as ready by none of the start rules, so output would wait for good.
+- The write hold leaves one case undefined (specification, "Limits of the
+  6-bit distances"): a line whose writing began before an output line
+  started keeps the words that it wrote before then.
+- The stall fault's own sequence (stalls of 75 to 77 line periods) did not
+  fail on release 1.2's RTL with this bench's sensors; its test reaches the
+  same overwrite with sensors that skip lines.
 - Coverage of the position search does not reach its restart past an
   invalid entry, its loss in the middle of a walk, or the saturation of its
   distance counter (record "Release 1.2").
-- The top's Liberty views (top-release-3) differ from its flat timing at
-  263 of its inputs' setup and hold arcs at the slow corner and 284 at the
-  fast corner, by up to 86.5 ps and 41.7 ps, setup pessimistic and hold
+- The top's Liberty views (top-route-25) differ from its flat timing at
+  657 of its inputs' setup and hold arcs at the slow corner and 664 at the
+  fast corner, by up to 112.3 ps and 49.9 ps, setup pessimistic and hold
   optimistic: a model holds an input's long wire as one lumped pin
   capacitance. Time the top's inputs from its netlist and SPEF where hold
-  matters (integration notes). The partition's views (band-route-7) differ
-  from flat timing at `test_scan_enable` hold, by 8.1 and 11.1 ps at the
-  slow corner and 5.9 ps at the typical. Both stand in `signoff/pending`, so
-  the release bars (`--release`) have not run on release 1.2.
-- The stricter antenna deck finds 7 nets over a ratio of 220 in the
-  partition's release 1.2 layout, all on memory address and data pins, the
-  largest 272.6 (`runs/antenna_strict_tds_band_release_1_2.txt`); release
-  1.0's layout had 5. It has not run on the top's release 1.2 layout.
-- Peak power in the workload's steady state is 250.2 mW for the block,
+  matters (integration notes). The partition's views (band-route-9) differ
+  from flat timing at `test_scan_enable` hold, by 7.0 and 9.9 ps at the slow
+  corner and 5.2 ps at the typical. Both stand in `signoff/pending`; the
+  sign-off command's own `corners` check of the views passes.
+- The stricter antenna deck finds 9 nets over a ratio of 220 in the
+  partition's release 1.3 layout, all on memory address, enable and data
+  pins, the largest 257.6 (`runs/antenna_strict_tds_band_release_1_3.txt`);
+  release 1.2's layout had 7 and release 1.0's 5. It has not run on the top's
+  release 1.2 or 1.3 layouts.
+- Peak power in the workload's steady state is 252.3 mW for the block,
   against the plan's estimate of about 0.2 W.
-
 - Sign-off's kit DRC does not check density (its own note). The kit's
   density deck on the release 1.0 GDS finds the minimums unmet, as neither
   level carries metal or Activ fill: the top with its partitions reads Activ
   31.75% and Metal1 to Metal5 18.4% to 24.5% against 35%, and 203 windows
   of 800 µm under 25% (`runs/density_release_1_0.txt`). The fill is left to
   the chip (integration notes, "Keep-outs and routing over the block").
-- Mutants that survive: the top's 26 and 96 and the partition's 8, 20 and
-  109 are release 1.1's, with their reasons in the record "Mutants", and the
-  top's 104 and 106 are close kin of its 103 and 105 there. The partition's
-  110 (`band_write`, `starting` inverted in the logic of `line_open`) is new
-  in release 1.2 and has not been analysed.
+- Mutants that survive on release 1.3's draw: the top's 26 (`cubic_lane`,
+  `scaled < 0`), 97 (`pos_log`, a stage register without reset), 105
+  (`line_param`, `mul_done` stuck at 1) and 108 (`tds_reset_sync`,
+  `test_mode` stuck at 1), and the partition's 8 (`band_out`, `stage_valid`
+  without reset), 21 (`shift_gen`, `words_requested` without reset, which is
+  equivalent: the counter is loaded at every line start before it is read)
+  and 24 (`band_mbist`, a state bit stuck at 1). Only 21 has been analysed.
 - Flat timing reads the flow platform's stdcell Liberty (revision 0.1.3), as
   the flow, the views and sign-off do. On the kit's later revision 0.1.4,
   with separate rise and fall pin capacitances, log B's write data missed
@@ -211,8 +211,8 @@ flat timing on sign-off's extraction.
   (run top-route-10).
 - The route stage's own report reads the global route's estimate; the ECO
   stage reports timing on its extraction.
-- The partition's memory clock lead is 1.17 ns against about 1.3 ns in the
-  plan (band-route-7's clock-tree stage), capped by its register tree's
+- The partition's memory clock lead is 1.19 ns against about 1.3 ns in the
+  plan (band-route-9's clock-tree stage), capped by its register tree's
   insertion budget; hold at the memories is met at every corner.
 - The top's synthesis leaves out Yosys's generic ABC pass and the
   partition's keeps it, so the two levels' netlists are mapped differently
