@@ -679,8 +679,9 @@ for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas]} {incr roun
 }
 
 # Nets that the router left with markers lose their wires and are routed
-# again around the finished wiring (run top-release-5: two Metal5 spacing
-# markers between two sensor nets after the ECO's route).
+# again around the finished wiring. On run top-route-25 two Metal5 spacing
+# markers between two sensor nets came back in both rounds; the kit's DRC
+# found nothing there.
 proc marker_nets {report} {
   set fd [open $report]
   set text [read $fd]
