@@ -200,7 +200,12 @@ What was not done
   folder takes about three hours and did not fit.
 * The stricter antenna deck ran on the partition (9 nets over a ratio of
   220, the largest 257.6, ``runs/antenna_strict_tds_band_release_1_3.txt``)
-  but not on the top.
+  and on the top's GDS (24 minutes). The top's report holds 178 markers in
+  the ``tds_band`` cell, as the partition's own run, and 8 at one gate of
+  the top at (82.6, 2,455) µm, in the north-west pocket, on Metal4 and
+  above. ``scripts/antenna_strict.py`` stopped on the partition's markers,
+  which the report gives in the partition cell's coordinates (exit 2), so
+  that gate's net and ratio were not listed.
 * The top's mutant draw has a new survivor, 109 (``band_write``'s comparison
   with the tap requests stuck at 0). That guard matters only in the cycle
   after a line start, for a write into a place that the previous line's last

@@ -185,8 +185,9 @@ flat timing on sign-off's extraction.
 - The stricter antenna deck finds 9 nets over a ratio of 220 in the
   partition's release 1.3 layout, all on memory address, enable and data
   pins, the largest 257.6 (`runs/antenna_strict_tds_band_release_1_3.txt`);
-  release 1.2's layout had 7 and release 1.0's 5. It has not run on the top's
-  release 1.2 or 1.3 layouts.
+  release 1.2's layout had 7 and release 1.0's 5. On the top's release 1.3
+  GDS it also marks one gate of the top, in the north-west pocket, whose net
+  and ratio have not been listed (record "Release 1.3").
 - Peak power in the workload's steady state is 252.3 mW for the block,
   against the plan's estimate of about 0.2 W.
 - Sign-off's kit DRC does not check density (its own note). The kit's
