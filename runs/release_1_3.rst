@@ -95,8 +95,8 @@ On release 1.2 the failures read: "output line m=3 band 0 column 416 is 59,
 the stored lines give 34" (withdrawn words), "5 output lines 38 line periods
 after the stall, expected 11" (window ahead) and "line m=15, in flight
 through a stall of 112 line periods, differs from the scene at its ground
-position by 111 levels" (stall). The fault report's own stall sequence (75
-to 77 line periods) did not fail with this bench's sensors, which send their
+position by 111 levels" (stall). The stall sequence in which the fault was
+first seen (75 to 77 line periods) did not fail with this bench's sensors, which send their
 backlog at full rate, so that the bands stay held at keep_line + 31 through
 the stall; the phase reaches the same overwrite with sensors that skip lines.
 The stored-line check had judged band 0 on only 16 of its 128 words; it now
