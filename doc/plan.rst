@@ -304,9 +304,13 @@ more than 48 lines.
 ``bracket`` counts exactly how many lines its lower entry lies below its row's
 newest logged line, from the line numbers of every row write, including those
 logged while the output waits. At 63 lines the search has lost its place, since
-the entries above its pointer are being written over. It then starts again at
-the entry 47 lines below the newest (or the next valid one above it) and sets
-BRACKET, and ``line_param`` returns to the state before the first output line.
+the entries above its pointer are being written over. The test is made while the
+search runs and also while a found line waits for its bands, because those bands
+may be holding their writes for that line, which would then never be ready. The
+waiting line is given up, and only a line already offered to the output still
+starts. The search for the same m starts again at the entry 47 lines below the
+newest (or the next valid one above it) and sets BRACKET, and ``line_param``
+returns to the state before the first output line.
 Lines are skipped by the tests of "Line start" until one starts. The line in
 flight keeps its hold until its reads are done, and from then on no band holds
 its writes until a line starts. FIRST_LINE and RUNNING keep their values.
@@ -339,10 +343,10 @@ some of them read lines that are being overwritten, and SPAN can stay clear.
 
 With S > 0, band 3's window reaches about 44 lines above band 0's lowest tap.
 Band 3 waits for its highest tap while band 0's writes are held at
-keep_line + 31. A held band counts as ready, and a band that is not held keeps
-taking lines until its window is stored or its own writes are held, so the write
-hold cannot stall the output for good as long as the sensor interface keeps
-feeding the bands that are not held. Band 0 then runs behind its sensor by about
+keep_line + 31. A band held there counts as ready, and a band that is not held
+keeps taking lines until its window is stored or its own writes are held, so the
+write hold cannot stall the output for good as long as the sensor interface
+keeps feeding the bands that are not held. Band 0 then runs behind its sensor by about
 14 lines plus the row stagger. It catches up only when the sensor pauses, because
 at full rate a band takes lines no faster than the sensor sends them.
 

@@ -139,13 +139,13 @@ Choices where the block's rules leave a case open
   after it.  Before a row's first entry since reset no word lags.
 * The search count of a row grows by the line distance of every entry it
   logs (both lines of a filled start) and falls by one with every step of
-  the pointer.  A count of 63 or more is acted on only while the search runs,
-  that is when the search for a line begins or waits for an entry.  A line
-  already offered therefore still starts after a stall, and the line found
-  after the restart keeps its m.  The line being sent goes on, and each
-  band holds every write into the memory place of a line that it reads
-  until its reads are done, although the distance rule of the write hold
-  no longer applies.
+  the pointer.  A count of 63 or more is acted on when the search for a line
+  begins, while it waits for an entry, and while a found line waits for its
+  bands.  The search then starts again for the same m, and a found line is
+  given up.  Only a line already offered still starts after a stall.  The
+  line being sent goes on, and each band holds every write into the memory
+  place of a line that it reads until its reads are done, although the
+  distance rule of the write hold no longer applies.
 * A position reset does not clear the latest reading or the fresh bits; only
   a core reset does.
 * Register bits outside a field read 0, and signed fields read back without
@@ -1216,6 +1216,10 @@ class Simulation:
                 elif result == "ready":
                     self.lp_state = "offered"
                     self.lp_offered_at = time
+                elif self._search_lost(time):
+                    # the same m is searched again from its snapshot
+                    self.lp_state = "bracket"
+                    self.lp_attempt = time + self.t.bracket_delay
                 return
             return
 

@@ -28,6 +28,7 @@ module bracket (
   output logic        skip,
   output logic        lost,
   output logic        behind,
+  output logic        far,
   output logic        stale,
   output logic [5:0]  index,
   output logic [31:0] along_low,
@@ -60,7 +61,6 @@ module bracket (
   logic [6:0]  gap;
   logic [8:0]  gap_sum;
   logic        step;
-  logic        far;
 
   // position against p[n] in CHECK, against p[n+1] otherwise
   // Both differences are formed in parallel and the state picks only the sign, so no

@@ -155,6 +155,7 @@ module line_param
   logic [ROWS-1:0] bracket_skip;
   logic [ROWS-1:0] bracket_lost;
   logic [ROWS-1:0] bracket_behind;
+  logic [ROWS-1:0] bracket_far;
   logic [ROWS-1:0] bracket_stale;
   logic [5:0]      bracket_addr [ROWS];
   logic [5:0]      bracket_index [ROWS];
@@ -184,6 +185,7 @@ module line_param
     .skip         (bracket_skip[0]),
     .lost         (bracket_lost[0]),
     .behind       (bracket_behind[0]),
+    .far          (bracket_far[0]),
     .stale        (bracket_stale[0]),
     .index        (bracket_index[0]),
     .along_low    (bracket_low[0]),
@@ -210,6 +212,7 @@ module line_param
     .skip         (bracket_skip[1]),
     .lost         (bracket_lost[1]),
     .behind       (bracket_behind[1]),
+    .far          (bracket_far[1]),
     .stale        (bracket_stale[1]),
     .index        (bracket_index[1]),
     .along_low    (bracket_low[1]),
@@ -583,6 +586,7 @@ module line_param
   logic        eval_decide;
   logic        eval_skip;
   logic        eval_start;
+  logic        eval_lost;
   logic        span_pending;
 
   logic [17:0] eval_d;
@@ -697,6 +701,11 @@ module line_param
   assign eval_decide = (state == EVAL) && (eval_fill == 4'd7);
   assign eval_skip = eval_decide && !started && !any_empty && any_below;
   assign eval_start = eval_decide && !eval_skip && all_ready && !bist_mode;
+
+  // A found line that waits for its bands is given up once a search has fallen 63 lines behind,
+  // because the bands may be holding their writes for it and it would then wait for good. The
+  // walk for the same m restarts from POSITION, since DIFFERENCE has overwritten position[].
+  assign eval_lost = eval_decide && !eval_skip && !eval_start && (bracket_far != 2'b00);
 
   // sequencer
   always_comb begin
@@ -828,6 +837,8 @@ module line_param
             state <= ADVANCE;
           else if (eval_start)
             state <= READY;
+          else if (eval_lost)
+            state <= POSITION;
         end
 
         READY: begin
