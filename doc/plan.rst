@@ -1412,7 +1412,9 @@ than the RTL's author, and tests the partitions where they stand.
      - Output stalls, with ``out_ready`` held low for six lines and low one
        cycle in three, at full rate. Stalls longer than the log, one with
        sensors that pause and skip lines, with the line in flight checked
-       against the scene
+       against the scene. Sensors that pause and resume 31 or 32 lines above
+       hold_line, whose first line the write hold keeps out until the waiting
+       search has fallen 63 lines behind
    * - ``reset_core``
      - Core reset alone in mid-traffic, a register access in the first cycle
        after it

@@ -358,6 +358,7 @@ module urbania_tds_tb;
   localparam int JUDGE_STORED = 1;
   localparam int JUDGE_SCENE = 2;
   localparam int JUDGE_FIRST = 3;
+  localparam int JUDGE_PAUSE = 4;
 
   bit phase_active = 1'b0;
   bit phase_failed = 1'b0;
@@ -1864,6 +1865,7 @@ module urbania_tds_tb;
         JUDGE_STORED: judge_stored_line(line, reg_done_data[line.m_tag]);
         JUDGE_SCENE: judge_stall_line(line, reg_done_data[line.m_tag]);
         JUDGE_FIRST: judge_first_line(line, reg_done_data[line.m_tag]);
+        JUDGE_PAUSE: judge_pause_line(line, reg_done_data[line.m_tag]);
         default: ;
       endcase
     end
@@ -2804,15 +2806,16 @@ module urbania_tds_tb;
 
   // A line lies at its right ground position when every pixel is the scene at ORIGIN + m * OUT_PITCH
   // within the interpolation error.
-  function automatic void judge_stall_line(phase_out_t line, logic [31:0] m);
+  function automatic real scene_error(phase_out_t line, logic [31:0] m, output int worst_word,
+                                      output int worst_slot);
     real ground_line;
     real error;
     real worst;
-    int worst_slot;
-    int worst_word;
 
     ground_line = real'(stall_first) + 6.5 + real'(m);
     worst = 0.0;
+    worst_word = 0;
+    worst_slot = 0;
     for (int t = 0; t < LINE_WORDS; t++)
       for (int k = 0; k < 4; k++)
         for (int p = 0; p < 4; p++) begin
@@ -2827,6 +2830,15 @@ module urbania_tds_tb;
             worst_word = t;
           end
         end
+    return worst;
+  endfunction
+
+  function automatic void judge_stall_line(phase_out_t line, logic [31:0] m);
+    real worst;
+    int worst_slot;
+    int worst_word;
+
+    worst = scene_error(line, m, worst_word, worst_slot);
     stall_judged++;
     if (worst > STALL_TOLERANCE)
       stall_wrong++;
@@ -3001,6 +3013,176 @@ module urbania_tds_tb;
                periods, flight_m, stall_worst_lag, drained_line, flags);
     $display("bench: %0d output lines judged, %0d off their ground positions before the backlog drained, %0d right after",
              stall_judged, stall_wrong, stall_right_after);
+  endtask
+
+  // Output line reference for the sensor pause phases. Lines pause_low to pause_high are never sent,
+  // so output lines whose windows reach them are counted apart and not judged.
+  int unsigned pause_low = 1;
+  int unsigned pause_high = 0;
+  longint pause_resumed = -1;
+  int pause_judged = 0;
+  int pause_unsent = 0;
+  int pause_right = 0;
+  longint pause_last_sol = -1;
+  int unsigned pause_last_lowest = 0;
+
+  function automatic void judge_pause_line(phase_out_t line, logic [31:0] m);
+    int unsigned lowest;
+    real worst;
+    int worst_slot;
+    int worst_word;
+    bit after;
+
+    lowest = stall_first + 5 + m;
+    pause_last_sol = line.sol;
+    pause_last_lowest = lowest;
+    if (pause_low <= pause_high && lowest <= pause_high && lowest + 3 >= pause_low) begin
+      pause_unsent++;
+      return;
+    end
+
+    worst = scene_error(line, m, worst_word, worst_slot);
+    pause_judged++;
+    after = pause_resumed >= 0 && line.sol > pause_resumed;
+    if (worst > STALL_TOLERANCE)
+      fail($sformatf("East output: line m=%0d %s the sensors resumed, whose window holds only lines that they sent, differs from the scene at its ground position by %0.0f levels (word %0d slot %0d)",
+                     m, after ? "after" : "before", worst, worst_word, worst_slot));
+    else if (after)
+      pause_right++;
+  endfunction
+
+  // Smooth traffic as in the stall phases, with the output free. The sensors stop after line N and
+  // the output catches up until its next line waits for line N + 1, so hold_line becomes the lowest
+  // tap of the last line started. The sensors skip every line below hold_line + distance and send
+  // again with that line once their row has logged it. At a distance of 31 or 32 its first write
+  // is held, the waiting line never gets its window, and only the search that falls 63 lines
+  // behind its row can end the wait.
+  task automatic sensor_pause_phase(string name, int distance);
+    localparam int CATCH_UP_PERIODS = 8;
+    localparam int RESTART_PERIODS = 36;
+    localparam int RIGHT_LINES = 40;
+    localparam int RIGHT_PERIODS = 48;
+    logic [31:0] flags;
+    int unsigned last_sent [4];
+    int unsigned hold;
+    int unsigned lost_line;
+    longint paused;
+    longint restarted;
+
+    phase_begin(name);
+    phase_judge = JUDGE_PAUSE;
+    smooth_scene = 1'b1;
+    traffic_period = PERIOD_CYCLES * 5 / 4;
+    traffic_along = 32'h1100_0000;
+    traffic_pitch = 32'd4096;
+    stall_first = traffic_first;
+    pause_low = 1;
+    pause_high = 0;
+    pause_resumed = -1;
+    pause_judged = 0;
+    pause_unsent = 0;
+    pause_right = 0;
+    pause_last_sol = -1;
+    pause_last_lowest = 0;
+    traffic_on = 1'b1;
+    phase_track_m = 1'b1;
+    phase_settings(traffic_position(stall_first + 6) + 32'd2048, traffic_pitch);
+    while (traffic_line < stall_first + 24 && !phase_failed)
+      tick();
+    if (phase_failed)
+      return;
+    if (pause_judged < 10) begin
+      fail($sformatf("%0d output lines before the sensors paused, expected 10 or more", pause_judged));
+      return;
+    end
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+
+    // pause after the line being sent
+    sensor_pause = 1'b1;
+    while (word_pointer[0] != 0 || word_pointer[1] != 0 || word_pointer[2] != 0 || word_pointer[3] != 0)
+      tick();
+    for (int k = 0; k < 4; k++)
+      last_sent[k] = (line_queue_index[k].size() > 0 ? line_queue_index[k][0] : lines_sent[k]) - 1;
+    for (int k = 1; k < 4; k++)
+      if (last_sent[k] != last_sent[0]) begin
+        fail($sformatf("band %0d paused after line %0d, band 0 after line %0d", k, last_sent[k] % 64,
+                       last_sent[0] % 64));
+        return;
+      end
+
+    // output catches up with the last line sent
+    paused = cycle;
+    while (pause_last_lowest + 3 < last_sent[0] && !phase_failed) begin
+      if (cycle - paused > longint'(CATCH_UP_PERIODS) * traffic_period) begin
+        fail($sformatf("the output did not reach line %0d, the last line sent, within %0d line periods",
+                       last_sent[0] % 64, CATCH_UP_PERIODS));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+    // The bands hold 24 lines here, so hold_line is that line's lowest tap.
+    hold = pause_last_lowest;
+
+    // skip lines up to hold_line + distance
+    pause_low = last_sent[0] + 1;
+    skip_below = hold + distance;
+    pause_high = skip_below - 1;
+    skip_on = 1'b1;
+    while (!(traffic_line == skip_below && traffic_pc > 48) && !phase_failed)
+      tick();
+    if (phase_failed)
+      return;
+    if (phase_last_sol != pause_last_sol || pause_last_lowest + 3 != last_sent[0]) begin
+      fail($sformatf("Line start: an output line started while the sensors paused after line %0d, although no band holds its highest tap",
+                     last_sent[0] % 64));
+      return;
+    end
+    sensor_pause = 1'b0;
+    pause_resumed = cycle;
+
+    // The waiting line's lower entry is hold_line + 2, so its search falls 63 lines behind when the
+    // row logs line hold_line + 65, 33 or 34 periods after the resume. Up to 31 lines are then
+    // skipped, those before the entry 47 lines below the newest and those below the resumed line,
+    // each within a band line, and the bands write the first window's 4 lines at their full rate.
+    // Those 35 band lines take 28 periods of this traffic, and output must start within 36.
+    lost_line = hold + 65;
+    while (phase_last_sol <= pause_resumed && !phase_failed) begin
+      if (traffic_line >= lost_line + RESTART_PERIODS && traffic_pc >= 40) begin
+        fail($sformatf("East output: no output line within %0d line periods after the sensors resumed with line %0d, %0d lines above hold_line %0d, nor within %0d after the row logged line %0d, 63 lines above the waiting line's lower entry",
+                       (cycle - pause_resumed) / traffic_period, skip_below % 64, distance, hold % 64,
+                       RESTART_PERIODS, lost_line % 64));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+    restarted = phase_last_sol;
+
+    // At the bands' full rate 40 lines take 32 periods of this traffic.
+    while (pause_right < RIGHT_LINES && !phase_failed) begin
+      if (cycle - restarted > longint'(RIGHT_PERIODS) * traffic_period) begin
+        fail($sformatf("East output: %0d output lines at their ground positions within %0d line periods after output resumed, expected %0d",
+                       pause_right, RIGHT_PERIODS, RIGHT_LINES));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+
+    reg_read(ADDR_FLAGS, flags);
+    if ((flags & FLAG_BRACKET) == 0) begin
+      fail($sformatf("FLAGS %h after the output stopped for its bands, without BRACKET", flags));
+      return;
+    end
+    $display("bench: sensors paused after line %0d and resumed with line %0d, %0d lines above hold_line %0d, output again %0.1f line periods later, FLAGS %h",
+             last_sent[0] % 64, skip_below % 64, distance, hold % 64,
+             real'(restarted - pause_resumed) / real'(traffic_period), flags);
+    $display("bench: %0d output lines judged, %0d right after the resume, %0d reading unsent lines not judged",
+             pause_judged, pause_right, pause_unsent);
   endtask
 
   // Output line reference for the first entries phase
@@ -3306,6 +3488,8 @@ module urbania_tds_tb;
     if (test_name == "stalls") begin
       stall_phase("east stall", 80, 1'b0);
       stall_phase("stall with skipped sensor lines", 112, 1'b1);
+      sensor_pause_phase("sensor pause, resume 31 above the hold", 31);
+      sensor_pause_phase("sensor pause, resume 32 above the hold", 32);
       phase_end();
     end
     if (test_name == "hold") begin
