@@ -9,9 +9,9 @@ synchronizers. The interferometer receiver and the register host connect at the
 west end of the north edge, and clock, reset and test enter on the south edge.
 What the ports carry is specified in *Urbania-TDS interface*.
 
-The figures below are release 1.3's and come from its sign-off (record
-"Release 1.3"): the top of run top-route-25 and the partition of run
-band-route-9.
+The figures below are release 1.4's and come from its release run (record
+"Release 1.4"): the top of run top-release-5 and the partition of run
+band-release-4.
 
 
 Timing budgets
@@ -144,7 +144,7 @@ port registers, since the sensor interface and the defect detector share this
 clock without synchronizers.
 
 .. list-table:: Insertion delay from the ``clk`` pin over both levels (run
-   top-route-25 with band-route-9, routed and extracted)
+   top-release-5 with band-release-4, routed and extracted)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -154,26 +154,26 @@ clock without synchronizers.
      - Earliest
      - Clock pins
    * - func
-     - 3.233 ns
-     - 2.877 ns
-     - 1.624 ns
+     - 3.199 ns
+     - 2.899 ns
+     - 1.553 ns
      - 13,991 flops, 68 memory
    * - shift
-     - 3.233 ns
-     - 2.877 ns
-     - 1.624 ns
+     - 3.199 ns
+     - 2.899 ns
+     - 1.553 ns
      - 13,991 flops, 68 memory
    * - bist
-     - 3.233 ns
-     - 2.877 ns
-     - 1.624 ns
+     - 3.199 ns
+     - 2.899 ns
+     - 1.553 ns
      - 13,991 flops, 68 memory
 
 These are late arrivals at the slow corner with the 5% late derate
 (``make clock-insertion``). The memories are clocked about 1.3 ns ahead of
 their flops and give the earliest figures. The port budgets count from the
 mean arrival over the flops alone, without derate, which the flat timing runs
-read as 2.743 ns at the slow corner and 1.216 ns at the fast corner in every
+read as 2.764 ns at the slow corner and 1.218 ns at the fast corner in every
 mode. That is the time at which the neighbours' port registers must be
 clocked.
 
@@ -253,7 +253,7 @@ IR report. The block uses TopMetal1 and TopMetal2 for its grid, and its signals
 stay at or below TopMetal1.
 
 
-.. list-table:: Supply taps of run top-route-25 (die x of the tap's centre;
+.. list-table:: Supply taps of run top-release-5 (die x of the tap's centre;
    currents at 1.25 times peak from the merged analysis in *Urbania-TDS merged
    supply grid analysis*)
    :header-rows: 1
@@ -266,33 +266,33 @@ stay at or below TopMetal1.
      - VSS current
    * - South
      - 779.8 µm
-     - 39.0 mA
+     - 38.5 mA
      - 811.8 µm
-     - 59.2 mA
+     - 58.4 mA
    * - South
      - 2,295.3 µm
-     - 45.1 mA
+     - 44.3 mA
      - 2,327.3 µm
-     - 56.6 mA
+     - 55.7 mA
    * - South
      - 3,883.8 µm
-     - 34.1 mA
+     - 33.5 mA
      - 3,915.8 µm
-     - 59.2 mA
+     - 58.2 mA
    * - North
      - 1,163.6 µm
-     - 70.9 mA
+     - 70.0 mA
      - 1,195.6 µm
-     - 47.4 mA
+     - 46.7 mA
    * - North
      - 3,456.9 µm
-     - 73.7 mA
+     - 72.6 mA
      - 3,488.9 µm
-     - 40.5 mA
+     - 39.9 mA
 
-Each tap is 30 µm wide and 6 µm deep. The block draws 252.3 mW in the peak
+Each tap is 30 µm wide and 6 µm deep. The block draws 248.5 mW in the peak
 window of its workload (``workload`` bench run, sign-off of run
-top-route-25), 210.2 mA from each rail at 1.2 V, and 262.8 mA at 1.25 times
+top-release-5), 207.1 mA from each rail at 1.2 V, and 258.9 mA at 1.25 times
 that power.
 
 
@@ -329,7 +329,7 @@ high, ``clk`` and ``pos_clk`` shift the 20 chains at up to 25 MHz from
 cycle with ``test_scan_enable`` low. The memories are not on the chains, and
 the test must be followed by a core reset before functional traffic.
 
-.. list-table:: Scan chains (run top-route-25, ``make scan-shift-top``)
+.. list-table:: Scan chains (run top-release-5, ``make scan-shift-top``)
    :header-rows: 1
    :widths: 20 15 65
 
@@ -338,16 +338,16 @@ the test must be followed by a core reset before functional traffic.
      - Flops
    * - 0 to 15
      - ``clk``
-     - 736 to 739 each: a chain of one partition (467 to 471 flops, chains
+     - 736 each: a chain of one partition (467 to 471 flops, chains
        4k to 4k+3 in ``u_bandk``) and then the top's flops
    * - 16 to 18
      - ``clk``
-     - 734 to 742, the top's flops
+     - 734 to 745, the top's flops
    * - 19
      - ``pos_clk``
      - 597, the top's flops of the interferometer clock
 
-A full load therefore takes 742 shift cycles, 29.7 µs at 25 MHz.
+A full load therefore takes 745 shift cycles, 29.8 µs at 25 MHz.
 
 Memory BIST tests all 18 memories in one run, through the register port:
 raise ``test_mbist_mode``, wait for STATUS.BIST_READY, write CTRL.BIST_START,
@@ -406,8 +406,8 @@ The partition's models are taken with a ``sg13g2_buf_4`` driving each input
 and no other load on it, so the arcs hold that driver's delay into the pin's
 own load, which the user's driver counts again (4.6 ps at most). ``make
 tds_band-view-arcs`` compares each model with flat timing of the partition on
-sign-off's extraction. On release 1.3's partition (run band-route-9) every
-input is within 10.8 ps and every output within 1 ps. Only the hold arcs of
+sign-off's extraction. On the partition of releases 1.3 and 1.4 (runs
+band-route-9 and band-release-4, equal by checksum) every input is within 10.8 ps and every output within 1 ps. Only the hold arcs of
 ``test_scan_enable`` are off by more than both 5 ps and 1% (7.0 and 9.9 ps
 at the slow corner, 5.2 ps at the typical), and the comparison fails on them.
 

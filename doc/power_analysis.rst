@@ -14,8 +14,8 @@ instance's location and orientation, at 1.25 times the peak-workload power.
 It gives the static drop of each rail, the current density in every supply
 wire and via, and the current of every tap.
 
-The figures below are release 1.3's, from its sign-off (record "Release
-1.3"), followed by those of releases 1.2, 1.1 and 1.0.
+The figures below are release 1.4's, from its release run (record "Release
+1.4"), followed by those of releases 1.3, 1.2, 1.1 and 1.0.
 
 
 Model
@@ -234,6 +234,42 @@ Results are recorded with the runs.
 
 Results
 =======
+
+Release 1.4
+-----------
+
+These are the figures of release 1.4's release run: the top of run
+top-release-5 with the partition of band-release-4, from ``make power-grid``
+in that run. The power is that of the workload's peak window: 48.09 mW for
+each partition and 56.15 mW for the top's own cells and logs, 248.50 mW in
+all, so 258.9 mA at 1.2 V and 1.25 times that power. The report's excerpt is
+``runs/power_grid_release_1_4.txt``, and reduced drop maps are
+``runs/urbania_tds_merged_ir_vdd_release_1_4.png`` and
+``runs/urbania_tds_merged_ir_vss_release_1_4.png``.
+
+.. list-table:: Static drop and tap currents at 1.25 times peak, release 1.4
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Rail
+     - Worst drop
+     - Limit
+     - Where, and the tap currents (share of the rail's mean)
+   * - VDD
+     - 8.99 mV
+     - 24 mV
+     - ``clkbuf_5_13_0_clk_regs`` at (1,452.2, 1,468.5) µm; taps 33.5 to
+       72.6 mA (0.65 to 1.40), the two north taps the largest
+   * - VSS
+     - 9.73 mV
+     - 24 mV
+     - ``clkbuf_7_10_0_clk_regs`` at (1,507.4, 1,464.8) µm; taps 39.9 to
+       58.4 mA (0.77 to 1.13)
+
+The partitions' cells see at most 9.0 mV. Sign-off's own ``ir`` check of the
+top, at the workload's power, reads 0.52% on VDD and 0.61% on VSS against the
+top's 0.8% share. The densest supply metal is TopMetal2 beside the south VDD
+tap at 0.582 of its 70% limit, and every layer and via stays under its limit.
 
 Release 1.3
 -----------

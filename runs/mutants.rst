@@ -239,6 +239,51 @@ The top's survivors are those of release 1.2 (26, 97, 105, 108 in this
 draw's numbering), and the partition's 8 and 24 lie at the lines of release 1.1's 8 and
 20. None of the others has been analysed again.
 
+Release 1.4
+-----------
+
+The draws in release 1.4's release run (sign-off with ``--record`` at
+``79e8b6d``): top 28 of 30 (3 proved equivalent) and 17 of 20, partition 27
+of 30 and 20 of 20 with the survivors of release 1.3 (8, 21 and 24). The
+top's draw changed with its RTL. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Level
+     - Mutant
+     - Reason
+   * - urbania_tds
+     - 21, ``tds_line_ram.sv:36``: BIST read enable of band 2's memory 0
+       stuck at 1 on port A
+     - No port can differ, by reading the memory model and the collar. In
+       function mode ``A_BIST_EN`` is low and the pin is not used. In bist
+       mode a write with the read enable high only loads the written word
+       into the port's output register at the edge that the collar already
+       uses to capture the previous read, so no compared value changes.
+   * - urbania_tds
+     - 26, ``cubic_lane.sv:111``: bit 5 of ``scaled`` stuck at 1 in
+       ``scaled < 0``
+     - As mutant 26 of release 1.2: the signed compare reads only bit 9.
+   * - urbania_tds
+     - 98, ``pos_log.sv:124``: ``param_stage1`` never reset
+     - As mutant 96 of release 1.2 (only the ``test_mode`` case could
+       differ).
+   * - urbania_tds
+     - 106, ``line_param.sv:447``: SLOPE flag loaded in every cycle of the
+       slope multiply
+     - As mutant 103 of release 1.2: the last value loaded equals the one
+       loaded at ``mul_done``.
+   * - urbania_tds
+     - 109, ``tds_reset_sync.sv:22``: band 2 leaves reset two cycles early
+     - As mutant 105 of release 1.2.
+
+None of these was proved equivalent by the sign-off command, and mutant 21's
+reason was not checked by a trace. The control draw hit the new exit from
+``line_param``'s decision state once (96, the lag test stuck at 1), and the
+``seams`` run caught it.
+
 Coverage
 --------
 

@@ -628,6 +628,28 @@ where the stream was checked, the kit's DRC markers.
      - 2 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
      - 901,700 (sign-off's cell area)
      - Release 1.3
+   * - band-release-4
+     - tds_band
+     - ``79e8b6d``
+     - release run of 1.4: ``make signoff`` on a clean clone into an empty build folder; synthesis, every stage's database, the ECO's database and DEF, the abstract, the netlist and the timing views equal to band-route-9's by checksum; sign-off with ``--record`` SIGNOFF PASS (29 checks), with ``--release`` SIGNOFF PASS (30 checks)
+     - +0.600 (sign-off)
+     - 0
+     - +0.056 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0; LVS clean (sign-off)
+     - 316,098 (sign-off's cell area)
+     - Release 1.4
+   * - top-release-5
+     - urbania_tds
+     - ``79e8b6d``
+     - release run of 1.4, the top from the mended RTL on band-release-4's views at 12 threads: route 1,438 s (0 router markers), ECO 775 s with 485 hold buffers; sign-off with ``--record`` SIGNOFF PASS (30 checks), with ``--release`` SIGNOFF PASS (31 checks); power 248.50 mW in the peak window
+     - +0.166 (sign-off)
+     - 0
+     - +0.061 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
+     - 895,777 (sign-off's cell area)
+     - Release 1.4
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

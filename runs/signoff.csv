@@ -20,17 +20,17 @@ urbania_tds,bench_lanes,4
 urbania_tds,bench_line_cycles,128
 urbania_tds,bench_peak_from_ns,42545
 urbania_tds,bench_peak_to_ns,71985
-urbania_tds,cell_area_um2,901697
+urbania_tds,cell_area_um2,895777
 urbania_tds,core_area_um2,1.22632e+07
 urbania_tds,die_area_um2,1.22632e+07
-urbania_tds,excepted_endpoints,500
+urbania_tds,excepted_endpoints,496
 urbania_tds,exceptions,24
-urbania_tds,hold_slack_ns,0.068294
+urbania_tds,hold_slack_ns,0.060864
 urbania_tds,line_cycles_times_lanes,512
 urbania_tds,max_delays_ns,10
 urbania_tds,period_ns,10
-urbania_tds,power_mw,252.254
-urbania_tds,setup_slack_ns,0.283883
-urbania_tds,synth_cells,40277
-urbania_tds,timed_endpoints,59587
-urbania_tds,wire_length_um,4.10041e+06
+urbania_tds,power_mw,248.498
+urbania_tds,setup_slack_ns,0.166262
+urbania_tds,synth_cells,40249
+urbania_tds,timed_endpoints,59585
+urbania_tds,wire_length_um,4.02639e+06

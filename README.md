@@ -12,29 +12,36 @@ each output line between logged lines, divides by the measured line pitch with
 a radix-4 digit-recurrence reciprocal, and holds the register port and the
 memory BIST controller.
 
-![Routed top urbania_tds, release 1.3](runs/urbania_tds_release_1_3_routed.png)
+![Routed top urbania_tds, release 1.4](runs/urbania_tds_release_1_4_routed.png)
 
-The routed top of release 1.3 (run top-route-25, flow of commit `64757b0`):
-the four partitions stand 2x2 around the 340 µm spine, both position logs at
-its west end, and the north pins' pocket in the north-west corner. The routed
-partition is in `runs/tds_band_release_1_3_routed.png` (run band-route-9).
+The routed top of release 1.4 (run top-release-5, commit `79e8b6d`): the four
+partitions stand 2x2 around the 340 µm spine, both position logs at its west
+end, and the north pins' pocket in the north-west corner. The partition is
+release 1.3's layout, built again unchanged (run band-release-4, equal to
+band-route-9); its picture is `runs/tds_band_release_1_3_routed.png`.
 
-**Status of main: release 1.3 is signed off at both levels** (record
-"Release 1.3"), by `signoff run --record` and `--release` from the working
-checkout on the products that `make` built. The release run on a clean clone
-(`make signoff` into an empty build folder, about three hours) has not been
-made for it.
+**Status of main: release 1.4 is signed off at both levels by its release
+run** (record "Release 1.4"): `make signoff` on a clean clone of commit
+`79e8b6d` into an empty build folder gave SIGNOFF PASS for both levels with
+`--record` and with `--release`, and every own check passed and failed on its
+defect.
 
-Release 1.3 mends three faults in release 1.2's mends: a real sensor word
-taken in place of a withdrawn late word was dropped, a band held its writes
-for good after its window had moved above the store, and after a stall
-longer than the log a line 64 lines above the line in flight could overwrite
-one of its window lines. It also closes release 1.2's hold miss at the top's
-sensor inputs: the top's ECO now times its inputs' hold against the reference
-register that sign-off picks. Both levels are laid out anew from the mended
-RTL, the partition inside its outline of RTL freeze. Each fault has a test in
-the bench that fails on release 1.2's RTL and passes on main's at 4 and 2
-lanes (`make bench-lanes`).
+Release 1.4 mends a stop of the output found by a probe of the write hold:
+after the sensors had skipped lines, a found output line could wait for its
+bands for good, because its search never lost its place while it waited.
+It now does, as the interface states for a search that has fallen 63 lines
+behind. The mend lies in the top (`line_param`), so only the top was laid
+out anew. The `stalls` run has two phases for it, which fail on release
+1.3's RTL and pass on main's at 4 and 2 lanes.
+
+**Release 1.3** (commit `2d44f89`, record "Release 1.3") mended three faults
+in release 1.2's mends: a real sensor word taken in place of a withdrawn late
+word was dropped, a band held its writes for good after its window had moved
+above the store, and after a stall longer than the log a line 64 lines above
+the line in flight could overwrite one of its window lines. It also closed
+release 1.2's hold miss at the top's sensor inputs. It was signed off at both
+levels from the working checkout and had no release run of its own; release
+1.4 carries all of its mends and its partition layout.
 
 **Release 1.2** (commit `966470f`, record "Release 1.2") mended six faults of
 release 1.1 but was not signed off: its top missed hold at two sensor inputs
@@ -49,39 +56,40 @@ signoff`.
 
 ## Targets and results
 
-Release 1.3's figures: the partition of run band-route-9 and the top of run
-top-route-25, signed off from the working checkout at commit `2d44f89`.
+Release 1.4's figures, from its release run on a clean clone of commit
+`79e8b6d`: the partition of run band-release-4 (equal to band-route-9 of
+release 1.3) and the top of run top-release-5.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release` | band-route-9 |
-| Top sign-off, every check | SIGNOFF PASS | PASS: 30 checks with `--record` (kit DRC 0 in every deck, LVS clean, no antenna net, no pin over a Liberty limit), 31 with `--release` | top-route-25 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release` | band-release-4 |
+| Top sign-off, every check | SIGNOFF PASS | PASS: 30 checks with `--record` (kit DRC 0 in every deck, LVS clean, no antenna net, no pin over a Liberty limit), 31 with `--release` | top-release-5 |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | sign-off `bench` (run `workload`) |
 | Bench, every run, both levels | pass | pass; 24 of 24 runs at 4 and 2 lanes (`make bench-lanes`) | sign-off `bench`, same runs |
 | Line and branch coverage | 90% | partition 100% / 99.4%, top 98.7% / 98.0% | sign-off `coverage`, same runs |
-| Mutants caught, all / control | 85% / 70% | partition 90% / 100%, top 97% / 80% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +0.600 ns; top +0.284 ns in func and bist, +7.559 ns in shift | band-route-9; top-route-25 (sign-off) |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.056 ns; top +0.068 ns | band-route-9; top-route-25 (sign-off) |
-| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.900 ns; top 0.550 ns, at a log's address pin against its 0.600 ns pin limit (ECO reports, on their extraction) | band-route-9; top-route-25 |
-| Flat timing over both levels, every mode | 0 ns or better | setup +0.284 ns (func and bist, slow), +7.559 ns (shift); hold +0.064 ns (fast), +0.146 ns (slow) | `make flat-timing`, top-route-25 |
-| Clock insertion over both levels, every mode | at most 5.1 ns | 3.233 ns latest, 2.877 ns mean, 1.624 ns earliest (routed and extracted, both levels) | `make clock-insertion`, top-route-25 |
-| Top to the partition clock pins, slow | at most 1.5 ns | 0.835 ns (clock-tree stage estimate) | top-route-25 |
-| Inside a partition, slow | at most 3.0 ns | 2.288 ns (the clock tree path of its slow view) | band-route-9 |
-| Memory clock lead | about 1.3 ns | partition 1.19 ns, logs 1.27 ns (clock-tree stage estimates) | band-route-9, top-route-25 |
-| Static IR drop at workload power, each level | at most 0.8% | partition 0.062% (VDD) and 0.063% (VSS); top VDD 0.54% (6.46 mV), VSS 0.69% (8.22 mV) | sign-off `ir`, band-route-9 and top-route-25 |
-| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 10.00 mV, VSS 11.06 mV | `make power-grid`, top-route-25 |
-| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.592 of the 70% limit (TopMetal2, VDD) | `make power-grid`, same run |
-| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.65 of the mean or more (VDD 34.1 to 73.7 mA, VSS 40.5 to 59.2 mA) | `make power-grid`, same run |
-| Peak-workload power | about 0.2 W for the block | 252.25 mW in the workload's peak window: partition 48.09 mW each, top 59.91 mW of its own | sign-off `power`, band-route-9 and top-route-25 |
-| Scan shift through every chain | every chain flushes | partition 4 chains (467 to 471 flops); top 20 chains: 19 on clk of 734 to 742 flops, 597 on pos_clk | `make scan-shift`, `make scan-shift-top`, top-route-25 |
-| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists (20,540 cycles) | `make bist-netlist`, top-route-25 |
+| Mutants caught, all / control | 85% / 70% | partition 90% / 100%, top 93% / 85% | sign-off `mutants`, same runs |
+| Setup, every mode, slow corner | 0 ns or better | partition +0.600 ns; top +0.166 ns in func and bist, +7.219 ns in shift | band-release-4; top-release-5 (sign-off) |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.056 ns; top +0.061 ns | band-release-4; top-release-5 (sign-off) |
+| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.900 ns; top 0.540 ns, at a log's address pin against its 0.600 ns pin limit (ECO reports, on their extraction) | band-release-4; top-release-5 |
+| Flat timing over both levels, every mode | 0 ns or better | setup +0.166 ns (func and bist, slow), +7.219 ns (shift); hold +0.061 ns (fast), +0.170 ns (slow) | `make flat-timing`, top-release-5 |
+| Clock insertion over both levels, every mode | at most 5.1 ns | 3.199 ns latest, 2.899 ns mean, 1.553 ns earliest (routed and extracted, both levels) | `make clock-insertion`, top-release-5 |
+| Top to the partition clock pins, slow | at most 1.5 ns | 0.835 ns (clock-tree stage estimate) | top-release-5 |
+| Inside a partition, slow | at most 3.0 ns | 2.288 ns (the clock tree path of its slow view) | band-release-4 |
+| Memory clock lead | about 1.3 ns | partition 1.19 ns, logs 1.25 ns (clock-tree stage estimates) | band-release-4, top-release-5 |
+| Static IR drop at workload power, each level | at most 0.8% | partition 0.062% (VDD) and 0.063% (VSS); top VDD 0.52% (6.30 mV), VSS 0.61% (7.31 mV) | sign-off `ir`, band-release-4 and top-release-5 |
+| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 8.99 mV, VSS 9.73 mV | `make power-grid`, top-release-5 |
+| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.582 of the 70% limit (TopMetal2, VDD) | `make power-grid`, same run |
+| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.65 of the mean or more (VDD 33.5 to 72.6 mA, VSS 39.9 to 58.4 mA) | `make power-grid`, same run |
+| Peak-workload power | about 0.2 W for the block | 248.50 mW in the workload's peak window: partition 48.09 mW each, top 56.15 mW of its own | sign-off `power`, band-release-4 and top-release-5 |
+| Scan shift through every chain | every chain flushes | partition 4 chains (467 to 471 flops); top 20 chains: 19 on clk of 734 to 745 flops, 597 on pos_clk | `make scan-shift`, `make scan-shift-top`, top-release-5 |
+| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists (20,540 cycles) | `make bist-netlist`, top-release-5 |
 | Control outputs known after reset, four-state | none unknown | none unknown | `make four-state` |
-| Partition utilization at start | 52% | 52.1% (the outline of RTL freeze) | band-route-9 |
-| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-route-9; top-route-25 |
-| Top utilization, routed | no target for the top | 44.3% of the core less macros | `make utilization`, top-route-25 |
-| Router and kit DRC markers, partition | none | 0 and 0 | band-route-9 |
-| Router markers and kit DRC, top | none | router 2 (Metal5 spacing between two sensor nets, which the kit's DRC does not flag); kit DRC 0 in every deck (density not checked by sign-off) | top-route-25 |
-| Antenna nets, top | none | 0 (sign-off `antenna`) | top-route-25 |
+| Partition utilization at start | 52% | 52.1% (the outline of RTL freeze) | band-release-4 |
+| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-release-4; top-release-5 |
+| Top utilization, routed | no target for the top | 44.0% of the core less macros | `make utilization`, top-release-5 |
+| Router and kit DRC markers, partition | none | 0 and 0 | band-release-4 |
+| Router markers and kit DRC, top | none | router 0; kit DRC 0 in every deck (density not checked by sign-off) | top-release-5 |
+| Antenna nets, top | none | 0 (sign-off `antenna`) | top-release-5 |
 
 The run table and the records of every run that decided something are in
 `runs/`, the sign-off figures of the whole runs in `runs/signoff.csv`.
@@ -103,7 +111,7 @@ project's own checks with their `-fails` targets, and, with nothing pending,
 the release bars (`signoff run --release`). A level's layout repeats exactly
 only at a fixed thread count, so the Makefile pins the partition to 8 threads
 and the top to 12 (`THREADS_tds_band`, `THREADS_urbania_tds`); `THREADS` (12)
-sets the sign-off command's jobs. Release 1.0's release run took 3 hours and 4 minutes on 15 cores; release 1.1's rebuilt the base and the partition first and then ran `make signoff` in 1 hour and 35 minutes (record "Release 1.1"); release 1.2's built the partition first and then ran `make signoff` in about 3 hours (record "Release 1.2"). `make handoff` collects the hand-off views (GDS, LEF,
+sets the sign-off command's jobs. Release 1.0's release run took 3 hours and 4 minutes on 15 cores; release 1.1's rebuilt the base and the partition first and then ran `make signoff` in 1 hour and 35 minutes (record "Release 1.1"); release 1.2's built the partition first and then ran `make signoff` in about 3 hours (record "Release 1.2"); release 1.4's ran `make signoff` alone in 2 hours and 59 minutes (record "Release 1.4"). `make handoff` collects the hand-off views (GDS, LEF,
 Liberty and SPEF per corner, netlist, stand-alone SDC per mode and corner, pin
 order per edge, and a manifest) in `build/handoff/`.
 
@@ -147,13 +155,6 @@ flat timing on sign-off's extraction.
 
 ## Open items
 
-- Release 1.3 has not had its release run on a clean clone (`make
-  signoff` into an empty build folder). Its sign-off ran from the working
-  checkout on the products that `make` built there (record "Release 1.3").
-- The top's route leaves two Metal5 spacing markers of the router between
-  `sen0_data[35]` and `sen2_data[52]` over log A. Routing those nets again in
-  the ECO, with their old guides or new ones, kept them; the kit's DRC finds
-  nothing there, in any deck.
 - With sensors that skip lines and resume at once after a stall longer than
   the log, a scratch run of the bench at 2 lanes did not bring the output
   back to its ground positions within 600 line periods: the search's restart
@@ -161,9 +162,19 @@ flat timing on sign-off's extraction.
   bands' newest lines, which the 6-bit distances read as a window ahead of
   the store. The committed phase resumes the sensors at a lag of 46 lines and
   passes. Whether the restart point should change is open.
-- By reasoning only: a band whose highest tap is missing and whose next line
-  is hold_line + 32, after 28 dropped lines, is held by the write hold and
-  counts as ready by none of the start rules, so output would wait for good.
+- When the write hold keeps out a band's next line while the waiting output
+  line needs a newer line of that band, as after the sensors skip lines, the
+  output now resumes only once the search has fallen 63 lines behind (about
+  40 line periods in the bench's phases), with BRACKET. A band held in that
+  way does not count as ready. The phases hold all four bands together; a
+  case with one band held and the others taking lines was not run.
+- When a search loses its place while it walks, the model reads the
+  settings again for the line, while the design keeps the line's snapshot;
+  the two differ only if
+  ORIGIN, OUT_PITCH or ENABLE is written during a stall that loses the
+  search's place. The model's own end check does not catch output that
+  stops for good before the last line period; no committed vector reaches a
+  lost search.
 - The write hold leaves one case undefined (specification, "Limits of the
   6-bit distances"): a line whose writing began before an output line
   started keeps the words that it wrote before then.
@@ -183,12 +194,13 @@ flat timing on sign-off's extraction.
   corner and 5.2 ps at the typical. Both stand in `signoff/pending`; the
   sign-off command's own `corners` check of the views passes.
 - The stricter antenna deck finds 9 nets over a ratio of 220 in the
-  partition's release 1.3 layout, all on memory address, enable and data
-  pins, the largest 257.6 (`runs/antenna_strict_tds_band_release_1_3.txt`);
-  release 1.2's layout had 7 and release 1.0's 5. On the top's release 1.3
-  GDS it also marks one gate of the top, in the north-west pocket, whose net
-  and ratio have not been listed (record "Release 1.3").
-- Peak power in the workload's steady state is 252.3 mW for the block,
+  partition's layout of releases 1.3 and 1.4, all on memory address, enable
+  and data pins, the largest 257.6
+  (`runs/antenna_strict_tds_band_release_1_3.txt`); release 1.2's layout had
+  7 and release 1.0's 5. On the top's release 1.4 GDS it marks four gates of
+  the top, with cumulative ratios of 203.3 to 215.0, within the allowance of
+  220; their nets have not been named (record "Release 1.4").
+- Peak power in the workload's steady state is 248.5 mW for the block,
   against the plan's estimate of about 0.2 W.
 - Sign-off's kit DRC does not check density (its own note). The kit's
   density deck on the release 1.0 GDS finds the minimums unmet, as neither
@@ -196,13 +208,15 @@ flat timing on sign-off's extraction.
   31.75% and Metal1 to Metal5 18.4% to 24.5% against 35%, and 203 windows
   of 800 µm under 25% (`runs/density_release_1_0.txt`). The fill is left to
   the chip (integration notes, "Keep-outs and routing over the block").
-- Mutants that survive on release 1.3's draw: the top's 26 (`cubic_lane`,
-  `scaled < 0`), 97 (`pos_log`, a stage register without reset), 105
-  (`line_param`, `mul_done` stuck at 1) and 108 (`tds_reset_sync`,
-  `test_mode` stuck at 1), and the partition's 8 (`band_out`, `stage_valid`
-  without reset), 21 (`shift_gen`, `words_requested` without reset, which is
-  equivalent: the counter is loaded at every line start before it is read)
-  and 24 (`band_mbist`, a state bit stuck at 1). Only 21 has been analysed.
+- Mutants that survive on release 1.4's draw: the top's 21 (a line
+  memory's BIST read enable stuck at 1), 26 (`cubic_lane`, `scaled < 0`), 98
+  (`pos_log`, a stage register without reset), 106 (`line_param`, `mul_done`
+  stuck at 1) and 109 (`tds_reset_sync`, `test_mode` stuck at 1), and the
+  partition's 8 (`band_out`, `stage_valid` without reset), 21 (`shift_gen`,
+  `words_requested` without reset, which is equivalent: the counter is
+  loaded at every line start before it is read) and 24 (`band_mbist`, a
+  state bit stuck at 1). The reasons in the record "Mutants" are by reading
+  the RTL; none is proved.
 - Flat timing reads the flow platform's stdcell Liberty (revision 0.1.3), as
   the flow, the views and sign-off do. On the kit's later revision 0.1.4,
   with separate rise and fall pin capacitances, log B's write data missed
