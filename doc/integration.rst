@@ -415,15 +415,15 @@ The top's inputs run from the die's edge to the logic, with up to 450 fF of
 wire. Its models are written, in a session of their own, with each data input
 driven by the edge that a ``sg13g2_buf_4`` gives it on that wire and no
 driving cell, so the user's driver is counted once. Their clock tree paths
-count the partitions' own trees. On release 1.3's top (run top-route-25)
-``make urbania_tds-view-arcs`` finds clock to output within 1.4 ps and the
-clock tree paths equal to flat timing within 0.1 ps. At 657 of the inputs'
-setup and hold arcs at the slow corner, 660 at the typical and 664 at the
+count the partitions' own trees. On release 1.4's top (run top-release-5)
+``make urbania_tds-view-arcs`` finds clock to output within 1.5 ps and the
+clock tree paths equal to flat timing within 0.1 ps. At 371 of the inputs'
+setup and hold arcs at the slow corner, 383 at the typical and 396 at the
 fast, the models still differ by more than the tolerance: setup larger and
-hold smaller than flat timing, by up to 112.3 ps at the slow corner, 78.6 ps
-at the typical and 49.9 ps at the fast, since a lumped pin capacitance slows
+hold smaller than flat timing, by up to 132.7 ps at the slow corner, 81.5 ps
+at the typical and 52.2 ps at the fast, since a lumped pin capacitance slows
 the user's driver more than the resistive wire does. Time the top's inputs
-from its netlist and SPEF where hold matters, or keep 113 ps (slow) and 50 ps
+from its netlist and SPEF where hold matters, or keep 133 ps (slow) and 53 ps
 (fast) of hold margin at its inputs when timing with the Liberty models.
 
 .. list-table::

@@ -164,6 +164,13 @@ the partition's is release 1.3's, ``runs/tds_band_release_1_3_routed.png``.
 What is open
 ------------
 
+* ``make urbania_tds-view-arcs`` on the release run's top (5 minutes at 12
+  jobs) fails as before on the inputs' setup and hold arcs: 371 at slow, 383
+  at typical and 396 at fast differ from flat timing by more than the
+  tolerance, up to 132.7, 81.5 and 52.2 ps (setup pessimistic, hold
+  optimistic); clock to output is within 1.5 ps. The row stays in
+  ``signoff/pending`` with these figures.
+
 * The stricter antenna deck ran on the top's GDS of this run (27 minutes).
   It marks the ``tds_band`` cell as on release 1.3 (178 markers, the
   partition's 9 nets over 220) and four gates of the top, at (497.2,

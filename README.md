@@ -184,9 +184,9 @@ flat timing on sign-off's extraction.
 - Coverage of the position search does not reach its restart past an
   invalid entry, its loss in the middle of a walk, or the saturation of its
   distance counter (record "Release 1.2").
-- The top's Liberty views (top-route-25) differ from its flat timing at
-  657 of its inputs' setup and hold arcs at the slow corner and 664 at the
-  fast corner, by up to 112.3 ps and 49.9 ps, setup pessimistic and hold
+- The top's Liberty views (top-release-5) differ from its flat timing at
+  371 of its inputs' setup and hold arcs at the slow corner and 396 at the
+  fast corner, by up to 132.7 ps and 52.2 ps, setup pessimistic and hold
   optimistic: a model holds an input's long wire as one lumped pin
   capacitance. Time the top's inputs from its netlist and SPEF where hold
   matters (integration notes). The partition's views (band-route-9) differ
