@@ -177,14 +177,28 @@ What is open
   1,451), (1,868.8, 1,491), (1,868.8, 1,139) and (1,847.6, 1,139) µm, with
   cumulative ratios up to Metal4 of 215.0, 203.3, 203.3 and 205.7. All are
   within the allowance of 220; their nets were not named.
-* The new phases hold all four bands at once. A case where one band is held
-  at 31 or 32 lines and the others keep taking lines was not run, and a band
-  held that way still does not count as ready, so such output waits for the
-  search to lose its place as well.
+* The new phases hold all four bands at once. A band held at 31 or 32
+  lines still does not count as ready, so with one band held the output
+  also waits until the search loses its place. A scratch probe on
+  ``07acc4a`` held band 0 or band 3 alone at 31 and 32 lines while the other
+  three took every line: the waiting line was given up when the row logged
+  hold_line + 65, output left again 42.5 and 42.0 line periods after the
+  band resumed at 4 lanes (38.2 and 37.5 at 2 lanes), with BRACKET alone
+  and none of 56 judged lines off its ground position.
 * The model's end check does not catch output that stops for good before
   its last line period, and no committed vector reaches a lost search, so
   the model side of the mend rests on a scratch run of the model (not kept).
-* With sensors that skip lines and resume at once after a stall longer than
-  the log, a scratch run at 2 lanes (release 1.3) did not bring the output
-  back to its ground positions; that case is unchanged here and was not run
-  again.
+* Not mended: sensors that pause through an east stall longer than the log
+  and resume within 15 lines of their row stop the output for good. The
+  same scratch probe saw no output line in 1,000 line periods at 4 and 2
+  lanes for resume lags of 0 to 15 lines, with the waiting line given up 62
+  times (FLAGS BRACKET); lags of 16 to 30 recovered within 11 to 109 line
+  periods of the stall's end. The restart 47 entries below the newest puts
+  the window 37 to 49 lines below the bands' newest lines, which the 6-bit
+  distances read as ahead of the store, so the line is neither skipped nor
+  ready, and every 16 lines the search loses its place again at the same
+  distance. Release 1.3 would, by reasoning, wait in that state without
+  giving the line up; its scratch run of the same kind at 2 lanes brought
+  no line back to its ground position in 600 line periods. Resuming the sensors during the stall, at lags of 0
+  to 46 lines, passed: the bands hold their writes until the stall ends, so
+  the backlog is 47 lines behind by then whatever the lag.

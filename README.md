@@ -155,26 +155,33 @@ flat timing on sign-off's extraction.
 
 ## Open items
 
-- With sensors that skip lines and resume at once after a stall longer than
-  the log, a scratch run of the bench at 2 lanes did not bring the output
-  back to its ground positions within 600 line periods: the search's restart
-  47 lines below the newest entry put the window more than 31 lines below the
-  bands' newest lines, which the 6-bit distances read as a window ahead of
-  the store. The committed phase resumes the sensors at a lag of 46 lines and
-  passes. Whether the restart point should change is open.
+- Not mended: when the sensors pause through an east stall longer than the
+  log and then resume within 15 lines of their row, never sending the lines
+  in between, the output stops for good. A scratch probe of release 1.4's
+  RTL saw no output line in 1,000 line periods at 4 and 2 lanes (lags 0 to
+  15); lags of 16 to 30 recovered. The search's restart 47 entries below the
+  newest puts the window 37 to 49 lines below the bands' newest lines, which
+  the 6-bit distances read as a window ahead of the store, so the line is
+  neither skipped nor ready, and the search loses its place again every 16
+  lines at the same distance. On release 1.3 a scratch run of the same kind
+  at 2 lanes brought no line back to its ground position in 600 periods. The
+  committed phase resumes the sensors at a lag of 46 lines and passes. The
+  mend needs the restart point or the skip test to change, in the top's RTL.
 - When the write hold keeps out a band's next line while the waiting output
   line needs a newer line of that band, as after the sensors skip lines, the
   output now resumes only once the search has fallen 63 lines behind (about
   40 line periods in the bench's phases), with BRACKET. A band held in that
-  way does not count as ready. The phases hold all four bands together; a
-  case with one band held and the others taking lines was not run.
+  way does not count as ready. The phases hold all four bands together. A
+  scratch probe with band 0 or band 3 held alone and the other bands taking
+  every line resumed in the same way (42.5 line periods after the resume at
+  4 lanes, 38.2 at 2 lanes), with every line that read only sent lines at
+  its ground position.
 - When a search loses its place while it walks, the model reads the
-  settings again for the line, while the design keeps the line's snapshot;
-  the two differ only if
-  ORIGIN, OUT_PITCH or ENABLE is written during a stall that loses the
-  search's place. The model's own end check does not catch output that
-  stops for good before the last line period; no committed vector reaches a
-  lost search.
+  settings again for the line, while the design keeps the line's snapshot.
+  The two differ only if ORIGIN, OUT_PITCH or ENABLE is written during a
+  stall that loses the search's place. The model's own end check does not
+  catch output that stops for good before the last line period, and no
+  committed vector reaches a lost search.
 - The write hold leaves one case undefined (specification, "Limits of the
   6-bit distances"): a line whose writing began before an output line
   started keeps the words that it wrote before then.
