@@ -192,8 +192,11 @@ What is open
   and resume within 15 lines of their row stop the output for good. The
   same scratch probe saw no output line in 1,000 line periods at 4 and 2
   lanes for resume lags of 0 to 15 lines, with the waiting line given up 62
-  times (FLAGS BRACKET); lags of 16 to 30 recovered within 11 to 109 line
-  periods of the stall's end. The restart 47 entries below the newest puts
+  times (FLAGS BRACKET), after a stall of 112 line periods; lags of 16 to
+  30 recovered within 11 to 109 line periods of the stall's end. A second
+  scratch run with a stall of 80 line periods stopped at a lag of 24 at 2
+  lanes (no line at its ground position in 200 line periods) and passed at
+  4 lanes. The restart 47 entries below the newest puts
   the window 37 to 49 lines below the bands' newest lines, which the 6-bit
   distances read as ahead of the store, so the line is neither skipped nor
   ready, and every 16 lines the search loses its place again at the same

@@ -156,17 +156,20 @@ flat timing on sign-off's extraction.
 ## Open items
 
 - Not mended: when the sensors pause through an east stall longer than the
-  log and then resume within 15 lines of their row, never sending the lines
-  in between, the output stops for good. A scratch probe of release 1.4's
-  RTL saw no output line in 1,000 line periods at 4 and 2 lanes (lags 0 to
-  15); lags of 16 to 30 recovered. The search's restart 47 entries below the
-  newest puts the window 37 to 49 lines below the bands' newest lines, which
-  the 6-bit distances read as a window ahead of the store, so the line is
+  log and then resume close to their row, never sending the lines in
+  between, the output can stop for good. A scratch probe of release 1.4's
+  RTL saw no output line in 1,000 line periods at 4 and 2 lanes for resume
+  lags of 0 to 15 lines after a stall of 112 line periods, and lags of 16 to
+  30 recovered there; a second probe with a stall of 80 also stopped at a
+  lag of 24 at 2 lanes. The search's restart 47 entries below the newest
+  puts the window 37 to 49 lines below the bands' newest lines, which the
+  6-bit distances read as a window ahead of the store, so the line is
   neither skipped nor ready, and the search loses its place again every 16
   lines at the same distance. On release 1.3 a scratch run of the same kind
-  at 2 lanes brought no line back to its ground position in 600 periods. The
-  committed phase resumes the sensors at a lag of 46 lines and passes. The
-  mend needs the restart point or the skip test to change, in the top's RTL.
+  at 2 lanes brought no line back to its ground position in 600 periods.
+  The committed phase resumes the sensors at a lag of 46 lines and passes.
+  The mend needs the restart point or the skip test to change, in the top's
+  RTL.
 - When the write hold keeps out a band's next line while the waiting output
   line needs a newer line of that band, as after the sensors skip lines, the
   output now resumes only once the search has fallen 63 lines behind (about
