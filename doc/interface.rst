@@ -222,9 +222,10 @@ credits, and dropped. The line of a word without sol is that of the last sol
 word accepted. A dropped sol word sets PAIR, and none of these words sets FRAME.
 A line whose sol word had already gone on loses its remaining words and ends
 early in its partition, which restarts its line count after it. So no band
-lags its row by 64 lines or more, where its 6-bit number would pair it with a
-newer entry, however long the east port stalls. A line numbered 1 to 16 lines
-ahead of the row's newest entry is dropped the same way.
+line lags its row by 64 lines or more, where its 6-bit number would pair it
+with a newer entry, however long the east port stalls, and the lag of every
+accepted line extends its number to the 9 bits used inside the block. A line
+numbered 1 to 16 lines ahead of the row's newest entry is dropped the same way.
 
 The ready raised for a late word is high in the next cycle whatever the sensor
 interface then presents. A word accepted in place of a withdrawn late word goes
@@ -719,8 +720,8 @@ other side of each port in the spine.
      - First word of a line
    * - ``in_line``
      - in
-     - 6
-     - Line number, with ``in_sol``
+     - 9
+     - Line number, 9-bit, with ``in_sol``
    * - ``in_data``
      - in
      - 64
@@ -731,30 +732,39 @@ other side of each port in the spine.
      - One pulse for each input buffer place freed
    * - ``keep_line``
      - in
-     - 6
+     - 9
      - Oldest line the current output line needs
    * - ``keep_valid``
      - in
      - 1
      - Write hold active: from the first output line on, except while the
        output skips lines after a search has lost its place
+   * - ``row_line``
+     - in
+     - 9
+     - Newest line logged by the band's row (row A for bands 0 and 2, row B
+       for bands 1 and 3)
    * - ``newest_line``
      - out
-     - 6
+     - 9
      - Newest complete line
    * - ``line_count``
      - out
      - 6
-     - Consecutive complete lines ending at ``newest_line``, saturating at 63,
+     - Readable complete lines ending at ``newest_line``, saturating at 63,
        0 when nothing is stored
+   * - ``write_held``
+     - out
+     - 1
+     - The first write of the next line waits for ``keep_line``
    * - ``line_go``
      - in
      - 1
      - A new output line starts, ``line_d`` and ``line_s`` valid
    * - ``line_d``
      - in
-     - 18
-     - D, line number mod 64 in bits 17:12 and 12 fraction bits
+     - 21
+     - D, 9-bit line number in bits 20:12 and 12 fraction bits
    * - ``line_s``
      - in
      - 16
@@ -801,8 +811,21 @@ unfinished line when a new one starts. When word 63 of line L has been written,
 follows the previous newest line and ``line_count`` was not 0, and becomes 1
 otherwise, or when its start cut an unfinished line.
 
+Line numbers at the partition ports are 9 bits wide, and every distance
+between two of them is taken modulo 512 and read from -256 to 255. The top
+extends each sensor line number by its lag behind the row's newest logged line
+(``row_line``), so the numbers of a band's lines, of its row's log and of every
+window count on together. A line L that does not follow ``newest_line`` takes
+the memory place of the line (newest_line - L) mod 32 lines below
+``newest_line``. When its first word is written, ``line_count`` drops to that
+number if it is larger, so the line whose place is taken and every older one
+stop being readable. That first write waits in a cycle with ``line_go``. When
+``newest_line`` lies 128 or more lines below ``row_line``, ``line_count``
+becomes 0, since no window reaches that far below the row.
+
 With ``keep_valid`` high, the first write of line L waits while (L -
-hold_line) mod 64 is 31 or 32. hold_line is ``keep_line``, raised to the band's
+hold_line) mod 512 is 31 or 32, and ``write_held`` is high in the next cycle
+while it does. hold_line is ``keep_line``, raised to the band's
 oldest readable line newest_line - min(line_count - 1, 30), with all three as
 the band saw them at ``line_go``. A ``keep_line`` above that newest line stays
 hold_line. Any write also waits, while the output line in flight has memory
@@ -816,7 +839,7 @@ samples ``line_d`` and ``line_s`` in that cycle. It also takes ``newest_line``
 and ``line_count`` as they stand in that cycle and clamps every tap of the line
 against them. A tap above ``newest_line`` is clamped to it, and a tap below
 newest_line - min(line_count - 1, 30) is clamped to that line. Either pulses
-``clamp_hit`` with the word. The distances are 6-bit values read from -32 to 31.
+``clamp_hit`` with the word.
 At 4 lanes ``word_go`` may come every cycle, at 2 lanes at most every second
 cycle. Each ``word_go`` produces one ``pix_valid`` with its 32-bit word a fixed
 number of cycles later, the same for every word, and the words come back in

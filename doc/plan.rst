@@ -144,9 +144,30 @@ follow the newest one, as after a dropped or cut line, restarts the count at 1.
 The oldest line that can be read is newest - min(line_count - 1, 30), since the
 line being written takes the place of line newest - 31.
 
-Line numbers are 6 bits wide, so every distance between two lines is taken
-modulo 64 and read as a signed value from -32 to 31. Line 2, for example, lies 5
-lines above line 61. All the window tests below use such distances.
+A line that does not follow the newest one takes the place of a line that may
+still be readable. With newest line 66 and line 67 left out, line 68 goes into
+the place of line 36. So when the first word of such a line L is written, the
+count drops to (newest - L) mod 32 if it is larger, which is the number of lines
+above the one whose place L takes. Line 36 and everything older then stop being
+readable (count 30, oldest line 37), and a tap on them is clamped. The first
+write of such a line also waits in a cycle with ``line_go``, so that the window
+taken at ``line_go`` already leaves out the line whose place it takes.
+
+The sensors number their lines modulo 64. Inside the block line numbers are 9
+bits wide, counted on from each row's log. The spine keeps ``row_line``, the
+newest logged line of each row extended to 9 bits, and ``sensor_pipe`` extends
+each accepted line by its lag behind that line, which is 0 to 47 (see "Lags
+longer than the log"). The position search extends its log entries in the same
+way, so band lines, log entries and windows all share one numbering. Every
+distance between two lines is taken modulo 512 and read as a signed value from
+-256 to 255. A search entry lies at most 64 lines below its row's newest line,
+and the delays and the largest slope put a band's taps at most about 52 lines
+above the entry and 50 below it, so windows lie between about 52 lines above
+the row's newest line and 114 below it. A band's lines lie 0 to 47 lines below
+it when they are written and are used until they lie 128 lines below it. A band whose newest line falls that far
+behind sets its count to 0, since no window can reach its store any more. Every
+distance that the tests below compare is therefore read right, however many
+lines the sensors leave out and however long the output stalls.
 
 For each output line and band, ``line_param`` takes the integer lines i_first
 and i_last of the band's memory words 0 and 127 (word numbers, not output
@@ -199,16 +220,24 @@ these holds:
 * its highest tap is stored (hi_k - newest_k <= 0),
 * waiting longer would push its lowest tap out of the store
   (newest_k - lo_k >= 30),
-* after the first output line, its writes are held behind keep_line
-  (newest_k - keep_line_k >= 30), since a held band gets no newer line however
+* after the first output line, the first write of its next line is held by the
+  write hold (``write_held``), since a held band gets no newer line however
   long the others wait.
+
+For example, when the sensors leave out lines 25 to 61 while line m reads lines
+21 to 24, line m + 1 (lines 22 to 25) waits for line 25. Once line 62 is stored
+its window lies 37 to 40 lines below the newest line, so the band is ready, and
+m + 1 starts with every tap clamped to line 62 and CLAMP set. Output goes on
+line by line over the left-out lines. When instead line 43 follows line 15 and
+line m reads from line 12, line 43 is held (31 above hold_line), the band
+reports it, and line m + 1 starts with its taps above line 15 clamped.
 
 Before the first output line has started, a line m is skipped, and m moves on,
 when its position lies before a row's first logged entry or when its window
 reaches below a band's oldest stored line, that is, when newest_k - lo_k exceeds
-min(line_count_k - 1, 30). The test measures back from the newest line, so a
-window that lies ahead of the store is waited for and not skipped. The test is
-made again while the line waits, so a line can be skipped after it has waited.
+min(line_count_k - 1, 30). A window that lies ahead of the store is waited for
+and not skipped. The test is made again while the line waits, so a line can be
+skipped after it has waited.
 Output therefore begins only once every band's window and both rows' brackets
 lie in data written since reset. FIRST_LINE reports m of the first line that
 starts. The same state returns when a position search loses its place in the
@@ -221,7 +250,7 @@ Write hold
 While output lines start (after the first, and not while the output skips
 lines after losing its place), ``band_write`` holds its writes by two rules.
 
-The first write of line L waits while (L - hold_line) mod 64 is 31 or 32.
+The first write of line L waits while L - hold_line is 31 or 32.
 hold_line is the lowest line that the latest started output line reads in that
 band: its lo_k (keep_line), raised to the band's oldest readable line newest -
 min(line_count - 1, 30), with all three as the band saw them at ``line_go``,
@@ -231,7 +260,10 @@ lies ahead of the stored lines) stays hold_line. Holding at 31 keeps the newest
 line at hold_line + 30, so hold_line can still be read. A distance of 32 arises
 when line hold_line + 31 was dropped, and line L would then overwrite hold_line
 itself. While the write waits the input buffer fills, the credits stop and the
-sensor ready falls.
+sensor ready falls, and the band reports ``write_held`` to ``line_param``. A
+line further above hold_line, which only left-out lines can bring, is written.
+It takes the place of a line above hold_line, and the count rule of "Line store
+and windows" stops that line being read.
 
 Every write, not only a line's first, also waits while the output line in
 flight still reads the band and the write's memory place (line mod 32) holds
@@ -241,9 +273,9 @@ it. The reads end with the tap request of the line's 128th word, and a write
 also waits in a cycle in which a tap request reads its memory place. In steady
 traffic the first rule keeps every write out of those places. The second
 matters after dropped lines and after a stall longer than the log, when a line
-can arrive at any distance from hold_line, 64 lines above it included, where its
-6-bit number is hold_line's own. The write then goes on once the line in flight
-has been read.
+can arrive at any distance from hold_line and take the place of a line that the
+line in flight reads. The write then goes on once the line in flight has been
+read.
 
 Raising keep_line matters when the output line's lowest tap lies below the
 band's window. With newest line 40 and 31 lines stored, a line whose lowest tap
@@ -254,38 +286,26 @@ hold_line is 46, and the band writes lines up to 76 while the line in flight
 reads line 34.
 
 For example, with keep_line = 10 a band writes lines up to 40 and holds line 41
-until a later output line moves keep_line on. It counts as ready meanwhile,
-since 40 - 10 = 30.
+until a later output line moves keep_line on. It reports ``write_held`` and
+counts as ready meanwhile.
 
 
-Limits of the 6-bit distances
------------------------------
+Limits of the window span
+-------------------------
 
-A window that reaches more than 31 lines from its band's newest line, a lowest
-tap exactly 32 lines below the newest line included, is misread. This is a
-limitation of the design, and every pixel of that band in that output line is
-not defined by this specification:
-
-* A tap 32 or more lines above the newest line reads as a line below it. It is
-  then clamped, or read from the stored line of that number without CLAMP. With
-  newest line 20, a tap at 20 + 40 reads as line 60, which lies 24 lines below.
-* A tap more than 32 lines below the newest line reads as a line above it and is
-  clamped to the newest line.
-* SPAN is computed from the same distances and can stay clear.
-
-The write hold leaves one case undefined as well. A line whose writing began
-before an output line started keeps the words that it wrote before then. When
-the line before it was dropped, those words lie in the memory place of the
-band's oldest readable line, and an output line whose lowest tap reaches that
-line reads them there.
+Every distance is read right (see "Line store and windows"), so a window that
+reaches further than the store holds is clamped as described, and SPAN is set
+when the four windows span more than 30 lines. A span of 31 lines or more makes
+each write wait for the line in flight, and a window that lies 31 or more lines
+from its band's newest line reads only clamped taps, but no pixel is misread.
 
 
 Lags longer than the log
 ------------------------
 
-Each row's log keeps 63 lines and the line numbers are 6 bits, so a band line
-or a position search that lags its row by 64 lines or more would be paired with
-a newer entry of the same number. This happens when the east port stalls for
+Each row's log keeps 63 lines and the sensors' line numbers are 6 bits, so a
+band line or a position search that lags its row by 64 lines or more would be
+paired with a newer entry of the same number. This happens when the east port stalls for
 longer than the store and the log can cover: the bands hold their writes, the
 sensors wait with their lines, and the rows go on logging. Two rules keep every
 lag short of the log.
@@ -299,7 +319,8 @@ place of a withdrawn late word waits in the input register (see "Flow control
 and buffer depths") is a late word left waiting, and the waiting word is itself
 dropped in this way once its line falls 48 lines behind. The sensors' backlog
 therefore drains at the word rate during the stall, and no band line lags by
-more than 48 lines.
+more than 48 lines when it is written. That lag is also what extends the line's
+number to 9 bits.
 
 ``bracket`` counts exactly how many lines its lower entry lies below its row's
 newest logged line, from the line numbers of every row write, including those
@@ -323,6 +344,14 @@ at 24, 76 lines behind, and starts again at entry 53. Lines up to about 53 are
 skipped, and output resumes at the right ground positions with BRACKET and PAIR
 set.
 
+When the sensors send nothing through such a stall and resume close to their
+row, say with line 98 when row A has logged line 100, the restarted search's
+window lies about 47 lines below line 98. Before line 98 is stored the window
+lies far above the bands' lines from before the stall, so the line waits. Once
+it is stored the window lies below the store, and lines are skipped until a
+window lies within the new lines. A band whose lines from before the stall have
+fallen 128 lines behind has count 0 and is waited for in the same way.
+
 
 Largest slope
 -------------
@@ -330,16 +359,16 @@ Largest slope
 At the largest slope (``|S|`` = 21,845, 1/48 line per column) band 3's line
 position lies S * 1,440 / 256 = 122,878 units of 1/4,096 line, which is 30.0
 lines, from band 0's, and each band's own window spans about 14 lines (511/48 +
-3). The four windows then cover about 44 lines, more than the store and the
-6-bit distances can serve, unless the band delays pull the windows together.
+3). The four windows then cover about 44 lines, more than the store can serve,
+unless the band delays pull the windows together.
 With DELAY_0 = +8 lines and DELAY_3 = -8 lines the span comes back within 30
 lines and every pixel is defined; the seams run checks this at S = +21,845
 together with the SLOPE flag. Without such delays, what the design does follows
 from the rules above and depends on the sign of S.
 
 With S < 0, band 3's window lies about 30 lines below band 0's. Output keeps
-its full rate. Band 3's taps are clamped (CLAMP) and misread as described above,
-some of them read lines that are being overwritten, and SPAN can stay clear.
+its full rate. Band 3's taps below its store are clamped to its oldest readable
+line (CLAMP), and SPAN is set.
 
 With S > 0, band 3's window reaches about 44 lines above band 0's lowest tap.
 Band 3 waits for its highest tap while band 0's writes are held at

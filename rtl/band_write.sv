@@ -3,7 +3,10 @@
 // cycles, after which its credit goes back. The first write of a line waits while the line
 // would push the latest output line's lowest line out of reach, every write waits while it
 // would take the memory place of a line that the output line in flight still reads, and a
-// finished line updates the newest line and the count of consecutive complete lines.
+// finished line updates the newest line and the count of consecutive complete lines. A line
+// that does not follow the newest one gives up the readable line whose place it takes as its
+// first word is written, and the whole store is given up once its newest line falls STALE_LAG
+// lines behind the row.
 
 module band_write
   import tds_pkg::*;
@@ -14,21 +17,24 @@ module band_write
   // input words and write hold
   input  logic        in_valid,
   input  logic        in_sol,
-  input  logic [5:0]  in_line,
+  input  logic [LINE_BITS-1:0] in_line,
   input  logic [63:0] in_data,
-  input  logic [5:0]  keep_line,
+  input  logic [LINE_BITS-1:0] keep_line,
   input  logic        keep_valid,
-  input  logic [5:0]  window_oldest,
-  input  logic [5:0]  window_newest,
+  input  logic [LINE_BITS-1:0] row_line,
+  input  logic        line_go,
+  input  logic [LINE_BITS-1:0] window_oldest,
+  input  logic [LINE_BITS-1:0] window_newest,
   input  logic        line_reading,
   input  logic        tap_valid,
   input  logic [3:0][5:0] tap_line,
   input  logic        bist_mode,
   input  logic        bist_hold,
   output logic        in_credit,
+  output logic        write_held,
 
   // line status
-  output logic [5:0]  newest_line,
+  output logic [LINE_BITS-1:0] newest_line,
   output logic [5:0]  line_count,
 
   // port A pins
@@ -42,7 +48,7 @@ module band_write
 
   // buffer
   logic [DEPTH-1:0]        entry_sol;
-  logic [DEPTH-1:0][5:0]   entry_line;
+  logic [DEPTH-1:0][LINE_BITS-1:0] entry_line;
   logic [DEPTH-1:0][63:0]  entry_data;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -50,7 +56,7 @@ module band_write
 
   logic        head_valid;
   logic        head_sol;
-  logic [5:0]  head_line;
+  logic [LINE_BITS-1:0] head_line;
   logic [63:0] head_data;
 
   assign head_valid = fill != '0;
@@ -60,21 +66,24 @@ module band_write
 
   // writer state
   logic       line_open;
-  logic [5:0] line_number;
+  logic [LINE_BITS-1:0] line_number;
   logic [5:0] word_index;
   logic       second_half;
   logic       run_broken;
 
   // writer decisions
   logic       starting;
-  logic [5:0] keep_depth;
-  logic [5:0] window_depth;
+  logic [LINE_BITS-1:0] keep_depth;
+  logic [LINE_BITS-1:0] window_depth;
   logic       keep_below;
   logic       keep_above;
-  logic [5:0] hold_line;
-  logic [5:0] keep_distance;
+  logic [LINE_BITS-1:0] hold_line;
+  logic [LINE_BITS-1:0] keep_distance;
   logic       overwrite_hazard;
-  logic [5:0] read_lowest;
+  logic       follows;
+  logic       jump_wait;
+  logic [LINE_BITS-1:0] read_lowest;
+  logic [LINE_BITS-1:0] read_depth;
   logic [4:0] place_offset;
   logic       place_hazard;
   logic       tap_hazard;
@@ -94,19 +103,26 @@ module band_write
   // use, and + 32 (after a dropped line) would overwrite its place.
   assign keep_depth = window_newest - keep_line;
   assign window_depth = window_newest - window_oldest;
-  assign keep_below = !keep_depth[5] && keep_depth > window_depth;
-  assign keep_above = keep_depth[5];
+  assign keep_below = !keep_depth[LINE_BITS-1] && keep_depth > window_depth;
+  assign keep_above = keep_depth[LINE_BITS-1];
   assign hold_line = keep_below ? window_oldest : keep_line;
   assign keep_distance = head_line - hold_line;
-  assign overwrite_hazard = keep_valid && (keep_distance == 6'd31 || keep_distance == 6'd32);
+  assign overwrite_hazard = keep_valid && (keep_distance == LINE_BITS'(31) || keep_distance == LINE_BITS'(32));
+
+  // A line that does not follow the newest one takes the memory place of a line that may still
+  // count as readable. Its first write waits out a line_go cycle, so that the window taken at
+  // line_go already leaves that line out.
+  assign follows = line_count != '0 && head_line == newest_line + 1'b1;
+  assign jump_wait = starting && !follows && line_go;
 
   // The line in flight reads lines hold_line to the window's newest, or only the newest when
   // its window lies above the store. Lines that came after dropped lines or after a long
   // stall can share a memory place with one of them at any distance, so every write into
   // such a place waits until the reads are done.
   assign read_lowest = keep_above ? window_newest : hold_line;
+  assign read_depth = window_newest - read_lowest;
   assign place_offset = target_line - read_lowest[4:0];
-  assign place_hazard = keep_valid && line_reading && 6'(place_offset) <= window_newest - read_lowest;
+  assign place_hazard = keep_valid && line_reading && LINE_BITS'(place_offset) <= read_depth;
 
   // In the cycle after line_go the window above is already the new line's, while the last
   // tap request of the line before is still on its way to the memories.
@@ -119,7 +135,8 @@ module band_write
 
   // In BIST mode every buffered word is dropped, so the buffer drains and port A stays idle.
   assign discard = head_valid && (bist_mode || (!head_sol && !line_open));
-  assign write_now = head_valid && !discard && !(starting && overwrite_hazard) && !place_hazard && !tap_hazard;
+  assign write_now = head_valid && !discard && !(starting && overwrite_hazard) && !jump_wait && !place_hazard &&
+                     !tap_hazard;
   assign pop = discard || (write_now && second_half);
   assign line_finished = write_now && second_half && word_index == 6'd63;
 
@@ -198,6 +215,16 @@ module band_write
   end
 
   // newest line and run length
+  // A jump's first word takes the place of the line (newest - head_line) mod 32 below the
+  // newest, so only the lines above that one stay readable.
+  logic [LINE_BITS-1:0] newest_lag;
+  logic [4:0]           lines_above_place;
+  logic                 store_stale;
+
+  assign newest_lag = row_line - newest_line;
+  assign store_stale = newest_lag >= LINE_BITS'(STALE_LAG);
+  assign lines_above_place = newest_line[4:0] - head_line[4:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_line <= '0;
@@ -205,13 +232,26 @@ module band_write
     end else if (line_finished) begin
       newest_line <= line_number;
 
-      if (line_number == newest_line + 6'd1 && line_count != '0 && !run_broken) begin
+      if (line_number == newest_line + 1'b1 && line_count != '0 && !run_broken) begin
         if (line_count != 6'd63) begin
           line_count <= line_count + 1'b1;
         end
       end else begin
         line_count <= 6'd1;
       end
+    end else if (store_stale) begin
+      line_count <= '0;
+    end else if (write_now && starting && !follows && line_count > 6'(lines_above_place)) begin
+      line_count <= 6'(lines_above_place);
+    end
+  end
+
+  // first write held by the first rule
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_held <= 1'b0;
+    end else begin
+      write_held <= head_valid && !discard && starting && overwrite_hazard;
     end
   end
 

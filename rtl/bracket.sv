@@ -5,7 +5,9 @@
 // makes the line a skip instead of a walk. We count how far entry n lies below the newest logged
 // line, and once the log has run 63 lines ahead the search starts again lower in the log, since
 // the entries after n are being written over.
-module bracket (
+module bracket
+  import tds_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -16,6 +18,7 @@ module bracket (
   input  logic        log_any,
   input  logic [5:0]  log_first,
   input  logic [5:0]  log_last,
+  input  logic [LINE_BITS-1:0] row_line,
   input  logic [63:0] log_valid,
   input  logic [63:0] log_stale,
 
@@ -31,6 +34,7 @@ module bracket (
   output logic        far,
   output logic        stale,
   output logic [5:0]  index,
+  output logic [LINE_BITS-1:0] index_line,
   output logic [31:0] along_low,
   output logic [31:0] along_high,
   output logic [31:0] yaw_low
@@ -80,6 +84,9 @@ module bracket (
   assign step = (state == COMPARE) && !below;
   assign gap_sum = {2'b0, gap} + {3'b0, advance} - {8'd0, step};
   assign far = primed && (gap >= LOST_GAP);
+
+  // row_line moves with log_last a cycle late, as the gap does, so the two agree.
+  assign index_line = row_line - LINE_BITS'(gap);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -30,6 +30,8 @@ module line_param
   input  logic        log_any_b,
   input  logic [5:0]  log_last_a,
   input  logic [5:0]  log_last_b,
+  input  logic [LINE_BITS-1:0] row_line_a,
+  input  logic [LINE_BITS-1:0] row_line_b,
 
   output logic        log_rd_req,
   output logic        log_rd_row,
@@ -37,17 +39,18 @@ module line_param
   input  logic        log_rd_ack,
   input  logic [63:0] log_rd_data,
 
-  input  logic [23:0] newest_line,
+  input  logic [4*LINE_BITS-1:0] newest_line,
   input  logic [23:0] line_count,
+  input  logic [3:0]  write_held,
 
   output logic        line_ready,
   input  logic        line_taken,
   input  logic        line_open,
-  output logic [71:0] line_d,
+  output logic [4*D_BITS-1:0] line_d,
   output logic [15:0] line_s,
-  output logic [23:0] line_keep,
+  output logic [4*LINE_BITS-1:0] line_keep,
   output logic        keep_valid,
-  output logic [23:0] keep_line,
+  output logic [4*LINE_BITS-1:0] keep_line,
 
   output logic        running,
   output logic [31:0] first_line,
@@ -159,6 +162,7 @@ module line_param
   logic [ROWS-1:0] bracket_stale;
   logic [5:0]      bracket_addr [ROWS];
   logic [5:0]      bracket_index [ROWS];
+  logic [LINE_BITS-1:0] bracket_line [ROWS];
   logic [31:0]     bracket_low [ROWS];
   logic [31:0]     bracket_high [ROWS];
   logic [31:0]     bracket_yaw [ROWS];
@@ -175,6 +179,7 @@ module line_param
     .log_any      (log_any_a),
     .log_first    (log_first_a),
     .log_last     (log_last_a),
+    .row_line     (row_line_a),
     .log_valid    (log_valid_a),
     .log_stale    (log_stale_a),
     .rd_req       (bracket_req[0]),
@@ -188,6 +193,7 @@ module line_param
     .far          (bracket_far[0]),
     .stale        (bracket_stale[0]),
     .index        (bracket_index[0]),
+    .index_line   (bracket_line[0]),
     .along_low    (bracket_low[0]),
     .along_high   (bracket_high[0]),
     .yaw_low      (bracket_yaw[0])
@@ -202,6 +208,7 @@ module line_param
     .log_any      (log_any_b),
     .log_first    (log_first_b),
     .log_last     (log_last_b),
+    .row_line     (row_line_b),
     .log_valid    (log_valid_b),
     .log_stale    (log_stale_b),
     .rd_req       (bracket_req[1]),
@@ -215,6 +222,7 @@ module line_param
     .far          (bracket_far[1]),
     .stale        (bracket_stale[1]),
     .index        (bracket_index[1]),
+    .index_line   (bracket_line[1]),
     .along_low    (bracket_low[1]),
     .along_high   (bracket_high[1]),
     .yaw_low      (bracket_yaw[1])
@@ -418,7 +426,7 @@ module line_param
   // meet signed values are written as signed constants.
   localparam logic signed [42:0] SLOPE_HIGH = 43'sd21845;
   localparam logic signed [42:0] SLOPE_LOW = -43'sd21845;
-  localparam logic signed [5:0] SPAN_LIMIT = 6'sd30;
+  localparam logic signed [LINE_BITS-1:0] SPAN_LIMIT = 9'sd30;
 
   // products
   // The fraction and slope products are scaled and saturated in the cycle they complete, because
@@ -483,17 +491,20 @@ module line_param
 
   // band line positions
   // Bands are done in order 0 to 3, shifting into a register bank that is clocked only here.
-  // S*480*k is accumulated one band at a time.
+  // S*480*k is accumulated one band at a time. The rows' bases and the delays are loaded in
+  // PARAM and shifted along with the bands, so the adder starts from flops.
   logic signed [25:0] slope_wide;
   logic signed [25:0] slope_480;
   logic signed [25:0] slope_sum;
-  logic [17:0]        first_round;
-  logic [17:0]        last_round;
+  logic [D_BITS-1:0]  first_round;
+  logic [D_BITS-1:0]  last_round;
   logic [1:0]         param_band;
-  logic [17:0]        band_base;
-  logic [17:0]        band_delay;
-  logic [17:0]        band_slope;
-  logic [17:0]        band_d [BANDS];
+  logic [D_BITS-1:0]  band_base;
+  logic [D_BITS-1:0]  other_base;
+  logic [63:0]        delay_queue;
+  logic [D_BITS-1:0]  band_delay;
+  logic [D_BITS-1:0]  band_slope;
+  logic [D_BITS-1:0]  band_d [BANDS];
   logic               param_clk;
 
   assign slope_wide = 26'(slope);
@@ -505,31 +516,39 @@ module line_param
       first_round <= '0;
       last_round <= '0;
       param_band <= '0;
+      band_base <= '0;
+      other_base <= '0;
+      delay_queue <= '0;
     end else begin
       // x(c) + 2^15 at the lower-shift column of words 0 and 127, above bit 8
       if (state == PARAM) begin
         slope_480 <= (slope_wide <<< 9) - (slope_wide <<< 5);
         slope_sum <= '0;
         param_band <= '0;
+        band_base <= {bracket_line[0], frac[0]};
+        other_base <= {bracket_line[1], frac[1]};
+        delay_queue <= delay_q;
         if (slope[15]) begin
-          first_round <= 18'((slope_wide + (slope_wide <<< 1) + 26'sh8000) >>> 8);
-          last_round <= 18'(((slope_wide <<< 9) - slope_wide + 26'sh8000) >>> 8);
+          first_round <= D_BITS'((slope_wide + (slope_wide <<< 1) + 26'sh8000) >>> 8);
+          last_round <= D_BITS'(((slope_wide <<< 9) - slope_wide + 26'sh8000) >>> 8);
         end else begin
-          first_round <= 18'h80;
-          last_round <= 18'(((slope_wide <<< 9) - (slope_wide <<< 2) + 26'sh8000) >>> 8);
+          first_round <= D_BITS'('h80);
+          last_round <= D_BITS'(((slope_wide <<< 9) - (slope_wide <<< 2) + 26'sh8000) >>> 8);
         end
       end
 
       if (state == PARAM_BAND) begin
         slope_sum <= slope_sum + slope_480;
         param_band <= param_band + 2'd1;
+        band_base <= other_base;
+        other_base <= band_base;
+        delay_queue <= delay_queue >> 16;
       end
     end
   end
 
-  assign band_base = param_band[0] ? {bracket_index[1], frac[1]} : {bracket_index[0], frac[0]};
-  assign band_delay = 18'($signed(delay_q[16*param_band +: 16]));
-  assign band_slope = 18'(slope_sum >>> 8);
+  assign band_delay = D_BITS'($signed(delay_queue[15:0]));
+  assign band_slope = D_BITS'(slope_sum >>> 8);
 
   tds_clock_gate u_param_gate (
     .clk         (clk),
@@ -551,7 +570,7 @@ module line_param
   end
 
   for (genvar k = 0; k < BANDS; k++) begin : g_line_d
-    assign line_d[18*k +: 18] = band_d[k];
+    assign line_d[D_BITS*k +: D_BITS] = band_d[k];
   end
 
   // start conditions
@@ -561,55 +580,53 @@ module line_param
   logic [1:0]  eval_band;
   logic [3:0]  eval_fill;
   logic [1:0]  s1_band;
-  logic [5:0]  s1_newest;
+  logic [LINE_BITS-1:0] s1_newest;
   logic [5:0]  s1_count;
-  logic [5:0]  s1_first;
-  logic [5:0]  s1_last;
+  logic [LINE_BITS-1:0] s1_first;
+  logic [LINE_BITS-1:0] s1_last;
   logic [1:0]  s2_band;
-  logic [5:0]  s2_newest;
+  logic [LINE_BITS-1:0] s2_newest;
   logic [5:0]  s2_count;
   logic [5:0]  s2_back;
-  logic [5:0]  s2_low;
-  logic [5:0]  keep_low [BANDS];
-  logic [5:0]  s2_high;
+  logic [LINE_BITS-1:0] s2_low;
+  logic [LINE_BITS-1:0] keep_low [BANDS];
+  logic [LINE_BITS-1:0] s2_high;
   logic [BANDS-1:0] band_ready;
   logic [BANDS-1:0] band_below;
   logic [BANDS-1:0] band_empty;
-  logic [5:0]  low_gap [BANDS];
-  logic [5:0]  high_gap [BANDS];
+  logic [LINE_BITS-1:0] low_gap [BANDS];
+  logic [LINE_BITS-1:0] high_gap [BANDS];
   logic        all_ready;
   logic        any_below;
   logic        any_empty;
   logic        span_over;
-  logic signed [5:0] low_gap_max;
-  logic signed [5:0] high_gap_min;
+  logic signed [LINE_BITS-1:0] low_gap_max;
+  logic signed [LINE_BITS-1:0] high_gap_min;
   logic        eval_decide;
   logic        eval_skip;
   logic        eval_start;
   logic        eval_lost;
   logic        span_pending;
 
-  logic [17:0] eval_d;
-  logic [5:0]  eval_newest;
-  logic [5:0]  first_index;
-  logic [5:0]  last_index;
+  logic [D_BITS-1:0] eval_d;
+  logic [LINE_BITS-1:0] eval_newest;
+  logic [LINE_BITS-1:0] first_index;
+  logic [LINE_BITS-1:0] last_index;
   logic [5:0]  count_less;
-  logic [5:0]  s2_high_gap;
-  logic [5:0]  s2_low_gap;
-  logic [5:0]  s2_keep_gap;
+  logic [LINE_BITS-1:0] s2_high_gap;
+  logic [LINE_BITS-1:0] s2_low_gap;
   logic        s2_held;
 
   assign eval_d = band_d[eval_band];
-  assign eval_newest = newest_line[6*eval_band +: 6];
-  assign first_index = 6'((eval_d + first_round) >> 12);
-  assign last_index = 6'((eval_d + last_round) >> 12);
+  assign eval_newest = newest_line[LINE_BITS*eval_band +: LINE_BITS];
+  assign first_index = LINE_BITS'((eval_d + first_round) >> 12);
+  assign last_index = LINE_BITS'((eval_d + last_round) >> 12);
   assign count_less = s1_count - 6'd1;
   assign s2_high_gap = s2_high - s2_newest;
   assign s2_low_gap = s2_newest - s2_low;
-  assign s2_keep_gap = s2_newest - keep_line[6*s2_band +: 6];
 
-  // A band whose writes are held behind keep_line gets no newer line, so it counts as ready.
-  assign s2_held = started && ($signed(s2_keep_gap) >= SPAN_LIMIT);
+  // A band whose first write waits for keep_line gets no newer line, so it counts as ready.
+  assign s2_held = started && write_held[s2_band];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -652,14 +669,13 @@ module line_param
       s2_newest <= s1_newest;
       s2_count <= s1_count;
       s2_back <= (count_less > 6'(MAX_SPAN)) ? 6'(MAX_SPAN) : count_less;
-      s2_low <= (slope[15] ? s1_last : s1_first) - 6'd1;
-      s2_high <= (slope[15] ? s1_first : s1_last) + 6'd2;
+      s2_low <= (slope[15] ? s1_last : s1_first) - 1'b1;
+      s2_high <= (slope[15] ? s1_first : s1_last) + LINE_BITS'(2);
 
       band_empty[s2_band] <= s2_count == 6'd0;
-      band_ready[s2_band] <= (s2_count != 6'd0) && (($signed(s2_high_gap) <= 6'sd0) || ($signed(s2_low_gap) >= SPAN_LIMIT) || s2_held);
-      // The bottom is judged by its distance back from the newest line, which the 6-bit
-      // numbers give right for a window ahead of the store too.
-      band_below[s2_band] <= $signed(s2_low_gap) > $signed(s2_back);
+      band_ready[s2_band] <= (s2_count != 6'd0) &&
+                             (($signed(s2_high_gap) <= 9'sd0) || ($signed(s2_low_gap) >= SPAN_LIMIT) || s2_held);
+      band_below[s2_band] <= $signed(s2_low_gap) > $signed(LINE_BITS'(s2_back));
       low_gap[s2_band] <= s2_low_gap;
       high_gap[s2_band] <= s2_newest - s2_high;
       keep_low[s2_band] <= s2_low;
@@ -669,7 +685,7 @@ module line_param
   // A variable slice of a packed port written in a clocked block is not built alike by
   // every tool, so the window bottoms are kept in an array and packed here.
   for (genvar k = 0; k < BANDS; k++) begin : g_keep
-    assign line_keep[6*k +: 6] = keep_low[k];
+    assign line_keep[LINE_BITS*k +: LINE_BITS] = keep_low[k];
   end
 
   // decision
@@ -694,7 +710,7 @@ module line_param
       all_ready <= &band_ready;
       any_below <= |band_below;
       any_empty <= |band_empty;
-      span_over <= $signed(8'(low_gap_max) - 8'(high_gap_min)) > $signed(8'(MAX_SPAN));
+      span_over <= $signed(11'(low_gap_max) - 11'(high_gap_min)) > 11'sd30;
     end
   end
 

@@ -5,8 +5,10 @@
 // buffer could not take every word already on its way. A line that has fallen
 // LAG_LIMIT lines behind its row's log is taken and dropped whatever the
 // credits, so that no band lags its row by 64 lines, where its 6-bit number
-// would pair it with a newer entry. A word taken in place of a late word that
-// was withdrawn waits in the input register until the skid buffer has room.
+// would pair it with a newer entry. The lag also extends each line number to
+// LINE_BITS, counted down from the row's newest line. A word taken in place of
+// a late word that was withdrawn waits in the input register until the skid
+// buffer has room.
 module sensor_pipe
   import tds_pkg::*;
 (
@@ -24,10 +26,11 @@ module sensor_pipe
   input  logic [63:0]      log_valid_b,
   input  logic [1:0][5:0]  log_last,
   input  logic [1:0]       log_any,
+  input  logic [1:0][LINE_BITS-1:0] row_line,
 
   output logic [3:0]       band_valid,
   output logic [3:0]       band_sol,
-  output logic [3:0][5:0]  band_line,
+  output logic [3:0][LINE_BITS-1:0] band_line,
   output logic [3:0][63:0] band_data,
   input  logic [3:0]       band_credit,
 
@@ -61,6 +64,7 @@ module sensor_pipe
     logic        west_valid;
     logic        west_sol;
     logic [5:0]  west_line;
+    logic [LINE_BITS-1:0] west_line_wide;
     logic [63:0] west_data;
     logic        west_late;
     logic [5:0]  open_line;
@@ -79,7 +83,7 @@ module sensor_pipe
     logic        stall;
     logic        west_done;
 
-    logic [70:0] skid [SKID_DEPTH];
+    logic [LINE_BITS+64:0] skid [SKID_DEPTH];
     logic [1:0]  skid_count;
     logic [1:0]  skid_count_next;
     logic        skid_head;
@@ -104,6 +108,7 @@ module sensor_pipe
         west_valid <= 1'b0;
         west_sol <= 1'b0;
         west_line <= '0;
+        west_line_wide <= '0;
         west_data <= '0;
         west_late <= 1'b0;
         open_line <= '0;
@@ -113,6 +118,7 @@ module sensor_pipe
         west_valid <= accept;
         west_sol <= sen_sol[k];
         west_line <= sen_line[k];
+        west_line_wide <= row_line[ROW] - LINE_BITS'(present_lag);
         west_data <= sen_data[k];
         west_late <= present_late;
         if (accept && sen_sol[k])
@@ -175,7 +181,7 @@ module sensor_pipe
       end else begin
         skid_count <= skid_count_next;
         if (push) begin
-          skid[skid_tail] <= {west_sol, west_line, west_data};
+          skid[skid_tail] <= {west_sol, west_line_wide, west_data};
           skid_tail <= ~skid_tail;
         end
         if (pop)

@@ -14,12 +14,12 @@ module shift_gen
 
   // output line and word requests
   input  logic            line_go,
-  input  logic [17:0]     line_d,
+  input  logic [D_BITS-1:0] line_d,
   input  logic [15:0]     line_s,
   input  logic            word_go,
 
   // stored window
-  input  logic [5:0]      newest_line,
+  input  logic [LINE_BITS-1:0] newest_line,
   input  logic [5:0]      line_count,
 
   // read request for one memory word
@@ -28,16 +28,18 @@ module shift_gen
   output logic [3:0][5:0] tap_line,
   output logic [3:0][4:0] tap_phase,
   output logic            tap_clamped,
-  output logic [5:0]      window_oldest,
-  output logic [5:0]      window_newest,
+  output logic [LINE_BITS-1:0] window_oldest,
+  output logic [LINE_BITS-1:0] window_newest,
   output logic            line_reading
 );
 
   // line parameters
-  logic [25:0] slope_now;
+  localparam int SHIFT_BITS = D_BITS + 8;
+
+  logic [SHIFT_BITS-1:0] slope_now;
   logic [5:0]  span;
 
-  assign slope_now = {{10{line_s[15]}}, line_s};
+  assign slope_now = SHIFT_BITS'($signed(line_s));
 
   always_comb begin
     if (line_count == '0) begin
@@ -52,9 +54,9 @@ module shift_gen
   // These registers load once a line, so they sit behind a clock gate.
   logic        parameter_clk;
   logic [15:0] slope;
-  logic [25:0] wrap_step;
-  logic [5:0]  newest_snapshot;
-  logic [5:0]  oldest_snapshot;
+  logic [SHIFT_BITS-1:0] wrap_step;
+  logic [LINE_BITS-1:0]  newest_snapshot;
+  logic [LINE_BITS-1:0]  oldest_snapshot;
 
   tds_clock_gate u_parameter_gate (
     .clk        (clk),
@@ -74,30 +76,31 @@ module shift_gen
       slope <= line_s;
       wrap_step <= (slope_now << 2) - (slope_now << 9);
       newest_snapshot <= newest_line;
-      oldest_snapshot <= newest_line - span;
+      oldest_snapshot <= newest_line - LINE_BITS'(span);
     end
   end
 
   // first word of the line
-  logic [25:0]      band_shift_low;
-  logic [25:0]      band_shift_high;
-  logic [3:0][25:0] start_shift;
+  logic [SHIFT_BITS-1:0]      band_shift_low;
+  logic [SHIFT_BITS-1:0]      band_shift_high;
+  logic [3:0][SHIFT_BITS-1:0] start_shift;
 
   assign band_shift_low = band_index[0] ? slope_now << 5 : '0;
   assign band_shift_high = band_index[1] ? slope_now << 6 : '0;
 
   // Columns carry half a sixteenth (2^15) from the start, so the rounded shift is a plain bit field.
   for (genvar column = 0; column < 4; column++) begin : g_start
-    assign start_shift[column] = {line_d, 8'd0} + 26'h8000 + band_shift_low + band_shift_high + slope_now * 26'(column);
+    assign start_shift[column] = {line_d, 8'd0} + SHIFT_BITS'('h8000) + band_shift_low + band_shift_high +
+                                 slope_now * SHIFT_BITS'(column);
   end
 
   // column accumulators
-  logic [3:0][25:0] column_shift;
+  logic [3:0][SHIFT_BITS-1:0] column_shift;
   logic [6:0]       word;
   logic             word_valid;
-  logic [25:0]      step;
+  logic [SHIFT_BITS-1:0] step;
 
-  assign step = word == 7'd127 ? wrap_step : {{8{slope[15]}}, slope, 2'b00};
+  assign step = word == 7'd127 ? wrap_step : SHIFT_BITS'($signed({slope, 2'b00}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,33 +123,33 @@ module shift_gen
   end
 
   // integer line and phases
-  logic [3:0][9:0] rounded;
-  logic [5:0]      word_line;
+  logic [3:0][LINE_BITS+3:0] rounded;
+  logic [LINE_BITS-1:0] word_line;
   logic [3:0][4:0] phase;
 
   for (genvar column = 0; column < 4; column++) begin : g_phase
-    assign rounded[column] = column_shift[column][25:16];
+    assign rounded[column] = column_shift[column][SHIFT_BITS-1:16];
     assign phase[column] = {rounded[column][4] ^ word_line[0], rounded[column][3:0]};
   end
 
-  assign word_line = slope[15] ? rounded[3][9:4] : rounded[0][9:4];
+  assign word_line = slope[15] ? rounded[3][LINE_BITS+3:4] : rounded[0][LINE_BITS+3:4];
   assign window_oldest = oldest_snapshot;
   assign window_newest = newest_snapshot;
 
   // taps clamped into the window
-  logic [3:0][5:0] candidate;
-  logic [3:0][5:0] newest_distance;
-  logic [3:0][5:0] oldest_distance;
+  logic [3:0][LINE_BITS-1:0] candidate;
+  logic [3:0][LINE_BITS-1:0] newest_distance;
+  logic [3:0][LINE_BITS-1:0] oldest_distance;
   logic [3:0]      above;
   logic [3:0]      below;
-  logic [3:0][5:0] clamped_line;
+  logic [3:0][LINE_BITS-1:0] clamped_line;
 
   for (genvar tap = 0; tap < 4; tap++) begin : g_tap
-    assign candidate[tap] = word_line + 6'(tap) - 6'd1;
+    assign candidate[tap] = word_line + LINE_BITS'(tap) - 1'b1;
     assign newest_distance[tap] = candidate[tap] - newest_snapshot;
     assign oldest_distance[tap] = candidate[tap] - oldest_snapshot;
-    assign above[tap] = !newest_distance[tap][5] && newest_distance[tap] != '0;
-    assign below[tap] = oldest_distance[tap][5];
+    assign above[tap] = !newest_distance[tap][LINE_BITS-1] && newest_distance[tap] != '0;
+    assign below[tap] = oldest_distance[tap][LINE_BITS-1];
     assign clamped_line[tap] = above[tap] ? newest_snapshot : below[tap] ? oldest_snapshot : candidate[tap];
   end
 
@@ -161,7 +164,9 @@ module shift_gen
     end else begin
       tap_valid <= word_valid;
       tap_word <= word;
-      tap_line <= clamped_line;
+      for (int tap = 0; tap < 4; tap++) begin
+        tap_line[tap] <= clamped_line[tap][5:0];
+      end
       tap_phase <= phase;
       tap_clamped <= |(above | below);
     end
@@ -221,7 +226,7 @@ module shift_gen
   for (genvar column = 0; column < 4; column++) begin : g_phase_check
     always @(posedge clk) begin
       if (rst_n && checks_on && word_valid) begin
-        assert (10'(rounded[column] - {word_line, 4'd0}) <= 10'd16);
+        assert ((LINE_BITS + 4)'(rounded[column] - {word_line, 4'd0}) <= (LINE_BITS + 4)'(16));
       end
     end
   end

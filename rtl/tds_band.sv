@@ -17,19 +17,21 @@ module tds_band
   // input words
   input  logic        in_valid,
   input  logic        in_sol,
-  input  logic [5:0]  in_line,
+  input  logic [LINE_BITS-1:0] in_line,
   input  logic [63:0] in_data,
   output logic        in_credit,
 
   // write hold and line status
-  input  logic [5:0]  keep_line,
+  input  logic [LINE_BITS-1:0] keep_line,
   input  logic        keep_valid,
-  output logic [5:0]  newest_line,
+  input  logic [LINE_BITS-1:0] row_line,
+  output logic [LINE_BITS-1:0] newest_line,
   output logic [5:0]  line_count,
+  output logic        write_held,
 
   // output line
   input  logic        line_go,
-  input  logic [17:0] line_d,
+  input  logic [D_BITS-1:0] line_d,
   input  logic [15:0] line_s,
   input  logic        word_go,
   output logic        pix_valid,
@@ -60,12 +62,13 @@ module tds_band
   logic [1:0]  band_index_reg;
   logic        in_valid_reg;
   logic        in_sol_reg;
-  logic [5:0]  in_line_reg;
+  logic [LINE_BITS-1:0] in_line_reg;
   logic [63:0] in_data_reg;
-  logic [5:0]  keep_line_reg;
+  logic [LINE_BITS-1:0] keep_line_reg;
   logic        keep_valid_reg;
+  logic [LINE_BITS-1:0] row_line_reg;
   logic        line_go_reg;
-  logic [17:0] line_d_reg;
+  logic [D_BITS-1:0] line_d_reg;
   logic [15:0] line_s_reg;
   logic        word_go_reg;
   logic        bist_mode_reg;
@@ -80,6 +83,7 @@ module tds_band
       in_data_reg <= '0;
       keep_line_reg <= '0;
       keep_valid_reg <= 1'b0;
+      row_line_reg <= '0;
       line_go_reg <= 1'b0;
       line_d_reg <= '0;
       line_s_reg <= '0;
@@ -94,6 +98,7 @@ module tds_band
       in_data_reg <= in_data;
       keep_line_reg <= keep_line;
       keep_valid_reg <= keep_valid;
+      row_line_reg <= row_line;
       line_go_reg <= line_go;
       line_d_reg <= line_d;
       line_s_reg <= line_s;
@@ -112,8 +117,8 @@ module tds_band
 
   // write side
   logic        bist_hold;
-  logic [5:0]  window_oldest;
-  logic [5:0]  window_newest;
+  logic [LINE_BITS-1:0] window_oldest;
+  logic [LINE_BITS-1:0] window_newest;
   logic        line_reading;
   logic [3:0]  write_enable;
   logic [9:0]  write_address;
@@ -128,6 +133,8 @@ module tds_band
     .in_data      (in_data_reg),
     .keep_line    (keep_line_reg),
     .keep_valid   (keep_valid_reg),
+    .row_line     (row_line_reg),
+    .line_go      (line_go_reg),
     .window_oldest(window_oldest),
     .window_newest(window_newest),
     .line_reading (line_reading),
@@ -136,6 +143,7 @@ module tds_band
     .bist_mode    (bist_mode_reg),
     .bist_hold    (bist_hold),
     .in_credit    (in_credit),
+    .write_held   (write_held),
     .newest_line  (newest_line),
     .line_count   (line_count),
     .write_enable (write_enable),

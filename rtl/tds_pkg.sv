@@ -15,12 +15,18 @@ package tds_pkg;
   localparam int STORE_LINES = 32;
   localparam int MAX_SPAN = 30;
 
+  // Line numbers are 6 bits at the sensor ports and 9 bits inside, counted on from each row's
+  // newest logged line. A band drops its lines from use once its newest line lies STALE_LAG
+  // lines below that.
+  localparam int LINE_BITS = 9;
+  localparam int STALE_LAG = 128;
+
   // flow control
   localparam int IN_CREDITS = 8;
   localparam int OUT_FIFO_WORDS = 16;
 
   // fixed-point formats
-  localparam int D_BITS = 18;
+  localparam int D_BITS = LINE_BITS + 12;
   localparam int D_FRAC = 12;
   localparam int S_BITS = 16;
   localparam int S_LIMIT = 21845;

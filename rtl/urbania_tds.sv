@@ -2,7 +2,9 @@
 // Every functional signal between the spine and a partition is registered here
 // as well as inside the partition, so each crossing of a partition edge has a
 // full cycle.
-module urbania_tds (
+module urbania_tds
+  import tds_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -149,7 +151,7 @@ module urbania_tds (
   logic [3:0]       sen_ready;
   logic [3:0]       band_in_valid;
   logic [3:0]       band_in_sol;
-  logic [3:0][5:0]  band_in_line;
+  logic [3:0][LINE_BITS-1:0] band_in_line;
   logic [3:0][63:0] band_in_data;
   logic             flag_pair;
   logic             flag_frame;
@@ -160,6 +162,20 @@ module urbania_tds (
   logic [1:0][5:0]  log_last;
   logic [1:0]       log_any;
   logic [3:0]       spine_credit;
+  logic [1:0][LINE_BITS-1:0] row_line;
+  logic [1:0][LINE_BITS-1:0] row_line_now;
+
+  // Each row's newest logged line, counted on to LINE_BITS. The register follows log_last a
+  // cycle late, as the brackets' gap counts do.
+  for (genvar row = 0; row < 2; row++) begin : g_row_line
+    assign row_line_now[row] = row_line[row] + LINE_BITS'(6'(log_last[row] - row_line[row][5:0]));
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      row_line <= '0;
+    else
+      row_line <= row_line_now;
 
   sensor_pipe u_sensor_pipe (
     .clk         (clk),
@@ -174,6 +190,7 @@ module urbania_tds (
     .log_valid_b (log_valid[1]),
     .log_last    (log_last),
     .log_any     (log_any),
+    .row_line    (row_line_now),
     .band_valid  (band_in_valid),
     .band_sol    (band_in_sol),
     .band_line   (band_in_line),
@@ -337,14 +354,15 @@ module urbania_tds (
   );
 
   // output line parameters
-  logic [3:0][5:0]  spine_newest;
+  logic [3:0][LINE_BITS-1:0] spine_newest;
   logic [3:0][5:0]  spine_count;
+  logic [3:0]       spine_held;
   logic             line_ready;
   logic             line_taken;
-  logic [3:0][17:0] line_d;
+  logic [3:0][D_BITS-1:0] line_d;
   logic [15:0]      line_s;
   logic             keep_valid;
-  logic [3:0][5:0]  keep_line;
+  logic [3:0][LINE_BITS-1:0] keep_line;
   logic             output_line_open;
 
   line_param u_line_param (
@@ -369,10 +387,13 @@ module urbania_tds (
     .log_any_b    (log_any[1]),
     .log_last_a   (log_last[0]),
     .log_last_b   (log_last[1]),
+    .row_line_a   (row_line[0]),
+    .row_line_b   (row_line[1]),
     .log_rd_ack   (param_rd_ack),
     .log_rd_data  (param_rd_data),
     .newest_line  (spine_newest),
     .line_count   (spine_count),
+    .write_held   (spine_held),
     .line_taken   (line_taken),
     .line_open    (output_line_open),
     .log_rd_req   (param_rd_req),
@@ -464,13 +485,14 @@ module urbania_tds (
   // spine registers towards the partitions
   logic [3:0]       spine_in_valid;
   logic [3:0]       spine_in_sol;
-  logic [3:0][5:0]  spine_in_line;
+  logic [3:0][LINE_BITS-1:0] spine_in_line;
+  logic [3:0][LINE_BITS-1:0] spine_row_line;
   logic [3:0][63:0] spine_in_data;
-  logic [3:0][5:0]  spine_keep_line;
+  logic [3:0][LINE_BITS-1:0] spine_keep_line;
   logic             spine_keep_valid;
   logic             spine_word_go;
   logic             spine_line_go;
-  logic [3:0][17:0] spine_line_d;
+  logic [3:0][D_BITS-1:0] spine_line_d;
   logic [15:0]      spine_line_s;
   logic             spine_bist_mode;
   logic             spine_bist_start;
@@ -481,6 +503,7 @@ module urbania_tds (
       spine_in_valid <= '0;
       spine_in_sol <= '0;
       spine_in_line <= '0;
+      spine_row_line <= '0;
       spine_in_data <= '0;
       spine_keep_line <= '0;
       spine_keep_valid <= 1'b0;
@@ -492,6 +515,7 @@ module urbania_tds (
       spine_in_valid <= band_in_valid;
       spine_in_sol <= band_in_sol;
       spine_in_line <= band_in_line;
+      spine_row_line <= {row_line[1], row_line[0], row_line[1], row_line[0]};
       spine_in_data <= band_in_data;
       spine_keep_line <= keep_line;
       spine_keep_valid <= keep_valid;
@@ -521,8 +545,9 @@ module urbania_tds (
 
   // spine registers from the partitions
   logic [3:0]       band_credit;
-  logic [3:0][5:0]  band_newest;
+  logic [3:0][LINE_BITS-1:0] band_newest;
   logic [3:0][5:0]  band_count;
+  logic [3:0]       band_held;
   logic [3:0]       band_pix_valid;
   logic [3:0][31:0] band_pix_data;
   logic [3:0]       band_clamp;
@@ -534,6 +559,7 @@ module urbania_tds (
       spine_credit <= '0;
       spine_newest <= '0;
       spine_count <= '0;
+      spine_held <= '0;
       spine_pix_valid <= 1'b0;
       spine_pix_data <= '0;
       spine_clamp <= '0;
@@ -543,6 +569,7 @@ module urbania_tds (
       spine_credit <= band_credit;
       spine_newest <= band_newest;
       spine_count <= band_count;
+      spine_held <= band_held;
       spine_pix_valid <= band_pix_valid[0];
       spine_pix_data <= band_pix_data;
       spine_clamp <= band_clamp;
@@ -582,8 +609,10 @@ module urbania_tds (
     .in_credit        (band_credit[0]),
     .keep_line        (spine_keep_line[0]),
     .keep_valid       (spine_keep_valid),
+    .row_line         (spine_row_line[0]),
     .newest_line      (band_newest[0]),
     .line_count       (band_count[0]),
+    .write_held       (band_held[0]),
     .line_go          (spine_line_go),
     .line_d           (spine_line_d[0]),
     .line_s           (spine_line_s),
@@ -612,8 +641,10 @@ module urbania_tds (
     .in_credit        (band_credit[1]),
     .keep_line        (spine_keep_line[1]),
     .keep_valid       (spine_keep_valid),
+    .row_line         (spine_row_line[1]),
     .newest_line      (band_newest[1]),
     .line_count       (band_count[1]),
+    .write_held       (band_held[1]),
     .line_go          (spine_line_go),
     .line_d           (spine_line_d[1]),
     .line_s           (spine_line_s),
@@ -642,8 +673,10 @@ module urbania_tds (
     .in_credit        (band_credit[2]),
     .keep_line        (spine_keep_line[2]),
     .keep_valid       (spine_keep_valid),
+    .row_line         (spine_row_line[2]),
     .newest_line      (band_newest[2]),
     .line_count       (band_count[2]),
+    .write_held       (band_held[2]),
     .line_go          (spine_line_go),
     .line_d           (spine_line_d[2]),
     .line_s           (spine_line_s),
@@ -672,8 +705,10 @@ module urbania_tds (
     .in_credit        (band_credit[3]),
     .keep_line        (spine_keep_line[3]),
     .keep_valid       (spine_keep_valid),
+    .row_line         (spine_row_line[3]),
     .newest_line      (band_newest[3]),
     .line_count       (band_count[3]),
+    .write_held       (band_held[3]),
     .line_go          (spine_line_go),
     .line_d           (spine_line_d[3]),
     .line_s           (spine_line_s),

@@ -79,7 +79,8 @@ module scan_shift_tb;
   wire pix_valid;
   wire [3:0] bist_fail;
   wire [5:0] line_count;
-  wire [5:0] newest_line;
+  wire [8:0] newest_line;
+  wire write_held;
   wire [31:0] pix_data;
 
   tds_band dut (
@@ -98,9 +99,10 @@ module scan_shift_tb;
     .word_go(1'b0),
     .band_index(2'd0),
     .in_data(64'd0),
-    .in_line(6'd0),
-    .keep_line(6'd0),
-    .line_d(18'd0),
+    .in_line(9'd0),
+    .keep_line(9'd0),
+    .row_line(9'd0),
+    .line_d(21'd0),
     .line_s(16'd0),
     .bist_done(bist_done),
     .clamp_hit(clamp_hit),
@@ -109,6 +111,7 @@ module scan_shift_tb;
     .bist_fail(bist_fail),
     .line_count(line_count),
     .newest_line(newest_line),
+    .write_held(write_held),
     .pix_data(pix_data)
   );
 `endif

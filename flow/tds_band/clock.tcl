@@ -143,15 +143,34 @@ proc delay_ahead {iterms name} {
     $iterm disconnect
     $iterm connect $net
   }
+  return $delay
 }
 
+proc remove_delay {delay iterms} {
+  set feed [[$delay findITerm A] getNet]
+  set net [[$delay findITerm X] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+}
+
+# A delay ahead of the register tree stays only if the latest flop is then still
+# inside the budget.
 set delays 0
 while {$delays < 12} {
   set lead [memory_lead_now]
   if {$lead > $memory_lead + 0.15} {
     delay_ahead [list [$trunk_start findITerm A]] memory_clock_delay_[incr delays]
-  } elseif {$lead < $memory_lead - 0.05 && [latest_flop] < $insertion_limit - 0.25} {
-    delay_ahead $register_roots register_clock_delay_[incr delays]
+  } elseif {$lead < $memory_lead - 0.05} {
+    set delay [delay_ahead $register_roots register_clock_delay_[incr delays]]
+    estimate_parasitics -placement
+    if {[latest_flop] > $insertion_limit} {
+      remove_delay $delay $register_roots
+      break
+    }
   } else {
     break
   }
