@@ -38,8 +38,8 @@ set_output_delay {*}$outside -max $spine_max [get_ports in_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports in_credit]
 
 # line store status
-set_input_delay {*}$outside -max $spine_max [get_ports {keep_line[*] keep_valid row_line[*] band_index[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {keep_line[*] keep_valid row_line[*] band_index[*]}]
+set_input_delay {*}$outside -max $spine_max [get_ports {keep_line[*] keep_valid store_stale band_index[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {keep_line[*] keep_valid store_stale band_index[*]}]
 set_output_delay {*}$outside -max $spine_max [get_ports {newest_line[*] line_count[*] write_held}]
 set_output_delay {*}$outside -min 0.0 [get_ports {newest_line[*] line_count[*] write_held}]
 

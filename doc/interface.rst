@@ -739,11 +739,11 @@ other side of each port in the spine.
      - 1
      - Write hold active: from the first output line on, except while the
        output skips lines after a search has lost its place
-   * - ``row_line``
+   * - ``store_stale``
      - in
-     - 9
-     - Newest line logged by the band's row (row A for bands 0 and 2, row B
-       for bands 1 and 3)
+     - 1
+     - ``newest_line`` lies 128 or more lines below its row's newest logged
+       line
    * - ``newest_line``
      - out
      - 9
@@ -813,15 +813,16 @@ otherwise, or when its start cut an unfinished line.
 
 Line numbers at the partition ports are 9 bits wide, and every distance
 between two of them is taken modulo 512 and read from -256 to 255. The top
-extends each sensor line number by its lag behind the row's newest logged line
-(``row_line``), so the numbers of a band's lines, of its row's log and of every
-window count on together. A line L that does not follow ``newest_line`` takes
-the memory place of the line (newest_line - L) mod 32 lines below
-``newest_line``. When its first word is written, ``line_count`` drops to that
-number if it is larger, so the line whose place is taken and every older one
-stop being readable. That first write waits in a cycle with ``line_go``. When
-``newest_line`` lies 128 or more lines below ``row_line``, ``line_count``
-becomes 0, since no window reaches that far below the row.
+extends each sensor line number by its lag behind the row's newest logged line,
+so the numbers of a band's lines, of its row's log and of every window count on
+together. A line follows ``newest_line`` when it is newest_line + 1,
+``line_count`` is not 0 and ``store_stale`` is low. A line L that does not
+follow takes the memory place of the line (newest_line - L) mod 32 lines below
+``newest_line``. Unless ``line_count`` is 0, the partition first drops
+``line_count`` to that number if it is larger, so the line whose place is taken
+and every older one stop being readable, and writes L's first word 5 cycles
+later at the earliest. A line that was not following at its first write
+restarts the count at 1 when it is finished.
 
 With ``keep_valid`` high, the first write of line L waits while (L -
 hold_line) mod 512 is 31 or 32, and ``write_held`` is high in the next cycle

@@ -146,12 +146,19 @@ line being written takes the place of line newest - 31.
 
 A line that does not follow the newest one takes the place of a line that may
 still be readable. With newest line 66 and line 67 left out, line 68 goes into
-the place of line 36. So when the first word of such a line L is written, the
+the place of line 36. So before the first word of such a line L is written, the
 count drops to (newest - L) mod 32 if it is larger, which is the number of lines
 above the one whose place L takes. Line 36 and everything older then stop being
-readable (count 30, oldest line 37), and a tap on them is clamped. The first
-write of such a line also waits in a cycle with ``line_go``, so that the window
-taken at ``line_go`` already leaves out the line whose place it takes.
+readable (count 30, oldest line 37), and a tap on them is clamped. The write
+itself comes 5 cycles after the drop. An output line that started before the
+drop has its window's places guarded by the second rule of "Write hold", and
+one that starts after it clamps against the lower count.
+
+When L lies a multiple of 32 lines above the newest line, the count drops to 0.
+An output line that has been offered to ``stitch_out`` but not yet taken is then
+taken back and judged again, since that band now holds no readable line. The 5
+cycles cover the path from the band's count to the withdrawal, so a line that
+is taken meanwhile still finds the newest line intact.
 
 The sensors number their lines modulo 64. Inside the block line numbers are 9
 bits wide, counted on from each row's log. The spine keeps ``row_line``, the
@@ -164,10 +171,14 @@ distance between two lines is taken modulo 512 and read as a signed value from
 and the delays and the largest slope put a band's taps at most about 52 lines
 above the entry and 50 below it, so windows lie between about 52 lines above
 the row's newest line and 114 below it. A band's lines lie 0 to 47 lines below
-it when they are written and are used until they lie 128 lines below it. A band whose newest line falls that far
-behind sets its count to 0, since no window can reach its store any more. Every
-distance that the tests below compare is therefore read right, however many
-lines the sensors leave out and however long the output stalls.
+it when they are written. Once a band's newest line lies 128 lines below it,
+the spine flags the band's store as stale until the band finishes a new line.
+No window can reach such a store, so ``line_param`` treats the band as empty,
+and the band does not let a new line follow its stale newest line. The store
+itself is kept, because a line offered before a long stall still reads its
+window there. Every distance that the tests below compare is therefore read
+right, however many lines the sensors leave out and however long the output
+stalls.
 
 For each output line and band, ``line_param`` takes the integer lines i_first
 and i_last of the band's memory words 0 and 127 (word numbers, not output
@@ -350,7 +361,7 @@ window lies about 47 lines below line 98. Before line 98 is stored the window
 lies far above the bands' lines from before the stall, so the line waits. Once
 it is stored the window lies below the store, and lines are skipped until a
 window lies within the new lines. A band whose lines from before the stall have
-fallen 128 lines behind has count 0 and is waited for in the same way.
+fallen 128 lines behind counts as empty and is waited for in the same way.
 
 
 Largest slope

@@ -4,9 +4,8 @@
 // would push the latest output line's lowest line out of reach, every write waits while it
 // would take the memory place of a line that the output line in flight still reads, and a
 // finished line updates the newest line and the count of consecutive complete lines. A line
-// that does not follow the newest one gives up the readable line whose place it takes as its
-// first word is written, and the whole store is given up once its newest line falls STALE_LAG
-// lines behind the row.
+// that does not follow the newest one first gives up the readable line whose place it takes,
+// and writes only a few cycles later.
 
 module band_write
   import tds_pkg::*;
@@ -21,7 +20,7 @@ module band_write
   input  logic [63:0] in_data,
   input  logic [LINE_BITS-1:0] keep_line,
   input  logic        keep_valid,
-  input  logic [LINE_BITS-1:0] row_line,
+  input  logic        store_stale,
   input  logic        line_go,
   input  logic [LINE_BITS-1:0] window_oldest,
   input  logic [LINE_BITS-1:0] window_newest,
@@ -70,6 +69,7 @@ module band_write
   logic [5:0] word_index;
   logic       second_half;
   logic       run_broken;
+  logic       line_follows;
 
   // writer decisions
   logic       starting;
@@ -81,6 +81,10 @@ module band_write
   logic [LINE_BITS-1:0] keep_distance;
   logic       overwrite_hazard;
   logic       follows;
+  logic       jump;
+  logic       jump_start;
+  logic       jump_told;
+  logic [2:0] jump_timer;
   logic       jump_wait;
   logic [LINE_BITS-1:0] read_lowest;
   logic [LINE_BITS-1:0] read_depth;
@@ -110,10 +114,15 @@ module band_write
   assign overwrite_hazard = keep_valid && (keep_distance == LINE_BITS'(31) || keep_distance == LINE_BITS'(32));
 
   // A line that does not follow the newest one takes the memory place of a line that may still
-  // count as readable. Its first write waits out a line_go cycle, so that the window taken at
-  // line_go already leaves that line out.
-  assign follows = line_count != '0 && head_line == newest_line + 1'b1;
-  assign jump_wait = starting && !follows && line_go;
+  // count as readable. The count drops first and the write comes JUMP_CYCLES later, so an output
+  // line that started before the drop has its window's places guarded by the second rule, and
+  // the top has withdrawn a line it offered against the old count before one starts without it.
+  localparam logic [2:0] JUMP_CYCLES = 3'd4;
+
+  assign follows = line_count != '0 && !store_stale && head_line == newest_line + 1'b1;
+  assign jump = starting && line_count != '0 && !follows;
+  assign jump_start = head_valid && !discard && jump && !overwrite_hazard && !jump_told;
+  assign jump_wait = jump && !(jump_told && jump_timer == '0);
 
   // The line in flight reads lines hold_line to the window's newest, or only the newest when
   // its window lies above the store. Lines that came after dropped lines or after a long
@@ -137,6 +146,21 @@ module band_write
   assign discard = head_valid && (bist_mode || (!head_sol && !line_open));
   assign write_now = head_valid && !discard && !(starting && overwrite_hazard) && !jump_wait && !place_hazard &&
                      !tap_hazard;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jump_told <= 1'b0;
+      jump_timer <= '0;
+    end else if (bist_mode || (write_now && starting)) begin
+      jump_told <= 1'b0;
+      jump_timer <= '0;
+    end else if (jump_start) begin
+      jump_told <= 1'b1;
+      jump_timer <= JUMP_CYCLES;
+    end else if (jump_timer != '0) begin
+      jump_timer <= jump_timer - 1'b1;
+    end
+  end
   assign pop = discard || (write_now && second_half);
   assign line_finished = write_now && second_half && word_index == 6'd63;
 
@@ -190,6 +214,7 @@ module band_write
       word_index <= '0;
       second_half <= 1'b0;
       run_broken <= 1'b0;
+      line_follows <= 1'b0;
     end else if (bist_mode) begin
       line_open <= 1'b0;
       second_half <= 1'b0;
@@ -202,6 +227,7 @@ module band_write
         line_number <= head_line;
         word_index <= '0;
         run_broken <= line_open;
+        line_follows <= follows;
       end
 
       if (second_half) begin
@@ -217,12 +243,8 @@ module band_write
   // newest line and run length
   // A jump's first word takes the place of the line (newest - head_line) mod 32 below the
   // newest, so only the lines above that one stay readable.
-  logic [LINE_BITS-1:0] newest_lag;
-  logic [4:0]           lines_above_place;
-  logic                 store_stale;
+  logic [4:0] lines_above_place;
 
-  assign newest_lag = row_line - newest_line;
-  assign store_stale = newest_lag >= LINE_BITS'(STALE_LAG);
   assign lines_above_place = newest_line[4:0] - head_line[4:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -232,16 +254,14 @@ module band_write
     end else if (line_finished) begin
       newest_line <= line_number;
 
-      if (line_number == newest_line + 1'b1 && line_count != '0 && !run_broken) begin
+      if (line_follows && !run_broken) begin
         if (line_count != 6'd63) begin
           line_count <= line_count + 1'b1;
         end
       end else begin
         line_count <= 6'd1;
       end
-    end else if (store_stale) begin
-      line_count <= '0;
-    end else if (write_now && starting && !follows && line_count > 6'(lines_above_place)) begin
+    end else if (jump_start && line_count > 6'(lines_above_place)) begin
       line_count <= 6'(lines_above_place);
     end
   end

@@ -42,6 +42,7 @@ module line_param
   input  logic [4*LINE_BITS-1:0] newest_line,
   input  logic [23:0] line_count,
   input  logic [3:0]  write_held,
+  input  logic [3:0]  store_stale,
 
   output logic        line_ready,
   input  logic        line_taken,
@@ -672,8 +673,8 @@ module line_param
       s2_low <= (slope[15] ? s1_last : s1_first) - 1'b1;
       s2_high <= (slope[15] ? s1_first : s1_last) + LINE_BITS'(2);
 
-      band_empty[s2_band] <= s2_count == 6'd0;
-      band_ready[s2_band] <= (s2_count != 6'd0) &&
+      band_empty[s2_band] <= s2_count == 6'd0 || store_stale[s2_band];
+      band_ready[s2_band] <= (s2_count != 6'd0) && !store_stale[s2_band] &&
                              (($signed(s2_high_gap) <= 9'sd0) || ($signed(s2_low_gap) >= SPAN_LIMIT) || s2_held);
       band_below[s2_band] <= $signed(s2_low_gap) > $signed(LINE_BITS'(s2_back));
       low_gap[s2_band] <= s2_low_gap;
@@ -715,6 +716,17 @@ module line_param
   end
 
   assign eval_decide = (state == EVAL) && (eval_fill == 4'd7);
+
+  // A band whose store a jump has emptied since the line was found takes the offer back, before
+  // the band writes into the place of its newest line.
+  logic withdraw;
+
+  always_comb begin
+    withdraw = 1'b0;
+    for (int k = 0; k < BANDS; k++)
+      withdraw = withdraw | (line_count[6*k +: 6] == 6'd0);
+    withdraw = withdraw && (state == READY) && !line_taken;
+  end
   assign eval_skip = eval_decide && !started && !any_empty && any_below;
   assign eval_start = eval_decide && !eval_skip && all_ready && !bist_mode;
 
@@ -860,7 +872,7 @@ module line_param
         READY: begin
           if (line_taken)
             state <= ADVANCE;
-          else if (bist_mode)
+          else if (bist_mode || withdraw)
             state <= EVAL;
         end
 
@@ -883,7 +895,7 @@ module line_param
     end else if (eval_start) begin
       line_ready <= 1'b1;
       span_pending <= span_over;
-    end else if (line_taken || bist_mode) begin
+    end else if (line_taken || bist_mode || withdraw) begin
       line_ready <= 1'b0;
     end
   end

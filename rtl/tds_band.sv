@@ -24,7 +24,7 @@ module tds_band
   // write hold and line status
   input  logic [LINE_BITS-1:0] keep_line,
   input  logic        keep_valid,
-  input  logic [LINE_BITS-1:0] row_line,
+  input  logic        store_stale,
   output logic [LINE_BITS-1:0] newest_line,
   output logic [5:0]  line_count,
   output logic        write_held,
@@ -66,7 +66,7 @@ module tds_band
   logic [63:0] in_data_reg;
   logic [LINE_BITS-1:0] keep_line_reg;
   logic        keep_valid_reg;
-  logic [LINE_BITS-1:0] row_line_reg;
+  logic        store_stale_reg;
   logic        line_go_reg;
   logic [D_BITS-1:0] line_d_reg;
   logic [15:0] line_s_reg;
@@ -83,7 +83,7 @@ module tds_band
       in_data_reg <= '0;
       keep_line_reg <= '0;
       keep_valid_reg <= 1'b0;
-      row_line_reg <= '0;
+      store_stale_reg <= 1'b0;
       line_go_reg <= 1'b0;
       line_d_reg <= '0;
       line_s_reg <= '0;
@@ -98,7 +98,7 @@ module tds_band
       in_data_reg <= in_data;
       keep_line_reg <= keep_line;
       keep_valid_reg <= keep_valid;
-      row_line_reg <= row_line;
+      store_stale_reg <= store_stale;
       line_go_reg <= line_go;
       line_d_reg <= line_d;
       line_s_reg <= line_s;
@@ -133,7 +133,7 @@ module tds_band
     .in_data      (in_data_reg),
     .keep_line    (keep_line_reg),
     .keep_valid   (keep_valid_reg),
-    .row_line     (row_line_reg),
+    .store_stale  (store_stale_reg),
     .line_go      (line_go_reg),
     .window_oldest(window_oldest),
     .window_newest(window_newest),

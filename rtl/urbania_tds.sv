@@ -394,6 +394,7 @@ module urbania_tds
     .newest_line  (spine_newest),
     .line_count   (spine_count),
     .write_held   (spine_held),
+    .store_stale  (store_stale),
     .line_taken   (line_taken),
     .line_open    (output_line_open),
     .log_rd_req   (param_rd_req),
@@ -486,7 +487,7 @@ module urbania_tds
   logic [3:0]       spine_in_valid;
   logic [3:0]       spine_in_sol;
   logic [3:0][LINE_BITS-1:0] spine_in_line;
-  logic [3:0][LINE_BITS-1:0] spine_row_line;
+  logic [3:0]       spine_stale;
   logic [3:0][63:0] spine_in_data;
   logic [3:0][LINE_BITS-1:0] spine_keep_line;
   logic             spine_keep_valid;
@@ -503,7 +504,7 @@ module urbania_tds
       spine_in_valid <= '0;
       spine_in_sol <= '0;
       spine_in_line <= '0;
-      spine_row_line <= '0;
+      spine_stale <= '0;
       spine_in_data <= '0;
       spine_keep_line <= '0;
       spine_keep_valid <= 1'b0;
@@ -515,7 +516,7 @@ module urbania_tds
       spine_in_valid <= band_in_valid;
       spine_in_sol <= band_in_sol;
       spine_in_line <= band_in_line;
-      spine_row_line <= {row_line[1], row_line[0], row_line[1], row_line[0]};
+      spine_stale <= store_stale;
       spine_in_data <= band_in_data;
       spine_keep_line <= keep_line;
       spine_keep_valid <= keep_valid;
@@ -548,6 +549,25 @@ module urbania_tds
   logic [3:0][LINE_BITS-1:0] band_newest;
   logic [3:0][5:0]  band_count;
   logic [3:0]       band_held;
+  logic [3:0]       store_stale;
+  logic [3:0][LINE_BITS-1:0] stale_newest;
+
+  // A band's newest line that has fallen STALE_LAG lines behind its row is out of every
+  // window's reach. The flag holds until the band's newest line changes, so a line number
+  // that comes round again after 512 lines is never taken for a fresh one.
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      store_stale <= '0;
+      stale_newest <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        stale_newest[k] <= spine_newest[k];
+        if (spine_newest[k] != stale_newest[k])
+          store_stale[k] <= 1'b0;
+        else if (LINE_BITS'(row_line[k % 2] - spine_newest[k]) >= LINE_BITS'(STALE_LAG))
+          store_stale[k] <= 1'b1;
+      end
+    end
   logic [3:0]       band_pix_valid;
   logic [3:0][31:0] band_pix_data;
   logic [3:0]       band_clamp;
@@ -609,7 +629,7 @@ module urbania_tds
     .in_credit        (band_credit[0]),
     .keep_line        (spine_keep_line[0]),
     .keep_valid       (spine_keep_valid),
-    .row_line         (spine_row_line[0]),
+    .store_stale      (spine_stale[0]),
     .newest_line      (band_newest[0]),
     .line_count       (band_count[0]),
     .write_held       (band_held[0]),
@@ -641,7 +661,7 @@ module urbania_tds
     .in_credit        (band_credit[1]),
     .keep_line        (spine_keep_line[1]),
     .keep_valid       (spine_keep_valid),
-    .row_line         (spine_row_line[1]),
+    .store_stale      (spine_stale[1]),
     .newest_line      (band_newest[1]),
     .line_count       (band_count[1]),
     .write_held       (band_held[1]),
@@ -673,7 +693,7 @@ module urbania_tds
     .in_credit        (band_credit[2]),
     .keep_line        (spine_keep_line[2]),
     .keep_valid       (spine_keep_valid),
-    .row_line         (spine_row_line[2]),
+    .store_stale      (spine_stale[2]),
     .newest_line      (band_newest[2]),
     .line_count       (band_count[2]),
     .write_held       (band_held[2]),
@@ -705,7 +725,7 @@ module urbania_tds
     .in_credit        (band_credit[3]),
     .keep_line        (spine_keep_line[3]),
     .keep_valid       (spine_keep_valid),
-    .row_line         (spine_row_line[3]),
+    .store_stale      (spine_stale[3]),
     .newest_line      (band_newest[3]),
     .line_count       (band_count[3]),
     .write_held       (band_held[3]),

@@ -101,7 +101,7 @@ module scan_shift_tb;
     .in_data(64'd0),
     .in_line(9'd0),
     .keep_line(9'd0),
-    .row_line(9'd0),
+    .store_stale(1'b0),
     .line_d(21'd0),
     .line_s(16'd0),
     .bist_done(bist_done),
