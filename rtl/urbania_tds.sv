@@ -357,6 +357,8 @@ module urbania_tds
   logic [3:0][LINE_BITS-1:0] spine_newest;
   logic [3:0][5:0]  spine_count;
   logic [3:0]       spine_held;
+  logic [3:0]       store_stale;
+  logic [3:0][LINE_BITS-1:0] stale_newest;
   logic             line_ready;
   logic             line_taken;
   logic [3:0][D_BITS-1:0] line_d;
@@ -549,8 +551,6 @@ module urbania_tds
   logic [3:0][LINE_BITS-1:0] band_newest;
   logic [3:0][5:0]  band_count;
   logic [3:0]       band_held;
-  logic [3:0]       store_stale;
-  logic [3:0][LINE_BITS-1:0] stale_newest;
 
   // A band's newest line that has fallen STALE_LAG lines behind its row is out of every
   // window's reach. The flag holds until the band's newest line changes, so a line number
