@@ -173,6 +173,27 @@ module urbania_tds_tb;
   bit sensor_pause = 1'b0;
   bit [3:0] band_pause = '0;
 
+  // Lines leave_low to leave_high that the sensors of leave_bands never send
+  int unsigned leave_low = 1;
+  int unsigned leave_high = 0;
+  bit [3:0] leave_bands = '0;
+
+  // Every word that the sensors hand over, by band and line. The rows' newest line changes a few
+  // cycles after their start, so a word's lag is known only to one line near the start, and a word
+  // 48 lines behind may or may not be dropped.
+  typedef struct {
+    longint sol;
+    longint last;
+    int words;
+    bit sol_late;
+    bit sol_late_maybe;
+    bit late;
+    bit late_maybe;
+  } sent_line_t;
+
+  bit record_lines = 1'b0;
+  sent_line_t sent_lines [4][int unsigned];
+
   // Late words shown while senK_ready is low and withdrawn when it rises
   bit decoys_on = 1'b0;
   longint decoy_cycle [4] = '{default: -1};
@@ -350,6 +371,8 @@ module urbania_tds_tb;
 
   typedef struct {
     longint sol;
+    longint go_from;
+    longint go_to;
     int m_tag;
     logic [127:0] words [LINE_WORDS];
   } phase_out_t;
@@ -359,9 +382,11 @@ module urbania_tds_tb;
   localparam int JUDGE_SCENE = 2;
   localparam int JUDGE_FIRST = 3;
   localparam int JUDGE_PAUSE = 4;
+  localparam int JUDGE_EXACT = 5;
 
   bit phase_active = 1'b0;
   bit phase_failed = 1'b0;
+  int phase_more_misses = 0;
   string phase_name = "";
   int phase_judge = JUDGE_NONE;
   int sensor_gap = 0;
@@ -390,10 +415,17 @@ module urbania_tds_tb;
   longint phase_last_valid = -1;
   longint phase_first_valid = -1;
   longint phase_first_ready = -1;
+  longint phase_begun = 0;
   bit phase_cut_allowed = 1'b0;
   bit phase_track_m = 1'b0;
   phase_out_t phase_current;
   phase_out_t phase_finished [$];
+  longint phase_transfers [$];
+  longint sol_shown = -1;
+  longint out_idle_at = 0;
+  longint ready_low_run [4] = '{default: 0};
+  longint ready_low_longest = 0;
+  int ready_low_band = 0;
   bit watch_bist_ready = 1'b0;
   bit words_forbidden = 1'b0;
   string forbidden_rule = "";
@@ -433,6 +465,10 @@ module urbania_tds_tb;
     if (phase_active) begin
       if (!phase_failed)
         $display("BENCH FAIL %s: %s (cycle %0d)", phase_name, reason, cycle);
+      else if (phase_more_misses < 8)
+        $display("bench: %s, also: %s (cycle %0d)", phase_name, reason, cycle);
+      if (phase_failed)
+        phase_more_misses++;
       phase_failed = 1'b1;
       failed = 1'b1;
       return;
@@ -688,12 +724,20 @@ module urbania_tds_tb;
         void'(line_queue_number[k].pop_front());
         void'(line_queue_words[k].pop_front());
       end
+      while (leave_bands[k] && word_pointer[k] == 0 && line_queue_index[k].size() > 0
+             && line_queue_index[k][0] >= leave_low && line_queue_index[k][0] <= leave_high) begin
+        void'(line_queue_index[k].pop_front());
+        void'(line_queue_number[k].pop_front());
+        void'(line_queue_words[k].pop_front());
+      end
       if (sen_valid[k] && seen_sen_ready[k] && line_queue_index[k].size() > 0 && decoy_cycle[k] != cycle - 1) begin
         if (decoy_cycle[k] == cycle - 2) begin
           decoys_replaced++;
           if (word_pointer[k] == 0)
             decoys_replaced_sol++;
         end
+        if (record_lines)
+          record_word(k, line_queue_index[k][0], word_pointer[k]);
         word_pointer[k]++;
         sensor_wait[k] = sensor_gap;
         band_last_accept[k] = cycle;
@@ -1818,6 +1862,20 @@ module urbania_tds_tb;
       phase_first_valid = cycle;
     if (seen_sen_ready != 4'b0 && phase_first_ready < 0)
       phase_first_ready = cycle;
+    if (seen_out_valid && seen_out_sol && sol_shown < 0)
+      sol_shown = cycle;
+    if (!seen_out_valid)
+      out_idle_at = cycle;
+    for (int k = 0; k < 4; k++) begin
+      if (sen_valid[k] && !seen_sen_ready[k])
+        ready_low_run[k]++;
+      else
+        ready_low_run[k] = 0;
+      if (ready_low_run[k] > ready_low_longest) begin
+        ready_low_longest = ready_low_run[k];
+        ready_low_band = k;
+      end
+    end
     if (watch_bist_ready && seen_sen_ready != 4'b0)
       fail($sformatf("Sensor words in bist mode: senK_ready %b %0d cycles after a core reset of %0d cycles with test_mbist_mode high",
                      seen_sen_ready, cycle - reset_rise, reset_width));
@@ -1837,12 +1895,22 @@ module urbania_tds_tb;
       phase_starts++;
       phase_word_index = 0;
       phase_current.sol = cycle;
+      // Word 0 started with at most 16 words ahead of it in the FIFO and after the FIFO last stood
+      // empty less some pipeline cycles, and at least 6 cycles before it was shown.
+      phase_current.go_to = sol_shown - 6;
+      phase_current.go_from = phase_transfers.size() >= 24 ? phase_transfers[phase_transfers.size() - 24] : phase_begun;
+      if (out_idle_at - 20 > phase_current.go_from)
+        phase_current.go_from = out_idle_at - 20;
       phase_current.m_tag = phase_track_m ? reg_push(1'b0, ADDR_LINE_COUNT, '0, 1'b0, '0, "LINE_COUNT", 1'b1) : 0;
     end
     else if (phase_word_index == 0 || phase_word_index == LINE_WORDS) begin
       fail("out_sol low on word 0 of an output line");
       return;
     end
+    sol_shown = -1;
+    phase_transfers.push_back(cycle);
+    if (phase_transfers.size() > 32)
+      void'(phase_transfers.pop_front());
     phase_current.words[phase_word_index] = seen_out_data;
     phase_word_index++;
     if (phase_word_index == LINE_WORDS) begin
@@ -1866,6 +1934,7 @@ module urbania_tds_tb;
         JUDGE_SCENE: judge_stall_line(line, reg_done_data[line.m_tag]);
         JUDGE_FIRST: judge_first_line(line, reg_done_data[line.m_tag]);
         JUDGE_PAUSE: judge_pause_line(line, reg_done_data[line.m_tag]);
+        JUDGE_EXACT: judge_exact_line(line, reg_done_data[line.m_tag]);
         default: ;
       endcase
     end
@@ -1885,6 +1954,7 @@ module urbania_tds_tb;
       tick();
     phase_active = 1'b1;
     phase_failed = 1'b0;
+    phase_more_misses = 0;
     phase_name = name;
     phase_judge = JUDGE_NONE;
     decoys_on = 1'b0;
@@ -1926,6 +1996,14 @@ module urbania_tds_tb;
     phase_cut_allowed = 1'b0;
     phase_track_m = 1'b0;
     phase_finished.delete();
+    phase_transfers.delete();
+    phase_begun = cycle;
+    sol_shown = -1;
+    out_idle_at = 0;
+    ready_low_run = '{default: 0};
+    ready_low_longest = 0;
+    record_lines = 1'b0;
+    leave_bands = '0;
     watch_bist_ready = 1'b0;
     words_forbidden = 1'b0;
 
@@ -1958,6 +2036,8 @@ module urbania_tds_tb;
     skip_on = 1'b0;
     sensor_pause = 1'b0;
     band_pause = '0;
+    leave_bands = '0;
+    record_lines = 1'b0;
     rst_n <= 1'b0;
     repeat (8)
       tick();
@@ -3055,17 +3135,17 @@ module urbania_tds_tb;
   // the output catches up until its next line waits for line N + 1, so hold_line becomes the lowest
   // tap of the last line started. The sensors skip every line below hold_line + distance and send
   // again with that line once their row has logged it. At a distance of 31 or 32 its first write
-  // is held, the waiting line never gets its window, and only the search that falls 63 lines
-  // behind its row can end the wait.
+  // is held, the band counts as ready, and the waiting line starts with its taps clamped. No search
+  // loses its place, and the lines whose windows reach the lines not sent leave first.
   task automatic sensor_pause_phase(string name, int distance);
     localparam int CATCH_UP_PERIODS = 8;
-    localparam int RESTART_PERIODS = 36;
+    localparam int RESTART_PERIODS = 2;
     localparam int RIGHT_LINES = 40;
-    localparam int RIGHT_PERIODS = 48;
+    localparam int SPARE_PERIODS = 4;
     logic [31:0] flags;
     int unsigned last_sent [4];
     int unsigned hold;
-    int unsigned lost_line;
+    int right_periods;
     longint paused;
     longint restarted;
 
@@ -3142,17 +3222,11 @@ module urbania_tds_tb;
     sensor_pause = 1'b0;
     pause_resumed = cycle;
 
-    // The waiting line's lower entry is hold_line + 2, so its search falls 63 lines behind when the
-    // row logs line hold_line + 65, 33 or 34 periods after the resume. Up to 31 lines are then
-    // skipped, those before the entry 47 lines below the newest and those below the resumed line,
-    // each within a band line, and the bands write the first window's 4 lines at their full rate.
-    // Those 35 band lines take 28 periods of this traffic, and output must start within 36.
-    lost_line = hold + 65;
+    // The band reports its held write once the resumed line's first word reaches it.
     while (phase_last_sol <= pause_resumed && !phase_failed) begin
-      if (traffic_line >= lost_line + RESTART_PERIODS && traffic_pc >= 40) begin
-        fail($sformatf("East output: no output line within %0d line periods after the sensors resumed with line %0d, %0d lines above hold_line %0d, nor within %0d after the row logged line %0d, 63 lines above the waiting line's lower entry",
-                       (cycle - pause_resumed) / traffic_period, skip_below % 64, distance, hold % 64,
-                       RESTART_PERIODS, lost_line % 64));
+      if (cycle - pause_resumed > RESTART_PERIODS * traffic_period) begin
+        fail($sformatf("Write hold: no output line within %0d line periods after the sensors resumed with line %0d, %0d lines above hold_line %0d, whose first write is held",
+                       RESTART_PERIODS, skip_below % 64, distance, hold % 64));
         return;
       end
       tick();
@@ -3161,11 +3235,13 @@ module urbania_tds_tb;
       return;
     restarted = phase_last_sol;
 
-    // At the bands' full rate 40 lines take 32 periods of this traffic.
+    // The distance - 1 lines whose windows reach the unsent lines leave first, and then the 40 lines
+    // judged. None of them leaves later than the sensors send its highest tap, one line a period.
+    right_periods = distance - 1 + RIGHT_LINES + SPARE_PERIODS;
     while (pause_right < RIGHT_LINES && !phase_failed) begin
-      if (cycle - restarted > longint'(RIGHT_PERIODS) * traffic_period) begin
+      if (cycle - restarted > longint'(right_periods) * traffic_period) begin
         fail($sformatf("East output: %0d output lines at their ground positions within %0d line periods after output resumed, expected %0d",
-                       pause_right, RIGHT_PERIODS, RIGHT_LINES));
+                       pause_right, right_periods, RIGHT_LINES));
         return;
       end
       tick();
@@ -3174,8 +3250,9 @@ module urbania_tds_tb;
       return;
 
     reg_read(ADDR_FLAGS, flags);
-    if ((flags & FLAG_BRACKET) == 0) begin
-      fail($sformatf("FLAGS %h after the output stopped for its bands, without BRACKET", flags));
+    if ((flags & FLAG_BRACKET) != 0) begin
+      fail($sformatf("FLAGS %h with BRACKET after the sensors resumed %0d lines above hold_line, but a held band counts as ready and no search may lose its place",
+                     flags, distance));
       return;
     end
     $display("bench: sensors paused after line %0d and resumed with line %0d, %0d lines above hold_line %0d, output again %0.1f line periods later, FLAGS %h",
@@ -3183,6 +3260,677 @@ module urbania_tds_tb;
              real'(restarted - pause_resumed) / real'(traffic_period), flags);
     $display("bench: %0d output lines judged, %0d right after the resume, %0d reading unsent lines not judged",
              pause_judged, pause_right, pause_unsent);
+  endtask
+
+  // Smooth traffic as in the stall phases, and out_ready falls in the 20th word of a line for longer
+  // than the log holds. The sensors finish the line that they are sending and pause for the whole
+  // stall. At its end they resume with the line lag lines below their row's newest start and never
+  // send the lines in between, so the bands have almost no backlog to take.
+  //
+  // By the end of the stall the waiting search has lost its place, and its line lies up to 63 lines
+  // below the row. Lines are then skipped until a window lies within the lines sent since the
+  // resume, or within 30 lines of the bands' newest line once 31 are stored. A line's parameters
+  // take at most one band line, 0.8 periods of this traffic, so the skipped lines gain at least a
+  // quarter line a period on the row and close in from 63 to 30 lines below it within 132 periods.
+  // 40 lines then leave at one a period or faster, so 250 periods are allowed.
+  task automatic stall_resume_phase(string name, int periods, int lag);
+    localparam int RIGHT_LINES = 40;
+    localparam int RIGHT_PERIODS = 250;
+    localparam int LAG_LIMIT = 48 + 4;
+    logic [31:0] flags;
+    int unsigned last_sent [4];
+    int unsigned newest;
+    int unsigned flight_m;
+    longint stall_ends;
+    int drained_line;
+
+    phase_begin(name);
+    phase_judge = JUDGE_PAUSE;
+    smooth_scene = 1'b1;
+    traffic_period = PERIOD_CYCLES * 5 / 4;
+    traffic_along = 32'h1100_0000;
+    traffic_pitch = 32'd4096;
+    stall_first = traffic_first;
+    pause_low = 1;
+    pause_high = 0;
+    pause_resumed = -1;
+    pause_judged = 0;
+    pause_unsent = 0;
+    pause_right = 0;
+    pause_last_sol = -1;
+    pause_last_lowest = 0;
+    stall_worst_lag = 0;
+    traffic_on = 1'b1;
+    phase_track_m = 1'b1;
+    phase_settings(traffic_position(stall_first + 6) + 32'd2048, traffic_pitch);
+    while (traffic_line < stall_first + 24 && !phase_failed)
+      tick();
+    if (phase_failed)
+      return;
+    if (pause_judged < 10) begin
+      fail($sformatf("%0d output lines before the stall, expected 10 or more", pause_judged));
+      return;
+    end
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+
+    // stall in the 20th word of a line, sensors paused after the line being sent
+    while (phase_word_index != 20 && !phase_failed)
+      tick();
+    stall_ends = cycle + longint'(periods) * traffic_period;
+    out_hold_until = stall_ends;
+    sensor_pause = 1'b1;
+    while (word_pointer[0] != 0 || word_pointer[1] != 0 || word_pointer[2] != 0 || word_pointer[3] != 0)
+      tick();
+    for (int k = 0; k < 4; k++)
+      last_sent[k] = (line_queue_index[k].size() > 0 ? line_queue_index[k][0] : lines_sent[k]) - 1;
+    for (int k = 1; k < 4; k++)
+      if (last_sent[k] != last_sent[0]) begin
+        fail($sformatf("band %0d paused after line %0d, band 0 after line %0d", k, last_sent[k] % 64,
+                       last_sent[0] % 64));
+        return;
+      end
+    while (!reg_done_data.exists(phase_current.m_tag) && !phase_failed)
+      tick();
+    flight_m = reg_done_data[phase_current.m_tag];
+    while (cycle < stall_ends && !phase_failed)
+      tick();
+    if (phase_failed)
+      return;
+
+    // resume lag lines below the row
+    newest = traffic_pc > 40 ? traffic_line : traffic_line - 1;
+    pause_low = last_sent[0] + 1;
+    skip_below = newest - lag;
+    pause_high = skip_below - 1;
+    skip_on = 1'b1;
+    sensor_pause = 1'b0;
+    pause_resumed = cycle;
+
+    // The queue kept through the pause is cut down to skip_below at the sensors' next step, so
+    // the lag is measured from then on.
+    tick();
+    stall_worst_lag = 0;
+    drained_line = -1;
+    while (pause_right < RIGHT_LINES && !phase_failed) begin
+      track_lag();
+      if (drained_line < 0 && sensor_lag(0) <= 2 && sensor_lag(1) <= 2 && sensor_lag(2) <= 2 && sensor_lag(3) <= 2)
+        drained_line = int'(traffic_line - newest);
+      if (cycle - pause_resumed > longint'(RIGHT_PERIODS) * traffic_period) begin
+        reg_read(ADDR_FLAGS, flags);
+        fail($sformatf("East output: %0d output lines at their ground positions within %0d line periods after a stall of %0d, with the sensors resumed %0d lines below their row and no backlog, expected %0d (%0d reading unsent lines not judged, FLAGS %h)",
+                       pause_right, RIGHT_PERIODS, periods, lag, RIGHT_LINES, pause_unsent, flags));
+        return;
+      end
+      tick();
+    end
+    if (phase_failed)
+      return;
+
+    if (stall_worst_lag >= LAG_LIMIT) begin
+      fail($sformatf("Lags longer than the log: band %0d presented a line %0d lines behind its row's newest start, which must be dropped at 48",
+                     stall_worst_band, stall_worst_lag));
+      return;
+    end
+    reg_read(ADDR_FLAGS, flags);
+    if ((flags & FLAG_BRACKET) == 0) begin
+      fail($sformatf("FLAGS %h after a stall of %0d line periods, without BRACKET", flags, periods));
+      return;
+    end
+    $display("bench: stall of %0d line periods in line m=%0d, sensors paused after line %0d and resumed with line %0d, %0d below the row, sensor lag up to %0d lines, drained %0d line periods after the stall, FLAGS %h",
+             periods, flight_m, last_sent[0] % 64, skip_below % 64, lag, stall_worst_lag, drained_line, flags);
+    $display("bench: %0d output lines judged, %0d right after the resume, the last of them judged %0.1f line periods after it, %0d reading unsent lines not judged",
+             pause_judged, pause_right, real'(cycle - pause_resumed) / real'(traffic_period), pause_unsent);
+  endtask
+
+  // Output line reference with exact line numbers. Line m reads around exact_origin + m + 1/2, plus
+  // exact_shift from line exact_shift_from on. A band's candidate states at line_go are its
+  // newest line and count as they may have stood then, from the words that the sensors handed over.
+  typedef struct {
+    int unsigned newest;
+    int count;
+  } band_state_t;
+
+  // A line's last words reach the memory within this many cycles of the sensor handing them over.
+  localparam int WRITE_CYCLES = 40;
+
+  int unsigned exact_first = 0;
+  int unsigned exact_origin = 0;
+  int exact_shift_from = 0;
+  int exact_shift = 0;
+  string exact_rule = "";
+  bit exact_in_order = 1'b0;
+  int exact_judged = 0;
+  longint exact_last_m = -1;
+  int exact_clamped = 0;
+  longint exact_first_clamped_m = -1;
+  longint exact_watch_m = -1;
+  band_state_t exact_watch_state;
+
+  function automatic void record_word(int k, int unsigned line, int word);
+    int lag_new;
+    int lag_old;
+    lag_new = int'(traffic_pc > 40 ? traffic_line : traffic_line - 1) - int'(line);
+    lag_old = int'(traffic_pc > 50 ? traffic_line : traffic_line - 1) - int'(line);
+    if (word == 0) begin
+      sent_line_t entry;
+      entry.sol = cycle;
+      entry.last = -1;
+      entry.words = 0;
+      entry.sol_late = lag_old >= 48;
+      entry.sol_late_maybe = lag_new >= 48;
+      entry.late = 1'b0;
+      entry.late_maybe = 1'b0;
+      sent_lines[k][line] = entry;
+    end
+    if (!sent_lines[k].exists(line))
+      return;
+    sent_lines[k][line].words++;
+    if (lag_old >= 48)
+      sent_lines[k][line].late = 1'b1;
+    if (lag_new >= 48)
+      sent_lines[k][line].late_maybe = 1'b1;
+    if (sent_lines[k][line].words == SENSOR_WORDS)
+      sent_lines[k][line].last = cycle;
+  endfunction
+
+  // The simulator may read an entry on both sides of || and so create it, hence the nested tests.
+  function automatic bit line_whole(int k, int unsigned line, bit sure);
+    sent_line_t entry;
+    if (!sent_lines[k].exists(line))
+      return 1'b0;
+    entry = sent_lines[k][line];
+    if (entry.words != SENSOR_WORDS)
+      return 1'b0;
+    return sure ? !entry.late_maybe : !entry.late;
+  endfunction
+
+  function automatic bit line_handed(int k, int unsigned line);
+    if (!sent_lines[k].exists(line))
+      return 1'b0;
+    return sent_lines[k][line].words > 0;
+  endfunction
+
+  function automatic int run_length(int k, int unsigned newest, bit sure);
+    int count;
+    count = 1;
+    while (count < 63 && newest - count + 1 > exact_first && line_whole(k, newest - count, sure))
+      count++;
+    return count;
+  endfunction
+
+  function automatic void add_state(ref band_state_t states [$], int unsigned newest, int count);
+    band_state_t state;
+    if (count < 1)
+      return;
+    foreach (states[i])
+      if (states[i].newest == newest && states[i].count == count)
+        return;
+    state.newest = newest;
+    state.count = count;
+    states.push_back(state);
+  endfunction
+
+  // A first word written after newest that is not newest + 1 takes the memory place of a line
+  // (newest - line) mod 32 lines down, and the count shrinks to that. Any line whose sol word
+  // was handed over before line_go may have done so. A count of 0 leaves nothing to read, and no
+  // line may start on it.
+  function automatic void add_states(int k, int unsigned newest, longint go_to, ref band_state_t states [$]);
+    int counts [2];
+    counts[0] = run_length(k, newest, 1'b1);
+    counts[1] = run_length(k, newest, 1'b0);
+    for (int i = 0; i < 2; i++) begin
+      int count;
+      int unsigned line;
+      count = counts[i];
+      add_state(states, newest, count);
+      line = newest;
+      while (sent_lines[k].next(line) && sent_lines[k][line].sol + 3 <= go_to) begin
+        int place;
+        if (sent_lines[k][line].sol_late || line == newest + 1)
+          continue;
+        place = ((int'(newest) - int'(line)) % 32 + 32) % 32;
+        if (place < count)
+          count = place;
+        add_state(states, newest, count);
+      end
+    end
+  endfunction
+
+  // Lines complete by go_to are candidates, down to the newest one surely complete by go_from.
+  function automatic void band_states(int k, longint go_from, longint go_to, ref band_state_t states [$]);
+    int unsigned line;
+    states.delete();
+    if (!sent_lines[k].last(line))
+      return;
+    do begin
+      if (line < exact_first)
+        break;
+      if (line_whole(k, line, 1'b0) && sent_lines[k][line].last + 3 <= go_to) begin
+        add_states(k, line, go_to, states);
+        if (line_whole(k, line, 1'b1) && sent_lines[k][line].last + WRITE_CYCLES < go_from)
+          break;
+      end
+    end while (sent_lines[k].prev(line));
+  endfunction
+
+  // One band pixel with S = 0, every tap clamped into oldest to newest
+  function automatic int exact_pixel(int band, longint line_d, longint newest, longint oldest, int column);
+    longint r;
+    longint i;
+    int phase;
+    longint sum;
+    r = (line_d * 256 + 32768) >>> 16;
+    i = r >>> 4;
+    phase = int'(r % 16);
+    sum = 4096;
+    for (int tap = 0; tap < 4; tap++) begin
+      longint line;
+      line = i - 1 + tap;
+      if (line > newest)
+        line = newest;
+      if (line < oldest)
+        line = oldest;
+      sum += longint'(cubic_weight(phase, tap)) * pixel(band, 32'(line), column);
+    end
+    sum = sum >>> 13;
+    return sum < 0 ? 0 : sum > 255 ? 255 : int'(sum);
+  endfunction
+
+  function automatic void judge_exact_line(phase_out_t line, logic [31:0] m);
+    longint line_d;
+    longint lowest;
+    int expected [4][512];
+    bit clamped;
+
+    line_d = (longint'(exact_origin) + longint'(m)) * 4096 + 2048 + (int'(m) >= exact_shift_from ? exact_shift : 0);
+    lowest = ((line_d * 256 + 32768) >>> 20) - 1;
+    if (exact_in_order && exact_last_m >= 0 && longint'(m) != exact_last_m + 1)
+      fail($sformatf("%s: output line m=%0d follows m=%0d, so %0d lines were skipped", exact_rule, m, exact_last_m,
+                     longint'(m) - exact_last_m - 1));
+    exact_last_m = m;
+
+    clamped = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      band_state_t states [$];
+      band_state_t best;
+      int best_misses;
+      int best_column;
+      int best_got;
+      int best_expected;
+      bit matched;
+
+      band_states(k, line.go_from, line.go_to, states);
+      if (states.size() == 0) begin
+        fail($sformatf("%s: output line m=%0d started while band %0d had no complete line", exact_rule, m, k));
+        return;
+      end
+      matched = 1'b0;
+      best_misses = 513;
+      foreach (states[s]) begin
+        int misses;
+        int first_miss;
+        int got_first;
+        longint oldest;
+        oldest = longint'(states[s].newest) - (states[s].count - 1 < 30 ? states[s].count - 1 : 30);
+        misses = 0;
+        first_miss = -1;
+        for (int c = 0; c < 512; c++)
+          expected[k][c] = exact_pixel(k, line_d, states[s].newest, oldest, c);
+        for (int t = 0; t < LINE_WORDS; t++) begin
+          int seam;
+          int w;
+          seam = t >= 104 ? (127 - t) / 8 : -1;
+          if (seam >= 0 && (seam == k || seam + 1 == k))
+            continue;
+          w = (8 * k + t) % 128;
+          for (int p = 0; p < 4; p++)
+            if (int'(line.words[t][32 * k + 8 * p +: 8]) != expected[k][4 * w + p]) begin
+              if (first_miss < 0) begin
+                first_miss = 4 * w + p;
+                got_first = int'(line.words[t][32 * k + 8 * p +: 8]);
+              end
+              misses++;
+            end
+        end
+        if (misses == 0) begin
+          matched = 1'b1;
+          if (lowest < oldest || lowest + 3 > longint'(states[s].newest))
+            clamped = 1'b1;
+          if (k == 0 && longint'(m) == exact_watch_m)
+            exact_watch_state = states[s];
+          break;
+        end
+        if (misses < best_misses) begin
+          best_misses = misses;
+          best_column = first_miss;
+          best_got = got_first;
+          best_expected = expected[k][first_miss];
+          best = states[s];
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("%s: output line m=%0d band %0d column %0d is %0d, the stored lines give %0d with its taps from line %0d clamped exactly (nearest of %0d band states: newest line %0d, count %0d, %0d of 512 pixels differ)",
+                       exact_rule, m, k, best_column, best_got, best_expected, lowest % 64, states.size(),
+                       best.newest % 64, best.count, best_misses));
+        return;
+      end
+    end
+
+    // seams from the bands' own values
+    for (int t = 104; t < LINE_WORDS; t++) begin
+      int seam;
+      seam = (127 - t) / 8;
+      for (int p = 0; p < 4; p++) begin
+        int j;
+        int v;
+        j = 4 * (t - 120 + 8 * seam) + p;
+        v = seam_value(expected[seam][480 + j], expected[seam + 1][j], j);
+        for (int k = seam; k <= seam + 1; k++)
+          if (int'(line.words[t][32 * k + 8 * p +: 8]) != v) begin
+            fail($sformatf("%s: output line m=%0d seam %0d column %0d is %0d in slot %0d, expected %0d",
+                           exact_rule, m, seam, j, int'(line.words[t][32 * k + 8 * p +: 8]), k, v));
+            return;
+          end
+      end
+    end
+    exact_judged++;
+    if (clamped) begin
+      exact_clamped++;
+      if (exact_first_clamped_m < 0)
+        exact_first_clamped_m = m;
+    end
+  endfunction
+
+  // Random pixels, judged exactly against the stored lines
+  task automatic exact_traffic(string name, int period, int origin, int gap);
+    phase_begin(name);
+    phase_judge = JUDGE_EXACT;
+    sensor_gap = gap;
+    traffic_period = period;
+    traffic_along = 32'h1100_0000;
+    traffic_pitch = 32'd4096;
+    exact_first = traffic_first;
+    exact_origin = traffic_first + origin;
+    exact_shift_from = 1 << 30;
+    exact_shift = 0;
+    exact_rule = "Line start";
+    exact_in_order = 1'b0;
+    exact_judged = 0;
+    exact_last_m = -1;
+    exact_clamped = 0;
+    exact_first_clamped_m = -1;
+    exact_watch_m = -1;
+    for (int k = 0; k < 4; k++)
+      sent_lines[k].delete();
+    record_lines = 1'b1;
+    traffic_on = 1'b1;
+    phase_track_m = 1'b1;
+    phase_settings(traffic_position(exact_origin) + 32'd2048, traffic_pitch);
+  endtask
+
+  // m of the latest output line shown, once its LINE_COUNT read is back, or -1
+  function automatic longint current_m();
+    if (!reg_done_data.exists(phase_current.m_tag))
+      return -1;
+    return longint'(reg_done_data[phase_current.m_tag]);
+  endfunction
+
+  // Waits for line m to leave, at most periods line periods of the traffic.
+  task automatic wait_judged(longint m, int periods, string what);
+    longint started;
+    started = cycle;
+    while (exact_last_m < m) begin
+      if (cycle - started > longint'(periods) * traffic_period) begin
+        fail($sformatf("%s: output line m=%0d not judged within %0d line periods, the last was m=%0d", what, m, periods,
+                       exact_last_m));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  // CLAMP once a judged line had a tap clamped, and no BRACKET, PAIR or FRAME
+  task automatic exact_flags(string what);
+    logic [31:0] flags;
+    reg_read(ADDR_FLAGS, flags);
+    if (exact_clamped > 0 && (flags & FLAG_CLAMP) == 0)
+      fail($sformatf("%s: FLAGS %h without CLAMP, although line m=%0d had taps clamped", what, flags,
+                     exact_first_clamped_m));
+    if ((flags & FLAG_BRACKET) != 0)
+      fail($sformatf("%s: FLAGS %h with BRACKET, but no search may lose its place", what, flags));
+    if ((flags & (FLAG_PAIR | FLAG_FRAME)) != 0)
+      fail($sformatf("%s: FLAGS %h with PAIR or FRAME, but every line sent was whole and on time", what, flags));
+  endtask
+
+  // Traffic as in the stall phases, with random pixels. The output catches up, so that line m reads
+  // lines first + 21 to first + 24 and line m + 1 waits for line first + 25. The sensors then leave
+  // out count lines while the rows go on, and send every line from F = first + 25 + count on.
+  //
+  // With 27 or 28 lines left out, F lies 31 or 32 lines above hold_line, the lowest tap of line m.
+  // Its first write waits, the band reports it held, and line m + 1 must start as soon as F reaches
+  // the band, so the sensors are held only briefly. With 33 or more, F is written at once, and line
+  // m + 1 must start once F is stored, since its window lies count + 3 lines or more below it.
+  // Either way its taps are clamped, and m goes on by one. With 38 or more the bands may hold F + 31
+  // for a few periods, because the clamped windows keep hold_line at F until they pass it.
+  task automatic left_out_phase(int count);
+    localparam int AFTER_LINES = 6;
+    localparam int START_PERIODS = 2;
+    localparam int READY_LOW_PERIODS = 4;
+    logic [31:0] data;
+    int unsigned gap_low;
+    int unsigned resumed;
+    int unsigned hold;
+    longint waiting_m;
+    longint last_m;
+    longint trigger;
+    longint first_sol;
+    longint started;
+    bit held;
+    bit all;
+    int starts;
+    string trigger_text;
+
+    exact_traffic($sformatf("sensors leave out %0d lines", count), PERIOD_CYCLES * 5 / 4, 6, 0);
+    exact_in_order = 1'b1;
+    gap_low = traffic_first + 25;
+    resumed = gap_low + count;
+    hold = gap_low - 4;
+    held = resumed - hold == 31 || resumed - hold == 32;
+    exact_rule = held ? "Write hold" : "Line start";
+    trigger_text = held ? "reached the bands, whose first write is held" : "was stored";
+    waiting_m = longint'(gap_low) - exact_origin - 2;
+    last_m = longint'(resumed) + AFTER_LINES - exact_origin + 1;
+
+    // leave out from gap_low, once line gap_low - 1 is queued
+    wait_traffic_cycle(gap_low, 0);
+    leave_low = gap_low;
+    leave_high = resumed - 1;
+    leave_bands = 4'hF;
+    if (exact_judged < 10)
+      fail($sformatf("%0d output lines judged before the sensors left lines out, expected 10 or more", exact_judged));
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+
+    // the output has caught up when line F is sent
+    wait_traffic_cycle(resumed, 48);
+    reg_read(ADDR_LINE_COUNT, data);
+    if (longint'(data) != waiting_m - 1)
+      fail($sformatf("latest output line m=%0d when the sensors sent line %0d, expected m=%0d, whose highest tap is line %0d",
+                     data, resumed % 64, waiting_m - 1, (gap_low - 1) % 64));
+    starts = phase_starts;
+    ready_low_longest = 0;
+
+    // F handed over, then whole
+    started = cycle;
+    trigger = -1;
+    do begin
+      all = 1'b1;
+      for (int k = 0; k < 4; k++)
+        if (held ? !line_handed(k, resumed) : !line_whole(k, resumed, 1'b1))
+          all = 1'b0;
+      if (cycle - started > 4 * traffic_period) begin
+        fail($sformatf("the sensors could not send line %0d within 4 line periods", resumed % 64));
+        break;
+      end
+      tick();
+    end while (!all);
+    if (all) begin
+      trigger = cycle;
+      if (phase_starts != starts)
+        fail($sformatf("Line start: output line m=%0d started before line %0d %s, although its highest tap %0d was never sent",
+                       waiting_m, resumed % 64, trigger_text, gap_low % 64));
+    end
+
+    // line m + 1 starts
+    started = cycle;
+    while (phase_starts == starts && cycle - started <= START_PERIODS * traffic_period)
+      tick();
+    first_sol = phase_starts != starts ? phase_last_sol : -1;
+    if (phase_starts == starts)
+      fail($sformatf("%s: output line m=%0d, lines %0d to %0d, did not start within %0d line periods after line %0d %s, %0d lines above hold_line %0d",
+                     exact_rule, waiting_m, (gap_low - 3) % 64, gap_low % 64, START_PERIODS, resumed % 64,
+                     trigger_text, resumed - hold, hold % 64));
+    wait_judged(last_m, int'(last_m - waiting_m) + 4, exact_rule);
+
+    if (held && ready_low_longest > READY_LOW_PERIODS * traffic_period)
+      fail($sformatf("Write hold: sen%0d_ready stayed low for %0d line periods with a word waiting after the sensors sent line %0d, %0d lines above hold_line %0d",
+                     ready_low_band, ready_low_longest / traffic_period, resumed % 64, resumed - hold, hold % 64));
+    exact_flags(exact_rule);
+    if (first_sol >= 0)
+      $display("bench: lines %0d to %0d left out, line m=%0d started %0d cycles after line %0d %s",
+               gap_low % 64, (resumed - 1) % 64, waiting_m, first_sol - trigger, resumed % 64, trigger_text);
+    $display("bench: %0d output lines judged exactly, %0d clamped, sensor ready low for up to %0d cycles with a word waiting",
+             exact_judged, exact_clamped, ready_low_longest);
+  endtask
+
+  // Each sensor word follows four idle cycles (ten at 2 lanes), so a band line takes longer to
+  // write than two output lines to read. The output stalls in line m = 33, whose lowest tap is K,
+  // and the sensors leave out line K + 31. The bands store up to K + 30, and K + 32 waits 32 lines
+  // above hold_line. Line m + 2 releases it, and its first write takes the memory place of K. The
+  // delays then fall by 4 lines, so line m + 4 reads K while K + 32 is written. It must read K as
+  // stored, or, where the band gave K up at that first write, clamp the tap to K + 1.
+  task automatic overwrite_phase();
+    localparam int STALL_M = 33;
+    localparam int AFTER_LINES = 6;
+    localparam int DELAY_LINES = 4;
+    int unsigned keep;
+    int gap;
+    int starts;
+    bit holding;
+    longint started;
+
+    gap = LANES == 4 ? 4 : 10;
+    exact_traffic("left-out line written over the oldest readable line", SENSOR_WORDS * (gap + 1), 4, gap);
+    exact_rule = "Write hold";
+    exact_in_order = 1'b1;
+    keep = exact_origin - 1 + STALL_M;
+    leave_low = keep + 31;
+    leave_high = keep + 31;
+    leave_bands = 4'hF;
+    exact_watch_m = STALL_M + 4;
+
+    // stall in the 20th word of line m
+    started = cycle;
+    while (!(phase_word_index == 20 && current_m() == STALL_M)) begin
+      if (cycle - started > longint'(STALL_M + 20) * traffic_period) begin
+        fail($sformatf("output line m=%0d did not reach its 20th word, the last judged was m=%0d", STALL_M, exact_last_m));
+        return;
+      end
+      tick();
+    end
+    out_hold_until = cycle + 1000000;
+
+    // K + 30 stored, and K + 32 held
+    started = cycle;
+    do begin
+      holding = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (line_whole(k, keep + 32, 1'b0)) begin
+          fail($sformatf("Write hold: band %0d took all of line %0d, 32 lines above keep_line %0d, while the output stalled",
+                         k, (keep + 32) % 64, keep % 64));
+          return;
+        end
+        if (!line_whole(k, keep + 30, 1'b1) || !line_handed(k, keep + 32)
+            || cycle - band_last_accept[k] < traffic_period)
+          holding = 1'b0;
+      end
+      if (cycle - started > 60 * traffic_period) begin
+        fail($sformatf("Write hold: the bands did not store line %0d and hold line %0d while the output stalled",
+                       (keep + 30) % 64, (keep + 32) % 64));
+        return;
+      end
+      tick();
+    end while (!holding);
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+    out_hold_until = cycle;
+
+    // delays down once line m + 2 has started
+    started = cycle;
+    while (current_m() != STALL_M + 2) begin
+      if (cycle - started > 8 * traffic_period) begin
+        fail($sformatf("Write hold: output line m=%0d, which releases line %0d, did not start within 8 line periods after the stall",
+                       STALL_M + 2, (keep + 32) % 64));
+        return;
+      end
+      tick();
+    end
+    starts = phase_starts;
+    exact_shift = -DELAY_LINES * 4096;
+    exact_shift_from = STALL_M + 4;
+    for (int k = 0; k < 4; k++)
+      void'(reg_push(1'b1, ADDR_DELAY + 16'(k), {16'd0, 16'(exact_shift)}, 1'b0, '0, "DELAY", 1'b1));
+    while (reg_queue.size() > 0 || reg_busy)
+      tick();
+    if (phase_starts != starts) begin
+      fail($sformatf("the DELAY writes ended after output line m=%0d started", STALL_M + 3));
+      return;
+    end
+
+    wait_judged(STALL_M + 4 + AFTER_LINES, AFTER_LINES + 20, exact_rule);
+    exact_flags(exact_rule);
+    $display("bench: output line m=%0d read band 0 with newest line %0d and count %0d (oldest readable %0d) while line %0d was written, %0d output lines judged exactly",
+             STALL_M + 4, exact_watch_state.newest % 64, exact_watch_state.count,
+             (exact_watch_state.newest - (exact_watch_state.count - 1 < 30 ? exact_watch_state.count - 1 : 30)) % 64,
+             (keep + 32) % 64, exact_judged);
+  endtask
+
+  // Random pixels at one line per 320 cycles, each sensor word after three idle cycles, so that a
+  // line arrives over most of its period. out_ready falls for STALL_FIRST line periods, rises for
+  // HIGH_PERIODS, and so on, each stall one line period longer. After a stall the first line that
+  // is not late is still being written when the restarted search finds its window, which then lies
+  // about 30 lines above the bands' newest line from before the stall. Every output line that
+  // starts must read its own window, exactly clamped, and output must come back after the last
+  // stall.
+  task automatic stall_series_phase();
+    localparam int STALL_FIRST = 64;
+    localparam int STALL_LAST = 74;
+    localparam int HIGH_PERIODS = 60;
+    localparam int SERIES_PERIOD = 320;
+    localparam int SERIES_GAP = 3;
+    logic [31:0] flags;
+    int judged;
+    longint ends;
+
+    exact_traffic("stalls longer than the log, each a line period longer", SERIES_PERIOD, 6, SERIES_GAP);
+    exact_rule = "Lags longer than the log";
+    while (traffic_line < exact_first + 24)
+      tick();
+    if (exact_judged < 10)
+      fail($sformatf("%0d output lines judged before the first stall, expected 10 or more", exact_judged));
+
+    for (int stall = STALL_FIRST; stall <= STALL_LAST; stall++) begin
+      judged = exact_judged;
+      out_hold_until = cycle + longint'(stall) * traffic_period;
+      ends = out_hold_until + longint'(HIGH_PERIODS) * traffic_period;
+      while (cycle < ends)
+        tick();
+      $display("bench: stall of %0d line periods, %0d output lines judged exactly since it began, the last m=%0d",
+               stall, exact_judged - judged, exact_last_m);
+    end
+    if (exact_judged == judged)
+      fail($sformatf("East output: no output line within %0d line periods after a stall of %0d", HIGH_PERIODS,
+                     STALL_LAST));
+    reg_read(ADDR_FLAGS, flags);
+    $display("bench: %0d output lines judged exactly, %0d clamped, FLAGS %h", exact_judged, exact_clamped, flags);
   endtask
 
   // Output line reference for the first entries phase
@@ -3448,7 +4196,7 @@ module urbania_tds_tb;
     load_vectors();
     watchdog_cycles = longint'(period_total) * PERIOD_CYCLES * 4 + 100000 + 400 * PERIOD_CYCLES;
     if (test_name == "stalls")
-      watchdog_cycles += 1000 * PERIOD_CYCLES * 2;
+      watchdog_cycles += 30000 * PERIOD_CYCLES;
 
     // Power-on reset of both domains. Both resets fall after time 0, so that flops with an asynchronous
     // reset see an edge even when the simulator starts them from random values.
@@ -3490,6 +4238,15 @@ module urbania_tds_tb;
       stall_phase("stall with skipped sensor lines", 112, 1'b1);
       sensor_pause_phase("sensor pause, resume 31 above the hold", 31);
       sensor_pause_phase("sensor pause, resume 32 above the hold", 32);
+      stall_resume_phase("sensors paused through a stall, resume at the row", 112, 0);
+      stall_resume_phase("sensors paused through a stall, resume 10 below the row", 80, 10);
+      left_out_phase(33);
+      left_out_phase(38);
+      left_out_phase(43);
+      left_out_phase(27);
+      left_out_phase(28);
+      overwrite_phase();
+      stall_series_phase();
       phase_end();
     end
     if (test_name == "hold") begin
