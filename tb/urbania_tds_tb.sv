@@ -3776,8 +3776,8 @@ module urbania_tds_tb;
     if (all) begin
       trigger = cycle;
       if (phase_starts != starts)
-        fail($sformatf("Line start: output line m=%0d started before line %0d %s, although its highest tap %0d was never sent",
-                       waiting_m, resumed % 64, trigger_text, gap_low % 64));
+        fail($sformatf("Line start: an output line started before line %0d %s, although line m=%0d waits for its highest tap %0d, which was never sent",
+                       resumed % 64, trigger_text, waiting_m, gap_low % 64));
     end
 
     // line m + 1 starts
@@ -4196,7 +4196,7 @@ module urbania_tds_tb;
     load_vectors();
     watchdog_cycles = longint'(period_total) * PERIOD_CYCLES * 4 + 100000 + 400 * PERIOD_CYCLES;
     if (test_name == "stalls")
-      watchdog_cycles += 30000 * PERIOD_CYCLES;
+      watchdog_cycles += 4000 * PERIOD_CYCLES + 1000000;
 
     // Power-on reset of both domains. Both resets fall after time 0, so that flops with an asynchronous
     // reset see an edge even when the simulator starts them from random values.
