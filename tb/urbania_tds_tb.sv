@@ -3263,17 +3263,20 @@ module urbania_tds_tb;
   endtask
 
   // Smooth traffic as in the stall phases, and out_ready falls in the 20th word of a line for longer
-  // than the log holds. The sensors finish the line that they are sending and pause for the whole
-  // stall. At its end they resume with the line lag lines below their row's newest start and never
-  // send the lines in between, so the bands have almost no backlog to take.
+  // than the log holds. The sensors finish the line that they are sending and pause. They resume
+  // at the end of the stall or a few line periods (early) before it, with the line lag lines below
+  // their row's newest start, and never send the lines in between, so the bands have almost no
+  // backlog to take. The first line sent again restarts the bands' count, so a line whose window
+  // reaches below it may have its taps clamped to it, and such lines are not judged once the
+  // sensors have resumed.
   //
   // By the end of the stall the waiting search has lost its place, and its line lies up to 63 lines
   // below the row. Lines are then skipped until a window lies within the lines sent since the
   // resume, or within 30 lines of the bands' newest line once 31 are stored. A line's parameters
   // take at most one band line, 0.8 periods of this traffic, so the skipped lines gain at least a
   // quarter line a period on the row and close in from 63 to 30 lines below it within 132 periods.
-  // 40 lines then leave at one a period or faster, so 250 periods are allowed.
-  task automatic stall_resume_phase(string name, int periods, int lag);
+  // 40 lines then leave at one a period or faster, so 250 periods are allowed after the stall.
+  task automatic stall_resume_phase(string name, int periods, int lag, int early);
     localparam int RIGHT_LINES = 40;
     localparam int RIGHT_PERIODS = 250;
     localparam int LAG_LIMIT = 48 + 4;
@@ -3332,14 +3335,14 @@ module urbania_tds_tb;
     while (!reg_done_data.exists(phase_current.m_tag) && !phase_failed)
       tick();
     flight_m = reg_done_data[phase_current.m_tag];
-    while (cycle < stall_ends && !phase_failed)
+    while (cycle < stall_ends - longint'(early) * traffic_period && !phase_failed)
       tick();
     if (phase_failed)
       return;
 
     // resume lag lines below the row
     newest = traffic_pc > 40 ? traffic_line : traffic_line - 1;
-    pause_low = last_sent[0] + 1;
+    pause_low = stall_first;
     skip_below = newest - lag;
     pause_high = skip_below - 1;
     skip_on = 1'b1;
@@ -3355,10 +3358,10 @@ module urbania_tds_tb;
       track_lag();
       if (drained_line < 0 && sensor_lag(0) <= 2 && sensor_lag(1) <= 2 && sensor_lag(2) <= 2 && sensor_lag(3) <= 2)
         drained_line = int'(traffic_line - newest);
-      if (cycle - pause_resumed > longint'(RIGHT_PERIODS) * traffic_period) begin
+      if (cycle - stall_ends > longint'(RIGHT_PERIODS) * traffic_period) begin
         reg_read(ADDR_FLAGS, flags);
-        fail($sformatf("East output: %0d output lines at their ground positions within %0d line periods after a stall of %0d, with the sensors resumed %0d lines below their row and no backlog, expected %0d (%0d reading unsent lines not judged, FLAGS %h)",
-                       pause_right, RIGHT_PERIODS, periods, lag, RIGHT_LINES, pause_unsent, flags));
+        fail($sformatf("East output: %0d output lines at their ground positions within %0d line periods after a stall of %0d, with the sensors resumed %0d lines below their row %0d line periods before its end, expected %0d (%0d reading unsent lines not judged, FLAGS %h)",
+                       pause_right, RIGHT_PERIODS, periods, lag, early, RIGHT_LINES, pause_unsent, flags));
         return;
       end
       tick();
@@ -3376,10 +3379,10 @@ module urbania_tds_tb;
       fail($sformatf("FLAGS %h after a stall of %0d line periods, without BRACKET", flags, periods));
       return;
     end
-    $display("bench: stall of %0d line periods in line m=%0d, sensors paused after line %0d and resumed with line %0d, %0d below the row, sensor lag up to %0d lines, drained %0d line periods after the stall, FLAGS %h",
-             periods, flight_m, last_sent[0] % 64, skip_below % 64, lag, stall_worst_lag, drained_line, flags);
-    $display("bench: %0d output lines judged, %0d right after the resume, the last of them judged %0.1f line periods after it, %0d reading unsent lines not judged",
-             pause_judged, pause_right, real'(cycle - pause_resumed) / real'(traffic_period), pause_unsent);
+    $display("bench: stall of %0d line periods in line m=%0d, sensors paused after line %0d and resumed %0d line periods before its end with line %0d, %0d below the row, sensor lag up to %0d lines, drained %0d line periods after the resume, FLAGS %h",
+             periods, flight_m, last_sent[0] % 64, early, skip_below % 64, lag, stall_worst_lag, drained_line, flags);
+    $display("bench: %0d output lines judged, %0d right after the resume, the last of them judged %0.1f line periods after the stall, %0d reading unsent lines not judged",
+             pause_judged, pause_right, real'(cycle - stall_ends) / real'(traffic_period), pause_unsent);
   endtask
 
   // Output line reference with exact line numbers. Line m reads around exact_origin + m + 1/2, plus
@@ -4238,8 +4241,9 @@ module urbania_tds_tb;
       stall_phase("stall with skipped sensor lines", 112, 1'b1);
       sensor_pause_phase("sensor pause, resume 31 above the hold", 31);
       sensor_pause_phase("sensor pause, resume 32 above the hold", 32);
-      stall_resume_phase("sensors paused through a stall, resume at the row", 112, 0);
-      stall_resume_phase("sensors paused through a stall, resume 10 below the row", 80, 10);
+      stall_resume_phase("sensors paused through a stall, resume at the row", 112, 0, 0);
+      stall_resume_phase("sensors paused through a stall, resume 10 below the row", 80, 10, 0);
+      stall_resume_phase("sensors paused through a stall, resume 15 below the row 8 line periods early", 96, 15, 8);
       left_out_phase(33);
       left_out_phase(38);
       left_out_phase(43);
