@@ -1453,8 +1453,12 @@ than the RTL's author, and tests the partitions where they stand.
        cycle in three, at full rate. Stalls longer than the log, one with
        sensors that pause and skip lines, with the line in flight checked
        against the scene. Sensors that pause and resume 31 or 32 lines above
-       hold_line, whose first line the write hold keeps out until the waiting
-       search has fallen 63 lines behind
+       hold_line, whose held band lets the waiting line start. Sensors that
+       leave out 27, 28, 33, 38 or 43 lines, a left-out line whose first
+       write takes the oldest readable line's place while the delays fall,
+       sensors paused through stalls longer than the log that resume close
+       to their row, and a series of such stalls at one line per 320 cycles,
+       each judged line by line against the stored lines with exact clamping
    * - ``reset_core``
      - Core reset alone in mid-traffic, a register access in the first cycle
        after it
