@@ -601,8 +601,7 @@ module line_param
   logic        any_below;
   logic        any_empty;
   logic        span_over;
-  logic signed [LINE_BITS-1:0] low_gap_max;
-  logic signed [LINE_BITS-1:0] high_gap_min;
+  logic        span_wide;
   logic        eval_decide;
   logic        eval_skip;
   logic        eval_start;
@@ -690,15 +689,18 @@ module line_param
   end
 
   // decision
+  // The span exceeds the limit when some band's lowest tap lies more than MAX_SPAN lines below
+  // another band's highest, each counted back from its own newest line. The pairs are tested
+  // side by side, since a maximum and a minimum of 9-bit values ahead of the subtraction do not
+  // fit the cycle. A band's own pair spans one window and never exceeds the limit.
   always_comb begin
-    low_gap_max = $signed(low_gap[0]);
-    high_gap_min = $signed(high_gap[0]);
-    for (int k = 1; k < BANDS; k++) begin
-      if ($signed(low_gap[k]) > low_gap_max)
-        low_gap_max = $signed(low_gap[k]);
-      if ($signed(high_gap[k]) < high_gap_min)
-        high_gap_min = $signed(high_gap[k]);
-    end
+    span_wide = 1'b0;
+    for (int j = 0; j < BANDS; j++)
+      for (int k = 0; k < BANDS; k++)
+        if (j != k)
+          span_wide = span_wide |
+                      ($signed({{2{low_gap[j][LINE_BITS-1]}}, low_gap[j]} - {{2{high_gap[k][LINE_BITS-1]}}, high_gap[k]}) >
+                       $signed(11'(MAX_SPAN)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -711,7 +713,7 @@ module line_param
       all_ready <= &band_ready;
       any_below <= |band_below;
       any_empty <= |band_empty;
-      span_over <= $signed(11'(low_gap_max) - 11'(high_gap_min)) > 11'sd30;
+      span_over <= span_wide;
     end
   end
 

@@ -65,6 +65,7 @@ module sensor_pipe
     logic        west_sol;
     logic [5:0]  west_line;
     logic [LINE_BITS-1:0] west_line_wide;
+    logic [LINE_BITS-7:0] present_high;
     logic [63:0] west_data;
     logic        west_late;
     logic [5:0]  open_line;
@@ -99,6 +100,10 @@ module sensor_pipe
     assign present_lag = log_last[ROW] - present_line;
     assign present_late = log_any[ROW] && (present_lag >= LAG_LIMIT);
 
+    // The word's line takes the row's upper bits, one less when its 6-bit number lies above the
+    // row's newest, as it is never ahead of the row when taken.
+    assign present_high = row_line[ROW][LINE_BITS-1:6] - (LINE_BITS - 6)'(present_line > log_last[ROW]);
+
     // A stalled word is the newest taken, so its line is open_line.
     assign held_lag = log_last[ROW] - open_line;
     assign held_late = log_any[ROW] && (held_lag >= LAG_LIMIT);
@@ -118,7 +123,7 @@ module sensor_pipe
         west_valid <= accept;
         west_sol <= sen_sol[k];
         west_line <= sen_line[k];
-        west_line_wide <= row_line[ROW] - LINE_BITS'(present_lag);
+        west_line_wide <= {present_high, present_line};
         west_data <= sen_data[k];
         west_late <= present_late;
         if (accept && sen_sol[k])

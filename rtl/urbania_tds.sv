@@ -166,9 +166,10 @@ module urbania_tds
   logic [1:0][LINE_BITS-1:0] row_line_now;
 
   // Each row's newest logged line, counted on to LINE_BITS. The register follows log_last a
-  // cycle late, as the brackets' gap counts do.
+  // cycle late, as the brackets' gap counts do. The upper bits step on when log_last passes 63.
   for (genvar row = 0; row < 2; row++) begin : g_row_line
-    assign row_line_now[row] = row_line[row] + LINE_BITS'(6'(log_last[row] - row_line[row][5:0]));
+    assign row_line_now[row] = {row_line[row][LINE_BITS-1:6] + (LINE_BITS - 6)'(log_last[row] < row_line[row][5:0]),
+                                log_last[row]};
   end
 
   always_ff @(posedge clk or negedge core_rst_n)
