@@ -3896,6 +3896,123 @@ module urbania_tds_tb;
              (keep + 32) % 64, exact_judged);
   endtask
 
+  // Traffic as in the left-out phases. The output catches up until line m + 1 waits for line
+  // N + 1, and the sensors then leave out 512 lines while the rows go on. The bands' newest line N
+  // falls 128 lines behind its row, the spine flags their stores stale, and the waiting search
+  // loses its place every 16 lines. From about 300 lines on, a restarted window measured from N by
+  // 9-bit distance lies below N or within its stored lines, so only the stale flag keeps a line
+  // from starting on the old store.
+  //
+  // The sensors send again with F = N + 513, lag lines below their row. F carries N + 1 as its
+  // 9-bit number but must restart the count, so no output line reads a line below F. At a lag of
+  // 40 the restarted window already lies within 30 lines below F. Skipped lines close in on the
+  // row by at least a quarter line a period, as in the stall resume phases, so a line must start
+  // within 260 periods of F, and the lines after it must go on by one.
+  task automatic stale_store_phase(int lag);
+    localparam int LEFT_OUT = 512;
+    localparam int QUIET_LINES = 40;
+    localparam int RESUME_PERIODS = 260;
+    localparam int RIGHT_LINES = 20;
+    logic [31:0] data;
+    logic [31:0] flags;
+    int unsigned gap_low;
+    int unsigned resumed;
+    int unsigned row_newest;
+    longint waiting_m;
+    longint first_m;
+    longint last_m;
+    longint started;
+    longint handed;
+    longint first_sol;
+    int starts;
+    int clamped;
+    bit all;
+
+    exact_traffic($sformatf("sensors leave out %0d lines and resume %0d below their row", LEFT_OUT, lag),
+                  PERIOD_CYCLES * 5 / 4, 6, 0);
+    exact_rule = "Line store and windows";
+    exact_in_order = 1'b1;
+    gap_low = traffic_first + 25;
+    resumed = gap_low + LEFT_OUT;
+    waiting_m = longint'(gap_low) - exact_origin - 2;
+
+    // leave out from gap_low, and hold F back until its row is lag lines on
+    wait_traffic_cycle(gap_low, 0);
+    leave_low = gap_low;
+    leave_high = resumed - 1;
+    leave_bands = 4'hF;
+    if (exact_judged < 10)
+      fail($sformatf("%0d output lines judged before the sensors left lines out, expected 10 or more", exact_judged));
+
+    // caught up long before the stores turn stale
+    wait_traffic_cycle(gap_low + QUIET_LINES, 48);
+    reg_read(ADDR_LINE_COUNT, data);
+    if (longint'(data) != waiting_m - 1)
+      fail($sformatf("latest output line m=%0d %0d lines after the sensors stopped, expected m=%0d, whose highest tap is line %0d",
+                     data, QUIET_LINES, waiting_m - 1, (gap_low - 1) % 64));
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+    exact_in_order = 1'b0;
+    starts = phase_starts;
+    sensor_pause = lag > 0;
+
+    // nothing starts until F reaches the bands
+    started = cycle;
+    do begin
+      if (lag > 0 && traffic_line == resumed + lag && traffic_pc == 48)
+        sensor_pause = 1'b0;
+      all = 1'b1;
+      for (int k = 0; k < 4; k++)
+        if (!line_handed(k, resumed))
+          all = 1'b0;
+      if (phase_starts != starts) begin
+        row_newest = traffic_pc > 40 ? traffic_line : traffic_line - 1;
+        fail($sformatf("%s: an output line started while the bands' newest line %0d lay %0d lines below its row, out of every window's reach",
+                       exact_rule, (gap_low - 1) % 64, row_newest - (gap_low - 1)));
+        starts = phase_starts;
+      end
+      if (cycle - started > longint'(LEFT_OUT + lag + 4) * traffic_period) begin
+        fail($sformatf("the sensors could not send line %0d after leaving out %0d lines", resumed % 64, LEFT_OUT));
+        return;
+      end
+      tick();
+    end while (!all);
+    handed = cycle;
+    last_m = exact_last_m;
+    clamped = exact_clamped;
+    first_sol = -1;
+
+    // first line after F, then lines in order
+    while (exact_last_m == last_m) begin
+      if (first_sol < 0 && phase_starts != starts)
+        first_sol = phase_last_sol;
+      if (cycle - handed > longint'(RESUME_PERIODS) * traffic_period) begin
+        reg_read(ADDR_FLAGS, flags);
+        fail($sformatf("%s: no output line within %0d line periods after line %0d, %0d lines above the stale newest line, reached the bands (FLAGS %h)",
+                       exact_rule, RESUME_PERIODS, resumed % 64, LEFT_OUT + 1, flags));
+        return;
+      end
+      tick();
+    end
+    first_m = exact_last_m;
+    exact_in_order = 1'b1;
+    wait_judged(first_m + RIGHT_LINES, RIGHT_LINES + 4, exact_rule);
+
+    // BRACKET from the lost search, CLAMP only with clamped taps
+    reg_read(ADDR_FLAGS, flags);
+    if ((flags & FLAG_BRACKET) == 0)
+      fail($sformatf("FLAGS %h without BRACKET, although the search waited %0d lines for the bands", flags, LEFT_OUT));
+    if (exact_clamped > clamped && (flags & FLAG_CLAMP) == 0)
+      fail($sformatf("%s: FLAGS %h without CLAMP, although line m=%0d had taps clamped", exact_rule, flags,
+                     exact_first_clamped_m));
+    if ((flags & (FLAG_PAIR | FLAG_FRAME)) != 0)
+      fail($sformatf("%s: FLAGS %h with PAIR or FRAME, but every line sent was whole and on time", exact_rule, flags));
+    $display("bench: lines %0d to %0d left out, line %0d sent %0d below its row, line m=%0d (lowest tap %0d lines above it) started %0.1f line periods after it reached the bands, FLAGS %h",
+             gap_low % 64, (resumed - 1) % 64, resumed % 64, lag, first_m, longint'(exact_origin) + first_m - 1 - resumed,
+             real'(first_sol - handed) / real'(traffic_period), flags);
+    $display("bench: %0d output lines judged exactly, %0d clamped after the resume", exact_judged,
+             exact_clamped - clamped);
+  endtask
+
   // Random pixels at one line per 320 cycles, each sensor word after three idle cycles, so that a
   // line arrives over most of its period. out_ready falls for STALL_FIRST line periods, rises for
   // HIGH_PERIODS, and so on, each stall one line period longer. After a stall the first line that
@@ -4250,6 +4367,8 @@ module urbania_tds_tb;
       left_out_phase(27);
       left_out_phase(28);
       overwrite_phase();
+      stale_store_phase(0);
+      stale_store_phase(40);
       stall_series_phase();
       phase_end();
     end
