@@ -1457,8 +1457,10 @@ than the RTL's author, and tests the partitions where they stand.
        leave out 27, 28, 33, 38 or 43 lines, a left-out line whose first
        write takes the oldest readable line's place while the delays fall,
        sensors paused through stalls longer than the log that resume close
-       to their row, and a series of such stalls at one line per 320 cycles,
-       each judged line by line against the stored lines with exact clamping
+       to their row, a series of such stalls at one line per 320 cycles, and
+       512 left-out lines, whose next line comes round to the number after
+       the bands' stale newest line, each judged line by line against the
+       stored lines with exact clamping
    * - ``reset_core``
      - Core reset alone in mid-traffic, a register access in the first cycle
        after it
