@@ -261,8 +261,8 @@ def window_span(frac, slope):
     lows, highs = [], []
     for k in range(4):
         lo, hi = tm.window(d[k], slope)
-        lows.append(tm.sdist6(lo))
-        highs.append(tm.sdist6(hi))
+        lows.append(tm.sdist9(lo))
+        highs.append(tm.sdist9(hi))
     return max(highs) - min(lows)
 
 

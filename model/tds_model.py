@@ -99,10 +99,17 @@ Timing assumptions
   no idle slot.  A skip takes 3 to 36 cycles.
 * The partition clamps taps against the newest line and line count it holds
   when word 0 of the output line is read, and keeps them for the line.  Its
-  write hold raises keep_line to the oldest line of that same view.
-* The sensor input sees a row's newest logged line one cycle after the row
-  start, and the position search sees it after the log write to bracket
-  latency.
+  write hold raises keep_line to the oldest line of that same view.  A first
+  write that lowers the line count lowers it from the next cycle, and waits
+  in the cycle in which word 0 is read.
+* A band's newest line, line count and ``write_held`` reach ``line_param``
+  after the band status latency.  ``write_held`` is registered from the head
+  of the band's input buffer.
+* The sensor input sees a row's newest logged line, and its 9-bit row_line,
+  one cycle after the row start, and the position search sees them after the
+  log write to bracket latency.  A partition sees its row_line for the stale
+  store test one cycle plus the line start to keep_line latency after the
+  row start.
 * ``out_ready`` only delays words; the output FIFO holds 16 words and a word
   is started only with a place reserved for it.
 
@@ -137,6 +144,10 @@ Choices where the block's rules leave a case open
   FRAME, and only a lagging sol word sets PAIR.  A forwarded line that starts
   to lag is cut there without a flag, and the band restarts its line count
   after it.  Before a row's first entry since reset no word lags.
+* A line's 9-bit number is taken when its sol word is accepted, and its other
+  words carry the same number.
+* A first write that does not follow the newest line waits in the cycle of
+  word 0's read also when the count is already 0.
 * The search count of a row grows by the line distance of every entry it
   logs (both lines of a filled start) and falls by one with every step of
   the pointer.  A count of 63 or more is acted on when the search for a line
@@ -173,6 +184,8 @@ IN_CREDITS = 8
 OUT_FIFO_WORDS = 16
 S_LIMIT = 21845
 LAG_DROP = 48
+LINE_MASK = 511
+STALE_LINES = 128
 SEARCH_LOST = 63
 SEARCH_RESTART = 47
 PERIOD = 128
@@ -259,9 +272,9 @@ def sdiff32(a, b):
     return d - (1 << 32) if d & 0x80000000 else d
 
 
-def sdist6(a):
-    a &= 63
-    return a - 64 if a >= 32 else a
+def sdist9(a):
+    a &= LINE_MASK
+    return a - 512 if a >= 256 else a
 
 
 def signed(value, bits):
@@ -448,26 +461,26 @@ def yaw_slope(yaw, yaw_scale, recip, exponent):
 
 
 def band_position(n, frac, delay, slope, band):
-    return (n * 4096 + frac + signed(delay, 16) + ((slope * 480 * band) >> 8)) % (1 << 18)
+    return (n * 4096 + frac + signed(delay, 16) + ((slope * 480 * band) >> 8)) % (1 << 21)
 
 
 # shift_gen
 
 def rounded_shift(d, s, col):
-    x = (d * 256 + s * col) % (1 << 26)
-    return ((x + (1 << 15)) >> 16) % 1024
+    x = (d * 256 + s * col) % (1 << 29)
+    return ((x + (1 << 15)) >> 16) % 8192
 
 
 def word_base(d, s, w):
     col = 4 * w if s >= 0 else 4 * w + 3
-    return (rounded_shift(d, s, col) >> 4) & 63
+    return (rounded_shift(d, s, col) >> 4) & LINE_MASK
 
 
 def word_phases(d, s, w):
     base = word_base(d, s, w)
     phases = []
     for j in range(4):
-        ph = (rounded_shift(d, s, 4 * w + j) - 16 * base) % 1024
+        ph = (rounded_shift(d, s, 4 * w + j) - 16 * base) % 8192
         if ph > 16:
             raise ModelError(f"phase {ph} out of range (d={d} s={s} w={w})")
         phases.append(ph)
@@ -475,21 +488,21 @@ def word_phases(d, s, w):
 
 
 def window(d, s):
-    """Lowest and highest tap line of a band's output line, mod 64."""
+    """Lowest and highest tap line of a band's output line, 9 bits."""
     first = word_base(d, s, 0)
     last = word_base(d, s, MEM_WORDS - 1)
     if s < 0:
         first, last = last, first
-    return (first - 1) & 63, (last + 2) & 63
+    return (first - 1) & LINE_MASK, (last + 2) & LINE_MASK
 
 
 def clamp_tap(tap, newest, count):
     back = min(count - 1, MAX_SPAN)
-    dist = sdist6(tap - newest)
+    dist = sdist9(tap - newest)
     if dist > 0:
         return newest, True
     if dist < -back:
-        return (newest - back) & 63, True
+        return (newest - back) & LINE_MASK, True
     return tap, False
 
 
@@ -520,7 +533,7 @@ def stitch_word(t, slots):
 def interpolate_band_line(read, band, d, s, newest, count):
     """Pixels of one band's output line, 512 values, column order.
 
-    ``read(line, col)`` returns the stored pixel of a line number (mod 64).
+    ``read(line, col)`` returns the stored pixel of a 9-bit line number.
     Taps are clamped against ``newest`` and ``count`` as the partition does.
     Returns the pixels and whether any tap was clamped.
     """
@@ -530,7 +543,7 @@ def interpolate_band_line(read, band, d, s, newest, count):
         base, phases = word_phases(d, s, w)
         taps = []
         for j in range(-1, 3):
-            tap, hit = clamp_tap((base + j) & 63, newest, count)
+            tap, hit = clamp_tap((base + j) & LINE_MASK, newest, count)
             clamped |= hit
             taps.append(tap)
         for j in range(4):
@@ -646,7 +659,7 @@ class OutLine:
     views: list | None = None
     view_time: int = 0
     clamps: int = 0
-    depth: int = -64
+    depth: int = -256
     span: int = 0
 
 
@@ -678,6 +691,7 @@ class _Log:
         self.fresh = [False, False]
         self.taken = False
         self.lines_logged = [0, 0]
+        self.row_line = [0, 0]
         self.newest_history = [[], []]
         self.has_prev = [False, False]
         self.prev_along = [0, 0]
@@ -720,7 +734,8 @@ class _Log:
     def _store(self, row, line, time, along, yaw, stale):
         if self.has_prev[row]:
             self.lines_logged[row] += (line - self.prev_line[row]) & 63
-        self.newest_history[row].append((time, line, self.lines_logged[row]))
+        self.row_line[row] = (self.row_line[row] + ((line - self.row_line[row]) & 63)) & LINE_MASK
+        self.newest_history[row].append((time, line, self.lines_logged[row], self.row_line[row]))
         self.prev_along[row] = along
         self.prev_yaw[row] = yaw
         self.prev_stale[row] = stale
@@ -739,13 +754,18 @@ class _Log:
         return since is not None and since + latency <= time
 
     def newest(self, row, time, latency):
-        """Newest logged line of a row and the row's count of logged lines, or None."""
+        """Newest logged line of a row, the row's count of logged lines and the newest line
+        in 9 bits (row_line), or None."""
         history = self.newest_history[row]
         for i in range(len(history) - 1, -1, -1):
-            t, line, count = history[i]
+            t, line, count, row_line = history[i]
             if t + latency <= time:
-                return line, count
+                return line, count, row_line
         return None
+
+    def row_line_at(self, row, time, latency):
+        newest = self.newest(row, time, latency)
+        return 0 if newest is None else newest[2]
 
     def entry(self, row, line, time, latency):
         value = None
@@ -782,13 +802,18 @@ class _Band:
         self.occupancy = 0
         self.busy_until = -10 ** 9
         self.current = None
+        self.line = 0
         self.cut = False
         self.pair_line = 0
+        self.pair_line9 = 0
         self.written = 0
+        self.finished = None
         self.newest = 0
         self.count = 0
         self.status_times = [time]
         self.status_values = [(0, 0)]
+        self.held_times = [time]
+        self.held_values = [False]
         self.keep_times = [time]
         self.keep_values = [(0, False, None)]
         self.mem = [[None] * MEM_WORDS for _ in range(STORE_LINES)]
@@ -797,6 +822,19 @@ class _Band:
     def status(self, time):
         i = bisect.bisect_right(self.status_times, time) - 1
         return self.status_values[i]
+
+    def publish(self, time):
+        self.status_times.append(time)
+        self.status_values.append((self.newest, self.count))
+
+    def held(self, time):
+        i = bisect.bisect_right(self.held_times, time) - 1
+        return self.held_values[i]
+
+    def report_held(self, time, value):
+        if value != self.held_values[-1]:
+            self.held_times.append(time)
+            self.held_values.append(value)
 
     def keep(self, time):
         i = bisect.bisect_right(self.keep_times, time) - 1
@@ -856,7 +894,6 @@ class Simulation:
         self.lp_m = 0
         self.lp_n = [None, None]
         self.lp_logged = [None, None]
-        self.keep_lines = None
         self.first_started = False
         self.ever_started = False
         self.lp_line = None
@@ -929,9 +966,8 @@ class Simulation:
             return keep_line, keep_valid
         newest, count = self._views(line, time)[band.index]
         span = min(count - 1, MAX_SPAN)
-        depth = (newest - keep_line) & 63
-        if count > 0 and depth < 32 and depth > span:
-            keep_line = (newest - span) & 63
+        if count > 0 and sdist9(newest - keep_line) > span:
+            keep_line = (newest - span) & LINE_MASK
         return keep_line, keep_valid
 
     def _place_held(self, band, line_number, time):
@@ -950,12 +986,12 @@ class Simulation:
                 return False
             lowest = line.lo[band.index]
             span = min(count - 1, MAX_SPAN)
-            depth = (newest - lowest) & 63
-            if depth >= 32:
+            depth = sdist9(newest - lowest)
+            if depth < 0:
                 lowest = newest
             elif depth > span:
-                lowest = (newest - span) & 63
-            return (line_number - lowest) % STORE_LINES <= (newest - lowest) & 63
+                lowest = (newest - span) & LINE_MASK
+            return (line_number - lowest) % STORE_LINES <= (newest - lowest) & LINE_MASK
         return False
 
     def _read_word(self, line, t, time):
@@ -967,19 +1003,20 @@ class Simulation:
             newest, count = line.views[k]
             if count == 0:
                 raise ModelError("word read from an empty band")
-            line.depth = max(line.depth, sdist6(newest - line.lo[k]))
+            line.depth = max(line.depth, sdist9(newest - line.lo[k]))
             w = (8 * k + t) % MEM_WORDS
             d = line.d[k]
             s = line.s
             base, phases = word_phases(d, s, w)
             stored = []
             for j in range(-1, 3):
-                tap, hit = clamp_tap((base + j) & 63, newest, count)
+                tap, hit = clamp_tap((base + j) & LINE_MASK, newest, count)
                 clamped |= hit
-                index = band.mem[tap % STORE_LINES][w]
-                if index is None:
+                entry = band.mem[tap % STORE_LINES][w]
+                if entry is None:
                     raise ModelError(f"band {k} reads unwritten line {tap} word {w}")
-                if index % 64 != tap:
+                index, number = entry
+                if number != tap:
                     self.foreign_reads += 1
                 stored.append(index)
             key = (k, d, s, w, tuple(stored))
@@ -1085,7 +1122,6 @@ class Simulation:
         self._set_flag(FLAG_BRACKET, time, self.flag_sets_computed)
         self.epochs[-1].lost.append(time)
         self.first_started = False
-        self.keep_lines = None
         for band in self.bands:
             band.keep_times.append(time + self.t.keep_latency)
             band.keep_values.append((0, False, None))
@@ -1108,15 +1144,19 @@ class Simulation:
                 flags |= FLAG_BRACKET
             if log.stale_at(r, n, time, lat) or log.stale_at(r, (n + 1) & 63, time, lat):
                 flags |= FLAG_STALE
-            rows.append((n, rf, yaw_n))
+
+            # entry n in 9 bits, counted down from the row's newest line
+            _, logged, row_line = log.newest(r, time, lat)
+            entry = (row_line - (logged - self.lp_logged[r])) & LINE_MASK
+            rows.append((n, rf, yaw_n, entry))
         slope, saturated = yaw_slope(rows[0][2], snap[REG_YAW_SCALE], rows[0][1].recip,
                                      rows[0][1].exponent)
         if saturated:
             flags |= FLAG_SLOPE
         d = []
         for k in range(4):
-            n, rf, _ = rows[k % 2]
-            d.append(band_position(n, rf.frac, snap[REG_DELAY + k], slope, k))
+            _, rf, _, entry = rows[k % 2]
+            d.append(band_position(entry, rf.frac, snap[REG_DELAY + k], slope, k))
         ends = [window(d[k], slope) for k in range(4)]
         self.lp_line = dict(m=self.lp_m, d=d, s=slope, ends=ends, flags=flags,
                             n=[rows[0][0], rows[1][0]],
@@ -1125,7 +1165,8 @@ class Simulation:
         self._set_flag(flags, time, self.flag_sets_computed)
 
     def _offer_check(self, time):
-        views = [band.status(time - self.t.status_latency) for band in self.bands]
+        seen = time - self.t.status_latency
+        views = [band.status(seen) for band in self.bands]
         if any(count == 0 for _, count in views):
             return "wait"
         lo, hi = zip(*self.lp_line["ends"])
@@ -1133,13 +1174,13 @@ class Simulation:
             for k in range(4):
                 newest, count = views[k]
                 # distance back from the newest line, right for a window ahead too
-                if sdist6(newest - lo[k]) > min(count - 1, MAX_SPAN):
+                if sdist9(newest - lo[k]) > min(count - 1, MAX_SPAN):
                     return "skip"
-        for k in range(4):
+        for k, band in enumerate(self.bands):
             newest = views[k][0]
-            if sdist6(hi[k] - newest) <= 0 or sdist6(newest - lo[k]) >= MAX_SPAN:
+            if sdist9(hi[k] - newest) <= 0 or sdist9(newest - lo[k]) >= MAX_SPAN:
                 continue
-            if self.keep_lines is not None and sdist6(newest - self.keep_lines[k]) >= MAX_SPAN:
+            if self.first_started and band.held(seen):
                 continue
             return "wait"
         return "ready"
@@ -1148,8 +1189,8 @@ class Simulation:
         info = self.lp_line
         views = [band.status(time - self.t.status_latency) for band in self.bands]
         lo, hi = (list(v) for v in zip(*info["ends"]))
-        low = max(sdist6(views[k][0] - lo[k]) for k in range(4))
-        high = min(sdist6(views[k][0] - hi[k]) for k in range(4))
+        low = max(sdist9(views[k][0] - lo[k]) for k in range(4))
+        high = min(sdist9(views[k][0] - hi[k]) for k in range(4))
         flags = info["flags"]
         if low - high > MAX_SPAN:
             flags |= FLAG_SPAN
@@ -1167,7 +1208,6 @@ class Simulation:
         self.first_started = True
         self.line_count = info["m"]
         self.running = True
-        self.keep_lines = lo
         line.view_time = time + self.t.read_latency
         keep_at = time + max(self.t.keep_latency, self.t.read_latency)
         for k, band in enumerate(self.bands):
@@ -1284,6 +1324,7 @@ class Simulation:
             band.pair_state = PAIR_FORWARD if paired else PAIR_DROP
             band.pair_count = 1
             band.pair_line = line_number
+            band.pair_line9 = self._extend(band, line_number, time)
             if not paired:
                 self._set_flag(FLAG_PAIR, time)
         elif band.pair_state == PAIR_IDLE:
@@ -1297,7 +1338,7 @@ class Simulation:
             if band.pair_count == IN_WORDS:
                 band.pair_state = PAIR_IDLE
         if forward:
-            band.pipe.append((time + self.t.in_latency, j, v))
+            band.pipe.append((time + self.t.in_latency, j, v, band.pair_line9))
             band.occupancy += 1
         else:
             band.last_drop = time
@@ -1307,18 +1348,38 @@ class Simulation:
         newest = self.log.newest(band.row, time, 1)
         return newest is not None and (newest[0] - line_number) & 63 >= LAG_DROP
 
+    def _extend(self, band, line_number, time):
+        """A line's number in 9 bits, counted down from its row's newest line by its lag."""
+        newest = self.log.newest(band.row, time, 1)
+        last, _, row_line = newest if newest is not None else (0, 0, 0)
+        return (row_line - ((last - line_number) & 63)) & LINE_MASK
+
+    def _first_hold(self, band, time):
+        """Whether the head of the input buffer is a first word that keep_line holds."""
+        if not band.pipe or band.pipe[0][0] > time:
+            return False
+        _, _, v, line = band.pipe[0]
+        if v != 0:
+            return False
+        keep_line, keep_valid = self._keep(band, time)
+        return keep_valid and (line - keep_line) & LINE_MASK in (MAX_SPAN + 1, MAX_SPAN + 2)
+
     def _write(self, band, time):
         if time < band.busy_until or not band.pipe or band.pipe[0][0] > time:
             return
-        _, j, v = band.pipe[0]
-        line_number = j & 63
-        target = line_number if v == 0 else (band.current if band.current is not None else j) & 63
-        if self._place_held(band, target, time):
+        _, j, v, line = band.pipe[0]
+        if self._place_held(band, line, time):
             band.hold_cycles += 1
             return
+        follows = band.count > 0 and line == (band.newest + 1) & LINE_MASK
         if v == 0:
-            keep_line, keep_valid = self._keep(band, time)
-            if keep_valid and ((line_number - keep_line) & 63) in (MAX_SPAN + 1, MAX_SPAN + 2):
+            if self._first_hold(band, time):
+                band.hold_cycles += 1
+                return
+
+            # A first write that makes a stored line unreadable waits while the band takes
+            # its window snapshot, which would otherwise miss the lower count.
+            if not follows and self.active is not None and self.active.view_time == time:
                 band.hold_cycles += 1
                 return
         band.pipe.popleft()
@@ -1328,25 +1389,41 @@ class Simulation:
             if band.current is not None:
                 band.cut = True
             band.current = j
+            band.line = line
             band.written = 0
+
+            # lines from the one whose place this line takes downwards stop being readable
+            if not follows:
+                count = min(band.count, (band.newest - line) % STORE_LINES)
+                if count != band.count:
+                    band.count = count
+                    band.publish(time + 1)
         if band.current is None or v != band.written:
             raise ModelError(f"band {band.index} word {v} out of order")
-        slot = band.mem[(band.current & 63) % STORE_LINES]
-        slot[2 * v] = band.current
-        slot[2 * v + 1] = band.current
+        slot = band.mem[band.line % STORE_LINES]
+        slot[2 * v] = (band.current, band.line)
+        slot[2 * v + 1] = (band.current, band.line)
         band.written = v + 1
         band.busy_until = time + 2
         if v == IN_WORDS - 1:
-            number = band.current & 63
-            if band.count > 0 and number == (band.newest + 1) & 63 and not band.cut:
+            if follows and not band.cut:
                 band.count = min(63, band.count + 1)
             else:
                 band.count = 1
             band.cut = False
-            band.newest = number
-            band.status_times.append(time + 2)
-            band.status_values.append((band.newest, band.count))
+            band.newest = band.line
+            band.finished = time
+            band.publish(time + 2)
             band.current = None
+
+    def _stale(self, band, time):
+        """Empty the store once its newest line lies 128 lines below its row's newest line."""
+        if band.count == 0 or band.finished == time:
+            return
+        row_line = self.log.row_line_at(band.row, time, 1 + self.t.keep_latency)
+        if (row_line - band.newest) & LINE_MASK >= STALE_LINES:
+            band.count = 0
+            band.publish(time + 1)
 
     # main loop
 
@@ -1401,7 +1478,9 @@ class Simulation:
 
             if active:
                 for band in self.bands:
+                    band.report_held(time + 1, self._first_hold(band, time))
                     self._write(band, time)
+                    self._stale(band, time)
                 for band in self.bands:
                     self._accept(band, time)
                 self._line_param(time)
@@ -1664,7 +1743,7 @@ def cross_check(result):
 
                 def read(number, col, k=k, queued=queued):
                     index = max(j for j in range(len(queued))
-                                if j % 64 == number and queued[j] <= line.start)
+                                if j % 64 == number % 64 and queued[j] <= line.start)
                     return pixel(case.seed, k, index, col, case.invert_odd)
 
                 px, clamped = interpolate_band_line(read, k, line.d[k], line.s, line.hi[k],
