@@ -1002,7 +1002,8 @@ class Simulation:
             band = self.bands[k]
             newest, count = line.views[k]
             if count == 0:
-                raise ModelError("word read from an empty band")
+                raise ModelError(f"band {k} has no readable line at the window snapshot of "
+                                 f"line m={line.m}")
             line.depth = max(line.depth, sdist9(newest - line.lo[k]))
             w = (8 * k + t) % MEM_WORDS
             d = line.d[k]
@@ -1392,7 +1393,7 @@ class Simulation:
             band.line = line
             band.written = 0
 
-            # lines from the one whose place this line takes downwards stop being readable
+            # the line in this memory place and every older one stop being readable
             if not follows:
                 count = min(band.count, (band.newest - line) % STORE_LINES)
                 if count != band.count:
