@@ -3,7 +3,9 @@
 // cycles, after which its credit goes back. The first write of a line waits while the line
 // would push the latest output line's lowest line out of reach, every write waits while it
 // would take the memory place of a line that the output line in flight still reads, and a
-// finished line updates the newest line and the count of consecutive complete lines.
+// finished line updates the newest line and the count of consecutive complete lines. A line
+// that does not follow the newest one first gives up the readable line whose place it takes,
+// and writes only a few cycles later.
 
 module band_write
   import tds_pkg::*;
@@ -14,21 +16,24 @@ module band_write
   // input words and write hold
   input  logic        in_valid,
   input  logic        in_sol,
-  input  logic [5:0]  in_line,
+  input  logic [LINE_BITS-1:0] in_line,
   input  logic [63:0] in_data,
-  input  logic [5:0]  keep_line,
+  input  logic [LINE_BITS-1:0] keep_line,
   input  logic        keep_valid,
-  input  logic [5:0]  window_oldest,
-  input  logic [5:0]  window_newest,
+  input  logic        store_stale,
+  input  logic        line_go,
+  input  logic [LINE_BITS-1:0] window_oldest,
+  input  logic [LINE_BITS-1:0] window_newest,
   input  logic        line_reading,
   input  logic        tap_valid,
   input  logic [3:0][5:0] tap_line,
   input  logic        bist_mode,
   input  logic        bist_hold,
   output logic        in_credit,
+  output logic        write_held,
 
   // line status
-  output logic [5:0]  newest_line,
+  output logic [LINE_BITS-1:0] newest_line,
   output logic [5:0]  line_count,
 
   // port A pins
@@ -42,7 +47,7 @@ module band_write
 
   // buffer
   logic [DEPTH-1:0]        entry_sol;
-  logic [DEPTH-1:0][5:0]   entry_line;
+  logic [DEPTH-1:0][LINE_BITS-1:0] entry_line;
   logic [DEPTH-1:0][63:0]  entry_data;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -50,7 +55,7 @@ module band_write
 
   logic        head_valid;
   logic        head_sol;
-  logic [5:0]  head_line;
+  logic [LINE_BITS-1:0] head_line;
   logic [63:0] head_data;
 
   assign head_valid = fill != '0;
@@ -60,21 +65,29 @@ module band_write
 
   // writer state
   logic       line_open;
-  logic [5:0] line_number;
+  logic [LINE_BITS-1:0] line_number;
   logic [5:0] word_index;
   logic       second_half;
   logic       run_broken;
+  logic       line_follows;
 
   // writer decisions
   logic       starting;
-  logic [5:0] keep_depth;
-  logic [5:0] window_depth;
+  logic [LINE_BITS-1:0] keep_depth;
+  logic [LINE_BITS-1:0] window_depth;
   logic       keep_below;
   logic       keep_above;
-  logic [5:0] hold_line;
-  logic [5:0] keep_distance;
+  logic [LINE_BITS-1:0] hold_line;
+  logic [LINE_BITS-1:0] keep_distance;
   logic       overwrite_hazard;
-  logic [5:0] read_lowest;
+  logic       follows;
+  logic       jump;
+  logic       jump_start;
+  logic       jump_told;
+  logic [2:0] jump_timer;
+  logic       jump_wait;
+  logic [LINE_BITS-1:0] read_lowest;
+  logic [LINE_BITS-1:0] read_depth;
   logic [4:0] place_offset;
   logic       place_hazard;
   logic       tap_hazard;
@@ -94,19 +107,31 @@ module band_write
   // use, and + 32 (after a dropped line) would overwrite its place.
   assign keep_depth = window_newest - keep_line;
   assign window_depth = window_newest - window_oldest;
-  assign keep_below = !keep_depth[5] && keep_depth > window_depth;
-  assign keep_above = keep_depth[5];
+  assign keep_below = !keep_depth[LINE_BITS-1] && keep_depth > window_depth;
+  assign keep_above = keep_depth[LINE_BITS-1];
   assign hold_line = keep_below ? window_oldest : keep_line;
   assign keep_distance = head_line - hold_line;
-  assign overwrite_hazard = keep_valid && (keep_distance == 6'd31 || keep_distance == 6'd32);
+  assign overwrite_hazard = keep_valid && (keep_distance == LINE_BITS'(31) || keep_distance == LINE_BITS'(32));
+
+  // A line that does not follow the newest one takes the memory place of a line that may still
+  // count as readable. The count drops first and the write comes JUMP_CYCLES later, so an output
+  // line that started before the drop has its window's places guarded by the second rule, and
+  // the top has withdrawn a line it offered against the old count before one starts without it.
+  localparam logic [2:0] JUMP_CYCLES = 3'd4;
+
+  assign follows = line_count != '0 && !store_stale && head_line == newest_line + 1'b1;
+  assign jump = starting && line_count != '0 && !follows;
+  assign jump_start = head_valid && !discard && jump && !overwrite_hazard && !jump_told;
+  assign jump_wait = jump && !(jump_told && jump_timer == '0);
 
   // The line in flight reads lines hold_line to the window's newest, or only the newest when
   // its window lies above the store. Lines that came after dropped lines or after a long
   // stall can share a memory place with one of them at any distance, so every write into
   // such a place waits until the reads are done.
   assign read_lowest = keep_above ? window_newest : hold_line;
+  assign read_depth = window_newest - read_lowest;
   assign place_offset = target_line - read_lowest[4:0];
-  assign place_hazard = keep_valid && line_reading && 6'(place_offset) <= window_newest - read_lowest;
+  assign place_hazard = keep_valid && line_reading && LINE_BITS'(place_offset) <= read_depth;
 
   // In the cycle after line_go the window above is already the new line's, while the last
   // tap request of the line before is still on its way to the memories.
@@ -119,7 +144,23 @@ module band_write
 
   // In BIST mode every buffered word is dropped, so the buffer drains and port A stays idle.
   assign discard = head_valid && (bist_mode || (!head_sol && !line_open));
-  assign write_now = head_valid && !discard && !(starting && overwrite_hazard) && !place_hazard && !tap_hazard;
+  assign write_now = head_valid && !discard && !(starting && overwrite_hazard) && !jump_wait && !place_hazard &&
+                     !tap_hazard;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jump_told <= 1'b0;
+      jump_timer <= '0;
+    end else if (bist_mode || (write_now && starting)) begin
+      jump_told <= 1'b0;
+      jump_timer <= '0;
+    end else if (jump_start) begin
+      jump_told <= 1'b1;
+      jump_timer <= JUMP_CYCLES;
+    end else if (jump_timer != '0) begin
+      jump_timer <= jump_timer - 1'b1;
+    end
+  end
   assign pop = discard || (write_now && second_half);
   assign line_finished = write_now && second_half && word_index == 6'd63;
 
@@ -173,6 +214,7 @@ module band_write
       word_index <= '0;
       second_half <= 1'b0;
       run_broken <= 1'b0;
+      line_follows <= 1'b0;
     end else if (bist_mode) begin
       line_open <= 1'b0;
       second_half <= 1'b0;
@@ -185,6 +227,7 @@ module band_write
         line_number <= head_line;
         word_index <= '0;
         run_broken <= line_open;
+        line_follows <= follows;
       end
 
       if (second_half) begin
@@ -198,6 +241,12 @@ module band_write
   end
 
   // newest line and run length
+  // A jump's first word takes the place of the line (newest - head_line) mod 32 below the
+  // newest, so only the lines above that one stay readable.
+  logic [4:0] lines_above_place;
+
+  assign lines_above_place = newest_line[4:0] - head_line[4:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_line <= '0;
@@ -205,13 +254,24 @@ module band_write
     end else if (line_finished) begin
       newest_line <= line_number;
 
-      if (line_number == newest_line + 6'd1 && line_count != '0 && !run_broken) begin
+      if (line_follows && !run_broken) begin
         if (line_count != 6'd63) begin
           line_count <= line_count + 1'b1;
         end
       end else begin
         line_count <= 6'd1;
       end
+    end else if (jump_start && line_count > 6'(lines_above_place)) begin
+      line_count <= 6'(lines_above_place);
+    end
+  end
+
+  // first write held by the first rule
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_held <= 1'b0;
+    end else begin
+      write_held <= head_valid && !discard && starting && overwrite_hazard;
     end
   end
 
