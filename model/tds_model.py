@@ -99,17 +99,21 @@ Timing assumptions
   no idle slot.  A skip takes 3 to 36 cycles.
 * The partition clamps taps against the newest line and line count it holds
   when word 0 of the output line is read, and keeps them for the line.  Its
-  write hold raises keep_line to the oldest line of that same view.  A first
-  write that lowers the line count lowers it from the next cycle, and waits
-  in the cycle in which word 0 is read.
+  write hold raises keep_line to the oldest line of that same view.
+* A first word that does not follow the newest line, in a band whose count
+  is not 0, lowers the count in one cycle without a write (seen from the
+  next cycle) and is written 5 cycles after that cycle at the earliest.
 * A band's newest line, line count and ``write_held`` reach ``line_param``
   after the band status latency.  ``write_held`` is registered from the head
-  of the band's input buffer.
+  of the band's input buffer.  An offered line that has not started is taken
+  back in the cycle after a band first shows count 0.
+* The stale flag of a band is registered from the newest line that
+  ``line_param`` sees and from row_line two cycles after the row start.  The
+  band sees the flag two cycles later, and no longer once its own newest line
+  has changed.
 * The sensor input sees a row's newest logged line, and its 9-bit row_line,
   one cycle after the row start, and the position search sees them after the
-  log write to bracket latency.  A partition sees its row_line for the stale
-  store test one cycle plus the line start to keep_line latency after the
-  row start.
+  log write to bracket latency.
 * ``out_ready`` only delays words; the output FIFO holds 16 words and a word
   is started only with a place reserved for it.
 
@@ -146,8 +150,6 @@ Choices where the block's rules leave a case open
   after it.  Before a row's first entry since reset no word lags.
 * A line's 9-bit number is taken when its sol word is accepted, and its other
   words carry the same number.
-* A first write that does not follow the newest line waits in the cycle of
-  word 0's read also when the count is already 0.
 * The search count of a row grows by the line distance of every entry it
   logs (both lines of a filled start) and falls by one with every step of
   the pointer.  A count of 63 or more is acted on when the search for a line
@@ -186,6 +188,7 @@ S_LIMIT = 21845
 LAG_DROP = 48
 LINE_MASK = 511
 STALE_LINES = 128
+JUMP_CYCLES = 5
 SEARCH_LOST = 63
 SEARCH_RESTART = 47
 PERIOD = 128
@@ -496,8 +499,13 @@ def window(d, s):
     return (first - 1) & LINE_MASK, (last + 2) & LINE_MASK
 
 
+def reach(count):
+    """Lines below the newest one that a band with this line count can read."""
+    return min(max(count - 1, 0), MAX_SPAN)
+
+
 def clamp_tap(tap, newest, count):
-    back = min(count - 1, MAX_SPAN)
+    back = reach(count)
     dist = sdist9(tap - newest)
     if dist > 0:
         return newest, True
@@ -807,11 +815,15 @@ class _Band:
         self.pair_line = 0
         self.pair_line9 = 0
         self.written = 0
-        self.finished = None
+        self.follows = False
+        self.jump_at = None
         self.newest = 0
         self.count = 0
         self.status_times = [time]
         self.status_values = [(0, 0)]
+        self.stale_seen = 0
+        self.stale_times = [time]
+        self.stale_values = [(False, None)]
         self.held_times = [time]
         self.held_values = [False]
         self.keep_times = [time]
@@ -830,6 +842,11 @@ class _Band:
     def held(self, time):
         i = bisect.bisect_right(self.held_times, time) - 1
         return self.held_values[i]
+
+    def stale(self, time):
+        """The spine's stale flag and the newest line it was judged on."""
+        i = bisect.bisect_right(self.stale_times, time) - 1
+        return self.stale_values[i]
 
     def report_held(self, time, value):
         if value != self.held_values[-1]:
@@ -965,8 +982,8 @@ class Simulation:
         if line is None:
             return keep_line, keep_valid
         newest, count = self._views(line, time)[band.index]
-        span = min(count - 1, MAX_SPAN)
-        if count > 0 and sdist9(newest - keep_line) > span:
+        span = reach(count)
+        if sdist9(newest - keep_line) > span:
             keep_line = (newest - span) & LINE_MASK
         return keep_line, keep_valid
 
@@ -982,10 +999,8 @@ class Simulation:
             return False
         if self.next_word < MEM_WORDS or any(r[1] is line for r in self.reads):
             newest, count = self._views(line, time)[band.index]
-            if count == 0:
-                return False
             lowest = line.lo[band.index]
-            span = min(count - 1, MAX_SPAN)
+            span = reach(count)
             depth = sdist9(newest - lowest)
             if depth < 0:
                 lowest = newest
@@ -1001,9 +1016,6 @@ class Simulation:
         for k in range(4):
             band = self.bands[k]
             newest, count = line.views[k]
-            if count == 0:
-                raise ModelError(f"band {k} has no readable line at the window snapshot of "
-                                 f"line m={line.m}")
             line.depth = max(line.depth, sdist9(newest - line.lo[k]))
             w = (8 * k + t) % MEM_WORDS
             d = line.d[k]
@@ -1168,14 +1180,14 @@ class Simulation:
     def _offer_check(self, time):
         seen = time - self.t.status_latency
         views = [band.status(seen) for band in self.bands]
-        if any(count == 0 for _, count in views):
+        if any(count == 0 or band.stale(time)[0] for (_, count), band in zip(views, self.bands)):
             return "wait"
         lo, hi = zip(*self.lp_line["ends"])
         if not self.first_started:
             for k in range(4):
                 newest, count = views[k]
                 # distance back from the newest line, right for a window ahead too
-                if sdist9(newest - lo[k]) > min(count - 1, MAX_SPAN):
+                if sdist9(newest - lo[k]) > reach(count):
                     return "skip"
         for k, band in enumerate(self.bands):
             newest = views[k][0]
@@ -1220,6 +1232,9 @@ class Simulation:
         self._begin(time)
 
     def _line_param(self, time):
+        # an offer not yet taken goes back to the test once a band shows count 0
+        if self.lp_state == "offered" and any(band.status(time - 1)[1] == 0 for band in self.bands):
+            self.lp_state = "check"
         for _ in range(4):
             state = self.lp_state
             if state == "begin" and time >= self.lp_begin_at:
@@ -1365,24 +1380,38 @@ class Simulation:
         keep_line, keep_valid = self._keep(band, time)
         return keep_valid and (line - keep_line) & LINE_MASK in (MAX_SPAN + 1, MAX_SPAN + 2)
 
+    def _follows(self, band, line, time):
+        """Whether a line continues the band's run of consecutive lines."""
+        if band.count == 0 or line != (band.newest + 1) & LINE_MASK:
+            return False
+        stale, judged = band.stale(time - 2)
+        return not (stale and judged == band.newest)
+
     def _write(self, band, time):
         if time < band.busy_until or not band.pipe or band.pipe[0][0] > time:
             return
         _, j, v, line = band.pipe[0]
-        if self._place_held(band, line, time):
-            band.hold_cycles += 1
-            return
-        follows = band.count > 0 and line == (band.newest + 1) & LINE_MASK
-        if v == 0:
-            if self._first_hold(band, time):
+        follows = v == 0 and self._follows(band, line, time)
+
+        # jump: the line in this memory place and every older one stop being readable first
+        if v == 0 and not follows and (band.count > 0 or band.jump_at is not None):
+            if band.jump_at is None:
+                band.hold_cycles += 1
+                if self._first_hold(band, time):
+                    return
+                band.jump_at = time
+                count = min(band.count, (band.newest - line) % STORE_LINES)
+                if count != band.count:
+                    band.count = count
+                    band.publish(time + 1)
+                return
+            if time < band.jump_at + JUMP_CYCLES:
                 band.hold_cycles += 1
                 return
 
-            # A first write that makes a stored line unreadable waits while the band takes
-            # its window snapshot, which would otherwise miss the lower count.
-            if not follows and self.active is not None and self.active.view_time == time:
-                band.hold_cycles += 1
-                return
+        if self._place_held(band, line, time) or (v == 0 and self._first_hold(band, time)):
+            band.hold_cycles += 1
+            return
         band.pipe.popleft()
         band.occupancy -= 1
         self.last_activity = time
@@ -1391,14 +1420,9 @@ class Simulation:
                 band.cut = True
             band.current = j
             band.line = line
+            band.follows = follows
+            band.jump_at = None
             band.written = 0
-
-            # the line in this memory place and every older one stop being readable
-            if not follows:
-                count = min(band.count, (band.newest - line) % STORE_LINES)
-                if count != band.count:
-                    band.count = count
-                    band.publish(time + 1)
         if band.current is None or v != band.written:
             raise ModelError(f"band {band.index} word {v} out of order")
         slot = band.mem[band.line % STORE_LINES]
@@ -1407,24 +1431,31 @@ class Simulation:
         band.written = v + 1
         band.busy_until = time + 2
         if v == IN_WORDS - 1:
-            if follows and not band.cut:
+            if band.follows and not band.cut:
                 band.count = min(63, band.count + 1)
             else:
                 band.count = 1
             band.cut = False
             band.newest = band.line
-            band.finished = time
             band.publish(time + 2)
             band.current = None
 
     def _stale(self, band, time):
-        """Empty the store once its newest line lies 128 lines below its row's newest line."""
-        if band.count == 0 or band.finished == time:
-            return
-        row_line = self.log.row_line_at(band.row, time, 1 + self.t.keep_latency)
-        if (row_line - band.newest) & LINE_MASK >= STALE_LINES:
-            band.count = 0
-            band.publish(time + 1)
+        """Flag a store whose newest line lies 128 lines below its row's newest line.
+
+        The flag is judged on the newest line that line_param sees and holds until that
+        line changes.
+        """
+        newest = band.status(time - self.t.status_latency)[0]
+        value = band.stale_values[-1]
+        if newest != band.stale_seen:
+            value = (False, None)
+        elif (self.log.row_line_at(band.row, time, 2) - newest) & LINE_MASK >= STALE_LINES:
+            value = (True, newest)
+        band.stale_seen = newest
+        if value != band.stale_values[-1]:
+            band.stale_times.append(time + 1)
+            band.stale_values.append(value)
 
     # main loop
 
