@@ -117,10 +117,13 @@ module band_write
   // count as readable. The count drops first and the write comes JUMP_CYCLES later, so an output
   // line that started before the drop has its window's places guarded by the second rule, and
   // the top has withdrawn a line it offered against the old count before one starts without it.
+  // A line taken in the last cycle before the withdrawal reaches line_go here 4 cycles after the
+  // drop and guards its places from the next cycle on, the first in which the write may come. The
+  // wait also holds when the drop leaves the count at 0.
   localparam logic [2:0] JUMP_CYCLES = 3'd4;
 
   assign follows = line_count != '0 && !store_stale && head_line == newest_line + 1'b1;
-  assign jump = starting && line_count != '0 && !follows;
+  assign jump = starting && (line_count != '0 || jump_told) && !follows;
   assign jump_start = head_valid && !discard && jump && !overwrite_hazard && !jump_told;
   assign jump_wait = jump && !(jump_told && jump_timer == '0);
 
