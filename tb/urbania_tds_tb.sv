@@ -3463,7 +3463,7 @@ module urbania_tds_tb;
 
   function automatic void add_state(ref band_state_t states [$], int unsigned newest, int count);
     band_state_t state;
-    if (count < 1)
+    if (count < 0)
       return;
     foreach (states[i])
       if (states[i].newest == newest && states[i].count == count)
@@ -3475,8 +3475,8 @@ module urbania_tds_tb;
 
   // A first word written after newest that is not newest + 1 takes the memory place of a line
   // (newest - line) mod 32 lines down, and the count shrinks to that. Any line whose sol word
-  // was handed over before line_go may have done so. A count of 0 leaves nothing to read, and no
-  // line may start on it.
+  // was handed over before line_go may have done so. A line taken just before the offer is
+  // withdrawn may start on a count of 0, and it then reads the newest line alone.
   function automatic void add_states(int k, int unsigned newest, longint go_to, ref band_state_t states [$]);
     int counts [2];
     counts[0] = run_length(k, newest, 1'b1);
@@ -3574,7 +3574,7 @@ module urbania_tds_tb;
         int first_miss;
         int got_first;
         longint oldest;
-        oldest = longint'(states[s].newest) - (states[s].count - 1 < 30 ? states[s].count - 1 : 30);
+        oldest = longint'(states[s].newest) - (states[s].count < 1 ? 0 : states[s].count - 1 < 30 ? states[s].count - 1 : 30);
         misses = 0;
         first_miss = -1;
         for (int c = 0; c < 512; c++)
@@ -4013,6 +4013,203 @@ module urbania_tds_tb;
              exact_clamped - clamped);
   endtask
 
+  // Line F of the phases below lies 32 lines above the bands' newest line N, so its first word
+  // drops every band's count to 0. The monitor reads the block's own signals only to time the
+  // phases and to name the case that each one reached. The lines themselves are judged at the
+  // output. A take reaches the bands' line_go 2 cycles later, so a line taken from 2 cycles before
+  // the drop on starts on a count of 0.
+  localparam int PLACE_HELD = 0;
+  localparam int PLACE_LATE = 1;
+
+  bit race_armed = 1'b0;
+  longint race_drop = -1;
+  longint race_offer = -1;
+  longint race_take = -1;
+  bit race_take_empty = 1'b0;
+  longint race_withdrawn = -1;
+  bit race_was_ready = 1'b0;
+  bit race_was_taken = 1'b0;
+  string race_hits [3][$];
+
+  always @(negedge clk)
+    if (race_armed) begin
+      bit empty;
+      #(clk_period_ns * 0.25 * 1ns);
+      empty = dut.u_band0.u_write.line_count == '0 || dut.u_band1.u_write.line_count == '0
+              || dut.u_band2.u_write.line_count == '0 || dut.u_band3.u_write.line_count == '0;
+      if (empty && race_drop < 0)
+        race_drop = cycle;
+      if (race_take >= 0 && cycle == race_take + 2)
+        race_take_empty = empty;
+      if (dut.line_ready && !race_was_ready && race_take < 0)
+        race_offer = cycle;
+      if (dut.line_taken && race_take < 0)
+        race_take = cycle;
+      if (race_was_ready && !race_was_taken && !dut.line_ready && race_withdrawn < 0)
+        race_withdrawn = cycle - 1;
+      race_was_ready = dut.line_ready;
+      race_was_taken = dut.line_taken;
+    end
+
+  function automatic void race_arm();
+    race_drop = -1;
+    race_offer = -1;
+    race_take = -1;
+    race_take_empty = 1'b0;
+    race_withdrawn = -1;
+    race_was_ready = 1'b0;
+    race_was_taken = 1'b0;
+    race_armed = 1'b1;
+  endfunction
+
+  // Traffic as in the left-out phases. Line m + 1 (taps N - 3 to N) is the last whose window the
+  // bands can fill, and the sensors leave out N + 1 to N + 31 while the rows go on, so that F = N + 32
+  // takes the memory place of N. In a held phase the output stalls with line m + 1 offered and
+  // no credit left for its word 0, and out_ready rises at cycle shift of F's line period, F being
+  // queued at cycle 48. In a late phase the sensors hold N back until F is queued, so that line
+  // m + 1 is found and taken as N is stored, and F's first word follows N's last by shift cycles.
+  //
+  // A line taken before the drop reads its window, guarded by the second hold rule. One taken
+  // within 2 cycles before the drop or in the cycle after it starts on a count of 0 and reads N
+  // alone, and F's first write must wait until the line guards N's place. One offered but not
+  // taken is withdrawn and reads F once it is stored. Every line is judged exactly and m must go
+  // on by one.
+  task automatic newest_place_phase(int mode, int shift);
+    localparam int LEFT_OUT = 31;
+    localparam int AFTER_LINES = 6;
+    int unsigned gap_low;
+    int unsigned newest;
+    int unsigned resumed;
+    longint offered_m;
+    longint started;
+    longint take;
+    bit all;
+    string name;
+    string hit;
+
+    name = mode == PLACE_HELD ? $sformatf("%0d lines left out, output held until cycle %0d of line F", LEFT_OUT, shift)
+                              : $sformatf("%0d lines left out, newest line late, line F %0d cycles after it", LEFT_OUT, shift);
+    exact_traffic(name, PERIOD_CYCLES * 5 / 4, 6, 0);
+    exact_rule = "Line store and windows";
+    exact_in_order = 1'b1;
+    gap_low = traffic_first + 25;
+    newest = gap_low - 1;
+    resumed = gap_low + LEFT_OUT;
+    offered_m = longint'(newest) - exact_origin - 2;
+    leave_low = gap_low;
+    leave_high = resumed - 1;
+    leave_bands = 4'hF;
+    wait_traffic_cycle(newest - 1, 0);
+    if (exact_judged < 10)
+      fail($sformatf("%0d output lines judged before line %0d, expected 10 or more", exact_judged, newest % 64));
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+
+    if (mode == PLACE_HELD) begin
+      // 16 words of line m left, the FIFO's depth
+      started = cycle;
+      while (!(current_m() == offered_m - 1 && phase_word_index == LINE_WORDS - 16)) begin
+        if (exact_last_m >= offered_m - 1 || cycle - started > longint'(gap_low - traffic_first + 4) * traffic_period) begin
+          fail($sformatf("output line m=%0d did not reach its word %0d before line %0d was due", offered_m - 1,
+                         LINE_WORDS - 16, newest % 64));
+          return;
+        end
+        tick();
+      end
+      out_hold_until = cycle + longint'(LEFT_OUT + 4) * traffic_period;
+      race_arm();
+      wait_traffic_cycle(resumed, shift);
+      out_hold_until = cycle;
+    end
+    else begin
+      wait_traffic_cycle(newest, 0);
+      sensor_pause = 1'b1;
+      wait_traffic_cycle(resumed, 49);
+      race_arm();
+      sensor_pause = 1'b0;
+      if (shift > 0) begin
+        started = cycle;
+        do begin
+          all = 1'b1;
+          for (int k = 0; k < 4; k++)
+            if (word_pointer[k] == 0)
+              all = 1'b0;
+          tick();
+        end while (!all && cycle - started < traffic_period);
+        sensor_pause = 1'b1;
+        do begin
+          all = 1'b1;
+          for (int k = 0; k < 4; k++)
+            if (!line_whole(k, newest, 1'b0))
+              all = 1'b0;
+          tick();
+        end while (!all && cycle - started < 2 * traffic_period);
+        repeat (shift - 1)
+          tick();
+        sensor_pause = 1'b0;
+      end
+    end
+
+    wait_judged(offered_m + AFTER_LINES, AFTER_LINES + LEFT_OUT + 8, exact_rule);
+    race_armed = 1'b0;
+    exact_flags(exact_rule);
+
+    // which case the phase reached
+    take = race_take - race_drop;
+    if (race_drop < 0 || race_take < 0)
+      hit = "no count drop or no take seen";
+    else if (race_withdrawn >= 0)
+      hit = $sformatf("offer withdrawn %0d cycles after the drop, taken %0d after it", race_withdrawn - race_drop, take);
+    else if (race_take_empty)
+      hit = $sformatf("taken with count 0, %0d cycles after the drop and offered %0d after it", take,
+                      race_offer - race_drop);
+    else if (take < 0)
+      hit = $sformatf("started before the drop, taken %0d cycles ahead of it", -take);
+    else
+      hit = $sformatf("taken %0d cycles after the drop on a count above 0", take);
+    if (race_drop >= 0 && race_take >= 0) begin
+      if (race_withdrawn >= 0)
+        race_hits[0].push_back(name);
+      if (race_take_empty)
+        race_hits[1].push_back(name);
+      if (!race_take_empty && take < 0 && take >= -8)
+        race_hits[2].push_back(name);
+    end
+    $display("bench: line m=%0d (lines %0d to %0d), line %0d into the place of %0d: %s; %0d output lines judged exactly, %0d clamped",
+             offered_m, (newest - 3) % 64, newest % 64, resumed % 64, newest % 64, hit, exact_judged, exact_clamped);
+  endtask
+
+  // The first phase of each kind starts the line well before the drop and gives the offset of
+  // its take. The others aim at a take 3 cycles before the drop, at each cycle from 2 before to 1
+  // after, and at a withdrawal, and the late ones at an offer and take 2 to 4 cycles after it.
+  task automatic newest_place_sweep();
+    localparam int HELD_FIRST = 40;
+    localparam int LATE_FIRST = 30;
+    int held_targets [] = '{-3, -2, -1, 0, 1, 3};
+    int late_targets [] = '{2, 3, 4};
+    int base;
+    string cases [3] = '{"offer withdrawn", "taken with count 0", "started before the drop"};
+
+    foreach (race_hits[i])
+      race_hits[i].delete();
+    newest_place_phase(PLACE_HELD, HELD_FIRST);
+    if (race_take >= 0 && race_drop >= 0) begin
+      base = int'(race_take - race_drop) - HELD_FIRST;
+      foreach (held_targets[i])
+        newest_place_phase(PLACE_HELD, held_targets[i] - base);
+    end
+    newest_place_phase(PLACE_LATE, LATE_FIRST);
+    if (race_take >= 0 && race_drop >= 0) begin
+      base = int'(race_take - race_drop) + LATE_FIRST;
+      foreach (late_targets[i])
+        newest_place_phase(PLACE_LATE, base - late_targets[i]);
+    end
+    for (int i = 0; i < 3; i++) begin
+      $display("bench: %s in %0d phases", cases[i], race_hits[i].size());
+      foreach (race_hits[i][j])
+        $display("bench:   %s", race_hits[i][j]);
+    end
+  endtask
+
   // Random pixels at one line per 320 cycles, each sensor word after three idle cycles, so that a
   // line arrives over most of its period. out_ready falls for STALL_FIRST line periods, rises for
   // HIGH_PERIODS, and so on, each stall one line period longer. After a stall the first line that
@@ -4367,6 +4564,7 @@ module urbania_tds_tb;
       left_out_phase(27);
       left_out_phase(28);
       overwrite_phase();
+      newest_place_sweep();
       stale_store_phase(0);
       stale_store_phase(40);
       stall_series_phase();
