@@ -829,7 +829,8 @@ hold_line) mod 512 is 31 or 32, and ``write_held`` is high in the next cycle
 while it does. hold_line is ``keep_line``, raised to the band's
 oldest readable line newest_line - min(line_count - 1, 30), with all three as
 the band saw them at ``line_go``. A ``keep_line`` above that newest line stays
-hold_line. Any write also waits, while the output line in flight has memory
+hold_line, and so does any ``keep_line`` when ``line_count`` was 0 at
+``line_go``. Any write also waits, while the output line in flight has memory
 words left to read, if its line's memory place (line mod 32) holds one of the
 lines that the output line reads: hold_line up to newest_line at ``line_go``, or
 that newest line alone when ``keep_line`` lies above it. The buffer then fills

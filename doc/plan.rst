@@ -155,10 +155,14 @@ drop has its window's places guarded by the second rule of "Write hold", and
 one that starts after it clamps against the lower count.
 
 When L lies a multiple of 32 lines above the newest line, the count drops to 0.
-An output line that has been offered to ``stitch_out`` but not yet taken is then
-taken back and judged again, since that band now holds no readable line. The 5
-cycles cover the path from the band's count to the withdrawal, so a line that
-is taken meanwhile still finds the newest line intact.
+``line_param`` judges the bands on counts that are a few cycles old, so it
+makes no offer while any band's count stands at 0, and an output line that has
+been offered to ``stitch_out`` but not yet taken is taken back and judged
+again. The 5 cycles cover the path from the band's count to the withdrawal, so
+a line that is taken meanwhile still finds the newest line intact. Such a line
+starts on an empty window, reads the newest line alone, and keeps its own lowest
+tap as hold_line (see "Write hold"), so line L is written once its reads are
+done.
 
 The sensors number their lines modulo 64. Inside the block line numbers are 9
 bits wide, counted on from each row's log. The spine keeps ``row_line``, the
@@ -267,7 +271,9 @@ band: its lo_k (keep_line), raised to the band's oldest readable line newest -
 min(line_count - 1, 30), with all three as the band saw them at ``line_go``,
 since a lower tap is clamped to that line. Both lines are compared by their
 distance below that newest line, so a keep_line above the store (a window that
-lies ahead of the stored lines) stays hold_line. Holding at 31 keeps the newest
+lies ahead of the stored lines) stays hold_line. A line that started on an empty
+window keeps its keep_line too, since the line that emptied the window must
+still be written. Holding at 31 keeps the newest
 line at hold_line + 30, so hold_line can still be read. A distance of 32 arises
 when line hold_line + 31 was dropped, and line L would then overwrite hold_line
 itself. While the write waits the input buffer fills, the credits stop and the
@@ -1459,8 +1465,10 @@ than the RTL's author, and tests the partitions where they stand.
        sensors paused through stalls longer than the log that resume close
        to their row, a series of such stalls at one line per 320 cycles, and
        512 left-out lines, whose next line comes round to the number after
-       the bands' stale newest line, each judged line by line against the
-       stored lines with exact clamping
+       the bands' stale newest line, and 31 left-out lines, whose next line
+       takes the newest line's place, with the line start swept around the
+       count's drop to 0, each judged line by line against the stored lines
+       with exact clamping
    * - ``reset_core``
      - Core reset alone in mid-traffic, a register access in the first cycle
        after it

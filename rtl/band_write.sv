@@ -24,6 +24,7 @@ module band_write
   input  logic        line_go,
   input  logic [LINE_BITS-1:0] window_oldest,
   input  logic [LINE_BITS-1:0] window_newest,
+  input  logic        window_empty,
   input  logic        line_reading,
   input  logic        tap_valid,
   input  logic [3:0][5:0] tap_line,
@@ -101,13 +102,14 @@ module band_write
   assign starting = head_sol && !second_half;
 
   // The output line reads no line below its window's oldest, so a lowest tap below it counts
-  // as that line. Both are measured down from the window's newest line, as it stood at
+  // as that line. A line that started on an empty window (a jump into the newest line's place
+  // after the line was taken) keeps its own lowest tap, since the jump line must still come. Both are measured down from the window's newest line, as it stood at
   // line_go, because keep_line may lie above the store and the window's oldest line up to 30
   // below it. Storing hold_line + 31 would push hold_line out of the 31 lines that taps may
   // use, and + 32 (after a dropped line) would overwrite its place.
   assign keep_depth = window_newest - keep_line;
   assign window_depth = window_newest - window_oldest;
-  assign keep_below = !keep_depth[LINE_BITS-1] && keep_depth > window_depth;
+  assign keep_below = !window_empty && !keep_depth[LINE_BITS-1] && keep_depth > window_depth;
   assign keep_above = keep_depth[LINE_BITS-1];
   assign hold_line = keep_below ? window_oldest : keep_line;
   assign keep_distance = head_line - hold_line;

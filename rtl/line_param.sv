@@ -719,18 +719,21 @@ module line_param
 
   assign eval_decide = (state == EVAL) && (eval_fill == 4'd7);
 
-  // A band whose store a jump has emptied since the line was found takes the offer back, before
-  // the band writes into the place of its newest line.
+  // The tests above read each band's count several cycles back. A band whose store a jump has
+  // emptied since then stops the offer, or takes it back, before the band writes into the place
+  // of its newest line.
+  logic count_zero;
   logic withdraw;
 
   always_comb begin
-    withdraw = 1'b0;
+    count_zero = 1'b0;
     for (int k = 0; k < BANDS; k++)
-      withdraw = withdraw | (line_count[6*k +: 6] == 6'd0);
-    withdraw = withdraw && (state == READY) && !line_taken;
+      count_zero = count_zero | (line_count[6*k +: 6] == 6'd0);
   end
+
+  assign withdraw = count_zero && (state == READY) && !line_taken;
   assign eval_skip = eval_decide && !started && !any_empty && any_below;
-  assign eval_start = eval_decide && !eval_skip && all_ready && !bist_mode;
+  assign eval_start = eval_decide && !eval_skip && all_ready && !count_zero && !bist_mode;
 
   // A found line that waits for its bands is given up once a search has fallen 63 lines behind,
   // because the bands may be holding their writes for it and it would then wait for good. The

@@ -30,6 +30,7 @@ module shift_gen
   output logic            tap_clamped,
   output logic [LINE_BITS-1:0] window_oldest,
   output logic [LINE_BITS-1:0] window_newest,
+  output logic            window_empty,
   output logic            line_reading
 );
 
@@ -57,6 +58,7 @@ module shift_gen
   logic [SHIFT_BITS-1:0] wrap_step;
   logic [LINE_BITS-1:0]  newest_snapshot;
   logic [LINE_BITS-1:0]  oldest_snapshot;
+  logic                  empty_snapshot;
 
   tds_clock_gate u_parameter_gate (
     .clk        (clk),
@@ -72,11 +74,13 @@ module shift_gen
       wrap_step <= '0;
       newest_snapshot <= '0;
       oldest_snapshot <= '0;
+      empty_snapshot <= 1'b0;
     end else begin
       slope <= line_s;
       wrap_step <= (slope_now << 2) - (slope_now << 9);
       newest_snapshot <= newest_line;
       oldest_snapshot <= newest_line - LINE_BITS'(span);
+      empty_snapshot <= line_count == '0;
     end
   end
 
@@ -135,6 +139,7 @@ module shift_gen
   assign word_line = slope[15] ? rounded[3][LINE_BITS+3:4] : rounded[0][LINE_BITS+3:4];
   assign window_oldest = oldest_snapshot;
   assign window_newest = newest_snapshot;
+  assign window_empty = empty_snapshot;
 
   // taps clamped into the window
   logic [3:0][LINE_BITS-1:0] candidate;

@@ -119,6 +119,7 @@ module tds_band
   logic        bist_hold;
   logic [LINE_BITS-1:0] window_oldest;
   logic [LINE_BITS-1:0] window_newest;
+  logic        window_empty;
   logic        line_reading;
   logic [3:0]  write_enable;
   logic [9:0]  write_address;
@@ -137,6 +138,7 @@ module tds_band
     .line_go      (line_go_reg),
     .window_oldest(window_oldest),
     .window_newest(window_newest),
+    .window_empty (window_empty),
     .line_reading (line_reading),
     .tap_valid    (tap_valid),
     .tap_line     (tap_line),
@@ -170,6 +172,7 @@ module tds_band
     .tap_clamped(tap_clamped),
     .window_oldest(window_oldest),
     .window_newest(window_newest),
+    .window_empty(window_empty),
     .line_reading(line_reading)
   );
 
