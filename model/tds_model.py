@@ -99,14 +99,16 @@ Timing assumptions
   no idle slot.  A skip takes 3 to 36 cycles.
 * The partition clamps taps against the newest line and line count it holds
   when word 0 of the output line is read, and keeps them for the line.  Its
-  write hold raises keep_line to the oldest line of that same view.
+  write hold raises keep_line to the oldest line of that same view, unless
+  the view's count is 0.
 * A first word that does not follow the newest line, in a band whose count
   is not 0, lowers the count in one cycle without a write (seen from the
   next cycle) and is written 5 cycles after that cycle at the earliest.
 * A band's newest line, line count and ``write_held`` reach ``line_param``
   after the band status latency.  ``write_held`` is registered from the head
-  of the band's input buffer.  An offered line that has not started is taken
-  back in the cycle after a band first shows count 0.
+  of the band's input buffer.  From the cycle after a band first shows
+  count 0, and for as long as it does, no line is offered, and an offered
+  line that has not started is taken back.
 * The stale flag of a band is registered from the newest line that
   ``line_param`` sees and from row_line two cycles after the row start.  The
   band sees the flag two cycles later, and no longer once its own newest line
@@ -976,12 +978,16 @@ class Simulation:
         """Line that band holds its writes against, and whether it holds at all.
 
         This is keep_line raised to the oldest line that the started output line can read
-        in the band, since a tap below that line is clamped to it.
+        in the band, since a tap below that line is clamped to it.  A line that started on
+        an empty window keeps keep_line, because the jump line that emptied the window
+        takes the newest line's place and must still be written.
         """
         keep_line, keep_valid, line = band.keep(time)
         if line is None:
             return keep_line, keep_valid
         newest, count = self._views(line, time)[band.index]
+        if count == 0:
+            return keep_line, keep_valid
         span = reach(count)
         if sdist9(newest - keep_line) > span:
             keep_line = (newest - span) & LINE_MASK
@@ -990,9 +996,10 @@ class Simulation:
     def _place_held(self, band, line_number, time):
         """Whether a write of line_number waits for the output line in flight.
 
-        The line in flight reads the band's lines from the raised keep_line up to the
-        newest line of its view, or only that newest line when keep_line lies above it,
-        and every write into the memory place of one of them waits until its reads are done.
+        The line in flight reads the band's lines from hold_line (keep_line, raised as in
+        ``_keep``) up to the newest line of its view, or only that newest line when keep_line
+        lies above it, and every write into the memory place of one of them waits until its
+        reads are done.
         """
         line = self.active
         if line is None or time < line.view_time:
@@ -1004,7 +1011,7 @@ class Simulation:
             depth = sdist9(newest - lowest)
             if depth < 0:
                 lowest = newest
-            elif depth > span:
+            elif depth > span and count != 0:
                 lowest = (newest - span) & LINE_MASK
             return (line_number - lowest) % STORE_LINES <= (newest - lowest) & LINE_MASK
         return False
@@ -1177,6 +1184,10 @@ class Simulation:
                             position=list(self.lp_pos))
         self._set_flag(flags, time, self.flag_sets_computed)
 
+    def _count_zero(self, time):
+        """Whether line_param sees a band at count 0, one cycle after the band shows it."""
+        return any(band.status(time - 1)[1] == 0 for band in self.bands)
+
     def _offer_check(self, time):
         seen = time - self.t.status_latency
         views = [band.status(seen) for band in self.bands]
@@ -1195,6 +1206,11 @@ class Simulation:
                 continue
             if self.first_started and band.held(seen):
                 continue
+            return "wait"
+
+        # The tests above see counts a few cycles old, so a band that a jump has just
+        # emptied stops the offer.
+        if self._count_zero(time):
             return "wait"
         return "ready"
 
@@ -1233,7 +1249,7 @@ class Simulation:
 
     def _line_param(self, time):
         # an offer not yet taken goes back to the test once a band shows count 0
-        if self.lp_state == "offered" and any(band.status(time - 1)[1] == 0 for band in self.bands):
+        if self.lp_state == "offered" and self._count_zero(time):
             self.lp_state = "check"
         for _ in range(4):
             state = self.lp_state
