@@ -405,16 +405,16 @@ has come back within its limit; no run covers that sequence.
 Resampling
 ==========
 
-The top sends every band a line position D (line number mod 64 with 12
-fraction bits, 18 bits) and a slope S (signed 16 bits, in 2^-20 line per
+The top sends every band a line position D (9-bit line number with 12
+fraction bits, 21 bits) and a slope S (signed 16 bits, in 2^-20 line per
 column). ``shift_gen`` works in 2^-20 line:
 
-* x(c) = D * 256 + S * c (mod 2^26) for column c from 0 to 511,
-* r(c) = ((x(c) + 2^15) >> 16) mod 1024, the shift rounded to sixteenths,
+* x(c) = D * 256 + S * c (mod 2^29) for column c from 0 to 511,
+* r(c) = ((x(c) + 2^15) >> 16) mod 8192, the shift rounded to sixteenths,
 * for memory word w, the lower-shift column c_low is 4w when S >= 0 and 4w + 3
-  when S < 0, and i_w = floor(r(c_low) / 16) mod 64,
-* ph(c) = (r(c) - 16 * i_w) mod 1024 is the phase of column c in word w,
-* the taps are lines i_w - 1, i_w, i_w + 1 and i_w + 2 (mod 64).
+  when S < 0, and i_w = floor(r(c_low) / 16) mod 512,
+* ph(c) = (r(c) - 16 * i_w) mod 8192 is the phase of column c in word w,
+* the taps are lines i_w - 1, i_w, i_w + 1 and i_w + 2 (mod 512).
 
 Within a word the shift moves away from c_low by at most three columns times
 ``|S|``. The top saturates ``|S|`` at 21,845, the largest integer below
