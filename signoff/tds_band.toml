@@ -28,7 +28,7 @@ sdc = ["constraints/tds_band.bist.sdc"]
 # Partition ports: every one is registered on both sides of the edge, so the top's
 # register and the spine wire may take 2.5 ns of each cycle.
 [[timing.port]]
-name = ["in_*", "keep_*", "line_*", "word_go", "band_index*", "bist_*", "test_*", "newest_line*", "pix_*", "clamp_hit"]
+name = ["in_*", "keep_*", "line_*", "word_go", "band_index*", "bist_*", "test_*", "newest_line*", "pix_*", "clamp_hit", "store_stale", "write_held"]
 modes = ["func", "bist", "shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]

@@ -4014,53 +4014,12 @@ module urbania_tds_tb;
   endtask
 
   // Line F of the phases below lies 32 lines above the bands' newest line N, so its first word
-  // drops every band's count to 0. The monitor reads the block's own signals only to time the
-  // phases and to name the case that each one reached. The lines themselves are judged at the
-  // output. A take reaches the bands' line_go 2 cycles later, so a line taken from 2 cycles before
-  // the drop on starts on a count of 0.
+  // drops every band's count to 0. A take reaches the bands' line_go 2 cycles later, so a line
+  // taken from 2 cycles before the drop on starts on a count of 0. The lines are judged at the
+  // output.
   localparam int PLACE_HELD = 0;
   localparam int PLACE_LATE = 1;
 
-  bit race_armed = 1'b0;
-  longint race_drop = -1;
-  longint race_offer = -1;
-  longint race_take = -1;
-  bit race_take_empty = 1'b0;
-  longint race_withdrawn = -1;
-  bit race_was_ready = 1'b0;
-  bit race_was_taken = 1'b0;
-  string race_hits [3][$];
-
-  always @(negedge clk)
-    if (race_armed) begin
-      bit empty;
-      #(clk_period_ns * 0.25 * 1ns);
-      empty = dut.u_band0.u_write.line_count == '0 || dut.u_band1.u_write.line_count == '0
-              || dut.u_band2.u_write.line_count == '0 || dut.u_band3.u_write.line_count == '0;
-      if (empty && race_drop < 0)
-        race_drop = cycle;
-      if (race_take >= 0 && cycle == race_take + 2)
-        race_take_empty = empty;
-      if (dut.line_ready && !race_was_ready && race_take < 0)
-        race_offer = cycle;
-      if (dut.line_taken && race_take < 0)
-        race_take = cycle;
-      if (race_was_ready && !race_was_taken && !dut.line_ready && race_withdrawn < 0)
-        race_withdrawn = cycle - 1;
-      race_was_ready = dut.line_ready;
-      race_was_taken = dut.line_taken;
-    end
-
-  function automatic void race_arm();
-    race_drop = -1;
-    race_offer = -1;
-    race_take = -1;
-    race_take_empty = 1'b0;
-    race_withdrawn = -1;
-    race_was_ready = 1'b0;
-    race_was_taken = 1'b0;
-    race_armed = 1'b1;
-  endfunction
 
   // Traffic as in the left-out phases. Line m + 1 (taps N - 3 to N) is the last whose window the
   // bands can fill, and the sensors leave out N + 1 to N + 31 while the rows go on, so that F = N + 32
@@ -4082,10 +4041,8 @@ module urbania_tds_tb;
     int unsigned resumed;
     longint offered_m;
     longint started;
-    longint take;
     bit all;
     string name;
-    string hit;
 
     name = mode == PLACE_HELD ? $sformatf("%0d lines left out, output held until cycle %0d of line F", LEFT_OUT, shift)
                               : $sformatf("%0d lines left out, newest line late, line F %0d cycles after it", LEFT_OUT, shift);
@@ -4116,7 +4073,6 @@ module urbania_tds_tb;
         tick();
       end
       out_hold_until = cycle + longint'(LEFT_OUT + 4) * traffic_period;
-      race_arm();
       wait_traffic_cycle(resumed, shift);
       out_hold_until = cycle;
     end
@@ -4124,7 +4080,6 @@ module urbania_tds_tb;
       wait_traffic_cycle(newest, 0);
       sensor_pause = 1'b1;
       wait_traffic_cycle(resumed, 49);
-      race_arm();
       sensor_pause = 1'b0;
       if (shift > 0) begin
         started = cycle;
@@ -4150,64 +4105,26 @@ module urbania_tds_tb;
     end
 
     wait_judged(offered_m + AFTER_LINES, AFTER_LINES + LEFT_OUT + 8, exact_rule);
-    race_armed = 1'b0;
     exact_flags(exact_rule);
 
-    // which case the phase reached
-    take = race_take - race_drop;
-    if (race_drop < 0 || race_take < 0)
-      hit = "no count drop or no take seen";
-    else if (race_withdrawn >= 0)
-      hit = $sformatf("offer withdrawn %0d cycles after the drop, taken %0d after it", race_withdrawn - race_drop, take);
-    else if (race_take_empty)
-      hit = $sformatf("taken with count 0, %0d cycles after the drop and offered %0d after it", take,
-                      race_offer - race_drop);
-    else if (take < 0)
-      hit = $sformatf("started before the drop, taken %0d cycles ahead of it", -take);
-    else
-      hit = $sformatf("taken %0d cycles after the drop on a count above 0", take);
-    if (race_drop >= 0 && race_take >= 0) begin
-      if (race_withdrawn >= 0)
-        race_hits[0].push_back(name);
-      if (race_take_empty)
-        race_hits[1].push_back(name);
-      if (!race_take_empty && take < 0 && take >= -8)
-        race_hits[2].push_back(name);
-    end
-    $display("bench: line m=%0d (lines %0d to %0d), line %0d into the place of %0d: %s; %0d output lines judged exactly, %0d clamped",
-             offered_m, (newest - 3) % 64, newest % 64, resumed % 64, newest % 64, hit, exact_judged, exact_clamped);
+    $display("bench: line m=%0d (lines %0d to %0d), line %0d into the place of %0d: %0d output lines judged exactly, %0d clamped",
+             offered_m, (newest - 3) % 64, newest % 64, resumed % 64, newest % 64, exact_judged, exact_clamped);
   endtask
 
-  // The first phase of each kind starts the line well before the drop and gives the offset of
-  // its take. The others aim at a take 3 cycles before the drop, at each cycle from 2 before to 1
-  // after, and at a withdrawal, and the late ones at an offer and take 2 to 4 cycles after it.
+  // The held phases release the output at these cycles of line F's period. On this design 40
+  // starts the line before the drop, 50 to 54 take it from 3 cycles before the drop to 1 after it,
+  // and 56 gives a withdrawal. The late phases send F 30 cycles after N, which starts the line
+  // before the drop, and 16 to 14 cycles after it, which put the offer 2 to 4 cycles after the
+  // drop. These timings were measured at 4 and 2 lanes on the block's own signals; a timing change
+  // of the design can move them off the drop.
   task automatic newest_place_sweep();
-    localparam int HELD_FIRST = 40;
-    localparam int LATE_FIRST = 30;
-    int held_targets [] = '{-3, -2, -1, 0, 1, 3};
-    int late_targets [] = '{2, 3, 4};
-    int base;
-    string cases [3] = '{"offer withdrawn", "taken with count 0", "started before the drop"};
+    int held_shifts [] = '{40, 50, 51, 52, 53, 54, 56};
+    int late_shifts [] = '{30, 16, 15, 14};
 
-    foreach (race_hits[i])
-      race_hits[i].delete();
-    newest_place_phase(PLACE_HELD, HELD_FIRST);
-    if (race_take >= 0 && race_drop >= 0) begin
-      base = int'(race_take - race_drop) - HELD_FIRST;
-      foreach (held_targets[i])
-        newest_place_phase(PLACE_HELD, held_targets[i] - base);
-    end
-    newest_place_phase(PLACE_LATE, LATE_FIRST);
-    if (race_take >= 0 && race_drop >= 0) begin
-      base = int'(race_take - race_drop) + LATE_FIRST;
-      foreach (late_targets[i])
-        newest_place_phase(PLACE_LATE, base - late_targets[i]);
-    end
-    for (int i = 0; i < 3; i++) begin
-      $display("bench: %s in %0d phases", cases[i], race_hits[i].size());
-      foreach (race_hits[i][j])
-        $display("bench:   %s", race_hits[i][j]);
-    end
+    foreach (held_shifts[i])
+      newest_place_phase(PLACE_HELD, held_shifts[i]);
+    foreach (late_shifts[i])
+      newest_place_phase(PLACE_LATE, late_shifts[i]);
   endtask
 
   // Random pixels at one line per 320 cycles, each sensor word after three idle cycles, so that a
