@@ -405,6 +405,7 @@ module urbania_tds_tb;
   logic [31:0] traffic_along = '0;
   logic [31:0] traffic_pitch = '0;
   logic [31:0] traffic_first_yaw = '0;
+  int traffic_queue_cycle [4] = '{default: 48};
 
   int phase_word_index = 0;
   int phase_starts = 0;
@@ -1812,7 +1813,8 @@ module urbania_tds_tb;
   endtask
 
   // Traffic of the phases: a reading traffic_lead cycles before each row start, both rows at cycle 40
-  // of the line period and one line queued on every band at cycle 48, numbered like the rows.
+  // of the line period and one line queued on every band at its traffic_queue_cycle (48 unless a
+  // phase sets it), numbered like the rows.
   function automatic int traffic_reading_cycle();
     return ((40 - traffic_lead) % traffic_period + traffic_period) % traffic_period;
   endfunction
@@ -1835,8 +1837,8 @@ module urbania_tds_tb;
     end
     if (traffic_pc == 41)
       sen_row_start <= '0;
-    if (traffic_pc == 48)
-      for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 4; k++)
+      if (traffic_pc == traffic_queue_cycle[k]) begin
         line_queue_index[k].push_back(lines_sent[k]);
         line_queue_number[k].push_back(lines_sent[k][5:0]);
         line_queue_words[k].push_back(SENSOR_WORDS);
@@ -2016,6 +2018,7 @@ module urbania_tds_tb;
     traffic_along = 32'h2200_0000;
     traffic_pitch = 32'd4096;
     traffic_first_yaw = '0;
+    traffic_queue_cycle = '{default: 48};
   endtask
 
   // The last phase leaves the block reset, idle and out of bist mode.
@@ -4350,6 +4353,83 @@ module urbania_tds_tb;
              first_judged, yaw_slope(FIRST_YAW, traffic_pitch));
   endtask
 
+  // Span phases. DELAY_k reaches only 8 lines either way, so band high also lags its row by SPAN_LAG
+  // lines, and a traffic period 64 cycles longer than an output line keeps the output waiting for
+  // it. Every line then starts as band high stores its highest tap, and the lowest tap of a band at
+  // a delay of d lines lies SPAN_LAG + 3 - d lines below that tap, each counted back from its own
+  // band's newest line. That is 19 lines at the resting delay of SPAN_REST lines, and a span of 31
+  // takes the lowest delay the register holds (-8 lines).
+  //
+  // Band high takes its lines SPAN_LATE cycles after the others. Were the low band to store its
+  // newest line in the same cycle, line_param could judge the span on its previous newest line and
+  // come out a line short.
+  localparam int SPAN_LAG = 20;
+  localparam int SPAN_LATE = 32;
+  localparam int SPAN_REST = 4;
+  localparam int SPAN_PHASE_PERIODS = 100;
+  localparam logic [31:0] FLAG_SPAN = 32'h1;
+
+  // SPAN must stay clear at a span of 30 lines and be set at 31. Of the lines shown after the DELAY
+  // write, the first may have started before it and the second may have been computed before it, so
+  // FLAGS is read once the third is shown. The delay then returns to rest, and the held writes of
+  // the low band catch up before the next setting.
+  task automatic span_case(int low, int high, int span);
+    localparam int SHOWN_LINES = 3;
+    localparam int SETTLE_LINES = 6;
+    logic [31:0] flags;
+    int delay;
+
+    delay = SPAN_LAG + 3 - span;
+    reg_write_now(ADDR_FLAGS, 32'h1FF);
+    reg_write_now(ADDR_DELAY + 16'(low), {16'd0, 16'(delay * 4096)});
+    wait_until_lines(phase_starts + SHOWN_LINES, SHOWN_LINES + 4, $sformatf("DELAY_%0d at %0d lines", low, delay));
+    if (phase_failed)
+      return;
+    reg_read(ADDR_FLAGS, flags);
+    if (span > 30 && (flags & FLAG_SPAN) == 0)
+      fail($sformatf("Limits of the window span: FLAGS %h without SPAN, although band %0d's lowest tap lay %0d lines below band %0d's highest",
+                     flags, low, span, high));
+    if (span <= 30 && (flags & FLAG_SPAN) != 0)
+      fail($sformatf("Limits of the window span: FLAGS %h with SPAN, although band %0d's lowest tap lay only %0d lines below band %0d's highest",
+                     flags, low, span, high));
+
+    reg_write_now(ADDR_DELAY + 16'(low), {16'd0, 16'(SPAN_REST * 4096)});
+    wait_until_lines(phase_starts + SETTLE_LINES, SETTLE_LINES + 4, $sformatf("DELAY_%0d back at rest", low));
+  endtask
+
+  task automatic span_phase(int high);
+    localparam int START_PERIODS = SPAN_LAG + 16;
+
+    phase_begin($sformatf("span of the windows, band %0d highest", high));
+    traffic_period = PERIOD_CYCLES + 64;
+    traffic_along = 32'h3300_0000;
+    for (int k = 0; k < 4; k++)
+      reg_write_now(ADDR_DELAY + 16'(k), k == high ? 32'd0 : {16'd0, 16'(SPAN_REST * 4096)});
+
+    // band high's first lines are numbered below the phase's first line and never sent
+    lines_sent[high] = traffic_first - SPAN_LAG;
+    leave_low = lines_sent[high];
+    leave_high = traffic_first - 1;
+    leave_bands = 4'(1 << high);
+    traffic_queue_cycle[high] = 48 + SPAN_LATE;
+
+    traffic_on = 1'b1;
+    phase_settings(traffic_position(traffic_first) + 32'd2048, traffic_pitch);
+    wait_until_lines(4, START_PERIODS, "span of the windows");
+    if (phase_failed)
+      return;
+
+    for (int low = 0; low < 4; low++)
+      if (low != high) begin
+        span_case(low, high, 30);
+        span_case(low, high, 31);
+        if (phase_failed)
+          return;
+      end
+    $display("bench: SPAN clear at 30 lines and set at 31 with band %0d highest and each other band lowest, %0d output lines",
+             high, phase_starts);
+  endtask
+
   // Final register values
   task automatic check_final_regs();
     logic [31:0] data;
@@ -4431,6 +4511,8 @@ module urbania_tds_tb;
     watchdog_cycles = longint'(period_total) * PERIOD_CYCLES * 4 + 100000 + 400 * PERIOD_CYCLES;
     if (test_name == "stalls")
       watchdog_cycles += 4000 * PERIOD_CYCLES + 1000000;
+    if (test_name == "windows")
+      watchdog_cycles += 4 * SPAN_PHASE_PERIODS * (PERIOD_CYCLES + 64);
 
     // Power-on reset of both domains. Both resets fall after time 0, so that flops with an asynchronous
     // reset see an edge even when the simulator starts them from random values.
@@ -4485,6 +4567,11 @@ module urbania_tds_tb;
       stale_store_phase(0);
       stale_store_phase(40);
       stall_series_phase();
+      phase_end();
+    end
+    if (test_name == "windows") begin
+      for (int high = 0; high < 4; high++)
+        span_phase(high);
       phase_end();
     end
     if (test_name == "hold") begin
