@@ -1480,7 +1480,8 @@ than the RTL's author, and tests the partitions where they stand.
    * - ``position``
      - Brackets, pitches and reciprocals against the model, reading gaps
    * - ``windows``
-     - Phase range cases, the span rule and one step beyond it
+     - Phase range cases, the span rule and one step beyond it, and each
+       ordered pair of bands alone at a span of 30 and of 31 lines
    * - ``seams``
      - Seam blending and the word map
    * - ``pairing``
