@@ -148,6 +148,7 @@ module shift_gen
   logic [3:0]      above;
   logic [3:0]      below;
   logic [3:0][LINE_BITS-1:0] clamped_line;
+  logic [3:0][5:0] clamped_place;
 
   for (genvar tap = 0; tap < 4; tap++) begin : g_tap
     assign candidate[tap] = word_line + LINE_BITS'(tap) - 1'b1;
@@ -156,6 +157,7 @@ module shift_gen
     assign above[tap] = !newest_distance[tap][LINE_BITS-1] && newest_distance[tap] != '0;
     assign below[tap] = oldest_distance[tap][LINE_BITS-1];
     assign clamped_line[tap] = above[tap] ? newest_snapshot : below[tap] ? oldest_snapshot : candidate[tap];
+    assign clamped_place[tap] = clamped_line[tap][5:0];
   end
 
   // read request
@@ -169,9 +171,7 @@ module shift_gen
     end else begin
       tap_valid <= word_valid;
       tap_word <= word;
-      for (int tap = 0; tap < 4; tap++) begin
-        tap_line[tap] <= clamped_line[tap][5:0];
-      end
+      tap_line <= clamped_place;
       tap_phase <= phase;
       tap_clamped <= |(above | below);
     end
