@@ -284,6 +284,55 @@ reason was not checked by a trace. The control draw hit the new exit from
 ``line_param``'s decision state once (96, the lag test stuck at 1), and the
 ``seams`` run caught it.
 
+Release 1.5
+-----------
+
+The draws in release 1.5's release run (sign-off with ``--record`` at
+``2bc1770``): top 28 of 30 (3 proved equivalent, 1 set aside by rule and
+redrawn) and 18 of 20, partition 27 of 30 and 20 of 20 (1 proved
+equivalent). Both draws changed with the RTL. Survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Level
+     - Mutant
+     - Reason
+   * - urbania_tds
+     - 26, ``cubic_lane.sv:111``: bit 5 of ``scaled`` stuck at 1 in
+       ``scaled < 0``
+     - As mutant 26 of release 1.4: the signed compare reads only bit 9.
+   * - urbania_tds
+     - 32, ``line_param.sv:701``: one band pair's term of ``span_wide``
+       stuck at 0
+     - Not equivalent: a span decided by that pair alone leaves SPAN clear.
+       The bench tested the span rule only where one pair decides it. The
+       windows run has since gained a phase in which each ordered pair alone
+       spans 30 and 31 lines (commit ``2708539``, after the release run).
+       ``signoff run signoff/urbania_tds.toml --only mutants`` on main
+       after that commit draws the same mutants and catches 32 in the
+       ``windows`` run (29 of 30, 18 of 20).
+   * - urbania_tds
+     - 100 (control), ``pos_log.sv:124``: ``param_stage1`` never reset
+     - As mutant 98 of release 1.4.
+   * - urbania_tds
+     - 108 (control), ``line_param.sv:456``: SLOPE flag loaded in every
+       cycle of the slope multiply
+     - As mutant 106 of release 1.4.
+   * - tds_band
+     - 8, ``band_out.sv:29``: ``stage_valid`` never reset
+     - As mutant 8 of release 1.4.
+   * - tds_band
+     - 23, ``shift_gen.sv:184``: ``words_requested`` never reset
+     - As mutant 21 of release 1.4 (equivalent: loaded at every line start
+       before it is read).
+   * - tds_band
+     - 26, ``band_mbist.sv:92``: a state bit stuck at 1
+     - As mutant 24 of release 1.4.
+
+The reasons other than mutant 32's are by reading the RTL; none is proved.
+
 Coverage
 --------
 

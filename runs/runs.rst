@@ -650,6 +650,28 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
      - 895,777 (sign-off's cell area)
      - Release 1.4
+   * - band-release-5
+     - tds_band
+     - ``2bc1770``
+     - release run of 1.5: ``make signoff`` on a clean clone into an empty build folder, the partition with the 9-bit line ports, ``store_stale`` and ``write_held``; clock lead 1.289 ns; sign-off with ``--record`` SIGNOFF PASS (29 checks)
+     - +1.027 (sign-off)
+     - 0
+     - +0.054 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0; LVS clean (sign-off)
+     - 327,142 (sign-off's cell area)
+     - Release 1.5
+   * - top-release-6
+     - urbania_tds
+     - ``2bc1770``
+     - release run of 1.5, the top on band-release-5's views at 12 threads: route 1,734 s (0 router markers), ECO 1,127 s with 200 hold buffers and 9 antenna diodes; sign-off with ``--record`` SIGNOFF FAIL: ``antenna`` (pocket_clock_leaf_5_out, Metal2 ratio 205.46 against 200) and ``clocks`` (clock slew 169.34 ps at typical against 150 ps at 3 registers on pocket_clock_leaf_4_out, whose net carries 4 of the diodes)
+     - +0.246 (sign-off)
+     - 0
+     - +0.059 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
+     - 957,368 (sign-off's cell area)
+     - Release 1.5, not signed off
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

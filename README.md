@@ -12,27 +12,49 @@ each output line between logged lines, divides by the measured line pitch with
 a radix-4 digit-recurrence reciprocal, and holds the register port and the
 memory BIST controller.
 
-![Routed top urbania_tds, release 1.4](runs/urbania_tds_release_1_4_routed.png)
+![Routed top urbania_tds, release 1.5](runs/urbania_tds_release_1_5_routed.png)
 
-The routed top of release 1.4 (run top-release-5, commit `79e8b6d`): the four
+The routed top of release 1.5 (run top-release-6, commit `2bc1770`): the four
 partitions stand 2x2 around the 340 µm spine, both position logs at its west
-end, and the north pins' pocket in the north-west corner. The partition is
-release 1.3's layout, built again unchanged (run band-release-4, equal to
-band-route-9); its picture is `runs/tds_band_release_1_3_routed.png`.
+end, and the north pins' pocket in the north-west corner. The partition's
+picture is `runs/tds_band_release_1_5_routed.png` (run band-release-5).
 
-**Status of main: release 1.4 is signed off at both levels by its release
-run** (record "Release 1.4"): `make signoff` on a clean clone of commit
-`79e8b6d` into an empty build folder gave SIGNOFF PASS for both levels with
-`--record` and with `--release`, and every own check passed and failed on its
-defect.
+**Status of main: release 1.5 is not signed off.** Its release run (record
+"Release 1.5"), `make signoff` on a clean clone of commit `2bc1770` into an
+empty build folder, gave SIGNOFF PASS for the partition with `--record`, but
+the top failed two checks: one clock net of the north pins' pocket breaks an
+antenna rule (Metal2 ratio 205.46 against 200), and three of its registers
+see a clock slew of 169.34 ps at the typical corner against 150 ps. Both sit
+on the pocket's position-clock leaf nets, which carry the 9 antenna diodes
+that the top's ECO added. Every other check of the top passed, its timing closed (setup
++0.126 ns, hold +0.031 ns on the ECO's extraction), and both levels routed
+without a marker. The own checks passed and failed on their defects, except
+the four-state check, which Icarus could not build from that commit's
+`shift_gen`; with the same logic written so that Icarus takes it (commit
+`c354ca6`), it passes and finds its defect. The release bars were not
+reached before this landing. **Release 1.4 (commit `79e8b6d`) remains the
+signed-off release**; its figures are in the record "Release 1.4".
 
-Release 1.4 mends a stop of the output found by a probe of the write hold:
-after the sensors had skipped lines, a found output line could wait for its
-bands for good, because its search never lost its place while it waited.
-It now does, as the interface states for a search that has fallen 63 lines
-behind. The mend lies in the top (`line_param`), so only the top was laid
-out anew. The `stalls` run has two phases for it, which fail on release
-1.3's RTL and pass on main's at 4 and 2 lanes.
+Release 1.5 mends four faults of release 1.4 in its line-start tests and
+write hold, each from legal input: after the sensors left out 33 or more lines
+the output stopped for good, after a stall longer than the log a line could
+read lines 64 lines older, after 27 or 28 left-out lines output and sensors
+waited about 40 line periods and lines were skipped, and after a left-out line
+the next line could overwrite the oldest readable line while a later output
+line read it. Line numbers are now 9 bits wide inside the block, counted on
+from each row's log, so every distance between a window, keep_line or
+hold_line and a band's newest line is read right. A band reports when the
+first write of its next line is held, a line that does not follow the newest
+one first gives up the readable line whose place it takes, and a store whose
+newest line has fallen 128 lines behind its row is treated as empty. The
+partition gained ports, so both levels were laid out anew. The `stalls` run
+has new phases for each fault, which fail on release 1.4's RTL and pass on
+release 1.5's at 4 and 2 lanes.
+
+**Release 1.4** (commit `79e8b6d`, record "Release 1.4") mended a stop of the
+output after the sensors skipped lines, by giving up a found line whose
+search had fallen 63 lines behind, and was signed off at both levels by its
+release run.
 
 **Release 1.3** (commit `2d44f89`, record "Release 1.3") mended three faults
 in release 1.2's mends: a real sensor word taken in place of a withdrawn late
@@ -56,40 +78,41 @@ signoff`.
 
 ## Targets and results
 
-Release 1.4's figures, from its release run on a clean clone of commit
-`79e8b6d`: the partition of run band-release-4 (equal to band-route-9 of
-release 1.3) and the top of run top-release-5.
+Release 1.5's figures, from its release run on a clean clone of commit
+`2bc1770`: the partition of run band-release-5 and the top of run
+top-release-6. The top is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release` | band-release-4 |
-| Top sign-off, every check | SIGNOFF PASS | PASS: 30 checks with `--record` (kit DRC 0 in every deck, LVS clean, no antenna net, no pin over a Liberty limit), 31 with `--release` | top-release-5 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record` (`--release` not reached) | band-release-5 |
+| Top sign-off, every check | SIGNOFF PASS | **FAIL**: 28 of 30 checks pass with `--record`; `antenna` (one net) and `clocks` (clock slew at 3 pins) fail (kit DRC 0 in every deck, LVS clean) | top-release-6 |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | sign-off `bench` (run `workload`) |
 | Bench, every run, both levels | pass | pass; 24 of 24 runs at 4 and 2 lanes (`make bench-lanes`) | sign-off `bench`, same runs |
-| Line and branch coverage | 90% | partition 100% / 99.4%, top 98.7% / 98.0% | sign-off `coverage`, same runs |
-| Mutants caught, all / control | 85% / 70% | partition 90% / 100%, top 93% / 85% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +0.600 ns; top +0.166 ns in func and bist, +7.219 ns in shift | band-release-4; top-release-5 (sign-off) |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.056 ns; top +0.061 ns | band-release-4; top-release-5 (sign-off) |
-| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.900 ns; top 0.540 ns, at a log's address pin against its 0.600 ns pin limit (ECO reports, on their extraction) | band-release-4; top-release-5 |
-| Flat timing over both levels, every mode | 0 ns or better | setup +0.166 ns (func and bist, slow), +7.219 ns (shift); hold +0.061 ns (fast), +0.170 ns (slow) | `make flat-timing`, top-release-5 |
-| Clock insertion over both levels, every mode | at most 5.1 ns | 3.199 ns latest, 2.899 ns mean, 1.553 ns earliest (routed and extracted, both levels) | `make clock-insertion`, top-release-5 |
-| Top to the partition clock pins, slow | at most 1.5 ns | 0.835 ns (clock-tree stage estimate) | top-release-5 |
-| Inside a partition, slow | at most 3.0 ns | 2.288 ns (the clock tree path of its slow view) | band-release-4 |
-| Memory clock lead | about 1.3 ns | partition 1.19 ns, logs 1.25 ns (clock-tree stage estimates) | band-release-4, top-release-5 |
-| Static IR drop at workload power, each level | at most 0.8% | partition 0.062% (VDD) and 0.063% (VSS); top VDD 0.52% (6.30 mV), VSS 0.61% (7.31 mV) | sign-off `ir`, band-release-4 and top-release-5 |
-| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 8.99 mV, VSS 9.73 mV | `make power-grid`, top-release-5 |
-| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.582 of the 70% limit (TopMetal2, VDD) | `make power-grid`, same run |
-| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.65 of the mean or more (VDD 33.5 to 72.6 mA, VSS 39.9 to 58.4 mA) | `make power-grid`, same run |
-| Peak-workload power | about 0.2 W for the block | 248.50 mW in the workload's peak window: partition 48.09 mW each, top 56.15 mW of its own | sign-off `power`, band-release-4 and top-release-5 |
-| Scan shift through every chain | every chain flushes | partition 4 chains (467 to 471 flops); top 20 chains: 19 on clk of 734 to 745 flops, 597 on pos_clk | `make scan-shift`, `make scan-shift-top`, top-release-5 |
-| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists (20,540 cycles) | `make bist-netlist`, top-release-5 |
-| Control outputs known after reset, four-state | none unknown | none unknown | `make four-state` |
-| Partition utilization at start | 52% | 52.1% (the outline of RTL freeze) | band-release-4 |
-| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-release-4; top-release-5 |
-| Top utilization, routed | no target for the top | 44.0% of the core less macros | `make utilization`, top-release-5 |
-| Router and kit DRC markers, partition | none | 0 and 0 | band-release-4 |
-| Router markers and kit DRC, top | none | router 0; kit DRC 0 in every deck (density not checked by sign-off) | top-release-5 |
-| Antenna nets, top | none | 0 (sign-off `antenna`) | top-release-5 |
+| Line and branch coverage | 90% | partition 100% / 99.4%, top 98.9% / 98.2% | sign-off `coverage`, same runs |
+| Mutants caught, all / control | 85% / 70% | partition 90% / 100%, top 93% / 90% (main after `2708539`: top 97% / 90%) | sign-off `mutants`, same runs |
+| Setup, every mode, slow corner | 0 ns or better | partition +1.027 ns; top +0.246 ns (sign-off); +0.126 ns on the ECO's extraction | band-release-5; top-release-6 (sign-off) |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.054 ns; top +0.059 ns (sign-off); +0.031 ns on the ECO's extraction | band-release-5; top-release-6 (sign-off) |
+| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.910 ns; top 0.530 ns, at a log's write enable against its 0.600 ns pin limit (ECO reports, on their extraction) | band-release-5; top-release-6 |
+| Clock slew, every corner (sign-off `clocks`) | at most 150 ps at typical | partition pass; top **169.34 ps** at typical at 3 pins of the pocket's pos_clk leaf 4 | band-release-5; top-release-6 |
+| Flat timing over both levels, every mode | 0 ns or better | setup +0.223 ns (func and bist, slow), +7.297 ns (shift); hold +0.059 ns (fast), +0.168 ns (slow) | `make flat-timing`, top-release-6 |
+| Clock insertion over both levels, every mode | at most 5.1 ns | 3.250 ns latest, 2.938 ns mean, 1.596 ns earliest (routed and extracted, both levels) | `make clock-insertion`, top-release-6 |
+| Top to the partition clock pins, slow | at most 1.5 ns | 0.835 ns (clock-tree stage estimate) | top-release-6 |
+| Inside a partition, slow | at most 3.0 ns | 2.270 ns (sign-off's clock arrival) | band-release-5 |
+| Memory clock lead | about 1.3 ns | partition 1.289 ns, logs 1.270 ns (clock-tree stage estimates) | band-release-5, top-release-6 |
+| Static IR drop at workload power, each level | at most 0.8% | partition 0.043% (0.52 mV); top 0.75% (8.96 mV) | sign-off `ir`, band-release-5 and top-release-6 |
+| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 11.97 mV, VSS 13.74 mV | `make power-grid`, top-release-6 |
+| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.620 of the 70% limit (TopMetal2, VDD) | `make power-grid`, same run |
+| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.65 of the mean or more (VDD 35.7 to 77.2 mA, VSS 42.4 to 62.0 mA) | `make power-grid`, same run |
+| Peak-workload power | about 0.2 W for the block | 263.54 mW in the workload's peak window: partition 48.44 mW each, top 69.77 mW of its own | sign-off `power`, band-release-5 and top-release-6 |
+| Scan shift through every chain | every chain flushes | partition 4 chains (484 to 485 flops); top 20 chains: 19 on clk of 764 to 773 flops, 597 on pos_clk | `make scan-shift`, `make scan-shift-top`, top-release-6 |
+| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists (20,540 cycles) | `make bist-netlist`, top-release-6 |
+| Control outputs known after reset, four-state | none unknown | **not run on `2bc1770`**: Icarus could not elaborate `shift_gen`; after the RTL's mend (`c354ca6`, same logic) none unknown, and its defect is found | `make four-state` |
+| Partition utilization at start | 52% | 52% (the outline of RTL freeze; floorplan report) | band-release-5 |
+| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-release-5; top-release-6 |
+| Top utilization, routed | no target for the top | 47.0% of the core less macros | `make utilization`, top-release-6 |
+| Router and kit DRC markers, partition | none | 0 and 0 | band-release-5 |
+| Router markers and kit DRC, top | none | router 0; kit DRC 0 in every deck (density not checked by sign-off) | top-release-6 |
+| Antenna nets, top | none | **1** (pocket_clock_leaf_5_out, Metal2 ratio 205.46 against 200; sign-off `antenna`) | top-release-6 |
 
 The run table and the records of every run that decided something are in
 `runs/`, the sign-off figures of the whole runs in `runs/signoff.csv`.
@@ -155,42 +178,45 @@ flat timing on sign-off's extraction.
 
 ## Open items
 
-- Not mended: when the sensors pause through an east stall longer than the
-  log and then resume close to their row, never sending the lines in
-  between, the output can stop for good. A scratch probe of release 1.4's
-  RTL saw no output line in 1,000 line periods at 4 and 2 lanes for resume
-  lags of 0 to 15 lines after a stall of 112 line periods, and lags of 16 to
-  30 recovered there; a second probe with a stall of 80 also stopped at a
-  lag of 24 at 2 lanes. The search's restart 47 entries below the newest
-  puts the window 37 to 49 lines below the bands' newest lines, which the
-  6-bit distances read as a window ahead of the store, so the line is
-  neither skipped nor ready, and the search loses its place again every 16
-  lines at the same distance. On release 1.3 a scratch run of the same kind
-  at 2 lanes brought no line back to its ground position in 600 periods.
-  The committed phase resumes the sensors at a lag of 46 lines and passes.
-  The mend needs the restart point or the skip test to change, in the top's
-  RTL.
-- When the write hold keeps out a band's next line while the waiting output
-  line needs a newer line of that band, as after the sensors skip lines, the
-  output now resumes only once the search has fallen 63 lines behind (about
-  40 line periods in the bench's phases), with BRACKET. A band held in that
-  way does not count as ready. The phases hold all four bands together. A
-  scratch probe with band 0 or band 3 held alone and the other bands taking
-  every line resumed in the same way (42.5 line periods after the resume at
-  4 lanes, 38.2 at 2 lanes), with every line that read only sent lines at
-  its ground position.
 - When a search loses its place while it walks, the model reads the
   settings again for the line, while the design keeps the line's snapshot.
   The two differ only if ORIGIN, OUT_PITCH or ENABLE is written during a
   stall that loses the search's place. The model's own end check does not
   catch output that stops for good before the last line period, and no
   committed vector reaches a lost search.
-- The write hold leaves one case undefined (specification, "Limits of the
-  6-bit distances"): a line whose writing began before an output line
-  started keeps the words that it wrote before then.
 - The stall fault's own sequence (stalls of 75 to 77 line periods) did not
   fail on release 1.2's RTL with this bench's sensors; its test reaches the
   same overwrite with sensors that skip lines.
+- The bench reaches the sequence of release 1.4's fault "a line 64 lines
+  older after a stall longer than the log" only with sensor words 3 idle
+  cycles apart at 320 cycles a line, and then only in the stalls of 70 (4
+  lanes) and 66 (2 lanes) line periods. Nothing checks that a later change of
+  latency still reaches it. The newest-place phases print which of their
+  cases (offer withdrawn, taken on count 0, started before the drop) each
+  variant reached, but do not require each case.
+- After 38 or 43 left-out lines the first line sent again is held for 3.5 and
+  7.5 line periods, since the clamped windows keep hold_line at that line,
+  and the sensors' backlog grows by as much.
+- The east-stall resume phases leave unjudged the lines whose windows reach
+  below the first line sent again, and their bound of 250 line periods is
+  loose (35 to 61 seen).
+- When the first line after 511 left-out lines has the stale newest line's
+  own 9-bit number, the spine sees no change, so the band stays flagged stale
+  until its next line: output waits a line period longer and that line
+  restarts the count. A line buffered before a long stall and written after
+  it restarts the count in the same way. No pixel is affected.
+- The jump's 5-cycle wait covers the path from a band's count to the
+  withdrawal of an offer with no cycle to spare: a line taken in the last
+  cycle before the withdrawal reaches the band's line_go 4 cycles after the
+  drop. A register added on that path must lengthen the wait.
+- SPAN is judged on each band's newest line as `line_param` sampled it, one
+  band per cycle. When the bands store a line in the same cycles as the
+  sampling, the span can be judged on a band's previous newest line, and a
+  span of 31 lines then leaves SPAN clear (3 of the 12 band pairs in a bench
+  trial with all bands storing together). The windows run's span phases
+  store the highest band's line 32 cycles after the others.
+- No committed vector reaches the rules of release 1.5 (jumps that lower the
+  count, the stale flag, a withdrawal); only the stalls run's phases do.
 - Coverage of the position search does not reach its restart past an
   invalid entry, its loss in the middle of a walk, or the saturation of its
   distance counter (record "Release 1.2").
@@ -202,31 +228,35 @@ flat timing on sign-off's extraction.
   matters (integration notes). The partition's views (band-route-9) differ
   from flat timing at `test_scan_enable` hold, by 7.0 and 9.9 ps at the slow
   corner and 5.2 ps at the typical. Both stand in `signoff/pending`; the
-  sign-off command's own `corners` check of the views passes.
+  sign-off command's own `corners` check of the views passes, also on
+  release 1.5's layouts, whose arcs have not been compared.
 - The stricter antenna deck finds 9 nets over a ratio of 220 in the
   partition's layout of releases 1.3 and 1.4, all on memory address, enable
   and data pins, the largest 257.6
   (`runs/antenna_strict_tds_band_release_1_3.txt`); release 1.2's layout had
   7 and release 1.0's 5. On the top's release 1.4 GDS it marks four gates of
   the top, with cumulative ratios of 203.3 to 215.0, within the allowance of
-  220; their nets have not been named (record "Release 1.4").
-- Peak power in the workload's steady state is 248.5 mW for the block,
-  against the plan's estimate of about 0.2 W.
+  220; their nets have not been named (record "Release 1.4"). The deck has
+  not been run on release 1.5's layouts.
+- Peak power in the workload's steady state is 263.5 mW for the block in
+  release 1.5 (248.5 mW in release 1.4), against the plan's estimate of about
+  0.2 W. The top's own logic went from 56.15 mW to 69.77 mW; how much of
+  that each of release 1.5's additions takes was not broken down.
 - Sign-off's kit DRC does not check density (its own note). The kit's
   density deck on the release 1.0 GDS finds the minimums unmet, as neither
   level carries metal or Activ fill: the top with its partitions reads Activ
   31.75% and Metal1 to Metal5 18.4% to 24.5% against 35%, and 203 windows
   of 800 µm under 25% (`runs/density_release_1_0.txt`). The fill is left to
   the chip (integration notes, "Keep-outs and routing over the block").
-- Mutants that survive on release 1.4's draw: the top's 21 (a line
-  memory's BIST read enable stuck at 1), 26 (`cubic_lane`, `scaled < 0`), 98
-  (`pos_log`, a stage register without reset), 106 (`line_param`, `mul_done`
-  stuck at 1) and 109 (`tds_reset_sync`, `test_mode` stuck at 1), and the
-  partition's 8 (`band_out`, `stage_valid` without reset), 21 (`shift_gen`,
-  `words_requested` without reset, which is equivalent: the counter is
-  loaded at every line start before it is read) and 24 (`band_mbist`, a
-  state bit stuck at 1). The reasons in the record "Mutants" are by reading
-  the RTL; none is proved.
+- Mutants that survive on release 1.5's draw: the top's 26 (`cubic_lane`,
+  `scaled < 0`), 100 (`pos_log`, a stage register without reset) and 108
+  (`line_param`, `mul_done` stuck at 1), and the partition's 8 (`band_out`,
+  `stage_valid` without reset), 23 (`shift_gen`, `words_requested` without
+  reset, which is equivalent: the counter is loaded at every line start
+  before it is read) and 26 (`band_mbist`, a state bit stuck at 1). The
+  reasons in the record "Mutants" are by reading the RTL; none is proved.
+  The top's 32 (a SPAN pair stuck at 0) survived the release run and is
+  caught on main by the windows run's span phases.
 - Flat timing reads the flow platform's stdcell Liberty (revision 0.1.3), as
   the flow, the views and sign-off do. On the kit's later revision 0.1.4,
   with separate rise and fall pin capacitances, log B's write data missed
@@ -236,8 +266,8 @@ flat timing on sign-off's extraction.
   (run top-route-10).
 - The route stage's own report reads the global route's estimate; the ECO
   stage reports timing on its extraction.
-- The partition's memory clock lead is 1.19 ns against about 1.3 ns in the
-  plan (band-route-9's clock-tree stage), capped by its register tree's
+- The partition's memory clock lead is 1.289 ns against about 1.3 ns in the
+  plan (band-release-5's clock-tree stage), within its register tree's
   insertion budget; hold at the memories is met at every corner.
 - The top's synthesis leaves out Yosys's generic ABC pass and the
   partition's keeps it, so the two levels' netlists are mapped differently
