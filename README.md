@@ -178,6 +178,14 @@ flat timing on sign-off's extraction.
 
 ## Open items
 
+- Release 1.5's top is not signed off. Its sign-off fails `antenna` (the
+  pocket's pos_clk leaf 5 net over the Metal2 cumulative ratio at
+  `u_pos_capture.push_data[40]`, 205.46 against 200) and `clocks` (169.34 ps
+  of clock slew at the typical corner at three registers of leaf 4's net,
+  against 150 ps). These leaf nets carry the 9 antenna diodes that the top's
+  ECO added. The mend is a scripted ECO on the routed top that splits or
+  upsizes these leaves so that their nets need no diode, then the top's
+  sign-off and the own checks again. Release 1.4 remains signed off.
 - When a search loses its place while it walks, the model reads the
   settings again for the line, while the design keeps the line's snapshot.
   The two differ only if ORIGIN, OUT_PITCH or ENABLE is written during a
