@@ -255,6 +255,11 @@ The own checks ran in the release run on both levels' sign-off products:
 
 Every other ``-fails`` target failed on its defect as it must.
 
+The release bars ran next. The partition passed with ``--release`` (30
+checks). The top's ``--release`` run failed ``antenna`` and ``clocks`` in the
+same way and was stopped before its end, when this release's records were
+committed.
+
 Main after the release run adds only bench, model and document commits. The
 windows run's span phases (``2708539``) catch mutant 32, which survived the
 release run's draw; on main the top's function checks pass with mutants 29

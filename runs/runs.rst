@@ -653,7 +653,7 @@ where the stream was checked, the kit's DRC markers.
    * - band-release-5
      - tds_band
      - ``2bc1770``
-     - release run of 1.5: ``make signoff`` on a clean clone into an empty build folder, the partition with the 9-bit line ports, ``store_stale`` and ``write_held``; clock lead 1.289 ns; sign-off with ``--record`` SIGNOFF PASS (29 checks)
+     - release run of 1.5: ``make signoff`` on a clean clone into an empty build folder, the partition with the 9-bit line ports, ``store_stale`` and ``write_held``; clock lead 1.289 ns; sign-off with ``--record`` SIGNOFF PASS (29 checks), with ``--release`` SIGNOFF PASS (30 checks)
      - +1.027 (sign-off)
      - 0
      - +0.054 (fast, sign-off)

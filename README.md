@@ -31,8 +31,9 @@ that the top's ECO added. Every other check of the top passed, its timing closed
 without a marker. The own checks passed and failed on their defects, except
 the four-state check, which Icarus could not build from that commit's
 `shift_gen`; with the same logic written so that Icarus takes it (commit
-`c354ca6`), it passes and finds its defect. The release bars were not
-reached before this landing. **Release 1.4 (commit `79e8b6d`) remains the
+`c354ca6`), it passes and finds its defect. The partition also passed
+`--release` (30 checks); the top's `--release` run showed the same two
+failures and was stopped at this landing. **Release 1.4 (commit `79e8b6d`) remains the
 signed-off release**; its figures are in the record "Release 1.4".
 
 Release 1.5 mends four faults of release 1.4 in its line-start tests and
@@ -84,7 +85,7 @@ top-release-6. The top is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record` (`--release` not reached) | band-release-5 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release` | band-release-5 |
 | Top sign-off, every check | SIGNOFF PASS | **FAIL**: 28 of 30 checks pass with `--record`; `antenna` (one net) and `clocks` (clock slew at 3 pins) fail (kit DRC 0 in every deck, LVS clean) | top-release-6 |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | sign-off `bench` (run `workload`) |
 | Bench, every run, both levels | pass | pass; 24 of 24 runs at 4 and 2 lanes (`make bench-lanes`) | sign-off `bench`, same runs |
