@@ -251,17 +251,28 @@ handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 	@cat build/handoff/MANIFEST.txt
 .PHONY: handoff
 
-# The whole sign-off: both levels from their sources to GDS and views, the
-# sign-off command on each with its figures recorded, then the project's own
-# checks, each also on its bad input. A level with no row in signoff/pending
-# then runs the release bars. Every check runs, and the target fails if any
-# of them failed.
+# The whole sign-off: each level from its sources to GDS and views and the
+# sign-off command on it with its figures recorded, the partition first, so
+# that a level whose layout stops still leaves the other's sign-off. Then the
+# hand-off views and the project's own checks, each also on its bad input. A
+# built level with no row in signoff/pending then runs the release bars.
+# Every check runs, and the target fails if any of them failed or could not
+# run.
 OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist peak-window reset-domains
-signoff: handoff
-	@status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
-	$(MAKE) -k $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) || status=1; \
+signoff:
+	@status=0; built=""; \
 	for level in $(LEVELS); do \
+	  if $(MAKE) $$level-gds $$level-views; then \
+	    built="$$built $$level"; \
+	    signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; \
+	  else \
+	    echo "SIGNOFF NOT RUN for $$level: its layout or views could not be built (see the make output above)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) || status=1; \
+	for level in $$built; do \
 	  if grep -q "^$$level:" signoff/pending; then echo "$$level has open rows in signoff/pending: no release run"; \
 	  else signoff run signoff/$$level.toml -j $(THREADS) --release || status=1; fi; \
 	done; \

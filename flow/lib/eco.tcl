@@ -51,6 +51,11 @@ if {![info exists eco_route_adjustments]} {
 if {![info exists eco_route_congestion]} {
   set eco_route_congestion {-allow_congestion}
 }
+# Antenna repair reroutes the nets that it changes by global routing, which
+# marks the guides as congested wherever overflow remains unless congestion
+# is allowed; the detailed router then refuses every guide (DRT-0352). It
+# therefore takes the ECO's own congestion setting.
+set eco_antenna_flags [expr {"-allow_congestion" in $eco_route_congestion ? {-allow_congestion} : {}}]
 
 # The routed input, and a functional change (eco_edits) if the level's ECO
 # script gives one. Such a change always makes a round.
@@ -671,7 +676,7 @@ proc count_diodes {} {
 set antenna_start [check_antennas]
 set diodes_before [count_diodes]
 for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 {*}$eco_antenna_flags
   global_connect
   eco_route
   set violations [drt::detailed_route_num_drvs]
@@ -703,7 +708,7 @@ for {set round 1} {$round <= $eco_cleanup_rounds && $violations > 0} {incr round
   eco_step "cleanup round $round: [join $nets {, }] routed again ($violations violations)"
 }
 if {$round > 1 && [check_antennas]} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 {*}$eco_antenna_flags
   global_connect
   eco_route
   set violations [drt::detailed_route_num_drvs]
