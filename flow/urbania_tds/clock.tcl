@@ -540,13 +540,41 @@ if {[latest_partition] > $partition_limit} {
   error [format "partition clock pins reached at %.3f ns, over the budget" [latest_partition]]
 }
 
-# The pocket's branch: leaves of at most eight registers each, fed by one
-# buffer on the pos_clk pin's own net, behind as many delay buffers as bring
-# the pocket's latest register to pocket_lead ns before the tree's mean
-# register arrival. The tree's root lies by the FIFO, 1.2 mm south: a branch
-# from there reached the pocket 0.4 ns after the mean.
+# The pocket's branch: compact leaves of at most eight registers each (see
+# pocket_groups), fed by one buffer on the pos_clk pin's own net, or by
+# middle buffers on it when there are more than eight leaves, behind as many
+# delay buffers as bring the pocket's latest register to pocket_lead ns
+# before the tree's mean register arrival. The tree's root lies by the FIFO,
+# 1.2 mm south: a branch from there reached the pocket 0.4 ns after the mean.
 set pocket_lead 0.3
 set pocket_lead_low 0.05
+# bounding box {xmin ymin xmax ymax} of {iterm x y} points
+proc point_box {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+# The pocket's registers in groups of at most eight, each within
+# pocket_leaf_span um on either side: a set that is larger, or wider, is
+# halved across the longer side of its bounding box, at a count that keeps
+# both halves within eight registers a group. Besides the pocket under the
+# north pins, placement leaves some of these registers one by one down the
+# west margin's rows, over about 0.9 mm, and each such register, or pair,
+# then gets a leaf of its own.
+set pocket_leaf_span 100.0
+proc pocket_groups {points limit} {
+  set count [llength $points]
+  lassign [point_box $points] x0 y0 x1 y1
+  set span [ord::dbu_to_microns [expr {max($x1 - $x0, $y1 - $y0)}]]
+  if {$count == 1 || ($count <= 8 && $span <= $limit)} {
+    return [list $points]
+  }
+  set index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set points [lsort -integer -index $index [lsort -integer -index [expr {3 - $index}] $points]]
+  set groups [expr {max(2, ($count + 7) / 8)}]
+  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  concat [pocket_groups [lrange $points 0 [expr {$cut - 1}]] $limit] [pocket_groups [lrange $points $cut end] $limit]
+}
 proc pocket_branch {} {
   if {![llength $::pocket_iterms]} {
     return
@@ -555,25 +583,52 @@ proc pocket_branch {} {
     lassign [pin_centre [list $iterm]] x y
     list $iterm $x $y
   }]
-  set points [lsort -integer -index 1 $points]
-  set groups [expr {([llength $points] + 7) / 8}]
-  set size [expr {([llength $points] + $groups - 1) / $groups}]
   lassign [pin_centre $::pocket_iterms] cx cy
   set branch [place_cell sg13g2_buf_16 pocket_clock_branch $cx $cy]
   set branch_net [odb::dbNet_create $::block pocket_clock_branch_out]
   $branch_net setSigType CLOCK
   [$branch findITerm X] connect $branch_net
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  set leaves {}
+  set group 0
+  foreach members [pocket_groups $points $::pocket_leaf_span] {
     lassign [pin_centre [lmap point $members {lindex $point 0}]] x y
     set leaf [place_cell sg13g2_buf_8 pocket_clock_leaf_$group $x $y]
     set leaf_net [odb::dbNet_create $::block pocket_clock_leaf_${group}_out]
     $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $branch_net
     [$leaf findITerm X] connect $leaf_net
     foreach point $members {
       [lindex $point 0] connect $leaf_net
     }
+    lappend leaves [list [$leaf findITerm A] $x $y]
+    set box [point_box $members]
+    puts [format "pocket clock leaf %d: %d registers in %.1f x %.1f um" $group [llength $members] \
+      [ord::dbu_to_microns [expr {[lindex $box 2] - [lindex $box 0]}]] \
+      [ord::dbu_to_microns [expr {[lindex $box 3] - [lindex $box 1]}]]]
+    incr group
+  }
+  # More than eight leaves hang in groups of at most eight on buffers of
+  # their own, all at the same depth, since the branch buffer's fanout is
+  # held to eight as well.
+  if {[llength $leaves] <= 8} {
+    foreach leaf $leaves {
+      [lindex $leaf 0] connect $branch_net
+    }
+  } else {
+    set group 0
+    foreach members [pocket_groups $leaves 1e9] {
+      set x [expr {[tcl::mathop::+ {*}[lmap leaf $members {lindex $leaf 1}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap leaf $members {lindex $leaf 2}]] / [llength $members]}]
+      set middle [place_cell sg13g2_buf_16 pocket_clock_middle_$group $x $y]
+      set middle_net [odb::dbNet_create $::block pocket_clock_middle_${group}_out]
+      $middle_net setSigType CLOCK
+      [$middle findITerm A] connect $branch_net
+      [$middle findITerm X] connect $middle_net
+      foreach leaf $members {
+        [lindex $leaf 0] connect $middle_net
+      }
+      incr group
+    }
+    puts "pocket clock: [llength $leaves] leaves on $group middle buffers"
   }
   [$branch findITerm A] connect $::position_net
   set pocket_pins [lmap iterm $::pocket_iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
