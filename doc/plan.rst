@@ -983,9 +983,12 @@ clock pins, which lie near the die centre, the spine registers, the logs at the
 west end and the output FIFO at the east end. ``pos_clk`` comes down the west
 margin and clocks only ``pos_capture`` and the FIFO's write side. Its tree
 reaches the FIFO in the spine; the position capture's registers in the
-pocket under its pin get a branch of their own from the pin's net, with
-delay buffers that bring them to 0.25 to 0.3 ns ahead of the clock's mean
-arrival, from which the position inputs' budgets count. Over the tree, they
+pocket under its pin and down the west margin get a branch of their own from
+the pin's net, with delay buffers that bring them to 0.25 to 0.3 ns ahead of
+the clock's mean arrival, from which the position inputs' budgets count. The
+branch's leaves each clock at most eight registers lying within 100 µm of
+each other, so that no leaf net runs down the margin, and past eight leaves
+middle buffers keep every buffer of the branch within the fanout limit of 8. Over the tree, they
 were reached up to 1.0 ns after the mean, and the inputs' hold then needed
 buffers that the pocket had no room for.
 
