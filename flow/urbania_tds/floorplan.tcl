@@ -81,6 +81,41 @@ place_macro -macro_name [[lindex $logs 1] getName] -orientation MX -exact \
 
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# The top's TopMetal1 straps run in pairs, VSS then VDD, at a pitch that
+# centres one pair in the channel (see the power grid below), and a rail
+# meets its net's strap only where it crosses it. The spine rows beside the
+# logs start under the first pair east of the logs, so that both rails of
+# each row are fed at their west end. From the logs' halo instead, 61 um
+# west of that pair, the VSS rails were fed from one end only, and the spine
+# row under log A with clock buffers at its west end read the top's worst
+# static VSS drop, 10.7 mV, against 8.4 mV a few microns east.
+set tm1_pair [expr {2 * $tm1_strap_width + $tm1_strap_spacing}]
+set channel_centre [expr {($channel_x + $east_x) / 2}]
+set tm1_offset [expr {fmod($channel_centre - ($tm1_strap_width + $tm1_strap_spacing) / 2, $tm1_strap_pitch)}]
+set log_east [expr {$west_x + [um [$log_master getWidth]]}]
+set pair_west [expr {$tm1_offset - $tm1_strap_width / 2}]
+while {$pair_west < $log_east} {
+  set pair_west [expr {$pair_west + $tm1_strap_pitch}]
+}
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [um [$box xMin]]
+  if {[um [$box yMin]] < $spine_bottom || [um [$box yMax]] > $spine_top} continue
+  if {$x0 < $log_east || $x0 >= $pair_west} continue
+  set skip [expr {int(ceil(($pair_west - $x0) * $dbu / [$row getSpacing] - 1e-6))}]
+  lassign [$row getOrigin] origin_x origin_y
+  set fields [list [$row getName] [$row getSite] [expr {$origin_x + $skip * [$row getSpacing]}] $origin_y \
+    [$row getOrient] [$row getDirection] [expr {[$row getSiteCount] - $skip}] [$row getSpacing]]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block {*}$fields
+  incr trimmed
+}
+if {$trimmed == 0} {
+  error "no spine row beside the logs starts west of the TopMetal1 pair at $pair_west um"
+}
+puts [format "%d spine rows beside the logs start at %.2f um, under the first TopMetal1 pair" $trimmed $pair_west]
+
 # The rows beside the east partitions' outer edges go: no strap reaches
 # them, and nothing placed there would serve the spine.
 set east_end [expr {$east_x + $partition_width}]
@@ -175,11 +210,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # pdngen offsets give the centre of a pair's first strap. TopMetal1 pairs run
-# at a pitch that centres one in the channel, which puts another in the west
-# margin and short ones across the spine.
-set tm1_pair [expr {2 * $tm1_strap_width + $tm1_strap_spacing}]
-set channel_centre [expr {($channel_x + $east_x) / 2}]
-set tm1_offset [expr {fmod($channel_centre - ($tm1_strap_width + $tm1_strap_spacing) / 2, $tm1_strap_pitch)}]
+# at a pitch that centres one in the channel (tm1_offset, set above with the
+# spine rows), which puts another in the west margin and short ones across
+# the spine.
 
 # TopMetal2: a narrow pair in each of the south and north margins, which the
 # taps join, and wide pairs centred in slots over the partitions and the spine,
