@@ -197,6 +197,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # routed again, when setup or hold misses its mark. It writes eco.odb and
 # eco.def, copies of the routed result when nothing needs fixing.
 eco_inputs = build/$(1)/final.odb build/$(1)/final.def constraints/$(1).func.sdc $(session) flow/lib/eco.tcl \
+  flow/lib/eco_rounds.sh \
   flow/$(1)/setup.tcl $(partition_views_$(1))
 $(foreach level,$(LEVELS),$(eval $(call key_rule,$(level),eco)))
 eco_modes_inputs = build/$(1)/eco.odb $(foreach mode,func shift bist,constraints/$(1).$(mode).sdc) $(session) \
@@ -204,7 +205,7 @@ eco_modes_inputs = build/$(1)/eco.odb $(foreach mode,func shift bist,constraints
 $(foreach level,$(LEVELS),$(eval $(call key_rule,$(level),eco_modes)))
 define eco_rules
 build/$(1)/eco.odb: build/$(1)/eco.key
-	$$(call run_stage,$(1),$$(call openroad,$(1),eco),eco)
+	$$(call run_stage,$(1),flow/lib/eco_rounds.sh $(1) $(THREADS_$(1)),eco)
 
 build/$(1)/eco.def: build/$(1)/eco.odb
 	@test -s $$@
@@ -253,11 +254,11 @@ handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 
 # The whole sign-off: each level from its sources to GDS and views and the
 # sign-off command on it with its figures recorded, the partition first, so
-# that a level whose layout stops still leaves the other's sign-off. Then the
-# hand-off views and the project's own checks, each also on its bad input. A
-# built level with no row in signoff/pending then runs the release bars.
-# Every check runs, and the target fails if any of them failed or could not
-# run.
+# that a level whose layout stops still leaves the other's sign-off. Then,
+# with both levels built, the hand-off views and the project's own checks,
+# each also on its bad input. A built level with no row in signoff/pending
+# then runs the release bars. The target fails if any step failed or could
+# not run.
 OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist peak-window reset-domains
 signoff:
 	@status=0; built=""; \
@@ -270,8 +271,12 @@ signoff:
 	    status=1; \
 	  fi; \
 	done; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) || status=1; \
+	if [ "$$built" = " $(LEVELS)" ]; then \
+	  $(MAKE) handoff || status=1; \
+	  $(MAKE) -k $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) || status=1; \
+	else \
+	  echo "HAND-OFF AND OWN CHECKS NOT RUN: they need both levels, and only$${built:- none} built"; \
+	fi; \
 	for level in $$built; do \
 	  if grep -q "^$$level:" signoff/pending; then echo "$$level has open rows in signoff/pending: no release run"; \
 	  else signoff run signoff/$$level.toml -j $(THREADS) --release || status=1; fi; \

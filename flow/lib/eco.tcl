@@ -64,12 +64,37 @@ if {![info exists eco_input]} {
 }
 set functional [llength [info procs ::eco_edits]]
 
+# Rounds (flow/lib/eco_rounds.sh). Repair times the nets that it changes by
+# their estimates, and the router then draws them: a result whose extracted
+# timing is short of the pass mark, with every other check met, is written as
+# eco_round_N.odb, and round N + 1 repairs it on its own extraction, up to
+# eco_rounds rounds. A later round starts from the earlier round's result,
+# and a functional change is made in the first round only.
+if {![info exists eco_rounds]} {
+  set eco_rounds 2
+}
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
+  set eco_round $::env(ECO_ROUND)
+}
+if {![string is integer -strict $eco_round] || $eco_round < 1 || $eco_round > $eco_rounds} {
+  error "ECO: round '$eco_round' (ECO_ROUND) must be a whole number from 1 to $eco_rounds"
+}
+if {$eco_round > 1} {
+  set eco_input $build/eco_round_[expr {$eco_round - 1}].odb
+  set functional 0
+  if {![file exists $eco_input]} {
+    error "ECO: round $eco_round has no input: $eco_input is missing"
+  }
+}
+puts "ECO: round $eco_round of at most $eco_rounds, from $eco_input"
+
 # A stale result must not pass for this run's.
 foreach product {eco.odb eco.def eco_failed.odb eco_failed.def} {
   file delete -force $build/$product
 }
 foreach report {eco.rpt eco_drc.rpt eco_antenna.rpt eco_input.spef eco_result.spef
-    eco_input_slow.spef eco_input_fast.spef eco_result_slow.spef eco_result_fast.spef} {
+    eco_input_slow.spef eco_input_fast.spef eco_result_slow.spef eco_result_fast.spef eco_again} {
   file delete -force $build/reports/$report
 }
 
@@ -771,12 +796,29 @@ note "  worst transition, slow: [worst_transition]"
 if {$design_after > $design_before} {
   lappend failures "$design_after pins are over a limit, against $design_before in the input"
 }
+set timing_short {}
 foreach {key required corner kind} [list hold $hold_required fast hold hold_slow $hold_required slow hold \
     setup $setup_required slow setup setup_fast $setup_required fast setup] {
   if {[dict get $after $key] < $required} {
-    lappend failures "worst $kind slack [format %.3f [dict get $after $key]] ns at $corner is below the pass mark of $required ns"
+    lappend timing_short "worst $kind slack [format %.3f [dict get $after $key]] ns at $corner is below the pass mark of $required ns"
   }
 }
+
+if {[llength $failures] == 0 && [llength $timing_short] && $eco_round < $eco_rounds} {
+  note ""
+  foreach short $timing_short {
+    note "SHORT: $short"
+  }
+  file copy -force $build/eco_failed.odb $build/eco_round_$eco_round.odb
+  note "every other check met: the result is kept as eco_round_$eco_round.odb, and round [expr {$eco_round + 1}] repairs it; no eco.odb was written"
+  write_eco_report
+  file copy -force $build/reports/eco.rpt $build/reports/eco_round_$eco_round.rpt
+  set fd [open $build/reports/eco_again w]
+  puts $fd [join $timing_short \n]
+  close $fd
+  error "ECO round $eco_round short of timing: [join $timing_short {; }]"
+}
+lappend failures {*}$timing_short
 
 if {[llength $failures]} {
   note ""
