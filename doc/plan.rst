@@ -1101,6 +1101,14 @@ millimetre reset wires, its estimate read setup +0.138 ns and the extraction
 afterwards -1.088 ns. With the estimates, the repair of run top-route-14
 estimated +0.077 ns and the extraction read +0.018 ns.
 
+The estimate can still miss by about 0.1 ns where the router draws a
+repaired net differently from its estimate: on run top-release-8 the ECO
+estimated setup +0.091 ns and hold +0.081 ns, and its extraction read
+-0.002 ns and -0.012 ns, both on input ports' paths. The ECO therefore
+works in up to two rounds: a round whose extracted timing is short of the
+pass mark, with every other check met, hands its result to a second round,
+which repairs it on its own extraction.
+
 Antennas
 ========
 
@@ -1238,6 +1246,13 @@ The top grid has these straps:
   the west margin,
 * TopMetal2 straps east-west over the whole core area, which tie the
   partitions' TopMetal1 pins to the top grid.
+
+A cell rail reaches the TopMetal1 straps through via stacks where it crosses
+them. The spine rows beside the logs start under the first TopMetal1 pair
+east of the logs rather than at the logs' halo, so that both rails of each
+such row are fed at their west end: from the halo, 61 µm of VSS rail was fed
+from its east end only, and sign-off read the top's worst static drop there
+(run top-release-7).
 
 .. list-table:: Supply straps
    :header-rows: 1

@@ -333,6 +333,17 @@ equivalent). Both draws changed with the RTL. Survivors:
 
 The reasons other than mutant 32's are by reading the RTL; none is proved.
 
+Release 1.5.1
+-------------
+
+The draws in release 1.5.1's release run (sign-off with ``--record`` at
+``b0456a3``, whose RTL has the same logic as release 1.5's): top 29 of 30
+(21 set aside by rule, without proof, and redrawn) and 18 of 20, partition
+27 of 30 and 20 of 20. The survivors are release 1.5's, less the top's 32,
+which the windows run's span phases now catch: the top's 26, 100 (control)
+and 108 (control), and the partition's 8, 23 and 26, for the reasons given
+above.
+
 Coverage
 --------
 

@@ -672,6 +672,61 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
      - 957,368 (sign-off's cell area)
      - Release 1.5, not signed off
+   * - top-route-26
+     - urbania_tds
+     - ``44ec9b2``
+     - ``make urbania_tds-eco`` from an empty build folder at 12 threads: route 1,387 s (0 router markers, 7 antenna nets); the ECO's first antenna round (16 diodes, 1 jumper) ended in DRT-0352, input route guides congested. The same routed database with the ECO of ``0ea758c`` (6 threads): three antenna rounds routed with 0 markers, 19 diodes; 1 net left over the antenna ratio (``net14989``, Metal2 284.10 against 200, four diodes on it); no sign-off run
+     - +0.092 (ECO report)
+     - 0
+     - +0.034 (fast, ECO report)
+     - n/a
+     - 0 router markers
+     - n/a
+     - Release 1.5.1
+   * - band-release-6
+     - tds_band
+     - ``3d01b9d``
+     - ``make signoff`` on a clean clone into an empty build folder; the partition of ``c354ca6``'s RTL; sign-off with ``--record`` SIGNOFF PASS (29 checks), and again in the runs at ``43c4a99`` and ``b0456a3`` in the same build folder, the last also with ``--release`` SIGNOFF PASS (30 checks), where its stages were kept (its ECO, rerun at ``b0456a3``, gave the same database by checksum)
+     - +0.977 (sign-off)
+     - 0
+     - +0.054 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0; LVS clean (sign-off)
+     - 326,592 (sign-off's cell area)
+     - Release 1.5.1
+   * - top-release-7
+     - urbania_tds
+     - ``3d01b9d``
+     - the same run, the top with compact pocket clock leaves (13 leaves, 2 middle buffers) at 12 threads: route 1,613 s (0 router markers, 3 antenna nets), ECO 774 s inserting 483 cells (477 of them sg13g2_buf_1, 205 from hold repair) and 5 diodes, 0 antenna nets; sign-off with ``--record``: ``antenna`` and ``clocks`` pass, ``ir`` fails (VSS 0.890%, 10.7 mV, against 0.8%, on the spine's top row at the logs' east end); stopped during ``drc``
+     - +0.167 (ECO report)
+     - 0
+     - +0.037 (fast, ECO report)
+     - n/a
+     - 0 router markers
+     - n/a
+     - Release 1.5.1
+   * - top-release-8
+     - urbania_tds
+     - ``43c4a99``
+     - ``make signoff`` in the same build folder, the top from its floorplan with the spine rows beside the logs trimmed: route 1,257 s (0 router markers, 2 antenna nets); the ECO inserted 194 hold buffers and 16 diodes and routed clean, 0 antenna nets, but its extraction read setup -0.002 ns (slow) and hold -0.012 ns (fast) against its pass mark of 0, so no eco.odb and no sign-off of the top; the partition signed off again with ``--record`` (29 checks)
+     - -0.002 (ECO report)
+     - -0.002
+     - -0.012 (fast, ECO report)
+     - n/a
+     - 0 router markers
+     - n/a
+     - Release 1.5.1
+   * - top-release-9
+     - urbania_tds
+     - ``b0456a3``
+     - release run of 1.5.1: ``make signoff`` in the same build folder; the top's ECO in two rounds, the first as top-release-8's, the second 15 cells inserted and 3 resized, routed clean, 0 antenna nets; sign-off with ``--record`` SIGNOFF PASS (30 checks), with ``--release`` SIGNOFF PASS (31 checks); static IR 0.69% (VSS); power 265.56 mW in the peak window
+     - +0.317 (sign-off)
+     - 0
+     - +0.080 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
+     - 964,856 (sign-off's cell area)
+     - Release 1.5.1
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

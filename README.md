@@ -12,32 +12,40 @@ each output line between logged lines, divides by the measured line pitch with
 a radix-4 digit-recurrence reciprocal, and holds the register port and the
 memory BIST controller.
 
-![Routed top urbania_tds, release 1.5](runs/urbania_tds_release_1_5_routed.png)
+![Routed top urbania_tds, release 1.5.1](runs/urbania_tds_release_1_5_1_routed.png)
 
-The routed top of release 1.5 (run top-release-6, commit `2bc1770`): the four
-partitions stand 2x2 around the 340 µm spine, both position logs at its west
-end, and the north pins' pocket in the north-west corner. The partition's
-picture is `runs/tds_band_release_1_5_routed.png` (run band-release-5).
+The routed top of release 1.5.1 (run top-release-9, commit `b0456a3`): the
+four partitions stand 2x2 around the 340 µm spine, both position logs at its
+west end, and the north pins' pocket in the north-west corner. The
+partition's picture is `runs/tds_band_release_1_5_1_routed.png` (run
+band-release-6).
 
-**Status of main: release 1.5 is not signed off.** Its release run (record
-"Release 1.5"), `make signoff` on a clean clone of commit `2bc1770` into an
-empty build folder, gave SIGNOFF PASS for the partition with `--record`, but
-the top failed two checks: one clock net of the north pins' pocket breaks an
-antenna rule (Metal2 ratio 205.46 against 200), and three of its registers
-see a clock slew of 169.34 ps at the typical corner against 150 ps. Both sit
-on the pocket's position-clock leaf nets, which carry the 9 antenna diodes
-that the top's ECO added. Every other check of the top passed, its timing closed (setup
-+0.126 ns, hold +0.031 ns on the ECO's extraction), and both levels routed
-without a marker. The own checks passed and failed on their defects, except
-the four-state check, which Icarus could not build from that commit's
-`shift_gen`; with the same logic written so that Icarus takes it (commit
-`c354ca6`), it passes and finds its defect. The partition also passed
-`--release` (30 checks); the top's `--release` run showed the same two
-failures and was stopped at this landing. **Release 1.4 (commit `79e8b6d`) remains the
-signed-off release**; its figures are in the record "Release 1.4".
+**Status of main: release 1.5.1 is signed off at both levels.** Its release
+run, `make signoff` at commit `b0456a3` in a clone whose build folder began
+empty at commit `3d01b9d` (the partition's stages, whose inputs did not
+change, were kept; the top was laid out anew from its floorplan), gave SIGNOFF
+PASS with `--record` for the partition (29 checks) and for the top (30
+checks), kit DRC 0 and LVS clean at both levels. The own checks passed and
+each failed on its defect, and both levels then passed the release bars
+(`--release`: partition 30 checks, top 31). Release 1.4 (commit `79e8b6d`)
+is the previous signed-off release.
 
-Release 1.5 mends four faults of release 1.4 in its line-start tests and
-write hold, each from legal input: after the sensors left out 33 or more lines
+Release 1.5.1 has release 1.5's logic and mends the flow. `make signoff` on a
+clean checkout of commit `44ec9b2` stopped in the top's ECO, where antenna
+repair's global route marked the routing guides as congested and the detailed
+router refused them (DRT-0352); no level was signed off. The ECO's antenna
+repair now allows congestion as its global routes do, the ECO repairs in up to
+two rounds, and `make signoff` signs off each level that builds, the
+partition first. The pocket's position-clock leaves, on whose nets release
+1.5's top failed `antenna` and `clocks`, now each clock at most eight
+registers within 100 µm. The spine rows beside the logs now start under the
+first TopMetal1 pair east of them; before, their rails' west ends were fed
+from one side and read 0.890% of static VSS drop against 0.8% (run
+top-release-7, record "Release 1.5.1").
+
+**Release 1.5** (commit `2bc1770`, record "Release 1.5"), whose logic
+release 1.5.1 carries, mended four faults of release 1.4 in its line-start
+tests and write hold, each from legal input: after the sensors left out 33 or more lines
 the output stopped for good, after a stall longer than the log a line could
 read lines 64 lines older, after 27 or 28 left-out lines output and sensors
 waited about 40 line periods and lines were skipped, and after a left-out line
@@ -50,7 +58,9 @@ one first gives up the readable line whose place it takes, and a store whose
 newest line has fallen 128 lines behind its row is treated as empty. The
 partition gained ports, so both levels were laid out anew. The `stalls` run
 has new phases for each fault, which fail on release 1.4's RTL and pass on
-release 1.5's at 4 and 2 lanes.
+release 1.5's at 4 and 2 lanes. Release 1.5's own release run signed off the
+partition, but its top failed `antenna` and `clocks`, and it is not signed
+off.
 
 **Release 1.4** (commit `79e8b6d`, record "Release 1.4") mended a stop of the
 output after the sensors skipped lines, by giving up a found line whose
@@ -79,41 +89,43 @@ signoff`.
 
 ## Targets and results
 
-Release 1.5's figures, from its release run on a clean clone of commit
-`2bc1770`: the partition of run band-release-5 and the top of run
-top-release-6. The top is not signed off.
+Release 1.5.1's figures, from its release run (record "Release 1.5.1"):
+`make signoff` at commit `b0456a3` in a clone that began empty at commit
+`3d01b9d`, in whose build folder the partition's stages, with unchanged
+inputs, were kept, and the top was laid out anew from its floorplan. The
+partition is run band-release-6 and the top run top-release-9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release` | band-release-5 |
-| Top sign-off, every check | SIGNOFF PASS | **FAIL**: 28 of 30 checks pass with `--record`; `antenna` (one net) and `clocks` (clock slew at 3 pins) fail (kit DRC 0 in every deck, LVS clean) | top-release-6 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release` | band-release-6 |
+| Top sign-off, every check | SIGNOFF PASS | PASS: 30 checks with `--record`, 31 with `--release` (kit DRC 0 in every deck, LVS clean) | top-release-9 |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | sign-off `bench` (run `workload`) |
-| Bench, every run, both levels | pass | pass; 24 of 24 runs at 4 and 2 lanes (`make bench-lanes`) | sign-off `bench`, same runs |
+| Bench, every run, both levels | pass | pass; 24 of 24 runs at 4 and 2 lanes (`make bench-lanes`, CI) | sign-off `bench`, same runs |
 | Line and branch coverage | 90% | partition 100% / 99.4%, top 98.9% / 98.2% | sign-off `coverage`, same runs |
-| Mutants caught, all / control | 85% / 70% | partition 90% / 100%, top 93% / 90% (main after `2708539`: top 97% / 90%) | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +1.027 ns; top +0.246 ns (sign-off); +0.126 ns on the ECO's extraction | band-release-5; top-release-6 (sign-off) |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.054 ns; top +0.059 ns (sign-off); +0.031 ns on the ECO's extraction | band-release-5; top-release-6 (sign-off) |
-| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.910 ns; top 0.530 ns, at a log's write enable against its 0.600 ns pin limit (ECO reports, on their extraction) | band-release-5; top-release-6 |
-| Clock slew, every corner (sign-off `clocks`) | at most 150 ps at typical | partition pass; top **169.34 ps** at typical at 3 pins of the pocket's pos_clk leaf 4 | band-release-5; top-release-6 |
-| Flat timing over both levels, every mode | 0 ns or better | setup +0.223 ns (func and bist, slow), +7.297 ns (shift); hold +0.059 ns (fast), +0.168 ns (slow) | `make flat-timing`, top-release-6 |
-| Clock insertion over both levels, every mode | at most 5.1 ns | 3.250 ns latest, 2.938 ns mean, 1.596 ns earliest (routed and extracted, both levels) | `make clock-insertion`, top-release-6 |
-| Top to the partition clock pins, slow | at most 1.5 ns | 0.835 ns (clock-tree stage estimate) | top-release-6 |
-| Inside a partition, slow | at most 3.0 ns | 2.270 ns (sign-off's clock arrival) | band-release-5 |
-| Memory clock lead | about 1.3 ns | partition 1.289 ns, logs 1.270 ns (clock-tree stage estimates) | band-release-5, top-release-6 |
-| Static IR drop at workload power, each level | at most 0.8% | partition 0.043% (0.52 mV); top 0.75% (8.96 mV) | sign-off `ir`, band-release-5 and top-release-6 |
-| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 11.97 mV, VSS 13.74 mV | `make power-grid`, top-release-6 |
-| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.620 of the 70% limit (TopMetal2, VDD) | `make power-grid`, same run |
-| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.65 of the mean or more (VDD 35.7 to 77.2 mA, VSS 42.4 to 62.0 mA) | `make power-grid`, same run |
-| Peak-workload power | about 0.2 W for the block | 263.54 mW in the workload's peak window: partition 48.44 mW each, top 69.77 mW of its own | sign-off `power`, band-release-5 and top-release-6 |
-| Scan shift through every chain | every chain flushes | partition 4 chains (484 to 485 flops); top 20 chains: 19 on clk of 764 to 773 flops, 597 on pos_clk | `make scan-shift`, `make scan-shift-top`, top-release-6 |
-| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists (20,540 cycles) | `make bist-netlist`, top-release-6 |
-| Control outputs known after reset, four-state | none unknown | **not run on `2bc1770`**: Icarus could not elaborate `shift_gen`; after the RTL's mend (`c354ca6`, same logic) none unknown, and its defect is found | `make four-state` |
-| Partition utilization at start | 52% | 52% (the outline of RTL freeze; floorplan report) | band-release-5 |
-| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-release-5; top-release-6 |
-| Top utilization, routed | no target for the top | 47.0% of the core less macros | `make utilization`, top-release-6 |
-| Router and kit DRC markers, partition | none | 0 and 0 | band-release-5 |
-| Router markers and kit DRC, top | none | router 0; kit DRC 0 in every deck (density not checked by sign-off) | top-release-6 |
-| Antenna nets, top | none | **1** (pocket_clock_leaf_5_out, Metal2 ratio 205.46 against 200; sign-off `antenna`) | top-release-6 |
+| Mutants caught, all / control | 85% / 70% | partition 90% / 100%, top 97% / 90% | sign-off `mutants`, same runs |
+| Setup, every mode, slow corner | 0 ns or better | partition +0.977 ns; top +0.317 ns (sign-off); +0.363 ns on the ECO's extraction | band-release-6; top-release-9 (sign-off) |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.054 ns; top +0.080 ns (sign-off); +0.080 ns on the ECO's extraction | band-release-6; top-release-9 (sign-off) |
+| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.990 ns; top **1.660 ns** at `wire15704/A`, a repeater of the `reg_wdata[3]` input (ECO reports, on their extraction; sign-off's `electrical` check of the Liberty limits passes) | band-release-6; top-release-9 |
+| Clock slew, every corner (sign-off `clocks`) | at most 150 ps at typical | pass at both levels | band-release-6; top-release-9 |
+| Flat timing over both levels, every mode | 0 ns or better | setup +0.404 ns (func and bist, slow), +7.354 ns (shift); hold +0.069 ns (fast), +0.180 ns (slow) | `make flat-timing`, top-release-9 |
+| Clock insertion over both levels, every mode | at most 5.1 ns | 3.384 ns latest, 2.867 ns mean, 1.604 ns earliest (routed and extracted, both levels) | `make clock-insertion`, top-release-9 |
+| Top to the partition clock pins, slow | at most 1.5 ns | 0.835 ns (clock-tree stage estimate) | top-release-9 |
+| Inside a partition, slow | at most 3.0 ns | 2.103 ns (sign-off's clock arrival) | band-release-6 |
+| Memory clock lead | about 1.3 ns | partition 1.201 ns, logs 1.289 ns (clock-tree stage estimates) | band-release-6, top-release-9 |
+| Static IR drop at workload power, each level | at most 0.8% | partition 0.055% (0.66 mV); top 0.69% (8.30 mV, VSS; VDD 0.65%) | sign-off `ir`, band-release-6 and top-release-9 |
+| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 11.53 mV, VSS 12.53 mV | `make power-grid`, top-release-9 |
+| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.626 of the 70% limit (TopMetal2, VDD) | `make power-grid`, same run |
+| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.65 of the mean or more (VDD 35.9 to 77.8 mA, VSS 42.8 to 62.3 mA) | `make power-grid`, same run |
+| Peak-workload power | about 0.2 W for the block | 265.56 mW in the workload's peak window: partition 48.43 mW each, top 71.85 mW of its own | sign-off `power`, band-release-6 and top-release-9 |
+| Scan shift through every chain | every chain flushes | partition 4 chains (484 to 485 flops); top 20 chains: 19 on clk of 764 to 773 flops, 597 on pos_clk | `make scan-shift`, `make scan-shift-top`, top-release-9 |
+| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists (20,540 cycles) | `make bist-netlist`, top-release-9 |
+| Control outputs known after reset, four-state | none unknown | none unknown (10 outputs in all 612 cycles) | `make four-state`, same run |
+| Partition utilization at start | 52% | 52.4% (the outline of RTL freeze; floorplan report) | band-release-6 |
+| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-release-6; top-release-9 |
+| Top utilization, routed | no target for the top | 47.4% of the core less macros | `make utilization`, top-release-9 |
+| Router and kit DRC markers, partition | none | 0 and 0 | band-release-6 |
+| Router markers and kit DRC, top | none | router 0; kit DRC 0 in every deck (density not checked by sign-off) | top-release-9 |
+| Antenna nets, top | none | 0 (sign-off `antenna`) | top-release-9 |
 
 The run table and the records of every run that decided something are in
 `runs/`, the sign-off figures of the whole runs in `runs/signoff.csv`.
@@ -129,13 +141,18 @@ lanes (`make bench-lanes`), places the partition,
 synthesizes the top, runs the early sign-off of both levels and the floorplan
 check. It takes about 15 minutes on 15 cores.
 
-The whole sign-off is `make signoff`: it builds both levels from their sources
-to GDS and views, runs the sign-off command on each with `--record`, then the
-project's own checks with their `-fails` targets, and, with nothing pending,
-the release bars (`signoff run --release`). A level's layout repeats exactly
+The whole sign-off is `make signoff`: it builds each level from its sources
+to GDS and views and runs the sign-off command on it with `--record`, the
+partition first, so that a level whose layout stops still leaves the other's
+sign-off; then, with both levels built, it collects the hand-off and runs
+the project's own checks with their `-fails` targets, and, for each level
+that built with nothing pending, the release bars (`signoff run --release`).
+It fails if any step failed or could not run. The top's ECO stage repairs in
+up to two rounds: a round whose extracted timing is short of the pass mark,
+with every other check met, hands its result to the next. A level's layout repeats exactly
 only at a fixed thread count, so the Makefile pins the partition to 8 threads
 and the top to 12 (`THREADS_tds_band`, `THREADS_urbania_tds`); `THREADS` (12)
-sets the sign-off command's jobs. Release 1.0's release run took 3 hours and 4 minutes on 15 cores; release 1.1's rebuilt the base and the partition first and then ran `make signoff` in 1 hour and 35 minutes (record "Release 1.1"); release 1.2's built the partition first and then ran `make signoff` in about 3 hours (record "Release 1.2"); release 1.4's ran `make signoff` alone in 2 hours and 59 minutes (record "Release 1.4"). `make handoff` collects the hand-off views (GDS, LEF,
+sets the sign-off command's jobs. Release 1.0's release run took 3 hours and 4 minutes on 15 cores; release 1.1's rebuilt the base and the partition first and then ran `make signoff` in 1 hour and 35 minutes (record "Release 1.1"); release 1.2's built the partition first and then ran `make signoff` in about 3 hours (record "Release 1.2"); release 1.4's ran `make signoff` alone in 2 hours and 59 minutes (record "Release 1.4"); release 1.5.1's ran it in 1 hour and 54 minutes with the partition's stages kept from an earlier run in the same build folder (record "Release 1.5.1"). `make handoff` collects the hand-off views (GDS, LEF,
 Liberty and SPEF per corner, netlist, stand-alone SDC per mode and corner, pin
 order per edge, and a manifest) in `build/handoff/`.
 
@@ -179,14 +196,31 @@ flat timing on sign-off's extraction.
 
 ## Open items
 
-- Release 1.5's top is not signed off. Its sign-off fails `antenna` (the
-  pocket's pos_clk leaf 5 net over the Metal2 cumulative ratio at
-  `u_pos_capture.push_data[40]`, 205.46 against 200) and `clocks` (169.34 ps
-  of clock slew at the typical corner at three registers of leaf 4's net,
-  against 150 ps). These leaf nets carry the 9 antenna diodes that the top's
-  ECO added. The mend is a scripted ECO on the routed top that splits or
-  upsizes these leaves so that their nets need no diode, then the top's
-  sign-off and the own checks again. Release 1.4 remains signed off.
+- The top's worst data transition at the slow corner is 1.660 ns, at
+  `wire15704/A`, a repeater on the `reg_wdata[3]` input, against the flow's
+  target of 1.5 ns after the clock tree (ECO report of top-release-9, 6 pins
+  over the flow's limits). Sign-off's `electrical` check, which judges the
+  Liberty and SDC limits, passes. Release 1.5's ECO report read 0.530 ns;
+  why the route stage of release 1.5.1 left these input repeaters slower
+  (1.830 ns at its input) was not traced.
+- The ECO's antenna rounds can leave a net over the ratio although diodes
+  stand on it: on the route of `44ec9b2` (run top-route-26), `net14989`, a
+  buffer's input 300 µm from its driver in the west margin, kept a Metal2
+  ratio of 284.10 against 200 with four diodes on the net after three
+  rounds. The ECO passes such a result, since it asks only for no more
+  antenna nets than its input had (7 there), and sign-off's `antenna` check
+  would then fail; on release 1.5.1's layout no net was left.
+- The ECO stage repairs in at most two rounds. A second round short of the
+  pass mark fails the stage; release 1.5.1's top needed both rounds.
+- Release 1.5.1's release run did not start from an empty build folder: the
+  partition's stages were kept from the same clone's run at `3d01b9d`, whose
+  inputs to them are the same, and the partition's ECO result there and after
+  the change of the ECO stage are equal by checksum. A run of `make signoff`
+  on a clean checkout of the release commit into an empty folder was not made.
+- The top's static VSS drop is 0.69% against 0.8%. The rows beside the logs
+  now start under a TopMetal1 pair; the worst cell is now a clock buffer at
+  (3207.6, 1157.1) µm in the spine's bottom row, and no other part of the
+  grid was changed.
 - When a search loses its place while it walks, the model reads the
   settings again for the line, while the design keeps the line's snapshot.
   The two differ only if ORIGIN, OUT_PITCH or ENABLE is written during a
@@ -238,7 +272,7 @@ flat timing on sign-off's extraction.
   from flat timing at `test_scan_enable` hold, by 7.0 and 9.9 ps at the slow
   corner and 5.2 ps at the typical. Both stand in `signoff/pending`; the
   sign-off command's own `corners` check of the views passes, also on
-  release 1.5's layouts, whose arcs have not been compared.
+  the layouts of releases 1.5 and 1.5.1, whose arcs have not been compared.
 - The stricter antenna deck finds 9 nets over a ratio of 220 in the
   partition's layout of releases 1.3 and 1.4, all on memory address, enable
   and data pins, the largest 257.6
@@ -246,26 +280,25 @@ flat timing on sign-off's extraction.
   7 and release 1.0's 5. On the top's release 1.4 GDS it marks four gates of
   the top, with cumulative ratios of 203.3 to 215.0, within the allowance of
   220; their nets have not been named (record "Release 1.4"). The deck has
-  not been run on release 1.5's layouts.
-- Peak power in the workload's steady state is 263.5 mW for the block in
-  release 1.5 (248.5 mW in release 1.4), against the plan's estimate of about
-  0.2 W. The top's own logic went from 56.15 mW to 69.77 mW; how much of
-  that each of release 1.5's additions takes was not broken down.
+  not been run on the layouts of releases 1.5 and 1.5.1.
+- Peak power in the workload's steady state is 265.6 mW for the block in
+  release 1.5.1 (263.5 mW in release 1.5, 248.5 mW in release 1.4), against
+  the plan's estimate of about 0.2 W. The top's own logic went from 56.15 mW
+  in release 1.4 to 71.85 mW; how much of that each of release 1.5's
+  additions takes was not broken down.
 - Sign-off's kit DRC does not check density (its own note). The kit's
   density deck on the release 1.0 GDS finds the minimums unmet, as neither
   level carries metal or Activ fill: the top with its partitions reads Activ
   31.75% and Metal1 to Metal5 18.4% to 24.5% against 35%, and 203 windows
   of 800 µm under 25% (`runs/density_release_1_0.txt`). The fill is left to
   the chip (integration notes, "Keep-outs and routing over the block").
-- Mutants that survive on release 1.5's draw: the top's 26 (`cubic_lane`,
+- Mutants that survive on release 1.5.1's draw: the top's 26 (`cubic_lane`,
   `scaled < 0`), 100 (`pos_log`, a stage register without reset) and 108
   (`line_param`, `mul_done` stuck at 1), and the partition's 8 (`band_out`,
   `stage_valid` without reset), 23 (`shift_gen`, `words_requested` without
   reset, which is equivalent: the counter is loaded at every line start
   before it is read) and 26 (`band_mbist`, a state bit stuck at 1). The
   reasons in the record "Mutants" are by reading the RTL; none is proved.
-  The top's 32 (a SPAN pair stuck at 0) survived the release run and is
-  caught on main by the windows run's span phases.
 - Flat timing reads the flow platform's stdcell Liberty (revision 0.1.3), as
   the flow, the views and sign-off do. On the kit's later revision 0.1.4,
   with separate rise and fall pin capacitances, log B's write data missed
@@ -275,8 +308,8 @@ flat timing on sign-off's extraction.
   (run top-route-10).
 - The route stage's own report reads the global route's estimate; the ECO
   stage reports timing on its extraction.
-- The partition's memory clock lead is 1.289 ns against about 1.3 ns in the
-  plan (band-release-5's clock-tree stage), within its register tree's
+- The partition's memory clock lead is 1.201 ns against about 1.3 ns in the
+  plan (band-release-6's clock-tree stage), within its register tree's
   insertion budget; hold at the memories is met at every corner.
 - The top's synthesis leaves out Yosys's generic ABC pass and the
   partition's keeps it, so the two levels' netlists are mapped differently
