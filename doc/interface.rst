@@ -198,7 +198,8 @@ sensor row, modulo 64.
    * - A word without sol while no line is open (after 64 words, after
        reset)
      - The word is dropped and FRAME is set
-   * - A sol word before 64 words of the open line have arrived
+   * - A sol word before 64 words of the open line have arrived (a line
+       whose sol word was dropped is open as well)
      - The open line ends early and never completes in its partition, and the
        partition's line count restarts after it. The new line starts. FRAME is
        set.
@@ -567,7 +568,8 @@ reset is sampled on both clocks and must stay low for at least two
      - No effect, lines may carry STALE
    * - ``pos_*``
      - Readings ignored, since the position side of the FIFO is held in reset
-       too
+       too. Readings presented up to the fourth ``pos_clk`` edge after
+       ``rst_n`` rises are ignored, and those from the sixth edge on are taken.
      - Readings ignored from the third ``pos_clk`` edge after ``pos_rst_n``
        falls; the readings already in the FIFO are drained and dropped
    * - ``reg_*``
@@ -591,8 +593,9 @@ running, and the latest reading that had already left the FIFO is kept but no
 longer fresh, so no reading from before or during the reset is logged as good.
 Row starts log stale entries until a reading taken after the reset arrives,
 and the intervals that touch them set STALE. Readings presented from the third
-``pos_clk`` edge after ``pos_rst_n`` rises are taken again. These edge counts
-hold in simulation, and a synchronizer may take one edge more in silicon.
+``pos_clk`` edge after ``pos_rst_n`` rises are taken again. These edge counts,
+and those in the table for the position input after a core reset, hold in
+simulation, and a synchronizer may take one edge more in silicon.
 
 
 Requests that meet
