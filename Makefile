@@ -259,7 +259,8 @@ handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 # each also on its bad input. A built level with no row in signoff/pending
 # then runs the release bars. The target fails if any step failed or could
 # not run.
-OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist peak-window reset-domains
+OWN_CHECKS := four-state scan-shift scan-shift-top flat-timing clock-insertion utilization power-grid bist-netlist peak-window reset-domains \
+  topmetal2-spacing
 signoff:
 	@status=0; built=""; \
 	for level in $(LEVELS); do \
