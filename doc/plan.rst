@@ -1295,8 +1295,14 @@ and the north edge, 12 µm wide each, and every top column crosses both and
 joins the one of its own net. The net whose margin strap lies outermost
 reaches it from its tap in TopMetal2. The other net's tap drops to TopMetal1,
 crosses under that strap and rises to its own strap through an array of about
-120 TopVia2 cuts. The taps are 30 µm wide and 6 µm deep. The inner margin
-strap lies over the partitions' outer 14 µm, where the top owns TopMetal2.
+120 TopVia2 cuts. The taps are 30 µm wide and 6 µm deep. Every TopMetal2
+strap is wider than 5 µm and runs the die's width, so the kit's rule TM2.bR
+(5.0 µm beside a line wider than 5.0 µm over a parallel run of more than
+50.0 µm) sets every gap: 5 µm between the taps and the outer margin strap,
+between the two margin straps, within each wide pair, and at least that from
+the inner margin strap to the first wide pair, whose slots begin there. The
+outer margin strap lies over the partitions' outer 3 µm and the inner one
+over their outer 20 µm, where the top owns TopMetal2.
 The inner tap's TopMetal1 therefore also runs over the partition's edge, where
 the partition has its own TopMetal1 supply pins. The floorplan stage moves each
 tap pair along the edge until that TopMetal1 keeps the layer's spacing from
@@ -1322,11 +1328,12 @@ stage adds metal there after detailed routing, in TopMetal1 and TopMetal2 only
 (``flow/urbania_tds/supply_grid.tcl``).
 
 * Within 300 µm of the north and south edges, each TopMetal2 strap grows into
-  the wide gap beside it, leaving 4 µm to the other net's strap, and a strap
+  the wide gap beside it, leaving 5 µm to the other net's strap, and a strap
   next to one of its own net grows towards it. No strap becomes wider than
   26 µm, below the 30 µm at which the kit requires slits.
 * The outermost margin strap of each edge grows to 2 µm from the die edge,
-  except beside the other net's taps.
+  except beside the other net's taps: it keeps 2 µm from their ends and,
+  over them, the 5 µm that it leaves to their full length.
 * Under that strap a TopMetal1 plate of the same net runs the length of the
   edge, between the die edge and the partitions, joined to the strap by
   TopVia2 all along. It breaks only where another net's TopMetal1 stands,

@@ -216,9 +216,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TopMetal2: a narrow pair in each of the south and north margins, which the
 # taps join, and wide pairs centred in slots over the partitions and the spine,
-# so that none straddles a partition edge.
+# so that none straddles a partition edge. Beside the margin straps the slots
+# start the wide lines' spacing beyond the inner strap; each region keeps the
+# count of slots that its full height holds.
 set margin_offset [expr {$tap_depth + $margin_strap_spacing + $margin_strap_width / 2}]
 set margin_zone [expr {$tap_depth + 2 * ($margin_strap_spacing + $margin_strap_width)}]
+set margin_clear [expr {$margin_zone + $tm2_wide_spacing}]
 set margin_pitch [expr {$die_height - 2 * $margin_offset - $margin_strap_width - $margin_strap_spacing}]
 set wide_pair [expr {2 * $tm2_strap_width + $tm2_strap_spacing}]
 set wide_regions [list [list $south_y $spine_bottom] [list $spine_bottom $spine_top] \
@@ -233,11 +236,12 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $margin_strap_width -spacing $
 foreach region $wide_regions {
   lassign $region low high
   set slots [expr {max(1, round(($high - $low) / $tm2_strap_pitch))}]
+  set low [expr {max($low, $margin_clear)}]
+  set high [expr {min($high, $die_height - $margin_clear)}]
   set slot [expr {($high - $low) / $slots}]
   set first [expr {$low + ($slot - $wide_pair) / 2 + $tm2_strap_width / 2}]
-  if {$low + ($slot - $wide_pair) / 2 < $margin_zone + $margin_strap_spacing ||
-      $high - ($slot - $wide_pair) / 2 > $die_height - $margin_zone - $margin_strap_spacing} {
-    error "the TopMetal2 pairs from $low to $high um come within the spacing of the margin straps"
+  if {$slot < $wide_pair + $tm2_wide_spacing} {
+    error "the TopMetal2 pairs from $low to $high um leave less than $tm2_wide_spacing um between them"
   }
   add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -spacing $tm2_strap_spacing \
     -pitch [expr {round($slot / 0.005) * 0.005}] -offset [expr {round($first / 0.005) * 0.005}] \

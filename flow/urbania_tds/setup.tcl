@@ -43,16 +43,22 @@ set m5_strap_rows 8
 set tm1_strap_width 12.0
 set tm1_strap_spacing 4.0
 set tm1_strap_pitch 100.0
+# TopMetal2 beside a line wider than 5 um, over a parallel run of more than
+# 50 um, keeps 5 um (the kit's rule TM2.bR). Every TopMetal2 strap of the
+# top is wider than that and runs the die's width, so every gap between two
+# of them, and between a strap and a tap, is at least this wide.
+set tm2_wide_spacing 5.0
 set tm2_strap_width 10.0
-set tm2_strap_spacing 4.0
+set tm2_strap_spacing $tm2_wide_spacing
 set tm2_strap_pitch 60.0
 # The taps' current spreads along the margin straps to the columns. At 4 um
 # wide, sign-off read 0.5 mV per 10 um beside each south tap and 3.2 to
-# 5.5 mV of VSS drop within the south margin (run top-route-8). At 12 um the
-# inner strap lies over the partitions' outer 14 um, where the top owns
-# TopMetal2.
+# 5.5 mV of VSS drop within the south margin (run top-route-8). At 12 um,
+# with the wide lines' spacing beside the taps and between the two straps,
+# the outer strap lies over the partitions' outer 3 um and the inner one
+# over their outer 20 um, where the top owns TopMetal2.
 set margin_strap_width 12.0
-set margin_strap_spacing 2.0
+set margin_strap_spacing $tm2_wide_spacing
 # An inner tap's TopMetal1 runs 34 um from the die edge to its strap, so at
 # 40 um wide it needed slits (Slt.c.TM1 on run top-route-11).
 set tap_width 30.0

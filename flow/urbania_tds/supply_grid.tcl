@@ -11,8 +11,9 @@
 # partitions' supply pins. TopMetal2 carries no signals at the top, and the
 # few TopMetal1 signal wires are kept clear of, so no signal wire moves.
 
-# spacing between straps of the two nets, widest strap (slits start at 30 um)
-set grid_strap_spacing 4.0
+# spacing between straps, that of wide TopMetal2 lines (setup), and the
+# widest strap (slits start at 30 um)
+set grid_strap_spacing $tm2_wide_spacing
 set grid_strap_widest 26.0
 set grid_strap_growth 16.0
 # Straps grow towards the other net only within this distance of the die's

@@ -163,8 +163,10 @@ Other targets: `make LEVEL-STAGE` builds a level up to a stage (`synth`,
 grid geometry of both floorplans, and `make early-LEVEL` runs the
 early sign-off on a placed level. The own checks are `four-state`,
 `scan-shift`, `scan-shift-top`, `flat-timing`, `clock-insertion`,
-`utilization`, `power-grid`, `bist-netlist`, `peak-window` and `reset-domains`; each has a `-fails` target that
-shows it failing on a deliberate defect. `python3 -B model/gen_cases.py`
+`utilization`, `power-grid`, `bist-netlist`, `peak-window`, `reset-domains` and
+`topmetal2-spacing` (the kit's rule TM2.bR, 5.0 µm beside a TopMetal2 line
+wider than 5.0 µm over a run of more than 50.0 µm, on the top's stream); each
+has a `-fails` target that shows it failing on a deliberate defect. `python3 -B model/gen_cases.py`
 regenerates the bench vectors. Stages rerun when the content of their inputs
 changes. `make LEVEL-view-arcs` compares a level's timing views with its
 flat timing on sign-off's extraction.
