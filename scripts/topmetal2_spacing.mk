@@ -9,13 +9,13 @@ topmetal2_spacing = klayout -b -r scripts/topmetal2_spacing.drc -rd input=build/
 
 topmetal2-spacing:
 	@mkdir -p $(TOPMETAL2_SPACING)
-	$(topmetal2_spacing) -rd report=$(TOPMETAL2_SPACING)/urbania_tds.lyrdb 2>&1 | tee $(TOPMETAL2_SPACING)/urbania_tds.txt
+	$(topmetal2_spacing) -rd report=$(abspath $(TOPMETAL2_SPACING))/urbania_tds.lyrdb 2>&1 | tee $(TOPMETAL2_SPACING)/urbania_tds.txt
 
 # The same check, with a 60 x 6 um TopMetal2 line added in memory 4 um beside a
 # wide line, must find that one place.
 topmetal2-spacing-fails:
 	@mkdir -p $(TOPMETAL2_SPACING)
-	@status=0; log=$$($(topmetal2_spacing) -rd report=$(TOPMETAL2_SPACING)/defect.lyrdb -rd defect=true 2>&1) || status=$$?; \
+	@status=0; log=$$($(topmetal2_spacing) -rd report=$(abspath $(TOPMETAL2_SPACING))/defect.lyrdb -rd defect=true 2>&1) || status=$$?; \
 	echo "$$log" | grep -E "^(FAIL|ok|      added|        at)" || true; \
 	test $$status -ne 0 && echo "$$log" | grep -q "^      added a 60 x 6 um line" && \
 	echo "$$log" | grep -q "^FAIL  TopMetal2 of urbania_tds: .*, 1 places under 5.0 um"
