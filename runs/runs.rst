@@ -727,6 +727,28 @@ where the stream was checked, the kit's DRC markers.
      - 0 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
      - 964,856 (sign-off's cell area)
      - Release 1.5.1
+   * - band-release-7
+     - tds_band
+     - ``9100cdf``
+     - the partition of release 1.5.1, built into a build folder that began empty, from inputs equal to ``9100cdf``'s: route 1,339 s, ECO 80 s with nothing to fix; ``make signoff`` at ``9100cdf`` found its stages up to date and signed it off with ``--record`` SIGNOFF PASS (29 checks), its figures equal to band-release-6's; ``--release`` SIGNOFF PASS (30 checks), run by hand at the same commit
+     - +0.977 (sign-off)
+     - 0
+     - +0.054 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0; LVS clean (sign-off)
+     - 326,592 (sign-off's cell area)
+     - Release 1.5.2
+   * - top-release-10
+     - urbania_tds
+     - ``9100cdf``
+     - the top with every TopMetal2 gap at least 5 µm, in the same build folder at 12 threads: route 3,372 s beside a sign-off run (0 router markers, 2 antenna nets; grid additions 27 TopMetal2 pieces, 10.4% of the die); the ECO in two rounds, the first 239 cells and 17 diodes, short at hold -0.012 ns (fast), the second 15 cells inserted and 3 resized, routed clean, 0 antenna nets; ``topmetal2-spacing`` 0 places; sign-off with ``--record`` SIGNOFF PASS (30 checks), with ``--release`` SIGNOFF PASS (31 checks, run by hand at the same commit); static IR 0.69% (VSS, 8.27 mV); power 265.56 mW in the peak window
+     - +0.283 (sign-off)
+     - 0
+     - +0.080 (fast, sign-off)
+     - n/a
+     - 0 router markers; kit DRC 0 in every deck; LVS clean (sign-off)
+     - 964,856 (sign-off's cell area)
+     - Release 1.5.2
 
 Function runs that decided something are recorded in the records
 "Synthesis mismatches found by the first mutant run" and "Mutants".

@@ -25,12 +25,12 @@ urbania_tds,core_area_um2,1.22632e+07
 urbania_tds,die_area_um2,1.22632e+07
 urbania_tds,excepted_endpoints,500
 urbania_tds,exceptions,24
-urbania_tds,hold_slack_ns,0.080288
+urbania_tds,hold_slack_ns,0.080283
 urbania_tds,line_cycles_times_lanes,512
 urbania_tds,max_delays_ns,10
 urbania_tds,period_ns,10
-urbania_tds,power_mw,265.557
-urbania_tds,setup_slack_ns,0.316803
+urbania_tds,power_mw,265.559
+urbania_tds,setup_slack_ns,0.283098
 urbania_tds,synth_cells,42393
 urbania_tds,timed_endpoints,62475
 urbania_tds,wire_length_um,4.30277e+06

@@ -1,7 +1,7 @@
 # TopMetal2 space beside wide lines, the kit's rule TM2.bR as its rule table
 # states it, on the top's stream, which carries the partitions' own. The
-# sign-off DRC does not run the kit's recommended rules, and the kit's deck
-# misses two wide lines side by side (see the script's header).
+# sign-off's kit DRC runs the kit's deck, whose TM2.bR misses two wide lines
+# side by side (see the script's header); this check stands in for it.
 
 TOPMETAL2_SPACING := build/topmetal2_spacing
 topmetal2_spacing = klayout -b -r scripts/topmetal2_spacing.drc -rd input=build/urbania_tds/final.gds \

@@ -12,25 +12,39 @@ each output line between logged lines, divides by the measured line pitch with
 a radix-4 digit-recurrence reciprocal, and holds the register port and the
 memory BIST controller.
 
-![Routed top urbania_tds, release 1.5.1](runs/urbania_tds_release_1_5_1_routed.png)
+![Routed top urbania_tds, release 1.5.2](runs/urbania_tds_release_1_5_2_routed.png)
 
-The routed top of release 1.5.1 (run top-release-9, commit `b0456a3`): the
+The routed top of release 1.5.2 (run top-release-10, commit `9100cdf`): the
 four partitions stand 2x2 around the 340 µm spine, both position logs at its
 west end, and the north pins' pocket in the north-west corner. The
 partition's picture is `runs/tds_band_release_1_5_1_routed.png` (run
-band-release-6).
+band-release-6); release 1.5.2's partition, run band-release-7, is the same
+layout.
 
-**Status of main: release 1.5.1 is signed off at both levels.** Its release
-run, `make signoff` at commit `b0456a3` in a clone whose build folder began
-empty at commit `3d01b9d` (the partition's stages, whose inputs did not
-change, were kept; the top was laid out anew from its floorplan), gave SIGNOFF
-PASS with `--record` for the partition (29 checks) and for the top (30
-checks), kit DRC 0 and LVS clean at both levels. The own checks passed and
-each failed on its defect, and both levels then passed the release bars
-(`--release`: partition 30 checks, top 31). Release 1.4 (commit `79e8b6d`)
-is the previous signed-off release.
+**Status of main: release 1.5.2 is signed off at both levels.** With
+`--record`, `make signoff` at commit `9100cdf` gave SIGNOFF PASS for the
+partition (29 checks) and for the top (30 checks), kit DRC 0 and LVS clean at
+both levels, in a build folder that began empty in the same session (the
+levels were built there before the release commit from the same inputs, and
+`make signoff` found every stage up to date). The own checks passed and
+each failed on its defect. The release bars passed for both levels
+(`--release`: partition 30 checks, top 31), each run by hand at the same
+commit with its own `--out` beside `make signoff`, which was then stopped at
+its own release-bar step.
+Release 1.5.1 (commit `b0456a3`) is the previous signed-off release.
 
-Release 1.5.1 has release 1.5's logic and mends the flow. `make signoff` on a
+Release 1.5.2 has release 1.5.1's logic and partition and mends the top's
+supply grid. Every TopMetal2 strap of the top is wider than 5 µm and runs the
+die's width, and the kit's rule TM2.bR asks 5.0 µm beside such a line over a
+run of more than 50.0 µm; the top left 2 µm beside the taps and between the
+margin straps and 4 µm within each pair of straps, 54 places in all. Every
+TopMetal2 gap of the top is now at least 5 µm. Sign-off's kit DRC runs the
+kit's TM2.bR, but as the kit's deck codes it, a wide line's copy shields its
+neighbour, so two wide lines are never compared and the deck passes those 54
+places; the own check `topmetal2-spacing` stands in for it (record
+"Release 1.5.2").
+
+**Release 1.5.1** (commit `b0456a3`, record "Release 1.5.1") has release 1.5's logic and mends the flow, and was signed off at both levels by its release run. `make signoff` on a
 clean checkout of commit `44ec9b2` stopped in the top's ECO, where antenna
 repair's global route marked the routing guides as congested and the detailed
 router refused them (DRT-0352); no level was signed off. The ECO's antenna
@@ -89,43 +103,43 @@ signoff`.
 
 ## Targets and results
 
-Release 1.5.1's figures, from its release run (record "Release 1.5.1"):
-`make signoff` at commit `b0456a3` in a clone that began empty at commit
-`3d01b9d`, in whose build folder the partition's stages, with unchanged
-inputs, were kept, and the top was laid out anew from its floorplan. The
-partition is run band-release-6 and the top run top-release-9.
+Release 1.5.2's figures, from its sign-off run (record "Release 1.5.2"):
+`make signoff` at commit `9100cdf` in a build folder that began empty in the
+same session. The partition is run band-release-7 and the top run
+top-release-10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release` | band-release-6 |
-| Top sign-off, every check | SIGNOFF PASS | PASS: 30 checks with `--record`, 31 with `--release` (kit DRC 0 in every deck, LVS clean) | top-release-9 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS: 29 checks with `--record`, 30 with `--release` | band-release-7 |
+| Top sign-off, every check | SIGNOFF PASS | PASS: 30 checks with `--record`, 31 with `--release` (kit DRC 0 in every deck, LVS clean) | top-release-10 |
 | Sustained rate, line_cycles x LANES | at most 512 | 128 x 4 = 512 | sign-off `bench` (run `workload`) |
 | Bench, every run, both levels | pass | pass; 24 of 24 runs at 4 and 2 lanes (`make bench-lanes`, CI) | sign-off `bench`, same runs |
 | Line and branch coverage | 90% | partition 100% / 99.4%, top 98.9% / 98.2% | sign-off `coverage`, same runs |
 | Mutants caught, all / control | 85% / 70% | partition 90% / 100%, top 97% / 90% | sign-off `mutants`, same runs |
-| Setup, every mode, slow corner | 0 ns or better | partition +0.977 ns; top +0.317 ns (sign-off); +0.363 ns on the ECO's extraction | band-release-6; top-release-9 (sign-off) |
-| Hold, every mode, fast corner | 0 ns or better | partition +0.054 ns; top +0.080 ns (sign-off); +0.080 ns on the ECO's extraction | band-release-6; top-release-9 (sign-off) |
-| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.990 ns; top **1.660 ns** at `wire15704/A`, a repeater of the `reg_wdata[3]` input (ECO reports, on their extraction; sign-off's `electrical` check of the Liberty limits passes) | band-release-6; top-release-9 |
-| Clock slew, every corner (sign-off `clocks`) | at most 150 ps at typical | pass at both levels | band-release-6; top-release-9 |
-| Flat timing over both levels, every mode | 0 ns or better | setup +0.404 ns (func and bist, slow), +7.354 ns (shift); hold +0.069 ns (fast), +0.180 ns (slow) | `make flat-timing`, top-release-9 |
-| Clock insertion over both levels, every mode | at most 5.1 ns | 3.384 ns latest, 2.867 ns mean, 1.604 ns earliest (routed and extracted, both levels) | `make clock-insertion`, top-release-9 |
+| Setup, every mode, slow corner | 0 ns or better | partition +0.977 ns; top +0.283 ns (sign-off); +0.330 ns on the ECO's extraction | band-release-7; top-release-10 (sign-off) |
+| Hold, every mode, fast corner | 0 ns or better | partition +0.054 ns; top +0.080 ns (sign-off); +0.080 ns on the ECO's extraction | band-release-7; top-release-10 (sign-off) |
+| Worst data transition, slow (the flow's target) | 1.0 ns; the top 1.5 ns after its clock tree | partition 0.990 ns; top **1.660 ns** at `wire15704/A`, a repeater of the `reg_wdata[3]` input (ECO reports, on their extraction; sign-off's `electrical` check of the Liberty limits passes) | band-release-7; top-release-10 |
+| Clock slew, every corner (sign-off `clocks`) | at most 150 ps at typical | pass at both levels | band-release-7; top-release-10 |
+| Flat timing over both levels, every mode | 0 ns or better | setup +0.370 ns (func and bist, slow), +7.354 ns (shift); hold +0.069 ns (fast), +0.180 ns (slow) | `make flat-timing`, top-release-10 |
+| Clock insertion over both levels, every mode | at most 5.1 ns | 3.384 ns latest, 2.867 ns mean, 1.604 ns earliest (routed and extracted, both levels) | `make clock-insertion`, top-release-10 |
 | Top to the partition clock pins, slow | at most 1.5 ns | 0.835 ns (clock-tree stage estimate) | top-release-9 |
 | Inside a partition, slow | at most 3.0 ns | 2.103 ns (sign-off's clock arrival) | band-release-6 |
 | Memory clock lead | about 1.3 ns | partition 1.201 ns, logs 1.289 ns (clock-tree stage estimates) | band-release-6, top-release-9 |
-| Static IR drop at workload power, each level | at most 0.8% | partition 0.055% (0.66 mV); top 0.69% (8.30 mV, VSS; VDD 0.65%) | sign-off `ir`, band-release-6 and top-release-9 |
-| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 11.53 mV, VSS 12.53 mV | `make power-grid`, top-release-9 |
-| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.626 of the 70% limit (TopMetal2, VDD) | `make power-grid`, same run |
-| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.65 of the mean or more (VDD 35.9 to 77.8 mA, VSS 42.8 to 62.3 mA) | `make power-grid`, same run |
-| Peak-workload power | about 0.2 W for the block | 265.56 mW in the workload's peak window: partition 48.43 mW each, top 71.85 mW of its own | sign-off `power`, band-release-6 and top-release-9 |
-| Scan shift through every chain | every chain flushes | partition 4 chains (484 to 485 flops); top 20 chains: 19 on clk of 764 to 773 flops, 597 on pos_clk | `make scan-shift`, `make scan-shift-top`, top-release-9 |
-| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists (20,540 cycles) | `make bist-netlist`, top-release-9 |
+| Static IR drop at workload power, each level | at most 0.8% | partition 0.055% (0.66 mV); top 0.69% (8.27 mV, VSS; VDD 0.68%) | sign-off `ir`, band-release-7 and top-release-10 |
+| Merged IR drop of both grids at 1.25 x peak | at most 2% (24 mV) | VDD 11.74 mV, VSS 12.34 mV | `make power-grid`, top-release-10 |
+| Supply current density at 1.25 x peak | under 70% of the DC limit | worst 0.593 of the 70% limit (TopMetal2, VDD) | `make power-grid`, same run |
+| Tap currents at 1.25 x peak (own criterion) | each at least half of its rail's mean | 0.65 of the mean or more (VDD 35.8 to 79.5 mA, VSS 41.9 to 62.7 mA) | `make power-grid`, same run |
+| Peak-workload power | about 0.2 W for the block | 265.56 mW in the workload's peak window: partition 48.43 mW each, top 71.85 mW of its own | sign-off `power`, band-release-7 and top-release-10 |
+| Scan shift through every chain | every chain flushes | partition 4 chains (484 to 485 flops); top 20 chains: 19 on clk of 764 to 773 flops, 597 on pos_clk | `make scan-shift`, `make scan-shift-top`, top-release-9 (both pass on top-release-10) |
+| Memory BIST, all 18 memories, both netlists | passes | passes on both final netlists (20,540 cycles) | `make bist-netlist`, top-release-10 |
 | Control outputs known after reset, four-state | none unknown | none unknown (10 outputs in all 612 cycles) | `make four-state`, same run |
-| Partition utilization at start | 52% | 52.4% (the outline of RTL freeze; floorplan report) | band-release-6 |
-| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-release-6; top-release-9 |
-| Top utilization, routed | no target for the top | 47.4% of the core less macros | `make utilization`, top-release-9 |
-| Router and kit DRC markers, partition | none | 0 and 0 | band-release-6 |
-| Router markers and kit DRC, top | none | router 0; kit DRC 0 in every deck (density not checked by sign-off) | top-release-9 |
-| Antenna nets, top | none | 0 (sign-off `antenna`) | top-release-9 |
+| Partition utilization at start | 52% | 52.4% (the outline of RTL freeze; floorplan report) | band-release-7 |
+| Die area (outline at RTL freeze) | partition at most 2,540,000 µm², top at most 12,300,000 µm² | partition 2,531,516 µm², top 12,263,183 µm² (sign-off `die_area_um2`) | band-release-7; top-release-10 |
+| Top utilization, routed | no target for the top | 47.4% of the core less macros | `make utilization`, top-release-10 |
+| Router and kit DRC markers, partition | none | 0 and 0 | band-release-7 |
+| Router markers and kit DRC, top | none | router 0; kit DRC 0 in every deck (density not checked by sign-off) | top-release-10 |
+| Antenna nets, top | none | 0 (sign-off `antenna`) | top-release-10 |
+| TopMetal2 space beside wide lines (kit rule TM2.bR) | none under 5.0 µm | 0 places (release 1.5.1: 54) | `make topmetal2-spacing`, top-release-10 |
 
 The run table and the records of every run that decided something are in
 `runs/`, the sign-off figures of the whole runs in `runs/signoff.csv`.
@@ -152,7 +166,7 @@ up to two rounds: a round whose extracted timing is short of the pass mark,
 with every other check met, hands its result to the next. A level's layout repeats exactly
 only at a fixed thread count, so the Makefile pins the partition to 8 threads
 and the top to 12 (`THREADS_tds_band`, `THREADS_urbania_tds`); `THREADS` (12)
-sets the sign-off command's jobs. Release 1.0's release run took 3 hours and 4 minutes on 15 cores; release 1.1's rebuilt the base and the partition first and then ran `make signoff` in 1 hour and 35 minutes (record "Release 1.1"); release 1.2's built the partition first and then ran `make signoff` in about 3 hours (record "Release 1.2"); release 1.4's ran `make signoff` alone in 2 hours and 59 minutes (record "Release 1.4"); release 1.5.1's ran it in 1 hour and 54 minutes with the partition's stages kept from an earlier run in the same build folder (record "Release 1.5.1"). `make handoff` collects the hand-off views (GDS, LEF,
+sets the sign-off command's jobs. Release 1.0's release run took 3 hours and 4 minutes on 15 cores; release 1.1's rebuilt the base and the partition first and then ran `make signoff` in 1 hour and 35 minutes (record "Release 1.1"); release 1.2's built the partition first and then ran `make signoff` in about 3 hours (record "Release 1.2"); release 1.4's ran `make signoff` alone in 2 hours and 59 minutes (record "Release 1.4"); release 1.5.1's ran it in 1 hour and 54 minutes with the partition's stages kept from an earlier run in the same build folder (record "Release 1.5.1"). Release 1.5.2's `make signoff`, with both levels already built, ran from 12:14 to 15:16 to the end of the own checks, beside other runs (record "Release 1.5.2"). `make handoff` collects the hand-off views (GDS, LEF,
 Liberty and SPEF per corner, netlist, stand-alone SDC per mode and corner, pin
 order per edge, and a manifest) in `build/handoff/`.
 
@@ -214,15 +228,25 @@ flat timing on sign-off's extraction.
   would then fail; on release 1.5.1's layout no net was left.
 - The ECO stage repairs in at most two rounds. A second round short of the
   pass mark fails the stage; release 1.5.1's top needed both rounds.
-- Release 1.5.1's release run did not start from an empty build folder: the
-  partition's stages were kept from the same clone's run at `3d01b9d`, whose
-  inputs to them are the same, and the partition's ECO result there and after
-  the change of the ECO stage are equal by checksum. A run of `make signoff`
-  on a clean checkout of the release commit into an empty folder was not made.
-- The top's static VSS drop is 0.69% against 0.8%. The rows beside the logs
-  now start under a TopMetal1 pair; the worst cell is now a clock buffer at
-  (3207.6, 1157.1) µm in the spine's bottom row, and no other part of the
-  grid was changed.
+- Release 1.5.2's sign-off ran in a build folder that began empty in the
+  same session, but its levels were built there before the release commit
+  (from inputs equal to it), and `make signoff` at `9100cdf` found them up to
+  date. A run of `make signoff` on a clean checkout of the release commit into
+  an empty folder was not made.
+  The release bars of release 1.5.2 were run by hand, not by `make
+  signoff`, whose exit status was therefore not obtained.
+- The top's static VSS drop is 0.69% (8.27 mV) against 0.8%, VDD 0.68%
+  (release 1.5.1: 0.69% and 0.65%). Release 1.5.2's TopMetal2 gaps of 5 µm
+  left the route stage's grid additions 10.4% of the die in TopMetal2
+  against 11.6%. The worst cells (8.27 mV) are, as in release 1.5.1, clock
+  and hold buffers in the spine's bottom row at about (3,205 to 3,236,
+  1,156) µm (sign-off's VSS voltage map).
+- Sign-off's kit DRC runs the kit's rule TM2.bR, but as the kit's deck codes
+  it (a separation against a shielding copy of the wide lines) it never
+  compares two wide lines, and it passed release 1.5.1's 54 places under the
+  rule. The own check `topmetal2-spacing` stands in for it on the top's
+  stream. Other rules of the kit's deck coded the same way were not looked
+  for.
 - When a search loses its place while it walks, the model reads the
   settings again for the line, while the design keeps the line's snapshot.
   The two differ only if ORIGIN, OUT_PITCH or ENABLE is written during a
